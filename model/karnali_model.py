@@ -309,12 +309,35 @@ class Mark:
         self.errors = errors
 
 
+class Region:
+    """What the checker sees of the marks before or after a slot's lookup: the first
+    value end, the first tag close, then the region's text count and syntax errors."""
+
+    def __init__(self, marks):
+        self.vend = False
+        self.empty_value = False
+        self.close = CLOSE_NONE
+        self.text = 0
+        self.errors = 0
+        for mark in marks:
+            if mark.vend and not self.vend:
+                self.vend = True
+                self.empty_value = mark.empty_value
+            if mark.close != CLOSE_NONE and self.close == CLOSE_NONE:
+                self.close = mark.close
+            self.text += mark.text
+            self.errors |= mark.errors
+
+
 class Slot:
     def __init__(self, window):
         self.window = window
         self.pre = []
         self.lookup = None
         self.post = []
+
+    def regions(self):
+        return Region(self.pre), Region(self.post)
 
 
 class Tokenizer:
@@ -340,6 +363,9 @@ class Tokenizer:
     def scan(self, data):
         """Scans one window's bytes; returns a list of items (Lookup or Mark) in byte order."""
         items = []
+        self.window_prev_state = self.state
+        self.window_states = []
+        self.window_errors = []
         for byte in data:
             before = self.state
             after, error = next_state(before, byte, self.back)
@@ -404,6 +430,8 @@ class Tokenizer:
                 self.attr_started = False
                 self.attr_decl = False
 
+            self.window_states.append(after)
+            self.window_errors.append(error)
             self.state = after
             self.back.append(byte)
             if len(self.back) > 8:
@@ -545,12 +573,11 @@ class Checker:
     def slot(self, slot, document_end=False, protocol_error=False):
         events = []
         errors = 1 << ERR_PROTOCOL if protocol_error else 0
-        for mark in slot.pre:
-            errors |= self.mark(mark, events)
+        pre, post = slot.regions()
+        errors |= self.mark(pre, events)
         if slot.lookup is not None:
             errors |= self.lookup(slot.lookup)
-        for mark in slot.post:
-            errors |= self.mark(mark, events)
+        errors |= self.mark(post, events)
         if document_end:
             if self.depth > 0 or self.tokenizer_state != TEXT:
                 errors |= 1 << ERR_UNCLOSED
@@ -609,13 +636,13 @@ class Checker:
 
     def mark(self, mark, events):
         errors = mark.errors
-        self.pending_text += mark.text
         if mark.vend:
             errors |= self.attribute_end(mark, events)
         if mark.close in (CLOSE_START, CLOSE_EMPTY):
             errors |= self.start_close(mark.close == CLOSE_EMPTY, events)
         elif mark.close == CLOSE_END:
             errors |= self.end_close(events)
+        self.pending_text += mark.text
         return errors
 
     def attribute_end(self, mark, events):
@@ -836,8 +863,12 @@ class Engine:
             events = self.checker.slot(slot, document_end=last and final,
                                        protocol_error=(not legal) and index == 0)
             window_events.extend(events)
-        self.windows.append({"slots": slots, "lookups": sum(1 for s in slots if s.lookup is not None),
-                             "events": window_events, "last": last})
+        self.windows.append({"data": data, "legal": legal, "last": last,
+                             "prev_state": self.tokenizer.window_prev_state,
+                             "states": list(self.tokenizer.window_states),
+                             "errors": list(self.tokenizer.window_errors),
+                             "slots": slots, "lookups": sum(1 for s in slots if s.lookup is not None),
+                             "events": window_events})
         self.events.extend(window_events)
         self.checker.window_index += 1
         if last:
