@@ -1,0 +1,99 @@
+Karnali-XP design review
+========================
+
+The plan was read against the requirements by reviewers who had no part in it, each working concrete cases through it. A second reading added the cases S1 to S6. Each row gives the failing case, its severity, the fix that the plan now carries, and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``) or unit benches under ``tests/unit/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - In ``<a><b><c><d><y/>`` with all names new, the insert of ``a`` writes its way's tag macro in the cycle that ``d`` reads all four tag macros, so a resident name is interned twice or ``a``'s row is lost.
+     - serious
+     - Four-entry insert queue. Each miss costs one hole, the queue writes in the hole, and the compare bypasses the queue and the writes made after its read.
+     - ``directed`` (new names back to back, several in one set, after reset and after a flush, each closed by its end tag); assertions in ``kx_symtab`` that no macro is read and written in one cycle and that the queue never overflows; ``tests/unit/symtab``.
+   * - R2
+     - ``<r xmlns:a="A"><e xmlns:a="X"/><a:f/>``: the log has one port, so restores take a cycle each, and ``a:f`` resolves before them.
+     - serious
+     - End tags restore one binding a cycle behind N + 1 holes counted by the extractor, with an eight-entry token queue in front of the checker for the rest.
+     - ``directed`` (tags shadowing 1, 4 and 16 prefixes, then names in each prefix, then a tag that shadows again); ``tests/unit/check``.
+   * - R3
+     - ``</c></b></a>`` as the last window with the source idle leaves ``</a>`` at 14 cycles, and a skid buffer would add a cycle after any hold.
+     - serious
+     - No skid buffer. ``s_axis_tready`` is the inverse of the registered ``hold``, raised for every extra slot, and the latency figure subtracts only cycles with ``s_axis_tready`` low.
+     - ``workload`` figure ``tag_latency_max_cycles``; ``directed`` (multi-name windows with the source idle after them).
+   * - R4
+     - ``<item id="7" kind="a" rank="2"><name/>``: four events at ``>`` take two beats and ``name`` leaves at 14; sixteen attributes push it to 20.
+     - serious
+     - Attribute events leave as each value ends, the start tag's event at ``>``. An attribute whose URI a later declaration changes is sent again.
+     - ``directed`` (1, 3 and 16 attributes followed at once by a tag, latency measured; a declaration after a prefixed attribute in the same tag).
+   * - R5
+     - ``<v>1</v>`` and a newline make two lookups and four events, which fills the two-event port; a comment every ten records drops the rate to 0.95.
+     - serious
+     - A tag's event carries the character data before it when it fits in 8 bits.
+     - ``workload`` figure ``known_name_rate`` on indented records with comments.
+   * - R6
+     - ``xmlns:xsi="http://www.w3.org/2001/XMLSchema-instance"`` (41 bytes) gets no ID, so ``xsi:nil`` is unbound, or two long URIs share one ID and make false duplicates; ``xml:lang`` needs the 36-byte ``xml`` namespace.
+     - serious
+     - Values over 32 bytes are interned under a folded key. The sweep pins ``xml``, ``xmlns``, both reserved URIs and a no-ID entry, ``xml`` and ``xmlns`` are bound in every document, and a prefix without an ID resolves with a flag.
+     - ``directed`` (SOAP and schema-instance documents, two long URIs differing only in their tails, ``xml:lang`` without a declaration, a declaration whose value's set is full).
+   * - R7
+     - ``<n1><q>``, flush, ``</q></n1>``: ``n1`` is interned again at another way and mismatches, and windows already inside keep reading the tag macros during the sweep.
+     - serious
+     - A flush waits for a ``tlast`` beat, drains the document, sweeps and reopens, with the flush shown pending.
+     - ``flush`` (requests at random points under traffic, mid-document, between documents and in the first cycle after each reset, with the next document checked).
+   * - R8
+     - West 80 + columns 133 + channels 56 + tag macros 33.4 = 302 um against a 298 um core, and fakeram input hold needs some 20,000 buffers.
+     - serious
+     - Tag macros in one column on the west band's east edge, pins west. Every macro input is driven by a falling-edge register beside its macro group. The floorplan script checks that widths and heights add up.
+     - Floorplan run (width and height check in ``flow/floorplan.tcl``); hold buffer count after repair, recorded in ``runs/``.
+   * - R9
+     - A beat with ``tkeep`` 0x000FFFFF ending in ``<ite``, then ``m>``: the funnel joins the parts across twelve empty bytes and ``<item>`` gets a wrong ID.
+     - serious
+     - ``tkeep`` is all ones except on a ``tlast`` beat, contiguous from byte 0. A beat that breaks the rule has its bytes dropped and reports a protocol error.
+     - Testbench assertion on the rule at the input; ``errors`` (bad beats with and without ``tlast``).
+   * - R10
+     - The farthest sink is about 378 um from a root on the south edge, about 200 ps of buffered M5 before the leaves and clock gates.
+     - minor
+     - A straight trunk to the centre on strong buffers, then the tree.
+     - Clock tree run, insertion and skew measured by the project's own script at every corner (first layout pass).
+   * - R11
+     - 31.25 bytes and 0.98 lookups a cycle let a design lose one cycle in fifty.
+     - minor
+     - Goals of 32 bytes a cycle and a known-name rate of 1.0, measured from an empty engine.
+     - ``workload`` figures against the locked goals.
+   * - S1
+     - A flush in mid-document raises ``hold`` after the ``tlast`` beat, which also stops the clocks of the stages in front of the extractor, so the windows that the flush waits for never issue. A reset that arrives while ``hold`` is high gives those stages no edge to clear them.
+     - serious
+     - Flush and reset close ``s_axis_tready`` with a separate term in the ingress, and ``hold`` is low during reset, so the front stages keep running: their windows drain in a flush and their control state clears in a reset.
+     - ``flush`` (mid-document request); ``reset_core`` (reset in mid-traffic, including while the input is held).
+   * - S2
+     - Outside, ``a`` and ``b`` bind to ``u``. ``<e a:x='1' b:x='2' xmlns:b='v'>`` is legal, but a check on arrival calls ``b:x`` a duplicate. The reverse case, ``b`` bound to ``v`` and ``xmlns:b='u'`` in the tag, is missed.
+     - serious
+     - On arrival only names as written are compared. Expanded names are compared at ``>``, once the tag's declarations are complete.
+     - ``directed`` (both cases); ``tests/unit/check``.
+   * - S3
+     - ``<a><!--><b>--></a>``: the look-back finds ``-->`` in the comment opener's own dashes at the first content byte, so ``<b>`` becomes an element and ``</a>`` mismatches. ``<!--->`` fails the same way.
+     - serious
+     - Two classifier states after ``<!--`` for zero and one content bytes, in which ``-->`` cannot close the comment.
+     - ``directed`` (both comments); ``tests/unit/classify``.
+   * - S4
+     - ``<r xmlns:a='u' xmlns:b='u'><a:x></b:x></r>``: a stack entry with one ID lets ``</b:x>`` match ``<a:x>``, and comparing resolved URIs would not help.
+     - serious
+     - The stack entry holds the prefix ID and the local ID as written, and an end tag must repeat both.
+     - ``directed`` (the case above must report a mismatch); ``tests/unit/check``.
+   * - S5
+     - A falling-edge register right after the last rising-edge flop of a chain copies that flop's new value in the same shift pulse, and one at a chain's end launches at 5 ns against a 5 ns output budget.
+     - serious
+     - A chain that holds falling-edge registers starts with a rising-edge register used only for scan, then the falling-edge registers, then the rising-edge flops up to ``scan_out``.
+     - Not built yet: scan stitching comes with the first layout pass. The scan shift simulation through every chain will cover it.
+   * - S6
+     - An end tag that restores three bindings raises ``hold`` only when it reaches the checker, after the next tag has issued, so that tag's event leaves 15 cycles after its window.
+     - serious
+     - The extractor counts each open element's declarations at issue and inserts N + 1 holes straight after its end tag, so the wait comes before later tags issue and shows at the port.
+     - ``directed`` (shadowing tags followed at once by other tags, latency measured); ``workload`` figure ``tag_latency_max_cycles``.

@@ -1,0 +1,159 @@
+Karnali-XP specification
+========================
+
+Karnali-XP is one XML engine of an XML-offload chip. It takes a 256-bit byte stream from the reassembly block on its west edge, classifies every byte, interns every name in an SRAM symbol table, checks tag nesting, attribute uniqueness and namespace scope, and sends 64-bit events east to the schema validator. The chip places eight copies, one per 200 Gb/s port, so the block is closed once, on ASAP7 at 800 MHz, as a single hardened level named ``karnali``. A second revision, ``karnali_eco``, adds the reserved-prefix rule of Namespaces in XML by a functional ECO on the frozen base.
+
+What the block does at its ports, its registers and its event format are in the interface document (``doc/interface.rst``). This document is the plan: how the engine is built, how it is clocked, reset and tested, and how it is laid out.
+
+Design targets
+--------------
+
+================================= ==============================================================
+Target                            Value
+================================= ==============================================================
+Core clock ``clk``                800 MHz (1250 ps) at SS, 0.63 V, 100 C, 5% OCV
+Setup and hold uncertainty        35 ps and 8 ps, hold also at FF
+APB clock ``pclk``                100 MHz, asynchronous to ``clk``
+Modes                             ``func``, and ``shift`` (scan shift at 100 MHz on both clocks)
+Input stream delay                500 ps in and out, west edge
+Event stream delay                560 ps in and out, east edge
+APB and interrupt delay           5 ns, south edge
+Clock tree                        Insertion delay at most 350 ps, skew within 80 ps
+Outline                           Rectangle 1.3 wide by 1 tall, 52% utilization
+Routing                           Signals on M1 to M7
+Vt mix                            SLVT at most 28% of cells
+Static IR drop                    3% per rail, with 2.0 mW per 64x256 macro and 0.6 mW per other macro
+Character data rate               32 bytes a cycle (200 Gb/s needs 31.25)
+Known-name rate                   One lookup a cycle where names bind
+Tag latency                       At most 13 cycles from a tag's last byte to its event, without backpressure
+================================= ==============================================================
+
+Data flow
+---------
+
+Bytes move in 32-byte windows through a fixed pipeline.
+
+============ =============== ====================================================================================== ======
+Unit         Module          Work                                                                                   Cycles
+============ =============== ====================================================================================== ======
+ingress      ``kx_ingress``  Port register, ``s_axis_tready``, flush and reset sequencing                           1
+classifier   ``kx_classify`` Per-byte transitions with an 8-byte look-back, composed over the window, carried state 3
+extractor    ``kx_extract``  Slot issue, name alignment from a 64-byte funnel, hash, hold and holes                 2
+symbol table ``kx_symtab``   Macro read, four-way compare, insert queue and bypass, hit, insert or full             3
+checker      ``kx_check``    Token queue, depth stack, attribute buffer, namespace scope and resolution, events     2
+event        ``kx_event``    32-entry event FIFO, lane packing, port register                                       1
+APB          ``kx_apb``      Registers, counters, interrupt, crossings to the core                                  (pclk)
+============ =============== ====================================================================================== ======
+
+That makes 12 cycles from a window's acceptance to the event of its first slot, against the limit of 13: five in front of the extractor's issue and seven from the issue to the port. We keep the last cycle as margin. A later slot of the same window leaves later by the hold cycles before it, and those show at the input port.
+
+Classifier
+~~~~~~~~~~
+
+Each byte moves a 16-state machine (text, the start of a tag, element name, between attributes, attribute name, after ``=``, double- and single-quoted value, end tag, ``<!``, three comment states, CDATA, and two processing-instruction states). Multi-byte delimiters (``<!--``, ``-->``, ``<![CDATA[``, ``]]>``, ``<?``, ``?>``, ``/>``, ``</``) are found by looking back at up to eight earlier bytes of the document, so that each byte's transition needs only the state. The two states after ``<!--`` exist so that the dashes of the opener can never close the comment (``<!-->`` and ``<!--->`` stay open).
+
+Composition over the window does not depend on the incoming state, so it is pipelined. Stage 1 runs each group of eight bytes from every possible start state, stage 2 composes the four group maps, and stage 3 applies the carried state. Only that last step is a recurrence across windows. The byte classes (markup, attribute, character data, comment and CDATA) follow from the states before and after each byte.
+
+Extractor and slots
+~~~~~~~~~~~~~~~~~~~
+
+The extractor issues one slot a cycle. A slot carries at most one lookup, with the structural marks (a value's end, a tag's ``>``, character-data counts) that lie between the previous lookup's terminator and its own, and those at its own terminator. The last slot of a window also carries the marks up to the window's end. A ``>`` therefore never costs a slot of its own, and a window with ``k`` lookups takes ``max(k, 1)`` cycles.
+
+The name is aligned from a 64-byte funnel of the current and previous windows, zero-filled past its length, and hashed in the issue cycle, so that ``set_index`` comes straight from the slot register into the macros' address. Names of over 32 bytes are counted across windows and pass without a key. Namespace values of any length keep a running length, a running 30-byte fold for the folded key, and running compares against both reserved URIs.
+
+The engine holds its input with one registered signal, ``hold``. It is computed a cycle ahead and raised for each extra lookup in a window, for each hole, and never during reset. A hole is an issue cycle without a slot. The extractor owes one hole for each insert that the symbol table reports, and after an end tag or empty-element tag whose element declared N namespaces it owes N + 1 holes for the checker's restores. It counts declarations on a stack of the 16 innermost declaring elements. It also issues holes while the checker signals backpressure. The stages in front of the extractor run on ``clk`` gated by ``hold`` through ``kx_clock_gate``, and ``s_axis_tready`` is ``hold`` inverted and gated by the ingress's open state. Reset and flush close the port with that separate term and keep the front stages clocked, so that a flush drains the windows in front of the extractor and a reset clears their control state.
+
+Symbol table
+~~~~~~~~~~~~
+
+The table has ``WAYS`` ways of 256 sets (``WAYS`` = 4). Each way has four ``fakeram7_64x256`` name macros, one per quarter of the sets, holding the 256-bit zero-filled name, and one ``fakeram7_256x32`` tag macro holding a valid bit, a pinned bit, the length and a 24-bit signature. A lookup reads every tag macro and, in each way, the name macro of its quarter, selects the row, and compares name, length and signature.
+
+Every macro has a single port and every lookup reads all tag macros, so an insert cannot write in a cycle that reads. A miss goes into a four-entry insert queue and reports itself to the extractor, which issues a hole. The queue writes its head in the first hole. The compare stage checks the queue and the writes made after its own read, and the allocation of a later miss sees every earlier allocation in its set, so that a name inserted in one cycle hits on the next. Only new names pay for the write slot.
+
+The table is cleared after a core reset and by a flush, by a 256-cycle sweep of the tag macros. The sweep writes the five pinned entries of the interface document, with their name rows.
+
+Checker
+~~~~~~~
+
+Results enter the checker through an eight-entry token queue, so that it can take extra cycles for restores, re-sent attributes and slots with more than two events, while backpressure keeps the extractor from issuing more.
+
+The depth stack holds one 32-bit entry a level in a ``fakeram7_256x32`` macro, with the top two levels in flops, so that each end tag compares against the top that the previous tag's push or pop selected. An entry holds the prefix ID and local ID as written, whether the name had a prefix, and the namespace log pointer at the start of the tag. Elements deeper than 256 levels pass with a flag.
+
+Namespace scope holds 32 bindings in flops, each ``{prefix ID, URI ID, depth}``. A declaration whose prefix is already bound pushes the shadowed binding, 28 bits, to the ``fakeram7_64x28`` log. An end tag frees its scope's bindings at once and restores the shadowed ones one a cycle. A declaration accepted in one cycle resolves the very next name, so the binding registers and their accept term form the second one-cycle recurrence. The ECO revision adds one AND term to that accept term.
+
+The 16-entry attribute buffer holds the open tag's attributes for the two duplicate checks. Each attribute's event leaves when its value ends, resolved against the bindings in force, and the start tag's event leaves at ``>``. A tag's event carries the character data before it when it fits in 8 bits, so ordinary records make about one event per lookup and the two-event port keeps up.
+
+Timing of the macros
+~~~~~~~~~~~~~~~~~~~~
+
+A fakeram needs 50 ps of hold on every input, which would take about five delay buffers an input, some 20,000 cells over the 22 macros. Instead every macro input (address, write data, enables) is driven by a falling-edge register inside its wrapper (``kx_sram_name``, ``kx_sram_tag``, ``kx_sram_log``), placed beside its macro group. Hold is met by half a period, and the path from the falling-edge register to the macro has about 400 ps. The logic in front of these registers must settle in the first half cycle, so macro addresses and enables come straight from rising-edge registers. Read data are captured on the next rising edge. The fakeram reads 218 ps after its clock at the typical corner (240 ps with the 10% derate), which leaves the compare stage about 850 ps for the row select, the 256-bit compare and the way merge.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` and ``pclk`` meet only in ``kx_apb``. Configuration crosses to ``clk`` and status and counters cross back in one request and acknowledge handshake of toggle synchronizers (``kx_sync``) with held data. The interrupt is a ``pclk`` register.
+
+Each reset is asserted asynchronously and released through its own ``kx_reset_sync`` (two stages, asynchronous-reset flops), and every other flop uses the synchronized reset synchronously, because ASAP7 scan flops have no asynchronous reset. Only control state is reset. The minimum lengths, 4 cycles of the reset's own clock, cover the two synchronizer stages and one synchronous clear of every pipeline stage. The handshake needs no joint reset: after either side's reset it restarts from the idle state. What each reset does alone is in the interface document.
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at 100 MHz. In ``test_mode`` the reset synchronizers pass their reset input straight through, so that the tester controls reset. Seven chains run on ``clk`` and one on ``pclk``, so no chain crosses a domain, and chains are balanced within 10%. Clock gates take ``scan_en`` on their test enable. Reset synchronizer flops stay off the chains. A chain that holds falling-edge registers starts with a rising-edge register used only for scan, then the falling-edge registers, then the rising-edge flops up to ``scan_out``. This way each falling-edge register captures from a flop that launched on the previous rising edge, and the last flop before ``scan_out`` launches on a rising edge and meets the 5 ns output budget.
+
+Floorplan
+---------
+
+The die is a 1.3 by 1 rectangle. Macros cover 26,741 um2: sixteen name macros of 33.25 by 46.8 um, five ``fakeram7_256x32`` of 8.36 by 42.0 um and one log of 14.63 by 6.0 um. With about 8,800 um2 of standard cells after scan, tree and repair, 52% utilization gives a core near 298 by 229 um. Utilization here counts standard cells and macros over the core area, on the final layout. The outline is set at RTL freeze from the measured cell area.
+
+Data flows west to east.
+
+* The west band, about 80 um wide, holds ingress, classifier and extractor. Along its east edge stands a column of the four tag macros with their pins facing west toward the extractor that addresses them.
+* The middle holds the name macros as four way columns of four macros each, in two pairs that face each other across a channel of about 28 um. Each channel holds its two ways' row select and comparators, and the name and write-data buses run north and south through it.
+* The east band, about 29 um, holds the checker with the stack and log macros, the event FIFO and the output port registers.
+* The APB block sits along the south edge.
+
+Every fakeram pin is on its west edge on M4, so the way 0 and way 2 columns are mirrored to face their channel. Across the core the bands add up to 80 + 4 x 33.25 + 2 x 28 + 29 = 298 um, and a way column is 4 x 46.8 = 187.2 um tall, which leaves about 40 um of the height for the APB band and the macro halos. The floorplan script checks that widths and heights add up.
+
+Power and clock
+---------------
+
+The grid has M1 and M2 rails, M5 and M6 straps over logic and macros, and an M8 and M9 mesh for the chip's supply. Signals route on M1 to M7. The macros' supply pins on M4 join the M5 straps through macro grids.
+
+The clock enters on the south edge near its middle. The farthest sink is about 380 um of wire from the root, so the trunk runs straight to the die's centre on strong buffers before it branches, with M5 and M6 wire settings. Macro clock pins join the register tree after it is built, because the tree builder would otherwise put them on a tree of their own that clocks them early.
+
+Budgets
+-------
+
+==================================== =========================================================================
+Figure                               Target
+==================================== =========================================================================
+Setup at SS, 0.63 V, 100 C           1250 ps period, 35 ps uncertainty, 5% OCV, 10% on typical-only macros
+Hold at SS and FF                    8 ps uncertainty
+Input stream, event stream           500 ps and 560 ps of port delay, from the mean clock arrival
+APB, interrupt, all ports in shift   5 ns
+Insertion delay, skew                At most 350 ps at SS, within 80 ps at every corner
+SLVT share                           At most 28% of cells
+Static IR drop                       3% per rail
+Tag latency                          At most 13 cycles, the block's own hold cycles excepted
+Character-data rate                  32 bytes a cycle
+Known-name rate                      One lookup a cycle where names bind, else 32 bytes
+Namespace recurrence slack           At least 125 ps in the base, for the ECO's extra term
+==================================== =========================================================================
+
+Port paths go straight between the pins and the port registers. The libraries are used LVT first (flops and clock buffers), then RVT and SLVT.
+
+Workload figures
+----------------
+
+The sustained workload of the testbench prints three figures, with ``m_axis_tready`` held high and ``s_axis_tvalid`` high through each measured section. Each section starts with an empty engine after an idle gap.
+
+* ``chardata_bytes_per_cycle`` is the bytes accepted over a character-data section, divided by the cycles from its first acceptance to its last, inclusive. An engine that never holds gives 32.
+* ``known_name_rate`` is measured over indented records with comments, all of whose names are already in the table. It is the sum over the section's windows, last excepted, of the larger of one and the window's lookups, divided by the cycles from the first window's acceptance to the last one's. An engine that keeps one lookup a cycle gives 1.0.
+* ``tag_latency_max_cycles`` is the largest, over the workload's tags, of the cycles from the acceptance of the window holding the tag's last byte to the acceptance of its event, less the cycles with ``s_axis_tready`` low between that acceptance and the event's acceptance minus the issue-to-port depth of 7.
+
+The testbench takes each window's lookups from the reference model. A timestamped event trace of the workload, taken from the first RTL that passes, is kept in ``tests/trace/`` as the reference that every later restructuring must match cycle for cycle.
+
+Known limits
+------------
+
+* A tag in which a declaration follows an attribute with the same prefix re-sends that attribute under backpressure, which can take the tag's own event past the latency limit.
+* Elements nested below 16 declaring elements get no restore holes, so their end tags' restores stall the token queue and the following tag can exceed the latency limit.
+* An overlong name is compared only by its lack of an ID, so a mismatch between two names of over 32 bytes is not detected.
+* The folded key of a long namespace value is a plain XOR fold, so two long values that differ only by bytes swapped 30 positions apart share an ID.
