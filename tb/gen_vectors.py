@@ -1,0 +1,728 @@
+#!/usr/bin/env python3
+"""Beats, expected events and plans of the top-level bench, made with the reference model."""
+
+import argparse
+import os
+import random
+import re
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import karnali_model as km  # noqa: E402
+
+CASES = os.path.join(ROOT, "tests", "cases")
+COMMAND = "python3 tb/gen_vectors.py"
+
+# plan operations, shared with tb/karnali_tb_pkg.sv
+OP_HEADER = 0x01
+OP_SEND = 0x02
+OP_WAIT_SENT = 0x03
+OP_DRAIN = 0x04
+OP_IDLE = 0x05
+OP_SOURCE_MODE = 0x06
+OP_SINK_MODE = 0x07
+OP_CONFIG = 0x08
+OP_FLUSH = 0x09
+OP_FLUSH_WAIT = 0x0A
+OP_CORE_RESET = 0x0B
+OP_APB_RESET = 0x0C
+OP_BOTH_RESET = 0x0D
+OP_COUNTERS = 0x0E
+OP_DATA = 0x0F
+OP_ERROR_CHECK = 0x10
+OP_REGISTERS = 0x11
+OP_FIGURE_CHARDATA = 0x12
+OP_FIGURE_NAMES = 0x13
+OP_CORE_RESET_FLUSH = 0x14
+OP_APB_RESET_FLUSH = 0x15
+OP_END = 0xFF
+
+# reset placement
+AT_TRAFFIC = 0
+AT_CONFIG = 1
+AT_IDLE = 2
+AT_FLUSH = 3
+
+# sink modes
+SINK_READY = 0
+SINK_RANDOM = 1
+SINK_BURSTS = 2
+
+# beat control bits
+CTRL_LAST = 1 << 0
+CTRL_LATENCY = 1 << 1
+
+NO_BEAT = 0xFFFFFFFF
+
+
+# grammar
+
+class Grammar:
+    """Weighted rules read from a .grammar file.
+
+    rule = [weight:] item item ... | [weight:] ...
+    An item is a quoted string, a rule name with an optional repeat (? * + {m,n}),
+    open(rule) which writes a name and keeps it for close, close, drop, or ~ word word
+    for a uniform pick of words. The last alternative of a rule must end the recursion:
+    it is the one taken once a document has used its budget."""
+
+    TOKEN = re.compile(r"""\s*(?:("(?:[^"\\]|\\.)*"|'(?:[^'\\]|\\.)*')|(\|)|(\d+):|(open\(\w+\))|(~)|"""
+                       r"""(\w+)(\?|\*|\+|\{\d+,\d+\})?)""")
+
+    def __init__(self, path):
+        self.rules = {}
+        self.words = {}
+        name = None
+        text = {}
+        for line in open(path):
+            line = line.rstrip("\n")
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            match = re.match(r"^(\w+)\s*=(.*)$", line)
+            if match:
+                name = match.group(1)
+                text[name] = match.group(2)
+            else:
+                text[name] += " " + line
+        for name, body in text.items():
+            if body.strip().startswith("~"):
+                words = re.findall(r"\"(?:[^\"\\]|\\.)*\"|'(?:[^'\\]|\\.)*'|\S+", body.strip()[1:])
+                self.words[name] = [self.unquote(word) if word[0] in "\"'" else word.encode()
+                                    for word in words]
+            else:
+                self.rules[name] = self.parse(body)
+
+    @staticmethod
+    def unquote(literal):
+        return bytes(literal[1:-1], "utf-8").decode("unicode_escape").encode("latin-1")
+
+    def parse(self, body):
+        alternatives = [[1, []]]
+        position = 0
+        while position < len(body):
+            if not body[position:].strip():
+                break
+            match = self.TOKEN.match(body, position)
+            if not match:
+                raise ValueError("grammar: cannot read %r" % body[position:])
+            position = match.end()
+            literal, bar, weight, opener, _, word, repeat = match.groups()
+            if bar:
+                alternatives.append([1, []])
+            elif weight:
+                alternatives[-1][0] = int(weight)
+            elif literal:
+                alternatives[-1][1].append(("text", self.unquote(literal)))
+            elif opener:
+                alternatives[-1][1].append(("open", opener[5:-1]))
+            elif word in ("close", "drop", "wrong"):
+                alternatives[-1][1].append((word, None))
+            else:
+                low, high = 1, 1
+                if repeat == "?":
+                    low, high = 0, 1
+                elif repeat == "*":
+                    low, high = 0, 3
+                elif repeat == "+":
+                    low, high = 1, 4
+                elif repeat:
+                    low, high = (int(x) for x in repeat[1:-1].split(","))
+                alternatives[-1][1].append(("rule", (word, low, high)))
+        return alternatives
+
+    def generate(self, start, rng, budget):
+        self.rng = rng
+        self.budget = budget
+        self.output = bytearray()
+        self.open_names = []
+        self.expand(start)
+        return bytes(self.output)
+
+    def spent(self):
+        return len(self.output) >= self.budget
+
+    def expand(self, name):
+        alternatives = self.rules[name]
+        if self.spent():
+            chosen = alternatives[-1][1]
+        else:
+            chosen = self.rng.choices([a[1] for a in alternatives], [a[0] for a in alternatives])[0]
+        for kind, value in chosen:
+            if kind == "text":
+                self.output += value
+            elif kind == "open":
+                text = self.capture(value)
+                self.open_names.append(text)
+                self.output += text
+            elif kind == "close":
+                self.output += self.open_names.pop()
+            elif kind == "drop":
+                self.open_names.pop()
+            elif kind == "wrong":
+                self.output += self.open_names[-1] + b"x" if self.open_names else b"x"
+            else:
+                rule, low, high = value
+                count = low if self.spent() else self.rng.randint(low, high)
+                for _ in range(count):
+                    if rule in self.words:
+                        self.output += self.rng.choice(self.words[rule])
+                    else:
+                        self.expand(rule)
+
+    def capture(self, rule):
+        mark = len(self.output)
+        if rule in self.words:
+            self.output += self.rng.choice(self.words[rule])
+        else:
+            self.expand(rule)
+        text = bytes(self.output[mark:])
+        del self.output[mark:]
+        return text
+
+
+def case(*parts):
+    with open(os.path.join(CASES, *parts), "rb") as handle:
+        return handle.read()
+
+
+def cases(folder):
+    names = sorted(n for n in os.listdir(os.path.join(CASES, folder)) if n.endswith(".xml"))
+    return [(name, case(folder, name)) for name in names]
+
+
+def same_set_names(count, stem, start=0):
+    """Names of equal length whose keys fall in one set of the table."""
+    groups = {}
+    n = start
+    while True:
+        name = b"%s%03d" % (stem, n)
+        key, length = km.name_key(name)
+        set_index, _ = km.key_hash(key, length)
+        groups.setdefault(set_index, []).append(name)
+        if len(groups[set_index]) == count:
+            return groups[set_index]
+        n += 1
+
+
+# vectors of one run
+
+class Vectors:
+    def __init__(self, name, seed=1):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.beats = []
+        self.events = []
+        self.plan = []
+        self.segment = 0
+        self.sent = 0
+        self.engine = km.Engine()
+        self.error_bits = 0
+        self.restart_counters()
+
+    def restart_counters(self):
+        self.documents = 0
+        self.event_count = 0
+        self.lookups = 0
+        self.inserts = 0
+
+    def op(self, code, a=0, b=0):
+        self.plan.append((code, a & 0xFFFFFF, b & 0xFFFFFFFF))
+
+    # beats and the model
+
+    def beat(self, data, keep, last, latency=False):
+        """One beat; bytes past data are noise that the engine must ignore."""
+        if km.beat_is_legal(keep, last):
+            assert len(data) == bin(keep).count("1"), "beat data and tkeep disagree"
+        raw = bytes(data[:km.WINDOW]) + bytes(self.rng.getrandbits(8)
+                                              for _ in range(km.WINDOW - min(len(data), km.WINDOW)))
+        window = self.engine.beat(raw, keep, last)
+        record = self.engine.windows[-1]
+        index = len(self.beats)
+        inserts = sum(1 for slot in record["slots"]
+                      if slot.lookup is not None and slot.lookup.inserted)
+        ctrl = (CTRL_LAST if last else 0) | (CTRL_LATENCY if latency else 0) | \
+            (min(inserts, 63) << 2) | (min(record["lookups"], 255) << 8) | (self.segment << 16)
+        self.beats.append((raw, keep, ctrl))
+        for event in window:
+            self.events.append((event, index, self.segment))
+            if event >> 60 == km.EV_ERROR:
+                self.error_bits |= (event >> 44) & 0xFFFF
+        self.event_count += len(window)
+        self.lookups += record["lookups"]
+        self.inserts += inserts
+        if last:
+            self.documents += 1
+        return index
+
+    def document(self, data, latency=False, pauses=()):
+        """Adds a document; pauses maps a beat offset to a callback run, with the source
+        stopped, before that beat."""
+        beats = km.document_beats(data)
+        first = len(self.beats)
+        pauses = dict(pauses)
+        for offset, (chunk, keep, last) in enumerate(beats):
+            if offset in pauses:
+                self.send(wait=True)
+                pauses[offset](self, first + len(beats) - 1)
+            self.beat(chunk, keep, last, latency)
+        return first, len(self.beats)
+
+    def documents_of(self, items, latency=False):
+        for data in items:
+            self.document(data, latency)
+
+    # plan
+
+    def send(self, wait=False):
+        if len(self.beats) > self.sent:
+            self.op(OP_SEND, 0, len(self.beats))
+            self.sent = len(self.beats)
+        if wait:
+            self.op(OP_WAIT_SENT)
+
+    def drain(self, idle=32):
+        self.send()
+        self.op(OP_DRAIN, 0, idle)
+
+    def idle(self, cycles):
+        self.send(wait=True)
+        self.op(OP_IDLE, 0, cycles)
+
+    def source_mode(self, gap_percent, gap_max):
+        self.op(OP_SOURCE_MODE, gap_percent, gap_max)
+
+    def sink_mode(self, mode, percent=0):
+        self.op(OP_SINK_MODE, mode, percent)
+
+    def config(self, value, twice=False):
+        self.op(OP_CONFIG, 1 if twice else 0, value)
+
+    def flush(self, last_beat=None, merge=1):
+        """Requests a flush with the source stopped; the model sweeps at once between
+        documents, else after the document's last beat."""
+        at_once = self.engine.tokenizer.position == 0 and self.engine.checker.window_index == 0
+        self.engine.request_flush()
+        self.op(OP_FLUSH, merge, NO_BEAT if at_once else last_beat)
+
+    def flush_wait(self):
+        self.send()
+        self.op(OP_FLUSH_WAIT)
+
+    def counters(self):
+        self.drain()
+        self.op(OP_COUNTERS)
+        for value in (self.documents, self.event_count, self.lookups, self.inserts):
+            self.op(OP_DATA, 0, value)
+
+    def error_check(self, clear=True):
+        self.drain()
+        self.op(OP_ERROR_CHECK, 1 if clear else 0, self.error_bits)
+        if clear:
+            self.error_bits = 0
+
+    def new_segment(self):
+        self.segment += 1
+        self.engine = km.Engine()
+        self.restart_counters()
+
+    def reset_during(self, code, items, where=AT_TRAFFIC, value=0):
+        """Documents that a reset lands in; after a core reset the model starts afresh."""
+        self.send(wait=True)
+        first = len(self.beats)
+        for data in items:
+            self.document(data)
+        self.op(code, where, first)
+        self.op(OP_DATA, 0, len(self.beats))
+        self.op(OP_DATA, 0, value)
+        self.sent = len(self.beats)
+        if code != OP_CORE_RESET:
+            self.error_bits = 0
+        if code != OP_APB_RESET:
+            self.new_segment()
+
+    def core_reset_flush(self):
+        self.drain()
+        self.op(OP_CORE_RESET_FLUSH)
+        self.new_segment()
+        self.engine.request_flush()
+
+    def apb_reset_flush(self):
+        self.drain()
+        self.op(OP_APB_RESET_FLUSH)
+        self.error_bits = 0
+        self.engine.request_flush()
+
+    def write(self, folder):
+        self.op(OP_END, len(self.beats), len(self.events))
+        header = "// generated by %s\n" % COMMAND
+        self.plan.insert(0, (OP_HEADER, len(self.beats), len(self.events)))
+        stem = os.path.join(folder, self.name)
+        with open(stem + ".beats.hex", "w") as out:
+            out.write(header)
+            for raw, keep, ctrl in self.beats:
+                out.write("%08x%08x%s\n" % (ctrl, keep, raw[::-1].hex()))
+            out.write("f" * 80 + "\n")
+        with open(stem + ".events.hex", "w") as out:
+            out.write(header)
+            for event, beat, segment in self.events:
+                out.write("0000%04x%08x%016x\n" % (segment, beat, event))
+            out.write("f" * 32 + "\n")
+        with open(stem + ".plan.hex", "w") as out:
+            out.write(header)
+            for code, a, b in self.plan:
+                out.write("%02x%06x%08x\n" % (code, a, b))
+
+
+# documents
+
+def records(grammar, rng, count, budget=400):
+    return [grammar.generate("document", rng, budget) for _ in range(count)]
+
+
+def nested(name, depth):
+    return b"<%s>" % name * depth + b"</%s>" % name * depth
+
+
+def prefixes_document(count, body=b""):
+    declarations = b"".join(b" xmlns:p%d='urn:karnali:ns%d'" % (i, i) for i in range(count))
+    return b"<r%s>%s</r>" % (declarations, body)
+
+
+def shadow_document(count):
+    """A tag rebinding count prefixes, names in each right after it, then another
+    rebinding tag right after the end tag restores them."""
+    outer = b"".join(b" xmlns:s%d='urn:outer:%d'" % (i, i) for i in range(16))
+    inner = b"".join(b" xmlns:s%d='urn:inner:%d'" % (i, i) for i in range(count))
+    again = b"".join(b" xmlns:s%d='urn:again:%d'" % (i, i) for i in range(count))
+    names = b"".join(b"<s%d:n s%d:a='%d'/>" % (i, i, i) for i in range(count))
+    return (b"<r%s><k%s>%s</k><k%s>%s</k>%s</r>" %
+            (outer, inner, names, again, names, names))
+
+
+def attributes_document(count):
+    attributes = b"".join(b" a%d='%d'" % (i, i) for i in range(count))
+    return b"<r><t%s><u/></t><t%s/><v/></r>" % (attributes, attributes)
+
+
+def new_names_document(rng):
+    """Runs of new names back to back, several of them in one set of the table."""
+    group = same_set_names(4, b"n")
+    other = same_set_names(3, b"m")
+    names = group + other + [b"q%d" % i for i in range(6)]
+    body = b"".join(b"<%s></%s>" % (name, name) for name in names)
+    dense = b"".join(b"<%s/>" % name for name in same_set_names(4, b"d"))
+    return b"<root>%s%s</root>" % (body, dense)
+
+
+def chardata_document(beats):
+    text = bytearray()
+    words = b"the quick brown fox jumps over a lazy dog while engines stream bytes ".split()
+    rng = random.Random(7)
+    while len(text) < beats * km.WINDOW:
+        text += rng.choice(words) + b" "
+    # window 0 holds the open tag and the start of the text; the rest is pure text
+    return b"<t>" + bytes(text[:beats * km.WINDOW - 3]) + b"</t>\n"
+
+
+# runs
+
+def build_workload(folder):
+    grammar = Grammar(os.path.join(CASES, "records.grammar"))
+    rng = random.Random(11)
+    v = Vectors("workload", seed=11)
+    v.config(0x5A)
+    v.idle(40)
+
+    # records and namespaces
+    v.document(case("workload", "catalog.xml"), latency=True)
+    v.document(case("workload", "soap_order.xml"), latency=True)
+    for data in records(grammar, rng, 30, budget=900):
+        v.document(data, latency=True)
+    v.document(case("workload", "feed.xml"), latency=True)
+
+    # character data, measured
+    v.drain(40)
+    first, end = v.document(chardata_document(64), latency=True)
+    v.drain(40)
+    v.op(OP_FIGURE_CHARDATA, first + 1, end - 2)
+
+    # known names, measured on the second pass
+    known = case("workload", "records.xml")
+    v.document(known, latency=True)
+    v.drain(40)
+    first, end = v.document(known, latency=True)
+    v.drain(40)
+    v.op(OP_FIGURE_NAMES, first, end - 1)
+
+    for data in records(grammar, rng, 30, budget=900):
+        v.document(data, latency=True)
+    v.document(case("workload", "schema_instance.xml"), latency=True)
+    v.counters()
+    v.write(folder)
+
+
+def build_directed(folder):
+    rng = random.Random(21)
+    v = Vectors("directed", seed=21)
+
+    # new names, first after reset and again after a flush
+    names = new_names_document(rng)
+    v.document(names, latency=True)
+    v.drain()
+    v.flush()
+    v.flush_wait()
+    v.document(names, latency=True)
+    v.document(names, latency=True)
+
+    # shadowed prefixes
+    for count in (1, 4, 16):
+        v.document(shadow_document(count), latency=True)
+
+    # attributes followed at once by a tag
+    for count in (1, 3, 16):
+        v.document(attributes_document(count), latency=True)
+
+    # hand-written cases
+    for _, data in cases("directed"):
+        v.document(data)
+
+    # multi-name windows with the source idle after them
+    busy = b"<w a='1' b='2' c='3' d='4'/><x y='1' z='2'/><v/><u/><t s='1'/><q/><p/>"
+    for stop in (1, 2):
+        first = len(v.beats)
+        v.document(b"<r>" + busy + busy + b"<e f='1'/>" * 4 + b"</r>", latency=True,
+                   pauses={stop: lambda vectors, last: vectors.op(OP_IDLE, 0, 24)})
+        v.idle(24)
+    v.counters()
+    v.error_check()
+    v.write(folder)
+
+
+def build_errors(folder):
+    v = Vectors("errors", seed=31)
+    for _, data in cases("errors"):
+        v.document(data)
+
+    # depth, attribute buffer, bindings and scope log
+    v.document(b"<doc>" + nested(b"d", 257) + b"</doc>")
+    v.document(b"<r>" + nested(b"d", 255) + b"</r>")
+    attributes = b"".join(b" a%d='%d'" % (i, i) for i in range(17))
+    v.document(b"<r><e%s/></r>" % attributes)
+    v.document(prefixes_document(33, b"<p32:x/>"))
+    rebind = b"".join(b"<e xmlns:p='urn:%d'>" % i for i in range(66)) + b"</e>" * 66
+    v.document(b"<r>" + rebind + b"</r>")
+
+    # a full set in the table, and long names
+    crowd = same_set_names(5, b"f")
+    v.document(b"<r>" + b"".join(b"<%s/>" % name for name in crowd) + b"</r>")
+    v.document(b"<r><%s/><a %s='1'/><%s:x/></r>" % (b"L" * 33, b"A" * 40, b"P" * 33))
+    v.drain()
+    v.error_check(clear=False)
+
+    # protocol errors: a bad beat inside a document, and bad tlast beats
+    full = (1 << 32) - 1
+    v.beat(b"<r><item>0123456789abcdef</item>", full, False)
+    v.beat(b"<item>dropped with its beat</it", 0x0000FFFF, False)
+    v.beat(b"<item>kept</item>".ljust(32), full, False)
+    v.beat(b"</r>", 0xF, True)
+    v.beat(b"<r/>", 0, False)
+    v.beat(b"", 0, True)
+    v.beat(b"<r>0123</r>", 0x0F0F, True)
+    v.beat(b"<r>".ljust(32), full, False)
+    v.beat(b"</r>", 0x50, True)
+    v.beat(b"<r></r>".ljust(32), full, False)
+    v.beat(b"<x/>".ljust(32), (1 << 31) - 1, False)
+    v.beat(b"", 0, True)
+    v.document(b"<r>after</r>")
+    v.error_check()
+    v.counters()
+    v.write(folder)
+
+
+def build_flush(folder):
+    grammar = Grammar(os.path.join(CASES, "records.grammar"))
+    rng = random.Random(41)
+    v = Vectors("flush", seed=41)
+    same = case("workload", "records.xml")
+
+    # first cycle after each reset
+    v.core_reset_flush()
+    v.document(same)
+    v.document(same)
+    v.apb_reset_flush()
+    v.document(same)
+    v.flush_wait()
+
+    # mid-document, between documents, merged
+    for where in ("mid", "between", "mid_merged", "between_merged", "mid", "between"):
+        items = records(grammar, rng, 2, budget=500) + [same, same]
+        merge = 2 if where.endswith("merged") else 1
+        for position, data in enumerate(items):
+            beats = len(km.document_beats(data))
+            if where.startswith("mid") and position == 2 and beats > 1:
+                stop = rng.randint(1, beats - 1)
+                v.document(data, pauses={stop: lambda vectors, last, m=merge:
+                                         vectors.flush(last, m)})
+                continue
+            v.document(data)
+            if where.startswith("between") and position == 2:
+                v.send(wait=True)
+                v.flush(merge=merge)
+        v.flush_wait()
+    v.counters()
+    v.write(folder)
+
+
+def reset_traffic(grammar, rng, count):
+    return records(grammar, rng, count, budget=500)
+
+
+def build_reset(folder, name, code):
+    grammar = Grammar(os.path.join(CASES, "records.grammar"))
+    rng = random.Random({"reset_core": 51, "reset_apb": 52, "reset_both": 53}[name])
+    v = Vectors(name, seed=rng.randint(0, 1 << 30))
+    v.config(0x3C)
+    v.documents_of(reset_traffic(grammar, rng, 2))
+    v.counters()
+    places = [AT_TRAFFIC, AT_CONFIG, AT_TRAFFIC, AT_IDLE]
+    if code == OP_BOTH_RESET:
+        places += [AT_FLUSH, AT_TRAFFIC]
+    for where in places:
+        v.reset_during(code, reset_traffic(grammar, rng, 4), where, rng.randint(1, 255))
+        v.documents_of(reset_traffic(grammar, rng, 2))
+        v.document(case("errors", "mismatch.xml"))
+        v.counters()
+        v.error_check()
+    v.write(folder)
+
+
+def build_apb(folder):
+    grammar = Grammar(os.path.join(CASES, "records.grammar"))
+    rng = random.Random(61)
+    v = Vectors("apb", seed=61)
+    v.documents_of(records(grammar, rng, 3))
+    v.counters()
+    v.document(case("errors", "mismatch.xml"))
+    v.document(case("errors", "unbound.xml"))
+    v.drain()
+    v.op(OP_REGISTERS, 0, v.error_bits)
+    v.error_bits = 0
+    v.engine.request_flush()
+
+    # crossings under traffic
+    v.config(0x11, twice=True)
+    v.documents_of(records(grammar, rng, 4))
+    v.config(0x99)
+    v.idle(200)
+    v.documents_of(records(grammar, rng, 3))
+    v.document(case("errors", "duplicate_attribute.xml"))
+    v.counters()
+    v.error_check()
+    v.write(folder)
+
+
+def build_random(folder, name, seed, backpressure):
+    grammar = Grammar(os.path.join(CASES, "random.grammar"))
+    rng = random.Random(seed * 1000 + (7 if backpressure else 3))
+    v = Vectors("%s_%d" % (name, seed), seed=seed)
+    if backpressure:
+        v.sink_mode(SINK_BURSTS, 50)
+        v.source_mode(30, 6)
+    else:
+        v.sink_mode(SINK_RANDOM, 15)
+        v.source_mode(10, 4)
+    for index in range(40 if backpressure else 60):
+        data = grammar.generate("document", rng, rng.choice([120, 300, 800]))
+        roll = rng.random()
+        beats = len(km.document_beats(data))
+        if not backpressure and roll < 0.08 and beats > 1:
+            stop = rng.randint(1, beats - 1)
+            v.document(data, pauses={stop: lambda vectors, last: vectors.flush(last)})
+            continue
+        v.document(data)
+        if not backpressure and roll > 0.94:
+            v.config(rng.randint(0, 255))
+        elif not backpressure and roll > 0.9:
+            v.send(wait=True)
+            v.flush()
+    v.flush_wait()
+    v.counters()
+    v.error_check()
+    v.write(folder)
+
+
+# replay of written files
+
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
+
+
+def check(folder, name):
+    """Runs the model again over the beats as written, with the plan's flushes and
+    resets, and compares its events with the events file."""
+    plan = read_hex(os.path.join(folder, name + ".plan.hex"))
+    beats = read_hex(os.path.join(folder, name + ".beats.hex"))
+    events = read_hex(os.path.join(folder, name + ".events.hex"))
+    beat_total, event_total = (plan[0] >> 32) & 0xFFFFFF, plan[0] & 0xFFFFFFFF
+    assert len(beats) == beat_total + 1 and len(events) == event_total + 1, name
+    flushes = {}
+    limit = 0
+    for word in plan:
+        code, b = word >> 56, word & 0xFFFFFFFF
+        if code == OP_SEND:
+            limit = b
+        elif code in (OP_FLUSH, OP_REGISTERS, OP_CORE_RESET_FLUSH, OP_APB_RESET_FLUSH):
+            flushes[limit] = flushes.get(limit, 0) + 1
+    engine = None
+    segment = None
+    replayed = []
+    for index, word in enumerate(beats[:-1]):
+        ctrl, keep, data = word >> 288, (word >> 256) & 0xFFFFFFFF, word & ((1 << 256) - 1)
+        if ctrl >> 16 != segment:
+            segment = ctrl >> 16
+            engine = km.Engine()
+        for _ in range(flushes.get(index, 0)):
+            engine.request_flush()
+        raw = data.to_bytes(32, "little")
+        for event in engine.beat(raw, keep, bool(ctrl & CTRL_LAST)):
+            replayed.append((segment << 96) | (index << 64) | event)
+    written = events[:-1]
+    for n, (want, got) in enumerate(zip(written, replayed)):
+        if want != got:
+            raise SystemExit("%s: event %d differs on replay: %032x, %032x" % (name, n, want, got))
+    if len(written) != len(replayed):
+        raise SystemExit("%s: %d events written, %d on replay" % (name, len(written), len(replayed)))
+    return len(written)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(ROOT, "tb", "vectors"))
+    parser.add_argument("--check", action="store_true",
+                        help="replay the files in --out through the model instead of writing them")
+    arguments = parser.parse_args()
+    if arguments.check:
+        for name in sorted(n[:-len(".plan.hex")] for n in os.listdir(arguments.out)
+                           if n.endswith(".plan.hex")):
+            print("%-16s %6d events agree" % (name, check(arguments.out, name)))
+        return
+    os.makedirs(arguments.out, exist_ok=True)
+    build_workload(arguments.out)
+    build_directed(arguments.out)
+    build_errors(arguments.out)
+    build_flush(arguments.out)
+    build_reset(arguments.out, "reset_core", OP_CORE_RESET)
+    build_reset(arguments.out, "reset_apb", OP_APB_RESET)
+    build_reset(arguments.out, "reset_both", OP_BOTH_RESET)
+    build_apb(arguments.out)
+    for seed in (1, 2):
+        build_random(arguments.out, "backpressure", seed, True)
+        build_random(arguments.out, "random", seed, False)
+
+
+if __name__ == "__main__":
+    main()
