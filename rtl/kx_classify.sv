@@ -1,0 +1,610 @@
+// Byte classifier: the tokenizer's per-byte state machine at 32 bytes a cycle.
+// We factor the 16 states into a mode (XL for TEXT, LT and ETAG; A for the four start
+// tag states; the quote, bang, comment, CDATA and PI states as they are), a start tag
+// substate and an end tag bit. The two small parts change on the bytes alone, so only
+// the 11 modes are speculated: stage 1 builds each 8-byte group's map of every part
+// backwards from its last byte, stage 2 chains the maps, and stage 3 applies the state
+// carried from the previous window and reruns each group from its true start.
+module kx_classify
+  import kx_pkg::*;
+(
+  input  logic         front_clk,
+  input  logic         rst_n_sync,
+
+  input  logic         window_valid,
+  input  logic [255:0] window_data,
+  input  logic [5:0]   window_bytes,
+  input  logic         window_last,
+  input  logic         window_legal,
+
+  output logic         class_valid,
+  output logic [255:0] class_data,
+  output logic [5:0]   class_bytes,
+  output logic         class_last,
+  output logic         class_legal,
+  output logic [3:0]   class_prev_state,
+  output logic [127:0] class_states,
+  output logic [31:0]  class_errors,
+  output logic         busy
+);
+
+  localparam int GROUPS = 4;
+  localparam int GROUP_BYTES = WINDOW_BYTES / GROUPS;
+  localparam int BACK_BYTES = 8;
+  localparam int MODES = 11;
+
+  // modes
+  localparam int M_XL    = 0;
+  localparam int M_A     = 1;
+  localparam int M_DQ    = 2;
+  localparam int M_SQ    = 3;
+  localparam int M_BANG  = 4;
+  localparam int M_CMT0  = 5;
+  localparam int M_CMT1  = 6;
+  localparam int M_CMT   = 7;
+  localparam int M_CDATA = 8;
+  localparam int M_PI0   = 9;
+  localparam int M_PI    = 10;
+
+  // start tag substates, in package order from ST_SELEM
+  localparam logic [1:0] A_SELEM  = 2'd0;
+  localparam logic [1:0] A_SATTRS = 2'd1;
+  localparam logic [1:0] A_ANAME  = 2'd2;
+  localparam logic [1:0] A_AEQ    = 2'd3;
+
+  // stored byte categories
+  localparam logic [3:0] CAT_NAME       = 4'd0;
+  localparam logic [3:0] CAT_BANG       = 4'd1;
+  localparam logic [3:0] CAT_QUESTION   = 4'd2;
+  localparam logic [3:0] CAT_CMT_OPEN   = 4'd3;
+  localparam logic [3:0] CAT_GT         = 4'd4;
+  localparam logic [3:0] CAT_GT_CMT     = 4'd5;
+  localparam logic [3:0] CAT_GT_CDATA   = 4'd6;
+  localparam logic [3:0] CAT_GT_PI      = 4'd7;
+  localparam logic [3:0] CAT_CDATA_OPEN = 4'd8;
+  localparam logic [3:0] CAT_COLON      = 4'd9;
+  localparam logic [3:0] CAT_SPACE      = 4'd10;
+  localparam logic [3:0] CAT_SLASH      = 4'd11;
+  localparam logic [3:0] CAT_EQUALS     = 4'd12;
+  localparam logic [3:0] CAT_DQUOTE     = 4'd13;
+  localparam logic [3:0] CAT_SQUOTE     = 4'd14;
+  localparam logic [3:0] CAT_LT         = 4'd15;
+
+  // stored previous byte
+  localparam logic [2:0] AFTER_OTHER = 3'd0;
+  localparam logic [2:0] AFTER_SPACE = 3'd1;
+  localparam logic [2:0] AFTER_SLASH = 3'd2;
+  localparam logic [2:0] AFTER_OPEN  = 3'd3;
+  localparam logic [2:0] AFTER_LT    = 3'd4;
+
+  typedef logic [MODES-1:0][3:0] mode_map_t;
+  typedef logic [3:0][1:0] tag_map_t;
+  typedef logic [1:0] end_map_t;
+
+  typedef struct packed {
+    logic lt;
+    logic gt;
+    logic bang;
+    logic question;
+    logic slash;
+    logic equals;
+    logic dquote;
+    logic squote;
+    logic space;
+    logic colon;
+    logic dash;
+    logic lbracket;
+    logic rbracket;
+    logic upper_c;
+    logic upper_d;
+    logic upper_a;
+    logic upper_t;
+    logic name;
+  } chars_t;
+
+  // A byte in its context. gt covers the three closing forms too, and name covers
+  // every name byte, a colon after a name byte included.
+  typedef struct packed {
+    logic lt;
+    logic gt;
+    logic gt_cmt;
+    logic gt_cdata;
+    logic gt_pi;
+    logic dquote;
+    logic squote;
+    logic equals;
+    logic slash;
+    logic space;
+    logic colon_bad;
+    logic name;
+    logic bang;
+    logic question;
+    logic cmt_open;
+    logic cdata_open;
+    logic after_lt;
+    logic after_slash;
+    logic after_space;
+    logic after_open;
+  } flags_t;
+
+  typedef struct packed {
+    logic [2:0] after;
+    logic [3:0] category;
+  } code_t;
+
+  function automatic chars_t decode_chars(input logic [7:0] b);
+    chars_t c;
+    c.lt       = b == 8'h3C;
+    c.gt       = b == 8'h3E;
+    c.bang     = b == 8'h21;
+    c.question = b == 8'h3F;
+    c.slash    = b == 8'h2F;
+    c.equals   = b == 8'h3D;
+    c.dquote   = b == 8'h22;
+    c.squote   = b == 8'h27;
+    c.space    = b == 8'h20 || b == 8'h09 || b == 8'h0A || b == 8'h0D;
+    c.colon    = b == 8'h3A;
+    c.dash     = b == 8'h2D;
+    c.lbracket = b == 8'h5B;
+    c.rbracket = b == 8'h5D;
+    c.upper_c  = b == 8'h43;
+    c.upper_d  = b == 8'h44;
+    c.upper_a  = b == 8'h41;
+    c.upper_t  = b == 8'h54;
+    c.name     = !(c.lt || c.gt || c.slash || c.equals || c.dquote || c.squote || c.space || c.colon);
+    return c;
+  endfunction
+
+  // The byte classes are exclusive, so each code bit is the OR of the classes that
+  // set it, and a plain name byte sets none.
+  function automatic code_t encode(input flags_t f);
+    code_t code;
+    code.category[3] = f.cdata_open || f.colon_bad || f.space || f.slash || f.equals ||
+                       f.dquote || f.squote || f.lt;
+    code.category[2] = f.gt || f.equals || f.dquote || f.squote || f.lt;
+    code.category[1] = f.question || f.cmt_open || f.gt_cdata || f.gt_pi || f.space ||
+                       f.slash || f.squote || f.lt;
+    code.category[0] = f.bang || f.cmt_open || f.gt_cmt || f.gt_pi || f.colon_bad ||
+                       f.slash || f.dquote || f.lt;
+    code.after[2] = f.after_lt;
+    code.after[1] = f.after_slash;
+    code.after[0] = f.after_open || f.after_space;
+    return code;
+  endfunction
+
+  function automatic flags_t decode(input code_t code);
+    flags_t f;
+    f.lt = code.category == CAT_LT;
+    f.gt_cmt = code.category == CAT_GT_CMT;
+    f.gt_cdata = code.category == CAT_GT_CDATA;
+    f.gt_pi = code.category == CAT_GT_PI;
+    f.gt = code.category[3:2] == 2'b01;
+    f.dquote = code.category == CAT_DQUOTE;
+    f.squote = code.category == CAT_SQUOTE;
+    f.equals = code.category == CAT_EQUALS;
+    f.slash = code.category == CAT_SLASH;
+    f.space = code.category == CAT_SPACE;
+    f.colon_bad = code.category == CAT_COLON;
+    f.bang = code.category == CAT_BANG;
+    f.question = code.category == CAT_QUESTION;
+    f.cmt_open = code.category == CAT_CMT_OPEN;
+    f.cdata_open = code.category == CAT_CDATA_OPEN;
+    f.name = code.category[3:2] == 2'b00 || f.cdata_open;
+    f.after_lt = code.after[2];
+    f.after_slash = code.after[1];
+    f.after_space = code.after == AFTER_SPACE;
+    f.after_open = code.after == AFTER_OPEN;
+    return f;
+  endfunction
+
+  // mode map through one more byte at the front: out[m] = map[next mode of m]
+  function automatic mode_map_t mode_back(input mode_map_t map, input flags_t f);
+    mode_map_t out;
+    logic      enter_bang;
+    logic      enter_pi;
+    logic      enter_tag;
+    logic      stay_xl;
+    logic      leave_tag;
+    logic      stay_tag;
+    logic      stay_bang;
+    enter_bang = f.after_lt && f.bang;
+    enter_pi = f.after_lt && f.question;
+    enter_tag = f.after_lt && f.name && !f.bang && !f.question;
+    stay_xl = !(f.after_lt && f.name);
+    leave_tag = f.gt || f.lt;
+    stay_tag = !(f.gt || f.lt || f.dquote || f.squote);
+    stay_bang = !(f.cmt_open || f.cdata_open || f.gt);
+    out[M_XL] = ({4{enter_bang}} & map[M_BANG]) | ({4{enter_pi}} & map[M_PI0]) |
+                ({4{enter_tag}} & map[M_A]) | ({4{stay_xl}} & map[M_XL]);
+    out[M_A] = ({4{leave_tag}} & map[M_XL]) | ({4{f.dquote}} & map[M_DQ]) |
+               ({4{f.squote}} & map[M_SQ]) | ({4{stay_tag}} & map[M_A]);
+    out[M_DQ] = f.dquote ? map[M_A] : map[M_DQ];
+    out[M_SQ] = f.squote ? map[M_A] : map[M_SQ];
+    out[M_BANG] = ({4{f.cmt_open}} & map[M_CMT0]) | ({4{f.cdata_open}} & map[M_CDATA]) |
+                  ({4{f.gt}} & map[M_XL]) | ({4{stay_bang}} & map[M_BANG]);
+    out[M_CMT0] = map[M_CMT1];
+    out[M_CMT1] = map[M_CMT];
+    out[M_CMT] = f.gt_cmt ? map[M_XL] : map[M_CMT];
+    out[M_CDATA] = f.gt_cdata ? map[M_XL] : map[M_CDATA];
+    out[M_PI0] = map[M_PI];
+    out[M_PI] = f.gt_pi ? map[M_XL] : map[M_PI];
+    return out;
+  endfunction
+
+  // one byte forward, modes one-hot
+  function automatic logic [MODES-1:0] mode_step(input logic [MODES-1:0] m, input flags_t f);
+    logic [MODES-1:0] n;
+    n[M_XL] = (m[M_XL] && !(f.after_lt && f.name)) || (m[M_A] && (f.gt || f.lt)) ||
+              (m[M_BANG] && f.gt) || (m[M_CMT] && f.gt_cmt) || (m[M_CDATA] && f.gt_cdata) ||
+              (m[M_PI] && f.gt_pi);
+    n[M_A] = (m[M_XL] && f.after_lt && f.name && !f.bang && !f.question) ||
+             (m[M_A] && !(f.gt || f.lt || f.dquote || f.squote)) ||
+             (m[M_DQ] && f.dquote) || (m[M_SQ] && f.squote);
+    n[M_DQ] = (m[M_A] && f.dquote) || (m[M_DQ] && !f.dquote);
+    n[M_SQ] = (m[M_A] && f.squote) || (m[M_SQ] && !f.squote);
+    n[M_BANG] = (m[M_XL] && f.after_lt && f.bang) ||
+                (m[M_BANG] && !(f.cmt_open || f.cdata_open || f.gt));
+    n[M_CMT0] = m[M_BANG] && f.cmt_open;
+    n[M_CMT1] = m[M_CMT0];
+    n[M_CMT] = m[M_CMT1] || (m[M_CMT] && !f.gt_cmt);
+    n[M_CDATA] = (m[M_BANG] && f.cdata_open) || (m[M_CDATA] && !f.gt_cdata);
+    n[M_PI0] = m[M_XL] && f.after_lt && f.question;
+    n[M_PI] = m[M_PI0] || (m[M_PI] && !f.gt_pi);
+    return n;
+  endfunction
+
+  // The substate only matters inside a start tag, which is always entered through a
+  // reset (a name byte after '<') or a closing quote, so it may run on every byte.
+  function automatic logic [1:0] tag_step(input logic [1:0] a, input flags_t f);
+    logic reset;
+    reset = f.after_lt && f.name;
+    case (a)
+      A_SELEM: tag_step = (f.name || f.colon_bad) ? A_SELEM : A_SATTRS;
+      A_SATTRS: tag_step = reset ? A_SELEM : f.name ? A_ANAME : A_SATTRS;
+      A_ANAME: tag_step = reset ? A_SELEM : (f.dquote || f.squote || f.slash) ? A_SATTRS :
+                          f.equals ? A_AEQ : A_ANAME;
+      default: tag_step = reset ? A_SELEM : f.space ? A_AEQ : A_SATTRS;
+    endcase
+  endfunction
+
+  // tag_step seen from its result, with exclusive selects
+  function automatic tag_map_t tag_back(input tag_map_t map, input flags_t f);
+    tag_map_t out;
+    logic     reset;
+    logic     to_sattrs;
+    reset = f.after_lt && f.name;
+    to_sattrs = f.dquote || f.squote || f.slash;
+    out[A_SELEM] = (f.name || f.colon_bad) ? map[A_SELEM] : map[A_SATTRS];
+    out[A_SATTRS] = ({2{reset}} & map[A_SELEM]) | ({2{f.name && !reset}} & map[A_ANAME]) |
+                    ({2{!f.name}} & map[A_SATTRS]);
+    out[A_ANAME] = ({2{reset}} & map[A_SELEM]) | ({2{to_sattrs}} & map[A_SATTRS]) |
+                   ({2{f.equals}} & map[A_AEQ]) |
+                   ({2{!(reset || to_sattrs || f.equals)}} & map[A_ANAME]);
+    out[A_AEQ] = ({2{reset}} & map[A_SELEM]) | ({2{f.space}} & map[A_AEQ]) |
+                 ({2{!(reset || f.space)}} & map[A_SATTRS]);
+    return out;
+  endfunction
+
+  // The end tag bit is set by "</" and cleared by any other byte after '<' or by '>';
+  // it tells ETAG from TEXT while the mode is XL.
+  function automatic logic end_step(input logic x, input flags_t f);
+    return (f.after_lt || f.gt) ? f.after_lt && f.slash : x;
+  endfunction
+
+  function automatic logic [3:0] pick_mode(input mode_map_t map, input logic [MODES-1:0] mode);
+    logic [3:0] state;
+    state = '0;
+    for (int m = 0; m < MODES; m++) begin
+      state = state | ({4{mode[m]}} & map[m]);
+    end
+    return state;
+  endfunction
+
+  function automatic logic [MODES-1:0] one_hot(input logic [3:0] mode);
+    logic [MODES-1:0] m;
+    for (int i = 0; i < MODES; i++) begin
+      m[i] = mode == 4'(i);
+    end
+    return m;
+  endfunction
+
+  // package state after a byte; lt is that byte
+  function automatic logic [3:0] full_state(input logic [MODES-1:0] m, input logic [1:0] a,
+                                            input logic x, input logic lt);
+    logic [3:0] state;
+    state = ({4{m[M_XL] && lt}} & ST_LT) |
+            ({4{m[M_XL] && !lt && x}} & ST_ETAG) |
+            ({4{m[M_A]}} & (ST_SELEM + 4'(a))) |
+            ({4{m[M_DQ]}} & ST_DQ) |
+            ({4{m[M_SQ]}} & ST_SQ) |
+            ({4{m[M_BANG]}} & ST_BANG) |
+            ({4{m[M_CMT0]}} & ST_CMT0) |
+            ({4{m[M_CMT1]}} & ST_CMT1) |
+            ({4{m[M_CMT]}} & ST_CMT) |
+            ({4{m[M_CDATA]}} & ST_CDATA) |
+            ({4{m[M_PI0]}} & ST_PI0) |
+            ({4{m[M_PI]}} & ST_PI);
+    return state;
+  endfunction
+
+  // syntax flag of a byte from the state before it
+  function automatic logic syntax_error(input logic [MODES-1:0] m, input logic [1:0] a,
+                                        input logic x, input flags_t f);
+    logic in_lt;
+    logic in_etag;
+    logic in_elem;
+    logic in_aname;
+    logic in_aeq;
+    logic in_quote;
+    in_lt = m[M_XL] && f.after_lt;
+    in_etag = m[M_XL] && !f.after_lt && x;
+    in_elem = m[M_A] && (a == A_SELEM || a == A_SATTRS);
+    in_aname = m[M_A] && a == A_ANAME;
+    in_aeq = m[M_A] && a == A_AEQ;
+    in_quote = m[M_DQ] || m[M_SQ];
+    return (in_lt && !(f.name || f.slash)) ||
+           (in_elem && (f.lt || f.dquote || f.squote || f.equals || f.colon_bad ||
+                        ((f.slash || f.space || f.name) && f.after_slash))) ||
+           (in_aname && (f.dquote || f.squote || f.gt || f.slash || f.lt || f.colon_bad ||
+                         (f.name && f.after_space))) ||
+           (in_aeq && !(f.space || f.dquote || f.squote)) ||
+           (in_quote && f.lt) ||
+           (in_etag && (f.lt || f.colon_bad || (f.name && f.after_space) ||
+                        (!f.name && f.after_open)));
+  endfunction
+
+  // stage 1: characters, with the look-back of the previous window in front
+  chars_t chars [BACK_BYTES + WINDOW_BYTES];
+  chars_t back [BACK_BYTES];
+
+  always_comb begin
+    for (int k = 0; k < BACK_BYTES; k++) begin
+      chars[k] = back[k];
+    end
+    for (int i = 0; i < WINDOW_BYTES; i++) begin
+      chars[BACK_BYTES + i] = decode_chars(window_data[8*i +: 8]);
+    end
+  end
+
+  // Windows before a document's last one carry 0 or 32 bytes, so the look-back only
+  // ever takes the top of a full window. Cleared, it reads as no byte at all.
+  always_ff @(posedge front_clk) begin
+    for (int k = 0; k < BACK_BYTES; k++) begin
+      if (!rst_n_sync || (window_valid && window_last)) begin
+        back[k] <= '0;
+      end else if (window_valid && window_bytes[5]) begin
+        back[k] <= chars[WINDOW_BYTES + k];
+      end
+    end
+  end
+
+  // stage 1: byte flags
+  flags_t flags [WINDOW_BYTES];
+  code_t  codes [WINDOW_BYTES];
+
+  always_comb begin
+    for (int i = 0; i < WINDOW_BYTES; i++) begin
+      int     k;
+      chars_t c;
+      chars_t p1;
+      chars_t p2;
+      chars_t p3;
+      k = BACK_BYTES + i;
+      c = chars[k];
+      p1 = chars[k - 1];
+      p2 = chars[k - 2];
+      p3 = chars[k - 3];
+      flags[i].lt = c.lt;
+      flags[i].gt = c.gt;
+      flags[i].gt_cmt = c.gt && p1.dash && p2.dash;
+      flags[i].gt_cdata = c.gt && p1.rbracket && p2.rbracket;
+      flags[i].gt_pi = c.gt && p1.question;
+      flags[i].dquote = c.dquote;
+      flags[i].squote = c.squote;
+      flags[i].equals = c.equals;
+      flags[i].slash = c.slash;
+      flags[i].space = c.space;
+      flags[i].colon_bad = c.colon && !p1.name;
+      flags[i].name = c.name || (c.colon && p1.name);
+      flags[i].bang = c.bang;
+      flags[i].question = c.question;
+      flags[i].cmt_open = c.dash && p1.dash && p2.bang && p3.lt;
+      flags[i].cdata_open = c.lbracket && chars[k - 8].lt && chars[k - 7].bang &&
+                            chars[k - 6].lbracket && chars[k - 5].upper_c &&
+                            chars[k - 4].upper_d && chars[k - 3].upper_a &&
+                            chars[k - 2].upper_t && p1.upper_a;
+      flags[i].after_lt = p1.lt;
+      flags[i].after_slash = p1.slash;
+      flags[i].after_space = p1.space;
+      flags[i].after_open = p1.slash && p2.lt;
+      codes[i] = encode(flags[i]);
+    end
+  end
+
+  // stage 1: group maps, built from each group's last byte back to its first
+  mode_map_t mode_maps [GROUPS];
+  tag_map_t  tag_maps [GROUPS];
+  end_map_t  end_maps [GROUPS];
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      mode_map_t mode_map;
+      tag_map_t  tag_map;
+      end_map_t  end_map;
+      for (int m = 0; m < MODES; m++) begin
+        mode_map[m] = 4'(m);
+      end
+      for (int a = 0; a < 4; a++) begin
+        tag_map[a] = 2'(a);
+      end
+      end_map = 2'b10;
+      for (int i = GROUP_BYTES - 1; i >= 0; i--) begin
+        flags_t f;
+        f = flags[GROUP_BYTES * g + i];
+        mode_map = mode_back(mode_map, f);
+        tag_map = tag_back(tag_map, f);
+        end_map = {end_map[end_step(1'b1, f)], end_map[end_step(1'b0, f)]};
+      end
+      mode_maps[g] = mode_map;
+      tag_maps[g] = tag_map;
+      end_maps[g] = end_map;
+    end
+  end
+
+  // S2
+  logic         s2_valid;
+  logic [255:0] s2_data;
+  logic [5:0]   s2_bytes;
+  logic         s2_last;
+  logic         s2_legal;
+  code_t        s2_codes [WINDOW_BYTES];
+  mode_map_t    s2_mode_maps [GROUPS];
+  tag_map_t     s2_tag_maps [GROUPS];
+  end_map_t     s2_end_maps [GROUPS];
+
+  always_ff @(posedge front_clk) begin
+    if (!rst_n_sync) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= window_valid;
+    end
+  end
+
+  always_ff @(posedge front_clk) begin
+    s2_data <= window_data;
+    s2_bytes <= window_bytes;
+    s2_last <= window_last;
+    s2_legal <= window_legal;
+    s2_codes <= codes;
+    s2_mode_maps <= mode_maps;
+    s2_tag_maps <= tag_maps;
+    s2_end_maps <= end_maps;
+  end
+
+  // Stage 2: the carried state, run through the four group maps. This chain is the
+  // one-cycle recurrence between windows; it also gives each group's start.
+  logic [MODES-1:0] carry_mode;
+  logic [1:0]       carry_tag;
+  logic             carry_end;
+  logic [MODES-1:0] mode_starts [GROUPS + 1];
+  logic [1:0]       tag_starts [GROUPS + 1];
+  logic             end_starts [GROUPS + 1];
+
+  always_comb begin
+    mode_starts[0] = carry_mode;
+    tag_starts[0] = carry_tag;
+    end_starts[0] = carry_end;
+    for (int g = 0; g < GROUPS; g++) begin
+      mode_starts[g + 1] = one_hot(pick_mode(s2_mode_maps[g], mode_starts[g]));
+      tag_starts[g + 1] = s2_tag_maps[g][tag_starts[g]];
+      end_starts[g + 1] = s2_end_maps[g][end_starts[g]];
+    end
+  end
+
+  always_ff @(posedge front_clk) begin
+    if (!rst_n_sync || (s2_valid && s2_last)) begin
+      carry_mode <= MODES'(1) << M_XL;
+      carry_tag <= A_SELEM;
+      carry_end <= 1'b0;
+    end else if (s2_valid && s2_bytes[5]) begin
+      carry_mode <= mode_starts[GROUPS];
+      carry_tag <= tag_starts[GROUPS];
+      carry_end <= end_starts[GROUPS];
+    end
+  end
+
+  // S3
+  logic             s3_valid;
+  logic [255:0]     s3_data;
+  logic [5:0]       s3_bytes;
+  logic             s3_last;
+  logic             s3_legal;
+  code_t            s3_codes [WINDOW_BYTES];
+  logic [MODES-1:0] s3_mode_starts [GROUPS];
+  logic [1:0]       s3_tag_starts [GROUPS];
+  logic             s3_end_starts [GROUPS];
+  flags_t           s3_first_flags [GROUPS];
+
+  always_ff @(posedge front_clk) begin
+    if (!rst_n_sync) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge front_clk) begin
+    s3_data <= s2_data;
+    s3_bytes <= s2_bytes;
+    s3_last <= s2_last;
+    s3_legal <= s2_legal;
+    s3_codes <= s2_codes;
+    for (int g = 0; g < GROUPS; g++) begin
+      s3_mode_starts[g] <= mode_starts[g];
+      s3_tag_starts[g] <= tag_starts[g];
+      s3_end_starts[g] <= end_starts[g];
+      s3_first_flags[g] <= decode(s2_codes[GROUP_BYTES * g]);
+    end
+  end
+
+  // Stage 3: rerun each group from its start. The first byte of each group comes
+  // decoded from stage 2, which keeps the decoder off the longest path.
+  flags_t       s3_flags [WINDOW_BYTES];
+  logic [3:0]   prev_state;
+  logic [127:0] states;
+  logic [31:0]  errors;
+
+  always_comb begin
+    for (int i = 0; i < WINDOW_BYTES; i++) begin
+      s3_flags[i] = i % GROUP_BYTES == 0 ? s3_first_flags[i / GROUP_BYTES] : decode(s3_codes[i]);
+    end
+  end
+
+  always_comb begin
+    prev_state = full_state(s3_mode_starts[0], s3_tag_starts[0], s3_end_starts[0],
+                            s3_flags[0].after_lt);
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [MODES-1:0] m;
+      logic [1:0]       a;
+      logic             x;
+      m = s3_mode_starts[g];
+      a = s3_tag_starts[g];
+      x = s3_end_starts[g];
+      for (int i = 0; i < GROUP_BYTES; i++) begin
+        int     n;
+        flags_t f;
+        logic   in_document;
+        n = GROUP_BYTES * g + i;
+        f = s3_flags[n];
+        in_document = 6'(n) < s3_bytes;
+        errors[n] = in_document && syntax_error(m, a, x, f);
+        m = mode_step(m, f);
+        a = tag_step(a, f);
+        x = end_step(x, f);
+        states[4*n +: 4] = {4{in_document}} & full_state(m, a, x, f.lt);
+      end
+    end
+  end
+
+  // S4
+  always_ff @(posedge front_clk) begin
+    if (!rst_n_sync) begin
+      class_valid <= 1'b0;
+    end else begin
+      class_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge front_clk) begin
+    class_data <= s3_data;
+    class_bytes <= s3_bytes;
+    class_last <= s3_last;
+    class_legal <= s3_legal;
+    class_prev_state <= prev_state;
+    class_states <= states;
+    class_errors <= errors;
+  end
+
+  assign busy = s2_valid || s3_valid || class_valid;
+
+endmodule
