@@ -15,7 +15,7 @@ import karnali_model as km  # noqa: E402
 CASES = os.path.join(ROOT, "tests", "cases")
 COMMAND = "python3 tb/gen_vectors.py"
 
-# plan operations, shared with tb/karnali_tb_pkg.sv
+# plan operations, shared with tb/karnali_tb.sv
 OP_HEADER = 0x01
 OP_SEND = 0x02
 OP_WAIT_SENT = 0x03
@@ -329,11 +329,19 @@ class Vectors:
         self.restart_counters()
 
     def reset_during(self, code, items, where=AT_TRAFFIC, value=0):
-        """Documents that a reset lands in; after a core reset the model starts afresh."""
+        """Documents that a reset lands in; after a core reset the model starts afresh.
+        At AT_FLUSH the source stops at a beat of the second document, a flush is
+        requested there, and the reset follows; value is then that beat."""
         self.send(wait=True)
         first = len(self.beats)
-        for data in items:
-            self.document(data)
+        for position, data in enumerate(items):
+            beats = km.document_beats(data)
+            stop = self.rng.randint(1, len(beats) - 1) if len(beats) > 1 else 0
+            for offset, (chunk, keep, last) in enumerate(beats):
+                if where == AT_FLUSH and position == 1 and offset == stop:
+                    value = len(self.beats)
+                    self.engine.request_flush()
+                self.beat(chunk, keep, last)
         self.op(code, where, first)
         self.op(OP_DATA, 0, len(self.beats))
         self.op(OP_DATA, 0, value)
@@ -587,9 +595,9 @@ def build_reset(folder, name, code):
     v.config(0x3C)
     v.documents_of(reset_traffic(grammar, rng, 2))
     v.counters()
-    places = [AT_TRAFFIC, AT_CONFIG, AT_TRAFFIC, AT_IDLE]
+    places = [AT_TRAFFIC, AT_CONFIG, AT_TRAFFIC, AT_IDLE, AT_FLUSH]
     if code == OP_BOTH_RESET:
-        places += [AT_FLUSH, AT_TRAFFIC]
+        places += [AT_TRAFFIC]
     for where in places:
         v.reset_during(code, reset_traffic(grammar, rng, 4), where, rng.randint(1, 255))
         v.documents_of(reset_traffic(grammar, rng, 2))

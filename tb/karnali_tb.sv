@@ -1,6 +1,120 @@
 // Top-level bench of the Karnali-XP engine
 `timescale 1ns/1ps
 
+// constants shared with tb/gen_vectors.py
+package karnali_tb_pkg;
+
+  // plan operations
+  localparam logic [7:0] OP_HEADER           = 8'h01;
+  localparam logic [7:0] OP_SEND             = 8'h02;
+  localparam logic [7:0] OP_WAIT_SENT        = 8'h03;
+  localparam logic [7:0] OP_DRAIN            = 8'h04;
+  localparam logic [7:0] OP_IDLE             = 8'h05;
+  localparam logic [7:0] OP_SOURCE_MODE      = 8'h06;
+  localparam logic [7:0] OP_SINK_MODE        = 8'h07;
+  localparam logic [7:0] OP_CONFIG           = 8'h08;
+  localparam logic [7:0] OP_FLUSH            = 8'h09;
+  localparam logic [7:0] OP_FLUSH_WAIT       = 8'h0A;
+  localparam logic [7:0] OP_CORE_RESET       = 8'h0B;
+  localparam logic [7:0] OP_APB_RESET        = 8'h0C;
+  localparam logic [7:0] OP_BOTH_RESET       = 8'h0D;
+  localparam logic [7:0] OP_COUNTERS         = 8'h0E;
+  localparam logic [7:0] OP_DATA             = 8'h0F;
+  localparam logic [7:0] OP_ERROR_CHECK      = 8'h10;
+  localparam logic [7:0] OP_REGISTERS        = 8'h11;
+  localparam logic [7:0] OP_FIGURE_CHARDATA  = 8'h12;
+  localparam logic [7:0] OP_FIGURE_NAMES     = 8'h13;
+  localparam logic [7:0] OP_CORE_RESET_FLUSH = 8'h14;
+  localparam logic [7:0] OP_APB_RESET_FLUSH  = 8'h15;
+  localparam logic [7:0] OP_END              = 8'hFF;
+
+  // where a reset lands
+  localparam int AT_TRAFFIC = 0;
+  localparam int AT_CONFIG  = 1;
+  localparam int AT_IDLE    = 2;
+  localparam int AT_FLUSH   = 3;
+
+  // m_axis_tready patterns
+  localparam int SINK_READY  = 0;
+  localparam int SINK_RANDOM = 1;
+  localparam int SINK_BURSTS = 2;
+
+  // beat control word
+  localparam int CTRL_LAST    = 0;
+  localparam int CTRL_LATENCY = 1;
+
+  localparam logic [31:0] NO_BEAT = 32'hFFFF_FFFF;
+
+  // registers
+  localparam logic [11:0] REG_ID         = 12'h000;
+  localparam logic [11:0] REG_CONFIG     = 12'h004;
+  localparam logic [11:0] REG_COMMAND    = 12'h008;
+  localparam logic [11:0] REG_STATUS     = 12'h00C;
+  localparam logic [11:0] REG_ERROR      = 12'h010;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h014;
+  localparam logic [11:0] REG_DOCUMENTS  = 12'h018;
+  localparam logic [11:0] REG_EVENTS     = 12'h01C;
+  localparam logic [11:0] REG_LOOKUPS    = 12'h020;
+  localparam logic [11:0] REG_INSERTS    = 12'h024;
+
+  localparam logic [31:0] ID_VALUE = 32'h4B58_0100;
+
+  localparam int STATUS_FLUSH_PENDING = 0;
+  localparam int STATUS_SWEEP_BUSY    = 1;
+  localparam int STATUS_LINK_UP       = 2;
+
+  // events
+  localparam logic [3:0] EV_START   = 4'd1;
+  localparam logic [3:0] EV_END     = 4'd2;
+  localparam logic [3:0] EV_ATTR    = 4'd3;
+  localparam logic [3:0] EV_NSDECL  = 4'd4;
+  localparam logic [3:0] EV_TEXT    = 4'd5;
+  localparam logic [3:0] EV_DOC_END = 4'd6;
+  localparam logic [3:0] EV_ERROR   = 4'd7;
+
+  localparam logic [63:0] ENGINE_ID_FIELD = 64'h0FF0_0000_0000_0000;
+
+  function automatic string describe(logic [63:0] event_word);
+    string kind;
+    case (event_word[63:60])
+      EV_START:   kind = "START";
+      EV_END:     kind = "END";
+      EV_ATTR:    kind = "ATTR";
+      EV_NSDECL:  kind = "NSDECL";
+      EV_TEXT:    kind = "TEXT";
+      EV_DOC_END: kind = "DOC_END";
+      EV_ERROR:   kind = "ERROR";
+      default:    kind = "?";
+    endcase
+    return $sformatf("%016h %s", event_word, kind);
+  endfunction
+
+  function automatic string register_name(logic [11:0] offset);
+    case (offset)
+      REG_ID:         return "ID";
+      REG_CONFIG:     return "CONFIG";
+      REG_COMMAND:    return "COMMAND";
+      REG_STATUS:     return "STATUS";
+      REG_ERROR:      return "ERROR";
+      REG_IRQ_ENABLE: return "IRQ_ENABLE";
+      REG_DOCUMENTS:  return "DOCUMENTS";
+      REG_EVENTS:     return "EVENTS";
+      REG_LOOKUPS:    return "LOOKUPS";
+      REG_INSERTS:    return "INSERTS";
+      default:        return $sformatf("offset %03h", offset);
+    endcase
+  endfunction
+
+  // xorshift, so runs repeat on any simulator
+  function automatic int unsigned next_random(ref int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+endpackage
+
 module karnali_tb;
   import karnali_tb_pkg::*;
 
@@ -470,11 +584,11 @@ module karnali_tb;
     if (error) begin
       fail($sformatf("APB write of %s answered pslverr", register_name(offset)));
     end
-    if (offset == REG_CONFIG) begin
+    if ({offset[11:2], 2'b00} == REG_CONFIG) begin
       config_shadow = int'(data[7:0]);
       history_add(config_shadow);
     end
-    if (offset == REG_IRQ_ENABLE) begin
+    if ({offset[11:2], 2'b00} == REG_IRQ_ENABLE) begin
       irq_enable_shadow = int'(data[15:0]);
     end
   endtask
@@ -597,12 +711,19 @@ module karnali_tb;
 
   // resets
 
-  task automatic reach_reset_point(input int where, input int first, input int last);
+  task automatic reach_reset_point(input int where, input int first, input int last, input int value);
     int target = first + random_below(last - first);
     int waited = 0;
     source_limit = last;
     if (where == AT_IDLE) begin
       drain(16);
+      return;
+    end
+    if (where == AT_FLUSH) begin
+      source_limit = value;
+      wait_sent();
+      apb_write(REG_COMMAND, 32'h1);
+      pclk_cycles(random_below(3));
       return;
     end
     while (accepted <= target && accepted < last) begin
@@ -633,11 +754,19 @@ module karnali_tb;
       fail("STATUS.SWEEP_BUSY never read 1 during the sweep after a core reset");
     end
     apb_expect(REG_CONFIG, config_now, "after a core reset");
+
+    // the reset's sweep completes a pending flush
+    for (int i = 0; i < 100 && status[STATUS_FLUSH_PENDING]; i++) begin
+      apb_read(REG_STATUS, status);
+    end
+    if (status[STATUS_FLUSH_PENDING]) begin
+      fail("STATUS.FLUSH_PENDING still 1 long after a core reset");
+    end
   endtask
 
   task automatic core_reset(input int where, input int first, input int last, input int value);
     int length = 4 + random_below(6);
-    reach_reset_point(where, first, last);
+    reach_reset_point(where, first, last, value);
     if (where == AT_CONFIG) begin
       apb_write(REG_CONFIG, value);
       pclk_cycles(random_below(3));
@@ -684,7 +813,7 @@ module karnali_tb;
   endtask
 
   task automatic apb_reset(input int where, input int first, input int last, input int value);
-    reach_reset_point(where, first, last);
+    reach_reset_point(where, first, last, value);
     if (where == AT_CONFIG) begin
       apb_write(REG_CONFIG, value);
       pclk_cycles(random_below(3));
@@ -697,14 +826,18 @@ module karnali_tb;
     #(2 * PCLK_HALF_NS * (4 + random_below(4)));
     apb_reset_leave();
     apb_reset_checks();
+
+    // the flush survives the reset and lands inside the document
+    if (where == AT_FLUSH) begin
+      pclk_cycles(16);
+      source_limit = last;
+    end
   endtask
 
   task automatic both_reset(input int where, input int first, input int last, input int value);
-    reach_reset_point(where, first, last);
+    reach_reset_point(where, first, last, value);
     if (where == AT_CONFIG) begin
       apb_write(REG_CONFIG, value);
-    end else if (where == AT_FLUSH) begin
-      apb_write(REG_COMMAND, 32'h1);
     end
     while (apb_busy) begin
       @(posedge pclk);
@@ -849,13 +982,26 @@ module karnali_tb;
       fail("COMMAND write of 0 set FLUSH_PENDING");
     end
 
-    // unmapped offsets
+    apb_expect(REG_COMMAND, 32'h0);
+
+    // byte offsets within a word select the word
+    apb_write(REG_CONFIG | 12'h3, 32'h0000_005C);
+    apb_expect(REG_CONFIG | 12'h1, 32'h0000_005C);
+    apb_expect(REG_ID | 12'h2, ID_VALUE);
+
+    // unmapped offsets read 0, take no write, and answer pslverr
     foreach (unmapped[i]) begin
+      apb_access(1'b1, unmapped[i], 32'hFFFF_FFFF, data, error);
+      if (error !== 1'b1) begin
+        fail($sformatf("write of %s gave pslverr %b", register_name(unmapped[i]), error));
+      end
       apb_access(1'b0, unmapped[i], 32'h0, data, error);
       if (data !== 32'h0 || error !== 1'b1) begin
         fail($sformatf("read of %s gave %08h, pslverr %b", register_name(unmapped[i]), data, error));
       end
     end
+    apb_expect(REG_CONFIG, 32'h0000_005C, "after writes to unmapped offsets");
+    apb_expect(REG_IRQ_ENABLE, 32'h0, "after writes to unmapped offsets");
 
     // a flush between documents, at once
     flush_request(1, NO_BEAT);
@@ -916,8 +1062,11 @@ module karnali_tb;
         OP_CONFIG: begin
           if (a != 0) begin
             apb_write(REG_CONFIG, 32'(random_below(256)));
+            apb_write(REG_CONFIG, b);
+            apb_expect(REG_CONFIG, b & 32'hFF, "right after two writes");
+          end else begin
+            apb_write(REG_CONFIG, b);
           end
-          apb_write(REG_CONFIG, b);
         end
         OP_FLUSH: flush_request(a, b);
         OP_FLUSH_WAIT: flush_wait();

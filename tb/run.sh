@@ -12,7 +12,7 @@ cd "$root" || exit 1
 mkdir -p "$out/logs"
 
 sources="rtl/kx_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/kx_pkg.sv$') $(ls tb/fakeram/*.sv tb/cells/*.sv)
- tb/karnali_tb_pkg.sv tb/karnali_tb.sv"
+ tb/karnali_tb.sv"
 
 # build
 if ! verilator --binary --timing -Wno-fatal -j "$threads" --top-module karnali_tb \
