@@ -48,7 +48,8 @@ module kx_apb_registers (
   localparam int STALL_BITS = 4;
 
   logic [9:0]  word;
-  logic        access;
+  logic        access_done;
+  logic        response_load;
   logic        write_access;
   logic        write_config;
   logic        write_command;
@@ -86,8 +87,9 @@ module kx_apb_registers (
 
   // bus decode
   assign word = apb_paddr[11:2];
-  assign access = apb_psel && apb_penable;
-  assign write_access = access && apb_pwrite;
+  assign access_done = apb_psel && apb_penable && apb_pready;
+  assign response_load = apb_psel && !access_done;
+  assign write_access = access_done && apb_pwrite;
   assign write_config = write_access && (word == OFFSET_CONFIG[11:2]);
   assign write_command = write_access && (word == OFFSET_COMMAND[11:2]);
   assign write_error = write_access && (word == OFFSET_ERROR[11:2]);
@@ -271,9 +273,25 @@ module kx_apb_registers (
     endcase
   end
 
-  // response
-  assign apb_prdata = read_data;
-  assign apb_pready = presetn_sync;
-  assign apb_pslverr = access && !address_valid;
+  // The 5 ns port budgets on both sides leave nothing for a path from pin to
+  // pin, so every response comes from a register. We decode in the setup
+  // phase, and pready rises one cycle after presetn_sync.
+  always_ff @(posedge pclk) begin
+    if (!presetn_sync) begin
+      apb_pready <= 1'b0;
+    end else begin
+      apb_pready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    apb_pslverr <= response_load && !address_valid;
+  end
+
+  always_ff @(posedge pclk) begin
+    if (response_load && !apb_pwrite) begin
+      apb_prdata <= read_data;
+    end
+  end
 
 endmodule

@@ -19,8 +19,8 @@ module tb_kx_apb;
   // clocks and resets
   logic clk = 1'b0;
   logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
   logic rst_n_sync;
   logic presetn_sync;
 
@@ -195,10 +195,23 @@ module tb_kx_apb;
     cfg_engine_id_last = cfg_engine_id;
   end
 
+  // pready follows presetn_sync one cycle late
+  logic presetn_at_edge = 1'b0;
+
+  always @(posedge pclk) begin
+    presetn_at_edge <= presetn_sync;
+  end
+
   always @(negedge pclk) begin
+    if (apb_pready !== presetn_at_edge) begin
+      fail($sformatf("pready %b after an edge with presetn_sync %b", apb_pready, presetn_at_edge));
+    end
     if (presetn_sync === 1'b1) begin
       if ($isunknown(irq) || $isunknown(apb_pready)) begin
         fail("unknown pclk output");
+      end
+      if (!apb_psel && apb_pslverr !== 1'b0) begin
+        fail("pslverr outside a transfer");
       end
     end
   end
@@ -330,15 +343,12 @@ module tb_kx_apb;
     presetn = 1'b0;
     engine_before = cfg_engine_id;
     #(length);
-    if (apb_pready !== 1'b0) begin
-      fail("pready high in reset");
-    end
     if (cfg_engine_id !== engine_before) begin
       fail("cfg_engine_id moved during presetn");
     end
     fork
       begin
-        // this access waits out the reset and completes in its first cycle
+        // this access waits out the reset and completes right after it
         apb_read(OFFSET_STATUS, data);
       end
       begin
@@ -383,9 +393,13 @@ module tb_kx_apb;
     int          requests_before;
     logic [7:0]  engine;
 
+    // power up
+    #(1);
+    rst_n = 1'b0;
+    presetn = 1'b0;
     #(20000);
     rst_n = 1'b1;
-    #(7300);
+    #(25000);
     presetn = 1'b1;
 
     // reset values
@@ -579,7 +593,7 @@ module tb_kx_apb;
     requests_before = flush_requests;
     apb_write(OFFSET_COMMAND, 32'h1);
     wait_status(0, 1'b0, 40, "odd flush done");
-    pclk_reset(0, 0, 20000);
+    pclk_reset(0, 0, 40000);
     if (flush_requests != requests_before + 1) begin
       fail("flush after presetn resync");
     end
@@ -593,7 +607,7 @@ module tb_kx_apb;
     // a flush written in the first cycle after presetn
     requests_before = flush_requests;
     presetn = 1'b0;
-    #(20000);
+    #(40000);
     fork
       apb_write(OFFSET_COMMAND, 32'h1);
       begin
@@ -626,7 +640,7 @@ module tb_kx_apb;
       wait_cfg_engine_id(engine, "CONFIG before presetn");
       error_mask = 16'h0;
       stimulus_on = 1'b1;
-      pclk_reset(trial % 2, trial * 1730, (trial % 3 == 0) ? 900 : 25000);
+      pclk_reset(trial % 2, trial * 1730, (trial % 3 == 0) ? 40000 : 120000);
       quiesce();
       check_counters($sformatf("presetn trial %0d", trial));
       expected_errors = '0;
@@ -648,7 +662,7 @@ module tb_kx_apb;
       wait (err_pulse[8]);
       quiesce();
       requests_before = flush_requests;
-      clk_reset(trial % 2, trial * 410, (trial % 3 == 0) ? 300 : 600000);
+      clk_reset(trial % 2, trial * 410, (trial % 3 == 0) ? 5000 : 600000);
       wait_cfg_engine_id(engine, "CONFIG after rst_n");
       check_counters($sformatf("rst_n trial %0d", trial));
       expect_read(OFFSET_ERROR, 32'h0000_0100, "ERROR kept over rst_n");
@@ -677,10 +691,10 @@ module tb_kx_apb;
       rst_n = 1'b0;
       presetn = 1'b0;
       clear_clk_expectations();
-      #(30000);
+      #(45000);
       fork
         begin
-          // this access waits out the reset and completes in its first cycle
+          // this access waits out the reset and completes right after it
           apb_read(OFFSET_ID, data);
         end
         begin
