@@ -1,0 +1,243 @@
+// Namespace scope: 32 bindings in flops and the log of shadowed bindings.
+// A declaration is accepted in the cycle it executes and the next name resolves against it,
+// so the binding registers and declaration_accept form a one-cycle loop. A pop frees the
+// scope's bindings at once and then restores the shadowed ones from the log, one a cycle,
+// through the same write path. The log keeps {prefix, URI, depth} in 28 bits.
+module kx_check_scope
+  import kx_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n_sync,
+  input  logic       clear,
+
+  input  logic [9:0] v_key,
+  output logic [9:0] v_uri,
+  output logic       v_bound,
+  input  logic       decl_go,
+  input  logic       decl_ok,
+  input  logic [9:0] decl_uri,
+  input  logic [7:0] decl_depth,
+  output logic       accept,
+  output logic       overflow,
+
+  input  logic [9:0] c_key,
+  output logic [9:0] c_uri,
+  output logic       c_bound,
+
+  input  logic       close_go,
+  input  logic       pop_go,
+  input  logic [7:0] pop_depth,
+  input  logic [6:0] pop_base,
+  input  logic       pop_waiting,
+  output logic [6:0] log_base,
+  output logic       restore_busy,
+  output logic       busy
+);
+
+  // bindings
+  logic       valid [32];
+  logic [9:0] prefix [32];
+  logic [9:0] uri [32];
+  logic [7:0] depth [32];
+
+  // log port
+  logic        log_ce;
+  logic        log_we;
+  logic [5:0]  log_addr;
+  logic [27:0] log_rdata;
+  logic        write_pending;
+  logic [5:0]  write_addr;
+  logic [27:0] write_data;
+  logic [6:0]  log_pointer;
+  logic [5:0]  log_top;
+
+  // restores
+  logic       restore_data;
+  logic [6:0] restore_left;
+  logic [6:0] reads_left;
+  logic       reads_remain;
+  logic [5:0] read_addr;
+  logic       speculative_read;
+  logic       restore_read;
+
+  // resolution on the declaration port, which restores share
+  logic [9:0]  port_key;
+  logic [31:0] port_hits;
+  logic        port_hit;
+  logic [9:0]  port_uri;
+  logic [7:0]  port_depth;
+  logic [31:0] free_one_hot;
+  logic        bindings_full;
+
+  assign port_key = restore_data ? log_rdata[27:18] : v_key;
+
+  always_comb begin
+    port_uri = '0;
+    port_depth = '0;
+    for (int k = 0; k < 32; k++) begin
+      port_hits[k] = valid[k] & (prefix[k] == port_key);
+      port_uri = port_uri | ({10{port_hits[k]}} & uri[k]);
+      port_depth = port_depth | ({8{port_hits[k]}} & depth[k]);
+    end
+  end
+
+  assign port_hit = |port_hits;
+
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    bindings_full = 1'b1;
+    for (int k = 0; k < 32; k++) begin
+      free_one_hot[k] = ~valid[k] & ~found;
+      found = found | ~valid[k];
+      bindings_full = bindings_full & valid[k];
+    end
+  end
+
+  assign v_uri = port_hit ? port_uri : (port_key == XML_ID) ? XML_URI_ID : (port_key == XMLNS_ID) ? XMLNS_URI_ID : NO_ID;
+  assign v_bound = port_hit | (port_key == XML_ID) | (port_key == XMLNS_ID);
+
+  // resolution on the close port
+  logic [31:0] close_hits;
+  logic [9:0]  close_uri;
+
+  always_comb begin
+    close_uri = '0;
+    for (int k = 0; k < 32; k++) begin
+      close_hits[k] = valid[k] & (prefix[k] == c_key);
+      close_uri = close_uri | ({10{close_hits[k]}} & uri[k]);
+    end
+  end
+
+  assign c_uri = (|close_hits) ? close_uri : (c_key == XML_ID) ? XML_URI_ID : (c_key == XMLNS_ID) ? XMLNS_URI_ID : NO_ID;
+  assign c_bound = (|close_hits) | (c_key == XML_ID) | (c_key == XMLNS_ID);
+
+  // declaration accept
+  logic room;
+  logic declaration_accept;
+
+  assign room = port_hit ? ~log_pointer[6] : ~bindings_full;
+  assign declaration_accept = decl_go & decl_ok & room;
+  assign accept = declaration_accept;
+  assign overflow = decl_go & decl_ok & ~room;
+
+  // binding writes
+  logic        write_go;
+  logic [31:0] write_select;
+  logic [27:0] binding_data;
+
+  assign write_go = declaration_accept | restore_data;
+  assign write_select = port_hit ? port_hits : free_one_hot;
+  assign binding_data = restore_data ? log_rdata : {v_key, decl_uri, decl_depth};
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 32; k++) begin
+      if (!rst_n_sync || clear) begin
+        valid[k] <= 1'b0;
+      end else if (write_go & write_select[k]) begin
+        valid[k] <= 1'b1;
+      end else if (pop_go & (depth[k] == pop_depth)) begin
+        valid[k] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 32; k++) begin
+      if (write_go & write_select[k]) begin
+        prefix[k] <= binding_data[27:18];
+        uri[k] <= binding_data[17:8];
+        depth[k] <= binding_data[7:0];
+      end
+    end
+  end
+
+  // log pointer and base
+  logic [6:0] restore_count;
+
+  assign restore_count = log_pointer - pop_base;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync || clear) begin
+      log_pointer <= 7'd0;
+      log_top <= 6'd63;
+      log_base <= 7'd0;
+    end else begin
+      if (declaration_accept & port_hit) begin
+        log_pointer <= log_pointer + 7'd1;
+        log_top <= log_pointer[5:0];
+      end
+      if (pop_go) begin
+        log_pointer <= pop_base;
+        log_top <= pop_base[5:0] - 6'd1;
+      end
+      if (close_go) begin
+        log_base <= pop_go ? pop_base : log_pointer;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= declaration_accept & port_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (declaration_accept & port_hit) begin
+      write_addr <= log_pointer[5:0];
+      write_data <= {v_key, port_uri, port_depth};
+    end
+  end
+
+  // restore sequence
+  // We read the top log entry while a popping close waits, so the first restore lands in
+  // the cycle after the pop; a pending log write takes the port first.
+  assign speculative_read = pop_waiting & ~write_pending & ~restore_busy;
+  assign restore_read = restore_busy & reads_remain & ~write_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync || clear) begin
+      restore_busy <= 1'b0;
+      restore_data <= 1'b0;
+      restore_left <= 7'd0;
+      reads_left <= 7'd0;
+      reads_remain <= 1'b0;
+    end else if (pop_go) begin
+      restore_busy <= restore_count != 7'd0;
+      restore_data <= speculative_read & (restore_count != 7'd0);
+      restore_left <= restore_count;
+      reads_left <= restore_count - {6'd0, speculative_read};
+      reads_remain <= (restore_count - {6'd0, speculative_read}) != 7'd0;
+      read_addr <= log_top - {5'd0, speculative_read};
+    end else if (restore_busy) begin
+      restore_data <= restore_read;
+      restore_left <= restore_left - {6'd0, restore_data};
+      restore_busy <= (restore_left - {6'd0, restore_data}) != 7'd0;
+      if (restore_read) begin
+        reads_left <= reads_left - 7'd1;
+        reads_remain <= reads_left != 7'd1;
+        read_addr <= read_addr - 6'd1;
+      end
+    end
+  end
+
+  assign log_we = write_pending;
+  assign log_ce = write_pending | restore_read | speculative_read;
+  assign log_addr = write_pending ? write_addr : restore_busy ? read_addr : log_top;
+
+  kx_sram_log u_log (
+    .clk        (clk),
+    .rst_n_sync (rst_n_sync),
+    .ce         (log_ce),
+    .we         (log_we),
+    .addr       (log_addr),
+    .wdata      (write_data),
+    .rdata      (log_rdata)
+  );
+
+  assign busy = restore_busy | write_pending;
+
+endmodule

@@ -1,0 +1,380 @@
+#!/usr/bin/env python3
+"""Token and event vectors for the kx_check unit bench, taken from the reference model."""
+
+import argparse
+import os
+import random
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import karnali_model as km  # noqa: E402
+
+CASES = os.path.join(ROOT, "tests", "cases", "unit_check")
+ENGINE_ID = 0x5A
+
+
+class RecordingChecker(km.Checker):
+    """The model's checker, counting the restore holes that the extractor owes after each slot:
+    N + 1 after an end tag or empty-element tag whose element declared N > 0 namespaces."""
+
+    def new_document(self):
+        self.open_declarations = []
+        self.slot_holes = 0
+        super().new_document()
+
+    def clear_tag(self):
+        super().clear_tag()
+        self.declarations = 0
+
+    def attribute_end(self, mark, events):
+        attr = self.attr
+        if attr is not None and attr["name"][2] is not None:
+            has_prefix, prefix, local = attr["name"]
+            if (has_prefix and prefix == self.constants["xmlns"]) or \
+                    (not has_prefix and local == self.constants["xmlns"]):
+                self.declarations += 1
+        return super().attribute_end(mark, events)
+
+    def start_close(self, empty, events):
+        named = self.elem is not None and self.elem[2] is not None
+        count = self.declarations
+        errors = super().start_close(empty, events)
+        if named:
+            if empty:
+                self.owe(count)
+            else:
+                self.open_declarations.append(count)
+        return errors
+
+    def end_close(self, events):
+        named = self.end_name is not None and self.end_name[2] is not None
+        if named and self.depth > 0 and self.open_declarations:
+            self.owe(self.open_declarations.pop())
+        return super().end_close(events)
+
+    def owe(self, count):
+        if count > 0:
+            self.slot_holes += count + 1
+
+
+# token_t packing, most significant field first
+
+def region_bits(region):
+    return ((1 if region.vend else 0) << 10 | (1 if region.empty_value else 0) << 9 |
+            (region.close & 3) << 7 | (region.text & 0x7F))
+
+
+def token_bits(slot, errors, window_first, window_bytes, document_end, unclosed):
+    pre, post = slot.regions()
+    item = slot.lookup
+    fields = [(1, 1)]
+    if item is None:
+        fields += [(0, 1), (0, 2), (0, 1), (0, 1), (0, 1), (0, 1), (0, 1), (0, 10), (0, 1), (0, 1)]
+    else:
+        fields += [(1, 1), (item.kind, 2), (item.prefix, 1), (item.first, 1), (item.long, 1),
+                   (item.xml_uri, 1), (item.xmlns_uri, 1), (item.id, 10), (item.inserted, 1),
+                   (item.full, 1)]
+    fields += [(region_bits(pre), 11), (region_bits(post), 11), (errors, 16), (window_first, 1),
+               (window_bytes, 6), (document_end, 1), (unclosed, 1)]
+    value = 0
+    for field_value, width in fields:
+        value = (value << width) | (int(field_value) & ((1 << width) - 1))
+    return value
+
+
+class Stream:
+    """Tokens with their owed holes, and the events the model expects, in order."""
+
+    def __init__(self):
+        self.tokens = []
+        self.events = []
+        self.documents = 0
+
+    def slot(self, checker, slot, window_first, window_bytes, document_end, protocol, unclosed):
+        pre, post = slot.regions()
+        errors = pre.errors | post.errors | ((1 << km.ERR_PROTOCOL) if protocol else 0)
+        checker.slot_holes = 0
+        events = checker.slot(slot, document_end=document_end, protocol_error=protocol)
+        self.tokens.append((token_bits(slot, errors, window_first, window_bytes, document_end,
+                                       unclosed), checker.slot_holes))
+        self.events.extend(events)
+        if document_end:
+            self.documents += 1
+
+    def write(self, path):
+        with open(path + ".tokens", "w") as out:
+            for bits, holes in self.tokens:
+                out.write("%017x %02x\n" % (bits, min(holes, 255)))
+        with open(path + ".events", "w") as out:
+            for event in self.events:
+                out.write("%016x\n" % event)
+
+
+def make_engine():
+    engine = km.Engine(ENGINE_ID)
+    engine.checker = RecordingChecker(engine.constants, ENGINE_ID)
+    return engine
+
+
+def run_beats(stream, engine, beats):
+    """Runs beats through the model engine and records every slot as a token."""
+    for data, keep, last in beats:
+        legal = km.beat_is_legal(keep, last)
+        count = bin(keep).count("1") if legal else 0
+        items = engine.tokenizer.scan(bytes(data[:count]))
+        checker = engine.checker
+        slots = km.make_slots(items, checker.window_index)
+        for slot in slots:
+            if slot.lookup is not None:
+                item = slot.lookup
+                if item.long:
+                    item.id = km.noid()
+                else:
+                    item.id, item.inserted, item.full = engine.table.lookup(item.text)
+        checker.document_bytes += count
+        checker.tokenizer_state = engine.tokenizer.state
+        unclosed = 1 if engine.tokenizer.state != km.TEXT else 0
+        for index, slot in enumerate(slots):
+            final = index == len(slots) - 1
+            stream.slot(checker, slot, index == 0, count if index == 0 else 0, last and final,
+                        (not legal) and index == 0, unclosed)
+        checker.window_index += 1
+        if last:
+            engine.tokenizer.reset()
+            checker.new_document()
+            checker.engine_id = ENGINE_ID
+
+
+def run_document(stream, engine, document):
+    run_beats(stream, engine, km.document_beats(document))
+
+
+# directed documents
+
+def shadow_document(count):
+    prefixes = ["p%d" % n for n in range(count)]
+    outer = " ".join("xmlns:%s='urn:outer:%s'" % (p, p) for p in prefixes)
+    inner = " ".join("xmlns:%s='urn:inner:%s'" % (p, p) for p in prefixes)
+    again = " ".join("xmlns:%s='urn:again:%s'" % (p, p) for p in prefixes)
+    names = "".join("<%s:n %s:a='1'/>" % (p, p) for p in prefixes)
+    return ("<r %s><e %s><x/></e>%s<e %s/>%s<f %s></f>%s</r>" %
+            (outer, inner, names, inner, names, again, names)).encode()
+
+
+def attribute_documents():
+    for count in (1, 3, 16, 17):
+        attributes = " ".join("a%d='%d'" % (n, n) for n in range(count))
+        yield ("<r><e %s><n/></e><e %s/><n/></r>" % (attributes, attributes)).encode()
+    yield b"<r xmlns:p='urn:a'><e p:x='1' y='2' xmlns:p='urn:b' p:z='3' xmlns:q='urn:q' q:w='4'/></r>"
+    yield b"<r><e p:x='1' p:y='2' xmlns:p='urn:p' xmlns:p='urn:p2'/></r>"
+
+
+def depth_document(levels):
+    return (b"<d>" * levels + b"<leaf x='1' xmlns:p='urn:deep'/>" + b"text" + b"</d>" * levels)
+
+
+def bindings_document(count):
+    declarations = " ".join("xmlns:b%d='urn:b%d'" % (n, n) for n in range(count))
+    uses = "".join("<b%d:e/>" % n for n in range(count))
+    return ("<r %s>%s</r>" % (declarations, uses)).encode()
+
+
+def log_document(levels):
+    opening = "".join("<e%d xmlns:p='urn:level%d' xmlns:q='urn:q%d'><p:x/>" % (n, n, n)
+                      for n in range(levels))
+    closing = "".join("<p:y/></e%d>" % n for n in reversed(range(levels)))
+    return ("<r xmlns:p='urn:root'>%s%s<p:z/></r>" % (opening, closing)).encode()
+
+
+def same_set_names(count):
+    groups = {}
+    n = 0
+    while True:
+        name = ("s%d" % n).encode()
+        key, length = km.name_key(name)
+        group = groups.setdefault(km.key_hash(key, length)[0], [])
+        group.append(name)
+        if len(group) >= count:
+            return group
+        n += 1
+
+
+def table_full_documents():
+    names = same_set_names(6)
+    body = b"".join(b"<" + name + b"/>" for name in names)
+    yield b"<r>" + body + b"</r>"
+    yield b"<r xmlns:p='" + names[5] + b"'><p:a/><e xmlns='" + names[4] + b"'/></r>"
+
+
+def directed(stream):
+    engine = make_engine()
+    for name in sorted(os.listdir(CASES)):
+        with open(os.path.join(CASES, name), "rb") as handle:
+            run_document(stream, engine, handle.read())
+    for count in (1, 4, 16):
+        run_document(stream, engine, shadow_document(count))
+    for document in attribute_documents():
+        run_document(stream, engine, document)
+    run_document(stream, engine, depth_document(300))
+    run_document(stream, engine, bindings_document(33))
+    run_document(stream, engine, log_document(40))
+    text = b"x" * 300
+    run_document(stream, engine, b"<r>" + text + b"<a>" + text + b"</a>" + text + b"</r>" + text)
+    run_document(stream, engine, b"")
+    run_beats(stream, engine, [(b"<r><a>" + bytes(26), 0xF0FFFFFF, False),
+                               (b"</a></r>", 0xFF, True)])
+    run_beats(stream, engine, [(b"<r/>", 0xF, False), (b"<q>", 0x5, True)])
+    table = make_engine()
+    for document in table_full_documents():
+        run_document(stream, table, document)
+
+
+# random documents
+
+class RandomDocument:
+    PREFIXES = ["p", "q", "r", "s", "xml", "xmlns", "t0", "t1"]
+    LOCALS = ["a", "b", "c", "item", "name", "id", "kind", "v", "lang", "x"]
+    URIS = ["urn:a", "urn:b", "u", "http://www.w3.org/XML/1998/namespace",
+            "http://www.w3.org/2000/xmlns/", "http://example.com/schemas/long/namespace/one",
+            "http://example.com/schemas/long/namespace/two", ""]
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.out = []
+
+    def name(self, prefixed):
+        local = self.rng.choice(self.LOCALS)
+        if prefixed:
+            return self.rng.choice(["p", "q", "r", "s", "t0", "xml"]) + ":" + local
+        return local
+
+    def attributes(self):
+        count = self.rng.choice([0, 0, 1, 1, 2, 3, 4, 6, 16, 17, 19])
+        parts = []
+        for _ in range(count):
+            choice = self.rng.random()
+            quote = self.rng.choice("'\"")
+            if choice < 0.2:
+                prefix = self.rng.choice(self.PREFIXES[:4] + ["xml", "xmlns"])
+                parts.append("xmlns:%s=%s%s%s" % (prefix, quote, self.rng.choice(self.URIS), quote))
+            elif choice < 0.28:
+                parts.append("xmlns=%s%s%s" % (quote, self.rng.choice(self.URIS), quote))
+            else:
+                parts.append("%s=%s%d%s" % (self.name(self.rng.random() < 0.5), quote,
+                                            self.rng.randrange(100), quote))
+        return "".join(self.rng.choice([" ", "  ", "\n"]) + part for part in parts)
+
+    def text(self):
+        choice = self.rng.random()
+        if choice < 0.5:
+            return ""
+        if choice < 0.75:
+            return self.rng.choice(["\n  ", "x", "hello world", "1"])
+        if choice < 0.85:
+            return "t" * self.rng.choice([200, 255, 256, 300, 700])
+        if choice < 0.9:
+            return "<![CDATA[ a ]] > ]]>"
+        if choice < 0.95:
+            return "<!-- note -->"
+        return "<?pi data?>"
+
+    def element(self, depth):
+        name = self.name(self.rng.random() < 0.3)
+        head = "<" + name + self.attributes()
+        if depth > 6 or self.rng.random() < 0.3:
+            self.out.append(head + self.rng.choice(["/>", " />"]))
+            return
+        self.out.append(head + self.rng.choice([">", ">", " >"]))
+        for _ in range(self.rng.randrange(4)):
+            self.out.append(self.text())
+            self.element(depth + 1)
+        self.out.append(self.text())
+        closing = name if self.rng.random() < 0.95 else self.name(self.rng.random() < 0.5)
+        self.out.append("</" + closing + self.rng.choice([">", ">", " >"]))
+
+    def build(self):
+        self.out = [self.text()]
+        self.element(0)
+        self.out.append(self.text())
+        data = bytearray("".join(self.out).encode())
+        for _ in range(self.rng.choice([0, 0, 0, 1, 2, 4])):
+            position = self.rng.randrange(len(data) + 1)
+            edit = self.rng.random()
+            if edit < 0.4 and position < len(data):
+                del data[position]
+            else:
+                data[position:position] = self.rng.choice([b"<", b">", b"/", b"'", b":", b" ", b"</x>"])
+        return bytes(data)
+
+
+def random_documents(stream, rng, count):
+    engine = make_engine()
+    for _ in range(count):
+        run_document(stream, engine, RandomDocument(rng).build())
+
+
+# random slots straight into the checker, outside what the tokenizer makes
+
+def random_slots(stream, rng, documents):
+    engine = make_engine()
+    checker = engine.checker
+    constants = engine.constants
+    ids = [constants["xml"], constants["xmlns"], constants["xml_uri"], constants["xmlns_uri"],
+           constants["noid"], 1, 2, 3, 0x101, 0x202]
+    for _ in range(documents):
+        windows = rng.randrange(1, 12)
+        for window in range(windows):
+            last = window == windows - 1
+            count = rng.randrange(0, 33) if last else 32
+            slots = []
+            for _ in range(rng.randrange(1, 6)):
+                slot = km.Slot(checker.window_index)
+                for marks in (slot.pre, slot.post):
+                    if rng.random() < 0.6:
+                        marks.append(km.Mark(0, vend=rng.random() < 0.3,
+                                             empty_value=rng.random() < 0.2,
+                                             close=rng.choice([0, 0, 1, 2, 3]),
+                                             text=rng.choice([0, 0, 1, 5, -2, 40, 63]),
+                                             errors=(1 << rng.randrange(16)) if rng.random() < 0.05 else 0))
+                if rng.random() < 0.8:
+                    item = km.Lookup(rng.randrange(4), rng.random() < 0.3, rng.random() < 0.7, b"n", 0)
+                    item.id = rng.choice(ids)
+                    item.long = rng.random() < 0.03
+                    item.full = rng.random() < 0.03
+                    item.xml_uri = item.kind == km.K_VALUE and rng.random() < 0.2
+                    item.xmlns_uri = item.kind == km.K_VALUE and rng.random() < 0.1
+                    slot.lookup = item
+                slots.append(slot)
+            checker.document_bytes += count
+            unclosed = 1 if rng.random() < 0.2 else 0
+            checker.tokenizer_state = km.TEXT if unclosed == 0 else km.SELEM
+            for index, slot in enumerate(slots):
+                final = index == len(slots) - 1
+                stream.slot(checker, slot, index == 0, count if index == 0 else 0, last and final,
+                            False, unclosed)
+            checker.window_index += 1
+        checker.new_document()
+        checker.engine_id = ENGINE_ID
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("output", help="path prefix for the .tokens and .events files")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--documents", type=int, default=400)
+    parser.add_argument("--slot-documents", type=int, default=400)
+    args = parser.parse_args()
+    rng = random.Random(args.seed)
+    stream = Stream()
+    directed(stream)
+    random_documents(stream, rng, args.documents)
+    random_slots(stream, rng, args.slot_documents)
+    stream.write(args.output)
+    print("%d tokens, %d events, %d documents" % (len(stream.tokens), len(stream.events),
+                                                  stream.documents))
+
+
+if __name__ == "__main__":
+    main()
