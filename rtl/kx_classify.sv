@@ -1,10 +1,10 @@
-// Byte classifier: the tokenizer's per-byte state machine at 32 bytes a cycle.
-// We factor the 16 states into a mode (XL for TEXT, LT and ETAG; A for the four start
-// tag states; the quote, bang, comment, CDATA and PI states as they are), a start tag
-// substate and an end tag bit. The two small parts change on the bytes alone, so only
-// the 11 modes are speculated: stage 1 builds each 8-byte group's map of every part
-// backwards from its last byte, stage 2 chains the maps, and stage 3 applies the state
-// carried from the previous window and reruns each group from its true start.
+// Byte classifier: the tokenizer's per-byte state machine, 32 bytes a cycle.
+// We factor the 16 states into a mode (XL for TEXT, LT and ETAG, A for the four start
+// tag states, the quote, bang, comment, CDATA and PI states as they are), a start tag
+// substate and an end tag bit; the two small parts run on the bytes alone. Stage 1
+// builds each 8-byte group's maps backwards from its last byte, stage 2 runs the state
+// carried from the previous window through the four maps to get each group's start,
+// and stage 3 reruns each group from its start.
 module kx_classify
   import kx_pkg::*;
 (
@@ -70,13 +70,6 @@ module kx_classify
   localparam logic [3:0] CAT_SQUOTE     = 4'd14;
   localparam logic [3:0] CAT_LT         = 4'd15;
 
-  // stored previous byte
-  localparam logic [2:0] AFTER_OTHER = 3'd0;
-  localparam logic [2:0] AFTER_SPACE = 3'd1;
-  localparam logic [2:0] AFTER_SLASH = 3'd2;
-  localparam logic [2:0] AFTER_OPEN  = 3'd3;
-  localparam logic [2:0] AFTER_LT    = 3'd4;
-
   typedef logic [MODES-1:0][3:0] mode_map_t;
   typedef logic [3:0][1:0] tag_map_t;
   typedef logic [1:0] end_map_t;
@@ -127,8 +120,11 @@ module kx_classify
     logic after_open;
   } flags_t;
 
+  // After a slash the mark tells a '<' before it, otherwise a space.
   typedef struct packed {
-    logic [2:0] after;
+    logic       after_lt;
+    logic       after_slash;
+    logic       after_mark;
     logic [3:0] category;
   } code_t;
 
@@ -155,30 +151,38 @@ module kx_classify
     return c;
   endfunction
 
-  // The byte classes are exclusive, so each code bit is the OR of the classes that
-  // set it, and a plain name byte sets none.
+  // The byte classes are exclusive, so the category is the OR of their masked codes.
   function automatic code_t encode(input flags_t f);
     code_t code;
-    code.category[3] = f.cdata_open || f.colon_bad || f.space || f.slash || f.equals ||
-                       f.dquote || f.squote || f.lt;
-    code.category[2] = f.gt || f.equals || f.dquote || f.squote || f.lt;
-    code.category[1] = f.question || f.cmt_open || f.gt_cdata || f.gt_pi || f.space ||
-                       f.slash || f.squote || f.lt;
-    code.category[0] = f.bang || f.cmt_open || f.gt_cmt || f.gt_pi || f.colon_bad ||
-                       f.slash || f.dquote || f.lt;
-    code.after[2] = f.after_lt;
-    code.after[1] = f.after_slash;
-    code.after[0] = f.after_open || f.after_space;
+    code.category = ({4{f.bang}} & CAT_BANG) |
+                    ({4{f.question}} & CAT_QUESTION) |
+                    ({4{f.cmt_open}} & CAT_CMT_OPEN) |
+                    ({4{f.gt}} & CAT_GT) |
+                    ({4{f.gt_cmt}} & CAT_GT_CMT) |
+                    ({4{f.gt_cdata}} & CAT_GT_CDATA) |
+                    ({4{f.gt_pi}} & CAT_GT_PI) |
+                    ({4{f.cdata_open}} & CAT_CDATA_OPEN) |
+                    ({4{f.colon_bad}} & CAT_COLON) |
+                    ({4{f.space}} & CAT_SPACE) |
+                    ({4{f.slash}} & CAT_SLASH) |
+                    ({4{f.equals}} & CAT_EQUALS) |
+                    ({4{f.dquote}} & CAT_DQUOTE) |
+                    ({4{f.squote}} & CAT_SQUOTE) |
+                    ({4{f.lt}} & CAT_LT);
+    code.after_lt = f.after_lt;
+    code.after_slash = f.after_slash;
+    code.after_mark = f.after_slash ? f.after_open : f.after_space;
     return code;
   endfunction
 
+  // The four '>' categories share their top bits, and so do four of the name bytes.
   function automatic flags_t decode(input code_t code);
     flags_t f;
     f.lt = code.category == CAT_LT;
+    f.gt = code.category[3:2] == CAT_GT[3:2];
     f.gt_cmt = code.category == CAT_GT_CMT;
     f.gt_cdata = code.category == CAT_GT_CDATA;
     f.gt_pi = code.category == CAT_GT_PI;
-    f.gt = code.category[3:2] == 2'b01;
     f.dquote = code.category == CAT_DQUOTE;
     f.squote = code.category == CAT_SQUOTE;
     f.equals = code.category == CAT_EQUALS;
@@ -189,11 +193,11 @@ module kx_classify
     f.question = code.category == CAT_QUESTION;
     f.cmt_open = code.category == CAT_CMT_OPEN;
     f.cdata_open = code.category == CAT_CDATA_OPEN;
-    f.name = code.category[3:2] == 2'b00 || f.cdata_open;
-    f.after_lt = code.after[2];
-    f.after_slash = code.after[1];
-    f.after_space = code.after == AFTER_SPACE;
-    f.after_open = code.after == AFTER_OPEN;
+    f.name = code.category[3:2] == CAT_NAME[3:2] || f.cdata_open;
+    f.after_lt = code.after_lt;
+    f.after_slash = code.after_slash;
+    f.after_space = !code.after_slash && code.after_mark;
+    f.after_open = code.after_slash && code.after_mark;
     return f;
   endfunction
 
@@ -255,19 +259,22 @@ module kx_classify
 
   // The substate only matters inside a start tag, which is always entered through a
   // reset (a name byte after '<') or a closing quote, so it may run on every byte.
-  function automatic logic [1:0] tag_step(input logic [1:0] a, input flags_t f);
-    logic reset;
+  // Forward it runs one-hot.
+  function automatic logic [3:0] tag_step(input logic [3:0] t, input flags_t f);
+    logic [3:0] n;
+    logic       reset;
+    logic       to_sattrs;
     reset = f.after_lt && f.name;
-    case (a)
-      A_SELEM: tag_step = (f.name || f.colon_bad) ? A_SELEM : A_SATTRS;
-      A_SATTRS: tag_step = reset ? A_SELEM : f.name ? A_ANAME : A_SATTRS;
-      A_ANAME: tag_step = reset ? A_SELEM : (f.dquote || f.squote || f.slash) ? A_SATTRS :
-                          f.equals ? A_AEQ : A_ANAME;
-      default: tag_step = reset ? A_SELEM : f.space ? A_AEQ : A_SATTRS;
-    endcase
+    to_sattrs = f.dquote || f.squote || f.slash;
+    n[A_SELEM] = reset || (t[A_SELEM] && (f.name || f.colon_bad));
+    n[A_SATTRS] = !reset && (to_sattrs || (t[A_SELEM] && !(f.name || f.colon_bad)) ||
+                             (t[A_SATTRS] && !f.name) || (t[A_AEQ] && !f.space));
+    n[A_ANAME] = !reset && ((t[A_SATTRS] && f.name) || (t[A_ANAME] && !(to_sattrs || f.equals)));
+    n[A_AEQ] = (t[A_ANAME] && f.equals) || (t[A_AEQ] && f.space);
+    return n;
   endfunction
 
-  // tag_step seen from its result, with exclusive selects
+  // tag_step seen from its result: out[a] = map[next substate of a]
   function automatic tag_map_t tag_back(input tag_map_t map, input flags_t f);
     tag_map_t out;
     logic     reset;
@@ -291,30 +298,39 @@ module kx_classify
     return (f.after_lt || f.gt) ? f.after_lt && f.slash : x;
   endfunction
 
-  function automatic logic [3:0] pick_mode(input mode_map_t map, input logic [MODES-1:0] mode);
-    logic [3:0] state;
+  // one-hot mode or substate after a map
+  function automatic logic [MODES-1:0] follow(input mode_map_t map, input logic [MODES-1:0] mode);
+    logic [3:0]       state;
+    logic [MODES-1:0] next;
     state = '0;
     for (int m = 0; m < MODES; m++) begin
       state = state | ({4{mode[m]}} & map[m]);
     end
-    return state;
+    for (int m = 0; m < MODES; m++) begin
+      next[m] = state == 4'(m);
+    end
+    return next;
   endfunction
 
-  function automatic logic [MODES-1:0] one_hot(input logic [3:0] mode);
-    logic [MODES-1:0] m;
-    for (int i = 0; i < MODES; i++) begin
-      m[i] = mode == 4'(i);
+  function automatic logic [3:0] tag_follow(input tag_map_t map, input logic [3:0] t);
+    logic [1:0] a;
+    a = '0;
+    for (int i = 0; i < 4; i++) begin
+      a = a | ({2{t[i]}} & map[i]);
     end
-    return m;
+    return 4'(1) << a;
   endfunction
 
   // package state after a byte; lt is that byte
-  function automatic logic [3:0] full_state(input logic [MODES-1:0] m, input logic [1:0] a,
+  function automatic logic [3:0] full_state(input logic [MODES-1:0] m, input logic [3:0] t,
                                             input logic x, input logic lt);
     logic [3:0] state;
     state = ({4{m[M_XL] && lt}} & ST_LT) |
             ({4{m[M_XL] && !lt && x}} & ST_ETAG) |
-            ({4{m[M_A]}} & (ST_SELEM + 4'(a))) |
+            ({4{m[M_A] && t[A_SELEM]}} & ST_SELEM) |
+            ({4{m[M_A] && t[A_SATTRS]}} & ST_SATTRS) |
+            ({4{m[M_A] && t[A_ANAME]}} & ST_ANAME) |
+            ({4{m[M_A] && t[A_AEQ]}} & ST_AEQ) |
             ({4{m[M_DQ]}} & ST_DQ) |
             ({4{m[M_SQ]}} & ST_SQ) |
             ({4{m[M_BANG]}} & ST_BANG) |
@@ -328,7 +344,7 @@ module kx_classify
   endfunction
 
   // syntax flag of a byte from the state before it
-  function automatic logic syntax_error(input logic [MODES-1:0] m, input logic [1:0] a,
+  function automatic logic syntax_error(input logic [MODES-1:0] m, input logic [3:0] t,
                                         input logic x, input flags_t f);
     logic in_lt;
     logic in_etag;
@@ -338,9 +354,9 @@ module kx_classify
     logic in_quote;
     in_lt = m[M_XL] && f.after_lt;
     in_etag = m[M_XL] && !f.after_lt && x;
-    in_elem = m[M_A] && (a == A_SELEM || a == A_SATTRS);
-    in_aname = m[M_A] && a == A_ANAME;
-    in_aeq = m[M_A] && a == A_AEQ;
+    in_elem = m[M_A] && (t[A_SELEM] || t[A_SATTRS]);
+    in_aname = m[M_A] && t[A_ANAME];
+    in_aeq = m[M_A] && t[A_AEQ];
     in_quote = m[M_DQ] || m[M_SQ];
     return (in_lt && !(f.name || f.slash)) ||
            (in_elem && (f.lt || f.dquote || f.squote || f.equals || f.colon_bad ||
@@ -484,10 +500,10 @@ module kx_classify
   // Stage 2: the carried state, run through the four group maps. This chain is the
   // one-cycle recurrence between windows; it also gives each group's start.
   logic [MODES-1:0] carry_mode;
-  logic [1:0]       carry_tag;
+  logic [3:0]       carry_tag;
   logic             carry_end;
   logic [MODES-1:0] mode_starts [GROUPS + 1];
-  logic [1:0]       tag_starts [GROUPS + 1];
+  logic [3:0]       tag_starts [GROUPS + 1];
   logic             end_starts [GROUPS + 1];
 
   always_comb begin
@@ -495,8 +511,8 @@ module kx_classify
     tag_starts[0] = carry_tag;
     end_starts[0] = carry_end;
     for (int g = 0; g < GROUPS; g++) begin
-      mode_starts[g + 1] = one_hot(pick_mode(s2_mode_maps[g], mode_starts[g]));
-      tag_starts[g + 1] = s2_tag_maps[g][tag_starts[g]];
+      mode_starts[g + 1] = follow(s2_mode_maps[g], mode_starts[g]);
+      tag_starts[g + 1] = tag_follow(s2_tag_maps[g], tag_starts[g]);
       end_starts[g + 1] = s2_end_maps[g][end_starts[g]];
     end
   end
@@ -504,7 +520,7 @@ module kx_classify
   always_ff @(posedge front_clk) begin
     if (!rst_n_sync || (s2_valid && s2_last)) begin
       carry_mode <= MODES'(1) << M_XL;
-      carry_tag <= A_SELEM;
+      carry_tag <= 4'(1) << A_SELEM;
       carry_end <= 1'b0;
     end else if (s2_valid && s2_bytes[5]) begin
       carry_mode <= mode_starts[GROUPS];
@@ -521,7 +537,7 @@ module kx_classify
   logic             s3_legal;
   code_t            s3_codes [WINDOW_BYTES];
   logic [MODES-1:0] s3_mode_starts [GROUPS];
-  logic [1:0]       s3_tag_starts [GROUPS];
+  logic [3:0]       s3_tag_starts [GROUPS];
   logic             s3_end_starts [GROUPS];
   flags_t           s3_first_flags [GROUPS];
 
@@ -565,10 +581,10 @@ module kx_classify
                             s3_flags[0].after_lt);
     for (int g = 0; g < GROUPS; g++) begin
       logic [MODES-1:0] m;
-      logic [1:0]       a;
+      logic [3:0]       t;
       logic             x;
       m = s3_mode_starts[g];
-      a = s3_tag_starts[g];
+      t = s3_tag_starts[g];
       x = s3_end_starts[g];
       for (int i = 0; i < GROUP_BYTES; i++) begin
         int     n;
@@ -577,11 +593,11 @@ module kx_classify
         n = GROUP_BYTES * g + i;
         f = s3_flags[n];
         in_document = 6'(n) < s3_bytes;
-        errors[n] = in_document && syntax_error(m, a, x, f);
+        errors[n] = in_document && syntax_error(m, t, x, f);
         m = mode_step(m, f);
-        a = tag_step(a, f);
+        t = tag_step(t, f);
         x = end_step(x, f);
-        states[4*n +: 4] = {4{in_document}} & full_state(m, a, x, f.lt);
+        states[4*n +: 4] = {4{in_document}} & full_state(m, t, x, f.lt);
       end
     end
   end
