@@ -206,6 +206,14 @@ def same_set_names(count, stem, start=0):
         n += 1
 
 
+def probes(number):
+    """Two documents around a flush: the second writes a new name of the first one's set
+    before the first one's name, so that the ways, and so the IDs, show whether the
+    table was swept in between."""
+    first, second = same_set_names(2, b"probe%d_" % number)
+    return (b"<probe><%s/></probe>" % first, b"<probe><%s/><%s/></probe>" % (second, first))
+
+
 # vectors of one run
 
 class Vectors:
@@ -478,11 +486,14 @@ def build_directed(folder):
 
     # new names, first after reset and again after a flush
     names = new_names_document(rng)
+    before, after = probes(0)
     v.document(names, latency=True)
+    v.document(before)
     v.drain()
     v.flush()
     v.flush_wait()
     v.document(names, latency=True)
+    v.document(after)
     v.document(names, latency=True)
 
     # shadowed prefixes
@@ -557,16 +568,22 @@ def build_flush(folder):
     same = case("workload", "records.xml")
 
     # first cycle after each reset
+    before, after = probes(0)
+    v.document(before)
     v.core_reset_flush()
+    v.document(after)
     v.document(same)
-    v.document(same)
+    before, after = probes(1)
+    v.document(before)
     v.apb_reset_flush()
-    v.document(same)
+    v.document(after)
     v.flush_wait()
 
     # mid-document, between documents, merged
-    for where in ("mid", "between", "mid_merged", "between_merged", "mid", "between"):
-        items = records(grammar, rng, 2, budget=500) + [same, same]
+    rounds = ("mid", "between", "mid_merged", "between_merged", "mid", "between")
+    for number, where in enumerate(rounds, 2):
+        before, after = probes(number)
+        items = [before] + records(grammar, rng, 1, budget=500) + [same, after, same]
         merge = 2 if where.endswith("merged") else 1
         for position, data in enumerate(items):
             beats = len(km.document_beats(data))
@@ -595,11 +612,13 @@ def build_reset(folder, name, code):
     v.config(0x3C)
     v.documents_of(reset_traffic(grammar, rng, 2))
     v.counters()
-    places = [AT_TRAFFIC, AT_CONFIG, AT_TRAFFIC, AT_IDLE, AT_FLUSH]
-    if code == OP_BOTH_RESET:
-        places += [AT_TRAFFIC]
-    for where in places:
-        v.reset_during(code, reset_traffic(grammar, rng, 4), where, rng.randint(1, 255))
+    places = [AT_TRAFFIC, AT_FLUSH, AT_CONFIG, AT_FLUSH, AT_TRAFFIC, AT_FLUSH, AT_IDLE, AT_FLUSH]
+    for number, where in enumerate(places):
+        items = reset_traffic(grammar, rng, 4)
+        if where == AT_FLUSH:
+            before, after = probes(number)
+            items = [before] + items[1:3] + [after]
+        v.reset_during(code, items, where, rng.randint(1, 255))
         v.documents_of(reset_traffic(grammar, rng, 2))
         v.document(case("errors", "mismatch.xml"))
         v.counters()
@@ -616,9 +635,13 @@ def build_apb(folder):
     v.document(case("errors", "mismatch.xml"))
     v.document(case("errors", "unbound.xml"))
     v.drain()
+    before, after = probes(0)
+    v.document(before)
+    v.drain()
     v.op(OP_REGISTERS, 0, v.error_bits)
     v.error_bits = 0
     v.engine.request_flush()
+    v.document(after)
 
     # crossings under traffic
     v.config(0x11, twice=True)
@@ -647,15 +670,21 @@ def build_random(folder, name, seed, backpressure):
         roll = rng.random()
         beats = len(km.document_beats(data))
         if not backpressure and roll < 0.08 and beats > 1:
+            before, after = probes(index)
             stop = rng.randint(1, beats - 1)
+            v.document(before)
             v.document(data, pauses={stop: lambda vectors, last: vectors.flush(last)})
+            v.document(after)
             continue
         v.document(data)
         if not backpressure and roll > 0.94:
             v.config(rng.randint(0, 255))
         elif not backpressure and roll > 0.9:
+            before, after = probes(index)
+            v.document(before)
             v.send(wait=True)
             v.flush()
+            v.document(after)
     v.flush_wait()
     v.counters()
     v.error_check()
@@ -679,12 +708,15 @@ def check(folder, name):
     assert len(beats) == beat_total + 1 and len(events) == event_total + 1, name
     flushes = {}
     limit = 0
-    for word in plan:
-        code, b = word >> 56, word & 0xFFFFFFFF
+    for index, word in enumerate(plan):
+        code, a, b = word >> 56, (word >> 32) & 0xFFFFFF, word & 0xFFFFFFFF
         if code == OP_SEND:
             limit = b
         elif code in (OP_FLUSH, OP_REGISTERS, OP_CORE_RESET_FLUSH, OP_APB_RESET_FLUSH):
             flushes[limit] = flushes.get(limit, 0) + 1
+        elif code in (OP_CORE_RESET, OP_APB_RESET, OP_BOTH_RESET) and a == AT_FLUSH:
+            stop = plan[index + 2] & 0xFFFFFFFF
+            flushes[stop] = flushes.get(stop, 0) + 1
     engine = None
     segment = None
     replayed = []

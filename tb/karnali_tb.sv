@@ -200,6 +200,8 @@ module karnali_tb;
   int unsigned seed = 1;
   int error_count = 0;
   bit finished = 1'b0;
+  bit plan_done = 1'b0;
+  bit trace = 1'b0;
 
   logic [319:0] beat_mem [0:MAX_BEATS];
   logic [127:0] event_mem [0:MAX_EVENTS];
@@ -214,7 +216,7 @@ module karnali_tb;
 
   function automatic void fail(string message);
     error_count++;
-    $display("FAIL %0t ns: %s", $realtime, message);
+    $display("FAIL %0.3f ns: %s", $realtime, message);
     if (error_count >= MAX_ERRORS) begin
       finish_bench();
     end
@@ -298,6 +300,9 @@ module karnali_tb;
       if (handshake) begin
         accept_cycle[source_index] = cycle;
         accept_time[source_index] = $realtime;
+        if (trace) begin
+          $display("TRACE %0d accept beat %0d", cycle, source_index);
+        end
         if (gate_state == GATE_BOUNDARY && source_index == gate_beat) begin
           gate_state = GATE_CLOSED;
           gate_from = cycle;
@@ -356,17 +361,28 @@ module karnali_tb;
   end
 
   // reset sweep: closed for the sweep, then open within a few cycles
+  realtime core_reset_at = 0;
+  realtime apb_reset_at = 0;
   int since_reset = -1;
+
+  always @(negedge rst_n) begin
+    core_reset_at = $realtime;
+  end
+
+  always @(negedge presetn) begin
+    apb_reset_at = $realtime;
+  end
+
   int reset_open_limit = SWEEP_CYCLES + 64;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       since_reset = 0;
       if (s_axis_tready) begin
-        fail("s_axis_tready high during reset");
+        fail($sformatf("s_axis_tready high %0.3f ns into a core reset", $realtime - core_reset_at));
       end
       if (m_axis_tvalid) begin
-        fail("m_axis_tvalid high during reset");
+        fail($sformatf("m_axis_tvalid high %0.3f ns into a core reset", $realtime - core_reset_at));
       end
     end else if (since_reset >= 0) begin
       if (since_reset < SWEEP_CYCLES && s_axis_tready) begin
@@ -398,6 +414,7 @@ module karnali_tb;
   logic previous_last = 1'b0;
   int tag_latency_max = 0;
   int tag_count = 0;
+  int late_tags = 0;
 
   function automatic void take_event(logic [63:0] got, bit last_in_beat, bit tlast);
     logic [127:0] entry;
@@ -414,6 +431,9 @@ module karnali_tb;
     entry = event_mem[expected_index];
     want = entry[63:0];
     beat = int'(entry[95:64]);
+    if (trace) begin
+      $display("TRACE %0d event %0d %s of beat %0d", cycle, expected_index, describe(got), beat);
+    end
     mask = (want[63:60] == EV_DOC_END) ? ~ENGINE_ID_FIELD : '1;
 
     if (beat >= accepted) begin
@@ -431,12 +451,21 @@ module karnali_tb;
       if (beat_mem[beat][288 + CTRL_LATENCY] && got[63:60] inside {EV_START, EV_END}) begin
         tag_latency = int'(latency) - low_cycles(accept_cycle[beat], cycle - ISSUE_DEPTH);
         tag_count++;
+        if (trace) begin
+          $display("TRACE %0d tag latency %0d", cycle, tag_latency);
+        end
+
+        // the limit is judged once at the end, so that the run still gives its figures
+        if (tag_latency > TAG_LATENCY_LIMIT) begin
+          late_tags++;
+        end
+        if (tag_latency > TAG_LATENCY_LIMIT && late_tags <= 3) begin
+          $display("LATE event %0d %s: tag latency %0d cycles (beat %0d with %0d lookups, %0d cycles, %0d held)",
+                   expected_index, describe(got), tag_latency, beat, beat_mem[beat][303:296],
+                   latency, low_cycles(accept_cycle[beat], cycle - ISSUE_DEPTH));
+        end
         if (tag_latency > tag_latency_max) begin
           tag_latency_max = tag_latency;
-        end
-        if (tag_latency > TAG_LATENCY_LIMIT) begin
-          fail($sformatf("event %0d %s: tag latency %0d cycles", expected_index, describe(got),
-                         tag_latency));
         end
       end
     end
@@ -513,10 +542,10 @@ module karnali_tb;
   always @(posedge pclk) begin
     if (!presetn) begin
       if (apb_pready) begin
-        fail("apb_pready high during APB reset");
+        fail($sformatf("apb_pready high %0.3f ns into an APB reset", $realtime - apb_reset_at));
       end
       if (irq) begin
-        fail("irq high during APB reset");
+        fail($sformatf("irq high %0.3f ns into an APB reset", $realtime - apb_reset_at));
       end
     end
     if (presetn && irq_enable_shadow == 0) begin
@@ -722,8 +751,9 @@ module karnali_tb;
     if (where == AT_FLUSH) begin
       source_limit = value;
       wait_sent();
+      pclk_cycles(flush_resets % 4);
       apb_write(REG_COMMAND, 32'h1);
-      pclk_cycles(random_below(3));
+      pclk_cycles(FLUSH_RESET_DELAYS[flush_resets++ % 4]);
       return;
     end
     while (accepted <= target && accepted < last) begin
@@ -736,6 +766,22 @@ module karnali_tb;
     end
     clk_cycles(random_below(16));
   endtask
+
+  // resets land inside a cycle, never on an edge
+  task automatic between_clk_edges();
+    @(posedge clk);
+    #(clk_period_ns * (5 + random_below(90)) / 100.0);
+  endtask
+
+  task automatic between_pclk_edges();
+    @(posedge pclk);
+    #(2 * PCLK_HALF_NS * (5 + random_below(90)) / 100.0);
+  endtask
+
+  // pclk cycles from a flush request to the reset that follows it; the request
+  // moves by a cycle each time against the crossing's round trip
+  localparam int FLUSH_RESET_DELAYS [4] = '{0, 0, 0, 1};
+  int flush_resets = 0;
 
   // the next plan step's beats go out in the first cycle after a reset
   int next_limit = 0;
@@ -771,7 +817,7 @@ module karnali_tb;
       apb_write(REG_CONFIG, value);
       pclk_cycles(random_below(3));
     end
-    #(clk_period_ns * random_below(100) / 100.0);
+    between_clk_edges();
     abort_to = last;
     rst_n = 1'b0;
     history_add(0);
@@ -821,7 +867,7 @@ module karnali_tb;
     while (apb_busy) begin
       @(posedge pclk);
     end
-    #(2 * PCLK_HALF_NS * random_below(100) / 100.0);
+    between_pclk_edges();
     apb_reset_enter();
     #(2 * PCLK_HALF_NS * (4 + random_below(4)));
     apb_reset_leave();
@@ -842,7 +888,7 @@ module karnali_tb;
     while (apb_busy) begin
       @(posedge pclk);
     end
-    #(clk_period_ns * random_below(100) / 100.0);
+    between_clk_edges();
     abort_to = last;
     rst_n = 1'b0;
     apb_reset_enter();
@@ -859,6 +905,7 @@ module karnali_tb;
   task automatic core_reset_flush();
     logic [31:0] status;
     drain(16);
+    between_clk_edges();
     rst_n = 1'b0;
     history_add(0);
     #(clk_period_ns * (4 + random_below(4)));
@@ -877,8 +924,9 @@ module karnali_tb;
   task automatic apb_reset_flush();
     logic [31:0] status;
     drain(16);
+    between_pclk_edges();
     apb_reset_enter();
-    #(2 * PCLK_HALF_NS * (4 + random_below(4)) + 0.3);
+    #(2 * PCLK_HALF_NS * (4 + random_below(4)));
     apb_reset_leave();
     apb_write(REG_COMMAND, 32'h1, 1'b1);
     gate_upper = sink_mode == SINK_READY;
@@ -889,6 +937,7 @@ module karnali_tb;
     if (!status[STATUS_FLUSH_PENDING]) begin
       fail("STATUS.FLUSH_PENDING is 0 right after a flush request");
     end
+    pclk_cycles(16);
   endtask
 
   // register checks
@@ -1199,6 +1248,10 @@ module karnali_tb;
     if (test_name == "workload") begin
       $display("FIGURE tag_latency_max_cycles %0d", tag_latency_max);
     end
+    if (tag_latency_max > TAG_LATENCY_LIMIT) begin
+      fail($sformatf("%0d tags over the latency limit, the worst at %0d cycles", late_tags,
+                     tag_latency_max));
+    end
     $display("FIGURE cycles %0d", cycle);
   endfunction
 
@@ -1207,7 +1260,7 @@ module karnali_tb;
       return;
     end
     finished = 1'b1;
-    if (error_count == 0) begin
+    if (plan_done) begin
       report_figures();
     end
     $display("%0d of %0d events checked, %0d of %0d beats sent, %0d tags timed", expected_index,
@@ -1231,6 +1284,7 @@ module karnali_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("vectors=%s", vector_dir));
+    trace = $test$plusargs("trace");
     if ($value$plusargs("period_ns=%f", clk_period_ns) && clk_period_ns <= 0.0) begin
       clk_period_ns = 1.25;
     end
@@ -1274,6 +1328,7 @@ module karnali_tb;
     if (expected_index != event_count) begin
       fail($sformatf("%0d of %0d events received", expected_index, event_count));
     end
+    plan_done = 1'b1;
     finish_bench();
   end
 
