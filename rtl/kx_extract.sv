@@ -1,0 +1,524 @@
+// Extractor: turns each classified window into slots for the symbol table,
+// one lookup per slot and one slot per cycle. When a window is loaded we scan
+// all its bytes at once and keep per-byte vectors, and a descriptor register
+// always holds the next slot's terminator and region masks, so an issue cycle
+// only aligns the name from the two-window funnel, hashes it and sums its
+// regions. The hold register stops the front stages whenever the window still
+// has slots to issue or the cycle ahead must be a hole.
+module kx_extract
+  import kx_pkg::*;
+(
+  input  logic         clk,
+  input  logic         front_clk,
+  input  logic         rst_n_sync,
+
+  input  logic         class_valid,
+  input  logic [255:0] class_data,
+  input  logic [5:0]   class_bytes,
+  input  logic         class_last,
+  input  logic         class_legal,
+  input  logic [3:0]   class_prev_state,
+  input  logic [127:0] class_states,
+  input  logic [31:0]  class_errors,
+
+  input  logic         insert_miss,
+  input  logic         back_pressure,
+  output logic         hold,
+  output slot_t        slot,
+  output logic         busy
+);
+
+  function automatic logic [47:0] xml_uri_tail();
+    logic [47:0] tail;
+    for (int i = 0; i < 6; i++) begin
+      tail[8*i +: 8] = XML_URI[30 + i];
+    end
+    return tail;
+  endfunction
+
+  localparam logic [47:0] XML_URI_TAIL = xml_uri_tail();
+  localparam logic [239:0] XML_URI_FOLD = XML_URI_KEY[255:16];
+  localparam logic [231:0] XMLNS_URI_TEXT = XMLNS_URI_KEY[231:0];
+
+  // carried from window to window
+  logic [39:0]  tail_data;
+  logic [5:0]   tail_name;
+  logic [7:0]   run_length;
+  logic         run_wrap;
+  logic [4:0]   run_mod30;
+  logic         run_first;
+  logic         attr_prefix;
+  logic         attr_prefix_xmlns;
+  logic         attr_decl;
+  logic [239:0] fold_carry;
+
+  // scan of the window on class_*
+  logic [31:0]  scan_valid;
+  logic [31:0]  scan_lookups;
+  logic [31:0]  scan_begins;
+  logic [31:0]  scan_kind_high;
+  logic [31:0]  scan_kind_low;
+  logic [31:0]  scan_prefixes;
+  logic [31:0]  scan_firsts;
+  logic [31:0]  scan_text_plus;
+  logic [31:0]  scan_text_minus;
+  logic [31:0]  scan_value_opens;
+  logic [31:0]  scan_value_ends;
+  logic [31:0]  scan_value_empty;
+  logic [31:0]  scan_value_decl;
+  logic [31:0]  scan_close_high;
+  logic [31:0]  scan_close_low;
+  logic [31:0]  scan_syntax;
+  logic         scan_value_start;
+  logic         scan_unclosed;
+  logic [39:0]  tail_data_next;
+  logic [5:0]   tail_name_next;
+  logic [7:0]   run_length_next;
+  logic         run_wrap_next;
+  logic [4:0]   run_mod30_next;
+  logic         run_first_next;
+  logic         attr_prefix_next;
+  logic         attr_prefix_xmlns_next;
+  logic         attr_decl_next;
+  logic [239:0] scan_fold;
+  logic [239:0] fold_next;
+
+  // window register
+  logic [255:0] current;
+  logic [255:0] previous;
+  logic         current_filled;
+  logic [5:0]   window_bytes;
+  logic         window_last;
+  logic         window_legal;
+  logic         window_unclosed;
+  logic [7:0]   window_length;
+  logic         window_wrap;
+  logic [5:0]   window_offset;
+  logic [239:0] window_fold;
+  logic [31:0]  window_begins;
+  logic [31:0]  window_kind_high;
+  logic [31:0]  window_kind_low;
+  logic [31:0]  window_prefixes;
+  logic [31:0]  window_firsts;
+  logic [31:0]  window_text_plus;
+  logic [31:0]  window_text_minus;
+  logic [31:0]  window_value_ends;
+  logic [31:0]  window_value_empty;
+  logic [31:0]  window_value_decl;
+  logic [31:0]  window_close_high;
+  logic [31:0]  window_close_low;
+  logic [31:0]  window_syntax;
+
+  // next slot
+  logic         select_found;
+  logic         select_several;
+  logic         select_last;
+  logic [31:0]  select_rest;
+  logic [31:0]  select_above;
+  logic [31:0]  select_below;
+  logic [31:0]  select_pre;
+  logic [31:0]  select_post;
+  logic [4:0]   select_term;
+  logic [4:0]   select_start;
+  logic         select_carried;
+  logic         select_big;
+  logic         select_folded;
+  logic [5:0]   select_tail_offset;
+  logic [1:0]   select_kind;
+  logic         select_prefix;
+  logic         select_first;
+  logic         select_pre_vend;
+  logic         select_pre_empty;
+  logic         select_pre_declared;
+  logic [1:0]   select_pre_close;
+  logic         select_post_vend;
+  logic         select_post_empty;
+  logic         select_post_declared;
+  logic [1:0]   select_post_close;
+
+  // descriptor of the slot in the issue cycle
+  logic         pending;
+  logic         slot_lookup;
+  logic [4:0]   slot_term;
+  logic [4:0]   slot_start;
+  logic         slot_carried;
+  logic         slot_big;
+  logic         slot_folded;
+  logic [5:0]   slot_tail_offset;
+  logic [1:0]   slot_kind;
+  logic         slot_prefix;
+  logic         slot_first;
+  logic         slot_pre_vend;
+  logic         slot_pre_empty;
+  logic         slot_pre_declared;
+  logic [1:0]   slot_pre_close;
+  logic         slot_post_vend;
+  logic         slot_post_empty;
+  logic         slot_post_declared;
+  logic [1:0]   slot_post_close;
+  logic [31:0]  slot_pre;
+  logic [31:0]  slot_post;
+  logic [31:0]  slot_below;
+  logic         slot_window_first;
+  logic         slot_window_last;
+  logic [31:0]  remaining;
+  logic [31:0]  above;
+
+  // issue
+  logic         hole;
+  logic         issue;
+  logic [8:0]   carried_length;
+  logic [4:0]   inner_length;
+  logic [7:0]   length;
+  logic         value;
+  logic [5:0]   offset;
+  logic [511:0] funnel;
+  logic [255:0] aligned;
+  logic [255:0] key;
+  logic [5:0]   key_length;
+  logic [31:0]  hash;
+  logic         xmlns_uri;
+  logic         xml_uri;
+  logic         document_end;
+  logic [15:0]  errors;
+  logic signed [6:0] pre_text;
+  logic signed [6:0] post_text;
+
+  // holes and hold
+  logic [5:0]   close_owed;
+  logic         close_owes;
+  logic [5:0]   owed;
+  logic [5:0]   owed_next;
+  logic         hole_next;
+  logic         more_next;
+  logic         hold_next;
+
+  kx_extract_scan u_scan (
+    .data                   (class_data),
+    .bytes                  (class_bytes),
+    .prev_state             (class_prev_state),
+    .states                 (class_states),
+    .errors                 (class_errors),
+    .tail_data              (tail_data),
+    .tail_name              (tail_name),
+    .run_length             (run_length),
+    .run_wrap               (run_wrap),
+    .run_mod30              (run_mod30),
+    .run_first              (run_first),
+    .attr_prefix            (attr_prefix),
+    .attr_prefix_xmlns      (attr_prefix_xmlns),
+    .attr_decl              (attr_decl),
+    .valid                  (scan_valid),
+    .lookups                (scan_lookups),
+    .begins                 (scan_begins),
+    .kind_high              (scan_kind_high),
+    .kind_low               (scan_kind_low),
+    .prefixes               (scan_prefixes),
+    .firsts                 (scan_firsts),
+    .text_plus              (scan_text_plus),
+    .text_minus             (scan_text_minus),
+    .value_opens            (scan_value_opens),
+    .value_ends             (scan_value_ends),
+    .value_empty            (scan_value_empty),
+    .value_decl             (scan_value_decl),
+    .close_high             (scan_close_high),
+    .close_low              (scan_close_low),
+    .syntax                 (scan_syntax),
+    .value_start            (scan_value_start),
+    .unclosed               (scan_unclosed),
+    .tail_data_next         (tail_data_next),
+    .tail_name_next         (tail_name_next),
+    .run_length_next        (run_length_next),
+    .run_wrap_next          (run_wrap_next),
+    .run_mod30_next         (run_mod30_next),
+    .run_first_next         (run_first_next),
+    .attr_prefix_next       (attr_prefix_next),
+    .attr_prefix_xmlns_next (attr_prefix_xmlns_next),
+    .attr_decl_next         (attr_decl_next)
+  );
+
+  kx_extract_fold u_fold (
+    .data        (class_data),
+    .valid       (scan_valid),
+    .value_opens (scan_value_opens),
+    .value_ends  (scan_value_ends),
+    .value_start (scan_value_start),
+    .fold_carry  (fold_carry),
+    .run_mod30   (run_mod30),
+    .fold        (scan_fold),
+    .fold_next   (fold_next)
+  );
+
+  // document carry: kept over an empty window, cleared after the last one
+  always_ff @(posedge front_clk) begin
+    if (!rst_n_sync || (class_valid && class_last)) begin
+      tail_data <= '0;
+      tail_name <= '0;
+      run_first <= 1'b1;
+      attr_prefix <= 1'b0;
+      attr_prefix_xmlns <= 1'b0;
+      attr_decl <= 1'b0;
+    end else if (class_valid && class_bytes != 6'd0) begin
+      tail_data <= tail_data_next;
+      tail_name <= tail_name_next;
+      run_first <= run_first_next;
+      attr_prefix <= attr_prefix_next;
+      attr_prefix_xmlns <= attr_prefix_xmlns_next;
+      attr_decl <= attr_decl_next;
+    end
+  end
+
+  always_ff @(posedge front_clk) begin
+    if (class_valid && class_bytes != 6'd0) begin
+      run_length <= run_length_next;
+      run_wrap <= run_wrap_next;
+      run_mod30 <= run_mod30_next;
+      fold_carry <= fold_next;
+    end
+  end
+
+  // funnel: the window and the last non-empty one before it
+  always_ff @(posedge front_clk) begin
+    if (class_valid) begin
+      current <= class_data;
+      current_filled <= class_bytes != 6'd0;
+      if (current_filled) begin
+        previous <= current;
+      end
+    end
+  end
+
+  // window register, loaded whenever the front stages advance
+  always_ff @(posedge front_clk) begin
+    window_bytes <= class_bytes;
+    window_last <= class_last;
+    window_legal <= class_legal;
+    window_unclosed <= scan_unclosed;
+    window_length <= run_length;
+    window_wrap <= run_wrap;
+    window_offset <= 6'd32 - run_length[5:0];
+    window_fold <= scan_fold;
+    window_begins <= scan_begins;
+    window_kind_high <= scan_kind_high;
+    window_kind_low <= scan_kind_low;
+    window_prefixes <= scan_prefixes;
+    window_firsts <= scan_firsts;
+    window_text_plus <= scan_text_plus;
+    window_text_minus <= scan_text_minus;
+    window_value_ends <= scan_value_ends;
+    window_value_empty <= scan_value_empty;
+    window_value_decl <= scan_value_decl;
+    window_close_high <= scan_close_high;
+    window_close_low <= scan_close_low;
+    window_syntax <= scan_syntax;
+  end
+
+  // next slot, from the new window when the front stages advance
+  kx_extract_select u_select (
+    .lookups    (hold ? remaining : scan_lookups),
+    .above      (hold ? above : '1),
+    .begins     (hold ? window_begins : scan_begins),
+    .kind_high  (hold ? window_kind_high : scan_kind_high),
+    .kind_low   (hold ? window_kind_low : scan_kind_low),
+    .prefixes   (hold ? window_prefixes : scan_prefixes),
+    .firsts        (hold ? window_firsts : scan_firsts),
+    .value_ends    (hold ? window_value_ends : scan_value_ends),
+    .value_empty   (hold ? window_value_empty : scan_value_empty),
+    .value_decl    (hold ? window_value_decl : scan_value_decl),
+    .close_high    (hold ? window_close_high : scan_close_high),
+    .close_low     (hold ? window_close_low : scan_close_low),
+    .length        (hold ? window_length : run_length),
+    .wrap          (hold ? window_wrap : run_wrap),
+    .found      (select_found),
+    .several    (select_several),
+    .last       (select_last),
+    .rest       (select_rest),
+    .above_next (select_above),
+    .below      (select_below),
+    .pre        (select_pre),
+    .post       (select_post),
+    .term       (select_term),
+    .start      (select_start),
+    .carried    (select_carried),
+    .big           (select_big),
+    .folded        (select_folded),
+    .tail_offset   (select_tail_offset),
+    .kind       (select_kind),
+    .prefix     (select_prefix),
+    .first      (select_first),
+    .pre_vend      (select_pre_vend),
+    .pre_empty     (select_pre_empty),
+    .pre_declared  (select_pre_declared),
+    .pre_close     (select_pre_close),
+    .post_vend     (select_post_vend),
+    .post_empty    (select_post_empty),
+    .post_declared (select_post_declared),
+    .post_close    (select_post_close)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      pending <= 1'b0;
+    end else if (!(hold && hole)) begin
+      pending <= hold || class_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!(hold && hole)) begin
+      slot_lookup <= select_found;
+      slot_term <= select_term;
+      slot_start <= select_start;
+      slot_carried <= select_carried;
+      slot_big <= select_big;
+      slot_folded <= select_folded;
+      slot_tail_offset <= select_tail_offset;
+      slot_kind <= select_kind;
+      slot_prefix <= select_prefix;
+      slot_first <= select_first;
+      slot_pre_vend <= select_pre_vend;
+      slot_pre_empty <= select_pre_empty;
+      slot_pre_declared <= select_pre_declared;
+      slot_pre_close <= select_pre_close;
+      slot_post_vend <= select_post_vend;
+      slot_post_empty <= select_post_empty;
+      slot_post_declared <= select_post_declared;
+      slot_post_close <= select_post_close;
+      slot_pre <= select_pre;
+      slot_post <= select_post;
+      slot_below <= select_below;
+      slot_window_first <= !hold;
+      slot_window_last <= select_last;
+      remaining <= select_rest;
+      above <= select_above;
+    end
+  end
+
+  // name or value length and funnel offset
+  always_comb begin
+    issue = pending && !hole;
+    carried_length = {1'b0, window_length} + {4'd0, slot_term};
+    inner_length = slot_term - slot_start;
+    length = slot_carried ? carried_length[7:0] : {3'd0, inner_length};
+    value = slot_kind == KIND_VALUE;
+    if (slot_folded) begin
+      offset = slot_tail_offset;
+    end else if (slot_carried) begin
+      offset = window_offset;
+    end else begin
+      offset = {1'b1, slot_start};
+    end
+    for (int p = 0; p < 32; p++) begin
+      funnel[256 + 8*p +: 8] = current[8*p +: 8] & {8{slot_below[p]}};
+    end
+    funnel[255:0] = previous;
+  end
+
+  kx_extract_align u_align (
+    .funnel  (funnel),
+    .offset  (offset),
+    .aligned (aligned)
+  );
+
+  // key, hash and reserved URIs
+  always_comb begin
+    key = slot_folded ? {window_fold, length, 8'hFF} : aligned;
+    key_length = slot_folded ? 6'd32 : length[5:0];
+    hash = key_hash(key, key_length);
+    xmlns_uri = value && !slot_big && length == 8'd29 && aligned[231:0] == XMLNS_URI_TEXT;
+    xml_uri = slot_folded && !window_wrap && carried_length == 9'd36 && window_fold == XML_URI_FOLD &&
+              aligned[47:0] == XML_URI_TAIL;
+  end
+
+  kx_extract_text u_pre_text (
+    .mask       (slot_pre),
+    .text_plus  (window_text_plus),
+    .text_minus (window_text_minus),
+    .text       (pre_text)
+  );
+
+  kx_extract_text u_post_text (
+    .mask       (slot_post),
+    .text_plus  (window_text_plus),
+    .text_minus (window_text_minus),
+    .text       (post_text)
+  );
+
+  always_comb begin
+    document_end = slot_window_last && window_last;
+    errors = '0;
+    errors[ERR_PROTOCOL] = slot_window_first && !window_legal;
+    errors[ERR_SYNTAX] = |(window_syntax & (slot_pre | slot_post));
+  end
+
+  // slot register
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      slot.valid <= 1'b0;
+    end else begin
+      slot.valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot.lookup <= slot_lookup;
+    slot.kind <= slot_kind;
+    slot.prefix <= slot_prefix;
+    slot.first <= slot_first;
+    slot.long_name <= !value && slot_big;
+    slot.xml_uri <= xml_uri;
+    slot.xmlns_uri <= xmlns_uri;
+    slot.key <= key;
+    slot.length <= key_length;
+    slot.set_index <= hash_set(hash);
+    slot.signature <= hash_signature(hash);
+    slot.pre <= '{slot_pre_vend, slot_pre_empty, slot_pre_close, pre_text};
+    slot.post <= '{slot_post_vend, slot_post_empty, slot_post_close, post_text};
+    slot.errors <= errors;
+    slot.window_first <= slot_window_first;
+    slot.window_bytes <= window_bytes;
+    slot.document_end <= document_end;
+    slot.unclosed_state <= document_end && window_unclosed;
+  end
+
+  // holes owed by the issued slot's tag closes
+  kx_extract_holes u_holes (
+    .clk           (clk),
+    .rst_n_sync    (rst_n_sync),
+    .issue         (issue),
+    .document_end  (document_end),
+    .pre_vend      (slot_pre_vend),
+    .pre_declared  (slot_pre_declared),
+    .pre_close     (slot_pre_close),
+    .post_vend     (slot_post_vend),
+    .post_declared (slot_post_declared),
+    .post_close    (slot_post_close),
+    .owed          (close_owed),
+    .owes          (close_owes)
+  );
+
+  // hold for the next cycle
+  // We read owed_next != 0 without its adders: an issue cycle always starts
+  // with no hole owed, and a hole cycle owes no close holes.
+  always_comb begin
+    owed_next = owed - 6'(owed != 6'd0) + 6'(insert_miss) + (issue ? close_owed : 6'd0);
+    hole_next = back_pressure || insert_miss || owed > 6'd1 || (issue && close_owes);
+    more_next = hold && hole ? select_found : select_several;
+    hold_next = (hold || class_valid) && (hole_next || more_next);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      owed <= '0;
+      hole <= 1'b0;
+      hold <= 1'b0;
+    end else begin
+      owed <= owed_next;
+      hole <= hole_next;
+      hold <= hold_next;
+    end
+  end
+
+  assign busy = pending || slot.valid || owed != 6'd0;
+
+endmodule

@@ -1,0 +1,125 @@
+// Holes owed by the tag closes of an issued slot. We count the namespace
+// declarations among the first 16 attributes of the open tag and keep the 16
+// innermost open elements that declared something with their depth and count.
+// An end tag of such an element, or an empty element that declared something,
+// owes one hole per declaration and one more.
+module kx_extract_holes
+  import kx_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n_sync,
+  input  logic       issue,
+  input  logic       document_end,
+  input  logic       pre_vend,
+  input  logic       pre_declared,
+  input  logic [1:0] pre_close,
+  input  logic       post_vend,
+  input  logic       post_declared,
+  input  logic [1:0] post_close,
+  output logic [5:0] owed,
+  output logic       owes
+);
+
+  localparam int STACK = 16;
+  localparam logic [4:0] ATTRIBUTES = 5'd16;
+
+  typedef struct packed {
+    logic [8:0]             depth;
+    logic [4:0]             decls;
+    logic [4:0]             attrs;
+    logic [STACK-1:0]       valid;
+    logic [STACK-1:0][8:0]  depths;
+    logic [STACK-1:0][4:0]  counts;
+  } tracker_t;
+
+  logic [8:0]            depth;
+  logic [4:0]            decls;
+  logic [4:0]            attrs;
+  logic [STACK-1:0]      valid;
+  logic [STACK-1:0][8:0] depths;
+  logic [STACK-1:0][4:0] counts;
+
+  tracker_t state;
+  tracker_t middle;
+  tracker_t after_post;
+  logic [5:0] pre_owed;
+  logic [5:0] post_owed;
+  logic       pre_owes;
+  logic       post_owes;
+
+  // one region: its first value end, then its first tag close
+  function automatic tracker_t step(input tracker_t current, input logic vend, input logic declared,
+                                    input logic [1:0] close, output logic [5:0] holes,
+                                    output logic owing);
+    tracker_t next;
+    next = current;
+    holes = '0;
+    owing = 1'b0;
+    if (vend && current.attrs != ATTRIBUTES) begin
+      next.attrs = current.attrs + 5'd1;
+      if (declared) begin
+        next.decls = current.decls + 5'd1;
+      end
+    end
+    if (close == CLOSE_START) begin
+      if (next.decls != 5'd0) begin
+        next.valid = {current.valid[STACK-2:0], 1'b1};
+        next.depths = {current.depths[STACK-2:0], current.depth + 9'd1};
+        next.counts = {current.counts[STACK-2:0], next.decls};
+      end
+      next.depth = current.depth + 9'd1;
+    end
+    if (close == CLOSE_EMPTY && next.decls != 5'd0) begin
+      holes = {1'b0, next.decls} + 6'd1;
+      owing = 1'b1;
+    end
+    if (close == CLOSE_END) begin
+      if (current.valid[0] && current.depths[0] == current.depth) begin
+        holes = {1'b0, current.counts[0]} + 6'd1;
+        owing = 1'b1;
+        next.valid = {1'b0, current.valid[STACK-1:1]};
+        next.depths = {9'd0, current.depths[STACK-1:1]};
+        next.counts = {5'd0, current.counts[STACK-1:1]};
+      end
+      if (current.depth != 9'd0) begin
+        next.depth = current.depth - 9'd1;
+      end
+    end
+    if (close != CLOSE_NONE) begin
+      next.decls = '0;
+      next.attrs = '0;
+    end
+    return next;
+  endfunction
+
+  always_comb begin
+    state = {depth, decls, attrs, valid, depths, counts};
+    middle = step(state, pre_vend, pre_declared, pre_close, pre_owed, pre_owes);
+    after_post = step(middle, post_vend, post_declared, post_close, post_owed, post_owes);
+    owed = pre_owed + post_owed;
+    owes = pre_owes || post_owes;
+  end
+
+  // a document end leaves the next document with no open tag
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync || (issue && document_end)) begin
+      depth <= '0;
+      decls <= '0;
+      attrs <= '0;
+      valid <= '0;
+    end else if (issue) begin
+      depth <= after_post.depth;
+      decls <= after_post.decls;
+      attrs <= after_post.attrs;
+      valid <= after_post.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      depths <= after_post.depths;
+      counts <= after_post.counts;
+    end
+  end
+
+endmodule

@@ -1,0 +1,277 @@
+// Unit bench for kx_extract
+`timescale 1ps / 1ps
+
+module extract_tb;
+  import kx_pkg::*;
+
+  localparam int MAX_WINDOWS = 1 << 16;
+  localparam int MAX_SLOTS = 1 << 17;
+  localparam int SLOT_BITS = $bits(slot_t);
+
+  // vectors
+  logic [435:0] window_words [MAX_WINDOWS];
+  logic [727:0] slot_words [MAX_SLOTS];
+  int    window_count;
+  int    slot_count;
+  int    slot_width;
+  string vectors;
+  int    seed = 1;
+  int    gap_percent = 10;
+  int    miss_percent = 5;
+  int    pressure_percent = 2;
+
+  initial begin
+    int handle;
+    if (!$value$plusargs("vectors=%s", vectors)) begin
+      vectors = "build/unit_extract";
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("gap=%d", gap_percent));
+    void'($value$plusargs("miss=%d", miss_percent));
+    void'($value$plusargs("pressure=%d", pressure_percent));
+    void'($urandom(seed));
+    handle = $fopen({vectors, "/counts.txt"}, "r");
+    if (handle == 0 || $fscanf(handle, "%d %d %d", window_count, slot_count, slot_width) != 3) begin
+      $display("FAIL no vectors in %s", vectors);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $fclose(handle);
+    if (slot_width != SLOT_BITS || window_count > MAX_WINDOWS || slot_count > MAX_SLOTS) begin
+      $display("FAIL vectors do not fit: %0d windows, %0d slots of %0d bits", window_count, slot_count, slot_width);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $readmemh({vectors, "/windows.hex"}, window_words, 0, window_count - 1);
+    $readmemh({vectors, "/slots.hex"}, slot_words, 0, slot_count - 1);
+  end
+
+  // clock, reset and the front clock gate
+  logic clk = 1'b0;
+  logic rst_n_sync = 1'b0;
+  logic hold;
+  logic front_clk;
+
+  always #625 clk = ~clk;
+
+  kx_clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (~hold),
+    .test_enable (1'b0),
+    .gated_clk   (front_clk)
+  );
+
+  // classifier stand-in: one window per front clock, now and then none
+  logic         class_valid;
+  logic [255:0] class_data;
+  logic [5:0]   class_bytes;
+  logic         class_last;
+  logic         class_legal;
+  logic [3:0]   class_prev_state;
+  logic [127:0] class_states;
+  logic [31:0]  class_errors;
+  logic [5:0]   class_slots;
+  int           next_window = 0;
+
+  always @(posedge front_clk) begin
+    if (!rst_n_sync) begin
+      class_valid <= 1'b0;
+    end else if (next_window < window_count && $urandom_range(0, 99) >= gap_percent) begin
+      {class_slots, class_prev_state, class_legal, class_last, class_bytes, class_errors, class_states,
+       class_data} <= window_words[next_window][433:0];
+      class_valid <= 1'b1;
+      next_window++;
+    end else begin
+      class_valid <= 1'b0;
+    end
+  end
+
+  // symbol table and checker stand-ins
+  logic insert_miss = 1'b0;
+  logic back_pressure = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n_sync) begin
+      insert_miss <= 1'b0;
+      back_pressure <= 1'b0;
+    end else begin
+      insert_miss <= $urandom_range(0, 99) < miss_percent;
+      if (back_pressure) begin
+        back_pressure <= $urandom_range(0, 99) < 70;
+      end else begin
+        back_pressure <= $urandom_range(0, 99) < pressure_percent;
+      end
+    end
+  end
+
+  slot_t slot;
+  logic  busy;
+
+  kx_extract dut (
+    .clk              (clk),
+    .front_clk        (front_clk),
+    .rst_n_sync       (rst_n_sync),
+    .class_valid      (class_valid),
+    .class_data       (class_data),
+    .class_bytes      (class_bytes),
+    .class_last       (class_last),
+    .class_legal      (class_legal),
+    .class_prev_state (class_prev_state),
+    .class_states     (class_states),
+    .class_errors     (class_errors),
+    .insert_miss      (insert_miss),
+    .back_pressure    (back_pressure),
+    .hold             (hold),
+    .slot             (slot),
+    .busy             (busy)
+  );
+
+  int     failures = 0;
+  longint cycle = 0;
+
+  task automatic fail(input string message);
+    failures++;
+    if (failures <= 20) begin
+      $display("FAIL cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  // slot fields that differ where the model cares
+  function automatic string field_names(input slot_t diff);
+    string names;
+    names = "";
+    if (diff.valid != 0) names = {names, " valid"};
+    if (diff.lookup != 0) names = {names, " lookup"};
+    if (diff.kind != 0) names = {names, " kind"};
+    if (diff.prefix != 0) names = {names, " prefix"};
+    if (diff.first != 0) names = {names, " first"};
+    if (diff.long_name != 0) names = {names, " long_name"};
+    if (diff.xml_uri != 0) names = {names, " xml_uri"};
+    if (diff.xmlns_uri != 0) names = {names, " xmlns_uri"};
+    if (diff.key != 0) names = {names, " key"};
+    if (diff.length != 0) names = {names, " length"};
+    if (diff.set_index != 0) names = {names, " set_index"};
+    if (diff.signature != 0) names = {names, " signature"};
+    if (diff.pre != 0) names = {names, " pre"};
+    if (diff.post != 0) names = {names, " post"};
+    if (diff.errors != 0) names = {names, " errors"};
+    if (diff.window_first != 0) names = {names, " window_first"};
+    if (diff.window_bytes != 0) names = {names, " window_bytes"};
+    if (diff.document_end != 0) names = {names, " document_end"};
+    if (diff.unclosed_state != 0) names = {names, " unclosed_state"};
+    return names;
+  endfunction
+
+  // cycle model of issue, holes and hold
+  int     taken = 0;
+  int     issued = 0;
+  int     checked = 0;
+  int     pending = 0;
+  int     owed = 0;
+  bit     pressure_seen = 1'b0;
+  bit     issue_seen = 1'b0;
+  int     resident_cycles = 0;
+  int     resident_holes = 0;
+  int     resident_slots = 0;
+  int     stall_free = 0;
+  int     holes = 0;
+
+  always @(posedge clk) begin : model
+    bit   hole;
+    bit   expect_issue;
+    bit   expect_hold;
+    int   close_owed;
+    slot_t expected;
+    slot_t care;
+    slot_t diff;
+    cycle++;
+    if (!rst_n_sync) begin
+      pending = 0;
+      owed = 0;
+      pressure_seen = 1'b0;
+      issue_seen = 1'b0;
+    end else begin
+      // slot register shows the previous cycle's issue
+      if ($isunknown(slot.valid) || slot.valid !== issue_seen) begin
+        fail($sformatf("slot.valid %b, expected %b", slot.valid, issue_seen));
+      end
+      if (slot.valid === 1'b1 && checked < slot_count) begin
+        expected = slot_words[checked][SLOT_BITS-1:0];
+        care = slot_words[checked][2*SLOT_BITS-1:SLOT_BITS];
+        diff = (slot ^ expected) & care;
+        if (diff !== '0) begin
+          fail($sformatf("slot %0d of window %0d differs in%s (pre %h/%h post %h/%h)", checked,
+                         slot_words[checked][727:2*SLOT_BITS+6], field_names(diff),
+                         slot.pre, expected.pre, slot.post, expected.post));
+        end
+        checked++;
+      end
+
+      hole = owed > 0 || pressure_seen;
+      expect_issue = pending > 0 && !hole;
+      expect_hold = pending > 0 && (hole || pending > 1);
+      if ($isunknown(hold) || hold !== expect_hold) begin
+        fail($sformatf("hold %b, expected %b with %0d slots left, %0d holes owed", hold, expect_hold, pending, owed));
+      end
+
+      if (pending > 0) begin
+        resident_cycles++;
+        resident_holes += hole;
+        holes += hole;
+      end
+      close_owed = 0;
+      if (expect_issue) begin
+        close_owed = int'(slot_words[issued][2*SLOT_BITS +: 6]);
+        issued++;
+        pending--;
+        resident_slots++;
+        if (pending == 0) begin
+          if (resident_holes == 0) begin
+            stall_free++;
+            if (resident_cycles != resident_slots) begin
+              fail($sformatf("window of %0d slots took %0d cycles", resident_slots, resident_cycles));
+            end
+          end
+        end
+      end
+      owed = (owed > 0 ? owed - 1 : 0) + int'(insert_miss) + close_owed;
+      pressure_seen = back_pressure;
+      issue_seen = expect_issue;
+
+      if (!hold && class_valid) begin
+        if (pending != 0) begin
+          fail("window taken while the last one had slots left");
+        end
+        pending = int'(class_slots);
+        taken++;
+        resident_cycles = 0;
+        resident_holes = 0;
+        resident_slots = 0;
+      end
+    end
+  end
+
+  initial begin
+    longint limit;
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst_n_sync = 1'b1;
+    limit = 64'(slot_count) * 40 + 10000;
+    while (checked < slot_count && cycle < limit && failures < 20) begin
+      @(posedge clk);
+    end
+    repeat (4) @(posedge clk);
+    $display("%0d windows, %0d slots checked of %0d, %0d cycles, %0d holes, %0d stall-free windows",
+             taken, checked, slot_count, cycle, holes, stall_free);
+    if (checked != slot_count) begin
+      fail($sformatf("%0d slots seen, expected %0d", checked, slot_count));
+    end
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
