@@ -64,8 +64,8 @@ class Grammar:
 
     rule = [weight:] item item ... | [weight:] ...
     An item is a quoted string, a rule name with an optional repeat (? * + {m,n}),
-    open(rule) which writes a name and keeps it for close, close, drop, or ~ word word
-    for a uniform pick of words. The last alternative of a rule must end the recursion:
+    open(rule) which writes a name and keeps it for close, close, drop (forgets it),
+    wrong (a name other than the open one), or ~ word word for a uniform pick of words. The last alternative of a rule must end the recursion:
     it is the one taken once a document has used its budget."""
 
     TOKEN = re.compile(r"""\s*(?:("(?:[^"\\]|\\.)*"|'(?:[^'\\]|\\.)*')|(\|)|(\d+):|(open\(\w+\))|(~)|"""
@@ -423,7 +423,7 @@ def attributes_document(count):
     return b"<r><t%s><u/></t><t%s/><v/></r>" % (attributes, attributes)
 
 
-def new_names_document(rng):
+def new_names_document():
     """Runs of new names back to back, several of them in one set of the table."""
     group = same_set_names(4, b"n")
     other = same_set_names(3, b"m")
@@ -481,11 +481,10 @@ def build_workload(folder):
 
 
 def build_directed(folder):
-    rng = random.Random(21)
     v = Vectors("directed", seed=21)
 
     # new names, first after reset and again after a flush
-    names = new_names_document(rng)
+    names = new_names_document()
     before, after = probes(0)
     v.document(names, latency=True)
     v.document(before)
@@ -601,25 +600,21 @@ def build_flush(folder):
     v.write(folder)
 
 
-def reset_traffic(grammar, rng, count):
-    return records(grammar, rng, count, budget=500)
-
-
 def build_reset(folder, name, code):
     grammar = Grammar(os.path.join(CASES, "records.grammar"))
     rng = random.Random({"reset_core": 51, "reset_apb": 52, "reset_both": 53}[name])
     v = Vectors(name, seed=rng.randint(0, 1 << 30))
     v.config(0x3C)
-    v.documents_of(reset_traffic(grammar, rng, 2))
+    v.documents_of(records(grammar, rng, 2, budget=500))
     v.counters()
     places = [AT_TRAFFIC, AT_FLUSH, AT_CONFIG, AT_FLUSH, AT_TRAFFIC, AT_FLUSH, AT_IDLE, AT_FLUSH]
     for number, where in enumerate(places):
-        items = reset_traffic(grammar, rng, 4)
+        items = records(grammar, rng, 4, budget=500)
         if where == AT_FLUSH:
             before, after = probes(number)
             items = [before] + items[1:3] + [after]
         v.reset_during(code, items, where, rng.randint(1, 255))
-        v.documents_of(reset_traffic(grammar, rng, 2))
+        v.documents_of(records(grammar, rng, 2, budget=500))
         v.document(case("errors", "mismatch.xml"))
         v.counters()
         v.error_check()

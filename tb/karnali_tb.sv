@@ -217,9 +217,6 @@ module karnali_tb;
   function automatic void fail(string message);
     error_count++;
     $display("FAIL %0.3f ns: %s", $realtime, message);
-    if (error_count >= MAX_ERRORS) begin
-      finish_bench();
-    end
   endfunction
 
   // cycle count and s_axis_tready history
@@ -660,7 +657,7 @@ module karnali_tb;
     while (accepted < source_limit) begin
       @(posedge clk);
       waited++;
-      if (waited > 100000) begin
+      if (waited > 20000) begin
         fail($sformatf("source stuck at beat %0d of %0d", accepted, source_limit));
         return;
       end
@@ -673,7 +670,7 @@ module karnali_tb;
     while (expected_index < first_event_of_beat[accepted]) begin
       @(posedge clk);
       waited++;
-      if (waited > 50000) begin
+      if (waited > 20000) begin
         fail($sformatf("events stopped at %0d, %0d expected by now", expected_index,
                        first_event_of_beat[accepted]));
         return;
@@ -759,7 +756,7 @@ module karnali_tb;
     while (accepted <= target && accepted < last) begin
       @(posedge clk);
       waited++;
-      if (waited > 100000) begin
+      if (waited > 20000) begin
         fail("source stuck before a reset");
         return;
       end
@@ -824,6 +821,7 @@ module karnali_tb;
     #(clk_period_ns * length);
     expected_index = first_event_of_beat[last];
     gate_state = GATE_IDLE;
+    reset_open_limit = SWEEP_CYCLES + 64;
     source_limit = next_limit;
     rst_n = 1'b1;
     history_add(config_shadow);
@@ -895,6 +893,7 @@ module karnali_tb;
     #(clk_period_ns * 4);
     expected_index = first_event_of_beat[last];
     gate_state = GATE_IDLE;
+    reset_open_limit = SWEEP_CYCLES + 64;
     source_limit = next_limit;
     rst_n = 1'b1;
     #(2 * PCLK_HALF_NS * 4 - clk_period_ns * 4);
@@ -1273,10 +1272,40 @@ module karnali_tb;
     $finish;
   endfunction
 
-  // watchdog
+  task automatic run();
+    // power-on reset, from a falling edge so that it acts at once
+    #(0.1);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(2 * PCLK_HALF_NS * 5);
+    presetn = 1'b1;
+    apb_wait_until = $realtime + 8 * 2 * PCLK_HALF_NS;
+    #(clk_period_ns * 3.3);
+    rst_n = 1'b1;
+    history_add(0);
+
+    run_plan();
+
+    // every expected event, and nothing more
+    drain(64);
+    if (accepted != beat_count) begin
+      fail($sformatf("%0d of %0d beats sent", accepted, beat_count));
+    end
+    if (expected_index != event_count) begin
+      fail($sformatf("%0d of %0d events received", expected_index, event_count));
+    end
+    plan_done = 1'b1;
+  endtask
+
+  // watchdog, and an early end once failures pile up
   initial begin
-    #(2_000_000.0);
+    #(200_000.0);
     fail("watchdog: the run did not finish");
+    finish_bench();
+  end
+
+  initial begin
+    wait (error_count >= MAX_ERRORS);
     finish_bench();
   end
 
@@ -1303,32 +1332,9 @@ module karnali_tb;
       end
     join_none
 
-    if (!load_vectors()) begin
-      finish_bench();
+    if (load_vectors()) begin
+      run();
     end
-
-    // power-on reset, from a falling edge so that it acts at once
-    #(0.1);
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    #(clk_period_ns * 3.3);
-    presetn = 1'b1;
-    apb_wait_until = $realtime + 8 * 2 * PCLK_HALF_NS;
-    #(2 * PCLK_HALF_NS * 5);
-    rst_n = 1'b1;
-    history_add(0);
-
-    run_plan();
-
-    // every expected event, and nothing more
-    drain(64);
-    if (accepted != beat_count) begin
-      fail($sformatf("%0d of %0d beats sent", accepted, beat_count));
-    end
-    if (expected_index != event_count) begin
-      fail($sformatf("%0d of %0d events received", expected_index, event_count));
-    end
-    plan_done = 1'b1;
     finish_bench();
   end
 

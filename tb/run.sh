@@ -16,7 +16,7 @@ sources="rtl/kx_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/kx_pkg.sv$') $(ls tb/fakera
 
 # build
 if ! verilator --binary --timing -Wno-fatal -j "$threads" --top-module karnali_tb \
-    -Mdir "$out/obj" -o karnali_tb $sources > "$out/build.log" 2>&1; then
+    --output-split-cfuncs 1000 -Mdir "$out/obj" -o karnali_tb $sources > "$out/build.log" 2>&1; then
   grep -m 20 '%Error' "$out/build.log"
   echo "build failed, see $out/build.log"
   echo "0 passed, 1 failed"
