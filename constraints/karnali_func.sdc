@@ -1,0 +1,66 @@
+# karnali functional mode, times in ps and loads in fF
+
+# Clocks
+create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Test ports
+# Scan and test bypasses are idle in the functional mode.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Drive and load at every port
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The fakerams come with a typical view only, so they get twice the margin of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_*]
+
+# Port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set apb_clock [at_mean_arrival pclk]
+
+# Input stream, west edge
+set_input_delay {*}$core_clock -max 500 [get_ports s_axis_* -filter "direction == input"]
+set_input_delay {*}$core_clock -min 0 [get_ports s_axis_* -filter "direction == input"]
+set_output_delay {*}$core_clock -max 500 [get_ports s_axis_* -filter "direction == output"]
+set_output_delay {*}$core_clock -min 0 [get_ports s_axis_* -filter "direction == output"]
+
+# Event stream, east edge
+set_input_delay {*}$core_clock -max 560 [get_ports m_axis_* -filter "direction == input"]
+set_input_delay {*}$core_clock -min 0 [get_ports m_axis_* -filter "direction == input"]
+set_output_delay {*}$core_clock -max 560 [get_ports m_axis_* -filter "direction == output"]
+set_output_delay {*}$core_clock -min 0 [get_ports m_axis_* -filter "direction == output"]
+
+# APB and interrupt, south edge
+set_input_delay {*}$apb_clock -max 5000 [get_ports apb_* -filter "direction == input"]
+set_input_delay {*}$apb_clock -min 0 [get_ports apb_* -filter "direction == input"]
+set_output_delay {*}$apb_clock -max 5000 [get_ports {apb_* irq} -filter "direction == output"]
+set_output_delay {*}$apb_clock -min 0 [get_ports {apb_* irq} -filter "direction == output"]
+
+# Clock domain crossings
+# clk and pclk meet only in the APB block's handshake synchronizers. Each crossing is held to one
+# core period so that held data never trails its request toggle, and has no hold check, which
+# has no meaning between asynchronous clocks.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# Asynchronous resets
+# rst_n and presetn are asserted at any time and released through the reset synchronizers, so
+# they are bounded like crossings, each to a period of its own clock, without a hold check.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports {rst_n presetn}]

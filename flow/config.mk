@@ -1,0 +1,30 @@
+# ORFS settings for karnali, used for synthesis only
+KARNALI_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+KARNALI_RTL ?= $(KARNALI_ROOT)/rtl
+KARNALI_RAMS = fakeram7_64x256 fakeram7_256x32 fakeram7_64x28
+
+export DESIGN_NAME = karnali
+export DESIGN_NICKNAME = karnali
+export PLATFORM = asap7
+
+# Sources
+export VERILOG_FILES = $(sort $(wildcard $(KARNALI_RTL)/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(KARNALI_ROOT)/constraints/karnali_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# Macros
+export ADDITIONAL_LEFS = $(foreach ram,$(KARNALI_RAMS),$(FLOW_HOME)/platforms/asap7/lef/$(ram).lef)
+export ADDITIONAL_LIBS = $(foreach ram,$(KARNALI_RAMS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(ram).lib)
+
+# Libraries
+# The first Vt named gives the flops and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# Mapping
+# The stock adder map and ABC's area script both cost 800 MHz on this kit.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0

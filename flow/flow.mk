@@ -1,0 +1,53 @@
+# karnali flow: ORFS synthesis, then our own OpenROAD stages
+
+FLOW_BUILD ?= build/flow
+KARNALI_RTL ?= rtl
+FLOW_THREADS := 8
+FLOW_DONT_USE := $(shell sed -n 's/^set dont_use_cells {\(.*\)}/\1/p' flow/settings.tcl)
+FLOW_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/karnali/base
+FLOW_STAGE = python3 flow/stage.py $(FLOW_BUILD)
+FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+FLOW_TCL = flow/settings.tcl flow/common.tcl
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_BUILD=$(FLOW_BUILD) KARNALI_RTL=$(KARNALI_RTL)
+
+.PHONY: synth floorplan pdn scan place check-floorplan check-floorplan-fault flow-orfs-synth
+
+# Stages, each redone only when the content of its inputs changes
+synth:
+	$(FLOW_STAGE) 1_synth --inputs flow/config.mk flow/flow.mk flow/report_units.tcl $(FLOW_TCL) \
+		constraints/karnali_func.sdc $(sort $(wildcard $(KARNALI_RTL)/*.sv)) -- $(FLOW_MAKE) flow-orfs-synth
+
+floorplan: synth
+	$(FLOW_STAGE) 2_floorplan --after 1_synth --inputs flow/floorplan.tcl $(FLOW_TCL) -- \
+		$(FLOW_OPENROAD) flow/floorplan.tcl
+
+pdn: floorplan
+	$(FLOW_STAGE) 3_pdn --after 2_floorplan --inputs flow/pdn.tcl $(FLOW_TCL) -- \
+		$(FLOW_OPENROAD) flow/pdn.tcl
+
+scan: pdn
+	$(FLOW_STAGE) 4_scan --after 3_pdn --inputs flow/scan.tcl $(FLOW_TCL) -- \
+		$(FLOW_OPENROAD) flow/scan.tcl
+
+place: scan
+	$(FLOW_STAGE) 5_place --after 4_scan --inputs flow/place.tcl $(FLOW_TCL) constraints/karnali_func.sdc -- \
+		$(FLOW_OPENROAD) flow/place.tcl
+
+# Placed database against the floorplan and scan targets
+check-floorplan: place
+	FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) flow/check_floorplan.tcl
+
+check-floorplan-fault: place
+	FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) tests/flow/moved_macro.tcl
+
+# Synthesis proper. ORFS keeps its own dates, so it starts clean whenever the stamp asks for a run.
+# The platform sets DONT_USE_CELLS itself, so only the command line can add to it.
+flow-orfs-synth:
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -f $(FLOW_HOME)/Makefile \
+		DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_BUILD))/orfs FLOW_VARIANT=base \
+		NUM_CORES=$(FLOW_THREADS) KARNALI_RTL=$(abspath $(KARNALI_RTL)) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+		clean_synth synth
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
+	cp $(FLOW_RESULTS)/1_synth.odb $(FLOW_BUILD)/1_synth.odb
+	cp $(FLOW_BUILD)/orfs/reports/asap7/karnali/base/synth_stat.txt $(FLOW_BUILD)/1_synth_stat.txt
+	FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) flow/report_units.tcl

@@ -1,0 +1,67 @@
+# karnali placement, with timing repaired at the slow and fast corners
+source flow/common.tcl
+
+read_design $build/4_scan.odb
+read_libraries
+read_constraints $func_sdc
+check_constraints $asynchronous_ports
+check_supplies
+set problems [macro_problems]
+if {[llength $problems]} {
+    stage_error "illegal macro placement:\n  [join $problems "\n  "]"
+}
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+
+# Tie cells, one for each load
+foreach tie $tie_cells {
+    repair_tie_fanout [lindex [get_lib_pins */$tie] 0]
+}
+
+step_done setup
+
+# Global placement
+global_placement -density $place_density -routability_driven -timing_driven
+step_done "global placement"
+
+# Port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+# buffer_ports skips inputs under case analysis, and scan_en fans out to every flop.
+foreach port {scan_en test_mode} {
+    insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port_buffer
+}
+repair_design
+repair_tie_fanout [lindex [get_lib_pins */[lindex $tie_cells 0]] 0]
+detailed_placement
+step_done "electrical repair"
+
+# Setup repair at both corners
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+global_connect
+step_done "timing repair"
+
+write_db $build/5_place.odb
+
+# Legality
+if {[catch {check_placement -verbose} message]} {
+    stage_error "illegal cell placement: $message"
+}
+set problems [macro_problems]
+if {[llength $problems]} {
+    stage_error "illegal placement:\n  [join $problems "\n  "]"
+}
+check_constraints $asynchronous_ports
+check_supplies
+
+# Timing at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -corner slow -group_path_count 10 -format end
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+report_design_area

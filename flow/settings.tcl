@@ -1,0 +1,66 @@
+# karnali flow settings, by stage
+
+# Machine
+set flow_threads 8
+
+# Libraries
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set kit_vts {L R SL}
+set kit_rams {fakeram7_64x256 fakeram7_256x32 fakeram7_64x28}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set tap_cell TAPCELL_ASAP7_75t_L
+set tie_cells {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
+set port_buffer BUFx4_ASAP7_75t_L
+
+# Floorplan
+set site_name asap7sc7p5t
+set target_utilization 0.52
+set utilization_band {0.48 0.56}
+set aspect_ratio 1.3
+# Clock tree and timing repair have added 8 to 24% to the scan netlist on this kit;
+# we size the core for 16% and check the result at placement.
+set repair_growth 1.16
+set core_margin_rows 11
+set macro_halo 1.0
+set channel_width 28.0
+set east_band_width 29.0
+set west_band_width {70.0 90.0}
+set south_band_min 20.0
+set tap_distance 25
+
+# Macros by master and instance path
+set name_macro {fakeram7_64x256 *u_symtab*name*}
+set tag_macro {fakeram7_256x32 *u_symtab*tag*}
+set stack_macro {fakeram7_256x32 *u_check*}
+set log_macro {fakeram7_64x28 *u_check*}
+
+# Pins
+set pin_sides {
+    west {s_axis_*}
+    east {m_axis_*}
+    south {scan_in* scan_en test_mode rst_n clk pclk presetn apb_* irq scan_out*}
+}
+set pin_center clk
+set pin_layers {west M4 east M4 south M5}
+set pin_length 0.2
+
+# Scan
+set scan_enable_port scan_en
+set scan_twins {
+    DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+    DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
+}
+set non_scan_module kx_reset_sync
+
+# Constraints
+set func_sdc constraints/karnali_func.sdc
+set asynchronous_ports {rst_n presetn}
+
+# Routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set top_signal_layer M7
+
+# Placement
+set place_density 0.60
+set routing_adjustment 0.25

@@ -1,0 +1,43 @@
+# check-floorplan must reject a moved macro, a missing database and an unreadable one
+source flow/settings.tcl
+set build $::env(FLOW_BUILD)
+set work $build/tests
+file mkdir $work
+
+# Fault: a name macro pushed 20 um east into its channel
+read_db $build/5_place.odb
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq [lindex $name_macro 0]} {
+        set moved $inst
+        break
+    }
+}
+set box [$moved getBBox]
+set step [expr {20 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+$moved setLocation [expr {[$box xMin] + $step}] [$box yMin]
+write_db $work/moved_macro.odb
+
+set garbage [open $work/unreadable.odb w]
+puts $garbage "not a database"
+close $garbage
+file delete $work/missing.odb
+
+set passed 0
+set failed 0
+foreach {label database expected} [list \
+    "moved macro" $work/moved_macro.odb "[$moved getName]" \
+    "missing database" $work/missing.odb "is missing" \
+    "unreadable database" $work/unreadable.odb "unreadable"] {
+    set status [catch {exec env FLOW_CHECK_DB=$database FLOW_BUILD=$build \
+        openroad -no_init -no_splash -exit flow/check_floorplan.tcl} output]
+    if {$status && [string match "*$expected*" $output]} {
+        puts "caught: $label"
+        puts [join [lrange [split $output \n] end-3 end] \n]
+        incr passed
+    } else {
+        puts "missed: $label\n$output"
+        incr failed
+    }
+}
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]
