@@ -805,6 +805,7 @@ module karnali_tb;
     if (status[STATUS_FLUSH_PENDING]) begin
       fail("STATUS.FLUSH_PENDING still 1 long after a core reset");
     end
+    link_up_check("a core reset");
   endtask
 
   task automatic core_reset(input int where, input int first, input int last, input int value);
@@ -830,6 +831,17 @@ module karnali_tb;
     join_none
   endtask
 
+  task automatic link_up_check(input string after);
+    logic [31:0] status;
+    for (int i = 0; i < 20; i++) begin
+      apb_read(REG_STATUS, status);
+      if (status[STATUS_LINK_UP]) begin
+        return;
+      end
+    end
+    fail($sformatf("STATUS.LINK_UP still 0 long after %s", after));
+  endtask
+
   task automatic apb_reset_checks();
     logic [31:0] data;
     apb_read(REG_ID, data, 1'b1);
@@ -842,6 +854,7 @@ module karnali_tb;
     if (irq) begin
       fail("irq high after an APB reset");
     end
+    link_up_check("an APB reset");
   endtask
 
   task automatic apb_reset_enter();
