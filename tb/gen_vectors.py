@@ -306,6 +306,7 @@ class Vectors:
         self.op(OP_SINK_MODE, mode, percent)
 
     def config(self, value, twice=False):
+        self.send()
         self.op(OP_CONFIG, 1 if twice else 0, value)
 
     def flush(self, last_beat=None, merge=1):
