@@ -179,7 +179,7 @@ Each beat carries one or two events. Event 0 is the earlier one. ``m_axis_tkeep`
 APB registers
 -------------
 
-Registers are 32 bits and word aligned (``apb_paddr[1:0]`` is ignored). Every access completes in its access phase (``apb_pready`` high) while the APB domain is out of reset. An access to an unmapped offset reads 0, writes nothing and returns ``apb_pslverr`` high.
+Registers are 32 bits and word aligned (``apb_paddr[1:0]`` is ignored). Every access completes in its first access cycle (``apb_pready`` high) while the APB domain is out of reset, except in the first ``pclk`` cycle after an APB reset. An access to an unmapped offset reads 0, writes nothing and returns ``apb_pslverr`` high.
 
 ====== ============ ====== ============ ==========================================================
 Offset Name         Access Reset        Fields
@@ -196,7 +196,7 @@ Offset Name         Access Reset        Fields
 0x024  INSERTS      RO     0            Names inserted
 ====== ============ ====== ============ ==========================================================
 
-``irq`` is high while any bit of ``ERROR & IRQ_ENABLE`` is set. ``LINK_UP`` is set once a handshake with the core has completed since the last reset of either domain.
+``irq`` is high while any bit of ``ERROR & IRQ_ENABLE`` is set. ``LINK_UP`` is set once a handshake with the core has completed since the last APB reset, and cleared when a request goes unanswered for 15 ``pclk`` cycles (a core reset of over about 150 ns).
 
 Configuration and status cross between the clocks by one request and acknowledge handshake that runs all the time, about one round trip every four to six ``pclk`` cycles. A CONFIG write reaches the core within 10 ``pclk`` cycles, and the core's counters and error classes reach the registers within 10 ``pclk`` cycles. The counters are copies taken at a handshake, so a read can be up to one round trip old.
 
@@ -210,9 +210,9 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. ``rst_n`` must be held low for at least 4 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles. Both clocks must run during a reset.
 
-A core reset (``rst_n``) drops every beat, token and event in flight, clears the document state and the core's counters, and is followed by a table sweep of 256 cycles. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the assertion until the sweep ends. The APB registers keep their values, and a flush that was pending is completed by the reset's sweep. The next handshake refreshes the counter copies from the core's zeroed counters.
+A core reset (``rst_n``) drops every beat, token and event in flight, clears the document state and the core's counters, and is followed by a table sweep of 256 cycles. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the assertion (the synchronized reset gates them directly) until the sweep ends. The APB registers keep their values, and a flush that was pending is completed by the reset's sweep. The next handshake refreshes the counter copies from the core's zeroed counters.
 
-An APB reset (``presetn``) returns every APB register to its reset value and holds ``apb_pready`` low while it lasts. Traffic goes on. The core keeps its configuration until the first handshake after the reset delivers the reset value of CONFIG, and a flush is neither requested nor lost by the reset.
+An APB reset (``presetn``) returns every APB register to its reset value and holds ``apb_pready`` low from its assertion until one ``pclk`` cycle after its synchronized release, so an access phase in that first cycle waits one cycle. Traffic goes on. The core keeps its configuration until the first handshake after the reset delivers the reset value of CONFIG. The reset never requests a flush. A flush that has already been carried to the core completes, while a COMMAND write that the handshake has not yet carried (up to about three ``pclk`` cycles after the write) is lost with the other APB registers.
 
 When both resets are asserted together, each domain behaves as above and the handshake restarts from its idle state.
 

@@ -200,6 +200,7 @@ module karnali (
 
   // event port
   logic [1:0] event_count;
+  logic       event_port_valid;
 
   kx_event u_event (
     .clk           (clk),
@@ -211,9 +212,12 @@ module karnali (
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tkeep  (m_axis_tkeep),
     .m_axis_tlast  (m_axis_tlast),
-    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tvalid (event_port_valid),
     .m_axis_tready (m_axis_tready)
   );
+
+  // The reset synchronizer asserts asynchronously, so the event port goes quiet at once.
+  assign m_axis_tvalid = event_port_valid & rst_n_sync;
 
   // registers and crossings
   kx_apb u_apb (

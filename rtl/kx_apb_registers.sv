@@ -275,14 +275,20 @@ module kx_apb_registers (
 
   // The 5 ns port budgets on both sides leave nothing for a path from pin to
   // pin, so every response comes from a register. We decode in the setup
-  // phase, and pready rises one cycle after presetn_sync.
+  // phase, and pready rises one cycle after presetn_sync. The synchronized
+  // reset also gates pready directly, because it is asserted asynchronously
+  // and the port must refuse an access from the moment the reset arrives.
+  logic pready_held;
+
   always_ff @(posedge pclk) begin
     if (!presetn_sync) begin
-      apb_pready <= 1'b0;
+      pready_held <= 1'b0;
     end else begin
-      apb_pready <= 1'b1;
+      pready_held <= 1'b1;
     end
   end
+
+  assign apb_pready = pready_held & presetn_sync;
 
   always_ff @(posedge pclk) begin
     apb_pslverr <= response_load && !address_valid;
