@@ -2,8 +2,8 @@
 // one lookup per slot and one slot per cycle. When a window is loaded we scan
 // all its bytes at once and keep per-byte vectors, and a descriptor register
 // always holds the next slot's terminator and region masks, so an issue cycle
-// only aligns the name from the two-window funnel, hashes it and sums its
-// regions. The hold register stops the front stages whenever the window still
+// only aligns the name from the two-window funnel, hashes it and counts the
+// text of its regions. The hold register stops the front stages whenever the window still
 // has slots to issue or the cycle ahead must be a hole.
 module kx_extract
   import kx_pkg::*;
@@ -315,12 +315,12 @@ module kx_extract
 
   // next slot, from the new window when the front stages advance
   kx_extract_select u_select (
-    .lookups    (hold ? remaining : scan_lookups),
-    .above      (hold ? above : '1),
-    .begins     (hold ? window_begins : scan_begins),
-    .kind_high  (hold ? window_kind_high : scan_kind_high),
-    .kind_low   (hold ? window_kind_low : scan_kind_low),
-    .prefixes   (hold ? window_prefixes : scan_prefixes),
+    .lookups       (hold ? remaining : scan_lookups),
+    .above         (hold ? above : '1),
+    .begins        (hold ? window_begins : scan_begins),
+    .kind_high     (hold ? window_kind_high : scan_kind_high),
+    .kind_low      (hold ? window_kind_low : scan_kind_low),
+    .prefixes      (hold ? window_prefixes : scan_prefixes),
     .firsts        (hold ? window_firsts : scan_firsts),
     .value_ends    (hold ? window_value_ends : scan_value_ends),
     .value_empty   (hold ? window_value_empty : scan_value_empty),
@@ -329,23 +329,23 @@ module kx_extract
     .close_low     (hold ? window_close_low : scan_close_low),
     .length        (hold ? window_length : run_length),
     .wrap          (hold ? window_wrap : run_wrap),
-    .found      (select_found),
-    .several    (select_several),
-    .last       (select_last),
-    .rest       (select_rest),
-    .above_next (select_above),
-    .below      (select_below),
-    .pre        (select_pre),
-    .post       (select_post),
-    .term       (select_term),
-    .start      (select_start),
-    .carried    (select_carried),
+    .found         (select_found),
+    .several       (select_several),
+    .last          (select_last),
+    .rest          (select_rest),
+    .above_next    (select_above),
+    .below         (select_below),
+    .pre           (select_pre),
+    .post          (select_post),
+    .term          (select_term),
+    .start         (select_start),
+    .carried       (select_carried),
     .big           (select_big),
     .folded        (select_folded),
     .tail_offset   (select_tail_offset),
-    .kind       (select_kind),
-    .prefix     (select_prefix),
-    .first      (select_first),
+    .kind          (select_kind),
+    .prefix        (select_prefix),
+    .first         (select_first),
     .pre_vend      (select_pre_vend),
     .pre_empty     (select_pre_empty),
     .pre_declared  (select_pre_declared),

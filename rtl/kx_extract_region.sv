@@ -45,11 +45,11 @@ module kx_extract_region
   logic [2:0]  close_event_reversed [32];
   logic [2:0]  end_later_reversed [32];
   logic [2:0]  close_later_reversed [32];
-  logic [31:0] end_here;
-  logic [31:0] empty_here;
-  logic [31:0] declared_here;
-  logic [31:0] high_here;
-  logic [31:0] low_here;
+  logic [31:0] end_from_seen;
+  logic [31:0] end_from_empty;
+  logic [31:0] end_from_declared;
+  logic [31:0] close_from_high;
+  logic [31:0] close_from_low;
 
   function automatic logic [31:0] or_up(input logic [31:0] bits);
     logic [31:0] result;
@@ -109,30 +109,27 @@ module kx_extract_region
       close_later[p] = close_later_reversed[31 - p];
       end_from[p] = value_ends[p] ? end_event[p] : end_later[p];
       close_from[p] = closes[p] ? close_event[p] : close_later[p];
+      end_from_seen[p] = end_from[p][2];
+      end_from_empty[p] = end_from[p][1];
+      end_from_declared[p] = end_from[p][0];
+      close_from_high[p] = close_from[p][1];
+      close_from_low[p] = close_from[p][0];
     end
   end
 
   // post: the terminator byte, or the first marks from it on for the last slot
   always_comb begin
-    for (int p = 0; p < 32; p++) begin
-      if (several) begin
-        end_here[p] = value_ends[p];
-        empty_here[p] = value_empty[p];
-        declared_here[p] = value_decl[p];
-        high_here[p] = close_high[p];
-        low_here[p] = close_low[p];
-      end else begin
-        end_here[p] = end_from[p][2];
-        empty_here[p] = end_from[p][1];
-        declared_here[p] = end_from[p][0];
-        high_here[p] = close_from[p][1];
-        low_here[p] = close_from[p][0];
-      end
+    if (several) begin
+      post_vend = |(lowest & value_ends);
+      post_empty = |(lowest & value_empty);
+      post_declared = |(lowest & value_decl);
+      post_close = {|(lowest & close_high), |(lowest & close_low)};
+    end else begin
+      post_vend = |(lowest & end_from_seen);
+      post_empty = |(lowest & end_from_empty);
+      post_declared = |(lowest & end_from_declared);
+      post_close = {|(lowest & close_from_high), |(lowest & close_from_low)};
     end
-    post_vend = |(lowest & end_here);
-    post_empty = |(lowest & end_here & empty_here);
-    post_declared = |(lowest & end_here & declared_here);
-    post_close = {|(lowest & high_here), |(lowest & low_here)};
   end
 
 endmodule

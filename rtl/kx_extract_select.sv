@@ -65,13 +65,28 @@ module kx_extract_select
     return result;
   endfunction
 
+  // two or more set bits, from a balanced tree of any and several
+  function automatic logic two_or_more(input logic [31:0] bits);
+    logic [31:0] any;
+    logic [31:0] two;
+    any = bits;
+    two = '0;
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int i = 0; i < 32; i = i + 2 * span) begin
+        two[i] = two[i] || two[i + span] || (any[i] && any[i + span]);
+        any[i] = any[i] || any[i + span];
+      end
+    end
+    return two[0];
+  endfunction
+
   // lowest pending terminator
   always_comb begin
     seen = or_up(lookups);
     seen_before = seen << 1;
     lowest = lookups & ~seen_before;
     found = seen[31];
-    several = |(lookups & seen_before);
+    several = two_or_more(lookups);
     last = !several;
     rest = lookups & ~lowest;
     below = ~seen;

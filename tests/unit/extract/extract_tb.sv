@@ -37,7 +37,7 @@ module extract_tb;
       $finish;
     end
     $fclose(handle);
-    if (slot_width != SLOT_BITS || window_count > MAX_WINDOWS || slot_count > MAX_SLOTS) begin
+    if (slot_width != SLOT_BITS || window_count == 0 || window_count > MAX_WINDOWS || slot_count > MAX_SLOTS) begin
       $display("FAIL vectors do not fit: %0d windows, %0d slots of %0d bits", window_count, slot_count, slot_width);
       $display("BENCH FAIL");
       $finish;

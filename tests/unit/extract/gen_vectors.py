@@ -344,7 +344,7 @@ def main():
     slots = []
     lookups = 0
     for document, variation in documents:
-        for data, keep, last in beats_of(document, rng, variation or rng.random() < 0.05):
+        for data, keep, last in beats_of(document, rng, variation or rng.random() < 0.3):
             engine.beat(data, keep, last)
             record = engine.windows[-1]
             index = len(windows)
