@@ -2,8 +2,8 @@
 // one lookup per slot and one slot per cycle. When a window is loaded we scan
 // all its bytes at once and keep per-byte vectors, and a descriptor register
 // always holds the next slot's terminator and region masks, so an issue cycle
-// only aligns the name from the two-window funnel, hashes it and counts the
-// text of its regions. The hold register stops the front stages whenever the window still
+// only aligns the name from the two-window funnel, hashes it and sums its
+// regions. The hold register stops the front stages whenever the window still
 // has slots to issue or the cycle ahead must be a hole.
 module kx_extract
   import kx_pkg::*;
@@ -127,14 +127,6 @@ module kx_extract
   logic [1:0]   select_kind;
   logic         select_prefix;
   logic         select_first;
-  logic         select_pre_vend;
-  logic         select_pre_empty;
-  logic         select_pre_declared;
-  logic [1:0]   select_pre_close;
-  logic         select_post_vend;
-  logic         select_post_empty;
-  logic         select_post_declared;
-  logic [1:0]   select_post_close;
 
   // descriptor of the slot in the issue cycle
   logic         pending;
@@ -148,14 +140,6 @@ module kx_extract
   logic [1:0]   slot_kind;
   logic         slot_prefix;
   logic         slot_first;
-  logic         slot_pre_vend;
-  logic         slot_pre_empty;
-  logic         slot_pre_declared;
-  logic [1:0]   slot_pre_close;
-  logic         slot_post_vend;
-  logic         slot_post_empty;
-  logic         slot_post_declared;
-  logic [1:0]   slot_post_close;
   logic [31:0]  slot_pre;
   logic [31:0]  slot_post;
   logic [31:0]  slot_below;
@@ -181,7 +165,15 @@ module kx_extract
   logic         xml_uri;
   logic         document_end;
   logic [15:0]  errors;
+  logic         pre_vend;
+  logic         pre_empty;
+  logic         pre_declared;
+  logic [1:0]   pre_close;
   logic signed [6:0] pre_text;
+  logic         post_vend;
+  logic         post_empty;
+  logic         post_declared;
+  logic [1:0]   post_close;
   logic signed [6:0] post_text;
 
   // holes and hold
@@ -322,11 +314,6 @@ module kx_extract
     .kind_low      (hold ? window_kind_low : scan_kind_low),
     .prefixes      (hold ? window_prefixes : scan_prefixes),
     .firsts        (hold ? window_firsts : scan_firsts),
-    .value_ends    (hold ? window_value_ends : scan_value_ends),
-    .value_empty   (hold ? window_value_empty : scan_value_empty),
-    .value_decl    (hold ? window_value_decl : scan_value_decl),
-    .close_high    (hold ? window_close_high : scan_close_high),
-    .close_low     (hold ? window_close_low : scan_close_low),
     .length        (hold ? window_length : run_length),
     .wrap          (hold ? window_wrap : run_wrap),
     .found         (select_found),
@@ -345,15 +332,7 @@ module kx_extract
     .tail_offset   (select_tail_offset),
     .kind          (select_kind),
     .prefix        (select_prefix),
-    .first         (select_first),
-    .pre_vend      (select_pre_vend),
-    .pre_empty     (select_pre_empty),
-    .pre_declared  (select_pre_declared),
-    .pre_close     (select_pre_close),
-    .post_vend     (select_post_vend),
-    .post_empty    (select_post_empty),
-    .post_declared (select_post_declared),
-    .post_close    (select_post_close)
+    .first         (select_first)
   );
 
   always_ff @(posedge clk) begin
@@ -376,14 +355,6 @@ module kx_extract
       slot_kind <= select_kind;
       slot_prefix <= select_prefix;
       slot_first <= select_first;
-      slot_pre_vend <= select_pre_vend;
-      slot_pre_empty <= select_pre_empty;
-      slot_pre_declared <= select_pre_declared;
-      slot_pre_close <= select_pre_close;
-      slot_post_vend <= select_post_vend;
-      slot_post_empty <= select_post_empty;
-      slot_post_declared <= select_post_declared;
-      slot_post_close <= select_post_close;
       slot_pre <= select_pre;
       slot_post <= select_post;
       slot_below <= select_below;
@@ -430,6 +401,33 @@ module kx_extract
               aligned[47:0] == XML_URI_TAIL;
   end
 
+  // regions
+  kx_extract_region u_pre (
+    .mask        (slot_pre),
+    .value_ends  (window_value_ends),
+    .value_empty (window_value_empty),
+    .value_decl  (window_value_decl),
+    .close_high  (window_close_high),
+    .close_low   (window_close_low),
+    .vend        (pre_vend),
+    .empty       (pre_empty),
+    .declared    (pre_declared),
+    .close       (pre_close)
+  );
+
+  kx_extract_region u_post (
+    .mask        (slot_post),
+    .value_ends  (window_value_ends),
+    .value_empty (window_value_empty),
+    .value_decl  (window_value_decl),
+    .close_high  (window_close_high),
+    .close_low   (window_close_low),
+    .vend        (post_vend),
+    .empty       (post_empty),
+    .declared    (post_declared),
+    .close       (post_close)
+  );
+
   kx_extract_text u_pre_text (
     .mask       (slot_pre),
     .text_plus  (window_text_plus),
@@ -472,8 +470,8 @@ module kx_extract
     slot.length <= key_length;
     slot.set_index <= hash_set(hash);
     slot.signature <= hash_signature(hash);
-    slot.pre <= '{slot_pre_vend, slot_pre_empty, slot_pre_close, pre_text};
-    slot.post <= '{slot_post_vend, slot_post_empty, slot_post_close, post_text};
+    slot.pre <= '{pre_vend, pre_empty, pre_close, pre_text};
+    slot.post <= '{post_vend, post_empty, post_close, post_text};
     slot.errors <= errors;
     slot.window_first <= slot_window_first;
     slot.window_bytes <= window_bytes;
@@ -487,12 +485,12 @@ module kx_extract
     .rst_n_sync    (rst_n_sync),
     .issue         (issue),
     .document_end  (document_end),
-    .pre_vend      (slot_pre_vend),
-    .pre_declared  (slot_pre_declared),
-    .pre_close     (slot_pre_close),
-    .post_vend     (slot_post_vend),
-    .post_declared (slot_post_declared),
-    .post_close    (slot_post_close),
+    .pre_vend      (pre_vend),
+    .pre_declared  (pre_declared),
+    .pre_close     (pre_close),
+    .post_vend     (post_vend),
+    .post_declared (post_declared),
+    .post_close    (post_close),
     .owed          (close_owed),
     .owes          (close_owes)
   );

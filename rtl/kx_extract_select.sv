@@ -13,11 +13,6 @@ module kx_extract_select
   input  logic [31:0] kind_low,
   input  logic [31:0] prefixes,
   input  logic [31:0] firsts,
-  input  logic [31:0] value_ends,
-  input  logic [31:0] value_empty,
-  input  logic [31:0] value_decl,
-  input  logic [31:0] close_high,
-  input  logic [31:0] close_low,
   input  logic [7:0]  length,
   input  logic        wrap,
 
@@ -37,15 +32,7 @@ module kx_extract_select
   output logic [5:0]  tail_offset,
   output logic [1:0]  kind,
   output logic        prefix,
-  output logic        first,
-  output logic        pre_vend,
-  output logic        pre_empty,
-  output logic        pre_declared,
-  output logic [1:0]  pre_close,
-  output logic        post_vend,
-  output logic        post_empty,
-  output logic        post_declared,
-  output logic [1:0]  post_close
+  output logic        first
 );
 
   logic [31:0] seen;
@@ -131,25 +118,5 @@ module kx_extract_select
     big = carried && (wrap || |(lowest & reach));
     folded = big && kind == KIND_VALUE;
   end
-
-  kx_extract_region u_region (
-    .above         (above),
-    .below         (below),
-    .lowest        (lowest),
-    .several       (several),
-    .value_ends    (value_ends),
-    .value_empty   (value_empty),
-    .value_decl    (value_decl),
-    .close_high    (close_high),
-    .close_low     (close_low),
-    .pre_vend      (pre_vend),
-    .pre_empty     (pre_empty),
-    .pre_declared  (pre_declared),
-    .pre_close     (pre_close),
-    .post_vend     (post_vend),
-    .post_empty    (post_empty),
-    .post_declared (post_declared),
-    .post_close    (post_close)
-  );
 
 endmodule
