@@ -40,7 +40,7 @@ module kx_extract
   localparam logic [239:0] XML_URI_FOLD = XML_URI_KEY[255:16];
   localparam logic [231:0] XMLNS_URI_TEXT = XMLNS_URI_KEY[231:0];
 
-  // carried from window to window
+  // window carry
   logic [39:0]  tail_data;
   logic [5:0]   tail_name;
   logic [7:0]   run_length;
@@ -52,7 +52,7 @@ module kx_extract
   logic         attr_decl;
   logic [239:0] fold_carry;
 
-  // scan of the window on class_*
+  // window scan
   logic [31:0]  scan_valid;
   logic [31:0]  scan_lookups;
   logic [31:0]  scan_begins;
@@ -128,7 +128,7 @@ module kx_extract
   logic         select_prefix;
   logic         select_first;
 
-  // descriptor of the slot in the issue cycle
+  // slot descriptor
   logic         pending;
   logic         slot_lookup;
   logic [4:0]   slot_term;
@@ -241,7 +241,7 @@ module kx_extract
     .fold_next   (fold_next)
   );
 
-  // document carry: kept over an empty window, cleared after the last one
+  // document carry
   always_ff @(posedge front_clk) begin
     if (!rst_n_sync || (class_valid && class_last)) begin
       tail_data <= '0;
@@ -269,7 +269,8 @@ module kx_extract
     end
   end
 
-  // funnel: the window and the last non-empty one before it
+  // funnel
+  // An illegal beat brings no bytes, so the funnel keeps the last window that had some.
   always_ff @(posedge front_clk) begin
     if (class_valid) begin
       current <= class_data;
@@ -280,7 +281,8 @@ module kx_extract
     end
   end
 
-  // window register, loaded whenever the front stages advance
+  // window register
+  // We load it on every front clock; what it takes without class_valid never issues.
   always_ff @(posedge front_clk) begin
     window_bytes <= class_bytes;
     window_last <= class_last;
@@ -305,7 +307,7 @@ module kx_extract
     window_syntax <= scan_syntax;
   end
 
-  // next slot, from the new window when the front stages advance
+  // next slot
   kx_extract_select u_select (
     .lookups       (hold ? remaining : scan_lookups),
     .above         (hold ? above : '1),
@@ -365,7 +367,7 @@ module kx_extract
     end
   end
 
-  // name or value length and funnel offset
+  // length and funnel offset
   always_comb begin
     issue = pending && !hole;
     carried_length = {1'b0, window_length} + {4'd0, slot_term};
@@ -479,7 +481,7 @@ module kx_extract
     slot.unclosed_state <= document_end && window_unclosed;
   end
 
-  // holes owed by the issued slot's tag closes
+  // close holes
   kx_extract_holes u_holes (
     .clk           (clk),
     .rst_n_sync    (rst_n_sync),

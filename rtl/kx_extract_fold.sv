@@ -53,7 +53,7 @@ module kx_extract_fold (
     return result;
   endfunction
 
-  // bytes of the value open at the window start, and of the value open at its end
+  // value bytes in this window
   always_comb begin
     end_seen = or_up(value_ends);
     open_ahead = or_down(value_opens);
@@ -63,7 +63,7 @@ module kx_extract_fold (
     open_fold = fold_bytes(data, open_bytes);
   end
 
-  // frame moves by the 32 bytes of a window
+  // move the frame by 32 bytes
   always_comb begin
     for (int j = 0; j < 30; j++) begin
       framed[8*j +: 8] = fold_carry[8*((j + 2) % 30) +: 8] ^ close_fold[8*j +: 8];
@@ -71,7 +71,7 @@ module kx_extract_fold (
     fold_next = value_start && !end_seen[31] ? framed : open_fold;
   end
 
-  // rotate by the value's length before this window, mod 30
+  // rotate into value order
   always_comb begin
     rotated[0] = framed;
     for (int stage = 0; stage < 5; stage++) begin

@@ -47,7 +47,7 @@ module kx_extract_holes
   logic       pre_owes;
   logic       post_owes;
 
-  // one region: its first value end, then its first tag close
+  // one region step
   function automatic tracker_t step(input tracker_t current, input logic vend, input logic declared,
                                     input logic [1:0] close, output logic [5:0] holes,
                                     output logic owing);
@@ -100,7 +100,7 @@ module kx_extract_holes
     owes = pre_owes || post_owes;
   end
 
-  // a document end leaves the next document with no open tag
+  // cleared at a document end
   always_ff @(posedge clk) begin
     if (!rst_n_sync || (issue && document_end)) begin
       depth <= '0;

@@ -56,7 +56,7 @@ module kx_extract_scan
   localparam logic [7:0] CHAR_SLASH = 8'h2F;
   localparam logic [7:0] CHAR_GT    = 8'h3E;
 
-  // byte p of the window sits at index p + 6, the carried tail below it
+  // Byte p of the window sits at index p + 6, with the carried tail below it.
   logic [7:0]  byte_at [38];
   logic [37:0] name_at;
   logic [3:0]  state_after [32];
@@ -129,6 +129,14 @@ module kx_extract_scan
     return state == ST_DQ || state == ST_SQ;
   endfunction
 
+  function automatic logic is_name_state(input logic [3:0] state);
+    return state == ST_SELEM || state == ST_ANAME || state == ST_ETAG;
+  endfunction
+
+  function automatic logic is_start_tag_state(input logic [3:0] state);
+    return state == ST_SELEM || state == ST_SATTRS || state == ST_ANAME || state == ST_AEQ;
+  endfunction
+
   // window and tail bytes
   always_comb begin
     byte_at[0] = '0;
@@ -162,8 +170,7 @@ module kx_extract_scan
   // name runs
   always_comb begin
     for (int p = 0; p < 32; p++) begin
-      name_here[p] = valid[p] && (state_after[p] == ST_SELEM || state_after[p] == ST_ANAME || state_after[p] == ST_ETAG) &&
-                     name_byte[p] && !before_quote[p];
+      name_here[p] = valid[p] && is_name_state(state_after[p]) && name_byte[p] && !before_quote[p];
     end
     name_at = {name_here, tail_name};
     for (int p = 0; p < 32; p++) begin
@@ -201,7 +208,7 @@ module kx_extract_scan
     end
   end
 
-  // attribute prefix: the latest new attribute or prefix run end
+  // attribute prefix state
   always_comb begin
     for (int p = 0; p < 32; p++) begin
       prefix_event[p] = {prefix_end[p], prefix_end[p] && xmlns_run[p]};
@@ -216,7 +223,7 @@ module kx_extract_scan
     .final_value (prefix_after)
   );
 
-  // declaration: the latest local name end, new attribute, value end or tag close
+  // declaration state
   always_comb begin
     for (int p = 0; p < 32; p++) begin
       local_decl[p] = prefix_before[p][0] || (!prefix_before[p][1] && xmlns_run[p]);
@@ -232,7 +239,7 @@ module kx_extract_scan
     .final_value (decl_after)
   );
 
-  // first part of a name: set by a new name, cleared by a prefix run end
+  // first part of a name
   always_comb begin
     for (int p = 0; p < 32; p++) begin
       first_event[p] = new_name[p];
@@ -262,9 +269,9 @@ module kx_extract_scan
       text_plus[p] = valid[p] && ((state_before[p] == ST_TEXT && state_after[p] == ST_TEXT) ||
                                   (state_before[p] == ST_CDATA && state_after[p] == ST_CDATA));
       text_minus[p] = valid[p] && state_before[p] == ST_CDATA && state_after[p] == ST_TEXT;
-      close_empty[p] = tag_close[p] && (state_before[p] == ST_SELEM || state_before[p] == ST_SATTRS) && slash_prior[p];
-      close_start[p] = tag_close[p] && (state_before[p] == ST_SELEM || state_before[p] == ST_SATTRS ||
-                                        state_before[p] == ST_ANAME || state_before[p] == ST_AEQ) && !close_empty[p];
+      close_empty[p] = tag_close[p] && (state_before[p] == ST_SELEM || state_before[p] == ST_SATTRS) &&
+                       slash_prior[p];
+      close_start[p] = tag_close[p] && is_start_tag_state(state_before[p]) && !close_empty[p];
       close_end[p] = tag_close[p] && state_before[p] == ST_ETAG && !slash_prior[p];
       close_low[p] = close_start[p] || close_end[p];
       close_high[p] = close_empty[p] || close_end[p];

@@ -52,7 +52,7 @@ module kx_extract_select
     return result;
   endfunction
 
-  // two or more set bits, from a balanced tree of any and several
+  // two or more set bits
   function automatic logic two_or_more(input logic [31:0] bits);
     logic [31:0] any;
     logic [31:0] two;

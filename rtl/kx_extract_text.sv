@@ -10,7 +10,7 @@ module kx_extract_text (
   logic [5:0] plus;
   logic [5:0] minus;
 
-  // balanced adder tree, one level per doubling
+  // balanced adder tree
   function automatic logic [5:0] count(input logic [31:0] bits);
     logic [5:0] sum [32];
     for (int i = 0; i < 32; i++) begin

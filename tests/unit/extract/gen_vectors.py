@@ -31,7 +31,8 @@ ATTRIBUTES = 16
 
 
 class RecordingTokenizer(model.Tokenizer):
-    """Notes the positions where a declaration value ends, empty or not."""
+    """Notes the positions where a declaration value ends, empty or not: the
+    model keeps a value run only for a declaration and drops it at the value end."""
 
     @property
     def value_run(self):

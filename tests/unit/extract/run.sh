@@ -25,7 +25,7 @@ if ! verilator --binary --timing -j "$threads" --top-module extract_tb --timesca
   exit 1
 fi
 
-# one run with stalls from the table and the checker, one without
+# runs with and without stalls from the table and the checker
 for run in "seed=1 gap=10 miss=5 pressure=2" "seed=2 gap=0 miss=0 pressure=0" "seed=3 gap=30 miss=20 pressure=10"; do
   args=""
   for setting in $run; do
