@@ -1,6 +1,6 @@
 """Reference model of the Karnali-XP engine: AXI-Stream beats in, 64-bit events out."""
 
-WAYS = 4
+WAYS = 3
 SETS = 256
 NAME_BYTES = 32
 WINDOW = 32

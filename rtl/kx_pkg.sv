@@ -1,7 +1,7 @@
 // Karnali-XP shared types and constants
 package kx_pkg;
 
-  localparam int WAYS = 4;
+  localparam int WAYS = 3;
   localparam int SETS = 256;
   localparam int WINDOW_BYTES = 32;
   localparam int NAME_BYTES = 32;

@@ -102,17 +102,17 @@ module kx_symtab
       assign name_we[w][q] = write_set[7:6] == 2'(q)
                           && ((write && head_way == 2'(w)) || (sweep_name && w == 0));
       assign name_ce[w][q] = (read && slot.set_index[7:6] == 2'(q)) || name_we[w][q];
-
-      kx_sram_name u_name (
-        .clk        (clk),
-        .rst_n_sync (rst_n_sync),
-        .ce         (name_ce[w][q]),
-        .we         (name_we[w][q]),
-        .addr       (port_set[5:0]),
-        .wdata      (name_wdata),
-        .rdata      (name_rdata[w][q])
-      );
     end
+
+    kx_sram_name u_name (
+      .clk        (clk),
+      .rst_n_sync (rst_n_sync),
+      .ce         (name_ce[w]),
+      .we         (|name_we[w]),
+      .addr       (port_set[5:0]),
+      .wdata      (name_wdata),
+      .rdata      (name_rdata[w])
+    );
   end
 
   // Each macro has a single port and every lookup reads all tag macros.

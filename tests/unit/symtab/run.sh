@@ -1,5 +1,5 @@
 #!/bin/sh
-# Build and run the kx_symtab unit bench under Verilator, with four ways and with three
+# Build and run the kx_symtab unit bench under Verilator, with three ways and with four
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -45,17 +45,17 @@ run_bench() {
   fi
 }
 
-run_bench 4 "$rtl/kx_pkg.sv"
-
-# The three-way table takes the same package with WAYS changed.
-mkdir -p "$out/ways3"
-sed 's/localparam int WAYS = 4;/localparam int WAYS = 3;/' "$rtl/kx_pkg.sv" > "$out/ways3/kx_pkg.sv"
-if grep -q "localparam int WAYS = 3;" "$out/ways3/kx_pkg.sv"; then
-  run_bench 3 "$out/ways3/kx_pkg.sv"
-else
-  echo "ways 3: cannot set WAYS in kx_pkg.sv; BENCH FAIL"
-  status=1
-fi
+# Each table size takes the same package with WAYS set.
+for ways in 3 4; do
+  mkdir -p "$out/ways$ways"
+  sed "s/localparam int WAYS = [0-9]*;/localparam int WAYS = $ways;/" "$rtl/kx_pkg.sv" > "$out/ways$ways/kx_pkg.sv"
+  if grep -q "localparam int WAYS = $ways;" "$out/ways$ways/kx_pkg.sv"; then
+    run_bench $ways "$out/ways$ways/kx_pkg.sv"
+  else
+    echo "ways $ways: cannot set WAYS in kx_pkg.sv; BENCH FAIL"
+    status=1
+  fi
+done
 
 if [ $status -eq 0 ]; then
   echo "BENCH PASS"
