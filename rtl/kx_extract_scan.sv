@@ -62,7 +62,6 @@ module kx_extract_scan
   logic [3:0]  state_after [32];
   logic [3:0]  state_before [32];
 
-  logic [31:0] space;
   logic [31:0] name_byte;
   logic [31:0] colon;
   logic [31:0] before_quote;
@@ -157,7 +156,6 @@ module kx_extract_scan
   // byte classes
   always_comb begin
     for (int p = 0; p < 32; p++) begin
-      space[p] = is_space(byte_at[6 + p]);
       name_byte[p] = is_name(byte_at[6 + p]);
       colon[p] = byte_at[6 + p] == CHAR_COLON;
       space_prior[p] = is_space(byte_at[5 + p]);
