@@ -38,9 +38,10 @@ module kx_extract_select
   logic [31:0] seen;
   logic [31:0] seen_before;
   logic [31:0] lowest;
-  logic [5:0]  begin_event [32];
-  logic [5:0]  begin_below [32];
-  logic [5:0]  begin_unused;
+  logic        begin_seen [6][32];
+  logic [4:0]  begin_index [6][32];
+  logic        begin_found [32];
+  logic [4:0]  begin_below [32];
   logic [31:0] reach;
 
   function automatic logic [31:0] or_up(input logic [31:0] bits);
@@ -83,19 +84,31 @@ module kx_extract_select
   end
 
   // latest run begin below every byte
+  // We scan here rather than in kx_extract_latest so that the constant byte
+  // indices fold away inside a kept hierarchy.
   always_comb begin
     for (int p = 0; p < 32; p++) begin
-      begin_event[p] = {1'b1, 5'(p)};
+      begin_seen[0][p] = begins[p];
+      begin_index[0][p] = 5'(p);
+    end
+    for (int level = 0; level < 5; level++) begin
+      for (int p = 0; p < 32; p++) begin
+        if (p >= (1 << level) && !begin_seen[level][p]) begin
+          begin_seen[level + 1][p] = begin_seen[level][p - (1 << level)];
+          begin_index[level + 1][p] = begin_index[level][p - (1 << level)];
+        end else begin
+          begin_seen[level + 1][p] = begin_seen[level][p];
+          begin_index[level + 1][p] = begin_index[level][p];
+        end
+      end
+    end
+    begin_found[0] = 1'b0;
+    begin_below[0] = '0;
+    for (int p = 1; p < 32; p++) begin
+      begin_found[p] = begin_seen[5][p - 1];
+      begin_below[p] = begin_index[5][p - 1];
     end
   end
-
-  kx_extract_latest #(.WIDTH(6)) u_begin (
-    .carry_value ('0),
-    .event_seen  (begins),
-    .event_value (begin_event),
-    .prior       (begin_below),
-    .final_value (begin_unused)
-  );
 
   // fields at the terminator
   always_comb begin
@@ -107,9 +120,9 @@ module kx_extract_select
       reach[p] = 9'(length) + 9'(p) > 9'd32;
       if (lowest[p]) begin
         term = term | 5'(p);
-        start = start | begin_below[p][4:0];
+        start = start | begin_below[p];
         tail_offset = tail_offset | 6'((p + 26) % 64);
-        carried = carried | !begin_below[p][5];
+        carried = carried | !begin_found[p];
       end
     end
     kind = {|(lowest & kind_high), |(lowest & kind_low)};
