@@ -88,15 +88,16 @@ module kx_extract_scan
   logic [31:0] close_end;
   logic [32:0] valid_next;
 
-  logic [1:0]  prefix_event [32];
-  logic [1:0]  prefix_before [32];
-  logic [1:0]  prefix_after;
-  logic [0:0]  decl_event [32];
-  logic [0:0]  decl_scan [32];
-  logic [0:0]  decl_after;
-  logic [0:0]  first_event [32];
-  logic [0:0]  first_scan [32];
-  logic [0:0]  first_after;
+  logic [31:0] prefix_seen;
+  logic [31:0] prefix_before;
+  logic [31:0] prefix_xmlns_before;
+  logic        prefix_after;
+  logic        prefix_xmlns_after;
+  logic [31:0] decl_seen;
+  logic [31:0] decl_event;
+  logic        decl_after;
+  logic [31:0] first_seen;
+  logic        first_after;
 
   logic [31:0] marks;
   logic [31:0] marks_above;
@@ -113,6 +114,24 @@ module kx_extract_scan
       result = result | (result >> span);
     end
     return result;
+  endfunction
+
+  // latest event strictly before every byte, or the carry, with the value after byte 31 on top
+  function automatic logic [32:0] latest(input logic [31:0] seen, input logic [31:0] value, input logic carry);
+    logic [31:0] seen_scan;
+    logic [31:0] value_scan;
+    seen_scan = seen;
+    value_scan = value;
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int p = 31; p >= span; p--) begin
+        if (!seen_scan[p]) begin
+          seen_scan[p] = seen_scan[p - span];
+          value_scan[p] = value_scan[p - span];
+        end
+      end
+    end
+    value_scan = (value_scan & seen_scan) | ({32{carry}} & ~seen_scan);
+    return {value_scan, carry};
   endfunction
 
   function automatic logic is_space(input logic [7:0] value);
@@ -166,9 +185,11 @@ module kx_extract_scan
   end
 
   // name runs
+  // Bytes past class_bytes read as TEXT, so name_here needs no valid term and
+  // stays off the byte count decode.
   always_comb begin
     for (int p = 0; p < 32; p++) begin
-      name_here[p] = valid[p] && is_name_state(state_after[p]) && name_byte[p] && !before_quote[p];
+      name_here[p] = is_name_state(state_after[p]) && name_byte[p] && !before_quote[p];
     end
     name_at = {name_here, tail_name};
     for (int p = 0; p < 32; p++) begin
@@ -208,55 +229,28 @@ module kx_extract_scan
 
   // attribute prefix state
   always_comb begin
-    for (int p = 0; p < 32; p++) begin
-      prefix_event[p] = {prefix_end[p], prefix_end[p] && xmlns_run[p]};
-    end
+    prefix_seen = attr_start | prefix_end;
+    {prefix_after, prefix_before} = latest(prefix_seen, prefix_end, attr_prefix);
+    {prefix_xmlns_after, prefix_xmlns_before} = latest(prefix_seen, prefix_end & xmlns_run, attr_prefix_xmlns);
   end
-
-  kx_extract_latest #(.WIDTH(2)) u_prefix (
-    .carry_value ({attr_prefix, attr_prefix_xmlns}),
-    .event_seen  (attr_start | prefix_end),
-    .event_value (prefix_event),
-    .prior       (prefix_before),
-    .final_value (prefix_after)
-  );
 
   // declaration state
   always_comb begin
-    for (int p = 0; p < 32; p++) begin
-      local_decl[p] = prefix_before[p][0] || (!prefix_before[p][1] && xmlns_run[p]);
-      decl_event[p] = local_end[p] && !tag_close[p] && local_decl[p];
-    end
+    local_decl = prefix_xmlns_before | (~prefix_before & xmlns_run);
+    decl_seen = local_end | attr_start | value_ends | tag_close;
+    decl_event = local_end & ~tag_close & local_decl;
+    {decl_after, decl_before} = latest(decl_seen, decl_event, attr_decl);
   end
-
-  kx_extract_latest #(.WIDTH(1)) u_decl (
-    .carry_value (attr_decl),
-    .event_seen  (local_end | attr_start | value_ends | tag_close),
-    .event_value (decl_event),
-    .prior       (decl_scan),
-    .final_value (decl_after)
-  );
 
   // first part of a name
   always_comb begin
-    for (int p = 0; p < 32; p++) begin
-      first_event[p] = new_name[p];
-    end
+    first_seen = new_name | (run_end & colon);
+    {first_after, first_before} = latest(first_seen, new_name, run_first);
   end
-
-  kx_extract_latest #(.WIDTH(1)) u_first (
-    .carry_value (run_first),
-    .event_seen  (new_name | (run_end & colon)),
-    .event_value (first_event),
-    .prior       (first_scan),
-    .final_value (first_after)
-  );
 
   // per-byte results
   always_comb begin
     for (int p = 0; p < 32; p++) begin
-      decl_before[p] = decl_scan[p][0];
-      first_before[p] = first_scan[p][0];
       value_decl[p] = value_ends[p] && decl_before[p];
       lookups[p] = run_end[p] || (value_decl[p] && !value_empty[p]);
       begins[p] = run_start[p] || value_begin[p];
@@ -309,10 +303,10 @@ module kx_extract_scan
     carried_mod30 = run_mod30 >= 5'd28 ? run_mod30 - 5'd28 : run_mod30 + 5'd2;
     tail_data_next = data[255:216];
     tail_name_next = name_here[31:26];
-    run_first_next = first_after[0];
-    attr_prefix_next = prefix_after[1];
-    attr_prefix_xmlns_next = prefix_after[0];
-    attr_decl_next = decl_after[0];
+    run_first_next = first_after;
+    attr_prefix_next = prefix_after;
+    attr_prefix_xmlns_next = prefix_xmlns_after;
+    attr_decl_next = decl_after;
     if (|marks) begin
       run_length_next = {2'd0, mark_length};
       run_wrap_next = 1'b0;

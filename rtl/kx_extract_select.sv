@@ -6,15 +6,24 @@
 module kx_extract_select
   import kx_pkg::*;
 (
-  input  logic [31:0] lookups,
-  input  logic [31:0] above,
-  input  logic [31:0] begins,
-  input  logic [31:0] kind_high,
-  input  logic [31:0] kind_low,
-  input  logic [31:0] prefixes,
-  input  logic [31:0] firsts,
-  input  logic [7:0]  length,
-  input  logic        wrap,
+  input  logic        hold,
+  input  logic [31:0] remaining,
+  input  logic [31:0] window_above,
+  input  logic [31:0] window_begins,
+  input  logic [31:0] window_kind_high,
+  input  logic [31:0] window_kind_low,
+  input  logic [31:0] window_prefixes,
+  input  logic [31:0] window_firsts,
+  input  logic [7:0]  window_length,
+  input  logic        window_wrap,
+  input  logic [31:0] scan_lookups,
+  input  logic [31:0] scan_begins,
+  input  logic [31:0] scan_kind_high,
+  input  logic [31:0] scan_kind_low,
+  input  logic [31:0] scan_prefixes,
+  input  logic [31:0] scan_firsts,
+  input  logic [7:0]  scan_length,
+  input  logic        scan_wrap,
 
   output logic        found,
   output logic        several,
@@ -35,6 +44,15 @@ module kx_extract_select
   output logic        first
 );
 
+  logic [31:0] lookups;
+  logic [31:0] above;
+  logic [31:0] begins;
+  logic [31:0] kind_high;
+  logic [31:0] kind_low;
+  logic [31:0] prefixes;
+  logic [31:0] firsts;
+  logic [7:0]  length;
+  logic        wrap;
   logic [31:0] seen;
   logic [31:0] seen_before;
   logic [31:0] lowest;
@@ -68,6 +86,19 @@ module kx_extract_select
     return two[0];
   endfunction
 
+  // the held window, or the new one when the front stages advance
+  always_comb begin
+    lookups = hold ? remaining : scan_lookups;
+    above = hold ? window_above : '1;
+    begins = hold ? window_begins : scan_begins;
+    kind_high = hold ? window_kind_high : scan_kind_high;
+    kind_low = hold ? window_kind_low : scan_kind_low;
+    prefixes = hold ? window_prefixes : scan_prefixes;
+    firsts = hold ? window_firsts : scan_firsts;
+    length = hold ? window_length : scan_length;
+    wrap = hold ? window_wrap : scan_wrap;
+  end
+
   // lowest pending terminator
   always_comb begin
     seen = or_up(lookups);
@@ -84,8 +115,7 @@ module kx_extract_select
   end
 
   // latest run begin below every byte
-  // We scan here rather than in kx_extract_latest so that the constant byte
-  // indices fold away inside a kept hierarchy.
+  // The byte indices are constants here, so most of the scan folds away.
   always_comb begin
     for (int p = 0; p < 32; p++) begin
       begin_seen[0][p] = begins[p];
