@@ -34,13 +34,13 @@ module extract_tb;
     if (handle == 0 || $fscanf(handle, "%d %d %d", window_count, slot_count, slot_width) != 3) begin
       $display("FAIL no vectors in %s", vectors);
       $display("BENCH FAIL");
-      $finish;
+      $finish(0);
     end
     $fclose(handle);
     if (slot_width != SLOT_BITS || window_count == 0 || window_count > MAX_WINDOWS || slot_count > MAX_SLOTS) begin
       $display("FAIL vectors do not fit: %0d windows, %0d slots of %0d bits", window_count, slot_count, slot_width);
       $display("BENCH FAIL");
-      $finish;
+      $finish(0);
     end
     $readmemh({vectors, "/windows.hex"}, window_words, 0, window_count - 1);
     $readmemh({vectors, "/slots.hex"}, slot_words, 0, slot_count - 1);
@@ -271,7 +271,7 @@ module extract_tb;
     end else begin
       $display("BENCH FAIL");
     end
-    $finish;
+    $finish(0);
   end
 
 endmodule

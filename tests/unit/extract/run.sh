@@ -32,7 +32,7 @@ for run in "seed=1 gap=10 miss=5 pressure=2" "seed=2 gap=0 miss=0 pressure=0" "s
     args="$args +$setting"
   done
   log="$out/run_$(echo "$run" | cut -d' ' -f1 | tr = _).log"
-  "$out/verilator/extract_tb" +vectors="$out" $args > "$log" 2>&1
+  "$out/verilator/extract_tb" +verilator+quiet +vectors="$out" $args > "$log" 2>&1
   result=$(grep "^BENCH" "$log" | tail -n 1)
   echo "$run: $(grep "slots checked" "$log") $result"
   if [ "$result" != "BENCH PASS" ]; then
