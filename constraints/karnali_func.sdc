@@ -49,18 +49,20 @@ set_input_delay {*}$apb_clock -min 0 [get_ports apb_* -filter "direction == inpu
 set_output_delay {*}$apb_clock -max 5000 [get_ports {apb_* irq} -filter "direction == output"]
 set_output_delay {*}$apb_clock -min 0 [get_ports {apb_* irq} -filter "direction == output"]
 
-# Clock domain crossings
-# clk and pclk meet only in the APB block's handshake synchronizers. Each crossing is held to one
-# core period so that held data never trails its request toggle, and has no hold check, which
-# has no meaning between asynchronous clocks.
+# Clock domain crossings, only in the APB block's handshake synchronizers
+# Held data and request toggles from clk reach the pclk side within one core period.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# Acknowledge toggles and held status from pclk reach the clk side within one core period.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Hold between asynchronous clocks has no meaning, so each direction drops its hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# Same for the pclk to clk direction.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Asynchronous resets
-# rst_n and presetn are asserted at any time and released through the reset synchronizers, so
-# they are bounded like crossings, each to a period of its own clock, without a hold check.
+# rst_n is asserted at any time and released through the core reset synchronizer, within a core period.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+# presetn likewise through the APB reset synchronizer, within an APB period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+# Neither reset comes with a clock, so neither has a hold check.
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -70,34 +70,42 @@ proc pin_side {inst} {
 set name_macros [find_macros $name_macro]
 set tag_macros [find_macros $tag_macro]
 set east_macros [concat [find_macros $stack_macro] [find_macros $log_macro]]
-judge [expr {[llength $name_macros] == 16 && [llength $tag_macros] == 4 && [llength $east_macros] == 2}] \
-    "found [llength $name_macros] name, [llength $tag_macros] tag and [llength $east_macros] checker macros"
+set ways [llength $tag_macros]
+judge [expr {$ways in {3 4} && [llength $name_macros] == 4 * $ways && [llength $east_macros] == 2}] \
+    "found [llength $name_macros] name, $ways tag and [llength $east_macros] checker macros"
 set columns {}
 foreach inst $name_macros {
     dict lappend columns [[$inst getBBox] xMin] $inst
 }
 set column_x [lsort -integer [dict keys $columns]]
-judge [expr {[llength $column_x] == 4}] "the name macros stand in [llength $column_x] columns, not 4"
-set facing {east west east west}
-foreach x $column_x side $facing index {0 1 2 3} {
-    if {$x eq ""} break
-    foreach inst [dict get $columns $x] {
-        judge [expr {[pin_side $inst] eq $side}] "[$inst getName] in column $index faces [pin_side $inst], not $side"
-    }
-}
-if {[llength $column_x] == 4} {
-    foreach {left right} {0 1 2 3} {
-        set left_edge [[[lindex [dict get $columns [lindex $column_x $left]] 0] getBBox] xMax]
-        set channel [microns [expr {[lindex $column_x $right] - $left_edge}]]
-        judge [expr {$channel >= $channel_width && $channel <= $channel_width + 2.0}] \
-            "the channel between columns $left and $right is $channel um, not $channel_width"
+judge [expr {[llength $column_x] == $ways}] "the name macros stand in [llength $column_x] columns, not $ways"
+
+# Even columns face east and odd ones west, in pairs across a channel; a last even column
+# faces east across its own channel.
+if {[llength $column_x] == $ways && $ways > 0} {
+    set east_x [tcl::mathfunc::min {*}[lmap inst $east_macros {[$inst getBBox] xMin}]]
+    for {set index 0} {$index < $ways} {incr index} {
+        set side [expr {$index % 2 ? "west" : "east"}]
+        foreach inst [dict get $columns [lindex $column_x $index]] {
+            judge [expr {[pin_side $inst] eq $side}] "[$inst getName] in column $index faces [pin_side $inst], not $side"
+        }
+        if {$index % 2} continue
+        set pin_edge [[[lindex [dict get $columns [lindex $column_x $index]] 0] getBBox] xMax]
+        if {$index + 1 < $ways} {
+            set channel [microns [expr {[lindex $column_x [expr {$index + 1}]] - $pin_edge}]]
+            judge [expr {$channel >= $channel_width && $channel <= $channel_width + 2.0}] \
+                "the channel east of column $index is $channel um, not $channel_width"
+        } else {
+            set channel [microns [expr {$east_x - $pin_edge}]]
+            judge [expr {$channel >= $channel_width}] "the channel east of column $index is $channel um, under $channel_width"
+        }
     }
     foreach inst $tag_macros {
         judge [expr {[pin_side $inst] eq "west" && [[$inst getBBox] xMax] <= [lindex $column_x 0]}] \
             "[$inst getName] is not west of the name columns facing west"
     }
     foreach inst $east_macros {
-        judge [expr {[pin_side $inst] eq "east" && [[$inst getBBox] xMin] > [lindex $column_x 3]}] \
+        judge [expr {[pin_side $inst] eq "east" && [[$inst getBBox] xMin] > [lindex $column_x end]}] \
             "[$inst getName] is not in the east band facing east"
     }
 }

@@ -202,7 +202,7 @@ proc scan_twin {master} {
 
 proc inside_any {name paths} {
     foreach path $paths {
-        if {[string match $path/* $name]} {
+        if {[string first $path/ $name] == 0} {
             return 1
         }
     }

@@ -2,7 +2,6 @@
 source flow/common.tcl
 
 read_design $build/1_synth.odb
-read_libraries
 set block [ord::get_db_block]
 
 # Measured area
@@ -10,6 +9,7 @@ set reset_synchronizers [module_instances $build/1_synth.v $non_scan_module]
 set cell_area 0.0
 set scan_area 0.0
 set macro_area 0.0
+set unit_area {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -18,6 +18,8 @@ foreach inst [$block getInsts] {
         continue
     }
     set cell_area [expr {$cell_area + $area}]
+    set unit [lindex [split [$inst getName] /] 0]
+    dict set unit_area $unit [expr {([dict exists $unit_area $unit] ? [dict get $unit_area $unit] : 0) + $area}]
     set twin [scan_twin [$master getName]]
     if {$twin ne "" && ![inside_any [$inst getName] $reset_synchronizers]} {
         set twin_master [[ord::get_db] findMaster $twin]
@@ -73,8 +75,9 @@ set name_macros [find_macros $name_macro]
 set tag_macros [find_macros $tag_macro]
 set stack_macros [find_macros $stack_macro]
 set log_macros [find_macros $log_macro]
-foreach {group count} [list name_macros 16 tag_macros 4 stack_macros 1 log_macros 1] {
-    if {[llength [set $group]] != $count} {
+set ways [llength $tag_macros]
+foreach {group count} [list tag_macros {3 4} name_macros [expr {4 * $ways}] stack_macros 1 log_macros 1] {
+    if {[llength [set $group]] ni $count} {
         stage_error "expected $count [string map {_ " "} $group], found [llength [set $group]]"
     }
 }
@@ -112,15 +115,49 @@ set tag_height [$tag_master getHeight]
 set stack_master [[lindex $stack_macros 0] getMaster]
 set log_master [[lindex $log_macros 0] getMaster]
 
-# Columns, east to west: the east band, way 3 | channel | way 2 (mirrored), way 1 | channel |
-# way 0 (mirrored), then the tag column at the west band's east edge.
-set east_edge [snap_x [expr {$core_x1 - [dbu $east_band_width]}]]
-set way_x(3) [snap_x [expr {$east_edge - $halo - $name_width}]]
-set way_x(2) [snap_x [expr {$way_x(3) - $channel - $name_width}]]
-set way_x(1) [snap_x [expr {$way_x(2) - 2 * $halo - $name_width}]]
-set way_x(0) [snap_x [expr {$way_x(1) - $channel - $name_width}]]
+# Past the planned least widths of the west and east bands, the width left beside the macro
+# columns and channels goes to the two bands in proportion to the logic that each holds.
+proc band_area {units} {
+    global unit_area
+    set total 0.0
+    foreach unit $units {
+        if {[dict exists $unit_area $unit]} {
+            set total [expr {$total + [dict get $unit_area $unit]}]
+        }
+    }
+    return $total
+}
+set west_area [band_area $west_units]
+set east_area [band_area $east_units]
+set middle_width [expr {$ways * ($name_width + 2 * $halo) + ($ways / 2) * ($channel - 2 * $halo)
+    + ($ways % 2) * ($channel - $halo)}]
+set spare_width [expr {$core_x1 - $core_x0 - $middle_width - [dbu $west_band_min] - [dbu $east_band_min]}]
+if {$spare_width < 0} {
+    stage_error "the bands need [microns [expr {-$spare_width}]] um more than the core's width"
+}
+set east_width [expr {[dbu $east_band_min] + round($spare_width * $east_area / ($west_area + $east_area))}]
+puts [format "  west units %.1f um2, east units %.1f um2, %.3f um beyond both bands' least widths" \
+    $west_area $east_area [microns $spare_width]]
+
+# Columns, east to west. Ways stand in pairs that face each other across a channel, the
+# even way mirrored so that its pins face east. With three ways the last one faces east
+# across a channel of its own before the east band. The tag column closes the west band.
+set east_edge [snap_x [expr {$core_x1 - $east_width}]]
+set boundary $east_edge
+for {set way [expr {$ways - 1}]} {$way >= 0} {incr way -1} {
+    if {$way % 2} {
+        set way_x($way) [snap_x [expr {$boundary - $halo - $name_width}]]
+        set way_orient($way) R0
+    } elseif {$way == $ways - 1} {
+        set way_x($way) [snap_x [expr {$boundary - $channel - $name_width}]]
+        set way_orient($way) MY
+    } else {
+        set way_x($way) [snap_x [expr {$way_x([expr {$way + 1}]) - $channel - $name_width}]]
+        set way_orient($way) MY
+    }
+    set boundary [expr {$way_x($way) - $halo}]
+}
 set tag_x [snap_x [expr {$way_x(0) - 2 * $halo - $tag_width}]]
-set way_orient {0 MY 1 R0 2 MY 3 R0}
 
 # Rows of four, north to south, with the tags level with the top of each row
 set top [expr {$core_y1 - $halo}]
@@ -147,31 +184,31 @@ set index 0
 foreach inst $name_macros {
     set way [expr {$index / 4}]
     set row [expr {$index % 4}]
-    place_at $inst $way_x($way) $row_y($row) [dict get $way_orient $way]
-    puts [format "  %-40s way %d row %d %s" [$inst getName] $way $row [dict get $way_orient $way]]
+    place_at $inst $way_x($way) $row_y($row) $way_orient($way)
+    puts [format "  %-48s way %d row %d %s" [$inst getName] $way $row $way_orient($way)]
     incr index
 }
 set row 0
 foreach inst $tag_macros {
     place_at $inst $tag_x $tag_y($row) R0
-    puts [format "  %-40s tag row %d R0" [$inst getName] $row]
+    puts [format "  %-48s tag row %d R0" [$inst getName] $row]
     incr row
 }
 
-# The stack and the log sit against way 3 and face east into the checker.
+# The stack and the log open the east band and face east into the checker.
 proc snap_up_x {x} {
     global site_width
     return [snap_x [expr {$x + $site_width - 1}]]
 }
 set stack_inst [lindex $stack_macros 0]
 set log_inst [lindex $log_macros 0]
-set stack_x [snap_up_x [expr {$way_x(3) + $name_width + 2 * $halo}]]
+set stack_x [snap_up_x [expr {$east_edge + $halo}]]
 set stack_y [snap_y [expr {($core_y0 + $core_y1 - [$stack_master getHeight]) / 2}]]
 set log_y [snap_y [expr {$stack_y - 2 * $halo - [$log_master getHeight]}]]
 place_at $stack_inst $stack_x $stack_y MY
 place_at $log_inst $stack_x $log_y MY
-puts [format "  %-40s east band MY" [$stack_inst getName]]
-puts [format "  %-40s east band MY" [$log_inst getName]]
+puts [format "  %-48s east band MY" [$stack_inst getName]]
+puts [format "  %-48s east band MY" [$log_inst getName]]
 
 # Bands across and up the core
 proc halo_span {insts axis} {
@@ -213,28 +250,29 @@ proc check_bands {axis start end spans} {
     }
 }
 
-for {set way 0} {$way < 4} {incr way} {
+set x_spans {}
+for {set way 0} {$way < $ways} {incr way} {
     set column($way) [lrange $name_macros [expr {4 * $way}] [expr {4 * $way + 3}]]
     set span($way) [halo_span $column($way) x]
 }
 set tag_span [halo_span $tag_macros x]
 set west_span [list $core_x0 [lindex $span(0) 0]]
-set east_span [list [lindex $span(3) 1] $core_x1]
-check_bands x $core_x0 $core_x1 [list \
-    "west logic" [list $core_x0 [lindex $tag_span 0]] \
-    "tag column" $tag_span \
-    "way 0" $span(0) \
-    "channel 0" [list [lindex $span(0) 1] [lindex $span(1) 0]] \
-    "way 1" $span(1) \
-    "way 2" $span(2) \
-    "channel 1" [list [lindex $span(2) 1] [lindex $span(3) 0]] \
-    "way 3" $span(3) \
-    "east band" $east_span]
+set east_span [list $east_edge $core_x1]
+lappend x_spans "west logic" [list $core_x0 [lindex $tag_span 0]] "tag column" $tag_span
+for {set way 0} {$way < $ways} {incr way} {
+    lappend x_spans "way $way" $span($way)
+    if {$way % 2 == 0} {
+        set channel_end [expr {$way + 1 < $ways ? [lindex $span([expr {$way + 1}]) 0] : $east_edge}]
+        lappend x_spans "channel [expr {$way / 2}]" [list [lindex $span($way) 1] $channel_end]
+    }
+}
+lappend x_spans "east band" $east_span
+check_bands x $core_x0 $core_x1 $x_spans
 
 set row_spans {}
 for {set row 3} {$row >= 0} {incr row -1} {
-    set members [lindex $tag_macros $row]
-    for {set way 0} {$way < 4} {incr way} {
+    set members [lrange $tag_macros $row $row]
+    for {set way 0} {$way < $ways} {incr way} {
         lappend members [lindex $column($way) $row]
     }
     lappend row_spans "row $row" [halo_span $members y]
@@ -246,21 +284,25 @@ check_bands y $core_y0 $core_y1 [concat [list "south band" $south_span] $row_spa
 set west_band [microns [expr {[lindex $west_span 1] - [lindex $west_span 0]}]]
 set east_band [microns [expr {[lindex $east_span 1] - [lindex $east_span 0]}]]
 set south_band [microns [expr {[lindex $south_span 1] - [lindex $south_span 0]}]]
-lassign $west_band_width west_min west_max
-if {$west_band < $west_min || $west_band > $west_max} {
-    stage_error "the west band is $west_band um wide, outside $west_min to $west_max um"
+if {$west_band < $west_band_min} {
+    stage_error "the west band is $west_band um wide, under $west_band_min um"
 }
-if {$east_band < $east_band_width} {
-    stage_error "the east band is $east_band um wide, under $east_band_width um"
+if {$east_band < $east_band_min} {
+    stage_error "the east band is $east_band um wide, under $east_band_min um"
 }
 if {$south_band < $south_band_min} {
     stage_error "the south band is $south_band um high, under $south_band_min um"
 }
-foreach pair {{0 1} {2 3}} {
-    lassign $pair left right
-    set width [microns [expr {[[[lindex $column($right) 0] getBBox] xMin] - [[[lindex $column($left) 0] getBBox] xMax]}]]
+for {set way 0} {$way < $ways} {incr way 2} {
+    set pin_edge [[[lindex $column($way) 0] getBBox] xMax]
+    if {$way + 1 < $ways} {
+        set facing_edge [[[lindex $column([expr {$way + 1}]) 0] getBBox] xMin]
+    } else {
+        set facing_edge $east_edge
+    }
+    set width [microns [expr {$facing_edge - $pin_edge}]]
     if {$width < $channel_width} {
-        stage_error "the channel between ways $left and $right is $width um, under $channel_width um"
+        stage_error "the channel east of way $way is $width um, under $channel_width um"
     }
 }
 foreach inst [list $stack_inst $log_inst] {

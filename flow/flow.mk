@@ -5,6 +5,7 @@ KARNALI_RTL ?= rtl
 FLOW_THREADS := 8
 FLOW_DONT_USE := $(shell sed -n 's/^set dont_use_cells {\(.*\)}/\1/p' flow/settings.tcl)
 FLOW_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/karnali/base
+PLACED_ODB = $(FLOW_BUILD)/5_place.odb
 FLOW_STAGE = python3 flow/stage.py $(FLOW_BUILD)
 FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 FLOW_TCL = flow/settings.tcl flow/common.tcl
@@ -14,8 +15,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_B
 
 # Stages, each redone only when the content of its inputs changes
 synth:
-	$(FLOW_STAGE) 1_synth --inputs flow/config.mk flow/flow.mk flow/report_units.tcl $(FLOW_TCL) \
-		constraints/karnali_func.sdc $(sort $(wildcard $(KARNALI_RTL)/*.sv)) -- $(FLOW_MAKE) flow-orfs-synth
+	$(FLOW_STAGE) 1_synth --inputs flow/config.mk flow/report_units.tcl flow/common.tcl \
+		$(sort $(wildcard $(KARNALI_RTL)/*.sv)) -- $(FLOW_MAKE) FLOW_DONT_USE='$(FLOW_DONT_USE)' flow-orfs-synth
 
 floorplan: synth
 	$(FLOW_STAGE) 2_floorplan --after 1_synth --inputs flow/floorplan.tcl $(FLOW_TCL) -- \

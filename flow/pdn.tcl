@@ -2,7 +2,6 @@
 source flow/common.tcl
 
 read_design $build/2_floorplan.odb
-read_libraries
 
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -41,9 +41,11 @@ def main():
     parser.add_argument("name")
     parser.add_argument("--inputs", nargs="*", default=[])
     parser.add_argument("--after", nargs="*", default=[])
-    parser.add_argument("command", nargs=argparse.REMAINDER)
-    args = parser.parse_args()
-    command = args.command[1:] if args.command[:1] == ["--"] else args.command
+    if "--" not in sys.argv:
+        sys.exit("usage: stage.py BUILD NAME [--inputs FILE ...] [--after STAGE ...] -- COMMAND ...")
+    split = sys.argv.index("--")
+    args = parser.parse_args(sys.argv[1:split])
+    command = sys.argv[split + 1:]
 
     args.build.mkdir(parents=True, exist_ok=True)
     stamp = args.build / f"{args.name}.stamp"

@@ -14,7 +14,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set box [$moved getBBox]
 set step [expr {20 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+$moved setPlacementStatus PLACED
 $moved setLocation [expr {[$box xMin] + $step}] [$box yMin]
+$moved setPlacementStatus FIRM
 write_db $work/moved_macro.odb
 
 set garbage [open $work/unreadable.odb w]
@@ -32,7 +34,7 @@ foreach {label database expected} [list \
         openroad -no_init -no_splash -exit flow/check_floorplan.tcl} output]
     if {$status && [string match "*$expected*" $output]} {
         puts "caught: $label"
-        puts [join [lrange [split $output \n] end-3 end] \n]
+        puts [join [lrange [lsearch -all -inline -not [split $output \n] {*INFO*}] 0 4] \n]
         incr passed
     } else {
         puts "missed: $label\n$output"
