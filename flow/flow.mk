@@ -11,7 +11,7 @@ FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 FLOW_TCL = flow/settings.tcl flow/common.tcl
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_BUILD=$(FLOW_BUILD) KARNALI_RTL=$(KARNALI_RTL)
 
-.PHONY: synth floorplan pdn scan place check-floorplan check-floorplan-fault flow-orfs-synth
+.PHONY: synth floorplan pdn scan place check-floorplan test-flow flow-orfs-synth
 
 # Stages, each redone only when the content of its inputs changes
 synth:
@@ -38,7 +38,9 @@ place: scan
 check-floorplan: place
 	FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) flow/check_floorplan.tcl
 
-check-floorplan-fault: place
+# Faults planted in copies, which the flow's checks and check-floorplan must each stop on
+test-flow: place
+	FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) tests/flow/flow_checks.tcl
 	FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) tests/flow/moved_macro.tcl
 
 # Synthesis proper. ORFS keeps its own dates, so it starts clean whenever the stamp asks for a run.

@@ -26,13 +26,13 @@ global_placement -density $place_density -routability_driven -timing_driven
 step_done "global placement"
 
 # Port buffers and electrical repair
+# Both commands pass over nets held by case analysis, yet scan_en reaches every flop and
+# test_mode every reset. We lift the case analysis here and read the SDC again after.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-# buffer_ports skips inputs under case analysis, and scan_en fans out to every flop.
-foreach port {scan_en test_mode} {
-    insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port_buffer
-}
 repair_design
+read_constraints $func_sdc
 repair_tie_fanout [lindex [get_lib_pins */[lindex $tie_cells 0]] 0]
 detailed_placement
 step_done "electrical repair"
@@ -64,4 +64,5 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_checks -path_delay max -corner slow -group_path_count 10 -format end
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout
 report_design_area

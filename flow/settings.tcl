@@ -10,7 +10,6 @@ set kit_rams {fakeram7_64x256 fakeram7_256x32 fakeram7_64x28}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tie_cells {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
-set port_buffer BUFx4_ASAP7_75t_L
 
 # Floorplan
 set site_name asap7sc7p5t
