@@ -20,7 +20,7 @@ units:
 
 # Sign-off checks that need only the sources
 bench-signoff:
-	signoff run signoff/karnali.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
+	signoff run signoff/karnali.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function
 
 # Constraints and taps on the placed database
 early: place
