@@ -2,6 +2,7 @@
 """Beats, expected events and plans of the top-level bench, made with the reference model."""
 
 import argparse
+import copy
 import os
 import random
 import re
@@ -44,6 +45,7 @@ AT_TRAFFIC = 0
 AT_CONFIG = 1
 AT_IDLE = 2
 AT_FLUSH = 3
+AT_LATE_FLUSH = 4
 
 # sink modes
 SINK_READY = 0
@@ -339,15 +341,21 @@ class Vectors:
 
     def reset_during(self, code, items, where=AT_TRAFFIC, value=0):
         """Documents that a reset lands in; after a core reset the model starts afresh.
-        At AT_FLUSH the source stops at a beat of the second document, a flush is
-        requested there, and the reset follows; value is then that beat."""
+        At AT_FLUSH and AT_LATE_FLUSH the source stops at a beat of the second document,
+        a flush is requested there, and the reset follows; value is then that beat.
+        At AT_LATE_FLUSH the reset may lose the request, and the bench writes it again
+        after the reset, before the document ends, so that the flush lands either way."""
+        flushing = where in (AT_FLUSH, AT_LATE_FLUSH)
+        assert where != AT_LATE_FLUSH or code == OP_APB_RESET
         self.send(wait=True)
         first = len(self.beats)
         for position, data in enumerate(items):
             beats = km.document_beats(data)
             stop = self.rng.randint(1, len(beats) - 1) if len(beats) > 1 else 0
+            if flushing and position == 1:
+                assert stop > 0, "a flush before a reset needs a document in progress"
             for offset, (chunk, keep, last) in enumerate(beats):
-                if where == AT_FLUSH and position == 1 and offset == stop:
+                if flushing and position == 1 and offset == stop:
                     value = len(self.beats)
                     self.engine.request_flush()
                 self.beat(chunk, keep, last)
@@ -359,6 +367,19 @@ class Vectors:
             self.error_bits = 0
         if code != OP_APB_RESET:
             self.new_segment()
+
+    def flush_shows(self, data):
+        """Whether a flush just before data, between documents, changes its events."""
+        history = self.engine.windows, self.engine.events
+        self.engine.windows, self.engine.events = [], []
+        kept, swept = copy.deepcopy(self.engine), copy.deepcopy(self.engine)
+        self.engine.windows, self.engine.events = history
+        swept.request_flush()
+        events = []
+        for engine in (kept, swept):
+            events.append([event for chunk, keep, last in km.document_beats(data)
+                           for event in engine.beat(chunk, keep, last)])
+        return events[0] != events[1]
 
     def core_reset_flush(self):
         self.drain()
@@ -609,12 +630,21 @@ def build_reset(folder, name, code):
     v.documents_of(records(grammar, rng, 2, budget=500))
     v.counters()
     places = [AT_TRAFFIC, AT_FLUSH, AT_CONFIG, AT_FLUSH, AT_TRAFFIC, AT_FLUSH, AT_IDLE, AT_FLUSH]
+    if code == OP_APB_RESET:
+        places = [AT_TRAFFIC, AT_LATE_FLUSH, AT_CONFIG, AT_FLUSH, AT_TRAFFIC, AT_LATE_FLUSH,
+                  AT_IDLE, AT_FLUSH, AT_LATE_FLUSH, AT_LATE_FLUSH]
     for number, where in enumerate(places):
         items = records(grammar, rng, 4, budget=500)
-        if where == AT_FLUSH:
-            before, after = probes(number)
+        before, after = probes(number)
+        if where in (AT_FLUSH, AT_LATE_FLUSH):
             items = [before] + items[1:3] + [after]
+        elif code == OP_APB_RESET:
+            # an APB reset alone must not flush, which the probe after it would show
+            items = [before] + items[1:]
         v.reset_during(code, items, where, rng.randint(1, 255))
+        if where not in (AT_FLUSH, AT_LATE_FLUSH) and code == OP_APB_RESET:
+            assert v.flush_shows(after), "probe %d would not show a flush" % number
+            v.document(after)
         v.documents_of(records(grammar, rng, 2, budget=500))
         v.document(case("errors", "mismatch.xml"))
         v.counters()
@@ -710,7 +740,8 @@ def check(folder, name):
             limit = b
         elif code in (OP_FLUSH, OP_REGISTERS, OP_CORE_RESET_FLUSH, OP_APB_RESET_FLUSH):
             flushes[limit] = flushes.get(limit, 0) + 1
-        elif code in (OP_CORE_RESET, OP_APB_RESET, OP_BOTH_RESET) and a == AT_FLUSH:
+        elif (code in (OP_CORE_RESET, OP_APB_RESET, OP_BOTH_RESET) and
+              a in (AT_FLUSH, AT_LATE_FLUSH)):
             stop = plan[index + 2] & 0xFFFFFFFF
             flushes[stop] = flushes.get(stop, 0) + 1
     engine = None

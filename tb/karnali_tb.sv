@@ -33,6 +33,7 @@ package karnali_tb_pkg;
   localparam int AT_CONFIG  = 1;
   localparam int AT_IDLE    = 2;
   localparam int AT_FLUSH   = 3;
+  localparam int AT_LATE_FLUSH = 4;
 
   // m_axis_tready patterns
   localparam int SINK_READY  = 0;
@@ -130,6 +131,7 @@ module karnali_tb;
   localparam int TAG_LATENCY_LIMIT = 13;
   localparam int PORT_LATENCY = 12;
   localparam int ISSUE_DEPTH = 7;
+  localparam int CARRY_PCLK_CYCLES = 10;
   localparam real PCLK_HALF_NS = 5.005;
   localparam real DRIVE_NS = 1.0;
   localparam real CROSSING_NS = 16 * 2 * PCLK_HALF_NS;
@@ -533,8 +535,20 @@ module karnali_tb;
   end
 
   // APB monitor
-  realtime apb_wait_until = 0;
   int irq_enable_zero_edges = 0;
+
+  // presetn through the two-stage synchronizer, then one cycle more: apb_pready is
+  // held low until the last stage is set
+  logic [2:0] apb_release = '0;
+  wire apb_held = !apb_release[2];
+
+  always @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      apb_release <= '0;
+    end else begin
+      apb_release <= {apb_release[1:0], 1'b1};
+    end
+  end
 
   always @(posedge pclk) begin
     if (!presetn) begin
@@ -544,6 +558,9 @@ module karnali_tb;
       if (irq) begin
         fail($sformatf("irq high %0.3f ns into an APB reset", $realtime - apb_reset_at));
       end
+    end else if (apb_held && apb_pready) begin
+      fail($sformatf("apb_pready high at pclk edge %0d after the release of an APB reset",
+                     $countones(apb_release) + 1));
     end
     if (presetn && irq_enable_shadow == 0) begin
       irq_enable_zero_edges++;
@@ -561,7 +578,7 @@ module karnali_tb;
   task automatic apb_access(input bit write, input logic [11:0] offset, input logic [31:0] data,
                             output logic [31:0] read_data, output bit error, input bit at_once = 1'b0);
     int waits = 0;
-    realtime started;
+    int free_waits = 0;
 
     while (apb_busy) begin
       @(posedge pclk);
@@ -571,7 +588,6 @@ module karnali_tb;
       @(posedge pclk);
       #(DRIVE_NS);
     end
-    started = $realtime;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_paddr = offset;
@@ -585,6 +601,9 @@ module karnali_tb;
       if (apb_pready) begin
         break;
       end
+      if (!apb_held) begin
+        free_waits++;
+      end
       waits++;
       if (waits > 64) begin
         fail($sformatf("APB %s of %s never completed", write ? "write" : "read", register_name(offset)));
@@ -593,9 +612,9 @@ module karnali_tb;
     end
     read_data = apb_prdata;
     error = apb_pslverr;
-    if (waits > 0 && started > apb_wait_until) begin
-      fail($sformatf("APB %s of %s took %0d wait states", write ? "write" : "read",
-                     register_name(offset), waits));
+    if (free_waits > 0) begin
+      fail($sformatf("APB %s of %s took %0d wait states out of reset", write ? "write" : "read",
+                     register_name(offset), free_waits));
     end
     #(DRIVE_NS);
     apb_psel = 1'b0;
@@ -842,9 +861,20 @@ module karnali_tb;
     fail($sformatf("STATUS.LINK_UP still 0 long after %s", after));
   endtask
 
+  // the first access after an APB reset has its access phase in the synchronizer's last
+  // cycle, in the first cycle after the release (one wait state) or in the second (none)
+  int apb_resets = 0;
+
   task automatic apb_reset_checks();
     logic [31:0] data;
-    apb_read(REG_ID, data, 1'b1);
+    case (apb_resets++ % 3)
+      0: apb_read(REG_ID, data, 1'b1);
+      1: apb_read(REG_ID, data);
+      default: begin
+        pclk_cycles(1);
+        apb_read(REG_ID, data);
+      end
+    endcase
     if (data !== ID_VALUE) begin
       fail($sformatf("ID reads %08h in the first access after an APB reset", data));
     end
@@ -866,30 +896,79 @@ module karnali_tb;
 
   task automatic apb_reset_leave();
     presetn = 1'b1;
-    apb_wait_until = $realtime + 8 * 2 * PCLK_HALF_NS;
   endtask
 
+  // late requests so far; the reset follows each by 0 to 3 pclk cycles in turn
+  int late_flushes = 0;
+
+  // at AT_FLUSH the reset waits until the handshake has carried the flush, which must
+  // then land; at AT_LATE_FLUSH it follows the request within three cycles, and the
+  // request is written again after it so that the IDs do not depend on its fate
   task automatic apb_reset(input int where, input int first, input int last, input int value);
-    reach_reset_point(where, first, last, value);
-    if (where == AT_CONFIG) begin
-      apb_write(REG_CONFIG, value);
-      pclk_cycles(random_below(3));
+    logic [31:0] status;
+    bit flushing = where inside {AT_FLUSH, AT_LATE_FLUSH};
+    int delay;
+
+    if (flushing) begin
+      source_limit = value;
+      wait_sent();
+      pclk_cycles(random_below(6));
+      apb_write(REG_COMMAND, 32'h1);
+      if (where == AT_FLUSH) begin
+        pclk_cycles(CARRY_PCLK_CYCLES);
+        apb_read(REG_STATUS, status);
+        if (!status[STATUS_FLUSH_PENDING]) begin
+          fail("STATUS.FLUSH_PENDING is 0 before the document it waits for has ended");
+        end
+        between_pclk_edges();
+      end else begin
+        delay = late_flushes++ % 4;
+        if (delay == 0) begin
+          #(2 * PCLK_HALF_NS * (5 + random_below(70)) / 100.0);
+        end else begin
+          pclk_cycles(delay - 1);
+          between_pclk_edges();
+        end
+      end
+    end else begin
+      reach_reset_point(where, first, last, value);
+      if (where == AT_CONFIG) begin
+        apb_write(REG_CONFIG, value);
+        pclk_cycles(random_below(3));
+      end
+      while (apb_busy) begin
+        @(posedge pclk);
+      end
+      between_pclk_edges();
     end
-    while (apb_busy) begin
-      @(posedge pclk);
-    end
-    between_pclk_edges();
     apb_reset_enter();
     #(2 * PCLK_HALF_NS * (4 + random_below(4)));
     apb_reset_leave();
     apb_reset_checks();
 
-    // the flush survives the reset and lands inside the document
-    if (where == AT_FLUSH) begin
+    if (flushing) begin
+      if (where == AT_LATE_FLUSH) begin
+        apb_write(REG_COMMAND, 32'h1);
+        apb_read(REG_STATUS, status);
+        if (!status[STATUS_FLUSH_PENDING]) begin
+          fail("STATUS.FLUSH_PENDING is 0 right after a flush request");
+        end
+      end
+      // the engine closes for the sweep after the document's last beat
+      gate_upper = sink_mode == SINK_READY;
+      gate_beat = last_beat_from(value);
+      gate_state = GATE_BOUNDARY;
       pclk_cycles(16);
       source_limit = last;
     end
   endtask
+
+  function automatic int last_beat_from(int beat);
+    while (beat < beat_count && !beat_mem[beat][288 + CTRL_LAST]) begin
+      beat++;
+    end
+    return beat;
+  endfunction
 
   task automatic both_reset(input int where, input int first, input int last, input int value);
     reach_reset_point(where, first, last, value);
@@ -1292,7 +1371,6 @@ module karnali_tb;
     presetn = 1'b0;
     #(2 * PCLK_HALF_NS * 5);
     presetn = 1'b1;
-    apb_wait_until = $realtime + 8 * 2 * PCLK_HALF_NS;
     #(clk_period_ns * 3.3);
     rst_n = 1'b1;
     history_add(0);
