@@ -70,6 +70,7 @@ module kx_check
   logic        op_c;
   logic [1:0]  op_c_kind;
   logic        op_c_ok;
+  logic        op_c_start;
   logic        op_c_hp;
   logic [9:0]  op_c_prefix;
   logic [9:0]  op_c_local;
@@ -119,6 +120,7 @@ module kx_check
     .op_c             (op_c),
     .op_c_kind        (op_c_kind),
     .op_c_ok          (op_c_ok),
+    .op_c_start       (op_c_start),
     .op_c_hp          (op_c_hp),
     .op_c_prefix      (op_c_prefix),
     .op_c_local       (op_c_local),
@@ -159,7 +161,7 @@ module kx_check
   assign go = op_valid & credit_ok & ~restore_busy;
   assign v_left = op_v & ~v_done;
   assign c_left = op_c & ~c_done;
-  assign c_start_named = op_c_ok & (op_c_kind != CLOSE_END);
+  assign c_start_named = op_c_start;
   assign refresh_need = c_left & c_start_named & stale_any;
   assign decl_cycle = v_left & op_v_decl;
   assign resend_cycle = ~decl_cycle & resend_one;
@@ -197,19 +199,27 @@ module kx_check
   assign place_e = e_left & ~barrier & ~(dt_left & ~place_dt) & (before_e != 2'd2);
   assign before_f = before_e + {1'b0, place_e};
   assign place_f = op_doc_end & op_final & ~barrier & ~(dt_left & ~place_dt) & ~(e_left & ~place_e) & (before_f != 2'd2);
-  assign retire = main_cycle & ~barrier & ~(dt_left & ~place_dt) & ~(e_left & ~place_e) & ~(op_doc_end & op_final & ~place_f);
+  // an operation retires in a main cycle when at most two of its events are left
+  logic [2:0] events_left;
+
+  assign events_left = {2'd0, v_left} + {2'd0, place_ct} + {2'd0, c_left & op_c_ok} + {2'd0, dt_left} +
+                       {2'd0, e_left} + {2'd0, op_doc_end & op_final};
+  assign retire = main_cycle & ~refresh_need & (events_left <= 3'd2);
   assign ready = ~op_valid | (go & retire);
 
   // execution
   logic v_go;
+  logic decl_ready;
+  logic decl_check;
   logic decl_go;
   logic c_go;
   logic refresh_go;
   logic resend_go;
   logic clear_document;
 
-  assign v_go = go & (decl_cycle | (main_cycle & place_v));
-  assign decl_go = go & decl_cycle;
+  assign v_go = go & ((decl_cycle & decl_ready) | (main_cycle & place_v));
+  assign decl_check = go & decl_cycle & ~decl_ready;
+  assign decl_go = go & decl_cycle & decl_ready;
   assign c_go = go & main_cycle & c_exec;
   assign refresh_go = go & refresh_cycle;
   assign resend_go = go & resend_cycle;
@@ -229,8 +239,9 @@ module kx_check
   logic [9:0]  refresh_prefix;
   logic        scope_busy;
 
-  assign port_key = refresh_cycle ? refresh_prefix : op_v_key;
-  assign close_key = op_c_hp ? op_c_prefix : NO_ID;
+  // A refresh only runs while a start tag's close waits for it, so the close port serves it.
+  assign port_key = op_v_key;
+  assign close_key = (stale_any & c_start_named) ? refresh_prefix : op_c_hp ? op_c_prefix : NO_ID;
 
   kx_check_scope u_scope (
     .clk          (clk),
@@ -239,7 +250,9 @@ module kx_check
     .v_key        (port_key),
     .v_uri        (port_uri),
     .v_bound      (port_bound),
+    .decl_check   (decl_check),
     .decl_go      (decl_go),
+    .decl_ready   (decl_ready),
     .decl_ok      (op_v_ok),
     .decl_uri     (op_v_uri),
     .decl_depth   (op_v_bdepth),
@@ -278,19 +291,19 @@ module kx_check
   // resolution of the value's attribute and of the tag
   logic [9:0] attr_uri;
   logic       attr_unresolved;
-  logic [9:0] change_uri;
   logic [9:0] tag_uri;
   logic       tag_unresolved;
 
   assign attr_uri = (~op_v_hp | (op_v_prefix == NO_ID)) ? NO_ID : port_uri;
   assign attr_unresolved = op_v_hp & ((op_v_prefix == NO_ID) | ~port_bound);
-  assign change_uri = decl_cycle ? op_v_uri : refresh_cycle ? port_uri : attr_uri;
   assign tag_uri = (op_c_hp & (op_c_prefix == NO_ID)) ? NO_ID : close_uri;
   assign tag_unresolved = op_c_hp & ((op_c_prefix == NO_ID) | ~close_bound);
 
   // attribute buffer
-  logic       attrs_unbound;
-  logic       attrs_duplicate;
+  logic       unbound_held;
+  logic       duplicate_held;
+  logic       late_unbound;
+  logic       late_duplicate;
   logic [3:0] resend_first;
   logic [3:0] resend_second;
   logic [9:0] resend_first_local;
@@ -300,21 +313,28 @@ module kx_check
     .clk                 (clk),
     .rst_n_sync          (rst_n_sync),
     .clear               (clear_document | (c_go & (op_c_kind != CLOSE_END))),
+    .step                (go),
     .arrive              (v_go & op_v_buffered),
     .arrive_slot         (op_v_index[3:0]),
     .arrive_r            (op_v_r),
     .arrive_prefix       (op_v_prefix),
     .arrive_local        (op_v_local),
     .arrive_s            (op_v_s),
+    .arrive_uri          (attr_uri),
+    .arrive_bound        (port_bound),
+    .close_check         (c_go & c_start_named),
     .declared            (accept),
     .declared_entries    (op_v_pk),
+    .declared_uri        (op_v_uri),
     .refresh             (refresh_go),
-    .change_uri          (change_uri),
-    .change_bound        (port_bound),
+    .refresh_uri         (close_uri),
+    .refresh_bound       (close_bound),
     .mark_stale          (c_go & op_c_pop),
     .resend_take         (resend_go ? {resend_two, ~resend_two} : 2'd0),
-    .unbound             (attrs_unbound),
-    .duplicate           (attrs_duplicate),
+    .unbound_held        (unbound_held),
+    .duplicate_held      (duplicate_held),
+    .late_unbound        (late_unbound),
+    .late_duplicate      (late_duplicate),
     .stale_any           (stale_any),
     .refresh_prefix      (refresh_prefix),
     .resend_one          (resend_one),
@@ -326,21 +346,30 @@ module kx_check
   );
 
   // errors
+  // An attribute whose value ends with its tag's '>' fills both slots with the tag, so the
+  // tag's ERROR leaves a cycle later at the earliest; its own part of the checks comes from
+  // the attribute buffer then, as the late errors.
   logic [15:0] err_acc;
+  logic [15:0] late_errors;
   logic [15:0] doc_errors;
-  logic [15:0] dynamic_errors;
+  logic [15:0] close_errors;
   logic [15:0] slot_errors;
+  logic        errors_held;
   logic        errors_present;
 
   always_comb begin
-    dynamic_errors = '0;
-    dynamic_errors[ERR_NS_OVERFLOW] = decl_go & ns_overflow;
-    dynamic_errors[ERR_UNBOUND] = c_go & c_start_named & (attrs_unbound | (tag_unresolved & (op_c_prefix != NO_ID)));
-    dynamic_errors[ERR_DUP_EXPANDED] = c_go & c_start_named & attrs_duplicate;
-    dynamic_errors[ERR_MISMATCH] = c_go & op_c_pop & mismatch;
+    late_errors = '0;
+    late_errors[ERR_UNBOUND] = late_unbound;
+    late_errors[ERR_DUP_EXPANDED] = late_duplicate;
+    close_errors = '0;
+    close_errors[ERR_NS_OVERFLOW] = decl_go & ns_overflow;
+    close_errors[ERR_UNBOUND] = c_go & c_start_named & (unbound_held | (tag_unresolved & (op_c_prefix != NO_ID)));
+    close_errors[ERR_DUP_EXPANDED] = c_go & c_start_named & duplicate_held;
+    close_errors[ERR_MISMATCH] = c_go & op_c_pop & mismatch;
   end
 
-  assign slot_errors = err_acc | op_errors | dynamic_errors;
+  assign slot_errors = err_acc | late_errors | op_errors | close_errors;
+  assign errors_held = (err_acc | late_errors | op_errors) != 16'd0;
   assign errors_present = slot_errors != 16'd0;
 
   // events
@@ -404,8 +433,8 @@ module kx_check
   assign second_e = place_e & (before_e == 2'd1);
   assign second_f = place_f & (before_f == 2'd1);
 
-  // an absent ERROR in the first slot lets DOC_END move up
-  assign shift_f = first_e & ~errors_present;
+  // an absent ERROR in the first slot lets DOC_END move up; nothing executes before it
+  assign shift_f = first_e & ~errors_held;
 
   always_comb begin
     main_first = doc_end_event;
@@ -417,7 +446,7 @@ module kx_check
       main_first = close_event;
     end else if (first_dt) begin
       main_first = doc_text_event;
-    end else if (first_e & errors_present) begin
+    end else if (first_e & errors_held) begin
       main_first = error_event;
     end
   end
@@ -435,7 +464,7 @@ module kx_check
     end
   end
 
-  assign main_first_valid = place_v | place_ct | first_c | first_dt | (first_e & (errors_present | second_f)) | first_f;
+  assign main_first_valid = place_v | place_ct | first_c | first_dt | (first_e & (errors_held | second_f)) | first_f;
   assign main_second_valid = second_ct | second_c | second_dt | (second_e & errors_present) | (second_f & ~shift_f);
 
   always_comb begin
@@ -444,9 +473,9 @@ module kx_check
     next_second = main_second;
     planned = 2'd0;
     if (decl_cycle) begin
-      next_valid = 2'b01;
+      next_valid = {1'b0, decl_ready};
       next_first = decl_event;
-      planned = 2'd1;
+      planned = {1'b0, decl_ready};
     end else if (resend_cycle) begin
       next_valid = {resend_two, 1'b1};
       next_first = resend_first_event;
@@ -489,9 +518,9 @@ module kx_check
       if (retire & op_final) begin
         err_acc <= '0;
       end else if (retire) begin
-        err_acc <= slot_errors;
+        err_acc <= err_acc | late_errors | op_errors | close_errors;
       end else begin
-        err_acc <= err_acc | dynamic_errors;
+        err_acc <= err_acc | late_errors | close_errors;
       end
       if (retire & op_doc_end) begin
         doc_errors <= '0;

@@ -43,6 +43,7 @@ module kx_check_front
   output logic        op_c,
   output logic [1:0]  op_c_kind,
   output logic        op_c_ok,
+  output logic        op_c_start,
   output logic        op_c_hp,
   output logic [9:0]  op_c_prefix,
   output logic [9:0]  op_c_local,
@@ -151,8 +152,8 @@ module kx_check_front
   logic final_op;
   logic count_window;
   region_t region;
-  logic signed [31:0] text_before;
-  logic signed [31:0] text_after;
+  logic signed [6:0] text_before;
+  logic signed [6:0] text_after;
 
   assign pre_work = head.pre.vend | (head.pre.close != CLOSE_NONE);
   assign post_work = head.post.vend | (head.post.close != CLOSE_NONE);
@@ -164,8 +165,8 @@ module kx_check_front
   assign final_op = ~first_part;
   assign count_window = head.window_first & ~pre_done;
   assign region = use_pre ? head.pre : head.post;
-  assign text_before = (~split & ~pre_work) ? 32'(head.pre.text) : 32'sd0;
-  assign text_after = (~split & pre_work) ? 32'(head.post.text) : 32'sd0;
+  assign text_before = (~split & ~pre_work) ? head.pre.text : 7'sd0;
+  assign text_after = (~split & pre_work) ? head.post.text : 7'sd0;
 
   // lookup before or after the region
   names_t names_mid;
@@ -256,9 +257,60 @@ module kx_check_front
     end
   end
 
-  assign pending_at_close = $signed(pending) + text_before;
-  assign text_long = ~pending_at_close[31] & (pending_at_close[30:8] != 23'd0);
-  assign pending_after = (c_ok ? 32'sd0 : pending_at_close) + 32'(region.text) + text_after;
+  // pending text plus a small step
+  // The steps are under 10 bits, so we add them to the low 9 bits and take the upper bits
+  // from the register, one more or one less, all three prepared from the register alone.
+  logic signed [8:0]  text_rest;
+  logic signed [8:0]  text_all;
+  logic [22:0]        high;
+  logic [22:0]        high_up;
+  logic [22:0]        high_down;
+  logic signed [10:0] low_close;
+  logic signed [10:0] low_after;
+  logic [22:0]        high_close;
+  logic [22:0]        high_after;
+  logic               any_close;
+  logic               any_after;
+  logic [2:0]         high_any;
+
+  assign text_rest = 9'(region.text) + 9'(text_after);
+  assign text_all = text_rest + 9'(text_before);
+  assign high = pending[31:9];
+  assign high_up = high + 23'd1;
+  assign high_down = high - 23'd1;
+  assign high_any = {|high_down[21:0], |high_up[21:0], |high[21:0]};
+  assign low_close = $signed({2'b00, pending[8:0]}) + 11'(text_before);
+  assign low_after = $signed({2'b00, pending[8:0]}) + 11'(text_all);
+
+  always_comb begin
+    high_close = high;
+    any_close = high_any[0];
+    if (low_close[10]) begin
+      high_close = high_down;
+      any_close = high_any[2];
+    end else if (low_close[9]) begin
+      high_close = high_up;
+      any_close = high_any[1];
+    end
+    high_after = high;
+    any_after = high_any[0];
+    if (low_after[10]) begin
+      high_after = high_down;
+      any_after = high_any[2];
+    end else if (low_after[9]) begin
+      high_after = high_up;
+      any_after = high_any[1];
+    end
+  end
+
+  assign pending_at_close = {high_close, low_close[8:0]};
+  assign text_long = ~high_close[22] & (any_close | low_close[8]);
+  assign pending_after = c_ok ? 32'(text_rest) : {high_after, low_after[8:0]};
+
+  logic text_left;
+
+  assign text_left = c_ok ? (~text_rest[8] & (text_rest != 9'sd0)) :
+                     (~high_after[22] & (any_after | (low_after[8:0] != 9'd0)));
 
   always_comb begin
     names_region = names_mid;
@@ -333,7 +385,7 @@ module kx_check_front
       op_errors <= errors;
       op_window <= windows_next - 32'd1;
       op_bytes <= bytes_next;
-      op_dt <= doc_end & ~pending_after[31] & (pending_after != 32'sd0);
+      op_dt <= doc_end & text_left;
       op_dt_text <= pending_after;
 
       op_v <= v_named;
@@ -360,6 +412,7 @@ module kx_check_front
       op_c <= c_start | c_end;
       op_c_kind <= region.close;
       op_c_ok <= c_ok;
+      op_c_start <= c_ok & c_start;
       op_c_hp <= c_name.has_prefix;
       op_c_prefix <= c_name.prefix;
       op_c_local <= c_name.local_id;

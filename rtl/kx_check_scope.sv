@@ -13,8 +13,10 @@ module kx_check_scope
   input  logic [9:0] v_key,
   output logic [9:0] v_uri,
   output logic       v_bound,
+  input  logic       decl_check,
   input  logic       decl_go,
   input  logic       decl_ok,
+  output logic       decl_ready,
   input  logic [9:0] decl_uri,
   input  logic [7:0] decl_depth,
   output logic       accept,
@@ -52,7 +54,9 @@ module kx_check_scope
   logic [5:0]  log_top;
 
   // restores
+  logic       restore_read_last;
   logic       restore_data;
+  logic [27:0] restore_entry;
   logic [6:0] restore_left;
   logic [6:0] reads_left;
   logic       reads_remain;
@@ -60,8 +64,7 @@ module kx_check_scope
   logic       speculative_read;
   logic       restore_read;
 
-  // resolution on the declaration port, which restores share
-  logic [9:0]  port_key;
+  // resolution on the declaration port
   logic [31:0] port_hits;
   logic        port_hit;
   logic [9:0]  port_uri;
@@ -69,13 +72,11 @@ module kx_check_scope
   logic [31:0] free_one_hot;
   logic        bindings_full;
 
-  assign port_key = restore_data ? log_rdata[27:18] : v_key;
-
   always_comb begin
     port_uri = '0;
     port_depth = '0;
     for (int k = 0; k < 32; k++) begin
-      port_hits[k] = valid[k] & (prefix[k] == port_key);
+      port_hits[k] = valid[k] & (prefix[k] == v_key);
       port_uri = port_uri | ({10{port_hits[k]}} & uri[k]);
       port_depth = port_depth | ({8{port_hits[k]}} & depth[k]);
     end
@@ -83,19 +84,41 @@ module kx_check_scope
 
   assign port_hit = |port_hits;
 
+  // first free binding in two levels of eight, beside the compare
+  logic [3:0]  group_full;
+  logic [31:0] valid_bits;
+
   always_comb begin
-    logic found;
-    found = 1'b0;
-    bindings_full = 1'b1;
     for (int k = 0; k < 32; k++) begin
-      free_one_hot[k] = ~valid[k] & ~found;
-      found = found | ~valid[k];
-      bindings_full = bindings_full & valid[k];
+      valid_bits[k] = valid[k];
+    end
+    for (int g = 0; g < 4; g++) begin
+      group_full[g] = &valid_bits[8 * g +: 8];
+    end
+    for (int k = 0; k < 32; k++) begin
+      logic below;
+      below = 1'b1;
+      for (int g = 0; g < k / 8; g++) begin
+        below = below & group_full[g];
+      end
+      for (int i = 8 * (k / 8); i < k; i++) begin
+        below = below & valid_bits[i];
+      end
+      free_one_hot[k] = ~valid_bits[k] & below;
     end
   end
 
-  assign v_uri = port_hit ? port_uri : (port_key == XML_ID) ? XML_URI_ID : (port_key == XMLNS_ID) ? XMLNS_URI_ID : NO_ID;
-  assign v_bound = port_hit | (port_key == XML_ID) | (port_key == XMLNS_ID);
+  assign v_uri = port_hit ? port_uri : (v_key == XML_ID) ? XML_URI_ID : (v_key == XMLNS_ID) ? XMLNS_URI_ID : NO_ID;
+  assign v_bound = port_hit | (v_key == XML_ID) | (v_key == XMLNS_ID);
+
+  // restores find their prefix apart, so the declaration port's key comes straight from a register
+  logic [31:0] restore_hits;
+
+  always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      restore_hits[k] = valid[k] & (prefix[k] == restore_entry[27:18]);
+    end
+  end
 
   // resolution on the close port
   logic [31:0] close_hits;
@@ -113,39 +136,78 @@ module kx_check_scope
   assign c_bound = (|close_hits) | (c_key == XML_ID) | (c_key == XMLNS_ID);
 
   // declaration accept
+  // With room in both the bindings and the log, a declaration applies whatever it hits, so
+  // the accept term needs no compare. When either is full, the declaration first spends a
+  // cycle registering whether it hits.
+  logic room_both;
+  logic checked;
+  logic checked_hit;
   logic room;
   logic declaration_accept;
 
-  assign room = port_hit ? ~log_pointer[6] : ~bindings_full;
+  assign room_both = ~log_pointer[6] & ~bindings_full;
+  assign decl_ready = room_both | checked;
+  assign room = room_both | (checked & (checked_hit ? ~log_pointer[6] : ~bindings_full));
   assign declaration_accept = decl_go & decl_ok & room;
   assign accept = declaration_accept;
   assign overflow = decl_go & decl_ok & ~room;
 
   // binding writes
-  logic        write_go;
+  // A declaration writes the data of the entry it hits and of the first free entry, whose
+  // valid bit it sets only when nothing hit, so no hit-or-free choice follows the accept.
   logic [31:0] write_select;
+  logic [31:0] data_select;
+  logic [31:0] prefix_select;
   logic [27:0] binding_data;
 
-  assign write_go = declaration_accept | restore_data;
-  assign write_select = port_hit ? port_hits : free_one_hot;
-  assign binding_data = restore_data ? log_rdata : {v_key, decl_uri, decl_depth};
+  assign write_select = restore_data ? ((|restore_hits) ? restore_hits : free_one_hot) :
+                        port_hit ? port_hits : free_one_hot;
+  assign binding_data = restore_data ? restore_entry : {v_key, decl_uri, decl_depth};
+
+  always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      data_select[k] = (restore_data & write_select[k]) | (declaration_accept & (port_hits[k] | free_one_hot[k]));
+      prefix_select[k] = (restore_data & write_select[k]) | (declaration_accept & free_one_hot[k]);
+    end
+  end
+
+  // valid bits, and whether all are in use, kept in a register: an allocation fills the
+  // bindings when it takes the last free entry, and a pop that frees one empties them
+  logic [31:0] valid_other;
+  logic [31:0] freed;
+  logic        full_after_allocation;
+  logic        full_other;
+
+  always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      freed[k] = pop_go & valid_bits[k] & (depth[k] == pop_depth);
+      valid_other[k] = (valid_bits[k] & ~freed[k]) | (restore_data & write_select[k]);
+    end
+  end
+
+  assign full_after_allocation = &(valid_bits | free_one_hot);
+  assign full_other = (|freed) ? 1'b0 : (restore_data & ~(|restore_hits)) ? full_after_allocation : bindings_full;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 32; k++) begin
-      if (!rst_n_sync || clear) begin
+    if (!rst_n_sync || clear) begin
+      bindings_full <= 1'b0;
+      for (int k = 0; k < 32; k++) begin
         valid[k] <= 1'b0;
-      end else if (write_go & write_select[k]) begin
-        valid[k] <= 1'b1;
-      end else if (pop_go & (depth[k] == pop_depth)) begin
-        valid[k] <= 1'b0;
+      end
+    end else begin
+      bindings_full <= declaration_accept ? (port_hit ? bindings_full : full_after_allocation) : full_other;
+      for (int k = 0; k < 32; k++) begin
+        valid[k] <= valid_other[k] | (declaration_accept & write_select[k]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 32; k++) begin
-      if (write_go & write_select[k]) begin
+      if (prefix_select[k]) begin
         prefix[k] <= binding_data[27:18];
+      end
+      if (data_select[k]) begin
         uri[k] <= binding_data[17:8];
         depth[k] <= binding_data[7:0];
       end
@@ -178,6 +240,22 @@ module kx_check_scope
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n_sync || clear) begin
+      checked <= 1'b0;
+    end else if (decl_check) begin
+      checked <= 1'b1;
+    end else if (decl_go) begin
+      checked <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decl_check) begin
+      checked_hit <= port_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       write_pending <= 1'b0;
     end else begin
@@ -193,27 +271,31 @@ module kx_check_scope
   end
 
   // restore sequence
-  // We read the top log entry while a popping close waits, so the first restore lands in
-  // the cycle after the pop; a pending log write takes the port first.
+  // We read the top log entry while a popping close waits, so the first entry arrives in
+  // the cycle after the pop and lands a cycle later from a register; a pending log write
+  // takes the port first.
   assign speculative_read = pop_waiting & ~write_pending & ~restore_busy;
   assign restore_read = restore_busy & reads_remain & ~write_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync || clear) begin
       restore_busy <= 1'b0;
+      restore_read_last <= 1'b0;
       restore_data <= 1'b0;
       restore_left <= 7'd0;
       reads_left <= 7'd0;
       reads_remain <= 1'b0;
     end else if (pop_go) begin
       restore_busy <= restore_count != 7'd0;
-      restore_data <= speculative_read & (restore_count != 7'd0);
+      restore_read_last <= speculative_read & (restore_count != 7'd0);
+      restore_data <= 1'b0;
       restore_left <= restore_count;
       reads_left <= restore_count - {6'd0, speculative_read};
       reads_remain <= (restore_count - {6'd0, speculative_read}) != 7'd0;
       read_addr <= log_top - {5'd0, speculative_read};
     end else if (restore_busy) begin
-      restore_data <= restore_read;
+      restore_read_last <= restore_read;
+      restore_data <= restore_read_last;
       restore_left <= restore_left - {6'd0, restore_data};
       restore_busy <= (restore_left - {6'd0, restore_data}) != 7'd0;
       if (restore_read) begin
@@ -221,6 +303,12 @@ module kx_check_scope
         reads_remain <= reads_left != 7'd1;
         read_addr <= read_addr - 6'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (restore_read_last) begin
+      restore_entry <= log_rdata;
     end
   end
 

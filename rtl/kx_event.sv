@@ -1,7 +1,9 @@
 // Event port: a 32-entry FIFO of 64-bit events in front of the output register.
 // The FIFO is two banks of 16 by entry parity, so the two oldest and the two newest entries
-// always sit in different banks. The port register loads the oldest one or two events, from
-// the FIFO or straight from the checker when the FIFO is empty, and a DOC_END ends its beat.
+// always sit in different banks. Every accepted event is written to the FIFO. The port
+// register loads the oldest one or two events, straight from the checker when the FIFO was
+// empty, and the head then skips what it loaded; so m_axis_tready only reaches the port
+// register and the head and count. A DOC_END ends its beat.
 module kx_event
   import kx_pkg::*;
 (
@@ -60,29 +62,11 @@ module kx_event
   logic       pair;
   logic [1:0] take;
   logic       load;
-  logic [1:0] from_fifo;
-  logic [1:0] to_fifo;
-  logic       skip_first_in;
 
   assign first_ends = candidate_first[63:60] == EV_DOC_END;
   assign pair = have_second & ~first_ends;
-  assign take = have_first ? (pair ? 2'd2 : 2'd1) : 2'd0;
+  assign take = pair ? 2'd2 : 2'd1;
   assign load = (~m_axis_tvalid | m_axis_tready) & have_first;
-
-  always_comb begin
-    from_fifo = 2'd0;
-    if (load) begin
-      if (count >= 6'd2) begin
-        from_fifo = take;
-      end else if (count == 6'd1) begin
-        from_fifo = 2'd1;
-      end
-    end
-  end
-
-  // incoming events the port register does not take go to the FIFO
-  assign skip_first_in = load & (take > from_fifo);
-  assign to_fifo = incoming - ((load ? take : 2'd0) - from_fifo);
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -101,27 +85,23 @@ module kx_event
   end
 
   // FIFO writes, the older incoming event first
-  logic [63:0] write_first;
-  logic [63:0] write_second;
-  logic [4:0]  tail_next;
+  logic [4:0] tail_next;
 
   assign tail_next = tail + 5'd1;
-  assign write_first = skip_first_in ? event_data[127:64] : event_data[63:0];
-  assign write_second = event_data[127:64];
 
   always_ff @(posedge clk) begin
-    if (to_fifo != 2'd0) begin
+    if (event_valid[0]) begin
       if (tail[0]) begin
-        bank_odd[tail[4:1]] <= write_first;
+        bank_odd[tail[4:1]] <= event_data[63:0];
       end else begin
-        bank_even[tail[4:1]] <= write_first;
+        bank_even[tail[4:1]] <= event_data[63:0];
       end
     end
-    if (to_fifo == 2'd2) begin
+    if (event_valid[1]) begin
       if (tail[0]) begin
-        bank_even[tail_next[4:1]] <= write_second;
+        bank_even[tail_next[4:1]] <= event_data[127:64];
       end else begin
-        bank_odd[tail_next[4:1]] <= write_second;
+        bank_odd[tail_next[4:1]] <= event_data[127:64];
       end
     end
   end
@@ -132,9 +112,13 @@ module kx_event
       tail <= 5'd0;
       count <= 6'd0;
     end else begin
-      head <= head + {3'd0, from_fifo};
-      tail <= tail + {3'd0, to_fifo};
-      count <= count + {4'd0, to_fifo} - {4'd0, from_fifo};
+      tail <= tail + {3'd0, incoming};
+      if (load) begin
+        head <= head + {3'd0, take};
+        count <= count + {4'd0, incoming} - {4'd0, take};
+      end else begin
+        count <= count + {4'd0, incoming};
+      end
     end
   end
 

@@ -201,6 +201,9 @@ module check_tb;
       if (token.valid && u_check.u_queue.count == 4'd8 && !u_check.head_pop) begin
         fail("token queue overflow");
       end
+      if (32'(u_event.count) + 32'(event_valid[0]) + 32'(event_valid[1]) > 32) begin
+        fail("event FIFO overflow");
+      end
     end
     last_valid <= m_axis_tvalid;
     last_ready <= m_axis_tready;
@@ -238,10 +241,11 @@ module check_tb;
   end
 
   // coverage of the paths that only some inputs reach
-  localparam int COVER = 13;
+  localparam int COVER = 14;
   localparam string COVER_NAMES [COVER] = '{"declaration", "log write", "restore", "restore stall", "re-send",
                                            "refresh", "value and close", "refill pop", "credit stall",
-                                           "back pressure", "queue full", "two events", "document end"};
+                                           "back pressure", "queue full", "two events", "document end",
+                                           "checked declaration"};
   int   covered [COVER];
   logic [15:0] classes = '0;
 
@@ -266,6 +270,7 @@ module check_tb;
       covered[10] += int'(u_check.queue_count == 4'd8);
       covered[11] += int'(event_valid == 2'b11);
       covered[12] += int'(doc_pulse);
+      covered[13] += int'(u_check.decl_check);
       classes <= classes | err_pulse;
     end
   end
