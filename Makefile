@@ -24,10 +24,13 @@ bench-signoff:
 
 # Constraints and taps on the placed database
 early: place
-	signoff run signoff/karnali.toml --early $(PLACED_ODB) --out $(BUILD)/signoff/ci-early
+	signoff run signoff/karnali.toml --early $(PLACED_ODB) --out $(BUILD)/signoff/early
+
+early-global: global-place
+	signoff run signoff/karnali.toml --early $(GLOBAL_ODB) --out $(BUILD)/signoff/ci-early
 
 # Everything that CI runs
-test ci: bench-signoff place check-floorplan early
+test ci: bench-signoff global-place check-floorplan-global early-global
 
 help:
 	@echo "make ci       bench, mutants, flow through placement, floorplan check, early sign-off"

@@ -54,3 +54,13 @@ flow-orfs-synth:
 	cp $(FLOW_RESULTS)/1_synth.odb $(FLOW_BUILD)/1_synth.odb
 	cp $(FLOW_BUILD)/orfs/reports/asap7/karnali/base/synth_stat.txt $(FLOW_BUILD)/1_synth_stat.txt
 	FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) flow/report_units.tcl
+
+# Global placement without repair, for CI
+GLOBAL_ODB = $(FLOW_BUILD)/5_global.odb
+
+global-place: scan
+	$(FLOW_STAGE) 5_global --after 4_scan --inputs flow/global_place.tcl $(FLOW_TCL) constraints/karnali_func.sdc -- \
+		$(FLOW_OPENROAD) flow/global_place.tcl
+
+check-floorplan-global: global-place
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_CHECK_DB=$(GLOBAL_ODB) $(FLOW_OPENROAD) flow/check_floorplan.tcl
