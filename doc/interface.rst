@@ -64,7 +64,7 @@ Name IDs are 10 bits, ``{way[1:0], set[7:0]}``. A name of up to 32 bytes is look
    set = h[7:0] ^ h[15:8] ^ h[23:16] ^ h[31:24]
    signature = h[23:0]
 
-where ``length`` is the name's length (32 for a folded key). A new name takes the first free way of its set. A name whose set is full passes with ID ``NO_ID`` (0x3FF with four ways) and a table-full error. A name of over 32 bytes that is not a namespace value passes with ``NO_ID`` and an overlong-name error. The table persists across documents and is cleared by a core reset and by a flush. After each clear it holds five pinned entries that are never replaced: the no-ID entry (way 3, set 255), and in way 0 the prefixes ``xml`` (ID 0x066) and ``xmlns`` (0x073), the namespace ``http://www.w3.org/XML/1998/namespace`` (0x02E, under its folded key) and ``http://www.w3.org/2000/xmlns/`` (0x074).
+where ``length`` is the name's length (32 for a folded key). A new name takes the first free way of its set. The table has three ways of 256 sets. A name whose set is full passes with ID ``NO_ID`` (0x2FF, way 2 and set 255) and a table-full error. A name of over 32 bytes that is not a namespace value passes with ``NO_ID`` and an overlong-name error. The table persists across documents and is cleared by a core reset and by a flush. After each clear it holds five pinned entries that are never replaced: the no-ID entry (way 2, set 255), and in way 0 the prefixes ``xml`` (ID 0x066) and ``xmlns`` (0x073), the namespace ``http://www.w3.org/XML/1998/namespace`` (0x02E, under its folded key) and ``http://www.w3.org/2000/xmlns/`` (0x074).
 
 Well-formedness rules
 ---------------------

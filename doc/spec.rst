@@ -1,7 +1,7 @@
 Karnali-XP specification
 ========================
 
-Karnali-XP is one XML engine of an XML-offload chip. It takes a 256-bit byte stream from the reassembly block on its west edge, classifies every byte, interns every name in an SRAM symbol table, checks tag nesting, attribute uniqueness and namespace scope, and sends 64-bit events east to the schema validator. The chip places eight copies, one per 200 Gb/s port, so the block is closed once, on ASAP7 at 800 MHz, as a single hardened level named ``karnali``. A second revision, ``karnali_eco``, adds the reserved-prefix rule of Namespaces in XML by a functional ECO on the frozen base.
+Karnali-XP is one XML engine of an XML-offload chip. It takes a 256-bit byte stream from the reassembly block on its west edge, classifies every byte, interns every name in an SRAM symbol table, checks tag nesting, attribute uniqueness and namespace scope, and sends 64-bit events east to the schema validator. The chip places eight copies, one per 200 Gb/s port, so the block is closed once, on ASAP7 at 800 MHz, as a single hardened level named ``karnali``. The symbol table has three ways, which the requirements accept after trial synthesis: 17 fakeram macros and 768 names. A second revision, ``karnali_eco``, adds the reserved-prefix rule of Namespaces in XML by a functional ECO on the frozen base.
 
 What the block does at its ports, its registers and its event format are in the interface document (``doc/interface.rst``). This document is the plan: how the engine is built, how it is clocked, reset and tested, and how it is laid out.
 
@@ -52,7 +52,7 @@ Classifier
 
 Each byte moves a 16-state machine (text, the start of a tag, element name, between attributes, attribute name, after ``=``, double- and single-quoted value, end tag, ``<!``, three comment states, CDATA, and two processing-instruction states). Multi-byte delimiters (``<!--``, ``-->``, ``<![CDATA[``, ``]]>``, ``<?``, ``?>``, ``/>``, ``</``) are found by looking back at up to eight earlier bytes of the document, so that each byte's transition needs only the state. The two states after ``<!--`` exist so that the dashes of the opener can never close the comment (``<!-->`` and ``<!--->`` stay open).
 
-Composition over the window does not depend on the incoming state, so it is pipelined. Stage 1 runs each group of eight bytes from every possible start state, stage 2 composes the four group maps, and stage 3 applies the carried state. Only that last step is a recurrence across windows. The byte classes (markup, attribute, character data, comment and CDATA) follow from the states before and after each byte.
+Composition over the window does not depend on the incoming state, so it is pipelined. We factor the 16 states into an 11-valued mode (text, tag or end tag, start tag, the two quoted values, ``<!``, the three comment states, CDATA and the two processing-instruction states) and a start-tag substate that depends on the bytes alone. Stage 1 builds, for each group of eight bytes, the map from the mode at the group's start to the mode at its end, working backward from the group's last byte so that every multiplexer is selected by a byte flag. Stage 2 runs the carried mode through the four group maps in series, which is the only recurrence across windows, and registers each group's start. Stage 3 reruns each group from its start to give every byte's state and syntax flag. The byte classes (markup, attribute, character data, comment and CDATA) follow from the states before and after each byte.
 
 Extractor and slots
 ~~~~~~~~~~~~~~~~~~~
@@ -66,7 +66,7 @@ The engine holds its input with one registered signal, ``hold``. It is computed 
 Symbol table
 ~~~~~~~~~~~~
 
-The table has ``WAYS`` ways of 256 sets (``WAYS`` = 4). Each way has four ``fakeram7_64x256`` name macros, one per quarter of the sets, holding the 256-bit zero-filled name, and one ``fakeram7_256x32`` tag macro holding a valid bit, a pinned bit, the length and a 24-bit signature. A lookup reads every tag macro and, in each way, the name macro of its quarter, selects the row, and compares name, length and signature.
+The table has ``WAYS`` ways of 256 sets (``WAYS`` = 3, and the RTL builds with 4 as well). Each way has a column of four ``fakeram7_64x256`` name macros, one per quarter of the sets, holding the 256-bit zero-filled name, and one ``fakeram7_256x32`` tag macro holding a valid bit, a pinned bit, the length and a 24-bit signature. The trial synthesis gave 113,868 cells with four ways and 101,269 with three, both well above the planned 50,000, and three come nearer to the plan. A lookup reads every tag macro and, in each way, the name macro of its quarter, selects the row, and compares name, length and signature.
 
 Every macro has a single port and every lookup reads all tag macros, so an insert cannot write in a cycle that reads. A miss goes into a four-entry insert queue and reports itself to the extractor, which issues a hole. The queue writes its head in the first hole. The compare stage checks the queue and the writes made after its own read, and the allocation of a later miss sees every earlier allocation in its set, so that a name inserted in one cycle hits on the next. Only new names pay for the write slot.
 
@@ -86,7 +86,7 @@ The 16-entry attribute buffer holds the open tag's attributes for the two duplic
 Timing of the macros
 ~~~~~~~~~~~~~~~~~~~~
 
-A fakeram needs 50 ps of hold on every input, which would take about five delay buffers an input, some 20,000 cells over the 22 macros. Instead every macro input (address, write data, enables) is driven by a falling-edge register inside its wrapper (``kx_sram_name``, ``kx_sram_tag``, ``kx_sram_log``), placed beside its macro group. Hold is met by half a period, and the path from the falling-edge register to the macro has about 400 ps. The logic in front of these registers must settle in the first half cycle, so macro addresses and enables come straight from rising-edge registers. Read data are captured on the next rising edge. The fakeram reads 218 ps after its clock at the typical corner (240 ps with the 10% derate), which leaves the compare stage about 850 ps for the row select, the 256-bit compare and the way merge.
+A fakeram needs 50 ps of hold on every input, which would take about five delay buffers an input, some 15,000 cells over the 17 macros. Instead every macro input (address, write data, enables) is driven by a falling-edge register inside its wrapper (``kx_sram_name`` for a way column of four name macros, ``kx_sram_tag``, ``kx_sram_log``), placed beside its macro group. A way column shares one set of address and write-data registers, since only one of its macros is written at a time. Hold is met by half a period, and the path from the falling-edge register to the macro has about 400 ps. The logic in front of these registers must settle in the first half cycle, so macro addresses and enables come straight from rising-edge registers. Read data are captured on the next rising edge. The fakeram reads 218 ps after its clock at the typical corner (240 ps with the 10% derate), which leaves the compare stage about 850 ps for the row select, the 256-bit compare and the way merge.
 
 Clocks, resets and test
 -----------------------
@@ -100,16 +100,24 @@ In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at 
 Floorplan
 ---------
 
-The die is a 1.3 by 1 rectangle. Macros cover 26,741 um2: sixteen name macros of 33.25 by 46.8 um, five ``fakeram7_256x32`` of 8.36 by 42.0 um and one log of 14.63 by 6.0 um. With about 8,800 um2 of standard cells after scan, tree and repair, 52% utilization gives a core near 298 by 229 um. Utilization here counts standard cells and macros over the core area, on the final layout. The outline is set at RTL freeze from the measured cell area.
+The die is a 1.3 by 1 rectangle. Macros cover 20,166 um2: twelve name macros of 33.25 by 46.8 um, four ``fakeram7_256x32`` of 8.36 by 42.0 um and one log of 14.63 by 6.0 um. The floorplan script sizes the core from the synthesized standard-cell area, adds the area that scan flops take over plain ones and 16% for the clock tree and repair, adds the macros, and divides by 0.52. For the trial netlist that is (12,415 + 996 + 2,146 + 20,166) / 0.52 = 68,696 um2, a core of 299.1 by 230.0 um and a die of 306.8 by 236.0 um. Utilization here counts standard cells and macros over the core area, on the final layout. The outline is set at RTL freeze from the measured cell area.
 
-Data flows west to east.
+Data flows west to east. Across the core, from west to east:
 
-* The west band, about 80 um wide, holds ingress, classifier and extractor. Along its east edge stands a column of the four tag macros with their pins facing west toward the extractor that addresses them.
-* The middle holds the name macros as four way columns of four macros each, in two pairs that face each other across a channel of about 28 um. Each channel holds its two ways' row select and comparators, and the name and write-data buses run north and south through it.
-* The east band, about 29 um, holds the checker with the stack and log macros, the event FIFO and the output port registers.
-* The APB block sits along the south edge.
+============== ========== ==============================================================================
+Band           Width um   Contents
+============== ========== ==============================================================================
+West logic     80.6       Ingress, classifier and extractor
+Tag column     10.4       The three tag macros, pins facing west toward the extractor that addresses them
+Way 0          35.3       Four name macros, mirrored so that their pins face channel 0
+Channel 0      26.0       Row select and comparators of ways 0 and 1, the name and write-data buses
+Way 1          35.3       Four name macros, pins west into channel 0
+Way 2          35.3       Four name macros, mirrored so that their pins face channel 1
+Channel 1      27.0       Row select and comparators of way 2, the insert queue
+East band      49.2       Checker with the stack and log macros, the event FIFO and the output port registers
+============== ========== ==============================================================================
 
-Every fakeram pin is on its west edge on M4, so the way 0 and way 2 columns are mirrored to face their channel. Across the core the bands add up to 80 + 4 x 33.25 + 2 x 28 + 29 = 298 um, and a way column is 4 x 46.8 = 187.2 um tall, which leaves about 40 um of the height for the APB band and the macro halos. The floorplan script checks that widths and heights add up.
+The bands and the macros with their halos add up to the core's 299.1 um, and the floorplan script fails when they do not. Each way column is 4 x 48.8 um tall with its halos, which leaves a south band of 30.6 um for the APB block and the ports of the south edge. Every fakeram pin is on its west edge on M4, which is why the columns that must face east are mirrored.
 
 Power and clock
 ---------------
