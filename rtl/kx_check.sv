@@ -67,6 +67,7 @@ module kx_check
   logic        op_v_r;
   logic [15:0] op_v_s;
   logic [15:0] op_v_pk;
+  logic        op_v_pk_any;
   logic        op_c;
   logic [1:0]  op_c_kind;
   logic        op_c_ok;
@@ -117,6 +118,7 @@ module kx_check
     .op_v_r           (op_v_r),
     .op_v_s           (op_v_s),
     .op_v_pk          (op_v_pk),
+    .op_v_pk_any      (op_v_pk_any),
     .op_c             (op_c),
     .op_c_kind        (op_c_kind),
     .op_c_ok          (op_c_ok),
@@ -151,7 +153,6 @@ module kx_check
   logic        go;
   logic        v_left;
   logic        c_left;
-  logic        c_start_named;
   logic        refresh_need;
   logic        decl_cycle;
   logic        resend_cycle;
@@ -161,8 +162,7 @@ module kx_check
   assign go = op_valid & credit_ok & ~restore_busy;
   assign v_left = op_v & ~v_done;
   assign c_left = op_c & ~c_done;
-  assign c_start_named = op_c_start;
-  assign refresh_need = c_left & c_start_named & stale_any;
+  assign refresh_need = c_left & op_c_start & stale_any;
   assign decl_cycle = v_left & op_v_decl;
   assign resend_cycle = ~decl_cycle & resend_one;
   assign refresh_cycle = ~decl_cycle & ~resend_one & ~v_left & refresh_need;
@@ -199,12 +199,19 @@ module kx_check
   assign place_e = e_left & ~barrier & ~(dt_left & ~place_dt) & (before_e != 2'd2);
   assign before_f = before_e + {1'b0, place_e};
   assign place_f = op_doc_end & op_final & ~barrier & ~(dt_left & ~place_dt) & ~(e_left & ~place_e) & (before_f != 2'd2);
+
   // an operation retires in a main cycle when at most two of its events are left
   logic [2:0] events_left;
 
   assign events_left = {2'd0, v_left} + {2'd0, place_ct} + {2'd0, c_left & op_c_ok} + {2'd0, dt_left} +
                        {2'd0, e_left} + {2'd0, op_doc_end & op_final};
-  assign retire = main_cycle & ~refresh_need & (events_left <= 3'd2);
+  // A declaration that can re-send nothing and ends its operation takes the ERROR slot beside it.
+  logic decl_tail;
+  logic place_e_decl;
+
+  assign decl_tail = decl_cycle & decl_ready & ~op_v_pk_any & ~c_left & ~dt_left & ~(op_doc_end & op_final);
+  assign place_e_decl = decl_tail & e_left;
+  assign retire = (main_cycle & ~refresh_need & (events_left <= 3'd2)) | decl_tail;
   assign ready = ~op_valid | (go & retire);
 
   // execution
@@ -226,7 +233,6 @@ module kx_check
   assign clear_document = go & retire & op_doc_end;
 
   // scope
-  logic [9:0]  port_key;
   logic [9:0]  port_uri;
   logic        port_bound;
   logic        accept;
@@ -240,14 +246,13 @@ module kx_check
   logic        scope_busy;
 
   // A refresh only runs while a start tag's close waits for it, so the close port serves it.
-  assign port_key = op_v_key;
-  assign close_key = (stale_any & c_start_named) ? refresh_prefix : op_c_hp ? op_c_prefix : NO_ID;
+  assign close_key = (stale_any & op_c_start) ? refresh_prefix : op_c_hp ? op_c_prefix : NO_ID;
 
   kx_check_scope u_scope (
     .clk          (clk),
     .rst_n_sync   (rst_n_sync),
     .clear        (clear_document),
-    .v_key        (port_key),
+    .v_key        (op_v_key),
     .v_uri        (port_uri),
     .v_bound      (port_bound),
     .decl_check   (decl_check),
@@ -322,7 +327,7 @@ module kx_check
     .arrive_s            (op_v_s),
     .arrive_uri          (attr_uri),
     .arrive_bound        (port_bound),
-    .close_check         (c_go & c_start_named),
+    .close_check         (c_go & op_c_start),
     .declared            (accept),
     .declared_entries    (op_v_pk),
     .declared_uri        (op_v_uri),
@@ -363,8 +368,8 @@ module kx_check
     late_errors[ERR_DUP_EXPANDED] = late_duplicate;
     close_errors = '0;
     close_errors[ERR_NS_OVERFLOW] = decl_go & ns_overflow;
-    close_errors[ERR_UNBOUND] = c_go & c_start_named & (unbound_held | (tag_unresolved & (op_c_prefix != NO_ID)));
-    close_errors[ERR_DUP_EXPANDED] = c_go & c_start_named & duplicate_held;
+    close_errors[ERR_UNBOUND] = c_go & op_c_start & (unbound_held | (tag_unresolved & (op_c_prefix != NO_ID)));
+    close_errors[ERR_DUP_EXPANDED] = c_go & op_c_start & duplicate_held;
     close_errors[ERR_MISMATCH] = c_go & op_c_pop & mismatch;
   end
 
@@ -473,9 +478,10 @@ module kx_check
     next_second = main_second;
     planned = 2'd0;
     if (decl_cycle) begin
-      next_valid = {1'b0, decl_ready};
+      next_valid = {place_e_decl & errors_present, decl_ready};
       next_first = decl_event;
-      planned = {1'b0, decl_ready};
+      next_second = error_event;
+      planned = {1'b0, decl_ready} + {1'b0, place_e_decl};
     end else if (resend_cycle) begin
       next_valid = {resend_two, 1'b1};
       next_first = resend_first_event;
@@ -506,7 +512,7 @@ module kx_check
       ct_done <= ct_done | (main_cycle & place_ct);
       c_done <= c_done | c_go;
       dt_done <= dt_done | (main_cycle & place_dt);
-      e_done <= e_done | (main_cycle & place_e);
+      e_done <= e_done | (main_cycle & place_e) | place_e_decl;
     end
   end
 
@@ -538,7 +544,7 @@ module kx_check
       doc_pulse <= 1'b0;
     end else begin
       event_valid <= go ? next_valid : 2'b00;
-      err_pulse <= (go & main_cycle & place_e) ? slot_errors : 16'd0;
+      err_pulse <= (go & ((main_cycle & place_e) | place_e_decl)) ? slot_errors : 16'd0;
       doc_pulse <= go & main_cycle & place_f;
     end
   end

@@ -39,6 +39,7 @@ module kx_check_front
   output logic        op_v_r,
   output logic [15:0] op_v_s,
   output logic [15:0] op_v_pk,
+  output logic        op_v_pk_any,
 
   output logic        op_c,
   output logic [1:0]  op_c_kind,
@@ -408,6 +409,7 @@ module kx_check_front
       op_v_r <= v_r;
       op_v_s <= v_s;
       op_v_pk <= v_pk;
+      op_v_pk_any <= |v_pk;
 
       op_c <= c_start | c_end;
       op_c_kind <= region.close;

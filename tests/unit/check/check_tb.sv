@@ -227,8 +227,9 @@ module check_tb;
         latency_checked++;
       end
       if (token.valid) begin
-        // a token whose both regions end a value or close a tag may send only from its second part
-        arrival = (!busy && !m_axis_tvalid && event_free == 6'd32 &&
+        // a token whose both regions end a value or close a tag may send only from its second
+        // part, and a declaration takes a cycle more while the bindings or the log are full
+        arrival = (!busy && !m_axis_tvalid && event_free == 6'd32 && u_check.u_scope.room_both &&
                    !((token.pre.vend || token.pre.close != CLOSE_NONE) &&
                      (token.post.vend || token.post.close != CLOSE_NONE))) ? cycle : -1;
         arrived = token;
