@@ -206,6 +206,7 @@ module kx_check
   assign events_left = {2'd0, v_left} + {2'd0, place_ct} + {2'd0, c_left & op_c_ok} + {2'd0, dt_left} +
                        {2'd0, e_left} + {2'd0, op_doc_end & op_final};
   // A declaration that can re-send nothing and ends its operation takes the ERROR slot beside it.
+  logic decl_ready;
   logic decl_tail;
   logic place_e_decl;
 
@@ -216,7 +217,6 @@ module kx_check
 
   // execution
   logic v_go;
-  logic decl_ready;
   logic decl_check;
   logic decl_go;
   logic c_go;
