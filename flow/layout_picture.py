@@ -17,7 +17,7 @@ lefdef.macro_resolution_mode = 1
 options.lefdef_config = lefdef
 
 view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
+view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.load_layout(def_path, options, True)
 view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
