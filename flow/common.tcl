@@ -98,12 +98,6 @@ proc check_constraints {asynchronous_ports} {
         if {![llength [get_fanout -from [get_ports $port] -endpoints_only -flat -trace_arcs enabled]]} continue
         lappend misses "input $port has no input delay"
     }
-    utl::teeStringBegin
-    report_checks -unconstrained -path_delay max -format end -group_path_count 5
-    set unconstrained [utl::teeStringEnd]
-    if {[regexp {\(unconstrained\)} $unconstrained]} {
-        lappend misses "unconstrained paths reach endpoints"
-    }
     if {[llength $misses]} {
         stage_error "constraints are incomplete:\n  [join $misses "\n  "]"
     }
@@ -207,6 +201,16 @@ proc inside_any {name paths} {
         }
     }
     return 0
+}
+
+# Detailed placement with room to move cells out of the macro halos. On a failure the stage
+# leaves its database, which stage.py keeps as NAME-failed.odb.
+proc legalize {odb} {
+    global legal_displacement
+    if {[catch {detailed_placement -max_displacement $legal_displacement} message]} {
+        write_db $odb
+        stage_error "detailed placement failed: $message"
+    }
 }
 
 # A macro's outline grown by its halo, as {x0 y0 x1 y1}

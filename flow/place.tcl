@@ -22,7 +22,10 @@ foreach tie $tie_cells {
 step_done setup
 
 # Global placement
-global_placement -density $place_density -routability_driven -timing_driven
+# At 100k cells the timing-driven mode spent over 20 minutes in each of its virtual repairs, and
+# the routability-driven one inflated cells for 40 without curing an overflow that sits at the
+# macro pin edges. We place for wirelength and leave timing to the repairs below.
+global_placement -density $place_density
 step_done "global placement"
 
 # Port buffers and electrical repair
@@ -34,13 +37,13 @@ buffer_ports -inputs -outputs
 repair_design
 read_constraints $func_sdc
 repair_tie_fanout [lindex [get_lib_pins */[lindex $tie_cells 0]] 0]
-detailed_placement
+legalize $build/5_place.odb
 step_done "electrical repair"
 
 # Setup repair at both corners
 estimate_parasitics -placement
 repair_timing -setup
-detailed_placement
+legalize $build/5_place.odb
 optimize_mirroring
 global_connect
 step_done "timing repair"

@@ -64,4 +64,6 @@ set top_signal_layer M7
 
 # Placement
 set place_density 0.60
+# Sites and rows a cell may move when legalized: wide enough to leave a macro's halo box
+set legal_displacement {1500 300}
 set routing_adjustment 0.25

@@ -58,7 +58,7 @@ def main():
     stamp.unlink(missing_ok=True)
     environment = dict(os.environ, FLOW_BUILD=str(args.build))
     start = time.time()
-    with open(args.build / f"{args.name}.log", "w") as log:
+    with open(args.build / f"{args.name}.log", "w", buffering=1) as log:
         process = subprocess.Popen(command, env=environment, stdout=subprocess.PIPE,
                                    stderr=subprocess.STDOUT, text=True, errors="replace")
         for line in process.stdout:
