@@ -168,7 +168,7 @@ module kx_check
   assign refresh_cycle = ~decl_cycle & ~resend_one & ~v_left & refresh_need;
   assign main_cycle = ~decl_cycle & ~resend_one & ~refresh_cycle;
 
-  // placement of a main cycle's events, in event order, two slots
+  // event placement in a main cycle
   logic       place_v;
   logic       place_ct;
   logic       c_exec;
@@ -200,7 +200,7 @@ module kx_check
   assign before_f = before_e + {1'b0, place_e};
   assign place_f = op_doc_end & op_final & ~barrier & ~(dt_left & ~place_dt) & ~(e_left & ~place_e) & (before_f != 2'd2);
 
-  // an operation retires in a main cycle when at most two of its events are left
+  // An operation retires in a main cycle when at most two of its events are left.
   logic [2:0] events_left;
 
   assign events_left = {2'd0, v_left} + {2'd0, place_ct} + {2'd0, c_left & op_c_ok} + {2'd0, dt_left} +
@@ -438,7 +438,7 @@ module kx_check
   assign second_e = place_e & (before_e == 2'd1);
   assign second_f = place_f & (before_f == 2'd1);
 
-  // an absent ERROR in the first slot lets DOC_END move up; nothing executes before it
+  // An absent ERROR in the first slot lets DOC_END move up; nothing executes before it.
   assign shift_f = first_e & ~errors_held;
 
   always_comb begin

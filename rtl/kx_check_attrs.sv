@@ -67,7 +67,7 @@ module kx_check_attrs (
   logic        pending_bound;
   logic        late_check;
 
-  // compares against a declaration's URI and against the pending entry's URI
+  // URI compares
   logic [15:0] declared_one_hot;
   logic [15:0] pending_one_hot;
   logic [15:0] equal_declared;
@@ -90,7 +90,7 @@ module kx_check_attrs (
 
   assign declared_one_hot = {16{declared}} & declared_entries;
 
-  // next pair relations, lower triangle: row j holds the pairs with earlier entries i
+  // next pair relations, row j against earlier entries
   logic [15:0] equal_next [16];
 
   always_comb begin
@@ -112,7 +112,7 @@ module kx_check_attrs (
     end
   end
 
-  // checks at '>' on the held entries, the pending one included
+  // checks at '>', pending entry included
   always_comb begin
     duplicate_held = 1'b0;
     for (int j = 1; j < 16; j++) begin
@@ -122,11 +122,11 @@ module kx_check_attrs (
 
   assign unbound_held = |(valid & resolvable & ~bound);
 
-  // an attribute whose value ended with its tag's '>' is checked a cycle late
+  // An attribute whose value ended with its tag's '>' is checked a cycle late.
   assign late_duplicate = late_check & pending_r & (pending_uri != NO_ID) & (|(pending_s & equal_pending));
   assign late_unbound = late_check & pending_r & ~pending_bound;
 
-  // the next refresh's prefix, a cycle ahead, so that it comes from a register
+  // We prepare the next refresh's prefix a cycle ahead, so that it comes from a register.
   logic [15:0] valid_next;
   logic [15:0] resolvable_next;
   logic [15:0] stale_next;

@@ -54,15 +54,15 @@ module kx_check_scope
   logic [5:0]  log_top;
 
   // restores
-  logic       restore_read_last;
-  logic       restore_data;
+  logic        restore_read_last;
+  logic        restore_data;
   logic [27:0] restore_entry;
-  logic [6:0] restore_left;
-  logic [6:0] reads_left;
-  logic       reads_remain;
-  logic [5:0] read_addr;
-  logic       speculative_read;
-  logic       restore_read;
+  logic [6:0]  restore_left;
+  logic [6:0]  reads_left;
+  logic        reads_remain;
+  logic [5:0]  read_addr;
+  logic        speculative_read;
+  logic        restore_read;
 
   // resolution on the declaration port
   logic [31:0] port_hits;
@@ -84,7 +84,7 @@ module kx_check_scope
 
   assign port_hit = |port_hits;
 
-  // first free binding in two levels of eight, beside the compare
+  // first free binding, two levels of eight
   logic [3:0]  group_full;
   logic [31:0] valid_bits;
 
@@ -111,7 +111,7 @@ module kx_check_scope
   assign v_uri = port_hit ? port_uri : (v_key == XML_ID) ? XML_URI_ID : (v_key == XMLNS_ID) ? XMLNS_URI_ID : NO_ID;
   assign v_bound = port_hit | (v_key == XML_ID) | (v_key == XMLNS_ID);
 
-  // restores find their prefix apart, so the declaration port's key comes straight from a register
+  // Restores look up their prefix apart, so the declaration port's key comes straight from a register.
   logic [31:0] restore_hits;
 
   always_comb begin
@@ -171,8 +171,9 @@ module kx_check_scope
     end
   end
 
-  // valid bits, and whether all are in use, kept in a register: an allocation fills the
-  // bindings when it takes the last free entry, and a pop that frees one empties them
+  // valid bits and full flag
+  // The full flag is a register: an allocation sets it when it takes the last free entry,
+  // and a pop that frees an entry clears it.
   logic [31:0] valid_other;
   logic [31:0] freed;
   logic        full_after_allocation;
