@@ -30,13 +30,14 @@ step_done "global placement"
 
 # Port buffers and electrical repair
 # Both commands pass over nets held by case analysis, yet scan_en reaches every flop and
-# test_mode every reset. We lift the case analysis here and read the SDC again after.
+# test_mode every reset. We lift the case analysis here and read the SDC again after, which
+# also lets the timer see the new tie cells as constants.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
-read_constraints $func_sdc
 repair_tie_fanout [lindex [get_lib_pins */[lindex $tie_cells 0]] 0]
+read_constraints $func_sdc
 legalize $build/5_place.odb
 step_done "electrical repair"
 

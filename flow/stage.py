@@ -73,6 +73,7 @@ def main():
             output.replace(args.build / f"{args.name}-failed.odb")
         print(f"{args.name} failed after {elapsed / 60:.1f} min, see {args.build}/{args.name}.log")
         return process.returncode or 1
+    (args.build / f"{args.name}-failed.odb").unlink(missing_ok=True)
     stamp.write_text(expected)
     record_time(args.build, args.name, elapsed)
     print(f"{args.name} done in {elapsed / 60:.1f} min")

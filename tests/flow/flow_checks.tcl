@@ -14,7 +14,7 @@ foreach {fault expected} {
     set status [catch {exec env FLOW_FAULT=$fault FLOW_BUILD=$build \
         openroad -no_init -no_splash -exit tests/flow/plant_fault.tcl} output]
     set message [lsearch -inline [split $output \n] {FLOW ERROR*}]
-    if {$status && [string match "*$expected*" $output]} {
+    if {$status && [string first $expected $output] >= 0} {
         puts "caught: $fault: $message"
         incr passed
     } else {

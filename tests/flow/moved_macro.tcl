@@ -32,7 +32,7 @@ foreach {label database expected} [list \
     "unreadable database" $work/unreadable.odb "unreadable"] {
     set status [catch {exec env FLOW_CHECK_DB=$database FLOW_BUILD=$build \
         openroad -no_init -no_splash -exit flow/check_floorplan.tcl} output]
-    if {$status && [string match "*$expected*" $output]} {
+    if {$status && [string first $expected $output] >= 0} {
         puts "caught: $label"
         puts [join [lrange [lsearch -all -inline -not [split $output \n] {*INFO*}] 0 4] \n]
         incr passed
