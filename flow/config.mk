@@ -23,7 +23,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 
 # Mapping
-# The stock adder map and ABC's area script both cost 800 MHz on this kit.
+# Adders go through ABC with the rest of the logic, since the stock adder map misses 800 MHz here.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
