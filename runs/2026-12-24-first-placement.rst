@@ -15,4 +15,12 @@ On the global placement, before any buffering or sizing, the slow corner reads::
 
 The early sign-off (``signoff run --early``) passed lock, placement (taps for all 101,387 cells), exceptions, constrained and sdc on that database. Its note says that rst_n and presetn are timed by set_max_delay alone, as they are asynchronous.
 
-Not run here: clock tree, routing, timing repair at placement. The target of -62 ps at placement is not reached, and that figure stands open until the timing-repaired placement completes.
+The timing-repaired placement (``make place``: global placement for wirelength, port buffering and electrical repair, then setup repair at both corners) then completed in 18.1 minutes, 11.3 of them in timing repair, on the netlist synthesized at 23:32 (the checker's working copy of 64c08fc). Its report at the slow corner::
+
+    worst slack max -9.5
+    tns max -195.5
+    Design area 34901 um^2 51% utilization.
+
+Repair took the worst slack from -442 ps with 4,486 failing endpoints to -9.5 ps with 54. The worst path runs from ``u_check/u_front/op_c_hp`` to ``u_check/u_attrs/pending_uri[7]``, and the next from the event FIFO's even bank at about -7 ps. One slew violation remains (332 ps against 320 ps at ``u_symtab/_13683_/A2``). This is within the trial target of -62 ps, about 0.8% of the period.
+
+Not run here: clock tree, hold repair, routing.

@@ -9,6 +9,7 @@ Date        Commit     Stage reached           WNS          TNS             Hold
 2026-12-24  2e4933a    synthesis, four ways    .            .               .      .        .     14,159.6   ``2026-12-24-trial-synthesis.rst``
 2026-12-24  d693739    synthesis, three ways   .            .               .      .        .     12,403.8   ``2026-12-24-trial-synthesis.rst``
 2026-12-24  64c08fc    global placement        -894.1       -1,171,602.1    .      .        .     13,418.0   ``2026-12-24-first-placement.rst``
+2026-12-24  046fc33    placement with repair   -9.5         -195.5          .      .        .     14,735.5   ``2026-12-24-first-placement.rst``
 =========== ========== ======================= ============ =============== ====== ======== ===== ========== ====================================
 
 A dot means the stage did not measure the figure. Hold, global-routing overflow and DRC counts come with the first routed run.

@@ -5,7 +5,7 @@ Karnali-XP is the XML tokenizer and well-formedness checker of an XML-offload ch
 
 ![Placed karnali](runs/karnali_placed.png)
 
-The picture is the placed database of the run in `runs/2026-12-24-first-placement.rst`.
+The picture is the CI's global placement of the run in `runs/2026-12-24-first-placement.rst`.
 
 Status
 ------
@@ -15,7 +15,7 @@ The design is **not signed off**. This revision holds the specification, the ref
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS with OCV | 1250 ps, slack >= 0 | -894 ps worst slack at global placement, before any repair | `runs/2026-12-24-first-placement.rst` |
-| Timing at placement (trial target) | worst slack >= -62 ps | not reached: the timing-repaired placement has not completed | same |
+| Timing at placement (trial target) | worst slack >= -62 ps | -9.5 ps worst, -195.5 ps total, after repair (`make place`, 54 failing endpoints) | same |
 | Hold at SS and FF | 8 ps uncertainty | not measured, no clock tree yet | |
 | Port budgets, exceptions, constraints | lock limits | early sign-off passes lock, placement, exceptions, constrained, sdc | same |
 | Clock tree | insertion <= 350 ps, skew <= 80 ps | not built yet | |
@@ -28,7 +28,7 @@ The design is **not signed off**. This revision holds the specification, the ref
 | Tag latency | <= 13 cycles | 16 (open) | same |
 | Planned size | about 50,000 instances, ceiling 100,000 | 101,269 cells synthesized with three ways | `runs/2026-12-24-trial-synthesis.rst` |
 
-Closed: the specification, the interface and the review table; the reference model; the RTL of every unit, whose events match the model in all twelve testbench runs; the constraints of both modes; the floorplan, power grid, scan replacement and a legal placement that the floorplan check and the early sign-off accept. Open: the two throughput figures (the checker takes two cycles for some tokens), timing repair at placement, the SLVT share, and everything from the clock tree on.
+Closed: the specification, the interface and the review table; the reference model; the RTL of every unit, whose events match the model in all twelve testbench runs; the constraints of both modes; the floorplan, power grid, scan replacement and a legal placement that the floorplan check and the early sign-off accept. Open: the two throughput figures (the checker takes two cycles for some tokens), the last 9.5 ps of setup at placement, the SLVT share, and everything from the clock tree on.
 
 Figures come from commit 64c08fc (RTL and flow) unless a row names another run. What is open is listed in `signoff/pending` with its figure and cause.
 
