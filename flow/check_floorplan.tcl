@@ -173,6 +173,60 @@ judge [expr {![llength $plain]}] "[llength $plain] flops without scan, such as [
 judge [expr {![llength $floating]}] "[llength $floating] scan pins unconnected, such as [lrange $floating 0 2]"
 puts "  $scan_flops scan flops, reset synchronizers at [join $reset_synchronizers {, }]"
 
+# Chains, traced from each scan_in through SI and QN to its scan_out
+source flow/stitch.tcl
+set synchronizers [module_instances $netlist kx_sync]
+set chained 0
+foreach {clock ports} $scan_chains {
+    set lengths {}
+    foreach pair $ports {
+        lassign $pair scan_in scan_out
+        set net [[$block findBTerm $scan_in] getNet]
+        set members {}
+        set reached 0
+        set sources {}
+        while {1} {
+            set next ""
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    set next $inst
+                } elseif {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                    set out [[$inst findITerm Y] getNet]
+                    if {$out ne "NULL" && [lsearch -exact [lmap bterm [$out getBTerms] {$bterm getName}] $scan_out] >= 0} {
+                        set reached 1
+                    }
+                }
+            }
+            if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $scan_out] >= 0} {
+                set reached 1
+            }
+            if {$reached || $next eq "" || [llength $members] > 20000} break
+            lappend members $next
+            dict incr sources [clock_source [[$next findITerm CLK] getNet]]
+            set net [[$next findITerm QN] getNet]
+            if {$net eq "NULL"} break
+        }
+        judge $reached "$scan_in does not reach $scan_out through SI and QN"
+        judge [expr {[dict keys $sources] eq [list $clock]}] "chain $scan_out is clocked from [dict keys $sources], not $clock alone"
+        if {[llength $members]} {
+            set first [lindex $members 0]
+            set last [lindex $members end]
+            foreach {end inst} [list first $first last $last] {
+                judge [expr {![string match SDFL* [[$inst getMaster] getName]]}] "chain $scan_out has a falling-edge $end flop"
+                judge [expr {![inside_any [$inst getName] $synchronizers]}] "chain $scan_out has a synchronizer flop at its $end end"
+            }
+        }
+        lappend lengths [llength $members]
+        incr chained [llength $members]
+    }
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    judge [expr {$shortest > 0 && $longest <= 1.1 * $shortest}] "$clock chains of $shortest to $longest flops, not within 10%"
+    puts "  $clock chains: [join $lengths {, }] flops"
+}
+judge [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops are on chains"
+
 if {[llength $misses]} {
     puts "check-floorplan: [llength $misses] misses in $database"
     foreach miss $misses {

@@ -6,12 +6,13 @@ FLOW_THREADS := 8
 FLOW_DONT_USE := $(shell sed -n 's/^set dont_use_cells {\(.*\)}/\1/p' flow/settings.tcl)
 FLOW_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/karnali/base
 PLACED_ODB = $(FLOW_BUILD)/5_place.odb
+FINAL_ODB = $(FLOW_BUILD)/8_final.odb
 FLOW_STAGE = python3 flow/stage.py $(FLOW_BUILD)
 FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 FLOW_TCL = flow/settings.tcl flow/common.tcl
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_BUILD=$(FLOW_BUILD) KARNALI_RTL=$(KARNALI_RTL)
 
-.PHONY: synth floorplan pdn scan place check-floorplan test-flow flow-orfs-synth
+.PHONY: synth floorplan pdn scan place cts grt route final check-floorplan test-flow flow-orfs-synth
 
 # Stages, each redone only when the content of its inputs changes
 synth:
@@ -31,8 +32,24 @@ scan: pdn
 		$(FLOW_OPENROAD) flow/scan.tcl
 
 place: scan
-	$(FLOW_STAGE) 5_place --after 4_scan --inputs flow/place.tcl $(FLOW_TCL) constraints/karnali_func.sdc -- \
+	$(FLOW_STAGE) 5_place --after 4_scan --inputs flow/place.tcl flow/stitch.tcl $(FLOW_TCL) constraints/karnali_func.sdc -- \
 		$(FLOW_OPENROAD) flow/place.tcl
+
+cts: place
+	$(FLOW_STAGE) 6_cts --after 5_place --inputs flow/cts.tcl $(FLOW_TCL) constraints/karnali_func.sdc -- \
+		$(FLOW_OPENROAD) flow/cts.tcl
+
+grt: cts
+	$(FLOW_STAGE) 7_1_grt --after 6_cts --inputs flow/grt.tcl $(FLOW_TCL) constraints/karnali_func.sdc -- \
+		$(FLOW_OPENROAD) flow/grt.tcl
+
+route: grt
+	$(FLOW_STAGE) 7_2_route --after 7_1_grt --inputs flow/route.tcl $(FLOW_TCL) -- \
+		$(FLOW_OPENROAD) flow/route.tcl
+
+final: route
+	$(FLOW_STAGE) 8_final --after 7_2_route --inputs flow/final.tcl flow/gds.sh $(FLOW_TCL) constraints/karnali_func.sdc -- \
+		bash -c '$(FLOW_OPENROAD) flow/final.tcl && flow/gds.sh $(FLOW_BUILD)'
 
 # Placed database against the floorplan and scan targets
 check-floorplan: place
@@ -59,7 +76,7 @@ flow-orfs-synth:
 GLOBAL_ODB = $(FLOW_BUILD)/5_global.odb
 
 global-place: scan
-	$(FLOW_STAGE) 5_global --after 4_scan --inputs flow/global_place.tcl $(FLOW_TCL) constraints/karnali_func.sdc -- \
+	$(FLOW_STAGE) 5_global --after 4_scan --inputs flow/global_place.tcl flow/stitch.tcl $(FLOW_TCL) constraints/karnali_func.sdc -- \
 		$(FLOW_OPENROAD) flow/global_place.tcl
 
 check-floorplan-global: global-place

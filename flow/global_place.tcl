@@ -1,5 +1,6 @@
 # karnali global placement for CI, without timing repair
 source flow/common.tcl
+source flow/stitch.tcl
 
 read_design $build/4_scan.odb
 read_libraries
@@ -23,6 +24,9 @@ step_done setup
 # The timing-driven placer's virtual repair takes most of an hour at this size, so CI judges
 # the floorplan, constraints and supplies on this placement and leaves repair to make place.
 global_placement -density $place_density
+
+# Scan chains by location
+stitch_scan_chains
 detailed_placement
 global_connect
 step_done "global placement"

@@ -1,5 +1,6 @@
 # karnali placement, with timing repaired at the slow and fast corners
 source flow/common.tcl
+source flow/stitch.tcl
 
 read_design $build/4_scan.odb
 read_libraries
@@ -27,6 +28,10 @@ step_done setup
 # macro pin edges. We place for wirelength and leave timing to the repairs below.
 global_placement -density $place_density
 step_done "global placement"
+
+# Scan chains by location
+stitch_scan_chains
+step_done "scan stitching"
 
 # Port buffers and electrical repair
 # Both commands pass over nets held by case analysis, yet scan_en reaches every flop and

@@ -1,4 +1,4 @@
-# check-floorplan must reject a moved macro, a missing database and an unreadable one
+# check-floorplan must reject a moved macro, a broken scan chain, a missing database and an unreadable one
 source flow/settings.tcl
 set build $::env(FLOW_BUILD)
 set work $build/tests
@@ -19,6 +19,30 @@ $moved setLocation [expr {[$box xMin] + $step}] [$box yMin]
 $moved setPlacementStatus FIRM
 write_db $work/moved_macro.odb
 
+# Fault: chain 3 cut after its first flop
+$moved setPlacementStatus PLACED
+$moved setLocation [$box xMin] [$box yMin]
+$moved setPlacementStatus FIRM
+set block [ord::get_db_block]
+set net [[$block findBTerm {scan_in[3]}] getNet]
+foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "A"} {
+        set net [[$inst findITerm Y] getNet]
+    }
+}
+foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+        set first [$iterm getInst]
+    }
+}
+foreach iterm [[[$first findITerm QN] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+        $iterm disconnect
+    }
+}
+write_db $work/broken_chain.odb
+
 set garbage [open $work/unreadable.odb w]
 puts $garbage "not a database"
 close $garbage
@@ -28,6 +52,7 @@ set passed 0
 set failed 0
 foreach {label database expected} [list \
     "moved macro" $work/moved_macro.odb "[$moved getName]" \
+    "broken chain" $work/broken_chain.odb "scan_in\[3\] does not reach" \
     "missing database" $work/missing.odb "is missing" \
     "unreadable database" $work/unreadable.odb "unreadable"] {
     set status [catch {exec env FLOW_CHECK_DB=$database FLOW_BUILD=$build \

@@ -1,0 +1,64 @@
+# karnali global routing, with repair on global-route parasitics and antenna repair
+source flow/common.tcl
+
+read_design $build/6_cts.odb
+read_libraries
+set ::clock_tree_built 1
+read_constraints $func_sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+step_done setup
+
+# First route
+pin_access
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $build/7_1_grt_congestion.rpt -verbose} message]} {
+    write_db $build/7_1_grt.odb
+    stage_error "global routing failed: $message"
+}
+step_done "global route"
+
+# Repair on global-route parasitics
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_design
+global_route -start_incremental
+legalize $build/7_1_grt.odb
+global_route -end_incremental -congestion_report_file $build/7_1_grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+legalize $build/7_1_grt.odb
+global_route -end_incremental -congestion_report_file $build/7_1_grt_congestion_timing.rpt
+step_done "timing repair"
+
+# Antennas
+repair_antennas -iterations 5 -ratio_margin $antenna_margin
+global_route -start_incremental
+legalize $build/7_1_grt.odb
+global_route -end_incremental -congestion_report_file $build/7_1_grt_congestion_antenna.rpt
+check_antennas
+step_done antennas
+
+global_connect
+write_db $build/7_1_grt.odb
+
+# Results
+if {[catch {check_placement -verbose} message]} {
+    stage_error "illegal cell placement: $message"
+}
+check_supplies
+estimate_parasitics -global_routing
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner fast -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout
+report_design_area

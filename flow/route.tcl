@@ -1,0 +1,27 @@
+# karnali detailed routing
+source flow/common.tcl
+
+read_design $build/7_1_grt.odb
+read_libraries
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+step_done setup
+
+detailed_route -output_drc $build/7_2_route_drc.rpt -droute_end_iter $route_iterations \
+    -or_seed $route_seed -verbose 1
+step_done "detailed route"
+
+# Antennas left by the router, at most twice
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+    repair_antennas -ratio_margin $antenna_margin
+    legalize $build/7_2_route.odb
+    detailed_route -output_drc $build/7_2_route_drc.rpt -droute_end_iter $route_iterations \
+        -or_seed $route_seed -verbose 1
+    step_done "antenna round $round"
+}
+check_antennas -report_file $build/7_2_route_antennas.rpt
+
+global_connect
+write_db $build/7_2_route.odb
+if {![design_is_routed]} {
+    stage_error "the design has unrouted nets"
+}
