@@ -1,6 +1,18 @@
 # karnali clock tree, then setup and hold repair at both corners
 source flow/common.tcl
 
+# Tree settings
+# Clock wires are estimated on M5, which the tree mostly uses, rather than at the platform's
+# 51 ohm/um.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set macro_clock_pin clk
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_offset 2.0
+
 read_design $build/5_place.odb
 read_libraries
 read_constraints $func_sdc

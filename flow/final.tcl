@@ -1,6 +1,8 @@
 # karnali fill, final views, parasitics and timing
 source flow/common.tcl
 
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+
 read_design $build/7_2_route.odb
 read_libraries
 

@@ -1,6 +1,9 @@
 # karnali detailed routing
 source flow/common.tcl
 
+set route_iterations 64
+set route_seed 7
+
 read_design $build/7_1_grt.odb
 read_libraries
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

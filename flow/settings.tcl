@@ -81,25 +81,7 @@ set scan_chains {
 }
 set scan_strip 10.0
 
-# Clock tree
-# Clock wires are estimated on M5, whose resistance the tree will mostly see, not the
-# platform's 51 ohm/um.
-set clock_wire_layer M5
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_cluster_size 20
-set clock_cluster_diameter 40
-set macro_clock_pin clk
-set macro_clock_buffer BUFx8_ASAP7_75t_L
-set macro_clock_offset 2.0
+
+# Repair after the tree, in ps and as the antenna ratio's percent margin
 set hold_margin 10
-
-# Routing
-# Adjustments reserve part of each layer's tracks for the detailed router.
-set route_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.2 M7 0.2}
 set antenna_margin 30
-set route_iterations 64
-set route_seed 7
-
-# Fill
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
