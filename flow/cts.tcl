@@ -10,8 +10,6 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set macro_clock_pin clk
-set macro_clock_buffer BUFx8_ASAP7_75t_L
-set macro_clock_offset 2.0
 
 read_design $build/5_place.odb
 read_libraries
@@ -40,56 +38,38 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 step_done "clock tree"
 
 # Macros on the register tree
-# Each macro gets a buffer of its own that hangs from the parent of the nearest leaf buffer,
-# so that its clock pin sits at the leaf level beside the registers.
-set leaf_parents {}
+# Each macro joins the leaf net whose buffer lies nearest its clock pin, so that it is clocked
+# with the registers beside it.
+set leaves {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} continue
     set output [[$inst findITerm Y] getNet]
-    set registers 0
     foreach iterm [$output getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]} {
-            incr registers
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            lassign [$inst getLocation] x y
+            lappend leaves [list $x $y $output]
+            break
         }
     }
-    if {$registers} {
-        lassign [$inst getLocation] x y
-        lappend leaf_parents [list $x $y [[$inst findITerm A] getNet]]
-    }
 }
-if {![llength $leaf_parents]} {
-    stage_error "the clock tree has no leaf buffers named clkbuf*"
+if {![llength $leaves]} {
+    stage_error "the clock tree drives no register from a buffer named clkbuf*"
 }
-set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 foreach {inst net} $macro_clocks {
     set pin [[$inst findITerm $macro_clock_pin] getBBox]
-    set box [$inst getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-        set buffer_x [expr {[$box xMin] - [dbu $macro_clock_offset] - [$macro_buffer_master getWidth]}]
-    } else {
-        set buffer_x [expr {[$box xMax] + [dbu $macro_clock_offset]}]
-    }
     set nearest ""
     set best 0
-    foreach leaf $leaf_parents {
-        lassign $leaf x y parent
+    foreach leaf $leaves {
+        lassign $leaf x y output
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$nearest eq "" || $distance < $best} {
-            set nearest $parent
+            set nearest $output
             set best $distance
         }
     }
-    set name [$inst getName]_clock
-    set buffer [odb::dbInst_create $block $macro_buffer_master [regsub -all {[/\[\]]} $name _]]
-    set output [odb::dbNet_create $block [$buffer getName]]
-    $buffer setLocation $buffer_x $pin_y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $nearest
-    [$buffer findITerm Y] connect $output
-    [$inst findITerm $macro_clock_pin] connect $output
-    $output setSigType CLOCK
+    [$inst findITerm $macro_clock_pin] connect $nearest
 }
 global_connect
 legalize $build/6_cts.odb

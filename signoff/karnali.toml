@@ -1,12 +1,12 @@
 # Karnali-XP base revision
-include = "signoff/karnali.limits.toml"
+include = ["signoff/karnali.limits.toml", "signoff/karnali_power.toml"]
 design = "design.json"
 patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/8_final.odb"
+gds = "build/flow/8_final.gds"
 
 [[mode]]
 name = "func"
