@@ -49,6 +49,19 @@ set_input_delay {*}$apb_clock -min 0 [get_ports apb_* -filter "direction == inpu
 set_output_delay {*}$apb_clock -max 5000 [get_ports {apb_* irq} -filter "direction == output"]
 set_output_delay {*}$apb_clock -min 0 [get_ports {apb_* irq} -filter "direction == output"]
 
+# Scan ports
+# The chains are idle here, but every port keeps a budget. Chains 0 to 6 shift on clk and chain 7 on pclk.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_clock -max 500 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max 500 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+set_input_delay {*}$apb_clock -max 5000 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$apb_clock -max 5000 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[7]}]
+
 # Clock domain crossings, only in the APB block's handshake synchronizers
 # Held data and request toggles from clk reach the pclk side within one core period.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]

@@ -80,6 +80,7 @@ step_done "macro clocks"
 # and test mode stay free in the flow, so that the shift paths get their hold repair too.
 set ::clock_tree_built 1
 read_constraints $func_sdc
+check_constraints $asynchronous_ports
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 report_clock_skew -digits 1
