@@ -28,15 +28,7 @@ module kx_extract
   output logic         busy
 );
 
-  function automatic logic [47:0] xml_uri_tail();
-    logic [47:0] tail;
-    for (int i = 0; i < 6; i++) begin
-      tail[8*i +: 8] = XML_URI[30 + i];
-    end
-    return tail;
-  endfunction
-
-  localparam logic [47:0] XML_URI_TAIL = xml_uri_tail();
+  localparam logic [47:0] XML_URI_TAIL = XML_URI[8*30 +: 48];
   localparam logic [239:0] XML_URI_FOLD = XML_URI_KEY[255:16];
   localparam logic [231:0] XMLNS_URI_TEXT = XMLNS_URI_KEY[231:0];
 

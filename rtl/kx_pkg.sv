@@ -147,37 +147,54 @@ package kx_pkg;
     return h[23:0];
   endfunction
 
+  // A string literal has its first character in its top byte, so we reverse it
+  // to put byte 0 of a name in bits 7:0, as on the stream. Icarus cannot run
+  // string methods in a constant function, which is why no string type is used.
+  function automatic logic [511:0] text_bytes(input logic [511:0] text, input int length);
+    logic [511:0] bytes;
+    bytes = '0;
+    for (int i = 0; i < length; i++) begin
+      bytes[8*i +: 8] = text[8*(length - 1 - i) +: 8];
+    end
+    return bytes;
+  endfunction
+
   // key of a short name: byte 0 first, zero-filled
-  function automatic logic [255:0] text_key(input string text);
+  function automatic logic [255:0] text_key(input logic [511:0] bytes, input int length);
     logic [255:0] key;
     key = '0;
-    for (int i = 0; i < text.len() && i < NAME_BYTES; i++) begin
-      key[8*i +: 8] = text[i];
+    for (int i = 0; i < length && i < NAME_BYTES; i++) begin
+      key[8*i +: 8] = bytes[8*i +: 8];
     end
     return key;
   endfunction
 
   // folded key of a value over 32 bytes: marker, length, 30-byte XOR fold
-  function automatic logic [255:0] folded_key(input string text);
+  function automatic logic [255:0] folded_key(input logic [511:0] bytes, input int length);
     logic [255:0] key;
     key = '0;
     key[7:0] = 8'hFF;
-    key[15:8] = 8'(text.len());
-    for (int n = 0; n < text.len(); n++) begin
-      key[8*(2 + n % 30) +: 8] = key[8*(2 + n % 30) +: 8] ^ text[n];
+    key[15:8] = 8'(length);
+    for (int n = 0; n < length; n++) begin
+      key[8*(2 + n % 30) +: 8] = key[8*(2 + n % 30) +: 8] ^ bytes[8*n +: 8];
     end
     return key;
   endfunction
 
-  localparam string XML_NAME = "xml";
-  localparam string XMLNS_NAME = "xmlns";
-  localparam string XML_URI = "http://www.w3.org/XML/1998/namespace";
-  localparam string XMLNS_URI = "http://www.w3.org/2000/xmlns/";
+  // reserved names and namespaces
+  localparam int XML_NAME_BYTES = 3;
+  localparam int XMLNS_NAME_BYTES = 5;
+  localparam int XML_URI_BYTES = 36;
+  localparam int XMLNS_URI_BYTES = 29;
+  localparam logic [511:0] XML_NAME = text_bytes("xml", XML_NAME_BYTES);
+  localparam logic [511:0] XMLNS_NAME = text_bytes("xmlns", XMLNS_NAME_BYTES);
+  localparam logic [511:0] XML_URI = text_bytes("http://www.w3.org/XML/1998/namespace", XML_URI_BYTES);
+  localparam logic [511:0] XMLNS_URI = text_bytes("http://www.w3.org/2000/xmlns/", XMLNS_URI_BYTES);
 
-  localparam logic [255:0] XML_KEY = text_key(XML_NAME);
-  localparam logic [255:0] XMLNS_KEY = text_key(XMLNS_NAME);
-  localparam logic [255:0] XML_URI_KEY = folded_key(XML_URI);
-  localparam logic [255:0] XMLNS_URI_KEY = text_key(XMLNS_URI);
+  localparam logic [255:0] XML_KEY = text_key(XML_NAME, XML_NAME_BYTES);
+  localparam logic [255:0] XMLNS_KEY = text_key(XMLNS_NAME, XMLNS_NAME_BYTES);
+  localparam logic [255:0] XML_URI_KEY = folded_key(XML_URI, XML_URI_BYTES);
+  localparam logic [255:0] XMLNS_URI_KEY = text_key(XMLNS_URI, XMLNS_URI_BYTES);
   localparam logic [5:0] XML_LENGTH = 6'd3;
   localparam logic [5:0] XMLNS_LENGTH = 6'd5;
   localparam logic [5:0] XML_URI_LENGTH = 6'd32;
