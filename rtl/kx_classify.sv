@@ -405,35 +405,45 @@ module kx_classify
       chars_t p1;
       chars_t p2;
       chars_t p3;
+      chars_t p4;
+      chars_t p5;
+      chars_t p6;
+      chars_t p7;
+      chars_t p8;
+      flags_t f;
       k = BACK_BYTES + i;
       c = chars[k];
       p1 = chars[k - 1];
       p2 = chars[k - 2];
       p3 = chars[k - 3];
-      flags[i].lt = c.lt;
-      flags[i].gt = c.gt;
-      flags[i].gt_cmt = c.gt && p1.dash && p2.dash;
-      flags[i].gt_cdata = c.gt && p1.rbracket && p2.rbracket;
-      flags[i].gt_pi = c.gt && p1.question;
-      flags[i].dquote = c.dquote;
-      flags[i].squote = c.squote;
-      flags[i].equals = c.equals;
-      flags[i].slash = c.slash;
-      flags[i].space = c.space;
-      flags[i].colon_bad = c.colon && !p1.name;
-      flags[i].name = c.name || (c.colon && p1.name);
-      flags[i].bang = c.bang;
-      flags[i].question = c.question;
-      flags[i].cmt_open = c.dash && p1.dash && p2.bang && p3.lt;
-      flags[i].cdata_open = c.lbracket && chars[k - 8].lt && chars[k - 7].bang &&
-                            chars[k - 6].lbracket && chars[k - 5].upper_c &&
-                            chars[k - 4].upper_d && chars[k - 3].upper_a &&
-                            chars[k - 2].upper_t && p1.upper_a;
-      flags[i].after_lt = p1.lt;
-      flags[i].after_slash = p1.slash;
-      flags[i].after_space = p1.space;
-      flags[i].after_open = p1.slash && p2.lt;
-      codes[i] = encode(flags[i]);
+      p4 = chars[k - 4];
+      p5 = chars[k - 5];
+      p6 = chars[k - 6];
+      p7 = chars[k - 7];
+      p8 = chars[k - 8];
+      f.lt = c.lt;
+      f.gt = c.gt;
+      f.gt_cmt = c.gt && p1.dash && p2.dash;
+      f.gt_cdata = c.gt && p1.rbracket && p2.rbracket;
+      f.gt_pi = c.gt && p1.question;
+      f.dquote = c.dquote;
+      f.squote = c.squote;
+      f.equals = c.equals;
+      f.slash = c.slash;
+      f.space = c.space;
+      f.colon_bad = c.colon && !p1.name;
+      f.name = c.name || (c.colon && p1.name);
+      f.bang = c.bang;
+      f.question = c.question;
+      f.cmt_open = c.dash && p1.dash && p2.bang && p3.lt;
+      f.cdata_open = c.lbracket && p8.lt && p7.bang && p6.lbracket && p5.upper_c &&
+                     p4.upper_d && p3.upper_a && p2.upper_t && p1.upper_a;
+      f.after_lt = p1.lt;
+      f.after_slash = p1.slash;
+      f.after_space = p1.space;
+      f.after_open = p1.slash && p2.lt;
+      flags[i] = f;
+      codes[i] = encode(f);
     end
   end
 
@@ -491,10 +501,14 @@ module kx_classify
     s2_bytes <= window_bytes;
     s2_last <= window_last;
     s2_legal <= window_legal;
-    s2_codes <= codes;
-    s2_mode_maps <= mode_maps;
-    s2_tag_maps <= tag_maps;
-    s2_end_maps <= end_maps;
+    for (int i = 0; i < WINDOW_BYTES; i++) begin
+      s2_codes[i] <= codes[i];
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      s2_mode_maps[g] <= mode_maps[g];
+      s2_tag_maps[g] <= tag_maps[g];
+      s2_end_maps[g] <= end_maps[g];
+    end
   end
 
   // Stage 2: the carried state, run through the four group maps. This chain is the
@@ -554,7 +568,9 @@ module kx_classify
     s3_bytes <= s2_bytes;
     s3_last <= s2_last;
     s3_legal <= s2_legal;
-    s3_codes <= s2_codes;
+    for (int i = 0; i < WINDOW_BYTES; i++) begin
+      s3_codes[i] <= s2_codes[i];
+    end
     for (int g = 0; g < GROUPS; g++) begin
       s3_mode_starts[g] <= mode_starts[g];
       s3_tag_starts[g] <= tag_starts[g];
@@ -577,8 +593,9 @@ module kx_classify
   end
 
   always_comb begin
-    prev_state = full_state(s3_mode_starts[0], s3_tag_starts[0], s3_end_starts[0],
-                            s3_flags[0].after_lt);
+    flags_t first;
+    first = s3_flags[0];
+    prev_state = full_state(s3_mode_starts[0], s3_tag_starts[0], s3_end_starts[0], first.after_lt);
     for (int g = 0; g < GROUPS; g++) begin
       logic [MODES-1:0] m;
       logic [3:0]       t;

@@ -32,6 +32,12 @@ module kx_extract_holes
     logic [STACK-1:0][4:0]  counts;
   } tracker_t;
 
+  typedef struct packed {
+    tracker_t   next;
+    logic [5:0] holes;
+    logic       owing;
+  } step_t;
+
   logic [8:0]            depth;
   logic [4:0]            decls;
   logic [4:0]            attrs;
@@ -40,18 +46,16 @@ module kx_extract_holes
   logic [STACK-1:0][4:0] counts;
 
   tracker_t state;
-  tracker_t middle;
   tracker_t after_post;
-  logic [5:0] pre_owed;
-  logic [5:0] post_owed;
-  logic       pre_owes;
-  logic       post_owes;
+  step_t    pre_step;
+  step_t    post_step;
 
   // one region step
-  function automatic tracker_t step(input tracker_t current, input logic vend, input logic declared,
-                                    input logic [1:0] close, output logic [5:0] holes,
-                                    output logic owing);
-    tracker_t next;
+  function automatic step_t step(input tracker_t current, input logic vend, input logic declared,
+                                 input logic [1:0] close);
+    tracker_t   next;
+    logic [5:0] holes;
+    logic       owing;
     next = current;
     holes = '0;
     owing = 1'b0;
@@ -89,15 +93,16 @@ module kx_extract_holes
       next.decls = '0;
       next.attrs = '0;
     end
-    return next;
+    return {next, holes, owing};
   endfunction
 
   always_comb begin
     state = {depth, decls, attrs, valid, depths, counts};
-    middle = step(state, pre_vend, pre_declared, pre_close, pre_owed, pre_owes);
-    after_post = step(middle, post_vend, post_declared, post_close, post_owed, post_owes);
-    owed = pre_owed + post_owed;
-    owes = pre_owes || post_owes;
+    pre_step = step(state, pre_vend, pre_declared, pre_close);
+    post_step = step(pre_step.next, post_vend, post_declared, post_close);
+    after_post = post_step.next;
+    owed = pre_step.holes + post_step.holes;
+    owes = pre_step.owing || post_step.owing;
   end
 
   // cleared at a document end

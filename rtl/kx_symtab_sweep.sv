@@ -18,25 +18,25 @@ module kx_symtab_sweep
   localparam int PINS = 4;
 
   // pinned names in way 0
-  localparam logic [PINS-1:0][7:0] PIN_SET = {
+  localparam logic [PINS*8-1:0] PIN_SET = {
     XMLNS_URI_ID[7:0],
     XML_URI_ID[7:0],
     XMLNS_ID[7:0],
     XML_ID[7:0]
   };
-  localparam logic [PINS-1:0][255:0] PIN_KEY = {
+  localparam logic [PINS*256-1:0] PIN_KEY = {
     XMLNS_URI_KEY,
     XML_URI_KEY,
     XMLNS_KEY,
     XML_KEY
   };
-  localparam logic [PINS-1:0][5:0] PIN_LENGTH = {
+  localparam logic [PINS*6-1:0] PIN_LENGTH = {
     XMLNS_URI_LENGTH,
     XML_URI_LENGTH,
     XMLNS_LENGTH,
     XML_LENGTH
   };
-  localparam logic [PINS-1:0][23:0] PIN_SIGNATURE = {
+  localparam logic [PINS*24-1:0] PIN_SIGNATURE = {
     hash_signature(key_hash(XMLNS_URI_KEY, XMLNS_URI_LENGTH)),
     hash_signature(key_hash(XML_URI_KEY, XML_URI_LENGTH)),
     hash_signature(key_hash(XMLNS_KEY, XMLNS_LENGTH)),
@@ -63,7 +63,7 @@ module kx_symtab_sweep
       sweep_active <= next_active;
       sweep_set <= next_set;
       for (int k = 0; k < PINS; k++) begin
-        pick[k] <= next_active && next_set == PIN_SET[k];
+        pick[k] <= next_active && next_set == PIN_SET[8*k +: 8];
       end
       pick_none <= next_active && next_set == 8'hFF;
     end
@@ -75,8 +75,8 @@ module kx_symtab_sweep
     sweep_row = '0;
     for (int k = 0; k < PINS; k++) begin
       if (pick[k]) begin
-        pinned_tag = pinned_tag | {2'b11, PIN_LENGTH[k], PIN_SIGNATURE[k]};
-        sweep_row = sweep_row | PIN_KEY[k];
+        pinned_tag = pinned_tag | {2'b11, PIN_LENGTH[6*k +: 6], PIN_SIGNATURE[24*k +: 24]};
+        sweep_row = sweep_row | PIN_KEY[256*k +: 256];
       end
     end
   end
