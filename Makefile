@@ -4,7 +4,7 @@ ROOT := $(abspath .)
 BUILD := $(ROOT)/build
 THREADS ?= 8
 
-.PHONY: all test ci sim units bench-signoff early check signoff help
+.PHONY: all test ci sim units bench-signoff early check signoff help four-state trace-record trace-compare coverage test-checks
 
 all: place
 
@@ -17,6 +17,25 @@ sim:
 # Unit benches
 units:
 	set -e; for bench in tests/unit/*/run.sh; do echo "== $$bench"; bash $$bench; done
+
+# Four-state simulation in Icarus
+four-state:
+	checks/four_state.sh
+
+# Cycle-exact trace of the workload against tests/trace/workload.trace
+trace-record:
+	checks/record_trace.sh
+
+trace-compare:
+	checks/compare_trace.sh
+
+# Coverage of the RTL by every bench run
+coverage:
+	signoff run signoff/karnali.toml --only coverage --out $(BUILD)/signoff/coverage
+
+# Fault tests of the checks above
+test-checks:
+	status=0; for test in tests/checks/*_fault.sh; do echo "== $$test"; sh $$test || status=1; done; exit $$status
 
 # Sign-off checks that need only the sources
 bench-signoff:
@@ -36,4 +55,9 @@ help:
 	@echo "make ci       bench, mutants, flow through placement, floorplan check, early sign-off"
 	@echo "make sim      testbench runs on the RTL"
 	@echo "make units    unit benches"
+	@echo "make four-state    four-state simulation of the RTL in Icarus"
+	@echo "make trace-record  record the workload's reference trace (committed sources, passing bench)"
+	@echo "make trace-compare rerun the workload and compare its trace cycle by cycle"
+	@echo "make coverage      coverage sign-off check of all bench runs"
+	@echo "make test-checks   plant faults and expect the checks above to fail"
 	@echo "make place    synthesis, floorplan, grid, scan replacement, placement"
