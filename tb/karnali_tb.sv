@@ -163,6 +163,9 @@ module karnali_tb;
   logic         apb_pready;
   logic         apb_pslverr;
   logic         irq;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
   karnali dut (
@@ -189,9 +192,9 @@ module karnali_tb;
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
     .irq           (irq),
-    .scan_en       (1'b0),
-    .test_mode     (1'b0),
-    .scan_in       (8'h00),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
 
@@ -1031,6 +1034,60 @@ module karnali_tb;
     pclk_cycles(16);
   endtask
 
+  // A core reset of over 15 pclk cycles leaves a request unanswered, so LINK_UP must read 0
+  // before the release and 1 again after it.
+  localparam int LONG_RESET_PCLK_CYCLES = 24;
+
+  task automatic long_core_reset();
+    logic [31:0] status;
+    while (apb_busy) begin
+      @(posedge pclk);
+    end
+    between_clk_edges();
+    rst_n = 1'b0;
+    history_add(0);
+    pclk_cycles(LONG_RESET_PCLK_CYCLES);
+    apb_read(REG_STATUS, status);
+    if (status[STATUS_LINK_UP]) begin
+      fail($sformatf("STATUS.LINK_UP still 1 after %0d pclk cycles of core reset", LONG_RESET_PCLK_CYCLES));
+    end
+    reset_open_limit = SWEEP_CYCLES + 64;
+    rst_n = 1'b1;
+    history_add(config_shadow);
+    link_up_check("a long core reset");
+    clk_cycles(SWEEP_CYCLES + 72);
+  endtask
+
+  // Both resets must clear whatever the scan chains hold. We shift a pattern in with
+  // test_mode and scan_en high while both resets are asserted, then turn scan off and hold
+  // the resets for their minimum length.
+  localparam int SCAN_PCLK_CYCLES = 8;
+
+  task automatic scan_reset();
+    while (apb_busy) begin
+      @(posedge pclk);
+    end
+    between_clk_edges();
+    rst_n = 1'b0;
+    apb_reset_enter();
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    for (int i = 0; i < SCAN_PCLK_CYCLES; i++) begin
+      scan_in = 8'(next_random(program_random));
+      @(posedge pclk);
+    end
+    #(DRIVE_NS);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    #(2 * PCLK_HALF_NS * 4);
+    reset_open_limit = SWEEP_CYCLES + 64;
+    rst_n = 1'b1;
+    apb_reset_leave();
+    apb_reset_checks();
+    clk_cycles(SWEEP_CYCLES + 72);
+  endtask
+
   // register checks
 
   task automatic counters(input logic [31:0] documents, input logic [31:0] events,
@@ -1384,6 +1441,14 @@ module karnali_tb;
     end
     if (expected_index != event_count) begin
       fail($sformatf("%0d of %0d events received", expected_index, event_count));
+    end
+
+    // resets that the plans do not make
+    if (test_name == "reset_core") begin
+      long_core_reset();
+    end
+    if (test_name == "reset_both") begin
+      scan_reset();
     end
     plan_done = 1'b1;
   endtask
