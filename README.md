@@ -41,7 +41,8 @@ Layout of the repository
 | `model/` | Python reference model: bytes in, events out, every ID |
 | `rtl/` | SystemVerilog, one module per file, top `karnali` |
 | `tb/` | Top-level testbench, its vector generator and the generated vectors, macro and clock-gate simulation models |
-| `tests/` | Test documents (`cases/`), unit benches (`unit/`), flow fault tests (`flow/`) |
+| `checks/` | Four-state simulation and the workload trace, with their benches and scripts |
+| `tests/` | Test documents (`cases/`), unit benches (`unit/`), flow fault tests (`flow/`), fault tests of the checks (`checks/`), the reference trace (`trace/`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and our own OpenROAD stages: floorplan, power grid, scan replacement, placement, checks |
 | `signoff/` | Sign-off configurations, the locked limits, the pending list |
@@ -50,7 +51,7 @@ Layout of the repository
 Tools
 -----
 
-The project needs the installed `signoff` command, which is the project's sign-off, and the tools of the machine: OpenROAD-flow-scripts under `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5, Python 3 and KLayout's Python module (`$PYTHON_EXE`). Nothing is downloaded.
+The project needs the installed `signoff` command, which is the project's sign-off, and the tools of the machine: OpenROAD-flow-scripts under `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13, Python 3 and KLayout's Python module (`$PYTHON_EXE`). Nothing is downloaded.
 
 Commands
 --------
@@ -61,6 +62,11 @@ Commands
 | `make ci` | `signoff run --only lock,design,bench`, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make sim` | All twelve testbench runs on the RTL (`tb/run.sh`) |
 | `make units` | The unit benches under `tests/unit/` |
+| `make four-state` | The RTL in Icarus after minimum-length resets, with every control output checked for X and Z each cycle (`checks/four_state.sh`) |
+| `make trace-record` | Records `tests/trace/workload.trace` from committed sources whose workload run passes |
+| `make trace-compare` | Reruns the workload and compares its accept and event cycles with that reference |
+| `make coverage` | The sign-off coverage check alone, under `build/signoff/coverage/` |
+| `make test-checks` | Plants a fault for each of the checks above and expects it to fail (`tests/checks/`) |
 | `make place` | Synthesis, floorplan, power grid, scan replacement and placement under `build/flow/` |
 | `make check-floorplan` | Holds the placed database to the floorplan and scan targets |
 | `make test-flow` | Plants faults in copies and expects the flow's checks to stop on each |
