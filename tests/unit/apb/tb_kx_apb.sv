@@ -195,7 +195,7 @@ module tb_kx_apb;
     cfg_engine_id_last = cfg_engine_id;
   end
 
-  // pready follows presetn_sync one cycle late
+  // pready rises one cycle after presetn_sync and falls with it
   logic presetn_at_edge = 1'b0;
 
   always @(posedge pclk) begin
@@ -203,8 +203,9 @@ module tb_kx_apb;
   end
 
   always @(negedge pclk) begin
-    if (apb_pready !== presetn_at_edge) begin
-      fail($sformatf("pready %b after an edge with presetn_sync %b", apb_pready, presetn_at_edge));
+    if (apb_pready !== (presetn_at_edge & presetn_sync)) begin
+      fail($sformatf("pready %b after an edge with presetn_sync %b, now %b", apb_pready, presetn_at_edge,
+                     presetn_sync));
     end
     if (presetn_sync === 1'b1) begin
       if ($isunknown(irq) || $isunknown(apb_pready)) begin
