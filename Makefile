@@ -48,6 +48,15 @@ early: place
 early-global: global-place
 	signoff run signoff/karnali.toml --early $(GLOBAL_ODB) --out $(BUILD)/signoff/ci-early
 
+# Whole sign-off on the final layout, then the project's own checks
+signoff: final
+	status=0; \
+	signoff run signoff/karnali.toml --out $(BUILD)/signoff/full || status=1; \
+	for check in four-state trace-compare check-clock-tree check-vt check-utilization check-scan; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
 # Everything that CI runs
 test ci: bench-signoff global-place check-floorplan-global early-global
 
@@ -61,3 +70,5 @@ help:
 	@echo "make coverage      coverage sign-off check of all bench runs"
 	@echo "make test-checks   plant faults and expect the checks above to fail"
 	@echo "make place    synthesis, floorplan, grid, scan replacement, placement"
+	@echo "make final    clock tree, routing, fill, parasitics and GDS"
+	@echo "make signoff  the whole sign-off on the final layout and the project's own checks"

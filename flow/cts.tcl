@@ -10,6 +10,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set macro_clock_pin clk
+set setup_iterations 1500
 
 read_design $build/5_place.odb
 read_libraries
@@ -89,7 +90,12 @@ report_worst_slack -min -digits 1
 step_done "constraints after the tree"
 
 # Setup, then hold
-repair_timing -setup -skip_last_gasp
+# With clock reconvergence pessimism removal on, setup repair made no visible progress in 40
+# minutes at this size. We repair setup without it, which over-repairs by the few ps that it
+# would credit, and bound the moves.
+sta::set_crpr_enabled 0
+repair_timing -setup -skip_last_gasp -max_iterations $setup_iterations -verbose
+sta::set_crpr_enabled 1
 repair_timing -hold -hold_margin $hold_margin
 legalize $build/6_cts.odb
 step_done "timing repair"
