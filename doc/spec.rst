@@ -95,7 +95,7 @@ Clocks, resets and test
 
 Each reset is asserted asynchronously and released through its own ``kx_reset_sync`` (two stages, asynchronous-reset flops), and every other flop uses the synchronized reset synchronously, because ASAP7 scan flops have no asynchronous reset. Only control state is reset. The minimum lengths, 4 cycles of the reset's own clock, cover the two synchronizer stages and one synchronous clear of every pipeline stage. The handshake needs no joint reset: after either side's reset it restarts from the idle state. What each reset does alone is in the interface document.
 
-In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at 100 MHz. In ``test_mode`` the reset synchronizers pass their reset input straight through, so that the tester controls reset. Seven chains run on ``clk`` and one on ``pclk``, so no chain crosses a domain, and chains are balanced within 10%. Clock gates take ``scan_en`` on their test enable. Reset synchronizer flops stay off the chains. A chain that holds falling-edge registers starts with a rising-edge register used only for scan, then the falling-edge registers, then the rising-edge flops up to ``scan_out``. This way each falling-edge register captures from a flop that launched on the previous rising edge, and the last flop before ``scan_out`` launches on a rising edge and meets the 5 ns output budget.
+In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at 100 MHz. In ``test_mode`` the reset synchronizers pass their reset input straight through, so that the tester controls reset. Seven chains run on ``clk`` and one on ``pclk``, so no chain crosses a domain, and chains are balanced within 10%. Clock gates take ``scan_en`` on their test enable. Reset synchronizer flops stay off the chains. Chains are stitched by location after global placement: each clock's flops are ordered in a serpentine over 10 um strips and cut into equal shares. A chain starts with a rising-edge flop, then takes its falling-edge registers, then the rest of its rising-edge flops up to ``scan_out``, and neither end is a synchronizer flop. This way each falling-edge register captures from a flop that launched on the previous rising edge, and the last flop before ``scan_out`` launches on a rising edge and meets the 5 ns output budget.
 
 Floorplan
 ---------
@@ -124,7 +124,7 @@ Power and clock
 
 The grid has M1 and M2 rails, M5 and M6 straps over logic and macros, and an M8 and M9 mesh for the chip's supply. Signals route on M1 to M7. The macros' supply pins on M4 join the M5 straps through macro grids.
 
-The clock enters on the south edge near its middle. The farthest sink is about 380 um of wire from the root, so the trunk runs straight to the die's centre on strong buffers before it branches, with M5 and M6 wire settings. Macro clock pins join the register tree after it is built, because the tree builder would otherwise put them on a tree of their own that clocks them early.
+The clock enters on the south edge near its middle. The farthest sink is about 380 um of wire from the root, so the trunk runs straight to the die's centre on strong buffers before it branches, with M5 and M6 wire settings. Macro clock pins join the register tree after it is built, each on the leaf net nearest its pin, because the tree builder would otherwise put them on a tree of their own that clocks them early.
 
 Budgets
 -------
