@@ -98,6 +98,7 @@ repair_timing -setup -skip_last_gasp -max_iterations $setup_iterations -verbose
 sta::set_crpr_enabled 1
 repair_timing -hold -hold_margin $hold_margin
 legalize $build/6_cts.odb
+global_connect
 step_done "timing repair"
 
 write_db $build/6_cts.odb
