@@ -176,8 +176,8 @@ module karnali (
   // checker
   logic [7:0]   cfg_engine_id;
   logic [5:0]   event_free;
-  logic [1:0]   event_valid;
-  logic [127:0] event_data;
+  logic [3:0]   event_valid;
+  logic [255:0] event_data;
   logic         check_busy;
   logic [15:0]  err_pulse;
   logic         doc_pulse;
@@ -199,7 +199,7 @@ module karnali (
   assign engine_idle = ~(ingress_busy | classify_busy | extract_busy | symtab_busy | check_busy);
 
   // event port
-  logic [1:0] event_count;
+  logic [2:0] event_count;
   logic       event_port_valid;
 
   kx_event u_event (

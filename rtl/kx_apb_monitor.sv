@@ -8,7 +8,7 @@ module kx_apb_monitor (
   input  logic        rst_n_sync,
   input  logic [15:0] err_pulse,
   input  logic        doc_pulse,
-  input  logic [1:0]  event_count,
+  input  logic [2:0]  event_count,
   input  logic        lookup_pulse,
   input  logic        insert_pulse,
   input  logic        flush_pending,
@@ -34,7 +34,7 @@ module kx_apb_monitor (
 
   logic [15:0] error_strobe;
   logic        document_strobe;
-  logic [1:0]  event_step;
+  logic [2:0]  event_step;
   logic        lookup_strobe;
   logic        insert_strobe;
   logic        flush_pending_seen;
@@ -126,7 +126,7 @@ module kx_apb_monitor (
       error_collect <= '0;
     end else begin
       documents <= documents + {31'd0, document_strobe};
-      events <= events + {30'd0, event_step};
+      events <= events + {29'd0, event_step};
       lookups <= lookups + {31'd0, lookup_strobe};
       inserts <= inserts + {31'd0, insert_strobe};
       if (handshake) begin

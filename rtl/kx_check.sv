@@ -1,9 +1,10 @@
 // Checker: tag matching, attribute checks and namespace scope, token by token.
-// Tokens wait in a queue, the first stage turns each into one or two operations, and the
-// second stage executes an operation's value end and tag close against the bindings and
-// the depth stack and forms its events, at most two a cycle into the event registers.
-// It takes extra cycles for a declaration, its re-sent attributes, restores and slots with
-// more events, and raises back_pressure while the queue or the event FIFO may run short.
+// Tokens wait in a queue, the first stage turns each into an operation, and the second
+// stage executes the operation's value end and tag close, with a leading close or a second
+// plain attribute when the token paired them, against the bindings and the depth stack and
+// forms its events, at most four a cycle into the event registers. It takes extra cycles for
+// a declaration, its re-sent attributes, restores, refreshes and operations with more
+// events, and raises back_pressure while the queue or the event FIFO may run short.
 module kx_check
   import kx_pkg::*;
 (
@@ -12,8 +13,8 @@ module kx_check
   input  token_t       token,
   input  logic [7:0]   cfg_engine_id,
   input  logic [5:0]   event_free,
-  output logic [1:0]   event_valid,
-  output logic [127:0] event_data,
+  output logic [3:0]   event_valid,
+  output logic [255:0] event_data,
   output logic         back_pressure,
   output logic         busy,
   output logic [15:0]  err_pulse,
@@ -86,6 +87,20 @@ module kx_check
   logic [7:0]  op_c_addr;
   logic        op_c_refill;
   logic        op_c_underflow;
+  logic [9:0]  op_c_key;
+  logic        op_c_mismatch;
+  logic        op_l;
+  logic        op_l_empty;
+  logic        op_l_hp;
+  logic [9:0]  op_l_prefix;
+  logic [9:0]  op_l_local;
+  logic [7:0]  op_l_text;
+  logic [4:0]  op_l_count;
+  logic        op_l_push;
+  logic [7:0]  op_stack_addr;
+  logic        op_y;
+  logic [9:0]  op_y_local;
+  logic [4:0]  op_y_index;
 
   kx_check_front u_front (
     .clk              (clk),
@@ -136,7 +151,21 @@ module kx_check
     .op_c_scope_depth (op_c_scope_depth),
     .op_c_addr        (op_c_addr),
     .op_c_refill      (op_c_refill),
-    .op_c_underflow   (op_c_underflow)
+    .op_c_underflow   (op_c_underflow),
+    .op_c_key         (op_c_key),
+    .op_c_mismatch    (op_c_mismatch),
+    .op_l             (op_l),
+    .op_l_empty       (op_l_empty),
+    .op_l_hp          (op_l_hp),
+    .op_l_prefix      (op_l_prefix),
+    .op_l_local       (op_l_local),
+    .op_l_text        (op_l_text),
+    .op_l_count       (op_l_count),
+    .op_l_push        (op_l_push),
+    .op_stack_addr    (op_stack_addr),
+    .op_y             (op_y),
+    .op_y_local       (op_y_local),
+    .op_y_index       (op_y_index)
   );
 
   // progress through the operation
@@ -147,6 +176,8 @@ module kx_check
   logic        e_done;
   logic        credit_ok;
   logic        restore_busy;
+  logic        stack_wait;
+  logic        owed;
   logic        stale_any;
   logic        resend_one;
   logic        resend_two;
@@ -159,7 +190,7 @@ module kx_check
   logic        refresh_cycle;
   logic        main_cycle;
 
-  assign go = op_valid & credit_ok & ~restore_busy;
+  assign go = op_valid & credit_ok & ~restore_busy & ~stack_wait & ~(owed & ~main_cycle);
   assign v_left = op_v & ~v_done;
   assign c_left = op_c & ~c_done;
   assign refresh_need = c_left & op_c_start & stale_any;
@@ -169,7 +200,13 @@ module kx_check
   assign main_cycle = ~decl_cycle & ~resend_one & ~refresh_cycle;
 
   // event placement in a main cycle
+  // The events of an operation in order: value end, leading close, second attribute, text
+  // before the close, close, text at document end, ERROR and DOC_END. A paired token comes
+  // with at most four of them, so it always retires in its first main cycle. An ERROR owed
+  // by the operation before takes the first lane.
   logic       place_v;
+  logic       place_l;
+  logic       place_y;
   logic       place_ct;
   logic       c_exec;
   logic       place_c;
@@ -179,32 +216,50 @@ module kx_check
   logic       dt_left;
   logic       e_left;
   logic       barrier;
-  logic [1:0] before_c;
-  logic [1:0] before_dt;
-  logic [1:0] before_e;
-  logic [1:0] before_f;
+  logic       late_wait;
+  logic       owe;
+  logic [2:0] before_v;
+  logic [2:0] before_l;
+  logic [2:0] before_y;
+  logic [2:0] before_ct;
+  logic [2:0] before_c;
+  logic [2:0] before_dt;
+  logic [2:0] before_e;
+  logic [2:0] before_f;
   logic       retire;
 
   assign dt_left = op_final & op_dt & ~dt_done;
   assign e_left = op_final & ~e_done;
   assign place_v = v_left;
+  assign before_v = {2'd0, owed};
+  assign before_l = before_v + {2'd0, place_v};
+  assign place_l = op_l & c_left & ~refresh_need;
+  assign before_y = before_l + {2'd0, place_l};
+  assign place_y = op_y & ~c_done;
+  assign before_ct = before_y + {2'd0, place_y};
   assign place_ct = c_left & op_c_ok & op_c_long & ~ct_done;
-  assign before_c = {1'b0, place_v} + {1'b0, place_ct};
-  assign c_exec = c_left & ~refresh_need & (~op_c_ok | (before_c != 2'd2));
+  assign before_c = before_ct + {2'd0, place_ct};
+  assign c_exec = c_left & ~refresh_need & (~op_c_ok | (before_c != 3'd4));
   assign place_c = c_exec & op_c_ok;
   assign barrier = c_left & ~c_exec;
-  assign before_dt = before_c + {1'b0, place_c};
-  assign place_dt = dt_left & ~barrier & (before_dt != 2'd2);
-  assign before_e = before_dt + {1'b0, place_dt};
-  assign place_e = e_left & ~barrier & ~(dt_left & ~place_dt) & (before_e != 2'd2);
-  assign before_f = before_e + {1'b0, place_e};
-  assign place_f = op_doc_end & op_final & ~barrier & ~(dt_left & ~place_dt) & ~(e_left & ~place_e) & (before_f != 2'd2);
 
-  // An operation retires in a main cycle when at most two of its events are left.
-  logic [2:0] events_left;
+  // A resolvable attribute that arrives beside a start tag's check is checked a cycle late,
+  // so the ERROR waits for that cycle. Unless the document ends, the operation retires and
+  // owes the ERROR, which leads the next cycle's lanes.
+  assign late_wait = place_v & op_v_buffered & op_v_r & c_exec & (op_c_start | op_l);
+  assign before_dt = before_c + {2'd0, place_c};
+  assign place_dt = dt_left & ~barrier & (before_dt != 3'd4);
+  assign before_e = before_dt + {2'd0, place_dt};
+  assign place_e = e_left & ~barrier & ~(dt_left & ~place_dt) & ~late_wait & (before_e != 3'd4);
+  assign before_f = before_e + {2'd0, place_e};
+  assign place_f = op_doc_end & op_final & ~barrier & ~(dt_left & ~place_dt) & ~(e_left & ~place_e) & (before_f != 3'd4);
+  assign owe = late_wait & e_left & ~op_doc_end & ~barrier & (before_e != 3'd4);
 
-  assign events_left = {2'd0, v_left} + {2'd0, place_ct} + {2'd0, c_left & op_c_ok} + {2'd0, dt_left} +
-                       {2'd0, e_left} + {2'd0, op_doc_end & op_final};
+  // An operation retires in a main cycle that places all of its events.
+  logic all_placed;
+
+  assign all_placed = ~barrier & ~(dt_left & ~place_dt) & ~(e_left & ~place_e & ~owe) &
+                      ~(op_doc_end & op_final & ~place_f);
   // A declaration that can re-send nothing and ends its operation takes the ERROR slot beside it.
   logic decl_ready;
   logic decl_tail;
@@ -212,7 +267,7 @@ module kx_check
 
   assign decl_tail = decl_cycle & decl_ready & ~op_v_pk_any & ~c_left & ~dt_left & ~(op_doc_end & op_final);
   assign place_e_decl = decl_tail & e_left;
-  assign retire = (main_cycle & ~refresh_need & (events_left <= 3'd2)) | decl_tail;
+  assign retire = (main_cycle & ~refresh_need & all_placed) | decl_tail;
   assign ready = ~op_valid | (go & retire);
 
   // execution
@@ -241,12 +296,14 @@ module kx_check
   logic [9:0]  close_uri;
   logic        close_bound;
   logic [6:0]  log_base;
+  logic [6:0]  log_pointer;
   logic [27:0] top;
   logic [9:0]  refresh_prefix;
   logic        scope_busy;
 
   // A refresh only runs while a start tag's close waits for it, so the close port serves it.
-  assign close_key = (stale_any & op_c_start) ? refresh_prefix : op_c_hp ? op_c_prefix : NO_ID;
+  // A leading close has the same key as the close after it.
+  assign close_key = (stale_any & op_c_start) ? refresh_prefix : op_c_key;
 
   kx_check_scope u_scope (
     .clk          (clk),
@@ -272,21 +329,36 @@ module kx_check
     .pop_base     (op_c_pop ? top[6:0] : log_base),
     .pop_waiting  (op_valid & op_c_scope & ~c_done),
     .log_base     (log_base),
+    .log_pointer  (log_pointer),
     .restore_busy (restore_busy),
     .busy         (scope_busy)
   );
 
   // depth stack
+  // After a leading close the log base has moved to the log pointer, so the close after it
+  // records the pointer.
+  logic [27:0] upper_entry;
+  logic [27:0] lower_entry;
+
+  assign upper_entry = {op_c_hp, op_c_prefix, op_c_local, op_l ? log_pointer : log_base};
+  assign lower_entry = {op_l_hp, op_l_prefix, op_l_local, log_base};
+
   kx_check_stack u_stack (
-    .clk           (clk),
-    .rst_n_sync    (rst_n_sync),
-    .write_waiting (op_valid & op_c_push & ~c_done),
-    .read_waiting  (op_valid & op_c_refill & ~c_done),
-    .addr          (op_c_addr),
-    .entry         ({op_c_hp, op_c_prefix, op_c_local, log_base}),
-    .push_go       (c_go & op_c_push),
-    .pop_go        (c_go & op_c_pop),
-    .top           (top)
+    .clk            (clk),
+    .rst_n_sync     (rst_n_sync),
+    .write_waiting  (op_valid & (op_c_push | op_l_push) & ~c_done),
+    .read_waiting   (op_valid & op_c_refill & ~c_done),
+    .double_waiting (op_valid & op_c_push & op_l_push & ~c_done),
+    .addr           (op_stack_addr),
+    .write_entry    (op_l_push ? lower_entry : upper_entry),
+    .upper_addr     (op_c_addr),
+    .upper          (upper_entry),
+    .lower          (lower_entry),
+    .upper_go       (c_go & op_c_push),
+    .lower_go       (c_go & op_l_push),
+    .pop_go         (c_go & op_c_pop),
+    .write_wait     (stack_wait),
+    .top            (top)
   );
 
   logic mismatch;
@@ -298,11 +370,15 @@ module kx_check
   logic       attr_unresolved;
   logic [9:0] tag_uri;
   logic       tag_unresolved;
+  logic [9:0] lead_uri;
+  logic       lead_unresolved;
 
   assign attr_uri = (~op_v_hp | (op_v_prefix == NO_ID)) ? NO_ID : port_uri;
   assign attr_unresolved = op_v_hp & ((op_v_prefix == NO_ID) | ~port_bound);
   assign tag_uri = (op_c_hp & (op_c_prefix == NO_ID)) ? NO_ID : close_uri;
   assign tag_unresolved = op_c_hp & ((op_c_prefix == NO_ID) | ~close_bound);
+  assign lead_uri = (op_l_hp & (op_l_prefix == NO_ID)) ? NO_ID : close_uri;
+  assign lead_unresolved = op_l_hp & ((op_l_prefix == NO_ID) | ~close_bound);
 
   // attribute buffer
   logic       unbound_held;
@@ -317,8 +393,8 @@ module kx_check
   kx_check_attrs u_attrs (
     .clk                 (clk),
     .rst_n_sync          (rst_n_sync),
-    .clear               (clear_document | (c_go & (op_c_kind != CLOSE_END))),
-    .step                (go),
+    .clear               (clear_document | (c_go & ((op_c_kind != CLOSE_END) | op_l))),
+    .step                (go | owed),
     .arrive              (v_go & op_v_buffered),
     .arrive_slot         (op_v_index[3:0]),
     .arrive_r            (op_v_r),
@@ -327,7 +403,7 @@ module kx_check
     .arrive_s            (op_v_s),
     .arrive_uri          (attr_uri),
     .arrive_bound        (port_bound),
-    .close_check         (c_go & op_c_start),
+    .close_check         (c_go & (op_c_start | op_l)),
     .declared            (accept),
     .declared_entries    (op_v_pk),
     .declared_uri        (op_v_uri),
@@ -351,9 +427,8 @@ module kx_check
   );
 
   // errors
-  // An attribute whose value ends with its tag's '>' fills both slots with the tag, so the
-  // tag's ERROR leaves a cycle later at the earliest; its own part of the checks comes from
-  // the attribute buffer then, as the late errors.
+  // The ERROR after a late check takes that attribute's part of the checks from the
+  // attribute buffer, as the late errors.
   logic [15:0] err_acc;
   logic [15:0] late_errors;
   logic [15:0] doc_errors;
@@ -361,6 +436,11 @@ module kx_check
   logic [15:0] slot_errors;
   logic        errors_held;
   logic        errors_present;
+  logic [15:0] late_op;
+  logic [15:0] late_owed;
+  logic [15:0] owed_errors;
+  logic [31:0] owed_window;
+  logic [15:0] owed_total;
 
   always_comb begin
     late_errors = '0;
@@ -368,13 +448,17 @@ module kx_check
     late_errors[ERR_DUP_EXPANDED] = late_duplicate;
     close_errors = '0;
     close_errors[ERR_NS_OVERFLOW] = decl_go & ns_overflow;
-    close_errors[ERR_UNBOUND] = c_go & op_c_start & (unbound_held | (tag_unresolved & (op_c_prefix != NO_ID)));
-    close_errors[ERR_DUP_EXPANDED] = c_go & op_c_start & duplicate_held;
-    close_errors[ERR_MISMATCH] = c_go & op_c_pop & mismatch;
+    close_errors[ERR_UNBOUND] = c_go & ((op_c_start & (unbound_held | (tag_unresolved & (op_c_prefix != NO_ID)))) |
+                                        (op_l & (unbound_held | (lead_unresolved & (op_l_prefix != NO_ID)))));
+    close_errors[ERR_DUP_EXPANDED] = c_go & (op_c_start | op_l) & duplicate_held;
+    close_errors[ERR_MISMATCH] = c_go & ((op_c_pop & mismatch) | op_c_mismatch);
   end
 
-  assign slot_errors = err_acc | late_errors | op_errors | close_errors;
-  assign errors_held = (err_acc | late_errors | op_errors) != 16'd0;
+  assign late_op = owed ? 16'd0 : late_errors;
+  assign late_owed = owed ? late_errors : 16'd0;
+  assign owed_total = owed_errors | late_owed;
+  assign slot_errors = err_acc | late_op | op_errors | close_errors;
+  assign errors_held = (err_acc | late_op | op_errors) != 16'd0;
   assign errors_present = slot_errors != 16'd0;
 
   // events
@@ -384,9 +468,12 @@ module kx_check
   logic [63:0] resend_second_event;
   logic [63:0] close_text_event;
   logic [63:0] close_event;
+  logic [63:0] lead_event;
+  logic [63:0] second_attr_event;
   logic [63:0] doc_text_event;
   logic [63:0] error_event;
   logic [63:0] doc_end_event;
+  logic [63:0] owed_event;
   logic [7:0]  close_text;
 
   assign attr_event = {EV_ATTR, op_v_local, op_v_hp ? op_v_prefix : NO_ID, attr_uri, 8'd0, op_v_index,
@@ -401,95 +488,68 @@ module kx_check
   assign close_text_event = {EV_TEXT, op_c_text, 28'd0};
   assign close_event = (op_c_kind == CLOSE_END) ?
                        {EV_END, op_c_local, op_c_hp ? op_c_prefix : NO_ID, tag_uri, close_text, 5'd0, 1'b0,
-                        tag_unresolved, op_c_hp, op_c_edepth, mismatch & op_c_pop, op_c_underflow, 4'd0} :
+                        tag_unresolved, op_c_hp, op_c_edepth, (mismatch & op_c_pop) | op_c_mismatch, op_c_underflow,
+                        4'd0} :
                        {EV_START, op_c_local, op_c_hp ? op_c_prefix : NO_ID, tag_uri, close_text, op_c_count,
                         op_c_kind == CLOSE_EMPTY, tag_unresolved, op_c_hp, op_c_edepth, 6'd0};
+  assign lead_event = {EV_START, op_l_local, op_l_hp ? op_l_prefix : NO_ID, lead_uri, op_l_text, op_l_count,
+                       op_l_empty, lead_unresolved, op_l_hp, op_v_edepth, 6'd0};
+  assign second_attr_event = {EV_ATTR, op_y_local, NO_ID, NO_ID, 8'd0, op_y_index, 3'd0, op_v_edepth, 6'd0};
   assign doc_text_event = {EV_TEXT, op_dt_text, 28'd0};
   assign error_event = {EV_ERROR, slot_errors, op_window, 12'd0};
-  assign doc_end_event = {EV_DOC_END, cfg_engine_id, op_bytes, 4'd0, doc_errors | slot_errors};
+  assign doc_end_event = {EV_DOC_END, cfg_engine_id, op_bytes, 4'd0, doc_errors | late_owed | slot_errors};
+  assign owed_event = {EV_ERROR, owed_total, owed_window, 12'd0};
 
-  // slots
-  logic        first_c;
-  logic        first_dt;
-  logic        first_e;
-  logic        first_f;
-  logic        second_ct;
-  logic        second_c;
-  logic        second_dt;
-  logic        second_e;
-  logic        second_f;
-  logic        shift_f;
-  logic [63:0] main_first;
-  logic [63:0] main_second;
-  logic        main_first_valid;
-  logic        main_second_valid;
-  logic [1:0]  next_valid;
-  logic [63:0] next_first;
-  logic [63:0] next_second;
-  logic [1:0]  planned;
+  // lanes
+  // A lane takes the event placed at its position. An ERROR that finds no errors leaves its
+  // lane empty, and the event FIFO closes the gap.
+  logic [8:0]        placed;
+  logic [2:0]        position [9];
+  logic [63:0]       candidate [9];
+  logic [3:0]        main_valid;
+  logic [63:0]       main_lane [4];
+  logic [3:0]        next_valid;
+  logic [255:0]      next_data;
+  logic [2:0]        planned;
 
-  assign first_c = place_c & (before_c == 2'd0);
-  assign first_dt = place_dt & (before_dt == 2'd0);
-  assign first_e = place_e & (before_e == 2'd0);
-  assign first_f = place_f & (before_f == 2'd0);
-  assign second_ct = place_ct & place_v;
-  assign second_c = place_c & (before_c == 2'd1);
-  assign second_dt = place_dt & (before_dt == 2'd1);
-  assign second_e = place_e & (before_e == 2'd1);
-  assign second_f = place_f & (before_f == 2'd1);
-
-  // An absent ERROR in the first slot lets DOC_END move up; nothing executes before it.
-  assign shift_f = first_e & ~errors_held;
+  assign placed = {owed, place_f & go, place_e & go, place_dt & go, place_c & go, place_ct & go, place_y & go,
+                   place_l & go, place_v & go};
+  assign position = '{before_v, before_l, before_y, before_ct, before_c, before_dt, before_e, before_f, 3'd0};
+  assign candidate = '{attr_event, lead_event, second_attr_event, close_text_event, close_event, doc_text_event,
+                       error_event, doc_end_event, owed_event};
 
   always_comb begin
-    main_first = doc_end_event;
-    if (place_v) begin
-      main_first = attr_event;
-    end else if (place_ct) begin
-      main_first = close_text_event;
-    end else if (first_c) begin
-      main_first = close_event;
-    end else if (first_dt) begin
-      main_first = doc_text_event;
-    end else if (first_e & errors_held) begin
-      main_first = error_event;
+    for (int lane = 0; lane < 4; lane++) begin
+      main_lane[lane] = '0;
+      main_valid[lane] = 1'b0;
+      for (int k = 0; k < 9; k++) begin
+        if (placed[k] && position[k] == 3'(lane)) begin
+          main_lane[lane] = main_lane[lane] | candidate[k];
+          main_valid[lane] = (k == 6) ? errors_present : (k == 8) ? (owed_total != 16'd0) : 1'b1;
+        end
+      end
     end
   end
 
   always_comb begin
-    main_second = doc_end_event;
-    if (second_ct) begin
-      main_second = close_text_event;
-    end else if (second_c) begin
-      main_second = close_event;
-    end else if (second_dt) begin
-      main_second = doc_text_event;
-    end else if (second_e) begin
-      main_second = error_event;
-    end
-  end
-
-  assign main_first_valid = place_v | place_ct | first_c | first_dt | (first_e & (errors_held | second_f)) | first_f;
-  assign main_second_valid = second_ct | second_c | second_dt | (second_e & errors_present) | (second_f & ~shift_f);
-
-  always_comb begin
-    next_valid = 2'b00;
-    next_first = main_first;
-    next_second = main_second;
-    planned = 2'd0;
-    if (decl_cycle) begin
-      next_valid = {place_e_decl & errors_present, decl_ready};
-      next_first = decl_event;
-      next_second = error_event;
-      planned = {1'b0, decl_ready} + {1'b0, place_e_decl};
+    next_valid = 4'b0000;
+    next_data = {main_lane[3], main_lane[2], main_lane[1], main_lane[0]};
+    planned = 3'd0;
+    if (~go) begin
+      next_valid = {3'b000, owed & (owed_total != 16'd0)};
+      planned = {2'd0, owed};
+    end else if (decl_cycle) begin
+      next_valid = {2'b00, place_e_decl & errors_present, decl_ready};
+      next_data[127:0] = {error_event, decl_event};
+      planned = {2'd0, decl_ready} + {2'd0, place_e_decl};
     end else if (resend_cycle) begin
-      next_valid = {resend_two, 1'b1};
-      next_first = resend_first_event;
-      next_second = resend_second_event;
-      planned = resend_two ? 2'd2 : 2'd1;
+      next_valid = {2'b00, resend_two, 1'b1};
+      next_data[127:0] = {resend_second_event, resend_first_event};
+      planned = resend_two ? 3'd2 : 3'd1;
     end else if (main_cycle) begin
-      next_valid = {main_second_valid, main_first_valid};
-      planned = {1'b0, place_v} + {1'b0, place_ct} + {1'b0, place_c} + {1'b0, place_dt} + {1'b0, place_e} + {1'b0, place_f};
+      next_valid = main_valid;
+      planned = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_l} + {2'd0, place_y} + {2'd0, place_ct} +
+                {2'd0, place_c} + {2'd0, place_dt} + {2'd0, place_e | owe} + {2'd0, place_f};
     end
   end
 
@@ -520,51 +580,73 @@ module kx_check
     if (!rst_n_sync) begin
       err_acc <= '0;
       doc_errors <= '0;
-    end else if (go) begin
-      if (retire & op_final) begin
-        err_acc <= '0;
-      end else if (retire) begin
-        err_acc <= err_acc | late_errors | op_errors | close_errors;
-      end else begin
-        err_acc <= err_acc | late_errors | close_errors;
+    end else begin
+      if (go) begin
+        if (retire & op_final) begin
+          err_acc <= '0;
+        end else if (retire) begin
+          err_acc <= err_acc | late_op | op_errors | close_errors;
+        end else begin
+          err_acc <= err_acc | late_op | close_errors;
+        end
       end
-      if (retire & op_doc_end) begin
+      if (go & retire & op_doc_end) begin
         doc_errors <= '0;
-      end else if (retire & op_final) begin
-        doc_errors <= doc_errors | slot_errors;
+      end else if (go & retire & op_final) begin
+        doc_errors <= doc_errors | late_owed | slot_errors;
+      end else begin
+        doc_errors <= doc_errors | late_owed;
       end
+    end
+  end
+
+  // owed ERROR
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      owed <= 1'b0;
+    end else begin
+      owed <= go & main_cycle & owe;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go & main_cycle & owe) begin
+      owed_errors <= slot_errors;
+      owed_window <= op_window;
     end
   end
 
   // event registers
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      event_valid <= 2'b00;
+      event_valid <= 4'b0000;
       err_pulse <= '0;
       doc_pulse <= 1'b0;
     end else begin
-      event_valid <= go ? next_valid : 2'b00;
-      err_pulse <= (go & ((main_cycle & place_e) | place_e_decl)) ? slot_errors : 16'd0;
+      event_valid <= (go | owed) ? next_valid : 4'b0000;
+      err_pulse <= ((go & ((main_cycle & place_e) | place_e_decl)) ? slot_errors : 16'd0) |
+                   (owed ? owed_total : 16'd0);
       doc_pulse <= go & main_cycle & place_f;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (go) begin
-      event_data <= {next_second, next_first};
+    if (go | owed) begin
+      event_data <= next_data;
     end
   end
 
   // event credit
   // We count every event that may still reach the FIFO: the ones in the event registers now
   // and the ones planned this cycle, with an ERROR counted whether or not it is sent.
-  logic [1:0]        in_flight;
+  logic [2:0]        in_flight;
   logic signed [7:0] credit_left;
   logic              credit_ok_next;
 
-  assign in_flight = {1'b0, event_valid[0]} + {1'b0, event_valid[1]};
-  assign credit_left = $signed({2'b00, event_free}) - $signed({6'd0, in_flight}) - $signed({6'd0, go ? planned : 2'd0});
-  assign credit_ok_next = credit_left >= 8'sd2;
+  assign in_flight = {2'd0, event_valid[0]} + {2'd0, event_valid[1]} + {2'd0, event_valid[2]} + {2'd0, event_valid[3]};
+  assign credit_left = $signed({2'b00, event_free}) - $signed({5'd0, in_flight}) -
+                       $signed({5'd0, (go | owed) ? planned : 3'd0});
+  assign credit_ok_next = credit_left >= 8'sd4;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -576,6 +658,6 @@ module kx_check
     end
   end
 
-  assign busy = (queue_count != 4'd0) | op_valid | scope_busy | (event_valid != 2'b00);
+  assign busy = (queue_count != 4'd0) | op_valid | owed | scope_busy | (event_valid != 4'b0000);
 
 endmodule

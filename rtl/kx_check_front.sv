@@ -1,9 +1,12 @@
 // Checker first stage: everything that does not depend on the bindings.
-// Each token becomes one operation for the second stage, or two when both of its regions
-// end a value or close a tag. An operation carries one region's value end and tag close
-// with the names as written, the as-written duplicate compare against the attribute
-// buffer, the depth and stack addresses, the text taken, and on its last operation the
-// token's remaining errors, window index and document byte count.
+// Each token becomes one operation for the second stage. An operation carries a value end
+// and a tag close with the names as written, the as-written duplicate compare against the
+// attribute buffer, the depth and stack addresses, the text taken, and the token's
+// remaining errors, window index and document byte count. When both regions of a token
+// have work, the operation also carries the pre region's close as the leading close, or a
+// second plain attribute, so the token still takes one cycle. The pairs that need more than
+// that (a pre-region end tag, a declaration, two resolvable attributes, two prefixes, a
+// scope to free under the leading close, more than four events) are split in two.
 module kx_check_front
   import kx_pkg::*;
 (
@@ -58,7 +61,23 @@ module kx_check_front
   output logic [7:0]  op_c_scope_depth,
   output logic [7:0]  op_c_addr,
   output logic        op_c_refill,
-  output logic        op_c_underflow
+  output logic        op_c_underflow,
+  output logic [9:0]  op_c_key,
+  output logic        op_c_mismatch,
+
+  output logic        op_l,
+  output logic        op_l_empty,
+  output logic        op_l_hp,
+  output logic [9:0]  op_l_prefix,
+  output logic [9:0]  op_l_local,
+  output logic [7:0]  op_l_text,
+  output logic [4:0]  op_l_count,
+  output logic        op_l_push,
+  output logic [7:0]  op_stack_addr,
+
+  output logic        op_y,
+  output logic [9:0]  op_y_local,
+  output logic [4:0]  op_y_index
 );
 
   typedef struct packed {
@@ -141,43 +160,71 @@ module kx_check_front
   logic [31:0]  windows;
   logic [31:0]  bytes;
   logic         pre_done;
+  logic         tag_declared;
+  logic         stale_possible;
 
   // operation split
   logic pre_work;
   logic post_work;
+  logic fuse;
   logic split;
   logic first_part;
-  logic use_pre;
+  logic v_pre;
+  logic c_pre;
   logic apply_lookup;
-  logic lookup_first;
   logic final_op;
   logic count_window;
-  region_t region;
+  logic v_vend;
+  logic v_empty;
+  logic [1:0] c_close;
+  logic signed [6:0] c_region_text;
   logic signed [6:0] text_before;
   logic signed [6:0] text_after;
 
   assign pre_work = head.pre.vend | (head.pre.close != CLOSE_NONE);
   assign post_work = head.post.vend | (head.post.close != CLOSE_NONE);
-  assign split = pre_work & post_work;
+  assign split = pre_work & post_work & ~fuse;
   assign first_part = split & ~pre_done;
-  assign use_pre = first_part | (~split & pre_work);
-  assign lookup_first = ~use_pre;
+  assign v_pre = pre_work & (~post_work | fuse | first_part);
+  assign c_pre = pre_work & (~post_work | first_part);
   assign apply_lookup = head.lookup & ~first_part;
   assign final_op = ~first_part;
   assign count_window = head.window_first & ~pre_done;
-  assign region = use_pre ? head.pre : head.post;
-  assign text_before = (~split & ~pre_work) ? head.pre.text : 7'sd0;
-  assign text_after = (~split & pre_work) ? head.post.text : 7'sd0;
+  assign v_vend = v_pre ? head.pre.vend : head.post.vend;
+  assign v_empty = v_pre ? head.pre.empty_value : head.post.empty_value;
+  assign c_close = c_pre ? head.pre.close : head.post.close;
+  assign c_region_text = c_pre ? head.pre.text : head.post.text;
+  assign text_before = (~pre_work | fuse) ? head.pre.text : 7'sd0;
+  assign text_after = (c_pre & ~first_part) ? head.post.text : 7'sd0;
 
-  // lookup before or after the region
-  names_t names_mid;
-  names_t names_region;
+  // names after the pre region and after the lookup
+  // The pre region's marks only clear valid bits, so applying them again after a first part
+  // changes nothing.
+  names_t names_early;
+  names_t names_late;
   names_t names_out;
+  names_t v_names;
+  names_t c_names;
   logic   lookup_syntax;
 
-  assign names_mid = (apply_lookup & lookup_first) ? take_lookup(names_q, head) : names_q;
-  assign names_out = (apply_lookup & ~lookup_first) ? take_lookup(names_region, head) : names_region;
-  assign lookup_syntax = apply_lookup & second_prefix(lookup_first ? names_q : names_region, head);
+  always_comb begin
+    names_early = names_q;
+    if (head.pre.vend) begin
+      names_early.attr.valid = 1'b0;
+    end
+    if ((head.pre.close == CLOSE_START) | (head.pre.close == CLOSE_EMPTY)) begin
+      names_early.elem.valid = 1'b0;
+      names_early.attr.valid = 1'b0;
+    end
+    if (head.pre.close == CLOSE_END) begin
+      names_early.end_name.valid = 1'b0;
+    end
+  end
+
+  assign names_late = head.lookup ? take_lookup(names_early, head) : names_early;
+  assign v_names = v_pre ? names_q : names_late;
+  assign c_names = c_pre ? names_q : names_late;
+  assign lookup_syntax = apply_lookup & second_prefix(names_early, head);
 
   // value end
   name_t      attr;
@@ -194,14 +241,13 @@ module kx_check_front
   logic [15:0] v_s;
   logic [15:0] v_pk;
 
-  assign attr = names_mid.attr;
-  assign v_named = region.vend & attr.valid & attr.named;
+  assign attr = v_names.attr;
+  assign v_named = v_vend & attr.valid & attr.named;
   assign v_decl = attr.has_prefix ? (attr.prefix == XMLNS_ID) : (attr.local_id == XMLNS_ID);
   assign v_buffered = ~attr_count[4];
   assign v_key = attr.has_prefix ? attr.local_id : NO_ID;
-  assign v_uri = (region.empty_value | ~names_mid.value) ? NO_ID : names_mid.value_id;
+  assign v_uri = (v_empty | ~v_names.value) ? NO_ID : v_names.value_id;
   assign v_r = ~v_decl & attr.has_prefix & (attr.prefix != NO_ID);
-  assign depth_small = depth[31:8] == 24'd0;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -221,37 +267,120 @@ module kx_check_front
 
   assign v_dup = |same_written;
 
+  // second attribute of a paired token
+  // It is always unprefixed and no declaration, so it needs no resolution and no entry in
+  // the resolved buffer, only the as-written compare.
+  name_t      y_attr;
+  logic       y_seen;
+  logic       y_named;
+  logic       y_inert;
+  logic       y_buffered;
+  logic       y_dup;
+  logic [4:0] count_after_vend;
+  logic [4:0] count_after_y;
+
+  assign y_attr = names_late.attr;
+  assign y_seen = head.post.vend & y_attr.valid & y_attr.named;
+  assign y_named = fuse & y_seen;
+  assign y_inert = ~y_attr.has_prefix & (y_attr.local_id != XMLNS_ID);
+  assign count_after_vend = (v_named & (attr_count != 5'd31)) ? attr_count + 5'd1 : attr_count;
+  assign count_after_y = (y_named & (count_after_vend != 5'd31)) ? count_after_vend + 5'd1 : count_after_vend;
+  assign y_buffered = ~count_after_vend[4];
+
+  always_comb begin
+    y_dup = v_named & v_buffered & ~attr.has_prefix & (attr.local_id == y_attr.local_id);
+    for (int i = 0; i < 16; i++) begin
+      y_dup = y_dup | (live[i] & ~buffer_hp[i] & (buffer_local[i] == y_attr.local_id));
+    end
+    y_dup = y_dup & (y_attr.local_id != NO_ID);
+  end
+
+  // leading close of a paired token
+  name_t      lead_name;
+  logic       lead_close;
+  logic       lead_ok;
+  logic [9:0] lead_key;
+  logic       lead;
+  logic       lead_opens;
+
+  assign lead_name = names_q.elem;
+  assign lead_close = (head.pre.close == CLOSE_START) | (head.pre.close == CLOSE_EMPTY);
+  assign lead_ok = lead_name.valid & lead_name.named;
+  assign lead_key = lead_name.has_prefix ? lead_name.prefix : NO_ID;
+  assign lead = fuse & lead_close;
+  assign lead_opens = lead & (head.pre.close == CLOSE_START);
+
+  // pairing
+  // A leading close must need no scope of its own: an opening one is popped or pushed under,
+  // and an empty one may not have declared anything. Both closes share the close port, so
+  // their keys must agree. At most four events, the ERROR counted.
+  name_t      late_name;
+  logic       late_ok;
+  logic [9:0] late_key;
+  logic       pending_long;
+  logic       pending_near;
+  logic       depth_low;
+  logic [2:0] pair_events;
+
+  assign late_name = (head.post.close == CLOSE_END) ? names_late.end_name : names_late.elem;
+  assign late_ok = late_name.valid & late_name.named;
+  assign late_key = late_name.has_prefix ? late_name.prefix : NO_ID;
+  assign pending_long = ~pending[31] & (|pending[30:8]);
+  assign pending_near = ~pending[31] & ((|pending[30:8]) | (pending[7] & pending[6]));
+  assign depth_low = (depth[31:8] == 24'd0) & (depth[7:1] != 7'h7F);
+  assign pair_events = {2'd0, head.pre.vend & names_q.attr.valid & names_q.attr.named} + {2'd0, lead_close} +
+                       {2'd0, y_seen} + {2'd0, head.post.close != CLOSE_NONE} +
+                       {2'd0, ~lead_close & pending_near & (head.post.close != CLOSE_NONE)} + 3'd1;
+
+  always_comb begin
+    name_t early_attr;
+    early_attr = names_q.attr;
+    fuse = pre_work & post_work & ~pre_done & ~stale_possible & ~head.document_end & depth_low &
+           (head.pre.close != CLOSE_END) & (pair_events <= 3'd4);
+    if (head.pre.vend & early_attr.valid & early_attr.named &
+        (early_attr.has_prefix ? (early_attr.prefix == XMLNS_ID) : (early_attr.local_id == XMLNS_ID))) begin
+      fuse = 1'b0;
+    end
+    if (lead_close & (~lead_ok | pending_long | ((head.pre.close == CLOSE_EMPTY) & tag_declared))) begin
+      fuse = 1'b0;
+    end
+    if (head.post.vend & (lead_close | (y_seen & ~y_inert))) begin
+      fuse = 1'b0;
+    end
+    if ((head.post.close != CLOSE_NONE) & (~late_ok | (lead_close & (late_key != lead_key)))) begin
+      fuse = 1'b0;
+    end
+  end
+
   // tag close
   logic        c_start;
   logic        c_empty;
   logic        c_end;
   logic        c_ok;
   name_t       c_name;
-  logic [4:0]  count_after_vend;
+  logic [31:0] depth_c;
   logic [31:0] depth_minus_one;
   logic [31:0] depth_minus_three;
   logic        depth_zero;
   logic        depth_pop_range;
   logic [31:0] depth_after;
-  logic signed [31:0] pending_at_close;
-  logic signed [31:0] pending_after;
-  logic        text_long;
 
-  assign c_start = (region.close == CLOSE_START) | (region.close == CLOSE_EMPTY);
-  assign c_empty = region.close == CLOSE_EMPTY;
-  assign c_end = region.close == CLOSE_END;
-  assign c_name = c_end ? names_mid.end_name : names_mid.elem;
+  assign c_start = (c_close == CLOSE_START) | (c_close == CLOSE_EMPTY);
+  assign c_empty = c_close == CLOSE_EMPTY;
+  assign c_end = c_close == CLOSE_END;
+  assign c_name = c_end ? c_names.end_name : c_names.elem;
   assign c_ok = (c_start | c_end) & c_name.valid & c_name.named;
-  assign count_after_vend = (v_named & (attr_count != 5'd31)) ? attr_count + 5'd1 : attr_count;
-  assign depth_minus_one = depth - 32'd1;
-  assign depth_minus_three = depth - 32'd3;
-  assign depth_zero = depth == 32'd0;
-  assign depth_pop_range = ~depth_zero & (depth <= 32'd256);
+  assign depth_c = lead_opens ? depth + 32'd1 : depth;
+  assign depth_minus_one = depth_c - 32'd1;
+  assign depth_minus_three = depth_c - 32'd3;
+  assign depth_zero = depth_c == 32'd0;
+  assign depth_pop_range = ~depth_zero & (depth_c <= 32'd256);
+  assign depth_small = depth_c[31:8] == 24'd0;
 
   always_comb begin
-    depth_after = depth;
+    depth_after = depth_c;
     if (c_ok & c_start & ~c_empty) begin
-      depth_after = depth + 32'd1;
+      depth_after = depth_c + 32'd1;
     end
     if (c_ok & c_end & ~depth_zero) begin
       depth_after = depth_minus_one;
@@ -261,6 +390,7 @@ module kx_check_front
   // pending text plus a small step
   // The steps are under 10 bits, so we add them to the low 9 bits and take the upper bits
   // from the register, one more or one less, all three prepared from the register alone.
+  // A leading close takes the pending text, so the close after it finds the pre region's.
   logic signed [8:0]  text_rest;
   logic signed [8:0]  text_all;
   logic [22:0]        high;
@@ -274,7 +404,7 @@ module kx_check_front
   logic               any_after;
   logic [2:0]         high_any;
 
-  assign text_rest = 9'(region.text) + 9'(text_after);
+  assign text_rest = 9'(c_region_text) + 9'(text_after);
   assign text_all = text_rest + 9'(text_before);
   assign high = pending[31:9];
   assign high_up = high + 23'd1;
@@ -304,26 +434,31 @@ module kx_check_front
     end
   end
 
-  assign pending_at_close = {high_close, low_close[8:0]};
-  assign text_long = ~high_close[22] & (any_close | low_close[8]);
+  logic signed [31:0] pending_at_close;
+  logic signed [31:0] pending_after;
+  logic               text_long;
+  logic               text_left;
+
+  assign pending_at_close = lead ? 32'(head.pre.text) : {high_close, low_close[8:0]};
+  assign text_long = ~lead & ~high_close[22] & (any_close | low_close[8]);
   assign pending_after = c_ok ? 32'(text_rest) : {high_after, low_after[8:0]};
-
-  logic text_left;
-
   assign text_left = c_ok ? (~text_rest[8] & (text_rest != 9'sd0)) :
                      (~high_after[22] & (any_after | (low_after[8:0] != 9'd0)));
 
   always_comb begin
-    names_region = names_mid;
-    if (region.vend) begin
-      names_region.attr.valid = 1'b0;
+    names_out = names_late;
+    if (head.post.vend) begin
+      names_out.attr.valid = 1'b0;
     end
-    if (c_start) begin
-      names_region.elem.valid = 1'b0;
-      names_region.attr.valid = 1'b0;
+    if ((head.post.close == CLOSE_START) | (head.post.close == CLOSE_EMPTY)) begin
+      names_out.elem.valid = 1'b0;
+      names_out.attr.valid = 1'b0;
     end
-    if (c_end) begin
-      names_region.end_name.valid = 1'b0;
+    if (head.post.close == CLOSE_END) begin
+      names_out.end_name.valid = 1'b0;
+    end
+    if (first_part) begin
+      names_out = names_early;
     end
   end
 
@@ -349,7 +484,11 @@ module kx_check_front
     if (v_named) begin
       errors[ERR_DUP_ATTR] = errors[ERR_DUP_ATTR] | v_dup;
       errors[ERR_ATTR_OVERFLOW] = errors[ERR_ATTR_OVERFLOW] | ~v_buffered;
-      errors[ERR_SYNTAX] = errors[ERR_SYNTAX] | (v_decl & attr.has_prefix & region.empty_value);
+      errors[ERR_SYNTAX] = errors[ERR_SYNTAX] | (v_decl & attr.has_prefix & v_empty);
+    end
+    if (y_named) begin
+      errors[ERR_DUP_ATTR] = errors[ERR_DUP_ATTR] | y_dup;
+      errors[ERR_ATTR_OVERFLOW] = errors[ERR_ATTR_OVERFLOW] | ~y_buffered;
     end
     if ((c_start | c_end) & ~c_ok) begin
       errors[ERR_SYNTAX] = 1'b1;
@@ -379,6 +518,10 @@ module kx_check_front
     end
   end
 
+  logic [7:0] c_addr;
+
+  assign c_addr = c_end ? depth_minus_three[7:0] : depth_c[7:0];
+
   always_ff @(posedge clk) begin
     if (take) begin
       op_final <= final_op;
@@ -398,12 +541,12 @@ module kx_check_front
       op_v_buffered <= v_buffered;
       op_v_key <= v_decl ? v_key : attr.prefix;
       op_v_uri <= v_uri;
-      op_v_ok <= v_buffered & ~v_dup & ~(attr.has_prefix & region.empty_value) & depth_small;
-      op_v_flags <= {~attr.has_prefix, region.empty_value,
+      op_v_ok <= v_buffered & ~v_dup & ~(attr.has_prefix & v_empty) & (depth[31:8] == 24'd0);
+      op_v_flags <= {~attr.has_prefix, v_empty,
                      attr.has_prefix & (attr.local_id == XML_ID),
                      attr.has_prefix & (attr.local_id == XMLNS_ID),
-                     names_mid.value & names_mid.value_xml,
-                     names_mid.value & names_mid.value_xmlns};
+                     v_names.value & v_names.value_xml,
+                     v_names.value & v_names.value_xmlns};
       op_v_edepth <= depth[7:0] + 8'd1;
       op_v_bdepth <= depth[7:0];
       op_v_r <= v_r;
@@ -412,7 +555,7 @@ module kx_check_front
       op_v_pk_any <= |v_pk;
 
       op_c <= c_start | c_end;
-      op_c_kind <= region.close;
+      op_c_kind <= c_close;
       op_c_ok <= c_ok;
       op_c_start <= c_ok & c_start;
       op_c_hp <= c_name.has_prefix;
@@ -420,19 +563,41 @@ module kx_check_front
       op_c_local <= c_name.local_id;
       op_c_long <= text_long;
       op_c_text <= pending_at_close;
-      op_c_count <= count_after_vend;
-      op_c_edepth <= c_end ? depth[7:0] : depth[7:0] + 8'd1;
+      op_c_count <= lead ? 5'd0 : count_after_y;
+      op_c_edepth <= c_end ? depth_c[7:0] : depth_c[7:0] + 8'd1;
       op_c_push <= c_ok & c_start & ~c_empty & depth_small;
-      op_c_pop <= c_ok & c_end & depth_pop_range;
-      op_c_scope <= c_ok & ((c_end & depth_pop_range) | (c_empty & depth_small));
-      op_c_scope_depth <= c_end ? depth_minus_one[7:0] : depth[7:0];
-      op_c_addr <= c_end ? depth_minus_three[7:0] : depth[7:0];
-      op_c_refill <= c_ok & c_end & depth_pop_range & (depth >= 32'd3);
+      op_c_pop <= c_ok & c_end & depth_pop_range & ~lead_opens;
+      op_c_scope <= c_ok & ((c_end & depth_pop_range) | (c_empty & depth_small & ~lead));
+      op_c_scope_depth <= c_end ? depth_minus_one[7:0] : depth_c[7:0];
+      op_c_addr <= c_addr;
+      op_c_refill <= c_ok & c_end & depth_pop_range & (depth_c >= 32'd3) & ~lead_opens;
       op_c_underflow <= depth_zero;
+      op_c_key <= c_name.has_prefix ? c_name.prefix : NO_ID;
+      op_c_mismatch <= lead_opens & c_end & ((lead_name.has_prefix != c_name.has_prefix) |
+                                             (lead_name.local_id != c_name.local_id) |
+                                             (c_name.has_prefix & (lead_name.prefix != c_name.prefix)));
+
+      op_l <= lead;
+      op_l_empty <= head.pre.close == CLOSE_EMPTY;
+      op_l_hp <= lead_name.has_prefix;
+      op_l_prefix <= lead_name.prefix;
+      op_l_local <= lead_name.local_id;
+      op_l_text <= pending[7:0];
+      op_l_count <= count_after_vend;
+      op_l_push <= lead_opens & c_start;
+      op_stack_addr <= (lead_opens & c_start) ? depth[7:0] : c_addr;
+
+      op_y <= y_named;
+      op_y_local <= y_attr.local_id;
+      op_y_index <= count_after_vend;
     end
   end
 
   // state update
+  logic any_start;
+
+  assign any_start = lead | c_start;
+
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       pre_done <= 1'b0;
@@ -444,14 +609,18 @@ module kx_check_front
       depth <= 32'd0;
       windows <= 32'd0;
       bytes <= 32'd0;
+      tag_declared <= 1'b0;
+      stale_possible <= 1'b0;
     end else if (take) begin
       pre_done <= first_part;
       names_q <= names_out;
-      attr_count <= (c_start) ? 5'd0 : count_after_vend;
+      attr_count <= any_start ? 5'd0 : count_after_y;
       pending <= pending_after;
       depth <= depth_after;
       windows <= windows_next;
       bytes <= bytes_next;
+      tag_declared <= ~any_start & (tag_declared | (v_named & v_decl));
+      stale_possible <= (c_ok & c_end & ~lead & (count_after_y != 5'd0)) | (~any_start & stale_possible);
       if (doc_end) begin
         names_q.elem.valid <= 1'b0;
         names_q.attr.valid <= 1'b0;
@@ -461,6 +630,8 @@ module kx_check_front
         depth <= 32'd0;
         windows <= 32'd0;
         bytes <= 32'd0;
+        tag_declared <= 1'b0;
+        stale_possible <= 1'b0;
       end
     end
   end
@@ -471,11 +642,19 @@ module kx_check_front
       buffer_prefix[attr_count[3:0]] <= attr.prefix;
       buffer_local[attr_count[3:0]] <= attr.local_id;
     end
+    if (take & y_named & y_buffered) begin
+      buffer_hp[count_after_vend[3:0]] <= 1'b0;
+      buffer_prefix[count_after_vend[3:0]] <= y_attr.prefix;
+      buffer_local[count_after_vend[3:0]] <= y_attr.local_id;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (take & v_named & v_buffered) begin
       buffer_r[attr_count[3:0]] <= v_r;
+    end
+    if (take & y_named & y_buffered) begin
+      buffer_r[count_after_vend[3:0]] <= 1'b0;
     end
   end
 

@@ -32,6 +32,7 @@ module kx_check_scope
   input  logic [6:0] pop_base,
   input  logic       pop_waiting,
   output logic [6:0] log_base,
+  output logic [6:0] log_pointer,
   output logic       restore_busy,
   output logic       busy
 );
@@ -50,7 +51,6 @@ module kx_check_scope
   logic        write_pending;
   logic [5:0]  write_addr;
   logic [27:0] write_data;
-  logic [6:0]  log_pointer;
   logic [5:0]  log_top;
 
   // restores

@@ -58,7 +58,7 @@ module tb_kx_apb;
 
   logic [15:0] err_pulse = '0;
   logic        doc_pulse = 1'b0;
-  logic [1:0]  event_count = '0;
+  logic [2:0]  event_count = '0;
   logic        lookup_pulse = 1'b0;
   logic        insert_pulse = 1'b0;
   logic        flush_pending = 1'b0;
@@ -111,7 +111,7 @@ module tb_kx_apb;
   always @(posedge clk) begin : stimulus
     logic [15:0] errors_now;
     logic        document_now;
-    logic [1:0]  events_now;
+    logic [2:0]  events_now;
     logic        lookup_now;
     logic        insert_now;
     errors_now = '0;
@@ -125,7 +125,7 @@ module tb_kx_apb;
         errors_now = errors_now & error_mask;
       end
       document_now = ($urandom_range(0, 3) == 0);
-      events_now = 2'($urandom_range(0, 2));
+      events_now = 3'($urandom_range(0, 4));
       lookup_now = ($urandom_range(0, 1) == 1);
       insert_now = ($urandom_range(0, 4) == 0);
     end

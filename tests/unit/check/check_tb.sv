@@ -31,13 +31,13 @@ module check_tb;
   // device
   token_t       token;
   logic [5:0]   event_free;
-  logic [1:0]   event_valid;
-  logic [127:0] event_data;
+  logic [3:0]   event_valid;
+  logic [255:0] event_data;
   logic         back_pressure;
   logic         busy;
   logic [15:0]  err_pulse;
   logic         doc_pulse;
-  logic [1:0]   event_count;
+  logic [2:0]   event_count;
   logic [127:0] m_axis_tdata;
   logic [15:0]  m_axis_tkeep;
   logic         m_axis_tlast;
@@ -135,14 +135,10 @@ module check_tb;
     end else begin
       logic [63:0] pool [$];
       pool = offered;
-      if (event_valid[0]) begin
-        pool.push_back(event_data[63:0]);
-      end
-      if (event_valid[1]) begin
-        pool.push_back(event_data[127:64]);
-      end
-      if (event_valid == 2'b10) begin
-        fail("event_valid 2'b10");
+      for (int lane = 0; lane < 4; lane++) begin
+        if (event_valid[lane]) begin
+          pool.push_back(event_data[64 * lane +: 64]);
+        end
       end
       if (!model_valid || m_axis_tready) begin
         model_valid <= pool.size() != 0;
@@ -201,7 +197,7 @@ module check_tb;
       if (token.valid && u_check.u_queue.count == 4'd8 && !u_check.head_pop) begin
         fail("token queue overflow");
       end
-      if (32'(u_event.count) + 32'(event_valid[0]) + 32'(event_valid[1]) > 32) begin
+      if (32'(u_event.count) + 32'($countones(event_valid)) > 32) begin
         fail("event FIFO overflow");
       end
     end
@@ -227,11 +223,10 @@ module check_tb;
         latency_checked++;
       end
       if (token.valid) begin
-        // a token whose both regions end a value or close a tag may send only from its second
-        // part, and a declaration takes a cycle more while the bindings or the log are full
+        // a token split in two may send only from its second part, and a declaration takes a
+        // cycle more while the bindings or the log are full
         arrival = (!busy && !m_axis_tvalid && event_free == 6'd32 && u_check.u_scope.room_both &&
-                   !((token.pre.vend || token.pre.close != CLOSE_NONE) &&
-                     (token.post.vend || token.post.close != CLOSE_NONE))) ? cycle : -1;
+                   !u_check.u_front.split) ? cycle : -1;
         arrived = token;
       end else if (cycle - arrival > 3) begin
         arrival = -1;
@@ -269,7 +264,7 @@ module check_tb;
       covered[8] += int'(u_check.op_valid && !u_check.credit_ok);
       covered[9] += int'(back_pressure);
       covered[10] += int'(u_check.queue_count == 4'd8);
-      covered[11] += int'(event_valid == 2'b11);
+      covered[11] += int'($countones(event_valid) >= 2);
       covered[12] += int'(doc_pulse);
       covered[13] += int'(u_check.decl_check);
       classes <= classes | err_pulse;
