@@ -97,6 +97,7 @@ module kx_check
   logic [7:0]  op_l_text;
   logic [4:0]  op_l_count;
   logic        op_l_push;
+  logic [9:0]  op_l_key;
   logic [7:0]  op_stack_addr;
   logic        op_y;
   logic [9:0]  op_y_local;
@@ -162,6 +163,7 @@ module kx_check
     .op_l_text        (op_l_text),
     .op_l_count       (op_l_count),
     .op_l_push        (op_l_push),
+    .op_l_key         (op_l_key),
     .op_stack_addr    (op_stack_addr),
     .op_y             (op_y),
     .op_y_local       (op_y_local),
@@ -186,6 +188,8 @@ module kx_check
   logic        c_left;
   logic        refresh_need;
   logic        decl_cycle;
+  logic        decl_close;
+  logic        decl_ready;
   logic        resend_cycle;
   logic        refresh_cycle;
   logic        main_cycle;
@@ -194,7 +198,12 @@ module kx_check
   assign v_left = op_v & ~v_done;
   assign c_left = op_c & ~c_done;
   assign refresh_need = c_left & op_c_start & stale_any;
-  assign decl_cycle = v_left & op_v_decl;
+  // A declaration that re-sends nothing runs beside its own start tag's close, and the
+  // close's resolution takes the new binding by forwarding. An empty-element tag keeps its
+  // own cycle, because its scope would free the binding in the cycle that writes it.
+  assign decl_close = v_left & op_v_decl & decl_ready & ~op_v_pk_any & c_left & op_c_start &
+                      (op_c_kind == CLOSE_START) & ~stale_any;
+  assign decl_cycle = v_left & op_v_decl & ~decl_close;
   assign resend_cycle = ~decl_cycle & resend_one;
   assign refresh_cycle = ~decl_cycle & ~resend_one & ~v_left & refresh_need;
   assign main_cycle = ~decl_cycle & ~resend_one & ~refresh_cycle;
@@ -261,7 +270,6 @@ module kx_check
   assign all_placed = ~barrier & ~(dt_left & ~place_dt) & ~(e_left & ~place_e & ~owe) &
                       ~(op_doc_end & op_final & ~place_f);
   // A declaration that can re-send nothing and ends its operation takes the ERROR slot beside it.
-  logic decl_ready;
   logic decl_tail;
   logic place_e_decl;
 
@@ -281,7 +289,7 @@ module kx_check
 
   assign v_go = go & ((decl_cycle & decl_ready) | (main_cycle & place_v));
   assign decl_check = go & decl_cycle & ~decl_ready;
-  assign decl_go = go & decl_cycle & decl_ready;
+  assign decl_go = go & v_left & op_v_decl & decl_ready;
   assign c_go = go & main_cycle & c_exec;
   assign refresh_go = go & refresh_cycle;
   assign resend_go = go & resend_cycle;
@@ -295,6 +303,8 @@ module kx_check
   logic [9:0]  close_key;
   logic [9:0]  close_uri;
   logic        close_bound;
+  logic [9:0]  lead_port_uri;
+  logic        lead_port_bound;
   logic [6:0]  log_base;
   logic [6:0]  log_pointer;
   logic [27:0] top;
@@ -302,7 +312,6 @@ module kx_check
   logic        scope_busy;
 
   // A refresh only runs while a start tag's close waits for it, so the close port serves it.
-  // A leading close has the same key as the close after it.
   assign close_key = (stale_any & op_c_start) ? refresh_prefix : op_c_key;
 
   kx_check_scope u_scope (
@@ -323,6 +332,9 @@ module kx_check
     .c_key        (close_key),
     .c_uri        (close_uri),
     .c_bound      (close_bound),
+    .l_key        (op_l_key),
+    .l_uri        (lead_port_uri),
+    .l_bound      (lead_port_bound),
     .close_go     (c_go),
     .pop_go       (c_go & op_c_scope),
     .pop_depth    (op_c_scope_depth),
@@ -368,6 +380,9 @@ module kx_check
   // resolution of the value's attribute and of the tag
   logic [9:0] attr_uri;
   logic       attr_unresolved;
+  logic       forward;
+  logic [9:0] close_uri_now;
+  logic       close_bound_now;
   logic [9:0] tag_uri;
   logic       tag_unresolved;
   logic [9:0] lead_uri;
@@ -375,10 +390,13 @@ module kx_check
 
   assign attr_uri = (~op_v_hp | (op_v_prefix == NO_ID)) ? NO_ID : port_uri;
   assign attr_unresolved = op_v_hp & ((op_v_prefix == NO_ID) | ~port_bound);
-  assign tag_uri = (op_c_hp & (op_c_prefix == NO_ID)) ? NO_ID : close_uri;
-  assign tag_unresolved = op_c_hp & ((op_c_prefix == NO_ID) | ~close_bound);
-  assign lead_uri = (op_l_hp & (op_l_prefix == NO_ID)) ? NO_ID : close_uri;
-  assign lead_unresolved = op_l_hp & ((op_l_prefix == NO_ID) | ~close_bound);
+  assign forward = accept & (op_v_key == op_c_key);
+  assign close_uri_now = forward ? op_v_uri : close_uri;
+  assign close_bound_now = forward | close_bound;
+  assign tag_uri = (op_c_hp & (op_c_prefix == NO_ID)) ? NO_ID : close_uri_now;
+  assign tag_unresolved = op_c_hp & ((op_c_prefix == NO_ID) | ~close_bound_now);
+  assign lead_uri = (op_l_hp & (op_l_prefix == NO_ID)) ? NO_ID : lead_port_uri;
+  assign lead_unresolved = op_l_hp & ((op_l_prefix == NO_ID) | ~lead_port_bound);
 
   // attribute buffer
   logic       unbound_held;
@@ -515,7 +533,7 @@ module kx_check
   assign placed = {owed, place_f & go, place_e & go, place_dt & go, place_c & go, place_ct & go, place_y & go,
                    place_l & go, place_v & go};
   assign position = '{before_v, before_l, before_y, before_ct, before_c, before_dt, before_e, before_f, 3'd0};
-  assign candidate = '{attr_event, lead_event, second_attr_event, close_text_event, close_event, doc_text_event,
+  assign candidate = '{op_v_decl ? decl_event : attr_event, lead_event, second_attr_event, close_text_event, close_event, doc_text_event,
                        error_event, doc_end_event, owed_event};
 
   always_comb begin

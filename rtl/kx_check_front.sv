@@ -73,6 +73,7 @@ module kx_check_front
   output logic [7:0]  op_l_text,
   output logic [4:0]  op_l_count,
   output logic        op_l_push,
+  output logic [9:0]  op_l_key,
   output logic [7:0]  op_stack_addr,
 
   output logic        op_y,
@@ -312,11 +313,9 @@ module kx_check_front
 
   // pairing
   // A leading close must need no scope of its own: an opening one is popped or pushed under,
-  // and an empty one may not have declared anything. Both closes share the close port, so
-  // their keys must agree. At most four events, the ERROR counted.
+  // and an empty one may not have declared anything. At most four events, the ERROR counted.
   name_t      late_name;
   logic       late_ok;
-  logic [9:0] late_key;
   logic       pending_long;
   logic       pending_near;
   logic       depth_low;
@@ -324,7 +323,6 @@ module kx_check_front
 
   assign late_name = (head.post.close == CLOSE_END) ? names_late.end_name : names_late.elem;
   assign late_ok = late_name.valid & late_name.named;
-  assign late_key = late_name.has_prefix ? late_name.prefix : NO_ID;
   assign pending_long = ~pending[31] & (|pending[30:8]);
   assign pending_near = ~pending[31] & ((|pending[30:8]) | (pending[7] & pending[6]));
   assign depth_low = (depth[31:8] == 24'd0) & (depth[7:1] != 7'h7F);
@@ -347,7 +345,7 @@ module kx_check_front
     if (head.post.vend & (lead_close | (y_seen & ~y_inert))) begin
       fuse = 1'b0;
     end
-    if ((head.post.close != CLOSE_NONE) & (~late_ok | (lead_close & (late_key != lead_key)))) begin
+    if ((head.post.close != CLOSE_NONE) & ~late_ok) begin
       fuse = 1'b0;
     end
   end
@@ -585,6 +583,7 @@ module kx_check_front
       op_l_text <= pending[7:0];
       op_l_count <= count_after_vend;
       op_l_push <= lead_opens & c_start;
+      op_l_key <= lead_key;
       op_stack_addr <= (lead_opens & c_start) ? depth[7:0] : c_addr;
 
       op_y <= y_named;
