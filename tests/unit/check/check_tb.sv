@@ -237,11 +237,16 @@ module check_tb;
   end
 
   // coverage of the paths that only some inputs reach
-  localparam int COVER = 14;
+  localparam int COVER = 25;
   localparam string COVER_NAMES [COVER] = '{"declaration", "log write", "restore", "restore stall", "re-send",
                                            "refresh", "value and close", "refill pop", "credit stall",
                                            "back pressure", "queue full", "two events", "document end",
-                                           "checked declaration"};
+                                           "checked declaration", "pair push push", "pair push pop",
+                                           "pair empty push", "pair empty pop", "pair push empty",
+                                           "second attribute", "three events", "four events", "owed error",
+                                           "declaration and close", "pair near full"};
+  // covers that need a slow sink or a rare stall, checked by run.sh over all runs
+  localparam int SLOW_COVER [3] = '{8, 10, 24};
   int   covered [COVER];
   logic [15:0] classes = '0;
 
@@ -267,6 +272,18 @@ module check_tb;
       covered[11] += int'($countones(event_valid) >= 2);
       covered[12] += int'(doc_pulse);
       covered[13] += int'(u_check.decl_check);
+      covered[14] += int'(u_check.c_go && u_check.op_l_push && u_check.op_c_push);
+      covered[15] += int'(u_check.c_go && u_check.op_l_push == 1'b0 && u_check.op_l && !u_check.op_l_empty &&
+                          u_check.op_c_kind == CLOSE_END);
+      covered[16] += int'(u_check.c_go && u_check.op_l && u_check.op_l_empty && u_check.op_c_push);
+      covered[17] += int'(u_check.c_go && u_check.op_l && u_check.op_l_empty && u_check.op_c_pop);
+      covered[18] += int'(u_check.c_go && u_check.op_l_push && u_check.op_c_kind == CLOSE_EMPTY);
+      covered[19] += int'(u_check.go && u_check.place_y);
+      covered[20] += int'($countones(event_valid) == 3);
+      covered[21] += int'(event_valid == 4'b1111);
+      covered[22] += int'(u_check.owed);
+      covered[23] += int'(u_check.go && u_check.decl_close);
+      covered[24] += int'(u_check.go && (u_check.op_l || u_check.op_y) && event_free <= 6'd8);
       classes <= classes | err_pulse;
     end
   end
@@ -348,8 +365,7 @@ module check_tb;
              token_total, received, cycle, latency_checked, seed, hole_percent, ready_percent, drop_percent, idle_percent);
     for (int i = 0; i < COVER; i++) begin
       $display("cover %-16s %0d", COVER_NAMES[i], covered[i]);
-      // a full queue and a credit stall need a slow sink, and run.sh checks them over all runs
-      if (covered[i] == 0 && i != 8 && i != 10) begin
+      if (covered[i] == 0 && !(i inside {SLOW_COVER})) begin
         fail($sformatf("%s never seen", COVER_NAMES[i]));
       end
     end

@@ -208,6 +208,33 @@ def table_full_documents():
     yield b"<r xmlns:p='" + names[5] + b"'><p:a/><e xmlns='" + names[4] + b"'/></r>"
 
 
+def at_window_end(snippet, tail=b""):
+    """Pads with character data so that the snippet ends a 32-byte window, then adds the tail."""
+    return b"<r>" + b"t" * ((-3 - len(snippet)) % 32) + snippet + tail + b"</r>"
+
+
+def paired_documents():
+    # push and push, three events in one token
+    yield b"<r><a x='1'><b><c><d>t</d></c></b></a><a x='1'><b/></a></r>"
+    # push and pop of the same element, and a mismatch between them
+    yield b"<r><a x='1'>t</a><p:a xmlns:p='urn:p' p:x='1'>t</p:a><a x='1'>t</b></r>"
+    # pop and push: an end tag closed after white space splits
+    yield b"<r><a></a ><b></b><c x='1'></c ></r>"
+    # empty element and push, empty element and pop, push and empty element
+    yield b"<r><a x='1'/><b></b><c><e x='1'/></c><f x='1'><g/></f></r>"
+    # an empty element that declared keeps its own scope
+    yield b"<r xmlns:p='urn:a'><a xmlns:p='urn:b'/><p:b/></r>"
+    # two attributes in one token, duplicated and not
+    yield at_window_end(b"<e a='1' b='2'>", b"text</e>")
+    yield at_window_end(b"<e a='1' a='2'>", b"text</e>")
+    yield at_window_end(b"<e p:a='1' b='2'/>", b"<n/>")
+    # a declaration beside its start tag, shadowing and forwarded
+    yield at_window_end(b"<p:e xmlns:p='urn:d'>", b"<p:n/></p:e>")
+    yield b"<r xmlns:p='urn:a'>" + at_window_end(b"<p:e xmlns:p='urn:b'>", b"<p:n/></p:e>")[3:]
+    # leading and following closes with different prefixes, and a late check
+    yield b"<r xmlns:p='urn:p'><p:a p:x='1' p:y='2'/><b></b><p:c q:x='1'/><d></d></r>"
+
+
 def directed(stream):
     engine = make_engine()
     for name in sorted(os.listdir(CASES)):
@@ -217,6 +244,9 @@ def directed(stream):
         run_document(stream, engine, shadow_document(count))
     for document in attribute_documents():
         run_document(stream, engine, document)
+    for _ in range(3):
+        for document in paired_documents():
+            run_document(stream, engine, document)
     run_document(stream, engine, depth_document(300))
     run_document(stream, engine, bindings_document(33))
     run_document(stream, engine, log_document(40))

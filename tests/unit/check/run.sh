@@ -47,7 +47,7 @@ cat "$out/summary.log"
 [ "$(grep -c "BENCH PASS$" "$out/summary.log")" -eq 5 ] || status=1
 
 # every covered path in some run
-for name in "credit stall" "queue full"; do
+for name in "credit stall" "queue full" "pair near full"; do
   if ! grep -h "^cover $name" "$out"/run*.log 2>/dev/null | grep -qv " 0$"; then
     echo "FAIL $name never seen" >> "$out/run1.log"
     status=1
