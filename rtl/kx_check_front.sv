@@ -165,10 +165,14 @@ module kx_check_front
   logic         stale_possible;
 
   // operation split
+  // A token whose two regions both have work is a pair. It is taken whole when it fuses,
+  // else as a first part with the pre region alone. The close path is built twice, from the
+  // pre region and from the post region after the lookup, and the pair decision only
+  // selects between them at the registers.
   logic pre_work;
   logic post_work;
+  logic pair;
   logic fuse;
-  logic split;
   logic first_part;
   logic v_pre;
   logic c_pre;
@@ -177,26 +181,18 @@ module kx_check_front
   logic count_window;
   logic v_vend;
   logic v_empty;
-  logic [1:0] c_close;
-  logic signed [6:0] c_region_text;
-  logic signed [6:0] text_before;
-  logic signed [6:0] text_after;
 
   assign pre_work = head.pre.vend | (head.pre.close != CLOSE_NONE);
   assign post_work = head.post.vend | (head.post.close != CLOSE_NONE);
-  assign split = pre_work & post_work & ~fuse;
-  assign first_part = split & ~pre_done;
-  assign v_pre = pre_work & (~post_work | fuse | first_part);
+  assign pair = pre_work & post_work & ~pre_done;
+  assign first_part = pair & ~fuse;
+  assign v_pre = pre_work & (~post_work | ~pre_done);
   assign c_pre = pre_work & (~post_work | first_part);
   assign apply_lookup = head.lookup & ~first_part;
   assign final_op = ~first_part;
   assign count_window = head.window_first & ~pre_done;
   assign v_vend = v_pre ? head.pre.vend : head.post.vend;
   assign v_empty = v_pre ? head.pre.empty_value : head.post.empty_value;
-  assign c_close = c_pre ? head.pre.close : head.post.close;
-  assign c_region_text = c_pre ? head.pre.text : head.post.text;
-  assign text_before = (~pre_work | fuse) ? head.pre.text : 7'sd0;
-  assign text_after = (c_pre & ~first_part) ? head.post.text : 7'sd0;
 
   // names after the pre region and after the lookup
   // The pre region's marks only clear valid bits, so applying them again after a first part
@@ -205,7 +201,6 @@ module kx_check_front
   names_t names_late;
   names_t names_out;
   names_t v_names;
-  names_t c_names;
   logic   lookup_syntax;
 
   always_comb begin
@@ -224,7 +219,6 @@ module kx_check_front
 
   assign names_late = head.lookup ? take_lookup(names_early, head) : names_early;
   assign v_names = v_pre ? names_q : names_late;
-  assign c_names = c_pre ? names_q : names_late;
   assign lookup_syntax = apply_lookup & second_prefix(names_early, head);
 
   // value end
@@ -236,7 +230,6 @@ module kx_check_front
   logic [9:0] v_uri;
   logic       v_r;
   logic       v_dup;
-  logic       depth_small;
   logic [15:0] live;
   logic [15:0] same_written;
   logic [15:0] v_s;
@@ -268,11 +261,12 @@ module kx_check_front
 
   assign v_dup = |same_written;
 
-  // second attribute of a paired token
+  // second attribute of a pair
   // It is always unprefixed and no declaration, so it needs no resolution and no entry in
   // the resolved buffer, only the as-written compare.
   name_t      y_attr;
   logic       y_seen;
+  logic       y_pair;
   logic       y_named;
   logic       y_inert;
   logic       y_buffered;
@@ -282,10 +276,11 @@ module kx_check_front
 
   assign y_attr = names_late.attr;
   assign y_seen = head.post.vend & y_attr.valid & y_attr.named;
+  assign y_pair = pair & y_seen;
   assign y_named = fuse & y_seen;
   assign y_inert = ~y_attr.has_prefix & (y_attr.local_id != XMLNS_ID);
   assign count_after_vend = (v_named & (attr_count != 5'd31)) ? attr_count + 5'd1 : attr_count;
-  assign count_after_y = (y_named & (count_after_vend != 5'd31)) ? count_after_vend + 5'd1 : count_after_vend;
+  assign count_after_y = (y_pair & (count_after_vend != 5'd31)) ? count_after_vend + 5'd1 : count_after_vend;
   assign y_buffered = ~count_after_vend[4];
 
   always_comb begin
@@ -296,20 +291,20 @@ module kx_check_front
     y_dup = y_dup & (y_attr.local_id != NO_ID);
   end
 
-  // leading close of a paired token
+  // leading close of a pair
   name_t      lead_name;
   logic       lead_close;
   logic       lead_ok;
   logic [9:0] lead_key;
-  logic       lead;
+  logic       lead_pair;
   logic       lead_opens;
 
   assign lead_name = names_q.elem;
   assign lead_close = (head.pre.close == CLOSE_START) | (head.pre.close == CLOSE_EMPTY);
   assign lead_ok = lead_name.valid & lead_name.named;
   assign lead_key = lead_name.has_prefix ? lead_name.prefix : NO_ID;
-  assign lead = fuse & lead_close;
-  assign lead_opens = lead & (head.pre.close == CLOSE_START);
+  assign lead_pair = pair & lead_close;
+  assign lead_opens = pair & (head.pre.close == CLOSE_START);
 
   // pairing
   // A leading close must need no scope of its own: an opening one is popped or pushed under,
@@ -333,8 +328,8 @@ module kx_check_front
   always_comb begin
     name_t early_attr;
     early_attr = names_q.attr;
-    fuse = pre_work & post_work & ~pre_done & ~stale_possible & ~head.document_end & depth_low &
-           (head.pre.close != CLOSE_END) & (pair_events <= 3'd4);
+    fuse = pair & ~stale_possible & ~head.document_end & depth_low & (head.pre.close != CLOSE_END) &
+           (pair_events <= 3'd4);
     if (head.pre.vend & early_attr.valid & early_attr.named &
         (early_attr.has_prefix ? (early_attr.prefix == XMLNS_ID) : (early_attr.local_id == XMLNS_ID))) begin
       fuse = 1'b0;
@@ -351,67 +346,75 @@ module kx_check_front
   end
 
   // tag close
-  logic        c_start;
-  logic        c_empty;
-  logic        c_end;
-  logic        c_ok;
-  name_t       c_name;
-  logic [31:0] depth_c;
-  logic [31:0] depth_minus_one;
-  logic [31:0] depth_minus_three;
-  logic        depth_zero;
-  logic        depth_pop_range;
-  logic [31:0] depth_after;
+  typedef struct packed {
+    logic               start;
+    logic               empty;
+    logic               end_tag;
+    logic               ok;
+    name_t              name;
+    logic               fits;
+    logic               zero;
+    logic               pop_range;
+    logic               deep;
+    logic [31:0]        depth_after;
+    logic [7:0]         edepth;
+    logic [7:0]         scope_depth;
+    logic [7:0]         addr;
+    logic signed [31:0] at_close;
+    logic               long_text;
+    logic signed [31:0] after;
+    logic               left;
+  } close_t;
 
-  assign c_start = (c_close == CLOSE_START) | (c_close == CLOSE_EMPTY);
-  assign c_empty = c_close == CLOSE_EMPTY;
-  assign c_end = c_close == CLOSE_END;
-  assign c_name = c_end ? c_names.end_name : c_names.elem;
-  assign c_ok = (c_start | c_end) & c_name.valid & c_name.named;
-  assign depth_c = lead_opens ? depth + 32'd1 : depth;
-  assign depth_minus_one = depth_c - 32'd1;
-  assign depth_minus_three = depth_c - 32'd3;
-  assign depth_zero = depth_c == 32'd0;
-  assign depth_pop_range = ~depth_zero & (depth_c <= 32'd256);
-  assign depth_small = depth_c[31:8] == 24'd0;
+  // One close against a depth and the pending text. The text steps are under 10 bits, so we
+  // add them to the low 9 bits and take the upper bits from the register, one more or one
+  // less, all three prepared from the register alone.
+  function automatic close_t close_path(input name_t elem, input name_t end_name, input logic [1:0] close,
+                                        input logic [31:0] level, input logic [31:0] text,
+                                        input logic signed [6:0] ahead, input logic signed [6:0] region,
+                                        input logic signed [6:0] after_close);
+    close_t result;
+    logic signed [8:0]  rest;
+    logic signed [8:0]  total;
+    logic [22:0]        high;
+    logic [22:0]        high_up;
+    logic [22:0]        high_down;
+    logic [2:0]         high_any;
+    logic signed [10:0] low_close;
+    logic signed [10:0] low_after;
+    logic [22:0]        high_close;
+    logic [22:0]        high_after;
+    logic               any_close;
+    logic               any_after;
 
-  always_comb begin
-    depth_after = depth_c;
-    if (c_ok & c_start & ~c_empty) begin
-      depth_after = depth_c + 32'd1;
+    result.start = (close == CLOSE_START) | (close == CLOSE_EMPTY);
+    result.empty = close == CLOSE_EMPTY;
+    result.end_tag = close == CLOSE_END;
+    result.name = result.end_tag ? end_name : elem;
+    result.ok = (result.start | result.end_tag) & result.name.valid & result.name.named;
+    result.fits = level[31:8] == 24'd0;
+    result.zero = level == 32'd0;
+    result.pop_range = ~result.zero & (level <= 32'd256);
+    result.deep = level >= 32'd3;
+    result.depth_after = level;
+    if (result.ok & result.start & ~result.empty) begin
+      result.depth_after = level + 32'd1;
     end
-    if (c_ok & c_end & ~depth_zero) begin
-      depth_after = depth_minus_one;
+    if (result.ok & result.end_tag & ~result.zero) begin
+      result.depth_after = level - 32'd1;
     end
-  end
+    result.edepth = result.end_tag ? level[7:0] : level[7:0] + 8'd1;
+    result.scope_depth = result.end_tag ? level[7:0] - 8'd1 : level[7:0];
+    result.addr = result.end_tag ? level[7:0] - 8'd3 : level[7:0];
 
-  // pending text plus a small step
-  // The steps are under 10 bits, so we add them to the low 9 bits and take the upper bits
-  // from the register, one more or one less, all three prepared from the register alone.
-  // A leading close takes the pending text, so the close after it finds the pre region's.
-  logic signed [8:0]  text_rest;
-  logic signed [8:0]  text_all;
-  logic [22:0]        high;
-  logic [22:0]        high_up;
-  logic [22:0]        high_down;
-  logic signed [10:0] low_close;
-  logic signed [10:0] low_after;
-  logic [22:0]        high_close;
-  logic [22:0]        high_after;
-  logic               any_close;
-  logic               any_after;
-  logic [2:0]         high_any;
-
-  assign text_rest = 9'(c_region_text) + 9'(text_after);
-  assign text_all = text_rest + 9'(text_before);
-  assign high = pending[31:9];
-  assign high_up = high + 23'd1;
-  assign high_down = high - 23'd1;
-  assign high_any = {|high_down[21:0], |high_up[21:0], |high[21:0]};
-  assign low_close = $signed({2'b00, pending[8:0]}) + 11'(text_before);
-  assign low_after = $signed({2'b00, pending[8:0]}) + 11'(text_all);
-
-  always_comb begin
+    rest = 9'(region) + 9'(after_close);
+    total = rest + 9'(ahead);
+    high = text[31:9];
+    high_up = high + 23'd1;
+    high_down = high - 23'd1;
+    high_any = {|high_down[21:0], |high_up[21:0], |high[21:0]};
+    low_close = $signed({2'b00, text[8:0]}) + 11'(ahead);
+    low_after = $signed({2'b00, text[8:0]}) + 11'(total);
     high_close = high;
     any_close = high_any[0];
     if (low_close[10]) begin
@@ -430,18 +433,57 @@ module kx_check_front
       high_after = high_up;
       any_after = high_any[1];
     end
+    result.at_close = {high_close, low_close[8:0]};
+    result.long_text = ~high_close[22] & (any_close | low_close[8]);
+    result.after = result.ok ? 32'(rest) : {high_after, low_after[8:0]};
+    result.left = result.ok ? (~rest[8] & (rest != 9'sd0)) :
+                  (~high_after[22] & (any_after | (low_after[8:0] != 9'd0)));
+    return result;
+  endfunction
+
+  // The pre-region path serves tokens with work in the pre region only and first parts. The
+  // post-region path serves the rest, and behind a leading close it finds the depth one up
+  // and the pre region's text, because the leading close took the pending text.
+  close_t      early_close;
+  close_t      late_close;
+  close_t      close_sel;
+  logic [31:0] late_level;
+  logic        mismatch_lead;
+
+  assign early_close = close_path(names_q.elem, names_q.end_name, head.pre.close, depth, pending, 7'sd0,
+                                  head.pre.text, post_work ? 7'sd0 : head.post.text);
+  assign late_level = lead_opens ? depth + 32'd1 : depth;
+
+  always_comb begin
+    late_close = close_path(names_late.elem, names_late.end_name, head.post.close, late_level, pending,
+                            (~pre_work | pair) ? head.pre.text : 7'sd0, head.post.text, 7'sd0);
+    if (lead_pair) begin
+      late_close.at_close = 32'(head.pre.text);
+      late_close.long_text = 1'b0;
+    end
   end
 
-  logic signed [31:0] pending_at_close;
-  logic signed [31:0] pending_after;
-  logic               text_long;
-  logic               text_left;
+  assign close_sel = c_pre ? early_close : late_close;
+  assign mismatch_lead = (lead_name.has_prefix != late_close.name.has_prefix) |
+                         (lead_name.local_id != late_close.name.local_id) |
+                         (late_close.name.has_prefix & (lead_name.prefix != late_close.name.prefix));
 
-  assign pending_at_close = lead ? 32'(head.pre.text) : {high_close, low_close[8:0]};
-  assign text_long = ~lead & ~high_close[22] & (any_close | low_close[8]);
-  assign pending_after = c_ok ? 32'(text_rest) : {high_after, low_after[8:0]};
-  assign text_left = c_ok ? (~text_rest[8] & (text_rest != 9'sd0)) :
-                     (~high_after[22] & (any_after | (low_after[8:0] != 9'd0)));
+  // counts and flags after the token, from either path
+  logic [4:0] early_count_next;
+  logic [4:0] late_count_next;
+  logic       early_stale;
+  logic       late_stale;
+  logic       early_declared;
+  logic       late_declared;
+
+  assign early_count_next = early_close.start ? 5'd0 : count_after_vend;
+  assign late_count_next = (lead_pair | late_close.start) ? 5'd0 : count_after_y;
+  assign early_stale = (early_close.ok & early_close.end_tag & (count_after_vend != 5'd0)) |
+                       (~early_close.start & stale_possible);
+  assign late_stale = (late_close.ok & late_close.end_tag & ~lead_pair & (count_after_y != 5'd0)) |
+                      (~(lead_pair | late_close.start) & stale_possible);
+  assign early_declared = ~early_close.start & (tag_declared | (v_named & v_decl));
+  assign late_declared = ~(lead_pair | late_close.start) & (tag_declared | (v_named & v_decl));
 
   always_comb begin
     names_out = names_late;
@@ -462,15 +504,23 @@ module kx_check_front
 
   // document end
   logic doc_end;
-  logic unclosed;
   logic [31:0] windows_next;
   logic [31:0] bytes_next;
   logic [15:0] errors;
 
   assign doc_end = final_op & head.document_end;
-  assign unclosed = (depth_after != 32'd0) | head.unclosed_state;
   assign windows_next = count_window ? windows + 32'd1 : windows;
   assign bytes_next = count_window ? bytes + 32'(head.window_bytes) : bytes;
+
+  function automatic logic [15:0] close_errors(input close_t c, input logic ending, input logic unclosed_state);
+    logic [15:0] result;
+    result = '0;
+    result[ERR_SYNTAX] = (c.start | c.end_tag) & ~c.ok;
+    result[ERR_DEPTH] = c.ok & c.start & ~c.fits;
+    result[ERR_UNDERFLOW] = c.ok & c.end_tag & c.zero;
+    result[ERR_UNCLOSED] = ending & ((c.depth_after != 32'd0) | unclosed_state);
+    return result;
+  endfunction
 
   always_comb begin
     errors = final_op ? head.errors : 16'd0;
@@ -488,18 +538,8 @@ module kx_check_front
       errors[ERR_DUP_ATTR] = errors[ERR_DUP_ATTR] | y_dup;
       errors[ERR_ATTR_OVERFLOW] = errors[ERR_ATTR_OVERFLOW] | ~y_buffered;
     end
-    if ((c_start | c_end) & ~c_ok) begin
-      errors[ERR_SYNTAX] = 1'b1;
-    end
-    if (c_ok & c_start & ~depth_small) begin
-      errors[ERR_DEPTH] = 1'b1;
-    end
-    if (c_ok & c_end & depth_zero) begin
-      errors[ERR_UNDERFLOW] = 1'b1;
-    end
-    if (doc_end & unclosed) begin
-      errors[ERR_UNCLOSED] = 1'b1;
-    end
+    errors = errors | (c_pre ? close_errors(early_close, doc_end, head.unclosed_state) :
+                               close_errors(late_close, doc_end, head.unclosed_state));
   end
 
   // handshake
@@ -516,9 +556,9 @@ module kx_check_front
     end
   end
 
-  logic [7:0] c_addr;
+  logic lead_push;
 
-  assign c_addr = c_end ? depth_minus_three[7:0] : depth_c[7:0];
+  assign lead_push = lead_opens & late_close.start;
 
   always_ff @(posedge clk) begin
     if (take) begin
@@ -527,8 +567,8 @@ module kx_check_front
       op_errors <= errors;
       op_window <= windows_next - 32'd1;
       op_bytes <= bytes_next;
-      op_dt <= doc_end & text_left;
-      op_dt_text <= pending_after;
+      op_dt <= doc_end & close_sel.left;
+      op_dt_text <= close_sel.after;
 
       op_v <= v_named;
       op_v_decl <= v_decl;
@@ -552,39 +592,38 @@ module kx_check_front
       op_v_pk <= v_pk;
       op_v_pk_any <= |v_pk;
 
-      op_c <= c_start | c_end;
-      op_c_kind <= c_close;
-      op_c_ok <= c_ok;
-      op_c_start <= c_ok & c_start;
-      op_c_hp <= c_name.has_prefix;
-      op_c_prefix <= c_name.prefix;
-      op_c_local <= c_name.local_id;
-      op_c_long <= text_long;
-      op_c_text <= pending_at_close;
-      op_c_count <= lead ? 5'd0 : count_after_y;
-      op_c_edepth <= c_end ? depth_c[7:0] : depth_c[7:0] + 8'd1;
-      op_c_push <= c_ok & c_start & ~c_empty & depth_small;
-      op_c_pop <= c_ok & c_end & depth_pop_range & ~lead_opens;
-      op_c_scope <= c_ok & ((c_end & depth_pop_range) | (c_empty & depth_small & ~lead));
-      op_c_scope_depth <= c_end ? depth_minus_one[7:0] : depth_c[7:0];
-      op_c_addr <= c_addr;
-      op_c_refill <= c_ok & c_end & depth_pop_range & (depth_c >= 32'd3) & ~lead_opens;
-      op_c_underflow <= depth_zero;
-      op_c_key <= c_name.has_prefix ? c_name.prefix : NO_ID;
-      op_c_mismatch <= lead_opens & c_end & ((lead_name.has_prefix != c_name.has_prefix) |
-                                             (lead_name.local_id != c_name.local_id) |
-                                             (c_name.has_prefix & (lead_name.prefix != c_name.prefix)));
+      op_c <= close_sel.start | close_sel.end_tag;
+      op_c_kind <= c_pre ? head.pre.close : head.post.close;
+      op_c_ok <= close_sel.ok;
+      op_c_start <= close_sel.ok & close_sel.start;
+      op_c_hp <= close_sel.name.has_prefix;
+      op_c_prefix <= close_sel.name.prefix;
+      op_c_local <= close_sel.name.local_id;
+      op_c_long <= close_sel.long_text;
+      op_c_text <= close_sel.at_close;
+      op_c_count <= c_pre ? count_after_vend : lead_pair ? 5'd0 : count_after_y;
+      op_c_edepth <= close_sel.edepth;
+      op_c_push <= close_sel.ok & close_sel.start & ~close_sel.empty & close_sel.fits;
+      op_c_pop <= close_sel.ok & close_sel.end_tag & close_sel.pop_range & (c_pre | ~lead_opens);
+      op_c_scope <= close_sel.ok & ((close_sel.end_tag & close_sel.pop_range) |
+                                    (close_sel.empty & close_sel.fits & (c_pre | ~lead_pair)));
+      op_c_scope_depth <= close_sel.scope_depth;
+      op_c_addr <= close_sel.addr;
+      op_c_refill <= close_sel.ok & close_sel.end_tag & close_sel.pop_range & close_sel.deep & (c_pre | ~lead_opens);
+      op_c_underflow <= close_sel.zero;
+      op_c_key <= close_sel.name.has_prefix ? close_sel.name.prefix : NO_ID;
+      op_c_mismatch <= ~c_pre & lead_opens & late_close.end_tag & mismatch_lead;
 
-      op_l <= lead;
+      op_l <= fuse & lead_close;
       op_l_empty <= head.pre.close == CLOSE_EMPTY;
       op_l_hp <= lead_name.has_prefix;
       op_l_prefix <= lead_name.prefix;
       op_l_local <= lead_name.local_id;
       op_l_text <= pending[7:0];
       op_l_count <= count_after_vend;
-      op_l_push <= lead_opens & c_start;
+      op_l_push <= fuse & lead_push;
       op_l_key <= lead_key;
-      op_stack_addr <= (lead_opens & c_start) ? depth[7:0] : c_addr;
+      op_stack_addr <= (fuse & lead_push) ? depth[7:0] : close_sel.addr;
 
       op_y <= y_named;
       op_y_local <= y_attr.local_id;
@@ -593,10 +632,6 @@ module kx_check_front
   end
 
   // state update
-  logic any_start;
-
-  assign any_start = lead | c_start;
-
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       pre_done <= 1'b0;
@@ -613,13 +648,13 @@ module kx_check_front
     end else if (take) begin
       pre_done <= first_part;
       names_q <= names_out;
-      attr_count <= any_start ? 5'd0 : count_after_y;
-      pending <= pending_after;
-      depth <= depth_after;
+      attr_count <= c_pre ? early_count_next : late_count_next;
+      pending <= close_sel.after;
+      depth <= close_sel.depth_after;
       windows <= windows_next;
       bytes <= bytes_next;
-      tag_declared <= ~any_start & (tag_declared | (v_named & v_decl));
-      stale_possible <= (c_ok & c_end & ~lead & (count_after_y != 5'd0)) | (~any_start & stale_possible);
+      tag_declared <= c_pre ? early_declared : late_declared;
+      stale_possible <= c_pre ? early_stale : late_stale;
       if (doc_end) begin
         names_q.elem.valid <= 1'b0;
         names_q.attr.valid <= 1'b0;

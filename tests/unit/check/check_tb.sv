@@ -226,7 +226,7 @@ module check_tb;
         // a token split in two may send only from its second part, and a declaration takes a
         // cycle more while the bindings or the log are full
         arrival = (!busy && !m_axis_tvalid && event_free == 6'd32 && u_check.u_scope.room_both &&
-                   !u_check.u_front.split) ? cycle : -1;
+                   !u_check.u_front.first_part) ? cycle : -1;
         arrived = token;
       end else if (cycle - arrival > 3) begin
         arrival = -1;
