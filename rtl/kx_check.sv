@@ -97,7 +97,7 @@ module kx_check
   logic [7:0]  op_l_text;
   logic [4:0]  op_l_count;
   logic        op_l_push;
-  logic [9:0]  op_l_key;
+  logic        op_l_on_v;
   logic [7:0]  op_stack_addr;
   logic        op_y;
   logic [9:0]  op_y_local;
@@ -163,7 +163,7 @@ module kx_check
     .op_l_text        (op_l_text),
     .op_l_count       (op_l_count),
     .op_l_push        (op_l_push),
-    .op_l_key         (op_l_key),
+    .op_l_on_v        (op_l_on_v),
     .op_stack_addr    (op_stack_addr),
     .op_y             (op_y),
     .op_y_local       (op_y_local),
@@ -303,8 +303,6 @@ module kx_check
   logic [9:0]  close_key;
   logic [9:0]  close_uri;
   logic        close_bound;
-  logic [9:0]  lead_port_uri;
-  logic        lead_port_bound;
   logic [6:0]  log_base;
   logic [6:0]  log_pointer;
   logic [27:0] top;
@@ -332,9 +330,6 @@ module kx_check
     .c_key        (close_key),
     .c_uri        (close_uri),
     .c_bound      (close_bound),
-    .l_key        (op_l_key),
-    .l_uri        (lead_port_uri),
-    .l_bound      (lead_port_bound),
     .close_go     (c_go),
     .pop_go       (c_go & op_c_scope),
     .pop_depth    (op_c_scope_depth),
@@ -395,8 +390,8 @@ module kx_check
   assign close_bound_now = forward | close_bound;
   assign tag_uri = (op_c_hp & (op_c_prefix == NO_ID)) ? NO_ID : close_uri_now;
   assign tag_unresolved = op_c_hp & ((op_c_prefix == NO_ID) | ~close_bound_now);
-  assign lead_uri = (op_l_hp & (op_l_prefix == NO_ID)) ? NO_ID : lead_port_uri;
-  assign lead_unresolved = op_l_hp & ((op_l_prefix == NO_ID) | ~lead_port_bound);
+  assign lead_uri = (op_l_hp & (op_l_prefix == NO_ID)) ? NO_ID : op_l_on_v ? port_uri : close_uri;
+  assign lead_unresolved = op_l_hp & ((op_l_prefix == NO_ID) | ~(op_l_on_v ? port_bound : close_bound));
 
   // attribute buffer
   logic       unbound_held;

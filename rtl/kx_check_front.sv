@@ -73,7 +73,7 @@ module kx_check_front
   output logic [7:0]  op_l_text,
   output logic [4:0]  op_l_count,
   output logic        op_l_push,
-  output logic [9:0]  op_l_key,
+  output logic        op_l_on_v,
   output logic [7:0]  op_stack_addr,
 
   output logic        op_y,
@@ -308,9 +308,12 @@ module kx_check_front
 
   // pairing
   // A leading close must need no scope of its own: an opening one is popped or pushed under,
-  // and an empty one may not have declared anything. At most four events, the ERROR counted.
+  // and an empty one may not have declared anything. It resolves on the close port when its
+  // key is the close's, else on the value port, which a resolvable attribute beside it may
+  // only share under the same prefix. At most four events, the ERROR counted.
   name_t      late_name;
   logic       late_ok;
+  logic [9:0] late_key;
   logic       pending_long;
   logic       pending_near;
   logic       depth_low;
@@ -318,6 +321,7 @@ module kx_check_front
 
   assign late_name = (head.post.close == CLOSE_END) ? names_late.end_name : names_late.elem;
   assign late_ok = late_name.valid & late_name.named;
+  assign late_key = late_name.has_prefix ? late_name.prefix : NO_ID;
   assign pending_long = ~pending[31] & (|pending[30:8]);
   assign pending_near = ~pending[31] & ((|pending[30:8]) | (pending[7] & pending[6]));
   assign depth_low = (depth[31:8] == 24'd0) & (depth[7:1] != 7'h7F);
@@ -334,7 +338,8 @@ module kx_check_front
         (early_attr.has_prefix ? (early_attr.prefix == XMLNS_ID) : (early_attr.local_id == XMLNS_ID))) begin
       fuse = 1'b0;
     end
-    if (lead_close & (~lead_ok | pending_long | ((head.pre.close == CLOSE_EMPTY) & tag_declared))) begin
+    if (lead_close & (~lead_ok | pending_long | ((head.pre.close == CLOSE_EMPTY) & tag_declared) |
+                      ((lead_key != late_key) & v_named & v_r & (lead_key != attr.prefix)))) begin
       fuse = 1'b0;
     end
     if (head.post.vend & (lead_close | (y_seen & ~y_inert))) begin
@@ -577,7 +582,7 @@ module kx_check_front
       op_v_local <= attr.local_id;
       op_v_index <= attr_count;
       op_v_buffered <= v_buffered;
-      op_v_key <= v_decl ? v_key : attr.prefix;
+      op_v_key <= (lead_pair & ~(v_named & (v_r | v_decl))) ? lead_key : v_decl ? v_key : attr.prefix;
       op_v_uri <= v_uri;
       op_v_ok <= v_buffered & ~v_dup & ~(attr.has_prefix & v_empty) & (depth[31:8] == 24'd0);
       op_v_flags <= {~attr.has_prefix, v_empty,
@@ -622,7 +627,7 @@ module kx_check_front
       op_l_text <= pending[7:0];
       op_l_count <= count_after_vend;
       op_l_push <= fuse & lead_push;
-      op_l_key <= lead_key;
+      op_l_on_v <= lead_key != late_key;
       op_stack_addr <= (fuse & lead_push) ? depth[7:0] : close_sel.addr;
 
       op_y <= y_named;

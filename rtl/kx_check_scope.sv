@@ -25,9 +25,6 @@ module kx_check_scope
   input  logic [9:0] c_key,
   output logic [9:0] c_uri,
   output logic       c_bound,
-  input  logic [9:0] l_key,
-  output logic [9:0] l_uri,
-  output logic       l_bound,
 
   input  logic       close_go,
   input  logic       pop_go,
@@ -137,21 +134,6 @@ module kx_check_scope
 
   assign c_uri = (|close_hits) ? close_uri : (c_key == XML_ID) ? XML_URI_ID : (c_key == XMLNS_ID) ? XMLNS_URI_ID : NO_ID;
   assign c_bound = (|close_hits) | (c_key == XML_ID) | (c_key == XMLNS_ID);
-
-  // resolution on the leading close's port
-  logic [31:0] lead_hits;
-  logic [9:0]  lead_uri;
-
-  always_comb begin
-    lead_uri = '0;
-    for (int k = 0; k < 32; k++) begin
-      lead_hits[k] = valid[k] & (prefix[k] == l_key);
-      lead_uri = lead_uri | ({10{lead_hits[k]}} & uri[k]);
-    end
-  end
-
-  assign l_uri = (|lead_hits) ? lead_uri : (l_key == XML_ID) ? XML_URI_ID : (l_key == XMLNS_ID) ? XMLNS_URI_ID : NO_ID;
-  assign l_bound = (|lead_hits) | (l_key == XML_ID) | (l_key == XMLNS_ID);
 
   // declaration accept
   // With room in both the bindings and the log, a declaration applies whatever it hits, so
