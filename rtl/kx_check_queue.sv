@@ -22,9 +22,10 @@ module kx_check_queue
   assign head_valid = ~empty | token.valid;
   assign head = empty ? token : entries[read_pointer];
 
-  // a bypassed token that is taken at once never enters
-  assign push = token.valid & ~(empty & pop);
-  assign count_next = count + {3'd0, push} - {3'd0, pop & ~empty};
+  // Every token is written, and a bypassed token taken at once is skipped by the read
+  // pointer, so the entries' write enable does not wait for the first stage's pop.
+  assign push = token.valid;
+  assign count_next = count + {3'd0, push} - {3'd0, pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -33,7 +34,7 @@ module kx_check_queue
       write_pointer <= 3'd0;
     end else begin
       count <= count_next;
-      if (pop & ~empty) begin
+      if (pop) begin
         read_pointer <= read_pointer + 3'd1;
       end
       if (push) begin
