@@ -374,8 +374,18 @@ module kx_check_front
   // One close against a depth and the pending text. The text steps are under 10 bits, so we
   // add them to the low 9 bits and take the upper bits from the register, one more or one
   // less, all three prepared from the register alone.
+  typedef struct packed {
+    logic [31:0] level;
+    logic [31:0] up;
+    logic [31:0] down;
+    logic        fits;
+    logic        zero;
+    logic        pop_range;
+    logic        deep;
+  } level_t;
+
   function automatic close_t close_path(input name_t elem, input name_t end_name, input logic [1:0] close,
-                                        input logic [31:0] level, input logic [31:0] text,
+                                        input level_t at, input logic [31:0] text,
                                         input logic signed [6:0] ahead, input logic signed [6:0] region,
                                         input logic signed [6:0] after_close);
     close_t result;
@@ -397,20 +407,20 @@ module kx_check_front
     result.end_tag = close == CLOSE_END;
     result.name = result.end_tag ? end_name : elem;
     result.ok = (result.start | result.end_tag) & result.name.valid & result.name.named;
-    result.fits = level[31:8] == 24'd0;
-    result.zero = level == 32'd0;
-    result.pop_range = ~result.zero & (level <= 32'd256);
-    result.deep = level >= 32'd3;
-    result.depth_after = level;
+    result.fits = at.fits;
+    result.zero = at.zero;
+    result.pop_range = at.pop_range;
+    result.deep = at.deep;
+    result.depth_after = at.level;
     if (result.ok & result.start & ~result.empty) begin
-      result.depth_after = level + 32'd1;
+      result.depth_after = at.up;
     end
     if (result.ok & result.end_tag & ~result.zero) begin
-      result.depth_after = level - 32'd1;
+      result.depth_after = at.down;
     end
-    result.edepth = result.end_tag ? level[7:0] : level[7:0] + 8'd1;
-    result.scope_depth = result.end_tag ? level[7:0] - 8'd1 : level[7:0];
-    result.addr = result.end_tag ? level[7:0] - 8'd3 : level[7:0];
+    result.edepth = result.end_tag ? at.level[7:0] : at.up[7:0];
+    result.scope_depth = result.end_tag ? at.down[7:0] : at.level[7:0];
+    result.addr = result.end_tag ? at.level[7:0] - 8'd3 : at.level[7:0];
 
     rest = 9'(region) + 9'(after_close);
     total = rest + 9'(ahead);
@@ -449,18 +459,23 @@ module kx_check_front
   // The pre-region path serves tokens with work in the pre region only and first parts. The
   // post-region path serves the rest, and behind a leading close it finds the depth one up
   // and the pre region's text, because the leading close took the pending text.
+  // Behind an opening leading close the depth is one up and, because a pair needs a low
+  // depth, inside the stack; we prepare both levels from the register alone.
   close_t      early_close;
   close_t      late_close;
   close_t      close_sel;
-  logic [31:0] late_level;
+  level_t      here;
+  level_t      above;
   logic        mismatch_lead;
 
-  assign early_close = close_path(names_q.elem, names_q.end_name, head.pre.close, depth, pending, 7'sd0,
+  assign here = '{depth, depth + 32'd1, depth - 32'd1, depth[31:8] == 24'd0, depth == 32'd0,
+                  (depth != 32'd0) & (depth <= 32'd256), depth >= 32'd3};
+  assign above = '{depth + 32'd1, depth + 32'd2, depth, 1'b1, 1'b0, 1'b1, depth >= 32'd2};
+  assign early_close = close_path(names_q.elem, names_q.end_name, head.pre.close, here, pending, 7'sd0,
                                   head.pre.text, post_work ? 7'sd0 : head.post.text);
-  assign late_level = lead_opens ? depth + 32'd1 : depth;
 
   always_comb begin
-    late_close = close_path(names_late.elem, names_late.end_name, head.post.close, late_level, pending,
+    late_close = close_path(names_late.elem, names_late.end_name, head.post.close, lead_opens ? above : here, pending,
                             (~pre_work | pair) ? head.pre.text : 7'sd0, head.post.text, 7'sd0);
     if (lead_pair) begin
       late_close.at_close = 32'(head.pre.text);
@@ -681,7 +696,7 @@ module kx_check_front
       buffer_prefix[attr_count[3:0]] <= attr.prefix;
       buffer_local[attr_count[3:0]] <= attr.local_id;
     end
-    if (take & y_named & y_buffered) begin
+    if (take & y_pair & y_buffered) begin
       buffer_hp[count_after_vend[3:0]] <= 1'b0;
       buffer_prefix[count_after_vend[3:0]] <= y_attr.prefix;
       buffer_local[count_after_vend[3:0]] <= y_attr.local_id;
@@ -692,7 +707,7 @@ module kx_check_front
     if (take & v_named & v_buffered) begin
       buffer_r[attr_count[3:0]] <= v_r;
     end
-    if (take & y_named & y_buffered) begin
+    if (take & y_pair & y_buffered) begin
       buffer_r[count_after_vend[3:0]] <= 1'b0;
     end
   end
