@@ -281,7 +281,7 @@ module kx_check_front
   assign y_inert = ~y_attr.has_prefix & (y_attr.local_id != XMLNS_ID);
   assign count_after_vend = (v_named & (attr_count != 5'd31)) ? attr_count + 5'd1 : attr_count;
   assign count_after_y = (y_pair & (count_after_vend != 5'd31)) ? count_after_vend + 5'd1 : count_after_vend;
-  assign y_buffered = ~count_after_vend[4];
+  assign y_buffered = v_named ? (attr_count < 5'd15) : ~attr_count[4];
 
   always_comb begin
     y_dup = v_named & v_buffered & ~attr.has_prefix & (attr.local_id == y_attr.local_id);
@@ -690,25 +690,24 @@ module kx_check_front
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take & v_named & v_buffered) begin
-      buffer_hp[attr_count[3:0]] <= attr.has_prefix;
-      buffer_prefix[attr_count[3:0]] <= attr.prefix;
-      buffer_local[attr_count[3:0]] <= attr.local_id;
-    end
-    if (take & y_pair & y_buffered) begin
-      buffer_hp[count_after_vend[3:0]] <= 1'b0;
-      buffer_prefix[count_after_vend[3:0]] <= y_attr.prefix;
-      buffer_local[count_after_vend[3:0]] <= y_attr.local_id;
-    end
-  end
+  // The second attribute's slot is the one after the first's, decoded from the register.
+  logic [3:0] y_slot;
+
+  assign y_slot = v_named ? attr_count[3:0] + 4'd1 : attr_count[3:0];
 
   always_ff @(posedge clk) begin
-    if (take & v_named & v_buffered) begin
-      buffer_r[attr_count[3:0]] <= v_r;
-    end
-    if (take & y_pair & y_buffered) begin
-      buffer_r[count_after_vend[3:0]] <= 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      if (take & v_named & v_buffered & (attr_count[3:0] == 4'(i))) begin
+        buffer_hp[i] <= attr.has_prefix;
+        buffer_prefix[i] <= attr.prefix;
+        buffer_local[i] <= attr.local_id;
+        buffer_r[i] <= v_r;
+      end else if (take & y_pair & y_buffered & (y_slot == 4'(i))) begin
+        buffer_hp[i] <= 1'b0;
+        buffer_prefix[i] <= y_attr.prefix;
+        buffer_local[i] <= y_attr.local_id;
+        buffer_r[i] <= 1'b0;
+      end
     end
   end
 
