@@ -41,7 +41,7 @@ classifier   ``kx_classify`` Per-byte transitions with an 8-byte look-back, comp
 extractor    ``kx_extract``  Slot issue, name alignment from a 64-byte funnel, hash, hold and holes                 2
 symbol table ``kx_symtab``   Macro read, four-way compare, insert queue and bypass, hit, insert or full             3
 checker      ``kx_check``    Token queue, depth stack, attribute buffer, namespace scope and resolution, events     2
-event        ``kx_event``    32-entry event FIFO, lane packing, port register                                       1
+event        ``kx_event``    32-entry event FIFO taking four events a cycle, lane packing, port register            1
 APB          ``kx_apb``      Registers, counters, interrupt, crossings to the core                                  (pclk)
 ============ =============== ====================================================================================== ======
 
@@ -75,13 +75,19 @@ The table is cleared after a core reset and by a flush, by a 256-cycle sweep of 
 Checker
 ~~~~~~~
 
-Results enter the checker through an eight-entry token queue, so that it can take extra cycles for restores, re-sent attributes and slots with more than two events, while backpressure keeps the extractor from issuing more.
+Results enter the checker through an eight-entry token queue. The first stage turns each token into one operation from the names as written, and the second stage executes it against the bindings and the depth stack in one cycle. The queue absorbs the extra cycles that the checker takes for restores, re-sent attributes and the rare operations listed below, while backpressure keeps the extractor from issuing more.
+
+A token whose pre and post regions both end a value or close a tag is taken whole. Either the pre region's start or empty-element close travels as a leading close beside the post region's close, or the pre region's value end travels beside a second attribute that ends in the post region. The second attribute is always unprefixed, so it needs no resolution and no entry in the resolved attribute buffer. A leading start tag followed by its own end tag leaves the stack as it was and frees only its scope. Two start tags in one operation write the lower entry to the stack macro and keep the upper one, which is the top, as a deferred write that takes the next cycle in which the port is free. A pop drops it, and a later push writes it and is deferred in its place. The leading close resolves on the close port when it has the close's key and on the attribute's port otherwise. A declaration that re-sends nothing executes in the cycle of its own start tag's close, and that close's resolution takes the new binding by forwarding.
+
+The first stage still splits a token in two when its pre region closes an end tag (``</a >``), holds a declaration or an empty-element tag that declared namespaces, when a resolvable attribute and a leading close of another prefix would both need the attribute's port, when the pending text may pass 255 bytes, when the pair would carry more than four events, at document end, for malformed tags, and when an end tag has left attributes of an unfinished tag to refresh. Each of these costs one cycle, and none occurs in the measured workload sections apart from document ends.
 
 The depth stack holds one 32-bit entry a level in a ``fakeram7_256x32`` macro, with the top two levels in flops, so that each end tag compares against the top that the previous tag's push or pop selected. An entry holds the prefix ID and local ID as written, whether the name had a prefix, and the namespace log pointer at the start of the tag. Elements deeper than 256 levels pass with a flag.
 
 Namespace scope holds 32 bindings in flops, each ``{prefix ID, URI ID, depth}``. A declaration whose prefix is already bound pushes the shadowed binding, 28 bits, to the ``fakeram7_64x28`` log. An end tag frees its scope's bindings at once and restores the shadowed ones one a cycle. A declaration accepted in one cycle resolves the very next name, so the binding registers and their accept term form the second one-cycle recurrence. The ECO revision adds one AND term to that accept term.
 
 The 16-entry attribute buffer holds the open tag's attributes for the two duplicate checks. Each attribute's event leaves when its value ends, resolved against the bindings in force, and the start tag's event leaves at ``>``. A tag's event carries the character data before it when it fits in 8 bits, so ordinary records make about one event per lookup and the two-event port keeps up.
+
+An operation writes up to four events a cycle into the event registers, and the event FIFO puts each valid lane into the next free entry. The FIFO is four banks of eight entries by index, so any four consecutive entries sit in different banks. An ERROR takes a lane whether or not it is sent, and an empty ERROR lane leaves a gap that the FIFO closes. The checker goes on only while the FIFO has four free entries besides the events in the event registers and those planned in the cycle. A resolvable attribute whose value ends beside a start tag's check is checked against the other attributes a cycle late, so its operation retires without the ERROR and owes it to the first lane of the next cycle.
 
 Timing of the macros
 ~~~~~~~~~~~~~~~~~~~~
