@@ -547,24 +547,27 @@ module kx_check
   always_comb begin
     next_valid = 4'b0000;
     next_data = {main_lane[3], main_lane[2], main_lane[1], main_lane[0]};
-    planned = 3'd0;
     if (~go) begin
       next_valid = {3'b000, owed & (owed_total != 16'd0)};
-      planned = {2'd0, owed};
     end else if (decl_cycle) begin
       next_valid = {2'b00, place_e_decl & errors_present, decl_ready};
       next_data[127:0] = {error_event, decl_event};
-      planned = {2'd0, decl_ready} + {2'd0, place_e_decl};
     end else if (resend_cycle) begin
       next_valid = {2'b00, resend_two, 1'b1};
       next_data[127:0] = {resend_second_event, resend_first_event};
-      planned = resend_two ? 3'd2 : 3'd1;
     end else if (main_cycle) begin
       next_valid = main_valid;
-      planned = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_l} + {2'd0, place_y} + {2'd0, place_ct} +
-                {2'd0, place_c} + {2'd0, place_dt} + {2'd0, place_e | owe} + {2'd0, place_f};
     end
   end
+
+  // The credit counts what the operation may still place, at most four, rather than what
+  // the lanes take, so that it does not wait for the placement chain.
+  logic [3:0] present;
+
+  assign present = {3'd0, owed} + {3'd0, v_left} + {3'd0, op_l & c_left} + {3'd0, op_y & ~c_done} +
+                   {3'd0, c_left & op_c_ok & op_c_long & ~ct_done} + {3'd0, c_left & op_c_ok} + {3'd0, dt_left} +
+                   {3'd0, e_left} + {3'd0, op_doc_end & op_final};
+  assign planned = ~go ? {2'd0, owed} : (present > 4'd4) ? 3'd4 : present[2:0];
 
   // progress
   always_ff @(posedge clk) begin
@@ -651,7 +654,8 @@ module kx_check
 
   // event credit
   // We count every event that may still reach the FIFO: the ones in the event registers now
-  // and the ones planned this cycle, with an ERROR counted whether or not it is sent.
+  // and the ones the operation may place this cycle, with an ERROR counted whether or not it
+  // is sent.
   logic [2:0]        in_flight;
   logic signed [7:0] credit_left;
   logic              credit_ok_next;

@@ -4,9 +4,9 @@
 // attribute buffer, the depth and stack addresses, the text taken, and the token's
 // remaining errors, window index and document byte count. When both regions of a token
 // have work, the operation also carries the pre region's close as the leading close, or a
-// second plain attribute, so the token still takes one cycle. The pairs that need more than
-// that (a pre-region end tag, a declaration, two resolvable attributes, two prefixes, a
-// scope to free under the leading close, more than four events) are split in two.
+// second plain attribute, so the token still takes one cycle. A pair that needs more, such
+// as a pre-region end tag, a declaration, a scope to free under the leading close or more
+// than four events, is split in two.
 module kx_check_front
   import kx_pkg::*;
 (
