@@ -181,6 +181,17 @@ def bindings_document(count):
     return ("<r %s>%s</r>" % (declarations, uses)).encode()
 
 
+def full_bindings_document():
+    """All 32 bindings over two elements, used, shadowed and overflowed below them."""
+    def declarations(numbers, stem):
+        return " ".join("xmlns:b%d='urn:%s%d'" % (n, stem, n) for n in numbers)
+    uses = "".join("<b%d:e/>" % n for n in range(32))
+    again = "<b18:e/><b30:e/>"
+    return ("<r %s><s %s>%s<t %s xmlns:x='urn:x'>%s<x:e/></t>%s</s></r>" %
+            (declarations(range(16), "b"), declarations(range(16, 32), "b"), uses,
+             declarations((18, 30), "again"), again, again)).encode()
+
+
 def log_document(levels):
     opening = "".join("<e%d xmlns:p='urn:level%d' xmlns:q='urn:q%d'><p:x/>" % (n, n, n)
                       for n in range(levels))
@@ -249,6 +260,7 @@ def directed(stream):
             run_document(stream, engine, document)
     run_document(stream, engine, depth_document(300))
     run_document(stream, engine, bindings_document(33))
+    run_document(stream, engine, full_bindings_document())
     run_document(stream, engine, log_document(40))
     text = b"x" * 300
     run_document(stream, engine, b"<r>" + text + b"<a>" + text + b"</a>" + text + b"</r>" + text)
