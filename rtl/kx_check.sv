@@ -194,7 +194,7 @@ module kx_check
   logic        refresh_cycle;
   logic        main_cycle;
 
-  assign go = op_valid & credit_ok & ~restore_busy & ~stack_wait & ~(owed & ~main_cycle);
+  assign go = op_valid & credit_ok & ~restore_busy & ~stack_wait;
   assign v_left = op_v & ~v_done;
   assign c_left = op_c & ~c_done;
   assign refresh_need = c_left & op_c_start & stale_any;
@@ -550,23 +550,26 @@ module kx_check
     if (~go) begin
       next_valid = {3'b000, owed & (owed_total != 16'd0)};
     end else if (decl_cycle) begin
-      next_valid = {2'b00, place_e_decl & errors_present, decl_ready};
-      next_data[127:0] = {error_event, decl_event};
+      next_valid = owed ? {1'b0, place_e_decl & errors_present, decl_ready, owed_total != 16'd0} :
+                          {2'b00, place_e_decl & errors_present, decl_ready};
+      next_data[191:0] = owed ? {error_event, decl_event, owed_event} : {64'd0, error_event, decl_event};
     end else if (resend_cycle) begin
-      next_valid = {2'b00, resend_two, 1'b1};
-      next_data[127:0] = {resend_second_event, resend_first_event};
+      next_valid = owed ? {1'b0, resend_two, 1'b1, owed_total != 16'd0} : {2'b00, resend_two, 1'b1};
+      next_data[191:0] = owed ? {resend_second_event, resend_first_event, owed_event} :
+                                {64'd0, resend_second_event, resend_first_event};
     end else if (main_cycle) begin
       next_valid = main_valid;
     end
   end
 
   // The credit counts what the operation may still place, at most four, rather than what
-  // the lanes take, so that it does not wait for the placement chain.
+  // the lanes take, so that it waits neither for the placement chain nor for the choice
+  // between a declaration, a re-send and a main cycle.
   logic [3:0] present;
 
   assign present = {3'd0, owed} + {3'd0, v_left} + {3'd0, op_l & c_left} + {3'd0, op_y & ~c_done} +
                    {3'd0, c_left & op_c_ok & op_c_long & ~ct_done} + {3'd0, c_left & op_c_ok} + {3'd0, dt_left} +
-                   {3'd0, e_left} + {3'd0, op_doc_end & op_final};
+                   {3'd0, e_left} + {3'd0, op_doc_end & op_final} + (resend_one ? 4'd2 : 4'd0);
   assign planned = ~go ? {2'd0, owed} : (present > 4'd4) ? 3'd4 : present[2:0];
 
   // progress
