@@ -239,30 +239,33 @@ module kx_check
 
   assign dt_left = op_final & op_dt & ~dt_done;
   assign e_left = op_final & ~e_done;
+  // At most three events come before a close, an owed ERROR included, so the close always
+  // has a lane and its execution never waits for the lane count.
   assign place_v = v_left;
-  assign before_v = {2'd0, owed};
-  assign before_l = before_v + {2'd0, place_v};
   assign place_l = op_l & c_left & ~refresh_need;
-  assign before_y = before_l + {2'd0, place_l};
   assign place_y = op_y & ~c_done;
-  assign before_ct = before_y + {2'd0, place_y};
   assign place_ct = c_left & op_c_ok & op_c_long & ~ct_done;
-  assign before_c = before_ct + {2'd0, place_ct};
-  assign c_exec = c_left & ~refresh_need & (~op_c_ok | (before_c != 3'd4));
+  assign c_exec = c_left & ~refresh_need;
   assign place_c = c_exec & op_c_ok;
+  assign before_v = {2'd0, owed};
+  assign before_l = {2'd0, owed} + {2'd0, place_v};
+  assign before_y = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_l};
+  assign before_ct = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_l} + {2'd0, place_y};
+  assign before_c = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_l} + {2'd0, place_y} + {2'd0, place_ct};
   assign barrier = c_left & ~c_exec;
 
   // A resolvable attribute that arrives beside a start tag's check is checked a cycle late,
   // so the ERROR waits for that cycle. Unless the document ends, the operation retires and
   // owes the ERROR, which leads the next cycle's lanes.
   assign late_wait = place_v & op_v_buffered & op_v_r & c_exec & (op_c_start | op_l);
-  assign before_dt = before_c + {2'd0, place_c};
-  assign place_dt = dt_left & ~barrier & (before_dt != 3'd4);
+  assign before_dt = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_l} + {2'd0, place_y} + {2'd0, place_ct} +
+                     {2'd0, place_c};
+  assign place_dt = dt_left & ~barrier & (before_dt < 3'd4);
   assign before_e = before_dt + {2'd0, place_dt};
-  assign place_e = e_left & ~barrier & ~(dt_left & ~place_dt) & ~late_wait & (before_e != 3'd4);
+  assign place_e = e_left & ~barrier & ~(dt_left & ~place_dt) & ~late_wait & (before_e < 3'd4);
   assign before_f = before_e + {2'd0, place_e};
-  assign place_f = op_doc_end & op_final & ~barrier & ~(dt_left & ~place_dt) & ~(e_left & ~place_e) & (before_f != 3'd4);
-  assign owe = late_wait & e_left & ~op_doc_end & ~barrier & (before_e != 3'd4);
+  assign place_f = op_doc_end & op_final & ~barrier & ~(dt_left & ~place_dt) & ~(e_left & ~place_e) & (before_f < 3'd4);
+  assign owe = late_wait & e_left & ~op_doc_end & ~barrier & (before_e < 3'd4);
 
   // An operation retires in a main cycle that places all of its events.
   logic all_placed;
