@@ -307,7 +307,7 @@ module kx_check_front
   assign lead_opens = pair & (head.pre.close == CLOSE_START);
 
   // pairing
-  // A leading close must need no scope of its own: an opening one is popped or pushed under,
+  // A leading close must need no scope of its own. An opening one is popped or pushed under,
   // and an empty one may not have declared anything. It resolves on the close port when its
   // key is the close's, else on the value port, which a resolvable attribute beside it may
   // only share under the same prefix. At most four events, the ERROR counted.
