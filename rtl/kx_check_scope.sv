@@ -32,6 +32,7 @@ module kx_check_scope
   input  logic [6:0] pop_base,
   input  logic       pop_waiting,
   output logic [6:0] log_base,
+  output logic [6:0] log_pointer,
   output logic       restore_busy,
   output logic       busy
 );
@@ -50,7 +51,6 @@ module kx_check_scope
   logic        write_pending;
   logic [5:0]  write_addr;
   logic [27:0] write_data;
-  logic [6:0]  log_pointer;
   logic [5:0]  log_top;
 
   // restores
@@ -235,7 +235,7 @@ module kx_check_scope
         log_top <= pop_base[5:0] - 6'd1;
       end
       if (close_go) begin
-        log_base <= pop_go ? pop_base : log_pointer;
+        log_base <= pop_go ? pop_base : (declaration_accept & port_hit) ? log_pointer + 7'd1 : log_pointer;
       end
     end
   end
