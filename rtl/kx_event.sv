@@ -98,11 +98,20 @@ module kx_event
     end
   end
 
+  // tkeep and tlast are reset so that no control output is unknown before the first beat
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      m_axis_tkeep <= '0;
+      m_axis_tlast <= 1'b0;
+    end else if (load) begin
+      m_axis_tkeep <= pair ? 16'hFFFF : 16'h00FF;
+      m_axis_tlast <= first_ends | (pair & (candidate_second[63:60] == EV_DOC_END));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
       m_axis_tdata <= {pair ? candidate_second : 64'd0, candidate_first};
-      m_axis_tkeep <= pair ? 16'hFFFF : 16'h00FF;
-      m_axis_tlast <= first_ends | (pair & (candidate_second[63:60] == EV_DOC_END));
     end
   end
 
