@@ -4,8 +4,14 @@ set_thread_count 4
 
 set case tests/cases/phys_small
 set work $::env(CHECK_WORK)
-set name [expr {[info exists ::env(SMALL_NAME)] ? $::env(SMALL_NAME) : "phys_small"}]
-set aspect [expr {[info exists ::env(SMALL_ASPECT)] ? $::env(SMALL_ASPECT) : $aspect_ratio}]
+set name phys_small
+set aspect $aspect_ratio
+if {[info exists ::env(SMALL_NAME)] && $::env(SMALL_NAME) ne ""} {
+    set name $::env(SMALL_NAME)
+}
+if {[info exists ::env(SMALL_ASPECT)] && $::env(SMALL_ASPECT) ne ""} {
+    set aspect $::env(SMALL_ASPECT)
+}
 file mkdir $work
 
 # Kit views
