@@ -1,0 +1,25 @@
+#!/usr/bin/env bash
+# clock_tree must pass the small case, and stop on a detour in front of one sink and on
+# a shift mode that holds the clock gate's test enable
+cd "$(dirname "$0")/../.."
+source tests/checks/common.sh
+small_case phys_small
+case=tests/cases/phys_small
+
+FLOW_BUILD=$work CHECK_WORK=$work openroad -no_init -no_splash -exit tests/checks/plant_clock_detour.tcl \
+    >"$work/clock_detour.log" 2>&1 || { echo "cannot plant the detour, see $work/clock_detour.log"; exit 1; }
+sed 's/^set_case_analysis 1 \[get_ports test_mode\]$/set_case_analysis 1 [get_ports {scan_en test_mode}]/' \
+    $case/phys_small_shift.sdc >"$work/held_enable.sdc"
+grep -q 'scan_en test_mode' "$work/held_enable.sdc" || { echo "the shift SDC has no test_mode line to change"; exit 1; }
+
+run() {
+    local name=$1 shift_sdc=$2
+    CHECK_DB=$work/$name.odb CHECK_SPEF_SLOW=$work/${name}_slow.spef CHECK_SPEF_FAST=$work/${name}_fast.spef \
+        CHECK_SPEF_TYPICAL=$work/${name}_typical.spef CHECK_SDC_FUNC=$case/phys_small_func.sdc \
+        CHECK_SDC_SHIFT=$shift_sdc CHECK_WORK=$work/clock_tree_$name \
+        openroad -no_init -no_splash -exit checks/clock_tree.tcl
+}
+expect "small case" PASS "" run phys_small $case/phys_small_shift.sdc
+expect "twelve buffers in front of a4/CLK" FAIL "skew" run clock_detour $case/phys_small_shift.sdc
+expect "scan_en held at 1 in shift" FAIL "get no rise edge" run phys_small "$work/held_enable.sdc"
+finish
