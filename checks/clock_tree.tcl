@@ -216,110 +216,114 @@ if {[info exists ::env(CHECK_SESSION)]} {
     exit 0
 }
 
-# Inputs
-set database [setting CHECK_DB build/flow/8_final.odb]
-set sdc_files [dict create func [setting CHECK_SDC_FUNC constraints/karnali_func.sdc] \
-    shift [setting CHECK_SDC_SHIFT constraints/karnali_shift.sdc]]
-set spef_files {}
-foreach corner $corners {
-    dict set spef_files $corner [setting CHECK_SPEF_[string toupper $corner] build/flow/8_final_$corner.spef]
-}
-foreach file [concat [list $database] [dict values $sdc_files] [dict values $spef_files]] {
-    if {![file readable $file]} {
-        give_up "$file is missing"
-    }
-}
-foreach tool {openroad timeout} {
-    if {[auto_execok $tool] eq ""} {
-        give_up "no $tool on the path"
-    }
-}
-set timeout [setting CHECK_TIMEOUT 1800]
-set work [setting CHECK_WORK build/checks/clock_tree]
-file mkdir $work
-
-# Sessions
-set rows {}
-foreach mode $modes {
+try {
+    # Inputs
+    set database [setting CHECK_DB build/flow/8_final.odb]
+    set sdc_files [dict create func [setting CHECK_SDC_FUNC constraints/karnali_func.sdc] \
+        shift [setting CHECK_SDC_SHIFT constraints/karnali_shift.sdc]]
+    set spef_files {}
     foreach corner $corners {
-        set start [clock seconds]
-        set log $work/${mode}_$corner.log
-        set ::env(CHECK_SESSION) [list $mode $corner]
-        set ::env(CHECK_SDC) [dict get $sdc_files $mode]
-        set ::env(CHECK_SPEF) [dict get $spef_files $corner]
-        set status [catch {exec timeout $timeout openroad -no_init -no_splash -threads 4 -exit [info script] \
-            >$log 2>@1} message]
-        set output [read [set channel [open $log]]]
-        close $channel
-        if {$status && [lindex $::errorCode 0] eq "CHILDSTATUS" && [lindex $::errorCode 2] == 124} {
-            give_up "$mode at $corner timed out after $timeout s"
-        }
-        set error [lsearch -inline [split $output \n] {SESSION ERROR*}]
-        if {$error ne ""} {
-            give_up "$mode at $corner: [string range $error 14 end]"
-        }
-        if {$status || ![regexp -line {^SESSION DONE$} $output]} {
-            give_up "$mode at $corner ended without its figures, see $log"
-        }
-        foreach line [split $output \n] {
-            if {![string match "CLOCK *" $line]} continue
-            if {[llength $line] != 15 || ![regexp {^CLOCK \S+( \d+){5}( -?[\d.]+){4}( \S+){4}$} $line]} {
-                give_up "$mode at $corner printed an unparsed line: $line"
-            }
-            lappend rows [list $mode $corner {*}[lrange $line 1 end]]
-        }
-        puts [format "  %-5s %-7s %4d s" $mode $corner [expr {[clock seconds] - $start}]]
+        dict set spef_files $corner [setting CHECK_SPEF_[string toupper $corner] build/flow/8_final_$corner.spef]
     }
-}
-unset ::env(CHECK_SESSION)
+    foreach file [concat [list $database] [dict values $sdc_files] [dict values $spef_files]] {
+        if {![file readable $file]} {
+            give_up "$file is missing"
+        }
+    }
+    foreach tool {openroad timeout} {
+        if {[auto_execok $tool] eq ""} {
+            give_up "no $tool on the path"
+        }
+    }
+    set timeout [setting CHECK_TIMEOUT 1800]
+    set work [setting CHECK_WORK build/checks/clock_tree]
+    file mkdir $work
 
-# Table and limits
-set misses {}
-set clocks {}
-foreach row $rows {
-    dict set clocks [lindex $row 0] [lindex $row 2] 1
-}
-foreach mode $modes {
-    if {![dict exists $clocks $mode]} {
-        give_up "$mode reported no clock"
-    }
-    foreach clock [dict keys [dict get $clocks $mode]] {
-        set found [llength [lsearch -all -exact -index 2 [lsearch -all -inline -exact -index 0 $rows $mode] $clock]]
-        if {$found != [llength $corners]} {
-            give_up "$clock in $mode is missing at some corner"
+    # Sessions
+    set rows {}
+    foreach mode $modes {
+        foreach corner $corners {
+            set start [clock seconds]
+            set log $work/${mode}_$corner.log
+            set ::env(CHECK_SESSION) [list $mode $corner]
+            set ::env(CHECK_SDC) [dict get $sdc_files $mode]
+            set ::env(CHECK_SPEF) [dict get $spef_files $corner]
+            set status [catch {exec timeout $timeout openroad -no_init -no_splash -threads 4 -exit [info script] \
+                >$log 2>@1} message]
+            set output [read [set channel [open $log]]]
+            close $channel
+            if {$status && [lindex $::errorCode 0] eq "CHILDSTATUS" && [lindex $::errorCode 2] == 124} {
+                give_up "$mode at $corner timed out after $timeout s"
+            }
+            set error [lsearch -inline [split $output \n] {SESSION ERROR*}]
+            if {$error ne ""} {
+                give_up "$mode at $corner: [string range $error 14 end]"
+            }
+            if {$status || ![regexp -line {^SESSION DONE$} $output]} {
+                give_up "$mode at $corner ended without its figures, see $log"
+            }
+            foreach line [split $output \n] {
+                if {![string match "CLOCK *" $line]} continue
+                if {[llength $line] != 15 || ![regexp {^CLOCK \S+( \d+){5}( -?[\d.]+){4}( \S+){4}$} $line]} {
+                    give_up "$mode at $corner printed an unparsed line: $line"
+                }
+                lappend rows [list $mode $corner {*}[lrange $line 1 end]]
+            }
+            puts [format "  %-5s %-7s %4d s" $mode $corner [expr {[clock seconds] - $start}]]
         }
     }
-}
-puts ""
-puts [format "%-5s %-5s %-7s %6s %5s %5s %6s %9s %9s %9s %7s %7s" \
-    mode clock corner pins fall gated macros unclocked "insert ps" "mean ps" "skew ps" "slew ps"]
-foreach row [lsort -index 0 [lsort -index 2 $rows]] {
-    lassign $row mode corner clock pins falling gated macros unclocked insertion mean skew slew \
-        latest_pin earliest_pin slew_pin unclocked_pin
-    puts [format "%-5s %-5s %-7s %6d %5d %5d %6d %9d %9.1f %9.1f %7.1f %7.1f" \
-        $mode $clock $corner $pins $falling $gated $macros $unclocked $insertion $mean $skew $slew]
-    if {$unclocked} {
-        lassign [split $unclocked_pin :] pin edge
-        lappend misses "$mode $clock: $unclocked clock pins get no $edge edge at $corner, such as $pin"
+    unset ::env(CHECK_SESSION)
+
+    # Table and limits
+    set misses {}
+    set clocks {}
+    foreach row $rows {
+        dict set clocks [lindex $row 0] [lindex $row 2] 1
     }
-    if {$corner eq "slow" && $insertion > $limit_insertion} {
-        lappend misses [format "%s %s: insertion %.1f ps at slow, over %.0f, at %s" $mode $clock $insertion $limit_insertion $latest_pin]
+    foreach mode $modes {
+        if {![dict exists $clocks $mode]} {
+            give_up "$mode reported no clock"
+        }
+        foreach clock [dict keys [dict get $clocks $mode]] {
+            set found [llength [lsearch -all -exact -index 2 [lsearch -all -inline -exact -index 0 $rows $mode] $clock]]
+            if {$found != [llength $corners]} {
+                give_up "$clock in $mode is missing at some corner"
+            }
+        }
     }
-    if {$skew > $limit_skew} {
-        lappend misses [format "%s %s: skew %.1f ps at %s, over %.0f, from %s to %s" \
-            $mode $clock $skew $corner $limit_skew $earliest_pin $latest_pin]
+    puts ""
+    puts [format "%-5s %-5s %-7s %6s %5s %5s %6s %9s %9s %9s %7s %7s" \
+        mode clock corner pins fall gated macros unclocked "insert ps" "mean ps" "skew ps" "slew ps"]
+    foreach row [lsort -index 0 [lsort -index 2 $rows]] {
+        lassign $row mode corner clock pins falling gated macros unclocked insertion mean skew slew \
+            latest_pin earliest_pin slew_pin unclocked_pin
+        puts [format "%-5s %-5s %-7s %6d %5d %5d %6d %9d %9.1f %9.1f %7.1f %7.1f" \
+            $mode $clock $corner $pins $falling $gated $macros $unclocked $insertion $mean $skew $slew]
+        if {$unclocked} {
+            lassign [split $unclocked_pin :] pin edge
+            lappend misses "$mode $clock: $unclocked clock pins get no $edge edge at $corner, such as $pin"
+        }
+        if {$corner eq "slow" && $insertion > $limit_insertion} {
+            lappend misses [format "%s %s: insertion %.1f ps at slow, over %.0f, at %s" $mode $clock $insertion $limit_insertion $latest_pin]
+        }
+        if {$skew > $limit_skew} {
+            lappend misses [format "%s %s: skew %.1f ps at %s, over %.0f, from %s to %s" \
+                $mode $clock $skew $corner $limit_skew $earliest_pin $latest_pin]
+        }
+        if {$corner eq "typical" && $slew > $limit_slew} {
+            lappend misses [format "%s %s: slew %.1f ps at typical, over %.0f, at %s" $mode $clock $slew $limit_slew $slew_pin]
+        }
     }
-    if {$corner eq "typical" && $slew > $limit_slew} {
-        lappend misses [format "%s %s: slew %.1f ps at typical, over %.0f, at %s" $mode $clock $slew $limit_slew $slew_pin]
+    puts ""
+    puts [format "Limits: insertion at most %.0f ps at slow, skew at most %.0f ps at every corner, clock-pin slew at most %.0f ps at typical" \
+        $limit_insertion $limit_skew $limit_slew]
+    foreach miss $misses {
+        puts "  $miss"
     }
+    if {[llength $misses]} {
+        give_up "[llength $misses] limits missed, first: [lindex $misses 0]"
+    }
+    puts "clock_tree PASS"
+} on error {message} {
+    give_up "stopped: $message"
 }
-puts ""
-puts [format "Limits: insertion at most %.0f ps at slow, skew at most %.0f ps at every corner, clock-pin slew at most %.0f ps at typical" \
-    $limit_insertion $limit_skew $limit_slew]
-foreach miss $misses {
-    puts "  $miss"
-}
-if {[llength $misses]} {
-    give_up "[llength $misses] limits missed, first: [lindex $misses 0]"
-}
-puts "clock_tree PASS"
