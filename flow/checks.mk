@@ -28,7 +28,7 @@ check-scan:
 
 # Faults planted in small cases and copies, which each check must stop on
 test-checks-phys:
-	status=0; \
+	@status=0; \
 	for test in tests/checks/*_fault.sh; do \
 		echo "== $$test"; \
 		bash $$test || status=1; \
