@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Scan shift simulation through every chain of a netlist, or of a database's netlist
 set -uo pipefail
+input=${1:-${CHECK_NETLIST:-build/flow/8_final.v}}
+[[ $input == /* ]] || input=$PWD/$input
 cd "$(dirname "$0")/.."
 
 fail() {
@@ -8,7 +10,6 @@ fail() {
     exit 1
 }
 
-input=${1:-${CHECK_NETLIST:-build/flow/8_final.v}}
 work=${CHECK_WORK:-build/checks/scan_shift}
 limit=${CHECK_TIMEOUT:-3600}
 [[ -r $input ]] || fail "$input is missing"
@@ -35,7 +36,7 @@ top=$(sed -n 's/^module \\\{0,1\}\([A-Za-z0-9_$]*\).*/\1/p' "$netlist" | head -1
 [[ -n $top ]] || fail "no module in $netlist"
 
 # Cell models from the kit's typical Liberty
-# The kit gives no model of its clock gates, so they come from tb/cells; the macros from tb/fakeram.
+# Yosys reads no state tables, so the clock gate models come from tb/cells. The macros come from tb/fakeram.
 kit=$FLOW_HOME/platforms/asap7/lib/NLDM
 shopt -s nullglob
 liberty=("$kit"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{L,R,SL}VT_TT_nldm_*.lib*)

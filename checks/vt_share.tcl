@@ -23,7 +23,7 @@ try {
     }
 
     # Cells by threshold flavor
-    # Taps, fill and decap carry no logic, and fill alone would dilute the share, so they are left out.
+    # Taps, fill and decap carry no logic and are left out, as in the sign-off's count of placed cells.
     set count {}
     set area {}
     set physical 0
