@@ -98,6 +98,7 @@ if {[info exists ::env(CHECK_SESSION)]} {
     set edges {}
     set is_macro {}
     set checked_nets {}
+    set reached {}
     foreach clock [lsort [lmap object [all_clocks] {get_full_name $object}]] {
         set clock_object [lindex [get_clocks $clock] 0]
         lassign [lmap time [$clock_object waveform] {sta::time_sta_ui $time}] rise_time fall_time
@@ -119,6 +120,7 @@ if {[info exists ::env(CHECK_SESSION)]} {
         set unclocked_count 0
         foreach pin $pins {
             set name [get_full_name $pin]
+            dict set reached $name 1
             set cell [get_cells -of_objects $pin]
             set master [get_property $cell ref_name]
 
@@ -212,6 +214,15 @@ if {[info exists ::env(CHECK_SESSION)]} {
             $unclocked_count $latest [expr {$total / $count}] [expr {$latest - $earliest}] $slew_max \
             $latest_pin $earliest_pin $slew_pin $unclocked_pin]
     }
+
+    # Register and macro clock pins that no clock reaches
+    set unreached {}
+    foreach pin [all_registers -clock_pins] {
+        if {![dict exists $reached [get_full_name $pin]]} {
+            lappend unreached [get_full_name $pin]
+        }
+    }
+    puts "UNREACHED [llength $unreached] [expr {[llength $unreached] ? [lindex $unreached 0] : "-"}]"
     puts "SESSION DONE"
     exit 0
 }
@@ -241,6 +252,7 @@ try {
 
     # Sessions
     set rows {}
+    set unreached {}
     foreach mode $modes {
         foreach corner $corners {
             set start [clock seconds]
@@ -261,6 +273,12 @@ try {
             }
             if {$status || ![regexp -line {^SESSION DONE$} $output]} {
                 give_up "$mode at $corner ended without its figures, see $log"
+            }
+            if {![regexp -line {^UNREACHED (\d+) (\S+)$} $output -> count pin]} {
+                give_up "$mode at $corner printed no count of unreached clock pins, see $log"
+            }
+            if {$count} {
+                lappend unreached "$mode: $count register or macro clock pins get no clock at $corner, such as $pin"
             }
             foreach line [split $output \n] {
                 if {![string match "CLOCK *" $line]} continue
@@ -314,6 +332,7 @@ try {
             lappend misses [format "%s %s: slew %.1f ps at typical, over %.0f, at %s" $mode $clock $slew $limit_slew $slew_pin]
         }
     }
+    set misses [concat $unreached $misses]
     puts ""
     puts [format "Limits: insertion at most %.0f ps at slow, skew at most %.0f ps at every corner, clock-pin slew at most %.0f ps at typical" \
         $limit_insertion $limit_skew $limit_slew]

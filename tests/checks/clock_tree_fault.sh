@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
-# clock_tree must pass the small case, and stop on a detour in front of one sink and on
-# a shift mode that holds the clock gate's test enable
+# clock_tree must pass the small case, and stop on a detour in front of one sink, on a sink cut
+# from the tree, and on a shift mode that holds the clock gate's test enable
 cd "$(dirname "$0")/../.."
 source tests/checks/common.sh
 small_case phys_small
 case=tests/cases/phys_small
 
-FLOW_BUILD=$work CHECK_WORK=$work openroad -no_init -no_splash -exit tests/checks/plant_clock_detour.tcl \
-    >"$work/clock_detour.log" 2>&1 || { echo "cannot plant the detour, see $work/clock_detour.log"; exit 1; }
+for fault in detour cut; do
+    FLOW_BUILD=$work CHECK_WORK=$work CLOCK_FAULT=$fault openroad -no_init -no_splash -exit tests/checks/plant_clock_fault.tcl \
+        >"$work/clock_$fault.log" 2>&1 || { echo "cannot plant the $fault, see $work/clock_$fault.log"; exit 1; }
+done
 sed 's/^set_case_analysis 1 \[get_ports test_mode\]$/set_case_analysis 1 [get_ports {scan_en test_mode}]/' \
     $case/phys_small_shift.sdc >"$work/held_enable.sdc"
 grep -q 'scan_en test_mode' "$work/held_enable.sdc" || { echo "the shift SDC has no test_mode line to change"; exit 1; }
@@ -21,5 +23,6 @@ run() {
 }
 expect "small case" PASS "" run phys_small $case/phys_small_shift.sdc
 expect "twelve buffers in front of a4/CLK" FAIL "skew" run clock_detour $case/phys_small_shift.sdc
+expect "a0/CLK cut from the tree" FAIL "get no clock" run clock_cut $case/phys_small_shift.sdc
 expect "scan_en held at 1 in shift" FAIL "get no rise edge" run phys_small "$work/held_enable.sdc"
 finish
