@@ -9,6 +9,7 @@ THREADS ?= 8
 all: place
 
 include flow/flow.mk
+include flow/checks.mk
 
 # Testbench on the RTL
 sim:
@@ -35,7 +36,7 @@ coverage:
 
 # Fault tests of the checks above
 test-checks:
-	status=0; for test in tests/checks/*_fault.sh; do echo "== $$test"; sh $$test || status=1; done; exit $$status
+	status=0; for test in tests/checks/*_fault.sh; do echo "== $$test"; bash $$test || status=1; done; exit $$status
 
 # Sign-off checks that need only the sources
 bench-signoff:
@@ -68,7 +69,7 @@ help:
 	@echo "make trace-record  record the workload's reference trace (committed sources, passing bench)"
 	@echo "make trace-compare rerun the workload and compare its trace cycle by cycle"
 	@echo "make coverage      coverage sign-off check of all bench runs"
-	@echo "make test-checks   plant faults and expect the checks above to fail"
+	@echo "make test-checks   plant faults and expect the project's own checks to fail"
 	@echo "make place    synthesis, floorplan, grid, scan replacement, placement"
 	@echo "make final    clock tree, routing, fill, parasitics and GDS"
 	@echo "make signoff  the whole sign-off on the final layout and the project's own checks"

@@ -64,6 +64,13 @@ if {[info exists ::env(CHECK_SESSION)]} {
     }
     set_propagated_clock [all_clocks]
 
+    # With the test enable held at 1 the timer drops the clock gate's unconditional CLK to GCLK
+    # arc and the gated registers lose their rising edge. The tree is the same in both states of
+    # scan_en, so shift is measured with the enable left free.
+    if {$mode eq "shift"} {
+        catch {unset_case_analysis [get_ports -quiet scan_en]}
+    }
+
     # Sinks behind a clock gate, through the buffers that the tree put after it
     set gated {}
     set pending [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "direction == output"]

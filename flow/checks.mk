@@ -2,14 +2,15 @@
 
 FLOW_BUILD ?= build/flow
 CHECK_DB ?= $(FLOW_BUILD)/8_final.odb
-CHECK_SPEF_SLOW ?= $(FLOW_BUILD)/8_final_slow.spef
-CHECK_SPEF_FAST ?= $(FLOW_BUILD)/8_final_fast.spef
-CHECK_SPEF_TYPICAL ?= $(FLOW_BUILD)/8_final_typical.spef
+# The kit has one set of extraction rules, so every corner reads the same SPEF.
+CHECK_SPEF_SLOW ?= $(FLOW_BUILD)/8_final.spef
+CHECK_SPEF_FAST ?= $(FLOW_BUILD)/8_final.spef
+CHECK_SPEF_TYPICAL ?= $(FLOW_BUILD)/8_final.spef
 CHECK_NETLIST ?= $(FLOW_BUILD)/8_final.v
 CHECK_BUILD ?= build/checks
 CHECK_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
-.PHONY: check-clock-tree check-vt check-utilization check-scan test-checks-phys
+.PHONY: check-clock-tree check-vt check-utilization check-scan
 
 check-clock-tree:
 	CHECK_DB=$(CHECK_DB) CHECK_SPEF_SLOW=$(CHECK_SPEF_SLOW) CHECK_SPEF_FAST=$(CHECK_SPEF_FAST) \
@@ -25,12 +26,3 @@ check-utilization:
 # The netlist may also be a database, whose netlist the check writes first
 check-scan:
 	CHECK_WORK=$(CHECK_BUILD)/scan_shift checks/scan_shift.sh $(CHECK_NETLIST)
-
-# Faults planted in small cases and copies, which each check must stop on
-test-checks-phys:
-	@status=0; \
-	for test in tests/checks/*_fault.sh; do \
-		echo "== $$test"; \
-		bash $$test || status=1; \
-	done; \
-	exit $$status

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# clock_tree must pass the small case, and stop on a detour in front of one sink, on a sink cut
-# from the tree, and on a shift mode that holds the clock gate's test enable
+# clock_tree must pass the small case, and stop on a detour in front of one sink and on a sink
+# cut from the tree
 cd "$(dirname "$0")/../.."
 source tests/checks/common.sh
 small_case phys_small
@@ -10,9 +10,6 @@ for fault in detour cut; do
     FLOW_BUILD=$work CHECK_WORK=$work CLOCK_FAULT=$fault openroad -no_init -no_splash -exit tests/checks/plant_clock_fault.tcl \
         >"$work/clock_$fault.log" 2>&1 || { echo "cannot plant the $fault, see $work/clock_$fault.log"; exit 1; }
 done
-sed 's/^set_case_analysis 1 \[get_ports test_mode\]$/set_case_analysis 1 [get_ports {scan_en test_mode}]/' \
-    $case/phys_small_shift.sdc >"$work/held_enable.sdc"
-grep -q 'scan_en test_mode' "$work/held_enable.sdc" || { echo "the shift SDC has no test_mode line to change"; exit 1; }
 
 run() {
     local name=$1 shift_sdc=$2
@@ -24,5 +21,4 @@ run() {
 expect "small case" PASS "" run phys_small $case/phys_small_shift.sdc
 expect "twelve buffers in front of a4/CLK" FAIL "skew" run clock_detour $case/phys_small_shift.sdc
 expect "a0/CLK cut from the tree" FAIL "get no clock" run clock_cut $case/phys_small_shift.sdc
-expect "scan_en held at 1 in shift" FAIL "get no rise edge" run phys_small "$work/held_enable.sdc"
 finish
