@@ -80,16 +80,13 @@ foreach inst $name_macros {
 set column_x [lsort -integer [dict keys $columns]]
 judge [expr {[llength $column_x] == $ways}] "the name macros stand in [llength $column_x] columns, not $ways"
 
-# Even columns face east and odd ones west, in pairs across a channel; a last even column
-# faces east across its own channel.
+# Every column faces east across a channel of its own
 if {[llength $column_x] == $ways && $ways > 0} {
     set east_x [tcl::mathfunc::min {*}[lmap inst $east_macros {[$inst getBBox] xMin}]]
     for {set index 0} {$index < $ways} {incr index} {
-        set side [expr {$index % 2 ? "west" : "east"}]
         foreach inst [dict get $columns [lindex $column_x $index]] {
-            judge [expr {[pin_side $inst] eq $side}] "[$inst getName] in column $index faces [pin_side $inst], not $side"
+            judge [expr {[pin_side $inst] eq "east"}] "[$inst getName] in column $index faces [pin_side $inst], not east"
         }
-        if {$index % 2} continue
         set pin_edge [[[lindex [dict get $columns [lindex $column_x $index]] 0] getBBox] xMax]
         if {$index + 1 < $ways} {
             set channel [microns [expr {[lindex $column_x [expr {$index + 1}]] - $pin_edge}]]

@@ -129,8 +129,7 @@ proc band_area {units} {
 }
 set west_area [band_area $west_units]
 set east_area [band_area $east_units]
-set middle_width [expr {$ways * ($name_width + 2 * $halo) + ($ways / 2) * ($channel - 2 * $halo)
-    + ($ways % 2) * ($channel - $halo)}]
+set middle_width [expr {$ways * ($name_width + $channel) + $halo}]
 set spare_width [expr {$core_x1 - $core_x0 - $middle_width - [dbu $west_band_min] - [dbu $east_band_min]}]
 if {$spare_width < 0} {
     stage_error "the bands need [microns [expr {-$spare_width}]] um more than the core's width"
@@ -139,23 +138,14 @@ set east_width [expr {[dbu $east_band_min] + round($spare_width * $east_area / (
 puts [format "  west units %.1f um2, east units %.1f um2, %.3f um beyond both bands' least widths" \
     $west_area $east_area [microns $spare_width]]
 
-# Columns, east to west. Ways stand in pairs that face each other across a channel, the
-# even way mirrored so that its pins face east. With three ways the last one faces east
-# across a channel of its own before the east band. The tag column closes the west band.
+# Columns, east to west. Every way is mirrored so that its pins face east into a channel of
+# its own, which holds that way's row select and comparators.
 set east_edge [snap_x [expr {$core_x1 - $east_width}]]
 set boundary $east_edge
 for {set way [expr {$ways - 1}]} {$way >= 0} {incr way -1} {
-    if {$way % 2} {
-        set way_x($way) [snap_x [expr {$boundary - $halo - $name_width}]]
-        set way_orient($way) R0
-    } elseif {$way == $ways - 1} {
-        set way_x($way) [snap_x [expr {$boundary - $channel - $name_width}]]
-        set way_orient($way) MY
-    } else {
-        set way_x($way) [snap_x [expr {$way_x([expr {$way + 1}]) - $channel - $name_width}]]
-        set way_orient($way) MY
-    }
-    set boundary [expr {$way_x($way) - $halo}]
+    set way_x($way) [snap_x [expr {$boundary - $channel - $name_width}]]
+    set way_orient($way) MY
+    set boundary $way_x($way)
 }
 set tag_x [snap_x [expr {$way_x(0) - 2 * $halo - $tag_width}]]
 
@@ -261,10 +251,8 @@ set east_span [list $east_edge $core_x1]
 lappend x_spans "west logic" [list $core_x0 [lindex $tag_span 0]] "tag column" $tag_span
 for {set way 0} {$way < $ways} {incr way} {
     lappend x_spans "way $way" $span($way)
-    if {$way % 2 == 0} {
-        set channel_end [expr {$way + 1 < $ways ? [lindex $span([expr {$way + 1}]) 0] : $east_edge}]
-        lappend x_spans "channel [expr {$way / 2}]" [list [lindex $span($way) 1] $channel_end]
-    }
+    set channel_end [expr {$way + 1 < $ways ? [lindex $span([expr {$way + 1}]) 0] : $east_edge}]
+    lappend x_spans "channel $way" [list [lindex $span($way) 1] $channel_end]
 }
 lappend x_spans "east band" $east_span
 check_bands x $core_x0 $core_x1 $x_spans
@@ -293,7 +281,7 @@ if {$east_band < $east_band_min} {
 if {$south_band < $south_band_min} {
     stage_error "the south band is $south_band um high, under $south_band_min um"
 }
-for {set way 0} {$way < $ways} {incr way 2} {
+for {set way 0} {$way < $ways} {incr way} {
     set pin_edge [[[lindex $column($way) 0] getBBox] xMax]
     if {$way + 1 < $ways} {
         set facing_edge [[[lindex $column([expr {$way + 1}]) 0] getBBox] xMin]

@@ -18,7 +18,7 @@ step_done setup
 
 # First route
 pin_access
-if {[catch {global_route -congestion_iterations 50 -congestion_report_file $build/7_1_grt_congestion.rpt -verbose} message]} {
+if {[catch {global_route -congestion_iterations 30 -congestion_report_file $build/7_1_grt_congestion.rpt -verbose} message]} {
     write_db $build/7_1_grt.odb
     stage_error "global routing failed: $message"
 }

@@ -22,8 +22,8 @@ set repair_growth 1.16
 set core_margin_rows 11
 set macro_halo 1.0
 set channel_width 28.0
-set west_band_min 70.0
-set east_band_min 29.0
+set west_band_min 58.0
+set east_band_min 48.0
 set west_units {u_ingress u_classify u_extract}
 set east_units {u_check u_event}
 set south_band_min 20.0
