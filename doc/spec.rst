@@ -106,24 +106,27 @@ In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at 
 Floorplan
 ---------
 
-The die is a 1.3 by 1 rectangle. Macros cover 20,166 um2: twelve name macros of 33.25 by 46.8 um, four ``fakeram7_256x32`` of 8.36 by 42.0 um and one log of 14.63 by 6.0 um. The floorplan script sizes the core from the synthesized standard-cell area, adds the area that scan flops take over plain ones and 16% for the clock tree and repair, adds the macros, and divides by 0.52. For the trial netlist that is (12,415 + 996 + 2,146 + 20,166) / 0.52 = 68,696 um2, a core of 299.1 by 230.0 um and a die of 306.8 by 236.0 um. Utilization here counts standard cells and macros over the core area, on the final layout. The outline is set at RTL freeze from the measured cell area.
+The die is a 1.3 by 1 rectangle. Macros cover 20,166 um2: twelve name macros of 33.25 by 46.8 um, four ``fakeram7_256x32`` of 8.36 by 42.0 um and one log of 14.63 by 6.0 um. The floorplan script sizes the core from the synthesized standard-cell area, adds the area that scan flops take over plain ones and 16% for the clock tree and repair, adds the macros, and divides by 0.52. For the netlist of the one-cycle checker that is (13,365 + 1,018 + 2,301 + 20,166) / 0.52 = 70,863 um2, a core of 303.6 by 233.6 um and a die of 311.3 by 239.5 um. Utilization here counts standard cells and macros over the core area, on the final layout. The outline is set at RTL freeze from the measured cell area.
 
 Data flows west to east. Across the core, from west to east:
 
 ============== ========== ==============================================================================
 Band           Width um   Contents
 ============== ========== ==============================================================================
-West logic     80.6       Ingress, classifier and extractor
+West logic     53.5       Ingress, classifier and extractor
 Tag column     10.4       The three tag macros, pins facing west toward the extractor that addresses them
 Way 0          35.3       Four name macros, mirrored so that their pins face channel 0
-Channel 0      26.0       Row select and comparators of ways 0 and 1, the name and write-data buses
-Way 1          35.3       Four name macros, pins west into channel 0
-Way 2          35.3       Four name macros, mirrored so that their pins face channel 1
-Channel 1      27.0       Row select and comparators of way 2, the insert queue
-East band      49.2       Checker with the stack and log macros, the event FIFO and the output port registers
+Channel 0      26.0       Row select and comparators of way 0, its name and write-data buses
+Way 1          35.3       Four name macros, mirrored to face channel 1
+Channel 1      26.0       Row select and comparators of way 1
+Way 2          35.3       Four name macros, mirrored to face channel 2
+Channel 2      27.0       Row select and comparators of way 2, the insert queue
+East band      54.9       Checker with the stack and log macros, the event FIFO and the output port registers
 ============== ========== ==============================================================================
 
-The bands and the macros with their halos add up to the core's 299.1 um, and the floorplan script fails when they do not. Each way column is 4 x 48.8 um tall with its halos, which leaves a south band of 30.6 um for the APB block and the ports of the south edge. Every fakeram pin is on its west edge on M4, which is why the columns that must face east are mirrored.
+The bands and the macros with their halos add up to the core's 303.6 um, and the floorplan script fails when they do not. Each way column is 4 x 48.8 um tall with its halos, which leaves a south band of 34.9 um for the APB block and the ports of the south edge. Every fakeram pin is on its west edge on M4, so every name column is mirrored to face east.
+
+Each way has a channel of its own. The read path brings 256 bits from each of the column's four macros to one row select, so a channel carries about 1,000 vertical wires across any row besides the write-data bus, which fills M3, M5 and M7 of a 26 um channel. A first layout with ways 0 and 1 facing each other across one channel overflowed global routing there by 90,542 (maximum 53 on M3), as recorded under runs/.
 
 Power and clock
 ---------------
