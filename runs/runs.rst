@@ -10,6 +10,9 @@ Date        Commit     Stage reached           WNS          TNS             Hold
 2026-12-24  d693739    synthesis, three ways   .            .               .      .        .     12,403.8   ``2026-12-24-trial-synthesis.rst``
 2026-12-24  64c08fc    global placement        -894.1       -1,171,602.1    .      .        .     13,418.0   ``2026-12-24-first-placement.rst``
 2026-12-24  046fc33    placement with repair   -9.5         -195.5          .      .        .     14,735.5   ``2026-12-24-first-placement.rst``
+2026-12-25  778bdef    placement, chains       -1.0         -2.0            .      .        .     .          ``2026-12-25-first-tree-and-route.rst``
+2026-12-25  778bdef    clock tree              0.0          0.0             -43.5  .        .     .          ``2026-12-25-first-tree-and-route.rst``
+2026-12-25  778bdef    global route (stopped)  .            .               .      90,542   .     .          ``2026-12-25-first-tree-and-route.rst``
 =========== ========== ======================= ============ =============== ====== ======== ===== ========== ====================================
 
 A dot means the stage did not measure the figure. Hold, global-routing overflow and DRC counts come with the first routed run.
