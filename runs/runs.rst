@@ -11,7 +11,7 @@ Date        Commit     Stage reached           WNS          TNS             Hold
 2026-12-24  64c08fc    global placement        -894.1       -1,171,602.1    .      .        .     13,418.0   ``2026-12-24-first-placement.rst``
 2026-12-24  046fc33    placement with repair   -9.5         -195.5          .      .        .     14,735.5   ``2026-12-24-first-placement.rst``
 2026-12-25  778bdef    placement, chains       -1.0         -2.0            .      .        .     .          ``2026-12-25-first-tree-and-route.rst``
-2026-12-25  778bdef    clock tree              0.0          0.0             -43.5  .        .     .          ``2026-12-25-first-tree-and-route.rst``
+2026-12-25  778bdef    clock tree              0.0          0.0             10.0   .        .     .          ``2026-12-25-first-tree-and-route.rst``
 2026-12-25  778bdef    global route (stopped)  .            .               .      90,542   .     .          ``2026-12-25-first-tree-and-route.rst``
 =========== ========== ======================= ============ =============== ====== ======== ===== ========== ====================================
 
