@@ -5,8 +5,10 @@ source flow/common.tcl
 # Clock wires are estimated on M5, which the tree mostly uses, rather than at the platform's
 # 51 ohm/um.
 set clock_wire_layer M5
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# SLVT buffers took about 50 ps off the insertion of an LVT tree at the slow corner, for a few
+# hundred cells of the SLVT share.
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set macro_clock_pin clk

@@ -45,3 +45,33 @@ reason = "The base revision has no RESERVED check and no classes above it, so th
 module = "kx_apb"
 signal = ["err_pulse[13]", "err_pulse[14]", "err_pulse[15]", "held_errors[13]", "held_errors[14]", "held_errors[15]"]
 reason = "The base revision has no RESERVED check and no classes above it, so these error bits are tied low on both sides of the crossing."
+
+# Clock domain crossings, all inside kx_apb
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_monitor.ack_toggle", "u_apb.u_registers.request_toggle"]
+reason = "request and acknowledge toggles of the configuration and status handshake, each into a two-stage kx_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_monitor.held_sweep_busy", "u_apb.u_monitor.held_lookups", "u_apb.u_monitor.held_inserts", "u_apb.u_monitor.held_done_seq", "u_apb.u_monitor.held_flush_busy", "u_apb.u_monitor.held_events", "u_apb.u_monitor.held_errors", "u_apb.u_monitor.held_documents"]
+reason = "status and counters held in the core domain from one acknowledge toggle to the next; the pclk side loads them only when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_registers.request_resync", "u_apb.u_registers.request_flush_seq", "u_apb.u_registers.request_engine_id"]
+reason = "configuration and commands held in the APB domain from one request toggle to the next; the core side loads them only when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset.stages"]
+modes = ["func"]
+reason = "rst_n is asserted at any time and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_pclk_reset.stages"]
+modes = ["func"]
+reason = "presetn is asserted at any time and released through the APB reset synchronizer"
