@@ -4,6 +4,9 @@ source flow/common.tcl
 set route_iterations 64
 set route_seed 7
 
+# Detailed routing is most of the run and nothing else runs beside it, so it takes 12 threads.
+set_thread_count 12
+
 read_design $build/7_1_grt.odb
 read_libraries
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
