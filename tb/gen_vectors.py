@@ -529,6 +529,16 @@ def build_directed(folder):
     for _, data in cases("directed"):
         v.document(data)
 
+    # known names under a root that declares, measured on the second pass
+    # Declarations in an open tag must cost the extractor no holes. We owe those only
+    # once the declaring element ends, which here falls after the measured beats.
+    scoped = case("known_names", "scoped_records.xml")
+    v.document(scoped)
+    v.drain(40)
+    first, end = v.document(scoped, latency=True)
+    v.drain(40)
+    v.op(OP_FIGURE_NAMES, first, end - 1)
+
     # multi-name windows with the source idle after them
     busy = b"<w a='1' b='2' c='3' d='4'/><x y='1' z='2'/><v/><u/><t s='1'/><q/><p/>"
     for stop in (1, 2):
