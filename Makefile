@@ -40,7 +40,7 @@ test-checks:
 
 # Sign-off checks that need only the sources
 bench-signoff:
-	signoff run signoff/karnali.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function
+	signoff run signoff/karnali.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 
 # Constraints and taps on the placed database
 early: place
@@ -62,7 +62,7 @@ signoff: final
 test ci: bench-signoff global-place check-floorplan-global early-global
 
 help:
-	@echo "make ci       bench, mutants, flow through placement, floorplan check, early sign-off"
+	@echo "make ci       bench, coverage, mutants, flow through placement, floorplan check, early sign-off"
 	@echo "make sim      testbench runs on the RTL"
 	@echo "make units    unit benches"
 	@echo "make four-state    four-state simulation of the RTL in Icarus"

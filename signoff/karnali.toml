@@ -35,18 +35,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in layout, and the RTL ties scan_out low"
 
-# Error classes 13 to 15 are never raised by the base revision, so these bits stay low
-[[coverage.exclude]]
-module = "karnali"
-signal = ["err_pulse[13]", "err_pulse[14]", "err_pulse[15]"]
-reason = "The base revision has no RESERVED check and no classes above it, so these error pulse bits are tied low."
-
-[[coverage.exclude]]
-module = "kx_apb"
-signal = ["err_pulse[13]", "err_pulse[14]", "err_pulse[15]", "held_errors[13]", "held_errors[14]", "held_errors[15]"]
-reason = "The base revision has no RESERVED check and no classes above it, so these error bits are tied low on both sides of the crossing."
-
-# Clock domain crossings, all inside kx_apb
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.u_monitor.ack_toggle", "u_apb.u_registers.request_toggle"]
