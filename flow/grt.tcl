@@ -1,8 +1,9 @@
 # karnali global routing, with repair on global-route parasitics and antenna repair
 source flow/common.tcl
 
-# Adjustments reserve part of each layer's tracks for the detailed router.
-set route_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.2 M7 0.2}
+# Adjustments reserve part of each layer's tracks for the detailed router. The vertical layers
+# keep more of theirs, because a way's channel carries about 1,000 vertical wires in 26 um.
+set route_adjustments {M2 0.45 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.1}
 
 read_design $build/6_cts.odb
 read_libraries
