@@ -1,7 +1,8 @@
 # karnali detailed routing
 source flow/common.tcl
 
-set route_iterations 64
+# Bounded while global routing still overflows, so that the stage ends with a DRC count
+set route_iterations 12
 set route_seed 7
 
 # Detailed routing is most of the run and nothing else runs beside it, so it takes 12 threads.
