@@ -40,7 +40,7 @@ cts: place
 		$(FLOW_OPENROAD) flow/cts.tcl
 
 grt: cts
-	$(FLOW_STAGE) 7_1_grt --after 6_cts --inputs flow/grt.tcl $(FLOW_TCL) constraints/karnali_func.sdc -- \
+	$(FLOW_STAGE) 7_1_grt --after 6_cts --inputs flow/grt.tcl flow/vt_swap.tcl $(FLOW_TCL) constraints/karnali_func.sdc -- \
 		$(FLOW_OPENROAD) flow/grt.tcl
 
 route: grt

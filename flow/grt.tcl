@@ -1,9 +1,12 @@
 # karnali global routing, with repair on global-route parasitics and antenna repair
 source flow/common.tcl
+source flow/vt_swap.tcl
 
 # Adjustments reserve part of each layer's tracks for the detailed router. The vertical layers
 # keep more of theirs, because a way's channel carries about 1,000 vertical wires in 26 um.
 set route_adjustments {M2 0.45 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.1}
+set slvt_target 0.265
+set slvt_min_slack 250
 
 read_design $build/6_cts.odb
 read_libraries
@@ -16,6 +19,13 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 step_done setup
+
+# SLVT share
+# Synthesis leaves about 29% of the cells in SLVT, over the 28% limit, while most of them have
+# hundreds of ps of slack. The cells with the most slack go back to LVT before routing.
+estimate_parasitics -placement
+swap_slack_vt $slvt_target $slvt_min_slack
+step_done "SLVT share"
 
 # First route
 pin_access
