@@ -1,8 +1,9 @@
 # karnali detailed routing
 source flow/common.tcl
 
-# Bounded while global routing still overflows, so that the stage ends with a DRC count
-set route_iterations 12
+# Bounded while global routing still overflows, so that the stage ends with a DRC count in
+# well under an hour
+set route_iterations 4
 set route_seed 7
 
 # Detailed routing is most of the run and nothing else runs beside it, so it takes 12 threads.
