@@ -1,7 +1,7 @@
 Karnali-XP design review
 ========================
 
-The plan was read against the requirements by reviewers who had no part in it, each working concrete cases through it. A second reading added the cases S1 to S6. Each row gives the failing case, its severity, the fix that the plan now carries, and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``) or unit benches under ``tests/unit/``.
+The plan was read against the requirements by reviewers who had no part in it, each working concrete cases through it. A second reading added the cases S1 to S6, and the first implementation found F1 and F2. Each row gives the failing case, its severity, the fix that the plan now carries, and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``) or unit benches under ``tests/unit/``.
 
 .. list-table::
    :header-rows: 1
@@ -90,10 +90,20 @@ The plan was read against the requirements by reviewers who had no part in it, e
    * - S5
      - A falling-edge register right after the last rising-edge flop of a chain copies that flop's new value in the same shift pulse, and one at a chain's end launches at 5 ns against a 5 ns output budget.
      - serious
-     - A chain that holds falling-edge registers starts with a rising-edge register used only for scan, then the falling-edge registers, then the rising-edge flops up to ``scan_out``.
-     - Not built yet: scan stitching comes with the first layout pass. The scan shift simulation through every chain will cover it.
+     - A chain that holds falling-edge registers starts with a rising-edge flop, then the falling-edge registers, then the rest of its rising-edge flops up to ``scan_out``.
+     - ``make check-scan`` (scan shift simulation through every chain, with each chain's delay and polarity traced from the netlist) and ``make check-floorplan`` (chain ends are rising-edge and no synchronizer flop).
    * - S6
      - An end tag that restores three bindings raises ``hold`` only when it reaches the checker, after the next tag has issued, so that tag's event leaves 15 cycles after its window.
      - serious
      - The extractor counts each open element's declarations at issue and inserts N + 1 holes straight after its end tag, so the wait comes before later tags issue and shows at the port.
      - ``directed`` (shadowing tags followed at once by other tags, latency measured); ``workload`` figure ``tag_latency_max_cycles``.
+   * - F1
+     - ``<rec id="7"><name>``: the token of ``name`` carries the value end and ``>`` of ``rec`` before its name and its own ``>`` after it. The checker took two cycles for it and it carried three events, so the token queue filled and backpressure showed at the port (known-name rate 0.817, tag latency 16).
+     - serious
+     - The checker takes such a token whole, with the leading close beside the post region's close, and the event FIFO takes four events a cycle. The tokens that still split are listed in the specification.
+     - ``workload`` figures (1.072 and 13); ``directed``; ``tests/unit/check`` (paired tokens, FIFO nearly full).
+   * - F2
+     - Ways 0 and 1 facing each other across one 26 um channel: each way brings 256 bits from each of its four macros to one row select, about 2,000 vertical wires across the channel, and global routing overflowed there by 90,542.
+     - serious
+     - Every way has a channel of its own, all columns mirrored to face east. The overflow fell to 49,850 and stays open, mostly horizontal, over the middle rows of the columns.
+     - ``make check-floorplan`` (orientation and channel width of every column); ``runs/2026-12-25-first-tree-and-route.rst`` and the routing record after it.
