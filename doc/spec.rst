@@ -124,7 +124,7 @@ Channel 2      27.0       Row select and comparators of way 2, the insert queue
 East band      54.9       Checker with the stack and log macros, the event FIFO and the output port registers
 ============== ========== ==============================================================================
 
-The bands and the macros with their halos add up to the core's 303.6 um, and the floorplan script fails when they do not. Each way column is 4 x 48.8 um tall with its halos, which leaves a south band of 34.9 um for the APB block and the ports of the south edge. Every fakeram pin is on its west edge on M4, so every name column is mirrored to face east.
+The bands and the macros with their halos add up to the core's 303.6 um, and the floorplan script fails when they do not. Each way column is 4 x 48.8 um tall with its halos, with 5 um between rows, which leaves a south band of 22.0 um for the APB block and the ports of the south edge. The gaps give wires that cross a column M2 and M4, since the macros block M1 to M4 and leave only M6 for horizontal wires over them. Every fakeram pin is on its west edge on M4, so every name column is mirrored to face east.
 
 Each way has a channel of its own. The read path brings 256 bits from each of the column's four macros to one row select, so a channel carries about 1,000 vertical wires across any row besides the write-data bus, which fills M3, M5 and M7 of a 26 um channel. A first layout with ways 0 and 1 facing each other across one channel overflowed global routing there by 90,542 (maximum 53 on M3), as recorded under runs/.
 

@@ -149,12 +149,13 @@ for {set way [expr {$ways - 1}]} {$way >= 0} {incr way -1} {
 }
 set tag_x [snap_x [expr {$way_x(0) - 2 * $halo - $tag_width}]]
 
-# Rows of four, north to south, with the tags level with the top of each row
+# Rows of four, north to south, with the tags level with the top of each row. The gaps between
+# rows give horizontal wires M2 and M4 across the columns, where the macros leave only M6.
 set top [expr {$core_y1 - $halo}]
 for {set row 0} {$row < 4} {incr row} {
     set row_y($row) [snap_y [expr {$top - $name_height}]]
     set tag_y($row) [snap_y [expr {$row_y($row) + $name_height - $tag_height}]]
-    set top [expr {$row_y($row) - 2 * $halo}]
+    set top [expr {$row_y($row) - 2 * $halo - [dbu $row_gap]}]
 }
 
 proc place_at {inst x y orient} {

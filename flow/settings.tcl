@@ -27,6 +27,7 @@ set east_band_min 48.0
 set west_units {u_ingress u_classify u_extract}
 set east_units {u_check u_event}
 set south_band_min 20.0
+set row_gap 5.0
 set tap_distance 25
 
 # Macros by master and instance path
