@@ -27,11 +27,20 @@ estimate_parasitics -placement
 swap_slack_vt $slvt_target $slvt_min_slack
 step_done "SLVT share"
 
+# Clock nets without their non-default rules
+# The router dropped these one net at a time and restarted its ten extra iterations after each,
+# which did not end at this size. Double spacing on the trunk is not worth that.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 # First route
 pin_access
 # The symbol table's channels still overflow, and each extra iteration takes minutes at this
-# size. We allow the congestion through to the detailed router and report it here.
-if {[catch {global_route -congestion_iterations 10 -allow_congestion \
+# size. We allow the congestion through to the detailed router after five and report it here.
+if {[catch {global_route -congestion_iterations 5 -allow_congestion \
         -congestion_report_file $build/7_1_grt_congestion.rpt -verbose} message]} {
     write_db $build/7_1_grt.odb
     stage_error "global routing failed: $message"
