@@ -5,6 +5,7 @@ source flow/vt_swap.tcl
 # Adjustments reserve part of each layer's tracks for the detailed router. The vertical layers
 # keep more of theirs, because a way's channel carries about 1,000 vertical wires in 26 um.
 set route_adjustments {M2 0.45 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.1}
+set setup_iterations 1500
 set slvt_target 0.265
 set slvt_min_slack 250
 
@@ -57,7 +58,10 @@ legalize $build/7_1_grt.odb
 global_route -end_incremental -allow_congestion -congestion_report_file $build/7_1_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp
+# As after the tree, setup repair runs without reconvergence pessimism removal and bounded.
+sta::set_crpr_enabled 0
+repair_timing -setup -skip_last_gasp -max_iterations $setup_iterations -verbose
+sta::set_crpr_enabled 1
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 legalize $build/7_1_grt.odb
