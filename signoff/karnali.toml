@@ -16,6 +16,15 @@ sdc = ["constraints/karnali_func.sdc"]
 name = "shift"
 sdc = ["constraints/karnali_shift.sdc"]
 
+# Scan ports in the functional mode
+# The chains are idle in func, but the stitched chains reach scan_out from a flop, so every scan
+# port keeps the core's stream budget there (the APB chain's 5 ns meets it too).
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 # macros of the kit, with our own simulation models
 [[macro]]
 name = "fakeram7_64x256"
