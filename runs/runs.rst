@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something. Slack is at the slow corner from placement parasitics, in ps. Cell area is the standard-cell area in um2 (macros aside).
+Each row is a run that decided something. Slack is at the slow corner in ps, from placement parasitics up to the clock tree and from global-route parasitics at global route. Cell area is the standard-cell area in um2 (macros aside).
 
 =========== ========== ======================= ============ =============== ====== ======== ===== ========== ====================================
 Date        Commit     Stage reached           WNS          TNS             Hold   Overflow DRC   Cell area  Record
@@ -13,6 +13,9 @@ Date        Commit     Stage reached           WNS          TNS             Hold
 2026-12-25  778bdef    placement, chains       -1.0         -2.0            .      .        .     .          ``2026-12-25-first-tree-and-route.rst``
 2026-12-25  778bdef    clock tree              0.0          0.0             10.0   .        .     .          ``2026-12-25-first-tree-and-route.rst``
 2026-12-25  778bdef    global route (stopped)  .            .               .      90,542   .     .          ``2026-12-25-first-tree-and-route.rst``
+2026-12-25  50cc62d    placement, own channels -0.0         -0.0            .      .        .     15,758     ``2026-12-25-channel-per-way.rst``
+2026-12-25  50cc62d    clock tree, SLVT        -3.1         -3.1            9.9    .        .     16,323     ``2026-12-25-channel-per-way.rst``
+2026-12-25  50cc62d    global route            -350.4       .               -126.9 1,469    .     .          ``2026-12-25-channel-per-way.rst``
 =========== ========== ======================= ============ =============== ====== ======== ===== ========== ====================================
 
 A dot means the stage did not measure the figure. Hold, global-routing overflow and DRC counts come with the first routed run.

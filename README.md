@@ -3,55 +3,62 @@ Karnali-XP
 
 Karnali-XP is the XML tokenizer and well-formedness checker of an XML-offload chip, one engine per 200 Gb/s port. Bytes arrive on a 256-bit AXI4-Stream, every byte is classified, every name is interned in an SRAM symbol table, tag nesting, attribute uniqueness and namespace scope are checked, and 64-bit events leave on a 128-bit AXI4-Stream. Configuration and error status sit on APB. The block is hardened flat as `karnali` on ASAP7 at 800 MHz, with 17 fakeram macros (three ways of the symbol table).
 
-![Placed karnali](runs/karnali_placed.png)
+![karnali after the clock tree](runs/karnali_cts.png)
 
-The picture is the CI's global placement of the run in `runs/2026-12-24-first-placement.rst`.
+The picture is the placement after the clock tree of the run in `runs/2026-12-25-channel-per-way.rst`, with a channel east of each way's column of name macros.
 
 Status
 ------
 
-The design is **not signed off**. This revision holds the specification, the reference model, the full RTL, the top-level testbench, the constraints of both modes and the flow through placement. Clock tree, routing, GDS and the full sign-off come next.
+The design is **not signed off**. The RTL is frozen at commit 34c4aba (see below). The flow's stages run from synthesis through scan stitching, the clock tree, global and detailed routing to fill, extraction and GDS, and the latest run reached global routing with an overflow of 1,469. Detailed routing, the final stage and the whole sign-off have not yet run on that layout, so no routed figure stands yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1250 ps, slack >= 0 | -894 ps worst slack at global placement, before any repair | `runs/2026-12-24-first-placement.rst` |
-| Timing at placement (trial target) | worst slack >= -62 ps | -9.5 ps worst, -195.5 ps total, after repair (`make place`, 54 failing endpoints) | same |
-| Hold at SS and FF | 8 ps uncertainty | not measured, no clock tree yet | |
-| Port budgets, exceptions, constraints | lock limits | early sign-off passes lock, placement, exceptions, constrained, sdc | same |
-| Clock tree | insertion <= 350 ps, skew <= 80 ps | not built yet | |
-| Outline | 1.3 by 1, 52% utilization | die 306.8 x 236.0 um, aspect 1.30; 49.2% before repair | same |
-| Routing layers | signals on M1 to M7 | set in the flow, not routed yet | |
-| SLVT share | <= 28% of cells | 32.1% of the synthesized cells (open) | `runs/2026-12-24-trial-synthesis.rst` |
-| Static IR drop | <= 3% per rail | not run | |
-| Character-data rate | 32 bytes a cycle | 32.000 | `runs/2026-12-24-first-bench.rst` |
-| Known-name rate | 1.0 | 0.817 (open) | same |
-| Tag latency | <= 13 cycles | 16 (open) | same |
-| Planned size | about 50,000 instances, ceiling 100,000 | 101,269 cells synthesized with three ways | `runs/2026-12-24-trial-synthesis.rst` |
+| Core clock, setup at SS with OCV | 1250 ps, slack >= 0 | -3.1 ps after the clock tree (placement parasitics), one endpoint; -350.4 ps at global-route parasitics before that stage's repair | `runs/2026-12-25-channel-per-way.rst` |
+| Hold at SS and FF | 8 ps uncertainty | +9.9 ps after the tree, 3,482 hold buffers; -126.9 ps at global-route parasitics | same |
+| Clock tree | insertion <= 350 ps at SS, skew <= 80 ps | 305.7 to 381.9 ps over registers and macros at SS, from placement parasitics (open) | same |
+| Routing | no overflow, M1 to M7 | 1,469 overflow after five extra global-route iterations (49,850 after one pass, 90,542 with two ways in one channel); not yet detail-routed | same |
+| Outline | 1.3 by 1, 52% utilization | die 311.3 x 239.5 um, core 303.6 x 233.6 um, 51% after the tree | same |
+| SLVT share | <= 28% of cells | 26.5% after the swap before global routing (30.8% after the tree) | same |
+| Static IR drop | <= 3% per rail | not run yet | |
+| Character-data rate | 32 bytes a cycle | 32.000 | CI bench, commit 34c4aba |
+| Known-name rate | 1.0 | 1.072 | same |
+| Tag latency | <= 13 cycles | 13 | same |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | CI sign-off |
+| Coverage | 90% of lines and branches | 99.0% of lines, 97.6% of branches | CI sign-off |
+| Planned size | about 50,000 instances, ceiling 100,000 | 110,041 cells synthesized (open) | `runs/2026-12-25-channel-per-way.rst` |
 
-Closed: the specification, the interface and the review table; the reference model; the RTL of every unit, whose events match the model in all twelve testbench runs; the constraints of both modes; the floorplan, power grid, scan replacement and a legal placement that the floorplan check and the early sign-off accept. Open: the two throughput figures (the checker takes two cycles for some tokens), the last 9.5 ps of setup at placement, the SLVT share, and everything from the clock tree on.
+Closed: the specification, the interface and the review table; the reference model; the RTL, whose events match the model in all twelve testbench runs and whose workload figures meet their goals; coverage and mutants in CI; the four-state simulation; the reference workload trace and its cycle-exact comparison; scan stitching with seven `clk` chains and one `pclk` chain, checked by a scan shift simulation; the constraints of both modes; the crossings, which the sign-off check passes.
 
-Figures come from commit 64c08fc (RTL and flow) unless a row names another run. What is open is listed in `signoff/pending` with its figure and cause.
+Open: routing congestion in the symbol table's channels, clock skew, the cell count against the plan, the whole sign-off on a routed database, and everything listed in `signoff/pending`.
+
+Figures come from the runs named in the table; the run record names the commit of each.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 34c4aba. Its synthesized netlist has 110,041 cells and 13,364.5 um2 of standard cells (13,963 flops), and the clock tree and repairs bring the standard-cell area to 16,323 um2 beside 20,166 um2 of macros. A 1.3 by 1 outline at 52% utilization of that area gives a core of 302.0 by 232.3 um. The floorplan script, which adds 16% for the tree and repair to the synthesized area with scan, sets a core of 303.6 by 233.6 um and a die of 311.3 by 239.5 um. Later RTL changes need a reason from a report, the review table or a failing test.
 
 Layout of the repository
 ------------------------
 
 | Folder | Contents |
 |---|---|
-| `doc/` | `spec.rst` (the plan: pipeline, symbol table, checker, clocks, floorplan, budgets), `interface.rst` (ports, events, registers, resets, flush), `design_review.rst` (review findings and the tests that cover them) |
+| `doc/` | `spec.rst` (the plan: pipeline, symbol table, checker, clocks, floorplan, budgets), `interface.rst` (ports, events, registers, resets, flush), `design_review.rst` (review findings and the tests that cover them), `physical_checks.rst` (the project's own layout checks) |
 | `model/` | Python reference model: bytes in, events out, every ID |
 | `rtl/` | SystemVerilog, one module per file, top `karnali` |
-| `tb/` | Top-level testbench, its vector generator and the generated vectors, macro and clock-gate simulation models |
-| `checks/` | Four-state simulation and the workload trace, with their benches and scripts |
+| `tb/` | Top-level testbench, its vector generator and the generated vectors, macro and clock-gate simulation models, the scan shift bench |
+| `checks/` | The project's own checks: four-state simulation, workload trace, clock tree, SLVT share, utilization, scan shift |
 | `tests/` | Test documents (`cases/`), unit benches (`unit/`), flow fault tests (`flow/`), fault tests of the checks (`checks/`), the reference trace (`trace/`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS synthesis settings and our own OpenROAD stages: floorplan, power grid, scan replacement, placement, checks |
-| `signoff/` | Sign-off configurations, the locked limits, the pending list |
+| `flow/` | ORFS synthesis settings and our own OpenROAD stages: floorplan, power grid, scan replacement, placement with stitching, clock tree, global and detailed routing, fill and GDS |
+| `signoff/` | Sign-off configuration, the locked limits, the supply feed points, the pending list |
 | `runs/` | Table of runs, a record of each run that decided something, and the layout picture |
 
 Tools
 -----
 
-The project needs the installed `signoff` command, which is the project's sign-off, and the tools of the machine: OpenROAD-flow-scripts under `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13, Python 3 and KLayout's Python module (`$PYTHON_EXE`). Nothing is downloaded.
+The project needs the installed `signoff` command, which is the project's sign-off, and the tools of the machine: OpenROAD-flow-scripts under `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13, KLayout, Python 3 and KLayout's Python module (`$PYTHON_EXE`). Nothing is downloaded.
 
 Commands
 --------
@@ -59,16 +66,19 @@ Commands
 | Command | What it does |
 |---|---|
 | `.ci/run` | The test command: `make ci` |
-| `make ci` | `signoff run --only lock,design,bench`, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make sim` | All twelve testbench runs on the RTL (`tb/run.sh`) |
 | `make units` | The unit benches under `tests/unit/` |
-| `make four-state` | The RTL in Icarus after minimum-length resets, with every control output checked for X and Z each cycle (`checks/four_state.sh`) |
+| `make four-state` | The RTL in Icarus after minimum-length resets, with every control output checked for X and Z each cycle |
 | `make trace-record` | Records `tests/trace/workload.trace` from committed sources whose workload run passes |
 | `make trace-compare` | Reruns the workload and compares its accept and event cycles with that reference |
-| `make coverage` | The sign-off coverage check alone, under `build/signoff/coverage/` |
-| `make test-checks` | Plants a fault for each of the checks above and expects it to fail (`tests/checks/`) |
-| `make place` | Synthesis, floorplan, power grid, scan replacement and placement under `build/flow/` |
+| `make coverage` | The sign-off coverage check alone |
+| `make place` | Synthesis, floorplan, power grid, scan replacement, placement and scan stitching under `build/flow/` |
+| `make final` | Clock tree, global and detailed routing, fill, parasitics and GDS |
+| `make signoff` | `make final`, then `signoff run signoff/karnali.toml` and the project's own checks |
+| `make check-clock-tree`, `check-vt`, `check-utilization`, `check-scan` | The project's own checks on the final database, netlist and SPEF |
 | `make check-floorplan` | Holds the placed database to the floorplan and scan targets |
+| `make test-checks` | Plants a fault for each of the project's own checks and expects it to fail |
 | `make test-flow` | Plants faults in copies and expects the flow's checks to stop on each |
 
 Every stage is redone only when the content of its inputs changes. `build/` may be a link to a cache folder.
