@@ -29,7 +29,14 @@ gated front      3,559  334.5    353.1    375.0
 macros           17     323.1    340.1    381.9
 ================ ====== ======== ======== ========
 
-Against the LVT tree this is about 60 ps earlier everywhere. The gated branch still lands about 25 ps after the free one, and the last sinks miss the 350 ps limit by about 30 ps. Setup repair reached -3.1 ps (one endpoint) in 1,690 moves, and hold repair added 3,482 buffers (0.7% of area) for +9.9 ps.
+Against the LVT tree this is about 60 ps earlier everywhere. The project's own check, which also counts the falling edge at the 1,005 falling-edge flops, read from the same parasitics::
+
+    func  clk   slow     13752  1005  3560     17         0     400.1     336.6    91.0    73.5
+    func  clk   fast     13752  1005  3560     17         0     294.8     235.7    80.4    64.4
+    func  clk   typical  13752  1005  3560     17         0     329.8     269.3    83.7    67.2
+    clock_tree FAIL 10 limits missed, first: func clk: insertion 400.1 ps at slow, over 350, at u_symtab/gen_way[2].u_name/macro_wdata[243]$_DFF_N_/CLK
+
+The columns are pins, falling-edge pins, gated pins, macros, unclocked pins, insertion, mean, skew and clock-pin slew. The falling-edge flops that register the macros' write data are the latest sinks. The gated branch still lands about 25 ps after the free one, and the last sinks miss the 350 ps limit by about 30 ps. Setup repair reached -3.1 ps (one endpoint) in 1,690 moves, and hold repair added 3,482 buffers (0.7% of area) for +9.9 ps.
 
 The SLVT tree and the hold buffers left 30.7% of the cells in SLVT (``make check-vt``). Before global routing the flow now swaps the SLVT cells with the most slack back to LVT::
 
@@ -58,6 +65,6 @@ With global-route parasitics the slow corner read -350.4 ps of setup slack and -
 Not run
 -------
 
-At the time of this record the routing stage's repair was still running. Detailed routing, the final stage, the whole sign-off and the clock tree check on extracted parasitics have not run on this layout.
+At the time of this record the routing stage's repair was still running. Detailed routing, the final stage, the whole sign-off and the clock tree check on extracted parasitics have not run on this layout. ``make check-scan`` passed on the database after the tree (every chain shifted its pattern back with 0 wrong bits), and ``make check-utilization`` gave 0.515 and an aspect of 1.300.
 
 The picture ``karnali_cts.png`` shows this run's placement after the tree.

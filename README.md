@@ -16,7 +16,7 @@ The design is **not signed off**. The RTL is frozen at commit 34c4aba (see below
 |---|---|---|---|
 | Core clock, setup at SS with OCV | 1250 ps, slack >= 0 | -3.1 ps after the clock tree (placement parasitics), one endpoint; -350.4 ps at global-route parasitics before that stage's repair | `runs/2026-12-25-channel-per-way.rst` |
 | Hold at SS and FF | 8 ps uncertainty | +9.9 ps after the tree, 3,482 hold buffers; -126.9 ps at global-route parasitics | same |
-| Clock tree | insertion <= 350 ps at SS, skew <= 80 ps | 305.7 to 381.9 ps over registers and macros at SS, from placement parasitics (open) | same |
+| Clock tree | insertion <= 350 ps at SS, skew <= 80 ps, clock-pin slew <= 60 ps at TT | `make check-clock-tree` with placement parasitics: insertion 400.1 ps (falling-edge flops), skew 91.0 ps at SS, slew 67.2 ps at TT (open) | same |
 | Routing | no overflow, M1 to M7 | 1,469 overflow after five extra global-route iterations (49,850 after one pass, 90,542 with two ways in one channel); not yet detail-routed | same |
 | Outline | 1.3 by 1, 52% utilization | die 311.3 x 239.5 um, core 303.6 x 233.6 um, 51% after the tree | same |
 | SLVT share | <= 28% of cells | 26.5% after the swap before global routing (30.8% after the tree) | same |
