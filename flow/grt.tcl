@@ -26,6 +26,9 @@ step_done setup
 # hundreds of ps of slack. The cells with the most slack go back to LVT before routing.
 estimate_parasitics -placement
 swap_slack_vt $slvt_target $slvt_min_slack
+# The swapped masters leave the estimator out of step, and repair_design after global routing
+# then stops with EST-0104, so the placement parasitics are estimated again.
+estimate_parasitics -placement
 step_done "SLVT share"
 
 # Clock nets without their non-default rules

@@ -60,11 +60,16 @@ The first try of this stage never got there. After nine extra iterations the rou
 
 Most of what the one pass left was horizontal, over the middle rows of ways 0 and 1, where a wire crossing a column finds only M6 over the macros. Spreading the symbol table's cells with two sites of padding changed nothing (62,862 against 64,317 on a wirelength placement). Gaps of 5 um between the macro rows cut the same one-pass figure from 62,862 to 39,084, so the floorplan now has them.
 
-With global-route parasitics the slow corner read -350.4 ps of setup slack and -126.9 ps of hold slack before the stage's repair, against -3.1 ps and +9.9 ps from placement parasitics after the tree. The setup repair of this stage still ran with reconvergence pessimism removal on and without a bound, which had not ended in 40 minutes after the tree, so the script now runs it as after the tree.
+With global-route parasitics the slow corner read -350.4 ps of setup slack and -126.9 ps of hold slack, against -3.1 ps and +9.9 ps from placement parasitics after the tree. The stage then stopped in its first repair::
+
+    [ERROR EST-0104] inconsistent parasitics state
+    Error: grt.tcl, 54 EST-0104
+
+The SLVT swap had changed masters after the placement parasitics were estimated. On the small case of ``tests/cases/phys_small`` the same order (estimate, swap, global route, estimate from the global route, ``repair_design``) gives the same error, and estimating the placement parasitics again after the swap clears it, so the stage now does that. The stage's setup repair also still ran with reconvergence pessimism removal on and without a bound, which had not ended in 40 minutes after the tree, so it now runs as after the tree.
 
 Not run
 -------
 
-At the time of this record the routing stage's repair was still running. Detailed routing, the final stage, the whole sign-off and the clock tree check on extracted parasitics have not run on this layout. ``make check-scan`` passed on the database after the tree (every chain shifted its pattern back with 0 wrong bits), and ``make check-utilization`` gave 0.515 and an aspect of 1.300.
+The routing stage wrote no database, so its repair and antenna figures are missing. Detailed routing, the final stage, the whole sign-off and the clock tree check on extracted parasitics have not run on this layout. ``make check-scan`` passed on the database after the tree (every chain shifted its pattern back with 0 wrong bits), and ``make check-utilization`` gave 0.515 and an aspect of 1.300.
 
 The picture ``karnali_cts.png`` shows this run's placement after the tree.

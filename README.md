@@ -10,11 +10,11 @@ The picture is the placement after the clock tree of the run in `runs/2026-12-25
 Status
 ------
 
-The design is **not signed off**. The RTL is frozen at commit 34c4aba (see below). The flow's stages run from synthesis through scan stitching, the clock tree, global and detailed routing to fill, extraction and GDS, and the latest run reached global routing with an overflow of 1,469. Detailed routing, the final stage and the whole sign-off have not yet run on that layout, so no routed figure stands yet.
+The design is **not signed off**. The RTL is frozen at commit 34c4aba (see below). The flow's stages run from synthesis through scan stitching, the clock tree, global and detailed routing to fill, extraction and GDS, and the latest run reached global routing with an overflow of 1,469 before its stage stopped on an estimator error (since fixed). Detailed routing, the final stage and the whole sign-off have not yet run on that layout, so no routed figure stands yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1250 ps, slack >= 0 | -3.1 ps after the clock tree (placement parasitics), one endpoint; -350.4 ps at global-route parasitics before that stage's repair | `runs/2026-12-25-channel-per-way.rst` |
+| Core clock, setup at SS with OCV | 1250 ps, slack >= 0 | -3.1 ps after the clock tree (placement parasitics), one endpoint; -350.4 ps at global-route parasitics, unrepaired | `runs/2026-12-25-channel-per-way.rst` |
 | Hold at SS and FF | 8 ps uncertainty | +9.9 ps after the tree, 3,482 hold buffers; -126.9 ps at global-route parasitics | same |
 | Clock tree | insertion <= 350 ps at SS, skew <= 80 ps, clock-pin slew <= 60 ps at TT | `make check-clock-tree` with placement parasitics: insertion 400.1 ps (falling-edge flops), skew 91.0 ps at SS, slew 67.2 ps at TT (open) | same |
 | Routing | no overflow, M1 to M7 | 1,469 overflow after five extra global-route iterations (49,850 after one pass, 90,542 with two ways in one channel); not yet detail-routed | same |
