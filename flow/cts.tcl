@@ -11,6 +11,10 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
+# Without the builder's obstruction avoidance, on the placement of an earlier run, the register
+# clock skew at the slow corner fell from 91.0 to 61.1 ps and the insertion from 400.2 to
+# 392.7 ps (placement parasitics). Buffers that land on a macro are legalized out of it.
+set clock_tree_options {-no_obstruction_aware}
 set macro_clock_pin clk
 set setup_iterations 1500
 
@@ -37,7 +41,7 @@ step_done setup
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets \
-    -dont_use_dummy_load
+    -dont_use_dummy_load {*}$clock_tree_options
 step_done "clock tree"
 
 # Macros on the register tree
