@@ -1,9 +1,10 @@
 # karnali detailed routing
 source flow/common.tcl
 
-# Bounded while global routing still overflows, so that the stage ends with a DRC count in
-# well under an hour
-set route_iterations 4
+# Global routing leaves about 1,200 overflow in one- and two-track excesses over the symbol
+# table's channels, with every layer under 35% used, which the detailed router can take up. The
+# bound keeps a router that does not converge to about an hour and still ends with a DRC count.
+set route_iterations 16
 set route_seed 7
 
 # Detailed routing is most of the run and nothing else runs beside it, so it takes 12 threads.
