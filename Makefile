@@ -49,10 +49,12 @@ early: place
 early-global: global-place
 	signoff run signoff/karnali.toml --early $(GLOBAL_ODB) --out $(BUILD)/signoff/ci-early
 
-# Whole sign-off on the final layout, then the project's own checks
+# Whole sign-off on the final layout, then the project's own checks. SIGNOFF_ARGS passes options
+# such as --record or -j to the sign-off command.
+SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
-	signoff run signoff/karnali.toml --out $(BUILD)/signoff/full || status=1; \
+	signoff run signoff/karnali.toml --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	for check in four-state trace-compare check-clock-tree check-vt check-utilization check-scan; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
