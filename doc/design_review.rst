@@ -1,7 +1,7 @@
 Karnali-XP design review
 ========================
 
-The plan was read against the requirements by reviewers who had no part in it, each working concrete cases through it. A second reading added the cases S1 to S6, and the first implementation found F1 and F2. Each row gives the failing case, its severity, the fix that the plan now carries, and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``) or unit benches under ``tests/unit/``.
+The rows are the findings of the plan's design review, each a concrete case worked through the plan against the requirements. A second reading added the cases S1 to S6, and the first implementation found F1 and F2. Each row gives the failing case, its severity, the fix that the plan now carries, and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``) or unit benches under ``tests/unit/``.
 
 .. list-table::
    :header-rows: 1

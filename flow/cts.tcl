@@ -17,6 +17,10 @@ set clock_cluster_diameter 40
 set clock_tree_options {-no_obstruction_aware}
 set macro_clock_pin clk
 set setup_iterations 1500
+set clock_port clk
+set clock_port_buffer BUFx24_ASAP7_75t_SL
+# A buffer in series with the next clock buffer closer than this (um) is taken out.
+set clock_series_distance 10
 
 read_design $build/5_place.odb
 read_libraries
@@ -78,6 +82,47 @@ foreach {inst net} $macro_clocks {
     }
     [$inst findITerm $macro_clock_pin] connect $nearest
 }
+
+# Trunk
+# The builder leaves a buffer in series with the next at both roots (the split between the
+# register tree and the front clock gate's branch), and the port's driver alone pulls the wire
+# from the south edge to the centre. On this run's placement, taking out each clock buffer whose
+# only load is another clock buffer close by, and putting a strong buffer at the port, brought
+# the latest sink from 400.9 to 372.0 ps and the mean from 354.3 to 322.6 ps at the slow corner
+# (placement parasitics).
+set series {}
+set limit [expr {$clock_series_distance * [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} continue
+    set next [[lindex $loads 0] getInst]
+    if {![string match clkbuf* [$next getName]]} continue
+    lassign [$inst getLocation] x0 y0
+    lassign [$next getLocation] x1 y1
+    if {abs($x0 - $x1) + abs($y0 - $y1) <= $limit} {
+        lappend series [$inst getName]
+    }
+}
+puts "clock buffers in series taken out: [join $series {, }]"
+if {[llength $series]} {
+    remove_buffers {*}$series
+}
+# The port buffer stands at the port, moved into the core.
+set port_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set micron [$block getDbUnitsPerMicron]
+set port_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax]) / double($micron)}]
+set port_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax]) / double($micron)}]
+insert_buffer -buffer_cell $clock_port_buffer -net $clock_port -location [list $port_x $port_y] \
+    -buffer_name clkbuf_port -net_name clknet_port
 global_connect
 legalize $build/6_cts.odb
 step_done "macro clocks"
