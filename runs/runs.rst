@@ -3,19 +3,23 @@ Runs
 
 Each row is a run that decided something. Slack is at the slow corner in ps, from placement parasitics up to the clock tree and from global-route parasitics at global route. Cell area is the standard-cell area in um2 (macros aside).
 
-=========== ========== ======================= ============ =============== ====== ======== ===== ========== ====================================
-Date        Commit     Stage reached           WNS          TNS             Hold   Overflow DRC   Cell area  Record
-=========== ========== ======================= ============ =============== ====== ======== ===== ========== ====================================
-2026-12-24  2e4933a    synthesis, four ways    .            .               .      .        .     14,159.6   ``2026-12-24-trial-synthesis.rst``
-2026-12-24  d693739    synthesis, three ways   .            .               .      .        .     12,403.8   ``2026-12-24-trial-synthesis.rst``
-2026-12-24  64c08fc    global placement        -894.1       -1,171,602.1    .      .        .     13,418.0   ``2026-12-24-first-placement.rst``
-2026-12-24  046fc33    placement with repair   -9.5         -195.5          .      .        .     14,735.5   ``2026-12-24-first-placement.rst``
-2026-12-25  778bdef    placement, chains       -1.0         -2.0            .      .        .     .          ``2026-12-25-first-tree-and-route.rst``
-2026-12-25  778bdef    clock tree              0.0          0.0             10.0   .        .     .          ``2026-12-25-first-tree-and-route.rst``
-2026-12-25  778bdef    global route (stopped)  .            .               .      90,542   .     .          ``2026-12-25-first-tree-and-route.rst``
-2026-12-25  50cc62d    placement, own channels -0.0         -0.0            .      .        .     15,758     ``2026-12-25-channel-per-way.rst``
-2026-12-25  50cc62d    clock tree, SLVT        -3.1         -3.1            9.9    .        .     16,323     ``2026-12-25-channel-per-way.rst``
-2026-12-25  50cc62d    global route            -350.4       .               -126.9 1,469    .     .          ``2026-12-25-channel-per-way.rst``
-=========== ========== ======================= ============ =============== ====== ======== ===== ========== ====================================
+=========== ========== ======================= ============ =============== ====== ======== ====== ========== =======================================
+Date        Commit     Stage reached           WNS          TNS             Hold   Overflow DRC    Cell area  Record
+=========== ========== ======================= ============ =============== ====== ======== ====== ========== =======================================
+2026-12-24  2e4933a    synthesis, four ways    .            .               .      .        .      14,159.6   ``2026-12-24-trial-synthesis.rst``
+2026-12-24  d693739    synthesis, three ways   .            .               .      .        .      12,403.8   ``2026-12-24-trial-synthesis.rst``
+2026-12-24  64c08fc    global placement        -894.1       -1,171,602.1    .      .        .      13,418.0   ``2026-12-24-first-placement.rst``
+2026-12-24  046fc33    placement with repair   -9.5         -195.5          .      .        .      14,735.5   ``2026-12-24-first-placement.rst``
+2026-12-25  778bdef    placement, chains       -1.0         -2.0            .      .        .      .          ``2026-12-25-first-tree-and-route.rst``
+2026-12-25  778bdef    clock tree              0.0          0.0             10.0   .        .      .          ``2026-12-25-first-tree-and-route.rst``
+2026-12-25  778bdef    global route (stopped)  .            .               .      90,542   .      .          ``2026-12-25-first-tree-and-route.rst``
+2026-12-25  50cc62d    placement, own channels -0.0         -0.0            .      .        .      15,758     ``2026-12-25-channel-per-way.rst``
+2026-12-25  50cc62d    clock tree, SLVT        -3.1         -3.1            9.9    .        .      16,323     ``2026-12-25-channel-per-way.rst``
+2026-12-25  50cc62d    global route            -350.4       .               -126.9 1,469    .      .          ``2026-12-25-channel-per-way.rst``
+2026-12-25  c18d03a    placement, row gaps     -0.3         -0.3            .      .        .      15,776     ``2026-12-25-first-routed.rst``
+2026-12-25  c18d03a    clock tree, no obs.     6.9          0.0             10.0   .        .      16,272     ``2026-12-25-first-routed.rst``
+2026-12-25  c18d03a    global route, repaired  -30.1        -91.8           -2.8   962      .      16,529     ``2026-12-25-first-routed.rst``
+2026-12-25  c18d03a    detailed route, pass 0  .            .               .      .        58,195 .          ``2026-12-25-first-routed.rst``
+=========== ========== ======================= ============ =============== ====== ======== ====== ========== =======================================
 
-A dot means the stage did not measure the figure. Hold, global-routing overflow and DRC counts come with the first routed run.
+A dot means the stage did not measure the figure. Overflow at global route is after the repairs' incremental routes; DRC is the detailed router's violation count.

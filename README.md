@@ -3,36 +3,36 @@ Karnali-XP
 
 Karnali-XP is the XML tokenizer and well-formedness checker of an XML-offload chip, one engine per 200 Gb/s port. Bytes arrive on a 256-bit AXI4-Stream, every byte is classified, every name is interned in an SRAM symbol table, tag nesting, attribute uniqueness and namespace scope are checked, and 64-bit events leave on a 128-bit AXI4-Stream. Configuration and error status sit on APB. The block is hardened flat as `karnali` on ASAP7 at 800 MHz, with 17 fakeram macros (three ways of the symbol table).
 
-![karnali after the clock tree](runs/karnali_cts.png)
+![karnali after global routing, congested gcells in red](runs/karnali_grt_congestion.png)
 
-The picture is the placement after the clock tree of the run in `runs/2026-12-25-channel-per-way.rst`, with a channel east of each way's column of name macros.
+The picture is the placed layout after global routing of the run in `runs/2026-12-25-first-routed.rst` (commit c18d03a), drawn by `flow/layout_picture.py` with the global router's congested gcells in red. The overflow sits in each way's channel beside the third row of name macros, where the way's row select and compare logic gather, and beside the tag macros.
 
 Status
 ------
 
-The design is **not signed off**. The RTL is frozen at commit 34c4aba (see below). The flow's stages run from synthesis through scan stitching, the clock tree, global and detailed routing to fill, extraction and GDS, and the latest run reached global routing with an overflow of 1,469 before its stage stopped on an estimator error (since fixed). Detailed routing, the final stage and the whole sign-off have not yet run on that layout, so no routed figure stands yet.
+The design is **not signed off**. The RTL is frozen at commit 34c4aba (see below). The flow's stages run from synthesis through scan stitching, the clock tree, global and detailed routing to fill, extraction and GDS. The latest run (commit c18d03a) went through global routing and repair; its detailed routing ran past the first pass, with 58,195 violations after it, and was not finished in this run, so there is no routed database, no final stage and no sign-off run on a layout yet. `make signoff` has not been run end to end. Figures below are from that run unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1250 ps, slack >= 0 | -3.1 ps after the clock tree (placement parasitics), one endpoint; -350.4 ps at global-route parasitics, unrepaired | `runs/2026-12-25-channel-per-way.rst` |
-| Hold at SS and FF | 8 ps uncertainty | +9.9 ps after the tree, 3,482 hold buffers; -126.9 ps at global-route parasitics | same |
-| Clock tree | insertion <= 350 ps at SS, skew <= 80 ps, clock-pin slew <= 60 ps at TT | `make check-clock-tree` with placement parasitics: insertion 400.1 ps (falling-edge flops), skew 91.0 ps at SS, slew 67.2 ps at TT (open) | same |
-| Routing | no overflow, M1 to M7 | 1,469 overflow after five extra global-route iterations (49,850 after one pass, 90,542 with two ways in one channel); not yet detail-routed | same |
-| Outline | 1.3 by 1, 52% utilization | die 311.3 x 239.5 um, core 303.6 x 233.6 um, 51% after the tree | same |
-| SLVT share | <= 28% of cells | 26.5% after the swap before global routing (30.8% after the tree) | same |
+| Core clock, setup at SS with OCV | 1250 ps, slack >= 0 | -30.1 ps (TNS -91.8 ps) at global-route parasitics after repair; +6.9 ps after the tree (placement parasitics) | `runs/2026-12-25-first-routed.rst` |
+| Hold at SS and FF | 8 ps uncertainty | -2.8 ps at global-route parasitics after repair (667 hold buffers there, 2,654 after the tree) | same |
+| Clock tree | insertion <= 350 ps at SS, skew <= 80 ps, clock-pin slew <= 60 ps at TT | `checks/clock_tree.tcl` with placement parasitics: insertion 400.9 ps at SS (open), skew 67.7 / 53.2 / 58.6 ps at SS / FF / TT, clock-pin slew 74.3 ps at TT at a macro (open). The trunk change of 5e9ffa2, made after this run, gives 372.0 ps on the same placement | same |
+| Routing | no overflow, M1 to M7 | 1,201 overflow after five extra global-route iterations, 962 after the repairs; detailed routing not finished (58,195 violations after its first pass) | same |
+| Outline | 1.3 by 1, 52% utilization | die 311.3 x 239.5 um, core 303.6 x 233.6 um, utilization 0.517 after global routing (`checks/utilization.tcl`) | same |
+| SLVT share | <= 28% of cells | 27.1% after global routing and its repair (`checks/vt_share.tcl`) | same |
 | Static IR drop | <= 3% per rail | not run yet | |
 | Character-data rate | 32 bytes a cycle | 32.000 | CI bench, commit 34c4aba |
 | Known-name rate | 1.0 | 1.072 | same |
 | Tag latency | <= 13 cycles | 13 | same |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | CI sign-off |
 | Coverage | 90% of lines and branches | 99.0% of lines, 97.6% of branches | CI sign-off |
-| Planned size | about 50,000 instances, ceiling 100,000 | 110,041 cells synthesized (open) | `runs/2026-12-25-channel-per-way.rst` |
+| Planned size | about 50,000 instances, ceiling 100,000 | 110,041 cells synthesized; 120,346 cells and 9,819 taps after global routing (open) | `runs/2026-12-25-first-routed.rst` |
 
-Closed: the specification, the interface and the review table; the reference model; the RTL, whose events match the model in all twelve testbench runs and whose workload figures meet their goals; coverage and mutants in CI; the four-state simulation; the reference workload trace and its cycle-exact comparison; scan stitching with seven `clk` chains and one `pclk` chain, checked by a scan shift simulation; the constraints of both modes; the crossings, which the sign-off check passes.
+Closed: the specification, the interface and the review table; the reference model; the RTL, whose events match the model in all twelve testbench runs and whose workload figures meet their goals; coverage and mutants in CI; the four-state simulation; the reference workload trace and its cycle-exact comparison; scan stitching with seven `clk` chains and one `pclk` chain, checked by a scan shift simulation; the constraints of both modes; the crossings, which the sign-off check passed on an earlier run's tree; clock skew at placement parasitics.
 
-Open: routing congestion in the symbol table's channels, clock skew, the cell count against the plan, the whole sign-off on a routed database, and everything listed in `signoff/pending`.
+Open: routing congestion beside the compare logic of each way, a finished detailed route, clock insertion and clock-pin slew, setup and hold on a routed database, the cell count against the plan, the whole sign-off on a routed database (IR drop, DRC and LVS among it), and everything listed in `signoff/pending`.
 
-Figures come from the runs named in the table; the run record names the commit of each.
+The block is flat: there is no hardened level below `karnali`, so no timing across levels stands in for flat timing.
 
 RTL freeze
 ----------
@@ -75,7 +75,7 @@ Commands
 | `make coverage` | The sign-off coverage check alone |
 | `make place` | Synthesis, floorplan, power grid, scan replacement, placement and scan stitching under `build/flow/` |
 | `make final` | Clock tree, global and detailed routing, fill, parasitics and GDS |
-| `make signoff` | `make final`, then `signoff run signoff/karnali.toml` and the project's own checks |
+| `make signoff` | `make final`, then `signoff run signoff/karnali.toml` (with `SIGNOFF_ARGS`, such as `--record`) and the project's own checks |
 | `make check-clock-tree`, `check-vt`, `check-utilization`, `check-scan` | The project's own checks on the final database, netlist and SPEF |
 | `make check-floorplan` | Holds the placed database to the floorplan and scan targets |
 | `make test-checks` | Plants a fault for each of the project's own checks and expects it to fail |
