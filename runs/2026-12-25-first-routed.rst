@@ -60,6 +60,8 @@ The SLVT swap took 5,075 cells back to LVT (30.8% to 26.5%). Global routing afte
 
 1,201 overflow in all (1,469 in the run of 50cc62d), in one- and two-track excesses over the symbol table between its columns; after the repairs' incremental routes the congestion report lists 738 gcells with 962 overflow. With global-route parasitics the slow corner read -355.0 ps of setup and -40.4 ps of hold. ``repair_design`` (382 slew misses, 745 buffers) took setup to -214.4 ps, the bounded setup repair to -65.1 ps with 124 endpoints left (1,628 cells resized, 1,307 of them to SLVT), and hold repair to +10.0 ps with 667 buffers. After the antenna repair and the last incremental route the stage reports setup -30.1 ps (TNS -91.8 ps), hold -2.8 ps, one slew miss (615 ps against 320 at ``u_symtab/_09996_/A1``) and 36,695 um2 with the macros (52%). Setup repair took 61 minutes of the stage's 80.
 
+The worst setup path is a half-cycle path: ``u_symtab/u_sweep/sweep_active`` (rising edge) to the falling-edge address register ``u_symtab/gen_way[1].u_tag/macro_addr[4]``, which has 625 ps. Its clock reaches the launching flop at 440.9 ps and the capturing one at 397.2 ps after the falling edge, and three wire buffers (``wire767`` to ``wire769``) take 136 ps to cross to the tag column. The worst hold path is a scan shift path between two falling-edge write-data registers of ways 1 and 0 at the fast corner (-2.8 ps), whose clocks arrive 92 ps apart.
+
 Where the overflow sits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -79,3 +81,36 @@ The router's first pass (iteration 0) took 36.7 minutes on 12 threads, peaked at
     eolKeepOut           0      0  15868      0   2963      0   3432      0   1828      0    512      0     72
 
 Wire length 1,484,679 um and 1,579,122 vias. Iteration 1 stood at 47,196 violations after 30% of its work (13 minutes), and the stage was stopped there: at about 40 minutes an iteration, sixteen iterations and the antenna rounds would not have ended within the working session, and nothing of a stopped detailed route is kept. No routed database, final stage, GDS or sign-off run came out of this run.
+
+Trials after the run
+--------------------
+
+Both trials start from this run's databases in build folders of their own, four or five threads each, while the stage above was stopped.
+
+Clock trunk at global-route parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage of 5e9ffa2 (trunk as above) ran on this run's placement: setup +7.6 ps and hold +10.0 ps after repair, 2,595 hold buffers, 36,431 um2 with the macros. Each tree was then routed globally with the stage's layer adjustments and timed by ``checks/clock_tree.tcl`` with global-route parasitics (register clock, func; shift gives the same)::
+
+    this run's tree     slow     535.1     428.8   162.2    89.1
+                        fast     402.3     307.2   149.2    83.3
+                        typical  448.1     347.6   154.8    85.1
+    trunk of 5e9ffa2    slow     451.2     362.8   112.7    89.1
+                        fast     338.0     263.8    99.3    83.3
+                        typical  376.6     297.0   104.0    85.1
+
+The columns are insertion, mean, skew and clock-pin slew in ps. The trunk takes 84 ps off the insertion and 50 ps off the skew here, more than with placement parasitics, since the routed wire from the port is longer than its estimate. With global-route parasitics every figure is further from its limit than with placement parasitics (372.0 ps, 70.9 ps): the tree is built against M5 wire at 19 ohm/um, and the routes take M4 to M7 with their vias. Insertion, skew and clock-pin slew all stay open.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The flow places at a target density of 0.60, which lets the placer pack the compare logic at its column's middle. Placement with repair was run again at 0.45 and both placements routed globally with the stage's adjustments, before the tree:
+
+============ ================== ============================== ===================
+Density      Setup after repair Overflow, five extra passes    Area with macros
+============ ================== ============================== ===================
+0.60 (flow)  -0.3 ps            1,085 in 781 gcells            35,942 um2
+0.45         -56.8 ps           139 in 126 gcells              36,022 um2
+============ ================== ============================== ===================
+
+On a wirelength placement without repair the same two densities gave 201 and 19. The lower density takes nearly all the overflow away but costs 56 ps of setup before the tree (TNS -1,447 ps against -0.3 ps). The flow keeps 0.60 until a run through detailed routing shows which of the two ends better.

@@ -16,7 +16,7 @@ The design is **not signed off**. The RTL is frozen at commit 34c4aba (see below
 |---|---|---|---|
 | Core clock, setup at SS with OCV | 1250 ps, slack >= 0 | -30.1 ps (TNS -91.8 ps) at global-route parasitics after repair; +6.9 ps after the tree (placement parasitics) | `runs/2026-12-25-first-routed.rst` |
 | Hold at SS and FF | 8 ps uncertainty | -2.8 ps at global-route parasitics after repair (667 hold buffers there, 2,654 after the tree) | same |
-| Clock tree | insertion <= 350 ps at SS, skew <= 80 ps, clock-pin slew <= 60 ps at TT | `checks/clock_tree.tcl` with placement parasitics: insertion 400.9 ps at SS (open), skew 67.7 / 53.2 / 58.6 ps at SS / FF / TT, clock-pin slew 74.3 ps at TT at a macro (open). The trunk change of 5e9ffa2, made after this run, gives 372.0 ps on the same placement | same |
+| Clock tree | insertion <= 350 ps at SS, skew <= 80 ps, clock-pin slew <= 60 ps at TT | `checks/clock_tree.tcl` on this run's tree with placement parasitics: insertion 400.9 ps at SS, skew 67.7 / 53.2 / 58.6 ps at SS / FF / TT, clock-pin slew 74.3 ps at TT; with global-route parasitics 535.1 ps, 162.2 / 149.2 / 154.8 ps and 85.1 ps. The trunk of 5e9ffa2, made after the run, gives 451.2 ps, 112.7 / 99.3 / 104.0 ps and 85.1 ps with global-route parasitics (open) | same |
 | Routing | no overflow, M1 to M7 | 1,201 overflow after five extra global-route iterations, 962 after the repairs; detailed routing not finished (58,195 violations after its first pass) | same |
 | Outline | 1.3 by 1, 52% utilization | die 311.3 x 239.5 um, core 303.6 x 233.6 um, utilization 0.517 after global routing (`checks/utilization.tcl`) | same |
 | SLVT share | <= 28% of cells | 27.1% after global routing and its repair (`checks/vt_share.tcl`) | same |
@@ -28,16 +28,16 @@ The design is **not signed off**. The RTL is frozen at commit 34c4aba (see below
 | Coverage | 90% of lines and branches | 99.0% of lines, 97.6% of branches | CI sign-off |
 | Planned size | about 50,000 instances, ceiling 100,000 | 110,041 cells synthesized; 120,346 cells and 9,819 taps after global routing (open) | `runs/2026-12-25-first-routed.rst` |
 
-Closed: the specification, the interface and the review table; the reference model; the RTL, whose events match the model in all twelve testbench runs and whose workload figures meet their goals; coverage and mutants in CI; the four-state simulation; the reference workload trace and its cycle-exact comparison; scan stitching with seven `clk` chains and one `pclk` chain, checked by a scan shift simulation; the constraints of both modes; the crossings, which the sign-off check passed on an earlier run's tree; clock skew at placement parasitics.
+Closed: the specification, the interface and the review table; the reference model; the RTL, whose events match the model in all twelve testbench runs and whose workload figures meet their goals; coverage and mutants in CI; the four-state simulation; the reference workload trace and its cycle-exact comparison; scan stitching with seven `clk` chains and one `pclk` chain, checked by a scan shift simulation; the constraints of both modes; the crossings, which the sign-off check passed on an earlier run's tree.
 
-Open: routing congestion beside the compare logic of each way, a finished detailed route, clock insertion and clock-pin slew, setup and hold on a routed database, the cell count against the plan, the whole sign-off on a routed database (IR drop, DRC and LVS among it), and everything listed in `signoff/pending`.
+Open: routing congestion beside the compare logic of each way (a placement density of 0.45 in place of 0.60 cut the overflow of one global route from 1,085 to 139 for 56 ps of setup, in a trial after the run), a finished detailed route, clock insertion and clock-pin slew, setup and hold on a routed database, the cell count against the plan, the whole sign-off on a routed database (IR drop, DRC and LVS among it), and everything listed in `signoff/pending`.
 
 The block is flat: there is no hardened level below `karnali`, so no timing across levels stands in for flat timing.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 34c4aba. Its synthesized netlist has 110,041 cells and 13,364.5 um2 of standard cells (13,963 flops), and the clock tree and repairs bring the standard-cell area to 16,323 um2 beside 20,166 um2 of macros. A 1.3 by 1 outline at 52% utilization of that area gives a core of 302.0 by 232.3 um. The floorplan script, which adds 16% for the tree and repair to the synthesized area with scan, sets a core of 303.6 by 233.6 um and a die of 311.3 by 239.5 um. Later RTL changes need a reason from a report, the review table or a failing test.
+The RTL is frozen at commit 34c4aba. Its synthesized netlist has 110,041 cells and 13,364.5 um2 of standard cells (13,963 flops), and the clock tree and repairs brought the standard-cell area to 16,323 um2 beside 20,166 um2 of macros in the run of 50cc62d (16,272 um2 after the tree and 16,529 um2 after global routing in the run of c18d03a). A 1.3 by 1 outline at 52% utilization of 16,323 um2 and the macros gives a core of 302.0 by 232.3 um. The floorplan script, which adds 16% for the tree and repair to the synthesized area with scan, sets a core of 303.6 by 233.6 um and a die of 311.3 by 239.5 um. Later RTL changes need a reason from a report, the review table or a failing test.
 
 Layout of the repository
 ------------------------
