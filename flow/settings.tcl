@@ -64,7 +64,11 @@ set clock_layers {M4 M7}
 set top_signal_layer M7
 
 # Placement
-set place_density 0.60
+# At 0.60 the placer packed each way's compare logic at its column's middle, and global routing
+# overflowed there. On the run of c18d03a's netlist, with the trunk of 5e9ffa2 and the same
+# global route after the tree, 0.45 gave 167 overflow against 1,167 and -250.7 ps of setup at
+# global-route parasitics against -361.9 ps, for -4.1 ps against +7.6 ps after the tree's repair.
+set place_density 0.45
 # Sites and rows a cell may move when legalized: wide enough to leave a macro's halo box
 set legal_displacement {1500 300}
 set routing_adjustment 0.25
