@@ -85,7 +85,7 @@ Wire length 1,484,679 um and 1,579,122 vias. Iteration 1 stood at 47,196 violati
 Trials after the run
 --------------------
 
-Both trials start from this run's databases in build folders of their own, four or five threads each, while the stage above was stopped.
+The trials start from this run's databases in build folders of their own, four to eight threads each, after the stage above was stopped.
 
 Clock trunk at global-route parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -113,4 +113,13 @@ Density      Setup after repair Overflow, five extra passes    Area with macros
 0.45         -56.8 ps           139 in 126 gcells              36,022 um2
 ============ ================== ============================== ===================
 
-On a wirelength placement without repair the same two densities gave 201 and 19. The lower density takes nearly all the overflow away but costs 56 ps of setup before the tree (TNS -1,447 ps against -0.3 ps). The flow keeps 0.60 until a run through detailed routing shows which of the two ends better.
+On a wirelength placement without repair the same two densities gave 201 and 19. The lower density takes nearly all the overflow away but costs 56 ps of setup before the tree (TNS -1,447 ps against -0.3 ps). The tree stage of 5e9ffa2 then ran on the 0.45 placement (setup -4.1 ps and hold +9.9 ps after repair, 2,727 hold buffers, 36,536 um2 with the macros), and both trees of 5e9ffa2 were routed globally as above:
+
+============ ============ ===================== ====================== ============================== ====================
+Density      Overflow     Setup, global route   Insertion SS           Skew SS / FF / TT              Clock-pin slew TT
+============ ============ ===================== ====================== ============================== ====================
+0.60         1,167        -361.9 ps             451.2 ps               112.7 / 99.3 / 104.0 ps        85.1 ps
+0.45         167          -250.7 ps             400.1 ps               91.0 / 67.8 / 76.0 ps          67.7 ps
+============ ============ ===================== ====================== ============================== ====================
+
+Setup is before the stage's repair, the clock figures from ``checks/clock_tree.tcl`` with global-route parasitics. At 0.45 every figure is better after the tree, so the flow places at 0.45 since d2c2e1c. Insertion, skew at SS and clock-pin slew are still over their limits.

@@ -20,6 +20,8 @@ Date        Commit     Stage reached           WNS          TNS             Hold
 2026-12-25  c18d03a    clock tree, no obs.     6.9          0.0             10.0   .        .      16,272     ``2026-12-25-first-routed.rst``
 2026-12-25  c18d03a    global route, repaired  -30.1        -91.8           -2.8   962      .      16,529     ``2026-12-25-first-routed.rst``
 2026-12-25  c18d03a    detailed route, pass 0  .            .               .      .        58,195 .          ``2026-12-25-first-routed.rst``
+2026-12-25  5e9ffa2    trial trunk, unrepaired -361.9       .               .      1,167    .      16,265     ``2026-12-25-first-routed.rst``
+2026-12-25  d2c2e1c    trial 0.45, unrepaired  -250.7       .               .      167      .      16,370     ``2026-12-25-first-routed.rst``
 =========== ========== ======================= ============ =============== ====== ======== ====== ========== =======================================
 
-A dot means the stage did not measure the figure. Overflow at global route is after the repairs' incremental routes; DRC is the detailed router's violation count.
+A dot means the stage did not measure the figure. Overflow at global route is after the repairs' incremental routes; DRC is the detailed router's violation count. Trial rows are one global route after the tree, before the stage's repair, on the run of c18d03a's placement (``trial 0.45``: placed again at density 0.45).

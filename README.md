@@ -16,7 +16,7 @@ The design is **not signed off**. The RTL is frozen at commit 34c4aba (see below
 |---|---|---|---|
 | Core clock, setup at SS with OCV | 1250 ps, slack >= 0 | -30.1 ps (TNS -91.8 ps) at global-route parasitics after repair; +6.9 ps after the tree (placement parasitics) | `runs/2026-12-25-first-routed.rst` |
 | Hold at SS and FF | 8 ps uncertainty | -2.8 ps at global-route parasitics after repair (667 hold buffers there, 2,654 after the tree) | same |
-| Clock tree | insertion <= 350 ps at SS, skew <= 80 ps, clock-pin slew <= 60 ps at TT | `checks/clock_tree.tcl` on this run's tree with placement parasitics: insertion 400.9 ps at SS, skew 67.7 / 53.2 / 58.6 ps at SS / FF / TT, clock-pin slew 74.3 ps at TT; with global-route parasitics 535.1 ps, 162.2 / 149.2 / 154.8 ps and 85.1 ps. The trunk of 5e9ffa2, made after the run, gives 451.2 ps, 112.7 / 99.3 / 104.0 ps and 85.1 ps with global-route parasitics (open) | same |
+| Clock tree | insertion <= 350 ps at SS, skew <= 80 ps, clock-pin slew <= 60 ps at TT | `checks/clock_tree.tcl` on this run's tree with placement parasitics: insertion 400.9 ps at SS, skew 67.7 / 53.2 / 58.6 ps at SS / FF / TT, clock-pin slew 74.3 ps at TT; with global-route parasitics 535.1 ps, 162.2 / 149.2 / 154.8 ps and 85.1 ps. The trunk of 5e9ffa2, made after the run, gives 451.2 ps, 112.7 / 99.3 / 104.0 ps and 85.1 ps with global-route parasitics, and 400.1 ps, 91.0 / 67.8 / 76.0 ps and 67.7 ps on a placement at density 0.45 (d2c2e1c) (open) | same |
 | Routing | no overflow, M1 to M7 | 1,201 overflow after five extra global-route iterations, 962 after the repairs; detailed routing not finished (58,195 violations after its first pass) | same |
 | Outline | 1.3 by 1, 52% utilization | die 311.3 x 239.5 um, core 303.6 x 233.6 um, utilization 0.517 after global routing (`checks/utilization.tcl`) | same |
 | SLVT share | <= 28% of cells | 27.1% after global routing and its repair (`checks/vt_share.tcl`) | same |
@@ -30,7 +30,7 @@ The design is **not signed off**. The RTL is frozen at commit 34c4aba (see below
 
 Closed: the specification, the interface and the review table; the reference model; the RTL, whose events match the model in all twelve testbench runs and whose workload figures meet their goals; coverage and mutants in CI; the four-state simulation; the reference workload trace and its cycle-exact comparison; scan stitching with seven `clk` chains and one `pclk` chain, checked by a scan shift simulation; the constraints of both modes; the crossings, which the sign-off check passed on an earlier run's tree.
 
-Open: routing congestion beside the compare logic of each way (a placement density of 0.45 in place of 0.60 cut the overflow of one global route from 1,085 to 139 for 56 ps of setup, in a trial after the run), a finished detailed route, clock insertion and clock-pin slew, setup and hold on a routed database, the cell count against the plan, the whole sign-off on a routed database (IR drop, DRC and LVS among it), and everything listed in `signoff/pending`.
+Open: routing congestion beside the compare logic of each way (in trials after the run, placing at 0.45 in place of 0.60 cut one global route's overflow after the tree from 1,167 to 167, and the flow now places at 0.45), a finished detailed route, clock insertion and clock-pin slew, setup and hold on a routed database, the cell count against the plan, the whole sign-off on a routed database (IR drop, DRC and LVS among it), and everything listed in `signoff/pending`.
 
 The block is flat: there is no hardened level below `karnali`, so no timing across levels stands in for flat timing.
 
