@@ -10,7 +10,7 @@ The picture is the placed layout after global routing of the run in `runs/2026-1
 Status
 ------
 
-The design is **not signed off**. The RTL is frozen at commit 34c4aba (see below). The flow's stages run from synthesis through scan stitching, the clock tree, global and detailed routing to fill, extraction and GDS. The latest run (commit c18d03a) went through global routing and repair; its detailed routing ran past the first pass, with 58,195 violations after it, and was not finished in this run, so there is no routed database, no final stage and no sign-off run on a layout yet. `make signoff` has not been run end to end. Figures below are from that run unless the row says otherwise.
+The design is **not signed off**. The RTL is frozen at commit 34c4aba (see below). The flow's stages run from synthesis through scan stitching, the clock tree, global and detailed routing to fill, extraction and GDS. The latest run (commit c18d03a) went through global routing and repair; its detailed routing ran past the first pass, with 58,195 violations after it, and was not finished in this run, so there is no routed database, no final stage and no sign-off run on a layout yet. `make signoff` has not been run end to end. The flow at HEAD differs from that run by the clock trunk (5e9ffa2) and a placement density of 0.45 (d2c2e1c), which have run through the tree and one global route as trials. Figures below are from the run of c18d03a unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -30,7 +30,7 @@ The design is **not signed off**. The RTL is frozen at commit 34c4aba (see below
 
 Closed: the specification, the interface and the review table; the reference model; the RTL, whose events match the model in all twelve testbench runs and whose workload figures meet their goals; coverage and mutants in CI; the four-state simulation; the reference workload trace and its cycle-exact comparison; scan stitching with seven `clk` chains and one `pclk` chain, checked by a scan shift simulation; the constraints of both modes; the crossings, which the sign-off check passed on an earlier run's tree.
 
-Open: routing congestion beside the compare logic of each way (in trials after the run, placing at 0.45 in place of 0.60 cut one global route's overflow after the tree from 1,167 to 167, and the flow now places at 0.45), a finished detailed route, clock insertion and clock-pin slew, setup and hold on a routed database, the cell count against the plan, the whole sign-off on a routed database (IR drop, DRC and LVS among it), and everything listed in `signoff/pending`.
+Open: routing congestion beside the compare logic of each way (in trials after the run, placing at 0.45 in place of 0.60 cut one global route's overflow after the tree from 1,167 to 167, and the flow now places at 0.45), a finished detailed route, clock insertion, skew and clock-pin slew, setup and hold on a routed database, the cell count against the plan, the whole sign-off on a routed database (IR drop, DRC and LVS among it), and everything listed in `signoff/pending`.
 
 The block is flat: there is no hardened level below `karnali`, so no timing across levels stands in for flat timing.
 
