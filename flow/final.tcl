@@ -3,7 +3,7 @@ source flow/common.tcl
 
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 
-read_design $build/7_2_route.odb
+read_design $build/7_3_eco.odb
 read_libraries
 
 # Fill

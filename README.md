@@ -51,7 +51,7 @@ Layout of the repository
 | `checks/` | The project's own checks: four-state simulation, workload trace, clock tree, SLVT share, utilization, scan shift |
 | `tests/` | Test documents (`cases/`), unit benches (`unit/`), flow fault tests (`flow/`), fault tests of the checks (`checks/`), the reference trace (`trace/`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS synthesis settings and our own OpenROAD stages: floorplan, power grid, scan replacement, placement with stitching, clock tree, global and detailed routing, fill and GDS |
+| `flow/` | ORFS synthesis settings and our own OpenROAD stages: floorplan, power grid, scan replacement, placement with stitching, clock tree, global and detailed routing, timing ECO, fill and GDS |
 | `signoff/` | Sign-off configuration, the locked limits, the supply feed points, the pending list |
 | `runs/` | Table of runs, a record of each run that decided something, and the layout picture |
 
@@ -74,7 +74,7 @@ Commands
 | `make trace-compare` | Reruns the workload and compares its accept and event cycles with that reference |
 | `make coverage` | The sign-off coverage check alone |
 | `make place` | Synthesis, floorplan, power grid, scan replacement, placement and scan stitching under `build/flow/` |
-| `make final` | Clock tree, global and detailed routing, fill, parasitics and GDS |
+| `make final` | Clock tree, global and detailed routing, the timing ECO on the routed database (threshold-voltage swaps only, `flow/eco.tcl`), fill, parasitics and GDS |
 | `make signoff` | `make final`, then `signoff run signoff/karnali.toml` (with `SIGNOFF_ARGS`, such as `--record`) and the project's own checks |
 | `make check-clock-tree`, `check-vt`, `check-utilization`, `check-scan` | The project's own checks on the final database, netlist and SPEF |
 | `make check-floorplan` | Holds the placed database to the floorplan and scan targets |
