@@ -1,7 +1,12 @@
 # karnali fill, final views, parasitics and timing
 source flow/common.tcl
 
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# The filler placer matches each gap to its neighbours' threshold implant, so every flavor in
+# use needs its own fillers (DPL-0050 otherwise).
+set fill_cells {}
+foreach flavor $kit_vts {
+    lappend fill_cells FILLERxp5_ASAP7_75t_$flavor FILLER_ASAP7_75t_$flavor
+}
 
 read_design $build/7_3_eco.odb
 read_libraries
