@@ -50,10 +50,29 @@ step_done "clock tree"
 
 # Macros on the register tree
 # Each macro joins the leaf net whose buffer lies nearest its clock pin, so that it is clocked
-# with the registers beside it.
+# with the registers beside it. Leaves behind a clock gate are left out: in the run of c0f527b
+# two macros beside the front gate's branch joined it, and the sign-off equivalence check found
+# their clock inputs changed.
+proc behind_clock_gate {inst} {
+    while {1} {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return 1
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+    }
+}
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} continue
+    if {[behind_clock_gate $inst]} continue
     set output [[$inst findITerm Y] getNet]
     foreach iterm [$output getITerms] {
         if {[[$iterm getMTerm] getName] eq "CLK"} {

@@ -25,6 +25,12 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
+# Inputs that the interface leaves unread
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, so apb_paddr[1:0] is ignored, and no register has a writable field above bit 15 (doc/interface.rst, registers)"
+
 # macros of the kit, with our own simulation models
 [[macro]]
 name = "fakeram7_64x256"
