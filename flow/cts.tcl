@@ -50,7 +50,7 @@ step_done "clock tree"
 
 # Macros on the register tree
 # Each macro joins the leaf net whose buffer lies nearest its clock pin, so that it is clocked
-# with the registers beside it. Leaves behind a clock gate are left out: in the run of c0f527b
+# with the registers beside it. Leaves behind a clock gate are left out: in the run of a1508e2
 # two macros beside the front gate's branch joined it, and the sign-off equivalence check found
 # their clock inputs changed.
 proc behind_clock_gate {inst} {

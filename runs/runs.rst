@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something. Slack is at the slow corner in ps, from placement parasitics up to the clock tree and from global-route parasitics at global route. Cell area is the standard-cell area in um2 (macros aside).
+Each row is a run that decided something. Slack is at the slow corner in ps, from placement parasitics up to the clock tree, from global-route parasitics at global route, and from the extracted SPEF after detailed routing (the flow's own timing, not the sign-off's). Cell area is the standard-cell area in um2 (macros aside).
 
 =========== ========== ======================= ============ =============== ====== ======== ====== ========== =======================================
 Date        Commit     Stage reached           WNS          TNS             Hold   Overflow DRC    Cell area  Record
@@ -22,6 +22,9 @@ Date        Commit     Stage reached           WNS          TNS             Hold
 2026-12-25  c18d03a    detailed route, pass 0  .            .               .      .        58,195 .          ``2026-12-25-first-routed.rst``
 2026-12-25  5e9ffa2    trial trunk, unrepaired -361.9       .               .      1,167    .      16,265     ``2026-12-25-first-routed.rst``
 2026-12-25  d2c2e1c    trial 0.45, unrepaired  -250.7       .               .      167      .      16,370     ``2026-12-25-first-routed.rst``
+2026-12-25  a1508e2    global route, repaired  -49.0        -1,413.6        10.0   174      .      16,566     ``2026-12-25-routed.rst``
+2026-12-25  a1508e2    detailed route          .            .               .      .        0      .          ``2026-12-25-routed.rst``
+2026-12-25  a1508e2    timing ECO, final       -24.0        -99.6           1.8    .        0      16,566     ``2026-12-25-routed.rst``
 =========== ========== ======================= ============ =============== ====== ======== ====== ========== =======================================
 
-A dot means the stage did not measure the figure. Overflow at global route is after the repairs' incremental routes; DRC is the detailed router's violation count. Trial rows are one global route after the tree, before the stage's repair, on the run of c18d03a's placement (``trial 0.45``: placed again at density 0.45).
+A dot means the stage did not measure the figure. Overflow at global route is after the repairs' incremental routes, except for a1508e2, whose incremental routes wrote no congestion report, where it is the first route's; DRC is the detailed router's violation count. Trial rows are one global route after the tree, before the stage's repair, on the run of c18d03a's placement (``trial 0.45``: placed again at density 0.45).
