@@ -67,7 +67,20 @@ Sign-off
     FAIL  drc          2 of 7 items passed, 1846 s
     PASS  grid         7 of 7 items passed, 2123 s
 
-The timing, electrical, IR drop, power, LVS and routing checks were still running. Their timing reports for setup and hold had been written (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` in the run's folder), and read:
+Later lines of the same run::
+
+    ERROR power        0 of 1 items passed, 2840 s
+            error run: the workload test=workload fails on the final netlist: BENCH FAIL, after: FAIL 416.875 ns: event 6 (beat 6, segment 0): expected 13fccb06c14040c0 START, got 13fdcbbfc140c0c0 START
+    ERROR ir           0 of 1 items passed, 2840 s
+    FAIL  electrical   7 of 13 items passed, 4313 s
+            fail slew/func/SS: 759 pins over; worst u_symtab/_10192_/A 0.5663 ns (at most 0.32), u_symtab/_10212_/A 0.5663 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed, 4320 s
+    OPEN  slack        38 of 42 items passed, 4324 s
+            fail setup/func/SS: -0.02398 ns (at least 0), u_symtab/u_sweep/pick[3]$_SDFF_PN0_/QN to u_symtab/gen_way[0].u_name/macro_wdata[176]$_DFF_N_/D; 14 of 31276 endpoints miss, by 0.09962 ns in all
+            fail output_setup/shift/SS: -4.3234 ns (at least 0), rst_n to s_axis_tready; 2 of 190 endpoints miss, by 8.647 ns in all
+    PASS  corners      11 of 11 items passed, 4324 s
+
+The checks clocks, sdc, constrained, exceptions, macros, routing, LVS, goals, faults and record were still running when this record was written. The timing reports for setup and hold had been written (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` in the run's folder), and read:
 
 ========== ================ ========== ==========
 Mode       Corner           Setup ps   Hold ps

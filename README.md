@@ -10,7 +10,7 @@ The picture is the final layout of the run in `runs/2026-12-25-routed.rst` (flow
 Status
 ------
 
-The design is **not signed off**. The RTL is frozen at commit 34c4aba (see below). The latest run (flow at commit a1508e2, record `runs/2026-12-25-routed.rst`) took `karnali` through global and detailed routing, the timing ECO, fill, extraction and GDS: the router ended with no violation after 13 passes. `make signoff SIGNOFF_ARGS="--record -j 14"` then ran the sign-off command on that layout; the results below are from that run. The run's own flow report reads setup -24.0 ps on 14 endpoints and hold +1.8 ps with extracted parasitics. The sign-off command's timing checks had written their setup and hold reports but not their verdicts when these figures were written; the figures from those reports are in the record.
+The design is **not signed off**. The RTL is frozen at commit 34c4aba (see below). The latest run (flow at commit a1508e2, record `runs/2026-12-25-routed.rst`) took `karnali` through global and detailed routing, the timing ECO, fill, extraction and GDS: the router ended with no violation after 13 passes. `make signoff SIGNOFF_ARGS="--record -j 14"` then ran the sign-off command on that layout; the results below are from that run. The run's own flow report reads setup -24.0 ps on 14 endpoints and hold +1.8 ps with extracted parasitics. The sign-off command's slack check agrees (-24.0 ps in `func` at SS, hold met); some of its later checks had not reported when these figures were written (see the open list).
 
 After the run, two fixes followed that have not run through the layout yet: the clock tree no longer hangs a macro on a leaf behind the front clock gate (b0b0f7f), and the sign-off configuration lists the 18 APB inputs that the interface leaves unread. Figures below are from the run of a1508e2 unless the row says otherwise.
 
@@ -23,7 +23,7 @@ After the run, two fixes followed that have not run through the layout yet: the 
 | DRC | the kit's deck finds nothing | 4 rules broken in the sign-off's sample of 154 of 768 windows (V1.M2.EN.2 36,643, M3.S.6 3,644, M2.S.6 786, V1.S.3 11), and 9 database wires missing from the GDS (open) | same |
 | Outline | 1.3 by 1, 52% utilization | die 311.3 x 239.5 um, core 303.6 x 233.6 um, utilization 0.518, aspect 1.300 (`checks/utilization.tcl`, passes) | same |
 | SLVT share | <= 28% of cells | 26.5% of 120,665 cells (`checks/vt_share.tcl`, passes) | same |
-| Static IR drop | <= 3% per rail | open (the sign-off run had not reached it when these figures were written) | |
+| Static IR drop | <= 3% per rail | not measured: the sign-off's workload run fails on the final netlist (the macro clocks behind the front gate), and power and IR drop rest on it (open) | `runs/2026-12-25-routed.rst` |
 | Character-data rate | 32 bytes a cycle | 32.000 | CI bench, commit 34c4aba |
 | Known-name rate | 1.0 | 1.072 | same |
 | Tag latency | <= 13 cycles | 13 | same |
@@ -38,10 +38,12 @@ Open, each with its figure in `signoff/pending`:
 - gatesim: from an all-ones start, `irq` is high at the first `pclk` edge of the first APB reset (the register is reset synchronously); on the final netlist, events carry wrong IDs from random starts too, because two macros were clocked behind the front clock gate (fixed in the flow by b0b0f7f, not yet run).
 - equiv and rtl: the same two macro clock inputs; rtl also leaves 1,139 RTL registers without a partner in the netlist, so 232 register next states and 14 `m_axis_tkeep` bits are not matched.
 - drc: the four rules and the missing GDS wires above.
+- electrical: slew over Liberty's 320 ps at 759 pins at SS, worst 566.3 ps in the symbol table.
+- power and IR drop: not measured, since the workload fails on the final netlist.
 - clock tree: insertion, skew and clock-pin slew over their limits.
 - setup: -24.0 ps in `func` on the half-cycle write-data paths from the sweep to the name macros; -4,323.4 ps in `shift` from `rst_n` through the test-mode reset bypass to `s_axis_tready` and `m_axis_tvalid`, against the shift SDC's 5 ns output budget.
 - structure: 18 unread APB inputs, which the configuration now lists (not yet run again).
-- The sign-off timing verdicts and the electrical, IR drop, power, LVS and routing checks had not reported when the figures were written; `runs/signoff.csv` is written at the end of that run and is not in this commit.
+- The sign-off checks clocks, sdc, constrained, exceptions, macros, routing, LVS, goals, faults and record had not reported when the figures were written; `runs/signoff.csv` is written at the end of that run and is not in this commit.
 
 The block is flat: there is no hardened level below `karnali`, so no timing across levels stands in for flat timing.
 
