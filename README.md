@@ -31,7 +31,7 @@ After the run, two fixes followed that have not run through the layout yet: the 
 | Coverage | 90% of lines and branches | 99.0% of lines, 97.6% of branches | CI sign-off |
 | Planned size | about 50,000 instances, ceiling 100,000 | 110,041 cells synthesized (the sign-off size check passes); 120,665 cells after routing, taps and fill aside (open) | `runs/2026-12-25-routed.rst` |
 
-Closed: the specification, the interface and the review table; the reference model; the RTL, whose events match the model in all twelve testbench runs and whose workload figures meet their goals; coverage and mutants in CI; the four-state simulation; the reference workload trace and its cycle-exact comparison (both passed again in the run of a1508e2); scan stitching with seven `clk` chains and one `pclk` chain, whose shift simulation passed on the final netlist; a detailed route with no router violation; the sign-off checks lock, design, bench, coverage, mutants, size, placement, crossings and grid on the routed layout.
+Closed: the specification, the interface and the review table; the reference model; the RTL, whose events match the model in all twelve testbench runs and whose workload figures meet their goals; coverage and mutants in CI; the four-state simulation; the reference workload trace and its cycle-exact comparison (both passed again in the run of a1508e2); scan stitching with seven `clk` chains and one `pclk` chain, whose shift simulation passed on the final netlist; a detailed route with no router violation; the sign-off checks lock, design, bench, coverage, mutants, size, placement, crossings, grid, parasitics and corners on the routed layout.
 
 Open, each with its figure in `signoff/pending`:
 
