@@ -203,15 +203,23 @@ module kx_apb_registers (
   assign arrived_errors = copy_snapshot ? held_errors : '0;
   assign cleared_errors = write_error ? apb_pwdata[15:0] : '0;
 
+  // The synchronized reset asserts at once, so gating the output with it holds
+  // irq low from the moment an APB reset arrives, before the first pclk edge
+  // clears the register (a register that starts high would otherwise show
+  // through for up to one pclk period).
+  logic irq_held;
+
   always_ff @(posedge pclk) begin
     if (!presetn_sync) begin
       error <= '0;
-      irq <= 1'b0;
+      irq_held <= 1'b0;
     end else begin
       error <= (error & ~cleared_errors) | arrived_errors;
-      irq <= |(error & irq_enable);
+      irq_held <= |(error & irq_enable);
     end
   end
+
+  assign irq = irq_held & presetn_sync;
 
   // snapshot copies
   always_ff @(posedge pclk) begin
