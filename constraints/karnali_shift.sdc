@@ -59,10 +59,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Same for the pclk to clk direction.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# Asynchronous resets
-# rst_n is asserted at any time and released through the core reset synchronizer, within a core period.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
-# presetn likewise through the APB reset synchronizer, within an APB period.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
-# Neither reset comes with a clock, so neither has a hold check.
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# Resets
+# Shift holds both resets released: the tester drives rst_n and presetn high from before the
+# first shift edge to after the last, as tb/scan_shift_tb.sv does. In test mode each pin drives
+# its reset directly, so without this the func mode's reset budgets would time rst_n through the
+# bypass to s_axis_tready and m_axis_tvalid against the 5 ns output budgets above (-4.3 ns in the
+# run of a1508e2), a path that cannot toggle while the chains shift.
+set_case_analysis 1 [get_ports {rst_n presetn}]

@@ -9,6 +9,9 @@ module scan_shift_tb;
   logic pclk = 1'b0;
   logic scan_en = 1'b1;
   logic test_mode = 1'b1;
+  // Both resets stay released through the shift, as the shift mode's SDC assumes.
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
   logic [WIDTH-1:0] scan_in = '0;
   wire [WIDTH-1:0] scan_out;
 
@@ -22,6 +25,8 @@ module scan_shift_tb;
     .pclk      (pclk),
     .scan_en   (scan_en),
     .test_mode (test_mode),
+    .rst_n     (rst_n),
+    .presetn   (presetn),
     .scan_in   (scan_in),
     .scan_out  (scan_out)
   );

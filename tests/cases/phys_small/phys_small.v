@@ -1,7 +1,10 @@
 // Three stitched chains over rising, falling and gated flops, with one macro
-module phys_small (clk, pclk, scan_en, test_mode, data_in, data_out, scan_in, scan_out);
+module phys_small (clk, pclk, rst_n, presetn, scan_en, test_mode, data_in, data_out, scan_in, scan_out);
   input clk;
   input pclk;
+  // Resets as karnali names them, unused here, so that the scan shift bench can hold them released
+  input rst_n;
+  input presetn;
   input scan_en;
   input test_mode;
   input [1:0] data_in;
