@@ -55,7 +55,7 @@ step_done "global route"
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental
 legalize $build/7_1_grt.odb
 global_route -end_incremental -allow_congestion -congestion_report_file $build/7_1_grt_congestion_design.rpt
@@ -66,6 +66,8 @@ sta::set_crpr_enabled 0
 repair_timing -setup -skip_last_gasp -max_iterations $setup_iterations -verbose
 sta::set_crpr_enabled 1
 repair_timing -hold -hold_margin $hold_margin
+# Slew once more, since the timing moves load nets that the first pass had met.
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental
 legalize $build/7_1_grt.odb
 global_route -end_incremental -allow_congestion -congestion_report_file $build/7_1_grt_congestion_timing.rpt

@@ -40,7 +40,7 @@ step_done "scan stitching"
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_tie_fanout [lindex [get_lib_pins */[lindex $tie_cells 0]] 0]
 read_constraints $func_sdc
 legalize $build/5_place.odb

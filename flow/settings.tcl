@@ -90,3 +90,9 @@ set scan_strip 10.0
 # Repair after the tree, in ps and as the antenna ratio's percent margin
 set hold_margin 10
 set antenna_margin 30
+
+# Electrical repair aims this far (percent) inside the Liberty slew and capacitance limits. In
+# the run of a1508e2 the flow's repairs met the slew limit on global-route parasitics, yet the
+# extracted routed wires put 759 pins over it at the slow corner.
+set repair_slew_margin 20
+set repair_cap_margin 10
