@@ -48,11 +48,107 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -dont_use_dummy_load {*}$clock_tree_options
 step_done "clock tree"
 
+# Clock roots
+# The net at the top of a buffer's branch: the port's net, or the output of the clock gate above it.
+proc clock_root {inst} {
+    while {1} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$net getName]
+        }
+    }
+}
+
+# Leaf buffers, those driving register clock pins, by root
+proc clock_leaves {block} {
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        set loads 0
+        set buffers 0
+        foreach iterm [$output getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[string match clkbuf* [[$iterm getInst] getName]]} {
+                incr buffers
+            } else {
+                incr loads
+            }
+        }
+        if {$loads && !$buffers} {
+            lassign [$inst getLocation] x y
+            dict lappend leaves [clock_root $inst] [list $x $y $inst]
+        }
+    }
+    return $leaves
+}
+
+proc nearest_leaf {leaves x y} {
+    set nearest ""
+    set best 0
+    foreach leaf $leaves {
+        lassign $leaf leaf_x leaf_y inst
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $inst
+            set best $distance
+        }
+    }
+    return $nearest
+}
+
+# Registers on branch nets
+# The builder leaves a few registers on a net that also drives buffers of the next level, where
+# the wire spans a whole branch. In the run of a1508e2 such a register had a clock slew of
+# 144.6 ps at the typical corner. Each moves to the nearest leaf of its own root.
+set leaves [clock_leaves $block]
+set moved {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set registers {}
+    set buffers 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match clkbuf* [$load getName]]} {
+            incr buffers
+        } elseif {![string match ICG* [[$load getMaster] getName]]} {
+            lappend registers $iterm
+        }
+    }
+    if {!$buffers || ![llength $registers]} continue
+    set root [clock_root $inst]
+    if {![dict exists $leaves $root]} continue
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        set leaf [nearest_leaf [dict get $leaves $root] $x $y]
+        $iterm disconnect
+        $iterm connect [[$leaf findITerm Y] getNet]
+        lappend moved [[$iterm getInst] getName]
+    }
+}
+puts "registers moved from branch nets to leaves: [llength $moved]"
+
 # Macros on the register tree
-# Each macro joins the leaf net whose buffer lies nearest its clock pin, so that it is clocked
-# with the registers beside it. Leaves behind a clock gate are left out: in the run of a1508e2
-# two macros beside the front gate's branch joined it, and the sign-off equivalence check found
-# their clock inputs changed.
+# Each macro gets a buffer of its own at its clock pin, driven by the net above the nearest leaf.
+# Hung on a leaf itself, the 25 fF pin and the wire to it made the macros the latest sinks
+# (422.4 ps at the slow corner in the run of a1508e2, against a mean of 345.2 ps). Leaves behind
+# a clock gate are left out, since the macros are clocked from the ungated tree.
 proc behind_clock_gate {inst} {
     while {1} {
         if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -69,37 +165,32 @@ proc behind_clock_gate {inst} {
         set inst [$driver getInst]
     }
 }
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    if {[behind_clock_gate $inst]} continue
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK"} {
-            lassign [$inst getLocation] x y
-            lappend leaves [list $x $y $output]
-            break
+set count 0
+foreach {inst net} $macro_clocks {
+    set ungated {}
+    if {[dict exists $leaves [$net getName]]} {
+        foreach leaf [dict get $leaves [$net getName]] {
+            if {![behind_clock_gate [lindex $leaf 2]]} {
+                lappend ungated $leaf
+            }
         }
     }
-}
-if {![llength $leaves]} {
-    stage_error "the clock tree drives no register from a buffer named clkbuf*"
-}
-foreach {inst net} $macro_clocks {
+    if {![llength $ungated]} {
+        stage_error "no ungated leaf of [$net getName] for [$inst getName]"
+    }
     set pin [[$inst findITerm $macro_clock_pin] getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set nearest ""
-    set best 0
-    foreach leaf $leaves {
-        lassign $leaf x y output
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $output
-            set best $distance
-        }
-    }
-    [$inst findITerm $macro_clock_pin] connect $nearest
+    set leaf [nearest_leaf $ungated $pin_x $pin_y]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$count]
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    set output [odb::dbNet_create $block clknet_macro_$count]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    [$inst findITerm $macro_clock_pin] connect $output
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr count
 }
 
 # Trunk
