@@ -205,4 +205,19 @@ step_done "flavor swaps"
 report_checks -path_delay max -corner slow -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 report_check_types -max_slew -max_capacitance -max_fanout
-write_db $build/7_3_eco.odb
+
+# Swaps onto the routed database
+# Extraction re-encodes every routed wire and drops the router's patch shapes (RECT), which give
+# vias their M2 end cap and mend corner spacing on M2 and M3. The swaps therefore go onto a fresh
+# copy of the routed database, and that copy is written.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build/7_2_route.odb
+set routed_block [[$routed getChip] getBlock]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    set copy [$routed_block findInst [$inst getName]]
+    if {[[$copy getMaster] getName] ne $master} {
+        $copy swapMaster [$routed findMaster $master]
+    }
+}
+odb::write_db $routed $build/7_3_eco.odb
