@@ -111,3 +111,21 @@ The project's own checks on the routed database: scan shift simulation through a
       func clk: slew 144.6 ps at typical, over 60, at u_event/tail[2]$_SDFF_PN0_/CLK
 
 Insertion at the latest pin is 422.4 ps at SS, against 400.1 ps for the same tree with global-route parasitics in the density trial: the routed clock wires cost more than the tree's M5 estimate, and the leaf that drives ``u_event/tail[2]`` has a clock-pin slew of 144.6 ps at TT.
+
+Later checks
+------------
+
+The checks that had not reported ran again on the same layout in a run of their own (``signoff run --only clocks,sdc,constrained,exceptions,macros,routing,antenna,lvs,goals,faults -j 6``, the shift SDC of 437d66d)::
+
+    N/A   antenna      the kit has no antenna rules
+    FAIL  lvs          6 of 7 items passed, 2011 s
+            fail gds/wires: 9 wires, vias or pins of the database are missing from the GDS: on M2 at 200.634 13.347 um, ...
+    PASS  exceptions   3 of 3 items passed, 6614 s
+    FAIL  clocks       14 of 16 items passed, 6614 s
+            fail slew/func/TT: 144.57 ps (at most 60), u_event/tail[2]$_SDFF_PN0_/CLK; 1 of 13963 pins over
+    PASS  constrained  19 of 19 items passed, 6614 s
+    PASS  sdc          21 of 21 items passed, 6615 s
+
+The run was stopped after 2 h 15 min, before detailed routing began beside it, while the routing check was still on its tiles (each of the ten tiles done held 13,300 to 14,100 router markers) and before macros, goals and faults had reported; those four have no verdict on this layout. With the configuration's list of unread APB inputs, ``structure`` passed on its own (8 of 8 items but the pending row, which is now removed).
+
+The DRC classes and the missing wires have one cause. ``flow/eco.tcl`` ran ``extract_parasitics`` on the routed database and wrote it back, and extraction re-encodes the routed wires without the router's 235,722 patch shapes (148,204 on M2), which give vias their one-sided M2 end cap and mend corner spacing on M2 and M3. At (172.917, 109.125), for example, the router's patch had made a 14 nm M2 cap on one side of a V1, and without it the via pad's 5 nm cap is flagged as V1.M2.EN.2. Where the re-encoded DEF puts a 3 nm pin stub at the end of a long wire, KLayout joins the two with a zero extension and cuts 6 nm off the wire, which is where the 9 wires went missing. Since 5f02703 the ECO applies its flavor swaps to a fresh copy of the routed database and writes that. Run again on this layout, the fixed stage gave the same 50 swaps and timing. After fill and GDS from that database, ``signoff run --only drc,lvs -j 4`` found no judged DRC marker on its 154 of 768 windows (69,755 markers in 18 classes that stock blocks break too) and passed LVS, 7 of 7 items.

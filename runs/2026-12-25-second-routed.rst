@@ -1,0 +1,16 @@
+Second routed karnali
+=====================
+
+Run of the flow from synthesis, with the RTL of 5192a02 (``irq`` gated by the synchronized APB reset), the electrical-repair margins of c4986a0 and the clock tree of 63e0fe6 (a buffer of its own for each macro, branch registers moved to leaves; see ``2026-12-25-tree-trials.rst``). The timing ECO ran with the fix of 5f02703, which keeps the router's patch shapes. Eight threads a stage, twelve in detailed routing.
+
+Placement and tree
+------------------
+
+Synthesis took 9.7 minutes, placement 18.8. With the 20% slew margin, electrical repair at placement found 2,478 slew misses and inserted 5,567 buffers, against 1,798 and 4,690 without the margin on the netlist of 34c4aba. Setup repair then ended at -119.6 ps (TNS -6,270.4 ps) at placement parasitics, against -56.8 ps in the density trial that gave the placement of a1508e2. The margin and the new netlist both changed, so the run does not say which one cost the 63 ps.
+
+The tree stage moved one register from a branch net to a leaf and gave each of the 17 macros its own buffer. After its repair it read setup -13.3 ps (TNS -61.3 ps) and hold +10.0 ps, 24.7 minutes in all.
+
+Global routing
+--------------
+
+The SLVT swap took 6,377 cells back to LVT (31.8% to 26.5%). The first route ended with 515 overflow, mostly on M4 (204) and M6 (171), against 174 in the run of a1508e2, with 1,802,998 um of wire. With global-route parasitics the slow corner read -358.2 ps of setup and -40.5 ps of hold. The first electrical repair found 339 slew misses (662 buffers, 115 resized), setup repair worked on 854 endpoints and ended at -59.0 ps, hold repair inserted 12 buffers, and the second electrical repair found 15 slew misses (27 buffers). The stage ended at setup -34.2 ps (TNS -136.5 ps), hold +7.2 ps and a worst slew of 301.1 ps against Liberty's 320 ps, in 86.3 minutes (63.2 of them in the timing repairs).
