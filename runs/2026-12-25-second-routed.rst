@@ -14,3 +14,22 @@ Global routing
 --------------
 
 The SLVT swap took 6,377 cells back to LVT (31.8% to 26.5%). The first route ended with 515 overflow, mostly on M4 (204) and M6 (171), against 174 in the run of a1508e2, with 1,802,998 um of wire. With global-route parasitics the slow corner read -358.2 ps of setup and -40.5 ps of hold. The first electrical repair found 339 slew misses (662 buffers, 115 resized), setup repair worked on 854 endpoints and ended at -59.0 ps, hold repair inserted 12 buffers, and the second electrical repair found 15 slew misses (27 buffers). The stage ended at setup -34.2 ps (TNS -136.5 ps), hold +7.2 ps and a worst slew of 301.1 ps against Liberty's 320 ps, in 86.3 minutes (63.2 of them in the timing repairs).
+
+Detailed routing
+----------------
+
+Detailed routing started at 22:58 on twelve threads with the same settings as in the run of a1508e2 and peaked at 44.2 GB. It converged more slowly than that run, and at seven to ten minutes a pass with the bound of 16 passes it was heading for about a thousand violations at the stage's end rather than none. Violations after each pass, with the run of a1508e2 below::
+
+    this run   48,166  11,643  10,536  3,261  2,794  2,361  2,215  1,998  1,868
+    a1508e2    45,316  9,674  8,660  1,086  495  233  165  100  59  27  11  11  0
+
+After the seventh pass (2,215) the violations were spread over M2 to M6, mostly end-of-line keep-out (962), shorts (666) and metal spacing (202)::
+
+    Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0     89      0     58      0     26      0      6      0
+    EOL                 45      0     60      0     64      0     27      0      6      0      4
+    Metal Spacing       45      0     78      0     41      0     22      0     12      0      4
+    Short              190     27    173      2    106      6     58      6     95      0      3
+    eolKeepOut         195      0    202      0    337      0    129      0     87      0     12
+
+The stage was stopped after nine passes (1,868 violations, 01:41) and has no result. If the build folder is kept, the next run starts again at detailed routing from the saved global-route database, whose stamp matches. The 515 overflow of the first global route, three times that of a1508e2, is the likely cause of the slower convergence, and the congestion map of this run has not been read yet. The timing ECO, fill, GDS, the project's own checks and the sign-off have not run on this layout.

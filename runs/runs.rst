@@ -29,6 +29,7 @@ Date        Commit     Stage reached           WNS          TNS             Hold
 2026-12-25  63e0fe6    placement with repair   -119.6       -6,270.4        .      .        .      15,767     ``2026-12-25-second-routed.rst``
 2026-12-25  63e0fe6    clock tree, macro bufs  -13.3        -61.3           10.0   .        .      16,267     ``2026-12-25-second-routed.rst``
 2026-12-25  63e0fe6    global route, repaired  -34.2        -136.5          7.2    515      .      16,528     ``2026-12-25-second-routed.rst``
+2026-12-25  63e0fe6    detailed route, stopped .            .               .      .        1,868  .          ``2026-12-25-second-routed.rst``
 =========== ========== ======================= ============ =============== ====== ======== ====== ========== =======================================
 
 A dot means the stage did not measure the figure. Overflow at global route is after the repairs' incremental routes, except for a1508e2 and 63e0fe6, whose incremental routes wrote no congestion report, where it is the first route's; DRC is the detailed router's violation count. Trial rows are one global route after the tree, before the stage's repair, on the run of c18d03a's placement (``trial 0.45``: placed again at density 0.45).

@@ -10,47 +10,47 @@ The picture is the final layout of the run in `runs/2026-12-25-routed.rst` (flow
 Status
 ------
 
-The design is **not signed off**. The RTL is frozen at commit 34c4aba (see below). The latest run (flow at commit a1508e2, record `runs/2026-12-25-routed.rst`) took `karnali` through global and detailed routing, the timing ECO, fill, extraction and GDS: the router ended with no violation after 13 passes. `make signoff SIGNOFF_ARGS="--record -j 14"` then ran the sign-off command on that layout; the results below are from that run. The run's own flow report reads setup -24.0 ps on 14 endpoints and hold +1.8 ps with extracted parasitics. The sign-off command's slack check agrees (-24.0 ps in `func` at SS, hold met); some of its later checks had not reported when these figures were written (see the open list).
+The design is **not signed off**. The RTL is frozen at commit 34c4aba, with one change since (5192a02, see below). The last layout that went through the whole sign-off is the run of a1508e2 (record `runs/2026-12-25-routed.rst`); its misses stand in `signoff/pending` with their figures. Fixes for most of them followed in 5192a02, 437d66d, c4986a0, 63e0fe6 and 5f02703, and a second run of the flow from synthesis with all of them (record `runs/2026-12-25-second-routed.rst`) is the source of the "Second run" column. Its detailed routing converged slowly (1,868 violations after nine passes, against 59 at that pass in the run of a1508e2) and was stopped, so that run has no routed figures and the sign-off command has not run on it.
 
-After the run, two fixes followed that have not run through the layout yet: the clock tree no longer hangs a macro on a leaf behind the front clock gate (b0b0f7f), and the sign-off configuration lists the 18 APB inputs that the interface leaves unread. Figures below are from the run of a1508e2 unless the row says otherwise.
-
-| Target | Specification | Measured | Run |
+| Target | Specification | Run of a1508e2 (sign-off) | Second run (flow's own figures) |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1250 ps, slack >= 0 | -24.0 ps at SS in `func` (TNS -99.6 ps, 14 endpoints in the flow's report, -29.9 ps before the timing ECO), the same in the sign-off's timing report; `shift` -4,323.4 ps at SS from `rst_n` to two stream outputs (open) | `runs/2026-12-25-routed.rst` |
-| Hold at SS and FF | 8 ps uncertainty | +11.3 / +1.8 / +9.0 ps at SS / FF / TT in the sign-off's timing reports, in both modes | same |
-| Clock tree | insertion <= 350 ps at SS, skew <= 80 ps, clock-pin slew <= 60 ps at TT | `checks/clock_tree.tcl` on the routed database: insertion 422.4 ps at SS, skew 115.0 / 94.5 / 101.5 ps at SS / FF / TT, clock-pin slew 144.6 ps at TT (open) | same |
-| Routing | no overflow, M1 to M7 | 174 global-route overflow before repair; detailed routing with no violation after 13 passes | same |
-| DRC | the kit's deck finds nothing | 4 rules broken in the sign-off's sample of 154 of 768 windows (V1.M2.EN.2 36,643, M3.S.6 3,644, M2.S.6 786, V1.S.3 11), and 9 database wires missing from the GDS (open) | same |
-| Outline | 1.3 by 1, 52% utilization | die 311.3 x 239.5 um, core 303.6 x 233.6 um, utilization 0.518, aspect 1.300 (`checks/utilization.tcl`, passes) | same |
-| SLVT share | <= 28% of cells | 26.5% of 120,665 cells (`checks/vt_share.tcl`, passes) | same |
-| Static IR drop | <= 3% per rail | not measured: the sign-off's workload run fails on the final netlist (the macro clocks behind the front gate), and power and IR drop rest on it (open) | `runs/2026-12-25-routed.rst` |
-| Character-data rate | 32 bytes a cycle | 32.000 | CI bench, commit 34c4aba |
-| Known-name rate | 1.0 | 1.072 | same |
-| Tag latency | <= 13 cycles | 13 | same |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | CI sign-off |
-| Coverage | 90% of lines and branches | 99.0% of lines, 97.6% of branches | CI sign-off |
-| Planned size | about 50,000 instances, ceiling 100,000 | 110,041 cells synthesized (the sign-off size check passes); 120,665 cells after routing, taps and fill aside (open) | `runs/2026-12-25-routed.rst` |
+| Core clock, setup at SS with OCV | 1250 ps, slack >= 0 | -24.0 ps in `func` (TNS -99.6 ps, 14 endpoints); `shift` -4,323.4 ps from `rst_n` to two stream outputs under the old shift SDC | -34.2 ps (TNS -136.5 ps) at global-route parasitics after repair, against -49.0 ps in the run of a1508e2 |
+| Hold at SS and FF | 8 ps uncertainty | +11.3 / +1.8 / +9.0 ps at SS / FF / TT, both modes | +7.2 ps at global-route parasitics |
+| Clock tree | insertion <= 350 ps at SS, skew <= 80 ps, clock-pin slew <= 60 ps at TT | `checks/clock_tree.tcl`: 422.4 ps, skew 115.0 / 94.5 / 101.5 ps, slew 144.6 ps (open); sign-off `clocks`: one pin over 60 ps | not measured yet; at placement parasitics the new tree spans 311.4 to 345.8 ps on the earlier placement (`runs/2026-12-25-tree-trials.rst`) |
+| Routing | no overflow, M1 to M7 | 174 global-route overflow, no router violation after 13 passes | 515 global-route overflow; detailed routing stopped after nine passes at 1,868 violations (open) |
+| DRC and LVS | the kit's deck finds nothing; every pin on its net | V1.M2.EN.2, M3.S.6, M2.S.6, V1.S.3 and 9 wires missing from the GDS, all from the ECO dropping the router's patches; with the patches kept (5f02703) no judged marker and LVS 7 of 7 | not checked yet |
+| Slew | Liberty's 320 ps | 759 pins over at SS, worst 566.3 ps | worst 301.1 ps after global routing, with 20% margin in the repairs |
+| Outline | 1.3 by 1, 52% utilization | die 311.3 x 239.5 um, core 303.6 x 233.6 um, utilization 0.518, aspect 1.300 (`checks/utilization.tcl`, passes) | same floorplan |
+| SLVT share | <= 28% of cells | 26.5% of 120,665 cells (`checks/vt_share.tcl`, passes) | 26.5% after the swap at global routing |
+| Static IR drop | <= 3% per rail | not measured: the workload fails on the final netlist because of the macro clocks (open) | not measured yet |
+| Character-data rate | 32 bytes a cycle | 32.000 (CI bench) | |
+| Known-name rate | 1.0 | 1.072 (CI bench) | |
+| Tag latency | <= 13 cycles | 13 (CI bench) | |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (CI sign-off) | |
+| Coverage | 90% of lines and branches | 99.0% of lines, 97.6% of branches (CI sign-off) | |
+| Planned size | about 50,000 instances, ceiling 100,000 | 110,041 cells synthesized (the sign-off size check passes); 120,665 cells after routing, taps and fill aside (open) | |
 
-Closed: the specification, the interface and the review table; the reference model; the RTL, whose events match the model in all twelve testbench runs and whose workload figures meet their goals; coverage and mutants in CI; the four-state simulation; the reference workload trace and its cycle-exact comparison (both passed again in the run of a1508e2); scan stitching with seven `clk` chains and one `pclk` chain, whose shift simulation passed on the final netlist; a detailed route with no router violation; the sign-off checks lock, design, bench, coverage, mutants, size, placement, crossings, grid, parasitics and corners on the routed layout.
+Closed: the specification, the interface and the review table; the reference model; the RTL, whose events match the model in all twelve testbench runs and whose workload figures meet their goals; coverage and mutants in CI; the four-state simulation; the reference workload trace and its cycle-exact comparison; scan stitching with seven `clk` chains and one `pclk` chain, whose shift simulation passed on the final netlist of a1508e2; on the layout of a1508e2 the sign-off checks lock, design, bench, coverage, mutants, size, placement, crossings, grid, parasitics, corners, sdc, constrained, exceptions and structure (the last with the listed APB inputs).
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` unless said otherwise:
 
-- gatesim: from an all-ones start, `irq` is high at the first `pclk` edge of the first APB reset (the register is reset synchronously); on the final netlist, events carry wrong IDs from random starts too, because two macros were clocked behind the front clock gate (fixed in the flow by b0b0f7f, not yet run).
-- equiv and rtl: the same two macro clock inputs; rtl also leaves 1,139 RTL registers without a partner in the netlist, so 232 register next states and 14 `m_axis_tkeep` bits are not matched.
-- drc: the four rules and the missing GDS wires above.
-- electrical: slew over Liberty's 320 ps at 759 pins at SS, worst 566.3 ps in the symbol table.
-- power and IR drop: not measured, since the workload fails on the final netlist.
-- clock tree: insertion, skew and clock-pin slew over their limits.
-- setup: -24.0 ps in `func` on the half-cycle write-data paths from the sweep to the name macros; -4,323.4 ps in `shift` from `rst_n` through the test-mode reset bypass to `s_axis_tready` and `m_axis_tvalid`, against the shift SDC's 5 ns output budget.
-- structure: 18 unread APB inputs, which the configuration now lists (not yet run again).
-- The sign-off checks clocks, sdc, constrained, exceptions, macros, routing, LVS, goals, faults and record had not reported when the figures were written; `runs/signoff.csv` is written at the end of that run and is not in this commit.
+- Detailed routing of the second run: 515 overflow after the first global route, and the router stopped at 1,868 violations after nine passes. The congestion map of that run has not been read yet.
+- gatesim: `irq` high at the first `pclk` edge of an APB reset from an all-ones start (RTL fixed in 5192a02), and wrong event IDs on the final netlist from the two macros clocked behind the front gate (flow fixed in b0b0f7f and 63e0fe6). Neither fix has been through sign-off.
+- equiv and rtl: the same two macro clock inputs; rtl also leaves 1,139 RTL registers without a partner in the netlist (232 register next states and 14 `m_axis_tkeep` bits not matched). Whether the macro clocks explain them is not known until the next sign-off run; otherwise keeping flip-flop names through synthesis is the next step.
+- drc and lvs: fixed in 5f02703 as above; the row stays until a full layout passes.
+- slack: `func` -24.0 ps on the half-cycle write-data paths from the sweep's `pick` to the name macros; `shift` is constrained anew (both resets held released) since 437d66d.
+- clocks and the project's clock-tree check: insertion, skew and one register's clock slew.
+- electrical: the 759 slew misses of a1508e2; the second run ends global routing with none.
+- power and IR drop: not measured, since the workload fails on the final netlist of a1508e2.
+- On the layout of a1508e2, the checks routing, macros, goals, faults and record gave no verdict: the run of the later checks was stopped before detailed routing of the second run, and `runs/signoff.csv` has not been written.
+- Mutant 4 of the sign-off's set (`equal_next[15][6]` forced to 1 in `kx_check_attrs`) survives. The declaration branch for attribute slot 15 cannot be reached: a declaration that applies after slot 15 has arrived would be the 17th attribute and has no slot, and one in slots 7 to 15 is overwritten by the pending branch before slot 15 is valid. About 1,600 documents from the reference model with 15 to 17 attributes a tag never reached it, so no bench case can show this mutant.
 
 The block is flat: there is no hardened level below `karnali`, so no timing across levels stands in for flat timing.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 34c4aba. Its synthesized netlist has 110,041 cells and 13,364.5 um2 of standard cells (13,963 flops), and the clock tree and repairs brought the standard-cell area to 16,323 um2 beside 20,166 um2 of macros in the run of 50cc62d (16,272 um2 after the tree and 16,529 um2 after global routing in the run of c18d03a). A 1.3 by 1 outline at 52% utilization of 16,323 um2 and the macros gives a core of 302.0 by 232.3 um. On the routed database of a1508e2 the standard cells take 16,565.6 um2 (taps included, fill aside; `checks/utilization.tcl`), for which the same outline gives a core of 303.0 by 233.1 um. The floorplan script, which adds 16% for the tree and repair to the synthesized area with scan, sets a core of 303.6 by 233.6 um and a die of 311.3 by 239.5 um. Later RTL changes need a reason from a report, the review table or a failing test.
+The RTL is frozen at commit 34c4aba. One change followed, with its reason from a report: `irq` is gated by the synchronized APB reset (5192a02), since the sign-off's gate-level bench found it high 8.2 ns into an APB reset. The synthesized netlist of 34c4aba has 110,041 cells and 13,364.5 um2 of standard cells (13,963 flops), and the clock tree and repairs brought the standard-cell area to 16,323 um2 beside 20,166 um2 of macros in the run of 50cc62d (16,272 um2 after the tree and 16,529 um2 after global routing in the run of c18d03a). A 1.3 by 1 outline at 52% utilization of 16,323 um2 and the macros gives a core of 302.0 by 232.3 um. On the routed database of a1508e2 the standard cells take 16,565.6 um2 (taps included, fill aside; `checks/utilization.tcl`), for which the same outline gives a core of 303.0 by 233.1 um. The floorplan script, which adds 16% for the tree and repair to the synthesized area with scan, sets a core of 303.6 by 233.6 um and a die of 311.3 by 239.5 um. Later RTL changes need a reason from a report, the review table or a failing test.
 
 Layout of the repository
 ------------------------
