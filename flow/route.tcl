@@ -7,8 +7,9 @@ source flow/common.tcl
 set route_iterations 16
 set route_seed 7
 
-# Detailed routing is most of the run and nothing else runs beside it, so it takes 12 threads.
-set_thread_count 12
+# Detailed routing is most of the run and nothing else runs beside it, so it takes 14 of the
+# machine's 15 cores.
+set_thread_count 14
 
 read_design $build/7_1_grt.odb
 read_libraries

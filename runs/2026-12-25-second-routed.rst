@@ -33,3 +33,18 @@ After the seventh pass (2,215) the violations were spread over M2 to M6, mostly 
     eolKeepOut         195      0    202      0    337      0    129      0     87      0     12
 
 The stage was stopped after nine passes (1,868 violations, 01:41) and has no result. If the build folder is kept, the next run starts again at detailed routing from the saved global-route database, whose stamp matches. The 515 overflow of the first global route, three times that of a1508e2, is the likely cause of the slower convergence, and the congestion map of this run has not been read yet. The timing ECO, fill, GDS, the project's own checks and the sign-off have not run on this layout.
+
+Congestion map
+--------------
+
+The first route's congestion report (``7_1_grt_congestion.rpt``, 316 congested gcells, 388 of the overflow) was binned into 30 um squares, with the report of a1508e2 (107 gcells, 117) beside it. Columns are x from 0 um, rows y from 0 um, in 30 um steps::
+
+    this run                                          a1508e2
+    y\x    0   30   60   90  120  150  180  210       0   30   60   90  120  150  180  210
+    150    0    0    0    0    0    7    0    2       0    0    0    0    0    3    0    0
+    120    0    0    0    1    0  105    0    1       0    0    0    0    0   20    0    0
+     90    0    0    0    4    3  239    2    4       0    0    0    1    8   70    6    5
+     60    0    0    0    1    0   17    0    0       0    0    0    0    0    4    0    0
+     30    0    0    0    0    0    2    0    0       0    0    0    0    0    0    0    0
+
+In both runs the overflow sits in the same place: the channel east of way 1's name column (x 164 to 191 um), between y 80 and 160 um, where that column's macro pins face the compare logic of all three ways at the die's middle (``runs/karnali_grt_congestion_63e0fe6.png``, congested gcells in red). This run has three times as much there. In a window of 35 by 80 um over that channel the placement of this run and that of a1508e2 hold about the same cell area (1,054 and 1,061 um2 at placement, 1,131 and 1,124 um2 after global routing), but 1,549 buffers against 1,378 after global routing. The difference in congestion is therefore in the wiring and the buffers rather than in the cell density of the window; the run does not separate the netlist, the placement margin and the tree as causes. The next run places at a target density of 0.40 instead of 0.45 (``2026-12-26-third-routed.rst``).
