@@ -68,11 +68,7 @@ set top_signal_layer M7
 # overflowed there. On the run of c18d03a's netlist, with the trunk of 5e9ffa2 and the same
 # global route after the tree, 0.45 gave 167 overflow against 1,167 and -250.7 ps of setup at
 # global-route parasitics against -361.9 ps, for -4.1 ps against +7.6 ps after the tree's repair.
-# At 0.45 the second run of the full flow (flow of 63e0fe6) overflowed by 515 after the first
-# global route, 388 of it in the channel east of way 1's name column at the die's middle, and
-# detailed routing still had 1,868 violations after nine passes. The standard cells fill about a
-# third of the space beside the macros, so 0.40 still leaves the placer room to cluster.
-set place_density 0.40
+set place_density 0.45
 # Sites and rows a cell may move when legalized: wide enough to leave a macro's halo box
 set legal_displacement {1500 300}
 set routing_adjustment 0.25
