@@ -13,6 +13,9 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(KARNALI_ROOT)/constraints/karnali_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
+# Register names
+export SYNTH_CANONICALIZE_TCL = $(KARNALI_ROOT)/flow/synth_names.tcl
+
 # Macros
 export ADDITIONAL_LEFS = $(foreach ram,$(KARNALI_RAMS),$(FLOW_HOME)/platforms/asap7/lef/$(ram).lef)
 export ADDITIONAL_LIBS = $(foreach ram,$(KARNALI_RAMS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(ram).lib)

@@ -16,7 +16,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_B
 
 # Stages, each redone only when the content of its inputs changes
 synth:
-	$(FLOW_STAGE) 1_synth --inputs flow/config.mk flow/report_units.tcl flow/common.tcl \
+	$(FLOW_STAGE) 1_synth --inputs flow/config.mk flow/synth_names.tcl flow/report_units.tcl flow/common.tcl \
 		$(sort $(wildcard $(KARNALI_RTL)/*.sv)) -- $(FLOW_MAKE) FLOW_DONT_USE='$(FLOW_DONT_USE)' flow-orfs-synth
 
 floorplan: synth
