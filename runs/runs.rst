@@ -30,6 +30,12 @@ Date        Commit     Stage reached           WNS          TNS             Hold
 2026-12-25  63e0fe6    clock tree, macro bufs  -13.3        -61.3           10.0   .        .      16,267     ``2026-12-25-second-routed.rst``
 2026-12-25  63e0fe6    global route, repaired  -34.2        -136.5          7.2    515      .      16,528     ``2026-12-25-second-routed.rst``
 2026-12-25  63e0fe6    detailed route, stopped .            .               .      .        1,868  .          ``2026-12-25-second-routed.rst``
+2026-12-26  6d5b3cb    placement, 0.40         -205.7       -20,848.0       .      .        .      15,771     ``2026-12-26-third-routed.rst``
+2026-12-26  6d5b3cb    clock tree, 0.40        -121.7       -1,665.7        9.6    .        .      16,297     ``2026-12-26-third-routed.rst``
+2026-12-26  6d5b3cb    GR setup repair, 0.40   -146.0       .               .      434      .      .          ``2026-12-26-third-routed.rst``
+2026-12-26  2ca16b2    trial GR, 30 passes     .            .               .      0        .      .          ``2026-12-26-third-routed.rst``
+2026-12-26  13a50fd    detailed route, stopped .            .               .      0        296    .          ``2026-12-26-third-routed.rst``
+2026-12-26  c009482    synthesis, names        .            .               .      .        .      13,273.7   ``2026-12-26-netlist-checks.rst``
 =========== ========== ======================= ============ =============== ====== ======== ====== ========== =======================================
 
-A dot means the stage did not measure the figure. Overflow at global route is after the repairs' incremental routes, except for a1508e2 and 63e0fe6, whose incremental routes wrote no congestion report, where it is the first route's; DRC is the detailed router's violation count. Trial rows are one global route after the tree, before the stage's repair, on the run of c18d03a's placement (``trial 0.45``: placed again at density 0.45).
+A dot means the stage did not measure the figure. Overflow at global route is after the repairs' incremental routes, except for a1508e2, 63e0fe6 and 6d5b3cb, whose incremental routes wrote no congestion report, where it is the first route's (for 2ca16b2, the routing stage's own global route); DRC is the detailed router's violation count. Trial rows are one global route after the tree, before the stage's repair, on the run of c18d03a's placement (``trial 0.45``: placed again at density 0.45).

@@ -10,14 +10,16 @@ The picture is the final layout of the run in `runs/2026-12-25-routed.rst` (flow
 Status
 ------
 
-The design is **not signed off**. The RTL is frozen at commit 34c4aba, with one change since (5192a02, see below). The last layout that went through the whole sign-off is the run of a1508e2 (record `runs/2026-12-25-routed.rst`); its misses stand in `signoff/pending` with their figures. Fixes for most of them followed in 5192a02, 437d66d, c4986a0, 63e0fe6 and 5f02703, and a second run of the flow from synthesis with all of them (record `runs/2026-12-25-second-routed.rst`) is the source of the "Second run" column. Its detailed routing converged slowly (1,868 violations after nine passes, against 59 at that pass in the run of a1508e2) and was stopped, so that run has no routed figures and the sign-off command has not run on it.
+The design is **not signed off**. The RTL is frozen at commit 34c4aba, with one change since (5192a02, see below). The last layout that went through the whole sign-off is the run of a1508e2 (record `runs/2026-12-25-routed.rst`); its misses stand in `signoff/pending` with their figures. Fixes for most of them followed in 5192a02, 437d66d, c4986a0, 63e0fe6 and 5f02703. A second run of the flow from synthesis with all of them (record `runs/2026-12-25-second-routed.rst`) reached global routing with the figures of the "Second run" column, but its first global route overflowed by 515 in way 1's channel and its detailed routing stalled. Since 2ca16b2 the routing stage makes its guides again with up to 30 congestion passes, which removed that overflow, and the third run routes the second run's global-route database with it (record `runs/2026-12-26-third-routed.rst`). Its detailed routing converged far faster than the second run's (296 violations after nine passes, against 1,868) but more slowly than that of a1508e2 (27), and it was stopped after pass 9, so it too has no routed figures.
+
+Synthesis changed after these runs: c009482 keeps the RTL's register names, with which the sign-off's rtl check passes on the synthesized netlist (record `runs/2026-12-26-netlist-checks.rst`). No layout has been built from that synthesis yet, so `make` rebuilds every stage, and the figures below come from the synthesis of 63e0fe6.
 
 | Target | Specification | Run of a1508e2 (sign-off) | Second run (flow's own figures) |
 |---|---|---|---|
 | Core clock, setup at SS with OCV | 1250 ps, slack >= 0 | -24.0 ps in `func` (TNS -99.6 ps, 14 endpoints); `shift` -4,323.4 ps from `rst_n` to two stream outputs under the old shift SDC | -34.2 ps (TNS -136.5 ps) at global-route parasitics after repair, against -49.0 ps in the run of a1508e2 |
 | Hold at SS and FF | 8 ps uncertainty | +11.3 / +1.8 / +9.0 ps at SS / FF / TT, both modes | +7.2 ps at global-route parasitics |
 | Clock tree | insertion <= 350 ps at SS, skew <= 80 ps, clock-pin slew <= 60 ps at TT | `checks/clock_tree.tcl`: 422.4 ps, skew 115.0 / 94.5 / 101.5 ps, slew 144.6 ps (open); sign-off `clocks`: one pin over 60 ps | not measured yet; at placement parasitics the new tree spans 311.4 to 345.8 ps on the earlier placement (`runs/2026-12-25-tree-trials.rst`) |
-| Routing | no overflow, M1 to M7 | 174 global-route overflow, no router violation after 13 passes | 515 global-route overflow; detailed routing stopped after nine passes at 1,868 violations (open) |
+| Routing | no overflow, M1 to M7 | 174 global-route overflow, no router violation after 13 passes | 515 global-route overflow, 1,868 router violations after nine passes; third run: no overflow in the routing stage's guides, 296 violations after nine passes, stopped (open) |
 | DRC and LVS | the kit's deck finds nothing; every pin on its net | V1.M2.EN.2, M3.S.6, M2.S.6, V1.S.3 and 9 wires missing from the GDS, all from the ECO dropping the router's patches; with the patches kept (5f02703) no judged marker and LVS 7 of 7 | not checked yet |
 | Slew | Liberty's 320 ps | 759 pins over at SS, worst 566.3 ps | worst 301.1 ps after global routing, with 20% margin in the repairs |
 | Outline | 1.3 by 1, 52% utilization | die 311.3 x 239.5 um, core 303.6 x 233.6 um, utilization 0.518, aspect 1.300 (`checks/utilization.tcl`, passes) | same floorplan |
@@ -34,9 +36,11 @@ Closed: the specification, the interface and the review table; the reference mod
 
 Open, each with its figure in `signoff/pending` unless said otherwise:
 
-- Detailed routing of the second run: 515 overflow after the first global route, and the router stopped at 1,868 violations after nine passes. The congestion map of that run has not been read yet.
-- gatesim: `irq` high at the first `pclk` edge of an APB reset from an all-ones start (RTL fixed in 5192a02), and wrong event IDs on the final netlist from the two macros clocked behind the front gate (flow fixed in b0b0f7f and 63e0fe6). Neither fix has been through sign-off.
-- equiv and rtl: the same two macro clock inputs; rtl also leaves 1,139 RTL registers without a partner in the netlist (232 register next states and 14 `m_axis_tkeep` bits not matched). Whether the macro clocks explain them is not known until the next sign-off run; otherwise keeping flip-flop names through synthesis is the next step.
+- Detailed routing: with guides free of overflow (2ca16b2) the third run's router reached 296 violations after nine passes and was stopped there, seven passes short of the stage's bound. No routed layout of the current flow exists, so the ECO, GDS, the project's own checks and the sign-off have not run on one.
+- Placement at a density of 0.40 (6d5b3cb) did not lower that overflow (434, in the same channel) and cost about 90 ps of setup at every stage, so 13a50fd went back to 0.45.
+- gatesim: `irq` high at the first `pclk` edge of an APB reset from an all-ones start (RTL fixed in 5192a02), and wrong event IDs on the final netlist from the two macros clocked behind the front gate (flow fixed in b0b0f7f and 63e0fe6). The synthesized netlists of 13a50fd and c009482 pass all 24 items, but no final netlist with both fixes has been through the check.
+- equiv: the same two macro clock inputs.
+- rtl: 1,139 RTL registers without a partner on the final netlist of a1508e2. The synthesized netlist alone fails the same way, because synthesis widened the words of unpacked arrays and merged registers that load the same value. The check passes on the synthesized netlist of c009482, which no layout has used yet.
 - drc and lvs: fixed in 5f02703 as above; the row stays until a full layout passes.
 - slack: `func` -24.0 ps on the half-cycle write-data paths from the sweep's `pick` to the name macros; `shift` is constrained anew (both resets held released) since 437d66d.
 - clocks and the project's clock-tree check: insertion, skew and one register's clock slew.
@@ -50,7 +54,7 @@ The block is flat: there is no hardened level below `karnali`, so no timing acro
 RTL freeze
 ----------
 
-The RTL is frozen at commit 34c4aba. One change followed, with its reason from a report: `irq` is gated by the synchronized APB reset (5192a02), since the sign-off's gate-level bench found it high 8.2 ns into an APB reset. The synthesized netlist of 34c4aba has 110,041 cells and 13,364.5 um2 of standard cells (13,963 flops), and the clock tree and repairs brought the standard-cell area to 16,323 um2 beside 20,166 um2 of macros in the run of 50cc62d (16,272 um2 after the tree and 16,529 um2 after global routing in the run of c18d03a). A 1.3 by 1 outline at 52% utilization of 16,323 um2 and the macros gives a core of 302.0 by 232.3 um. On the routed database of a1508e2 the standard cells take 16,565.6 um2 (taps included, fill aside; `checks/utilization.tcl`), for which the same outline gives a core of 303.0 by 233.1 um. The floorplan script, which adds 16% for the tree and repair to the synthesized area with scan, sets a core of 303.6 by 233.6 um and a die of 311.3 by 239.5 um. Later RTL changes need a reason from a report, the review table or a failing test.
+The RTL is frozen at commit 34c4aba. One change followed, with its reason from a report: `irq` is gated by the synchronized APB reset (5192a02), since the sign-off's gate-level bench found it high 8.2 ns into an APB reset. The synthesized netlist of 34c4aba has 110,041 cells and 13,364.5 um2 of standard cells (13,963 flops), and the clock tree and repairs brought the standard-cell area to 16,323 um2 beside 20,166 um2 of macros in the run of 50cc62d (16,272 um2 after the tree and 16,529 um2 after global routing in the run of c18d03a). A 1.3 by 1 outline at 52% utilization of 16,323 um2 and the macros gives a core of 302.0 by 232.3 um. On the routed database of a1508e2 the standard cells take 16,565.6 um2 (taps included, fill aside; `checks/utilization.tcl`), for which the same outline gives a core of 303.0 by 233.1 um. The floorplan script, which adds 16% for the tree and repair to the synthesized area with scan, sets a core of 303.6 by 233.6 um and a die of 311.3 by 239.5 um. Synthesis of c009482, which keeps the RTL's register names, gives 108,984 cells and 13,273.7 um2 (13,979 flops), and from it the floorplan script sets a die of 311.0 by 239.2 um (CI run of c009482). Later RTL changes need a reason from a report, the review table or a failing test.
 
 Layout of the repository
 ------------------------
