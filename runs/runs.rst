@@ -36,6 +36,11 @@ Date        Commit     Stage reached           WNS          TNS             Hold
 2026-12-26  2ca16b2    trial GR, 30 passes     .            .               .      0        .      .          ``2026-12-26-third-routed.rst``
 2026-12-26  13a50fd    detailed route, stopped .            .               .      0        296    .          ``2026-12-26-third-routed.rst``
 2026-12-26  c009482    synthesis, names        .            .               .      .        .      13,273.7   ``2026-12-26-netlist-checks.rst``
+2026-12-26  c009482    placement with repair   -30.3        -103.9          .      .        .      15,739.5   ``2026-12-26-fourth-routed.rst``
+2026-12-26  c009482    clock tree              9.5          0.0             9.9    .        .      16,237.5   ``2026-12-26-fourth-routed.rst``
+2026-12-26  c009482    global route, repaired  -85.6        -1,227.1        6.1    699      .      16,468.5   ``2026-12-26-fourth-routed.rst``
+2026-12-26  c009482    detailed route          .            .               .      0        6      .          ``2026-12-26-fourth-routed.rst``
+2026-12-26  c009482    timing ECO, final       -403.1       -87,995.5       -176.3 .        6      16,468.2   ``2026-12-26-fourth-routed.rst``
 =========== ========== ======================= ============ =============== ====== ======== ====== ========== =======================================
 
-A dot means the stage did not measure the figure. Overflow at global route is after the repairs' incremental routes, except for a1508e2, 63e0fe6 and 6d5b3cb, whose incremental routes wrote no congestion report, where it is the first route's (for 2ca16b2, the routing stage's own global route); DRC is the detailed router's violation count. Trial rows are one global route after the tree, before the stage's repair, on the run of c18d03a's placement (``trial 0.45``: placed again at density 0.45).
+A dot means the stage did not measure the figure. Overflow at global route is after the repairs' incremental routes, except for a1508e2, 63e0fe6, 6d5b3cb and c009482, whose incremental routes wrote no congestion report, where it is the first route's (for 2ca16b2 and the detailed-route row of c009482, the routing stage's own global route); DRC is the detailed router's violation count. Trial rows are one global route after the tree, before the stage's repair, on the run of c18d03a's placement (``trial 0.45``: placed again at density 0.45).
