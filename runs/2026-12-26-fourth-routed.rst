@@ -58,9 +58,64 @@ Cause: the routed wires of these nets are several times their half-perimeter. Re
 
 The repairs of the global-route stage were made on its own first route (five congestion passes, 699 overflow), where these nets took short paths through the overflowing channel. The routing stage then routes every net again with up to 30 congestion passes (2ca16b2), which removes the overflow by sending nets, clock trunks among them, round the channel; no repair sees those routes, and the timing ECO's flavor swaps cannot make up for them. The ECO undid its 422 hold swaps as a whole (they left hold at -176.3 ps) and kept 550 setup swaps, which brought setup to -403.1 ps (TNS -87,995.5 ps). The fill stage's report with the final SPEF reads the same: setup -403.1 ps, TNS -87,995.5 ps, hold -176.3 ps, 36,634 um2 with the macros (52%).
 
-So 2ca16b2 cures the overflow at the price of timing, and the guides and the repairs have to see the same routes. A trial of the global-route stage with the 30 congestion passes in its first route, so that the repairs work on the detoured routes, started from this run's tree database at 13:50 on four threads.
+So 2ca16b2 cures the overflow at the price of timing, and the guides and the repairs have to see the same routes. A trial of the global-route stage with the 30 congestion passes in its first route, so that the repairs would work on the detoured routes, ran from this run's tree database on four threads (13:50 to 15:00, a scratch copy of ``flow/grt.tcl`` with that one change). Its first route ended after 26 passes with no overflow and 2,937,192 of demand (31.8%), and read setup -885.3 ps and hold -245.6 ps at global-route parasitics before any repair, against -253.4 ps and -54.3 ps for the five-pass route of the same tree. The trial was stopped there: 630 ps of setup is beyond what the stage's repairs recovered in any run so far.
+
+The detours come from the floorplan. The fakeram macros obstruct M1 to M4, so over a macro column only M5 and M7 (vertical) and M6 (horizontal) are free; every net that crosses a column from east to west has M6 alone there, and the first route's overflow is on M4 (263) and M6 (321), in the channel east of way 1's name column where way 1's read data meets the symbol table's compare logic. Routing passes or placement density (6d5b3cb) move that demand about; it has to be lowered where it arises, by the channel's width or by what crosses it.
 
 Project's own checks on the final layout
 ----------------------------------------
 
-``make check-vt``: SLVT 26.5% of 121,012 cells (limit 28%), passes. ``make check-utilization``: core 303.26 by 233.28 um, 17 macros of 20,165.5 um2 and 16,468.2 um2 of standard cells, utilization 0.518, aspect 1.300, passes.
+``make check-vt``: SLVT 26.5% of 121,012 cells (limit 28%), passes. ``make check-utilization``: core 303.26 by 233.28 um, 17 macros of 20,165.5 um2 and 16,468.2 um2 of standard cells, utilization 0.518, aspect 1.300, passes. ``make check-scan``: every chain shifted through on the final netlist with no wrong bit (chain 7, the ``pclk`` chain, 1,837 bits compared), passes. ``make four-state`` (22 of 22 beats, 31 events, no unknown control output) and ``make trace-compare`` (4,571 lines equal) pass; both run on the RTL, which c009482 did not change.
+
+Sign-off by subsets
+-------------------
+
+The final layout was judged by ``signoff run signoff/karnali.toml --only ...`` in six runs side by side, each with its own ``--out`` under ``build/signoff/``: logic (lock, design, size, gatesim, equiv, rtl, structure, crossings, frozen), layout (placement, macros, grid, antenna, parasitics, corners, sdc, constrained, exceptions, electrical), slack, clocks, decks (drc, lvs), and power with ir. The routing check was not started, since on the layout of a1508e2 it had not ended after 2 h 15 min and the session could not hold it.
+
+The logic run::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 83 s
+    PASS  design       14 of 14 items passed, 88 s
+    PASS  structure    7 of 7 items passed, 94 s
+    PASS  crossings    7 of 7 items passed, 234 s
+    FAIL  equiv        6 of 7 items passed, 260 s
+            fail pending/macros: nothing fails under the pending row karnali:equiv:macros: remove the row
+    FAIL  gatesim      24 of 25 items passed, 650 s
+            fail pending/*: nothing fails under the pending row karnali:gatesim: remove the row
+    FAIL  rtl          7 of 8 items passed, 931 s
+            fail pending/*: nothing fails under the pending row karnali:rtl:*: remove the row
+            note: not a full proof: 14 of 45466 compare points rest on 20000 random cycles (u_extract.slot[25], u_extract.slot[26], u_extract.slot[27] and 11 more)
+
+So gatesim, equiv and rtl pass on the final netlist for the first time: the irq fix of 5192a02 and the macro clocks of b0b0f7f and 63e0fe6 hold in gates, and the register names kept by c009482 let the rtl check match every register. Their pending rows are removed. frozen is not applicable (nothing is frozen).
+
+From the decks run, lvs passed 6 of 7 items and failed on two shorts, which are the detailed router's last violations::
+
+    OPEN  lvs          6 of 7 items passed, 638 s
+            fail shorts: 2 shorts: VDD to u_symtab/name_rdata[1282] to u_symtab/name_rdata[1316], u_symtab/gen_way[1].u_name/net3185 to u_symtab/gen_way[1].u_name/net3497
+
+From the layout run, placement (4 of 4), grid (7 of 7), parasitics (3 of 3) and corners (11 of 11) passed, and antenna is not applicable (the kit has no antenna rules). electrical passed 1 of 13 items: slew over Liberty's 320 ps at 1,880 / 1,080 / 886 pins at SS / TT / FF in both modes (worst 1.397 ns at ``u_symtab/_10775_/A1``), and capacitance over at 12 to 15 pins (worst 111.9 fF against 92.16 fF at ``u_symtab/_09686_/Y``), all on the detoured ``u_symtab`` nets. The checks macros, sdc, constrained and exceptions of that run had not reported when this record was written.
+
+slack (2,692 s), 30 of 39 items::
+
+    fail setup/func/SS: -0.40312 ns, u_symtab/stage1[77]$_DFF_P_/QN to u_symtab/stored_hit[2]$_DFF_P_/D; 1324 of 31308 endpoints miss, by 88 ns in all
+    fail setup/func/TT: -0.16258 ns, u_symtab/u_sweep/pick[3]$_SDFF_PN0_/QN to u_symtab/gen_way[2].u_name/macro_wdata[41]$_DFF_N_/D; 105 of 31308 endpoints miss
+    fail setup/func/FF: -0.092116 ns, same path; 27 of 31308 endpoints miss
+    fail hold/func/SS: -0.085512 ns, u_check/u_stack/u_tag/macro_wdata[22]$_DFF_N_/QN to u_symtab/gen_way[2].u_name/macro_wdata[23]$_DFF_N_/SI; 99 of 31306 endpoints miss
+    fail hold/func/TT: -0.14419 ns, same path; 372 of 31306 endpoints miss
+    fail hold/func/FF: -0.17631 ns, same path; 579 of 31306 endpoints miss
+    (hold/shift at SS, TT and FF: the same figures)
+
+The shift mode meets setup at every corner, so the shift SDC of 437d66d removed the -4.3 ns misses from ``rst_n`` of the run of a1508e2. The func setup figure at SS equals the flow's own after the ECO (-403.1 ps).
+
+power (1,376 s) measured 101.58 mW on the workload, with activity from a run without cell delays; its one failing item was the pending row of a1508e2, now removed. ir (2,248 s) failed both items: 5.72% (40 mV) on VDD and 5.30% (37.1 mV) on VSS, against 3%, worst at the log macro ``u_check/u_scope/u_log/u_macro`` (260.9, 91.7 um), with the 24 feed points of ``signoff/karnali_power.toml``.
+
+``make check-clock-tree`` (six sessions of 190 to 226 s) failed ten limits, all on ``clk``, the same in both modes::
+
+    mode  clock corner    pins  fall gated macros unclocked insert ps   mean ps skew ps slew ps
+    func  clk   slow     13767  1005  3560     17         0     736.0     462.4   333.3   179.8
+    func  clk   fast     13767  1005  3560     17         0     608.5     353.9   308.4   175.1
+    func  clk   typical  13767  1005  3560     17         0     654.5     390.7   318.9   176.6
+    func  pclk  slow       229     0     0      0         0     127.4     122.9     8.2    25.2
+
+The latest sink is way 2's name write-data register ``macro_wdata[23]``, behind the trunk buffer ``clkbuf_1_0_0_clk_regs`` (173.9 ps at the fast corner for 10.4 fF) and the leaf ``clkbuf_leaf_266_clk_regs`` (126.4 ps); the worst clock-pin slew is 176.6 ps at ``u_check/u_front/op_bytes[11]``. At placement parasitics the tree stage had read a latest arrival of 329.6 ps at the slow corner.
