@@ -94,6 +94,15 @@ From the decks run, lvs passed 6 of 7 items and failed on two shorts, which are 
     OPEN  lvs          6 of 7 items passed, 638 s
             fail shorts: 2 shorts: VDD to u_symtab/name_rdata[1282] to u_symtab/name_rdata[1316], u_symtab/gen_way[1].u_name/net3185 to u_symtab/gen_way[1].u_name/net3497
 
+drc ran in a run of its own (``--only drc -j 8``, 1,871 s) after the first decks run, at two jobs, had done 68 of its windows in 50 minutes and was stopped. It passed every judged item on 154 of the die's 768 windows; its one failing item was the pending row of a1508e2, which is now removed::
+
+    FAIL  drc          3 of 4 items passed, 1871 s
+            fail pending/*: nothing fails under the pending row karnali:drc:*: remove the row
+            note: the deck ran on 154 of the die's 768 windows; --seed draws others
+            note: 75107 markers lie in 18 rules that stock blocks break too, and are not judged
+
+The six router violations, two of which are the lvs shorts, lie outside the windows that were drawn, so this is no statement about them; the other 614 windows were not checked.
+
 From the layout run, placement (4 of 4), grid (7 of 7), parasitics (3 of 3) and corners (11 of 11) passed, and antenna is not applicable (the kit has no antenna rules). electrical passed 1 of 13 items: slew over Liberty's 320 ps at 1,880 / 1,080 / 886 pins at SS / TT / FF in both modes (worst 1.397 ns at ``u_symtab/_10775_/A1``), and capacitance over at 12 to 15 pins (worst 111.9 fF against 92.16 fF at ``u_symtab/_09686_/Y``), all on the detoured ``u_symtab`` nets. The checks macros, sdc, constrained and exceptions of that run had not reported when this record was written.
 
 slack (2,692 s), 30 of 39 items::
