@@ -103,7 +103,9 @@ drc ran in a run of its own (``--only drc -j 8``, 1,871 s) after the first decks
 
 The six router violations, two of which are the lvs shorts, lie outside the windows that were drawn, so this is no statement about them; the other 614 windows were not checked.
 
-From the layout run, placement (4 of 4), grid (7 of 7), parasitics (3 of 3) and corners (11 of 11) passed, and antenna is not applicable (the kit has no antenna rules). electrical passed 1 of 13 items: slew over Liberty's 320 ps at 1,880 / 1,080 / 886 pins at SS / TT / FF in both modes (worst 1.397 ns at ``u_symtab/_10775_/A1``), and capacitance over at 12 to 15 pins (worst 111.9 fF against 92.16 fF at ``u_symtab/_09686_/Y``), all on the detoured ``u_symtab`` nets. The checks macros, sdc, constrained and exceptions of that run had not reported when this record was written.
+From the layout run, placement (4 of 4), grid (7 of 7), parasitics (3 of 3) and corners (11 of 11) passed, and antenna is not applicable (the kit has no antenna rules). electrical passed 1 of 13 items: slew over Liberty's 320 ps at 1,880 / 1,080 / 886 pins at SS / TT / FF in both modes (worst 1.397 ns at ``u_symtab/_10775_/A1``), and capacitance over at 12 to 15 pins (worst 111.9 fF against 92.16 fF at ``u_symtab/_09686_/Y``), all on the detoured ``u_symtab`` nets. macros (15 of 15), sdc (21 of 21), constrained (19 of 19) and exceptions (3 of 3) passed; the run took 5,720 s.
+
+clocks (5,445 s) passed 11 of 16 items. It failed the clock-pin slew, 176.62 ps against 60 ps at TT at ``u_check/u_front/op_bytes[11]`` (1 of 13,979 pins) in both modes, and the port skew in ``func``, 87.7 / 84.0 / 82.3 ps against 62.5 ps at SS / TT / FF at ``u_check/u_queue/entries[3][3]`` (2 of 441 port registers, mean arrival 432.5 ps at SS).
 
 slack (2,692 s), 30 of 39 items::
 

@@ -32,15 +32,15 @@ Synthesis changed after these runs: c009482 keeps the RTL's register names, with
 | Coverage | 90% of lines and branches | 99.0% of lines, 97.6% of branches (CI sign-off) | |
 | Planned size | about 50,000 instances, ceiling 100,000 | 110,041 cells synthesized (the sign-off size check passes); 120,665 cells after routing, taps and fill aside (open) | 108,984 cells synthesized; 121,012 after routing, taps and fill aside (open) |
 
-Closed: the specification, the interface and the review table; the reference model; the RTL, whose events match the model in all twelve testbench runs and whose workload figures meet their goals; coverage and mutants in CI; the four-state simulation; the reference workload trace and its cycle-exact comparison; scan stitching with seven `clk` chains and one `pclk` chain, whose shift simulation passed on the final netlist of a1508e2; on the layout of a1508e2 the sign-off checks lock, design, bench, coverage, mutants, size, placement, crossings, grid, parasitics, corners, sdc, constrained, exceptions and structure (the last with the listed APB inputs); on the fourth run's layout (c009482) lock, design, size, gatesim, equiv, rtl (14 of 45,466 compare points on random cycles), structure, crossings, placement, grid, parasitics, corners, drc (154 of 768 windows) and power (101.58 mW), antenna and frozen not applicable, goals with the bench (3 of 3) and faults not applicable (no project fault listed), and the project's scan shift, four-state, trace, SLVT-share and utilization checks.
+Closed: the specification, the interface and the review table; the reference model; the RTL, whose events match the model in all twelve testbench runs and whose workload figures meet their goals; coverage and mutants in CI; the four-state simulation; the reference workload trace and its cycle-exact comparison; scan stitching with seven `clk` chains and one `pclk` chain, whose shift simulation passed on the final netlist of a1508e2; on the layout of a1508e2 the sign-off checks lock, design, bench, coverage, mutants, size, placement, crossings, grid, parasitics, corners, sdc, constrained, exceptions and structure (the last with the listed APB inputs); on the fourth run's layout (c009482) lock, design, size, gatesim, equiv, rtl (14 of 45,466 compare points on random cycles), structure, crossings, placement, grid, parasitics, corners, drc (154 of 768 windows), macros, sdc, constrained, exceptions and power (101.58 mW), antenna and frozen not applicable, goals with the bench (3 of 3) and faults not applicable (no project fault listed), and the project's scan shift, four-state, trace, SLVT-share and utilization checks.
 
 Open, each with its figure in `signoff/pending` unless said otherwise:
 
 - Routing and timing after routing: the fourth run (c009482) routed to six violations in way 1's channel, but the routing stage's guides of 2ca16b2 detour timing-critical `u_symtab` nets and the clock trunk after all repair. Sign-off: `func` setup -403.1 ps at SS (1,324 endpoints), hold -176.3 ps at FF in both modes, slew over 320 ps at 1,880 pins at SS. A trial with the 30 congestion passes in the global-route stage's first route read -885.3 ps of setup before repair, against -253.4 ps for five passes, so more passes are not the answer: the overflow on M4 and M6 east of way 1's name column has to be lowered in the floorplan, where only M6 runs east-west over the macro columns. The third run (296 violations after nine passes, stopped) and placement at a density of 0.40 (6d5b3cb, same overflow, about 90 ps of setup lost) are superseded.
 - lvs: two shorts at the router's last violations. drc passed its judged items on 154 of the die's 768 windows of the fourth run's GDS, which did not include the six router violations; its row is removed.
-- clocks and the project's clock-tree check: on the fourth run `clk` insertion 736.0 ps at SS, skew 333.3 ps, clock-pin slew 176.6 ps at TT, from the detoured trunk; `pclk` meets all three. The sign-off's clocks check was still running.
+- clocks and the project's clock-tree check: on the fourth run `clk` insertion 736.0 ps at SS, skew 333.3 ps, clock-pin slew 176.6 ps at TT, from the detoured trunk; `pclk` meets all three. The sign-off's clocks check failed the same slew and the port skew of 2 of 441 port registers (87.7 ps against 62.5 ps at SS).
 - IR drop: 5.72% on VDD and 5.30% on VSS against 3%, worst at the log macro `u_check/u_scope/u_log/u_macro`, at the workload's 101.58 mW.
-- On the fourth run, the checks routing and record were not run (routing had not ended after 2 h 15 min on the layout of a1508e2), and macros, sdc, constrained and exceptions had not reported when this was written; `runs/signoff.csv` has not been written.
+- On the fourth run, the checks routing and record were not run (routing had not ended after 2 h 15 min on the layout of a1508e2, and no run wrote `runs/signoff.csv` with `--record`); bench, coverage and mutants ran in CI, not on this layout's run. `make signoff` as one command has not yet run to its end on any layout.
 - Mutant 4 of the sign-off's set (`equal_next[15][6]` forced to 1 in `kx_check_attrs`) survives. The declaration branch for attribute slot 15 cannot be reached: a declaration that applies after slot 15 has arrived would be the 17th attribute and has no slot, and one in slots 7 to 15 is overwritten by the pending branch before slot 15 is valid. About 1,600 documents from the reference model with 15 to 17 attributes a tag never reached it, so no bench case can show this mutant.
 
 The block is flat: there is no hardened level below `karnali`, so no timing across levels stands in for flat timing.
