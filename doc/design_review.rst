@@ -105,5 +105,5 @@ The rows are the findings of the plan's design review, each a concrete case work
    * - F2
      - Ways 0 and 1 facing each other across one 26 um channel: each way brings 256 bits from each of its four macros to one row select, about 2,000 vertical wires across the channel, and global routing overflowed there by 90,542.
      - serious
-     - Every way has a channel of its own, all columns mirrored to face east, with 5 um between macro rows. The overflow fell to 49,850 after one pass and to 1,201 after five extra passes; it stays open, all horizontal, beside each way's compare logic at its third macro row.
-     - ``make check-floorplan`` (orientation and channel width of every column); ``runs/2026-12-25-first-tree-and-route.rst``, ``runs/2026-12-25-channel-per-way.rst`` and ``runs/2026-12-25-first-routed.rst``.
+     - Every way has a channel of its own, all columns mirrored to face east. The overflow fell to 49,850 after one pass and to 1,201 after five extra passes, all horizontal, beside each way's compare logic. Each macro's row is now compared beside its pins and only the match bits are selected, and a street across the columns at mid-height carries the key and the write data between the ways. The first global route then overflows by 7, against 699.
+     - ``make check-floorplan`` (orientation and channel width of every column); ``runs/2026-12-25-first-tree-and-route.rst``, ``runs/2026-12-25-channel-per-way.rst``, ``runs/2026-12-25-first-routed.rst`` and ``runs/2026-12-26-street.rst``.

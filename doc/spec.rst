@@ -66,7 +66,7 @@ The engine holds its input with one registered signal, ``hold``. It is computed 
 Symbol table
 ~~~~~~~~~~~~
 
-The table has ``WAYS`` ways of 256 sets (``WAYS`` = 3, and the RTL builds with 4 as well). Each way has a column of four ``fakeram7_64x256`` name macros, one per quarter of the sets, holding the 256-bit zero-filled name, and one ``fakeram7_256x32`` tag macro holding a valid bit, a pinned bit, the length and a 24-bit signature. The trial synthesis gave 113,868 cells with four ways and 101,269 with three, both well above the planned 50,000, and three come nearer to the plan. A lookup reads every tag macro and, in each way, the name macro of its quarter, selects the row, and compares name, length and signature.
+The table has ``WAYS`` ways of 256 sets (``WAYS`` = 3, and the RTL builds with 4 as well). Each way has a column of four ``fakeram7_64x256`` name macros, one per quarter of the sets, holding the 256-bit zero-filled name, and one ``fakeram7_256x32`` tag macro holding a valid bit, a pinned bit, the length and a 24-bit signature. The trial synthesis gave 113,868 cells with four ways and 101,269 with three, both well above the planned 50,000, and three come nearer to the plan. A lookup reads every tag macro and, in each way, the name macro of its quarter, and compares name, length and signature. Each of a way's four macros has its own 256-bit comparator beside its pins, and the quarter bits of the set index select one of the four match bits, so read data never leave their macro's row.
 
 Every macro has a single port and every lookup reads all tag macros, so an insert cannot write in a cycle that reads. A miss goes into a four-entry insert queue and reports itself to the extractor, which issues a hole. The queue writes its head in the first hole. The compare stage checks the queue and the writes made after its own read, and the allocation of a later miss sees every earlier allocation in its set, so that a name inserted in one cycle hits on the next. Only new names pay for the write slot.
 
@@ -92,7 +92,7 @@ An operation writes up to four events a cycle into the event registers, and the 
 Timing of the macros
 ~~~~~~~~~~~~~~~~~~~~
 
-A fakeram needs 50 ps of hold on every input, which would take about five delay buffers an input, some 15,000 cells over the 17 macros. Instead every macro input (address, write data, enables) is driven by a falling-edge register inside its wrapper (``kx_sram_name`` for a way column of four name macros, ``kx_sram_tag``, ``kx_sram_log``), placed beside its macro group. A way column shares one set of address and write-data registers, since only one of its macros is written at a time. Hold is met by half a period, and the path from the falling-edge register to the macro has about 400 ps. The logic in front of these registers must settle in the first half cycle, so macro addresses and enables come straight from rising-edge registers. Read data are captured on the next rising edge. The fakeram reads 218 ps after its clock at the typical corner (240 ps with the 10% derate), which leaves the compare stage about 850 ps for the row select, the 256-bit compare and the way merge.
+A fakeram needs 50 ps of hold on every input, which would take about five delay buffers an input, some 15,000 cells over the 17 macros. Instead every macro input (address, write data, enables) is driven by a falling-edge register inside its wrapper (``kx_sram_name`` for a way column of four name macros, ``kx_sram_tag``, ``kx_sram_log``), placed beside its macro group. A way column shares one set of address and write-data registers, since only one of its macros is written at a time. Hold is met by half a period, and the path from the falling-edge register to the macro has about 400 ps. The logic in front of these registers must settle in the first half cycle, so macro addresses and enables come straight from rising-edge registers. Read data are captured on the next rising edge. The fakeram reads 218 ps after its clock at the typical corner (240 ps with the 10% derate), which leaves the compare stage about 850 ps for the 256-bit compare, the select of the quarter's match bit and the way merge.
 
 Clocks, resets and test
 -----------------------
@@ -116,22 +116,24 @@ Band           Width um   Contents
 West logic     53.5       Ingress, classifier and extractor
 Tag column     10.4       The three tag macros, pins facing west toward the extractor that addresses them
 Way 0          35.3       Four name macros, mirrored so that their pins face channel 0
-Channel 0      26.0       Row select and comparators of way 0, its name and write-data buses
+Channel 0      26.0       Comparators of way 0, one a macro row, and its write-data registers
 Way 1          35.3       Four name macros, mirrored to face channel 1
-Channel 1      26.0       Row select and comparators of way 1
+Channel 1      26.0       Comparators and write-data registers of way 1
 Way 2          35.3       Four name macros, mirrored to face channel 2
-Channel 2      27.0       Row select and comparators of way 2, the insert queue
+Channel 2      27.0       Comparators and write-data registers of way 2
 East band      54.9       Checker with the stack and log macros, the event FIFO and the output port registers
 ============== ========== ==============================================================================
 
-The bands and the macros with their halos add up to the core's 303.6 um, and the floorplan script fails when they do not. Each way column is 4 x 48.8 um tall with its halos, with 5 um between rows, which leaves a south band of 22.0 um for the APB block and the ports of the south edge. The gaps give wires that cross a column M2 and M4, since the macros block M1 to M4 and leave only M6 for horizontal wires over them. Every fakeram pin is on its west edge on M4, so every name column is mirrored to face east.
+The bands and the macros with their halos add up to the core's width, and the floorplan script fails when they do not. Up the core, rows 0 and 1 of the name macros hang from the top edge with 5 um between them, and rows 3 and 2 stand on a south band of 9 um for the ports of the south edge, again 5 um apart. The 18 um left between rows 1 and 2 form a street across every column. The macros block M1 to M4, so over a column only M6 runs east-west. The stage-1 key and the write data go from the symbol table's middle to every way, and in the layouts with four evenly spaced rows they crossed way 1's column on M6 at mid-height, where global routing overflowed on M4 and M6 (runs/). The street gives those wires M2 and M4 as well, and room for the insert queue beside them. The stack and log macros sit level with the tops of rows 1 and 2, so that the street's east end stays open. Every fakeram pin is on its west edge on M4, so every name column is mirrored to face east.
 
-Each way has a channel of its own. The read path brings 256 bits from each of the column's four macros to one row select, so a channel carries about 1,000 vertical wires across any row besides the write-data bus, which fills M3, M5 and M7 of a 26 um channel. A first layout with ways 0 and 1 facing each other across one channel overflowed global routing there by 90,542 (maximum 53 on M3), as recorded under runs/.
+Each way has a channel of its own. Up to the fourth run the read path brought 256 bits from each of the column's four macros to one row select, about 1,000 vertical wires across any row of the channel, and a first layout with ways 0 and 1 facing each other across one channel overflowed global routing there by 90,542 (maximum 53 on M3). Now each macro's row is compared beside its pins, so a channel carries only the key and the write data up and down, 512 wires.
 
 Power and clock
 ---------------
 
 The grid has M1 and M2 rails, M5 and M6 straps over logic and macros, and an M8 and M9 mesh for the chip's supply. Signals route on M1 to M7. The macros' supply pins on M4 join the M5 straps through macro grids.
+
+The chip feeds the block through bumps on its M9 straps. Each rail has a bump on every other crossing of its own M9 and M8 straps, a grid of 50.4 um, and the VSS bumps sit half a pitch from the VDD bumps in both directions. A bump is taken as a 16 um pad over its M9 strap, so it feeds the strap along 16 um. ``make power-sources`` writes these feed points from the grid into ``signoff/karnali_power.toml`` for the drop analysis. With single 1.6 um points between crossings, the same layout read 5.72% of drop, most of it along the M9 straps between the points and the M8 crossings below them.
 
 The clock enters on the south edge near its middle. The farthest sink is about 380 um of wire from the root, so the trunk runs straight to the die's centre on strong buffers before it branches, with M5 and M6 wire settings. Macro clock pins join the register tree after it is built, each on the leaf net nearest its pin, because the tree builder would otherwise put them on a tree of their own that clocks them early.
 

@@ -149,14 +149,37 @@ for {set way [expr {$ways - 1}]} {$way >= 0} {incr way -1} {
 }
 set tag_x [snap_x [expr {$way_x(0) - 2 * $halo - $tag_width}]]
 
-# Rows of four, north to south, with the tags level with the top of each row. The gaps between
-# rows give horizontal wires M2 and M4 across the columns, where the macros leave only M6.
+# Rows of four with the tags level with the top of each row. Rows 0 and 1 hang from the top
+# edge and rows 3 and 2 stand on the south band, so that the rest of the height becomes one
+# street across the columns at mid-height. Over a column only M6 runs east-west, because the
+# macros block M1 to M4, and the key and write data that go from the symbol table's middle to
+# every way cross there. The street gives them M2 and M4 as well, and room for the queue.
+proc snap_up_y {y} {
+    global core_y0 row_height m4_pitch
+    set y [expr {$core_y0 + (($y - $core_y0 + $row_height - 1) / $row_height) * $row_height}]
+    while {$y % $m4_pitch != 0} {
+        set y [expr {$y + $row_height}]
+    }
+    return $y
+}
 set top [expr {$core_y1 - $halo}]
-for {set row 0} {$row < 4} {incr row} {
+foreach row {0 1} {
     set row_y($row) [snap_y [expr {$top - $name_height}]]
-    set tag_y($row) [snap_y [expr {$row_y($row) + $name_height - $tag_height}]]
     set top [expr {$row_y($row) - 2 * $halo - [dbu $row_gap]}]
 }
+set bottom [expr {$core_y0 + [dbu $south_band_min] + $halo}]
+foreach row {3 2} {
+    set row_y($row) [snap_up_y $bottom]
+    set bottom [expr {$row_y($row) + $name_height + 2 * $halo + [dbu $row_gap]}]
+}
+for {set row 0} {$row < 4} {incr row} {
+    set tag_y($row) [snap_y [expr {$row_y($row) + $name_height - $tag_height}]]
+}
+set street [microns [expr {$row_y(1) - $row_y(2) - $name_height - 2 * $halo}]]
+if {$street < $street_min} {
+    stage_error "the street between rows 1 and 2 is $street um high, under $street_min um"
+}
+puts [format "  street %.3f um high between rows 1 and 2" $street]
 
 proc place_at {inst x y orient} {
     global halo block
@@ -186,7 +209,8 @@ foreach inst $tag_macros {
     incr row
 }
 
-# The stack and the log open the east band and face east into the checker.
+# The stack and the log open the east band and face east into the checker, level with the
+# tops of rows 1 and 2, so that the street's east end stays open.
 proc snap_up_x {x} {
     global site_width
     return [snap_x [expr {$x + $site_width - 1}]]
@@ -194,8 +218,8 @@ proc snap_up_x {x} {
 set stack_inst [lindex $stack_macros 0]
 set log_inst [lindex $log_macros 0]
 set stack_x [snap_up_x [expr {$east_edge + $halo}]]
-set stack_y [snap_y [expr {($core_y0 + $core_y1 - [$stack_master getHeight]) / 2}]]
-set log_y [snap_y [expr {$stack_y - 2 * $halo - [$log_master getHeight]}]]
+set stack_y [snap_y [expr {$row_y(1) + $name_height - [$stack_master getHeight]}]]
+set log_y [snap_y [expr {$row_y(2) + $name_height - [$log_master getHeight]}]]
 place_at $stack_inst $stack_x $stack_y MY
 place_at $log_inst $stack_x $log_y MY
 puts [format "  %-48s east band MY" [$stack_inst getName]]

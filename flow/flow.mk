@@ -2,7 +2,7 @@
 
 FLOW_BUILD ?= build/flow
 KARNALI_RTL ?= rtl
-FLOW_THREADS := 8
+FLOW_THREADS := 6
 FLOW_DONT_USE := $(shell sed -n 's/^set dont_use_cells {\(.*\)}/\1/p' flow/settings.tcl)
 FLOW_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/karnali/base
 PLACED_ODB = $(FLOW_BUILD)/5_place.odb
@@ -12,7 +12,7 @@ FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 FLOW_TCL = flow/settings.tcl flow/common.tcl
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_BUILD=$(FLOW_BUILD) KARNALI_RTL=$(KARNALI_RTL)
 
-.PHONY: synth floorplan pdn scan place cts grt route eco final check-floorplan test-flow flow-orfs-synth
+.PHONY: synth floorplan pdn scan place cts grt route eco final check-floorplan test-flow flow-orfs-synth power-sources
 
 # Stages, each redone only when the content of its inputs changes
 synth:
@@ -85,3 +85,8 @@ global-place: scan
 
 check-floorplan-global: global-place
 	FLOW_BUILD=$(FLOW_BUILD) FLOW_CHECK_DB=$(GLOBAL_ODB) $(FLOW_OPENROAD) flow/check_floorplan.tcl
+
+# Feed points for sign-off's drop analysis, from the power grid. The file is committed, and this
+# target writes it again after a change to the grid.
+power-sources: pdn
+	FLOW_BUILD=$(FLOW_BUILD) POWER_SOURCES=signoff/karnali_power.toml $(FLOW_OPENROAD) flow/power_sources.tcl

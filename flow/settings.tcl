@@ -1,7 +1,7 @@
 # karnali flow settings, by stage
 
 # Machine
-set flow_threads 8
+set flow_threads 6
 
 # Libraries
 set kit_dir $::env(FLOW_HOME)/platforms/asap7
@@ -26,8 +26,9 @@ set west_band_min 58.0
 set east_band_min 48.0
 set west_units {u_ingress u_classify u_extract}
 set east_units {u_check u_event}
-set south_band_min 20.0
+set south_band_min 8.0
 set row_gap 5.0
+set street_min 18.0
 set tap_distance 25
 
 # Macros by master and instance path

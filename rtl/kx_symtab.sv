@@ -56,7 +56,7 @@ module kx_symtab
 
   // compare stage
   slot_t                       stage1;
-  logic [WAYS-1:0][255:0]      way_row;
+  logic [WAYS-1:0][QUARTERS-1:0] quarter_match;
   logic [WAYS-1:0]             way_valid;
   logic [WAYS-1:0]             way_hit;
 
@@ -142,13 +142,17 @@ module kx_symtab
     end
   end
 
+  // Every macro's row is compared where it is read, and only the match bits are
+  // selected, so that the 1,024 read-data bits of a way never leave their macros' rows.
   for (genvar w = 0; w < WAYS; w++) begin : gen_compare
-    assign way_row[w] = name_rdata[w][stage1.set_index[7:6]];
+    for (genvar q = 0; q < QUARTERS; q++) begin : gen_quarter
+      assign quarter_match[w][q] = name_rdata[w][q] == stage1.key;
+    end
     assign way_valid[w] = tag_rdata[w][31];
     assign way_hit[w] = way_valid[w]
                      && tag_rdata[w][29:24] == stage1.length
                      && tag_rdata[w][23:0] == stage1.signature
-                     && way_row[w] == stage1.key;
+                     && quarter_match[w][stage1.set_index[7:6]];
   end
 
   // insert queue
