@@ -41,6 +41,13 @@ Date        Commit     Stage reached           WNS          TNS             Hold
 2026-12-26  c009482    global route, repaired  -85.6        -1,227.1        6.1    699      .      16,468.5   ``2026-12-26-fourth-routed.rst``
 2026-12-26  c009482    detailed route          .            .               .      0        6      .          ``2026-12-26-fourth-routed.rst``
 2026-12-26  c009482    timing ECO, final       -403.1       -87,995.5       -176.3 .        6      16,468.2   ``2026-12-26-fourth-routed.rst``
+2026-12-26  c009482    trial street, first GR  -159.9       .               -24.4  668      .      .          ``2026-12-26-street.rst``
+2026-12-26  5e86020    placement with repair   -1.3         -1.3            .      .        .      .          ``2026-12-26-street.rst``
+2026-12-26  5e86020    clock tree and repair   10.1         0.0             10.0   .        .      .          ``2026-12-26-street.rst``
+2026-12-26  5e86020    global route, first     -46.0        .               -9.3   7        .      .          ``2026-12-26-street.rst``
+2026-12-26  5e86020    global route, repaired  6.8          0.0             9.8    .        .      .          ``2026-12-26-street.rst``
+2026-12-26  5e86020    detailed route          .            .               .      0        0      .          ``2026-12-26-fifth-routed.rst``
+2026-12-26  5e86020    timing ECO, final       -2.7         -3.4            -7.5   .        0      16,712.2   ``2026-12-26-fifth-routed.rst``
 =========== ========== ======================= ============ =============== ====== ======== ====== ========== =======================================
 
 A dot means the stage did not measure the figure. Overflow at global route is after the repairs' incremental routes, except for a1508e2, 63e0fe6, 6d5b3cb and c009482, whose incremental routes wrote no congestion report, where it is the first route's (for 2ca16b2 and the detailed-route row of c009482, the routing stage's own global route); DRC is the detailed router's violation count. Trial rows are one global route after the tree, before the stage's repair, on the run of c18d03a's placement (``trial 0.45``: placed again at density 0.45).

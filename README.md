@@ -5,42 +5,44 @@ Karnali-XP is the XML tokenizer and well-formedness checker of an XML-offload ch
 
 ![karnali after detailed routing and fill](runs/karnali_routed.png)
 
-The picture is the final layout of the run in `runs/2026-12-26-fourth-routed.rst` (flow at commit c009482), drawn from its DEF by `flow/layout_picture.py`. The congestion picture of the earlier run of c18d03a stays in `runs/karnali_grt_congestion.png`.
+The picture is the final layout of the fifth run (`runs/2026-12-26-fifth-routed.rst`, flow at commit 5e86020), drawn from its DEF by `flow/layout_picture.py`. The street across the macro columns at mid-height is the light band between the second and third rows of name macros. The congestion picture of the earlier run of c18d03a stays in `runs/karnali_grt_congestion.png`.
 
 Status
 ------
 
-The design is **not signed off**. The RTL is frozen at commit 34c4aba, with one change since (5192a02, see below). The last layout that went through the whole sign-off in one run is that of a1508e2 (record `runs/2026-12-25-routed.rst`). The layout of the fourth run (c009482, record `runs/2026-12-26-fourth-routed.rst`) went through all checks but routing and record in subsets; `signoff/pending` gives its figures. Fixes for most of them followed in 5192a02, 437d66d, c4986a0, 63e0fe6 and 5f02703. A second run of the flow from synthesis with all of them (record `runs/2026-12-25-second-routed.rst`) reached global routing with the figures of the "Second run" column, but its first global route overflowed by 515 in way 1's channel and its detailed routing stalled. Since 2ca16b2 the routing stage makes its guides again with up to 30 congestion passes, which removed that overflow, and the third run routes the second run's global-route database with it (record `runs/2026-12-26-third-routed.rst`). Its detailed routing converged far faster than the second run's (296 violations after nine passes, against 1,868) but more slowly than that of a1508e2 (27), and it was stopped after pass 9, so it too has no routed figures.
+The design is **not signed off**. The RTL is frozen at commit 34c4aba, with two changes since (5192a02 and the compare by macro row of 5e86020, see below).
 
-Synthesis changed after these runs: c009482 keeps the RTL's register names, with which the sign-off's rtl check passes on the synthesized netlist (record `runs/2026-12-26-netlist-checks.rst`). The fourth run built the whole flow of c009482 from an empty build folder to GDS (record `runs/2026-12-26-fourth-routed.rst`, figures in the last column below). Its detailed routing ended with six violations, but its timing after routing is far off: setup -403.1 ps and hold -176.3 ps after the ECO, against -85.6 ps and +6.1 ps at the end of global routing. The routing stage's guides of 2ca16b2, made with 30 congestion passes, send `u_symtab` nets and the clock trunk round way 1's channel at up to six times their half-perimeter, after every repair has run. The sign-off of that layout ran by subsets of checks (figures in the last column and in the record): gatesim, equiv and rtl pass on its final netlist for the first time.
+The fifth run is the flow of 5e86020 from synthesis to GDS (records `runs/2026-12-26-street.rst` and `runs/2026-12-26-fifth-routed.rst`). Its floorplan leaves a street across the macro columns at mid-height, and each name macro's row is compared beside that macro. Its first global route overflowed by 7 where the fourth run's overflowed by 699, and detailed routing ended with no violation. After the timing ECO the flow reads setup -2.7 ps and hold -7.5 ps, against -403.1 ps and -176.3 ps in the fourth run, and the flow took 234 minutes against 345. Its sign-off ran by subsets of checks, each with its own output folder, from a clean worktree of 5e86020 on that run's build folder; the last column of the table gives the results, and `signoff/pending` the misses. Since then 4dcb2f7 gives the log macro M5 straps of its own for the drop that the sign-off finds there; it has not been on a routed layout yet.
 
-| Target | Specification | Run of a1508e2 (sign-off) | Fourth run, c009482 (flow's own figures) |
+| Target | Specification | Fourth run, c009482 | Fifth run, 5e86020 |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1250 ps, slack >= 0 | -24.0 ps in `func` (TNS -99.6 ps, 14 endpoints); `shift` -4,323.4 ps from `rst_n` to two stream outputs under the old shift SDC | sign-off `func` -403.1 ps (1,324 endpoints, 88 ns in all), from -85.6 ps at global-route parasitics; `shift` meets setup (open) |
-| Hold at SS and FF | 8 ps uncertainty | +11.3 / +1.8 / +9.0 ps at SS / FF / TT, both modes | sign-off -85.5 / -176.3 / -144.2 ps at SS / FF / TT, both modes, from +6.1 ps at global-route parasitics (open) |
-| Clock tree | insertion <= 350 ps at SS, skew <= 80 ps, clock-pin slew <= 60 ps at TT | `checks/clock_tree.tcl`: 422.4 ps, skew 115.0 / 94.5 / 101.5 ps, slew 144.6 ps (open); sign-off `clocks`: one pin over 60 ps | `checks/clock_tree.tcl`: `clk` 736.0 ps, skew 333.3 / 308.4 / 318.9 ps, slew 176.6 ps (open) |
-| Routing | no overflow, M1 to M7 | 174 global-route overflow, no router violation after 13 passes | 699 overflow in the first global route; none in the routing stage's guides; 6 router violations after 16 passes, in way 1's channel (open) |
-| DRC and LVS | the kit's deck finds nothing; every pin on its net | V1.M2.EN.2, M3.S.6, M2.S.6, V1.S.3 and 9 wires missing from the GDS, all from the ECO dropping the router's patches; with the patches kept (5f02703) no judged marker and LVS 7 of 7 | LVS 6 of 7: two shorts at the router's last violations (open); DRC: no judged marker on 154 of 768 windows (75,107 markers in 18 rules that stock blocks break too, not judged) |
-| Slew | Liberty's 320 ps | 759 pins over at SS, worst 566.3 ps | 1,880 pins over at SS, worst 1,397 ps at `u_symtab/_10775_/A1`; 12 pins over the capacitance limit (open) |
-| Outline | 1.3 by 1, 52% utilization | die 311.3 x 239.5 um, core 303.6 x 233.6 um, utilization 0.518, aspect 1.300 (`checks/utilization.tcl`, passes) | die 311.0 x 239.2 um, core 303.3 x 233.3 um, utilization 0.518, aspect 1.300 (`checks/utilization.tcl`, passes) |
-| SLVT share | <= 28% of cells | 26.5% of 120,665 cells (`checks/vt_share.tcl`, passes) | 26.5% of 121,012 cells (`checks/vt_share.tcl`, passes) |
-| Static IR drop | <= 3% per rail | not measured: the workload fails on the final netlist because of the macro clocks (open) | 5.72% on VDD, 5.30% on VSS at 101.58 mW (open) |
-| Character-data rate | 32 bytes a cycle | 32.000 (CI bench) | |
-| Known-name rate | 1.0 | 1.072 (CI bench) | |
-| Tag latency | <= 13 cycles | 13 (CI bench) | |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (CI sign-off) | |
-| Coverage | 90% of lines and branches | 99.0% of lines, 97.6% of branches (CI sign-off) | |
-| Planned size | about 50,000 instances, ceiling 100,000 | 110,041 cells synthesized (the sign-off size check passes); 120,665 cells after routing, taps and fill aside (open) | 108,984 cells synthesized; 121,012 after routing, taps and fill aside (open) |
+| Core clock, setup at SS with OCV | 1250 ps, slack >= 0 | sign-off `func` -403.1 ps (1,324 endpoints, 88 ns in all) | sign-off `func` -2.74 ps at 2 endpoints (3.4 ps in all), way 2's top name macro's write data; meets at TT, FF and in `shift` (open) |
+| Hold at SS and FF | 8 ps uncertainty | sign-off -85.5 / -176.3 / -144.2 ps at SS / FF / TT, both modes | sign-off -7.48 ps at FF at 11 scan inputs, both modes; meets at SS and TT (open) |
+| Clock tree | insertion <= 350 ps at SS, skew <= 80 ps, clock-pin slew <= 60 ps at TT | `checks/clock_tree.tcl`: 736.0 ps, skew 333.3 ps, slew 176.6 ps | `checks/clock_tree.tcl`: 375.8 ps, skew 81.6 / 64.2 / 69.5 ps at SS / FF / TT, slew 34.8 ps (open); sign-off `clocks` passes (its limits differ from this check's) |
+| Routing | no overflow, M1 to M7 | 699 overflow in the first global route; 6 router violations after 16 passes | 7 overflow in the first global route, none in the routing stage's guides; no router violation after 16 passes; sign-off `routing` passes |
+| DRC and LVS | the kit's deck finds nothing; every pin on its net | LVS: two shorts; DRC: no judged marker on 154 of 768 windows | LVS passes (metal and vias traced to the cells' pins, since the kit has no LVS deck); DRC: no judged marker on 154 of the die's 768 windows (68,888 markers in 18 rules that stock blocks break too, not judged) |
+| Slew | Liberty's 320 ps | 1,880 pins over at SS, worst 1,397 ps | 33 pins over at SS, worst 382.0 ps at `u_symtab/_09935_/A`; capacitance and fanout pass (open) |
+| Outline | 1.3 by 1, 52% utilization | die 311.0 x 239.2 um, core 303.3 x 233.3 um, utilization 0.518, aspect 1.300 | die 311.0 x 239.2 um, core 303.3 x 233.3 um, utilization 0.521, aspect 1.300 (`checks/utilization.tcl`, passes) |
+| SLVT share | <= 28% of cells | 26.5% of 121,012 cells | 26.5% of 120,324 cells (`checks/vt_share.tcl`, passes) |
+| Static IR drop | <= 3% per rail | 5.72% on VDD, 5.30% on VSS, with the feed points of c009482 | 2.27% on VDD, 2.75% on VSS at 99.49 mW, worst at the log macro (passes) |
+| Character-data rate | 32 bytes a cycle | | 32.000 (sign-off bench on the RTL of 5e86020) |
+| Known-name rate | 1.0 | | 1.072 (same) |
+| Tag latency | <= 13 cycles | | 13 (same) |
+| Mutants | 26 of 30, 14 of 20 in control | | 29 of 30, 20 of 20 (same) |
+| Coverage | 90% of lines and branches | | 99.0% of lines, 97.6% of branches (same) |
+| Planned size | about 50,000 instances, ceiling 100,000 | 108,984 cells synthesized; 121,012 after routing, taps and fill aside | 108,125 cells synthesized (the sign-off size check passes); 120,324 after routing, taps and fill aside (open) |
 
-Closed: the specification, the interface and the review table; the reference model; the RTL, whose events match the model in all twelve testbench runs and whose workload figures meet their goals; coverage and mutants in CI; the four-state simulation; the reference workload trace and its cycle-exact comparison; scan stitching with seven `clk` chains and one `pclk` chain, whose shift simulation passed on the final netlist of a1508e2; on the layout of a1508e2 the sign-off checks lock, design, bench, coverage, mutants, size, placement, crossings, grid, parasitics, corners, sdc, constrained, exceptions and structure (the last with the listed APB inputs); on the fourth run's layout (c009482) lock, design, size, gatesim, equiv, rtl (14 of 45,466 compare points on random cycles), structure, crossings, placement, grid, parasitics, corners, drc (154 of 768 windows), macros, sdc, constrained, exceptions and power (101.58 mW), antenna and frozen not applicable, goals with the bench (3 of 3) and faults not applicable (no project fault listed), and the project's scan shift, four-state, trace, SLVT-share and utilization checks.
+Closed: the specification, the interface and the review table; the reference model; the RTL, whose events match the model in all twelve testbench runs and whose workload figures meet their goals; coverage and mutants in CI; the four-state simulation; the reference workload trace and its cycle-exact comparison; scan stitching with seven `clk` chains and one `pclk` chain. On the fifth run's layout (5e86020) the sign-off checks design, size, structure, crossings, equiv, gatesim, rtl (14 of 45,466 compare points on random cycles), placement, grid, routing, parasitics, corners, clocks, lvs, drc (154 of 768 windows), power (99.49 mW) and ir pass, antenna and frozen are not applicable, and the project's scan shift, SLVT-share and utilization checks pass. The layout subset's macros, sdc, constrained and exceptions checks had not ended when these figures were written, and goals was not run on this layout. The lock check passed from the main checkout on the sources of 5e86020; from the worktree it had no lock to compare with.
 
 Open, each with its figure in `signoff/pending` unless said otherwise:
 
-- Routing and timing after routing: the fourth run (c009482) routed to six violations in way 1's channel, but the routing stage's guides of 2ca16b2 detour timing-critical `u_symtab` nets and the clock trunk after all repair. Sign-off: `func` setup -403.1 ps at SS (1,324 endpoints), hold -176.3 ps at FF in both modes, slew over 320 ps at 1,880 pins at SS. A trial with the 30 congestion passes in the global-route stage's first route read -885.3 ps of setup before repair, against -253.4 ps for five passes, so more passes are not the answer: the overflow on M4 and M6 east of way 1's name column has to be lowered in the floorplan, where only M6 runs east-west over the macro columns. The third run (296 violations after nine passes, stopped) and placement at a density of 0.40 (6d5b3cb, same overflow, about 90 ps of setup lost) are superseded.
-- lvs: two shorts at the router's last violations. drc passed its judged items on 154 of the die's 768 windows of the fourth run's GDS, which did not include the six router violations; its row is removed.
-- clocks and the project's clock-tree check: on the fourth run `clk` insertion 736.0 ps at SS, skew 333.3 ps, clock-pin slew 176.6 ps at TT, from the detoured trunk; `pclk` meets all three. The sign-off's clocks check failed the same slew and the port skew of 2 of 441 port registers (87.7 ps against 62.5 ps at SS).
-- IR drop: 5.72% on VDD and 5.30% on VSS against 3%, worst at the log macro `u_check/u_scope/u_log/u_macro`, at the workload's 101.58 mW.
-- On the fourth run, the checks routing and record were not run (routing had not ended after 2 h 15 min on the layout of a1508e2, and no run wrote `runs/signoff.csv` with `--record`); bench, coverage and mutants ran in CI, not on this layout's run. `make signoff` as one command has not yet run to its end on any layout.
+- Setup and hold after routing (fifth run): `func` setup -2.74 ps at SS at two endpoints, the half-cycle write data into the wd_in pins of way 2's top name macro, whose clock arrives 79 ps before its falling-edge register's; hold -7.48 ps at FF at 11 scan inputs of `u_classify` and `u_check/u_queue` registers. The timing ECO on the routed database changes threshold-voltage flavors only, and neither family has a cell that a flavor swap mends within its guard, so a scripted ECO stage with resizing and delay buffers on the routed database is the next step.
+- Slew: 33 pins over 320 ps at SS (worst 382.0 ps at `u_symtab/_09935_/A`), 4 at TT and 3 at FF.
+- Clock tree (`checks/clock_tree.tcl`): insertion 375.8 ps at SS against 350 and skew 81.6 ps at SS against 80, both at way 2's tag address register; slew passes.
+- drc ran on 154 of the die's 768 windows, as the command draws them; the other 614 windows were not checked.
+- The log macro's own M5 straps (4dcb2f7) and the flow of HEAD have not been on a routed layout; the fifth run's grid is that of 5e86020. The drop there already passes (2.75%).
+- `make signoff` as one command has not yet run to its end on any layout, and no run wrote `runs/signoff.csv` with `--record`. bench, coverage and mutants ran on the RTL of 5e86020 (the CI subset, on its sources before the commit), not in the same run as the layout checks.
+- `make check-floorplan` on the repaired placement (`5_place.odb`) finds no scan chain, on the fourth run's placement as on the fifth's; its cause has not been read. CI runs the same check on the global placement (`check-floorplan-global`), where it passes (626 checks on the floorplan of 4dcb2f7).
 - Mutant 4 of the sign-off's set (`equal_next[15][6]` forced to 1 in `kx_check_attrs`) survives. The declaration branch for attribute slot 15 cannot be reached: a declaration that applies after slot 15 has arrived would be the 17th attribute and has no slot, and one in slots 7 to 15 is overwritten by the pending branch before slot 15 is valid. About 1,600 documents from the reference model with 15 to 17 attributes a tag never reached it, so no bench case can show this mutant.
 
 The block is flat: there is no hardened level below `karnali`, so no timing across levels stands in for flat timing.
@@ -89,6 +91,7 @@ Commands
 | `make signoff` | `make final`, then `signoff run signoff/karnali.toml` (with `SIGNOFF_ARGS`, such as `--record`) and the project's own checks |
 | `make check-clock-tree`, `check-vt`, `check-utilization`, `check-scan` | The project's own checks on the final database, netlist and SPEF |
 | `make check-floorplan` | Holds the placed database to the floorplan and scan targets |
+| `make power-sources` | Writes the bump feed points of `signoff/karnali_power.toml` from the power grid |
 | `make test-checks` | Plants a fault for each of the project's own checks and expects it to fail |
 | `make test-flow` | Plants faults in copies and expects the flow's checks to stop on each |
 
