@@ -94,4 +94,4 @@ In the layout run, placement (4 of 4) and grid (7 of 7) passed and antenna is no
 
 The decks run passed drc on 154 of the die's 768 windows (3,823 s; 68,888 markers in 18 rules that stock blocks break too are not judged), and the other windows were not checked. The layout run also passed parasitics (3 of 3) and corners (11 of 11).
 
-clocks (5,372 s) passed every item; its one failing item was the pending row of the fourth run, now removed. Its limits are the sign-off's clock-pin slew and port skew, so the project's own insertion and skew limits above stay open. The layout run's macros, sdc, constrained and exceptions checks had not ended when this record was written (95 minutes in), and goals was not run on this layout.
+clocks (5,372 s) passed every item; its one failing item was the pending row of the fourth run, now removed. Its limits are the sign-off's clock-pin slew and port skew, so the project's own insertion and skew limits above stay open. The layout run then passed macros (15 of 15), sdc (21 of 21), constrained (19 of 19) and exceptions (3 of 3) after 5,738 s. goals was not run on this layout.

@@ -32,7 +32,7 @@ The fifth run is the flow of 5e86020 from synthesis to GDS (records `runs/2026-1
 | Coverage | 90% of lines and branches | | 99.0% of lines, 97.6% of branches (same) |
 | Planned size | about 50,000 instances, ceiling 100,000 | 108,984 cells synthesized; 121,012 after routing, taps and fill aside | 108,125 cells synthesized (the sign-off size check passes); 120,324 after routing, taps and fill aside (open) |
 
-Closed: the specification, the interface and the review table; the reference model; the RTL, whose events match the model in all twelve testbench runs and whose workload figures meet their goals; coverage and mutants in CI; the four-state simulation; the reference workload trace and its cycle-exact comparison; scan stitching with seven `clk` chains and one `pclk` chain. On the fifth run's layout (5e86020) the sign-off checks design, size, structure, crossings, equiv, gatesim, rtl (14 of 45,466 compare points on random cycles), placement, grid, routing, parasitics, corners, clocks, lvs, drc (154 of 768 windows), power (99.49 mW) and ir pass, antenna and frozen are not applicable, and the project's scan shift, SLVT-share and utilization checks pass. The layout subset's macros, sdc, constrained and exceptions checks had not ended when these figures were written, and goals was not run on this layout. The lock check passed from the main checkout on the sources of 5e86020; from the worktree it had no lock to compare with.
+Closed: the specification, the interface and the review table; the reference model; the RTL, whose events match the model in all twelve testbench runs and whose workload figures meet their goals; coverage and mutants in CI; the four-state simulation; the reference workload trace and its cycle-exact comparison; scan stitching with seven `clk` chains and one `pclk` chain. On the fifth run's layout (5e86020) the sign-off checks design, size, structure, crossings, equiv, gatesim, rtl (14 of 45,466 compare points on random cycles), placement, macros, grid, routing, parasitics, corners, sdc, constrained, exceptions, clocks, lvs, drc (154 of 768 windows), power (99.49 mW) and ir pass, antenna and frozen are not applicable, and the project's scan shift, SLVT-share and utilization checks pass. goals was not run on this layout. The lock check passed from the main checkout on the sources of 5e86020; from the worktree it had no lock to compare with.
 
 Open, each with its figure in `signoff/pending` unless said otherwise:
 
