@@ -131,7 +131,7 @@ Each way has a channel of its own. Up to the fourth run the read path brought 25
 Power and clock
 ---------------
 
-The grid has M1 and M2 rails, M5 and M6 straps over logic and macros, and an M8 and M9 mesh for the chip's supply. Signals route on M1 to M7. The macros' supply pins on M4 join the M5 straps through macro grids. The log macro is only 14.6 um wide, so it has M5 straps of its own, 1.08 um apart, in place of the core's two of each rail.
+The grid has M1 and M2 rails, M5 and M6 straps over logic and macros, and an M8 and M9 mesh for the chip's supply. Signals route on M1 to M7. The macros' supply pins on M4 join the M5 straps through macro grids.
 
 The chip feeds the block through bumps on its M9 straps. Each rail has a bump on every other crossing of its own M9 and M8 straps, a grid of 50.4 um, and the VSS bumps sit half a pitch from the VDD bumps in both directions. A bump is taken as a 16 um pad over its M9 strap, so it feeds the strap along 16 um. ``make power-sources`` writes these feed points from the grid into ``signoff/karnali_power.toml`` for the drop analysis. With single 1.6 um points between crossings, the same layout read 5.72% of drop, most of it along the M9 straps between the points and the M8 crossings below them.
 

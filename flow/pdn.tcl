@@ -29,20 +29,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Fakeram supplies on M4, joined by the M5 straps that cross them
-set log_master [lindex $log_macro 0]
-define_pdn_grid -name rams -macro -cells [lsearch -all -inline -not -exact $kit_rams $log_master] \
-    -voltage_domains CORE -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid rams -layers {M4 M5}
-
-# The log macro is 14.6 um wide, so only two of the core's M5 straps of each rail cross it, and
-# its current reached them over up to 2.8 um of its 0.1 um M4 rails. On the fourth run's layout
-# it read 22 mV of drop, against at most 14 mV anywhere else. Its own straps, 1.08 um apart,
-# reach every part of it.
-define_pdn_grid -name log -macro -cells $log_master -voltage_domains CORE \
+define_pdn_grid -name rams -macro -cells $kit_rams -voltage_domains CORE \
     -halo [lrepeat 4 $macro_halo]
-add_pdn_stripe -grid log -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
-add_pdn_connect -grid log -layers {M4 M5}
-add_pdn_connect -grid log -layers {M5 M6}
+add_pdn_connect -grid rams -layers {M4 M5}
 
 pdngen
 
