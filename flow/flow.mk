@@ -12,7 +12,7 @@ FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 FLOW_TCL = flow/settings.tcl flow/common.tcl
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_BUILD=$(FLOW_BUILD) KARNALI_RTL=$(KARNALI_RTL)
 
-.PHONY: synth floorplan pdn scan place cts grt route eco final check-floorplan test-flow flow-orfs-synth power-sources
+.PHONY: synth floorplan pdn scan place cts grt route eco eco-route final check-floorplan test-flow flow-orfs-synth power-sources
 
 # Stages, each redone only when the content of its inputs changes
 synth:
@@ -51,8 +51,12 @@ eco: route
 	$(FLOW_STAGE) 7_3_eco --after 7_2_route --inputs flow/eco.tcl flow/vt_swap.tcl $(FLOW_TCL) constraints/karnali_func.sdc -- \
 		$(FLOW_OPENROAD) flow/eco.tcl
 
-final: eco
-	$(FLOW_STAGE) 8_final --after 7_3_eco --inputs flow/final.tcl flow/gds.sh $(FLOW_TCL) constraints/karnali_func.sdc -- \
+eco-route: eco
+	$(FLOW_STAGE) 7_4_eco_route --after 7_3_eco --inputs flow/eco_route.tcl $(FLOW_TCL) constraints/karnali_func.sdc -- \
+		$(FLOW_OPENROAD) flow/eco_route.tcl
+
+final: eco-route
+	$(FLOW_STAGE) 8_final --after 7_4_eco_route --inputs flow/final.tcl flow/gds.sh $(FLOW_TCL) constraints/karnali_func.sdc -- \
 		bash -c '$(FLOW_OPENROAD) flow/final.tcl && flow/gds.sh $(FLOW_BUILD)'
 
 # Placed database against the floorplan and scan targets
