@@ -12,7 +12,7 @@ FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 FLOW_TCL = flow/settings.tcl flow/common.tcl
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_BUILD=$(FLOW_BUILD) KARNALI_RTL=$(KARNALI_RTL)
 
-.PHONY: synth floorplan pdn scan place cts grt route eco eco-route final check-floorplan test-flow flow-orfs-synth power-sources
+.PHONY: synth floorplan pdn scan place cts grt route eco eco-route eco-swap final check-floorplan test-flow flow-orfs-synth power-sources
 
 # Stages, each redone only when the content of its inputs changes
 synth:
@@ -55,8 +55,12 @@ eco-route: eco
 	$(FLOW_STAGE) 7_4_eco_route --after 7_3_eco --inputs flow/eco_route.tcl $(FLOW_TCL) constraints/karnali_func.sdc -- \
 		$(FLOW_OPENROAD) flow/eco_route.tcl
 
-final: eco-route
-	$(FLOW_STAGE) 8_final --after 7_4_eco_route --inputs flow/final.tcl flow/gds.sh $(FLOW_TCL) constraints/karnali_func.sdc -- \
+eco-swap: eco-route
+	$(FLOW_STAGE) 7_5_eco_swap --after 7_4_eco_route --inputs flow/eco_swap.sh flow/eco.tcl flow/vt_swap.tcl $(FLOW_TCL) constraints/karnali_func.sdc -- \
+		flow/eco_swap.sh $(FLOW_BUILD) $(FLOW_OPENROAD)
+
+final: eco-swap
+	$(FLOW_STAGE) 8_final --after 7_5_eco_swap --inputs flow/final.tcl flow/gds.sh $(FLOW_TCL) constraints/karnali_func.sdc -- \
 		bash -c '$(FLOW_OPENROAD) flow/final.tcl && flow/gds.sh $(FLOW_BUILD)'
 
 # Placed database against the floorplan and scan targets
