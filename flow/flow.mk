@@ -10,7 +10,7 @@ FINAL_ODB = $(FLOW_BUILD)/8_final.odb
 FLOW_STAGE = python3 flow/stage.py $(FLOW_BUILD)
 FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 FLOW_TCL = flow/settings.tcl flow/common.tcl
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_BUILD=$(FLOW_BUILD) KARNALI_RTL=$(KARNALI_RTL)
+FLOW_MAKE = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(FLOW_BUILD) KARNALI_RTL=$(KARNALI_RTL)
 
 .PHONY: synth floorplan pdn scan place cts grt route eco eco-route eco-swap final check-floorplan test-flow flow-orfs-synth power-sources
 
