@@ -171,8 +171,27 @@ judge [expr {![llength $floating]}] "[llength $floating] scan pins unconnected, 
 puts "  $scan_flops scan flops, reset synchronizers at [join $reset_synchronizers {, }]"
 
 # Chains, traced from each scan_in through SI and QN to its scan_out
+# Repair puts buffers at the ports and hold buffers between a flop's QN and the next SI, so the
+# trace goes on through buffers. A net that reaches two scan inputs has branched, which is a miss.
 source flow/stitch.tcl
 set synchronizers [module_instances $netlist kx_sync]
+
+proc buffered_nets {net} {
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend nets $out
+                }
+            }
+        }
+    }
+    return $nets
+}
+
 set chained 0
 foreach {clock ports} $scan_chains {
     set lengths {}
@@ -183,22 +202,23 @@ foreach {clock ports} $scan_chains {
         set reached 0
         set sources {}
         while {1} {
-            set next ""
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[[$iterm getMTerm] getName] eq "SI"} {
-                    set next $inst
-                } elseif {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-                    set out [[$inst findITerm Y] getNet]
-                    if {$out ne "NULL" && [lsearch -exact [lmap bterm [$out getBTerms] {$bterm getName}] $scan_out] >= 0} {
-                        set reached 1
+            set next {}
+            foreach branch [buffered_nets $net] {
+                foreach iterm [$branch getITerms] {
+                    if {[[$iterm getMTerm] getName] eq "SI"} {
+                        lappend next [$iterm getInst]
                     }
                 }
+                if {[lsearch -exact [lmap bterm [$branch getBTerms] {$bterm getName}] $scan_out] >= 0} {
+                    set reached 1
+                }
             }
-            if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $scan_out] >= 0} {
-                set reached 1
+            if {[llength $next] > 1} {
+                judge 0 "chain $scan_out branches to [llength $next] scan inputs after [llength $members] flops"
+                break
             }
-            if {$reached || $next eq "" || [llength $members] > 20000} break
+            if {$reached || ![llength $next] || [llength $members] > 20000} break
+            set next [lindex $next 0]
             lappend members $next
             dict incr sources [clock_source [[$next findITerm CLK] getNet]]
             set net [[$next findITerm QN] getNet]

@@ -1,4 +1,5 @@
-# check-floorplan must reject a moved macro, a broken scan chain, a missing database and an unreadable one
+# check-floorplan must reject a moved macro, a broken scan chain, a branched one, a missing database
+# and an unreadable one
 source flow/settings.tcl
 set build $::env(FLOW_BUILD)
 set work $build/tests
@@ -24,24 +25,40 @@ $moved setPlacementStatus PLACED
 $moved setLocation [$box xMin] [$box yMin]
 $moved setPlacementStatus FIRM
 set block [ord::get_db_block]
-set net [[$block findBTerm {scan_in[3]}] getNet]
-foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "A"} {
-        set net [[$inst findITerm Y] getNet]
+
+# The scan inputs that a net reaches, directly or through buffers
+proc scan_inputs {net} {
+    set nets [list $net]
+    set found {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI"} {
+                lappend found $iterm
+            } elseif {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
     }
+    return $found
 }
-foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-        set first [$iterm getInst]
-    }
-}
-foreach iterm [[[$first findITerm QN] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-        $iterm disconnect
-    }
-}
+set first [[lindex [scan_inputs [[$block findBTerm {scan_in[3]}] getNet]] 0] getInst]
+set second [lindex [scan_inputs [[$first findITerm QN] getNet]] 0]
+set second_net [$second getNet]
+$second disconnect
 write_db $work/broken_chain.odb
+
+# Fault: chain 4's first flop also drives the scan input of chain 3's first flop
+$second connect $second_net
+set first_si [$first findITerm SI]
+set first_si_net [$first_si getNet]
+$first_si disconnect
+set other [[lindex [scan_inputs [[$block findBTerm {scan_in[4]}] getNet]] 0] getInst]
+$first_si connect [[$other findITerm QN] getNet]
+write_db $work/branched_chain.odb
+$first_si disconnect
+$first_si connect $first_si_net
 
 set garbage [open $work/unreadable.odb w]
 puts $garbage "not a database"
@@ -53,6 +70,7 @@ set failed 0
 foreach {label database expected} [list \
     "moved macro" $work/moved_macro.odb "[$moved getName]" \
     "broken chain" $work/broken_chain.odb "scan_in\[3\] does not reach" \
+    "branched chain" $work/branched_chain.odb "chain scan_out\[4\] branches to 2 scan inputs" \
     "missing database" $work/missing.odb "is missing" \
     "unreadable database" $work/unreadable.odb "unreadable"] {
     set status [catch {exec env FLOW_CHECK_DB=$database FLOW_BUILD=$build \
