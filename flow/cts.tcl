@@ -21,6 +21,9 @@ set clock_port clk
 set clock_port_buffer BUFx24_ASAP7_75t_SL
 # A buffer in series with the next clock buffer closer than this (um) is taken out.
 set clock_series_distance 10
+# A leaf's parent buffer gets a copy of itself for its loads farther than this (um).
+set clock_clone_distance 30
+set clock_gate_flavor SL
 
 read_design $build/5_place.odb
 read_libraries
@@ -38,6 +41,16 @@ foreach inst [$block getInsts] {
     set iterm [$inst findITerm $macro_clock_pin]
     lappend macro_clocks $inst [$iterm getNet]
     $iterm disconnect
+}
+# Clock gates in the tree's flavor
+# Synthesis gives the clock gates the flops' LVT. On the ECO run's database (e128cb2) at the slow
+# corner, with placement estimates, the front clock gate in SLVT brought the latest sink behind it
+# from 344.4 to 340.3 ps.
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(ICG.*_ASAP7_75t_)(L|R)$} $master -> base]} {
+        $inst swapMaster [[ord::get_db] findMaster $base$clock_gate_flavor]
+    }
 }
 step_done setup
 
@@ -225,6 +238,21 @@ puts "clock buffers in series taken out: [join $series {, }]"
 if {[llength $series]} {
     remove_buffers {*}$series
 }
+# Balancing delay
+# The builder holds the register tree back by a delay buffer in the trunk, so that it arrives with
+# the front clock gate's branch. On the ECO run's database (e128cb2) at the slow corner, with
+# placement estimates, taking it out brought the latest sink from 371.2 to 349.7 ps, while the
+# skew stayed at 65.6 ps: the insertion limit binds first.
+set delays {}
+foreach inst [$block getInsts] {
+    if {[string match delaybuf* [$inst getName]]} {
+        lappend delays [$inst getName]
+    }
+}
+puts "balancing delay buffers taken out: [join $delays {, }]"
+if {[llength $delays]} {
+    remove_buffers {*}$delays
+}
 # The port buffer stands at the port, moved into the core.
 set port_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
 set core [$block getCoreArea]
@@ -233,6 +261,58 @@ set port_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin
 set port_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax]) / double($micron)}]
 insert_buffer -buffer_cell $clock_port_buffer -net $clock_port -location [list $port_x $port_y] \
     -buffer_name clkbuf_port -net_name clknet_port
+
+# Leaf parents with far loads
+# The builder puts a leaf's parent at the branch point, and some parents reach leaves 50 um away:
+# on the ECO run's database, clkbuf_6_5_0_clk_regs gave its far leaves a wire delay of 34 ps and
+# an input slew of 106 ps at the slow corner. Such a parent gets a copy of itself, on the same
+# input net, at the centroid of its loads beyond the clone distance, and those loads move to the
+# copy. On that database (placement estimates, without the balancing delay) this brought the
+# latest falling-edge register from 349.7 to 343.6 ps.
+set clone_limit [expr {$clock_clone_distance * $micron}]
+set clones 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set leaves 0
+    foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal] && [string match clkbuf_leaf* [[$iterm getInst] getName]]} {
+            incr leaves
+        }
+    }
+    if {!$leaves} continue
+    lassign [$inst getLocation] x0 y0
+    set far {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $x0) + abs($y - $y0) > $clone_limit} {
+            lappend far $iterm
+        }
+    }
+    if {[llength $far] < 2} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set clone [odb::dbInst_create $block [$inst getMaster] clkbuf_clone_$clones]
+    set clone_net [odb::dbNet_create $block clknet_clone_$clones]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $clone_net
+    }
+    $clone setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $clone setPlacementStatus PLACED
+    incr clones
+}
+puts "leaf parents copied for far loads: $clones"
 global_connect
 legalize $build/6_cts.odb
 step_done "macro clocks"

@@ -4,9 +4,8 @@
 # pin shapes, so every wire stays as routed and only the GDS changes. With nothing to mend, the
 # routed database passes through unchanged.
 #
-# The resizer is not used here: on a routed database in this OpenROAD, its buffering moves stop
-# with RSZ-0074 (no tree from the global routes), and a detailed route of the changed nets after
-# a fresh global route ended in DRT-0206 (connectivity) on nets that had not changed.
+# Repairs that need new cells or new wires are the next stage's (7_4_eco_route, eco_route.tcl),
+# which routes the nets that they change incrementally on this stage's database.
 source flow/common.tcl
 source flow/vt_swap.tcl
 

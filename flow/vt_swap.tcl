@@ -14,6 +14,16 @@ proc slvt_share {} {
     return [expr {double($slvt) / $cells}]
 }
 
+# A clock buffer or clock gate: a cell whose output drives a clock net
+proc clock_cell {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Swaps the SLVT cells whose worst output slack exceeds min_slack ps, most slack first, until
 # the share of SLVT cells is at most target.
 proc swap_slack_vt {target min_slack} {
@@ -22,6 +32,11 @@ proc swap_slack_vt {target min_slack} {
     foreach inst [[ord::get_db_block] getInsts] {
         set name [[$inst getMaster] getName]
         if {![string match *_ASAP7_75t_SL $name]} continue
+        # The clock tree keeps the flavor that it was built in. Its pins carry the slack of the
+        # data paths, so a branch with slack went to LVT whole: in the ECO run (e128cb2), 198
+        # clock buffers, and the branch under clkbuf_6_32_0_clk_regs arrived 10.8 ps later at the
+        # slow corner for it (placement estimates), the latest rising edge of the tree.
+        if {[clock_cell $inst]} continue
         set twin [$db findMaster [regsub {_SL$} $name _L]]
         if {$twin eq "NULL"} continue
         set slack 1e9
