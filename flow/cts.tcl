@@ -242,7 +242,8 @@ if {[llength $series]} {
 # The builder holds the register tree back by a delay buffer in the trunk, so that it arrives with
 # the front clock gate's branch. On the ECO run's database (e128cb2) at the slow corner, with
 # placement estimates, taking it out brought the latest sink from 371.2 to 349.7 ps, while the
-# skew stayed at 65.6 ps: the insertion limit binds first.
+# skew stayed at 65.6 ps: the insertion limit binds first. On the fifth run's placement, with the
+# clock gate in SLVT, the builder put in no such buffer.
 set delays {}
 foreach inst [$block getInsts] {
     if {[string match delaybuf* [$inst getName]]} {
