@@ -314,9 +314,145 @@ foreach inst [$block getInsts] {
     incr clones
 }
 puts "leaf parents copied for far loads: $clones"
+
+# The copies are legalized before the edges are timed: the legalizer moved one by 18 um.
+legalize $build/6_cts.odb
+
+# Falling-edge registers on early leaves
+# The builder balances the rising edge. The falling edge trails it by a few ps through each
+# buffer, 27 ps at the leaves at the slow corner, so the falling-edge registers (the macros'
+# input registers) were the latest sinks: 375.9 ps in the ECO run (e128cb2, extracted), and
+# 354.4 ps with placement estimates on the fifth run's placement with this stage's other changes.
+# Each falling-edge register whose falling edge arrives later than the target moves to the leaf of
+# its own root (so behind the same clock gate, if any) within the search distance whose falling
+# edge, plus a wire cost for the distance, comes first, among leaves with room whose edge so
+# counted comes a margin ahead of the target. Moves add load and wire, so the edges are timed again
+# and the registers still late move again. When no register over the target can move, those left
+# get leaves of their own (below), and the passes go on. On the fifth run's placement, with
+# placement estimates at the slow corner, the latest falling edge went from 354.4 to 340.0 ps, the
+# latest sink of all was a macro at 341.8 ps, and the skew was 55.9 ps.
+set fall_target 335.0
+set fall_search 40
+set fall_wire_cost 0.3
+set fall_leaf_room 24
+set fall_leaf_margin 10.0
+set fall_passes 6
+set_propagated_clock [all_clocks]
+set fall_moves 0
+set fall_left {}
+set fall_taps 0
+set fall_tapped 0
+set search [expr {$fall_search * $micron}]
+for {set pass 1} {$pass <= $fall_passes} {incr pass} {
+    estimate_parasitics -placement
+    set leaves [clock_leaves $block]
+    set room {}
+    dict for {root list} $leaves {
+        set candidates {}
+        foreach leaf $list {
+            lassign $leaf x y inst
+            if {![string match clkbuf_leaf* [$inst getName]]} continue
+            set loads 0
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    incr loads
+                }
+            }
+            dict set room [$inst getName] [expr {$fall_leaf_room - $loads}]
+            lappend candidates [list $x $y $inst [get_property [sta::find_pin [$inst getName]/Y] arrival_max_fall]]
+        }
+        dict set leaves $root $candidates
+    }
+    set moves 0
+    set fall_groups {}
+    foreach clock [all_clocks] {
+        set fall_time [sta::time_sta_ui [lindex [$clock waveform] 1]]
+        foreach pin [all_registers -clock [get_full_name $clock] -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            if {![regexp {^S?DFFL|^SDFL} [get_property $cell ref_name]]} continue
+            set latency [expr {[get_property $pin arrival_max_fall] - $fall_time}]
+            if {$latency <= $fall_target} continue
+            set inst [sta::sta_to_db_inst $cell]
+            set iterm [$inst findITerm CLK]
+            set leaf [[[$iterm getNet] getFirstOutput] getInst]
+            set root [clock_root $leaf]
+            if {![dict exists $leaves $root]} {
+                lappend fall_left [get_full_name $pin]
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set best ""
+            set best_cost [expr {$fall_time + $fall_target - $fall_leaf_margin}]
+            foreach candidate [dict get $leaves $root] {
+                lassign $candidate leaf_x leaf_y candidate_inst candidate_fall
+                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                if {$distance > $search || [dict get $room [$candidate_inst getName]] <= 0} continue
+                set cost [expr {$candidate_fall + $fall_wire_cost * $distance / double($micron)}]
+                if {$cost < $best_cost} {
+                    set best $candidate_inst
+                    set best_cost $cost
+                }
+            }
+            if {$best eq ""} {
+                dict lappend fall_groups [$leaf getName] [get_full_name $pin]
+                continue
+            }
+            $iterm disconnect
+            $iterm connect [[$best findITerm Y] getNet]
+            dict incr room [$best getName] -1
+            dict incr room [$leaf getName]
+            incr moves
+        }
+    }
+    puts "falling-edge registers, pass $pass: [expr {$moves + [llength [concat {*}[dict values $fall_groups]]]}] over the target, $moves moved to earlier leaves"
+    incr fall_moves $moves
+    if {$moves} continue
+    if {![dict size $fall_groups] || $pass == $fall_passes} break
+    # Those left, whose leaves nearby are all late, get a leaf of their own beside their leaf's
+    # parent, on the parent's input net, so that their edge passes one buffer less. Beside the
+    # parent, the new leaf adds only a short wire to the net above. A register already on such a
+    # leaf stays.
+    set tap_groups {}
+    dict for {leaf_name pins} $fall_groups {
+        set leaf [$block findInst $leaf_name]
+        set parent [[[$leaf findITerm A] getNet] getFirstOutput]
+        if {[string match clkbuf_fall* $leaf_name] || $parent eq "NULL" || ![string match clkbuf* [[$parent getInst] getName]]} {
+            lappend fall_left {*}$pins
+            continue
+        }
+        dict lappend tap_groups [[$parent getInst] getName] {*}$pins
+    }
+    dict for {parent_name pins} $tap_groups {
+        set parent [$block findInst $parent_name]
+        set registers [lsort -integer -index 1 [lmap pin $pins {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects [sta::find_pin $pin]]]
+            list $inst [lindex [$inst getLocation] 0]
+        }]]
+        set count [expr {int(ceil([llength $registers] / double($fall_leaf_room)))}]
+        set size [expr {int(ceil([llength $registers] / double($count)))}]
+        for {set first 0} {$first < [llength $registers]} {incr first $size} {
+            set tap [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers end]] clkbuf_fall_$fall_taps]
+            set tap_net [odb::dbNet_create $block clknet_fall_$fall_taps]
+            $tap_net setSigType CLOCK
+            [$tap findITerm A] connect [[$parent findITerm A] getNet]
+            [$tap findITerm Y] connect $tap_net
+            foreach register [lrange $registers $first [expr {$first + $size - 1}]] {
+                set iterm [[lindex $register 0] findITerm CLK]
+                $iterm disconnect
+                $iterm connect $tap_net
+                incr fall_tapped
+            }
+            $tap setLocation {*}[$parent getLocation]
+            $tap setPlacementStatus PLACED
+            incr fall_taps
+        }
+    }
+}
+puts "falling-edge registers moved to earlier leaves: $fall_moves; on $fall_taps leaves of their own: $fall_tapped; left where they were: [llength $fall_left]; over the target after the last pass: [llength [concat {*}[dict values $fall_groups]]]"
+
 global_connect
 legalize $build/6_cts.odb
-step_done "macro clocks"
+step_done "macro clocks and falling-edge registers"
 
 # Port budgets against the built tree
 # The SDC counts port delays from the mean clock arrival, so it is read again now. Scan enable
