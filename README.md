@@ -16,9 +16,19 @@ The ECO run is the fifth run's routed database (flow of 5e86020, `runs/2026-12-2
 - `7_4_eco_route` repairs slew, setup and hold with new and resized cells on the extracted wires and routes the changed nets again.
 - `7_5_eco_swap` runs the flavor swaps once more on the new wires.
 
-The flow of e128cb2 and later equals that of 5e86020 up to the first ECO stage. Only the ECO stages and the final stage ran, on a copy of the fifth run's build folder, whose stamps matched. The later commits up to the figures' commit change no stage input.
+The flow of e128cb2 equals that of 5e86020 up to the first ECO stage. Only the ECO stages and the final stage ran, on a copy of the fifth run's build folder, whose stamps matched. The commits from e128cb2 up to 4cb64c3, the sign-off's commit, change no stage input.
 
 The sign-off then ran as the recipe of `make signoff`, in one command (`make signoff FLOW_BUILD=... SIGNOFF_ARGS="--record -j 10"` from the main checkout at 4cb64c3, every flow stage up to date). Its figures are in `runs/signoff.csv`. The project's own checks of that recipe also ran separately on the same build, so that their figures came in before the sign-off had ended.
+
+**The flow at HEAD is not the signed-off flow.** Commits 9902b1e, b71cf22 and e3e8b34 change the clock-tree stage and the SLVT recovery before global routing, to close the clock-tree check (`runs/2026-12-27-falling-edge-tree.rst`):
+- the clock gates take the tree's SLVT, and the builder's balancing delay buffer leaves the trunk;
+- a leaf's parent with loads beyond 30 um gets a copy at those loads;
+- falling-edge registers that arrive late move to earlier leaves of their own root, or get leaves of their own one buffer higher;
+- the SLVT recovery no longer moves clock cells to LVT.
+
+The run of that flow from a clean checkout (`make signoff` in a new worktree with an empty build folder) had passed global routing and was in detailed routing when these figures were taken. On its clock-tree stage's database, with placement estimates at SS, the latest sink arrives at 341.8 ps and the skew is 55.9 ps (on the ECO run's database the extracted wires read 4.6 ps later than such estimates at the latest sink). Its global route left 6 overflows on M4 and read setup +7.2 ps and hold -3.8 ps after repair. The project's clock-tree check, the later stages, the sign-off and the other own checks have not run on this flow.
+
+The table holds the figures of the fifth run and of the signed-off ECO run.
 
 | Target | Specification | Fifth run, 5e86020 | ECO run, e128cb2 |
 |---|---|---|---|
@@ -42,9 +52,9 @@ Closed: the specification, the interface and the review table; the reference mod
 
 Open, each with its figure in `signoff/pending` unless said otherwise:
 
-- Clock tree (`checks/clock_tree.tcl`): insertion 375.9 ps at SS against 350 and skew 81.6 ps at SS against 80, both at way 2's tag address register. Slew passes. The latest sinks are falling-edge registers, whose falling clock edge trails the rising one through the tree by about 30 ps at SS; the latest rising-edge arrival is 345.0 ps. Closing this needs a change at the clock tree stage, and so a new run from there.
+- Clock tree (`checks/clock_tree.tcl`) on the ECO run's final layout: insertion 375.9 ps at SS against 350 and skew 81.6 ps at SS against 80, at way 2's tag address register. That is a falling-edge register, whose falling clock edge trails its rising one (345.1 ps) by 30.8 ps through the tree at SS. The latest rising-edge sink was at 360.5 ps, on a branch whose clock buffers the SLVT recovery had moved to LVT. Slew passes. The flow at HEAD changes the clock-tree stage for this, and the check has not yet run on its layout (see above).
 - drc ran on 154 of the die's 768 windows, as the command draws them; the other 614 windows were not checked.
-- `make signoff` from a clean checkout rebuilds the whole flow first (about 5.5 hours with the ECO stages) and has not run so. The run above rebuilt nothing, since every stage was up to date.
+- `make signoff` from a clean checkout has started on e3e8b34 from an empty build folder and had reached detailed routing when these figures were taken. The stages after it and the sign-off take about four more hours. The ECO run's sign-off above rebuilt nothing, since every stage was up to date.
 - The ECO stage's detailed router reads the whole design and peaked at 47.1 GB on this 47 GB machine (with 24 GB of swap), so nothing else can run beside it.
 - Mutant 4 of the sign-off's set (`equal_next[15][6]` forced to 1 in `kx_check_attrs`) survives. The declaration branch for attribute slot 15 cannot be reached: a declaration that applies after slot 15 has arrived would be the 17th attribute and has no slot, and one in slots 7 to 15 is overwritten by the pending branch before slot 15 is valid. About 1,600 documents from the reference model with 15 to 17 attributes a tag never reached it, so no bench case can show this mutant.
 
