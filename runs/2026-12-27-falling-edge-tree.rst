@@ -82,7 +82,20 @@ Global route (``7_1_grt.log``, 49.5 minutes)::
 
 The first route left 6 overflows, all on M4, and read setup -35.3 ps and hold -16.5 ps on global-route parasitics; after repair they read +7.2 ps and -3.8 ps (the fifth run: 7 overflows, then +6.8 ps and +9.8 ps). Hold repair did not reach its margin everywhere; the ECO stages after detailed routing repair hold on the extracted wires.
 
-When this record was written, the detailed router's passes had found 42,285, 9,099 and 7,647 violations (the fifth run: 42,291, 8,876 and 7,721), at about 41 GB. The run goes on through the ECO stages, the final stage, the sign-off and the project's own checks in its own build folder.
+Detailed route (``7_2_route.log``, 152.4 minutes for the stage, 140.7 of them in the router, at a peak of 45.7 GB)::
+
+    [INFO DRT-0199]   Number of violations = 42285.
+    [INFO DRT-0199]   Number of violations = 9099.
+    [INFO DRT-0199]   Number of violations = 7647.
+    [INFO DRT-0199]   Number of violations = 819.
+    ...
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO ANT-0002] Found 0 net violations.
+
+The fifth run's router found 42,291, 8,876 and 7,721 in its first passes and ended at 0. This one ended its 16 passes with 2 shorts on M2 in the symbol table (``7_2_route_drc.rpt``), where the fifth run had none. The ECO route stage (``7_4_eco_route``) runs the detailed router over the whole design again, which gets the chance to clear them; the sign-off's routing and drc checks judge what is left.
+
+The run goes on through the ECO stages, the final stage, the sign-off and the project's own checks in its own build folder.
 
 Not run
 -------

@@ -53,6 +53,7 @@ Date        Commit     Stage reached           WNS          TNS             Hold
 2026-12-27  e3e8b34    clock tree, fall leaves 5.5          0.0             10.0   .        .      .          ``2026-12-27-falling-edge-tree.rst``
 2026-12-27  e3e8b34    global route, first     -35.3        .               -16.5  6        .      .          ``2026-12-27-falling-edge-tree.rst``
 2026-12-27  e3e8b34    global route, repaired  7.2          0.0             -3.8   .        .      .          ``2026-12-27-falling-edge-tree.rst``
+2026-12-27  e3e8b34    detailed route          .            .               .      .        2      .          ``2026-12-27-falling-edge-tree.rst``
 =========== ========== ======================= ============ =============== ====== ======== ====== ========== =======================================
 
 A dot means the stage did not measure the figure. Overflow at global route is after the repairs' incremental routes, except for a1508e2, 63e0fe6, 6d5b3cb and c009482, whose incremental routes wrote no congestion report, where it is the first route's (for 2ca16b2 and the detailed-route row of c009482, the routing stage's own global route); DRC is the detailed router's violation count. Trial rows are one global route after the tree, before the stage's repair, on the run of c18d03a's placement (``trial 0.45``: placed again at density 0.45).
