@@ -97,8 +97,17 @@ The fifth run's router found 42,291, 8,876 and 7,721 in its first passes and end
 
 The run goes on through the ECO stages, the final stage, the sign-off and the project's own checks in its own build folder.
 
+Clock-tree check on the routed database
+---------------------------------------
+
+``make check-clock-tree`` ran on the routed database (``7_2_route.odb``) with the SPEF that ``7_3_eco`` extracted from it; the flavor swaps of ``7_3_eco`` leave the tree alone. Its session for ``func`` at the slow corner printed::
+
+    CLOCK clk 13767 1005 3560 17 0 377.53 323.23 83.23 49.15 u_symtab/gen_way[2].u_name/macro_wdata[224]$_DFF_N_/CLK u_check/u_queue/entries[0][53]$_DFFE_PP_/CLK ...
+
+That is insertion 377.5 ps against 350 and skew 83.2 ps against 80, at a falling-edge register of way 2's name macros: **the changes did not close the check**, and the extracted wires read 35.7 ps later than the placement estimates of the clock-tree stage (341.8 ps), where on the ECO run's database they read 4.6 ps later. The stage estimates clock wires on M5, while leaf nets route on the lower layers; the falling-edge registers that moved to leaves up to 40 um away made leaf nets longer, and those are the wires that the estimate misses most. The next change to the tree has to be judged on extracted wires. The other five sessions of the check had not ended when this record was written.
+
 Not run
 -------
 
-- The clock-tree check itself reads the extracted wires of the final layout, so it has not run on this tree. The figures above are placement estimates at the slow corner; on the ECO run's database the extracted wires read 4.6 ps later than the estimates at the latest sink.
+- The clock-tree check has run on the routed database at the slow corner in ``func`` only (above), not yet on a final layout of this flow.
 - Neither the sign-off nor the project's other checks have run on this flow.

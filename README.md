@@ -26,7 +26,7 @@ The sign-off then ran as the recipe of `make signoff`, in one command (`make sig
 - falling-edge registers that arrive late move to earlier leaves of their own root, or get leaves of their own one buffer higher;
 - the SLVT recovery no longer moves clock cells to LVT.
 
-The run of that flow from a clean checkout (`make signoff` in a new worktree with an empty build folder) had finished detailed routing when these figures were taken, with 2 shorts on M2 left after the router's 16 passes (the ECO route stage runs the router again). On its clock-tree stage's database, with placement estimates at SS, the latest sink arrives at 341.8 ps and the skew is 55.9 ps (on the ECO run's database the extracted wires read 4.6 ps later than such estimates at the latest sink). Its global route left 6 overflows on M4 and read setup +7.2 ps and hold -3.8 ps after repair. The project's clock-tree check, the later stages, the sign-off and the other own checks have not run on this flow.
+The run of that flow from a clean checkout (`make signoff` in a new worktree with an empty build folder) had finished detailed routing when these figures were taken, with 2 shorts on M2 left after the router's 16 passes (the ECO route stage runs the router again). On its clock-tree stage's database, with placement estimates at SS, the latest sink arrived at 341.8 ps and the skew was 55.9 ps, but the project's clock-tree check on its routed database, with extracted wires, reads insertion 377.5 ps and skew 83.2 ps at SS in `func` (the other sessions of the check had not ended): **the change did not close the check**, and the placement estimates missed the leaf wires by about 36 ps. Its global route left 6 overflows on M4 and read setup +7.2 ps and hold -3.8 ps after repair. The later stages, the sign-off and the other own checks have not run on this flow.
 
 The table holds the figures of the fifth run and of the signed-off ECO run.
 
@@ -52,7 +52,7 @@ Closed: the specification, the interface and the review table; the reference mod
 
 Open, each with its figure in `signoff/pending` unless said otherwise:
 
-- Clock tree (`checks/clock_tree.tcl`) on the ECO run's final layout: insertion 375.9 ps at SS against 350 and skew 81.6 ps at SS against 80, at way 2's tag address register. That is a falling-edge register, whose falling clock edge trails its rising one (345.1 ps) by 30.8 ps through the tree at SS. The latest rising-edge sink was at 360.5 ps, on a branch whose clock buffers the SLVT recovery had moved to LVT. Slew passes. The flow at HEAD changes the clock-tree stage for this, and the check has not yet run on its layout (see above).
+- Clock tree (`checks/clock_tree.tcl`) on the ECO run's final layout: insertion 375.9 ps at SS against 350 and skew 81.6 ps at SS against 80, at way 2's tag address register. That is a falling-edge register, whose falling clock edge trails its rising one (345.1 ps) by 30.8 ps through the tree at SS. The latest rising-edge sink was at 360.5 ps, on a branch whose clock buffers the SLVT recovery had moved to LVT. Slew passes. The flow at HEAD changes the clock-tree stage for this, and on its routed database the check still reads 377.5 ps and 83.2 ps (see above).
 - drc ran on 154 of the die's 768 windows, as the command draws them; the other 614 windows were not checked.
 - `make signoff` from a clean checkout has started on e3e8b34 from an empty build folder and had finished detailed routing when these figures were taken. The ECO stages, the final stage and the sign-off take about four more hours. The ECO run's sign-off above rebuilt nothing, since every stage was up to date.
 - The ECO stage's detailed router reads the whole design and peaked at 47.1 GB on this 47 GB machine (with 24 GB of swap), so nothing else can run beside it.
