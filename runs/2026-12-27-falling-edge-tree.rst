@@ -104,7 +104,7 @@ Clock-tree check on the routed database
 
     CLOCK clk 13767 1005 3560 17 0 377.53 323.23 83.23 49.15 u_symtab/gen_way[2].u_name/macro_wdata[224]$_DFF_N_/CLK u_check/u_queue/entries[0][53]$_DFFE_PP_/CLK ...
 
-That is insertion 377.5 ps against 350 and skew 83.2 ps against 80, at a falling-edge register of way 2's name macros: **the changes did not close the check**, and the extracted wires read 35.7 ps later than the placement estimates of the clock-tree stage (341.8 ps), where on the ECO run's database they read 4.6 ps later. Where the difference lies has not been traced yet. The stage estimates clock wires on M5, while leaf nets route on the lower layers, and the falling-edge registers that moved to leaves up to 40 um away made some leaf nets longer; whether those are the wires that the estimate misses is a guess that the next step must check on the extracted wires, path by path. The next change to the tree has to be judged on extracted wires. The other five sessions of the check had not ended when this record was written.
+That is insertion 377.5 ps against 350 and skew 83.2 ps against 80, at a falling-edge register of way 2's name macros: **the changes did not close the check**, and the extracted wires read 35.7 ps later than the placement estimates of the clock-tree stage (341.8 ps), where on the ECO run's database they read 4.6 ps later. Where the difference lies has not been traced yet. The stage estimates clock wires on M5, while leaf nets route on the lower layers, and the falling-edge registers that moved to leaves up to 40 um away made some leaf nets longer; whether those are the wires that the estimate misses is a guess that the next step must check on the extracted wires, path by path. The next change to the tree has to be judged on extracted wires. The sessions that had ended when this record was written read, for ``clk``: ``func`` at the fast corner 281.3 ps with a skew of 71.3 ps, at the typical corner 313.6 ps with 74.3 ps, and ``shift`` at the slow corner 377.5 ps with 83.2 ps, the same as ``func``. The clock-pin slew was 47.8 to 49.5 ps (limit 60 at typical). The ``shift`` sessions at the fast and typical corners had not ended.
 
 Not run
 -------

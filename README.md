@@ -26,7 +26,7 @@ The sign-off then ran as the recipe of `make signoff`, in one command (`make sig
 - falling-edge registers that arrive late move to earlier leaves of their own root, or get leaves of their own one buffer higher;
 - the SLVT recovery no longer moves clock cells to LVT.
 
-The run of that flow from a clean checkout (`make signoff` in a new worktree with an empty build folder) had finished detailed routing when these figures were taken, with 2 shorts on M2 left after the router's 16 passes (the ECO route stage runs the router again). On its clock-tree stage's database, with placement estimates at SS, the latest sink arrived at 341.8 ps and the skew was 55.9 ps, but the project's clock-tree check on its routed database, with extracted wires, reads insertion 377.5 ps and skew 83.2 ps at SS in `func` (the other sessions of the check had not ended): **the change did not close the check**, and the extracted wires read about 36 ps later than the placement estimates, for a reason not yet traced. Its global route left 6 overflows on M4 and read setup +7.2 ps and hold -3.8 ps after repair. The later stages, the sign-off and the other own checks have not run on this flow.
+The run of that flow from a clean checkout (`make signoff` in a new worktree with an empty build folder) had finished detailed routing when these figures were taken, with 2 shorts on M2 left after the router's 16 passes (the ECO route stage runs the router again). On its clock-tree stage's database, with placement estimates at SS, the latest sink arrived at 341.8 ps and the skew was 55.9 ps, but the project's clock-tree check on its routed database, with extracted wires, reads insertion 377.5 ps and skew 83.2 ps at SS in `func` and `shift`, with skew 71.3 / 74.3 ps at FF / TT and clock-pin slew under 50 ps (the `shift` sessions at FF and TT had not ended): **the change did not close the check**, and the extracted wires read about 36 ps later than the placement estimates, for a reason not yet traced. Its global route left 6 overflows on M4 and read setup +7.2 ps and hold -3.8 ps after repair. The later stages, the sign-off and the other own checks have not run on this flow.
 
 The table holds the figures of the fifth run and of the signed-off ECO run.
 
