@@ -204,22 +204,32 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 set changed [changed_nets $before]
-# The clock nets above the leaves join them. Their pins have not changed, so one pin of each is
-# connected again, which marks the net for the incremental global route.
-set rerouted_clock 0
+# The clock nets above the leaves join them. The incremental global route keeps the route of a
+# net whose pins have not moved, even with its wire taken off, so each of these nets is made anew
+# under its own name, with the same pins and no wire, and is routed on the new layers.
+set block [ord::get_db_block]
+set renewed {}
 foreach net $upper_clock_nets {
-    if {$net ni $changed} {
-        lappend changed $net
-        incr rerouted_clock
+    set position [lsearch -exact $changed $net]
+    if {$position >= 0} {
+        set changed [lreplace $changed $position $position]
     }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            $iterm disconnect
-            $iterm connect $net
-            break
-        }
+    set name [$net getName]
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+        $iterm disconnect
     }
+    odb::dbNet_destroy $net
+    set renewed_net [odb::dbNet_create $block $name]
+    $renewed_net setSigType CLOCK
+    foreach iterm $iterms {
+        $iterm connect $renewed_net
+    }
+    lappend renewed $renewed_net
 }
+set upper_clock_nets $renewed
+set rerouted_clock [llength $renewed]
+lappend changed {*}$renewed
 foreach net $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
