@@ -111,3 +111,8 @@ Not run
 
 - The clock-tree check has run on the routed database at the slow corner in ``func`` only (above), not yet on a final layout of this flow.
 - Neither the sign-off nor the project's other checks have run on this flow.
+
+Follow-up
+---------
+
+The difference was traced afterwards to the extraction, which puts a long clock wire's capacitance at one end of its resistor. The run went on with the clock nets above the leaves routed again on M6 and M7 in the repair ECO stage, and passed the clock-tree check (``2026-12-27-clock-wires.rst``).
