@@ -12,7 +12,7 @@ Status
 
 `make signoff` has run from a clean checkout to GDS and through the whole sign-off, and every check passes. The `signoff` command gives SIGNOFF PASS on the final layout (`SIGNOFF PASS karnali: 27 passed`, with lock, frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks pass on it, the clock tree included. The figures below are from that run, whose flow is the flow at HEAD. The RTL is frozen at commit 34c4aba, with two changes since (5192a02 and the compare by macro row of 5e86020, see below).
 
-The run started from an empty build folder in a clean worktree of e3e8b34 (`make signoff SIGNOFF_ARGS="--record -j 10"`). On its routed database the clock-tree check read an insertion of 377.5 ps and a skew of 83.2 ps at SS, because the extraction puts a long clock wire's capacitance at one end of its resistor, where the clock-tree stage's estimates spread it along the wire (`runs/2026-12-27-clock-wires.rst`). Commit 6179628 then made the repair ECO stage (`7_4_eco_route`) route the clock nets above the leaves again on M6 and M7, and the same command went on at that commit. The stages before that one kept their results, since their inputs are the same at both commits. Before the project's own checks ran, the worktree moved to ca5aa7a, which adds the simulation model of the SLVT clock gate that the scan shift check needs. The commits after ca5aa7a change only documents and records. The sign-off's figures are in `runs/signoff.csv`. The project's own checks also ran separately on the same build as soon as the final stage had ended, and all of them passed; the recipe's own run of them had passed the four-state simulation and the trace comparison and was in the clock-tree check when this was written. Its `lock` check was not applicable in that worktree, which has no copy of the locked limits beside it, and `signoff run --only lock` passes in the main checkout, whose limits files are the same.
+The run started from an empty build folder in a clean worktree of e3e8b34 (`make signoff SIGNOFF_ARGS="--record -j 10"`). On its routed database the clock-tree check read an insertion of 377.5 ps and a skew of 83.2 ps at SS, because the extraction puts a long clock wire's capacitance at one end of its resistor, where the clock-tree stage's estimates spread it along the wire (`runs/2026-12-27-clock-wires.rst`). Commit 6179628 then made the repair ECO stage (`7_4_eco_route`) route the clock nets above the leaves again on M6 and M7, and the same command went on at that commit. The stages before that one kept their results, since their inputs are the same at both commits. Before the project's own checks ran, the worktree moved to ca5aa7a, which adds the simulation model of the SLVT clock gate that the scan shift check needs. The commits after ca5aa7a change only documents and records. The sign-off's figures are in `runs/signoff.csv`. The project's own checks also ran separately on the same build as soon as the final stage had ended, and all of them passed; the recipe's own run of them afterwards passed as well (four-state simulation, trace comparison, clock tree, SLVT share, utilization and scan shift). Its `lock` check was not applicable in that worktree, which has no copy of the locked limits beside it, and `signoff run --only lock` passes in the main checkout, whose limits files are the same.
 
 The table compares the run with the ECO run of e128cb2, which passed the sign-off command but missed the clock-tree limits.
 
