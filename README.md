@@ -87,7 +87,7 @@ Commands
 | `make trace-compare` | Reruns the workload and compares its accept and event cycles with that reference |
 | `make coverage` | The sign-off coverage check alone |
 | `make place` | Synthesis, floorplan, power grid, scan replacement, placement and scan stitching under `build/flow/` |
-| `make final` | Clock tree, global and detailed routing, then three ECO stages on the routed database: threshold-voltage swaps (`flow/eco.tcl`), repair with new and resized cells and an incremental route of the changed nets (`flow/eco_route.tcl`), and the swaps once more on the new wires (`flow/eco_swap.sh`); then fill, parasitics and GDS |
+| `make final` | Clock tree, global and detailed routing, then three ECO stages on the routed database: threshold-voltage swaps (`flow/eco.tcl`), repair with new and resized cells and an incremental route of the changed nets and of the clock nets above the leaves, on M6 and M7 (`flow/eco_route.tcl`), and the swaps once more on the new wires (`flow/eco_swap.sh`); then fill, parasitics and GDS |
 | `make signoff` | `make final`, then `signoff run signoff/karnali.toml` (with `SIGNOFF_ARGS`, such as `--record`) and the project's own checks |
 | `make check-clock-tree`, `check-vt`, `check-utilization`, `check-scan` | The project's own checks on the final database, netlist and SPEF |
 | `make check-floorplan` | Holds the placed database to the floorplan and scan targets |
