@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned size, as a ceiling at twice the estimate of 50,000 instances
+# planned size as the size check counts it, corrected to the three-way trial synthesis
 cells = 100000
 
 [limits]
@@ -82,3 +82,8 @@ min = 1.0
 [[goal]]
 figure = "bench_tag_latency_max_cycles"
 max = 13
+
+# outline: 1.3 by 1 at 52% utilization of the routed cells and macros, with the core margins
+[[goal]]
+figure = "die_area_um2"
+max = 74650
