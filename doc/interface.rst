@@ -97,12 +97,13 @@ Name IDs and matching follow these rules:
 * An end tag matches when it has a prefix exactly when its start tag has one, and both the prefix ID and the local ID are equal. Two parts that both lack an ID (``NO_ID``) count as equal, so a mismatch between two overlong names is not detected.
 * The duplicate check as written compares an attribute, when its value ends, with the earlier attributes of the tag. A part without an ID never equals another.
 * At the tag's ``>``, every pair of prefixed attributes is compared by resolved URI and local ID. A pair already equal as written is not reported again, and a URI without an ID never equals another. Namespace declarations take part in the check as written only.
+* A prefixed declaration whose prefix has no ID (over 32 bytes, or its set full) is not applied, in both revisions, because ``NO_ID`` is the default namespace's prefix key in the bindings. It never changes the default namespace, and a later name with that prefix resolves with the prefix-unresolved bit and URI ``NO_ID``.
 * An unprefixed element takes the default namespace in force. An unprefixed attribute has no namespace. ``xml`` and ``xmlns`` are bound to their namespaces in every document unless declared otherwise. The base accepts declarations that bind the reserved prefixes or namespaces and only reports them in the NSDECL event.
 
 Events
 ------
 
-Events are 64 bits, with the type in bits 63:60. IDs are 10 bits, and ``NO_ID`` stands for "no namespace" in a URI field, for "no prefix" in a prefix field and for the default namespace in a declaration's prefix field. Depth fields are the element's nesting level (root = 1) modulo 256.
+Events are 64 bits, with the type in bits 63:60. IDs are 10 bits, and ``NO_ID`` stands for "no namespace" in a URI field, for "no prefix" in a prefix field and for the default namespace in a declaration's prefix field. A prefixed declaration whose prefix has no ID also carries ``NO_ID`` there, with its default bit low and its not-applied bit high. Depth fields are the element's nesting level (root = 1) modulo 256.
 
 ======= ====== =================================================================================================
 Type    Code   Sent
@@ -151,21 +152,21 @@ Bits    Field
 
 NSDECL:
 
-======= ===========================================================
+======= ==================================================================================================
 Bits    Field
-======= ===========================================================
+======= ==================================================================================================
 59:50   Declared prefix ID, ``NO_ID`` for the default namespace
 39:30   Namespace URI ID, ``NO_ID`` for an empty value
 21:17   Index of the attribute in its tag
 16      Default namespace declaration
 15      Empty value
-14      Not applied (duplicate, overflow, empty prefixed value, or beyond depth 256)
+14      Not applied (duplicate, overflow, empty prefixed value, prefix without an ID, or beyond depth 256)
 13:6    Depth of the element
 5       Prefix is ``xml``
 4       Prefix is ``xmlns``
 3       Value is the ``xml`` namespace
 2       Value is the ``xmlns`` namespace
-======= ===========================================================
+======= ==================================================================================================
 
 TEXT carries the byte count in bits 59:28. DOC_END carries ``CONFIG.ENGINE_ID`` in bits 59:52, the document's accepted byte count in bits 51:20 and the OR of the document's error classes in bits 15:0. ERROR carries the error classes in bits 59:44 and the index of the window in its document (from 0) in bits 43:12.
 

@@ -85,6 +85,8 @@ The depth stack holds one 32-bit entry a level in a ``fakeram7_256x32`` macro, w
 
 Namespace scope holds 32 bindings in flops, each ``{prefix ID, URI ID, depth}``. A declaration whose prefix is already bound pushes the shadowed binding, 28 bits, to the ``fakeram7_64x28`` log. An end tag frees its scope's bindings at once and restores the shadowed ones one a cycle. A declaration accepted in one cycle resolves the very next name, so the binding registers and their accept term form the second one-cycle recurrence. The ECO revision adds one AND term to that accept term.
 
+The default namespace is bound under the prefix key ``NO_ID``, which is also the ID of any name that has none. The first stage therefore refuses a prefixed declaration whose prefix has no ID, by a term in the declaration's valid bit as it registers the operation, so the accept term and the recurrence stay as they are in both revisions. A name whose prefix has no ID still looks up key ``NO_ID``, and the second stage discards what that finds.
+
 The 16-entry attribute buffer holds the open tag's attributes for the two duplicate checks. Each attribute's event leaves when its value ends, resolved against the bindings in force, and the start tag's event leaves at ``>``. A tag's event carries the character data before it when it fits in 8 bits, so ordinary records make about one event per lookup and the two-event port keeps up.
 
 An operation writes up to four events a cycle into the event registers, and the event FIFO puts each valid lane into the next free entry. The FIFO is four banks of eight entries by index, so any four consecutive entries sit in different banks. An ERROR takes a lane whether or not it is sent, and an empty ERROR lane leaves a gap that the FIFO closes. The checker goes on only while the FIFO has four free entries besides the events in the event registers and those that the operation may still place, at most four. A resolvable attribute whose value ends beside a start tag's check is checked against the other attributes a cycle late, so its operation retires without the ERROR and owes it to the first lane of the next cycle.
