@@ -673,6 +673,9 @@ class Checker:
             if has_prefix and mark.empty_value:
                 errors |= 1 << ERR_SYNTAX
                 applied = False
+            # A prefix without an ID would bind under the default namespace's key.
+            if has_prefix and key == nid:
+                applied = False
             if self.depth >= STACK_DEPTH:
                 applied = False
             if applied:

@@ -599,7 +599,9 @@ module kx_check_front
       op_v_buffered <= v_buffered;
       op_v_key <= (lead_pair & ~(v_named & (v_r | v_decl))) ? lead_key : v_decl ? v_key : attr.prefix;
       op_v_uri <= v_uri;
-      op_v_ok <= v_buffered & ~v_dup & ~(attr.has_prefix & v_empty) & (depth[31:8] == 24'd0);
+      // A prefix without an ID would bind under the default namespace's key.
+      op_v_ok <= v_buffered & ~v_dup & ~(attr.has_prefix & (v_empty | (attr.local_id == NO_ID))) &
+                 (depth[31:8] == 24'd0);
       op_v_flags <= {~attr.has_prefix, v_empty,
                      attr.has_prefix & (attr.local_id == XML_ID),
                      attr.has_prefix & (attr.local_id == XMLNS_ID),

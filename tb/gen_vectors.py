@@ -208,6 +208,21 @@ def same_set_names(count, stem, start=0):
         n += 1
 
 
+def refused_declarations(events, name):
+    """Checks that a prefixed declaration whose prefix has no ID is not applied and that no
+    name of its document takes its URI, which must have an ID for the check to show."""
+    refused = set()
+    for event in events:
+        if event >> 60 == km.EV_NSDECL and (event >> 50) & 0x3FF == km.noid() and not (event >> 16) & 1:
+            assert (event >> 14) & 1, "%s: a declaration of a prefix without an ID was applied" % name
+            assert (event >> 30) & 0x3FF != km.noid(), "%s: a refused declaration's URI has no ID" % name
+            refused.add((event >> 30) & 0x3FF)
+    assert refused, "%s: no prefix without an ID was declared" % name
+    for event in events:
+        if event >> 60 in (km.EV_START, km.EV_END, km.EV_ATTR):
+            assert (event >> 30) & 0x3FF not in refused, "%s: a name took a refused declaration's URI" % name
+
+
 def probes(number):
     """Two documents around a flush: the second writes a new name of the first one's set
     before the first one's name, so that the ways, and so the IDs, show whether the
@@ -526,8 +541,12 @@ def build_directed(folder):
         v.document(attributes_document(count), latency=True)
 
     # hand-written cases
-    for _, data in cases("directed"):
+    # The prefix_ cases declare prefixes without an ID to URIs that nothing else declares.
+    for name, data in cases("directed"):
+        first = len(v.events)
         v.document(data)
+        if name.startswith("prefix_"):
+            refused_declarations([event for event, _, _ in v.events[first:]], name)
 
     # known names under a root that declares, measured on the second pass
     # Declarations in an open tag must cost the extractor no holes. We owe those only
