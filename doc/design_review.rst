@@ -1,7 +1,7 @@
 Karnali-XP design review
 ========================
 
-The rows are the findings of the plan's design review, each a concrete case worked through the plan against the requirements. A second reading added the cases S1 to S6, and the first implementation found F1 and F2. Each row gives the failing case, its severity, the fix that the plan now carries, and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``) or unit benches under ``tests/unit/``.
+The rows are the findings of the plan's design review, each a concrete case worked through the plan against the requirements. A second reading added the cases S1 to S6, the first implementation found F1 and F2, and the reading of the later ECO plan found E1. Each row gives the failing case, its severity, the fix that the plan now carries, and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``) or unit benches under ``tests/unit/``.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,8 @@ The rows are the findings of the plan's design review, each a concrete case work
      - serious
      - Every way has a channel of its own, all columns mirrored to face east. The overflow fell to 49,850 after one pass and to 1,201 after five extra passes, all horizontal, beside each way's compare logic. Each macro's row is now compared beside its pins and only the match bits are selected, and a street across the columns at mid-height carries the key and the write data between the ways. The first global route then overflows by 7, against 699.
      - ``make check-floorplan`` (orientation and channel width of every column); ``runs/2026-12-25-first-tree-and-route.rst``, ``runs/2026-12-25-channel-per-way.rst``, ``runs/2026-12-25-first-routed.rst`` and ``runs/2026-12-26-street.rst``.
+   * - E1
+     - ``<r xmlns="urn:d"><a xmlns:L="urn:x"><c/></a></r>`` with a prefix ``L`` of 33 bytes, or one whose set in the table is full: the prefix has no ID, so the declaration binds under ``NO_ID``, which is the default namespace's key, and ``a`` and ``c`` go out in ``urn:x``. With two such declarations on one empty element the log restores the first one with the element's depth, and it outlives the element.
+     - serious
+     - A prefixed declaration whose prefix has no ID is not applied, in both revisions, and its NSDECL event sets the not-applied bit. The checker's first stage clears the declaration's valid bit as it registers the operation, so the accept term of the namespace recurrence is unchanged. A name with such a prefix resolves with the unresolved bit and URI ``NO_ID``, whatever the lookup under ``NO_ID`` finds.
+     - ``directed`` (a 33-byte prefix declared under a default namespace and then used on an attribute, a paired leading close, an end tag and a tag that declares its own default; two 33-byte prefixes on an empty element and on one with content; a prefix whose set is full), in which the vector generator also checks that these declarations are not applied and that no name takes their URIs.

@@ -10,7 +10,7 @@ The picture is the final layout of the run of 6179628 (`runs/2026-12-27-clock-wi
 Status
 ------
 
-`make signoff` has run from a clean checkout to GDS and through the whole sign-off, and every check passes. The `signoff` command gives SIGNOFF PASS on the final layout (`SIGNOFF PASS karnali: 27 passed`, with lock, frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks pass on it, the clock tree included. The figures below are from that run, whose flow is the flow at HEAD. The RTL is frozen at commit 34c4aba, with two changes since (5192a02 and the compare by macro row of 5e86020, see below).
+`make signoff` has run from a clean checkout to GDS and through the whole sign-off, and every check passes. The `signoff` command gives SIGNOFF PASS on the final layout (`SIGNOFF PASS karnali: 27 passed`, with lock, frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks pass on it, the clock tree included. The figures below are from that run, whose flow is the flow at HEAD. The RTL is frozen at commit 34c4aba, with three changes since (5192a02, the compare by macro row of 5e86020 and the refused declaration of review row E1 in 8b5dccc, see below). The run's layout is of the RTL before 8b5dccc, and no synthesis or layout has run since.
 
 The run started from an empty build folder in a clean worktree of e3e8b34 (`make signoff SIGNOFF_ARGS="--record -j 10"`). On its routed database the clock-tree check read an insertion of 377.5 ps and a skew of 83.2 ps at SS, because the extraction puts a long clock wire's capacitance at one end of its resistor, where the clock-tree stage's estimates spread it along the wire (`runs/2026-12-27-clock-wires.rst`). Commit 6179628 then made the repair ECO stage (`7_4_eco_route`) route the clock nets above the leaves again on M6 and M7, and the same command went on at that commit. The stages before that one kept their results, since their inputs are the same at both commits. Before the project's own checks ran, the worktree moved to ca5aa7a, which adds the simulation model of the SLVT clock gate that the scan shift check needs. The commits after ca5aa7a change only documents and records. The sign-off's figures are in `runs/signoff.csv`. The project's own checks also ran separately on the same build as soon as the final stage had ended, and all of them passed; the recipe's own run of them afterwards passed as well (four-state simulation, trace comparison, clock tree, SLVT share, utilization and scan shift). Its `lock` check was not applicable in that worktree, which has no copy of the locked limits beside it, and `signoff run --only lock` passes in the main checkout, whose limits files are the same.
 
@@ -50,7 +50,7 @@ The block is flat: there is no hardened level below `karnali`, so no timing acro
 RTL freeze
 ----------
 
-The RTL is frozen at commit 34c4aba. Two changes followed, each with its reason from a report. `irq` is gated by the synchronized APB reset (5192a02), since the sign-off's gate-level bench found it high 8.2 ns into an APB reset. The symbol table compares each name macro's row beside that macro and selects one of the four match bits, in place of selecting one 256-bit row of four and comparing it, since the global-route congestion reports of the fourth run and of the street floorplan put the overflow among the row-select nets of ways 1 and 2 (`runs/2026-12-26-street.rst`). The function is unchanged, and the trace comparison, the bench, coverage and mutants pass with it. The synthesized netlist of 34c4aba has 110,041 cells and 13,364.5 um2 of standard cells (13,963 flops), and the clock tree and repairs brought the standard-cell area to 16,323 um2 beside 20,166 um2 of macros in the run of 50cc62d (16,272 um2 after the tree and 16,529 um2 after global routing in the run of c18d03a). A 1.3 by 1 outline at 52% utilization of 16,323 um2 and the macros gives a core of 302.0 by 232.3 um. On the routed database of a1508e2 the standard cells take 16,565.6 um2 (taps included, fill aside; `checks/utilization.tcl`), for which the same outline gives a core of 303.0 by 233.1 um. The floorplan script, which adds 16% for the tree and repair to the synthesized area with scan, sets a core of 303.6 by 233.6 um and a die of 311.3 by 239.5 um. Synthesis of c009482, which keeps the RTL's register names, gives 108,984 cells and 13,273.7 um2 (13,979 flops), and from it the floorplan script sets a die of 311.0 by 239.2 um (CI run of c009482). With the compare by macro row, synthesis gives 108,125 cells and 13,292.1 um2, and the floorplan script sets the same core and die. Later RTL changes need a reason from a report, the review table or a failing test.
+The RTL is frozen at commit 34c4aba. Three changes followed, each with its reason from a report or the review table. `irq` is gated by the synchronized APB reset (5192a02), since the sign-off's gate-level bench found it high 8.2 ns into an APB reset. The symbol table compares each name macro's row beside that macro and selects one of the four match bits, in place of selecting one 256-bit row of four and comparing it, since the global-route congestion reports of the fourth run and of the street floorplan put the overflow among the row-select nets of ways 1 and 2 (`runs/2026-12-26-street.rst`). The function is unchanged, and the trace comparison, the bench, coverage and mutants pass with it. The checker's first stage refuses a prefixed declaration whose prefix has no ID (8b5dccc, review row E1), since such a declaration bound under `NO_ID`, the default namespace's key. The change is one term of the declaration's valid register, and the bench (12 of 12 runs), the unit benches, the four-state simulation, the trace comparison and the sign-off's bench, coverage and mutants checks pass with it (29 of 30 mutants, 20 of 20 in control). The synthesized netlist of 34c4aba has 110,041 cells and 13,364.5 um2 of standard cells (13,963 flops), and the clock tree and repairs brought the standard-cell area to 16,323 um2 beside 20,166 um2 of macros in the run of 50cc62d (16,272 um2 after the tree and 16,529 um2 after global routing in the run of c18d03a). A 1.3 by 1 outline at 52% utilization of 16,323 um2 and the macros gives a core of 302.0 by 232.3 um. On the routed database of a1508e2 the standard cells take 16,565.6 um2 (taps included, fill aside; `checks/utilization.tcl`), for which the same outline gives a core of 303.0 by 233.1 um. The floorplan script, which adds 16% for the tree and repair to the synthesized area with scan, sets a core of 303.6 by 233.6 um and a die of 311.3 by 239.5 um. Synthesis of c009482, which keeps the RTL's register names, gives 108,984 cells and 13,273.7 um2 (13,979 flops), and from it the floorplan script sets a die of 311.0 by 239.2 um (CI run of c009482). With the compare by macro row, synthesis gives 108,125 cells and 13,292.1 um2, and the floorplan script sets the same core and die. Later RTL changes need a reason from a report, the review table or a failing test.
 
 Layout of the repository
 ------------------------
