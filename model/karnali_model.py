@@ -15,6 +15,9 @@ XMLNS_NAME = b"xmlns"
 XML_URI = b"http://www.w3.org/XML/1998/namespace"
 XMLNS_URI = b"http://www.w3.org/2000/xmlns/"
 
+# revisions: the frozen base and the reserved-prefix ECO
+REVISIONS = ("base", "eco")
+
 # classifier states
 TEXT, LT, SELEM, SATTRS, ANAME, AEQ, DQ, SQ, ETAG, BANG, CMT0, CMT1, CMT, CDATA, PI0, PI = range(16)
 STATE_NAMES = ["TEXT", "LT", "SELEM", "SATTRS", "ANAME", "AEQ", "DQ", "SQ", "ETAG",
@@ -495,9 +498,11 @@ def field(value, low, width):
 class Checker:
     """Tag matching, attribute checks and namespace scope, slot by slot."""
 
-    def __init__(self, constants, engine_id=0):
+    def __init__(self, constants, engine_id=0, revision="base"):
+        assert revision in REVISIONS, revision
         self.constants = constants
         self.engine_id = engine_id
+        self.revision = revision
         self.new_document()
 
     def new_document(self):
@@ -545,6 +550,19 @@ class Checker:
             return nid, True
         uri, bound = self.resolve(prefix)
         return uri, not bound
+
+    def reserved(self, has_prefix, key, value, uri):
+        """Reserved-prefix rule of Namespaces in XML, for a declaration that would apply."""
+        xml_value = value is not None and value.xml_uri
+        xmlns_value = value is not None and value.xmlns_uri
+        pinned = uri in (self.constants["xml_uri"], self.constants["xmlns_uri"])
+        if has_prefix and key == self.constants["xml"]:
+            return not xml_value
+        if has_prefix and key == self.constants["xmlns"]:
+            return True
+        # A long value that folds like the xml namespace shares its pinned ID with the
+        # reserved flag clear; the ID would bind it to that namespace, so we refuse it too.
+        return xml_value or xmlns_value or pinned
 
     def same_written(self, a, b):
         nid = self.constants["noid"]
@@ -683,13 +701,16 @@ class Checker:
                     if len(self.log) >= LOG_ENTRIES:
                         errors |= 1 << ERR_NS_OVERFLOW
                         applied = False
-                    else:
-                        old_uri, old_depth = self.bindings[key]
-                        self.log.append((key, old_uri, old_depth))
                 elif len(self.bindings) >= BINDINGS:
                     errors |= 1 << ERR_NS_OVERFLOW
                     applied = False
+            if applied and self.revision == "eco" and self.reserved(has_prefix, key, value, uri):
+                errors |= 1 << ERR_RESERVED
+                applied = False
             if applied:
+                if key in self.bindings:
+                    old_uri, old_depth = self.bindings[key]
+                    self.log.append((key, old_uri, old_depth))
                 self.bindings[key] = (uri, self.depth)
             flags = (field(1 if not has_prefix else 0, 16, 1) |
                      field(1 if mark.empty_value else 0, 15, 1) |
@@ -825,17 +846,18 @@ def beat_is_legal(keep, last):
 class Engine:
     """Beats in, events out; also keeps each window's slots for unit checks."""
 
-    def __init__(self, engine_id=0):
+    def __init__(self, engine_id=0, revision="base"):
+        self.revision = revision
         self.table = SymbolTable()
         self.constants = dict(self.table.pinned_ids, noid=noid())
         self.tokenizer = Tokenizer()
-        self.checker = Checker(self.constants, engine_id)
+        self.checker = Checker(self.constants, engine_id, revision)
         self.events = []
         self.windows = []
         self.flush_at_boundary = False
 
     def reset(self, engine_id=0):
-        self.__init__(engine_id)
+        self.__init__(engine_id, self.revision)
 
     def request_flush(self):
         """A flush takes effect at the next document boundary (at once between documents)."""
@@ -897,8 +919,8 @@ def document_beats(document):
     return beats
 
 
-def run_documents(documents, engine_id=0):
-    engine = Engine(engine_id)
+def run_documents(documents, engine_id=0, revision="base"):
+    engine = Engine(engine_id, revision)
     for document in documents:
         for data, keep, last in document_beats(document):
             engine.beat(data, keep, last)
@@ -915,8 +937,12 @@ def describe_event(event):
 
 
 if __name__ == "__main__":
-    import sys
-    documents = [open(path, "rb").read() for path in sys.argv[1:]]
-    engine = run_documents(documents)
+    import argparse
+    parser = argparse.ArgumentParser(description="Events of the model for XML documents")
+    parser.add_argument("--revision", choices=REVISIONS, default="base")
+    parser.add_argument("documents", nargs="*")
+    arguments = parser.parse_args()
+    documents = [open(path, "rb").read() for path in arguments.documents]
+    engine = run_documents(documents, revision=arguments.revision)
     for event in engine.events:
         print(describe_event(event))
