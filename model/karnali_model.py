@@ -552,17 +552,15 @@ class Checker:
         return uri, not bound
 
     def reserved(self, has_prefix, key, value, uri):
-        """Reserved-prefix rule of Namespaces in XML, for a declaration that would apply."""
-        xml_value = value is not None and value.xml_uri
-        xmlns_value = value is not None and value.xmlns_uri
-        pinned = uri in (self.constants["xml_uri"], self.constants["xmlns_uri"])
-        if has_prefix and key == self.constants["xml"]:
-            return not xml_value
-        if has_prefix and key == self.constants["xmlns"]:
-            return True
-        # A long value that folds like the xml namespace shares its pinned ID with the
-        # reserved flag clear; the ID would bind it to that namespace, so we refuse it too.
-        return xml_value or xmlns_value or pinned
+        """Reserved-prefix rule of Namespaces in XML, from the NSDECL flags and the URI ID."""
+        prefix_xml = has_prefix and key == self.constants["xml"]
+        prefix_xmlns = has_prefix and key == self.constants["xmlns"]
+        value_xml = value is not None and value.xml_uri
+        value_xmlns = value is not None and value.xmlns_uri
+        # A long value with the xml namespace's length and fold gets its pinned ID without
+        # the flag, and would otherwise bind a prefix to that namespace.
+        folded_xml = uri == self.constants["xml_uri"] and not value_xml
+        return prefix_xmlns or prefix_xml != value_xml or value_xmlns or folded_xml
 
     def same_written(self, a, b):
         nid = self.constants["noid"]
@@ -696,21 +694,22 @@ class Checker:
                 applied = False
             if self.depth >= STACK_DEPTH:
                 applied = False
-            if applied:
-                if key in self.bindings:
-                    if len(self.log) >= LOG_ENTRIES:
-                        errors |= 1 << ERR_NS_OVERFLOW
-                        applied = False
-                elif len(self.bindings) >= BINDINGS:
-                    errors |= 1 << ERR_NS_OVERFLOW
-                    applied = False
+            # The rule comes before the room check, so a reserved declaration never overflows.
             if applied and self.revision == "eco" and self.reserved(has_prefix, key, value, uri):
                 errors |= 1 << ERR_RESERVED
                 applied = False
             if applied:
                 if key in self.bindings:
-                    old_uri, old_depth = self.bindings[key]
-                    self.log.append((key, old_uri, old_depth))
+                    if len(self.log) >= LOG_ENTRIES:
+                        errors |= 1 << ERR_NS_OVERFLOW
+                        applied = False
+                    else:
+                        old_uri, old_depth = self.bindings[key]
+                        self.log.append((key, old_uri, old_depth))
+                elif len(self.bindings) >= BINDINGS:
+                    errors |= 1 << ERR_NS_OVERFLOW
+                    applied = False
+            if applied:
                 self.bindings[key] = (uri, self.depth)
             flags = (field(1 if not has_prefix else 0, 16, 1) |
                      field(1 if mark.empty_value else 0, 15, 1) |
