@@ -243,24 +243,27 @@ def document_errors(events):
 
 
 def reserved_case(vectors, name, data):
-    """Adds a reserved-prefix case after checking what its name says of it. A legal_ case
-    gives the same events in both revisions. A reserved_ case sets RESERVED in the ECO
-    revision only. A legacy_ feed has no error in the base, and in the ECO revision
-    RESERVED and the UNBOUND that a refused declaration leaves behind."""
+    """Adds a reserved-prefix case after checking what its name says of it. A legal_ case,
+    and a refused_ one whose reserved declarations the base refuses for other reasons,
+    give the same events in both revisions. A reserved_ case sets RESERVED in the ECO
+    revision only. A legacy_ feed has no error in the base, and in the ECO revision only
+    RESERVED and the UNBOUND that a refused declaration can leave behind."""
     base = events_under(vectors.engine, data, "base")
     eco = events_under(vectors.engine, data, "eco")
     reserved = 1 << km.ERR_RESERVED
     assert not document_errors(base) & reserved, "%s: the base set RESERVED" % name
-    if name.startswith("legal_"):
+    # A name in a set that earlier cases filled would have no ID and hide the rule.
+    assert not document_errors(base) & 1 << km.ERR_TABLE_FULL, "%s: a name found its set full" % name
+    if name.startswith(("legal_", "refused_")):
         assert base == eco, "%s: the revisions differ on a legal case" % name
     elif name.startswith(("reserved_", "legacy_")):
         assert document_errors(eco) & reserved, "%s: the revision did not set RESERVED" % name
         if name.startswith("legacy_"):
-            assert document_errors(base) == 0, "%s: the base finds an error" % name
+            assert document_errors(base) == 0, "%s: the base finds %04x" % (name, document_errors(base))
             other = document_errors(eco) & ~(reserved | 1 << km.ERR_UNBOUND)
             assert other == 0, "%s: the revision finds %04x besides the rule" % (name, other)
     else:
-        raise AssertionError("%s: a reserved-prefix case is legal_, reserved_ or legacy_" % name)
+        raise AssertionError("%s: a reserved-prefix case is legal_, refused_, reserved_ or legacy_" % name)
     vectors.document(data)
 
 
@@ -610,8 +613,16 @@ def build_directed(folder, reserved=False):
         v.idle(24)
 
     # reserved prefixes and namespaces
+    # Each case starts in a swept table, since a name that found its set full would have
+    # no ID and could hide the rule. By this point of the run r, u and x have none, so the
+    # two directed cases with reserved declarations go again, in a swept table.
     if reserved:
-        for name, data in cases("reserved"):
+        again = [("legal_xml_lang.xml", case("directed", "xml_lang.xml")),
+                 ("reserved_xml_uri_positions.xml", case("directed", "xml_uri_positions.xml"))]
+        for name, data in again + cases("reserved"):
+            v.drain()
+            v.flush()
+            v.flush_wait()
             reserved_case(v, name, data)
     v.counters()
     v.error_check()
@@ -755,6 +766,16 @@ def build_apb(folder):
     v.document(case("errors", "duplicate_attribute.xml"))
     v.counters()
     v.error_check()
+
+    # RESERVED alone in the register and interrupt checks
+    if v.revision == "eco":
+        v.document(case("reserved", "legacy_atom_xmlns.xml"))
+        v.drain()
+        assert v.error_bits == 1 << km.ERR_RESERVED, "the feed must set RESERVED alone"
+        v.op(OP_REGISTERS, 0, v.error_bits)
+        v.error_bits = 0
+        v.engine.request_flush()
+        v.counters()
     v.write(folder)
 
 
@@ -801,13 +822,15 @@ def read_hex(path):
         return [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
 
 
-def check(folder, name):
+def check(folder, name, revision=None):
     """Runs the model again over the beats as written, with the plan's flushes and
-    resets, and compares its events with the events file."""
+    resets, and compares its events with the events file. The model's revision is the
+    one that wrote the file unless one is given."""
     plan = read_hex(os.path.join(folder, name + ".plan.hex"))
-    with open(os.path.join(folder, name + ".plan.hex")) as handle:
-        match = re.search(r"--revision (\w+)", handle.readline())
-    revision = match.group(1) if match else "base"
+    if revision is None:
+        with open(os.path.join(folder, name + ".plan.hex")) as handle:
+            match = re.search(r"--revision (\w+)", handle.readline())
+        revision = match.group(1) if match else "base"
     beats = read_hex(os.path.join(folder, name + ".beats.hex"))
     events = read_hex(os.path.join(folder, name + ".events.hex"))
     beat_total, event_total = (plan[0] >> 32) & 0xFFFFFF, plan[0] & 0xFFFFFFFF
@@ -851,20 +874,21 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "tb", "vectors"))
     parser.add_argument("--check", action="store_true",
                         help="replay the files in --out through the model instead of writing them")
-    parser.add_argument("--revision", choices=km.REVISIONS, default="base",
-                        help="the model's revision; eco also adds the reserved-prefix cases")
+    parser.add_argument("--revision", choices=km.REVISIONS,
+                        help="the model's revision, base by default; eco also adds the reserved-prefix "
+                             "cases. With --check, replay under it and not the one that wrote each file")
     parser.add_argument("--reserved", action="store_true",
                         help="add the reserved-prefix cases to the directed run of the base as well")
     arguments = parser.parse_args()
     if arguments.check:
         for name in sorted(n[:-len(".plan.hex")] for n in os.listdir(arguments.out)
                            if n.endswith(".plan.hex")):
-            print("%-16s %6d events agree" % (name, check(arguments.out, name)))
+            print("%-16s %6d events agree" % (name, check(arguments.out, name, arguments.revision)))
         return
     os.makedirs(arguments.out, exist_ok=True)
-    Vectors.revision = arguments.revision
+    Vectors.revision = arguments.revision or "base"
     build_workload(arguments.out)
-    build_directed(arguments.out, arguments.revision == "eco" or arguments.reserved)
+    build_directed(arguments.out, Vectors.revision == "eco" or arguments.reserved)
     build_errors(arguments.out)
     build_flush(arguments.out)
     build_reset(arguments.out, "reset_core", OP_CORE_RESET)
