@@ -87,7 +87,7 @@ Bit   Class              Failure
 10    TABLE_FULL         A name's set had no free way
 11    LONG_NAME          A name of over 32 bytes (not a namespace value)
 12    NS_OVERFLOW        A declaration found all 32 bindings or all 64 log entries in use (it is not applied)
-13    RESERVED           Reserved-prefix rule of Namespaces in XML (ECO revision only; never set by the base)
+13    RESERVED           A declaration breaks the reserved-prefix rule of Namespaces in XML (ECO revision only, and it is not applied)
 ===== ================== ==============================================================================
 
 Comments, CDATA sections and processing instructions are recognised by their delimiters. A comment can only close at a ``-->`` whose two dashes are both content, so ``<!-->`` and ``<!--->`` stay open. ``<!`` followed by anything other than ``--`` or ``[CDATA[`` starts a declaration that ends at the next ``>``, so an internal DTD subset is not supported. Entity references, the ``--`` rule inside comments, and the characters allowed in names are not checked.
@@ -98,7 +98,7 @@ Name IDs and matching follow these rules:
 * The duplicate check as written compares an attribute, when its value ends, with the earlier attributes of the tag. A part without an ID never equals another.
 * At the tag's ``>``, every pair of prefixed attributes is compared by resolved URI and local ID. A pair already equal as written is not reported again, and a URI without an ID never equals another. Namespace declarations take part in the check as written only.
 * A prefixed declaration whose prefix has no ID (over 32 bytes, or its set full) is not applied, in both revisions, because ``NO_ID`` is the default namespace's prefix key in the bindings. It never changes the default namespace, and a later name with that prefix resolves with the prefix-unresolved bit and URI ``NO_ID``.
-* An unprefixed element takes the default namespace in force. An unprefixed attribute has no namespace. ``xml`` and ``xmlns`` are bound to their namespaces in every document unless declared otherwise. The base accepts declarations that bind the reserved prefixes or namespaces and only reports them in the NSDECL event.
+* An unprefixed element takes the default namespace in force. An unprefixed attribute has no namespace. ``xml`` and ``xmlns`` are bound to their namespaces in every document unless declared otherwise. The base accepts declarations that bind the reserved prefixes or namespaces and only reports them in the NSDECL event. The ECO revision refuses them, as described under Reserved declarations in the ECO revision.
 
 Events
 ------
@@ -160,7 +160,7 @@ Bits    Field
 21:17   Index of the attribute in its tag
 16      Default namespace declaration
 15      Empty value
-14      Not applied (duplicate, overflow, empty prefixed value, prefix without an ID, or beyond depth 256)
+14      Not applied (duplicate, overflow, empty prefixed value, prefix without an ID, beyond depth 256, or reserved)
 13:6    Depth of the element
 5       Prefix is ``xml``
 4       Prefix is ``xmlns``
@@ -171,6 +171,38 @@ Bits    Field
 TEXT carries the byte count in bits 59:28. DOC_END carries ``CONFIG.ENGINE_ID`` in bits 59:52, the document's accepted byte count in bits 51:20 and the OR of the document's error classes in bits 15:0. ERROR carries the error classes in bits 59:44 and the index of the window in its document (from 0) in bits 43:12.
 
 Text counts cover character data and CDATA content. At document end the order is the last slot's events, the pending TEXT, ERROR and DOC_END.
+
+Reserved declarations in the ECO revision
+-----------------------------------------
+
+The ECO revision ``karnali_eco`` adds the reserved-prefix rule of Namespaces in XML. The prefix ``xml`` may be bound only to ``http://www.w3.org/XML/1998/namespace``, the prefix ``xmlns`` may not be declared, and neither namespace may be bound to another prefix or declared as the default namespace. In terms of the NSDECL flags, a declaration is reserved when
+
+.. code-block:: text
+
+   reserved = bit 4  OR  (bit 5 XOR bit 3)  OR  bit 2  OR  (URI ID == 0x02E AND NOT bit 3)
+
+The last term catches a long value that shares the ``xml`` namespace's folded key without being that namespace, such as ``ettp://www.w3.org/XML/1998/namhspace`` (bytes 0 and 30 swapped). It gets the pinned ID 0x02E with bit 3 clear, which the base accepts as a limit of the fold. The ``xmlns`` namespace is short enough to be looked up under its own bytes, so its ID 0x074 always comes with bit 2.
+
+================================================================ ===================== =====================
+Declaration                                                      Base                  ECO revision
+================================================================ ===================== =====================
+``xmlns:xml="http://www.w3.org/XML/1998/namespace"``             applied               applied
+``xmlns:xml="urn:o"``, any other value, or one without an ID     applied               RESERVED, not applied
+``xmlns:xml="http://www.w3.org/2000/xmlns/"``                    applied               RESERVED, not applied
+``xmlns:xmlns="urn:o"``, with any value but an empty one         applied               RESERVED, not applied
+``xmlns:p="http://www.w3.org/XML/1998/namespace"``               applied               RESERVED, not applied
+``xmlns:p="http://www.w3.org/2000/xmlns/"``                      applied               RESERVED, not applied
+``xmlns="http://www.w3.org/XML/1998/namespace"``                 applied               RESERVED, not applied
+``xmlns="http://www.w3.org/2000/xmlns/"``                        applied               RESERVED, not applied
+``xmlns:p="ettp://www.w3.org/XML/1998/namhspace"``               applied, as 0x02E     RESERVED, not applied
+``xmlns:xml=""`` or ``xmlns:xmlns=""``                           SYNTAX, not applied   SYNTAX, not applied
+================================================================ ===================== =====================
+
+The rule is judged on each declaration that the base would apply as far as its tag's names as written tell: one among the first 16 attributes of its tag, not a duplicate as written, with a value when it has a prefix, with a prefix that has an ID, and in an element no deeper than 256 levels. A declaration refused for one of those reasons reports that reason alone, as in the base, so undeclaring ``xml`` with an empty value stays a SYNTAX error. A reserved declaration never reaches the bindings, so it never reports NS_OVERFLOW, whatever the bindings and the log hold.
+
+A reserved declaration sends its NSDECL event when its value ends, as in the base, with the same prefix, URI, index, depth and flag fields, and with bit 14 (not applied) set. RESERVED is set in the ERROR event of the slot in which the value ends, in the document's DOC_END and in the APB ERROR register, and raises ``irq`` like any other class.
+
+A refused declaration leaves the bindings as they were, and every later name, in its own tag too, resolves as if it had not been written. An earlier attribute of the same tag with the declared prefix is not re-sent, and the expanded-name check at the tag's ``>`` does not see the declaration. In ``<e p:a="1" xmlns:p="http://www.w3.org/XML/1998/namespace">`` with ``p`` unbound outside, ``p:a`` is sent once with its unresolved bit, and the tag reports UNBOUND and RESERVED. In ``<e xml:lang="en" xmlns:xml="urn:o">``, ``xml:lang`` keeps the ``xml`` namespace. The declaration still takes its place in the attribute buffer and counts as one of the tag's attributes, so a second copy of it in the same tag is a duplicate as written. Each declaration is judged by itself: in ``<a xmlns:xml="urn:o" xmlns:p="urn:p">`` the first is refused and the second is applied.
 
 Event stream
 ------------
@@ -185,7 +217,7 @@ Registers are 32 bits and word aligned (``apb_paddr[1:0]`` is ignored). Every ac
 ====== ============ ====== ============ ==========================================================
 Offset Name         Access Reset        Fields
 ====== ============ ====== ============ ==========================================================
-0x000  ID           RO     0x4B580100   Identification
+0x000  ID           RO     see below    Identification
 0x004  CONFIG       RW     0            [7:0] ENGINE_ID, copied into every DOC_END
 0x008  COMMAND      WO     .            [0] FLUSH, write 1 to request a table flush; reads 0
 0x00C  STATUS       RO     0            [0] FLUSH_PENDING, [1] SWEEP_BUSY, [2] LINK_UP
@@ -196,6 +228,8 @@ Offset Name         Access Reset        Fields
 0x020  LOOKUPS      RO     0            Lookups made
 0x024  INSERTS      RO     0            Names inserted
 ====== ============ ====== ============ ==========================================================
+
+ID reads ``0x4B580100`` in the base and ``0x4B580101`` in the ECO revision. Only the revision that reads ``0x4B580101`` checks the reserved-prefix rule and sets RESERVED. Writes to ID change nothing.
 
 ``irq`` is high while any bit of ``ERROR & IRQ_ENABLE`` is set. ``LINK_UP`` is set once a handshake with the core has completed since the last APB reset, and cleared when a request goes unanswered for 15 ``pclk`` cycles (a core reset of over about 150 ns).
 

@@ -83,7 +83,7 @@ The first stage still splits a token in two when its pre region closes an end ta
 
 The depth stack holds one 32-bit entry a level in a ``fakeram7_256x32`` macro, with the top two levels in flops, so that each end tag compares against the top that the previous tag's push or pop selected. An entry holds the prefix ID and local ID as written, whether the name had a prefix, and the namespace log pointer at the start of the tag. Elements deeper than 256 levels pass with a flag.
 
-Namespace scope holds 32 bindings in flops, each ``{prefix ID, URI ID, depth}``. A declaration whose prefix is already bound pushes the shadowed binding, 28 bits, to the ``fakeram7_64x28`` log. An end tag frees its scope's bindings at once and restores the shadowed ones one a cycle. A declaration accepted in one cycle resolves the very next name, so the binding registers and their accept term form the second one-cycle recurrence. The ECO revision adds one AND term to that accept term.
+Namespace scope holds 32 bindings in flops, each ``{prefix ID, URI ID, depth}``. A declaration whose prefix is already bound pushes the shadowed binding, 28 bits, to the ``fakeram7_64x28`` log. An end tag frees its scope's bindings at once and restores the shadowed ones one a cycle. A declaration accepted in one cycle resolves the very next name, so the binding registers and their accept term form the second one-cycle recurrence. The ECO revision leaves that term and the recurrence as they are, because its rule is decided in the first stage (see ECO revision).
 
 The default namespace is bound under the prefix key ``NO_ID``, which is also the ID of any name that has none. The first stage therefore refuses a prefixed declaration whose prefix has no ID, by a term in the declaration's valid bit as it registers the operation, so the accept term and the recurrence stay as they are in both revisions. A name whose prefix has no ID still looks up key ``NO_ID``, and the second stage discards what that finds.
 
@@ -155,7 +155,7 @@ Static IR drop                       3% per rail
 Tag latency                          At most 13 cycles, the block's own hold cycles excepted
 Character-data rate                  32 bytes a cycle
 Known-name rate                      One lookup a cycle where names bind, else 32 bytes
-Namespace recurrence slack           At least 125 ps in the base, for the ECO's extra term
+Namespace recurrence slack           At least 125 ps, in both revisions
 ==================================== =========================================================================
 
 Port paths go straight between the pins and the port registers. The libraries are used LVT first (flops and clock buffers), then RVT and SLVT.
@@ -171,10 +171,19 @@ The sustained workload of the testbench prints three figures, with ``m_axis_trea
 
 The testbench takes each window's lookups from the reference model. A timestamped event trace of the workload, taken from the first RTL that passes, is kept in ``tests/trace/`` as the reference that every later restructuring must match cycle for cycle.
 
+ECO revision
+------------
+
+``karnali_eco`` is the frozen base with one functional change, the reserved-prefix rule of Namespaces in XML. Its rule, events and status are given in the interface document (Reserved declarations in the ECO revision), and its ID register reads a value of its own (interface document, APB registers). The base's sources, bench and scripts stay as they are. The revision's changes are unified diffs against them, applied to a copy of the sources, and the revision's bench, trace comparison and synthesis run on that copy.
+
+The rule depends only on the declaration, never on the bindings in force, so the first stage decides it as it registers the operation, beside the declaration's other validity terms. It uses the nets that already feed the NSDECL flags: the prefix is ``xml``, the prefix is ``xmlns``, the value is the ``xml`` namespace, the value is the ``xmlns`` namespace, and the value's ID. A reserved declaration that the first stage would otherwise accept clears the declaration's valid bit and sets RESERVED in the operation's errors. Both registers load with the take, so each declaration is judged by its own token and never by the one before it. The second stage then refuses the declaration as it refuses a duplicate, sends its NSDECL event with the not-applied bit, and raises the error with the operation's other errors. No AND term is put on the scope's accept net, which drives about 930 binding registers, so their cones and the namespace recurrence stay as they are.
+
+The ``xmlns`` namespace has 29 bytes and is looked up under its own bytes, and its flag compares all of them, so its ID 0x074 and its flag always go together. The ``xml`` namespace has 36 bytes and is looked up under its folded key. Its flag compares the running fold and the length with the pinned key, and the value's last six bytes, at offsets 30 to 35, with the namespace's. Each fold byte ``j`` is the XOR of the bytes at ``j`` and ``30 + j``, so equal folds and equal tails mean equal values, and the flag is a full compare. Another value with the same length and fold, such as ``ettp://www.w3.org/XML/1998/namhspace`` with bytes 0 and 30 swapped, still gets the pinned ID 0x02E, with the flag clear. The revision refuses a declaration whose value has ID 0x02E without the flag, so no name can resolve to the ``xml`` namespace through such a value.
+
 Known limits
 ------------
 
 * A tag in which a declaration follows an attribute with the same prefix re-sends that attribute under backpressure, which can take the tag's own event past the latency limit.
 * Elements nested below 16 declaring elements get no restore holes, so their end tags' restores stall the token queue and the following tag can exceed the latency limit.
 * An overlong name is compared only by its lack of an ID, so a mismatch between two names of over 32 bytes is not detected.
-* The folded key of a long namespace value is a plain XOR fold, so two long values that differ only by bytes swapped 30 positions apart share an ID.
+* The folded key of a long namespace value is a plain XOR fold, so two long values that differ only by bytes swapped 30 positions apart share an ID. One such value, with the ``xml`` namespace's length and fold, gets that namespace's pinned ID 0x02E with the ``xml`` flag of its NSDECL event clear. The base binds it, and names in it resolve to 0x02E as if they were in the ``xml`` namespace. The ECO revision refuses the declaration with RESERVED.
