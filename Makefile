@@ -10,6 +10,7 @@ all: place
 
 include flow/flow.mk
 include flow/checks.mk
+include eco/eco.mk
 
 # Testbench on the RTL
 sim:
@@ -75,3 +76,7 @@ help:
 	@echo "make place    synthesis, floorplan, grid, scan replacement, placement"
 	@echo "make final    clock tree, routing, fill, parasitics and GDS"
 	@echo "make signoff  the whole sign-off on the final layout and the project's own checks"
+	@echo "make eco-sources       copy the sources to build/eco/src and apply the ECO revision's patches"
+	@echo "make sim-eco           testbench runs on the ECO revision"
+	@echo "make trace-compare-eco the workload trace of the ECO revision against the reference"
+	@echo "make synth-eco         synthesis of the ECO revision into build/eco/flow"

@@ -1,0 +1,18 @@
+# ECO revision karnali_eco, built from a patched copy of the frozen sources
+
+ECO_BUILD = build/eco
+ECO_SOURCES = $(ECO_BUILD)/src
+
+.PHONY: eco-sources sim-eco trace-compare-eco synth-eco
+
+eco-sources:
+	sh eco/sources.sh
+
+sim-eco: eco-sources
+	sh $(ECO_SOURCES)/tb/run.sh
+
+trace-compare-eco: eco-sources
+	sh $(ECO_SOURCES)/checks/compare_trace.sh
+
+synth-eco: eco-sources
+	$(MAKE) --no-print-directory -f flow/flow.mk synth FLOW_BUILD=$(ECO_BUILD)/flow KARNALI_RTL=$(ECO_SOURCES)/rtl
