@@ -13,6 +13,7 @@ import karnali_model as km  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases", "unit_check")
 ENGINE_ID = 0x5A
+revision = "base"
 
 
 class RecordingChecker(km.Checker):
@@ -113,8 +114,8 @@ class Stream:
 
 
 def make_engine():
-    engine = km.Engine(ENGINE_ID)
-    engine.checker = RecordingChecker(engine.constants, ENGINE_ID)
+    engine = km.Engine(ENGINE_ID, revision)
+    engine.checker = RecordingChecker(engine.constants, ENGINE_ID, revision)
     return engine
 
 
@@ -402,12 +403,15 @@ def random_slots(stream, rng, documents):
 
 
 def main():
+    global revision
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("output", help="path prefix for the .tokens and .events files")
+    parser.add_argument("--revision", choices=km.REVISIONS, default="base")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--documents", type=int, default=400)
     parser.add_argument("--slot-documents", type=int, default=400)
     args = parser.parse_args()
+    revision = args.revision
     rng = random.Random(args.seed)
     stream = Stream()
     directed(stream)
