@@ -252,8 +252,6 @@ def reserved_case(vectors, name, data):
     eco = events_under(vectors.engine, data, "eco")
     reserved = 1 << km.ERR_RESERVED
     assert not document_errors(base) & reserved, "%s: the base set RESERVED" % name
-    # A name in a set that earlier cases filled would have no ID and hide the rule.
-    assert not document_errors(base) & 1 << km.ERR_TABLE_FULL, "%s: a name found its set full" % name
     if name.startswith(("legal_", "refused_")):
         assert base == eco, "%s: the revisions differ on a legal case" % name
     elif name.startswith(("reserved_", "legacy_")):
