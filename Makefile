@@ -78,5 +78,7 @@ help:
 	@echo "make signoff  the whole sign-off on the final layout and the project's own checks"
 	@echo "make eco-sources       copy the sources to build/eco/src and apply the ECO revision's patches"
 	@echo "make sim-eco           testbench runs on the ECO revision"
+	@echo "make units-eco         unit benches on the ECO revision"
+	@echo "make four-state-eco    four-state simulation of the ECO revision"
 	@echo "make trace-compare-eco the workload trace of the ECO revision against the reference"
 	@echo "make synth-eco         synthesis of the ECO revision into build/eco/flow"

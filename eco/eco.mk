@@ -3,13 +3,19 @@
 ECO_BUILD = build/eco
 ECO_SOURCES = $(ECO_BUILD)/src
 
-.PHONY: eco-sources sim-eco trace-compare-eco synth-eco
+.PHONY: eco-sources sim-eco units-eco four-state-eco trace-compare-eco synth-eco
 
 eco-sources:
 	sh eco/sources.sh
 
 sim-eco: eco-sources
 	sh $(ECO_SOURCES)/tb/run.sh
+
+units-eco: eco-sources
+	set -e; for bench in $(ECO_SOURCES)/tests/unit/*/run.sh; do echo "== $$bench"; bash $$bench; done
+
+four-state-eco: eco-sources
+	sh $(ECO_SOURCES)/checks/four_state.sh
 
 trace-compare-eco: eco-sources
 	sh $(ECO_SOURCES)/checks/compare_trace.sh

@@ -9,7 +9,7 @@ cd "$root" || exit 1
 
 trees="rtl tb tests model checks"
 patches=$(ls eco/rtl/*.patch eco/tests/*.patch 2> /dev/null)
-files=$(find $trees -type f ! -path '*/__pycache__/*' ! -name '*.pyc' | LC_ALL=C sort)
+files=$( (echo design.json; find $trees -type f ! -path '*/__pycache__/*' ! -name '*.pyc') | LC_ALL=C sort)
 
 # content stamp, as the flow's stages keep theirs
 # shellcheck disable=SC2086
