@@ -82,3 +82,4 @@ help:
 	@echo "make four-state-eco    four-state simulation of the ECO revision"
 	@echo "make trace-compare-eco the workload trace of the ECO revision against the reference"
 	@echo "make synth-eco         synthesis of the ECO revision into build/eco/flow"
+	@echo "make registers-eco     registers whose next state the ECO revision changes (ECO_BASE_NETLIST, the base's synthesis)"

@@ -3,7 +3,7 @@
 ECO_BUILD = build/eco
 ECO_SOURCES = $(ECO_BUILD)/src
 
-.PHONY: eco-sources sim-eco units-eco four-state-eco trace-compare-eco synth-eco
+.PHONY: eco-sources sim-eco units-eco four-state-eco trace-compare-eco synth-eco registers-eco
 
 eco-sources:
 	sh eco/sources.sh
@@ -22,3 +22,9 @@ trace-compare-eco: eco-sources
 
 synth-eco: eco-sources
 	$(MAKE) --no-print-directory -f flow/flow.mk synth FLOW_BUILD=$(ECO_BUILD)/flow KARNALI_RTL=$(ECO_SOURCES)/rtl
+
+# Registers whose next state the revision changes, against the base's synthesis (make synth)
+ECO_BASE_NETLIST ?= build/flow/1_synth.v
+
+registers-eco: synth-eco
+	python3 eco/registers.py $(ECO_BASE_NETLIST) $(ECO_BUILD)/flow/1_synth.v $(ECO_BUILD)/registers
