@@ -52,6 +52,11 @@ RTL freeze
 
 The RTL is frozen at commit 34c4aba. Three changes followed, each with its reason from a report or the review table. `irq` is gated by the synchronized APB reset (5192a02), since the sign-off's gate-level bench found it high 8.2 ns into an APB reset. The symbol table compares each name macro's row beside that macro and selects one of the four match bits, in place of selecting one 256-bit row of four and comparing it, since the global-route congestion reports of the fourth run and of the street floorplan put the overflow among the row-select nets of ways 1 and 2 (`runs/2026-12-26-street.rst`). The function is unchanged, and the trace comparison, the bench, coverage and mutants pass with it. The checker's first stage refuses a prefixed declaration whose prefix has no ID (8b5dccc, review row E1), since such a declaration bound under `NO_ID`, the default namespace's key. The change is one term of the declaration's valid register, and the bench (12 of 12 runs), the unit benches, the four-state simulation, the trace comparison and the sign-off's bench, coverage and mutants checks pass with it (29 of 30 mutants, 20 of 20 in control). The synthesized netlist of 34c4aba has 110,041 cells and 13,364.5 um2 of standard cells (13,963 flops), and the clock tree and repairs brought the standard-cell area to 16,323 um2 beside 20,166 um2 of macros in the run of 50cc62d (16,272 um2 after the tree and 16,529 um2 after global routing in the run of c18d03a). A 1.3 by 1 outline at 52% utilization of 16,323 um2 and the macros gives a core of 302.0 by 232.3 um. On the routed database of a1508e2 the standard cells take 16,565.6 um2 (taps included, fill aside; `checks/utilization.tcl`), for which the same outline gives a core of 303.0 by 233.1 um. The floorplan script, which adds 16% for the tree and repair to the synthesized area with scan, sets a core of 303.6 by 233.6 um and a die of 311.3 by 239.5 um. Synthesis of c009482, which keeps the RTL's register names, gives 108,984 cells and 13,273.7 um2 (13,979 flops), and from it the floorplan script sets a die of 311.0 by 239.2 um (CI run of c009482). With the compare by macro row, synthesis gives 108,125 cells and 13,292.1 um2, and the floorplan script sets the same core and die. Later RTL changes need a reason from a report, the review table or a failing test.
 
+ECO revision
+------------
+
+The ECO revision `karnali_eco` adds the reserved-prefix rule of Namespaces in XML to the frozen base by patches under `eco/`, applied to a copy of the sources (specification, ECO revision). On the copy the twelve bench runs, the four-state simulation and the trace comparison pass. Its synthesis has the base's 13,979 registers, of which three change their next state, and no binding register of the scope among them (`runs/2026-12-27-eco-synthesis.rst`). No layout of the revision has been made.
+
 Layout of the repository
 ------------------------
 
@@ -66,6 +71,7 @@ Layout of the repository
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and our own OpenROAD stages: floorplan, power grid, scan replacement, placement with stitching, clock tree, global and detailed routing, the ECO stages on the routed database, fill and GDS |
 | `signoff/` | Sign-off configuration, the locked limits, the supply feed points, the pending list |
+| `eco/` | The ECO revision `karnali_eco`: its RTL and test patches against the frozen sources, and the scripts that build and compare it |
 | `runs/` | Table of runs, a record of each run that decided something, and the layout picture |
 
 Tools
@@ -94,5 +100,9 @@ Commands
 | `make power-sources` | Writes the bump feed points of `signoff/karnali_power.toml` from the power grid |
 | `make test-checks` | Plants a fault for each of the project's own checks and expects it to fail |
 | `make test-flow` | Plants faults in copies and expects the flow's checks to stop on each |
+| `make eco-sources` | Copies the frozen sources to `build/eco/src` and applies the ECO revision's patches, `eco/rtl/*.patch` and `eco/tests/*.patch`, again only when their content changes |
+| `make sim-eco`, `units-eco`, `four-state-eco`, `trace-compare-eco` | The twelve runs, the unit benches, the four-state simulation and the trace comparison on the ECO revision |
+| `make synth-eco` | The flow's synthesis of the ECO revision into `build/eco/flow` |
+| `make registers-eco` | Lists the registers whose next state the ECO revision changes, against the base's synthesis (`ECO_BASE_NETLIST`, by default `build/flow/1_synth.v`) |
 
 Every stage is redone only when the content of its inputs changes. `build/` may be a link to a cache folder.
