@@ -1,7 +1,7 @@
 Karnali-XP design review
 ========================
 
-The rows are the findings of the plan's design review, each a concrete case worked through the plan against the requirements. A second reading added the cases S1 to S6, the first implementation found F1 and F2, and the reading of the later ECO plan found E1. Each row gives the failing case, its severity, the fix that the plan now carries, and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``) or unit benches under ``tests/unit/``.
+The rows are the findings of the plan's design review, each a concrete case worked through the plan against the requirements. A second reading added the cases S1 to S6, the first implementation found F1 and F2, and the reading of the later ECO plan found the E rows. Each row gives the failing case, its severity, the fix that the plan now carries, and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``) or unit benches under ``tests/unit/``.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,18 @@ The rows are the findings of the plan's design review, each a concrete case work
      - serious
      - A prefixed declaration whose prefix has no ID is not applied, in both revisions, and its NSDECL event sets the not-applied bit. The checker's first stage clears the declaration's valid bit as it registers the operation, so the accept term of the namespace recurrence is unchanged. A name with such a prefix resolves with the unresolved bit and URI ``NO_ID``, whatever the lookup under ``NO_ID`` finds.
      - ``directed`` (a 33-byte prefix declared under a default namespace and then used on an attribute, a paired leading close, an end tag and a tag that declares its own default; two 33-byte prefixes on an empty element and on one with content; a prefix whose set is full), in which the vector generator also checks that these declarations are not applied and that no name takes their URIs.
+   * - E2
+     - The reserved-prefix rule as an AND term on the scope's accept net changes the cones of about 930 binding registers, far beyond the ECO's limit of 250 cells added or moved, and lengthens the namespace recurrence. A flag loaded a cycle after the take would judge the second declaration of ``<a xmlns:xml="urn:o" xmlns:p="urn:p">`` by the first.
+     - serious
+     - The checker's first stage decides the rule from the nets that feed the NSDECL flags and the value's ID, clears the declaration's valid bit and sets RESERVED in the operation's errors, both registers loading with the take. The accept term is unchanged. Against the base's synthesis the revision's netlist has the same registers, and only three of them change their next state: the valid bit, the operation's RESERVED bit and bit 0 of the APB read data (E5).
+     - ``directed`` of the ECO revision (``reserved_second_declaration``, ``reserved_shadow``, ``reserved_bindings_full``, ``reserved_log_full``, ``reserved_duplicate`` and ``refused_by_base``); ``make trace-compare-eco``; ``make registers-eco`` against the base's synthesis.
+   * - E4
+     - ``xmlns:p="ettp://www.w3.org/XML/1998/namhspace"`` has the ``xml`` namespace's length and fold, bytes 0 and 30 being swapped, so it gets the pinned ID 0x02E with the xml flag of its NSDECL event clear. Bound, it makes ``p:b`` resolve to the ``xml`` namespace, and the rule that checks the flag alone lets it pass.
+     - serious
+     - The ECO revision refuses a declaration whose URI ID is 0x02E while the xml flag is clear, with RESERVED. The base keeps it as a listed limit of the fold. The ``xmlns`` namespace is looked up under its own 29 bytes, so its ID 0x074 always comes with its flag.
+     - ``directed`` of the ECO revision (``reserved_folded``, ``reserved_positions_folded``, ``reserved_positions_folded_default`` and ``reserved_positions_folded_xml``, with the value in every position across a window).
+   * - E5
+     - Software cannot tell the revisions apart, so a legacy feed with reserved declarations is rejected by some engines and accepted by others with no way to see why.
+     - minor
+     - ID reads ``0x4B580100`` in the base and ``0x4B580101`` in the ECO revision, which is the one that checks the rule.
+     - ``apb``, ``reset_apb`` and ``reset_both`` of the ECO revision; the APB unit bench and ``make four-state-eco`` on the revision.
