@@ -103,6 +103,18 @@ proc check_constraints {asynchronous_ports} {
     }
 }
 
+# Paths through the namespace scope's accept
+# The specification keeps 125 ps of slack on the namespace recurrence at SS. The repairs see
+# those paths against a period shortened by that reserve, through a path delay that only the
+# flow sets: the sign-off constraints time them against the full period. On the final layout
+# of the run of 6179628 the worst of them, from bindings_full through the accept into the
+# attribute check to event_valid, had 32.1 ps.
+proc reserve_accept_slack {} {
+    global accept_reserve
+    set period [get_property [get_clocks clk] period]
+    set_max_delay [expr {$period - $accept_reserve}] -through [get_nets u_check/accept]
+}
+
 # Every instance's supply pins must sit on a supply net.
 proc check_supplies {} {
     set floating {}
@@ -278,6 +290,96 @@ proc macro_problems {} {
         lappend problems "$intruders cells lie inside macro halos, such as $example"
     }
     return $problems
+}
+
+# The latest and earliest clock pin of each clock at the slow corner, by the edge that each
+# register uses: the falling-edge registers (SDFL) count from the clock's falling edge.
+proc report_clock_tree {label} {
+    foreach clock [all_clocks] {
+        set fall_time [sta::time_sta_ui [lindex [$clock waveform] 1]]
+        set latest ""
+        set earliest ""
+        foreach pin [all_registers -clock [get_full_name $clock] -clock_pins] {
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+            if {[regexp {^S?DFFL|^SDFL} $master]} {
+                set arrival [expr {[get_property $pin arrival_max_fall] - $fall_time}]
+            } else {
+                set arrival [get_property $pin arrival_max_rise]
+            }
+            if {$latest eq "" || $arrival > [lindex $latest 0]} {
+                set latest [list $arrival [get_full_name $pin]]
+            }
+            if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+                set earliest [list $arrival [get_full_name $pin]]
+            }
+        }
+        if {$latest eq ""} continue
+        puts [format "clock tree, %s: clock %s latest %.1f ps at %s, earliest %.1f ps at %s, spread %.1f ps" \
+            $label [get_full_name $clock] [lindex $latest 0] [lindex $latest 1] [lindex $earliest 0] \
+            [lindex $earliest 1] [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
+    }
+}
+
+# Clock nets above the leaves, whose loads are all clock buffers or clock gates. The port's own
+# net is left out, since it keeps the pin's layer.
+proc upper_clock_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+        set loads 0
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            incr loads
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![string match BUF* $master] && ![string match ICG* $master]} {
+                incr sinks
+            }
+        }
+        if {$loads && !$sinks} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Routed wire of the clock nets, in um by layer, above the leaves and at the leaves
+proc report_clock_layers {label} {
+    set upper [upper_clock_nets]
+    set lengths [dict create upper {} leaf {}]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        set group [expr {[lsearch -exact $upper $net] >= 0 ? "upper" : "leaf"}]
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        set layer ""
+        set last ""
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                    $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+                set layer [[$decoder getLayer] getName]
+                set last ""
+            } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+                set point [$decoder getPoint]
+                if {$last ne ""} {
+                    set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+                    set group_lengths [dict get $lengths $group]
+                    dict incr group_lengths $layer $length
+                    dict set lengths $group $group_lengths
+                }
+                set last $point
+            } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+                set layer [[$decoder getLayer] getName]
+            }
+        }
+    }
+    foreach group {upper leaf} {
+        set summary {}
+        dict for {layer length} [dict get $lengths $group] {
+            lappend summary [format "%s %.1f" $layer [microns $length]]
+        }
+        puts "$label: clock wire in um by layer, $group nets: [join [lsort $summary] {, }]"
+    }
 }
 
 proc microns {dbu} {

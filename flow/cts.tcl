@@ -2,8 +2,7 @@
 source flow/common.tcl
 
 # Tree settings
-# Clock wires are estimated on M5, which the tree mostly uses, rather than at the platform's
-# 51 ohm/um.
+# The tree is built with its wires at M5's values rather than the platform's 51 ohm/um.
 set clock_wire_layer M5
 # SLVT buffers took about 50 ps off the insertion of an LVT tree at the slow corner, for a few
 # hundred cells of the SLVT share.
@@ -25,9 +24,33 @@ set clock_series_distance 10
 set clock_clone_distance 30
 set clock_gate_flavor SL
 
+# Clock wires above the leaves
+# These nets are routed on M6 and M7. The extraction gives each straight wire one resistor with
+# all of its capacitance at one end, so a long clock wire costs about its whole resistance times
+# its capacitance, where the placement estimate spreads the capacitance along the wire. We
+# estimate them at the mean of M6 and M7 with 1.5 times the resistance. On the final layout of
+# the run of 6179628, with every net estimated from placement and these nets so, the latest sink
+# came to 324.8 ps, the earliest to 272.2 ps and the spread to 52.6 ps at the slow corner,
+# against 322.0, 268.5 and 53.5 ps extracted. At 1.0 and 2.0 times the resistance the latest sink
+# came to 303.1 and 348.8 ps (the other nets extracted). The leaves' estimate moved it by
+# under 0.2 ps between M2 and M5 values.
+set clock_upper_rc {0.0183 0.1616}
+
+proc estimate_clock_tree {} {
+    global clock_upper_rc clock_wire_layer
+    estimate_parasitics -placement
+    set_wire_rc -clock -resistance [lindex $clock_upper_rc 0] -capacitance [lindex $clock_upper_rc 1]
+    foreach net [upper_clock_nets] {
+        est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+    set_wire_rc -clock -layer $clock_wire_layer
+    sta::delays_invalid
+}
+
 read_design $build/5_place.odb
 read_libraries
 read_constraints $func_sdc
+reserve_accept_slack
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_wire_rc -clock -layer $clock_wire_layer
@@ -344,7 +367,7 @@ set fall_taps 0
 set fall_tapped 0
 set search [expr {$fall_search * $micron}]
 for {set pass 1} {$pass <= $fall_passes} {incr pass} {
-    estimate_parasitics -placement
+    estimate_clock_tree
     set leaves [clock_leaves $block]
     set room {}
     dict for {root list} $leaves {
@@ -459,9 +482,11 @@ step_done "macro clocks and falling-edge registers"
 # and test mode stay free in the flow, so that the shift paths get their hold repair too.
 set ::clock_tree_built 1
 read_constraints $func_sdc
+reserve_accept_slack
 check_constraints $asynchronous_ports
 unset_case_analysis [get_ports {scan_en test_mode}]
-estimate_parasitics -placement
+estimate_clock_tree
+report_clock_tree "tree before repair"
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -486,7 +511,8 @@ if {[catch {check_placement -verbose} message]} {
     stage_error "illegal cell placement: $message"
 }
 check_supplies
-estimate_parasitics -placement
+estimate_clock_tree
+report_clock_tree "tree stage"
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_tns -digits 1

@@ -12,7 +12,8 @@ source flow/vt_swap.tcl
 # Slack in ps that a path must reach at its own corner, and the least slack that a swap may leave
 # on the other check of the cell's pins
 set eco_setup_target 0.0
-set eco_hold_target 1.0
+# The hold target is the planned 4 ps margin, which the final extraction must still show.
+set eco_hold_target 4.0
 set eco_setup_guard 10.0
 set eco_hold_guard 3.0
 # Setup swaps to SLVT stop below the specification's 28% share.
@@ -182,6 +183,7 @@ write_spef $build/7_3_eco.spef
 annotate
 set ::clock_tree_built 1
 read_constraints $func_sdc
+reserve_accept_slack
 # As in the flow's other repairs, scan enable and test mode stay free, so that shift paths get
 # their hold repair too.
 unset_case_analysis [get_ports {scan_en test_mode}]

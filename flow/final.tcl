@@ -37,6 +37,33 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 step_done extraction
 
+# Scan enable and test mode stay free, as in the repairs, so that the shift paths count too.
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_clock_tree "final extraction"
+report_clock_layers "final"
+
+# Ten worst paths by unit
+proc unit_of {pin} {
+    set name [get_full_name $pin]
+    return [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "port"}]
+}
+foreach {delay corner check} {max slow setup min fast hold min slow hold} {
+    puts "ten worst $check endpoints at the $corner corner:"
+    foreach path_end [lrange [find_timing_paths -path_delay $delay -corner $corner -group_path_count 10 \
+            -endpoint_path_count 1 -sort_by_slack] 0 9] {
+        set start [get_property $path_end startpoint]
+        set end [get_property $path_end endpoint]
+        puts [format "  %7.1f ps  %-12s %-12s %s -> %s" [get_property $path_end slack] [unit_of $start] \
+            [unit_of $end] [get_full_name $start] [get_full_name $end]]
+    }
+}
+
+# Namespace recurrence, against the reserve that the repairs kept
+report_checks -path_delay max -corner slow -through [get_nets u_check/accept] -fields {fanout cap slew} -digits 1
+set accept_path [lindex [find_timing_paths -path_delay max -corner slow -through [get_nets u_check/accept]] 0]
+puts [format "slack through the namespace scope's accept at the slow corner: %.1f ps (reserve %d ps)" \
+    [get_property $accept_path slack] $accept_reserve]
+
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_tns -digits 1

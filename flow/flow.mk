@@ -60,8 +60,9 @@ eco-swap: eco-route
 		flow/eco_swap.sh $(FLOW_BUILD) $(FLOW_OPENROAD)
 
 final: eco-swap
-	$(FLOW_STAGE) 8_final --after 7_5_eco_swap --inputs flow/final.tcl flow/gds.sh $(FLOW_TCL) constraints/karnali_func.sdc -- \
-		bash -c '$(FLOW_OPENROAD) flow/final.tcl && flow/gds.sh $(FLOW_BUILD)'
+	$(FLOW_STAGE) 8_final --after 7_5_eco_swap --inputs flow/final.tcl flow/report_units.tcl flow/gds.sh $(FLOW_TCL) \
+		constraints/karnali_func.sdc -- bash -c '$(FLOW_OPENROAD) flow/final.tcl && \
+		UNITS_STAGE=8_final $(FLOW_OPENROAD) flow/report_units.tcl && flow/gds.sh $(FLOW_BUILD)'
 
 # Placed database against the floorplan and scan targets
 check-floorplan: place

@@ -13,6 +13,7 @@ read_design $build/6_cts.odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints $func_sdc
+reserve_accept_slack
 check_constraints $asynchronous_ports
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -90,6 +91,7 @@ if {[catch {check_placement -verbose} message]} {
 }
 check_supplies
 estimate_parasitics -global_routing
+report_clock_tree "global route"
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_tns -digits 1

@@ -39,6 +39,7 @@ for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
     step_done "antenna round $round"
 }
 check_antennas -report_file $build/7_2_route_antennas.rpt
+report_clock_layers "detailed route"
 
 global_connect
 write_db $build/7_2_route.odb

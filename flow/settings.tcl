@@ -61,7 +61,9 @@ set asynchronous_ports {rst_n presetn}
 
 # Routing
 set signal_layers {M2 M7}
-set clock_layers {M4 M7}
+# The clock nets above the leaves take M6 and M7, whose resistance is about 12 ohm/um against
+# 20 on M4 and M5. Global routing keeps the leaves on the signal layers.
+set clock_layers {M6 M7}
 set top_signal_layer M7
 
 # Placement
@@ -87,6 +89,9 @@ set scan_chains {
 }
 set scan_strip 10.0
 
+
+# Slack kept in reserve on the paths through the namespace scope's accept, in ps
+set accept_reserve 125
 
 # Repair after the tree, in ps and as the antenna ratio's percent margin
 set hold_margin 10

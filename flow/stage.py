@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import os
+import resource
 import subprocess
 import sys
 import time
@@ -27,11 +28,11 @@ def digest(command, inputs, after, build):
     return hasher.hexdigest()
 
 
-def record_time(build, name, seconds):
+def record_time(build, name, seconds, peak_kib):
     times = build / "times.txt"
     lines = times.read_text().splitlines() if times.is_file() else []
     lines = [line for line in lines if line.split()[0] != name]
-    lines.append(f"{name} {seconds / 60:.1f} min")
+    lines.append(f"{name} {seconds / 60:.1f} min {peak_kib / 2**20:.1f} GiB")
     times.write_text("\n".join(sorted(lines)) + "\n")
 
 
@@ -75,8 +76,10 @@ def main():
         return process.returncode or 1
     (args.build / f"{args.name}-failed.odb").unlink(missing_ok=True)
     stamp.write_text(expected)
-    record_time(args.build, args.name, elapsed)
-    print(f"{args.name} done in {elapsed / 60:.1f} min")
+    # The largest resident set of any process that the stage ran
+    peak = resource.getrusage(resource.RUSAGE_CHILDREN).ru_maxrss
+    record_time(args.build, args.name, elapsed, peak)
+    print(f"{args.name} done in {elapsed / 60:.1f} min, peak memory {peak / 2**20:.1f} GiB")
     return 0
 
 
