@@ -10,6 +10,7 @@ all: place
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/views.mk
 
 # Testbench on the RTL
 sim:
@@ -75,3 +76,4 @@ help:
 	@echo "make place    synthesis, floorplan, grid, scan replacement, placement"
 	@echo "make final    clock tree, routing, fill, parasitics and GDS"
 	@echo "make signoff  the whole sign-off on the final layout and the project's own checks"
+	@echo "make views    hand-off views of a revision from its final layout (VIEWS_LEVEL, VIEWS_FINAL)"
