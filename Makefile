@@ -50,15 +50,19 @@ early: place
 early-global: global-place
 	signoff run signoff/karnali.toml --early $(GLOBAL_ODB) --out $(BUILD)/signoff/ci-early
 
-# Whole sign-off on the final layout, then the project's own checks. SIGNOFF_ARGS passes options
-# such as --record or -j to the sign-off command.
+# Whole sign-off on the final layout, with the project's own checks beside it. SIGNOFF_ARGS passes
+# options such as --record or -j to the sign-off command.
 SIGNOFF_ARGS ?=
+OWN_CHECKS = four-state trace-compare check-clock-tree check-vt check-utilization check-scan
 signoff: final
+	mkdir -p $(BUILD)/signoff
 	status=0; \
+	( failed=0; for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed=1; \
+	done; exit $$failed ) > $(BUILD)/signoff/own-checks.log 2>&1 & own=$$!; \
 	signoff run signoff/karnali.toml --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) || status=1; \
-	for check in four-state trace-compare check-clock-tree check-vt check-utilization check-scan; do \
-		$(MAKE) --no-print-directory $$check || status=1; \
-	done; \
+	wait $$own || status=1; \
+	cat $(BUILD)/signoff/own-checks.log; \
 	exit $$status
 
 # Everything that CI runs
