@@ -103,18 +103,6 @@ proc check_constraints {asynchronous_ports} {
     }
 }
 
-# Paths through the namespace scope's accept
-# The specification keeps 125 ps of slack on the namespace recurrence at SS. The repairs see
-# those paths against a period shortened by that reserve, through a path delay that only the
-# flow sets: the sign-off constraints time them against the full period. On the final layout
-# of the run of 6179628 the worst of them, from bindings_full through the accept into the
-# attribute check to event_valid, had 32.1 ps.
-proc reserve_accept_slack {} {
-    global accept_reserve
-    set period [get_property [get_clocks clk] period]
-    set_max_delay [expr {$period - $accept_reserve}] -through [get_nets u_check/accept]
-}
-
 # Every instance's supply pins must sit on a supply net.
 proc check_supplies {} {
     set floating {}

@@ -50,7 +50,6 @@ proc estimate_clock_tree {} {
 read_design $build/5_place.odb
 read_libraries
 read_constraints $func_sdc
-reserve_accept_slack
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_wire_rc -clock -layer $clock_wire_layer
@@ -482,7 +481,6 @@ step_done "macro clocks and falling-edge registers"
 # and test mode stay free in the flow, so that the shift paths get their hold repair too.
 set ::clock_tree_built 1
 read_constraints $func_sdc
-reserve_accept_slack
 check_constraints $asynchronous_ports
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_clock_tree

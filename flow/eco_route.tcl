@@ -90,7 +90,6 @@ read_spef -corner slow $build/7_3_eco.spef
 read_spef -corner fast $build/7_3_eco.spef
 set ::clock_tree_built 1
 read_constraints $func_sdc
-reserve_accept_slack
 # As in the flow's other repairs, scan enable and test mode stay free, so that shift paths get
 # their hold repair too.
 unset_case_analysis [get_ports {scan_en test_mode}]

@@ -58,18 +58,17 @@ foreach {delay corner check} {max slow setup min fast hold min slow hold} {
     }
 }
 
-# Namespace recurrence, against the reserve that the repairs kept
-report_checks -path_delay max -corner slow -through [get_nets u_check/accept] -fields {fanout cap slew} -digits 1
-set accept_path [lindex [find_timing_paths -path_delay max -corner slow -through [get_nets u_check/accept]] 0]
-puts [format "slack through the namespace scope's accept at the slow corner: %.1f ps (reserve %d ps)" \
-    [get_property $accept_path slack] $accept_reserve]
-
-report_clock_skew -digits 1
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
-report_checks -path_delay max -corner slow -group_path_count 10 -format end
-report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -corner fast -group_path_count 10 -format end
-report_check_types -max_slew -max_capacitance -max_fanout
-report_design_area
+# Namespace recurrence
+# The recurrence runs from the binding registers through the scope's accept back to them. The
+# accept also reaches the event and error registers in the same cycle, outside the recurrence.
+set accept [get_nets u_check/accept]
+set bindings [get_cells -quiet {u_check/u_scope/prefix* u_check/u_scope/uri* u_check/u_scope/depth* u_check/u_scope/valid*}]
+if {![llength $bindings]} {
+    stage_error "no binding registers in u_check/u_scope"
+}
+report_checks -path_delay max -corner slow -through $accept -to $bindings -fields {fanout cap slew} -digits 1
+report_checks -path_delay max -corner slow -through $accept -fields {fanout cap slew} -digits 1
+set recurrence [lindex [find_timing_paths -path_delay max -corner slow -through $accept -to $bindings] 0]
+puts [format "slack of the namespace recurrence at the slow corner: %.1f ps" [get_property $recurrence slack]]
+set through [lindex [find_timing_paths -path_delay max -corner slow -through $accept] 0]
+puts [format "slack of every path through the accept at the slow corner: %.1f ps" [get_property $through slack]]

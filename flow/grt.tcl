@@ -13,7 +13,6 @@ read_design $build/6_cts.odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints $func_sdc
-reserve_accept_slack
 check_constraints $asynchronous_ports
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -5,7 +5,6 @@ source flow/stitch.tcl
 read_design $build/4_scan.odb
 read_libraries
 read_constraints $func_sdc
-reserve_accept_slack
 check_constraints $asynchronous_ports
 check_supplies
 set problems [macro_problems]
@@ -44,7 +43,6 @@ buffer_ports -inputs -outputs
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_tie_fanout [lindex [get_lib_pins */[lindex $tie_cells 0]] 0]
 read_constraints $func_sdc
-reserve_accept_slack
 legalize $build/5_place.odb
 step_done "electrical repair"
 

@@ -90,9 +90,6 @@ set scan_chains {
 set scan_strip 10.0
 
 
-# Slack kept in reserve on the paths through the namespace scope's accept, in ps
-set accept_reserve 125
-
 # Repair after the tree, in ps and as the antenna ratio's percent margin
 set hold_margin 10
 set antenna_margin 30

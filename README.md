@@ -78,7 +78,7 @@ Commands
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The test command: `make ci` |
+| `.ci/run` | The test command: `make -j2 ci` |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make sim` | All twelve testbench runs on the RTL (`tb/run.sh`) |
 | `make units` | The unit benches under `tests/unit/` |
