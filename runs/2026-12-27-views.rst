@@ -59,7 +59,7 @@ The SDC views read back on the database with both corners and the SPEF, without 
 Rebuilt views
 -------------
 
-The LEF and the three timing models came out byte for byte the same in the two builds since their header took its present form, and below the header the same as in an earlier build. The sign-off's ``rebuilt`` check, with the views committed from the first of them:
+The LEF and the three timing models came out byte for byte the same in the two builds since their header took its present form, and below the header the same as in an earlier build. The sign-off's ``rebuilt`` check ran in a scratch copy of the project that held the views of the first build as committed files, with a ``[[rebuilt]]`` entry for them. The views are committed with the layout of the one-commit run, not with this one:
 
 - after a rebuild of the LEF and the timing models: pass, 4 of 4;
 - with the latest falling clock tree path of ``karnali_tt.lib`` moved from 260.52948 to 265.00000 ps in the committed file: fail on that file alone (``karnali/clk/timing/cell_fall/values (265.00000 against 260.52948)``);
