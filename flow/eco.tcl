@@ -12,7 +12,8 @@ source flow/vt_swap.tcl
 # Slack in ps that a path must reach at its own corner, and the least slack that a swap may leave
 # on the other check of the cell's pins
 set eco_setup_target 0.0
-set eco_hold_target 1.0
+# The hold target is the planned 4 ps margin, which the final extraction must still show.
+set eco_hold_target 4.0
 set eco_setup_guard 10.0
 set eco_hold_guard 3.0
 # Setup swaps to SLVT stop below the specification's 28% share.

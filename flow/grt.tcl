@@ -90,6 +90,7 @@ if {[catch {check_placement -verbose} message]} {
 }
 check_supplies
 estimate_parasitics -global_routing
+report_clock_tree "global route"
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_tns -digits 1

@@ -57,6 +57,7 @@ Date        Commit     Stage reached           WNS          TNS             Hold
 2026-12-27  e3e8b34    timing ECO              -17.6        -23.2           -6.0   .        .      .          ``2026-12-27-clock-wires.rst``
 2026-12-27  6179628    repair ECO, clock M6-M7 -2.2         -2.2            0.7    .        0      .          ``2026-12-27-clock-wires.rst``
 2026-12-27  6179628    flavor swaps, final     1.3          0.0             0.7    .        0      16,750.2   ``2026-12-27-clock-wires.rst``
+2026-12-27  f43979c    views of 6179628        .            .               .      .        .      .          ``2026-12-27-views.rst``
 2026-12-27  3ddc3cd    synthesis, base         .            .               .      .        .      13,293.9   ``2026-12-27-eco-synthesis.rst``
 2026-12-27  f6df0fd    synthesis, ECO revision .            .               .      .        .      13,295.2   ``2026-12-27-eco-synthesis.rst``
 =========== ========== ======================= ============ =============== ====== ======== ====== ========== =======================================
