@@ -12,7 +12,7 @@ FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 FLOW_TCL = flow/settings.tcl flow/common.tcl
 FLOW_MAKE = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(FLOW_BUILD) KARNALI_RTL=$(KARNALI_RTL)
 
-.PHONY: synth floorplan pdn scan place cts grt route eco eco-route eco-swap final check-floorplan test-flow flow-orfs-synth power-sources
+.PHONY: synth floorplan pdn scan place cts grt route eco eco-route eco-swap final check-floorplan test-flow flow-orfs-synth power-sources layout-picture
 
 # Stages, each redone only when the content of its inputs changes
 synth:
@@ -99,3 +99,11 @@ check-floorplan-global: global-place
 # target writes it again after a change to the grid.
 power-sources: pdn
 	FLOW_BUILD=$(FLOW_BUILD) POWER_SOURCES=signoff/karnali_power.toml $(FLOW_OPENROAD) flow/power_sources.tcl
+
+# Picture of a layout: macros, cells by unit and pins by edge, with the congested gcells of a
+# global router's report where PICTURE_CONGESTION names one
+PICTURE_ODB ?= $(FINAL_ODB)
+PICTURE_PNG ?= runs/karnali_routed.png
+
+layout-picture:
+	openroad -python -no_init -no_splash -exit flow/layout_picture.py $(PICTURE_ODB) $(PICTURE_PNG) $(PICTURE_CONGESTION)

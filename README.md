@@ -5,7 +5,7 @@ Karnali-XP is the XML tokenizer and well-formedness checker of an XML-offload ch
 
 ![karnali after detailed routing and fill](runs/karnali_routed.png)
 
-The picture is the final layout of the run of 6179628 (`runs/2026-12-27-clock-wires.rst`), drawn from its DEF by `flow/layout_picture.py`. The street across the macro columns at mid-height is the light band between the second and third rows of name macros. The congestion picture of the earlier run of c18d03a stays in `runs/karnali_grt_congestion.png`.
+The picture is the final layout of the run of 6179628 (`runs/2026-12-27-clock-wires.rst`), drawn from its DEF by the earlier KLayout render of `flow/layout_picture.py`. The street across the macro columns at mid-height is the light band between the second and third rows of name macros. The congestion picture of the earlier run of c18d03a stays in `runs/karnali_grt_congestion.png`.
 
 Status
 ------
@@ -77,7 +77,7 @@ Layout of the repository
 Tools
 -----
 
-The project needs the installed `signoff` command, which is the project's sign-off, and the tools of the machine: OpenROAD-flow-scripts under `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13, KLayout, Python 3 and KLayout's Python module (`$PYTHON_EXE`). Nothing is downloaded.
+The project needs the installed `signoff` command, which is the project's sign-off, and the tools of the machine: OpenROAD-flow-scripts under `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13, KLayout, Python 3 and KLayout's Python module (`$PYTHON_EXE`, and the system Python's, which OpenROAD's Python loads for the layout picture). Nothing is downloaded.
 
 Commands
 --------
@@ -99,6 +99,7 @@ Commands
 | `make check-clock-tree`, `check-vt`, `check-utilization`, `check-scan` | The project's own checks on the final database, netlist and SPEF |
 | `make check-floorplan` | Holds the placed database to the floorplan and scan targets |
 | `make power-sources` | Writes the bump feed points of `signoff/karnali_power.toml` from the power grid |
+| `make layout-picture` | Draws `runs/karnali_routed.png` from the final database in OpenROAD's Python with KLayout (`flow/layout_picture.py`): the macros, the cells of each unit in a colour of its own, and the pin groups at their edges. `PICTURE_ODB` and `PICTURE_PNG` name others, and `PICTURE_CONGESTION` a global router's report whose congested gcells are drawn in yellow |
 | `make test-checks` | Plants a fault for each of the project's own checks and expects it to fail |
 | `make test-flow` | Plants faults in copies and expects the flow's checks to stop on each |
 | `make eco-sources` | Copies the frozen sources to `build/eco/src` and applies the ECO revision's patches, `eco/rtl/*.patch` and `eco/tests/*.patch`, again only when their content changes |
