@@ -1,0 +1,67 @@
+One-commit run
+==============
+
+This run is to sign ``karnali`` off from one commit: ``make signoff SIGNOFF_ARGS="--record -j 10"`` in a fresh clone laid beside the project's checkout, so that the sign-off judges ``lock`` against the locked limits, with an empty build folder under ``/var/cache``. It carries the fix of review row E1 (8b5dccc) and the flow changes of ``2026-12-27-closure-causes.rst``.
+
+Starts
+------
+
+The first start, at cb5f160, was stopped during placement, because that commit held every path through the namespace scope's accept to the period less 125 ps in the repairs, and on the placement of 6179628 the tree stage's setup repair then spent all its moves on those paths (``2026-12-27-closure-causes.rst``). The run started again at c16c444, without that reserve, from an empty build folder.
+
+Stages
+------
+
+Each stage's time and the largest resident set of its processes, as ``flow/stage.py`` recorded them (``build/flow/times.txt``):
+
+============== ========= ============
+Stage          Minutes   Peak memory
+============== ========= ============
+1_synth        9.4       0.6 GiB
+2_floorplan    0.2       0.3 GiB
+3_pdn          3.2       2.1 GiB
+4_scan         0.2       0.5 GiB
+5_place        20.2      2.0 GiB
+6_cts          20.5      3.0 GiB
+7_1_grt        32.1      5.5 GiB
+============== ========= ============
+
+Synthesis gave 107,938 cells besides the macros (13,979 flops), against 108,125 at 5e86020. Placement ended with +1.1 ps of setup on placement estimates, the tree stage with +7.2 ps of setup and +10.0 ps of hold, and global routing with no overflow after its first pass and -3.3 ps of setup and +9.7 ps of hold on global-route estimates.
+
+Clock tree
+----------
+
+The latest and earliest clock pins of ``clk`` at the slow corner:
+
+================================================ ============ ============== ========
+Estimate                                          Latest pin   Earliest pin   Spread
+================================================ ============ ============== ========
+tree stage (placement, M6 and M7 at 1.5 R)        346.8 ps     297.6 ps       49.2 ps
+global route (``estimate_parasitics -global_routing``) 353.5 ps 293.5 ps     60.0 ps
+================================================ ============ ============== ========
+
+The latest pin is a binding register of the namespace scope (``u_check/u_scope/uri[15][4]`` and ``uri[12][5]``), at the die's south-east corner, which the trunk reaches by way of the die's centre. On the global-route database, the tree stage's own estimate gives 346.8 ps, so global routing's layer-by-layer estimate of the same tree is 6.7 ps later, mostly on the leaf nets, which global routing puts on M2 and M3 where the tree stage estimates them at M5's values. The extraction adds the lumped wires to the global-route figure, so this tree is expected to read over the 350 ps limit after routing.
+
+Tree trials on this run's placement
+-----------------------------------
+
+The routing stage started after global routing, and was stopped while we tried the tree stage again on this run's ``5_place.odb`` with one setting changed at a time (scratch copies of ``flow/cts.tcl``, the tree-stage estimate before repair, slow corner):
+
+============================================================== ============ ========
+Tree stage variant                                              Latest pin   Spread
+============================================================== ============ ========
+as committed                                                    346.8 ps     49.2 ps
+series buffers taken out up to 40 um apart, in place of 10 um   346.8 ps     49.2 ps
+without ``-balance_levels``                                     346.8 ps     49.2 ps
+clusters of 30 sinks within 50 um, in place of 20 within 40     351.6 ps     69.2 ps
+falling-edge target 345 ps, in place of 335 ps                  345.2 ps     47.4 ps
+buffers BUFx16f and BUFx24, in place of BUFx12 and BUFx16f      370.3 ps     59.1 ps
+buffers BUFx24 alone                                            370.3 ps     59.1 ps
+the builder's wire buffer on the port's net taken out           361.1 ps     56.5 ps
+============================================================== ============ ========
+
+None of them brought the latest pin down. With the realistic estimate, 900 of the 1,005 falling-edge registers arrive later than the tree stage's falling-edge target of 335 ps, which was set when the estimate read about 20 ps low, and 979 of them move to leaves of their own one level up. With a target of 345 ps only 288 move, yet the latest rising-edge pin stays at 345 ps, so the tree itself reaches the south-east corner that late. On the placement of 6179628 the same stage gave 334.1 ps, so the placement of this netlist alone moved the tree by 12.7 ps. The tree needs a structural change, such as a trunk that reaches the south-east corner without passing the centre, with room below the limit, and that belongs to the next start from the tree stage.
+
+Resumed
+-------
+
+The run went on from the routing stage at c16c444 with no input changed (every earlier stamp held). This record is to be completed with the routing and later stages, the sign-off's verdict and the project's own checks.
