@@ -59,7 +59,7 @@ buffers BUFx24 alone                                            370.3 ps     59.
 the builder's wire buffer on the port's net taken out           361.1 ps     56.5 ps
 ============================================================== ============ ========
 
-None of them brought the latest pin down. With the realistic estimate, 900 of the 1,005 falling-edge registers arrive later than the tree stage's falling-edge target of 335 ps, which was set when the estimate read about 20 ps low, and 979 of them move to leaves of their own one level up. With a target of 345 ps only 288 move, yet the latest rising-edge pin stays at 345 ps, so the tree itself reaches the south-east corner that late. On the placement of 6179628 the same stage gave 334.1 ps, so the placement of this netlist alone moved the tree by 12.7 ps. The tree needs a structural change, such as a trunk that reaches the south-east corner without passing the centre, with room below the limit, and that belongs to the next start from the tree stage.
+None of them brought the latest pin down by more than 1.6 ps. With the realistic estimate, 900 of the 1,005 falling-edge registers arrive later than the tree stage's falling-edge target of 335 ps, which was set when the estimate read about 20 ps low, and 979 of them move to leaves of their own one level up. With a target of 345 ps only 288 move, yet the latest rising-edge pin stays at 345 ps, so the tree itself reaches the south-east corner that late. On the placement of 6179628 the same stage gave 334.1 ps, so the placement of this netlist alone moved the tree by 12.7 ps. The tree needs a structural change, such as a trunk that reaches the south-east corner without passing the centre, with room below the limit, and that belongs to the next start from the tree stage.
 
 Resumed
 -------

@@ -14,7 +14,7 @@ The signed-off layout is still that of the run of 6179628. `make signoff` from a
 
 The causes that this run left are fixed in the stages where they arise (`runs/2026-12-27-closure-causes.rst`). The clock nets above the leaves route on M6 and M7 from the first global route, and the tree stage estimates them there with 1.5 times their resistance, for the extraction's lumped wires, which on the layout of 6179628 predicts 324.8 ps for the latest clock pin at SS against 322.0 ps extracted. The repair ECO stage no longer routes the clock again, repairs hold to 6 ps, and the flavor swaps after it aim at the planned 4 ps. Each stage logs its clock tree, the final stage the ten worst setup and hold endpoints by unit and the namespace recurrence, and `flow/stage.py` each stage's time and peak memory.
 
-The one-commit run of these changes is under way: `make signoff SIGNOFF_ARGS="--record -j 10"` at c16c444, in a fresh clone beside the project's checkout (so that `lock` is judged), with an empty build folder. Its progress, stage by stage, is in `runs/2026-12-27-one-commit-run.rst`. The commits after c16c444 change no input of the base's flow stages or of its sign-off configuration. Until it ends, the base is not signed off at one commit, and no figure below comes from it. Its clock tree is at risk: the tree stage estimated the latest clock pin at 346.8 ps at SS and global routing at 353.5 ps, against the limit of 350 ps, because this netlist's placement puts the tree 12.7 ps later than that of 6179628. Seven variants of the tree stage on the same placement gave no earlier tree, so a structural change to the trunk is the next step if the extraction confirms the miss.
+The one-commit run of these changes is under way: `make signoff SIGNOFF_ARGS="--record -j 10"` at c16c444, in a fresh clone beside the project's checkout (so that `lock` is judged), with an empty build folder. Its progress, stage by stage, is in `runs/2026-12-27-one-commit-run.rst`. The commits after c16c444 change no input of the base's flow stages or of its sign-off configuration. Until it ends, the base is not signed off at one commit, and no figure below comes from it. Its clock tree is at risk: the tree stage estimated the latest clock pin at 346.8 ps at SS and global routing at 353.5 ps, against the limit of 350 ps, because this netlist's placement puts the tree 12.7 ps later than that of 6179628. Seven variants of the tree stage on the same placement brought it down by 1.6 ps at most, so a structural change to the trunk is the next step if the extraction confirms the miss.
 
 The table compares the run with the ECO run of e128cb2, which passed the sign-off command but missed the clock-tree limits.
 
