@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/views.mk
 include eco/eco.mk
+include flow/eco_revision.mk
 
 # Testbench on the RTL
 sim:
@@ -86,3 +87,6 @@ help:
 	@echo "make sim-eco           testbench runs on the ECO revision"
 	@echo "make trace-compare-eco the workload trace of the ECO revision against the reference"
 	@echo "make synth-eco         synthesis of the ECO revision into build/eco/flow"
+	@echo "make eco-revision      the revision's layout from the base's final one (ECO_BASE), under build/eco/flow"
+	@echo "make eco-checks        the project's own layout checks on the revision (check-scan-eco alone)"
+	@echo "make signoff-eco       the sign-off of the revision, signoff/karnali_eco.toml"

@@ -92,6 +92,9 @@ Commands
 | `make views` | The hand-off views of one revision under `build/views/VIEWS_LEVEL/` (`karnali` by default), from the final layout: the GDS, the abstract LEF, timing models at SS, TT and FF, the netlist, the SPEF and the SDC of `func` and `shift`. `VIEWS_FINAL` names another layout's files by their path without the extension (`build/flow/8_final` by default), and `VIEWS_ODB`, `VIEWS_SPEF` and `VIEWS_GDS` each name one |
 | `make check-clock-tree`, `check-vt`, `check-utilization`, `check-scan` | The project's own checks on the final database, netlist and SPEF |
 | `make check-floorplan` | Holds the placed database to the floorplan and scan targets |
+| `make eco-revision` | The ECO revision's layout under `build/eco/flow/`, from the base's final layout in `ECO_BASE` (`build/flow` by default) and the revision's synthesis (`make synth-eco`): the changed registers' cones patched in and proved against the revision, the new cells legalized with every base cell locked, new registers on existing clock leaves and scan chains, an incremental global route, a detailed route with the clock nets above the leaves held, then fill, parasitics and GDS as in `make final` (`flow/eco_revision.sh`) |
+| `make eco-checks`, `check-scan-eco` | The project's own layout checks on the revision's final layout, or the scan shift check alone |
+| `make signoff-eco` | `signoff run signoff/karnali_eco.toml` on the revision, with its frozen start in `ECO_BASE` |
 | `make power-sources` | Writes the bump feed points of `signoff/karnali_power.toml` from the power grid |
 | `make test-checks` | Plants a fault for each of the project's own checks and expects it to fail |
 | `make test-flow` | Plants faults in copies and expects the flow's checks to stop on each |
