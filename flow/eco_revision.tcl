@@ -35,6 +35,16 @@ proc report_revision {label} {
     report_clock_tree "ECO revision $label"
 }
 
+proc report_pins {label pins} {
+    foreach pin $pins {
+        set setup_path [lindex [find_timing_paths -path_delay max -corner slow -through [get_pins $pin]] 0]
+        set setup [get_property $setup_path slack]
+        set hold_path [lindex [find_timing_paths -path_delay min -through [get_pins $pin]] 0]
+        set hold [get_property $hold_path slack]
+        puts [format "ECO revision %s: setup %.1f ps at SS and hold %.1f ps through %s" $label $setup $hold $pin]
+    }
+}
+
 report_revision before
 report_clock_layers "ECO revision before"
 step_done setup
@@ -72,6 +82,18 @@ proc patch_net {name} {
     return [dict get $nets $name]
 }
 
+set file [open $work/patch.tsv]
+set patch [split [string trim [read $file]] \n]
+close $file
+set rewired {}
+foreach line $patch {
+    lassign [split $line \t] kind name pin
+    if {$kind eq "connect"} {
+        lappend rewired [[dict get $instances $name] getName]/$pin
+    }
+}
+report_pins before $rewired
+
 global_route -start_incremental
 
 # New cells and rewired pins
@@ -80,9 +102,7 @@ set added {}
 set flops {}
 set neighbours [dict create]
 set released {}
-set rewired {}
-set file [open $work/patch.tsv]
-while {[gets $file line] >= 0} {
+foreach line $patch {
     set fields [split $line \t]
     set kind [lindex $fields 0]
     if {$kind eq "neighbours"} {
@@ -99,7 +119,6 @@ while {[gets $file line] >= 0} {
         dict set touched [$old getName] 1
         dict set touched [$net getName] 1
         lappend released [$old getName]
-        lappend rewired [[$iterm getInst] getName]/$pin
         continue
     }
     lassign $fields kind name master
@@ -116,7 +135,6 @@ while {[gets $file line] >= 0} {
         dict set touched [$net getName] 1
     }
 }
-close $file
 
 # Dead gates
 # A gate whose outputs drive nothing any more goes, and so do the gates that fed only it.
@@ -354,13 +372,7 @@ foreach net $changed {
     }
 }
 report_revision "after global route"
-foreach pin $rewired {
-    set setup_path [lindex [find_timing_paths -path_delay max -corner slow -through [get_pins $pin]] 0]
-    set setup [get_property $setup_path slack]
-    set hold_path [lindex [find_timing_paths -path_delay min -through [get_pins $pin]] 0]
-    set hold [get_property $hold_path slack]
-    puts [format "ECO revision: setup %.1f ps at SS and hold %.1f ps through %s" $setup $hold $pin]
-}
+report_pins "after global route" $rewired
 report_checks -path_delay max -corner slow -through [get_nets u_check/accept] -fields {fanout cap slew} -digits 1
 report_checks -path_delay max -corner slow -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
