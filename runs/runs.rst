@@ -57,6 +57,7 @@ Date        Commit     Stage reached           WNS          TNS             Hold
 2026-12-27  e3e8b34    timing ECO              -17.6        -23.2           -6.0   .        .      .          ``2026-12-27-clock-wires.rst``
 2026-12-27  6179628    repair ECO, clock M6-M7 -2.2         -2.2            0.7    .        0      .          ``2026-12-27-clock-wires.rst``
 2026-12-27  6179628    flavor swaps, final     1.3          0.0             0.7    .        0      16,750.2   ``2026-12-27-clock-wires.rst``
+2026-12-27  43978c1    ECO revision, trial GR  1.3          0.0             0.7    .        .      .          ``2026-12-27-eco-revision-trial.rst``
 =========== ========== ======================= ============ =============== ====== ======== ====== ========== =======================================
 
 A dot means the stage did not measure the figure. Overflow at global route is after the repairs' incremental routes, except for a1508e2, 63e0fe6, 6d5b3cb and c009482, whose incremental routes wrote no congestion report, where it is the first route's (for 2ca16b2 and the detailed-route row of c009482, the routing stage's own global route); DRC is the detailed router's violation count. Trial rows are one global route after the tree, before the stage's repair, on the run of c18d03a's placement (``trial 0.45``: placed again at density 0.45).
