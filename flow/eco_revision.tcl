@@ -23,14 +23,17 @@ read_constraints $func_sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# A path that find_timing_paths returns is freed by the next timing update, so its slack is
-# read at once.
+# A path that find_timing_paths returns is freed by the next timing update, so each slack is
+# read at once. The namespace recurrence runs from the binding registers through the scope's
+# accept back to them.
 proc report_revision {label} {
-    global accept_reserve
-    set accept_path [lindex [find_timing_paths -path_delay max -corner slow -through [get_nets u_check/accept]] 0]
-    set accept [get_property $accept_path slack]
-    puts [format "ECO revision %s: setup %.1f ps, TNS %.1f ps and accept %.1f ps at SS (reserve %d ps), hold %.1f ps" \
-        $label [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] $accept $accept_reserve \
+    set accept [get_nets u_check/accept]
+    set bindings [get_cells {u_check/u_scope/prefix* u_check/u_scope/uri* u_check/u_scope/depth* u_check/u_scope/valid*}]
+    set through [get_property [lindex [find_timing_paths -path_delay max -corner slow -through $accept] 0] slack]
+    set recurrence [get_property [lindex [find_timing_paths -path_delay max -corner slow -through $accept \
+        -to $bindings] 0] slack]
+    puts [format "ECO revision %s: setup %.1f ps, TNS %.1f ps, through the accept %.1f ps and recurrence %.1f ps at SS, hold %.1f ps" \
+        $label [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] $through $recurrence \
         [worst_slack -min]]
     report_clock_tree "ECO revision $label"
 }
