@@ -60,6 +60,7 @@ Date        Commit     Stage reached           WNS          TNS             Hold
 2026-12-27  f43979c    views of 6179628        .            .               .      .        .      .          ``2026-12-27-views.rst``
 2026-12-27  3ddc3cd    synthesis, base         .            .               .      .        .      13,293.9   ``2026-12-27-eco-synthesis.rst``
 2026-12-27  f6df0fd    synthesis, ECO revision .            .               .      .        .      13,295.2   ``2026-12-27-eco-synthesis.rst``
+2026-12-27  43978c1    ECO revision, trial GR  1.3          0.0             0.7    .        .      .          ``2026-12-27-eco-revision-trial.rst``
 2026-12-27  c16c444    placement               1.1          0.0             .      .        .      .          ``2026-12-27-one-commit-run.rst``
 2026-12-27  c16c444    clock tree              7.2          0.0             10.0   .        .      .          ``2026-12-27-one-commit-run.rst``
 2026-12-27  c16c444    global route, repaired  -3.3         -3.3            9.7    0        .      .          ``2026-12-27-one-commit-run.rst``

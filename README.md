@@ -112,5 +112,8 @@ Commands
 | `make sim-eco`, `units-eco`, `four-state-eco`, `trace-compare-eco` | The twelve runs, the unit benches, the four-state simulation and the trace comparison on the ECO revision |
 | `make synth-eco` | The flow's synthesis of the ECO revision into `build/eco/flow` |
 | `make registers-eco` | Lists the registers whose next state the ECO revision changes, against the base's synthesis (`ECO_BASE_NETLIST`, by default `build/flow/1_synth.v`) |
+| `make eco-revision` | The ECO revision's layout under `build/eco/flow/`, from the base's final layout in `ECO_BASE` (`build/flow` by default) and the revision's synthesis (`make synth-eco`): the changed registers' cones patched in and proved against the revision, the new cells legalized with every base cell locked, new registers on existing clock leaves and scan chains, an incremental global route, a detailed route with the clock nets above the leaves held, then fill, parasitics and GDS as in `make final` (`flow/eco_revision.sh`) |
+| `make eco-checks`, `check-scan-eco` | The project's own layout checks on the revision's final layout, or the scan shift check alone |
+| `make signoff-eco` | `signoff run signoff/karnali_eco.toml` on the revision, with its frozen start in `ECO_BASE` |
 
 Every stage is redone only when the content of its inputs changes. `build/` may be a link to a cache folder.
