@@ -46,7 +46,7 @@ Open:
 - Hold at FF passed by 0.7 ps in the sign-off of 6179628. The flow now repairs to 6 ps and swaps to 4 ps, which the one-commit run is to show.
 - The paths through the namespace scope's accept to the checker's event and error registers had 32.1 ps at SS on the layout of 6179628. The namespace recurrence itself (binding registers to binding registers) had 534.8 ps against the specification's 125 ps.
 - Mutant 4 of the sign-off's set (`equal_next[15][6]` forced to 1 in `kx_check_attrs`) survives. The declaration branch for attribute slot 15 cannot be reached: a declaration that applies after slot 15 has arrived would be the 17th attribute and has no slot, and one in slots 7 to 15 is overwritten by the pending branch before slot 15 is valid. About 1,600 documents from the reference model with 15 to 17 attributes a tag never reached it, so no bench case can show this mutant.
-- The ECO revision has no layout, sign-off configuration or views yet, and its `kx_check` unit bench fails one run (seed 4 with 100% drops), in which every event matches but no latency sample is taken, where the base takes two. The run stays as a listed miss.
+- The ECO revision has no finished layout or views yet (its stage ran to the incremental global route on the older base), and its `kx_check` unit bench fails one run (seed 4 with 100% drops), in which every event matches but no latency sample is taken, where the base takes two. The run stays as a listed miss.
 - The hand-off views are built by `make views` but not committed, since they are to come from the one-commit run's layout.
 
 Planned size. Synthesis gives 108,125 cells besides the macros at 5e86020 and 107,938 at c16c444, which is the corrected planned size that the specification's limits now carry. On the final layout of 6179628 there were 120,696 cells besides taps and macros: 108,064 of the synthesized cells, 884 clock buffers of the tree, 11,591 buffers and copies of the repairs (mostly hold and wire buffers, half of them in the symbol table) and 157 tie cells. The table by unit is in `runs/2026-12-27-closure-causes.rst`, and the final stage writes it for each run (`build/flow/8_final_units.txt`). The sign-off's size check counts 98,445 cells, buffers and ties aside, against the limit of 100,000.
@@ -61,7 +61,7 @@ The RTL is frozen at commit 34c4aba. Three changes followed, each with its reaso
 ECO revision
 ------------
 
-The ECO revision `karnali_eco` adds the reserved-prefix rule of Namespaces in XML to the frozen base by patches under `eco/`, applied to a copy of the sources (specification, ECO revision). On the copy the twelve bench runs, the four-state simulation and the trace comparison pass. Its synthesis has the base's 13,979 registers, of which three change their next state, and no binding register of the scope among them (`runs/2026-12-27-eco-synthesis.rst`). No layout of the revision has been made.
+The ECO revision `karnali_eco` adds the reserved-prefix rule of Namespaces in XML to the frozen base by patches under `eco/`, applied to a copy of the sources (specification, ECO revision). On the copy the twelve bench runs, the four-state simulation and the trace comparison pass. Its synthesis has the base's 13,979 registers, of which three change their next state, and no binding register of the scope among them (`runs/2026-12-27-eco-synthesis.rst`). The stage `make eco-revision` patches those three cones into the base's final layout and routes the changed nets. Its trial on the layout of 6179628, which is of the RTL before 8b5dccc, reached the incremental global route: 116 gates added, 11 swept, none moved, the patched netlist proved equal to the revision's synthesis, the clock nets above the leaves unchanged, and the frozen check and the 250-cell goal passing on a filled copy (`runs/2026-12-27-eco-revision-trial.rst`). Its detailed route, final step and sign-off have not run, and an ECO on an older base is a trial only.
 
 Layout of the repository
 ------------------------
