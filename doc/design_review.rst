@@ -117,9 +117,14 @@ The rows are the findings of the plan's design review, each a concrete case work
      - serious
      - The checker's first stage decides the rule from the nets that feed the NSDECL flags and the value's ID, clears the declaration's valid bit and sets RESERVED in the operation's errors, both registers loading with the take. The accept term is unchanged. Against the base's synthesis the revision's netlist has the same registers, and only three of them change their next state: the valid bit, the operation's RESERVED bit and bit 0 of the APB read data (E5).
      - ``directed`` of the ECO revision (``reserved_second_declaration``, ``reserved_shadow``, ``reserved_bindings_full``, ``reserved_log_full``, ``reserved_duplicate`` and ``refused_by_base``); ``make trace-compare-eco``; ``make registers-eco`` against the base's synthesis.
+   * - E3
+     - The frozen check fails as planned, since new flops on leaf nets change the tree's sinks and swept or moved cells fail its placement item. The incremental route can also move the clock trunks, and the base meets its insertion limit only with the clock nets above the leaves on M6 and M7, which the frozen clock-tree item does not compare.
+     - serious
+     - Every new and moved cell is named under the frozen table's ``except`` with its reason, and a goal bounds cells added plus moved at 250. Unchanged cells are locked during legalization, the detailed route holds the clock nets above the leaves as special nets, and the project's clock-tree check runs on the revision's layout.
+     - ``signoff run --only frozen`` on the revision, which passed with the 250-cell goal on a filled copy of the trial on the layout of 6179628 (``runs/2026-12-27-eco-revision-trial.rst``); the clock wire by layer before and after the stage; ``make check-clock-tree`` on the revision's database and SPEF, which has not run yet.
    * - E4
      - ``xmlns:p="ettp://www.w3.org/XML/1998/namhspace"`` has the ``xml`` namespace's length and fold, bytes 0 and 30 being swapped, so it gets the pinned ID 0x02E with the xml flag of its NSDECL event clear. Bound, it makes ``p:b`` resolve to the ``xml`` namespace, and the rule that checks the flag alone lets it pass.
-     - serious
+     - minor
      - The ECO revision refuses a declaration whose URI ID is 0x02E while the xml flag is clear, with RESERVED. The base keeps it as a listed limit of the fold. The ``xmlns`` namespace is looked up under its own 29 bytes, so its ID 0x074 always comes with its flag.
      - ``directed`` of the ECO revision (``reserved_folded``, ``reserved_positions_folded``, ``reserved_positions_folded_default`` and ``reserved_positions_folded_xml``, with the value in every position across a window).
    * - E5
