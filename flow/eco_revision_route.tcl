@@ -21,6 +21,18 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 report_clock_layers "ECO revision before detailed route"
 step_done setup
 
+# Wires before the route, to count the nets that it routes again
+proc wire_print {net} {
+    set wire [$net getWire]
+    return [expr {$wire eq "NULL" ? "" : "[$wire count] [$wire length]"}]
+}
+set prints [dict create]
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+        dict set prints [$net getName] [wire_print $net]
+    }
+}
+
 # Held clock nets
 set held [upper_clock_nets]
 set path [odb::dbWirePath]
@@ -61,6 +73,13 @@ foreach net $held {
     $net clearSpecial
 }
 report_clock_layers "ECO revision after detailed route"
+set rerouted 0
+dict for {name print} $prints {
+    if {[wire_print [[ord::get_db_block] findNet $name]] ne $print} {
+        incr rerouted
+    }
+}
+puts "ECO revision: $rerouted nets routed again"
 check_antennas -report_file $build/8_2_revision_route_antennas.rpt
 if {[catch {check_placement -verbose} message]} {
     write_db $build/8_2_revision_route.odb
