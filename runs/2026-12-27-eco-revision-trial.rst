@@ -47,14 +47,24 @@ Clock clk, latest and spread at SS         322.0, 53.5  322.0, 53.5
 Clock pclk, latest and spread at SS        106.6, 9.0   106.6, 9.0
 ========================================== ============ ==================
 
-The worst path through ``u_check/accept`` is unchanged, from ``u_check/u_scope/bindings_full`` to ``u_check/event_valid[1]``. Through the rewired pins after the global route: ``op_v_ok`` +17.8 ps setup and +34.0 ps hold, ``op_errors[13]`` +29.0 and +72.5 ps, ``apb_prdata[0]`` +9,663.1 and +34.5 ps (``pclk``).
+The worst path through ``u_check/accept`` is unchanged, from ``u_check/u_scope/bindings_full`` to ``u_check/event_valid[1]``; the namespace recurrence had 534.8 ps before. Through the rewired pins, where the copied gates of the synthesis' own sizes lengthen the front end's two paths:
+
+======================================== ======================== ========================
+Pin                                      Base, setup and hold     After global route
+======================================== ======================== ========================
+``op_v_ok``, input of its D buffer       +128.3 ps, +73.8 ps      +17.8 ps, +34.0 ps
+``op_errors[13]``, D                     +214.1 ps, +64.0 ps      +29.0 ps, +72.5 ps
+``apb_prdata[0]``, D (``pclk``)          +9,627.7 ps, +27.0 ps    +9,663.1 ps, +34.5 ps
+======================================== ======================== ========================
+
+The base's figures come from a later run of the same session on the same layout, whose global route was stopped.
 
 Scan chains
 -----------
 
 ``checks/scan_chains.py`` traced the patched netlist: 13,975 of 13,975 scan flops on the eight chains, 1,964 on each ``clk`` chain and 227 on the ``pclk`` chain, as in the base. The shift simulation was not run.
 
-A second trial added a register to the revision's netlist, fed from ``op_v_ok``'s next state and gating it. The stage hung the new flop on ``clknet_leaf_137_clk_regs``, the leaf of ``op_v_ok``, and put it in the chain after ``op_v_ok``; the patched netlist equalled that netlist, and the trace found 13,976 flops, with 1,965 on chain 4, which now inverts. Its own AND in front of ``op_v_ok`` left that path at -16.0 ps. The choice of the nearest leaf among the neighbours' leaves came after this trial and has not run.
+A second trial added a register to the revision's netlist, fed from ``op_v_ok``'s next state and gating it. The stage hung the new flop on ``clknet_leaf_137_clk_regs``, the leaf of ``op_v_ok``, and put it in the chain after ``op_v_ok``; the patched netlist equalled that netlist, and the trace found 13,976 flops, with 1,965 on chain 4, which now inverts. Its own AND in front of ``op_v_ok`` left that path at -16.0 ps. With the nearest leaf taken among the neighbours' leaves, a third run hung it on ``clknet_leaf_187_clk_regs`` and in the same chain place; that run was stopped during the netlist compare, when the clean-checkout run's detailed router left too little memory beside it.
 
 Sign-off's frozen check
 -----------------------
