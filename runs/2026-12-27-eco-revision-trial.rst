@@ -18,7 +18,7 @@ Registers and patch
 
 The three cones hold 4,110 cells of the revision, some shared. The patch copies a gate only where no net of the layout has its function: 166 nets of the layout were reused, each proved equal by ABC, and 116 gates were copied (96 in the checker's front end and 20 in the APB registers; 73 RVT, 32 SLVT and 11 LVT). Another 33 nets matched on every simulated pattern but were refused by ABC, and their gates were copied instead. Three pins were rewired: the D pins of ``apb_prdata[0]`` and ``op_errors[13]``, and the input of the synthesis buffer in front of ``op_v_ok``'s D, which serves it alone. Eleven gates that drove nothing afterwards were swept (7 in the APB registers, 4 in the front end).
 
-The synthesis record (``2026-12-27-eco-synthesis.rst``) estimates the change at about 20 gates, built on the base's D-input nets of the neighbouring registers. The patch copies five times that, since it follows the revision's own mapping of the front end down to the first nets that the layout has. On the 4,096 simulated patterns, the old and new next states of ``op_v_ok`` and ``op_errors[13]`` are equal on every pattern, because a reserved prefix is rare among random IDs, so the simulation cannot find a net that joins the old function to the new one. A patch of that kind would need the proofs' counterexamples added to the patterns.
+The synthesis record (ECO revision: synthesis against the base, section The ECO's size) estimates the change at about 20 gates, built on the base's D-input nets of the neighbouring registers. The patch copies five times that, since it follows the revision's own mapping of the front end down to the first nets that the layout has. On the 4,096 simulated patterns, the old and new next states of ``op_v_ok`` and ``op_errors[13]`` are equal on every pattern, because a reserved prefix is rare among random IDs, so the simulation cannot find a net that joins the old function to the new one. A patch of that kind would need the proofs' counterexamples added to the patterns.
 
 The patched netlist was then compared with the revision's synthesis: all 17,542 next-state points (register and macro inputs, and output ports other than ``scan_out``) are equal, proved by ABC.
 

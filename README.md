@@ -55,7 +55,7 @@ The RTL is frozen at commit 34c4aba. Three changes followed, each with its reaso
 ECO revision
 ------------
 
-The ECO revision `karnali_eco` adds the reserved-prefix rule of Namespaces in XML to the frozen base by patches under `eco/`, applied to a copy of the sources (specification, ECO revision). On the copy the twelve bench runs, the four-state simulation and the trace comparison pass. Its synthesis has the base's 13,979 registers, of which three change their next state, and no binding register of the scope among them (`runs/2026-12-27-eco-synthesis.rst`). No layout of the revision has been made. Its layout stage, `make eco-revision`, ran as a trial on the layout of 6179628 up to the incremental global route: 116 gates added, 11 swept and no base cell moved, the patched netlist proved equal to the revision's synthesis, and 31.9 ps through the scope's accept at SS against 32.1 ps before (`runs/2026-12-27-eco-revision-trial.rst`). Its detailed route and final step have not run.
+The ECO revision `karnali_eco` adds the reserved-prefix rule of Namespaces in XML to the frozen base by patches under `eco/`, applied to a copy of the sources (specification, ECO revision). On the copy the twelve bench runs, the four-state simulation and the trace comparison pass. Its synthesis has the base's 13,979 registers, of which three change their next state, and no binding register of the scope among them (`runs/2026-12-27-eco-synthesis.rst`). No layout of the revision has been made. Its layout stage, `make eco-revision`, ran as a trial on the layout of 6179628 up to the incremental global route: 116 gates added, 11 swept and no base cell moved, the patched netlist proved equal to the revision's synthesis, and 31.9 ps through the scope's accept at SS against 32.1 ps before (run record: Trial of the ECO revision stage on the layout of 6179628). Its detailed route and final step have not run.
 
 Layout of the repository
 ------------------------
