@@ -1,7 +1,7 @@
 Trial of the ECO revision stage on the layout of 6179628
 ========================================================
 
-The ECO revision ``karnali_eco`` is laid out by its own stage, ``make eco-revision`` (``flow/eco_revision.sh``), on the base's final layout. Its first session (``flow/eco_revision.tcl``) ran on the final layout of the run of 6179628, the signed-off layout of the RTL before 8b5dccc, with the stage of 43978c1 and the revision's synthesis (``make synth-eco``: 108,209 cells, 13,979 flops, 8.8 minutes). That layout lacks the refused declaration of review row E1, so its patch differs from the one that the final base will need, and the trial decides nothing about that layout. The session stops after the incremental global route; the detailed route and the final step did not run, since the machine's memory was held for the clean-checkout run's detailed router.
+The ECO revision ``karnali_eco`` is laid out by its own stage, ``make eco-revision`` (``flow/eco_revision.sh``), on the base's final layout. Its first session (``flow/eco_revision.tcl``) ran on the final layout of the run of 6179628, the signed-off layout of the RTL before 8b5dccc, with the stage of 43978c1 and the revision's synthesis (``make synth-eco``: 108,209 cells, 13,979 flops, 8.8 minutes). That layout lacks the refused declaration of review row E1, so its patch is not the one that the final base will need: the trial shows the stage at work, not the revision's figures. The session stops after the incremental global route; the detailed route and the final step did not run, since the machine's memory was held for the clean-checkout run's detailed router.
 
 The session took 13.0 minutes on four cores, with a peak of 5.8 GB. The fast corner reads the SPEF reduced to pi models: with both corners in full and the global router's grid, an earlier trial reached 6.0 GB before the global route.
 
