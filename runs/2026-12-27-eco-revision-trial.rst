@@ -1,7 +1,7 @@
 Trial of the ECO revision stage on the layout of 6179628
 ========================================================
 
-The ECO revision ``karnali_eco`` is laid out by its own stage, ``make eco-revision`` (``flow/eco_revision.sh``), on the base's final layout. Its first session (``flow/eco_revision.tcl``) ran on the final layout of the run of 6179628, the signed-off layout of the RTL before 8b5dccc, with the stage of 43978c1 and the revision's synthesis (``make synth-eco``: 108,209 cells, 13,979 flops, 8.8 minutes). That layout lacks the refused declaration of review row E1, so its patch differs from the one that the final base will need, and the trial decides nothing about that layout. The session stops after the incremental global route; the detailed route and the final step did not run, since the machine's memory was held for the clean-checkout run's detailed router.
+The ECO revision ``karnali_eco`` is laid out by its own stage, ``make eco-revision`` (``flow/eco_revision.sh``), on the base's final layout. Its first session (``flow/eco_revision.tcl``) ran on the final layout of the run of 6179628, the signed-off layout of the RTL before 8b5dccc, with the stage of 43978c1 and the revision's synthesis (``make synth-eco``: 108,209 cells, 13,979 flops, 8.8 minutes). That layout lacks the refused declaration of review row E1, so its patch is not the one that the final base will need: the trial shows the stage at work, not the revision's figures. The session stops after the incremental global route; the detailed route and the final step did not run, since the machine's memory was held for the clean-checkout run's detailed router.
 
 The session took 13.0 minutes on four cores, with a peak of 5.8 GB. The fast corner reads the SPEF reduced to pi models: with both corners in full and the global router's grid, an earlier trial reached 6.0 GB before the global route.
 
@@ -17,6 +17,8 @@ Registers and patch
 ``apb_prdata[0]`` is the ID register's bit that reads 0x4B580101 in the revision; the two checker registers take the reserved-prefix terms, and ``op_v_ok`` on this layout the refused declaration of E1 too.
 
 The three cones hold 4,110 cells of the revision, some shared. The patch copies a gate only where no net of the layout has its function: 166 nets of the layout were reused, each proved equal by ABC, and 116 gates were copied (96 in the checker's front end and 20 in the APB registers; 73 RVT, 32 SLVT and 11 LVT). Another 33 nets matched on every simulated pattern but were refused by ABC, and their gates were copied instead. Three pins were rewired: the D pins of ``apb_prdata[0]`` and ``op_errors[13]``, and the input of the synthesis buffer in front of ``op_v_ok``'s D, which serves it alone. Eleven gates that drove nothing afterwards were swept (7 in the APB registers, 4 in the front end).
+
+The synthesis record (ECO revision: synthesis against the base, section The ECO's size) estimates the change at about 20 gates, built on the base's D-input nets of the neighbouring registers. The patch copies five times that, since it follows the revision's own mapping of the front end down to the first nets that the layout has. On the 4,096 simulated patterns, the old and new next states of ``op_v_ok`` and ``op_errors[13]`` are equal on every pattern, because a reserved prefix is rare among random IDs, so the simulation cannot find a net that joins the old function to the new one. A patch of that kind would need the proofs' counterexamples added to the patterns.
 
 The patched netlist was then compared with the revision's synthesis: all 17,542 next-state points (register and macro inputs, and output ports other than ``scan_out``) are equal, proved by ABC.
 
@@ -45,14 +47,24 @@ Clock clk, latest and spread at SS         322.0, 53.5  322.0, 53.5
 Clock pclk, latest and spread at SS        106.6, 9.0   106.6, 9.0
 ========================================== ============ ==================
 
-The worst path through ``u_check/accept`` is unchanged, from ``u_check/u_scope/bindings_full`` to ``u_check/event_valid[1]``. Through the rewired pins after the global route: ``op_v_ok`` +17.8 ps setup and +34.0 ps hold, ``op_errors[13]`` +29.0 and +72.5 ps, ``apb_prdata[0]`` +9,663.1 and +34.5 ps (``pclk``).
+The worst path through ``u_check/accept`` is unchanged, from ``u_check/u_scope/bindings_full`` to ``u_check/event_valid[1]``; the namespace recurrence had 534.8 ps before. Through the rewired pins, where the copied gates of the synthesis' own sizes lengthen the front end's two paths:
+
+======================================== ======================== ========================
+Pin                                      Base, setup and hold     After global route
+======================================== ======================== ========================
+``op_v_ok``, input of its D buffer       +128.3 ps, +73.8 ps      +17.8 ps, +34.0 ps
+``op_errors[13]``, D                     +214.1 ps, +64.0 ps      +29.0 ps, +72.5 ps
+``apb_prdata[0]``, D (``pclk``)          +9,627.7 ps, +27.0 ps    +9,663.1 ps, +34.5 ps
+======================================== ======================== ========================
+
+The base's figures come from a later run of the same session on the same layout, whose global route was stopped.
 
 Scan chains
 -----------
 
 ``checks/scan_chains.py`` traced the patched netlist: 13,975 of 13,975 scan flops on the eight chains, 1,964 on each ``clk`` chain and 227 on the ``pclk`` chain, as in the base. The shift simulation was not run.
 
-A second trial added a register to the revision's netlist, fed from ``op_v_ok``'s next state and gating it. The stage hung the new flop on ``clknet_leaf_137_clk_regs``, the leaf of ``op_v_ok``, and put it in the chain after ``op_v_ok``; the patched netlist equalled that netlist, and the trace found 13,976 flops, with 1,965 on chain 4, which now inverts. Its own AND in front of ``op_v_ok`` left that path at -16.0 ps. The choice of the nearest leaf among the neighbours' leaves came after this trial and has not run.
+A second trial added a register to the revision's netlist, fed from ``op_v_ok``'s next state and gating it. The stage hung the new flop on ``clknet_leaf_137_clk_regs``, the leaf of ``op_v_ok``, and put it in the chain after ``op_v_ok``; the patched netlist equalled that netlist, and the trace found 13,976 flops, with 1,965 on chain 4, which now inverts. Its own AND in front of ``op_v_ok`` left that path at -16.0 ps. With the nearest leaf taken among the neighbours' leaves, a third run hung it on ``clknet_leaf_187_clk_regs`` and in the same chain place; that run was stopped during the netlist compare, when the clean-checkout run's detailed router left too little memory beside it.
 
 Sign-off's frozen check
 -----------------------
