@@ -52,19 +52,31 @@ early: place
 early-global: global-place
 	signoff run signoff/karnali.toml --early $(GLOBAL_ODB) --out $(BUILD)/signoff/ci-early
 
-# Whole sign-off on the final layout, with the project's own checks beside it. SIGNOFF_ARGS passes
-# options such as --record or -j to the sign-off command.
+# Whole sign-off of both revisions. The base's layout, then the revision's layout on the base's,
+# the hand-off views of each, and the two sign-off runs side by side, with the project's own checks
+# of both levels beside them. SIGNOFF_ARGS passes options such as --record, --release or -j to
+# both sign-off runs; each run's log is build/signoff/LEVEL.log.
 SIGNOFF_ARGS ?=
-OWN_CHECKS = four-state trace-compare check-clock-tree check-vt check-utilization check-scan
-signoff: final
+OWN_CHECKS = four-state trace-compare check-clock-tree check-vt check-utilization check-scan \
+	four-state-eco trace-compare-eco eco-checks
+signoff: final eco-revision
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views VIEWS_LEVEL=karnali_eco VIEWS_FINAL=$(ECO_FLOW)/8_final
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	( failed=0; for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || failed=1; \
+		echo "== own check $$check"; \
+		$(MAKE) --no-print-directory $$check || { failed=1; echo "== own check $$check FAILED"; }; \
 	done; exit $$failed ) > $(BUILD)/signoff/own-checks.log 2>&1 & own=$$!; \
-	signoff run signoff/karnali.toml --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/karnali.toml --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) \
+		> $(BUILD)/signoff/karnali.log 2>&1 & base=$$!; \
+	signoff run signoff/karnali_eco.toml --out $(BUILD)/signoff/eco $(SIGNOFF_ARGS) -D base=$(ECO_BASE) \
+		> $(BUILD)/signoff/karnali_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
 	wait $$own || status=1; \
-	cat $(BUILD)/signoff/own-checks.log; \
+	cat $(BUILD)/signoff/own-checks.log $(BUILD)/signoff/karnali.log $(BUILD)/signoff/karnali_eco.log; \
+	grep "== own check" $(BUILD)/signoff/own-checks.log; \
 	exit $$status
 
 # Everything that CI runs
@@ -81,7 +93,7 @@ help:
 	@echo "make test-checks   plant faults and expect the project's own checks to fail"
 	@echo "make place    synthesis, floorplan, grid, scan replacement, placement"
 	@echo "make final    clock tree, routing, fill, parasitics and GDS"
-	@echo "make signoff  the whole sign-off on the final layout and the project's own checks"
+	@echo "make signoff  both revisions' layouts and views, their sign-off runs side by side and the project's own checks"
 	@echo "make views    hand-off views of a revision from its final layout (VIEWS_LEVEL, VIEWS_FINAL)"
 	@echo "make eco-sources       copy the sources to build/eco/src and apply the ECO revision's patches"
 	@echo "make sim-eco           testbench runs on the ECO revision"

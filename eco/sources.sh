@@ -36,4 +36,19 @@ for patch_file in $patches; do
   fi
   echo "applied $patch_file"
 done
+# The revision's design file: design.json with every RTL and bench file, and the vectors, taken
+# from the patched copy
+python3 - "$out/design.json" << 'END' || exit 1
+import json, sys
+copy = "build/eco/src/"
+design = json.load(open("design.json"))
+design["files"] = [copy + name for name in design["files"]]
+bench = design["bench"]
+bench["files"] = [copy + name for name in bench["files"]]
+bench["data"] = [copy + name for name in bench["data"]]
+bench["plusargs"] = [run + " +vectors=" + copy + "tb/vectors" for run in bench["plusargs"]]
+with open(sys.argv[1], "w") as file:
+    json.dump(design, file, indent=2)
+    file.write("\n")
+END
 echo "$stamp" > "$out/src.stamp"

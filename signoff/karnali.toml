@@ -16,6 +16,15 @@ sdc = ["constraints/karnali_func.sdc"]
 name = "shift"
 sdc = ["constraints/karnali_shift.sdc"]
 
+# Views of this revision, against those that make views builds from its final layout
+[[rebuilt]]
+committed = "views/karnali/*.lef"
+built = "build/views/karnali/*.lef"
+
+[[rebuilt]]
+committed = "views/karnali/*.lib"
+built = "build/views/karnali/*.lib"
+
 # Scan ports in the functional mode
 # The chains are idle in func, but the stitched chains reach scan_out from a flop, so every scan
 # port keeps the core's stream budget there (the APB chain's 5 ns meets it too).

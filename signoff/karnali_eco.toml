@@ -1,6 +1,6 @@
 # Karnali-XP ECO revision karnali_eco, on the base's final layout
 include = ["signoff/karnali_eco.limits.toml", "signoff/karnali_power.toml"]
-design = "design.json"
+design = "build/eco/design.json"   # written by make eco-sources (eco/sources.sh)
 patience = 4
 
 # The base's build folder (make signoff-eco passes ECO_BASE)
@@ -38,6 +38,15 @@ sdc = ["constraints/karnali_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/karnali_shift.sdc"]
+
+# Views of this revision, against those that make views builds from its final layout
+[[rebuilt]]
+committed = "views/karnali_eco/*.lef"
+built = "build/views/karnali_eco/*.lef"
+
+[[rebuilt]]
+committed = "views/karnali_eco/*.lib"
+built = "build/views/karnali_eco/*.lib"
 
 # Scan ports in the functional mode
 # The chains are idle in func, but the stitched chains reach scan_out from a flop, so every scan
