@@ -101,37 +101,43 @@ step_done setup
 set before [snapshot]
 global_route -start_incremental
 
-# Late rising-edge registers on leaves of their own
+# Late clock pins on leaves of their own
 # The tree stage balances the rising edge on placement estimates, with the clock nets above the
-# leaves at M6 and M7 values; on the extracted wires a few branches can still come in late, such as
-# the binding registers at the die's south-east corner (global routing put them at 353.5 ps in the
-# run of c16c444). Each register whose rising edge arrives later than the target gets a leaf of its
-# own on its leaf parent's input net, at the centre of the registers that it takes (at most a full
-# leaf's worth), so that its edge passes one buffer less; the tree stage does the same for the
-# falling-edge registers. The registers' old leaf nets, the parents' input nets and the new leaves'
-# nets are then routed again with the repair's nets. On the layout of 6179628, which had no
-# register over 322 ps, a trial target of 315 ps moved 9,655 registers onto 436 new leaves.
-set eco_rise_target 342.0
+# leaves at M6 and M7 values; on the extracted wires a few branches can still come in late. In the
+# run of c16c444 the latest pins were registers of the extractor and three macros behind one copy of
+# a leaf parent at the die's west side, at 350.8 ps. Each register or macro whose clock latency (the
+# falling edge less half a period for a falling-edge register, as report_clock_tree counts it) comes
+# later than the target gets a leaf of its own on its leaf parent's input net, at the centre of the
+# clock pins that it takes (at most a full leaf's worth), so that its edge passes one buffer less;
+# the tree stage does the same for the falling-edge registers. The pins' old leaf nets, the
+# parents' input nets and the new leaves' nets are then routed again with the repair's nets. On the
+# layout of 6179628, which had no register over 322 ps, a trial target of 315 ps moved 9,655
+# registers onto 436 new leaves.
+set eco_late_target 342.0
+set eco_leaf_room 24
+set eco_leaf_buffer BUFx16f_ASAP7_75t_SL
 # The clock nets that change here are estimated as the tree stage estimates the nets above the
 # leaves (cts.tcl: the mean of M6 and M7 with 1.5 times the resistance), until they are routed and
 # extracted; the platform's clock wire would put them at 51 ohm/um.
 set eco_clock_rc {0.0183 0.1616}
 set_wire_rc -clock -resistance [lindex $eco_clock_rc 0] -capacitance [lindex $eco_clock_rc 1]
-set eco_leaf_room 24
-set eco_leaf_buffer BUFx16f_ASAP7_75t_SL
 set block [ord::get_db_block]
 set late_groups [dict create]
 set late_left 0
 foreach clock [all_clocks] {
+    set fall_time [sta::time_sta_ui [lindex [$clock waveform] 1]]
     foreach pin [all_registers -clock [get_full_name $clock] -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {[regexp {^S?DFFL|^SDFL} [get_property $cell ref_name]]} continue
-        if {[get_property $pin arrival_max_rise] <= $eco_rise_target} continue
-        set inst [sta::sta_to_db_inst $cell]
-        set clock_iterm [$inst findITerm CLK]
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[regexp {^S?DFFL|^SDFL} $master]} {
+            set latency [expr {[get_property $pin arrival_max_fall] - $fall_time}]
+        } else {
+            set latency [get_property $pin arrival_max_rise]
+        }
+        if {$latency <= $eco_late_target} continue
+        set iterm [sta::sta_to_db_pin $pin]
         set driver NULL
-        if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL"} {
-            set driver [[$clock_iterm getNet] getFirstOutput]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            set driver [[$iterm getNet] getFirstOutput]
         }
         set parent NULL
         set leaf NULL
@@ -141,47 +147,44 @@ foreach clock [all_clocks] {
         }
         if {$parent eq "NULL" || ![string match clkbuf* [[$parent getInst] getName]] ||
             [string match clkbuf_late* [$leaf getName]]} {
-            puts "late rising-edge register left where it was: [get_full_name $pin]"
+            puts "late clock pin left where it was: [get_full_name $pin]"
             incr late_left
             continue
         }
-        dict lappend late_groups [[$parent getInst] getName] [list $inst $pin]
+        set box [$iterm getBBox]
+        dict lappend late_groups [[$parent getInst] getName] \
+            [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
 }
 set late_taps 0
 set late_moved 0
-dict for {parent_name registers} $late_groups {
+dict for {parent_name pins} $late_groups {
     set parent [$block findInst $parent_name]
     set parent_net [get_nets [[[$parent findITerm A] getNet] getName]]
-    set registers [lsort -integer -index 2 [lmap register $registers {
-        list {*}$register [lindex [[lindex $register 0] getLocation] 0]
-    }]]
-    set count [expr {int(ceil([llength $registers] / double($eco_leaf_room)))}]
-    set size [expr {int(ceil([llength $registers] / double($count)))}]
-    for {set first 0} {$first < [llength $registers]} {incr first $size} {
-        set group [lrange $registers $first [expr {$first + $size - 1}]]
-        set pins {}
+    set pins [lsort -integer -index 1 $pins]
+    set count [expr {int(ceil([llength $pins] / double($eco_leaf_room)))}]
+    set size [expr {int(ceil([llength $pins] / double($count)))}]
+    for {set first 0} {$first < [llength $pins]} {incr first $size} {
+        set group [lrange $pins $first [expr {$first + $size - 1}]]
         set sum_x 0
         set sum_y 0
-        foreach register $group {
-            lappend pins [lindex $register 1]
-            lassign [[lindex $register 0] getLocation] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
+        foreach entry $group {
+            set sum_x [expr {$sum_x + [lindex $entry 1]}]
+            set sum_y [expr {$sum_y + [lindex $entry 2]}]
         }
         # The resizer's own insertion keeps the estimates of the changed nets in step with the
         # extracted ones, where edits in the database alone left the repair without a consistent
         # source (EST-0104). It names the buffer and net with a number appended.
-        insert_buffer -buffer_cell $eco_leaf_buffer -net $parent_net -load_pins $pins -load_pins_on_diff_nets \
+        insert_buffer -buffer_cell $eco_leaf_buffer -net $parent_net -load_pins [lmap entry $group {lindex $entry 0}] \
+            -load_pins_on_diff_nets \
             -location [list [microns [expr {$sum_x / [llength $group]}]] [microns [expr {$sum_y / [llength $group]}]]] \
             -buffer_name clkbuf_late -net_name clknet_late
-        set tap_net [[[lindex $group 0 0] findITerm CLK] getNet]
-        $tap_net setSigType CLOCK
+        [[sta::sta_to_db_pin [lindex $group 0 0]] getNet] setSigType CLOCK
         incr late_moved [llength $group]
         incr late_taps
     }
 }
-puts "late rising-edge registers over $eco_rise_target ps: $late_moved on $late_taps leaves of their own, $late_left left where they were"
+puts "late clock pins over $eco_late_target ps: $late_moved on $late_taps leaves of their own, $late_left left where they were"
 report_clock_tree "ECO route after the late leaves"
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
