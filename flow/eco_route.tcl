@@ -116,10 +116,13 @@ global_route -start_incremental
 set eco_late_target 342.0
 set eco_leaf_room 24
 set eco_leaf_buffer BUFx16f_ASAP7_75t_SL
-# The clock nets that change here are estimated as the tree stage estimates the nets above the
-# leaves (cts.tcl: the mean of M6 and M7 with 1.5 times the resistance), until they are routed and
-# extracted; the platform's clock wire would put them at 51 ohm/um.
-set eco_clock_rc {0.0183 0.1616}
+# The clock nets that change here are estimated at the mean of M6 and M7 until they are routed and
+# extracted; the platform's clock wire would put them at 51 ohm/um. The tree stage adds half the
+# resistance again (cts.tcl), which matches the extraction over the whole tree, but a single net
+# estimated so among extracted ones reads late: in the run of c16c444 the net above the late pins'
+# leaf parent (clknet_5_2_0_clk_regs) took 13.8 ps extracted and 29.4 ps so estimated, and every
+# clock pin below it would have read 16 ps late in the repair.
+set eco_clock_rc {0.0122 0.1616}
 set_wire_rc -clock -resistance [lindex $eco_clock_rc 0] -capacitance [lindex $eco_clock_rc 1]
 set block [ord::get_db_block]
 set late_groups [dict create]
