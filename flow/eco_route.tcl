@@ -155,8 +155,8 @@ foreach clock [all_clocks] {
             continue
         }
         set box [$iterm getBBox]
-        dict lappend late_groups [[$parent getInst] getName] \
-            [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        dict lappend late_groups [[$parent getInst] getName] [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {([$box yMin] + [$box yMax]) / 2}] [get_full_name [get_nets -of_objects $pin]]]
     }
 }
 set late_taps 0
@@ -169,6 +169,30 @@ dict for {parent_name pins} $late_groups {
     set size [expr {int(ceil([llength $pins] / double($count)))}]
     for {set first 0} {$first < [llength $pins]} {incr first $size} {
         set group [lrange $pins $first [expr {$first + $size - 1}]]
+        # insert_buffer takes the net of a single load pin in place of the one given (RSZ-0069), so a
+        # late pin alone takes the nearest other clock pin of its leaf with it; one that is its
+        # leaf's only load stays where it is.
+        if {[llength $group] == 1} {
+            lassign [lindex $group 0] late_pin late_x late_y late_net
+            set companion ""
+            foreach other [get_pins -of_objects [get_nets $late_net] -filter "direction==input"] {
+                set other_iterm [sta::sta_to_db_pin $other]
+                if {[get_full_name $other] eq [get_full_name $late_pin] || $other_iterm eq "NULL"} continue
+                set other_box [$other_iterm getBBox]
+                set other_x [expr {([$other_box xMin] + [$other_box xMax]) / 2}]
+                set other_y [expr {([$other_box yMin] + [$other_box yMax]) / 2}]
+                set distance [expr {abs($other_x - $late_x) + abs($other_y - $late_y)}]
+                if {$companion eq "" || $distance < [lindex $companion 3]} {
+                    set companion [list $other $other_x $other_y $distance]
+                }
+            }
+            if {$companion eq ""} {
+                puts "late clock pin left where it was, alone on its leaf: [get_full_name $late_pin]"
+                incr late_left
+                continue
+            }
+            lappend group [lrange $companion 0 2]
+        }
         set sum_x 0
         set sum_y 0
         foreach entry $group {
