@@ -107,8 +107,9 @@ global_route -start_incremental
 # run of c16c444 the latest pins were registers of the extractor and three macros behind one copy of
 # a leaf parent at the die's west side, at 350.8 ps. Each register or macro whose clock latency (the
 # falling edge less half a period for a falling-edge register, as report_clock_tree counts it) comes
-# later than the target gets a leaf of its own on its leaf parent's input net, at the centre of the
-# clock pins that it takes (at most a full leaf's worth), so that its edge passes one buffer less;
+# later than the target gets a leaf of its own on its leaf parent's input net, where its old leaves
+# stood (at most a full leaf's worth of pins), so that its edge passes one buffer less and its leaf
+# wire stays as it was, while the wire above, on M6 and M7, reaches one leaf further;
 # the tree stage does the same for the falling-edge registers. The pins' old leaf nets, the
 # parents' input nets and the new leaves' nets are then routed again with the repair's nets. On the
 # layout of 6179628, which had no register over 322 ps, a trial target of 315 ps moved 9,655
@@ -154,9 +155,9 @@ foreach clock [all_clocks] {
             incr late_left
             continue
         }
-        set box [$iterm getBBox]
-        dict lappend late_groups [[$parent getInst] getName] [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] \
-            [expr {([$box yMin] + [$box yMax]) / 2}] [get_full_name [get_nets -of_objects $pin]]]
+        lassign [$leaf getLocation] leaf_x leaf_y
+        dict lappend late_groups [[$parent getInst] getName] \
+            [list $pin $leaf_x $leaf_y [get_full_name [get_nets -of_objects $pin]] [$leaf getName]]
     }
 }
 set late_taps 0
@@ -164,7 +165,7 @@ set late_moved 0
 dict for {parent_name pins} $late_groups {
     set parent [$block findInst $parent_name]
     set parent_net [get_nets [[[$parent findITerm A] getNet] getName]]
-    set pins [lsort -integer -index 1 $pins]
+    set pins [lsort -index 4 [lsort -integer -index 1 $pins]]
     set count [expr {int(ceil([llength $pins] / double($eco_leaf_room)))}]
     set size [expr {int(ceil([llength $pins] / double($count)))}]
     for {set first 0} {$first < [llength $pins]} {incr first $size} {
@@ -174,16 +175,15 @@ dict for {parent_name pins} $late_groups {
         # leaf's only load stays where it is.
         if {[llength $group] == 1} {
             lassign [lindex $group 0] late_pin late_x late_y late_net
+            set late_box [[sta::sta_to_db_pin $late_pin] getBBox]
             set companion ""
             foreach other [get_pins -of_objects [get_nets $late_net] -filter "direction==input"] {
                 set other_iterm [sta::sta_to_db_pin $other]
                 if {[get_full_name $other] eq [get_full_name $late_pin] || $other_iterm eq "NULL"} continue
                 set other_box [$other_iterm getBBox]
-                set other_x [expr {([$other_box xMin] + [$other_box xMax]) / 2}]
-                set other_y [expr {([$other_box yMin] + [$other_box yMax]) / 2}]
-                set distance [expr {abs($other_x - $late_x) + abs($other_y - $late_y)}]
-                if {$companion eq "" || $distance < [lindex $companion 3]} {
-                    set companion [list $other $other_x $other_y $distance]
+                set distance [expr {abs([$other_box xMin] - [$late_box xMin]) + abs([$other_box yMin] - [$late_box yMin])}]
+                if {$companion eq "" || $distance < [lindex $companion 1]} {
+                    set companion [list $other $distance]
                 }
             }
             if {$companion eq ""} {
@@ -191,7 +191,7 @@ dict for {parent_name pins} $late_groups {
                 incr late_left
                 continue
             }
-            lappend group [lrange $companion 0 2]
+            lappend group [list [lindex $companion 0] $late_x $late_y]
         }
         set sum_x 0
         set sum_y 0
