@@ -110,7 +110,10 @@ global_route -start_incremental
 # later than the target gets a leaf of its own on its leaf parent's input net, where its old leaves
 # stood (at most a full leaf's worth of pins), so that its edge passes one buffer less and its leaf
 # wire stays as it was, while the wire above, on M6 and M7, reaches one leaf further;
-# the tree stage does the same for the falling-edge registers. The pins' old leaf nets, the
+# the tree stage does the same for the falling-edge registers. A pin that the tree stage has
+# already moved so (clkbuf_fall*) stays: its leaf stands beside its old parent, and one level more
+# would draw the net above out to it (13 registers at 357.4 ps in the run of c16c444, against
+# 350.8 ps or less before). The pins' old leaf nets, the
 # parents' input nets and the new leaves' nets are then routed again with the repair's nets. On the
 # layout of 6179628, which had no register over 322 ps, a trial target of 315 ps moved 9,655
 # registers onto 436 new leaves.
@@ -150,7 +153,7 @@ foreach clock [all_clocks] {
             set parent [[[$leaf findITerm A] getNet] getFirstOutput]
         }
         if {$parent eq "NULL" || ![string match clkbuf* [[$parent getInst] getName]] ||
-            [string match clkbuf_late* [$leaf getName]]} {
+            [string match clkbuf_late* [$leaf getName]] || [string match clkbuf_fall* [$leaf getName]]} {
             puts "late clock pin left where it was: [get_full_name $pin]"
             incr late_left
             continue
