@@ -215,6 +215,21 @@ dict for {parent_name pins} $late_groups {
     }
 }
 puts "late clock pins over $eco_late_target ps: $late_moved on $late_taps leaves of their own, $late_left left where they were"
+# The new leaves load the nets above their parents, and the pins left on those nets' other branches
+# would come later: each such net's driver takes the strongest clock buffer. With the registers of
+# one leaf parent moved onto the net above it in the run of c16c444, the falling-edge registers on a
+# sibling branch read 354.8 ps against 350.8 ps or less before.
+set eco_strong_buffer BUFx24_ASAP7_75t_SL
+set late_upsized 0
+foreach parent_name [dict keys $late_groups] {
+    set driver [[[[$block findInst $parent_name] findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    if {![string match clkbuf* [$driver_inst getName]] || [[$driver_inst getMaster] getName] eq $eco_strong_buffer} continue
+    replace_cell [get_cells [$driver_inst getName]] $eco_strong_buffer
+    incr late_upsized
+}
+puts "drivers above the late leaves made $eco_strong_buffer: $late_upsized"
 report_clock_tree "ECO route after the late leaves"
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
