@@ -64,4 +64,46 @@ None of them brought the latest pin down by more than 1.6 ps. With the realistic
 Resumed
 -------
 
-The run went on from the routing stage at c16c444 with no input changed (every earlier stamp held). This record is to be completed with the routing and later stages, the sign-off's verdict and the project's own checks.
+The run went on from the routing stage at c16c444 with no input changed (every earlier stamp held). The next session resumed it once more, still at c16c444, in the middle of ``7_2_route``: the stage started again from its beginning, since a stage that is stopped leaves no stamp. The checkout then moved to 2880042, which adds the revision's stages to ``make signoff`` and changes no input of the base's stages (``flow/*.tcl``, ``flow/settings.tcl``, ``constraints/`` and ``rtl/`` are the same as at c16c444), and the routing stage finished under it.
+
+============== ========= ============
+Stage          Minutes   Peak memory
+============== ========= ============
+7_2_route      148.7     41.7 GiB
+7_3_eco        17.7      8.2 GiB
+============== ========= ============
+
+The detailed router ended with one violation (an M3 spacing marker between ``u_symtab/name_rdata[1708]`` and VDD), which the repair stage's route takes up. On the routed wires it put 7,743 um of the clock nets above the leaves on M6 and M7 and 983 um below M6, and kept the leaves on M2 and M3 (19,105 of 20,419 um). The flavor-swap stage extracted the layout and found setup at -33.3 ps, TNS -350.7 ps and hold at -9.1 ps at the slow corner; its 40 swaps to faster flavors brought setup to -0.8 ps, with SLVT at 26.49% of the cells.
+
+Clock tree on the routed wires
+------------------------------
+
+The repair stage's first report, on the extracted wires of ``7_3_eco``:
+
+======================================== ============ ============== ========
+Estimate                                  Latest pin   Earliest pin   Spread
+======================================== ============ ============== ========
+tree stage (placement, M6 and M7 at 1.5 R) 346.8 ps     297.6 ps       49.2 ps
+global route                              353.5 ps     293.5 ps       60.0 ps
+extracted, after ``7_2_route``            350.8 ps     287.4 ps       63.4 ps
+======================================== ============ ============== ========
+
+The extraction confirmed the miss by 0.8 ps. The latest pins were not the binding registers at the south-east corner that global routing had shown, but registers of the extractor (``u_extract/above[*]``), falling-edge input registers of a tag macro and three macros, all below one copy of a leaf parent (``clkbuf_clone_0``) at the die's west side, behind ``clkbuf_5_2_0_clk_regs``. The tree stage's estimate was 4.0 ps early against the extraction, inside the 10 ps that the cause asked for.
+
+Repair stage: late clock pins
+-----------------------------
+
+Since the tree stage cannot be run again without routing the whole design again, the repair stage (``flow/eco_route.tcl``) now gives each clock pin later than 342 ps at SS a leaf of its own on its leaf parent's input net, one buffer higher, and routes the changed clock nets with the repair's nets. The rule took six starts of ``7_4_eco_route`` on the same ``7_3_eco`` database; the first five were stopped at their clock report:
+
+=========================================================================== ============================
+Start and change                                                            Clock report before repair
+=========================================================================== ============================
+1: rising-edge registers only, new leaf at the registers' centre (1d1c83d)   106 pins moved; three macros left late; the estimate put a macro at 373.0 ps
+2: every register and macro by its own edge (7a2e15b, 1e493d0)              123 pins moved; 369.9 ps at a falling-edge register that ``insert_buffer`` had put a buffer *lower* (one load pin, RSZ-0069)
+3: a pin alone takes its leaf's nearest other pin along (59a194d)           355.1 ps at falling-edge registers whose leaf the tree stage had already raised
+4: each new leaf stands where its pins' old leaves stood (9efa916)          357.4 ps at the same registers
+5: pins on leaves that the tree stage raised stay (ba5d530)                 354.8 ps at those registers, behind the net that took the new leaves
+6: drivers of the nets that take new leaves become BUFx24 (f05a012)         358.3 ps at the same registers
+=========================================================================== ============================
+
+The figures after the edits are estimates: every net that the edits touch loses its extracted parasitics and is estimated from placement. The net above the first late group, ``clknet_5_2_0_clk_regs``, took 13.8 ps extracted and 29.4 ps estimated at M6 and M7 with 1.5 times the resistance, so the changed nets are now estimated without the added resistance, and the pins below them still read several ps late. The sixth start went on to its route; its extracted figures are below.
