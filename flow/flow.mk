@@ -56,7 +56,8 @@ eco-route: eco
 		$(FLOW_OPENROAD) flow/eco_route.tcl
 
 eco-swap: eco-route
-	$(FLOW_STAGE) 7_5_eco_swap --after 7_4_eco_route --inputs flow/eco_swap.sh flow/eco.tcl flow/vt_swap.tcl $(FLOW_TCL) constraints/karnali_func.sdc -- \
+	$(FLOW_STAGE) 7_5_eco_swap --after 7_4_eco_route --inputs flow/eco_swap.sh flow/eco.tcl flow/vt_swap.tcl flow/drc_route.tcl \
+		$(FLOW_TCL) constraints/karnali_func.sdc -- \
 		flow/eco_swap.sh $(FLOW_BUILD) $(FLOW_OPENROAD)
 
 final: eco-swap
