@@ -137,7 +137,7 @@ The grid has M1 and M2 rails, M5 and M6 straps over logic and macros, and an M8 
 
 The chip feeds the block through bumps on its M9 straps. Each rail has a bump on every other crossing of its own M9 and M8 straps, a grid of 50.4 um, and the VSS bumps sit half a pitch from the VDD bumps in both directions. A bump is taken as a 16 um pad over its M9 strap, so it feeds the strap along 16 um. ``make power-sources`` writes these feed points from the grid into ``signoff/karnali_power.toml`` for the drop analysis. With single 1.6 um points between crossings, the same layout read 5.72% of drop, most of it along the M9 straps between the points and the M8 crossings below them.
 
-The clock enters on the south edge near its middle. The farthest sink is about 380 um of wire from the root, so the trunk runs straight to the die's centre on strong buffers before it branches. Macro clock pins join the register tree after it is built, each on the leaf net nearest its pin, because the tree builder would otherwise put them on a tree of their own that clocks them early. The tree's buffers and clock gates are SLVT, and the flavor recovery before global routing leaves them so. The builder balances the rising edge, while the falling edge trails it by about 27 ps at the leaves at the slow corner, so after the tree is built the falling-edge registers at the macros that arrive late move to earlier leaves of the same root, or get leaves of their own one buffer higher. A leaf's parent whose loads lie beyond 30 um gets a copy at those loads. The clock nets above the leaves are routed on M6 and M7, which have about 12 ohm/um against 20 on M4 and M5, while the leaves stay on the signal layers. The extraction puts a straight wire's capacitance at one end of its single resistor, so a long clock wire delays its loads by nearly its full R times C, where a distributed estimate gives half. The tree stage therefore estimates the nets above the leaves at M6 and M7 with 1.5 times their resistance, which on the final layout of 6179628 predicted the latest clock pin at SS as 324.8 ps against 322.0 ps extracted. On the routed wires, the repair stage gives each register or macro whose clock arrives after 342 ps at SS a leaf of its own one buffer higher, where its old leaf stood, unless the tree stage has already raised it; the buffer that drives such a new leaf becomes the strongest clock buffer, and the changed clock nets are routed again.
+The clock enters on the south edge near its middle. The farthest sink is about 380 um of wire from the root, so the trunk runs straight to the die's centre on strong buffers before it branches. Macro clock pins join the register tree after it is built, each on the leaf net nearest its pin, because the tree builder would otherwise put them on a tree of their own that clocks them early. The tree's buffers and clock gates are SLVT, and the flavor recovery before global routing leaves them so. The builder balances the rising edge, while the falling edge trails it by about 27 ps at the leaves at the slow corner, so after the tree is built the falling-edge registers at the macros that arrive late move to earlier leaves of the same root, or get leaves of their own one buffer higher. A leaf's parent whose loads lie beyond 30 um gets a copy at those loads. The clock nets above the leaves are routed on M6 and M7, which have about 12 ohm/um against 20 on M4 and M5, while the leaves stay on the signal layers. The extraction puts a straight wire's capacitance at one end of its single resistor, so a long clock wire delays its loads by nearly its full R times C, where a distributed estimate gives half. The tree stage therefore estimates the nets above the leaves at M6 and M7 with 1.5 times their resistance, which on the final layout of 6179628 predicted the latest clock pin at SS as 324.8 ps against 322.0 ps extracted.
 
 Budgets
 -------

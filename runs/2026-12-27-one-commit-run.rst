@@ -106,4 +106,22 @@ Start and change                                                            Cloc
 6: drivers of the nets that take new leaves become BUFx24 (f05a012)         358.3 ps at the same registers
 =========================================================================== ============================
 
-The figures after the edits are estimates: every net that the edits touch loses its extracted parasitics and is estimated from placement. The net above the first late group, ``clknet_5_2_0_clk_regs``, took 13.8 ps extracted and 29.4 ps estimated at M6 and M7 with 1.5 times the resistance, so the changed nets are now estimated without the added resistance, and the pins below them still read several ps late. The sixth start went on to its route; its extracted figures are below.
+The figures after the edits are estimates: every net that the edits touch loses its extracted parasitics and is estimated from placement. The net above the first late group, ``clknet_5_2_0_clk_regs``, took 13.8 ps extracted and 29.4 ps estimated at M6 and M7 with 1.5 times the resistance, so the changed nets are now estimated without the added resistance, and the pins below them still read several ps late.
+The sixth start went on through its route (121 new cells, of them 8 new leaves for 110 pins, 9 cells resized, 264 nets routed again; the detailed route took 51.5 minutes and left the M3 marker of ``7_2_route`` in place) and extracted the result:
+
+============================================= ============ ============== ======== ========= ======
+``7_4_eco_route``, slow corner                 Latest pin   Earliest pin   Spread   Setup     Hold
+============================================= ============ ============== ======== ========= ======
+before (``7_3_eco``'s extraction)              350.8 ps     287.4 ps       63.4 ps  -0.8 ps   -9.1 ps
+after the route, extracted                     367.2 ps     287.0 ps       80.2 ps  -9.5 ps   +0.4 ps
+============================================= ============ ============== ======== ========= ======
+
+The moved pins came out as planned: ``u_extract/above[6]`` went from 350.8 to 326.6 ps. The pins that stayed on the same net did not. ``clknet_5_2_0_clk_regs`` runs about 65 um north-west from its driver at (103.1, 97.5) to a cluster of leaves at about (58, 117). Four of the new leaves joined that cluster, and the net's wire delay to the tree stage's falling-edge leaf ``clkbuf_fall_54`` rose from 13.6 to 26.3 ps. The driver, now BUFx24 with ten loads, went from 26.8 to 31.6 ps, and the leaf from 29.2 to 36.1 ps on the slower edge. The 21 falling-edge input registers of a tag macro behind it went from 343.2 to 367.2 ps. A new leaf on a net above takes one buffer off its own pins, but it loads that net where the net is already longest, so every other branch there comes later. The rule therefore came out of the repair stage again (``flow/eco_route.tcl`` is as at c16c444), and the extracted figures of this start stand only as the record of the trial.
+
+Where this leaves the run
+-------------------------
+
+* Stages 1 to ``7_3_eco`` stand. Their inputs are those of c16c444, and every later commit leaves them alone.
+* ``7_4_eco_route`` must run again from the stage as at c16c444, so the clock is expected at about 350.8 ps again, 0.8 ps over the limit. The flavor-swap stage then routes the nets that the router left in violation (``flow/drc_route.tcl``, new and not yet run).
+* Closing the clock with margin needs a change at its cause, the tree stage. Upsizing only the leaves of the late pins keeps each net's wires and extracted load, and would gain about 4 ps a leaf at most. The sibling branches show that an added load at the end of a long upper net costs more than a buffer saves.
+* Not run on this layout: the sign-off, the views and the ECO revision's stage. The own checks on the RTL passed in the same clone at 59a194d (RTL as at c16c444): four-state (no unknown control output) and the trace comparison (4,571 lines equal).

@@ -14,7 +14,7 @@ The signed-off layout is still that of the run of 6179628. `make signoff` from a
 
 The causes that this run left are fixed in the stages where they arise (`runs/2026-12-27-closure-causes.rst`). The clock nets above the leaves route on M6 and M7 from the first global route, and the tree stage estimates them there with 1.5 times their resistance, for the extraction's lumped wires, which on the layout of 6179628 predicts 324.8 ps for the latest clock pin at SS against 322.0 ps extracted. The repair ECO stage no longer routes the clock again, repairs hold to 6 ps, and the flavor swaps after it aim at the planned 4 ps. Each stage logs its clock tree, the final stage the ten worst setup and hold endpoints by unit and the namespace recurrence, and `flow/stage.py` each stage's time and peak memory.
 
-The one-commit run of these changes is under way: `make signoff SIGNOFF_ARGS="--record -j 10"` at c16c444, in a fresh clone beside the project's checkout (so that `lock` is judged), with an empty build folder. Its progress, stage by stage, is in `runs/2026-12-27-one-commit-run.rst`. The commits after c16c444 change no input of the base's flow stages or of its sign-off configuration. Until it ends, the base is not signed off at one commit, and no figure below comes from it. Its clock tree is at risk: the tree stage estimated the latest clock pin at 346.8 ps at SS and global routing at 353.5 ps, against the limit of 350 ps, because this netlist's placement puts the tree 12.7 ps later than that of 6179628. Seven variants of the tree stage on the same placement brought it down by 1.6 ps at most, so a structural change to the trunk is the next step if the extraction confirms the miss.
+The one-commit run of these changes (`make signoff SIGNOFF_ARGS="--record -j 10"`, started at c16c444 in a fresh clone beside the project's checkout, with an empty build folder) has passed detailed routing and the flavor swaps. Every stage up to `7_3_eco` stands with the inputs of c16c444, which no later commit changes. The record is `runs/2026-12-27-one-commit-run.rst`, with each stage's minutes and peak memory; the detailed route took 148.7 minutes and 41.7 GiB. Its clock tree misses the limit. On the extracted wires after detailed routing the latest clock pin is at 350.8 ps at SS, against 346.8 ps in the tree stage's estimate and 353.5 ps in global routing's. The latest pins are registers of the extractor and macros of the symbol table, behind one leaf parent's copy at the die's west side. A repair-stage rule that gave late pins leaves of their own one buffer higher was tried on this run. It took the targeted pins to 326.6 ps, but it loaded the long net above them, so the pins on its other branches came to 367.2 ps, and it was taken out again. The repair stage therefore runs again as at c16c444, and closing the tree with margin needs a change in the tree stage. The sign-off, the views and the ECO revision's stage have not run on this run's layout, so no figure below comes from it.
 
 The table compares the run with the ECO run of e128cb2, which passed the sign-off command but missed the clock-tree limits.
 
@@ -40,14 +40,15 @@ Closed: the specification, the interface and the review table; the reference mod
 
 Open:
 
-- The one-commit run of c16c444 has not ended, and its clock tree is estimated at 346.8 to 353.5 ps against the 350 ps limit (above).
+- The one-commit run of c16c444 has not ended. Its extracted clock tree reads 350.8 ps at SS after detailed routing, 0.8 ps over the 350 ps limit, and the fix belongs in the tree stage (above).
+- The routing stage of that run left one M3 spacing marker (`u_symtab/name_rdata[1708]` beside VDD), which the repair stage's route kept. The flavor-swap stage now routes such nets again (`flow/drc_route.tcl`), and has not yet run with that step.
 - drc runs its deck on a draw of 154 of the die's 768 windows. Four draws ran on the layout of 6179628, and how many windows they share was not counted, so at least 154 and at most 616 of the 768 windows have been checked.
 - The detailed router builds up about 1 GB of live data per percent of the die in its first pass, whatever the thread count or allocator, and peaked at 45.7 GB in the routing stage of 6179628 (`runs/2026-12-27-closure-causes.rst`). No setting was found that bounds it, so the routing stages still cannot run beside each other or beside the ECO revision's route on this 47 GB machine.
 - Hold at FF passed by 0.7 ps in the sign-off of 6179628. The flow now repairs to 6 ps and swaps to 4 ps, which the one-commit run is to show.
 - The paths through the namespace scope's accept to the checker's event and error registers had 32.1 ps at SS on the layout of 6179628. The namespace recurrence itself (binding registers to binding registers) had 534.8 ps against the specification's 125 ps.
 - Mutant 4 of the sign-off's set (`equal_next[15][6]` forced to 1 in `kx_check_attrs`) survives. The declaration branch for attribute slot 15 cannot be reached: a declaration that applies after slot 15 has arrived would be the 17th attribute and has no slot, and one in slots 7 to 15 is overwritten by the pending branch before slot 15 is valid. About 1,600 documents from the reference model with 15 to 17 attributes a tag never reached it, so no bench case can show this mutant.
 - The ECO revision has no finished layout or views yet (its stage ran to the incremental global route on the older base), and its `kx_check` unit bench fails one run (seed 4 with 100% drops), in which every event matches but no latency sample is taken, where the base takes two. The run stays as a listed miss.
-- The hand-off views are built by `make views` but not committed, since they are to come from the one-commit run's layout.
+- The hand-off views are built by `make views` but not committed, since they are to come from the one-commit run's layout. Both sign-off configurations hold committed views to rebuilt ones (`[[rebuilt]]` on `views/karnali/` and `views/karnali_eco/`), so their `rebuilt` check fails until the views of the final layouts are committed.
 
 Planned size. Synthesis gives 108,125 cells besides the macros at 5e86020 and 107,938 at c16c444, which is the corrected planned size that the specification's limits now carry. On the final layout of 6179628 there were 120,696 cells besides taps and macros: 108,064 of the synthesized cells, 884 clock buffers of the tree, 11,591 buffers and copies of the repairs (mostly hold and wire buffers, half of them in the symbol table) and 157 tie cells. The table by unit is in `runs/2026-12-27-closure-causes.rst`, and the final stage writes it for each run (`build/flow/8_final_units.txt`). The sign-off's size check counts 98,445 cells, buffers and ties aside, against the limit of 100,000.
 
@@ -61,7 +62,7 @@ The RTL is frozen at commit 34c4aba. Three changes followed, each with its reaso
 ECO revision
 ------------
 
-The ECO revision `karnali_eco` adds the reserved-prefix rule of Namespaces in XML to the frozen base by patches under `eco/`, applied to a copy of the sources (specification, ECO revision). On the copy the twelve bench runs, the four-state simulation and the trace comparison pass. Its synthesis has the base's 13,979 registers, of which three change their next state, and no binding register of the scope among them (`runs/2026-12-27-eco-synthesis.rst`). The stage `make eco-revision` patches those three cones into the base's final layout and routes the changed nets. Its trial on the layout of 6179628, which is of the RTL before 8b5dccc, reached the incremental global route: 116 gates added, 11 swept, none moved, the patched netlist proved equal to the revision's synthesis, the clock nets above the leaves unchanged, and the frozen check and the 250-cell goal passing on a filled copy (`runs/2026-12-27-eco-revision-trial.rst`). Its detailed route, final step and sign-off have not run, and an ECO on an older base is a trial only.
+The ECO revision `karnali_eco` adds the reserved-prefix rule of Namespaces in XML to the frozen base by patches under `eco/`, applied to a copy of the sources (specification, ECO revision). On the copy the twelve bench runs, the four-state simulation and the trace comparison pass. Its synthesis has the base's 13,979 registers, of which three change their next state, and no binding register of the scope among them (`runs/2026-12-27-eco-synthesis.rst`). The stage `make eco-revision` patches those three cones into the base's final layout and routes the changed nets. Its trial on the layout of 6179628, which is of the RTL before 8b5dccc, reached the incremental global route: 116 gates added, 11 swept, none moved, the patched netlist proved equal to the revision's synthesis, the clock nets above the leaves unchanged, and the frozen check and the 250-cell goal passing on a filled copy (`runs/2026-12-27-eco-revision-trial.rst`). Its detailed route, final step and sign-off have not run, and an ECO on an older base is a trial only. The revision's sign-off configuration reads its own design file, `build/eco/design.json`, which `make eco-sources` writes from `design.json` with the patched RTL, bench and vectors, so that its function checks judge the revision; `signoff run --only lock,design,bench` passes on it (16 of 16 bench items). `make signoff` builds and signs off both levels side by side; it has not yet run to the end.
 
 Layout of the repository
 ------------------------
@@ -99,8 +100,8 @@ Commands
 | `make trace-compare` | Reruns the workload and compares its accept and event cycles with that reference |
 | `make coverage` | The sign-off coverage check alone |
 | `make place` | Synthesis, floorplan, power grid, scan replacement, placement and scan stitching under `build/flow/` |
-| `make final` | Clock tree, global and detailed routing, then three ECO stages on the routed database: threshold-voltage swaps (`flow/eco.tcl`), repair with new and resized cells and an incremental route of the changed nets and of the clock nets above the leaves, on M6 and M7 (`flow/eco_route.tcl`), and the swaps once more on the new wires (`flow/eco_swap.sh`); then fill, parasitics and GDS |
-| `make signoff` | `make final`, then `signoff run signoff/karnali.toml` (with `SIGNOFF_ARGS`, such as `--record`) and the project's own checks |
+| `make final` | Clock tree, global and detailed routing, then three ECO stages on the routed database: threshold-voltage swaps (`flow/eco.tcl`), repair with new and resized cells and an incremental route of the changed nets (`flow/eco_route.tcl`), and the swaps once more on the new wires followed by a route of the nets that the repair's router left in violation (`flow/eco_swap.sh`, `flow/drc_route.tcl`); then fill, parasitics and GDS |
+| `make signoff` | Both revisions: `make final`, `make eco-revision`, the views of each, then `signoff run` on `signoff/karnali.toml` and `signoff/karnali_eco.toml` side by side (each with `SIGNOFF_ARGS`, such as `--record`, `--release` or `-j 7`; logs `build/signoff/LEVEL.log`) and the project's own checks on both levels (`build/signoff/own-checks.log`) |
 | `make views` | The hand-off views of one revision under `build/views/VIEWS_LEVEL/` (`karnali` by default), from the final layout: the GDS, the abstract LEF, timing models at SS, TT and FF, the netlist, the SPEF and the SDC of `func` and `shift`. `VIEWS_FINAL` names another layout's files by their path without the extension (`build/flow/8_final` by default), and `VIEWS_ODB`, `VIEWS_SPEF` and `VIEWS_GDS` each name one |
 | `make check-clock-tree`, `check-vt`, `check-utilization`, `check-scan` | The project's own checks on the final database, netlist and SPEF |
 | `make check-floorplan` | Holds the placed database to the floorplan and scan targets |
