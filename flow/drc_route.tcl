@@ -22,7 +22,8 @@ set file [open $report]
 foreach line [split [read $file] \n] {
     if {![regexp {^\s*srcs:} $line]} continue
     foreach source [regexp -all -inline {net:\S+} $line] {
-        set name [string map {\\ ""} [string range $source 4 end]]
+        # The report writes names as the database keeps them, brackets escaped.
+        set name [string range $source 4 end]
         set net [$block findNet $name]
         if {$net eq "NULL"} {
             stage_error "the router report names net $name, which the database lacks"
