@@ -45,16 +45,16 @@ Input stream
 
 A document is a sequence of beats ending with a beat that has ``s_axis_tlast`` set. ``s_axis_tkeep`` must be all ones on every beat except a ``tlast`` beat, where it is contiguous from byte 0 and may be zero. A beat that breaks this rule is still accepted. Its bytes are dropped, the document continues as if the beat had not been sent, and the beat's slot reports a protocol error (ERROR bit 0). A bad beat with ``tlast`` still ends its document.
 
-The engine holds its input with ``s_axis_tready`` low. There is no skid buffer, so every cycle that the engine needs shows at the port. The port is held for one cycle for each lookup beyond the first in a window, for one cycle for each name that is new to the symbol table, for the namespace restores after an end tag (one cycle for each declaration of the closed element, plus one), while the event buffer is short of space, during reset and the table sweep that follows it, and during a flush. A window of character data with no names costs one cycle, so character data is accepted at 32 bytes a cycle.
+The engine holds its input with ``s_axis_tready`` low. There is no skid buffer, so every cycle that the engine needs shows at the port. The port is held for one cycle for each lookup beyond the first in a window, for one cycle for each name that is inserted into the symbol table (a new name whose set is full costs none), for the namespace restores after the end tag or empty-element tag of an element that declared N > 0 namespaces (N + 1 cycles), while the event buffer is short of space, during reset and the table sweep that follows it, and during a flush. The held cycles of a window start five cycles after its acceptance, when it reaches the extractor, so later windows are accepted before them. A window of character data with no names costs one cycle, so character data is accepted at 32 bytes a cycle.
 
-A beat's first event leaves 12 cycles after the beat is accepted when nothing holds. The depth from the extractor's issue to the port is 7 cycles, and 5 cycles lie in front of the issue.
+A beat's first event leaves 12 cycles after the beat is accepted when nothing holds, of which 7 lie between the extractor's issue and the port.
 
 Names and lookups
 -----------------
 
-Each element name, attribute name and end-tag name is looked up in the symbol table. A qualified name ``p:local`` is looked up as two names, the prefix and then the local part. The value of a namespace declaration (an attribute named ``xmlns`` or with the prefix ``xmlns``) is looked up as a name too, so that bindings hold a URI ID. Character data, comments, CDATA sections, processing instructions and declarations make no lookups.
+Each element name, attribute name and end-tag name is looked up in the symbol table. A qualified name ``p:local`` is looked up as two names, the prefix and then the local part. The value of a namespace declaration (an attribute named ``xmlns`` or with the prefix ``xmlns``) is looked up as a name too, so that bindings hold a URI ID. An empty namespace value makes no lookup. Character data, comments, CDATA sections, processing instructions and declarations make no lookups.
 
-A name is a run of bytes other than white space (0x20, 0x09, 0x0A, 0x0D) and ``/ > = " ' < :``. Bytes of 0x80 and above are name bytes, so UTF-8 names pass unchanged. The lookup of a name counts in the window that holds the byte after it (its terminator). A namespace value counts in the window that holds its closing quote.
+A name is a run of bytes other than white space (0x20, 0x09, 0x0A, 0x0D) and ``/ > = " ' < :``. Bytes of 0x80 and above are name bytes, so UTF-8 names pass unchanged. The lookup of a name counts in the window that holds the byte after it (its terminator). A namespace value counts in the window that holds its closing quote. A name or value that the document's end cuts off is not looked up.
 
 Name IDs are 10 bits, ``{way[1:0], set[7:0]}``. A name of up to 32 bytes is looked up under its bytes, zero-filled to 32. A namespace value of over 32 bytes is looked up under a folded key: byte 0 is 0xFF (which cannot occur in UTF-8), byte 1 the value's length modulo 256, and byte ``2 + j`` the XOR of the value's bytes at the offsets ``n`` with ``n mod 30 = j``. The set and signature come from
 
