@@ -75,22 +75,26 @@ The engine checks the following rules. Each failure sets one error class.
 Bit   Class              Failure
 ===== ================== ==============================================================================
 0     PROTOCOL           A beat broke the ``tkeep`` rule
-1     SYNTAX             Malformed markup: ``<`` not followed by a name, ``!``, ``?`` or ``/``; ``<`` inside a tag or an attribute value; a quote without an attribute name; an attribute without a value; a missing ``=``; an unquoted value; ``/`` in a start tag not followed by ``>``; an empty end tag; a name after white space in an end tag; a colon without a name before it; a second prefix; a prefixed declaration with an empty value
-2     MISMATCH           An end tag differs from its start tag as written (prefix ID and local ID)
+1     SYNTAX             Malformed markup: ``<`` not followed by a name, ``!``, ``?`` or ``/``; ``<`` inside a tag or an attribute value; a quote without an attribute name; an attribute without a value; a missing ``=``; an unquoted value; ``/`` in a start tag not followed by ``>``; an empty end tag; a name after white space in an end tag; a colon without a name before it or after it; a second prefix; a prefixed declaration with an empty value
+2     MISMATCH           An end tag differs from its start tag as written (prefix ID and local ID), and the open element is closed all the same
 3     UNDERFLOW          An end tag with no open element
 4     UNCLOSED           The document ended inside markup or with open elements
 5     DUP_ATTR           Two attributes of a tag have the same name as written
 6     DUP_EXPANDED       Two prefixed attributes of a tag have the same namespace URI and local name, once the tag's declarations are applied
-7     UNBOUND            A prefix (of the element, or of an attribute) is not bound at the tag's ``>``
+7     UNBOUND            A prefix of a start or empty-element tag, or of its attributes, is not bound at the tag's ``>``. A prefix without an ID reports its lookup's TABLE_FULL or LONG_NAME instead
 8     DEPTH              An element deeper than 256 levels (it is not checked)
-9     ATTR_OVERFLOW      A seventeenth or later attribute in a tag (it is not checked, and a declaration there is not applied)
+9     ATTR_OVERFLOW      A seventeenth or later attribute in a tag (it is compared as written with the first sixteen and not checked otherwise, and a declaration there is not applied)
 10    TABLE_FULL         A name's set had no free way
 11    LONG_NAME          A name of over 32 bytes (not a namespace value)
 12    NS_OVERFLOW        A declaration found all 32 bindings or all 64 log entries in use (it is not applied)
 13    RESERVED           A declaration breaks the reserved-prefix rule of Namespaces in XML (ECO revision only, and it is not applied)
 ===== ================== ==============================================================================
 
-Comments, CDATA sections and processing instructions are recognised by their delimiters. A comment can only close at a ``-->`` whose two dashes are both content, so ``<!-->`` and ``<!--->`` stay open. ``<!`` followed by anything other than ``--`` or ``[CDATA[`` starts a declaration that ends at the next ``>``, so an internal DTD subset is not supported. Entity references, the ``--`` rule inside comments, and the characters allowed in names are not checked.
+Each class is reported in the ERROR event of the slot in which it is found. A value's classes (DUP_ATTR, ATTR_OVERFLOW, NS_OVERFLOW, RESERVED) are found in the slot where the value ends, a start tag's (DEPTH, UNBOUND, DUP_EXPANDED) and an end tag's (MISMATCH, UNDERFLOW) at its ``>``, TABLE_FULL and LONG_NAME at the name's terminator, and UNCLOSED in the document's last slot.
+
+After a SYNTAX error, the rest of the document's events, lookups and inserts are free, that is, not specified here. The document's DOC_END still carries its byte count and every class found.
+
+Comments, CDATA sections and processing instructions are recognised by their delimiters. A comment can only close at a ``-->`` whose two dashes are both content, so ``<!-->`` and ``<!--->`` stay open. A processing instruction closes at a ``?>`` whose ``?`` is content, so ``<?>`` stays open. ``<!`` followed by anything other than ``--`` or ``[CDATA[`` starts a declaration that ends at the next ``>``, so an internal DTD subset is not supported. Entity references, the ``--`` rule inside comments, the characters allowed in names, the single root element (several roots, character data outside the root, no root) and the white space between attributes are not checked.
 
 Name IDs and matching follow these rules:
 
@@ -99,6 +103,7 @@ Name IDs and matching follow these rules:
 * At the tag's ``>``, every pair of prefixed attributes is compared by resolved URI and local ID. A pair already equal as written is not reported again, and a URI without an ID never equals another. Namespace declarations take part in the check as written only.
 * A prefixed declaration whose prefix has no ID (over 32 bytes, or its set full) is not applied, in both revisions, because ``NO_ID`` is the default namespace's prefix key in the bindings. It never changes the default namespace, and a later name with that prefix resolves with the prefix-unresolved bit and URI ``NO_ID``.
 * An unprefixed element takes the default namespace in force. An unprefixed attribute has no namespace. ``xml`` and ``xmlns`` are bound to their namespaces in every document unless declared otherwise. The base accepts declarations that bind the reserved prefixes or namespaces and only reports them in the NSDECL event. The ECO revision refuses them, as described under Reserved declarations in the ECO revision.
+* A declaration of a prefix not in scope takes one of the 32 bindings, the default namespace included, and a declaration of a prefix in scope pushes the shadowed binding to the log. The implicit ``xml`` and ``xmlns`` bindings take none.
 
 Events
 ------
