@@ -108,16 +108,16 @@ Name IDs and matching follow these rules:
 Events
 ------
 
-Events are 64 bits, with the type in bits 63:60. IDs are 10 bits, and ``NO_ID`` stands for "no namespace" in a URI field, for "no prefix" in a prefix field and for the default namespace in a declaration's prefix field. A prefixed declaration whose prefix has no ID also carries ``NO_ID`` there, with its default bit low and its not-applied bit high. Depth fields are the element's nesting level (root = 1) modulo 256.
+Events are 64 bits, with the type in bits 63:60. IDs are 10 bits, and ``NO_ID`` stands for "no namespace" in a URI field, for "no prefix" in a prefix field and for the default namespace in a declaration's prefix field. A prefixed declaration whose prefix has no ID also carries ``NO_ID`` there, with its default bit low and its not-applied bit high. Depth fields are the element's nesting level (root = 1) modulo 256, and 0 for an END with underflow.
 
 ======= ====== =================================================================================================
 Type    Code   Sent
 ======= ====== =================================================================================================
 START   1      At the ``>`` of a start tag, after the tag's attribute events
 END     2      At the ``>`` of an end tag (an empty-element tag sends only START, with its empty bit)
-ATTR    3      When an attribute's value ends, and again (re-sent) when a later declaration in the same tag changes its URI
+ATTR    3      When an attribute's value ends, and again, right after the NSDECL of a later declaration in the same tag that changes its URI, in index order
 NSDECL  4      When a namespace declaration's value ends
-TEXT    5      Before a START or END whose preceding character data exceeds 255 bytes, and at document end
+TEXT    5      Immediately before a START or END whose preceding character data exceeds 255 bytes, and at document end when character data is pending
 DOC_END 6      After the last event of a document
 ERROR   7      After the other events of the slot in which the errors were found
 ======= ====== =================================================================================================
@@ -130,7 +130,7 @@ Bits    Field
 59:50   Local ID
 49:40   Prefix ID, ``NO_ID`` without prefix
 39:30   Resolved namespace URI ID
-29:22   Character data before the tag, in bytes (0 when a TEXT event went before)
+29:22   Character data and CDATA content since the previous tag, in bytes (0 when a TEXT event went before)
 21:17   Attribute count of the tag, saturating at 31 (START)
 16      Empty-element tag (START)
 15      Prefix unresolved (unbound, or without an ID)
@@ -148,7 +148,7 @@ Bits    Field
 59:50   Local ID
 49:40   Prefix ID, ``NO_ID`` without prefix
 39:30   Namespace URI ID, ``NO_ID`` for an unprefixed or unresolved attribute
-21:17   Index of the attribute in its tag, saturating at 31
+21:17   Index of the attribute in its tag, from 0, saturating at 31
 16      Re-sent after a later declaration
 15      Prefix unresolved when sent
 14      Has a prefix
@@ -162,7 +162,7 @@ Bits    Field
 ======= ==================================================================================================
 59:50   Declared prefix ID, ``NO_ID`` for the default namespace
 39:30   Namespace URI ID, ``NO_ID`` for an empty value
-21:17   Index of the attribute in its tag
+21:17   Index of the attribute in its tag, from 0, saturating at 31
 16      Default namespace declaration
 15      Empty value
 14      Not applied (duplicate, overflow, empty prefixed value, prefix without an ID, beyond depth 256, or reserved)
@@ -173,9 +173,9 @@ Bits    Field
 2       Value is the ``xmlns`` namespace
 ======= ==================================================================================================
 
-TEXT carries the byte count in bits 59:28. DOC_END carries ``CONFIG.ENGINE_ID`` in bits 59:52, the document's accepted byte count in bits 51:20 and the OR of the document's error classes in bits 15:0. ERROR carries the error classes in bits 59:44 and the index of the window in its document (from 0) in bits 43:12.
+TEXT carries its byte count in bits 59:28, counted as for START and END. DOC_END carries ``CONFIG.ENGINE_ID`` in bits 59:52, the document's accepted byte count, the bytes of bad beats left out, in bits 51:20 and the OR of the document's error classes in bits 15:0. ERROR carries the error classes in bits 59:44 and the index of the window in its document (from 0, a bad beat counting as a window) in bits 43:12.
 
-Text counts cover character data and CDATA content. At document end the order is the last slot's events, the pending TEXT, ERROR and DOC_END.
+At document end the order is the last slot's events, the pending TEXT, ERROR and DOC_END.
 
 Reserved declarations in the ECO revision
 -----------------------------------------
@@ -234,7 +234,9 @@ Offset Name         Access Reset        Fields
 0x024  INSERTS      RO     0            Names inserted
 ====== ============ ====== ============ ==========================================================
 
-ID reads ``0x4B580100`` in the base and ``0x4B580101`` in the ECO revision. Only the revision that reads ``0x4B580101`` checks the reserved-prefix rule and sets RESERVED. Writes to ID change nothing.
+Bits outside the listed fields read 0 and ignore writes. Writes to read-only registers change nothing and complete without an error.
+
+ID reads ``0x4B580100`` in the base and ``0x4B580101`` in the ECO revision. Only the revision that reads ``0x4B580101`` checks the reserved-prefix rule and sets RESERVED.
 
 ``irq`` is high while any bit of ``ERROR & IRQ_ENABLE`` is set. ``LINK_UP`` is set once a handshake with the core has completed since the last APB reset, and cleared when a request goes unanswered for 15 ``pclk`` cycles (a core reset of over about 150 ns).
 
@@ -252,7 +254,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 
 A core reset (``rst_n``) drops every beat, token and event in flight, clears the document state and the core's counters, and is followed by a table sweep of 256 cycles. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the assertion (the synchronized reset gates them directly) until the sweep ends. The APB registers keep their values, and a flush that was pending is completed by the reset's sweep. The next handshake refreshes the counter copies from the core's zeroed counters.
 
-An APB reset (``presetn``) returns every APB register to its reset value and holds ``apb_pready`` low from its assertion until one ``pclk`` cycle after its synchronized release, so an access phase in that first cycle waits one cycle. Traffic goes on. The core keeps its configuration until the first handshake after the reset delivers the reset value of CONFIG. The reset never requests a flush. A flush that has already been carried to the core completes, while a COMMAND write that the handshake has not yet carried (up to about three ``pclk`` cycles after the write) is lost with the other APB registers.
+An APB reset (``presetn``) returns every APB register to its reset value and holds ``apb_pready`` low from its assertion until one ``pclk`` cycle after its synchronized release, so an access phase in that first cycle waits one cycle. Traffic goes on. The core keeps its configuration until the first handshake after the reset delivers the reset value of CONFIG. The reset never requests a flush. A flush that has already been carried to the core completes, while a COMMAND write that the handshake has not yet carried (up to about three ``pclk`` cycles after the write) is lost with the other APB registers. An error class found within 10 ``pclk`` cycles before an APB reset may reach ERROR after the reset or be lost with it.
 
 When both resets are asserted together, each domain behaves as above and the handshake restarts from its idle state.
 
