@@ -166,7 +166,7 @@ Workload figures
 The sustained workload of the testbench prints three figures, with ``m_axis_tready`` held high and ``s_axis_tvalid`` high through each measured section. Each section starts with an empty engine after an idle gap.
 
 * ``chardata_bytes_per_cycle`` is the bytes accepted over a character-data section, divided by the cycles from its first acceptance to its last, inclusive. An engine that never holds gives 32.
-* ``known_name_rate`` is measured over indented records with comments, all of whose names are already in the table. It is the sum over the section's windows, last excepted, of the larger of one and the window's lookups, divided by the cycles from the first window's acceptance to the last one's. An engine that keeps one lookup a cycle gives 1.0.
+* ``known_name_rate`` is measured over indented records with comments, all of whose names are already in the table. It is the sum over the section's windows of the larger of one and the window's lookups, divided by the cycles that the section takes at the input port. These are the cycles in which one of its windows is accepted, and every cycle with ``s_axis_tready`` low from the first window's acceptance until the engine is idle again. A window's extra cycles reach the port only from the fifth cycle after its acceptance, so the section is followed by an idle gap in which the held cycles of its last windows are counted. An engine that keeps exactly one lookup a cycle gives 1.0, and a slower one gives less.
 * ``tag_latency_max_cycles`` is the largest, over the workload's tags, of the cycles from the acceptance of the window holding the tag's last byte to the acceptance of its event, less the cycles with ``s_axis_tready`` low between that acceptance and the event's acceptance minus the issue-to-port depth of 7.
 
 The testbench takes each window's lookups from the reference model. A timestamped event trace of the workload, taken from the first RTL that passes, is kept in ``tests/trace/`` as the reference that every later restructuring must match cycle for cycle.

@@ -1235,6 +1235,7 @@ module karnali_tb;
   int chardata_last = -1;
   int names_first = -1;
   int names_last = -1;
+  int names_held = 0;
 
   task automatic run_plan();
     int pc = 1;
@@ -1292,6 +1293,10 @@ module karnali_tb;
         OP_FIGURE_NAMES: begin
           names_first = a;
           names_last = int'(b);
+
+          // This step follows the drain after the section, so the held cycles of its last
+          // windows, which come after its last acceptance, are all in the count.
+          names_held = low_cycles(accept_cycle[a], cycle - 1);
         end
         OP_CORE_RESET_FLUSH: begin
           next_limit = following_limit(pc + 1);
@@ -1371,7 +1376,7 @@ module karnali_tb;
 
   function automatic void report_figures();
     real bytes = 0.0;
-    real windows = 0.0;
+    real slots = 0.0;
     longint span;
     if (chardata_first >= 0) begin
       for (int i = chardata_first; i <= chardata_last; i++) begin
@@ -1384,12 +1389,12 @@ module karnali_tb;
       end
     end
     if (names_first >= 0) begin
-      for (int i = names_first; i < names_last; i++) begin
-        windows += (beat_mem[i][303:296] > 1) ? real'(beat_mem[i][303:296]) : 1.0;
+      for (int i = names_first; i <= names_last; i++) begin
+        slots += (beat_mem[i][303:296] > 1) ? real'(beat_mem[i][303:296]) : 1.0;
       end
-      span = accept_cycle[names_last] - accept_cycle[names_first];
-      $display("FIGURE known_name_rate %0.3f", windows / span);
-      if (windows / span < 1.0) begin
+      span = names_last - names_first + 1 + names_held;
+      $display("FIGURE known_name_rate %0.3f", slots / span);
+      if (slots / span < 1.0) begin
         fail("known names were looked up at less than one a cycle");
       end
     end
