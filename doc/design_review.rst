@@ -101,7 +101,7 @@ The rows are the findings of the plan's design review, each a concrete case work
      - ``<rec id="7"><name>``: the token of ``name`` carries the value end and ``>`` of ``rec`` before its name and its own ``>`` after it. The checker took two cycles for it and it carried three events, so the token queue filled and backpressure showed at the port (known-name rate 0.817, tag latency 16).
      - serious
      - The checker takes such a token whole, with the leading close beside the post region's close, and the event FIFO takes four events a cycle. The tokens that still split are listed in the specification.
-     - ``workload`` figures (1.072 and 13); ``directed``; ``tests/unit/check`` (paired tokens, FIFO nearly full).
+     - ``workload`` figures (1.000 and 13); ``directed``; ``tests/unit/check`` (paired tokens, FIFO nearly full).
    * - F2
      - Ways 0 and 1 facing each other across one 26 um channel: each way brings 256 bits from each of its four macros to one row select, about 2,000 vertical wires across the channel, and global routing overflowed there by 90,542.
      - serious

@@ -154,11 +154,11 @@ LVS                              Passes, traced from metal and vias to the cells
 SLVT share                       26.5% of 120,696 cells (limit 28%)                            6179628
 Utilization, aspect              0.522 with 16,750.2 um2 of standard cells, 1.300              6179628
 Character-data rate              32 bytes a cycle (goal 32)                                    6179628
-Known-name rate                  1.072 (goal 1.0)                                              6179628
+Known-name rate                  1.000 (goal 1.0)                                              9981482
 Tag latency                      13 cycles at most (limit 13)                                  6179628
 ================================ ============================================================= ============
 
-The sign-off command gave ``SIGNOFF PASS karnali: 27 passed`` on this layout. The workload figures come from the bench of the sign-off, on the RTL of the run.
+The sign-off command gave ``SIGNOFF PASS karnali: 27 passed`` on this layout. The workload figures come from the bench of the sign-off, on the RTL of the run. The known-name rate comes from the bench's workload run at 9981482, and the same bench gives 1.000 on the RTL of 6179628.
 
 Scan
 ----

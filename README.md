@@ -10,7 +10,7 @@ The picture is the final layout of the run of 6179628 (`runs/2026-12-27-clock-wi
 Status
 ------
 
-The signed-off layout is still that of the run of 6179628. `make signoff` from a clean checkout gave SIGNOFF PASS on it (`SIGNOFF PASS karnali: 27 passed`, with lock, frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks passed on it, the clock tree included. The figures below and in `runs/signoff.csv` are from that run. It went on across three commits (e3e8b34, then 6179628 from the repair ECO stage, then ca5aa7a for the scan check's clock-gate model, `runs/2026-12-27-clock-wires.rst`), and its layout holds the RTL from before the refused declaration of review row E1 (8b5dccc).
+The signed-off layout is still that of the run of 6179628. `make signoff` from a clean checkout gave SIGNOFF PASS on it (`SIGNOFF PASS karnali: 27 passed`, with lock, frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks passed on it, the clock tree included. The figures below and in `runs/signoff.csv` are from that run, the known-name rate aside. It went on across three commits (e3e8b34, then 6179628 from the repair ECO stage, then ca5aa7a for the scan check's clock-gate model, `runs/2026-12-27-clock-wires.rst`), and its layout holds the RTL from before the refused declaration of review row E1 (8b5dccc). The known-name rate counts the held cycles after a section's last acceptance, which the sign-off of 6179628 did not, so `runs/signoff.csv` keeps its 1.072. The bench's workload run of 9981482 gives 1.000, and the same bench gives 1.000 on the RTL of 6179628 (`runs/2026-12-28-known-name-rate.rst`).
 
 The causes that this run left are fixed in the stages where they arise (`runs/2026-12-27-closure-causes.rst`). The clock nets above the leaves route on M6 and M7 from the first global route, and the tree stage estimates them there with 1.5 times their resistance, for the extraction's lumped wires, which on the layout of 6179628 predicts 324.8 ps for the latest clock pin at SS against 322.0 ps extracted. The repair ECO stage no longer routes the clock again, repairs hold to 6 ps, and the flavor swaps after it aim at the planned 4 ps. Each stage logs its clock tree, the final stage the ten worst setup and hold endpoints by unit and the namespace recurrence, and `flow/stage.py` each stage's time and peak memory.
 
@@ -30,7 +30,7 @@ The table compares the run with the ECO run of e128cb2, which passed the sign-of
 | SLVT share | <= 28% of cells | 26.5% of 120,397 cells | 26.5% of 120,696 cells (`checks/vt_share.tcl`, passes) |
 | Static IR drop | <= 3% per rail | 2.27% on VDD, 2.75% on VSS at 99.49 mW | 2.28% on VDD, 2.76% on VSS at 100.21 mW, worst at the log macro (passes) |
 | Character-data rate | 32 bytes a cycle | 32 | 32 (sign-off bench in the same run) |
-| Known-name rate | 1.0 | 1.072 | 1.072 (same) |
+| Known-name rate | 1.0 | 1.000 (bench of 9981482 on the same RTL) | 1.000 (bench of 9981482, workload run; the same on this RTL) |
 | Tag latency | <= 13 cycles | 13 | 13 (same) |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (same run) |
 | Coverage | 90% of lines and branches | passes, 3 of 3 items | 99.0% of lines, 97.6% of branches (same run) |
