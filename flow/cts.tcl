@@ -19,7 +19,7 @@ set setup_iterations 1500
 set clock_port clk
 set clock_port_buffer BUFx24_ASAP7_75t_SL
 # A buffer in series with the next clock buffer closer than this (um) is taken out.
-set clock_series_distance 10
+set clock_series_distance 50
 # A leaf's parent buffer gets a copy of itself for its loads farther than this (um).
 set clock_clone_distance 30
 set clock_gate_flavor SL
@@ -234,7 +234,10 @@ foreach {inst net} $macro_clocks {
 # from the south edge to the centre. On this run's placement, taking out each clock buffer whose
 # only load is another clock buffer close by, and putting a strong buffer at the port, brought
 # the latest sink from 400.9 to 372.0 ps and the mean from 354.3 to 322.6 ps at the slow corner
-# (placement parasitics).
+# (placement parasitics). The builder also gives each of the four second-level branches a lone
+# buffer about 45 um ahead of its branch point. On the placement of c16c444's netlist, with the
+# clock wires estimated as below, taking those out as well brought the latest sink from 346.8
+# to 334.5 ps and the median from 316.7 to 308.6 ps.
 set series {}
 set limit [expr {$clock_series_distance * [$block getDbUnitsPerMicron]}]
 foreach inst [$block getInsts] {
