@@ -45,7 +45,7 @@ Input stream
 
 A document is a sequence of beats ending with a beat that has ``s_axis_tlast`` set. ``s_axis_tkeep`` must be all ones on every beat except a ``tlast`` beat, where it is contiguous from byte 0 and may be zero. A beat that breaks this rule is still accepted. Its bytes are dropped, the document continues as if the beat had not been sent, and the beat's slot reports a protocol error (ERROR bit 0). A bad beat with ``tlast`` still ends its document.
 
-The engine holds its input with ``s_axis_tready`` low. There is no skid buffer, so every cycle that the engine needs shows at the port. The port is held for one cycle for each lookup beyond the first in a window, for one cycle for each name that is inserted into the symbol table (a new name whose set is full costs none), for the namespace restores after the end tag or empty-element tag of an element that declared N > 0 namespaces (N + 1 cycles), while the event buffer is short of space, during reset and the table sweep that follows it, and during a flush. The held cycles of a window start five cycles after its acceptance, when it reaches the extractor, so later windows are accepted before them. A window of character data with no names costs one cycle, so character data is accepted at 32 bytes a cycle.
+The engine holds its input with ``s_axis_tready`` low. There is no skid buffer, so every cycle that the engine needs shows at the port. The port is held for one cycle for each lookup beyond the first in a window, for one cycle for each name that is inserted into the symbol table (a new name whose set is full costs none), for the namespace restores after the end tag or empty-element tag of an element that declared N > 0 namespaces (N + 1 cycles, or none for an element nested below 16 declaring elements, whose restores then delay the tags behind it), while the event buffer is short of space, during reset and the table sweep that follows it, and during a flush. The held cycles of a window start five cycles after its acceptance, when it reaches the extractor, so later windows are accepted before them. A window of character data with no names costs one cycle, so character data is accepted at 32 bytes a cycle.
 
 A beat's first event leaves 12 cycles after the beat is accepted when nothing holds, of which 7 lie between the extractor's issue and the port.
 
