@@ -666,8 +666,11 @@ class Checker:
         errors = 0
         attr = self.attr
         self.attr = None
-        if attr is None or attr["name"][2] is None:
+        if attr is None:
             return errors
+        # A prefix without a local part (b: or xmlns:) is not a QName, as <a:> is not.
+        if attr["name"][2] is None:
+            return 1 << ERR_SYNTAX
         name = tuple(attr["name"])
         has_prefix, prefix, local = name
         decl = (has_prefix and prefix == self.constants["xmlns"]) or \

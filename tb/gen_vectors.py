@@ -813,6 +813,21 @@ def build_random(folder, name, seed, backpressure):
     v.write(folder)
 
 
+def build_colon_names(folder):
+    v = Vectors("colon_names", seed=71)
+    v.document(b"<r><a c='2' b='1' xmlns='u'/></r>")
+    for _, data in cases("colon_names"):
+        v.document(data)
+
+    # the value ends of c and of the prefix alone in one token
+    for length in range(5, 15):
+        v.document(b"<r>%s<a c='2' b:='1'/></r>" % (b"t" * length))
+        v.document(b"<r>%s<a c='2' xmlns:='u'/></r>" % (b"t" * length))
+    v.counters()
+    v.error_check()
+    v.write(folder)
+
+
 # replay of written files
 
 def read_hex(path):
@@ -896,6 +911,7 @@ def main():
     for seed in (1, 2):
         build_random(arguments.out, "backpressure", seed, True)
         build_random(arguments.out, "random", seed, False)
+    build_colon_names(arguments.out)
 
 
 if __name__ == "__main__":

@@ -34,7 +34,8 @@ test=apb
 test=backpressure seed=1
 test=backpressure seed=2
 test=random seed=1
-test=random seed=2"
+test=random seed=2
+test=colon_names"
 
 # runs, three at a time
 passed=0
