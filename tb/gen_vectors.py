@@ -42,6 +42,7 @@ OP_FIGURE_CHARDATA = 0x12
 OP_FIGURE_NAMES = 0x13
 OP_CORE_RESET_FLUSH = 0x14
 OP_APB_RESET_FLUSH = 0x15
+OP_HOLDS = 0x16
 OP_END = 0xFF
 
 # reset placement
@@ -287,6 +288,7 @@ class Vectors:
         self.segment = 0
         self.sent = 0
         self.engine = km.Engine(revision=self.revision)
+        self.records = []
         self.error_bits = 0
         self.restart_counters()
 
@@ -315,6 +317,7 @@ class Vectors:
         ctrl = (CTRL_LAST if last else 0) | (CTRL_LATENCY if latency else 0) | \
             (min(inserts, 63) << 2) | (min(record["lookups"], 255) << 8) | (self.segment << 16)
         self.beats.append((raw, keep, ctrl))
+        self.records.append(record)
         for event in window:
             self.events.append((event, index, self.segment))
             if event >> 60 == km.EV_ERROR:
@@ -342,6 +345,15 @@ class Vectors:
     def documents_of(self, items, latency=False):
         for data in items:
             self.document(data, latency)
+
+    def measured(self, data):
+        """A document alone in the engine, with its tags timed and its held cycles
+        compared with the holds that the interface lists."""
+        self.drain(40)
+        first, end = self.document(data, latency=True)
+        self.drain(40)
+        self.op(OP_HOLDS, first, listed_holds(self.records[first:end]))
+        return first, end
 
     # plan
 
@@ -474,6 +486,37 @@ class Vectors:
 
 
 # documents
+
+def listed_holds(windows):
+    """Held cycles that the interface lists for these windows with the event port always
+    ready: lookups beyond the first in a window, inserted names, and N + 1 restores after
+    the end of an element that declared N > 0 namespaces among its first 16 attributes."""
+    holds = 0
+    declared = 0
+    open_elements = []
+    for record in windows:
+        holds += max(record["lookups"] - 1, 0)
+        holds += sum(1 for slot in record["slots"] if slot.lookup is not None and slot.lookup.inserted)
+        for event in record["events"]:
+            kind = event >> 60
+            if kind == km.EV_NSDECL and (event >> 17) & 0x1F < 16:
+                declared += 1
+            elif kind == km.EV_START and (event >> 16) & 1:
+                holds += declared + 1 if declared else 0
+                declared = 0
+            elif kind == km.EV_START:
+                open_elements.append(declared)
+                declared = 0
+            elif kind == km.EV_END and open_elements:
+                count = open_elements.pop()
+                holds += count + 1 if count else 0
+    return holds
+
+
+def filler(count):
+    """White space after the root element, count bytes in lines of 32."""
+    return (b" " * 31 + b"\n") * (count // 32)
+
 
 def records(grammar, rng, count, budget=400):
     return [grammar.generate("document", rng, budget) for _ in range(count)]
@@ -828,6 +871,38 @@ def build_colon_names(folder):
     v.write(folder)
 
 
+def build_end_tag_space(folder):
+    v = Vectors("end_tag_space", seed=72)
+    v.document(b"<r><x/><a/></r>")
+    for space in (b"", b"  "):
+        v.measured(b"<r><x>%s</x%s><a/><a/></r>" % (b"t" * 14, space))
+    for space in (b"", b" "):
+        v.measured(b"<r>%s</r>%s" % (b"<x></x%s>" % space * 200, filler(320)))
+    v.counters()
+    v.write(folder)
+
+
+def build_four_events(folder):
+    v = Vectors("four_events", seed=73)
+    record = b"<record b='1' t='2'/>"
+    v.document(b"<k>%s</k>" % record)
+
+    # 265 bytes of text put the tag's close in the next window
+    for length in (261, 262, 263, 264, 265, 293, 294, 295, 296):
+        v.measured(b"<k>%s%s</k>" % (b"y" * length, record))
+    v.counters()
+    v.write(folder)
+
+
+def build_shadow_restores(folder):
+    v = Vectors("shadow_restores", seed=74)
+    for _, data in cases("shadow_restores"):
+        v.document(data)
+        v.measured(data + filler(320))
+    v.counters()
+    v.write(folder)
+
+
 # replay of written files
 
 def read_hex(path):
@@ -912,6 +987,9 @@ def main():
         build_random(arguments.out, "backpressure", seed, True)
         build_random(arguments.out, "random", seed, False)
     build_colon_names(arguments.out)
+    build_end_tag_space(arguments.out)
+    build_four_events(arguments.out)
+    build_shadow_restores(arguments.out)
 
 
 if __name__ == "__main__":

@@ -26,6 +26,7 @@ package karnali_tb_pkg;
   localparam logic [7:0] OP_FIGURE_NAMES     = 8'h13;
   localparam logic [7:0] OP_CORE_RESET_FLUSH = 8'h14;
   localparam logic [7:0] OP_APB_RESET_FLUSH  = 8'h15;
+  localparam logic [7:0] OP_HOLDS            = 8'h16;
   localparam logic [7:0] OP_END              = 8'hFF;
 
   // where a reset lands
@@ -1088,6 +1089,16 @@ module karnali_tb;
     clk_cycles(SWEEP_CYCLES + 72);
   endtask
 
+  // held cycles of one document against the holds that the interface lists
+  task automatic holds_check(input int first, input int listed);
+    int held = low_cycles(accept_cycle[first], cycle - 1);
+    $display("HOLDS document at beat %0d: %0d cycles held, %0d listed", first, held, listed);
+    if (held != listed) begin
+      fail($sformatf("document at beat %0d: s_axis_tready low for %0d cycles, the listed holds give %0d",
+                     first, held, listed));
+    end
+  endtask
+
   // register checks
 
   task automatic counters(input logic [31:0] documents, input logic [31:0] events,
@@ -1298,6 +1309,7 @@ module karnali_tb;
           core_reset_flush();
         end
         OP_APB_RESET_FLUSH: apb_reset_flush();
+        OP_HOLDS: holds_check(a, int'(b));
         OP_END: return;
         default: begin
           fail($sformatf("unknown plan step %02h at %0d", op, pc));

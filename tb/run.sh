@@ -35,7 +35,10 @@ test=backpressure seed=1
 test=backpressure seed=2
 test=random seed=1
 test=random seed=2
-test=colon_names"
+test=colon_names
+test=end_tag_space
+test=four_events
+test=shadow_restores"
 
 # runs, three at a time
 passed=0
