@@ -43,7 +43,12 @@ OP_FIGURE_NAMES = 0x13
 OP_CORE_RESET_FLUSH = 0x14
 OP_APB_RESET_FLUSH = 0x15
 OP_HOLDS = 0x16
+OP_RESET_AFTER_END = 0x17
+OP_APB_WRITE = 0x18
 OP_END = 0xFF
+
+# registers that plans write
+REG_IRQ_ENABLE = 0x014
 
 # reset placement
 AT_TRAFFIC = 0
@@ -56,6 +61,9 @@ AT_LATE_FLUSH = 4
 SINK_READY = 0
 SINK_RANDOM = 1
 SINK_BURSTS = 2
+
+# pclk period of the bench
+PCLK_PS = 10010
 
 # beat control bits
 CTRL_LAST = 1 << 0
@@ -398,6 +406,18 @@ class Vectors:
         self.op(OP_COUNTERS)
         for value in (self.documents, self.event_count, self.lookups, self.inserts):
             self.op(OP_DATA, 0, value)
+
+    def apb_write(self, offset, value):
+        self.send()
+        self.op(OP_APB_WRITE, offset, value)
+
+    def reset_after_end(self, delay_ps):
+        """A core reset delay_ps after the DOC_END of the last document sent. The bench
+        then reads ERROR, expects the document's classes and irq, and clears it."""
+        self.send()
+        self.op(OP_RESET_AFTER_END, delay_ps, self.error_bits)
+        self.error_bits = 0
+        self.new_segment()
 
     def error_check(self, clear=True):
         self.drain()
@@ -903,6 +923,17 @@ def build_shadow_restores(folder):
     v.write(folder)
 
 
+def build_reset_errors(folder):
+    v = Vectors("reset_errors", seed=75)
+    v.apb_write(REG_IRQ_ENABLE, 1 << km.ERR_MISMATCH)
+
+    # resets 0.1 ns to 4.5 pclk cycles after the DOC_END, in quarter cycles, then 12 cycles
+    for quarter in list(range(19)) + [48]:
+        v.document(b"<a></b>")
+        v.reset_after_end(100 + quarter * PCLK_PS // 4)
+    v.write(folder)
+
+
 # replay of written files
 
 def read_hex(path):
@@ -990,6 +1021,7 @@ def main():
     build_end_tag_space(arguments.out)
     build_four_events(arguments.out)
     build_shadow_restores(arguments.out)
+    build_reset_errors(arguments.out)
 
 
 if __name__ == "__main__":

@@ -27,6 +27,8 @@ package karnali_tb_pkg;
   localparam logic [7:0] OP_CORE_RESET_FLUSH = 8'h14;
   localparam logic [7:0] OP_APB_RESET_FLUSH  = 8'h15;
   localparam logic [7:0] OP_HOLDS            = 8'h16;
+  localparam logic [7:0] OP_RESET_AFTER_END  = 8'h17;
+  localparam logic [7:0] OP_APB_WRITE        = 8'h18;
   localparam logic [7:0] OP_END              = 8'hFF;
 
   // where a reset lands
@@ -418,6 +420,7 @@ module karnali_tb;
   int tag_latency_max = 0;
   int tag_count = 0;
   int late_tags = 0;
+  realtime doc_end_time = 0;
 
   function automatic void take_event(logic [63:0] got, bit last_in_beat, bit tlast);
     logic [127:0] entry;
@@ -474,6 +477,7 @@ module karnali_tb;
     end
 
     if (got[63:60] == EV_DOC_END) begin
+      doc_end_time = $realtime;
       if (!engine_id_allowed(int'(got[59:52]), accept_time[beat] - CROSSING_NS, $realtime)) begin
         fail($sformatf("event %0d %s: ENGINE_ID %02h was not CONFIG's value", expected_index,
                        describe(got), got[59:52]));
@@ -1089,6 +1093,31 @@ module karnali_tb;
     clk_cycles(SWEEP_CYCLES + 72);
   endtask
 
+  // A core reset after a document has ended. Its ERROR and DOC_END have left the port, so
+  // its error classes must reach ERROR and irq whatever the reset drops.
+  task automatic reset_after_end(input int delay_ps, input logic [31:0] error_bits);
+    logic [31:0] error;
+    wait_sent();
+    wait (expected_index >= first_event_of_beat[accepted]);
+    #(delay_ps / 1000.0 - ($realtime - doc_end_time));
+    rst_n = 1'b0;
+    history_add(0);
+    #(clk_period_ns * 4);
+    reset_open_limit = SWEEP_CYCLES + 64;
+    rst_n = 1'b1;
+    history_add(config_shadow);
+    clk_cycles(SWEEP_CYCLES + 16);
+    pclk_cycles(24);
+
+    apb_read(REG_ERROR, error);
+    if (error !== error_bits || irq !== ((error_bits & irq_enable_shadow) != 0)) begin
+      fail($sformatf("core reset %0d ps after DOC_END: ERROR reads %08h with irq %b, expected %08h with irq %b",
+                     delay_ps, error, irq, error_bits, (error_bits & irq_enable_shadow) != 0));
+    end
+    apb_write(REG_ERROR, 32'hFFFF);
+    irq_expect(1'b0, "after clearing ERROR");
+  endtask
+
   // held cycles of one document against the holds that the interface lists
   task automatic holds_check(input int first, input int listed);
     int held = low_cycles(accept_cycle[first], cycle - 1);
@@ -1310,6 +1339,8 @@ module karnali_tb;
         end
         OP_APB_RESET_FLUSH: apb_reset_flush();
         OP_HOLDS: holds_check(a, int'(b));
+        OP_RESET_AFTER_END: reset_after_end(a, b);
+        OP_APB_WRITE: apb_write(12'(a), b);
         OP_END: return;
         default: begin
           fail($sformatf("unknown plan step %02h at %0d", op, pc));

@@ -38,7 +38,8 @@ test=random seed=2
 test=colon_names
 test=end_tag_space
 test=four_events
-test=shadow_restores"
+test=shadow_restores
+test=reset_errors"
 
 # runs, three at a time
 passed=0
