@@ -20,7 +20,7 @@ sim:
 
 # Unit benches
 units:
-	set -e; for bench in tests/unit/*/run.sh; do echo "== $$bench"; bash $$bench; done
+	status=0; for bench in tests/unit/*/run.sh; do echo "== $$bench"; bash $$bench || status=1; done; exit $$status
 
 # Four-state simulation in Icarus
 four-state:

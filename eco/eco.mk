@@ -12,7 +12,7 @@ sim-eco: eco-sources
 	sh $(ECO_SOURCES)/tb/run.sh
 
 units-eco: eco-sources
-	set -e; for bench in $(ECO_SOURCES)/tests/unit/*/run.sh; do echo "== $$bench"; bash $$bench; done
+	status=0; for bench in $(ECO_SOURCES)/tests/unit/*/run.sh; do echo "== $$bench"; bash $$bench || status=1; done; exit $$status
 
 four-state-eco: eco-sources
 	sh $(ECO_SOURCES)/checks/four_state.sh
