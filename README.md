@@ -36,7 +36,7 @@ The table compares the run with the ECO run of e128cb2, which passed the sign-of
 | Coverage | 90% of lines and branches | passes, 3 of 3 items | 99.0% of lines, 97.6% of branches (same run) |
 | Planned size | 100,000 cells as the size check counts them | 108,125 cells synthesized; 120,397 after routing, taps and fill aside | the same netlist, 98,445 in the size check (passes); 120,696 after routing, taps and fill aside |
 
-Closed: the specification, the interface and the review table; the reference model; the RTL, whose events match the model in all twelve testbench runs and whose workload figures meet their goals; coverage and mutants in CI; the four-state simulation; the reference workload trace and its cycle-exact comparison; scan stitching with seven `clk` chains and one `pclk` chain, whose shift simulation passes on the final netlist; the clock tree; and the sign-off (size, design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals pass, and lock passes in the main checkout). frozen, antenna, rebuilt, levels, faults and record are not applicable. rtl rests 14 of 45,466 compare points on random cycles, as before.
+Closed: the specification, the interface and the review table; the reference model; the RTL, whose events match the model in the twelve testbench runs of the sign-off's bench and whose workload figures meet their goals; coverage and mutants in CI; the four-state simulation; the reference workload trace and its cycle-exact comparison; scan stitching with seven `clk` chains and one `pclk` chain, whose shift simulation passes on the final netlist; the clock tree; and the sign-off (size, design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals pass, and lock passes in the main checkout). frozen, antenna, rebuilt, levels, faults and record are not applicable. rtl rests 14 of 45,466 compare points on random cycles, as before.
 
 Open:
 
@@ -48,6 +48,7 @@ Open:
 - The paths through the namespace scope's accept to the checker's event and error registers had 32.1 ps at SS on the layout of 6179628. The namespace recurrence itself (binding registers to binding registers) had 534.8 ps against the specification's 125 ps.
 - Mutant 4 of the sign-off's set (`equal_next[15][6]` forced to 1 in `kx_check_attrs`) survives. The declaration branch for attribute slot 15 cannot be reached: a declaration that applies after slot 15 has arrived would be the 17th attribute and has no slot, and one in slots 7 to 15 is overwritten by the pending branch before slot 15 is valid. About 1,600 documents from the reference model with 15 to 17 attributes a tag never reached it, so no bench case can show this mutant.
 - The ECO revision has no finished layout or views yet (its stage ran to the incremental global route on the older base), and its `kx_check` unit bench fails one run (seed 4 with 100% drops), in which every event matches but no latency sample is taken, where the base takes two. The run stays as a listed miss.
+- Five faults found at the ports have a failing test each on the present RTL, in both revisions: a prefix without a local part in an attribute or declaration name (`b:`, `xmlns:`) leaves no event and no error (run `colon_names`, and the `kx_check` unit bench, whose random documents and slots hold such names); white space before an end tag's `>` (`end_tag_space`), a pair token with four events (`four_events`) and empty-element tags that shadow a binding (`shadow_restores`) take tags past 13 cycles or hold the input longer than the interface's list; error classes found shortly before a core reset never reach ERROR (`reset_errors`); and a core reset clears the held status while the APB side may copy it (unit bench `apb_crossing`). The five runs are in `tb/run.sh` and not yet in the sign-off's bench list.
 - The hand-off views are built by `make views` but not committed, since they are to come from the one-commit run's layout. Both sign-off configurations hold committed views to rebuilt ones (`[[rebuilt]]` on `views/karnali/` and `views/karnali_eco/`), so their `rebuilt` check fails until the views of the final layouts are committed.
 
 Planned size. Synthesis gives 108,125 cells besides the macros at 5e86020 and 107,938 at c16c444, which is the corrected planned size that the specification's limits now carry. On the final layout of 6179628 there were 120,696 cells besides taps and macros: 108,064 of the synthesized cells, 884 clock buffers of the tree, 11,591 buffers and copies of the repairs (mostly hold and wire buffers, half of them in the symbol table) and 157 tie cells. The table by unit is in `runs/2026-12-27-closure-causes.rst`, and the final stage writes it for each run (`build/flow/8_final_units.txt`). The sign-off's size check counts 98,445 cells, buffers and ties aside, against the limit of 100,000.
@@ -93,8 +94,8 @@ Commands
 |---|---|
 | `.ci/run` | The test command: `make -j2 ci` |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database |
-| `make sim` | All twelve testbench runs on the RTL (`tb/run.sh`) |
-| `make units` | The unit benches under `tests/unit/` |
+| `make sim` | All seventeen testbench runs on the RTL (`tb/run.sh`), the sign-off's twelve and the five runs of the open faults |
+| `make units` | The unit benches under `tests/unit/`, each run even when an earlier one fails |
 | `make four-state` | The RTL in Icarus after minimum-length resets, with every control output checked for X and Z each cycle |
 | `make trace-record` | Records `tests/trace/workload.trace` from committed sources whose workload run passes |
 | `make trace-compare` | Reruns the workload and compares its accept and event cycles with that reference |
@@ -110,7 +111,7 @@ Commands
 | `make test-checks` | Plants a fault for each of the project's own checks and expects it to fail |
 | `make test-flow` | Plants faults in copies and expects the flow's checks to stop on each |
 | `make eco-sources` | Copies the frozen sources to `build/eco/src` and applies the ECO revision's patches, `eco/rtl/*.patch` and `eco/tests/*.patch`, again only when their content changes |
-| `make sim-eco`, `units-eco`, `four-state-eco`, `trace-compare-eco` | The twelve runs, the unit benches, the four-state simulation and the trace comparison on the ECO revision |
+| `make sim-eco`, `units-eco`, `four-state-eco`, `trace-compare-eco` | The testbench runs, the unit benches, the four-state simulation and the trace comparison on the ECO revision |
 | `make synth-eco` | The flow's synthesis of the ECO revision into `build/eco/flow` |
 | `make registers-eco` | Lists the registers whose next state the ECO revision changes, against the base's synthesis (`ECO_BASE_NETLIST`, by default `build/flow/1_synth.v`) |
 | `make eco-revision` | The ECO revision's layout under `build/eco/flow/`, from the base's final layout in `ECO_BASE` (`build/flow` by default) and the revision's synthesis (`make synth-eco`): the changed registers' cones patched in and proved against the revision, the new cells legalized with every base cell locked, new registers on existing clock leaves and scan chains, an incremental global route, a detailed route with the clock nets above the leaves held, then fill, parasitics and GDS as in `make final` (`flow/eco_revision.sh`) |
