@@ -275,7 +275,9 @@ module kx_check_front
   logic [4:0] count_after_y;
 
   assign y_attr = names_late.attr;
-  assign y_seen = head.post.vend & y_attr.valid & y_attr.named;
+  // A name with a prefix and no local part (b:) counts as seen. It is prefixed, so the token
+  // is never fused and the value path reports the attribute in the second part.
+  assign y_seen = head.post.vend & y_attr.valid;
   assign y_pair = pair & y_seen;
   assign y_named = fuse & y_seen;
   assign y_inert = ~y_attr.has_prefix & (y_attr.local_id != XMLNS_ID);
@@ -549,6 +551,8 @@ module kx_check_front
       errors[ERR_TABLE_FULL] = errors[ERR_TABLE_FULL] | head.full;
       errors[ERR_SYNTAX] = errors[ERR_SYNTAX] | lookup_syntax;
     end
+    // prefix without a local part
+    errors[ERR_SYNTAX] = errors[ERR_SYNTAX] | (v_vend & attr.valid & ~attr.named);
     if (v_named) begin
       errors[ERR_DUP_ATTR] = errors[ERR_DUP_ATTR] | v_dup;
       errors[ERR_ATTR_OVERFLOW] = errors[ERR_ATTR_OVERFLOW] | ~v_buffered;

@@ -18,7 +18,8 @@ revision = "base"
 
 class RecordingChecker(km.Checker):
     """The model's checker, counting the restore holes that the extractor owes after each slot:
-    N + 1 after an end tag or empty-element tag whose element declared N > 0 namespaces."""
+    N + 1 after an end tag or empty-element tag whose element declared N > 0 namespaces.
+    An attribute whose name has a prefix and no local part (b:) reports SYNTAX when its value ends."""
 
     def new_document(self):
         self.open_declarations = []
@@ -31,12 +32,15 @@ class RecordingChecker(km.Checker):
 
     def attribute_end(self, mark, events):
         attr = self.attr
-        if attr is not None and attr["name"][2] is not None:
+        errors = 0
+        if attr is not None and attr["name"][2] is None:
+            errors = 1 << km.ERR_SYNTAX
+        elif attr is not None:
             has_prefix, prefix, local = attr["name"]
             if (has_prefix and prefix == self.constants["xmlns"]) or \
                     (not has_prefix and local == self.constants["xmlns"]):
                 self.declarations += 1
-        return super().attribute_end(mark, events)
+        return errors | super().attribute_end(mark, events)
 
     def start_close(self, empty, events):
         named = self.elem is not None and self.elem[2] is not None
@@ -247,6 +251,21 @@ def paired_documents():
     yield b"<r xmlns:p='urn:p'><p:a p:x='1' p:y='2'/><b></b><p:c q:x='1'/><d></d></r>"
 
 
+def colon_documents():
+    yield b"<a b='1' c='2' xmlns:p='u'><r/></a>"
+    yield b"<a b:='1'/>"
+    yield b"<a xmlns:='u'/>"
+    yield b"<a b: ='1'/>"
+    yield b"<a c='2' b:='1'/>"
+    yield b"<a b:='1' c='2'/>"
+    # the colon attribute first or second of a pair, at every offset in the window
+    for count in range(41):
+        yield b"<r>" + b"t" * count + b"<a c='2' b:='1'/></r>"
+        yield b"<r>" + b"t" * count + b"<a c='2' xmlns:='u'/></r>"
+        yield b"<r>" + b"t" * count + b"<a b:='1' c='2'/></r>"
+        yield b"<r>" + b"t" * count + b"<a d='3' b:='1' xmlns:='u' c='2'/></r>"
+
+
 def directed(stream):
     engine = make_engine()
     for name in sorted(os.listdir(CASES)):
@@ -259,6 +278,8 @@ def directed(stream):
     for _ in range(3):
         for document in paired_documents():
             run_document(stream, engine, document)
+    for document in colon_documents():
+        run_document(stream, engine, document)
     run_document(stream, engine, depth_document(300))
     run_document(stream, engine, bindings_document(33))
     run_document(stream, engine, full_bindings_document())
