@@ -47,7 +47,7 @@ Open:
 - Hold at FF passed by 0.7 ps in the sign-off of 6179628. The flow now repairs to 6 ps and swaps to 4 ps, which the one-commit run is to show.
 - The paths through the namespace scope's accept to the checker's event and error registers had 32.1 ps at SS on the layout of 6179628. The namespace recurrence itself (binding registers to binding registers) had 534.8 ps against the specification's 125 ps.
 - Mutant 4 of the sign-off's set (`equal_next[15][6]` forced to 1 in `kx_check_attrs`) survives. The declaration branch for attribute slot 15 cannot be reached: a declaration that applies after slot 15 has arrived would be the 17th attribute and has no slot, and one in slots 7 to 15 is overwritten by the pending branch before slot 15 is valid. About 1,600 documents from the reference model with 15 to 17 attributes a tag never reached it, so no bench case can show this mutant.
-- The ECO revision has no finished layout or views yet (its stage ran to the incremental global route on the older base), and its `kx_check` unit bench fails one run (seed 4 with 100% drops), in which every event matches but no latency sample is taken, where the base takes two. The run stays as a listed miss.
+- The ECO revision has no finished layout or views yet (its stage ran to the incremental global route on the older base). Its `kx_check` unit bench passes, but in the run of seed 4 with 100% drops the revision takes two latency samples, where the base takes five, so the latency check of that run rests on very few tokens.
 - The hand-off views are built by `make views` but not committed, since they are to come from the one-commit run's layout. Both sign-off configurations hold committed views to rebuilt ones (`[[rebuilt]]` on `views/karnali/` and `views/karnali_eco/`), so their `rebuilt` check fails until the views of the final layouts are committed.
 
 Planned size. Synthesis gives 108,125 cells besides the macros at 5e86020 and 107,938 at c16c444, which is the corrected planned size that the specification's limits now carry. On the final layout of 6179628 there were 120,696 cells besides taps and macros: 108,064 of the synthesized cells, 884 clock buffers of the tree, 11,591 buffers and copies of the repairs (mostly hold and wire buffers, half of them in the symbol table) and 157 tie cells. The table by unit is in `runs/2026-12-27-closure-causes.rst`, and the final stage writes it for each run (`build/flow/8_final_units.txt`). The sign-off's size check counts 98,445 cells, buffers and ties aside, against the limit of 100,000.
@@ -57,7 +57,7 @@ The block is flat: there is no hardened level below `karnali`, so no timing acro
 RTL freeze
 ----------
 
-The RTL is frozen at commit 34c4aba. Three changes followed, each with its reason from a report or the review table. `irq` is gated by the synchronized APB reset (5192a02), since the sign-off's gate-level bench found it high 8.2 ns into an APB reset. The symbol table compares each name macro's row beside that macro and selects one of the four match bits, in place of selecting one 256-bit row of four and comparing it, since the global-route congestion reports of the fourth run and of the street floorplan put the overflow among the row-select nets of ways 1 and 2 (`runs/2026-12-26-street.rst`). The function is unchanged, and the trace comparison, the bench, coverage and mutants pass with it. The checker's first stage refuses a prefixed declaration whose prefix has no ID (8b5dccc, review row E1), since such a declaration bound under `NO_ID`, the default namespace's key. The change is one term of the declaration's valid register, and the bench (12 of 12 runs), the unit benches, the four-state simulation, the trace comparison and the sign-off's bench, coverage and mutants checks pass with it (29 of 30 mutants, 20 of 20 in control). The synthesized netlist of 34c4aba has 110,041 cells and 13,364.5 um2 of standard cells (13,963 flops), and the clock tree and repairs brought the standard-cell area to 16,323 um2 beside 20,166 um2 of macros in the run of 50cc62d (16,272 um2 after the tree and 16,529 um2 after global routing in the run of c18d03a). A 1.3 by 1 outline at 52% utilization of 16,323 um2 and the macros gives a core of 302.0 by 232.3 um. On the routed database of a1508e2 the standard cells take 16,565.6 um2 (taps included, fill aside; `checks/utilization.tcl`), for which the same outline gives a core of 303.0 by 233.1 um. The floorplan script, which adds 16% for the tree and repair to the synthesized area with scan, sets a core of 303.6 by 233.6 um and a die of 311.3 by 239.5 um. Synthesis of c009482, which keeps the RTL's register names, gives 108,984 cells and 13,273.7 um2 (13,979 flops), and from it the floorplan script sets a die of 311.0 by 239.2 um (CI run of c009482). With the compare by macro row, synthesis gives 108,125 cells and 13,292.1 um2, and the floorplan script sets the same core and die. Later RTL changes need a reason from a report, the review table or a failing test.
+The RTL is frozen at commit 34c4aba. Four changes followed, each with its reason from a report, the review table or a failing test. `irq` is gated by the synchronized APB reset (5192a02), since the sign-off's gate-level bench found it high 8.2 ns into an APB reset. The symbol table compares each name macro's row beside that macro and selects one of the four match bits, in place of selecting one 256-bit row of four and comparing it, since the global-route congestion reports of the fourth run and of the street floorplan put the overflow among the row-select nets of ways 1 and 2 (`runs/2026-12-26-street.rst`). The function is unchanged, and the trace comparison, the bench, coverage and mutants pass with it. The checker's first stage refuses a prefixed declaration whose prefix has no ID (8b5dccc, review row E1), since such a declaration bound under `NO_ID`, the default namespace's key. The change is one term of the declaration's valid register, and the bench (12 of 12 runs), the unit benches, the four-state simulation, the trace comparison and the sign-off's bench, coverage and mutants checks pass with it (29 of 30 mutants, 20 of 20 in control). The first stage reports SYNTAX for an attribute whose name has a prefix and no local part (`b:`) and splits a token whose second attribute has such a name (c1a6094), since the attribute left the stream without an event or an error, as the `kx_check` unit bench's case for it shows. The bench, the unit benches, the four-state simulation, the trace comparison and the sign-off's bench, coverage and mutants checks pass with it (29 of 30 mutants, 20 of 20 in control). The synthesized netlist of 34c4aba has 110,041 cells and 13,364.5 um2 of standard cells (13,963 flops), and the clock tree and repairs brought the standard-cell area to 16,323 um2 beside 20,166 um2 of macros in the run of 50cc62d (16,272 um2 after the tree and 16,529 um2 after global routing in the run of c18d03a). A 1.3 by 1 outline at 52% utilization of 16,323 um2 and the macros gives a core of 302.0 by 232.3 um. On the routed database of a1508e2 the standard cells take 16,565.6 um2 (taps included, fill aside; `checks/utilization.tcl`), for which the same outline gives a core of 303.0 by 233.1 um. The floorplan script, which adds 16% for the tree and repair to the synthesized area with scan, sets a core of 303.6 by 233.6 um and a die of 311.3 by 239.5 um. Synthesis of c009482, which keeps the RTL's register names, gives 108,984 cells and 13,273.7 um2 (13,979 flops), and from it the floorplan script sets a die of 311.0 by 239.2 um (CI run of c009482). With the compare by macro row, synthesis gives 108,125 cells and 13,292.1 um2, and the floorplan script sets the same core and die. Later RTL changes need a reason from a report, the review table or a failing test.
 
 ECO revision
 ------------
