@@ -247,6 +247,21 @@ def paired_documents():
     yield b"<r xmlns:p='urn:p'><p:a p:x='1' p:y='2'/><b></b><p:c q:x='1'/><d></d></r>"
 
 
+def colon_documents():
+    yield b"<a b='1' c='2' xmlns:p='u'><r/></a>"
+    yield b"<a b:='1'/>"
+    yield b"<a xmlns:='u'/>"
+    yield b"<a b: ='1'/>"
+    yield b"<a c='2' b:='1'/>"
+    yield b"<a b:='1' c='2'/>"
+    # the colon attribute first or second of a pair, at every offset in the window
+    for count in range(41):
+        yield b"<r>" + b"t" * count + b"<a c='2' b:='1'/></r>"
+        yield b"<r>" + b"t" * count + b"<a c='2' xmlns:='u'/></r>"
+        yield b"<r>" + b"t" * count + b"<a b:='1' c='2'/></r>"
+        yield b"<r>" + b"t" * count + b"<a d='3' b:='1' xmlns:='u' c='2'/></r>"
+
+
 def directed(stream):
     engine = make_engine()
     for name in sorted(os.listdir(CASES)):
@@ -259,6 +274,8 @@ def directed(stream):
     for _ in range(3):
         for document in paired_documents():
             run_document(stream, engine, document)
+    for document in colon_documents():
+        run_document(stream, engine, document)
     run_document(stream, engine, depth_document(300))
     run_document(stream, engine, bindings_document(33))
     run_document(stream, engine, full_bindings_document())
