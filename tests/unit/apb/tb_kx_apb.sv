@@ -26,9 +26,11 @@ module tb_kx_apb;
 
   always #625 clk = ~clk;
 
+  int pclk_half = 5000;
+
   initial begin
     #3100;
-    forever #5000 pclk = ~pclk;
+    forever #(pclk_half) pclk = ~pclk;
   end
 
   kx_reset_sync u_clk_reset (
@@ -89,6 +91,53 @@ module tb_kx_apb;
     .sweep_busy    (sweep_busy),
     .cfg_engine_id (cfg_engine_id),
     .flush_request (flush_request)
+  );
+
+  // A second device on the same inputs, whose resets can be made to arrive a
+  // little later. It takes the other outcome of a reset that lands next to an
+  // edge, as some flops of a real register would.
+  bit   shadow_rst_n_late = 1'b0;
+  bit   shadow_presetn_late = 1'b0;
+  logic shadow_rst_n_sync;
+  logic shadow_presetn_sync;
+
+  kx_reset_sync u_shadow_clk_reset (
+    .clk         (clk),
+    .rst_n_async (rst_n | shadow_rst_n_late),
+    .test_mode   (1'b0),
+    .rst_n_sync  (shadow_rst_n_sync)
+  );
+
+  kx_reset_sync u_shadow_pclk_reset (
+    .clk         (pclk),
+    .rst_n_async (presetn | shadow_presetn_late),
+    .test_mode   (1'b0),
+    .rst_n_sync  (shadow_presetn_sync)
+  );
+
+  kx_apb shadow (
+    .pclk          (pclk),
+    .presetn_sync  (shadow_presetn_sync),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (),
+    .apb_pready    (),
+    .apb_pslverr   (),
+    .irq           (),
+    .clk           (clk),
+    .rst_n_sync    (shadow_rst_n_sync),
+    .err_pulse     (err_pulse),
+    .doc_pulse     (doc_pulse),
+    .event_count   (event_count),
+    .lookup_pulse  (lookup_pulse),
+    .insert_pulse  (insert_pulse),
+    .flush_pending (flush_pending),
+    .sweep_busy    (sweep_busy),
+    .cfg_engine_id (),
+    .flush_request ()
   );
 
   int failures = 0;
@@ -193,6 +242,53 @@ module tb_kx_apb;
       end
     end
     cfg_engine_id_last = cfg_engine_id;
+  end
+
+  // The held snapshot changes only where the acknowledge toggles, and never
+  // within a core period (the crossing's delay bound) before the pclk side
+  // copies it.
+  localparam time CROSSING_PS = 1250;
+
+  function automatic logic [146:0] held_of_dut();
+    return {dut.held_errors, dut.held_documents, dut.held_events, dut.held_lookups, dut.held_inserts,
+            dut.held_flush_busy, dut.held_sweep_busy, dut.held_done_seq};
+  endfunction
+
+  function automatic logic [146:0] held_of_shadow();
+    return {shadow.held_errors, shadow.held_documents, shadow.held_events, shadow.held_lookups,
+            shadow.held_inserts, shadow.held_flush_busy, shadow.held_sweep_busy, shadow.held_done_seq};
+  endfunction
+
+  time held_changed_at = 0;
+  time copied_at = 0;
+
+  always @(dut.held_errors or dut.held_documents or dut.held_events or dut.held_lookups or
+           dut.held_inserts or dut.held_flush_busy or dut.held_sweep_busy or dut.held_done_seq) begin
+    held_changed_at = $time;
+    if (copied_at == $time && $time > 0) begin
+      fail("held snapshot changed at the pclk edge that copies it");
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (dut.u_registers.copy_snapshot === 1'b1) begin
+      copied_at = $time;
+      if ($time - held_changed_at < CROSSING_PS) begin
+        fail($sformatf("held snapshot copied %0d ps after it changed", $time - held_changed_at));
+      end
+    end
+  end
+
+  logic [146:0] held_before;
+  logic         ack_before;
+
+  always @(posedge clk) begin
+    held_before = held_of_dut();
+    ack_before = dut.ack_toggle;
+    #1;
+    if (held_of_dut() !== held_before && dut.ack_toggle === ack_before && !$isunknown(held_before)) begin
+      fail("held snapshot changed without an acknowledge");
+    end
   end
 
   // pready rises one cycle after presetn_sync and falls with it
@@ -728,6 +824,143 @@ module tb_kx_apb;
         fail("flush_request from both resets");
       end
     end
+
+    // An error found shortly before rst_n reaches ERROR once, at both clock
+    // ratios of the benches, and a cleared class stays clear over another rst_n.
+    apb_write(OFFSET_CONFIG, 32'h0000_0033);
+    stimulus_on = 1'b0;
+    error_mask = 16'hFFFF;
+    expected_errors = '0;
+    for (int ratio = 0; ratio < 2; ratio++) begin
+      pclk_half = (ratio == 0) ? 5000 : 5005;
+      for (int step = 0; step <= 36; step++) begin
+        logic [15:0] class_bit;
+        int          delay;
+        class_bit = 16'(1) << ((step + ratio) % 16);
+        delay = step * pclk_half / 4;
+        apb_write(OFFSET_IRQ_ENABLE, {16'h0, class_bit});
+        pclk_cycles(step % 5);
+        @(posedge clk);
+        #1;
+        single_error = class_bit;
+        @(posedge clk);
+        #1;
+        single_error = '0;
+        #(delay);
+        rst_n = 1'b0;
+        clear_clk_expectations();
+        #(5000);
+        rst_n = 1'b1;
+        pclk_cycles(14);
+        expect_read(OFFSET_ERROR, {16'h0, class_bit},
+                    $sformatf("class found %0d ps before rst_n, pclk %0d ps", delay, 2 * pclk_half));
+        if (irq !== 1'b1) begin
+          fail($sformatf("no irq for a class found %0d ps before rst_n", delay));
+        end
+        apb_write(OFFSET_ERROR, {16'h0, class_bit});
+        #(delay);
+        rst_n = 1'b0;
+        #(5000);
+        rst_n = 1'b1;
+        pclk_cycles(14);
+        expect_read(OFFSET_ERROR, 32'h0, $sformatf("cleared class over rst_n %0d ps after W1C", delay));
+        if (irq !== 1'b0) begin
+          fail("irq after W1C and rst_n");
+        end
+      end
+    end
+    pclk_half = 5000;
+    apb_write(OFFSET_IRQ_ENABLE, 32'h0);
+    check_counters("after the error sweep");
+
+    // A reset that lands next to an edge reaches the shadow device one edge
+    // later. The crossing data of both devices must still agree after that
+    // edge, since a real register can split between the two outcomes.
+    for (int trial = 0; trial < 8; trial++) begin
+      time edge_at;
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      #(45000);
+      rst_n = 1'b1;
+      presetn = 1'b1;
+      wait_status(2, 1'b1, 20, "link before an edge trial");
+      engine = 8'(8'h40 + trial);
+      apb_write(OFFSET_CONFIG, {24'h0, engine});
+      wait_cfg_engine_id(engine, "CONFIG before an edge trial");
+      stimulus_on = 1'b1;
+      error_mask = 16'h0200;
+      pclk_cycles(10 + trial);
+      if (held_of_dut() !== held_of_shadow() ||
+          dut.request_engine_id !== shadow.request_engine_id) begin
+        fail($sformatf("edge trial %0d: the two devices differ before the reset", trial));
+      end
+      if (trial < 2) begin
+        // APB reset at the edge that loads a new request word
+        apb_write(OFFSET_CONFIG, {24'h0, ~engine});
+        @(posedge pclk);
+        #1;
+        while (dut.u_registers.link_idle !== 1'b1) begin
+          @(posedge pclk);
+          #1;
+        end
+        edge_at = $time - 1 + 2 * pclk_half;
+        #(edge_at - 300 - $time);
+        shadow_presetn_late = 1'b1;
+        presetn = 1'b0;
+        #(450);
+        if ({dut.request_engine_id, dut.request_flush_seq, dut.request_resync} !==
+            {shadow.request_engine_id, shadow.request_flush_seq, shadow.request_resync}) begin
+          fail($sformatf("edge trial %0d: request word %02x against %02x after an APB reset at its load",
+                         trial, dut.request_engine_id, shadow.request_engine_id));
+        end
+        shadow_presetn_late = 1'b0;
+        #(45000);
+        presetn = 1'b1;
+      end else begin
+        if (trial < 6) begin
+          // core reset at an edge with a handshake, then at one without
+          @(posedge clk);
+          #1;
+          while (dut.u_monitor.handshake !== ((trial % 2) == 0)) begin
+            @(posedge clk);
+            #1;
+          end
+          edge_at = $time - 1 + 1250;
+        end else begin
+          // core reset at the last clk edge before the pclk side copies
+          @(posedge pclk);
+          #1;
+          while (dut.u_registers.copy_snapshot !== 1'b1) begin
+            @(posedge pclk);
+            #1;
+          end
+          edge_at = $time - 1 + 2 * pclk_half;
+          edge_at = 625 + 1250 * ((edge_at - 626) / 1250);
+        end
+        #(edge_at - 300 - $time);
+        shadow_rst_n_late = 1'b1;
+        rst_n = 1'b0;
+        #(450);
+        if (held_of_dut() !== held_of_shadow()) begin
+          fail($sformatf("edge trial %0d: held DOCUMENTS %08x against %08x after rst_n at its edge",
+                         trial, dut.held_documents, shadow.held_documents));
+        end
+        shadow_rst_n_late = 1'b0;
+        #(5000);
+        rst_n = 1'b1;
+      end
+      stimulus_on = 1'b0;
+      quiesce();
+    end
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(45000);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    clear_clk_expectations();
+    expected_errors = '0;
+    error_mask = 16'hFFFF;
+    wait_status(2, 1'b1, 20, "link after the edge trials");
 
     // a final flush still works
     requests_before = flush_requests;
