@@ -2,7 +2,8 @@
 // toggle handshake runs without pause: the pclk side holds a request word
 // (CONFIG, flush sequence, resync) while its toggle crosses, and the clk side
 // answers with a held snapshot of errors, counters and status. Each side sees
-// the other's data only through the synchronized toggle.
+// the other's data only through the synchronized toggle, and the clk side sees
+// an APB reset through a synchronizer of its own.
 module kx_apb (
   input  logic        pclk,
   input  logic        presetn_sync,
@@ -76,6 +77,7 @@ module kx_apb (
   kx_apb_monitor u_monitor (
     .clk               (clk),
     .rst_n_sync        (rst_n_sync),
+    .presetn_sync      (presetn_sync),
     .err_pulse         (err_pulse),
     .doc_pulse         (doc_pulse),
     .event_count       (event_count),

@@ -6,6 +6,7 @@
 module kx_apb_monitor (
   input  logic        clk,
   input  logic        rst_n_sync,
+  input  logic        presetn_sync,
   input  logic [15:0] err_pulse,
   input  logic        doc_pulse,
   input  logic [2:0]  event_count,
@@ -31,6 +32,9 @@ module kx_apb_monitor (
   output logic        held_sweep_busy,
   output logic        held_done_seq
 );
+
+  logic        running;
+  logic        apb_running;
 
   logic [15:0] error_strobe;
   logic        document_strobe;
@@ -60,25 +64,32 @@ module kx_apb_monitor (
   logic        flush_busy;
   logic        done_seq;
 
+  // The core reset reaches our registers only through this flop. rst_n_sync
+  // asserts at any point of a cycle, so registers that took it directly could
+  // clear an edge apart, and a snapshot between them would mix old and zero.
+  always_ff @(posedge clk) begin
+    running <= rst_n_sync;
+  end
+
+  // APB reset, seen from clk
+  kx_sync #(
+    .WIDTH (1)
+  ) u_apb_reset_sync (
+    .clk        (clk),
+    .rst_n_sync (1'b1),
+    .d          (presetn_sync),
+    .q          (apb_running)
+  );
+
   // input stage
   always_ff @(posedge clk) begin
-    if (!rst_n_sync) begin
-      error_strobe <= '0;
-      document_strobe <= 1'b0;
-      event_step <= '0;
-      lookup_strobe <= 1'b0;
-      insert_strobe <= 1'b0;
-      flush_pending_seen <= 1'b0;
-      sweep_busy_seen <= 1'b0;
-    end else begin
-      error_strobe <= err_pulse;
-      document_strobe <= doc_pulse;
-      event_step <= event_count;
-      lookup_strobe <= lookup_pulse;
-      insert_strobe <= insert_pulse;
-      flush_pending_seen <= flush_pending;
-      sweep_busy_seen <= sweep_busy;
-    end
+    error_strobe <= err_pulse;
+    document_strobe <= doc_pulse;
+    event_step <= event_count;
+    lookup_strobe <= lookup_pulse;
+    insert_strobe <= insert_pulse;
+    flush_pending_seen <= flush_pending;
+    sweep_busy_seen <= sweep_busy;
   end
 
   // request from pclk
@@ -86,21 +97,31 @@ module kx_apb_monitor (
     .WIDTH (1)
   ) u_request_sync (
     .clk        (clk),
-    .rst_n_sync (rst_n_sync),
+    .rst_n_sync (1'b1),
     .d          (request_toggle),
     .q          (request_seen)
   );
 
-  assign handshake = request_seen != ack_toggle;
+  // No handshake while either side is in reset. A core reset leaves the
+  // acknowledge, the held registers and the collected errors as they are, so
+  // the pclk side never sees an answer that we did not give. An APB reset
+  // returns the acknowledge to idle while the pclk side copies nothing.
+  assign handshake = running && apb_running && (request_seen != ack_toggle);
 
-  // acknowledge and engine id
   always_ff @(posedge clk) begin
-    if (!rst_n_sync) begin
+    if (!apb_running) begin
       ack_toggle <= 1'b0;
+    end else if (handshake) begin
+      ack_toggle <= request_seen;
+    end
+  end
+
+  // engine id
+  always_ff @(posedge clk) begin
+    if (!running) begin
       request_latched <= 1'b0;
       cfg_engine_id <= '0;
     end else begin
-      ack_toggle <= request_seen;
       request_latched <= handshake;
       if (handshake) begin
         cfg_engine_id <= request_engine_id;
@@ -116,24 +137,31 @@ module kx_apb_monitor (
     end
   end
 
-  // counters and error collection
+  // counters
   always_ff @(posedge clk) begin
-    if (!rst_n_sync) begin
+    if (!running) begin
       documents <= '0;
       events <= '0;
       lookups <= '0;
       inserts <= '0;
-      error_collect <= '0;
     end else begin
       documents <= documents + {31'd0, document_strobe};
       events <= events + {29'd0, event_step};
       lookups <= lookups + {31'd0, lookup_strobe};
       inserts <= inserts + {31'd0, insert_strobe};
-      if (handshake) begin
-        error_collect <= error_strobe;
-      end else begin
-        error_collect <= error_collect | error_strobe;
-      end
+    end
+  end
+
+  // Errors are collected through a core reset and go out with the first
+  // handshake after it. Only an APB reset clears them, which also clears the
+  // power-up state before the pclk side copies its first snapshot.
+  always_ff @(posedge clk) begin
+    if (!apb_running) begin
+      error_collect <= '0;
+    end else if (handshake) begin
+      error_collect <= error_strobe;
+    end else begin
+      error_collect <= error_collect | error_strobe;
     end
   end
 
@@ -146,7 +174,7 @@ module kx_apb_monitor (
   assign flush_busy = flush_request || flush_request_delayed || flush_pending_seen;
 
   always_ff @(posedge clk) begin
-    if (!rst_n_sync) begin
+    if (!running) begin
       adopt_next <= 1'b1;
       flush_seq_seen <= 1'b0;
       flush_request <= 1'b0;
@@ -165,20 +193,9 @@ module kx_apb_monitor (
     end
   end
 
-  // The held registers clear with rst_n. A clk reset can let the pclk side
-  // take them without a new snapshot, and it must then find reset values, not
-  // old errors and counts.
+  // held snapshot, changed only where the acknowledge toggles
   always_ff @(posedge clk) begin
-    if (!rst_n_sync) begin
-      held_errors <= '0;
-      held_documents <= '0;
-      held_events <= '0;
-      held_lookups <= '0;
-      held_inserts <= '0;
-      held_flush_busy <= 1'b0;
-      held_sweep_busy <= 1'b0;
-      held_done_seq <= 1'b0;
-    end else if (handshake) begin
+    if (handshake) begin
       held_errors <= error_collect;
       held_documents <= documents;
       held_events <= events;

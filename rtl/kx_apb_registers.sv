@@ -68,8 +68,8 @@ module kx_apb_registers (
   logic        sweep_busy;
   logic        link_up;
 
+  logic        running;
   logic        ack_seen;
-  logic [1:0]  settle;
   logic        started;
   logic        link_idle;
   logic        copy_snapshot;
@@ -85,9 +85,16 @@ module kx_apb_registers (
   logic [31:0] read_data;
   logic        address_valid;
 
+  // The APB reset reaches our registers only through this flop, so that they
+  // all clear at the same edge. presetn_sync itself asserts at any point of a
+  // cycle and drives only the port gates below.
+  always_ff @(posedge pclk) begin
+    running <= presetn_sync;
+  end
+
   // bus decode
   assign word = apb_paddr[11:2];
-  assign access_done = apb_psel && apb_penable && apb_pready;
+  assign access_done = apb_psel && apb_penable && running;
   assign response_load = apb_psel && !access_done;
   assign write_access = access_done && apb_pwrite;
   assign write_config = write_access && (word == OFFSET_CONFIG[11:2]);
@@ -100,28 +107,18 @@ module kx_apb_registers (
     .WIDTH (1)
   ) u_ack_sync (
     .clk        (pclk),
-    .rst_n_sync (presetn_sync),
+    .rst_n_sync (1'b1),
     .d          (ack_toggle),
     .q          (ack_seen)
   );
 
-  // The synchronizer reads 0 for two cycles after our reset whatever the clk
-  // side holds, so we let it fill before we compare it with the request.
-  always_ff @(posedge pclk) begin
-    if (!presetn_sync) begin
-      settle <= 2'b00;
-    end else begin
-      settle <= {settle[0], 1'b1};
-    end
-  end
-
   // handshake state
-  assign link_idle = settle[1] && (ack_seen == request_toggle);
+  assign link_idle = running && (ack_seen == request_toggle);
   assign copy_snapshot = link_idle && started;
 
   // request toggle
   always_ff @(posedge pclk) begin
-    if (!presetn_sync) begin
+    if (!running) begin
       request_toggle <= 1'b0;
       started <= 1'b0;
     end else if (link_idle) begin
@@ -130,11 +127,11 @@ module kx_apb_registers (
     end
   end
 
-  // The request word has no reset. A presetn reset in mid-handshake drops the
-  // toggle, and the clk side may then latch the word once more, so the word
-  // must stay as it was until we send the next request.
+  // The request word has no reset and loads only where the toggle changes. A
+  // reset can take the toggle back to 0 without a load, and the clk side then
+  // latches the same word once more.
   always_ff @(posedge pclk) begin
-    if (presetn_sync && link_idle) begin
+    if (link_idle) begin
       request_engine_id <= config_engine_id;
       request_flush_seq <= started && (request_flush_seq ^ flush_send);
       request_resync <= !started;
@@ -151,7 +148,7 @@ module kx_apb_registers (
   // one, since the clk side adopts the sequence bit of a resync request
   // without flushing.
   always_ff @(posedge pclk) begin
-    if (!presetn_sync) begin
+    if (!running) begin
       flush_wanted <= 1'b0;
       flush_outstanding <= 1'b0;
     end else begin
@@ -167,7 +164,7 @@ module kx_apb_registers (
   // We cannot see a reset of the clk domain directly, so a request left
   // unanswered for 15 cycles (a round trip takes 3) drops LINK_UP.
   always_ff @(posedge pclk) begin
-    if (!presetn_sync) begin
+    if (!running) begin
       stall_cycles <= '0;
       link_up <= 1'b0;
     end else begin
@@ -186,7 +183,7 @@ module kx_apb_registers (
 
   // control registers
   always_ff @(posedge pclk) begin
-    if (!presetn_sync) begin
+    if (!running) begin
       config_engine_id <= '0;
       irq_enable <= '0;
     end else begin
@@ -204,13 +201,13 @@ module kx_apb_registers (
   assign cleared_errors = write_error ? apb_pwdata[15:0] : '0;
 
   // The synchronized reset asserts at once, so gating the output with it holds
-  // irq low from the moment an APB reset arrives, before the first pclk edge
-  // clears the register (a register that starts high would otherwise show
-  // through for up to one pclk period).
+  // irq low from the moment an APB reset arrives, before the register clears
+  // through running (a register that starts high would otherwise show through
+  // for up to two pclk periods).
   logic irq_held;
 
   always_ff @(posedge pclk) begin
-    if (!presetn_sync) begin
+    if (!running) begin
       error <= '0;
       irq_held <= 1'b0;
     end else begin
@@ -223,7 +220,7 @@ module kx_apb_registers (
 
   // snapshot copies
   always_ff @(posedge pclk) begin
-    if (!presetn_sync) begin
+    if (!running) begin
       documents <= '0;
       events <= '0;
       lookups <= '0;
@@ -286,17 +283,7 @@ module kx_apb_registers (
   // phase, and pready rises one cycle after presetn_sync. The synchronized
   // reset also gates pready directly, because it is asserted asynchronously
   // and the port must refuse an access from the moment the reset arrives.
-  logic pready_held;
-
-  always_ff @(posedge pclk) begin
-    if (!presetn_sync) begin
-      pready_held <= 1'b0;
-    end else begin
-      pready_held <= 1'b1;
-    end
-  end
-
-  assign apb_pready = pready_held & presetn_sync;
+  assign apb_pready = running & presetn_sync;
 
   always_ff @(posedge pclk) begin
     apb_pslverr <= response_load && !address_valid;

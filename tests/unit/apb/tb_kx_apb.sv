@@ -761,6 +761,8 @@ module tb_kx_apb;
       requests_before = flush_requests;
       clk_reset(trial % 2, trial * 410, (trial % 3 == 0) ? 5000 : 600000);
       wait_cfg_engine_id(engine, "CONFIG after rst_n");
+      // the first copy after a short reset can still be the snapshot taken before it
+      pclk_cycles(10);
       check_counters($sformatf("rst_n trial %0d", trial));
       expect_read(OFFSET_ERROR, 32'h0000_0100, "ERROR kept over rst_n");
       apb_write(OFFSET_ERROR, 32'h0000_0100);
