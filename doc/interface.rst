@@ -243,11 +243,11 @@ Writing 1 to ``COMMAND.FLUSH`` clears the symbol table at the next document boun
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. ``rst_n`` must be held low for at least 4 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles. Both clocks must run during a reset.
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. ``rst_n`` must be held low for at least 4 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles. Both clocks must run during a reset, and both resets must be asserted together at power-up.
 
-A core reset (``rst_n``) drops every beat, token and event in flight, clears the document state and the core's counters, and is followed by a table sweep of 256 cycles. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the assertion (the synchronized reset gates them directly) until the sweep ends. The APB registers keep their values, and a flush that was pending is completed by the reset's sweep. The next handshake refreshes the counter copies from the core's zeroed counters.
+A core reset (``rst_n``) drops every beat, token and event in flight, clears the document state and the core's counters, and is followed by a table sweep of 256 cycles. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the assertion (the synchronized reset gates them directly) until the sweep ends. The APB registers keep their values, and a flush that was pending is completed by the reset's sweep. The next handshake refreshes the counter copies from the core's zeroed counters. Error classes that the core found before the reset are kept, and reach ERROR with that handshake within five ``pclk`` cycles of the release.
 
-An APB reset (``presetn``) returns every APB register to its reset value and holds ``apb_pready`` low from its assertion until one ``pclk`` cycle after its synchronized release, so an access phase in that first cycle waits one cycle. Traffic goes on. The core keeps its configuration until the first handshake after the reset delivers the reset value of CONFIG. The reset never requests a flush. A flush that has already been carried to the core completes, while a COMMAND write that the handshake has not yet carried (up to about three ``pclk`` cycles after the write) is lost with the other APB registers.
+An APB reset (``presetn``) returns every APB register to its reset value and holds ``apb_pready`` low from its assertion until one ``pclk`` cycle after its synchronized release, so an access phase in that first cycle waits one cycle. Traffic goes on. The core keeps its configuration until the first handshake after the reset delivers the reset value of CONFIG. The reset never requests a flush. A flush that has already been carried to the core completes, while a COMMAND write that the handshake has not yet carried (up to about three ``pclk`` cycles after the write) is lost with the other APB registers. Error classes that have not reached ERROR when the reset is asserted, and those that the core finds until two ``clk`` cycles after the synchronized release, are dropped in the same way.
 
 When both resets are asserted together, each domain behaves as above and the handshake restarts from its idle state.
 

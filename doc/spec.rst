@@ -99,9 +99,20 @@ A fakeram needs 50 ps of hold on every input, which would take about five delay 
 Clocks, resets and test
 -----------------------
 
-``clk`` and ``pclk`` meet only in ``kx_apb``. Configuration crosses to ``clk`` and status and counters cross back in one request and acknowledge handshake of toggle synchronizers (``kx_sync``) with held data. The interrupt is a ``pclk`` register.
+``clk`` and ``pclk`` meet only in ``kx_apb``. Configuration crosses to ``clk`` and status and counters cross back in one request and acknowledge handshake of toggle synchronizers (``kx_sync``) with held data. The ``clk`` side also sees the synchronized APB reset through a ``kx_sync`` of its own. The interrupt is a ``pclk`` register.
 
-Each reset is asserted asynchronously and released through its own ``kx_reset_sync`` (two stages, asynchronous-reset flops), and every other flop uses the synchronized reset synchronously, because ASAP7 scan flops have no asynchronous reset. Only control state is reset. The minimum lengths, 4 cycles of the reset's own clock, cover the two synchronizer stages and one synchronous clear of every pipeline stage. The handshake needs no joint reset: after either side's reset it restarts from the idle state. What each reset does alone is in the interface document.
+Each reset is asserted asynchronously and released through its own ``kx_reset_sync`` (two stages, asynchronous-reset flops), and every other flop uses the synchronized reset synchronously, because ASAP7 scan flops have no asynchronous reset. Only control state is reset. The minimum lengths, 4 cycles of the reset's own clock, cover the two synchronizer stages and one synchronous clear of every pipeline stage. What each reset does alone is in the interface document.
+
+Crossings under reset
+~~~~~~~~~~~~~~~~~~~~~
+
+The handshake carries two held words. The request word (engine ID, flush sequence bit and resync bit) lives in the ``pclk`` domain, and the snapshot (errors, the four counters, flush and sweep status and the done sequence bit) lives in the ``clk`` domain. Neither has a reset. Each word loads only at the edge where its own side's toggle changes. The other side takes it once it has seen that change through its synchronizer, and it changes its own toggle at the same edge, which is what the next load waits for. A word is therefore still for at least two cycles of the receiving clock around the edge that takes it, and the 1250 ps bound on the crossing paths in the SDC is all that timing needs.
+
+The resets must not break that rule. A synchronized reset asserts at any point of a cycle, so a register that used it directly could load in some bits and not in others at the next edge, or clear an edge before its neighbours. We therefore give each side of ``kx_apb`` one register, ``running``, through which its reset reaches everything else. Only that register, the port gates of ``apb_pready`` and ``irq`` and the synchronizer of the APB reset see the synchronized reset itself. Every load enable of a held word is a function of registers, and every register that a word is loaded from clears at the same edge as the handshake stops.
+
+A core reset stops the ``clk`` side from answering, clears the counters and the flush state, and leaves the acknowledge, the snapshot and the collected error classes as they are. The ``pclk`` side may still copy a snapshot acknowledged before the reset, and it finds that snapshot unchanged. Classes found before the reset go out with the first answer after it. For example, the MISMATCH of a document whose DOC_END has just left waits in the collection through a short core reset and reaches ERROR with that answer. Since each snapshot is copied exactly once, no class arrives twice.
+
+An APB reset returns the request toggle to 0 and clears the ``pclk`` registers from ``running``. The request word does not load at that edge, so a fall of the toggle brings the ``clk`` side at most the word it was last sent. Once the ``clk`` side sees the APB reset through its synchronizer, it answers nothing, returns its acknowledge to 0 without touching the snapshot, and drops the classes it has collected. The ``pclk`` side copies nothing until the answer to its first request after the reset, the one with the resync bit, so the snapshot may hold anything until then. Both resets are asserted at power-up, so this is also what clears the random power-up state of the collection before it can reach ERROR.
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at 100 MHz. In ``test_mode`` the reset synchronizers pass their reset input straight through, so that the tester controls reset. Seven chains run on ``clk`` and one on ``pclk``, so no chain crosses a domain, and chains are balanced within 10%. Clock gates take ``scan_en`` on their test enable. Reset synchronizer flops stay off the chains. Chains are stitched by location after global placement: each clock's flops are ordered in a serpentine over 10 um strips and cut into equal shares. A chain starts with a rising-edge flop, then takes its falling-edge registers, then the rest of its rising-edge flops up to ``scan_out``, and neither end is a synchronizer flop. This way each falling-edge register captures from a flop that launched on the previous rising edge, and the last flop before ``scan_out`` launches on a rising edge and meets the 5 ns output budget.
 

@@ -65,14 +65,19 @@ from = ["u_apb.u_monitor.ack_toggle", "u_apb.u_registers.request_toggle"]
 reason = "request and acknowledge toggles of the configuration and status handshake, each into a two-stage kx_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_pclk_reset.stages"]
+reason = "the synchronized APB reset into a two-stage kx_sync of the core domain, which holds the handshake idle while the APB side is in reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb.u_monitor.held_sweep_busy", "u_apb.u_monitor.held_lookups", "u_apb.u_monitor.held_inserts", "u_apb.u_monitor.held_done_seq", "u_apb.u_monitor.held_flush_busy", "u_apb.u_monitor.held_events", "u_apb.u_monitor.held_errors", "u_apb.u_monitor.held_documents"]
-reason = "status and counters held in the core domain from one acknowledge toggle to the next; the pclk side loads them only when the synchronized toggle changes"
+reason = "status and counters loaded in the core domain only at the edge where the acknowledge toggles, and reset by neither reset; a core reset stops the handshake and leaves toggle and data as they are, and an APB reset returns the toggle to idle without changing the data; the pclk side loads them only when the synchronized toggle changes"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.u_registers.request_resync", "u_apb.u_registers.request_flush_seq", "u_apb.u_registers.request_engine_id"]
-reason = "configuration and commands held in the APB domain from one request toggle to the next; the core side loads them only when the synchronized toggle changes"
+reason = "configuration and commands loaded in the APB domain only at the edge where the request toggle changes, with the load enable and its sources taken from registers that the reset reaches through one flop; a reset can return the toggle to 0 without a load, so the word stays as it was; the core side loads it only when the synchronized toggle changes and the synchronized APB reset is released"
 
 [[crossing]]
 scheme = "reset"

@@ -57,7 +57,7 @@ The block is flat: there is no hardened level below `karnali`, so no timing acro
 RTL freeze
 ----------
 
-The RTL is frozen at commit 34c4aba. Three changes followed, each with its reason from a report or the review table. `irq` is gated by the synchronized APB reset (5192a02), since the sign-off's gate-level bench found it high 8.2 ns into an APB reset. The symbol table compares each name macro's row beside that macro and selects one of the four match bits, in place of selecting one 256-bit row of four and comparing it, since the global-route congestion reports of the fourth run and of the street floorplan put the overflow among the row-select nets of ways 1 and 2 (`runs/2026-12-26-street.rst`). The function is unchanged, and the trace comparison, the bench, coverage and mutants pass with it. The checker's first stage refuses a prefixed declaration whose prefix has no ID (8b5dccc, review row E1), since such a declaration bound under `NO_ID`, the default namespace's key. The change is one term of the declaration's valid register, and the bench (12 of 12 runs), the unit benches, the four-state simulation, the trace comparison and the sign-off's bench, coverage and mutants checks pass with it (29 of 30 mutants, 20 of 20 in control). The synthesized netlist of 34c4aba has 110,041 cells and 13,364.5 um2 of standard cells (13,963 flops), and the clock tree and repairs brought the standard-cell area to 16,323 um2 beside 20,166 um2 of macros in the run of 50cc62d (16,272 um2 after the tree and 16,529 um2 after global routing in the run of c18d03a). A 1.3 by 1 outline at 52% utilization of 16,323 um2 and the macros gives a core of 302.0 by 232.3 um. On the routed database of a1508e2 the standard cells take 16,565.6 um2 (taps included, fill aside; `checks/utilization.tcl`), for which the same outline gives a core of 303.0 by 233.1 um. The floorplan script, which adds 16% for the tree and repair to the synthesized area with scan, sets a core of 303.6 by 233.6 um and a die of 311.3 by 239.5 um. Synthesis of c009482, which keeps the RTL's register names, gives 108,984 cells and 13,273.7 um2 (13,979 flops), and from it the floorplan script sets a die of 311.0 by 239.2 um (CI run of c009482). With the compare by macro row, synthesis gives 108,125 cells and 13,292.1 um2, and the floorplan script sets the same core and die. Later RTL changes need a reason from a report, the review table or a failing test.
+The RTL is frozen at commit 34c4aba. Four changes followed, each with its reason from a report, the review table or a failing test. `irq` is gated by the synchronized APB reset (5192a02), since the sign-off's gate-level bench found it high 8.2 ns into an APB reset. The symbol table compares each name macro's row beside that macro and selects one of the four match bits, in place of selecting one 256-bit row of four and comparing it, since the global-route congestion reports of the fourth run and of the street floorplan put the overflow among the row-select nets of ways 1 and 2 (`runs/2026-12-26-street.rst`). The function is unchanged, and the trace comparison, the bench, coverage and mutants pass with it. The checker's first stage refuses a prefixed declaration whose prefix has no ID (8b5dccc, review row E1), since such a declaration bound under `NO_ID`, the default namespace's key. The change is one term of the declaration's valid register, and the bench (12 of 12 runs), the unit benches, the four-state simulation, the trace comparison and the sign-off's bench, coverage and mutants checks pass with it (29 of 30 mutants, 20 of 20 in control). The APB block takes each reset through one register and keeps the acknowledge, the held snapshot and the collected error classes through a core reset, while an APB reset clears the collection (f6840b6), since a MISMATCH found just before a core reset never reached ERROR and the held snapshot could clear next to the edge that copies it (run record "APB block under a core reset"). The bench, the unit benches, the four-state simulation and the trace comparison pass with it, and no synthesis or layout holds it yet. The synthesized netlist of 34c4aba has 110,041 cells and 13,364.5 um2 of standard cells (13,963 flops), and the clock tree and repairs brought the standard-cell area to 16,323 um2 beside 20,166 um2 of macros in the run of 50cc62d (16,272 um2 after the tree and 16,529 um2 after global routing in the run of c18d03a). A 1.3 by 1 outline at 52% utilization of 16,323 um2 and the macros gives a core of 302.0 by 232.3 um. On the routed database of a1508e2 the standard cells take 16,565.6 um2 (taps included, fill aside; `checks/utilization.tcl`), for which the same outline gives a core of 303.0 by 233.1 um. The floorplan script, which adds 16% for the tree and repair to the synthesized area with scan, sets a core of 303.6 by 233.6 um and a die of 311.3 by 239.5 um. Synthesis of c009482, which keeps the RTL's register names, gives 108,984 cells and 13,273.7 um2 (13,979 flops), and from it the floorplan script sets a die of 311.0 by 239.2 um (CI run of c009482). With the compare by macro row, synthesis gives 108,125 cells and 13,292.1 um2, and the floorplan script sets the same core and die. Later RTL changes need a reason from a report, the review table or a failing test.
 
 ECO revision
 ------------
