@@ -83,7 +83,7 @@ The first stage still splits a token in two when its pre region closes an end ta
 
 The depth stack holds one 32-bit entry a level in a ``fakeram7_256x32`` macro, with the top two levels in flops, so that each end tag compares against the top that the previous tag's push or pop selected. An entry holds the prefix ID and local ID as written, whether the name had a prefix, and the namespace log pointer at the start of the tag. Elements deeper than 256 levels pass with a flag.
 
-Namespace scope holds 32 bindings in flops, each ``{prefix ID, URI ID, depth}``. A declaration whose prefix is already bound pushes the shadowed binding, 28 bits, to the ``fakeram7_64x28`` log. An end tag frees its scope's bindings at once and restores the shadowed ones one a cycle. A declaration accepted in one cycle resolves the very next name, so the binding registers and their accept term form the second one-cycle recurrence. The ECO revision leaves that term and the recurrence as they are, because its rule is decided in the first stage (see ECO revision).
+Namespace scope holds 32 bindings in flops, each ``{prefix ID, URI ID, depth}``. A declaration whose prefix is already bound pushes the shadowed binding, 28 bits, to the ``fakeram7_64x28`` log. An end tag frees its scope's bindings at once and restores the shadowed ones one a cycle. The top entry is read from the log while the end tag waits, and restoring N bindings takes N + 1 cycles after the close, which the extractor's holes pay for. When the close comes in the cycle after the declaration that wrote the top entry, as in ``<k xmlns:s='u'/>`` or ``<k xmlns:s='u'></k>``, the log's port is still taken by that write. The restore then takes the entry from the write register and writes the binding back in the cycle after the close, and the cycle it saves pays for the declaration's own cycle. A declaration accepted in one cycle resolves the very next name, so the binding registers and their accept term form the second one-cycle recurrence. The ECO revision leaves that term and the recurrence as they are, because its rule is decided in the first stage (see ECO revision).
 
 The default namespace is bound under the prefix key ``NO_ID``, which is also the ID of any name that has none. The first stage therefore refuses a prefixed declaration whose prefix has no ID, by a term in the declaration's valid bit as it registers the operation, so the accept term and the recurrence stay as they are in both revisions. A name whose prefix has no ID still looks up key ``NO_ID``, and the second stage discards what that finds.
 

@@ -62,6 +62,7 @@ module kx_check_scope
   logic        reads_remain;
   logic [5:0]  read_addr;
   logic        speculative_read;
+  logic        first_taken;
   logic        restore_read;
 
   // resolution on the declaration port
@@ -273,9 +274,12 @@ module kx_check_scope
 
   // restore sequence
   // We read the top log entry while a popping close waits, so the first entry arrives in
-  // the cycle after the pop and lands a cycle later from a register; a pending log write
-  // takes the port first.
+  // the cycle after the pop and lands a cycle later from a register. A pop right after a
+  // shadowing declaration finds the port taken by that declaration's log write, and the
+  // top entry is the one being written, so we take it from the write register and it
+  // lands in the cycle after the pop.
   assign speculative_read = pop_waiting & ~write_pending & ~restore_busy;
+  assign first_taken = speculative_read | write_pending;
   assign restore_read = restore_busy & reads_remain & ~write_pending;
 
   always_ff @(posedge clk) begin
@@ -289,11 +293,11 @@ module kx_check_scope
     end else if (pop_go) begin
       restore_busy <= restore_count != 7'd0;
       restore_read_last <= speculative_read & (restore_count != 7'd0);
-      restore_data <= 1'b0;
+      restore_data <= write_pending & (restore_count != 7'd0);
       restore_left <= restore_count;
-      reads_left <= restore_count - {6'd0, speculative_read};
-      reads_remain <= (restore_count - {6'd0, speculative_read}) != 7'd0;
-      read_addr <= log_top - {5'd0, speculative_read};
+      reads_left <= restore_count - {6'd0, first_taken};
+      reads_remain <= (restore_count - {6'd0, first_taken}) != 7'd0;
+      read_addr <= log_top - {5'd0, first_taken};
     end else if (restore_busy) begin
       restore_read_last <= restore_read;
       restore_data <= restore_read_last;
@@ -307,8 +311,12 @@ module kx_check_scope
     end
   end
 
+  // Every log write also loads the restore entry, which no restore uses while a write is
+  // pending. The select is then a register, and the pop stays off these 28 flops.
   always_ff @(posedge clk) begin
-    if (restore_read_last) begin
+    if (write_pending) begin
+      restore_entry <= write_data;
+    end else if (restore_read_last) begin
       restore_entry <= log_rdata;
     end
   end
