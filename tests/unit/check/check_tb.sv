@@ -27,6 +27,7 @@ module check_tb;
   int ready_percent;
   int drop_percent;
   int idle_percent;
+  bit paced;
 
   // device
   token_t       token;
@@ -200,6 +201,10 @@ module check_tb;
       if (32'(u_event.count) + 32'($countones(event_valid)) > 32) begin
         fail("event FIFO overflow");
       end
+      // The paced vectors' restores fit in their holes, so the checker keeps pace with them.
+      if (paced && u_check.queue_count > 4'd1) begin
+        fail($sformatf("%0d tokens queued on paced vectors after %0d issued", u_check.queue_count, issued));
+      end
     end
     last_valid <= m_axis_tvalid;
     last_ready <= m_axis_tready;
@@ -303,6 +308,7 @@ module check_tb;
     if (!$value$plusargs("ready=%d", ready_percent)) ready_percent = 70;
     if (!$value$plusargs("drop=%d", drop_percent)) drop_percent = 0;
     if (!$value$plusargs("idle=%d", idle_percent)) idle_percent = 10;
+    paced = $test$plusargs("paced");
     if (!$value$plusargs("tokens=%s", tokens_path)) tokens_path = "vectors.tokens";
     if (!$value$plusargs("events=%s", events_path)) events_path = "vectors.events";
     void'($urandom(seed));
@@ -361,19 +367,22 @@ module check_tb;
       end
     end
 
-    $display("%0d tokens, %0d events, %0d cycles, %0d latencies checked, seed %0d holes %0d ready %0d drop %0d idle %0d",
-             token_total, received, cycle, latency_checked, seed, hole_percent, ready_percent, drop_percent, idle_percent);
+    $display("%0d tokens, %0d events, %0d cycles, %0d latencies checked, seed %0d holes %0d ready %0d drop %0d idle %0d%s",
+             token_total, received, cycle, latency_checked, seed, hole_percent, ready_percent, drop_percent, idle_percent,
+             paced ? " paced" : "");
+    // The paced run's few documents reach only the restore paths, so only the full runs are
+    // held to the covers, the error classes and a latency sample.
     for (int i = 0; i < COVER; i++) begin
       $display("cover %-16s %0d", COVER_NAMES[i], covered[i]);
-      if (covered[i] == 0 && !(i inside {SLOW_COVER})) begin
+      if (covered[i] == 0 && !(i inside {SLOW_COVER}) && !paced) begin
         fail($sformatf("%s never seen", COVER_NAMES[i]));
       end
     end
     $display("error classes seen %h", classes);
-    if (classes[13:0] != 14'h3FFF) begin
+    if (classes[13:0] != 14'h3FFF && !paced) begin
       fail("an error class never seen");
     end
-    if (failures == 0 && received == event_total && latency_checked > 0) begin
+    if (failures == 0 && received == event_total && (latency_checked > 0 || paced)) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");

@@ -247,6 +247,32 @@ def paired_documents():
     yield b"<r xmlns:p='urn:p'><p:a p:x='1' p:y='2'/><b></b><p:c q:x='1'/><d></d></r>"
 
 
+def shadowing_documents():
+    """Elements whose close follows a shadowing declaration at once, as empty-element tags and
+    as start tags paired with their end tags, and a root that shadows nothing."""
+    def declarations(prefixes, uri):
+        return "".join(" xmlns%s='%s'" % (":" + p if p else "", uri) for p in prefixes)
+
+    def root(prefixes, body, tail="<c/><c/><c/>"):
+        return ("<r%s>%s%s</r>" % (declarations(prefixes, "u"), body, tail)).encode()
+
+    one = declarations(["s"], "u")
+    two = declarations(["s", "t"], "u")
+    yield b"<r xmlns='urn:a'><b xmlns=''/><b xmlns=''/><b xmlns=''/><c/></r>"
+    yield b"<r xmlns='urn:a'>" + b"<b xmlns=''></b>" * 4 + b"<c/></r>"
+    yield root(["s"], ("<k%s/>" % one) * 8)
+    yield root(["s"], ("<k%s />" % one) * 3)
+    yield root(["s"], ("<k%s></k>" % one) * 8)
+    yield root(["s"], ("<k%s z='1'/>" % one) * 3)
+    yield root(["s", "t"], ("<k%s/>" % two) * 3 + ("<k%s></k>" % two) * 3)
+    yield root(["s"], "<k xmlns:n='h'%s/><k%s xmlns:n='h'/>" % (one, one))
+    yield root(["s"], "<s:k xmlns:s='w'/><s:k xmlns:s='w'></s:k>", "<s:c/><s:c/>")
+    yield root(["p%d" % n for n in range(16)], "<k%s/>" % declarations(["p%d" % n for n in range(16)], "u"))
+    yield (b"<id xmlns:s='u'><k xmlns:s='u'/><q xmlns:s='u'><x xmlns:s='u'/>"
+           b"<b xmlns:n1='h' xmlns:n2='h'/></q></id>")
+    yield root([], ("<k%s/>" % one) * 3)
+
+
 def directed(stream):
     engine = make_engine()
     for name in sorted(os.listdir(CASES)):
@@ -263,6 +289,8 @@ def directed(stream):
     run_document(stream, engine, bindings_document(33))
     run_document(stream, engine, full_bindings_document())
     run_document(stream, engine, log_document(40))
+    for document in shadowing_documents():
+        run_document(stream, engine, document)
     text = b"x" * 300
     run_document(stream, engine, b"<r>" + text + b"<a>" + text + b"</a>" + text + b"</r>" + text)
     run_document(stream, engine, b"")
@@ -418,6 +446,11 @@ def main():
     random_documents(stream, rng, args.documents)
     random_slots(stream, rng, args.slot_documents)
     stream.write(args.output)
+    paced = Stream()
+    engine = make_engine()
+    for document in shadowing_documents():
+        run_document(paced, engine, document)
+    paced.write(args.output + "_paced")
     print("%d tokens, %d events, %d documents" % (len(stream.tokens), len(stream.events),
                                                   stream.documents))
 

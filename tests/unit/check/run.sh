@@ -24,11 +24,13 @@ if ! python3 "$root/tests/unit/check/gen_vectors.py" "$out/vectors" > "$out/vect
 fi
 
 # one run per line: holes and restore holes dropped in percent, sink ready in percent
+# The paced run takes the shadowing documents alone, with every hole paid and no other gap.
 runs="+seed=1 +holes=10 +ready=70 +drop=0
 +seed=2 +holes=0 +ready=100 +drop=0
 +seed=3 +holes=30 +ready=25 +drop=50
 +seed=4 +holes=0 +ready=90 +drop=100
-+seed=5 +holes=60 +ready=100 +drop=20"
++seed=5 +holes=60 +ready=100 +drop=20
++seed=6 +holes=0 +ready=100 +drop=0 +idle=100 +paced"
 
 rm -f "$out"/run*.log
 if verilator --binary --timing -j "$threads" --top-module check_tb -Wno-fatal \
@@ -36,7 +38,11 @@ if verilator --binary --timing -j "$threads" --top-module check_tb -Wno-fatal \
   n=0
   echo "$runs" | while read -r args; do
     n=$((n + 1))
-    "$out/verilator/check_tb" $args +tokens="$out/vectors.tokens" +events="$out/vectors.events" > "$out/run$n.log" 2>&1
+    vectors=$out/vectors
+    case "$args" in
+      *+paced*) vectors=$out/vectors_paced ;;
+    esac
+    "$out/verilator/check_tb" $args +tokens="$vectors.tokens" +events="$vectors.events" > "$out/run$n.log" 2>&1
     echo "$args: $(grep "^BENCH" "$out/run$n.log" | tail -n 1)"
   done > "$out/summary.log"
 else
@@ -44,7 +50,7 @@ else
 fi
 
 cat "$out/summary.log"
-[ "$(grep -c "BENCH PASS$" "$out/summary.log")" -eq 5 ] || status=1
+[ "$(grep -c "BENCH PASS$" "$out/summary.log")" -eq 6 ] || status=1
 
 # every covered path in some run
 for name in "credit stall" "queue full" "pair near full"; do
