@@ -102,6 +102,7 @@ module kx_check
   logic        op_y;
   logic [9:0]  op_y_local;
   logic [4:0]  op_y_index;
+  logic        op_four;
 
   kx_check_front u_front (
     .clk              (clk),
@@ -167,7 +168,8 @@ module kx_check
     .op_stack_addr    (op_stack_addr),
     .op_y             (op_y),
     .op_y_local       (op_y_local),
-    .op_y_index       (op_y_index)
+    .op_y_index       (op_y_index),
+    .op_four          (op_four)
   );
 
   // progress through the operation
@@ -211,8 +213,8 @@ module kx_check
   // event placement in a main cycle
   // The events of an operation in order: value end, leading close, second attribute, text
   // before the close, close, text at document end, ERROR and DOC_END. A paired token comes
-  // with at most four of them, so it always retires in its first main cycle. An ERROR owed
-  // by the operation before takes the first lane.
+  // with at most four of them besides its ERROR, so it always retires in its first main
+  // cycle. An ERROR owed by the operation before takes the first lane.
   logic       place_v;
   logic       place_l;
   logic       place_y;
@@ -256,7 +258,8 @@ module kx_check
 
   // A resolvable attribute that arrives beside a start tag's check is checked a cycle late,
   // so the ERROR waits for that cycle. Unless the document ends, the operation retires and
-  // owes the ERROR, which leads the next cycle's lanes.
+  // owes the ERROR, which leads the next cycle's lanes. A pair with four events owes its
+  // ERROR in the same way, since the four take every lane.
   assign late_wait = place_v & op_v_buffered & op_v_r & c_exec & (op_c_start | op_l);
   assign before_dt = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_l} + {2'd0, place_y} + {2'd0, place_ct} +
                      {2'd0, place_c};
@@ -265,7 +268,7 @@ module kx_check
   assign place_e = e_left & ~barrier & ~(dt_left & ~place_dt) & ~late_wait & (before_e < 3'd4);
   assign before_f = before_e + {2'd0, place_e};
   assign place_f = op_doc_end & op_final & ~barrier & ~(dt_left & ~place_dt) & ~(e_left & ~place_e) & (before_f < 3'd4);
-  assign owe = late_wait & e_left & ~op_doc_end & ~barrier & (before_e < 3'd4);
+  assign owe = e_left & ~op_doc_end & ~barrier & ((late_wait & (before_e < 3'd4)) | (op_four & before_e[2]));
 
   // An operation retires in a main cycle that places all of its events.
   logic all_placed;

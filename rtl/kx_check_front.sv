@@ -6,7 +6,7 @@
 // have work, the operation also carries the pre region's close as the leading close, or a
 // second plain attribute, so the token still takes one cycle. A pair that needs more, such
 // as a pre-region end tag, a declaration, a scope to free under the leading close or more
-// than four events, is split in two.
+// than four events besides its ERROR, is split in two.
 module kx_check_front
   import kx_pkg::*;
 (
@@ -78,7 +78,8 @@ module kx_check_front
 
   output logic        op_y,
   output logic [9:0]  op_y_local,
-  output logic [4:0]  op_y_index
+  output logic [4:0]  op_y_index,
+  output logic        op_four
 );
 
   typedef struct packed {
@@ -310,7 +311,9 @@ module kx_check_front
   // A leading close must need no scope of its own. An opening one is popped or pushed under,
   // and an empty one may not have declared anything. It resolves on the close port when its
   // key is the close's, else on the value port, which a resolvable attribute beside it may
-  // only share under the same prefix. At most four events, the ERROR counted.
+  // only share under the same prefix. At most four events besides the ERROR, which the
+  // second stage then owes to the next cycle. An operation that may owe its own ERROR takes
+  // one of our lanes, so after one of those we take at most three.
   name_t      late_name;
   logic       late_ok;
   logic [9:0] late_key;
@@ -318,6 +321,7 @@ module kx_check_front
   logic       pending_near;
   logic       depth_low;
   logic [2:0] pair_events;
+  logic       owe_ahead;
 
   assign late_name = (head.post.close == CLOSE_END) ? names_late.end_name : names_late.elem;
   assign late_ok = late_name.valid & late_name.named;
@@ -327,13 +331,14 @@ module kx_check_front
   assign depth_low = (depth[31:8] == 24'd0) & (depth[7:1] != 7'h7F);
   assign pair_events = {2'd0, head.pre.vend & names_q.attr.valid & names_q.attr.named} + {2'd0, lead_close} +
                        {2'd0, y_seen} + {2'd0, head.post.close != CLOSE_NONE} +
-                       {2'd0, ~lead_close & pending_near & (head.post.close != CLOSE_NONE)} + 3'd1;
+                       {2'd0, ~lead_close & pending_near & (head.post.close != CLOSE_NONE)};
+  assign owe_ahead = op_valid & (op_four | (op_v & op_v_r & op_v_buffered & (op_c_start | op_l)));
 
   always_comb begin
     name_t early_attr;
     early_attr = names_q.attr;
     fuse = pair & ~stale_possible & ~head.document_end & depth_low & (head.pre.close != CLOSE_END) &
-           (pair_events <= 3'd4);
+           ((pair_events <= 3'd3) | ((pair_events == 3'd4) & ~owe_ahead));
     if (head.pre.vend & early_attr.valid & early_attr.named &
         (early_attr.has_prefix ? (early_attr.prefix == XMLNS_ID) : (early_attr.local_id == XMLNS_ID))) begin
       fuse = 1'b0;
@@ -650,6 +655,7 @@ module kx_check_front
       op_y <= y_named;
       op_y_local <= y_attr.local_id;
       op_y_index <= count_after_vend;
+      op_four <= fuse & (pair_events == 3'd4);
     end
   end
 

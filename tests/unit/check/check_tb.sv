@@ -17,6 +17,7 @@ module check_tb;
   // vectors
   logic [67:0] tokens [MAX_TOKENS];
   int          holes [MAX_TOKENS];
+  logic        whole [MAX_TOKENS];
   logic [63:0] expected [MAX_EVENTS];
   int          token_total;
   int          event_total;
@@ -236,15 +237,29 @@ module check_tb;
     cycle++;
   end
 
+  // tokens that must be taken whole
+  // The queue hands the first stage every token in the order of the file, so the head is
+  // the token after the ones popped.
+  int popped = 0;
+
+  always @(posedge clk) begin
+    if (rst_n_sync) begin
+      if (u_check.u_front.take && u_check.u_front.first_part && whole[popped]) begin
+        fail($sformatf("token %0d %h split in two", popped, tokens[popped]));
+      end
+      popped += int'(u_check.head_pop);
+    end
+  end
+
   // coverage of the paths that only some inputs reach
-  localparam int COVER = 25;
+  localparam int COVER = 26;
   localparam string COVER_NAMES [COVER] = '{"declaration", "log write", "restore", "restore stall", "re-send",
                                            "refresh", "value and close", "refill pop", "credit stall",
                                            "back pressure", "queue full", "two events", "document end",
                                            "checked declaration", "pair push push", "pair push pop",
                                            "pair empty push", "pair empty pop", "pair push empty",
                                            "second attribute", "three events", "four events", "owed error",
-                                           "declaration and close", "pair near full"};
+                                           "declaration and close", "pair near full", "owed after four"};
   // covers that need a slow sink or a rare stall, checked by run.sh over all runs
   localparam int SLOW_COVER [3] = '{8, 10, 24};
   int   covered [COVER];
@@ -284,6 +299,7 @@ module check_tb;
       covered[22] += int'(u_check.owed);
       covered[23] += int'(u_check.go && u_check.decl_close);
       covered[24] += int'(u_check.go && (u_check.op_l || u_check.op_y) && event_free <= 6'd8);
+      covered[25] += int'(u_check.go && u_check.owe && u_check.op_four);
       classes <= classes | err_pulse;
     end
   end
@@ -296,6 +312,7 @@ module check_tb;
     int    count;
     logic [67:0] bits;
     int    owed_holes;
+    int    whole_flag;
     logic [63:0] event_bits;
 
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -314,9 +331,10 @@ module check_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    while (token_total < MAX_TOKENS && $fscanf(file, "%h %h\n", bits, owed_holes) == 2) begin
+    while (token_total < MAX_TOKENS && $fscanf(file, "%h %h %d\n", bits, owed_holes, whole_flag) == 3) begin
       tokens[token_total] = bits;
       holes[token_total] = owed_holes;
+      whole[token_total] = whole_flag != 0;
       token_total++;
     end
     $fclose(file);

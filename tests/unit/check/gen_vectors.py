@@ -86,12 +86,14 @@ def token_bits(slot, errors, window_first, window_bytes, document_end, unclosed)
 
 
 class Stream:
-    """Tokens with their owed holes, and the events the model expects, in order."""
+    """Tokens with their owed holes and whether each must be taken whole, and the events the
+    model expects, in order."""
 
     def __init__(self):
         self.tokens = []
         self.events = []
         self.documents = 0
+        self.whole = False
 
     def slot(self, checker, slot, window_first, window_bytes, document_end, protocol, unclosed):
         pre, post = slot.regions()
@@ -99,15 +101,15 @@ class Stream:
         checker.slot_holes = 0
         events = checker.slot(slot, document_end=document_end, protocol_error=protocol)
         self.tokens.append((token_bits(slot, errors, window_first, window_bytes, document_end,
-                                       unclosed), checker.slot_holes))
+                                       unclosed), checker.slot_holes, self.whole and not document_end))
         self.events.extend(events)
         if document_end:
             self.documents += 1
 
     def write(self, path):
         with open(path + ".tokens", "w") as out:
-            for bits, holes in self.tokens:
-                out.write("%017x %02x\n" % (bits, min(holes, 255)))
+            for bits, holes, whole in self.tokens:
+                out.write("%017x %02x %d\n" % (bits, min(holes, 255), 1 if whole else 0))
         with open(path + ".events", "w") as out:
             for event in self.events:
                 out.write("%016x\n" % event)
@@ -245,6 +247,24 @@ def paired_documents():
     yield b"<r xmlns:p='urn:a'>" + at_window_end(b"<p:e xmlns:p='urn:b'>", b"<p:n/></p:e>")[3:]
     # leading and following closes with different prefixes, and a late check
     yield b"<r xmlns:p='urn:p'><p:a p:x='1' p:y='2'/><b></b><p:c q:x='1'/><d></d></r>"
+
+
+def whole_documents():
+    """Legal documents whose tokens the first stage takes whole, the one that ends the
+    document aside."""
+    # four events before the ERROR: two attributes, the long text and the start tag
+    for count in (261, 296):
+        yield b"<k>" + b"y" * count + b"<record b='1' t='2'/><n/></k>"
+
+
+def whole(stream):
+    """The documents above. They come after the random ones, so that the random choices of
+    the bench meet the earlier tokens as before."""
+    engine = make_engine()
+    stream.whole = True
+    for document in whole_documents():
+        run_document(stream, engine, document)
+    stream.whole = False
 
 
 def directed(stream):
@@ -417,6 +437,7 @@ def main():
     directed(stream)
     random_documents(stream, rng, args.documents)
     random_slots(stream, rng, args.slot_documents)
+    whole(stream)
     stream.write(args.output)
     print("%d tokens, %d events, %d documents" % (len(stream.tokens), len(stream.events),
                                                   stream.documents))
