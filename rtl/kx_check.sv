@@ -98,6 +98,9 @@ module kx_check
   logic [4:0]  op_l_count;
   logic        op_l_push;
   logic        op_l_on_v;
+  logic        op_l_end;
+  logic        op_l_declared;
+  logic        op_c_declared;
   logic [7:0]  op_stack_addr;
   logic        op_y;
   logic [9:0]  op_y_local;
@@ -165,6 +168,9 @@ module kx_check
     .op_l_count       (op_l_count),
     .op_l_push        (op_l_push),
     .op_l_on_v        (op_l_on_v),
+    .op_l_end         (op_l_end),
+    .op_l_declared    (op_l_declared),
+    .op_c_declared    (op_c_declared),
     .op_stack_addr    (op_stack_addr),
     .op_y             (op_y),
     .op_y_local       (op_y_local),
@@ -174,6 +180,7 @@ module kx_check
 
   // progress through the operation
   logic        v_done;
+  logic        l_done;
   logic        ct_done;
   logic        c_done;
   logic        dt_done;
@@ -189,6 +196,8 @@ module kx_check
   logic        v_left;
   logic        c_left;
   logic        refresh_need;
+  logic        lead_first;
+  logic [28:0] top;
   logic        decl_cycle;
   logic        decl_close;
   logic        decl_ready;
@@ -199,6 +208,10 @@ module kx_check
   assign go = op_valid & credit_ok & ~restore_busy & ~stack_wait;
   assign v_left = op_v & ~v_done;
   assign c_left = op_c & ~c_done;
+  // A leading end tag whose element declared runs alone in a main cycle of its own, so that
+  // its scope is freed and restored before the close after it resolves. The flag comes from
+  // the stack's top entry, which is the element that the end tag closes.
+  assign lead_first = op_l & op_l_end & top[28] & ~l_done;
   assign refresh_need = c_left & op_c_start & stale_any;
   // A declaration that re-sends nothing runs beside its own start tag's close, and the
   // close's resolution takes the new binding by forwarding. An empty-element tag keeps its
@@ -213,8 +226,9 @@ module kx_check
   // event placement in a main cycle
   // The events of an operation in order: value end, leading close, second attribute, text
   // before the close, close, text at document end, ERROR and DOC_END. A paired token comes
-  // with at most four of them besides its ERROR, so it always retires in its first main
-  // cycle. An ERROR owed by the operation before takes the first lane.
+  // with at most four of them besides its ERROR, so it retires in its first main cycle
+  // unless its leading end tag runs alone. An ERROR owed by the operation before takes the
+  // first lane.
   logic       place_v;
   logic       place_l;
   logic       place_y;
@@ -244,10 +258,10 @@ module kx_check
   // At most three events come before a close, an owed ERROR included, so the close always
   // has a lane and its execution never waits for the lane count.
   assign place_v = v_left;
-  assign place_l = op_l & c_left & ~refresh_need;
+  assign place_l = op_l & c_left & ~l_done & ~refresh_need;
   assign place_y = op_y & ~c_done;
   assign place_ct = c_left & op_c_ok & op_c_long & ~ct_done;
-  assign c_exec = c_left & ~refresh_need;
+  assign c_exec = c_left & ~refresh_need & ~lead_first;
   assign place_c = c_exec & op_c_ok;
   assign before_v = {2'd0, owed};
   assign before_l = {2'd0, owed} + {2'd0, place_v};
@@ -286,6 +300,8 @@ module kx_check
 
   // execution
   logic v_go;
+  logic lead_go;
+  logic lead_pop_go;
   logic decl_check;
   logic decl_go;
   logic c_go;
@@ -297,6 +313,8 @@ module kx_check
   assign decl_check = go & decl_cycle & ~decl_ready;
   assign decl_go = go & v_left & op_v_decl & decl_ready;
   assign c_go = go & main_cycle & c_exec;
+  assign lead_go = go & main_cycle & place_l;
+  assign lead_pop_go = lead_go & op_l_end;
   assign refresh_go = go & refresh_cycle;
   assign resend_go = go & resend_cycle;
   assign clear_document = go & retire & op_doc_end;
@@ -311,7 +329,6 @@ module kx_check
   logic        close_bound;
   logic [6:0]  log_base;
   logic [6:0]  log_pointer;
-  logic [27:0] top;
   logic [9:0]  refresh_prefix;
   logic        scope_busy;
 
@@ -336,11 +353,11 @@ module kx_check
     .c_key        (close_key),
     .c_uri        (close_uri),
     .c_bound      (close_bound),
-    .close_go     (c_go),
-    .pop_go       (c_go & op_c_scope),
+    .close_go     (c_go | lead_go),
+    .pop_go       ((c_go & op_c_scope) | (lead_pop_go & lead_first)),
     .pop_depth    (op_c_scope_depth),
-    .pop_base     (op_c_pop ? top[6:0] : log_base),
-    .pop_waiting  (op_valid & op_c_scope & ~c_done),
+    .pop_base     ((op_c_pop | op_l_end) ? top[6:0] : log_base),
+    .pop_waiting  (op_valid & ((op_c_scope & ~c_done) | lead_first)),
     .log_base     (log_base),
     .log_pointer  (log_pointer),
     .restore_busy (restore_busy),
@@ -349,12 +366,14 @@ module kx_check
 
   // depth stack
   // After a leading close the log base has moved to the log pointer, so the close after it
-  // records the pointer.
-  logic [27:0] upper_entry;
-  logic [27:0] lower_entry;
+  // records the pointer. A leading end tag and a start tag in one cycle replace the top.
+  logic [28:0] upper_entry;
+  logic [28:0] lower_entry;
+  logic        replace_go;
 
-  assign upper_entry = {op_c_hp, op_c_prefix, op_c_local, op_l ? log_pointer : log_base};
-  assign lower_entry = {op_l_hp, op_l_prefix, op_l_local, log_base};
+  assign upper_entry = {op_c_declared, op_c_hp, op_c_prefix, op_c_local, op_l ? log_pointer : log_base};
+  assign lower_entry = {op_l_declared, op_l_hp, op_l_prefix, op_l_local, log_base};
+  assign replace_go = lead_pop_go & c_go & op_c_push;
 
   kx_check_stack u_stack (
     .clk            (clk),
@@ -369,16 +388,23 @@ module kx_check
     .lower          (lower_entry),
     .upper_go       (c_go & op_c_push),
     .lower_go       (c_go & op_l_push),
-    .pop_go         (c_go & op_c_pop),
+    .keep_second    (replace_go),
+    .pop_go         ((c_go & op_c_pop) | (lead_pop_go & ~replace_go)),
     .write_wait     (stack_wait),
     .top            (top)
   );
 
   logic mismatch;
 
+  logic lead_mismatch;
+
   assign mismatch = (top[27] != op_c_hp) | (top[16:7] != op_c_local) | (op_c_hp & (top[26:17] != op_c_prefix));
+  assign lead_mismatch = (top[27] != op_l_hp) | (top[16:7] != op_l_local) | (op_l_hp & (top[26:17] != op_l_prefix));
 
   // resolution of the value's attribute and of the tag
+  logic       lead_start;
+
+  assign lead_start = op_l & ~op_l_end;
   logic [9:0] attr_uri;
   logic       attr_unresolved;
   logic       forward;
@@ -412,7 +438,7 @@ module kx_check
   kx_check_attrs u_attrs (
     .clk                 (clk),
     .rst_n_sync          (rst_n_sync),
-    .clear               (clear_document | (c_go & ((op_c_kind != CLOSE_END) | op_l))),
+    .clear               (clear_document | (c_go & ((op_c_kind != CLOSE_END) | lead_start))),
     .step                (go | owed),
     .arrive              (v_go & op_v_buffered),
     .arrive_slot         (op_v_index[3:0]),
@@ -422,7 +448,7 @@ module kx_check
     .arrive_s            (op_v_s),
     .arrive_uri          (attr_uri),
     .arrive_bound        (port_bound),
-    .close_check         (c_go & (op_c_start | op_l)),
+    .close_check         (c_go & (op_c_start | lead_start)),
     .declared            (accept),
     .declared_entries    (op_v_pk),
     .declared_uri        (op_v_uri),
@@ -468,9 +494,9 @@ module kx_check
     close_errors = '0;
     close_errors[ERR_NS_OVERFLOW] = decl_go & ns_overflow;
     close_errors[ERR_UNBOUND] = c_go & ((op_c_start & (unbound_held | (tag_unresolved & (op_c_prefix != NO_ID)))) |
-                                        (op_l & (unbound_held | (lead_unresolved & (op_l_prefix != NO_ID)))));
-    close_errors[ERR_DUP_EXPANDED] = c_go & (op_c_start | op_l) & duplicate_held;
-    close_errors[ERR_MISMATCH] = c_go & ((op_c_pop & mismatch) | op_c_mismatch);
+                                        (lead_start & (unbound_held | (lead_unresolved & (op_l_prefix != NO_ID)))));
+    close_errors[ERR_DUP_EXPANDED] = c_go & (op_c_start | lead_start) & duplicate_held;
+    close_errors[ERR_MISMATCH] = (c_go & ((op_c_pop & mismatch) | op_c_mismatch)) | (lead_pop_go & lead_mismatch);
   end
 
   assign late_op = owed ? 16'd0 : late_errors;
@@ -511,7 +537,10 @@ module kx_check
                         4'd0} :
                        {EV_START, op_c_local, op_c_hp ? op_c_prefix : NO_ID, tag_uri, close_text, op_c_count,
                         op_c_kind == CLOSE_EMPTY, tag_unresolved, op_c_hp, op_c_edepth, 6'd0};
-  assign lead_event = {EV_START, op_l_local, op_l_hp ? op_l_prefix : NO_ID, lead_uri, op_l_text, op_l_count,
+  assign lead_event = op_l_end ?
+                      {EV_END, op_l_local, op_l_hp ? op_l_prefix : NO_ID, lead_uri, op_l_text, 5'd0, 1'b0,
+                       lead_unresolved, op_l_hp, op_v_bdepth, lead_mismatch, 5'd0} :
+                      {EV_START, op_l_local, op_l_hp ? op_l_prefix : NO_ID, lead_uri, op_l_text, op_l_count,
                        op_l_empty, lead_unresolved, op_l_hp, op_v_edepth, 6'd0};
   assign second_attr_event = {EV_ATTR, op_y_local, NO_ID, NO_ID, 8'd0, op_y_index, 3'd0, op_v_edepth, 6'd0};
   assign doc_text_event = {EV_TEXT, op_dt_text, 28'd0};
@@ -573,7 +602,7 @@ module kx_check
   // between a declaration, a re-send and a main cycle.
   logic [3:0] present;
 
-  assign present = {3'd0, owed} + {3'd0, v_left} + {3'd0, op_l & c_left} + {3'd0, op_y & ~c_done} +
+  assign present = {3'd0, owed} + {3'd0, v_left} + {3'd0, op_l & c_left & ~l_done} + {3'd0, op_y & ~c_done} +
                    {3'd0, c_left & op_c_ok & op_c_long & ~ct_done} + {3'd0, c_left & op_c_ok} + {3'd0, dt_left} +
                    {3'd0, e_left} + {3'd0, op_doc_end & op_final} + (resend_one ? 4'd2 : 4'd0);
   assign planned = ~go ? {2'd0, owed} : (present > 4'd4) ? 3'd4 : present[2:0];
@@ -582,18 +611,21 @@ module kx_check
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       v_done <= 1'b0;
+      l_done <= 1'b0;
       ct_done <= 1'b0;
       c_done <= 1'b0;
       dt_done <= 1'b0;
       e_done <= 1'b0;
     end else if (ready) begin
       v_done <= 1'b0;
+      l_done <= 1'b0;
       ct_done <= 1'b0;
       c_done <= 1'b0;
       dt_done <= 1'b0;
       e_done <= 1'b0;
     end else if (go) begin
       v_done <= v_done | v_go;
+      l_done <= l_done | lead_go;
       ct_done <= ct_done | (main_cycle & place_ct);
       c_done <= c_done | c_go;
       dt_done <= dt_done | (main_cycle & place_dt);

@@ -5,8 +5,8 @@
 // remaining errors, window index and document byte count. When both regions of a token
 // have work, the operation also carries the pre region's close as the leading close, or a
 // second plain attribute, so the token still takes one cycle. A pair that needs more, such
-// as a pre-region end tag, a declaration, a scope to free under the leading close or more
-// than four events besides its ERROR, is split in two.
+// as two end tags, a declaration, a scope to free under the leading close or more than four
+// events besides its ERROR, is split in two.
 module kx_check_front
   import kx_pkg::*;
 (
@@ -74,6 +74,9 @@ module kx_check_front
   output logic [4:0]  op_l_count,
   output logic        op_l_push,
   output logic        op_l_on_v,
+  output logic        op_l_end,
+  output logic        op_l_declared,
+  output logic        op_c_declared,
   output logic [7:0]  op_stack_addr,
 
   output logic        op_y,
@@ -295,13 +298,15 @@ module kx_check_front
   // leading close of a pair
   name_t      lead_name;
   logic       lead_close;
+  logic       lead_end;
   logic       lead_ok;
   logic [9:0] lead_key;
   logic       lead_pair;
   logic       lead_opens;
 
-  assign lead_name = names_q.elem;
-  assign lead_close = (head.pre.close == CLOSE_START) | (head.pre.close == CLOSE_EMPTY);
+  assign lead_end = head.pre.close == CLOSE_END;
+  assign lead_name = lead_end ? names_q.end_name : names_q.elem;
+  assign lead_close = head.pre.close != CLOSE_NONE;
   assign lead_ok = lead_name.valid & lead_name.named;
   assign lead_key = lead_name.has_prefix ? lead_name.prefix : NO_ID;
   assign lead_pair = pair & lead_close;
@@ -309,11 +314,14 @@ module kx_check_front
 
   // pairing
   // A leading close must need no scope of its own. An opening one is popped or pushed under,
-  // and an empty one may not have declared anything. It resolves on the close port when its
-  // key is the close's, else on the value port, which a resolvable attribute beside it may
-  // only share under the same prefix. At most four events besides the ERROR, which the
-  // second stage then owes to the next cycle. An operation that may owe its own ERROR takes
-  // one of our lanes, so after one of those we take at most three.
+  // and an empty one may not have declared anything. A leading end tag may only be followed
+  // by a start or empty-element tag, because two pops would need two stack reads. When its
+  // element declared, the second stage runs it alone first, and the element's restore holes
+  // pay for that cycle. A leading close resolves on the close port when its key is the
+  // close's, else on the value port, which a resolvable attribute beside it may only share
+  // under the same prefix. At most four events besides the ERROR, which the second stage then
+  // owes to the next cycle. An operation that may owe its own ERROR takes one of our lanes,
+  // so after one of those we take at most three.
   name_t      late_name;
   logic       late_ok;
   logic [9:0] late_key;
@@ -337,7 +345,7 @@ module kx_check_front
   always_comb begin
     name_t early_attr;
     early_attr = names_q.attr;
-    fuse = pair & ~stale_possible & ~head.document_end & depth_low & (head.pre.close != CLOSE_END) &
+    fuse = pair & ~stale_possible & ~head.document_end & depth_low &
            ((pair_events <= 3'd3) | ((pair_events == 3'd4) & ~owe_ahead));
     if (head.pre.vend & early_attr.valid & early_attr.named &
         (early_attr.has_prefix ? (early_attr.prefix == XMLNS_ID) : (early_attr.local_id == XMLNS_ID))) begin
@@ -351,6 +359,10 @@ module kx_check_front
       fuse = 1'b0;
     end
     if ((head.post.close != CLOSE_NONE) & ~late_ok) begin
+      fuse = 1'b0;
+    end
+    if (lead_end & ((head.post.close == CLOSE_END) | head.pre.vend | (attr_count != 5'd0) | tag_declared |
+                    (depth == 32'd0))) begin
       fuse = 1'b0;
     end
   end
@@ -462,25 +474,29 @@ module kx_check_front
   endfunction
 
   // The pre-region path serves tokens with work in the pre region only and first parts. The
-  // post-region path serves the rest, and behind a leading close it finds the depth one up
-  // and the pre region's text, because the leading close took the pending text.
+  // post-region path serves the rest, and behind a leading close it finds the pre region's
+  // text, because the leading close took the pending text.
   // Behind an opening leading close the depth is one up and, because a pair needs a low
-  // depth, inside the stack; we prepare both levels from the register alone.
+  // depth, inside the stack. Behind a leading end tag it is one down and at least zero. We
+  // prepare all three levels from the register alone.
   close_t      early_close;
   close_t      late_close;
   close_t      close_sel;
   level_t      here;
   level_t      above;
+  level_t      below;
   logic        mismatch_lead;
 
   assign here = '{depth, depth + 32'd1, depth - 32'd1, depth[31:8] == 24'd0, depth == 32'd0,
                   (depth != 32'd0) & (depth <= 32'd256), depth >= 32'd3};
   assign above = '{depth + 32'd1, depth + 32'd2, depth, 1'b1, 1'b0, 1'b1, depth >= 32'd2};
+  assign below = '{depth - 32'd1, depth, depth - 32'd2, 1'b1, depth == 32'd1, depth != 32'd1, depth >= 32'd4};
   assign early_close = close_path(names_q.elem, names_q.end_name, head.pre.close, here, pending, 7'sd0,
                                   head.pre.text, post_work ? 7'sd0 : head.post.text);
 
   always_comb begin
-    late_close = close_path(names_late.elem, names_late.end_name, head.post.close, lead_opens ? above : here, pending,
+    late_close = close_path(names_late.elem, names_late.end_name, head.post.close,
+                            lead_opens ? above : (pair & lead_end) ? below : here, pending,
                             (~pre_work | pair) ? head.pre.text : 7'sd0, head.post.text, 7'sd0);
     if (lead_pair) begin
       late_close.at_close = 32'(head.pre.text);
@@ -582,8 +598,11 @@ module kx_check_front
   end
 
   logic lead_push;
+  logic lead_end_empty;
 
   assign lead_push = lead_opens & late_close.start;
+  // A leading end tag before an empty-element tag pops alone, so it reads the level below.
+  assign lead_end_empty = lead_end & (head.post.close == CLOSE_EMPTY);
 
   always_ff @(posedge clk) begin
     if (take) begin
@@ -634,9 +653,10 @@ module kx_check_front
       op_c_pop <= close_sel.ok & close_sel.end_tag & close_sel.pop_range & (c_pre | ~lead_opens);
       op_c_scope <= close_sel.ok & ((close_sel.end_tag & close_sel.pop_range) |
                                     (close_sel.empty & close_sel.fits & (c_pre | ~lead_pair)));
-      op_c_scope_depth <= close_sel.scope_depth;
+      op_c_scope_depth <= (fuse & lead_end) ? early_close.scope_depth : close_sel.scope_depth;
       op_c_addr <= close_sel.addr;
-      op_c_refill <= close_sel.ok & close_sel.end_tag & close_sel.pop_range & close_sel.deep & (c_pre | ~lead_opens);
+      op_c_refill <= (close_sel.ok & close_sel.end_tag & close_sel.pop_range & close_sel.deep & (c_pre | ~lead_opens)) |
+                     (fuse & lead_end_empty & early_close.deep);
       op_c_underflow <= close_sel.zero;
       op_c_key <= close_sel.name.has_prefix ? close_sel.name.prefix : NO_ID;
       op_c_mismatch <= ~c_pre & lead_opens & late_close.end_tag & mismatch_lead;
@@ -650,7 +670,10 @@ module kx_check_front
       op_l_count <= count_after_vend;
       op_l_push <= fuse & lead_push;
       op_l_on_v <= lead_key != late_key;
-      op_stack_addr <= (fuse & lead_push) ? depth[7:0] : close_sel.addr;
+      op_l_end <= fuse & lead_end;
+      op_l_declared <= tag_declared;
+      op_c_declared <= (c_pre | ~lead_pair) & (tag_declared | (v_named & v_decl));
+      op_stack_addr <= (fuse & lead_push) ? depth[7:0] : (fuse & lead_end_empty) ? early_close.addr : close_sel.addr;
 
       op_y <= y_named;
       op_y_local <= y_attr.local_id;

@@ -1,9 +1,10 @@
 // Depth stack: every level in the tag macro, the top two in flops.
-// An entry is {4'b0, has prefix, prefix ID, local ID, log pointer}. A push writes its entry
+// An entry is {3'b0, declared, has prefix, prefix ID, local ID, log pointer}. A push writes its entry
 // through to the macro. A pop takes the second level into the top and reads the level
 // below it in the same cycle, so a following pop finds it in the read data.
 // An operation can push two entries, the lower one first. The macro has one port, so we
-// write the lower one and keep the upper one, now the top, as a deferred write.
+// write the lower one and keep the upper one, now the top, as a deferred write. A pop and a
+// push in one cycle replace the top and leave the second level as it is.
 module kx_check_stack (
   input  logic        clk,
   input  logic        rst_n_sync,
@@ -11,23 +12,24 @@ module kx_check_stack (
   input  logic        read_waiting,
   input  logic        double_waiting,
   input  logic [7:0]  addr,
-  input  logic [27:0] write_entry,
+  input  logic [28:0] write_entry,
   input  logic [7:0]  upper_addr,
-  input  logic [27:0] upper,
-  input  logic [27:0] lower,
+  input  logic [28:0] upper,
+  input  logic [28:0] lower,
   input  logic        upper_go,
   input  logic        lower_go,
+  input  logic        keep_second,
   input  logic        pop_go,
   output logic        write_wait,
-  output logic [27:0] top
+  output logic [28:0] top
 );
 
-  logic [27:0] second;
+  logic [28:0] second;
   logic        second_pending;
   logic [31:0] rdata;
-  logic [27:0] second_now;
+  logic [28:0] second_now;
 
-  assign second_now = second_pending ? rdata[27:0] : second;
+  assign second_now = second_pending ? rdata[28:0] : second;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -43,7 +45,7 @@ module kx_check_stack (
       second <= lower;
     end else if (upper_go) begin
       top <= upper;
-      second <= top;
+      second <= keep_second ? second_now : top;
     end else if (lower_go) begin
       top <= lower;
       second <= top;
@@ -60,12 +62,12 @@ module kx_check_stack (
   // Only a double push must wait, for the cycle that writes the older one.
   logic        deferred;
   logic [7:0]  deferred_addr;
-  logic [27:0] deferred_entry;
+  logic [28:0] deferred_entry;
   logic        use_deferred;
   logic        ce;
   logic        we;
   logic [7:0]  port_addr;
-  logic [27:0] port_entry;
+  logic [28:0] port_entry;
 
   assign use_deferred = deferred & ~read_waiting;
   assign write_wait = deferred & double_waiting;
@@ -102,7 +104,7 @@ module kx_check_stack (
     .ce         (ce),
     .we         (we),
     .addr       (port_addr),
-    .wdata      ({4'd0, port_entry}),
+    .wdata      ({3'd0, port_entry}),
     .rdata      (rdata)
   );
 

@@ -252,19 +252,30 @@ def paired_documents():
 def whole_documents():
     """Legal documents whose tokens the first stage takes whole, the one that ends the
     document aside."""
+    # an end tag closed after white space, before a tag in the same window and at its end
+    yield b"<r><x>" + b"t" * 14 + b"</x  ><a/><a/></r>"
+    yield b"<r>" + b"<x></x ><x></x >" * 4 + b"<y/></r>"
+    yield b"<r><x xmlns:p='urn:p'><p:y/></x ><a></a><x xmlns='urn:d'></x\n><y></y></r>"
+    yield at_window_end(b"<x></x ><a/>", b"<b/>")
+    yield at_window_end(b"<x xmlns:p='urn:p'><p:y/></x ><a/>", b"<b/>")
     # four events before the ERROR: two attributes, the long text and the start tag
     for count in (261, 296):
         yield b"<k>" + b"y" * count + b"<record b='1' t='2'/><n/></k>"
 
 
 def whole(stream):
-    """The documents above. They come after the random ones, so that the random choices of
-    the bench meet the earlier tokens as before."""
+    """The documents above, and one too deep to pair, in which an empty-element tag after an
+    end tag keeps its own scope. They come after the random ones, so that the random
+    choices of the bench meet the earlier tokens as before."""
     engine = make_engine()
     stream.whole = True
     for document in whole_documents():
         run_document(stream, engine, document)
     stream.whole = False
+    head = b"<r xmlns:p='urn:a'>" + b"<d>" * 252 + b"<e xmlns:p='urn:b'>"
+    snippet = b"<x></x ><a/>"
+    run_document(stream, engine, head + b"t" * ((-len(head) - len(snippet)) % 32) + snippet +
+                 b"<p:z/></e><p:y/>" + b"</d>" * 252 + b"</r>")
 
 
 def directed(stream):
