@@ -94,7 +94,8 @@ module kx_check
   logic        op_l_hp;
   logic [9:0]  op_l_prefix;
   logic [9:0]  op_l_local;
-  logic [7:0]  op_l_text;
+  logic [31:0] op_l_text;
+  logic        op_l_long;
   logic [4:0]  op_l_count;
   logic        op_l_push;
   logic        op_l_on_v;
@@ -165,6 +166,7 @@ module kx_check
     .op_l_prefix      (op_l_prefix),
     .op_l_local       (op_l_local),
     .op_l_text        (op_l_text),
+    .op_l_long        (op_l_long),
     .op_l_count       (op_l_count),
     .op_l_push        (op_l_push),
     .op_l_on_v        (op_l_on_v),
@@ -224,13 +226,14 @@ module kx_check
   assign main_cycle = ~decl_cycle & ~resend_one & ~refresh_cycle;
 
   // event placement in a main cycle
-  // The events of an operation in order: value end, leading close, second attribute, text
-  // before the close, close, text at document end, ERROR and DOC_END. A paired token comes
-  // with at most four of them besides its ERROR, so it retires in its first main cycle
-  // unless its leading end tag runs alone. An ERROR owed by the operation before takes the
-  // first lane.
+  // The events of an operation in order: value end, text before the leading close, leading
+  // close, second attribute, text before the close, close, text at document end, ERROR and
+  // DOC_END. A paired token comes with at most four of them besides its ERROR, so it retires
+  // in its first main cycle unless its leading end tag runs alone. An ERROR owed by the
+  // operation before takes the first lane.
   logic       place_v;
   logic       place_l;
+  logic       place_lt;
   logic       place_y;
   logic       place_ct;
   logic       c_exec;
@@ -244,6 +247,7 @@ module kx_check
   logic       late_wait;
   logic       owe;
   logic [2:0] before_v;
+  logic [2:0] before_lt;
   logic [2:0] before_l;
   logic [2:0] before_y;
   logic [2:0] before_ct;
@@ -259,15 +263,18 @@ module kx_check
   // has a lane and its execution never waits for the lane count.
   assign place_v = v_left;
   assign place_l = op_l & c_left & ~l_done & ~refresh_need;
+  assign place_lt = place_l & op_l_long;
   assign place_y = op_y & ~c_done;
   assign place_ct = c_left & op_c_ok & op_c_long & ~ct_done;
   assign c_exec = c_left & ~refresh_need & ~lead_first;
   assign place_c = c_exec & op_c_ok;
   assign before_v = {2'd0, owed};
-  assign before_l = {2'd0, owed} + {2'd0, place_v};
-  assign before_y = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_l};
-  assign before_ct = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_l} + {2'd0, place_y};
-  assign before_c = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_l} + {2'd0, place_y} + {2'd0, place_ct};
+  assign before_lt = {2'd0, owed} + {2'd0, place_v};
+  assign before_l = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_lt};
+  assign before_y = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_lt} + {2'd0, place_l};
+  assign before_ct = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_lt} + {2'd0, place_l} + {2'd0, place_y};
+  assign before_c = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_lt} + {2'd0, place_l} + {2'd0, place_y} +
+                    {2'd0, place_ct};
   assign barrier = c_left & ~c_exec;
 
   // A resolvable attribute that arrives beside a start tag's check is checked a cycle late,
@@ -275,8 +282,8 @@ module kx_check
   // owes the ERROR, which leads the next cycle's lanes. A pair with four events owes its
   // ERROR in the same way, since the four take every lane.
   assign late_wait = place_v & op_v_buffered & op_v_r & c_exec & (op_c_start | op_l);
-  assign before_dt = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_l} + {2'd0, place_y} + {2'd0, place_ct} +
-                     {2'd0, place_c};
+  assign before_dt = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_lt} + {2'd0, place_l} + {2'd0, place_y} +
+                     {2'd0, place_ct} + {2'd0, place_c};
   assign place_dt = dt_left & ~barrier & (before_dt < 3'd4);
   assign before_e = before_dt + {2'd0, place_dt};
   assign place_e = e_left & ~barrier & ~(dt_left & ~place_dt) & ~late_wait & (before_e < 3'd4);
@@ -514,6 +521,8 @@ module kx_check
   logic [63:0] close_text_event;
   logic [63:0] close_event;
   logic [63:0] lead_event;
+  logic [63:0] lead_text_event;
+  logic [7:0]  lead_text;
   logic [63:0] second_attr_event;
   logic [63:0] doc_text_event;
   logic [63:0] error_event;
@@ -537,10 +546,12 @@ module kx_check
                         4'd0} :
                        {EV_START, op_c_local, op_c_hp ? op_c_prefix : NO_ID, tag_uri, close_text, op_c_count,
                         op_c_kind == CLOSE_EMPTY, tag_unresolved, op_c_hp, op_c_edepth, 6'd0};
+  assign lead_text = op_l_long ? 8'd0 : op_l_text[7:0];
+  assign lead_text_event = {EV_TEXT, op_l_text, 28'd0};
   assign lead_event = op_l_end ?
-                      {EV_END, op_l_local, op_l_hp ? op_l_prefix : NO_ID, lead_uri, op_l_text, 5'd0, 1'b0,
+                      {EV_END, op_l_local, op_l_hp ? op_l_prefix : NO_ID, lead_uri, lead_text, 5'd0, 1'b0,
                        lead_unresolved, op_l_hp, op_v_bdepth, lead_mismatch, 5'd0} :
-                      {EV_START, op_l_local, op_l_hp ? op_l_prefix : NO_ID, lead_uri, op_l_text, op_l_count,
+                      {EV_START, op_l_local, op_l_hp ? op_l_prefix : NO_ID, lead_uri, lead_text, op_l_count,
                        op_l_empty, lead_unresolved, op_l_hp, op_v_edepth, 6'd0};
   assign second_attr_event = {EV_ATTR, op_y_local, NO_ID, NO_ID, 8'd0, op_y_index, 3'd0, op_v_edepth, 6'd0};
   assign doc_text_event = {EV_TEXT, op_dt_text, 28'd0};
@@ -551,26 +562,26 @@ module kx_check
   // lanes
   // A lane takes the event placed at its position. An ERROR that finds no errors leaves its
   // lane empty, and the event FIFO closes the gap.
-  logic [8:0]        placed;
-  logic [2:0]        position [9];
-  logic [63:0]       candidate [9];
+  logic [9:0]        placed;
+  logic [2:0]        position [10];
+  logic [63:0]       candidate [10];
   logic [3:0]        main_valid;
   logic [63:0]       main_lane [4];
   logic [3:0]        next_valid;
   logic [255:0]      next_data;
   logic [2:0]        planned;
 
-  assign placed = {owed, place_f & go, place_e & go, place_dt & go, place_c & go, place_ct & go, place_y & go,
-                   place_l & go, place_v & go};
-  assign position = '{before_v, before_l, before_y, before_ct, before_c, before_dt, before_e, before_f, 3'd0};
+  assign placed = {place_lt & go, owed, place_f & go, place_e & go, place_dt & go, place_c & go, place_ct & go,
+                   place_y & go, place_l & go, place_v & go};
+  assign position = '{before_v, before_l, before_y, before_ct, before_c, before_dt, before_e, before_f, 3'd0, before_lt};
   assign candidate = '{op_v_decl ? decl_event : attr_event, lead_event, second_attr_event, close_text_event, close_event, doc_text_event,
-                       error_event, doc_end_event, owed_event};
+                       error_event, doc_end_event, owed_event, lead_text_event};
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       main_lane[lane] = '0;
       main_valid[lane] = 1'b0;
-      for (int k = 0; k < 9; k++) begin
+      for (int k = 0; k < 10; k++) begin
         if (placed[k] && position[k] == 3'(lane)) begin
           main_lane[lane] = main_lane[lane] | candidate[k];
           main_valid[lane] = (k == 6) ? errors_present : (k == 8) ? (owed_total != 16'd0) : 1'b1;
@@ -602,7 +613,8 @@ module kx_check
   // between a declaration, a re-send and a main cycle.
   logic [3:0] present;
 
-  assign present = {3'd0, owed} + {3'd0, v_left} + {3'd0, op_l & c_left & ~l_done} + {3'd0, op_y & ~c_done} +
+  assign present = {3'd0, owed} + {3'd0, v_left} + {3'd0, op_l & c_left & ~l_done} +
+                   {3'd0, op_l & op_l_long & c_left & ~l_done} + {3'd0, op_y & ~c_done} +
                    {3'd0, c_left & op_c_ok & op_c_long & ~ct_done} + {3'd0, c_left & op_c_ok} + {3'd0, dt_left} +
                    {3'd0, e_left} + {3'd0, op_doc_end & op_final} + (resend_one ? 4'd2 : 4'd0);
   assign planned = ~go ? {2'd0, owed} : (present > 4'd4) ? 3'd4 : present[2:0];

@@ -70,7 +70,8 @@ module kx_check_front
   output logic        op_l_hp,
   output logic [9:0]  op_l_prefix,
   output logic [9:0]  op_l_local,
-  output logic [7:0]  op_l_text,
+  output logic [31:0] op_l_text,
+  output logic        op_l_long,
   output logic [4:0]  op_l_count,
   output logic        op_l_push,
   output logic        op_l_on_v,
@@ -338,6 +339,7 @@ module kx_check_front
   assign pending_near = ~pending[31] & ((|pending[30:8]) | (pending[7] & pending[6]));
   assign depth_low = (depth[31:8] == 24'd0) & (depth[7:1] != 7'h7F);
   assign pair_events = {2'd0, head.pre.vend & names_q.attr.valid & names_q.attr.named} + {2'd0, lead_close} +
+                       {2'd0, lead_close & pending_long} +
                        {2'd0, y_seen} + {2'd0, head.post.close != CLOSE_NONE} +
                        {2'd0, ~lead_close & pending_near & (head.post.close != CLOSE_NONE)};
   assign owe_ahead = op_valid & (op_four | (op_v & op_v_r & op_v_buffered & (op_c_start | op_l)));
@@ -351,7 +353,7 @@ module kx_check_front
         (early_attr.has_prefix ? (early_attr.prefix == XMLNS_ID) : (early_attr.local_id == XMLNS_ID))) begin
       fuse = 1'b0;
     end
-    if (lead_close & (~lead_ok | pending_long | ((head.pre.close == CLOSE_EMPTY) & tag_declared) |
+    if (lead_close & (~lead_ok | ((head.pre.close == CLOSE_EMPTY) & tag_declared) |
                       ((lead_key != late_key) & v_named & v_r & (lead_key != attr.prefix)))) begin
       fuse = 1'b0;
     end
@@ -666,7 +668,8 @@ module kx_check_front
       op_l_hp <= lead_name.has_prefix;
       op_l_prefix <= lead_name.prefix;
       op_l_local <= lead_name.local_id;
-      op_l_text <= pending[7:0];
+      op_l_text <= pending;
+      op_l_long <= pending_long;
       op_l_count <= count_after_vend;
       op_l_push <= fuse & lead_push;
       op_l_on_v <= lead_key != late_key;

@@ -252,7 +252,7 @@ module check_tb;
   end
 
   // coverage of the paths that only some inputs reach
-  localparam int COVER = 28;
+  localparam int COVER = 29;
   localparam string COVER_NAMES [COVER] = '{"declaration", "log write", "restore", "restore stall", "re-send",
                                            "refresh", "value and close", "refill pop", "credit stall",
                                            "back pressure", "queue full", "two events", "document end",
@@ -260,7 +260,7 @@ module check_tb;
                                            "pair empty push", "pair empty pop", "pair push empty",
                                            "second attribute", "three events", "four events", "owed error",
                                            "declaration and close", "pair near full", "owed after four",
-                                           "leading end tag", "leading end alone"};
+                                           "leading end tag", "leading end alone", "leading text"};
   // covers that need a slow sink or a rare stall, checked by run.sh over all runs
   localparam int SLOW_COVER [3] = '{8, 10, 24};
   int   covered [COVER];
@@ -303,6 +303,7 @@ module check_tb;
       covered[25] += int'(u_check.go && u_check.owe && u_check.op_four);
       covered[26] += int'(u_check.c_go && u_check.op_l && u_check.op_l_end);
       covered[27] += int'(u_check.lead_go && u_check.lead_first);
+      covered[28] += int'(u_check.go && u_check.place_lt);
       classes <= classes | err_pulse;
     end
   end

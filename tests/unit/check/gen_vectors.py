@@ -261,6 +261,8 @@ def whole_documents():
     # four events before the ERROR: two attributes, the long text and the start tag
     for count in (261, 296):
         yield b"<k>" + b"y" * count + b"<record b='1' t='2'/><n/></k>"
+    # long text before a leading close
+    yield b"<r><a>" + b"t" * 300 + b"<a x='1'><b></b></a>" + b"t" * 280 + b"</a ><b/></r>"
 
 
 def whole(stream):
