@@ -47,7 +47,7 @@ Open:
 - Hold at FF passed by 0.7 ps in the sign-off of 6179628. The flow now repairs to 6 ps and swaps to 4 ps, which the one-commit run is to show.
 - The paths through the namespace scope's accept to the checker's event and error registers had 32.1 ps at SS on the layout of 6179628. The namespace recurrence itself (binding registers to binding registers) had 534.8 ps against the specification's 125 ps.
 - Mutant 4 of the sign-off's set (`equal_next[15][6]` forced to 1 in `kx_check_attrs`) survives. The declaration branch for attribute slot 15 cannot be reached: a declaration that applies after slot 15 has arrived would be the 17th attribute and has no slot, and one in slots 7 to 15 is overwritten by the pending branch before slot 15 is valid. About 1,600 documents from the reference model with 15 to 17 attributes a tag never reached it, so no bench case can show this mutant.
-- The ECO revision has no finished layout or views yet (its stage ran to the incremental global route on the older base), and its `kx_check` unit bench fails one run (seed 4 with 100% drops), in which every event matches but no latency sample is taken, where the base takes two. The run stays as a listed miss.
+- The ECO revision has no finished layout or views yet (its stage ran to the incremental global route on the older base). In its `kx_check` unit bench the run of seed 4 with 100% drops takes a single latency sample, where the base takes three. With the checker of 3eddd45, before its first stage paired the tokens that it now takes whole, that run took none and failed. Those pairs only moved the bench's random choices, so its rule of at least one sample a run holds there by one sample.
 - The hand-off views are built by `make views` but not committed, since they are to come from the one-commit run's layout. Both sign-off configurations hold committed views to rebuilt ones (`[[rebuilt]]` on `views/karnali/` and `views/karnali_eco/`), so their `rebuilt` check fails until the views of the final layouts are committed.
 
 Planned size. Synthesis gives 108,125 cells besides the macros at 5e86020 and 107,938 at c16c444, which is the corrected planned size that the specification's limits now carry. On the final layout of 6179628 there were 120,696 cells besides taps and macros: 108,064 of the synthesized cells, 884 clock buffers of the tree, 11,591 buffers and copies of the repairs (mostly hold and wire buffers, half of them in the symbol table) and 157 tie cells. The table by unit is in `runs/2026-12-27-closure-causes.rst`, and the final stage writes it for each run (`build/flow/8_final_units.txt`). The sign-off's size check counts 98,445 cells, buffers and ties aside, against the limit of 100,000.
