@@ -86,12 +86,14 @@ def token_bits(slot, errors, window_first, window_bytes, document_end, unclosed)
 
 
 class Stream:
-    """Tokens with their owed holes, and the events the model expects, in order."""
+    """Tokens with their owed holes and whether each must be taken whole, and the events the
+    model expects, in order."""
 
     def __init__(self):
         self.tokens = []
         self.events = []
         self.documents = 0
+        self.whole = False
 
     def slot(self, checker, slot, window_first, window_bytes, document_end, protocol, unclosed):
         pre, post = slot.regions()
@@ -99,15 +101,15 @@ class Stream:
         checker.slot_holes = 0
         events = checker.slot(slot, document_end=document_end, protocol_error=protocol)
         self.tokens.append((token_bits(slot, errors, window_first, window_bytes, document_end,
-                                       unclosed), checker.slot_holes))
+                                       unclosed), checker.slot_holes, self.whole and not document_end))
         self.events.extend(events)
         if document_end:
             self.documents += 1
 
     def write(self, path):
         with open(path + ".tokens", "w") as out:
-            for bits, holes in self.tokens:
-                out.write("%017x %02x\n" % (bits, min(holes, 255)))
+            for bits, holes, whole in self.tokens:
+                out.write("%017x %02x %d\n" % (bits, min(holes, 255), 1 if whole else 0))
         with open(path + ".events", "w") as out:
             for event in self.events:
                 out.write("%016x\n" % event)
@@ -286,6 +288,36 @@ def shadowing_documents():
            b"<b xmlns:n1='h' xmlns:n2='h'/></q></id>")
     yield root([], ("<k%s/>" % one) * 3)
 
+def whole_documents():
+    """Legal documents whose tokens the first stage takes whole, the one that ends the
+    document aside."""
+    # an end tag closed after white space, before a tag in the same window and at its end
+    yield b"<r><x>" + b"t" * 14 + b"</x  ><a/><a/></r>"
+    yield b"<r>" + b"<x></x ><x></x >" * 4 + b"<y/></r>"
+    yield b"<r><x xmlns:p='urn:p'><p:y/></x ><a></a><x xmlns='urn:d'></x\n><y></y></r>"
+    yield at_window_end(b"<x></x ><a/>", b"<b/>")
+    yield at_window_end(b"<x xmlns:p='urn:p'><p:y/></x ><a/>", b"<b/>")
+    # four events before the ERROR: two attributes, the long text and the start tag
+    for count in (261, 296):
+        yield b"<k>" + b"y" * count + b"<record b='1' t='2'/><n/></k>"
+    # long text before a leading close
+    yield b"<r><a>" + b"t" * 300 + b"<a x='1'><b></b></a>" + b"t" * 280 + b"</a ><b/></r>"
+
+
+def whole(stream):
+    """The documents above, and one too deep to pair, in which an empty-element tag after an
+    end tag keeps its own scope. They come after the random ones, so that the random
+    choices of the bench meet the earlier tokens as before."""
+    engine = make_engine()
+    stream.whole = True
+    for document in whole_documents():
+        run_document(stream, engine, document)
+    stream.whole = False
+    head = b"<r xmlns:p='urn:a'>" + b"<d>" * 252 + b"<e xmlns:p='urn:b'>"
+    snippet = b"<x></x ><a/>"
+    run_document(stream, engine, head + b"t" * ((-len(head) - len(snippet)) % 32) + snippet +
+                 b"<p:z/></e><p:y/>" + b"</d>" * 252 + b"</r>")
+
 
 def directed(stream):
     engine = make_engine()
@@ -461,6 +493,7 @@ def main():
     directed(stream)
     random_documents(stream, rng, args.documents)
     random_slots(stream, rng, args.slot_documents)
+    whole(stream)
     stream.write(args.output)
     paced = Stream()
     engine = make_engine()

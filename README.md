@@ -47,7 +47,7 @@ Open:
 - Hold at FF passed by 0.7 ps in the sign-off of 6179628. The flow now repairs to 6 ps and swaps to 4 ps, which the one-commit run is to show.
 - The paths through the namespace scope's accept to the checker's event and error registers had 32.1 ps at SS on the layout of 6179628. The namespace recurrence itself (binding registers to binding registers) had 534.8 ps against the specification's 125 ps.
 - Mutant 4 of the sign-off's set (`equal_next[15][6]` forced to 1 in `kx_check_attrs`) survives. The declaration branch for attribute slot 15 cannot be reached: a declaration that applies after slot 15 has arrived would be the 17th attribute and has no slot, and one in slots 7 to 15 is overwritten by the pending branch before slot 15 is valid. About 1,600 documents from the reference model with 15 to 17 attributes a tag never reached it, so no bench case can show this mutant.
-- The ECO revision has no finished layout or views yet (its stage ran to the incremental global route on the older base). Its `kx_check` unit bench passes, but in the run of seed 4 with 100% drops the revision takes two latency samples, where the base takes five, so the latency check of that run rests on very few tokens.
+- The ECO revision has no finished layout or views yet (its stage ran to the incremental global route on the older base). In its `kx_check` unit bench the run of seed 4 with 100% drops takes a single latency sample, where the base takes three. With the checker of 3eddd45, before its first stage paired the tokens that it now takes whole, that run took none and failed. Those pairs only moved the bench's random choices, so its rule of at least one sample a run holds there by one sample.
 - Five faults found at the ports have a failing test each on the present RTL, in both revisions: a prefix without a local part in an attribute or declaration name (`b:`, `xmlns:`) leaves no event and no error (run `colon_names`, and the `kx_check` unit bench, whose random documents and slots hold such names); white space before an end tag's `>` (`end_tag_space`), a pair token with four events (`four_events`) and empty-element tags that shadow a binding (`shadow_restores`) take tags past 13 cycles or hold the input longer than the interface's list; error classes found shortly before a core reset never reach ERROR (`reset_errors`); and a core reset clears the held status while the APB side may copy it (unit bench `apb_crossing`). The five runs are in `tb/run.sh` and not yet in the sign-off's bench list.
 - The hand-off views are built by `make views` but not committed, since they are to come from the one-commit run's layout. Both sign-off configurations hold committed views to rebuilt ones (`[[rebuilt]]` on `views/karnali/` and `views/karnali_eco/`), so their `rebuilt` check fails until the views of the final layouts are committed.
 
