@@ -80,7 +80,12 @@
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=colon_names",
+      "+test=end_tag_space",
+      "+test=four_events",
+      "+test=shadow_restores",
+      "+test=reset_errors"
     ],
     "timescale": "1ns/1ps"
   },
