@@ -80,12 +80,7 @@
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=colon_names",
-      "+test=end_tag_space",
-      "+test=four_events",
-      "+test=shadow_restores",
-      "+test=reset_errors"
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

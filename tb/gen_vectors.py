@@ -673,6 +673,15 @@ def build_directed(folder, reserved=False):
                    pauses={stop: lambda vectors, last: vectors.op(OP_IDLE, 0, 24)})
         v.idle(24)
 
+    # end tags closed after white space, pairs of four events and shadowing restores, each
+    # document after its names are in a swept table
+    v.drain()
+    v.flush()
+    v.flush_wait()
+    end_tag_space(v)
+    four_events(v)
+    shadow_restores(v)
+
     # reserved prefixes and namespaces
     # Each case starts in a swept table, since a name that found its set full would have
     # no ID and could hide the rule. By this point of the run r, u and x have none, so the
@@ -726,6 +735,13 @@ def build_errors(folder):
     v.beat(b"<x/>".ljust(32), (1 << 31) - 1, False)
     v.beat(b"", 0, True)
     v.document(b"<r>after</r>")
+    v.error_check()
+
+    # attribute and declaration names with a prefix and no local part
+    v.drain()
+    v.flush()
+    v.flush_wait()
+    colon_names(v)
     v.error_check()
     v.counters()
     v.write(folder)
@@ -798,6 +814,8 @@ def build_reset(folder, name, code):
         v.document(case("errors", "mismatch.xml"))
         v.counters()
         v.error_check()
+    if code == OP_CORE_RESET:
+        reset_errors(v)
     v.write(folder)
 
 
@@ -876,8 +894,9 @@ def build_random(folder, name, seed, backpressure):
     v.write(folder)
 
 
-def build_colon_names(folder):
-    v = Vectors("colon_names", seed=71)
+# Directed parts of the runs above
+
+def colon_names(v):
     v.document(b"<r><a c='2' b='1' xmlns='u'/></r>")
     for _, data in cases("colon_names"):
         v.document(data)
@@ -886,52 +905,38 @@ def build_colon_names(folder):
     for length in range(5, 15):
         v.document(b"<r>%s<a c='2' b:='1'/></r>" % (b"t" * length))
         v.document(b"<r>%s<a c='2' xmlns:='u'/></r>" % (b"t" * length))
-    v.counters()
-    v.error_check()
-    v.write(folder)
 
 
-def build_end_tag_space(folder):
-    v = Vectors("end_tag_space", seed=72)
+def end_tag_space(v):
     v.document(b"<r><x/><a/></r>")
     for space in (b"", b"  "):
         v.measured(b"<r><x>%s</x%s><a/><a/></r>" % (b"t" * 14, space))
     for space in (b"", b" "):
         v.measured(b"<r>%s</r>%s" % (b"<x></x%s>" % space * 200, filler(320)))
-    v.counters()
-    v.write(folder)
 
 
-def build_four_events(folder):
-    v = Vectors("four_events", seed=73)
+def four_events(v):
     record = b"<record b='1' t='2'/>"
     v.document(b"<k>%s</k>" % record)
 
     # 265 bytes of text put the tag's close in the next window
     for length in (261, 262, 263, 264, 265, 293, 294, 295, 296):
         v.measured(b"<k>%s%s</k>" % (b"y" * length, record))
-    v.counters()
-    v.write(folder)
 
 
-def build_shadow_restores(folder):
-    v = Vectors("shadow_restores", seed=74)
+def shadow_restores(v):
     for _, data in cases("shadow_restores"):
         v.document(data)
         v.measured(data + filler(320))
-    v.counters()
-    v.write(folder)
 
 
-def build_reset_errors(folder):
-    v = Vectors("reset_errors", seed=75)
+def reset_errors(v):
     v.apb_write(REG_IRQ_ENABLE, 1 << km.ERR_MISMATCH)
 
     # resets 0.1 ns to 4.5 pclk cycles after the DOC_END, in quarter cycles, then 12 cycles
     for quarter in list(range(19)) + [48]:
         v.document(b"<a></b>")
         v.reset_after_end(100 + quarter * PCLK_PS // 4)
-    v.write(folder)
 
 
 # replay of written files
@@ -1017,11 +1022,6 @@ def main():
     for seed in (1, 2):
         build_random(arguments.out, "backpressure", seed, True)
         build_random(arguments.out, "random", seed, False)
-    build_colon_names(arguments.out)
-    build_end_tag_space(arguments.out)
-    build_four_events(arguments.out)
-    build_shadow_restores(arguments.out)
-    build_reset_errors(arguments.out)
 
 
 if __name__ == "__main__":

@@ -34,12 +34,7 @@ test=apb
 test=backpressure seed=1
 test=backpressure seed=2
 test=random seed=1
-test=random seed=2
-test=colon_names
-test=end_tag_space
-test=four_events
-test=shadow_restores
-test=reset_errors"
+test=random seed=2"
 
 # runs, three at a time
 passed=0
