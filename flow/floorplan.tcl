@@ -38,11 +38,24 @@ set row_height [$site getHeight]
 set grown_area [expr {($cell_area + $scan_area) * $repair_growth}]
 set core_area [expr {($grown_area + $macro_area) / $target_utilization}]
 set core_height [expr {int(ceil([dbu [expr {sqrt($core_area / $aspect_ratio)}]] / double($row_height))) * $row_height}]
-set core_width [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
 set margin_y [expr {$core_margin_rows * $row_height}]
+
+# The die stays within the specification's area. Where the estimate above asks for more, the
+# core keeps the rows that fit, and the utilization comes out a little above the target.
+set fitting_rows [expr {int(([dbu [expr {sqrt($die_area_max / $aspect_ratio)}]] - 2 * $margin_y) / $row_height)}]
+if {$core_height > $fitting_rows * $row_height} {
+    puts [format "Core cut from %d to %d rows to keep the die within %.0f um2" \
+        [expr {$core_height / $row_height}] $fitting_rows $die_area_max]
+    set core_height [expr {$fitting_rows * $row_height}]
+}
+set core_width [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set margin_x [expr {round(($aspect_ratio * $die_height - $core_width) / 2.0 / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
+if {[microns $die_width] * [microns $die_height] > $die_area_max} {
+    stage_error [format "die of %.1f um2 over the specification's %.0f um2" \
+        [expr {[microns $die_width] * [microns $die_height]}] $die_area_max]
+}
 
 puts "Core size"
 puts [format "  standard cells, synthesized      %9.1f um2" $cell_area]

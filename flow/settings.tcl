@@ -16,6 +16,8 @@ set site_name asap7sc7p5t
 set target_utilization 0.52
 set utilization_band {0.48 0.56}
 set aspect_ratio 1.3
+# The specification's die area limit (um2)
+set die_area_max 74650
 # Clock tree and timing repair have added 8 to 24% to the scan netlist on this kit;
 # we size the core for 16% and check the result at placement.
 set repair_growth 1.16
