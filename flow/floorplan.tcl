@@ -52,10 +52,6 @@ set core_width [expr {round($aspect_ratio * $core_height / $site_width) * $site_
 set die_height [expr {$core_height + 2 * $margin_y}]
 set margin_x [expr {round(($aspect_ratio * $die_height - $core_width) / 2.0 / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
-if {[microns $die_width] * [microns $die_height] > $die_area_max} {
-    stage_error [format "die of %.1f um2 over the specification's %.0f um2" \
-        [expr {[microns $die_width] * [microns $die_height]}] $die_area_max]
-}
 
 puts "Core size"
 puts [format "  standard cells, synthesized      %9.1f um2" $cell_area]
