@@ -58,7 +58,21 @@ The block is flat: there is no hardened level below `karnali`, so no timing acro
 RTL freeze
 ----------
 
-The RTL is frozen at commit 34c4aba. Five changes followed, each with its reason from a report, the review table or a failing test. `irq` is gated by the synchronized APB reset (5192a02), since the sign-off's gate-level bench found it high 8.2 ns into an APB reset. The symbol table compares each name macro's row beside that macro and selects one of the four match bits, in place of selecting one 256-bit row of four and comparing it, since the global-route congestion reports of the fourth run and of the street floorplan put the overflow among the row-select nets of ways 1 and 2 (`runs/2026-12-26-street.rst`). The function is unchanged, and the trace comparison, the bench, coverage and mutants pass with it. The checker's first stage refuses a prefixed declaration whose prefix has no ID (8b5dccc, review row E1), since such a declaration bound under `NO_ID`, the default namespace's key. The change is one term of the declaration's valid register, and the bench (12 of 12 runs), the unit benches, the four-state simulation, the trace comparison and the sign-off's bench, coverage and mutants checks pass with it (29 of 30 mutants, 20 of 20 in control). The first stage reports SYNTAX for an attribute whose name has a prefix and no local part (`b:`) and splits a token whose second attribute has such a name (c1a6094), since the attribute left the stream without an event or an error, as the `kx_check` unit bench's case for it shows. The bench, the unit benches, the four-state simulation, the trace comparison and the sign-off's bench, coverage and mutants checks pass with it (29 of 30 mutants, 20 of 20 in control). The APB block takes each reset through one register and keeps the acknowledge, the held snapshot and the collected error classes through a core reset, while an APB reset clears the collection (f6840b6), since a MISMATCH found just before a core reset never reached ERROR and the held snapshot could clear next to the edge that copies it (run record "APB block under a core reset"). The bench, the unit benches, the four-state simulation and the trace comparison pass with it, and no synthesis or layout holds it yet. The synthesized netlist of 34c4aba has 110,041 cells and 13,364.5 um2 of standard cells (13,963 flops), and the clock tree and repairs brought the standard-cell area to 16,323 um2 beside 20,166 um2 of macros in the run of 50cc62d (16,272 um2 after the tree and 16,529 um2 after global routing in the run of c18d03a). A 1.3 by 1 outline at 52% utilization of 16,323 um2 and the macros gives a core of 302.0 by 232.3 um. On the routed database of a1508e2 the standard cells take 16,565.6 um2 (taps included, fill aside; `checks/utilization.tcl`), for which the same outline gives a core of 303.0 by 233.1 um. The floorplan script, which adds 16% for the tree and repair to the synthesized area with scan, sets a core of 303.6 by 233.6 um and a die of 311.3 by 239.5 um. Synthesis of c009482, which keeps the RTL's register names, gives 108,984 cells and 13,273.7 um2 (13,979 flops), and from it the floorplan script sets a die of 311.0 by 239.2 um (CI run of c009482). With the compare by macro row, synthesis gives 108,125 cells and 13,292.1 um2, and the floorplan script sets the same core and die. Later RTL changes need a reason from a report, the review table or a failing test.
+The RTL is frozen at commit 34c4aba. Later changes need a reason from a report, the review table or a failing test, and these followed:
+
+| Commit | Change | Reason |
+|---|---|---|
+| 5192a02 | `irq` is gated by the synchronized APB reset | The sign-off's gate-level bench found it high 8.2 ns into an APB reset |
+| 5e86020 | The symbol table compares each name macro's row beside that macro and selects one of the four match bits, in place of selecting one 256-bit row of four and comparing it; the function is unchanged | The global-route congestion of the fourth run and of the street floorplan lay among the row-select nets of ways 1 and 2 (`runs/2026-12-26-street.rst`) |
+| 8b5dccc | The checker's first stage refuses a prefixed declaration whose prefix has no ID | Such a declaration bound under `NO_ID`, the default namespace's key (review row E1) |
+| c1a6094 | An attribute or declaration name with a prefix and no local part (`b:`, `xmlns:`) reports SYNTAX where its value ends, also as the second attribute of a pair | The attribute left the stream without an event or an error |
+| c566101, 62cac9a, bc5310b | A pair of four events, an end tag closed after white space and a leading close after more than 255 bytes of text are taken whole with the tag after them | Each split cost a checker cycle that no listed hold paid, so tags left after 14 to 15 cycles and the port was held longer than the interface lists |
+| c2336c9 | A restore in the cycle after a shadowing declaration takes its first entry from the log's pending write | The log's single port was busy with that write, so the restore took three cycles and empty-element tags that shadow a binding cost more than their holes |
+| f6840b6 | The APB block takes each reset through one register and keeps the acknowledge, the held snapshot and the collected error classes through a core reset | Classes found just before a core reset never reached ERROR, and the held status could clear next to the `pclk` edge that copies it |
+
+The last four rows come with bench cases that failed before them (`runs/2026-12-28-checker-mends.rst`, `runs/2026-12-28-apb-reset-crossings.rst`), and after each the bench, the unit benches, the four-state simulation, the trace comparison and the ECO revision's patches and bench pass.
+
+Synthesis of 34c4aba gave 110,041 cells and 13,364.5 um2 of standard cells (13,963 flops). With register names kept (c009482) it gave 108,984 cells, with the compare by macro row 108,125, at c16c444 107,938 (13,979 flops), and with the mends above 108,738 cells and 13,414.5 um2 (14,013 flops). The floorplan script sizes the core for the synthesized area with scan, plus 16% for the tree and repairs, at 52% utilization and an aspect of 1.3, and keeps the die within the specification's 74,650 um2. For the netlist of the mends it cuts the core from 866 to 865 rows, to 303.6 by 233.6 um in a die of 311.3 by 239.5 um (74,556 um2). The routed standard cells took 16,750.2 um2 on the layout of 6179628 (utilization 0.522, `checks/utilization.tcl`).
 
 ECO revision
 ------------
