@@ -10,11 +10,13 @@ The picture is the final layout of the run of 6179628 (`runs/2026-12-27-clock-wi
 Status
 ------
 
-The signed-off layout is still that of the run of 6179628. `make signoff` from a clean checkout gave SIGNOFF PASS on it (`SIGNOFF PASS karnali: 27 passed`, with lock, frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks passed on it, the clock tree included. The figures below and in `runs/signoff.csv` are from that run, the known-name rate aside. It went on across three commits (e3e8b34, then 6179628 from the repair ECO stage, then ca5aa7a for the scan check's clock-gate model, `runs/2026-12-27-clock-wires.rst`), and its layout holds the RTL from before the refused declaration of review row E1 (8b5dccc). The known-name rate counts the held cycles after a section's last acceptance, which the sign-off of 6179628 did not, so `runs/signoff.csv` keeps its 1.072. The bench's workload run of 9981482 gives 1.000, and the same bench gives 1.000 on the RTL of 6179628 (`runs/2026-12-28-known-name-rate.rst`).
+The signed-off layout is still that of the run of 6179628. `make signoff` from a clean checkout gave SIGNOFF PASS on it (`SIGNOFF PASS karnali: 27 passed`, with lock, frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks passed on it, the clock tree included. The figures in the table below and in `runs/signoff.csv` are from that run (`runs/2026-12-27-clock-wires.rst`), the known-name rate aside. That layout holds the RTL from before review row E1 and the mends listed under RTL freeze below, so no layout of today's RTL is signed off yet. The known-name rate now counts the held cycles after a section's last acceptance, which the sign-off of 6179628 did not, so `runs/signoff.csv` keeps its 1.072, and the bench gives 1.000 on that RTL and on today's (`runs/2026-12-28-known-name-rate.rst`).
 
-The causes that this run left are fixed in the stages where they arise (`runs/2026-12-27-closure-causes.rst`). The clock nets above the leaves route on M6 and M7 from the first global route, and the tree stage estimates them there with 1.5 times their resistance, for the extraction's lumped wires, which on the layout of 6179628 predicts 324.8 ps for the latest clock pin at SS against 322.0 ps extracted. The repair ECO stage no longer routes the clock again, repairs hold to 6 ps, and the flavor swaps after it aim at the planned 4 ps. Each stage logs its clock tree, the final stage the ten worst setup and hold endpoints by unit and the namespace recurrence, and `flow/stage.py` each stage's time and peak memory.
+Today's RTL carries the mends of the colon-ended names, the split tokens, the shadowing restores and the APB block under a core reset (`runs/2026-12-28-checker-mends.rst`, `runs/2026-12-28-apb-reset-crossings.rst`). At 8da75ee the twelve bench runs pass, with the mends' cases in the directed, errors and core-reset runs, and so do the four-state simulation, the trace comparison (4,571 lines equal), the unit benches but one listed run, and the sign-off's lock, design, bench (16 of 16), coverage and mutants checks (29 of 30, 20 of 20 in control). The ECO revision's patches apply on top of these sources, and its twelve runs, four-state simulation and trace comparison pass.
 
-The one-commit run of these changes (`make signoff SIGNOFF_ARGS="--record -j 10"`, started at c16c444 in a fresh clone beside the project's checkout, with an empty build folder) has passed detailed routing and the flavor swaps. Every stage up to `7_3_eco` stands with the inputs of c16c444, which no later commit changes. The record is `runs/2026-12-27-one-commit-run.rst`, with each stage's minutes and peak memory; the detailed route took 148.7 minutes and 41.7 GiB. Its clock tree misses the limit. On the extracted wires after detailed routing the latest clock pin is at 350.8 ps at SS, against 346.8 ps in the tree stage's estimate and 353.5 ps in global routing's. The latest pins are registers of the extractor and macros of the symbol table, behind one leaf parent's copy at the die's west side. A repair-stage rule that gave late pins leaves of their own one buffer higher was tried on this run. It took the targeted pins to 326.6 ps, but it loaded the long net above them, so the pins on its other branches came to 367.2 ps, and it was taken out again. The repair stage therefore runs again as at c16c444, and closing the tree with margin needs a change in the tree stage. The sign-off, the views and the ECO revision's stage have not run on this run's layout, so no figure below comes from it.
+Two flow changes go with it. The tree stage now takes out the lone buffers that the builder puts about 45 um ahead of each second-level branch point. On the placement of c16c444's netlist this brought the latest clock pin from 353.5 to 344.3 ps at global route (`runs/2026-12-28-tree-series.rst`), where the one-commit run of c16c444 read 350.8 ps after detailed routing, 0.8 ps over the limit (`runs/2026-12-27-one-commit-run.rst`). The floorplan keeps the die within the specification's 74,650 um2, which the mends' larger netlist would have passed by 93 um2. The causes that the run of 6179628 left stay fixed in their stages (`runs/2026-12-27-closure-causes.rst`): the clock nets above the leaves route on M6 and M7 and are estimated there, the repair ECO stage repairs hold to 6 ps and leaves the clock's wires alone, and the swaps after it aim at 4 ps of hold.
+
+RUNSTATE
 
 The table compares the run with the ECO run of e128cb2, which passed the sign-off command but missed the clock-tree limits.
 
@@ -36,22 +38,23 @@ The table compares the run with the ECO run of e128cb2, which passed the sign-of
 | Coverage | 90% of lines and branches | passes, 3 of 3 items | 99.0% of lines, 97.6% of branches (same run) |
 | Planned size | 100,000 cells as the size check counts them | 108,125 cells synthesized; 120,397 after routing, taps and fill aside | the same netlist, 98,445 in the size check (passes); 120,696 after routing, taps and fill aside |
 
-Closed: the specification, the interface and the review table; the reference model; the RTL, whose events match the model in the twelve testbench runs of the sign-off's bench and whose workload figures meet their goals; coverage and mutants in CI; the four-state simulation; the reference workload trace and its cycle-exact comparison; scan stitching with seven `clk` chains and one `pclk` chain, whose shift simulation passes on the final netlist; the clock tree; and the sign-off (size, design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals pass, and lock passes in the main checkout). frozen, antenna, rebuilt, levels, faults and record are not applicable. rtl rests 14 of 45,466 compare points on random cycles, as before.
+Closed: the specification, the interface and the review table; the reference model; the RTL, whose events match the model in the twelve runs of the sign-off's bench and whose workload figures meet their goals; coverage and mutants in CI; the four-state simulation; the reference workload trace and its cycle-exact comparison; and, on the layout of 6179628 and its older RTL only, scan stitching with seven `clk` chains and one `pclk` chain, whose shift simulation passes on the final netlist, the clock tree and the sign-off (size, design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals pass, and lock passes in the main checkout). frozen, antenna, rebuilt, levels, faults and record are not applicable. rtl rests 14 of 45,466 compare points on random cycles, as before.
 
 Open:
 
-- The one-commit run of c16c444 has not ended. Its extracted clock tree reads 350.8 ps at SS after detailed routing, 0.8 ps over the 350 ps limit, and the fix belongs in the tree stage (above).
-- The routing stage of that run left one M3 spacing marker (`u_symtab/name_rdata[1708]` beside VDD), which the repair stage's route kept. The flavor-swap stage now routes such nets again (`flow/drc_route.tcl`), and has not yet run with that step.
+- Today's RTL has no finished layout, so it has no sign-off, no views and no ECO revision layout (RUNOPEN).
+- The clock tree of today's netlist is known only from its own run's estimates (RUNCLOCK). On c16c444's netlist the tree-stage change left about 6 ps below the 350 ps limit at global route, and that run's extraction read 2.7 ps below global routing.
+- The routing stage of c16c444 left one M3 spacing marker (`u_symtab/name_rdata[1708]` beside VDD), which its repair stage's route kept. The flavor-swap stage now routes such nets again (`flow/drc_route.tcl`), and has not yet run that step to the end.
+- Five kinds of token still split in the checker's first stage and can take a tag past 13 cycles or hold the port longer than the interface lists (specification, known limits): the last slot of a document that closes two tags (40 documents `<r><a/></r>` back to back gave a latency of 17 and 129 held cycles against 80 listed), two end tags in one token with white space before the first one's `>`, a default namespace undeclared just before a tag closes, three prefixes to resolve in one token, and pairs of closes at depth 254 or more (`runs/2026-12-28-checker-mends.rst`). The first is in the workload, and taking it whole moves the workload's events, so the trace comparison would fail; the others need a second stack read or a third resolution port.
+- The `kx_check` unit bench's run of seed 4, in which every hole is dropped, takes no latency sample in either revision and fails its rule of at least one. Its random draws take the tokens that the checker now pairs, and before the mends it took one or two samples. The run stays as a listed miss.
 - drc runs its deck on a draw of 154 of the die's 768 windows. Four draws ran on the layout of 6179628, and how many windows they share was not counted, so at least 154 and at most 616 of the 768 windows have been checked.
-- The detailed router builds up about 1 GB of live data per percent of the die in its first pass, whatever the thread count or allocator, and peaked at 45.7 GB in the routing stage of 6179628 (`runs/2026-12-27-closure-causes.rst`). No setting was found that bounds it, so the routing stages still cannot run beside each other or beside the ECO revision's route on this 47 GB machine.
-- Hold at FF passed by 0.7 ps in the sign-off of 6179628. The flow now repairs to 6 ps and swaps to 4 ps, which the one-commit run is to show.
-- The paths through the namespace scope's accept to the checker's event and error registers had 32.1 ps at SS on the layout of 6179628. The namespace recurrence itself (binding registers to binding registers) had 534.8 ps against the specification's 125 ps.
-- Mutant 4 of the sign-off's set (`equal_next[15][6]` forced to 1 in `kx_check_attrs`) survives. The declaration branch for attribute slot 15 cannot be reached: a declaration that applies after slot 15 has arrived would be the 17th attribute and has no slot, and one in slots 7 to 15 is overwritten by the pending branch before slot 15 is valid. About 1,600 documents from the reference model with 15 to 17 attributes a tag never reached it, so no bench case can show this mutant.
-- The ECO revision has no finished layout or views yet (its stage ran to the incremental global route on the older base). In its `kx_check` unit bench the run of seed 4 with 100% drops takes a single latency sample, where the base takes three. With the checker of 3eddd45, before its first stage paired the tokens that it now takes whole, that run took none and failed. Those pairs only moved the bench's random choices, so its rule of at least one sample a run holds there by one sample.
-- Five faults found at the ports have a failing test each on the present RTL, in both revisions: a prefix without a local part in an attribute or declaration name (`b:`, `xmlns:`) leaves no event and no error (run `colon_names`, and the `kx_check` unit bench, whose random documents and slots hold such names); white space before an end tag's `>` (`end_tag_space`), a pair token with four events (`four_events`) and empty-element tags that shadow a binding (`shadow_restores`) take tags past 13 cycles or hold the input longer than the interface's list; error classes found shortly before a core reset never reach ERROR (`reset_errors`); and a core reset clears the held status while the APB side may copy it (unit bench `apb_crossing`). The five runs are in `tb/run.sh` and not yet in the sign-off's bench list.
-- The hand-off views are built by `make views` but not committed, since they are to come from the one-commit run's layout. Both sign-off configurations hold committed views to rebuilt ones (`[[rebuilt]]` on `views/karnali/` and `views/karnali_eco/`), so their `rebuilt` check fails until the views of the final layouts are committed.
+- The detailed router builds up about 1 GB of live data per percent of the die in its first pass, whatever the thread count or allocator, and peaked at 45.7 GB in the routing stage of 6179628 (`runs/2026-12-27-closure-causes.rst`). No setting was found that bounds it, so the routing stages cannot run beside each other or beside the ECO revision's route on this 47 GB machine.
+- Hold at FF passed by 0.7 ps in the sign-off of 6179628. The flow now repairs to 6 ps and swaps to 4 ps, which no finished run has shown yet.
+- The paths through the namespace scope's accept to the checker's event and error registers had 32.1 ps at SS on the layout of 6179628. The namespace recurrence itself (binding registers to binding registers) had 534.8 ps against the specification's 125 ps. Neither has been measured on today's RTL.
+- One mutant of the sign-off's set survives (`equal_next[j][i]` stuck at 1 in `kx_check_attrs`, the declaration branch for attribute slot 15). That branch cannot be reached: a declaration that applies after slot 15 has arrived would be the 17th attribute and has no slot, and one in slots 7 to 15 is overwritten by the pending branch before slot 15 is valid. About 1,600 documents from the reference model with 15 to 17 attributes a tag never reached it, so no bench case can show this mutant.
+- The hand-off views are built by `make views` but not committed. Both sign-off configurations hold committed views to rebuilt ones (`[[rebuilt]]` on `views/karnali/` and `views/karnali_eco/`), so their `rebuilt` check fails until the views of the final layouts are committed. The ECO revision's `[frozen]` exceptions name gates of an older base and are to be replaced by the list that its stage writes on the final base.
 
-Planned size. Synthesis gives 108,125 cells besides the macros at 5e86020 and 107,938 at c16c444, which is the corrected planned size that the specification's limits now carry. On the final layout of 6179628 there were 120,696 cells besides taps and macros: 108,064 of the synthesized cells, 884 clock buffers of the tree, 11,591 buffers and copies of the repairs (mostly hold and wire buffers, half of them in the symbol table) and 157 tie cells. The table by unit is in `runs/2026-12-27-closure-causes.rst`, and the final stage writes it for each run (`build/flow/8_final_units.txt`). The sign-off's size check counts 98,445 cells, buffers and ties aside, against the limit of 100,000.
+Planned size. Synthesis gives 108,125 cells besides the macros at 5e86020, 107,938 at c16c444, which is the corrected planned size that the specification's limits now carry, and 108,738 with the mends of today's RTL. On the final layout of 6179628 there were 120,696 cells besides taps and macros: 108,064 of the synthesized cells, 884 clock buffers of the tree, 11,591 buffers and copies of the repairs (mostly hold and wire buffers, half of them in the symbol table) and 157 tie cells. The table by unit is in `runs/2026-12-27-closure-causes.rst`, and the final stage writes it for each run (`build/flow/8_final_units.txt`). The sign-off's size check counted 98,445 cells there, buffers and ties aside, against the limit of 100,000; it has not run on today's netlist, whose synthesis has 800 cells more.
 
 The block is flat: there is no hardened level below `karnali`, so no timing across levels stands in for flat timing.
 
