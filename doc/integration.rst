@@ -106,11 +106,11 @@ Reset         Domain     Minimum length    Timing at the pin
 ``presetn``   ``pclk``   4 ``pclk`` cycles To its synchronizer within 10 ns, clock latency ignored, no hold
 ============= ========== ================= ==================================================================
 
-Both resets are active low. Each is asserted asynchronously and released through a two-stage synchronizer in its domain, so the chip may assert and release it without regard to the clock. The minimum length covers the two synchronizer stages and one synchronous clear of each pipeline stage. Both clocks must run during either reset.
+Both resets are active low. Each is asserted asynchronously and released through a two-stage synchronizer in its domain, so the chip may assert and release it without regard to the clock. The minimum length covers the two synchronizer stages and one synchronous clear of each pipeline stage. Both clocks must run during either reset, and both resets must be asserted together at power-up.
 
-A core reset alone drops every beat, token and event in flight, clears the document state and the core's counters, and is followed by a 256-cycle sweep of the symbol table. ``s_axis_tready`` and ``m_axis_tvalid`` stay low from the assertion until the sweep ends. The APB registers keep their values, and a flush that was pending is completed by the sweep. ``STATUS.LINK_UP`` clears when the core leaves a request unanswered for 15 ``pclk`` cycles, which a core reset of over about 150 ns does.
+A core reset alone drops every beat, token and event in flight, clears the document state and the core's counters, and is followed by a 256-cycle sweep of the symbol table. ``s_axis_tready`` and ``m_axis_tvalid`` stay low from the assertion until the sweep ends. The APB registers keep their values, error classes that the core found before the reset reach ``ERROR`` with the first handshake after it, and a flush that was pending is completed by the sweep. ``STATUS.LINK_UP`` clears when the core leaves a request unanswered for 15 ``pclk`` cycles, which a core reset of over about 150 ns does.
 
-An APB reset alone returns every APB register to its reset value and holds ``apb_pready`` low until one ``pclk`` cycle after the synchronized release. ``irq`` is gated by the synchronized APB reset, so it stays low meanwhile. Traffic goes on. The core keeps its configuration until the first handshake after the reset delivers the reset value of ``CONFIG``, so later DOC_END events carry ``ENGINE_ID`` 0 until software writes ``CONFIG`` again. A ``COMMAND`` write that the handshake has not yet carried, up to about three ``pclk`` cycles old, is lost.
+An APB reset alone returns every APB register to its reset value and holds ``apb_pready`` low until one ``pclk`` cycle after the synchronized release. ``irq`` is gated by the synchronized APB reset, so it stays low meanwhile. Traffic goes on. The core keeps its configuration until the first handshake after the reset delivers the reset value of ``CONFIG``, so later DOC_END events carry ``ENGINE_ID`` 0 until software writes ``CONFIG`` again. A ``COMMAND`` write that the handshake has not yet carried, up to about three ``pclk`` cycles old, is lost, and so are error classes that have not reached ``ERROR``.
 
 When both are asserted together, each domain behaves as above and the handshake restarts from idle. The full behaviour is in *Karnali-XP interface*, Resets.
 
@@ -264,6 +264,7 @@ Of the function (*Karnali-XP specification*, Known limits, and *Karnali-XP inter
 
 * A tag in which a declaration follows an attribute with the same prefix re-sends that attribute under backpressure, which can take the tag's event past the latency limit.
 * Elements nested below 16 declaring elements get no restore holes, so the tag after their end tags can exceed the latency limit.
+* A few token shapes still take two checker cycles that no hold pays, so the tags after them can exceed the latency limit and the input is held longer than the interface lists: the last slot of a document that closes two tags (many short documents back to back), two end tags in one token with white space before the first one's ``>``, a default namespace undeclared just before a tag closes, three prefixes to resolve in one token, and pairs of closes at depth 254 or more.
 * A mismatch between two names of over 32 bytes is not detected.
 * Two long namespace values that differ only by bytes swapped 30 positions apart share an ID. A value with the length and fold of the ``xml`` namespace gets its pinned ID 0x02E, which the base binds and the ECO revision refuses.
 * An internal DTD subset is not supported, and entity references, ``--`` inside comments and the characters allowed in names are not checked. Elements deeper than 256 levels pass unchecked with an error class of their own. Attributes after the sixteenth report a class of their own too, and are compared as written with the first sixteen but not checked otherwise.
