@@ -145,10 +145,40 @@ step_done "global route"
 # The detailed router reads and checks the whole design however few nets have changed. On the
 # fifth run's layout its first pass held 40 GB a fifth of the way through, as in 7_2_route, so
 # nothing else can run beside it and it takes 14 cores as there.
+# The router can also stop on a pin for which it finds no access point (DRT-1231), on a net that
+# the repair did not touch. In the run of b8f5e9b it stopped so on the scan enable pin of
+# u_check/u_front/buffer_local[0][3] four minutes in. The nets of such pins lose their wires as
+# well, and the route starts again, at most twice.
 if {[llength $changed]} {
     set_thread_count 14
-    detailed_route -output_drc $build/7_4_eco_route_drc.rpt -droute_end_iter $route_iterations \
-        -or_seed $route_seed -verbose 1
+    set route_log $build/7_4_eco_route_drt.log
+    for {set attempt 0} {1} {incr attempt} {
+        log_begin $route_log
+        set failed [catch {detailed_route -output_drc $build/7_4_eco_route_drc.rpt \
+            -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1} message]
+        log_end
+        if {!$failed} break
+        set file [open $route_log]
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+        close $file
+        if {$attempt == 2 || ![llength $pins]} {
+            stage_error "detailed route: $message"
+        }
+        global_route -start_incremental
+        foreach {line pin} $pins {
+            set slash [string last / $pin]
+            set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                stage_error "the router names pin $pin, whose instance the database lacks"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        puts "ECO route: the router stopped on [expr {[llength $pins] / 2}] pins without an access point, whose nets route again"
+    }
     step_done "detailed route"
     for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
         repair_antennas -ratio_margin $antenna_margin
