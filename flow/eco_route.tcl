@@ -151,16 +151,12 @@ step_done "global route"
 # well, and the route starts again, at most twice.
 if {[llength $changed]} {
     set_thread_count 14
-    set route_log $build/7_4_eco_route_drt.log
     for {set attempt 0} {1} {incr attempt} {
-        log_begin $route_log
-        set failed [catch {detailed_route -output_drc $build/7_4_eco_route_drc.rpt \
-            -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1} message]
-        log_end
+        set route [list detailed_route -output_drc $build/7_4_eco_route_drc.rpt \
+            -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1]
+        set failed [catch {tee -variable route_output $route} message]
         if {!$failed} break
-        set file [open $route_log]
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-        close $file
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_output]
         if {$attempt == 2 || ![llength $pins]} {
             stage_error "detailed route: $message"
         }
