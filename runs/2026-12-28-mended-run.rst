@@ -79,4 +79,11 @@ On the extracted wires the repair stage took setup from -14.5 to +2.8 ps (TNS 0)
 
 The scan enable net of that flop (``net7180``, 34 pins) was not among the changed nets. The stage now takes the wires off the nets of such pins and routes again, at most twice (96fe752), as ``signoff help closing`` advises for an ECO route on a routed ASAP7 block.
 
-REPAIR2
+With that change, and the router's messages read from its own output (6040839), the stage started again on the same ``7_3_eco`` database. The repair gave the same result, the route stopped on the same pin, took the wires off ``net7180`` and routed again, and this time passed pin access. Its first pass ended with 45,929 violations and its second with 10,175, so the router checks and repairs the whole design here as in the routing stage. The stage was stopped in its third pass when the work of this day was landed, so it left no database, and the flavor-swap stage, the final stage, the ECO revision, the views and the sign-off have not run on this layout.
+
+Not run or not checked
+----------------------
+
+* The repair stage's route, the flavor swaps with their route of the nets in violation, the final stage and everything after it.
+* Whether the 11 markers of the routing stage survive the repair stage's route.
+* Setup and hold on the extracted wires after the repair (the figures above are from the repair's own estimate on the wires of ``7_3_eco``).

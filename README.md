@@ -16,7 +16,7 @@ Today's RTL carries the mends of the colon-ended names, the split tokens, the sh
 
 Two flow changes go with it. The tree stage now takes out the lone buffers that the builder puts about 45 um ahead of each second-level branch point. On the placement of c16c444's netlist this brought the latest clock pin from 353.5 to 344.3 ps at global route (`runs/2026-12-28-tree-series.rst`), where the one-commit run of c16c444 read 350.8 ps after detailed routing, 0.8 ps over the limit (`runs/2026-12-27-one-commit-run.rst`). The floorplan keeps the die within the specification's 74,650 um2, which the mends' larger netlist would have passed by 93 um2. The causes that the run of 6179628 left stay fixed in their stages (`runs/2026-12-27-closure-causes.rst`): the clock nets above the leaves route on M6 and M7 and are estimated there, the repair ECO stage repairs hold to 6 ps and leaves the clock's wires alone, and the swaps after it aim at 4 ps of hold.
 
-RUNSTATE
+The run of b8f5e9b (`make final` from an empty build folder) lays out today's RTL, and its record is `runs/2026-12-28-mended-run.rst`. Global routing ended at -31.2 ps of setup, on a path inside the extractor whose capture clock comes 41 ps ahead of its launch. Detailed routing took 71.1 minutes and 44.4 GiB and left 11 markers between nets of the symbol table. On the extracted wires the latest clock pin reads 339.6 ps at SS, 10.4 ps under the limit, with a spread of 68.0 ps, and the flavor swaps brought setup to -14.5 ps. The repair stage then brought setup to +2.8 ps and hold to +6.1 ps on the same wires, and its route stopped on a scan enable pin without an access point (DRT-1231), which the stage now handles by routing that pin's net again. Started again, its route passed pin access and had gone two of its passes (45,929, then 10,175 violations, as in the routing stage) when it was stopped for this landing, so it left no database. The flavor-swap stage with its route of the nets in violation, the final stage, the ECO revision, the views and the sign-off have not run on this layout.
 
 The table compares the run with the ECO run of e128cb2, which passed the sign-off command but missed the clock-tree limits.
 
@@ -42,9 +42,9 @@ Closed: the specification, the interface and the review table; the reference mod
 
 Open:
 
-- Today's RTL has no finished layout, so it has no sign-off, no views and no ECO revision layout (RUNOPEN).
-- The clock tree of today's netlist is known only from its own run's estimates (RUNCLOCK). On c16c444's netlist the tree-stage change left about 6 ps below the 350 ps limit at global route, and that run's extraction read 2.7 ps below global routing.
-- The routing stage of c16c444 left one M3 spacing marker (`u_symtab/name_rdata[1708]` beside VDD), which its repair stage's route kept. The flavor-swap stage now routes such nets again (`flow/drc_route.tcl`), and has not yet run that step to the end.
+- Today's RTL has no finished layout, so it has no sign-off, no views and no ECO revision layout. The run of b8f5e9b stands before the repair stage's route (above), and the layout figures in the table are still those of 6179628.
+- The clock tree of today's netlist has been read on the extracted wires after detailed routing (339.6 ps latest, 68.0 ps spread at SS), not yet on the final layout or by the sign-off's `clocks` check.
+- The detailed route of b8f5e9b left 11 markers between nets of the symbol table, two of them shorts. The repair stage routes its changed nets again and the flavor-swap stage routes every net still in violation (`flow/drc_route.tcl`); neither has yet run to the end on this layout.
 - Five kinds of token still split in the checker's first stage and can take a tag past 13 cycles or hold the port longer than the interface lists (specification, known limits): the last slot of a document that closes two tags (40 documents `<r><a/></r>` back to back gave a latency of 17 and 129 held cycles against 80 listed), two end tags in one token with white space before the first one's `>`, a default namespace undeclared just before a tag closes, three prefixes to resolve in one token, and pairs of closes at depth 254 or more (`runs/2026-12-28-checker-mends.rst`). The first is in the workload, and taking it whole moves the workload's events, so the trace comparison would fail; the others need a second stack read or a third resolution port.
 - The `kx_check` unit bench's run of seed 4, in which every hole is dropped, takes no latency sample in either revision and fails its rule of at least one. Its random draws take the tokens that the checker now pairs, and before the mends it took one or two samples. The run stays as a listed miss.
 - drc runs its deck on a draw of 154 of the die's 768 windows. Four draws ran on the layout of 6179628, and how many windows they share was not counted, so at least 154 and at most 616 of the 768 windows have been checked.
