@@ -6,6 +6,7 @@
 # global route, with every other wire kept; with no marker the database passes through unchanged.
 # The flavor-swap stage (flow/eco_swap.sh) runs this on its own result, ahead of fill.
 source flow/common.tcl
+source flow/route_retry.tcl
 
 set route_iterations 16
 set route_seed 7
@@ -35,7 +36,12 @@ foreach line [split [read $file] \n] {
     }
 }
 close $file
-puts "DRC route: [llength $names] signal nets in $report: $names"
+foreach net [access_pin_nets] {
+    if {[$net getName] ni $names} {
+        lappend names [$net getName]
+    }
+}
+puts "DRC route: [llength $names] signal nets in $report or on pins without an access point: $names"
 if {![llength $names]} {
     exit
 }
@@ -56,7 +62,10 @@ step_done "global route"
 # the repair stage), so nothing else may run beside it.
 set_thread_count 14
 set drc_report [file rootname $database]_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1
+# A stop on a pin without an access point (DRT-1231) starts this script again from the unchanged
+# database (flow/route_attempts.sh), with that pin's net routed anew too.
+detailed_route_or_retry -output_drc $drc_report -droute_end_iter $route_iterations \
+    -or_seed $route_seed -verbose 1
 step_done "detailed route"
 set markers 0
 set file [open $drc_report]

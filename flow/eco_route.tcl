@@ -6,6 +6,7 @@
 # buffers), legalizes only the new and resized cells, takes the wires off every net whose pins
 # changed or moved, and routes those nets again incrementally.
 source flow/common.tcl
+source flow/route_retry.tcl
 
 # Margins in ps over the limits, and in percent inside the slew limit, as at global route
 # Hold is repaired 2 ps past the planned 4 ps margin, for the detailed router's changes to the
@@ -132,6 +133,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 set changed [changed_nets $before]
+foreach net [access_pin_nets] {
+    if {$net ni $changed} {
+        lappend changed $net
+    }
+}
 foreach net $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -146,35 +152,13 @@ step_done "global route"
 # fifth run's layout its first pass held 40 GB a fifth of the way through, as in 7_2_route, so
 # nothing else can run beside it and it takes 14 cores as there.
 # The router can also stop on a pin for which it finds no access point (DRT-1231), on a net that
-# the repair did not touch. In the run of b8f5e9b it stopped so on the scan enable pin of
-# u_check/u_front/buffer_local[0][3] four minutes in. The nets of such pins lose their wires as
-# well, and the route starts again, at most twice.
+# the repair did not touch: in the run of b8f5e9b, on the scan enable pin of
+# u_check/u_front/buffer_local[0][3] four minutes in. The stage then starts again from 7_3_eco in a
+# new process (flow/route_attempts.sh), and such pins' nets lose their wires with the changed ones.
 if {[llength $changed]} {
     set_thread_count 14
-    for {set attempt 0} {1} {incr attempt} {
-        set route [list detailed_route -output_drc $build/7_4_eco_route_drc.rpt \
-            -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1]
-        set failed [catch {tee -variable route_output $route} message]
-        if {!$failed} break
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_output]
-        if {$attempt == 2 || ![llength $pins]} {
-            stage_error "detailed route: $message"
-        }
-        global_route -start_incremental
-        foreach {line pin} $pins {
-            set slash [string last / $pin]
-            set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
-            if {$inst eq "NULL"} {
-                stage_error "the router names pin $pin, whose instance the database lacks"
-            }
-            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        global_route -end_incremental
-        puts "ECO route: the router stopped on [expr {[llength $pins] / 2}] pins without an access point, whose nets route again"
-    }
+    detailed_route_or_retry -output_drc $build/7_4_eco_route_drc.rpt \
+        -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1
     step_done "detailed route"
     for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
         repair_antennas -ratio_margin $antenna_margin

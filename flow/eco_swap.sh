@@ -20,4 +20,4 @@ rm -rf "$work"
 
 # The nets that the repair stage's detailed route left in violation, routed again
 DRC_ROUTE_ODB=$build/7_5_eco_swap.odb DRC_ROUTE_REPORT=$build/7_4_eco_route_drc.rpt FLOW_BUILD=$build \
-  "$@" flow/drc_route.tcl
+  flow/route_attempts.sh "$build/7_5_eco_swap_access.txt" "$@" flow/drc_route.tcl

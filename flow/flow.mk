@@ -52,11 +52,13 @@ eco: route
 		$(FLOW_OPENROAD) flow/eco.tcl
 
 eco-route: eco
-	$(FLOW_STAGE) 7_4_eco_route --after 7_3_eco --inputs flow/eco_route.tcl $(FLOW_TCL) constraints/karnali_func.sdc -- \
-		$(FLOW_OPENROAD) flow/eco_route.tcl
+	$(FLOW_STAGE) 7_4_eco_route --after 7_3_eco --inputs flow/eco_route.tcl flow/route_retry.tcl flow/route_attempts.sh \
+		$(FLOW_TCL) constraints/karnali_func.sdc -- \
+		flow/route_attempts.sh $(FLOW_BUILD)/7_4_eco_route_access.txt $(FLOW_OPENROAD) flow/eco_route.tcl
 
 eco-swap: eco-route
 	$(FLOW_STAGE) 7_5_eco_swap --after 7_4_eco_route --inputs flow/eco_swap.sh flow/eco.tcl flow/vt_swap.tcl flow/drc_route.tcl \
+		flow/route_retry.tcl flow/route_attempts.sh \
 		$(FLOW_TCL) constraints/karnali_func.sdc -- \
 		flow/eco_swap.sh $(FLOW_BUILD) $(FLOW_OPENROAD)
 
