@@ -5,7 +5,7 @@ set -euo pipefail
 build=$1
 shift
 "$@" flow/eco_revision.tcl
-"$@" flow/eco_revision_route.tcl
+flow/route_attempts.sh "$build/8_2_revision_route_access.txt" "$@" flow/eco_revision_route.tcl
 
 # Fill, views and parasitics as in the base's final stage, whose script reads its input as
 # 7_5_eco_swap.odb in a folder of its own

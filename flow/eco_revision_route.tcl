@@ -1,5 +1,6 @@
 # karnali ECO revision: detailed route with the clock nets above the leaves held
 source flow/common.tcl
+source flow/route_retry.tcl
 
 set route_iterations 16
 set route_seed 7
@@ -17,6 +18,13 @@ foreach ram $kit_rams {
 }
 read_def $build/8_1_revision.def
 read_guides $build/8_1_revision.guide
+# Nets of pins on which an earlier attempt stopped without an access point (DRT-1231) lose their
+# wires and are routed again from their guides.
+foreach net [access_pin_nets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 report_clock_layers "ECO revision before detailed route"
 step_done setup
@@ -63,9 +71,10 @@ puts "ECO revision: [llength $held] clock nets above the leaves held"
 
 # The router reads and checks the whole design however few nets have changed, and peaked at
 # about 46 GB in the base's repair stage, so nothing else may run beside it.
+# A stop on a pin without an access point starts this script again (flow/route_attempts.sh).
 set_thread_count 14
-detailed_route -output_drc $build/8_2_revision_route_drc.rpt -droute_end_iter $route_iterations \
-    -or_seed $route_seed -verbose 1
+detailed_route_or_retry -output_drc $build/8_2_revision_route_drc.rpt \
+    -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1
 step_done "detailed route"
 
 foreach net $held {
