@@ -12,7 +12,7 @@ FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 FLOW_TCL = flow/settings.tcl flow/common.tcl
 FLOW_MAKE = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(FLOW_BUILD) KARNALI_RTL=$(KARNALI_RTL)
 
-.PHONY: synth floorplan pdn scan place cts grt route eco eco-route eco-swap final check-floorplan test-flow flow-orfs-synth power-sources layout-picture
+.PHONY: synth floorplan pdn scan place cts grt route eco eco-route eco-swap eco-repair final check-floorplan test-flow flow-orfs-synth power-sources layout-picture
 
 # Stages, each redone only when the content of its inputs changes
 synth:
@@ -62,8 +62,13 @@ eco-swap: eco-route
 		$(FLOW_TCL) constraints/karnali_func.sdc -- \
 		flow/eco_swap.sh $(FLOW_BUILD) $(FLOW_OPENROAD)
 
-final: eco-swap
-	$(FLOW_STAGE) 8_final --after 7_5_eco_swap --inputs flow/final.tcl flow/report_units.tcl flow/gds.sh $(FLOW_TCL) \
+eco-repair: eco-swap
+	$(FLOW_STAGE) 7_6_eco_repair --after 7_5_eco_swap --inputs flow/eco_repair.sh flow/eco_route.tcl flow/drc_route.tcl \
+		flow/route_retry.tcl flow/route_attempts.sh $(FLOW_TCL) constraints/karnali_func.sdc -- \
+		flow/eco_repair.sh $(FLOW_BUILD) $(FLOW_OPENROAD)
+
+final: eco-repair
+	$(FLOW_STAGE) 8_final --after 7_6_eco_repair --inputs flow/final.tcl flow/report_units.tcl flow/gds.sh $(FLOW_TCL) \
 		constraints/karnali_func.sdc -- bash -c '$(FLOW_OPENROAD) flow/final.tcl && \
 		UNITS_STAGE=8_final $(FLOW_OPENROAD) flow/report_units.tcl && flow/gds.sh $(FLOW_BUILD)'
 
