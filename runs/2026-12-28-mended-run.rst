@@ -79,11 +79,16 @@ On the extracted wires the repair stage took setup from -14.5 to +2.8 ps (TNS 0)
 
 The scan enable net of that flop (``net7180``, 34 pins) was not among the changed nets. The stage now takes the wires off the nets of such pins and routes again, at most twice (96fe752), as ``signoff help closing`` advises for an ECO route on a routed ASAP7 block.
 
-With that change, and the router's messages read from its own output (6040839), the stage started again on the same ``7_3_eco`` database. The repair gave the same result, the route stopped on the same pin, took the wires off ``net7180`` and routed again, and this time passed pin access. Its first pass ended with 45,929 violations and its second with 10,175, so the router checks and repairs the whole design here as in the routing stage. The stage was stopped in its third pass when the work of this day was landed, so it left no database, and the flavor-swap stage, the final stage, the ECO revision, the views and the sign-off have not run on this layout.
+With that change, and the router's messages read from its own output (6040839), the stage started again on the same ``7_3_eco`` database. The repair gave the same result, the route stopped on the same pin, took the wires off ``net7180`` and called the router a second time in the same session. That call passed pin access, but it took every instance's pin access again (130,836 scanned) and routed the whole design from its guides: 45,929 violations after the first pass, 10,175 after the second, and 461 after its 16 passes, in 73.1 minutes. On the new extraction setup read -36.6 ps (TNS -128.9 ps) and hold +4.4 ps, with the clock at 338.7 ps latest and 67.9 ps spread. The flavor-swap stage then started on that database, and its route of the nets in violation stopped on another scan enable pin:
+
+.. code-block:: text
+
+  [ERROR DRT-1231] Pin u_extract/run_length\[2\]$_DFFE_PP_/SE does not have access point
+  Error: drc_route.tcl, 59 DRT-1231
+
+So a second ``detailed_route`` after DRT-1231 in one session is no incremental route. Since 2d7b11f a stage whose route stops on DRT-1231 writes the pins to a file and exits, and ``flow/route_attempts.sh`` starts the stage again from its input in a new process, with those pins' nets routed anew along with the stage's own (at most three attempts; the repair stage, the marker route of the flavor-swap stage and the ECO revision's route). The continuation of this run is in ``2026-12-29-repair-restart.rst``.
 
 Not run or not checked
 ----------------------
 
-* The repair stage's route, the flavor swaps with their route of the nets in violation, the final stage and everything after it.
-* Whether the 11 markers of the routing stage survive the repair stage's route.
-* Setup and hold on the extracted wires after the repair (the figures above are from the repair's own estimate on the wires of ``7_3_eco``).
+* The repair stage's route in a second session call is not a result of this flow any more, and the layout that it gave was not carried further than the stopped marker route.

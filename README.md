@@ -118,7 +118,7 @@ Commands
 | `make trace-compare` | Reruns the workload and compares its accept and event cycles with that reference |
 | `make coverage` | The sign-off coverage check alone |
 | `make place` | Synthesis, floorplan, power grid, scan replacement, placement and scan stitching under `build/flow/` |
-| `make final` | Clock tree, global and detailed routing, then three ECO stages on the routed database: threshold-voltage swaps (`flow/eco.tcl`), repair with new and resized cells and an incremental route of the changed nets (`flow/eco_route.tcl`), and the swaps once more on the new wires followed by a route of the nets that the repair's router left in violation (`flow/eco_swap.sh`, `flow/drc_route.tcl`); then fill, parasitics and GDS |
+| `make final` | Clock tree, global and detailed routing, then three ECO stages on the routed database: threshold-voltage swaps (`flow/eco.tcl`), repair with new and resized cells and an incremental route of the changed nets (`flow/eco_route.tcl`), the swaps once more on the new wires followed by a route of the nets that the repair's router left in violation (`flow/eco_swap.sh`, `flow/drc_route.tcl`), and a second repair round on those wires with its own route of such nets (`flow/eco_repair.sh`); then fill, parasitics and GDS. A detailed route that stops on a pin without an access point starts its stage again in a new process with that pin's net routed anew (`flow/route_attempts.sh`) |
 | `make signoff` | Both revisions: `make final`, `make eco-revision`, the views of each, then `signoff run` on `signoff/karnali.toml` and `signoff/karnali_eco.toml` side by side (each with `SIGNOFF_ARGS`, such as `--record`, `--release` or `-j 7`; logs `build/signoff/LEVEL.log`) and the project's own checks on both levels (`build/signoff/own-checks.log`) |
 | `make views` | The hand-off views of one revision under `build/views/VIEWS_LEVEL/` (`karnali` by default), from the final layout: the GDS, the abstract LEF, timing models at SS, TT and FF, the netlist, the SPEF and the SDC of `func` and `shift`. `VIEWS_FINAL` names another layout's files by their path without the extension (`build/flow/8_final` by default), and `VIEWS_ODB`, `VIEWS_SPEF` and `VIEWS_GDS` each name one |
 | `make check-clock-tree`, `check-vt`, `check-utilization`, `check-scan` | The project's own checks on the final database, netlist and SPEF |
