@@ -328,18 +328,23 @@ module kx_check_front
   name_t      late_name;
   logic       late_ok;
   logic [9:0] late_key;
+  logic       late_opens;
   logic       pending_long;
   logic       pending_near;
-  logic       depth_low;
+  logic       pair_room;
   logic [2:0] pair_events;
   logic       owe_ahead;
 
   assign late_name = (head.post.close == CLOSE_END) ? names_late.end_name : names_late.elem;
   assign late_ok = late_name.valid & late_name.named;
   assign late_key = late_name.has_prefix ? late_name.prefix : NO_ID;
+  assign late_opens = (head.post.close == CLOSE_START) | (head.post.close == CLOSE_EMPTY);
   assign pending_long = ~pending[31] & (|pending[30:8]);
   assign pending_near = ~pending[31] & ((|pending[30:8]) | (pending[7] & pending[6]));
-  assign depth_low = (depth[31:8] == 24'd0) & (depth[7:1] != 7'h7F);
+  // Every level that a pair opens must fit in the stack's 256. Two opening closes need two
+  // free levels, and a leading end tag frees one before the close after it.
+  assign pair_room = (depth[31:8] == 24'd0) ? ~(lead_opens & late_opens & (depth[7:0] == 8'hFF)) :
+                     (lead_end & (depth == 32'd256));
   assign pair_events = {2'd0, head.pre.vend & names_q.attr.valid & names_q.attr.named} + {2'd0, lead_close} +
                        {2'd0, lead_close & pending_long} +
                        {2'd0, y_seen} + {2'd0, head.post.close != CLOSE_NONE} +
@@ -349,7 +354,7 @@ module kx_check_front
   always_comb begin
     name_t early_attr;
     early_attr = names_q.attr;
-    fuse = pair & ~stale_possible & ~head.document_end & depth_low &
+    fuse = pair & ~stale_possible & ~head.document_end & pair_room &
            ((pair_events <= 3'd3) | ((pair_events == 3'd4) & ~owe_ahead));
     if (head.pre.vend & early_attr.valid & early_attr.named &
         (early_attr.has_prefix ? (early_attr.prefix == XMLNS_ID) : (early_attr.local_id == XMLNS_ID))) begin
@@ -480,9 +485,9 @@ module kx_check_front
   // The pre-region path serves tokens with work in the pre region only and first parts. The
   // post-region path serves the rest, and behind a leading close it finds the pre region's
   // text, because the leading close took the pending text.
-  // Behind an opening leading close the depth is one up and, because a pair needs a low
-  // depth, inside the stack. Behind a leading end tag it is one down and at least zero. We
-  // prepare all three levels from the register alone.
+  // Behind an opening leading close the depth is one up and, because a pair needs room for
+  // its closes, inside the stack. Behind a leading end tag it is one down and at least zero.
+  // We prepare all three levels from the register alone.
   close_t      early_close;
   close_t      late_close;
   close_t      close_sel;
