@@ -98,7 +98,7 @@ module kx_check
   logic        op_l_long;
   logic [4:0]  op_l_count;
   logic        op_l_push;
-  logic        op_l_on_v;
+  logic [9:0]  op_l_key;
   logic        op_l_end;
   logic        op_l_declared;
   logic        op_c_declared;
@@ -169,7 +169,7 @@ module kx_check
     .op_l_long        (op_l_long),
     .op_l_count       (op_l_count),
     .op_l_push        (op_l_push),
-    .op_l_on_v        (op_l_on_v),
+    .op_l_key         (op_l_key),
     .op_l_end         (op_l_end),
     .op_l_declared    (op_l_declared),
     .op_c_declared    (op_c_declared),
@@ -337,6 +337,8 @@ module kx_check
   logic [6:0]  log_base;
   logic [6:0]  log_pointer;
   logic [9:0]  refresh_prefix;
+  logic [9:0]  lead_port_uri;
+  logic        lead_port_bound;
   logic        scope_busy;
 
   // A refresh only runs while a start tag's close waits for it, so the close port serves it.
@@ -360,6 +362,9 @@ module kx_check
     .c_key        (close_key),
     .c_uri        (close_uri),
     .c_bound      (close_bound),
+    .l_key        (op_l_key),
+    .l_uri        (lead_port_uri),
+    .l_bound      (lead_port_bound),
     .close_go     (c_go | lead_go),
     .pop_go       ((c_go & op_c_scope) | (lead_pop_go & lead_first)),
     .pop_depth    (op_c_scope_depth),
@@ -429,8 +434,8 @@ module kx_check
   assign close_bound_now = forward | close_bound;
   assign tag_uri = (op_c_hp & (op_c_prefix == NO_ID)) ? NO_ID : close_uri_now;
   assign tag_unresolved = op_c_hp & ((op_c_prefix == NO_ID) | ~close_bound_now);
-  assign lead_uri = (op_l_hp & (op_l_prefix == NO_ID)) ? NO_ID : op_l_on_v ? port_uri : close_uri;
-  assign lead_unresolved = op_l_hp & ((op_l_prefix == NO_ID) | ~(op_l_on_v ? port_bound : close_bound));
+  assign lead_uri = (op_l_hp & (op_l_prefix == NO_ID)) ? NO_ID : lead_port_uri;
+  assign lead_unresolved = op_l_hp & ((op_l_prefix == NO_ID) | ~lead_port_bound);
 
   // attribute buffer
   logic       unbound_held;

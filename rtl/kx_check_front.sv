@@ -74,7 +74,7 @@ module kx_check_front
   output logic        op_l_long,
   output logic [4:0]  op_l_count,
   output logic        op_l_push,
-  output logic        op_l_on_v,
+  output logic [9:0]  op_l_key,
   output logic        op_l_end,
   output logic        op_l_declared,
   output logic        op_c_declared,
@@ -320,14 +320,11 @@ module kx_check_front
   // and an empty one may not have declared anything. A leading end tag may only be followed
   // by a start or empty-element tag, because two pops would need two stack reads. When its
   // element declared, the second stage runs it alone first, and the element's restore holes
-  // pay for that cycle. A leading close resolves on the close port when its key is the
-  // close's, else on the value port, which a resolvable attribute beside it may only share
-  // under the same prefix. At most four events besides the ERROR, which the second stage then
-  // owes to the next cycle. An operation that may owe its own ERROR takes one of our lanes,
-  // so after one of those we take at most three.
+  // pay for that cycle. A leading close resolves on a port of its own. At most four events
+  // besides the ERROR, which the second stage then owes to the next cycle. An operation that
+  // may owe its own ERROR takes one of our lanes, so after one of those we take at most three.
   name_t      late_name;
   logic       late_ok;
-  logic [9:0] late_key;
   logic       late_opens;
   logic       pending_long;
   logic       pending_near;
@@ -337,7 +334,6 @@ module kx_check_front
 
   assign late_name = (head.post.close == CLOSE_END) ? names_late.end_name : names_late.elem;
   assign late_ok = late_name.valid & late_name.named;
-  assign late_key = late_name.has_prefix ? late_name.prefix : NO_ID;
   assign late_opens = (head.post.close == CLOSE_START) | (head.post.close == CLOSE_EMPTY);
   assign pending_long = ~pending[31] & (|pending[30:8]);
   assign pending_near = ~pending[31] & ((|pending[30:8]) | (pending[7] & pending[6]));
@@ -360,8 +356,7 @@ module kx_check_front
         (early_attr.has_prefix ? (early_attr.prefix == XMLNS_ID) : (early_attr.local_id == XMLNS_ID))) begin
       fuse = 1'b0;
     end
-    if (lead_close & (~lead_ok | ((head.pre.close == CLOSE_EMPTY) & tag_declared) |
-                      ((lead_key != late_key) & v_named & v_r & (lead_key != attr.prefix)))) begin
+    if (lead_close & (~lead_ok | ((head.pre.close == CLOSE_EMPTY) & tag_declared))) begin
       fuse = 1'b0;
     end
     if (head.post.vend & (lead_close | (y_seen & ~y_inert))) begin
@@ -632,7 +627,7 @@ module kx_check_front
       op_v_local <= attr.local_id;
       op_v_index <= attr_count;
       op_v_buffered <= v_buffered;
-      op_v_key <= (lead_pair & ~(v_named & (v_r | v_decl))) ? lead_key : v_decl ? v_key : attr.prefix;
+      op_v_key <= v_decl ? v_key : attr.prefix;
       op_v_uri <= v_uri;
       // A prefix without an ID would bind under the default namespace's key.
       op_v_ok <= v_buffered & ~v_dup & ~(attr.has_prefix & (v_empty | (attr.local_id == NO_ID))) &
@@ -681,7 +676,7 @@ module kx_check_front
       op_l_long <= pending_long;
       op_l_count <= count_after_vend;
       op_l_push <= fuse & lead_push;
-      op_l_on_v <= lead_key != late_key;
+      op_l_key <= lead_key;
       op_l_end <= fuse & lead_end;
       op_l_declared <= tag_declared;
       op_c_declared <= (c_pre | ~lead_pair) & (tag_declared | (v_named & v_decl));

@@ -26,6 +26,10 @@ module kx_check_scope
   output logic [9:0] c_uri,
   output logic       c_bound,
 
+  input  logic [9:0] l_key,
+  output logic [9:0] l_uri,
+  output logic       l_bound,
+
   input  logic       close_go,
   input  logic       pop_go,
   input  logic [7:0] pop_depth,
@@ -113,13 +117,24 @@ module kx_check_scope
   assign v_bound = port_hit | (v_key == XML_ID) | (v_key == XMLNS_ID);
 
   // Restores look up their prefix apart, so the declaration port's key comes straight from a register.
+  // No operation executes while a restore is busy, so the same port resolves a leading close
+  // the rest of the time, and its key select is a register.
+  logic [9:0]  restore_key;
   logic [31:0] restore_hits;
+  logic [9:0]  lead_uri;
+
+  assign restore_key = restore_busy ? restore_entry[27:18] : l_key;
 
   always_comb begin
+    lead_uri = '0;
     for (int k = 0; k < 32; k++) begin
-      restore_hits[k] = valid[k] & (prefix[k] == restore_entry[27:18]);
+      restore_hits[k] = valid[k] & (prefix[k] == restore_key);
+      lead_uri = lead_uri | ({10{restore_hits[k]}} & uri[k]);
     end
   end
+
+  assign l_uri = (|restore_hits) ? lead_uri : (l_key == XML_ID) ? XML_URI_ID : (l_key == XMLNS_ID) ? XMLNS_URI_ID : NO_ID;
+  assign l_bound = (|restore_hits) | (l_key == XML_ID) | (l_key == XMLNS_ID);
 
   // resolution on the close port
   logic [31:0] close_hits;

@@ -27,7 +27,7 @@
    // second attribute of a pair
    // It is always unprefixed and no declaration, so it needs no resolution and no entry in
    // the resolved buffer, only the as-written compare.
-@@ -585,6 +605,7 @@
+@@ -580,6 +600,7 @@
        errors[ERR_DUP_ATTR] = errors[ERR_DUP_ATTR] | v_dup;
        errors[ERR_ATTR_OVERFLOW] = errors[ERR_ATTR_OVERFLOW] | ~v_buffered;
        errors[ERR_SYNTAX] = errors[ERR_SYNTAX] | (v_decl & attr.has_prefix & v_empty);
@@ -35,9 +35,9 @@
      end
      if (y_named) begin
        errors[ERR_DUP_ATTR] = errors[ERR_DUP_ATTR] | y_dup;
-@@ -634,14 +655,8 @@
+@@ -629,14 +650,8 @@
        op_v_buffered <= v_buffered;
-       op_v_key <= (lead_pair & ~(v_named & (v_r | v_decl))) ? lead_key : v_decl ? v_key : attr.prefix;
+       op_v_key <= v_decl ? v_key : attr.prefix;
        op_v_uri <= v_uri;
 -      // A prefix without an ID would bind under the default namespace's key.
 -      op_v_ok <= v_buffered & ~v_dup & ~(attr.has_prefix & (v_empty | (attr.local_id == NO_ID))) &
