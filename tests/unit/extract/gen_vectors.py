@@ -91,6 +91,14 @@ class HoleTracker:
         return owed
 
 
+def split_slot(pre, pre_declared, post, post_declared):
+    """Whether the checker takes the slot in two operations, which the extractor pays with a
+    hole: the end of an empty namespace value with other marks beside it."""
+    pre_work = pre.vend or pre.close != model.CLOSE_NONE
+    post_work = post.vend or post.close != model.CLOSE_NONE
+    return (pre.vend and pre_declared and post_work) or (post.vend and post_declared and pre_work)
+
+
 def region_bits(region):
     return ((int(region.vend) << 10) | (int(region.empty_value) << 9) | (region.close << 7) |
             (region.text & 0x7F))
@@ -170,8 +178,11 @@ def slot_words(record, window_index, decl_ends, tracker):
         fields["document_end"] = int(document_end)
         fields["unclosed_state"] = int(document_end and final_state != model.TEXT)
 
-        owed = tracker.region(pre.vend, first_vend_declared(slot.pre, decl_ends), pre.close)
-        owed += tracker.region(post.vend, first_vend_declared(slot.post, decl_ends), post.close)
+        pre_declared = first_vend_declared(slot.pre, decl_ends)
+        post_declared = first_vend_declared(slot.post, decl_ends)
+        owed = tracker.region(pre.vend, pre_declared, pre.close)
+        owed += tracker.region(post.vend, post_declared, post.close)
+        owed += int(split_slot(pre, pre_declared, post, post_declared))
         if document_end:
             tracker.reset()
 
