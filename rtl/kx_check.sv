@@ -84,6 +84,7 @@ module kx_check
   logic        op_c_pop;
   logic        op_c_scope;
   logic [7:0]  op_c_scope_depth;
+  logic [7:0]  op_l_scope_depth;
   logic [7:0]  op_c_addr;
   logic        op_c_refill;
   logic        op_c_underflow;
@@ -103,6 +104,9 @@ module kx_check
   logic        op_l_declared;
   logic        op_c_declared;
   logic [7:0]  op_stack_addr;
+  logic [7:0]  op_third_addr;
+  logic        op_third_deep;
+  logic        op_two;
   logic        op_y;
   logic [9:0]  op_y_local;
   logic [4:0]  op_y_index;
@@ -155,6 +159,7 @@ module kx_check
     .op_c_pop         (op_c_pop),
     .op_c_scope       (op_c_scope),
     .op_c_scope_depth (op_c_scope_depth),
+    .op_l_scope_depth (op_l_scope_depth),
     .op_c_addr        (op_c_addr),
     .op_c_refill      (op_c_refill),
     .op_c_underflow   (op_c_underflow),
@@ -174,6 +179,9 @@ module kx_check
     .op_l_declared    (op_l_declared),
     .op_c_declared    (op_c_declared),
     .op_stack_addr    (op_stack_addr),
+    .op_third_addr    (op_third_addr),
+    .op_third_deep    (op_third_deep),
+    .op_two           (op_two),
     .op_y             (op_y),
     .op_y_local       (op_y_local),
     .op_y_index       (op_y_index),
@@ -200,6 +208,8 @@ module kx_check
   logic        refresh_need;
   logic        lead_first;
   logic [28:0] top;
+  logic [28:0] second_now;
+  logic        third_ok;
   logic        decl_cycle;
   logic        decl_close;
   logic        decl_ready;
@@ -212,8 +222,9 @@ module kx_check
   assign c_left = op_c & ~c_done;
   // A leading end tag whose element declared runs alone in a main cycle of its own, so that
   // its scope is freed and restored before the close after it resolves. The flag comes from
-  // the stack's top entry, which is the element that the end tag closes.
-  assign lead_first = op_l & op_l_end & top[28] & ~l_done;
+  // the stack's top entry, which is the element that the end tag closes. Two end tags also
+  // run one after the other when the stack has not kept the level under them.
+  assign lead_first = op_l & op_l_end & ~l_done & (top[28] | (op_two & op_third_deep & ~third_ok));
   assign refresh_need = c_left & op_c_start & stale_any;
   // A declaration that re-sends nothing runs beside its own start tag's close, and the
   // close's resolution takes the new binding by forwarding. An empty-element tag keeps its
@@ -344,6 +355,13 @@ module kx_check
   // A refresh only runs while a start tag's close waits for it, so the close port serves it.
   assign close_key = (stale_any & op_c_start) ? refresh_prefix : op_c_key;
 
+  // An end tag popped beside a leading end tag closes the second level.
+  logic        two_now;
+  logic [28:0] close_entry;
+
+  assign two_now = op_two & ~l_done & ~lead_first;
+  assign close_entry = two_now ? second_now : top;
+
   kx_check_scope u_scope (
     .clk          (clk),
     .rst_n_sync   (rst_n_sync),
@@ -367,8 +385,8 @@ module kx_check
     .l_bound      (lead_port_bound),
     .close_go     (c_go | lead_go),
     .pop_go       ((c_go & op_c_scope) | (lead_pop_go & lead_first)),
-    .pop_depth    (op_c_scope_depth),
-    .pop_base     ((op_c_pop | op_l_end) ? top[6:0] : log_base),
+    .pop_depth    (lead_first ? op_l_scope_depth : op_c_scope_depth),
+    .pop_base     ((op_c_pop | op_l_end) ? close_entry[6:0] : log_base),
     .pop_waiting  (op_valid & ((op_c_scope & ~c_done) | lead_first)),
     .log_base     (log_base),
     .log_pointer  (log_pointer),
@@ -387,13 +405,22 @@ module kx_check
   assign lower_entry = {op_l_declared, op_l_hp, op_l_prefix, op_l_local, log_base};
   assign replace_go = lead_pop_go & c_go & op_c_push;
 
+  // An operation that leaves the stack alone may fetch its third level.
+  logic stack_idle;
+
+  assign stack_idle = ~op_c_push & ~op_l_push & ~op_c_pop & ~op_l_end & ~op_c_refill;
+
   kx_check_stack u_stack (
     .clk            (clk),
     .rst_n_sync     (rst_n_sync),
     .write_waiting  (op_valid & (op_c_push | op_l_push) & ~c_done),
     .read_waiting   (op_valid & op_c_refill & ~c_done),
     .double_waiting (op_valid & op_c_push & op_l_push & ~c_done),
+    .fetch_waiting  (op_valid & stack_idle & op_third_deep),
+    .two_waiting    (op_valid & op_two & op_third_deep & ~l_done),
+    .two            (op_valid & op_two),
     .addr           (op_stack_addr),
+    .third_addr     (op_third_addr),
     .write_entry    (op_l_push ? lower_entry : upper_entry),
     .upper_addr     (op_c_addr),
     .upper          (upper_entry),
@@ -402,15 +429,19 @@ module kx_check
     .lower_go       (c_go & op_l_push),
     .keep_second    (replace_go),
     .pop_go         ((c_go & op_c_pop) | (lead_pop_go & ~replace_go)),
+    .pop_two        (lead_pop_go & c_go & op_c_pop),
     .write_wait     (stack_wait),
-    .top            (top)
+    .third_ok       (third_ok),
+    .top            (top),
+    .second_now     (second_now)
   );
 
   logic mismatch;
 
   logic lead_mismatch;
 
-  assign mismatch = (top[27] != op_c_hp) | (top[16:7] != op_c_local) | (op_c_hp & (top[26:17] != op_c_prefix));
+  assign mismatch = (close_entry[27] != op_c_hp) | (close_entry[16:7] != op_c_local) |
+                    (op_c_hp & (close_entry[26:17] != op_c_prefix));
   assign lead_mismatch = (top[27] != op_l_hp) | (top[16:7] != op_l_local) | (op_l_hp & (top[26:17] != op_l_prefix));
 
   // resolution of the value's attribute and of the tag

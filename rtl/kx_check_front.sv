@@ -5,8 +5,8 @@
 // remaining errors, window index and document byte count. When both regions of a token
 // have work, the operation also carries the pre region's close as the leading close, or a
 // second plain attribute, so the token still takes one cycle. A pair that needs more, such
-// as two end tags, a declaration, a scope to free under the leading close or more than four
-// events besides its ERROR, is split in two.
+// as a declaration, a scope to free under the leading close or more than four events
+// besides its ERROR, is split in two.
 module kx_check_front
   import kx_pkg::*;
 (
@@ -59,6 +59,7 @@ module kx_check_front
   output logic        op_c_pop,
   output logic        op_c_scope,
   output logic [7:0]  op_c_scope_depth,
+  output logic [7:0]  op_l_scope_depth,
   output logic [7:0]  op_c_addr,
   output logic        op_c_refill,
   output logic        op_c_underflow,
@@ -79,6 +80,9 @@ module kx_check_front
   output logic        op_l_declared,
   output logic        op_c_declared,
   output logic [7:0]  op_stack_addr,
+  output logic [7:0]  op_third_addr,
+  output logic        op_third_deep,
+  output logic        op_two,
 
   output logic        op_y,
   output logic [9:0]  op_y_local,
@@ -317,12 +321,12 @@ module kx_check_front
 
   // pairing
   // A leading close must need no scope of its own. An opening one is popped or pushed under,
-  // and an empty one may not have declared anything. A leading end tag may only be followed
-  // by a start or empty-element tag, because two pops would need two stack reads. When its
-  // element declared, the second stage runs it alone first, and the element's restore holes
-  // pay for that cycle. A leading close resolves on a port of its own. At most four events
-  // besides the ERROR, which the second stage then owes to the next cycle. An operation that
-  // may owe its own ERROR takes one of our lanes, so after one of those we take at most three.
+  // and an empty one may not have declared anything. A leading end tag pops the top, and the
+  // stack keeps the third level for an end tag after it. When its element declared, the
+  // second stage runs it alone first, and the element's restore holes pay for that cycle.
+  // A leading close resolves on a port of its own. At most four events besides the ERROR,
+  // which the second stage then owes to the next cycle. An operation that may owe its own
+  // ERROR takes one of our lanes, so after one of those we take at most three.
   name_t      late_name;
   logic       late_ok;
   logic       late_opens;
@@ -365,8 +369,8 @@ module kx_check_front
     if ((head.post.close != CLOSE_NONE) & ~late_ok) begin
       fuse = 1'b0;
     end
-    if (lead_end & ((head.post.close == CLOSE_END) | head.pre.vend | (attr_count != 5'd0) | tag_declared |
-                    (depth == 32'd0))) begin
+    if (lead_end & (head.pre.vend | (attr_count != 5'd0) | tag_declared | (depth == 32'd0) |
+                    ((head.post.close == CLOSE_END) & (depth == 32'd1)))) begin
       fuse = 1'b0;
     end
   end
@@ -603,12 +607,19 @@ module kx_check_front
     end
   end
 
-  logic lead_push;
-  logic lead_end_empty;
+  logic       lead_push;
+  logic       lead_end_empty;
+  logic       two_ends;
+  logic       refill;
+  logic [7:0] stack_addr;
 
   assign lead_push = lead_opens & late_close.start;
   // A leading end tag before an empty-element tag pops alone, so it reads the level below.
   assign lead_end_empty = lead_end & (head.post.close == CLOSE_EMPTY);
+  assign two_ends = fuse & lead_end & (head.post.close == CLOSE_END);
+  assign refill = (close_sel.ok & close_sel.end_tag & close_sel.pop_range & close_sel.deep & (c_pre | ~lead_opens)) |
+                  (fuse & lead_end_empty & early_close.deep);
+  assign stack_addr = (fuse & lead_push) ? depth[7:0] : (fuse & lead_end_empty) ? early_close.addr : close_sel.addr;
 
   always_ff @(posedge clk) begin
     if (take) begin
@@ -659,10 +670,10 @@ module kx_check_front
       op_c_pop <= close_sel.ok & close_sel.end_tag & close_sel.pop_range & (c_pre | ~lead_opens);
       op_c_scope <= close_sel.ok & ((close_sel.end_tag & close_sel.pop_range) |
                                     (close_sel.empty & close_sel.fits & (c_pre | ~lead_pair)));
-      op_c_scope_depth <= (fuse & lead_end) ? early_close.scope_depth : close_sel.scope_depth;
+      op_c_scope_depth <= close_sel.scope_depth;
+      op_l_scope_depth <= early_close.scope_depth;
       op_c_addr <= close_sel.addr;
-      op_c_refill <= (close_sel.ok & close_sel.end_tag & close_sel.pop_range & close_sel.deep & (c_pre | ~lead_opens)) |
-                     (fuse & lead_end_empty & early_close.deep);
+      op_c_refill <= refill;
       op_c_underflow <= close_sel.zero;
       op_c_key <= close_sel.name.has_prefix ? close_sel.name.prefix : NO_ID;
       op_c_mismatch <= ~c_pre & lead_opens & late_close.end_tag & mismatch_lead;
@@ -680,7 +691,11 @@ module kx_check_front
       op_l_end <= fuse & lead_end;
       op_l_declared <= tag_declared;
       op_c_declared <= (c_pre | ~lead_pair) & (tag_declared | (v_named & v_decl));
-      op_stack_addr <= (fuse & lead_push) ? depth[7:0] : (fuse & lead_end_empty) ? early_close.addr : close_sel.addr;
+      op_stack_addr <= stack_addr;
+      // A single pop reads the level below the third, anything else the third itself.
+      op_third_addr <= depth[7:0] - 8'd3 - {7'd0, refill & ~two_ends};
+      op_third_deep <= depth >= 32'd3;
+      op_two <= two_ends;
 
       op_y <= y_named;
       op_y_local <= y_attr.local_id;
