@@ -2,9 +2,10 @@
 // declarations among the first 16 attributes of the open tag and keep the 16
 // innermost open elements that declared something with their depth and count.
 // An end tag of such an element, or an empty element that declared something,
-// owes one hole per declaration and one more. A slot that carries the end of an
-// empty namespace value beside other marks owes one more, because the checker
-// takes it in two operations.
+// owes one hole per declaration and one more. Two kinds of slot cost the checker
+// one more cycle and owe one more hole: one with the end of an empty namespace
+// value beside other marks, and one with the end tag of such an element before
+// another close.
 module kx_extract_holes
   import kx_pkg::*;
 (
@@ -52,6 +53,7 @@ module kx_extract_holes
   step_t    pre_step;
   step_t    post_step;
   logic     split;
+  logic     lead_alone;
 
   // one region step
   function automatic step_t step(input tracker_t current, input logic vend, input logic declared,
@@ -104,14 +106,16 @@ module kx_extract_holes
     pre_step = step(state, pre_vend, pre_declared, pre_close);
     post_step = step(pre_step.next, post_vend, post_declared, post_close);
     after_post = post_step.next;
-    owed = pre_step.holes + post_step.holes + {5'd0, split};
+    owed = pre_step.holes + post_step.holes + {5'd0, split} + {5'd0, lead_alone};
     owes = pre_step.owing || post_step.owing || split;
   end
 
-  // The declaration must be accepted before the names beside it resolve.
+  // A declaration must be accepted, and the bindings that an end tag restores must be back,
+  // before the closes beside them resolve.
   always_comb begin
     split = (pre_vend && pre_declared && (post_vend || post_close != CLOSE_NONE)) ||
             (post_vend && post_declared && (pre_vend || pre_close != CLOSE_NONE));
+    lead_alone = pre_step.owing && pre_close == CLOSE_END && post_close != CLOSE_NONE;
   end
 
   // cleared at a document end

@@ -181,8 +181,9 @@ def slot_words(record, window_index, decl_ends, tracker):
         pre_declared = first_vend_declared(slot.pre, decl_ends)
         post_declared = first_vend_declared(slot.post, decl_ends)
         owed = tracker.region(pre.vend, pre_declared, pre.close)
+        lead_alone = owed > 0 and pre.close == model.CLOSE_END and post.close != model.CLOSE_NONE
         owed += tracker.region(post.vend, post_declared, post.close)
-        owed += int(split_slot(pre, pre_declared, post, post_declared))
+        owed += int(split_slot(pre, pre_declared, post, post_declared)) + int(lead_alone)
         if document_end:
             tracker.reset()
 
