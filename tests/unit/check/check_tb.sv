@@ -244,7 +244,8 @@ module check_tb;
 
   // tokens that must be taken whole
   // The queue hands the first stage every token in the order of the file, so the head is
-  // the token after the ones popped.
+  // the token after the ones popped. A leading end tag may run alone only when its element
+  // declared, and the operation's token is the one popped last.
   int popped = 0;
 
   always @(posedge clk) begin
@@ -252,12 +253,15 @@ module check_tb;
       if (u_check.u_front.take && u_check.u_front.first_part && whole[popped]) begin
         fail($sformatf("token %0d %h split in two", popped, tokens[popped]));
       end
+      if (u_check.lead_go && u_check.lead_first && !u_check.top[28] && popped > 0 && whole[popped - 1]) begin
+        fail($sformatf("token %0d %h ran its leading end tag alone", popped - 1, tokens[popped - 1]));
+      end
       popped += int'(u_check.head_pop);
     end
   end
 
   // coverage of the paths that only some inputs reach
-  localparam int COVER = 29;
+  localparam int COVER = 33;
   localparam string COVER_NAMES [COVER] = '{"declaration", "log write", "restore", "restore stall", "re-send",
                                            "refresh", "value and close", "refill pop", "credit stall",
                                            "back pressure", "queue full", "two events", "document end",
@@ -265,7 +269,9 @@ module check_tb;
                                            "pair empty push", "pair empty pop", "pair push empty",
                                            "second attribute", "three events", "four events", "owed error",
                                            "declaration and close", "pair near full", "owed after four",
-                                           "leading end tag", "leading end alone", "leading text"};
+                                           "leading end tag", "leading end alone", "leading text",
+                                           "two end tags", "third level fetch", "three prefixes",
+                                           "document end pair"};
   // covers that need a slow sink or a rare stall, checked by run.sh over all runs
   localparam int SLOW_COVER [3] = '{8, 10, 24};
   int   covered [COVER];
@@ -309,6 +315,11 @@ module check_tb;
       covered[26] += int'(u_check.c_go && u_check.op_l && u_check.op_l_end);
       covered[27] += int'(u_check.lead_go && u_check.lead_first);
       covered[28] += int'(u_check.go && u_check.place_lt);
+      covered[29] += int'(u_check.c_go && u_check.lead_go && u_check.op_two);
+      covered[30] += int'(u_check.u_stack.fetch);
+      covered[31] += int'(u_check.lead_go && u_check.op_v && u_check.op_v_r && u_check.op_l_hp &&
+                          u_check.op_l_prefix != u_check.op_v_prefix);
+      covered[32] += int'(u_check.c_go && u_check.op_l && u_check.op_doc_end);
       classes <= classes | err_pulse;
     end
   end

@@ -17,13 +17,37 @@ revision = "base"
 
 
 class RecordingChecker(km.Checker):
-    """The model's checker, counting the restore holes that the extractor owes after each slot:
-    N + 1 after an end tag or empty-element tag whose element declared N > 0 namespaces."""
+    """The model's checker, counting the holes that the extractor owes after each slot: N + 1
+    after an end tag or empty-element tag whose element declared N > 0 namespaces, and one for
+    a slot with an empty namespace value's end beside other marks or with such an end tag
+    before another close."""
 
     def new_document(self):
         self.open_declarations = []
         self.slot_holes = 0
         super().new_document()
+
+    def slot(self, slot, document_end=False, protocol_error=False):
+        self.region_holes = []
+        self.region_declared = []
+        events = super().slot(slot, document_end, protocol_error)
+        pre, post = slot.regions()
+        pre_work = pre.vend or pre.close != km.CLOSE_NONE
+        post_work = post.vend or post.close != km.CLOSE_NONE
+        if (pre.vend and self.region_declared[0] and post_work) or \
+                (post.vend and self.region_declared[1] and pre_work):
+            self.slot_holes += 1
+        if pre.close == km.CLOSE_END and self.region_holes[0] and post.close != km.CLOSE_NONE:
+            self.slot_holes += 1
+        return events
+
+    def mark(self, mark, events):
+        holes = self.slot_holes
+        self.declared_here = False
+        errors = super().mark(mark, events)
+        self.region_holes.append(self.slot_holes - holes)
+        self.region_declared.append(self.declared_here)
+        return errors
 
     def clear_tag(self):
         super().clear_tag()
@@ -36,6 +60,7 @@ class RecordingChecker(km.Checker):
             if (has_prefix and prefix == self.constants["xmlns"]) or \
                     (not has_prefix and local == self.constants["xmlns"]):
                 self.declarations += 1
+                self.declared_here = True
         return super().attribute_end(mark, events)
 
     def start_close(self, empty, events):
@@ -287,6 +312,10 @@ def shadowing_documents():
     yield (b"<id xmlns:s='u'><k xmlns:s='u'/><q xmlns:s='u'><x xmlns:s='u'/>"
            b"<b xmlns:n1='h' xmlns:n2='h'/></q></id>")
     yield root([], ("<k%s/>" % one) * 3)
+    # an empty default declaration right before a tag, and end tags of shadowing elements
+    # closed after white space before another close
+    yield b"<r xmlns='urn:a'>" + b"<x xmlns=''><a></a></x>" * 4 + b"<c/></r>"
+    yield root(["s"], "<a><b%s></b ><c></c></a>" % one * 3 + "<a><b%s></b ></a>" % one * 3)
 
 def whole_documents():
     """Legal documents whose tokens the first stage takes whole, the one that ends the
@@ -302,12 +331,28 @@ def whole_documents():
         yield b"<k>" + b"y" * count + b"<record b='1' t='2'/><n/></k>"
     # long text before a leading close
     yield b"<r><a>" + b"t" * 300 + b"<a x='1'><b></b></a>" + b"t" * 280 + b"</a ><b/></r>"
+    # two end tags in one token: after pushes, after a pop, in a chain, after a double push,
+    # with text between, at a window's end, and one whose element declared
+    yield b"<r>" + b"<a><b></b ></a>" * 4 + b"<y/></r>"
+    yield b"<r><a><b><c></c></b ></a><a><b><c><d></d ></c></b ></a><y/></r>"
+    yield b"<r>" + b"<a><b><c></c ></b ></a>" * 3 + b"<a x='1'><b></b ></a><y/></r>"
+    yield b"<r><a><b>t</b >\n  </a><y/></r>"
+    yield at_window_end(b"<a><b><c></c ></b ></a >", b"<y/>")
+    yield b"<r xmlns:p='urn:p'><a xmlns:p='urn:a'><b xmlns:p='urn:b'></b ></a><p:y/></r>"
+    # a prefixed attribute and a leading close of a third prefix
+    yield (b"<r xmlns:p='urn:p' xmlns:q='urn:q'>" + b"<p:a q:x='1'><b></b></p:a>" * 3 +
+           b"<p:a q:x='1'/><b/><q:a p:x='1' q:y='2'><b></b></q:a><y/></r>")
+    # pairs at the stack's last levels: two levels up from 254, one up from 255, a leading
+    # end tag at 256
+    yield b"<d>" * 254 + b"<e x='1'><f></f></e><e x='1'></e>" + b"</d>" * 254
+    yield b"<d>" * 255 + b"<e x='1'></e><e x='1'/><g/><a></a ><b></b><a></a ><b/>" + b"</d>" * 255
+    yield b"<d>" * 254 + b"<a><b></b ></a>" + b"</d>" * 254
 
 
 def whole(stream):
-    """The documents above, and one too deep to pair, in which an empty-element tag after an
-    end tag keeps its own scope. They come after the random ones, so that the random
-    choices of the bench meet the earlier tokens as before."""
+    """The documents above, and one in which an empty-element tag after an end tag pairs at
+    depth 255 and must not free the scope of the element around it. They come after the
+    random ones, so that the random choices of the bench meet the earlier tokens as before."""
     engine = make_engine()
     stream.whole = True
     for document in whole_documents():
