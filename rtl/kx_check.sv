@@ -246,8 +246,8 @@ module kx_check
   // The events of an operation in order: value end, text before the leading close, leading
   // close, second attribute, text before the close, close, text at document end, ERROR and
   // DOC_END. A paired token comes with at most four of them besides its ERROR, so it retires
-  // in its first main cycle unless its leading end tag runs alone. An ERROR owed by the
-  // operation before takes the first lane.
+  // in its first main cycle unless its leading end tag runs alone. An ERROR or a DOC_END owed
+  // by the operation before takes the first lane.
   logic       place_v;
   logic       place_l;
   logic       place_lt;
@@ -263,6 +263,9 @@ module kx_check
   logic       barrier;
   logic       late_wait;
   logic       owe;
+  logic       owe_end;
+  logic       end_owed;
+  logic       lane_owed;
   logic [2:0] before_v;
   logic [2:0] before_lt;
   logic [2:0] before_l;
@@ -274,9 +277,10 @@ module kx_check
   logic [2:0] before_f;
   logic       retire;
 
+  assign lane_owed = owed | end_owed;
   assign dt_left = op_final & op_dt & ~dt_done;
   assign e_left = op_final & ~e_done;
-  // At most three events come before a close, an owed ERROR included, so the close always
+  // At most three events come before a close, an owed event included, so the close always
   // has a lane and its execution never waits for the lane count.
   assign place_v = v_left;
   assign place_l = op_l & c_left & ~l_done & ~refresh_need;
@@ -285,12 +289,12 @@ module kx_check
   assign place_ct = c_left & op_c_ok & op_c_long & ~ct_done;
   assign c_exec = c_left & ~refresh_need & ~lead_first;
   assign place_c = c_exec & op_c_ok;
-  assign before_v = {2'd0, owed};
-  assign before_lt = {2'd0, owed} + {2'd0, place_v};
-  assign before_l = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_lt};
-  assign before_y = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_lt} + {2'd0, place_l};
-  assign before_ct = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_lt} + {2'd0, place_l} + {2'd0, place_y};
-  assign before_c = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_lt} + {2'd0, place_l} + {2'd0, place_y} +
+  assign before_v = {2'd0, lane_owed};
+  assign before_lt = {2'd0, lane_owed} + {2'd0, place_v};
+  assign before_l = {2'd0, lane_owed} + {2'd0, place_v} + {2'd0, place_lt};
+  assign before_y = {2'd0, lane_owed} + {2'd0, place_v} + {2'd0, place_lt} + {2'd0, place_l};
+  assign before_ct = {2'd0, lane_owed} + {2'd0, place_v} + {2'd0, place_lt} + {2'd0, place_l} + {2'd0, place_y};
+  assign before_c = {2'd0, lane_owed} + {2'd0, place_v} + {2'd0, place_lt} + {2'd0, place_l} + {2'd0, place_y} +
                     {2'd0, place_ct};
   assign barrier = c_left & ~c_exec;
 
@@ -299,7 +303,7 @@ module kx_check
   // owes the ERROR, which leads the next cycle's lanes. A pair with four events owes its
   // ERROR in the same way, since the four take every lane.
   assign late_wait = place_v & op_v_buffered & op_v_r & c_exec & (op_c_start | op_l);
-  assign before_dt = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_lt} + {2'd0, place_l} + {2'd0, place_y} +
+  assign before_dt = {2'd0, lane_owed} + {2'd0, place_v} + {2'd0, place_lt} + {2'd0, place_l} + {2'd0, place_y} +
                      {2'd0, place_ct} + {2'd0, place_c};
   assign place_dt = dt_left & ~barrier & (before_dt < 3'd4);
   assign before_e = before_dt + {2'd0, place_dt};
@@ -307,12 +311,15 @@ module kx_check
   assign before_f = before_e + {2'd0, place_e};
   assign place_f = op_doc_end & op_final & ~barrier & ~(dt_left & ~place_dt) & ~(e_left & ~place_e) & (before_f < 3'd4);
   assign owe = e_left & ~op_doc_end & ~barrier & ((late_wait & (before_e < 3'd4)) | (op_four & before_e[2]));
+  // A pair at a document's end whose other events fill the lanes owes its DOC_END the same way.
+  assign owe_end = op_doc_end & op_final & (op_l | op_y) & ~barrier & ~(dt_left & ~place_dt) &
+                   ~(e_left & ~place_e) & ~place_f;
 
   // An operation retires in a main cycle that places all of its events.
   logic all_placed;
 
   assign all_placed = ~barrier & ~(dt_left & ~place_dt) & ~(e_left & ~place_e & ~owe) &
-                      ~(op_doc_end & op_final & ~place_f);
+                      ~(op_doc_end & op_final & ~place_f & ~owe_end);
   // A declaration that can re-send nothing and ends its operation takes the ERROR slot beside it.
   logic decl_tail;
   logic place_e_decl;
@@ -535,6 +542,7 @@ module kx_check
   logic [15:0] owed_errors;
   logic [31:0] owed_window;
   logic [15:0] owed_total;
+  logic [15:0] doc_base;
 
   always_comb begin
     late_errors = '0;
@@ -551,6 +559,8 @@ module kx_check
   assign late_op = owed ? 16'd0 : late_errors;
   assign late_owed = owed ? late_errors : 16'd0;
   assign owed_total = owed_errors | late_owed;
+  // The errors of an owed DOC_END stay in doc_errors for its cycle, in which a new document starts.
+  assign doc_base = end_owed ? 16'd0 : doc_errors;
   assign slot_errors = err_acc | late_op | op_errors | close_errors;
   assign errors_held = (err_acc | late_op | op_errors) != 16'd0;
   assign errors_present = slot_errors != 16'd0;
@@ -570,6 +580,8 @@ module kx_check
   logic [63:0] error_event;
   logic [63:0] doc_end_event;
   logic [63:0] owed_event;
+  logic [63:0] first_event;
+  logic        first_valid;
   logic [7:0]  close_text;
 
   assign attr_event = {EV_ATTR, op_v_local, op_v_hp ? op_v_prefix : NO_ID, attr_uri, 8'd0, op_v_index,
@@ -598,8 +610,10 @@ module kx_check
   assign second_attr_event = {EV_ATTR, op_y_local, NO_ID, NO_ID, 8'd0, op_y_index, 3'd0, op_v_edepth, 6'd0};
   assign doc_text_event = {EV_TEXT, op_dt_text, 28'd0};
   assign error_event = {EV_ERROR, slot_errors, op_window, 12'd0};
-  assign doc_end_event = {EV_DOC_END, cfg_engine_id, op_bytes, 4'd0, doc_errors | late_owed | slot_errors};
+  assign doc_end_event = {EV_DOC_END, cfg_engine_id, op_bytes, 4'd0, doc_base | late_owed | slot_errors};
   assign owed_event = {EV_ERROR, owed_total, owed_window, 12'd0};
+  assign first_event = end_owed ? {EV_DOC_END, cfg_engine_id, owed_window, 4'd0, doc_errors | owed_errors} : owed_event;
+  assign first_valid = end_owed | (owed & (owed_total != 16'd0));
 
   // lanes
   // A lane takes the event placed at its position. An ERROR that finds no errors leaves its
@@ -613,11 +627,11 @@ module kx_check
   logic [255:0]      next_data;
   logic [2:0]        planned;
 
-  assign placed = {place_lt & go, owed, place_f & go, place_e & go, place_dt & go, place_c & go, place_ct & go,
+  assign placed = {place_lt & go, lane_owed, place_f & go, place_e & go, place_dt & go, place_c & go, place_ct & go,
                    place_y & go, place_l & go, place_v & go};
   assign position = '{before_v, before_l, before_y, before_ct, before_c, before_dt, before_e, before_f, 3'd0, before_lt};
   assign candidate = '{op_v_decl ? decl_event : attr_event, lead_event, second_attr_event, close_text_event, close_event, doc_text_event,
-                       error_event, doc_end_event, owed_event, lead_text_event};
+                       error_event, doc_end_event, first_event, lead_text_event};
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -626,7 +640,7 @@ module kx_check
       for (int k = 0; k < 10; k++) begin
         if (placed[k] && position[k] == 3'(lane)) begin
           main_lane[lane] = main_lane[lane] | candidate[k];
-          main_valid[lane] = (k == 6) ? errors_present : (k == 8) ? (owed_total != 16'd0) : 1'b1;
+          main_valid[lane] = (k == 6) ? errors_present : (k == 8) ? first_valid : 1'b1;
         end
       end
     end
@@ -636,15 +650,15 @@ module kx_check
     next_valid = 4'b0000;
     next_data = {main_lane[3], main_lane[2], main_lane[1], main_lane[0]};
     if (~go) begin
-      next_valid = {3'b000, owed & (owed_total != 16'd0)};
+      next_valid = {3'b000, first_valid};
     end else if (decl_cycle) begin
-      next_valid = owed ? {1'b0, place_e_decl & errors_present, decl_ready, owed_total != 16'd0} :
-                          {2'b00, place_e_decl & errors_present, decl_ready};
-      next_data[191:0] = owed ? {error_event, decl_event, owed_event} : {64'd0, error_event, decl_event};
+      next_valid = lane_owed ? {1'b0, place_e_decl & errors_present, decl_ready, first_valid} :
+                               {2'b00, place_e_decl & errors_present, decl_ready};
+      next_data[191:0] = lane_owed ? {error_event, decl_event, first_event} : {64'd0, error_event, decl_event};
     end else if (resend_cycle) begin
-      next_valid = owed ? {1'b0, resend_two, 1'b1, owed_total != 16'd0} : {2'b00, resend_two, 1'b1};
-      next_data[191:0] = owed ? {resend_second_event, resend_first_event, owed_event} :
-                                {64'd0, resend_second_event, resend_first_event};
+      next_valid = lane_owed ? {1'b0, resend_two, 1'b1, first_valid} : {2'b00, resend_two, 1'b1};
+      next_data[191:0] = lane_owed ? {resend_second_event, resend_first_event, first_event} :
+                                     {64'd0, resend_second_event, resend_first_event};
     end else if (main_cycle) begin
       next_valid = main_valid;
     end
@@ -655,11 +669,11 @@ module kx_check
   // between a declaration, a re-send and a main cycle.
   logic [3:0] present;
 
-  assign present = {3'd0, owed} + {3'd0, v_left} + {3'd0, op_l & c_left & ~l_done} +
+  assign present = {3'd0, lane_owed} + {3'd0, v_left} + {3'd0, op_l & c_left & ~l_done} +
                    {3'd0, op_l & op_l_long & c_left & ~l_done} + {3'd0, op_y & ~c_done} +
                    {3'd0, c_left & op_c_ok & op_c_long & ~ct_done} + {3'd0, c_left & op_c_ok} + {3'd0, dt_left} +
                    {3'd0, e_left} + {3'd0, op_doc_end & op_final} + (resend_one ? 4'd2 : 4'd0);
-  assign planned = ~go ? {2'd0, owed} : (present > 4'd4) ? 3'd4 : present[2:0];
+  assign planned = ~go ? {2'd0, lane_owed} : (present > 4'd4) ? 3'd4 : present[2:0];
 
   // progress
   always_ff @(posedge clk) begin
@@ -701,29 +715,32 @@ module kx_check
           err_acc <= err_acc | late_op | close_errors;
         end
       end
-      if (go & retire & op_doc_end) begin
+      if (go & retire & op_doc_end & ~owe_end) begin
         doc_errors <= '0;
-      end else if (go & retire & op_final) begin
-        doc_errors <= doc_errors | late_owed | slot_errors;
+      end else if (go & retire & op_final & ~op_doc_end) begin
+        doc_errors <= doc_base | late_owed | slot_errors;
       end else begin
-        doc_errors <= doc_errors | late_owed;
+        doc_errors <= doc_base | late_owed;
       end
     end
   end
 
-  // owed ERROR
+  // owed ERROR or DOC_END
+  // An owed DOC_END keeps its slot's errors in owed_errors and its byte count in owed_window.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       owed <= 1'b0;
+      end_owed <= 1'b0;
     end else begin
       owed <= go & main_cycle & owe;
+      end_owed <= go & main_cycle & owe_end;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (go & main_cycle & owe) begin
+    if (go & main_cycle & (owe | owe_end)) begin
       owed_errors <= slot_errors;
-      owed_window <= op_window;
+      owed_window <= owe_end ? op_bytes : op_window;
     end
   end
 
@@ -734,15 +751,15 @@ module kx_check
       err_pulse <= '0;
       doc_pulse <= 1'b0;
     end else begin
-      event_valid <= (go | owed) ? next_valid : 4'b0000;
+      event_valid <= (go | lane_owed) ? next_valid : 4'b0000;
       err_pulse <= ((go & ((main_cycle & place_e) | place_e_decl)) ? slot_errors : 16'd0) |
                    (owed ? owed_total : 16'd0);
-      doc_pulse <= go & main_cycle & place_f;
+      doc_pulse <= (go & main_cycle & place_f) | end_owed;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (go | owed) begin
+    if (go | lane_owed) begin
       event_data <= next_data;
     end
   end
@@ -757,7 +774,7 @@ module kx_check
 
   assign in_flight = {2'd0, event_valid[0]} + {2'd0, event_valid[1]} + {2'd0, event_valid[2]} + {2'd0, event_valid[3]};
   assign credit_left = $signed({2'b00, event_free}) - $signed({5'd0, in_flight}) -
-                       $signed({5'd0, (go | owed) ? planned : 3'd0});
+                       $signed({5'd0, (go | lane_owed) ? planned : 3'd0});
   assign credit_ok_next = credit_left >= 8'sd4;
 
   always_ff @(posedge clk) begin
@@ -770,6 +787,6 @@ module kx_check
     end
   end
 
-  assign busy = (queue_count != 4'd0) | op_valid | owed | scope_busy | (event_valid != 4'b0000);
+  assign busy = (queue_count != 4'd0) | op_valid | lane_owed | scope_busy | (event_valid != 4'b0000);
 
 endmodule

@@ -353,7 +353,8 @@ module kx_check_front
                        {2'd0, lead_close & pending_long} +
                        {2'd0, y_seen} + {2'd0, head.post.close != CLOSE_NONE} +
                        {2'd0, ~lead_close & pending_near & (head.post.close != CLOSE_NONE)};
-  assign owe_ahead = op_valid & (op_four | (op_v & op_v_r & op_v_buffered & (op_c_start | op_l)));
+  assign owe_ahead = op_valid & (op_four | (op_v & op_v_r & op_v_buffered & (op_c_start | op_l)) |
+                                (op_doc_end & (op_l | op_y)));
 
   always_comb begin
     name_t early_attr;

@@ -27,7 +27,7 @@
    // second attribute of a pair
    // It is always unprefixed and no declaration, so it needs no resolution and no entry in
    // the resolved buffer, only the as-written compare.
-@@ -588,6 +608,7 @@
+@@ -589,6 +609,7 @@
        errors[ERR_DUP_ATTR] = errors[ERR_DUP_ATTR] | v_dup;
        errors[ERR_ATTR_OVERFLOW] = errors[ERR_ATTR_OVERFLOW] | ~v_buffered;
        errors[ERR_SYNTAX] = errors[ERR_SYNTAX] | (v_decl & attr.has_prefix & v_empty);
@@ -35,7 +35,7 @@
      end
      if (y_named) begin
        errors[ERR_DUP_ATTR] = errors[ERR_DUP_ATTR] | y_dup;
-@@ -644,14 +665,8 @@
+@@ -645,14 +666,8 @@
        op_v_buffered <= v_buffered;
        op_v_key <= v_decl ? v_key : attr.prefix;
        op_v_uri <= v_uri;

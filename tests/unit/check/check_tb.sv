@@ -261,7 +261,7 @@ module check_tb;
   end
 
   // coverage of the paths that only some inputs reach
-  localparam int COVER = 33;
+  localparam int COVER = 34;
   localparam string COVER_NAMES [COVER] = '{"declaration", "log write", "restore", "restore stall", "re-send",
                                            "refresh", "value and close", "refill pop", "credit stall",
                                            "back pressure", "queue full", "two events", "document end",
@@ -271,9 +271,9 @@ module check_tb;
                                            "declaration and close", "pair near full", "owed after four",
                                            "leading end tag", "leading end alone", "leading text",
                                            "two end tags", "third level fetch", "three prefixes",
-                                           "document end pair"};
-  // covers that need a slow sink or a rare stall, checked by run.sh over all runs
-  localparam int SLOW_COVER [3] = '{8, 10, 24};
+                                           "document end pair", "owed document end"};
+  // covers that need a slow sink, a rare stall or a queued token, checked by run.sh over all runs
+  localparam int SLOW_COVER [5] = '{8, 10, 24, 32, 33};
   int   covered [COVER];
   logic [15:0] classes = '0;
 
@@ -320,6 +320,7 @@ module check_tb;
       covered[31] += int'(u_check.lead_go && u_check.op_v && u_check.op_v_r && u_check.op_l_hp &&
                           u_check.op_l_prefix != u_check.op_v_prefix);
       covered[32] += int'(u_check.c_go && u_check.op_l && u_check.op_doc_end);
+      covered[33] += int'(u_check.end_owed);
       classes <= classes | err_pulse;
     end
   end

@@ -347,6 +347,9 @@ def whole_documents():
     yield b"<d>" * 254 + b"<e x='1'><f></f></e><e x='1'></e>" + b"</d>" * 254
     yield b"<d>" * 255 + b"<e x='1'></e><e x='1'/><g/><a></a ><b></b><a></a ><b/>" + b"</d>" * 255
     yield b"<d>" * 254 + b"<a><b></b ></a>" + b"</d>" * 254
+    # short documents back to back, whose last tokens pair when the next one waits
+    for _ in range(8):
+        yield b"<r><a/></r>\n"
 
 
 def whole(stream):

@@ -53,7 +53,7 @@ cat "$out/summary.log"
 [ "$(grep -c "BENCH PASS$" "$out/summary.log")" -eq 6 ] || status=1
 
 # every covered path in some run
-for name in "credit stall" "queue full" "pair near full"; do
+for name in "credit stall" "queue full" "pair near full" "document end pair" "owed document end"; do
   if ! grep -h "^cover $name" "$out"/run*.log 2>/dev/null | grep -qv " 0$"; then
     echo "FAIL $name never seen" >> "$out/run1.log"
     status=1
