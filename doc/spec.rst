@@ -77,13 +77,13 @@ Checker
 
 Results enter the checker through an eight-entry token queue. The first stage turns each token into one operation from the names as written, and the second stage executes it against the bindings and the depth stack in one cycle. The queue absorbs the extra cycles that the checker takes for restores, re-sent attributes and the rare operations listed below, while backpressure keeps the extractor from issuing more.
 
-A token whose pre and post regions both end a value or close a tag is taken whole. Either the pre region's close travels as a leading close beside the post region's close, or the pre region's value end travels beside a second attribute that ends in the post region. The second attribute is always unprefixed, so it needs no resolution and no entry in the resolved attribute buffer. A leading start tag followed by its own end tag leaves the stack as it was and frees only its scope. Two start tags in one operation write the lower entry to the stack macro and keep the upper one, which is the top, as a deferred write that takes the next cycle in which the port is free. A pop drops it, and a later push writes it and is deferred in its place. The leading close resolves on the close port when it has the close's key and on the attribute's port otherwise. When more than 255 bytes of text go before it, its TEXT event travels with it. A declaration that re-sends nothing executes in the cycle of its own start tag's close, and that close's resolution takes the new binding by forwarding.
+A token whose pre and post regions both end a value or close a tag is taken whole. Either the pre region's close travels as a leading close beside the post region's close, or the pre region's value end travels beside a second attribute that ends in the post region. The second attribute is always unprefixed, so it needs no resolution and no entry in the resolved attribute buffer. A leading start tag followed by its own end tag leaves the stack as it was and frees only its scope. Two start tags in one operation write the lower entry to the stack macro and keep the upper one, which is the top, as a deferred write that takes the next cycle in which the port is free. A pop drops it, and a later push writes it and is deferred in its place. The leading close resolves on the scope's restore port, whose compare no restore needs while an operation executes, so the attribute, the leading close and the close each have a port. When more than 255 bytes of text go before it, its TEXT event travels with it. A declaration that re-sends nothing executes in the cycle of its own start tag's close, and that close's resolution takes the new binding by forwarding.
 
-A leading end tag is followed by a start or empty-element tag, as in ``</a ><b>``, where the white space puts the end tag's ``>`` in the token of ``b``. It is checked against the top of the depth stack and popped, and a start tag in the same operation replaces the top. Each stack entry records whether its tag declared namespaces. When the closed element did, the second stage runs the end tag alone in a cycle of its own, so that its scope is freed and restored before the next tag resolves. The restore holes that the element owes pay for that cycle.
+A leading end tag is followed by a start, empty-element or end tag, as in ``</a ><b>`` or ``</b ></a>``, where the white space puts the first end tag's ``>`` in the token of the next name. It is checked against the top of the depth stack and popped, and a start tag in the same operation replaces the top. An end tag after it is checked against the second level, and both are popped in the one cycle. Each stack entry records whether its tag declared namespaces. When the closed element did, the second stage runs the end tag alone in a cycle of its own, so that its scope is freed and restored before the next tag resolves. Restoring N shadowed bindings takes all of the element's N + 1 restore holes, so the extractor owes one more hole for such a token.
 
-The first stage still splits a token in two when two end tags meet in it (``</b ></a>``), when its pre region holds a declaration or an empty-element tag that declared namespaces, when a resolvable attribute and a leading close of another prefix would both need the attribute's port, when the pair would carry more than four events besides its ERROR, or four right after an operation that may owe its ERROR, when the depth is 254 or more, at document end, for malformed tags, and when an end tag has left attributes of an unfinished tag to refresh. Each split costs one cycle. For a declaring empty-element tag the restore holes pay for it, and the others show at no hold of the input port. Only document ends occur in the measured workload sections, and the reference trace holds their timing.
+The first stage still splits a token in two when one of its regions holds a declaration's value end and the other has work, when its pre region holds an empty-element tag that declared namespaces, when a close of the pair would leave the stack's 256 levels, when a document's last token is alone in the queue, when the pair would carry more than four events besides its ERROR, or four right after an operation that may owe its ERROR, for malformed tags, and when an end tag has left attributes of an unfinished tag to refresh. Each split costs one cycle. A declaration's value end shares a token with other work only when the value is empty, as in ``<x xmlns=''><a>``, because the declaration must be accepted before the names beside it resolve, and the extractor owes a hole for that token. For a declaring empty-element tag the restore holes pay. Two opening closes need two free levels and a leading end tag frees one, so a pair fits up to depth 254, 255 or 256, and deeper input is an error. A document's last token pairs only when another token waits behind it. Alone in the queue its second operation puts the tokens after it one cycle late at most, because while they lag, the next document's last token finds one of them behind it. The measured workload's last tokens are all alone in the queue, and the reference trace holds their timing. Tokens from the tokenizer never carry more than four events besides their ERROR, nor four right after an operation that may owe one.
 
-The depth stack holds one 32-bit entry a level in a ``fakeram7_256x32`` macro, with the top two levels in flops, so that each end tag compares against the top that the previous tag's push or pop selected. An entry holds the prefix ID and local ID as written, whether the name had a prefix, whether the tag declared namespaces, and the namespace log pointer at the start of the tag. Elements deeper than 256 levels pass with a flag.
+The depth stack holds one 32-bit entry a level in a ``fakeram7_256x32`` macro, with the top three levels in flops, so that each end tag compares against the top that the previous tag's push or pop selected, and an end tag after a leading end tag against the second level. A pop takes the second level into the top and reads a new one from the macro. Two pops in one cycle would need two reads, so the third level is kept as well. A push takes the second level into it, a pop that has it moves it up and reads the level below it, and two pops make it the top and read the new second level. An operation that leaves the stack alone reads the third level again when two pops have used it. In legal input it is back by the next pair of end tags, since the name of the first end tag closed after white space comes before every such pair. When a pair still finds it missing, the leading end tag runs alone first. An entry holds the prefix ID and local ID as written, whether the name had a prefix, whether the tag declared namespaces, and the namespace log pointer at the start of the tag. Elements deeper than 256 levels pass with a flag.
 
 Namespace scope holds 32 bindings in flops, each ``{prefix ID, URI ID, depth}``. A declaration whose prefix is already bound pushes the shadowed binding, 28 bits, to the ``fakeram7_64x28`` log. An end tag frees its scope's bindings at once and restores the shadowed ones one a cycle. The top entry is read from the log while the end tag waits, and restoring N bindings takes N + 1 cycles after the close, which the extractor's holes pay for. When the close comes in the cycle after the declaration that wrote the top entry, as in ``<k xmlns:s='u'/>`` or ``<k xmlns:s='u'></k>``, the log's port is still taken by that write. The restore then takes the entry from the write register and writes the binding back in the cycle after the close, and the cycle it saves pays for the declaration's own cycle. A declaration accepted in one cycle resolves the very next name, so the binding registers and their accept term form the second one-cycle recurrence. The ECO revision leaves that term and the recurrence as they are, because its rule is decided in the first stage (see ECO revision).
 
@@ -91,7 +91,7 @@ The default namespace is bound under the prefix key ``NO_ID``, which is also the
 
 The 16-entry attribute buffer holds the open tag's attributes for the two duplicate checks. Each attribute's event leaves when its value ends, resolved against the bindings in force, and the start tag's event leaves at ``>``. A tag's event carries the character data before it when it fits in 8 bits, so ordinary records make about one event per lookup and the two-event port keeps up.
 
-An operation writes up to four events a cycle into the event registers, and the event FIFO puts each valid lane into the next free entry. The FIFO is four banks of eight entries by index, so any four consecutive entries sit in different banks. An ERROR takes a lane whether or not it is sent, and an empty ERROR lane leaves a gap that the FIFO closes. The checker goes on only while the FIFO has four free entries besides the events in the event registers and those that the operation may still place, at most four. A resolvable attribute whose value ends beside a start tag's check is checked against the other attributes a cycle late, so its operation retires without the ERROR and owes it to the first lane of the next cycle. A pair with four events besides its ERROR owes the ERROR in the same way.
+An operation writes up to four events a cycle into the event registers, and the event FIFO puts each valid lane into the next free entry. The FIFO is four banks of eight entries by index, so any four consecutive entries sit in different banks. An ERROR takes a lane whether or not it is sent, and an empty ERROR lane leaves a gap that the FIFO closes. The checker goes on only while the FIFO has four free entries besides the events in the event registers and those that the operation may still place, at most four. A resolvable attribute whose value ends beside a start tag's check is checked against the other attributes a cycle late, so its operation retires without the ERROR and owes it to the first lane of the next cycle. A pair with four events besides its ERROR owes the ERROR in the same way. A pair at a document's end whose other events fill the lanes owes its DOC_END, which then leads the next document's events.
 
 Timing of the macros
 ~~~~~~~~~~~~~~~~~~~~
@@ -198,6 +198,6 @@ Known limits
 
 * A tag in which a declaration follows an attribute with the same prefix re-sends that attribute under backpressure, which can take the tag's own event past the latency limit.
 * Elements nested below 16 declaring elements get no restore holes, so their end tags' restores stall the token queue and the following tag can exceed the latency limit.
-* The splits of the first stage that legal input reaches, other than that of a declaring empty-element tag, cost a checker cycle that no hold of the input port shows. They come at the end of a document whose last token pairs (``<a/></r>``), with two end tags in one token (``</b ></a>``), with a default namespace undeclared just before a tag closes (``<x xmlns=''><a>``), with a prefixed element whose prefixed attribute is followed by a tag of a third prefix (``<p:a q:x='1'><b>``), and at a depth of 254 or more. The tags after such a token can exceed the latency limit, and many of them close together hold the input for cycles that the interface does not list.
+* A document's last token that pairs (``<a/></r>``) but finds no token behind it in the queue still takes two operations. The tags after it leave one cycle late until the queue empties, which can take a tag to 14 cycles when it already needed 13.
 * An overlong name is compared only by its lack of an ID, so a mismatch between two names of over 32 bytes is not detected.
 * The folded key of a long namespace value is a plain XOR fold, so two long values that differ only by bytes swapped 30 positions apart share an ID. One such value, with the ``xml`` namespace's length and fold, gets that namespace's pinned ID 0x02E with the ``xml`` flag of its NSDECL event clear. The base binds it, and names in it resolve to 0x02E as if they were in the ``xml`` namespace. The ECO revision refuses the declaration with RESERVED.

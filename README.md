@@ -45,8 +45,9 @@ Open:
 - Today's RTL has no finished layout, so it has no sign-off, no views and no ECO revision layout. The run of b8f5e9b stands before the repair stage's route (above), and the layout figures in the table are still those of 6179628.
 - The clock tree of today's netlist has been read on the extracted wires after detailed routing (339.6 ps latest, 68.0 ps spread at SS), not yet on the final layout or by the sign-off's `clocks` check.
 - The detailed route of b8f5e9b left 11 markers between nets of the symbol table, two of them shorts. The repair stage routes its changed nets again and the flavor-swap stage routes every net still in violation (`flow/drc_route.tcl`); neither has yet run to the end on this layout.
-- Five kinds of token still split in the checker's first stage and can take a tag past 13 cycles or hold the port longer than the interface lists (specification, known limits): the last slot of a document that closes two tags (40 documents `<r><a/></r>` back to back gave a latency of 17 and 129 held cycles against 80 listed), two end tags in one token with white space before the first one's `>`, a default namespace undeclared just before a tag closes, three prefixes to resolve in one token, and pairs of closes at depth 254 or more (`runs/2026-12-28-checker-mends.rst`). The first is in the workload, and taking it whole moves the workload's events, so the trace comparison would fail; the others need a second stack read or a third resolution port.
-- The `kx_check` unit bench's run of seed 4, in which every hole is dropped, takes no latency sample in either revision and fails its rule of at least one. Its random draws take the tokens that the checker now pairs, and before the mends it took one or two samples. The run stays as a listed miss.
+- A document's last token that pairs but meets an empty queue still takes two checker cycles, which puts the tags after it one cycle late until the queue empties (specification, known limits). The workload's last tokens are such tokens, and the trace comparison holds their timing (`runs/2026-12-29-remaining-splits.rst`).
+- The mends of the remaining splits have not been synthesized, so their cells, the size check's margin and the slack of the paths through the namespace scope's accept are not known.
+- The `kx_check` unit bench's run of seed 4, in which every hole is dropped, passes again since fewer tokens split, with three latency samples in the base and one in the ECO revision. Its rule of at least one sample still rests on the random draws.
 - drc runs its deck on a draw of 154 of the die's 768 windows. Four draws ran on the layout of 6179628, and how many windows they share was not counted, so at least 154 and at most 616 of the 768 windows have been checked.
 - The detailed router builds up about 1 GB of live data per percent of the die in its first pass, whatever the thread count or allocator, and peaked at 45.7 GB in the routing stage of 6179628 (`runs/2026-12-27-closure-causes.rst`). No setting was found that bounds it, so the routing stages cannot run beside each other or beside the ECO revision's route on this 47 GB machine.
 - Hold at FF passed by 0.7 ps in the sign-off of 6179628. The flow now repairs to 6 ps and swaps to 4 ps, which no finished run has shown yet.
@@ -72,6 +73,8 @@ The RTL is frozen at commit 34c4aba. Later changes need a reason from a report, 
 | c566101, 62cac9a, bc5310b | A pair of four events, an end tag closed after white space and a leading close after more than 255 bytes of text are taken whole with the tag after them | Each split cost a checker cycle that no listed hold paid, so tags left after 14 to 15 cycles and the port was held longer than the interface lists |
 | c2336c9 | A restore in the cycle after a shadowing declaration takes its first entry from the log's pending write | The log's single port was busy with that write, so the restore took three cycles and empty-element tags that shadow a binding cost more than their holes |
 | f6840b6 | The APB block takes each reset through one register and keeps the acknowledge, the held snapshot and the collected error classes through a core reset | Classes found just before a core reset never reached ERROR, and the held status could clear next to the `pclk` edge that copies it |
+| f5038fd, 2d12e42, e454000, 0a6c28d, d209bbf | Pairs up to depth 256, a leading close beside a prefixed attribute of another prefix, two end tags in one token and a document's last token with a token behind it are taken whole, with the stack's third level in flops and the leading close on the restore port | Each split cost a checker cycle that no listed hold paid (`runs/2026-12-29-remaining-splits.rst`) |
+| d062ed1, f0784fe | The extractor holds the port one cycle for a token with an empty namespace value beside other marks, and for the end tag of an element that declared namespaces, closed after white space before another close | The checker takes those tokens in two cycles, and the interface now lists the hold |
 
 The last four rows come with bench cases that failed before them (`runs/2026-12-28-checker-mends.rst`, `runs/2026-12-28-apb-reset-crossings.rst`), and after each the bench, the unit benches, the four-state simulation, the trace comparison and the ECO revision's patches and bench pass.
 
