@@ -42,6 +42,11 @@ module kx_check
     .count_next (queue_count_next)
   );
 
+  // A token waits behind the head when the queue holds two, or one and the token arriving.
+  logic head_behind;
+
+  assign head_behind = (queue_count >= 4'd2) | ((queue_count == 4'd1) & token.valid);
+
   // first stage
   logic        ready;
   logic        op_valid;
@@ -84,6 +89,7 @@ module kx_check
   logic        op_c_pop;
   logic        op_c_scope;
   logic [7:0]  op_c_scope_depth;
+  logic [7:0]  op_l_scope_depth;
   logic [7:0]  op_c_addr;
   logic        op_c_refill;
   logic        op_c_underflow;
@@ -98,11 +104,14 @@ module kx_check
   logic        op_l_long;
   logic [4:0]  op_l_count;
   logic        op_l_push;
-  logic        op_l_on_v;
+  logic [9:0]  op_l_key;
   logic        op_l_end;
   logic        op_l_declared;
   logic        op_c_declared;
   logic [7:0]  op_stack_addr;
+  logic [7:0]  op_third_addr;
+  logic        op_third_deep;
+  logic        op_two;
   logic        op_y;
   logic [9:0]  op_y_local;
   logic [4:0]  op_y_index;
@@ -112,6 +121,7 @@ module kx_check
     .clk              (clk),
     .rst_n_sync       (rst_n_sync),
     .head_valid       (head_valid),
+    .head_behind      (head_behind),
     .head             (head),
     .ready            (ready),
     .pop              (head_pop),
@@ -155,6 +165,7 @@ module kx_check
     .op_c_pop         (op_c_pop),
     .op_c_scope       (op_c_scope),
     .op_c_scope_depth (op_c_scope_depth),
+    .op_l_scope_depth (op_l_scope_depth),
     .op_c_addr        (op_c_addr),
     .op_c_refill      (op_c_refill),
     .op_c_underflow   (op_c_underflow),
@@ -169,11 +180,14 @@ module kx_check
     .op_l_long        (op_l_long),
     .op_l_count       (op_l_count),
     .op_l_push        (op_l_push),
-    .op_l_on_v        (op_l_on_v),
+    .op_l_key         (op_l_key),
     .op_l_end         (op_l_end),
     .op_l_declared    (op_l_declared),
     .op_c_declared    (op_c_declared),
     .op_stack_addr    (op_stack_addr),
+    .op_third_addr    (op_third_addr),
+    .op_third_deep    (op_third_deep),
+    .op_two           (op_two),
     .op_y             (op_y),
     .op_y_local       (op_y_local),
     .op_y_index       (op_y_index),
@@ -200,6 +214,8 @@ module kx_check
   logic        refresh_need;
   logic        lead_first;
   logic [28:0] top;
+  logic [28:0] second_now;
+  logic        third_ok;
   logic        decl_cycle;
   logic        decl_close;
   logic        decl_ready;
@@ -212,8 +228,9 @@ module kx_check
   assign c_left = op_c & ~c_done;
   // A leading end tag whose element declared runs alone in a main cycle of its own, so that
   // its scope is freed and restored before the close after it resolves. The flag comes from
-  // the stack's top entry, which is the element that the end tag closes.
-  assign lead_first = op_l & op_l_end & top[28] & ~l_done;
+  // the stack's top entry, which is the element that the end tag closes. Two end tags also
+  // run one after the other when the stack has not kept the level under them.
+  assign lead_first = op_l & op_l_end & ~l_done & (top[28] | (op_two & op_third_deep & ~third_ok));
   assign refresh_need = c_left & op_c_start & stale_any;
   // A declaration that re-sends nothing runs beside its own start tag's close, and the
   // close's resolution takes the new binding by forwarding. An empty-element tag keeps its
@@ -229,8 +246,8 @@ module kx_check
   // The events of an operation in order: value end, text before the leading close, leading
   // close, second attribute, text before the close, close, text at document end, ERROR and
   // DOC_END. A paired token comes with at most four of them besides its ERROR, so it retires
-  // in its first main cycle unless its leading end tag runs alone. An ERROR owed by the
-  // operation before takes the first lane.
+  // in its first main cycle unless its leading end tag runs alone. An ERROR or a DOC_END owed
+  // by the operation before takes the first lane.
   logic       place_v;
   logic       place_l;
   logic       place_lt;
@@ -246,6 +263,9 @@ module kx_check
   logic       barrier;
   logic       late_wait;
   logic       owe;
+  logic       owe_end;
+  logic       end_owed;
+  logic       lane_owed;
   logic [2:0] before_v;
   logic [2:0] before_lt;
   logic [2:0] before_l;
@@ -257,9 +277,10 @@ module kx_check
   logic [2:0] before_f;
   logic       retire;
 
+  assign lane_owed = owed | end_owed;
   assign dt_left = op_final & op_dt & ~dt_done;
   assign e_left = op_final & ~e_done;
-  // At most three events come before a close, an owed ERROR included, so the close always
+  // At most three events come before a close, an owed event included, so the close always
   // has a lane and its execution never waits for the lane count.
   assign place_v = v_left;
   assign place_l = op_l & c_left & ~l_done & ~refresh_need;
@@ -268,12 +289,12 @@ module kx_check
   assign place_ct = c_left & op_c_ok & op_c_long & ~ct_done;
   assign c_exec = c_left & ~refresh_need & ~lead_first;
   assign place_c = c_exec & op_c_ok;
-  assign before_v = {2'd0, owed};
-  assign before_lt = {2'd0, owed} + {2'd0, place_v};
-  assign before_l = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_lt};
-  assign before_y = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_lt} + {2'd0, place_l};
-  assign before_ct = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_lt} + {2'd0, place_l} + {2'd0, place_y};
-  assign before_c = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_lt} + {2'd0, place_l} + {2'd0, place_y} +
+  assign before_v = {2'd0, lane_owed};
+  assign before_lt = {2'd0, lane_owed} + {2'd0, place_v};
+  assign before_l = {2'd0, lane_owed} + {2'd0, place_v} + {2'd0, place_lt};
+  assign before_y = {2'd0, lane_owed} + {2'd0, place_v} + {2'd0, place_lt} + {2'd0, place_l};
+  assign before_ct = {2'd0, lane_owed} + {2'd0, place_v} + {2'd0, place_lt} + {2'd0, place_l} + {2'd0, place_y};
+  assign before_c = {2'd0, lane_owed} + {2'd0, place_v} + {2'd0, place_lt} + {2'd0, place_l} + {2'd0, place_y} +
                     {2'd0, place_ct};
   assign barrier = c_left & ~c_exec;
 
@@ -282,7 +303,7 @@ module kx_check
   // owes the ERROR, which leads the next cycle's lanes. A pair with four events owes its
   // ERROR in the same way, since the four take every lane.
   assign late_wait = place_v & op_v_buffered & op_v_r & c_exec & (op_c_start | op_l);
-  assign before_dt = {2'd0, owed} + {2'd0, place_v} + {2'd0, place_lt} + {2'd0, place_l} + {2'd0, place_y} +
+  assign before_dt = {2'd0, lane_owed} + {2'd0, place_v} + {2'd0, place_lt} + {2'd0, place_l} + {2'd0, place_y} +
                      {2'd0, place_ct} + {2'd0, place_c};
   assign place_dt = dt_left & ~barrier & (before_dt < 3'd4);
   assign before_e = before_dt + {2'd0, place_dt};
@@ -290,12 +311,15 @@ module kx_check
   assign before_f = before_e + {2'd0, place_e};
   assign place_f = op_doc_end & op_final & ~barrier & ~(dt_left & ~place_dt) & ~(e_left & ~place_e) & (before_f < 3'd4);
   assign owe = e_left & ~op_doc_end & ~barrier & ((late_wait & (before_e < 3'd4)) | (op_four & before_e[2]));
+  // A pair at a document's end whose other events fill the lanes owes its DOC_END the same way.
+  assign owe_end = op_doc_end & op_final & (op_l | op_y) & ~barrier & ~(dt_left & ~place_dt) &
+                   ~(e_left & ~place_e) & ~place_f;
 
   // An operation retires in a main cycle that places all of its events.
   logic all_placed;
 
   assign all_placed = ~barrier & ~(dt_left & ~place_dt) & ~(e_left & ~place_e & ~owe) &
-                      ~(op_doc_end & op_final & ~place_f);
+                      ~(op_doc_end & op_final & ~place_f & ~owe_end);
   // A declaration that can re-send nothing and ends its operation takes the ERROR slot beside it.
   logic decl_tail;
   logic place_e_decl;
@@ -337,10 +361,19 @@ module kx_check
   logic [6:0]  log_base;
   logic [6:0]  log_pointer;
   logic [9:0]  refresh_prefix;
+  logic [9:0]  lead_port_uri;
+  logic        lead_port_bound;
   logic        scope_busy;
 
   // A refresh only runs while a start tag's close waits for it, so the close port serves it.
   assign close_key = (stale_any & op_c_start) ? refresh_prefix : op_c_key;
+
+  // An end tag popped beside a leading end tag closes the second level.
+  logic        two_now;
+  logic [28:0] close_entry;
+
+  assign two_now = op_two & ~l_done & ~lead_first;
+  assign close_entry = two_now ? second_now : top;
 
   kx_check_scope u_scope (
     .clk          (clk),
@@ -360,10 +393,13 @@ module kx_check
     .c_key        (close_key),
     .c_uri        (close_uri),
     .c_bound      (close_bound),
+    .l_key        (op_l_key),
+    .l_uri        (lead_port_uri),
+    .l_bound      (lead_port_bound),
     .close_go     (c_go | lead_go),
     .pop_go       ((c_go & op_c_scope) | (lead_pop_go & lead_first)),
-    .pop_depth    (op_c_scope_depth),
-    .pop_base     ((op_c_pop | op_l_end) ? top[6:0] : log_base),
+    .pop_depth    (lead_first ? op_l_scope_depth : op_c_scope_depth),
+    .pop_base     ((op_c_pop | op_l_end) ? close_entry[6:0] : log_base),
     .pop_waiting  (op_valid & ((op_c_scope & ~c_done) | lead_first)),
     .log_base     (log_base),
     .log_pointer  (log_pointer),
@@ -382,13 +418,22 @@ module kx_check
   assign lower_entry = {op_l_declared, op_l_hp, op_l_prefix, op_l_local, log_base};
   assign replace_go = lead_pop_go & c_go & op_c_push;
 
+  // An operation that leaves the stack alone may fetch its third level.
+  logic stack_idle;
+
+  assign stack_idle = ~op_c_push & ~op_l_push & ~op_c_pop & ~op_l_end & ~op_c_refill;
+
   kx_check_stack u_stack (
     .clk            (clk),
     .rst_n_sync     (rst_n_sync),
     .write_waiting  (op_valid & (op_c_push | op_l_push) & ~c_done),
     .read_waiting   (op_valid & op_c_refill & ~c_done),
     .double_waiting (op_valid & op_c_push & op_l_push & ~c_done),
+    .fetch_waiting  (op_valid & stack_idle & op_third_deep),
+    .two_waiting    (op_valid & op_two & op_third_deep & ~l_done),
+    .two            (op_valid & op_two),
     .addr           (op_stack_addr),
+    .third_addr     (op_third_addr),
     .write_entry    (op_l_push ? lower_entry : upper_entry),
     .upper_addr     (op_c_addr),
     .upper          (upper_entry),
@@ -397,15 +442,19 @@ module kx_check
     .lower_go       (c_go & op_l_push),
     .keep_second    (replace_go),
     .pop_go         ((c_go & op_c_pop) | (lead_pop_go & ~replace_go)),
+    .pop_two        (lead_pop_go & c_go & op_c_pop),
     .write_wait     (stack_wait),
-    .top            (top)
+    .third_ok       (third_ok),
+    .top            (top),
+    .second_now     (second_now)
   );
 
   logic mismatch;
 
   logic lead_mismatch;
 
-  assign mismatch = (top[27] != op_c_hp) | (top[16:7] != op_c_local) | (op_c_hp & (top[26:17] != op_c_prefix));
+  assign mismatch = (close_entry[27] != op_c_hp) | (close_entry[16:7] != op_c_local) |
+                    (op_c_hp & (close_entry[26:17] != op_c_prefix));
   assign lead_mismatch = (top[27] != op_l_hp) | (top[16:7] != op_l_local) | (op_l_hp & (top[26:17] != op_l_prefix));
 
   // resolution of the value's attribute and of the tag
@@ -429,8 +478,8 @@ module kx_check
   assign close_bound_now = forward | close_bound;
   assign tag_uri = (op_c_hp & (op_c_prefix == NO_ID)) ? NO_ID : close_uri_now;
   assign tag_unresolved = op_c_hp & ((op_c_prefix == NO_ID) | ~close_bound_now);
-  assign lead_uri = (op_l_hp & (op_l_prefix == NO_ID)) ? NO_ID : op_l_on_v ? port_uri : close_uri;
-  assign lead_unresolved = op_l_hp & ((op_l_prefix == NO_ID) | ~(op_l_on_v ? port_bound : close_bound));
+  assign lead_uri = (op_l_hp & (op_l_prefix == NO_ID)) ? NO_ID : lead_port_uri;
+  assign lead_unresolved = op_l_hp & ((op_l_prefix == NO_ID) | ~lead_port_bound);
 
   // attribute buffer
   logic       unbound_held;
@@ -493,6 +542,7 @@ module kx_check
   logic [15:0] owed_errors;
   logic [31:0] owed_window;
   logic [15:0] owed_total;
+  logic [15:0] doc_base;
 
   always_comb begin
     late_errors = '0;
@@ -509,6 +559,8 @@ module kx_check
   assign late_op = owed ? 16'd0 : late_errors;
   assign late_owed = owed ? late_errors : 16'd0;
   assign owed_total = owed_errors | late_owed;
+  // The errors of an owed DOC_END stay in doc_errors for its cycle, in which a new document starts.
+  assign doc_base = end_owed ? 16'd0 : doc_errors;
   assign slot_errors = err_acc | late_op | op_errors | close_errors;
   assign errors_held = (err_acc | late_op | op_errors) != 16'd0;
   assign errors_present = slot_errors != 16'd0;
@@ -528,6 +580,8 @@ module kx_check
   logic [63:0] error_event;
   logic [63:0] doc_end_event;
   logic [63:0] owed_event;
+  logic [63:0] first_event;
+  logic        first_valid;
   logic [7:0]  close_text;
 
   assign attr_event = {EV_ATTR, op_v_local, op_v_hp ? op_v_prefix : NO_ID, attr_uri, 8'd0, op_v_index,
@@ -556,8 +610,10 @@ module kx_check
   assign second_attr_event = {EV_ATTR, op_y_local, NO_ID, NO_ID, 8'd0, op_y_index, 3'd0, op_v_edepth, 6'd0};
   assign doc_text_event = {EV_TEXT, op_dt_text, 28'd0};
   assign error_event = {EV_ERROR, slot_errors, op_window, 12'd0};
-  assign doc_end_event = {EV_DOC_END, cfg_engine_id, op_bytes, 4'd0, doc_errors | late_owed | slot_errors};
+  assign doc_end_event = {EV_DOC_END, cfg_engine_id, op_bytes, 4'd0, doc_base | late_owed | slot_errors};
   assign owed_event = {EV_ERROR, owed_total, owed_window, 12'd0};
+  assign first_event = end_owed ? {EV_DOC_END, cfg_engine_id, owed_window, 4'd0, doc_errors | owed_errors} : owed_event;
+  assign first_valid = end_owed | (owed & (owed_total != 16'd0));
 
   // lanes
   // A lane takes the event placed at its position. An ERROR that finds no errors leaves its
@@ -571,11 +627,11 @@ module kx_check
   logic [255:0]      next_data;
   logic [2:0]        planned;
 
-  assign placed = {place_lt & go, owed, place_f & go, place_e & go, place_dt & go, place_c & go, place_ct & go,
+  assign placed = {place_lt & go, lane_owed, place_f & go, place_e & go, place_dt & go, place_c & go, place_ct & go,
                    place_y & go, place_l & go, place_v & go};
   assign position = '{before_v, before_l, before_y, before_ct, before_c, before_dt, before_e, before_f, 3'd0, before_lt};
   assign candidate = '{op_v_decl ? decl_event : attr_event, lead_event, second_attr_event, close_text_event, close_event, doc_text_event,
-                       error_event, doc_end_event, owed_event, lead_text_event};
+                       error_event, doc_end_event, first_event, lead_text_event};
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -584,7 +640,7 @@ module kx_check
       for (int k = 0; k < 10; k++) begin
         if (placed[k] && position[k] == 3'(lane)) begin
           main_lane[lane] = main_lane[lane] | candidate[k];
-          main_valid[lane] = (k == 6) ? errors_present : (k == 8) ? (owed_total != 16'd0) : 1'b1;
+          main_valid[lane] = (k == 6) ? errors_present : (k == 8) ? first_valid : 1'b1;
         end
       end
     end
@@ -594,15 +650,15 @@ module kx_check
     next_valid = 4'b0000;
     next_data = {main_lane[3], main_lane[2], main_lane[1], main_lane[0]};
     if (~go) begin
-      next_valid = {3'b000, owed & (owed_total != 16'd0)};
+      next_valid = {3'b000, first_valid};
     end else if (decl_cycle) begin
-      next_valid = owed ? {1'b0, place_e_decl & errors_present, decl_ready, owed_total != 16'd0} :
-                          {2'b00, place_e_decl & errors_present, decl_ready};
-      next_data[191:0] = owed ? {error_event, decl_event, owed_event} : {64'd0, error_event, decl_event};
+      next_valid = lane_owed ? {1'b0, place_e_decl & errors_present, decl_ready, first_valid} :
+                               {2'b00, place_e_decl & errors_present, decl_ready};
+      next_data[191:0] = lane_owed ? {error_event, decl_event, first_event} : {64'd0, error_event, decl_event};
     end else if (resend_cycle) begin
-      next_valid = owed ? {1'b0, resend_two, 1'b1, owed_total != 16'd0} : {2'b00, resend_two, 1'b1};
-      next_data[191:0] = owed ? {resend_second_event, resend_first_event, owed_event} :
-                                {64'd0, resend_second_event, resend_first_event};
+      next_valid = lane_owed ? {1'b0, resend_two, 1'b1, first_valid} : {2'b00, resend_two, 1'b1};
+      next_data[191:0] = lane_owed ? {resend_second_event, resend_first_event, first_event} :
+                                     {64'd0, resend_second_event, resend_first_event};
     end else if (main_cycle) begin
       next_valid = main_valid;
     end
@@ -613,11 +669,11 @@ module kx_check
   // between a declaration, a re-send and a main cycle.
   logic [3:0] present;
 
-  assign present = {3'd0, owed} + {3'd0, v_left} + {3'd0, op_l & c_left & ~l_done} +
+  assign present = {3'd0, lane_owed} + {3'd0, v_left} + {3'd0, op_l & c_left & ~l_done} +
                    {3'd0, op_l & op_l_long & c_left & ~l_done} + {3'd0, op_y & ~c_done} +
                    {3'd0, c_left & op_c_ok & op_c_long & ~ct_done} + {3'd0, c_left & op_c_ok} + {3'd0, dt_left} +
                    {3'd0, e_left} + {3'd0, op_doc_end & op_final} + (resend_one ? 4'd2 : 4'd0);
-  assign planned = ~go ? {2'd0, owed} : (present > 4'd4) ? 3'd4 : present[2:0];
+  assign planned = ~go ? {2'd0, lane_owed} : (present > 4'd4) ? 3'd4 : present[2:0];
 
   // progress
   always_ff @(posedge clk) begin
@@ -659,29 +715,32 @@ module kx_check
           err_acc <= err_acc | late_op | close_errors;
         end
       end
-      if (go & retire & op_doc_end) begin
+      if (go & retire & op_doc_end & ~owe_end) begin
         doc_errors <= '0;
-      end else if (go & retire & op_final) begin
-        doc_errors <= doc_errors | late_owed | slot_errors;
+      end else if (go & retire & op_final & ~op_doc_end) begin
+        doc_errors <= doc_base | late_owed | slot_errors;
       end else begin
-        doc_errors <= doc_errors | late_owed;
+        doc_errors <= doc_base | late_owed;
       end
     end
   end
 
-  // owed ERROR
+  // owed ERROR or DOC_END
+  // An owed DOC_END keeps its slot's errors in owed_errors and its byte count in owed_window.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       owed <= 1'b0;
+      end_owed <= 1'b0;
     end else begin
       owed <= go & main_cycle & owe;
+      end_owed <= go & main_cycle & owe_end;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (go & main_cycle & owe) begin
+    if (go & main_cycle & (owe | owe_end)) begin
       owed_errors <= slot_errors;
-      owed_window <= op_window;
+      owed_window <= owe_end ? op_bytes : op_window;
     end
   end
 
@@ -692,15 +751,15 @@ module kx_check
       err_pulse <= '0;
       doc_pulse <= 1'b0;
     end else begin
-      event_valid <= (go | owed) ? next_valid : 4'b0000;
+      event_valid <= (go | lane_owed) ? next_valid : 4'b0000;
       err_pulse <= ((go & ((main_cycle & place_e) | place_e_decl)) ? slot_errors : 16'd0) |
                    (owed ? owed_total : 16'd0);
-      doc_pulse <= go & main_cycle & place_f;
+      doc_pulse <= (go & main_cycle & place_f) | end_owed;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (go | owed) begin
+    if (go | lane_owed) begin
       event_data <= next_data;
     end
   end
@@ -715,7 +774,7 @@ module kx_check
 
   assign in_flight = {2'd0, event_valid[0]} + {2'd0, event_valid[1]} + {2'd0, event_valid[2]} + {2'd0, event_valid[3]};
   assign credit_left = $signed({2'b00, event_free}) - $signed({5'd0, in_flight}) -
-                       $signed({5'd0, (go | owed) ? planned : 3'd0});
+                       $signed({5'd0, (go | lane_owed) ? planned : 3'd0});
   assign credit_ok_next = credit_left >= 8'sd4;
 
   always_ff @(posedge clk) begin
@@ -728,6 +787,6 @@ module kx_check
     end
   end
 
-  assign busy = (queue_count != 4'd0) | op_valid | owed | scope_busy | (event_valid != 4'b0000);
+  assign busy = (queue_count != 4'd0) | op_valid | lane_owed | scope_busy | (event_valid != 4'b0000);
 
 endmodule

@@ -5,14 +5,15 @@
 // remaining errors, window index and document byte count. When both regions of a token
 // have work, the operation also carries the pre region's close as the leading close, or a
 // second plain attribute, so the token still takes one cycle. A pair that needs more, such
-// as two end tags, a declaration, a scope to free under the leading close or more than four
-// events besides its ERROR, is split in two.
+// as a declaration, a scope to free under the leading close or more than four events
+// besides its ERROR, is split in two.
 module kx_check_front
   import kx_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n_sync,
   input  logic        head_valid,
+  input  logic        head_behind,
   input  token_t      head,
   input  logic        ready,
   output logic        pop,
@@ -59,6 +60,7 @@ module kx_check_front
   output logic        op_c_pop,
   output logic        op_c_scope,
   output logic [7:0]  op_c_scope_depth,
+  output logic [7:0]  op_l_scope_depth,
   output logic [7:0]  op_c_addr,
   output logic        op_c_refill,
   output logic        op_c_underflow,
@@ -74,11 +76,14 @@ module kx_check_front
   output logic        op_l_long,
   output logic [4:0]  op_l_count,
   output logic        op_l_push,
-  output logic        op_l_on_v,
+  output logic [9:0]  op_l_key,
   output logic        op_l_end,
   output logic        op_l_declared,
   output logic        op_c_declared,
   output logic [7:0]  op_stack_addr,
+  output logic [7:0]  op_third_addr,
+  output logic        op_third_deep,
+  output logic        op_two,
 
   output logic        op_y,
   output logic [9:0]  op_y_local,
@@ -317,46 +322,50 @@ module kx_check_front
 
   // pairing
   // A leading close must need no scope of its own. An opening one is popped or pushed under,
-  // and an empty one may not have declared anything. A leading end tag may only be followed
-  // by a start or empty-element tag, because two pops would need two stack reads. When its
-  // element declared, the second stage runs it alone first, and the element's restore holes
-  // pay for that cycle. A leading close resolves on the close port when its key is the
-  // close's, else on the value port, which a resolvable attribute beside it may only share
-  // under the same prefix. At most four events besides the ERROR, which the second stage then
-  // owes to the next cycle. An operation that may owe its own ERROR takes one of our lanes,
-  // so after one of those we take at most three.
+  // and an empty one may not have declared anything. A leading end tag pops the top, and the
+  // stack keeps the third level for an end tag after it. When its element declared, the
+  // second stage runs it alone first, and the element's restore holes pay for that cycle.
+  // A leading close resolves on a port of its own. At most four events besides the ERROR,
+  // which the second stage then owes to the next cycle. An operation that may owe its own
+  // ERROR takes one of our lanes, so after one of those we take at most three.
+  // A document's last token pairs only when another token waits behind it. Alone in the
+  // queue, its second operation puts the tokens after it one cycle late at most, because
+  // while they lag, the next last token finds one of them behind it.
   name_t      late_name;
   logic       late_ok;
-  logic [9:0] late_key;
+  logic       late_opens;
   logic       pending_long;
   logic       pending_near;
-  logic       depth_low;
+  logic       pair_room;
   logic [2:0] pair_events;
   logic       owe_ahead;
 
   assign late_name = (head.post.close == CLOSE_END) ? names_late.end_name : names_late.elem;
   assign late_ok = late_name.valid & late_name.named;
-  assign late_key = late_name.has_prefix ? late_name.prefix : NO_ID;
+  assign late_opens = (head.post.close == CLOSE_START) | (head.post.close == CLOSE_EMPTY);
   assign pending_long = ~pending[31] & (|pending[30:8]);
   assign pending_near = ~pending[31] & ((|pending[30:8]) | (pending[7] & pending[6]));
-  assign depth_low = (depth[31:8] == 24'd0) & (depth[7:1] != 7'h7F);
+  // Every level that a pair opens must fit in the stack's 256. Two opening closes need two
+  // free levels, and a leading end tag frees one before the close after it.
+  assign pair_room = (depth[31:8] == 24'd0) ? ~(lead_opens & late_opens & (depth[7:0] == 8'hFF)) :
+                     (lead_end & (depth == 32'd256));
   assign pair_events = {2'd0, head.pre.vend & names_q.attr.valid & names_q.attr.named} + {2'd0, lead_close} +
                        {2'd0, lead_close & pending_long} +
                        {2'd0, y_seen} + {2'd0, head.post.close != CLOSE_NONE} +
                        {2'd0, ~lead_close & pending_near & (head.post.close != CLOSE_NONE)};
-  assign owe_ahead = op_valid & (op_four | (op_v & op_v_r & op_v_buffered & (op_c_start | op_l)));
+  assign owe_ahead = op_valid & (op_four | (op_v & op_v_r & op_v_buffered & (op_c_start | op_l)) |
+                                (op_doc_end & (op_l | op_y)));
 
   always_comb begin
     name_t early_attr;
     early_attr = names_q.attr;
-    fuse = pair & ~stale_possible & ~head.document_end & depth_low &
+    fuse = pair & ~stale_possible & ~(head.document_end & ~head_behind) & pair_room &
            ((pair_events <= 3'd3) | ((pair_events == 3'd4) & ~owe_ahead));
     if (head.pre.vend & early_attr.valid & early_attr.named &
         (early_attr.has_prefix ? (early_attr.prefix == XMLNS_ID) : (early_attr.local_id == XMLNS_ID))) begin
       fuse = 1'b0;
     end
-    if (lead_close & (~lead_ok | ((head.pre.close == CLOSE_EMPTY) & tag_declared) |
-                      ((lead_key != late_key) & v_named & v_r & (lead_key != attr.prefix)))) begin
+    if (lead_close & (~lead_ok | ((head.pre.close == CLOSE_EMPTY) & tag_declared))) begin
       fuse = 1'b0;
     end
     if (head.post.vend & (lead_close | (y_seen & ~y_inert))) begin
@@ -365,8 +374,8 @@ module kx_check_front
     if ((head.post.close != CLOSE_NONE) & ~late_ok) begin
       fuse = 1'b0;
     end
-    if (lead_end & ((head.post.close == CLOSE_END) | head.pre.vend | (attr_count != 5'd0) | tag_declared |
-                    (depth == 32'd0))) begin
+    if (lead_end & (head.pre.vend | (attr_count != 5'd0) | tag_declared | (depth == 32'd0) |
+                    ((head.post.close == CLOSE_END) & (depth == 32'd1)))) begin
       fuse = 1'b0;
     end
   end
@@ -480,9 +489,9 @@ module kx_check_front
   // The pre-region path serves tokens with work in the pre region only and first parts. The
   // post-region path serves the rest, and behind a leading close it finds the pre region's
   // text, because the leading close took the pending text.
-  // Behind an opening leading close the depth is one up and, because a pair needs a low
-  // depth, inside the stack. Behind a leading end tag it is one down and at least zero. We
-  // prepare all three levels from the register alone.
+  // Behind an opening leading close the depth is one up and, because a pair needs room for
+  // its closes, inside the stack. Behind a leading end tag it is one down and at least zero.
+  // We prepare all three levels from the register alone.
   close_t      early_close;
   close_t      late_close;
   close_t      close_sel;
@@ -603,12 +612,19 @@ module kx_check_front
     end
   end
 
-  logic lead_push;
-  logic lead_end_empty;
+  logic       lead_push;
+  logic       lead_end_empty;
+  logic       two_ends;
+  logic       refill;
+  logic [7:0] stack_addr;
 
   assign lead_push = lead_opens & late_close.start;
   // A leading end tag before an empty-element tag pops alone, so it reads the level below.
   assign lead_end_empty = lead_end & (head.post.close == CLOSE_EMPTY);
+  assign two_ends = fuse & lead_end & (head.post.close == CLOSE_END);
+  assign refill = (close_sel.ok & close_sel.end_tag & close_sel.pop_range & close_sel.deep & (c_pre | ~lead_opens)) |
+                  (fuse & lead_end_empty & early_close.deep);
+  assign stack_addr = (fuse & lead_push) ? depth[7:0] : (fuse & lead_end_empty) ? early_close.addr : close_sel.addr;
 
   always_ff @(posedge clk) begin
     if (take) begin
@@ -627,7 +643,7 @@ module kx_check_front
       op_v_local <= attr.local_id;
       op_v_index <= attr_count;
       op_v_buffered <= v_buffered;
-      op_v_key <= (lead_pair & ~(v_named & (v_r | v_decl))) ? lead_key : v_decl ? v_key : attr.prefix;
+      op_v_key <= v_decl ? v_key : attr.prefix;
       op_v_uri <= v_uri;
       // A prefix without an ID would bind under the default namespace's key.
       op_v_ok <= v_buffered & ~v_dup & ~(attr.has_prefix & (v_empty | (attr.local_id == NO_ID))) &
@@ -659,10 +675,10 @@ module kx_check_front
       op_c_pop <= close_sel.ok & close_sel.end_tag & close_sel.pop_range & (c_pre | ~lead_opens);
       op_c_scope <= close_sel.ok & ((close_sel.end_tag & close_sel.pop_range) |
                                     (close_sel.empty & close_sel.fits & (c_pre | ~lead_pair)));
-      op_c_scope_depth <= (fuse & lead_end) ? early_close.scope_depth : close_sel.scope_depth;
+      op_c_scope_depth <= close_sel.scope_depth;
+      op_l_scope_depth <= early_close.scope_depth;
       op_c_addr <= close_sel.addr;
-      op_c_refill <= (close_sel.ok & close_sel.end_tag & close_sel.pop_range & close_sel.deep & (c_pre | ~lead_opens)) |
-                     (fuse & lead_end_empty & early_close.deep);
+      op_c_refill <= refill;
       op_c_underflow <= close_sel.zero;
       op_c_key <= close_sel.name.has_prefix ? close_sel.name.prefix : NO_ID;
       op_c_mismatch <= ~c_pre & lead_opens & late_close.end_tag & mismatch_lead;
@@ -676,11 +692,15 @@ module kx_check_front
       op_l_long <= pending_long;
       op_l_count <= count_after_vend;
       op_l_push <= fuse & lead_push;
-      op_l_on_v <= lead_key != late_key;
+      op_l_key <= lead_key;
       op_l_end <= fuse & lead_end;
       op_l_declared <= tag_declared;
       op_c_declared <= (c_pre | ~lead_pair) & (tag_declared | (v_named & v_decl));
-      op_stack_addr <= (fuse & lead_push) ? depth[7:0] : (fuse & lead_end_empty) ? early_close.addr : close_sel.addr;
+      op_stack_addr <= stack_addr;
+      // A single pop reads the level below the third, anything else the third itself.
+      op_third_addr <= depth[7:0] - 8'd3 - {7'd0, refill & ~two_ends};
+      op_third_deep <= depth >= 32'd3;
+      op_two <= two_ends;
 
       op_y <= y_named;
       op_y_local <= y_attr.local_id;
