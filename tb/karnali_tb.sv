@@ -418,6 +418,7 @@ module karnali_tb;
   logic [15:0] previous_keep = '0;
   logic previous_last = 1'b0;
   int tag_latency_max = 0;
+  int beat_latency_max [0:MAX_BEATS];
   int tag_count = 0;
   int late_tags = 0;
   realtime doc_end_time = 0;
@@ -472,6 +473,9 @@ module karnali_tb;
         end
         if (tag_latency > tag_latency_max) begin
           tag_latency_max = tag_latency;
+        end
+        if (tag_latency > beat_latency_max[beat]) begin
+          beat_latency_max[beat] = tag_latency;
         end
       end
     end
@@ -1118,13 +1122,26 @@ module karnali_tb;
     irq_expect(1'b0, "after clearing ERROR");
   endtask
 
-  // held cycles of one document against the holds that the interface lists
+  // held cycles and tag latency of one document against the listed holds and the limit
+  // The document is alone in the engine, so every beat from its first to the last accepted
+  // is its own.
   task automatic holds_check(input int first, input int listed);
     int held = low_cycles(accept_cycle[first], cycle - 1);
-    $display("HOLDS document at beat %0d: %0d cycles held, %0d listed", first, held, listed);
+    int latest = 0;
+    for (int beat = first; beat < accepted; beat++) begin
+      if (beat_latency_max[beat] > latest) begin
+        latest = beat_latency_max[beat];
+      end
+    end
+    $display("HOLDS document at beat %0d: %0d cycles held, %0d listed, tag latency up to %0d", first, held,
+             listed, latest);
     if (held != listed) begin
       fail($sformatf("document at beat %0d: s_axis_tready low for %0d cycles, the listed holds give %0d",
                      first, held, listed));
+    end
+    if (latest > TAG_LATENCY_LIMIT) begin
+      fail($sformatf("document at beat %0d: a tag left %0d cycles after its window, over the limit of %0d",
+                     first, latest, TAG_LATENCY_LIMIT));
     end
   endtask
 
