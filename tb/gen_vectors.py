@@ -694,6 +694,16 @@ def build_directed(folder, reserved=False):
             v.flush()
             v.flush_wait()
             reserved_case(v, name, data)
+
+    # tokens that the checker's first stage still splits, in a swept table again
+    # They come last, so that their failures cannot end the run before the cases above.
+    v.drain()
+    v.flush()
+    v.flush_wait()
+    two_end_tags(v)
+    default_undeclared(v)
+    third_prefix(v)
+    deep_closes(v)
     v.counters()
     v.error_check()
     v.write(folder)
@@ -928,6 +938,50 @@ def shadow_restores(v):
     for _, data in cases("shadow_restores"):
         v.document(data)
         v.measured(data + filler(320))
+
+
+# Each shape goes once with a tag after it at four offsets, twice in one window, and many
+# times back to back. A lone split costs one cycle, which the token queue hides from the
+# port and the latency limit's last cycle can absorb, so only the runs show every shape.
+
+SPLIT_OFFSETS = (0, 10, 20, 30)
+
+
+def primed(v, data):
+    data += filler(320)
+    v.document(data)
+    v.measured(data)
+
+
+def two_end_tags(v):
+    for length in SPLIT_OFFSETS:
+        primed(v, b"<r><a><b>%s</b ></a><c></c></r>" % (b"t" * length))
+    primed(v, b"<r>%s%s<c></c></r>" % (b"t" * 29, b"<a><b></b ></a>" * 2))
+    primed(v, b"<r>%s</r>" % (b"<a><b></b ></a>" * 100))
+
+
+def default_undeclared(v):
+    for length in SPLIT_OFFSETS:
+        primed(v, b"<r xmlns='urn:d'>%s<x xmlns=''><a></a></x><c></c></r>" % (b"t" * length))
+    primed(v, b"<r xmlns='urn:d'>%s%s%s<c></c></r>" % (b"t" * 15, b"<x xmlns=''><a>" * 2, b"</a></x>" * 2))
+    primed(v, b"<r xmlns='urn:d'>%s</r>" % (b"<x xmlns=''><a></a></x>" * 40))
+
+
+def third_prefix(v):
+    root = b"<r xmlns:p='urn:p' xmlns:q='urn:q'>"
+    for length in SPLIT_OFFSETS:
+        primed(v, b"%s%s<p:a q:x='1'><b></b></p:a><c></c></r>" % (root, b"t" * length))
+    primed(v, b"%s%s%s%s<c></c></r>" % (root, b"t" * 29, b"<p:a q:x='1'><b>" * 2, b"</b></p:a>" * 2))
+    primed(v, b"%s%s</r>" % (root, b"<p:a q:x='1'><b></b></p:a>" * 40))
+
+
+def deep_closes(v):
+    # e at depth 254 and f at 255, so no element passes 256
+    opens, closes = b"<d>" * 252, b"</d>" * 252
+    for length in SPLIT_OFFSETS:
+        primed(v, b"<r>%s%s<e><f/></e><c></c>%s</r>" % (opens, b"t" * length, closes))
+    primed(v, b"<r>%s%s%s<c></c>%s</r>" % (opens, b"t" * 9, b"<e><f/></e>" * 2, closes))
+    primed(v, b"<r>%s%s%s</r>" % (opens, b"<e><f/></e>" * 20, closes))
 
 
 def reset_errors(v):
