@@ -45,7 +45,7 @@ Open:
 - Today's RTL has no finished layout, so it has no sign-off, no views and no ECO revision layout. The run of b8f5e9b stands before the repair stage's route (above), and the layout figures in the table are still those of 6179628.
 - The clock tree of today's netlist has been read on the extracted wires after detailed routing (339.6 ps latest, 68.0 ps spread at SS), not yet on the final layout or by the sign-off's `clocks` check.
 - The detailed route of b8f5e9b left 11 markers between nets of the symbol table, two of them shorts. The repair stage routes its changed nets again and the flavor-swap stage routes every net still in violation (`flow/drc_route.tcl`); neither has yet run to the end on this layout.
-- Five kinds of token still split in the checker's first stage and can take a tag past 13 cycles or hold the port longer than the interface lists (specification, known limits): the last slot of a document that closes two tags (40 documents `<r><a/></r>` back to back gave a latency of 17 and 129 held cycles against 80 listed), two end tags in one token with white space before the first one's `>`, a default namespace undeclared just before a tag closes, three prefixes to resolve in one token, and pairs of closes at depth 254 or more (`runs/2026-12-28-checker-mends.rst`). The first is in the workload, and taking it whole moves the workload's events, so the trace comparison would fail; the others need a second stack read or a third resolution port.
+- Five kinds of token still split in the checker's first stage and can take a tag past 13 cycles or hold the port longer than the interface lists (specification, known limits): the last slot of a document that closes two tags (40 documents `<r><a/></r>` back to back gave a latency of 17 and 129 held cycles against 80 listed), two end tags in one token with white space before the first one's `>`, a default namespace undeclared just before a tag closes, three prefixes to resolve in one token, and pairs of closes at depth 254 or more (`runs/2026-12-28-checker-mends.rst`). The first is in the workload, and taking it whole moves the workload's events, so the trace comparison would fail; the others need a second stack read or a third resolution port. The directed run ends with the last four, each alone at four offsets, twice in one window and back to back, and on today's RTL it fails on six of those documents. Two end tags and closes at depth 254 take a tag to 14 cycles when twice in one window, and two end tags take one to 15 back to back. All four back to back hold the port longer than listed (507 cycles against 354, 289 against 256, 363 against 297 and 530 against 503). A lone token reads at most 13 cycles with the listed holds, because the token queue keeps its lost cycle from the port and the limit keeps one cycle of margin, so a lone token does not fail the bench.
 - The `kx_check` unit bench's run of seed 4, in which every hole is dropped, takes no latency sample in either revision and fails its rule of at least one. Its random draws take the tokens that the checker now pairs, and before the mends it took one or two samples. The run stays as a listed miss.
 - drc runs its deck on a draw of 154 of the die's 768 windows. Four draws ran on the layout of 6179628, and how many windows they share was not counted, so at least 154 and at most 616 of the 768 windows have been checked.
 - The detailed router builds up about 1 GB of live data per percent of the die in its first pass, whatever the thread count or allocator, and peaked at 45.7 GB in the routing stage of 6179628 (`runs/2026-12-27-closure-causes.rst`). No setting was found that bounds it, so the routing stages cannot run beside each other or beside the ECO revision's route on this 47 GB machine.
