@@ -307,6 +307,7 @@ class Mark:
         self.position = position
         self.vend = vend
         self.empty_value = empty_value
+        self.declaration = False
         self.close = close
         self.text = text
         self.errors = errors
@@ -417,6 +418,7 @@ class Tokenizer:
             if before in (DQ, SQ) and after == SATTRS:
                 mark.vend = True
                 mark.empty_value = self.value_opened_at == position - 1
+                mark.declaration = self.attr_decl
                 if self.value_run is not None and len(self.value_run) > 0:
                     lookup = Lookup(K_VALUE, False, True, self.value_run, position)
                 self.value_run = None

@@ -509,11 +509,14 @@ class Vectors:
 
 def listed_holds(windows):
     """Held cycles that the interface lists for these windows with the event port always
-    ready: lookups beyond the first in a window, inserted names, and N + 1 restores after
-    the end of an element that declared N > 0 namespaces among its first 16 attributes."""
+    ready: lookups beyond the first in a window, inserted names, N + 1 restores after
+    the end of an element that declared N > 0 namespaces among its first 16 attributes,
+    and one cycle for each lookup whose marks split around its terminator as the
+    interface's Input stream section describes."""
     holds = 0
     declared = 0
     open_elements = []
+    end_restores = []
     for record in windows:
         holds += max(record["lookups"] - 1, 0)
         holds += sum(1 for slot in record["slots"] if slot.lookup is not None and slot.lookup.inserted)
@@ -530,6 +533,35 @@ def listed_holds(windows):
             elif kind == km.EV_END and open_elements:
                 count = open_elements.pop()
                 holds += count + 1 if count else 0
+                end_restores.append(count > 0)
+    return holds + split_holds(windows, end_restores)
+
+
+def split_holds(windows, end_restores):
+    """Lookups that carry an empty namespace value's closing quote on one side of their
+    terminator and another mark on the other side, or the end of a tag that restores
+    bindings before their terminator and another tag's end from it on. End tags meet
+    their END events in the same order, which gives each its restores."""
+    holds = 0
+    ends = iter(end_restores)
+    for record in windows:
+        for slot in record["slots"]:
+            before = [mark for mark in slot.pre if mark.vend or mark.close != km.CLOSE_NONE]
+            after = [mark for mark in slot.post if mark.vend or mark.close != km.CLOSE_NONE]
+            empty_before = any(mark.vend and mark.empty_value and mark.declaration for mark in before)
+            empty_after = any(mark.vend and mark.empty_value and mark.declaration for mark in after)
+            restoring_before = False
+            for mark in before + after:
+                if mark.close == km.CLOSE_END:
+                    restores = next(ends, False)
+                    if mark in before and restores:
+                        restoring_before = True
+            if slot.lookup is None:
+                continue
+            if (empty_before and len(after) > 0) or (empty_after and len(before) > 0):
+                holds += 1
+            if restoring_before and any(mark.close != km.CLOSE_NONE for mark in after):
+                holds += 1
     return holds
 
 
@@ -704,6 +736,7 @@ def build_directed(folder, reserved=False):
     default_undeclared(v)
     third_prefix(v)
     deep_closes(v)
+    restoring_end_close(v)
     v.counters()
     v.error_check()
     v.write(folder)
@@ -982,6 +1015,15 @@ def deep_closes(v):
         primed(v, b"<r>%s%s<e><f/></e><c></c>%s</r>" % (opens, b"t" * length, closes))
     primed(v, b"<r>%s%s%s<c></c>%s</r>" % (opens, b"t" * 9, b"<e><f/></e>" * 2, closes))
     primed(v, b"<r>%s%s%s</r>" % (opens, b"<e><f/></e>" * 20, closes))
+
+
+def restoring_end_close(v):
+    # b shadows p, so its end tag restores, and the close after it shares the lookup of c
+    root = b"<r xmlns:p='urn:o'>"
+    for length in SPLIT_OFFSETS:
+        primed(v, b"%s%s<a><b xmlns:p='urn:w'></b ></a><p:c/></r>" % (root, b"t" * length))
+    primed(v, b"%s%s%s<p:c/></r>" % (root, b"t" * 9, b"<a><b xmlns:p='urn:w'></b ></a>" * 2))
+    primed(v, b"%s%s</r>" % (root, b"<a><b xmlns:p='urn:w'></b ></a><p:c/>" * 20))
 
 
 def reset_errors(v):
