@@ -103,7 +103,15 @@ set before [snapshot]
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 report_state "after electrical repair"
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_gate_cloning -verbose
+# The second round (flow/eco_repair.sh) sizes cells and swaps pins only. Its global router
+# takes the first round's routes from their wires, and rebuffering a net whose route then misses
+# a pin stopped the resizer (RSZ-0074) or crashed it.
+set setup_moves {}
+if {[info exists ::env(ECO_ROUTE_SIZING_ONLY)]} {
+    set setup_moves -skip_buffering
+}
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_gate_cloning \
+    {*}$setup_moves -verbose
 report_state "after setup repair"
 repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
 report_state "after hold repair"
