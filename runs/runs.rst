@@ -77,7 +77,12 @@ Date        Commit     Stage reached           WNS          TNS             Hold
 2026-12-28  b8f5e9b    global route, repaired  -31.2        -61.6           5.2    51       .      16,838     ``2026-12-28-mended-run.rst``
 2026-12-28  b8f5e9b    detailed route          .            .               .      .        11     .          ``2026-12-28-mended-run.rst``
 2026-12-28  b8f5e9b    flavor swaps, extracted -14.5        -25.2           -2.5   .        .      .          ``2026-12-28-mended-run.rst``
-2026-12-28  6040839    repair ECO, stopped     2.8          0.0             6.1    .        10,175 .          ``2026-12-28-mended-run.rst``
+2026-12-28  6040839    repair ECO, one session -36.6        -128.9          4.4    .        461    .          ``2026-12-28-mended-run.rst``
+2026-12-29  2d7b11f    repair ECO, restarted   -14.9        -18.4           6.1    .        2      .          ``2026-12-29-repair-restart.rst``
+2026-12-29  5e4465f    flavor swaps, markers   -14.9        -18.4           6.1    .        0      .          ``2026-12-29-repair-restart.rst``
+2026-12-29  13caf44    placement               -12.7        -12.7           .      .        .      .          ``2026-12-29-split-mends-run.rst``
+2026-12-29  13caf44    clock tree              7.7          0.0             9.8    .        .      .          ``2026-12-29-split-mends-run.rst``
+2026-12-29  13caf44    global route, repaired  2.3          0.0             10.0   86       .      .          ``2026-12-29-split-mends-run.rst``
 =========== ========== ======================= ============ =============== ====== ======== ====== ========== =======================================
 
-A dot means the stage did not measure the figure. Overflow at global route is after the repairs' incremental routes, except for a1508e2, 63e0fe6, 6d5b3cb, c009482, c16c444, 1584639 and b8f5e9b, whose incremental routes wrote no congestion report, where it is the first route's (for 2ca16b2 and the detailed-route row of c009482, the routing stage's own global route); DRC is the detailed router's violation count. Trial rows are one global route after the tree, before the stage's repair, on the run of c18d03a's placement (``trial 0.45``: placed again at density 0.45).
+A dot means the stage did not measure the figure. Overflow at global route is after the repairs' incremental routes, except for a1508e2, 63e0fe6, 6d5b3cb, c009482, c16c444, 1584639, b8f5e9b and 13caf44, whose incremental routes wrote no congestion report, where it is the first route's (for 2ca16b2 and the detailed-route row of c009482, the routing stage's own global route); DRC is the detailed router's violation count. Trial rows are one global route after the tree, before the stage's repair, on the run of c18d03a's placement (``trial 0.45``: placed again at density 0.45).
