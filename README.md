@@ -12,11 +12,11 @@ Status
 
 The signed-off layout is still that of the run of 6179628. `make signoff` from a clean checkout gave SIGNOFF PASS on it (`SIGNOFF PASS karnali: 27 passed`, with lock, frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks passed on it, the clock tree included. The figures in the table below and in `runs/signoff.csv` are from that run (`runs/2026-12-27-clock-wires.rst`), the known-name rate aside. That layout holds the RTL from before review row E1 and the mends listed under RTL freeze below, so no layout of today's RTL is signed off yet. The known-name rate now counts the held cycles after a section's last acceptance, which the sign-off of 6179628 did not, so `runs/signoff.csv` keeps its 1.072, and the bench gives 1.000 on that RTL and on today's (`runs/2026-12-28-known-name-rate.rst`).
 
-Today's RTL carries the mends of the colon-ended names, the split tokens, the shadowing restores and the APB block under a core reset (`runs/2026-12-28-checker-mends.rst`, `runs/2026-12-28-apb-reset-crossings.rst`). At 8da75ee the twelve bench runs pass, with the mends' cases in the directed, errors and core-reset runs, and so do the four-state simulation, the trace comparison (4,571 lines equal), the unit benches but one listed run, and the sign-off's lock, design, bench (16 of 16), coverage and mutants checks (29 of 30, 20 of 20 in control). The ECO revision's patches apply on top of these sources, and its twelve runs, four-state simulation and trace comparison pass.
+Today's RTL carries the mends of the colon-ended names, the split tokens, the shadowing restores and the APB block under a core reset (`runs/2026-12-28-checker-mends.rst`, `runs/2026-12-28-apb-reset-crossings.rst`), and those of the remaining split tokens (`runs/2026-12-29-remaining-splits.rst`). At 438ddde the twelve bench runs pass, with the mends' cases in the directed, errors and core-reset runs, and so do the four-state simulation, the trace comparison (4,571 lines equal), every unit bench, and the sign-off's lock, design, bench (16 of 16), coverage and mutants checks (29 of 30, 20 of 20 in control). The ECO revision's patches apply on top of these sources, and its twelve runs, unit benches, four-state simulation and trace comparison pass.
 
-Two flow changes go with it. The tree stage now takes out the lone buffers that the builder puts about 45 um ahead of each second-level branch point. On the placement of c16c444's netlist this brought the latest clock pin from 353.5 to 344.3 ps at global route (`runs/2026-12-28-tree-series.rst`), where the one-commit run of c16c444 read 350.8 ps after detailed routing, 0.8 ps over the limit (`runs/2026-12-27-one-commit-run.rst`). The floorplan keeps the die within the specification's 74,650 um2, which the mends' larger netlist would have passed by 93 um2. The causes that the run of 6179628 left stay fixed in their stages (`runs/2026-12-27-closure-causes.rst`): the clock nets above the leaves route on M6 and M7 and are estimated there, the repair ECO stage repairs hold to 6 ps and leaves the clock's wires alone, and the swaps after it aim at 4 ps of hold.
+The flow keeps the changes of the run of 6179628 in their stages (`runs/2026-12-27-closure-causes.rst`): the clock nets above the leaves route on M6 and M7 and are estimated there, the repair ECO stage repairs hold to 6 ps and leaves the clock's wires alone, and the swaps after it aim at 4 ps of hold. Since then the tree stage takes out the lone buffers ahead of each second-level branch point (`runs/2026-12-28-tree-series.rst`), and the floorplan keeps the die within the specification's 74,650 um2. A detailed route in the repair stages that stops on a pin without an access point (DRT-1231) now starts its stage again in a new process with that pin's net among those it routes, because a second router call in one session routed the whole design again (`runs/2026-12-28-mended-run.rst`). A second repair round after the flavor swaps sizes cells and swaps pins on the extracted wires (`runs/2026-12-29-repair-restart.rst`).
 
-The run of b8f5e9b (`make final` from an empty build folder) lays out today's RTL, and its record is `runs/2026-12-28-mended-run.rst`. Global routing ended at -31.2 ps of setup, on a path inside the extractor whose capture clock comes 41 ps ahead of its launch. Detailed routing took 71.1 minutes and 44.4 GiB and left 11 markers between nets of the symbol table. On the extracted wires the latest clock pin reads 339.6 ps at SS, 10.4 ps under the limit, with a spread of 68.0 ps, and the flavor swaps brought setup to -14.5 ps. The repair stage then brought setup to +2.8 ps and hold to +6.1 ps on the same wires, and its route stopped on a scan enable pin without an access point (DRT-1231), which the stage now handles by routing that pin's net again. Started again, its route passed pin access and had gone two of its passes (45,929, then 10,175 violations, as in the routing stage) when it was stopped for this landing, so it left no database. The flavor-swap stage with its route of the nets in violation, the final stage, the ECO revision, the views and the sign-off have not run on this layout.
+The layout of the RTL before the remaining split mends (run of b8f5e9b) went as far as the flavor swaps after the restarted repair stage, with its clock at 339.6 ps latest and 68.0 ps spread at SS on the extracted wires, no router marker left, and setup at -14.9 ps on one path of the extractor. Its second repair round stopped on the resizer's rebuffering, and it is not carried further, since the RTL changed. The run of 13caf44 lays out today's RTL from an empty build folder (`runs/2026-12-29-split-mends-run.rst`). Synthesis gives 111,235 cells, which the sign-off's size check passes, and global routing ended at +2.3 ps of setup and +10.0 ps of hold, with the clock at 339.7 ps latest and 57.3 ps spread. Detailed routing, the ECO stages, the final stage, the ECO revision, the views and the sign-off have not run on it yet, so no layout of today's RTL is signed off.
 
 The table compares the run with the ECO run of e128cb2, which passed the sign-off command but missed the clock-tree limits.
 
@@ -42,12 +42,12 @@ Closed: the specification, the interface and the review table; the reference mod
 
 Open:
 
-- Today's RTL has no finished layout, so it has no sign-off, no views and no ECO revision layout. The run of b8f5e9b stands before the repair stage's route (above), and the layout figures in the table are still those of 6179628.
-- The clock tree of today's netlist has been read on the extracted wires after detailed routing (339.6 ps latest, 68.0 ps spread at SS), not yet on the final layout or by the sign-off's `clocks` check.
-- The detailed route of b8f5e9b left 11 markers between nets of the symbol table, two of them shorts. The repair stage routes its changed nets again and the flavor-swap stage routes every net still in violation (`flow/drc_route.tcl`); neither has yet run to the end on this layout.
+- Today's RTL has no finished layout, so it has no sign-off, no views and no ECO revision layout. The run of 13caf44 stands after global routing (above), and the layout figures in the table are still those of 6179628.
+- The clock tree of today's netlist has been read at the tree stage and at global routing (339.7 ps latest, 57.3 ps spread at SS), not yet on extracted wires or by the sign-off's `clocks` check.
+- The second repair round (sizing and pin swaps only) has given its estimate on one layout (-14.9 to +1.8 ps) but has not yet routed and extracted its changes.
 - A document's last token that pairs but meets an empty queue still takes two checker cycles, which puts the tags after it one cycle late until the queue empties (specification, known limits). The workload's last tokens are such tokens, and the trace comparison holds their timing (`runs/2026-12-29-remaining-splits.rst`).
-- The mends of the remaining splits have not been synthesized, so their cells, the size check's margin and the slack of the paths through the namespace scope's accept are not known.
 - The `kx_check` unit bench's run of seed 4, in which every hole is dropped, passes again since fewer tokens split, with three latency samples in the base and one in the ECO revision. Its rule of at least one sample still rests on the random draws.
+- The directed run's cases of the remaining split shapes fail on the RTL before their mends only where a shape comes twice in one window or back to back. A lone split costs one cycle, which the token queue hides from the port and the latency limit's last cycle absorbs, so the lone cases pass there as well.
 - drc runs its deck on a draw of 154 of the die's 768 windows. Four draws ran on the layout of 6179628, and how many windows they share was not counted, so at least 154 and at most 616 of the 768 windows have been checked.
 - The detailed router builds up about 1 GB of live data per percent of the die in its first pass, whatever the thread count or allocator, and peaked at 45.7 GB in the routing stage of 6179628 (`runs/2026-12-27-closure-causes.rst`). No setting was found that bounds it, so the routing stages cannot run beside each other or beside the ECO revision's route on this 47 GB machine.
 - Hold at FF passed by 0.7 ps in the sign-off of 6179628. The flow now repairs to 6 ps and swaps to 4 ps, which no finished run has shown yet.
@@ -55,7 +55,7 @@ Open:
 - One mutant of the sign-off's set survives (`equal_next[j][i]` stuck at 1 in `kx_check_attrs`, the declaration branch for attribute slot 15). That branch cannot be reached: a declaration that applies after slot 15 has arrived would be the 17th attribute and has no slot, and one in slots 7 to 15 is overwritten by the pending branch before slot 15 is valid. About 1,600 documents from the reference model with 15 to 17 attributes a tag never reached it, so no bench case can show this mutant.
 - The hand-off views are built by `make views` but not committed. Both sign-off configurations hold committed views to rebuilt ones (`[[rebuilt]]` on `views/karnali/` and `views/karnali_eco/`), so their `rebuilt` check fails until the views of the final layouts are committed. The ECO revision's `[frozen]` exceptions name gates of an older base and are to be replaced by the list that its stage writes on the final base.
 
-Planned size. Synthesis gives 108,125 cells besides the macros at 5e86020, 107,938 at c16c444, which is the corrected planned size that the specification's limits now carry, and 108,738 with the mends of today's RTL. On the final layout of 6179628 there were 120,696 cells besides taps and macros: 108,064 of the synthesized cells, 884 clock buffers of the tree, 11,591 buffers and copies of the repairs (mostly hold and wire buffers, half of them in the symbol table) and 157 tie cells. The table by unit is in `runs/2026-12-27-closure-causes.rst`, and the final stage writes it for each run (`build/flow/8_final_units.txt`). The sign-off's size check counted 98,445 cells there, buffers and ties aside, against the limit of 100,000; it has not run on today's netlist, whose synthesis has 800 cells more.
+Planned size. Synthesis gives 108,125 cells besides the macros at 5e86020, 107,938 at c16c444, which is the corrected planned size that the specification's limits now carry, 108,738 with the mends of 2026-12-28, and 111,235 with those of the remaining splits. On the final layout of 6179628 there were 120,696 cells besides taps and macros: 108,064 of the synthesized cells, 884 clock buffers of the tree, 11,591 buffers and copies of the repairs (mostly hold and wire buffers, half of them in the symbol table) and 157 tie cells. The table by unit is in `runs/2026-12-27-closure-causes.rst`, and the final stage writes it for each run (`build/flow/8_final_units.txt`). The sign-off's size check counted 98,445 cells there, buffers and ties aside, against the limit of 100,000; on the synthesis of 13caf44 it passes with 111,240 cells as it counts them now.
 
 The block is flat: there is no hardened level below `karnali`, so no timing across levels stands in for flat timing.
 
@@ -76,9 +76,9 @@ The RTL is frozen at commit 34c4aba. Later changes need a reason from a report, 
 | f5038fd, 2d12e42, e454000, 0a6c28d, d209bbf | Pairs up to depth 256, a leading close beside a prefixed attribute of another prefix, two end tags in one token and a document's last token with a token behind it are taken whole, with the stack's third level in flops and the leading close on the restore port | Each split cost a checker cycle that no listed hold paid (`runs/2026-12-29-remaining-splits.rst`) |
 | d062ed1, f0784fe | The extractor holds the port one cycle for a token with an empty namespace value beside other marks, and for the end tag of an element that declared namespaces, closed after white space before another close | The checker takes those tokens in two cycles, and the interface now lists the hold |
 
-The last four rows come with bench cases that failed before them (`runs/2026-12-28-checker-mends.rst`, `runs/2026-12-28-apb-reset-crossings.rst`), and after each the bench, the unit benches, the four-state simulation, the trace comparison and the ECO revision's patches and bench pass.
+The rows from c1a6094 on come with bench cases that failed before them (`runs/2026-12-28-checker-mends.rst`, `runs/2026-12-28-apb-reset-crossings.rst`, `runs/2026-12-29-remaining-splits.rst`), and after each the bench, the unit benches, the four-state simulation, the trace comparison and the ECO revision's patches and bench pass.
 
-Synthesis of 34c4aba gave 110,041 cells and 13,364.5 um2 of standard cells (13,963 flops). With register names kept (c009482) it gave 108,984 cells, with the compare by macro row 108,125, at c16c444 107,938 (13,979 flops), and with the mends above 108,738 cells and 13,414.5 um2 (14,013 flops). The floorplan script sizes the core for the synthesized area with scan, plus 16% for the tree and repairs, at 52% utilization and an aspect of 1.3, and keeps the die within the specification's 74,650 um2. For the netlist of the mends it cuts the core from 866 to 865 rows, to 303.6 by 233.6 um in a die of 311.3 by 239.5 um (74,556 um2). The routed standard cells took 16,750.2 um2 on the layout of 6179628 (utilization 0.522, `checks/utilization.tcl`).
+Synthesis of 34c4aba gave 110,041 cells and 13,364.5 um2 of standard cells (13,963 flops). With register names kept (c009482) it gave 108,984 cells, with the compare by macro row 108,125, at c16c444 107,938 (13,979 flops), with the mends of 2026-12-28 108,738 cells and 13,414.5 um2 (14,013 flops), and with those of the remaining splits 111,235 cells and 13,629.0 um2 (14,073 flops). The floorplan script sizes the core for the synthesized area with scan, plus 16% for the tree and repairs, at 52% utilization and an aspect of 1.3, and keeps the die within the specification's 74,650 um2. For today's netlist it cuts the core from 869 to 865 rows, to 303.6 by 233.6 um in a die of 311.3 by 239.5 um (74,556 um2). The routed standard cells took 16,750.2 um2 on the layout of 6179628 (utilization 0.522, `checks/utilization.tcl`).
 
 ECO revision
 ------------
@@ -121,7 +121,7 @@ Commands
 | `make trace-compare` | Reruns the workload and compares its accept and event cycles with that reference |
 | `make coverage` | The sign-off coverage check alone |
 | `make place` | Synthesis, floorplan, power grid, scan replacement, placement and scan stitching under `build/flow/` |
-| `make final` | Clock tree, global and detailed routing, then three ECO stages on the routed database: threshold-voltage swaps (`flow/eco.tcl`), repair with new and resized cells and an incremental route of the changed nets (`flow/eco_route.tcl`), the swaps once more on the new wires followed by a route of the nets that the repair's router left in violation (`flow/eco_swap.sh`, `flow/drc_route.tcl`), and a second repair round on those wires with its own route of such nets (`flow/eco_repair.sh`); then fill, parasitics and GDS. A detailed route that stops on a pin without an access point starts its stage again in a new process with that pin's net routed anew (`flow/route_attempts.sh`) |
+| `make final` | Clock tree, global and detailed routing, then four ECO stages on the routed database: threshold-voltage swaps (`flow/eco.tcl`), repair with new and resized cells and an incremental route of the changed nets (`flow/eco_route.tcl`), the swaps once more on the new wires followed by a route of the nets that the repair's router left in violation (`flow/eco_swap.sh`, `flow/drc_route.tcl`), and a second repair round on those wires with its own route of such nets (`flow/eco_repair.sh`); then fill, parasitics and GDS. A detailed route that stops on a pin without an access point starts its stage again in a new process with that pin's net routed anew (`flow/route_attempts.sh`) |
 | `make signoff` | Both revisions: `make final`, `make eco-revision`, the views of each, then `signoff run` on `signoff/karnali.toml` and `signoff/karnali_eco.toml` side by side (each with `SIGNOFF_ARGS`, such as `--record`, `--release` or `-j 7`; logs `build/signoff/LEVEL.log`) and the project's own checks on both levels (`build/signoff/own-checks.log`) |
 | `make views` | The hand-off views of one revision under `build/views/VIEWS_LEVEL/` (`karnali` by default), from the final layout: the GDS, the abstract LEF, timing models at SS, TT and FF, the netlist, the SPEF and the SDC of `func` and `shift`. `VIEWS_FINAL` names another layout's files by their path without the extension (`build/flow/8_final` by default), and `VIEWS_ODB`, `VIEWS_SPEF` and `VIEWS_GDS` each name one |
 | `make check-clock-tree`, `check-vt`, `check-utilization`, `check-scan` | The project's own checks on the final database, netlist and SPEF |
