@@ -262,8 +262,8 @@ Of the ECO revision:
 
 Of the function (*Karnali-XP specification*, Known limits, and *Karnali-XP interface*, Well-formedness rules):
 
-* A tag in which a declaration follows an attribute with the same prefix re-sends that attribute under backpressure, which can take the tag's event past the latency limit.
-* Elements nested below 16 declaring elements get no restore holes, so the tag after their end tags can exceed the latency limit.
+* A tag in which a declaration follows an attribute with the same prefix re-sends that attribute under backpressure, which can take the tag's event and the events of the tags behind it past the latency limit until the token queue empties.
+* Elements nested below 16 declaring elements get no restore holes, so their end tags' restores stall the token queue, and the tags after them can exceed the latency limit until the queue empties.
 * The last slot of a document that closes two tags takes two checker cycles when no slot of the next document waits behind it, so the tags after it leave one cycle late until the engine is idle.
 * A mismatch between two names of over 32 bytes is not detected.
 * Two long namespace values that differ only by bytes swapped 30 positions apart share an ID. A value with the length and fold of the ``xml`` namespace gets its pinned ID 0x02E, which the base binds and the ECO revision refuses.
