@@ -42,11 +42,6 @@ module kx_check
     .count_next (queue_count_next)
   );
 
-  // A token waits behind the head when the queue holds two, or one and the token arriving.
-  logic head_behind;
-
-  assign head_behind = (queue_count >= 4'd2) | ((queue_count == 4'd1) & token.valid);
-
   // first stage
   logic        ready;
   logic        op_valid;
@@ -121,7 +116,6 @@ module kx_check
     .clk              (clk),
     .rst_n_sync       (rst_n_sync),
     .head_valid       (head_valid),
-    .head_behind      (head_behind),
     .head             (head),
     .ready            (ready),
     .pop              (head_pop),

@@ -13,7 +13,6 @@ module kx_check_front
   input  logic        clk,
   input  logic        rst_n_sync,
   input  logic        head_valid,
-  input  logic        head_behind,
   input  token_t      head,
   input  logic        ready,
   output logic        pop,
@@ -328,9 +327,6 @@ module kx_check_front
   // A leading close resolves on a port of its own. At most four events besides the ERROR,
   // which the second stage then owes to the next cycle. An operation that may owe its own
   // ERROR takes one of our lanes, so after one of those we take at most three.
-  // A document's last token pairs only when another token waits behind it. Alone in the
-  // queue, its second operation puts the tokens after it one cycle late at most, because
-  // while they lag, the next last token finds one of them behind it.
   name_t      late_name;
   logic       late_ok;
   logic       late_opens;
@@ -359,7 +355,7 @@ module kx_check_front
   always_comb begin
     name_t early_attr;
     early_attr = names_q.attr;
-    fuse = pair & ~stale_possible & ~(head.document_end & ~head_behind) & pair_room &
+    fuse = pair & ~stale_possible & pair_room &
            ((pair_events <= 3'd3) | ((pair_events == 3'd4) & ~owe_ahead));
     if (head.pre.vend & early_attr.valid & early_attr.named &
         (early_attr.has_prefix ? (early_attr.prefix == XMLNS_ID) : (early_attr.local_id == XMLNS_ID))) begin

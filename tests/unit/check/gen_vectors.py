@@ -126,7 +126,7 @@ class Stream:
         checker.slot_holes = 0
         events = checker.slot(slot, document_end=document_end, protocol_error=protocol)
         self.tokens.append((token_bits(slot, errors, window_first, window_bytes, document_end,
-                                       unclosed), checker.slot_holes, self.whole and not document_end))
+                                       unclosed), checker.slot_holes, self.whole))
         self.events.extend(events)
         if document_end:
             self.documents += 1
@@ -319,7 +319,7 @@ def shadowing_documents():
 
 def whole_documents():
     """Legal documents whose tokens the first stage takes whole, the one that ends the
-    document aside."""
+    document included."""
     # an end tag closed after white space, before a tag in the same window and at its end
     yield b"<r><x>" + b"t" * 14 + b"</x  ><a/><a/></r>"
     yield b"<r>" + b"<x></x ><x></x >" * 4 + b"<y/></r>"
@@ -347,9 +347,13 @@ def whole_documents():
     yield b"<d>" * 254 + b"<e x='1'><f></f></e><e x='1'></e>" + b"</d>" * 254
     yield b"<d>" * 255 + b"<e x='1'></e><e x='1'/><g/><a></a ><b></b><a></a ><b/>" + b"</d>" * 255
     yield b"<d>" * 254 + b"<a><b></b ></a>" + b"</d>" * 254
-    # short documents back to back, whose last tokens pair when the next one waits
+    # short documents back to back, whose last tokens pair whether or not the next one waits
     for _ in range(8):
         yield b"<r><a/></r>\n"
+    for document in (b"<r><a/></r>", b"<r>tt<a/></r>", b"<r><b/><a/></r>", b"<r><a/>t</r>", b"<a x='1' y='2'/>",
+                     b"<r><a x='1'/></r>\n", b"<r x='1' y='2'/>\n", b"<r><b></b ></r>"):
+        for _ in range(4):
+            yield document
 
 
 def whole(stream):
