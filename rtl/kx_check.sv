@@ -305,8 +305,8 @@ module kx_check
   assign before_f = before_e + {2'd0, place_e};
   assign place_f = op_doc_end & op_final & ~barrier & ~(dt_left & ~place_dt) & ~(e_left & ~place_e) & (before_f < 3'd4);
   assign owe = e_left & ~op_doc_end & ~barrier & ((late_wait & (before_e < 3'd4)) | (op_four & before_e[2]));
-  // A pair at a document's end whose other events fill the lanes owes its DOC_END the same way.
-  assign owe_end = op_doc_end & op_final & (op_l | op_y) & ~barrier & ~(dt_left & ~place_dt) &
+  // An operation at a document's end whose other events fill the lanes owes its DOC_END the same way.
+  assign owe_end = op_doc_end & op_final & ~barrier & ~(dt_left & ~place_dt) &
                    ~(e_left & ~place_e) & ~place_f;
 
   // An operation retires in a main cycle that places all of its events.

@@ -326,7 +326,8 @@ module kx_check_front
   // second stage runs it alone first, and the element's restore holes pay for that cycle.
   // A leading close resolves on a port of its own. At most four events besides the ERROR,
   // which the second stage then owes to the next cycle. An operation that may owe its own
-  // ERROR takes one of our lanes, so after one of those we take at most three.
+  // ERROR, or its DOC_END at a document's end, takes one of our lanes, so after one of those
+  // we take at most three.
   name_t      late_name;
   logic       late_ok;
   logic       late_opens;
@@ -349,8 +350,7 @@ module kx_check_front
                        {2'd0, lead_close & pending_long} +
                        {2'd0, y_seen} + {2'd0, head.post.close != CLOSE_NONE} +
                        {2'd0, ~lead_close & pending_near & (head.post.close != CLOSE_NONE)};
-  assign owe_ahead = op_valid & (op_four | (op_v & op_v_r & op_v_buffered & (op_c_start | op_l)) |
-                                (op_doc_end & (op_l | op_y)));
+  assign owe_ahead = op_valid & (op_four | (op_v & op_v_r & op_v_buffered & (op_c_start | op_l)) | op_doc_end);
 
   always_comb begin
     name_t early_attr;
