@@ -52,8 +52,9 @@ module karnali (
     .rst_n_sync  (presetn_sync)
   );
 
-  // front stages stall on hold
+  // front stages stall on hold, and the port closes on port_hold
   logic hold;
+  logic port_hold;
   logic front_clk;
 
   kx_clock_gate u_front_gate (
@@ -85,7 +86,7 @@ module karnali (
     .s_axis_tlast  (s_axis_tlast),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
-    .hold          (hold),
+    .hold          (port_hold),
     .flush_request (flush_request),
     .engine_idle   (engine_idle),
     .sweep_busy    (sweep_busy),
@@ -150,6 +151,7 @@ module karnali (
     .insert_miss      (insert_miss),
     .back_pressure    (back_pressure),
     .hold             (hold),
+    .port_hold        (port_hold),
     .slot             (slot),
     .busy             (extract_busy)
   );

@@ -24,6 +24,7 @@ module kx_extract
   input  logic         insert_miss,
   input  logic         back_pressure,
   output logic         hold,
+  output logic         port_hold,
   output slot_t        slot,
   output logic         busy
 );
@@ -176,6 +177,9 @@ module kx_extract
   logic         hole_next;
   logic         more_next;
   logic         hold_next;
+  logic         close_before;
+  logic         end_hold;
+  logic         end_hold_next;
 
   kx_extract_scan u_scan (
     .data                   (class_data),
@@ -494,7 +498,11 @@ module kx_extract
     .post_vend     (post_vend),
     .post_declared (post_declared),
     .post_close    (post_close),
+    .post_chardata (|(window_text_plus & slot_post)),
+    .pre_count     (pre_text),
+    .post_count    (post_text),
     .owed          (close_owed),
+    .owes_before   (close_before),
     .owes          (close_owes)
   );
 
@@ -508,15 +516,27 @@ module kx_extract
     hold_next = (hold || class_valid) && (hole_next || more_next);
   end
 
+  // The holes after a document's last slot pay for the restores and second operations that
+  // its last tag may wait for, but with no window behind the slot hold stays low and they do
+  // not show. We hold the port for them from a register of its own, so that hold still means
+  // that a window waits. Only a slot that owes holes ahead of its last close does so, because
+  // the restores after that close delay no tag. All of the slot's holes are shown, since a
+  // split ahead of the close can cost one cycle more than its own holes.
+  assign end_hold_next = (issue && document_end && close_before) || (end_hold && owed > 6'd1);
+
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       owed <= '0;
       hole <= 1'b0;
       hold <= 1'b0;
+      end_hold <= 1'b0;
+      port_hold <= 1'b0;
     end else begin
       owed <= owed_next;
       hole <= hole_next;
       hold <= hold_next;
+      end_hold <= end_hold_next;
+      port_hold <= hold_next || end_hold_next;
     end
   end
 

@@ -2,10 +2,12 @@
 // declarations among the first 16 attributes of the open tag and keep the 16
 // innermost open elements that declared something with their depth and count.
 // An end tag of such an element, or an empty element that declared something,
-// owes one hole per declaration and one more. Two kinds of slot cost the checker
+// owes one hole per declaration and one more. Three kinds of slot cost the checker
 // one more cycle and owe one more hole: one with the end of an empty namespace
-// value beside other marks, and one with the end tag of such an element before
-// another close.
+// value beside other marks, one with the end tag of such an element before
+// another close, and a document's last slot whose events fill the checker's lanes
+// before its ERROR. owes_before marks the holes that pay for cycles ahead of the
+// slot's last close.
 module kx_extract_holes
   import kx_pkg::*;
 (
@@ -19,7 +21,11 @@ module kx_extract_holes
   input  logic       post_vend,
   input  logic       post_declared,
   input  logic [1:0] post_close,
+  input  logic       post_chardata,
+  input  logic signed [6:0] pre_count,
+  input  logic signed [6:0] post_count,
   output logic [5:0] owed,
+  output logic       owes_before,
   output logic       owes
 );
 
@@ -54,6 +60,7 @@ module kx_extract_holes
   step_t    post_step;
   logic     split;
   logic     lead_alone;
+  logic     crowded;
 
   // one region step
   function automatic step_t step(input tracker_t current, input logic vend, input logic declared,
@@ -106,8 +113,9 @@ module kx_extract_holes
     pre_step = step(state, pre_vend, pre_declared, pre_close);
     post_step = step(pre_step.next, post_vend, post_declared, post_close);
     after_post = post_step.next;
-    owed = pre_step.holes + post_step.holes + {5'd0, split} + {5'd0, lead_alone};
-    owes = pre_step.owing || post_step.owing || split;
+    owed = pre_step.holes + post_step.holes + {5'd0, split} + {5'd0, lead_alone} + {5'd0, crowded};
+    owes_before = pre_step.owing || split;
+    owes = pre_step.owing || post_step.owing || split || crowded;
   end
 
   // A declaration must be accepted, and the bindings that an end tag restores must be back,
@@ -117,6 +125,47 @@ module kx_extract_holes
             (post_vend && post_declared && (pre_vend || pre_close != CLOSE_NONE));
     lead_alone = pre_step.owing && pre_close == CLOSE_END && post_close != CLOSE_NONE;
   end
+
+  // character data since the last tag close, as the checker's pending text
+  // The count saturates well above 256, which is all that the checker asks of it.
+  localparam logic signed [10:0] TEXT_CAP = 11'sd511;
+
+  logic signed [10:0] text_run;
+  logic signed [10:0] text_sum;
+  logic signed [10:0] text_next;
+  logic               text_long;
+
+  assign text_long = text_run >= 11'sd256;
+  assign text_sum = text_run + 11'(pre_count) + 11'(post_count);
+
+  always_comb begin
+    if (post_close != CLOSE_NONE) begin
+      text_next = 11'(post_count);
+    end else if (pre_close != CLOSE_NONE) begin
+      text_next = 11'(pre_count) + 11'(post_count);
+    end else begin
+      text_next = (text_sum > TEXT_CAP) ? TEXT_CAP : text_sum;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync || (issue && document_end)) begin
+      text_run <= '0;
+    end else if (issue) begin
+      text_run <= text_next;
+    end
+  end
+
+  // At a document's end the checker takes the last slot's closes whole, and with the TEXT of
+  // the character data after them it may have four events besides its ERROR: a value end, a
+  // leading close, the TEXT of over 255 bytes before that close, a second attribute and the
+  // close. Those four take every lane, and its ERROR and DOC_END take a second cycle.
+  logic [2:0] end_events;
+
+  assign end_events = {2'd0, pre_vend && !pre_declared} + {2'd0, pre_close != CLOSE_NONE} +
+                      {2'd0, pre_close != CLOSE_NONE && text_long} + {2'd0, post_vend && !post_declared} +
+                      {2'd0, post_chardata};
+  assign crowded = document_end && post_close != CLOSE_NONE && end_events >= 3'd3;
 
   // cleared at a document end
   always_ff @(posedge clk) begin

@@ -511,8 +511,8 @@ def listed_holds(windows):
     """Held cycles that the interface lists for these windows with the event port always
     ready: lookups beyond the first in a window, inserted names, N + 1 restores after
     the end of an element that declared N > 0 namespaces among its first 16 attributes,
-    and one cycle for each lookup whose marks split around its terminator as the
-    interface's Input stream section describes."""
+    and one cycle for each lookup whose marks split around its terminator or crowd a
+    document's end as the interface's Input stream section describes."""
     holds = 0
     declared = 0
     open_elements = []
@@ -539,13 +539,29 @@ def listed_holds(windows):
 
 def split_holds(windows, end_restores):
     """Lookups that carry an empty namespace value's closing quote on one side of their
-    terminator and another mark on the other side, or the end of a tag that restores
-    bindings before their terminator and another tag's end from it on. End tags meet
-    their END events in the same order, which gives each its restores."""
+    terminator and another mark on the other side, the end of a tag that restores
+    bindings before their terminator and another tag's end from it on, or, as a
+    document's last lookup, a tag's end from their terminator on with three of the
+    marks that crowd it (see crowded). End tags meet their END events in the same order,
+    which gives each its restores. text follows the character data since the last tag
+    end, as the checker's pending count does."""
     holds = 0
     ends = iter(end_restores)
+    text = 0
     for record in windows:
         for slot in record["slots"]:
+            pre, post = slot.regions()
+            last = record["last"] and slot is record["slots"][-1]
+            if last and crowded(slot, text):
+                holds += 1
+            if post.close != km.CLOSE_NONE:
+                text = post.text
+            elif pre.close != km.CLOSE_NONE:
+                text = pre.text + post.text
+            else:
+                text = min(text + pre.text + post.text, 511)
+            if last:
+                text = 0
             before = [mark for mark in slot.pre if mark.vend or mark.close != km.CLOSE_NONE]
             after = [mark for mark in slot.post if mark.vend or mark.close != km.CLOSE_NONE]
             empty_before = any(mark.vend and mark.empty_value and mark.declaration for mark in before)
@@ -563,6 +579,22 @@ def split_holds(windows, end_restores):
             if restoring_before and any(mark.close != km.CLOSE_NONE for mark in after):
                 holds += 1
     return holds
+
+
+def crowded(slot, text):
+    """A document's last lookup that carries a tag's end from its terminator on and three
+    of these: an attribute value's end and a tag's end before its terminator, more than
+    255 bytes of character data before that tag's end, and an attribute value's end and
+    character data from its terminator on. Namespace values do not count. Taken whole with
+    the TEXT of that character data, its closes come with four events besides their ERROR."""
+    pre_end = next((mark for mark in slot.pre if mark.vend), None)
+    post_end = next((mark for mark in slot.post if mark.vend), None)
+    pre_close = any(mark.close != km.CLOSE_NONE for mark in slot.pre)
+    post_close = any(mark.close != km.CLOSE_NONE for mark in slot.post)
+    events = (int(pre_end is not None and not pre_end.declaration) + int(pre_close) +
+              int(pre_close and text >= 256) + int(post_end is not None and not post_end.declaration) +
+              int(any(mark.text > 0 for mark in slot.post)))
+    return post_close and events >= 3
 
 
 def filler(count):

@@ -50,6 +50,7 @@ module extract_tb;
   logic clk = 1'b0;
   logic rst_n_sync = 1'b0;
   logic hold;
+  logic port_hold;
   logic front_clk;
 
   always #625 clk = ~clk;
@@ -122,6 +123,7 @@ module extract_tb;
     .insert_miss      (insert_miss),
     .back_pressure    (back_pressure),
     .hold             (hold),
+    .port_hold        (port_hold),
     .slot             (slot),
     .busy             (busy)
   );
@@ -175,11 +177,13 @@ module extract_tb;
   int     resident_slots = 0;
   int     stall_free = 0;
   int     holes = 0;
+  bit     end_holes = 1'b0;
 
   always @(posedge clk) begin : model
     bit   hole;
     bit   expect_issue;
     bit   expect_hold;
+    bit   expect_port;
     int   close_owed;
     slot_t expected;
     slot_t care;
@@ -188,6 +192,7 @@ module extract_tb;
     if (!rst_n_sync) begin
       pending = 0;
       owed = 0;
+      end_holes = 1'b0;
       pressure_seen = 1'b0;
       issue_seen = 1'b0;
     end else begin
@@ -201,7 +206,7 @@ module extract_tb;
         diff = (slot ^ expected) & care;
         if (diff !== '0) begin
           fail($sformatf("slot %0d of window %0d differs in%s (pre %h/%h post %h/%h)", checked,
-                         slot_words[checked][727:2*SLOT_BITS+6], field_names(diff),
+                         slot_words[checked][727:2*SLOT_BITS+7], field_names(diff),
                          slot.pre, expected.pre, slot.post, expected.post));
         end
         checked++;
@@ -213,6 +218,12 @@ module extract_tb;
       if ($isunknown(hold) || hold !== expect_hold) begin
         fail($sformatf("hold %b, expected %b with %0d slots left, %0d holes owed", hold, expect_hold, pending, owed));
       end
+      // the holes owed after a document's last slot, which show at the port with no window behind
+      end_holes = end_holes && owed > 0;
+      expect_port = expect_hold || end_holes;
+      if ($isunknown(port_hold) || port_hold !== expect_port) begin
+        fail($sformatf("port_hold %b, expected %b with %0d holes owed", port_hold, expect_port, owed));
+      end
 
       if (pending > 0) begin
         resident_cycles++;
@@ -222,6 +233,7 @@ module extract_tb;
       close_owed = 0;
       if (expect_issue) begin
         close_owed = int'(slot_words[issued][2*SLOT_BITS +: 6]);
+        end_holes = slot_words[issued][2*SLOT_BITS + 6] && close_owed > 0;
         issued++;
         pending--;
         resident_slots++;

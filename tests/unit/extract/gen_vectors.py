@@ -65,6 +65,17 @@ class HoleTracker:
         self.decls = 0
         self.attrs = 0
         self.stack = []
+        self.text = 0
+
+    def slot_text(self, pre, post):
+        """Character data since the last tag close, as the checker's pending count, which
+        the extractor keeps up to 511."""
+        if post.close != model.CLOSE_NONE:
+            self.text = post.text
+        elif pre.close != model.CLOSE_NONE:
+            self.text = pre.text + post.text
+        else:
+            self.text = min(self.text + pre.text + post.text, 511)
 
     def region(self, vend, declared, close):
         owed = 0
@@ -97,6 +108,16 @@ def split_slot(pre, pre_declared, post, post_declared):
     pre_work = pre.vend or pre.close != model.CLOSE_NONE
     post_work = post.vend or post.close != model.CLOSE_NONE
     return (pre.vend and pre_declared and post_work) or (post.vend and post_declared and pre_work)
+
+
+def crowded_slot(pre, pre_declared, post, post_declared, post_chardata, text):
+    """Whether a document's last slot, taken whole with the TEXT of the character data after
+    it, has four events besides its ERROR, so that its ERROR and DOC_END take a second cycle,
+    which the extractor pays with a hole."""
+    events = (int(pre.vend and not pre_declared) + int(pre.close != model.CLOSE_NONE) +
+              int(pre.close != model.CLOSE_NONE and text >= 256) + int(post.vend and not post_declared) +
+              int(post_chardata))
+    return post.close != model.CLOSE_NONE and events >= 3
 
 
 def region_bits(region):
@@ -182,13 +203,19 @@ def slot_words(record, window_index, decl_ends, tracker):
         post_declared = first_vend_declared(slot.post, decl_ends)
         owed = tracker.region(pre.vend, pre_declared, pre.close)
         lead_alone = owed > 0 and pre.close == model.CLOSE_END and post.close != model.CLOSE_NONE
-        owed += tracker.region(post.vend, post_declared, post.close)
         owed += int(split_slot(pre, pre_declared, post, post_declared)) + int(lead_alone)
+        before = owed
+        owed += tracker.region(post.vend, post_declared, post.close)
+        post_chardata = any(mark.text > 0 for mark in slot.post)
+        owed += int(document_end and crowded_slot(pre, pre_declared, post, post_declared, post_chardata,
+                                                  tracker.text))
+        tracker.slot_text(pre, post)
         if document_end:
             tracker.reset()
 
         mask = {name: ((1 << width) - 1) if care[name] else 0 for name, width in SLOT_FIELDS}
-        word = (window_index << 6) | owed
+        # A document's last slot holds the port for its holes when some come before its last close.
+        word = (window_index << 7) | (int(document_end and before > 0) << 6) | owed
         word = (word << (2 * SLOT_BITS)) | (pack(mask) << SLOT_BITS) | pack(fields)
         words.append(word)
     return words
