@@ -1,6 +1,6 @@
 --- a/rtl/kx_check_front.sv
 +++ b/rtl/kx_check_front.sv
-@@ -271,6 +271,26 @@
+@@ -270,6 +270,26 @@
  
    assign v_dup = |same_written;
  
@@ -27,7 +27,7 @@
    // second attribute of a pair
    // It is always unprefixed and no declaration, so it needs no resolution and no entry in
    // the resolved buffer, only the as-written compare.
-@@ -589,6 +609,7 @@
+@@ -585,6 +605,7 @@
        errors[ERR_DUP_ATTR] = errors[ERR_DUP_ATTR] | v_dup;
        errors[ERR_ATTR_OVERFLOW] = errors[ERR_ATTR_OVERFLOW] | ~v_buffered;
        errors[ERR_SYNTAX] = errors[ERR_SYNTAX] | (v_decl & attr.has_prefix & v_empty);
@@ -35,7 +35,7 @@
      end
      if (y_named) begin
        errors[ERR_DUP_ATTR] = errors[ERR_DUP_ATTR] | y_dup;
-@@ -645,14 +666,8 @@
+@@ -641,14 +662,8 @@
        op_v_buffered <= v_buffered;
        op_v_key <= v_decl ? v_key : attr.prefix;
        op_v_uri <= v_uri;
