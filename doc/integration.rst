@@ -264,7 +264,6 @@ Of the function (*Karnali-XP specification*, Known limits, and *Karnali-XP inter
 
 * A tag in which a declaration follows an attribute with the same prefix re-sends that attribute under backpressure, which can take the tag's event past the latency limit.
 * Elements nested below 16 declaring elements get no restore holes, so the tag after their end tags can exceed the latency limit.
-* The last slot of a document that closes two tags takes two checker cycles when no slot of the next document waits behind it, so the tags after it leave one cycle late until the engine is idle.
 * A mismatch between two names of over 32 bytes is not detected.
 * Two long namespace values that differ only by bytes swapped 30 positions apart share an ID. A value with the length and fold of the ``xml`` namespace gets its pinned ID 0x02E, which the base binds and the ECO revision refuses.
 * An internal DTD subset is not supported, and entity references, ``--`` inside comments and the characters allowed in names are not checked. Elements deeper than 256 levels pass unchecked with an error class of their own. Attributes after the sixteenth report a class of their own too, and are compared as written with the first sixteen but not checked otherwise.

@@ -61,7 +61,7 @@ The extractor issues one slot a cycle. A slot carries at most one lookup, with t
 
 The name is aligned from a 64-byte funnel of the current and previous windows, zero-filled past its length, and hashed in the issue cycle, so that ``set_index`` comes straight from the slot register into the macros' address. Names of over 32 bytes are counted across windows and pass without a key. Namespace values of any length keep a running length, a running 30-byte fold for the folded key, and running compares against both reserved URIs.
 
-The engine holds its input with one registered signal, ``hold``. It is computed a cycle ahead and raised for each extra lookup in a window, for each hole, and never during reset. A hole is an issue cycle without a slot. The extractor owes one hole for each insert that the symbol table reports, and after an end tag or empty-element tag whose element declared N namespaces it owes N + 1 holes for the checker's restores. It counts declarations on a stack of the 16 innermost declaring elements. It also issues holes while the checker signals backpressure. The stages in front of the extractor run on ``clk`` gated by ``hold`` through ``kx_clock_gate``, and ``s_axis_tready`` is ``hold`` inverted and gated by the ingress's open state. Reset and flush close the port with that separate term and keep the front stages clocked, so that a flush drains the windows in front of the extractor and a reset clears their control state.
+The engine holds its input with one registered signal, ``hold``. It is computed a cycle ahead and raised for each extra lookup in a window, for each hole, and never during reset. A hole is an issue cycle without a slot. The extractor owes one hole for each insert that the symbol table reports, and after an end tag or empty-element tag whose element declared N namespaces it owes N + 1 holes for the checker's restores. It counts declarations on a stack of the 16 innermost declaring elements. It also issues holes while the checker signals backpressure. The stages in front of the extractor run on ``clk`` gated by ``hold`` through ``kx_clock_gate``, and ``s_axis_tready`` is ``port_hold`` inverted and gated by the ingress's open state. ``port_hold`` is a copy of ``hold`` that also stays high for the holes of a document's last slot when some of them pay for restores or a split ahead of its last close. ``hold`` only rises while a window waits, so without the copy those holes would not show after the last window, and the last tag that waits for that work would count them. Reset and flush close the port with that separate term and keep the front stages clocked, so that a flush drains the windows in front of the extractor and a reset clears their control state.
 
 Symbol table
 ~~~~~~~~~~~~
@@ -81,7 +81,7 @@ A token whose pre and post regions both end a value or close a tag is taken whol
 
 A leading end tag is followed by a start, empty-element or end tag, as in ``</a ><b>`` or ``</b ></a>``, where the white space puts the first end tag's ``>`` in the token of the next name. It is checked against the top of the depth stack and popped, and a start tag in the same operation replaces the top. An end tag after it is checked against the second level, and both are popped in the one cycle. Each stack entry records whether its tag declared namespaces. When the closed element did, the second stage runs the end tag alone in a cycle of its own, so that its scope is freed and restored before the next tag resolves. Restoring N shadowed bindings takes all of the element's N + 1 restore holes, so the extractor owes one more hole for such a token.
 
-The first stage still splits a token in two when one of its regions holds a declaration's value end and the other has work, when its pre region holds an empty-element tag that declared namespaces, when a close of the pair would leave the stack's 256 levels, when a document's last token is alone in the queue, when the pair would carry more than four events besides its ERROR, or four right after an operation that may owe its ERROR, for malformed tags, and when an end tag has left attributes of an unfinished tag to refresh. Each split costs one cycle. A declaration's value end shares a token with other work only when the value is empty, as in ``<x xmlns=''><a>``, because the declaration must be accepted before the names beside it resolve, and the extractor owes a hole for that token. For a declaring empty-element tag the restore holes pay. Two opening closes need two free levels and a leading end tag frees one, so a pair fits up to depth 254, 255 or 256, and deeper input is an error. A document's last token pairs only when another token waits behind it. Alone in the queue its second operation puts the tokens after it one cycle late at most, because while they lag, the next document's last token finds one of them behind it. The measured workload's last tokens are all alone in the queue, and the reference trace holds their timing. Tokens from the tokenizer never carry more than four events besides their ERROR, nor four right after an operation that may owe one.
+The first stage still splits a token in two when one of its regions holds a declaration's value end and the other has work, when its pre region holds an empty-element tag that declared namespaces, when a close of the pair would leave the stack's 256 levels, when the pair would carry more than four events besides its ERROR, or four right after an operation that may owe its ERROR or DOC_END, for malformed tags, and when an end tag has left attributes of an unfinished tag to refresh. Each split costs one cycle. A declaration's value end shares a token with other work only when the value is empty, as in ``<x xmlns=''><a>``, because the declaration must be accepted before the names beside it resolve, and the extractor owes a hole for that token. For a declaring empty-element tag the restore holes pay. Two opening closes need two free levels and a leading end tag frees one, so a pair fits up to depth 254, 255 or 256, and deeper input is an error. A document's last token pairs like any other, whether or not a token waits behind it. Tokens from the tokenizer never carry more than four events besides their ERROR, nor four right after an operation that may owe one.
 
 The depth stack holds one 32-bit entry a level in a ``fakeram7_256x32`` macro, with the top three levels in flops, so that each end tag compares against the top that the previous tag's push or pop selected, and an end tag after a leading end tag against the second level. A pop takes the second level into the top and reads a new one from the macro. Two pops in one cycle would need two reads, so the third level is kept as well. A push takes the second level into it, a pop that has it moves it up and reads the level below it, and two pops make it the top and read the new second level. An operation that leaves the stack alone reads the third level again when two pops have used it. In legal input it is back by the next pair of end tags, since the name of the first end tag closed after white space comes before every such pair. When a pair still finds it missing, the leading end tag runs alone first. An entry holds the prefix ID and local ID as written, whether the name had a prefix, whether the tag declared namespaces, and the namespace log pointer at the start of the tag. Elements deeper than 256 levels pass with a flag.
 
@@ -91,7 +91,7 @@ The default namespace is bound under the prefix key ``NO_ID``, which is also the
 
 The 16-entry attribute buffer holds the open tag's attributes for the two duplicate checks. Each attribute's event leaves when its value ends, resolved against the bindings in force, and the start tag's event leaves at ``>``. A tag's event carries the character data before it when it fits in 8 bits, so ordinary records make about one event per lookup and the two-event port keeps up.
 
-An operation writes up to four events a cycle into the event registers, and the event FIFO puts each valid lane into the next free entry. The FIFO is four banks of eight entries by index, so any four consecutive entries sit in different banks. An ERROR takes a lane whether or not it is sent, and an empty ERROR lane leaves a gap that the FIFO closes. The checker goes on only while the FIFO has four free entries besides the events in the event registers and those that the operation may still place, at most four. A resolvable attribute whose value ends beside a start tag's check is checked against the other attributes a cycle late, so its operation retires without the ERROR and owes it to the first lane of the next cycle. A pair with four events besides its ERROR owes the ERROR in the same way. A pair at a document's end whose other events fill the lanes owes its DOC_END, which then leads the next document's events.
+An operation writes up to four events a cycle into the event registers, and the event FIFO puts each valid lane into the next free entry. The FIFO is four banks of eight entries by index, so any four consecutive entries sit in different banks. An ERROR takes a lane whether or not it is sent, and an empty ERROR lane leaves a gap that the FIFO closes. The checker goes on only while the FIFO has four free entries besides the events in the event registers and those that the operation may still place, at most four. A resolvable attribute whose value ends beside a start tag's check is checked against the other attributes a cycle late, so its operation retires without the ERROR and owes it to the first lane of the next cycle. A pair with four events besides its ERROR owes the ERROR in the same way. An operation at a document's end whose other events fill the lanes owes its DOC_END, which then leads the next document's events. When four events besides its ERROR fill them, as in the last token of ``<r><a x='1'/></r>`` with a line feed after it (ATTR, START, END and TEXT), its ERROR and DOC_END take a second cycle, and the extractor owes a hole for that slot. It counts the character data since the last tag close as the checker does, to find the TEXT of more than 255 bytes that a leading close can bring.
 
 Timing of the macros
 ~~~~~~~~~~~~~~~~~~~~
@@ -198,6 +198,5 @@ Known limits
 
 * A tag in which a declaration follows an attribute with the same prefix re-sends that attribute under backpressure, which can take the tag's own event past the latency limit.
 * Elements nested below 16 declaring elements get no restore holes, so their end tags' restores stall the token queue and the following tag can exceed the latency limit.
-* A document's last token that pairs (``<a/></r>``) but finds no token behind it in the queue still takes two operations. The tags after it leave one cycle late until the queue empties, which can take a tag to 14 cycles when it already needed 13.
 * An overlong name is compared only by its lack of an ID, so a mismatch between two names of over 32 bytes is not detected.
 * The folded key of a long namespace value is a plain XOR fold, so two long values that differ only by bytes swapped 30 positions apart share an ID. One such value, with the ``xml`` namespace's length and fold, gets that namespace's pinned ID 0x02E with the ``xml`` flag of its NSDECL event clear. The base binds it, and names in it resolve to 0x02E as if they were in the ``xml`` namespace. The ECO revision refuses the declaration with RESERVED.
