@@ -10,7 +10,7 @@ The first stage paired a document's last token only when another token waited be
 
 Two costs remained. A last token whose pair, with the TEXT of the character data after it, has four events besides its ERROR needs a second main cycle for ERROR and DOC_END. Placing both in the next cycle would need a second owed lane that the event credit counts, so the extractor owes a hole for such a slot instead (``crowded`` in ``kx_extract_holes``), and the interface lists it. To find the TEXT of over 255 bytes that a leading close can bring, the extractor counts the character data since the last tag close as the checker's pending count does.
 
-The other cost was in the holes. ``hold`` rises only while a window waits, so the holes after a document's last window never showed at the port when no document followed. A last token whose pre region closes a declaring empty-element tag (the split on ``tag_declared``), a leading end tag of a declaring element or an empty namespace value beside the root's end tag then delayed the root's END by its restores and splits with ``s_axis_tready`` high. A register of its own, ``port_hold``, now closes the port for every hole of a document's last slot that owes holes ahead of its last close. ``hold`` and the front clock gate are unchanged. The root's own restores delay no tag, so a slot with no other holes still shows none. Showing every document's last holes took the directed run's known-name rate to 0.980 (01b42ee).
+The other cost was in the holes. ``hold`` rises only while a window waits, so the holes after a document's last window never showed at the port when no document followed. A last token whose pre region closes a declaring empty-element tag (the split on ``tag_declared``), a leading end tag of a declaring element or an empty namespace value beside the root's end tag then delayed the root's END by its restores and splits with ``s_axis_tready`` high. A register of its own, ``port_hold``, now closes the port for every hole of a document's last slot that owes holes ahead of its last close. ``hold`` and the front clock gate are unchanged. The root's own restores delay no tag, so a slot with no other holes still shows none. Showing every document's last holes took the directed run's known-name rate to 0.980 (3802c59).
 
 Results
 -------
@@ -18,7 +18,7 @@ Results
 The probes ran on a scratch bench at the ports (``build/probe``, not committed), with ``m_axis_tready`` high, after one copy of the document had put its names in the table. The figure is the latest tag latency by the specification's measure, over 0 to 31 spaces before each document where given.
 
 =============================================================== ========== ========= =========
-Input                                                           Documents  34c396e   01b42ee
+Input                                                           Documents  34c396e   3802c59
 =============================================================== ========== ========= =========
 ``<r><a/></r>``, 0 to 31 spaces before                          6          14        12
 ``<r>tt<a/></r>``, 0 to 31 spaces before                        6          14        12
@@ -52,7 +52,7 @@ What was run
 
 On d51392e: ``make sim`` gives 11 of 12. ``random`` seed 1 fails on DOCUMENTS (``DOCUMENTS reads 00000043, expected 00000044``), from ba4dca6 on. In that run an owed DOC_END and the next document's own DOC_END are placed in the same cycle, and the one-bit ``doc_pulse`` counts one of them. A two-bit count tried on a scratch copy passes the run. ``make units``, ``make four-state`` and ``make trace-compare`` (4,571 lines equal) pass. The ECO revision's patches apply, and ``reserved_declarations.patch`` was written again at the checker front's new line numbers. ``make sim-eco`` gives 11 of 12 with the same failure, and ``make units-eco``, ``make four-state-eco`` and ``make trace-compare-eco`` pass, the last against the recorded reference as copied into the revision's sources.
 
-The kx_check unit bench takes its whole-token documents whole up to their last token, with the report's shapes back to back, and fails on the RTL before ba4dca6 (``token 70080 ... split in two``). The kx_extract unit bench models the crowded hole and ``port_hold``. It cannot build on the RTL before 01b42ee, which has no ``port_hold``, and it fails on a copy that shows every hole of a document's last slot.
+The kx_check unit bench takes its whole-token documents whole up to their last token, with the report's shapes back to back, and fails on the RTL before ba4dca6 (``token 70080 ... split in two``). The kx_extract unit bench models the crowded hole and ``port_hold``. It cannot build on the RTL before 3802c59, which has no ``port_hold``, and it fails on a copy that shows every hole of a document's last slot.
 
 Not run
 -------
