@@ -50,7 +50,17 @@ The workload still reads tag latency 13, known-name rate 1.000 and 32.000 bytes 
 What was run
 ------------
 
-On d51392e: ``make sim`` gives 11 of 12. ``random`` seed 1 fails on DOCUMENTS (``DOCUMENTS reads 00000043, expected 00000044``), from ba4dca6 on. In that run an owed DOC_END and the next document's own DOC_END are placed in the same cycle, and the one-bit ``doc_pulse`` counts one of them. A two-bit count tried on a scratch copy passes the run. ``make units``, ``make four-state`` and ``make trace-compare`` (4,571 lines equal) pass. The ECO revision's patches apply, and ``reserved_declarations.patch`` was written again at the checker front's new line numbers. ``make sim-eco`` gives 11 of 12 with the same failure, and ``make units-eco``, ``make four-state-eco`` and ``make trace-compare-eco`` pass, the last against the recorded reference as copied into the revision's sources.
+On the RTL of 3802c59, with the reference of 1f8ed3a: ``make sim`` gives 11 of 12. ``random`` seed 1 fails on DOCUMENTS (``DOCUMENTS reads 00000043, expected 00000044``), from ba4dca6 on. In that run an owed DOC_END and the next document's own DOC_END are placed in the same cycle, and the one-bit ``doc_pulse`` counts one of them. A two-bit count tried on a scratch copy passes the run. ``make units``, ``make four-state`` and ``make trace-compare`` (4,571 lines equal) pass. The ECO revision's patches apply, and ``reserved_declarations.patch`` was written again at the checker front's new line numbers. ``make sim-eco`` gives 11 of 12 with the same failure, and ``make units-eco``, ``make four-state-eco`` and ``make trace-compare-eco`` pass, the last against the recorded reference as copied into the revision's sources.
+
+The sign-off's function checks (lock, design, bench, coverage, mutants) ran once at the end. The lock and design checks pass, and the bench passes 15 of 16 items with the workload's figures at 32, 1, 13 and 5,051 cycles. The same run fails it, and with it the coverage and mutant checks, which need every run to pass first:
+
+::
+
+   FAIL  bench        15 of 16 items passed, 89 s
+           fail run/test=random,seed=1: BENCH FAIL, after: FAIL 3783.075 ns: DOCUMENTS reads 00000043, expected 00000044
+   SIGNOFF FAIL karnali (not signed off): 2 passed; failed: bench, coverage, mutants
+
+Coverage and mutants therefore have no result on this RTL.
 
 The kx_check unit bench takes its whole-token documents whole up to their last token, with the report's shapes back to back, and fails on the RTL before ba4dca6 (``token 70080 ... split in two``). The kx_extract unit bench models the crowded hole and ``port_hold``. It cannot build on the RTL before 3802c59, which has no ``port_hold``, and it fails on a copy that shows every hole of a document's last slot.
 
