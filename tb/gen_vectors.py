@@ -45,6 +45,9 @@ OP_APB_RESET_FLUSH = 0x15
 OP_HOLDS = 0x16
 OP_RESET_AFTER_END = 0x17
 OP_APB_WRITE = 0x18
+OP_LATENCY = 0x19
+OP_LATENCY_CHECK = 0x1A
+OP_DOCUMENTS = 0x1B
 OP_END = 0xFF
 
 # registers that plans write
@@ -61,6 +64,7 @@ AT_LATE_FLUSH = 4
 SINK_READY = 0
 SINK_RANDOM = 1
 SINK_BURSTS = 2
+SINK_PATTERN = 3
 
 # pclk period of the bench
 PCLK_PS = 10010
@@ -353,6 +357,22 @@ class Vectors:
     def documents_of(self, items, latency=False):
         for data in items:
             self.document(data, latency)
+
+    def latency_group(self, first):
+        """Times the tags of the beats from first on, once their events have left."""
+        self.drain(16)
+        self.op(OP_LATENCY, first, len(self.beats))
+
+    def latency_check(self):
+        self.op(OP_LATENCY_CHECK)
+
+    def documents_mark(self):
+        self.drain()
+        self.op(OP_DOCUMENTS, 0, 0)
+
+    def documents_growth(self, count):
+        self.drain()
+        self.op(OP_DOCUMENTS, 1, count)
 
     def measured(self, data):
         """A document alone in the engine, with its tags timed and its held cycles
@@ -931,6 +951,8 @@ def build_random(folder, name, seed, backpressure):
             v.send(wait=True)
             v.flush()
             v.document(after)
+    if backpressure:
+        owed_lanes(v, seed)
     v.flush_wait()
     v.counters()
     v.error_check()
@@ -1024,6 +1046,59 @@ def restoring_end_close(v):
         primed(v, b"%s%s<a><b xmlns:p='urn:w'></b ></a><p:c/></r>" % (root, b"t" * length))
     primed(v, b"%s%s%s<p:c/></r>" % (root, b"t" * 9, b"<a><b xmlns:p='urn:w'></b ></a>" * 2))
     primed(v, b"%s%s</r>" % (root, b"<a><b xmlns:p='urn:w'></b ></a><p:c/>" * 20))
+
+
+# One-beat documents back to back, among them pairs whose four events fill the lanes and owe
+# their DOC_END to the next cycle. In the second shape the ATTR of y leaves just before the
+# pair, so the pair can find the event FIFO exactly at its credit after a shorter stall.
+OWED_END_MIX = (b"<a x='1' x='2'/>", b"<a y='0' x='1' x='2'/>", b"<a>", b"</a>", b"<a/>", b"x", b"")
+OWED_END_WEIGHTS = (1, 3, 1, 1, 1, 1, 1)
+
+# A pair of four events besides its ERROR owes the ERROR, here with DUP_ATTR in it.
+OWED_ERROR_DOCUMENT = b"<r><k>%s<e y='0' t='1' t='2'/></k></r>" % (b"y" * 265)
+OWED_ERROR_MIX = (OWED_ERROR_DOCUMENT, b"<a>", b"</a>", b"<a/>", b"x", b"")
+OWED_ERROR_WEIGHTS = (1, 8, 8, 3, 3, 3)
+
+# These draws bring the owed ERROR to a FIFO met exactly at its credit within 150 documents.
+# Most draws of that length do not.
+OWED_ERROR_DRAWS = {1: 4, 2: 6}
+
+# m_axis_tready high for the first high cycles of every period, half of the periods in each
+# run. Four lanes and the owed one overflow a FIFO met exactly at its credit only when nothing
+# leaves for about five cycles, so the long stalls get more documents.
+STALL_PATTERNS = tuple((high, period) for period in range(2, 10) for high in range(1, period))
+SHORT_STALL_DOCUMENTS = 60
+LONG_STALL_DOCUMENTS = 300
+RANDOM_DOCUMENTS = 400
+
+
+def owed_section(v, rng, mix, count, weights):
+    for _ in range(count):
+        v.document(rng.choices(mix, weights)[0])
+    v.drain()
+
+
+def owed_lanes(v, seed):
+    """Each section starts from an empty event FIFO and draws its documents from its own
+    generator, so that it can be replayed alone."""
+    v.drain()
+    v.source_mode(0, 0)
+    v.sink_mode(SINK_READY)
+    v.document(b"<a y='0' x='1' x='2'/>")
+    v.document(OWED_ERROR_DOCUMENT)
+    v.drain()
+
+    v.sink_mode(SINK_RANDOM, 30)
+    owed_section(v, random.Random(seed * 100), OWED_END_MIX, RANDOM_DOCUMENTS, OWED_END_WEIGHTS)
+    for high, period in STALL_PATTERNS:
+        if period % 2 == seed % 2:
+            continue
+        count = LONG_STALL_DOCUMENTS if period - high >= 5 else SHORT_STALL_DOCUMENTS
+        v.sink_mode(SINK_PATTERN, high | period << 8)
+        owed_section(v, random.Random(seed * 100 + period * 10 + high), OWED_END_MIX, count, OWED_END_WEIGHTS)
+
+    v.sink_mode(SINK_PATTERN, 1 | 9 << 8)
+    owed_section(v, random.Random(OWED_ERROR_DRAWS[seed]), OWED_ERROR_MIX, 150, OWED_ERROR_WEIGHTS)
 
 
 def reset_errors(v):

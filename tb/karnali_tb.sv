@@ -29,6 +29,9 @@ package karnali_tb_pkg;
   localparam logic [7:0] OP_HOLDS            = 8'h16;
   localparam logic [7:0] OP_RESET_AFTER_END  = 8'h17;
   localparam logic [7:0] OP_APB_WRITE        = 8'h18;
+  localparam logic [7:0] OP_LATENCY          = 8'h19;
+  localparam logic [7:0] OP_LATENCY_CHECK    = 8'h1A;
+  localparam logic [7:0] OP_DOCUMENTS        = 8'h1B;
   localparam logic [7:0] OP_END              = 8'hFF;
 
   // where a reset lands
@@ -42,6 +45,7 @@ package karnali_tb_pkg;
   localparam int SINK_READY  = 0;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_BURSTS = 2;
+  localparam int SINK_PATTERN = 3;
 
   // beat control word
   localparam int CTRL_LAST    = 0;
@@ -123,7 +127,7 @@ module karnali_tb;
   import karnali_tb_pkg::*;
 
   localparam int MAX_BEATS = 8192;
-  localparam int MAX_EVENTS = 16384;
+  localparam int MAX_EVENTS = 32768;
   localparam int MAX_PLAN = 2048;
   localparam int MAX_HISTORY = 1024;
   localparam int RING = 1 << 16;
@@ -541,6 +545,12 @@ module karnali_tb;
         end else begin
           sink_run--;
         end
+      end
+
+      // high for the first sink_percent[7:0] cycles of every sink_percent[15:8]
+      SINK_PATTERN: begin
+        m_axis_tready <= sink_run < (sink_percent & 'hFF);
+        sink_run = (sink_run + 1) % (sink_percent >> 8);
       end
       default: m_axis_tready <= 1'b1;
     endcase
@@ -1145,6 +1155,57 @@ module karnali_tb;
     end
   endtask
 
+  // tag latency of a group of documents, with the held cycles taken out as for the workload
+  // figure. Groups are judged together by OP_LATENCY_CHECK, so that one late case cannot use
+  // up the run's failures before the groups after it are timed.
+  int group_count = 0;
+  int late_groups = 0;
+  int group_latency_max = 0;
+  int group_worst_first = 0;
+
+  task automatic latency_group(input int first, input int last);
+    int latest = 0;
+    for (int beat = first; beat < last; beat++) begin
+      if (beat_latency_max[beat] > latest) begin
+        latest = beat_latency_max[beat];
+      end
+    end
+    $display("LATENCY beats %0d to %0d: %0d cycles held, tag latency up to %0d", first, last - 1,
+             low_cycles(accept_cycle[first], cycle - 1), latest);
+    group_count++;
+    if (latest > TAG_LATENCY_LIMIT) begin
+      late_groups++;
+    end
+    if (latest > group_latency_max) begin
+      group_latency_max = latest;
+      group_worst_first = first;
+    end
+  endtask
+
+  task automatic latency_check();
+    if (late_groups > 0) begin
+      fail($sformatf("%0d of %0d groups with a tag over the limit of %0d, the worst at %0d cycles (beat %0d on)",
+                     late_groups, group_count, TAG_LATENCY_LIMIT, group_latency_max, group_worst_first));
+    end
+    group_count = 0;
+    late_groups = 0;
+    group_latency_max = 0;
+  endtask
+
+  // DOCUMENTS before and after a section
+  logic [31:0] documents_mark = '0;
+
+  task automatic documents_growth(input bit check, input logic [31:0] growth);
+    logic [31:0] documents;
+    pclk_cycles(24);
+    apb_read(REG_DOCUMENTS, documents);
+    if (check && documents - documents_mark != growth) begin
+      fail($sformatf("DOCUMENTS grew by %0d, from %0d to %0d, over %0d documents", documents - documents_mark,
+                     documents_mark, documents, growth));
+    end
+    documents_mark = documents;
+  endtask
+
   // register checks
 
   task automatic counters(input logic [31:0] documents, input logic [31:0] events,
@@ -1313,6 +1374,7 @@ module karnali_tb;
         OP_SINK_MODE: begin
           sink_mode = a;
           sink_percent = int'(b);
+          sink_run = 0;
         end
         OP_CONFIG: begin
           if (a != 0) begin
@@ -1363,6 +1425,9 @@ module karnali_tb;
         OP_HOLDS: holds_check(a, int'(b));
         OP_RESET_AFTER_END: reset_after_end(a, b);
         OP_APB_WRITE: apb_write(12'(a), b);
+        OP_LATENCY: latency_group(a, int'(b));
+        OP_LATENCY_CHECK: latency_check();
+        OP_DOCUMENTS: documents_growth(a != 0, b);
         OP_END: return;
         default: begin
           fail($sformatf("unknown plan step %02h at %0d", op, pc));
