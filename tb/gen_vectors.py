@@ -918,6 +918,9 @@ def build_apb(folder):
         v.error_bits = 0
         v.engine.request_flush()
         v.counters()
+
+    # owed DOC_ENDs beside the next document's own
+    document_counts(v)
     v.write(folder)
 
 
@@ -1099,6 +1102,17 @@ def owed_lanes(v, seed):
 
     v.sink_mode(SINK_PATTERN, 1 | 9 << 8)
     owed_section(v, random.Random(OWED_ERROR_DRAWS[seed]), OWED_ERROR_MIX, 150, OWED_ERROR_WEIGHTS)
+
+
+def document_counts(v):
+    """Each pair owes its DOC_END to the cycle in which the empty beat after it places its
+    own, and DOCUMENTS must count both."""
+    v.document(b"<a x='1' x='2'/>")
+    v.documents_mark()
+    for _ in range(4):
+        v.document(b"<a x='1' x='2'/>")
+        v.document(b"")
+    v.documents_growth(8)
 
 
 def reset_errors(v):
