@@ -759,6 +759,14 @@ def build_directed(folder, reserved=False):
     restoring_end_close(v)
     v.counters()
     v.error_check()
+
+    # tags behind a document's last token, timed by group
+    v.drain()
+    v.flush()
+    v.flush_wait()
+    last_token_splits(v)
+    v.counters()
+    v.error_check()
     v.write(folder)
 
 
@@ -1102,6 +1110,36 @@ def owed_lanes(v, seed):
 
     v.sink_mode(SINK_PATTERN, 1 | 9 << 8)
     owed_section(v, random.Random(OWED_ERROR_DRAWS[seed]), OWED_ERROR_MIX, 150, OWED_ERROR_WEIGHTS)
+
+
+def back_to_back(v, data, count):
+    v.drain(16)
+    first = len(v.beats)
+    for _ in range(count):
+        v.document(data, latency=True)
+    v.latency_group(first)
+
+
+# Each document's last token pairs with no token behind it, or closes an empty-element tag
+# that declared namespaces, as the last shapes do.
+LAST_TOKEN_SHAPES = (b"<r><a/></r>", b"<r>tt<a/></r>", b"<r><b/><a/></r>", b"<r><a/>t</r>")
+DECLARING_LAST_TOKENS = (b"<r xmlns:p='urn:o'><a xmlns:p='urn:p'/></r>",
+                         b"<r xmlns:p='urn:o' xmlns:q='urn:q'><p:a xmlns:p='urn:p' xmlns:q='urn:s' p:x='1'/></r>")
+
+
+def last_token_splits(v):
+    for shape in LAST_TOKEN_SHAPES:
+        v.document(shape)
+        for spaces in range(32):
+            back_to_back(v, b" " * spaces + shape, 6)
+    pair = b"<a x='1' x='2'/>"
+    v.document(pair)
+    back_to_back(v, pair, 6)
+    for shape in DECLARING_LAST_TOKENS:
+        v.document(shape)
+        for spaces in (0, 11, 22):
+            back_to_back(v, b" " * spaces + shape, 6)
+    v.latency_check()
 
 
 def document_counts(v):
