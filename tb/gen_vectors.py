@@ -760,11 +760,12 @@ def build_directed(folder, reserved=False):
     v.counters()
     v.error_check()
 
-    # tags behind a document's last token, timed by group
+    # tags behind a document's last token and behind a backed-up event port, timed by group
     v.drain()
     v.flush()
     v.flush_wait()
     last_token_splits(v)
+    event_backlog(v)
     v.counters()
     v.error_check()
     v.write(folder)
@@ -1139,6 +1140,19 @@ def last_token_splits(v):
         v.document(shape)
         for spaces in (0, 11, 22):
             back_to_back(v, b" " * spaces + shape, 6)
+    v.latency_check()
+
+
+# Documents of three events a beat or more, which the two-event port carries more slowly than
+# the input takes them. The tags must still meet the limit, so any wait shows as held cycles.
+BACKLOG_SHAPES = (b"<a/>\n", b"</a>", b"<a>", b"<a></b>t")
+
+
+def event_backlog(v):
+    for shape in BACKLOG_SHAPES:
+        v.document(shape)
+        for count in (4, 16, 40):
+            back_to_back(v, shape, count)
     v.latency_check()
 
 
