@@ -12,7 +12,7 @@ Status
 
 The signed-off layout is still that of the run of 6179628. `make signoff` from a clean checkout gave SIGNOFF PASS on it (`SIGNOFF PASS karnali: 27 passed`, with lock, frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks passed on it, the clock tree included. The figures in the table below and in `runs/signoff.csv` are from that run (`runs/2026-12-27-clock-wires.rst`), the known-name rate aside. That layout holds the RTL from before review row E1 and the mends listed under RTL freeze below, so no layout of today's RTL is signed off yet. The known-name rate now counts the held cycles after a section's last acceptance, which the sign-off of 6179628 did not, so `runs/signoff.csv` keeps its 1.072, and the bench gives 1.000 on that RTL and on today's (`runs/2026-12-28-known-name-rate.rst`).
 
-Today's RTL carries the mends of the colon-ended names, the split tokens, the shadowing restores and the APB block under a core reset (`runs/2026-12-28-checker-mends.rst`, `runs/2026-12-28-apb-reset-crossings.rst`), and those of the remaining split tokens (`runs/2026-12-29-remaining-splits.rst`). At 438ddde the twelve bench runs pass, with the mends' cases in the directed, errors and core-reset runs, and so do the four-state simulation, the trace comparison (4,571 lines equal), every unit bench, and the sign-off's lock, design, bench (16 of 16), coverage and mutants checks (29 of 30, 20 of 20 in control). The ECO revision's patches apply on top of these sources, and its twelve runs, unit benches, four-state simulation and trace comparison pass.
+Today's RTL carries the mends of the colon-ended names, the split tokens, the shadowing restores and the APB block under a core reset (`runs/2026-12-28-checker-mends.rst`, `runs/2026-12-28-apb-reset-crossings.rst`), and those of the remaining split tokens (`runs/2026-12-29-remaining-splits.rst`). At 438ddde the twelve bench runs pass, with the mends' cases in the directed, errors and core-reset runs, and so do the four-state simulation, the trace comparison (4,571 lines equal), every unit bench, and the sign-off's lock, design, bench (16 of 16), coverage and mutants checks (29 of 30, 20 of 20 in control). The ECO revision's patches apply on top of these sources, and its twelve runs, unit benches, four-state simulation and trace comparison pass. Since then the bench carries the cases of the second round of function repairs, which today's RTL fails in the directed, apb and both backpressure runs (below).
 
 The flow keeps the changes of the run of 6179628 in their stages (`runs/2026-12-27-closure-causes.rst`): the clock nets above the leaves route on M6 and M7 and are estimated there, the repair ECO stage repairs hold to 6 ps and leaves the clock's wires alone, and the swaps after it aim at 4 ps of hold. Since then the tree stage takes out the lone buffers ahead of each second-level branch point (`runs/2026-12-28-tree-series.rst`), and the floorplan keeps the die within the specification's 74,650 um2. A detailed route in the repair stages that stops on a pin without an access point (DRT-1231) now starts its stage again in a new process with that pin's net among those it routes, because a second router call in one session routed the whole design again (`runs/2026-12-28-mended-run.rst`). A second repair round after the flavor swaps sizes cells and swaps pins on the extracted wires (`runs/2026-12-29-repair-restart.rst`).
 
@@ -47,6 +47,7 @@ Open:
 - The second repair round (sizing and pin swaps only) has given its estimate on one layout (-14.9 to +1.8 ps) but has not yet routed and extracted its changes.
 - A document's last token that pairs but meets an empty queue still takes two checker cycles, which puts the tags after it one cycle late until the queue empties (specification, known limits). The workload's last tokens are such tokens, and the trace comparison holds their timing (`runs/2026-12-29-remaining-splits.rst`).
 - The `kx_check` unit bench's run of seed 4, in which every hole is dropped, passes again since fewer tokens split, with three latency samples in the base and one in the ECO revision. Its rule of at least one sample still rests on the random draws.
+- Today's RTL fails the bench's cases of the second round of function repairs in four runs, in both revisions. The backpressure runs end with one-beat documents whose last pair owes its DOC_END to the next cycle, among other one-beat documents, under a random 70% of `m_axis_tready` and fixed patterns of 1 to 8 cycles high in every 2 to 9, and a section in which a pair of four events owes its DUP_ATTR ERROR. Both runs lose events in an overfull event FIFO (seed 1 at beat 864, seed 2 at beat 944). Only stalls of about five cycles or more reach that state. Replayed alone, the sections under 1 high in 6, 7, 8 and 9 and 2 in 9 fail, as do both owed-ERROR sections, while random 70% and the shorter stalls pass. The apb run reads DOCUMENTS around four pairs of `<a x='1' x='2'/>` and an empty beat, and it grows by 5 against 8. The directed run ends with groups timed by the workload figure's measure. In groups of six documents back to back, `<r><a/></r>` and three variants of it after 0 to 31 spaces, `<a x='1' x='2'/>` and two documents whose last token closes a declaring empty-element tag put 117 of 135 groups over 13 cycles, the worst at 16. Runs of 4, 16 and 40 documents `<a/>` with a line feed, `</a>`, `<a>` and `<a></b>t` give 12 of 12 over, the worst at 29. These groups are not compared with the listed holds, so cycles that the port is held for the event buffer do not fail them.
 - The directed run's cases of the remaining split shapes fail on the RTL before their mends only where a shape comes twice in one window or back to back. A lone split costs one cycle, which the token queue hides from the port and the latency limit's last cycle absorbs, so the lone cases pass there as well.
 - drc runs its deck on a draw of 154 of the die's 768 windows. Four draws ran on the layout of 6179628, and how many windows they share was not counted, so at least 154 and at most 616 of the 768 windows have been checked.
 - The detailed router builds up about 1 GB of live data per percent of the die in its first pass, whatever the thread count or allocator, and peaked at 45.7 GB in the routing stage of 6179628 (`runs/2026-12-27-closure-causes.rst`). No setting was found that bounds it, so the routing stages cannot run beside each other or beside the ECO revision's route on this 47 GB machine.
@@ -83,7 +84,7 @@ Synthesis of 34c4aba gave 110,041 cells and 13,364.5 um2 of standard cells (13,9
 ECO revision
 ------------
 
-The ECO revision `karnali_eco` adds the reserved-prefix rule of Namespaces in XML to the frozen base by patches under `eco/`, applied to a copy of the sources (specification, ECO revision). On the copy the twelve bench runs, the four-state simulation and the trace comparison pass. Its synthesis has the base's 13,979 registers, of which three change their next state, and no binding register of the scope among them (`runs/2026-12-27-eco-synthesis.rst`). The stage `make eco-revision` patches those three cones into the base's final layout and routes the changed nets. Its trial on the layout of 6179628, which is of the RTL before 8b5dccc, reached the incremental global route: 116 gates added, 11 swept, none moved, the patched netlist proved equal to the revision's synthesis, the clock nets above the leaves unchanged, and the frozen check and the 250-cell goal passing on a filled copy (`runs/2026-12-27-eco-revision-trial.rst`). Its detailed route, final step and sign-off have not run, and an ECO on an older base is a trial only. The revision's sign-off configuration reads its own design file, `build/eco/design.json`, which `make eco-sources` writes from `design.json` with the patched RTL, bench and vectors, so that its function checks judge the revision; `signoff run --only lock,design,bench` passes on it (16 of 16 bench items). `make signoff` builds and signs off both levels side by side; it has not yet run to the end.
+The ECO revision `karnali_eco` adds the reserved-prefix rule of Namespaces in XML to the frozen base by patches under `eco/`, applied to a copy of the sources (specification, ECO revision). On the copy the four-state simulation and the trace comparison pass, and the bench fails the same four runs as the base's (Status, open items). Its synthesis has the base's 13,979 registers, of which three change their next state, and no binding register of the scope among them (`runs/2026-12-27-eco-synthesis.rst`). The stage `make eco-revision` patches those three cones into the base's final layout and routes the changed nets. Its trial on the layout of 6179628, which is of the RTL before 8b5dccc, reached the incremental global route: 116 gates added, 11 swept, none moved, the patched netlist proved equal to the revision's synthesis, the clock nets above the leaves unchanged, and the frozen check and the 250-cell goal passing on a filled copy (`runs/2026-12-27-eco-revision-trial.rst`). Its detailed route, final step and sign-off have not run, and an ECO on an older base is a trial only. The revision's sign-off configuration reads its own design file, `build/eco/design.json`, which `make eco-sources` writes from `design.json` with the patched RTL, bench and vectors, so that its function checks judge the revision; `signoff run --only lock,design,bench` passes on it (16 of 16 bench items). `make signoff` builds and signs off both levels side by side; it has not yet run to the end.
 
 Layout of the repository
 ------------------------
