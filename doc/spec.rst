@@ -91,7 +91,7 @@ The default namespace is bound under the prefix key ``NO_ID``, which is also the
 
 The 16-entry attribute buffer holds the open tag's attributes for the two duplicate checks. Each attribute's event leaves when its value ends, resolved against the bindings in force, and the start tag's event leaves at ``>``. A tag's event carries the character data before it when it fits in 8 bits, so ordinary records make about one event per lookup and the two-event port keeps up.
 
-An operation writes up to four events a cycle into the event registers, and the event FIFO puts each valid lane into the next free entry. The FIFO is four banks of eight entries by index, so any four consecutive entries sit in different banks. An ERROR takes a lane whether or not it is sent, and an empty ERROR lane leaves a gap that the FIFO closes. The checker goes on only while the FIFO has four free entries besides the events in the event registers and those that the operation may still place, at most four. A resolvable attribute whose value ends beside a start tag's check is checked against the other attributes a cycle late, so its operation retires without the ERROR and owes it to the first lane of the next cycle. A pair with four events besides its ERROR owes the ERROR in the same way. A pair at a document's end whose other events fill the lanes owes its DOC_END, which then leads the next document's events.
+An operation writes up to four events a cycle into the event registers, and the event FIFO puts each valid lane into the next free entry. The FIFO is four banks of eight entries by index, so any four consecutive entries sit in different banks. An ERROR takes a lane whether or not it is sent, and an empty ERROR lane leaves a gap that the FIFO closes. A resolvable attribute whose value ends beside a start tag's check is checked against the other attributes a cycle late, so its operation retires without the ERROR and owes it to the first lane of the next cycle. A pair with four events besides its ERROR owes the ERROR in the same way. A pair at a document's end whose other events fill the lanes owes its DOC_END, which then leads the next document's events. The owed lane is placed in the next cycle whether or not the checker goes on, so an operation that goes may bring five events to the FIFO. The checker therefore goes on only while the FIFO has five free entries besides the events in the event registers and those that the operation may still place, at most four. The credit is registered, so the five are counted from the state of the cycle before.
 
 Timing of the macros
 ~~~~~~~~~~~~~~~~~~~~

@@ -767,7 +767,8 @@ module kx_check
   // event credit
   // We count every event that may still reach the FIFO: the ones in the event registers now
   // and the ones the operation may place this cycle, with an ERROR counted whether or not it
-  // is sent.
+  // is sent. An operation that goes places at most four, and may owe a fifth to the next
+  // cycle, which the owed lane places without go, so the credit asks for five free entries.
   logic [2:0]        in_flight;
   logic signed [7:0] credit_left;
   logic              credit_ok_next;
@@ -775,7 +776,7 @@ module kx_check
   assign in_flight = {2'd0, event_valid[0]} + {2'd0, event_valid[1]} + {2'd0, event_valid[2]} + {2'd0, event_valid[3]};
   assign credit_left = $signed({2'b00, event_free}) - $signed({5'd0, in_flight}) -
                        $signed({5'd0, (go | lane_owed) ? planned : 3'd0});
-  assign credit_ok_next = credit_left >= 8'sd4;
+  assign credit_ok_next = credit_left >= 8'sd5;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin

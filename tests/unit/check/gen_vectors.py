@@ -367,6 +367,24 @@ def whole(stream):
                  b"<p:z/></e><p:y/>" + b"</d>" * 252 + b"</r>")
 
 
+def owed_lanes(stream, rng):
+    """One-beat documents back to back whose last pair fills the lanes and owes its DOC_END
+    (``<a x='1' x='2'/>``), or whose pair of four events owes its ERROR, mixed with short
+    documents and empty tlast beats. Under a slow sink the owed event meets a FIFO whose
+    credit was exactly met."""
+    engine = make_engine()
+    owing = [b"<a x='1' x='2'/>", b"<k>" + b"y" * 261 + b"<e b='1' b='2'/></k>"]
+    others = [b"<a>", b"</a>", b"<a/>", b"x", b"<a/>\n", b"<a></b>t"]
+    for _ in range(600):
+        roll = rng.random()
+        if roll < 0.45:
+            run_document(stream, engine, owing[0] if rng.random() < 0.9 else owing[1])
+        elif roll < 0.6:
+            run_beats(stream, engine, [(b"", 0, True)])
+        else:
+            run_document(stream, engine, rng.choice(others))
+
+
 def directed(stream):
     engine = make_engine()
     for name in sorted(os.listdir(CASES)):
@@ -542,6 +560,7 @@ def main():
     random_documents(stream, rng, args.documents)
     random_slots(stream, rng, args.slot_documents)
     whole(stream)
+    owed_lanes(stream, random.Random(args.seed + 100))
     stream.write(args.output)
     paced = Stream()
     engine = make_engine()
