@@ -180,7 +180,7 @@ module karnali (
   logic [255:0] event_data;
   logic         check_busy;
   logic [15:0]  err_pulse;
-  logic         doc_pulse;
+  logic [1:0]   doc_pulse;
 
   kx_check u_check (
     .clk           (clk),

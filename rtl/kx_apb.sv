@@ -20,7 +20,7 @@ module kx_apb (
   input  logic        clk,
   input  logic        rst_n_sync,
   input  logic [15:0] err_pulse,
-  input  logic        doc_pulse,
+  input  logic [1:0]  doc_pulse,
   input  logic [2:0]  event_count,
   input  logic        lookup_pulse,
   input  logic        insert_pulse,

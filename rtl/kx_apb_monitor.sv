@@ -8,7 +8,7 @@ module kx_apb_monitor (
   input  logic        rst_n_sync,
   input  logic        presetn_sync,
   input  logic [15:0] err_pulse,
-  input  logic        doc_pulse,
+  input  logic [1:0]  doc_pulse,
   input  logic [2:0]  event_count,
   input  logic        lookup_pulse,
   input  logic        insert_pulse,
@@ -37,7 +37,7 @@ module kx_apb_monitor (
   logic        apb_running;
 
   logic [15:0] error_strobe;
-  logic        document_strobe;
+  logic [1:0]  document_strobe;
   logic [2:0]  event_step;
   logic        lookup_strobe;
   logic        insert_strobe;
@@ -145,7 +145,7 @@ module kx_apb_monitor (
       lookups <= '0;
       inserts <= '0;
     end else begin
-      documents <= documents + {31'd0, document_strobe};
+      documents <= documents + {30'd0, document_strobe};
       events <= events + {29'd0, event_step};
       lookups <= lookups + {31'd0, lookup_strobe};
       inserts <= inserts + {31'd0, insert_strobe};

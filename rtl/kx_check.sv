@@ -18,7 +18,7 @@ module kx_check
   output logic         back_pressure,
   output logic         busy,
   output logic [15:0]  err_pulse,
-  output logic         doc_pulse
+  output logic [1:0]   doc_pulse
 );
 
   // We stop the extractor at three queued tokens: five more may already be on the way.
@@ -749,12 +749,13 @@ module kx_check
     if (!rst_n_sync) begin
       event_valid <= 4'b0000;
       err_pulse <= '0;
-      doc_pulse <= 1'b0;
+      doc_pulse <= 2'd0;
     end else begin
       event_valid <= (go | lane_owed) ? next_valid : 4'b0000;
       err_pulse <= ((go & ((main_cycle & place_e) | place_e_decl)) ? slot_errors : 16'd0) |
                    (owed ? owed_total : 16'd0);
-      doc_pulse <= (go & main_cycle & place_f) | end_owed;
+      // An owed DOC_END and the next document's own can leave in one cycle.
+      doc_pulse <= {1'b0, go & main_cycle & place_f} + {1'b0, end_owed};
     end
   end
 

@@ -59,7 +59,7 @@ module tb_kx_apb;
   logic        irq;
 
   logic [15:0] err_pulse = '0;
-  logic        doc_pulse = 1'b0;
+  logic [1:0]  doc_pulse = 2'd0;
   logic [2:0]  event_count = '0;
   logic        lookup_pulse = 1'b0;
   logic        insert_pulse = 1'b0;
@@ -159,12 +159,12 @@ module tb_kx_apb;
 
   always @(posedge clk) begin : stimulus
     logic [15:0] errors_now;
-    logic        document_now;
+    logic [1:0]  document_now;
     logic [2:0]  events_now;
     logic        lookup_now;
     logic        insert_now;
     errors_now = '0;
-    document_now = 1'b0;
+    document_now = 2'd0;
     events_now = '0;
     lookup_now = 1'b0;
     insert_now = 1'b0;
@@ -173,7 +173,8 @@ module tb_kx_apb;
         errors_now = 16'(1) << $urandom_range(0, 15);
         errors_now = errors_now & error_mask;
       end
-      document_now = ($urandom_range(0, 3) == 0);
+      // an owed DOC_END and the next document's own can end two documents in one cycle
+      document_now = 2'($urandom_range(0, 3) == 0) + 2'($urandom_range(0, 15) == 0);
       events_now = 3'($urandom_range(0, 4));
       lookup_now = ($urandom_range(0, 1) == 1);
       insert_now = ($urandom_range(0, 4) == 0);
@@ -185,7 +186,7 @@ module tb_kx_apb;
     lookup_pulse <= lookup_now;
     insert_pulse <= insert_now;
     expected_errors |= errors_now;
-    expected_documents += document_now;
+    expected_documents += 32'(document_now);
     expected_events += 32'(events_now);
     expected_lookups += lookup_now;
     expected_inserts += insert_now;

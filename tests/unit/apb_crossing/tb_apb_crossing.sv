@@ -51,7 +51,7 @@ module tb_apb_crossing;
   logic        irq;
 
   logic [15:0] err_pulse = '0;
-  logic        doc_pulse = 1'b0;
+  logic [1:0]  doc_pulse = 2'd0;
   logic [2:0]  event_count = '0;
   logic        lookup_pulse = 1'b0;
   logic        insert_pulse = 1'b0;
@@ -100,7 +100,7 @@ module tb_apb_crossing;
   bit counting = 1'b0;
 
   always @(posedge clk) begin
-    doc_pulse <= counting;
+    doc_pulse <= {1'b0, counting};
     event_count <= counting ? 3'd2 : 3'd0;
     lookup_pulse <= counting;
     insert_pulse <= counting;

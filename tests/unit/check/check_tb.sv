@@ -38,7 +38,7 @@ module check_tb;
   logic         back_pressure;
   logic         busy;
   logic [15:0]  err_pulse;
-  logic         doc_pulse;
+  logic [1:0]   doc_pulse;
   logic [2:0]   event_count;
   logic [127:0] m_axis_tdata;
   logic [15:0]  m_axis_tkeep;
@@ -80,6 +80,8 @@ module check_tb;
   int   issued = 0;
   int   received = 0;
   int   owed = 0;
+  int   documents_expected = 0;
+  int   documents_counted = 0;
   logic wait_idle = 1'b0;
   token_t pipe [PIPE];
 
@@ -155,6 +157,13 @@ module check_tb;
         end
       end
       offered = pool;
+    end
+  end
+
+  // documents ended, as the APB counter adds them
+  always @(posedge clk) begin
+    if (rst_n_sync) begin
+      documents_counted += int'(doc_pulse);
     end
   end
 
@@ -370,6 +379,7 @@ module check_tb;
     end
     while (event_total < MAX_EVENTS && $fscanf(file, "%h\n", event_bits) == 1) begin
       expected[event_total] = event_bits;
+      documents_expected += int'(event_bits[63:60] == EV_DOC_END);
       event_total++;
     end
     $fclose(file);
@@ -413,6 +423,9 @@ module check_tb;
       end
     end
     $display("error classes seen %h", classes);
+    if (documents_counted != documents_expected) begin
+      fail($sformatf("doc_pulse counted %0d documents, the events end %0d", documents_counted, documents_expected));
+    end
     if (classes[13:0] != 14'h3FFF && !paced) begin
       fail("an error class never seen");
     end
