@@ -45,9 +45,25 @@ Input stream
 
 A document is a sequence of beats ending with a beat that has ``s_axis_tlast`` set. ``s_axis_tkeep`` must be all ones on every beat except a ``tlast`` beat, where it is contiguous from byte 0 and may be zero. A beat that breaks this rule is still accepted. Its bytes are dropped, the document continues as if the beat had not been sent, and the beat's slot reports a protocol error (ERROR bit 0). A bad beat with ``tlast`` still ends its document.
 
-The engine holds its input with ``s_axis_tready`` low. There is no skid buffer, so every cycle that the engine needs shows at the port. The port is held for one cycle for each lookup beyond the first in a window, for one cycle for each name that is inserted into the symbol table (a new name whose set is full costs none), for the namespace restores after the end tag or empty-element tag of an element that declared N > 0 namespaces (N + 1 cycles, or none for an element nested below 16 declaring elements, whose restores then delay the tags behind it), while the event buffer is short of space, during reset and the table sweep that follows it, and during a flush. The held cycles of a window start five cycles after its acceptance, when it reaches the extractor, so later windows are accepted before them. A window of character data with no names costs one cycle, so character data is accepted at 32 bytes a cycle.
+The engine holds its input with ``s_axis_tready`` low. There is no skid buffer, so every cycle that the engine needs shows at the port. The port is held for one cycle for each lookup beyond the first in a window, for one cycle for each name that is inserted into the symbol table (a new name whose set is full costs none), for the namespace restores after the end tag or empty-element tag of an element that declared N > 0 namespaces (N + 1 cycles, or none for an element nested below 16 declaring elements, whose restores then delay the tags behind it), for the event port as described below, during reset and the table sweep that follows it, and during a flush. The held cycles of a window start five cycles after its acceptance, when it reaches the extractor, so later windows are accepted before them. A window of character data with no names costs one cycle, so character data is accepted at 32 bytes a cycle.
 
 A lookup carries the marks (the closing quotes of attribute values and the ``>`` of tags) after the terminator of the previous lookup in its window, or from the window's first byte, up to and including its own terminator. The last lookup of a window also carries the marks after it up to the window's end. The port is held for one more cycle for a lookup that carries the closing quote of an empty namespace value before its terminator and another mark from its terminator on, or the reverse, as the lookup of ``a`` does in ``<x xmlns=''><a>``. It is also held for one more cycle for a lookup that carries, before its terminator, the ``>`` of an end tag after which the port is held for restores, and the ``>`` of another tag from its terminator on, as the lookup of ``c`` does in ``<b xmlns:p='u'></b ><c>``.
+
+The event port carries two events a beat, and a DOC_END ends its beat. Each lookup's events, counted as in the table below, join a queue in the cycle of the lookup's issue, and one beat leaves that queue at the end of every cycle. When a tag's event finds k > 1 whole beats ahead of its own beat there, the port is held for k − 1 cycles from the second cycle after the lookup's issue, whether or not a beat is offered. A window without lookups counts as one lookup that carries its marks. While ``m_axis_tready`` is low, events also wait in a 32-entry event buffer, and the port is held while that buffer cannot take the events on their way to it.
+
+============================= ==============================================================================================
+Counted for a lookup          When
+============================= ==============================================================================================
+One for each mark             Each value end and each tag close that the lookup carries
+TEXT before a tag close       More than 255 bytes of character data go before the close
+ERROR, once                   Its window broke the ``tkeep`` rule, or it carries a syntax error, a name of over 32 bytes or an
+                              end tag with no element open. At a document's end also when an element is left open, the
+                              document ends inside markup, or the lookup carries a tag close or a value end
+TEXT at a document's end      Character data is pending
+DOC_END                       At a document's end
+============================= ==============================================================================================
+
+A window's first lookup issues five cycles after the window is accepted when nothing holds. For example, a one-beat document ``<a/>`` with a line feed counts START, TEXT, ERROR and DOC_END in two beats, so of such documents sent back to back after an idle gap, the third one's tag finds two beats ahead of it and the port is held for one cycle. An error that names decide, such as a mismatched end tag, is counted only at a document's end, so inside a document its ERROR is not counted and can make the tags behind it late while the event port is saturated.
 
 A beat's first event leaves 12 cycles after the beat is accepted when nothing holds, of which 7 lie between the extractor's issue and the port.
 

@@ -61,7 +61,7 @@ The extractor issues one slot a cycle. A slot carries at most one lookup, with t
 
 The name is aligned from a 64-byte funnel of the current and previous windows, zero-filled past its length, and hashed in the issue cycle, so that ``set_index`` comes straight from the slot register into the macros' address. Names of over 32 bytes are counted across windows and pass without a key. Namespace values of any length keep a running length, a running 30-byte fold for the folded key, and running compares against both reserved URIs.
 
-The engine holds its input with one registered signal, ``hold``. It is computed a cycle ahead and raised for each extra lookup in a window, for each hole, and never during reset. A hole is an issue cycle without a slot. The extractor owes one hole for each insert that the symbol table reports, and after an end tag or empty-element tag whose element declared N namespaces it owes N + 1 holes for the checker's restores. It counts declarations on a stack of the 16 innermost declaring elements. It also issues holes while the checker signals backpressure. The stages in front of the extractor run on ``clk`` gated by ``hold`` through ``kx_clock_gate``, and ``s_axis_tready`` is ``hold`` inverted and gated by the ingress's open state. Reset and flush close the port with that separate term and keep the front stages clocked, so that a flush drains the windows in front of the extractor and a reset clears their control state.
+The engine holds its input with one registered signal, ``hold``. It is computed a cycle ahead and raised for each extra lookup in a window, for each hole, and never during reset. A hole is an issue cycle without a slot. The extractor owes one hole for each insert that the symbol table reports, and after an end tag or empty-element tag whose element declared N namespaces it owes N + 1 holes for the checker's restores. It counts declarations on a stack of the 16 innermost declaring elements. It also issues holes while the checker signals backpressure, and while the event port would keep a tag waiting (see Checker). The stages in front of the extractor run on ``clk`` gated by ``hold`` through ``kx_clock_gate``, and ``s_axis_tready`` is ``hold`` inverted and gated by the ingress's open state. Reset and flush close the port with that separate term and keep the front stages clocked, so that a flush drains the windows in front of the extractor and a reset clears their control state.
 
 Symbol table
 ~~~~~~~~~~~~
@@ -91,7 +91,9 @@ The default namespace is bound under the prefix key ``NO_ID``, which is also the
 
 The 16-entry attribute buffer holds the open tag's attributes for the two duplicate checks. Each attribute's event leaves when its value ends, resolved against the bindings in force, and the start tag's event leaves at ``>``. A tag's event carries the character data before it when it fits in 8 bits, so ordinary records make about one event per lookup and the two-event port keeps up.
 
-An operation writes up to four events a cycle into the event registers, and the event FIFO puts each valid lane into the next free entry. The FIFO is four banks of eight entries by index, so any four consecutive entries sit in different banks. An ERROR takes a lane whether or not it is sent, and an empty ERROR lane leaves a gap that the FIFO closes. A resolvable attribute whose value ends beside a start tag's check is checked against the other attributes a cycle late, so its operation retires without the ERROR and owes it to the first lane of the next cycle. A pair with four events besides its ERROR owes the ERROR in the same way. A pair at a document's end whose other events fill the lanes owes its DOC_END, which then leads the next document's events. The owed lane is placed in the next cycle whether or not the checker goes on, so an operation that goes may bring five events to the FIFO. The checker therefore goes on only while the FIFO has five free entries besides the events in the event registers and those that the operation may still place, at most four. The credit is registered, so the five are counted from the state of the cycle before.
+An operation writes up to four events a cycle into the event registers, and the event FIFO puts each valid lane into the next free entry. The FIFO is four banks of eight entries by index, so any four consecutive entries sit in different banks. An ERROR takes a lane whether or not it is sent, and an empty ERROR lane leaves a gap that the FIFO closes. A resolvable attribute whose value ends beside a start tag's check is checked against the other attributes a cycle late, so its operation retires without the ERROR and owes it to the first lane of the next cycle. A pair with four events besides its ERROR owes the ERROR in the same way. A pair at a document's end whose other events fill the lanes owes its DOC_END, which then leads the next document's events. The owed lane is placed in the next cycle whether or not the checker goes on, so an operation that goes may bring five events to the FIFO. The checker therefore goes on only while the FIFO has five free entries besides the events in the event registers and those that the operation may still place, at most four. The credit is what stops the checker when ``m_axis_tready`` stays low.
+
+With ``m_axis_tready`` high the port still carries only two events a beat, and a DOC_END ends its beat, so short documents or tags with several attributes can bring events faster than it carries them. The latency measure (Workload figures) leaves one cycle of delay free and asks for a held cycle at the input for every further cycle, counted from the window's acceptance to the cycle 7 before the event's. In free flow the window's first slot reaches the slot register six ready cycles after the acceptance, so a tag whose event leaves k cycles late needs the k − 1 cycles after its slot held. The checker cannot raise those holds in time. It sees a token three cycles after its slot, and its registered ``back_pressure`` reaches the port two cycles after the state it is computed from. After an idle gap, the third of four back-to-back ``<a/>`` documents with a line feed needs its held cycle in the cycle after its slot, while the first document's token is only reaching the checker. The extractor therefore keeps its own count of the events that each issued slot will bring, as the interface lists them (Input stream), and runs them through a model of the port: two a beat, DOC_END ending its beat, one beat a cycle. A tag whose beat finds k > 1 beats ahead of it in that model holds the port for k − 1 cycles from the cycle after its slot, with or without a window in front of the extractor, because the measure counts every cycle with ``s_axis_tready`` low. The count cannot see the errors that names decide, so it takes them as absent inside a document and counts an ERROR at every document's end whose last slot carries a close or a value end, where short malformed documents such as ``<a></b>t`` bring theirs. No tag of the workload finds more than one beat ahead of it, so the model never holds the port there.
 
 Timing of the macros
 ~~~~~~~~~~~~~~~~~~~~
@@ -201,3 +203,4 @@ Known limits
 * A document's last token that pairs (``<a/></r>``) but finds no token behind it in the queue still takes two operations. The tags after it leave one cycle late until the queue empties, which can take a tag to 14 cycles when it already needed 13.
 * An overlong name is compared only by its lack of an ID, so a mismatch between two names of over 32 bytes is not detected.
 * The folded key of a long namespace value is a plain XOR fold, so two long values that differ only by bytes swapped 30 positions apart share an ID. One such value, with the ``xml`` namespace's length and fold, gets that namespace's pinned ID 0x02E with the ``xml`` flag of its NSDECL event clear. The base binds it, and names in it resolve to 0x02E as if they were in the ``xml`` namespace. The ECO revision refuses the declaration with RESERVED.
+* An error that names decide inside a document (MISMATCH, DUP_ATTR, UNBOUND and the like) brings an ERROR that the extractor's count of events does not see. While the event port is saturated, a tag behind such an ERROR can leave one cycle late.

@@ -4,7 +4,9 @@
 // always holds the next slot's terminator and region masks, so an issue cycle
 // only aligns the name from the two-window funnel, hashes it and sums its
 // regions. The hold register stops the front stages whenever the window still
-// has slots to issue or the cycle ahead must be a hole.
+// has slots to issue or the cycle ahead must be a hole. It also holds the port
+// while the events of the slots already issued would keep a tag waiting at the
+// event port past the cycle that the latency limit leaves free.
 module kx_extract
   import kx_pkg::*;
 (
@@ -176,6 +178,26 @@ module kx_extract
   logic         hole_next;
   logic         more_next;
   logic         hold_next;
+
+  // event port model
+  logic [9:0]   port_text;
+  logic [9:0]   port_depth;
+  logic [9:0]   text_after_pre;
+  logic [9:0]   text_after_post;
+  logic [9:0]   depth_after;
+  logic         pre_long;
+  logic         post_long;
+  logic         slot_error;
+  logic [3:0]   slot_events;
+  logic [2:0]   tag_ahead;
+  logic         slot_tag;
+  logic [5:0]   port_backlog;
+  logic [6:0]   port_total;
+  logic [6:0]   tag_reach;
+  logic [5:0]   tag_late;
+  logic [5:0]   port_owed;
+  logic [5:0]   port_owed_next;
+  logic         port_hold;
 
   kx_extract_scan u_scan (
     .data                   (class_data),
@@ -498,14 +520,117 @@ module kx_extract
     .owes          (close_owes)
   );
 
+  // pending character data after a region's text, held between 0 and 1023
+  function automatic logic [9:0] text_step(input logic [9:0] base, input logic signed [6:0] step);
+    logic signed [11:0] sum;
+    sum = $signed({2'b00, base}) + 12'(step);
+    if (sum[11]) begin
+      return 10'd0;
+    end
+    return sum[10] ? 10'd1023 : sum[9:0];
+  endfunction
+
+  // event port model
+  // We count the events that each slot will bring and run them through a model of the event
+  // port that takes them six cycles after the slot register: two a beat, a DOC_END ending its
+  // beat, one beat a cycle. port_backlog is the events still ahead of the next slot's. The
+  // checker decides most errors by comparing names, which we cannot, so an ERROR is counted
+  // for the errors that the marks show, and at a document's end whenever its last slot
+  // carries a close or a value end. The text and depth counts mirror the checker's so that
+  // the TEXT events and the depth errors come out the same.
+  always_comb begin
+    logic        pre_closes;
+    logic        post_closes;
+    logic [9:0]  depth_step;
+    logic        underflow;
+
+    pre_closes = slot.pre.close != CLOSE_NONE;
+    post_closes = slot.post.close != CLOSE_NONE;
+
+    // A region's character data follows its close, so a close takes the text before the region.
+    pre_long = pre_closes && port_text[9:8] != 2'd0;
+    text_after_pre = text_step(pre_closes ? 10'd0 : port_text, slot.pre.text);
+    post_long = post_closes && text_after_pre[9:8] != 2'd0;
+    text_after_post = text_step(post_closes ? 10'd0 : text_after_pre, slot.post.text);
+
+    // depth before and after each close
+    underflow = 1'b0;
+    depth_step = port_depth;
+    if (slot.pre.close == CLOSE_START) begin
+      depth_step = depth_step + 10'(depth_step != 10'd1023);
+    end else if (slot.pre.close == CLOSE_END) begin
+      underflow = depth_step == 10'd0;
+      depth_step = depth_step - 10'(depth_step != 10'd0);
+    end
+    if (slot.post.close == CLOSE_START) begin
+      depth_step = depth_step + 10'(depth_step != 10'd1023);
+    end else if (slot.post.close == CLOSE_END) begin
+      underflow = underflow || depth_step == 10'd0;
+      depth_step = depth_step - 10'(depth_step != 10'd0);
+    end
+    depth_after = depth_step;
+
+    slot_error = slot.errors != 16'd0 || slot.long_name || underflow ||
+                 (slot.document_end && (slot.unclosed_state || depth_after != 10'd0 || pre_closes || post_closes ||
+                                        slot.pre.vend || slot.post.vend));
+    slot_events = 4'(slot.pre.vend) + 4'(pre_long) + 4'(pre_closes) + 4'(slot.post.vend) + 4'(post_long) +
+                  4'(post_closes) + 4'(slot_error) +
+                  (slot.document_end ? 4'd1 + 4'(text_after_post != 10'd0) : 4'd0);
+    tag_ahead = post_closes ? 3'(slot.pre.vend) + 3'(pre_long) + 3'(pre_closes) + 3'(slot.post.vend) + 3'(post_long) :
+                              3'(slot.pre.vend) + 3'(pre_long);
+    slot_tag = slot.valid && (pre_closes || post_closes);
+  end
+
+  // A tag whose beat has d > 1 beats ahead of it leaves d - 1 cycles past its free cycle,
+  // and the port is held for those cycles from the one after the tag's slot, so that they
+  // fall inside its window's latency count. The hold is raised with or without a window in
+  // front, because the count takes every cycle with s_axis_tready low.
+  always_comb begin
+    port_total = {1'b0, port_backlog} + (slot.valid ? 7'(slot_events) : 7'd0);
+    if (slot.valid && slot.document_end) begin
+      port_total = port_total + 7'(port_total[0]);
+    end
+    tag_reach = {1'b0, port_backlog} + 7'(tag_ahead);
+    tag_late = tag_reach[6:1];
+    port_owed_next = port_owed - 6'(port_owed != 6'd0);
+    if (slot_tag && tag_late > 6'd1 && tag_late - 6'd1 > port_owed_next) begin
+      port_owed_next = tag_late - 6'd1;
+    end
+    port_hold = port_owed > 6'd1 || (slot_tag && tag_reach > 7'd3);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      port_backlog <= '0;
+      port_owed <= '0;
+      port_text <= '0;
+      port_depth <= '0;
+    end else begin
+      if (port_total > 7'd65) begin
+        port_backlog <= 6'd63;
+      end else begin
+        port_backlog <= (port_total > 7'd2) ? 6'(port_total - 7'd2) : 6'd0;
+      end
+      port_owed <= port_owed_next;
+      if (slot.valid) begin
+        port_text <= slot.document_end ? 10'd0 : text_after_post;
+        port_depth <= slot.document_end ? 10'd0 : depth_after;
+      end
+    end
+  end
+
   // hold for the next cycle
   // We read owed_next != 0 without its adders: an issue cycle always starts
   // with no hole owed, and a hole cycle owes no close holes.
   always_comb begin
     owed_next = owed - 6'(owed != 6'd0) + 6'(insert_miss) + (issue ? close_owed : 6'd0);
-    hole_next = back_pressure || insert_miss || owed > 6'd1 || (issue && close_owes);
-    more_next = hold && hole ? select_found : select_several;
-    hold_next = (hold || class_valid) && (hole_next || more_next);
+    hole_next = back_pressure || insert_miss || owed > 6'd1 || (issue && close_owes) || port_hold;
+    // A hold for the event port can come with no window pending, and the descriptor then
+    // holds a stale window, so its lookups count only while a window is pending.
+    more_next = hold && hole ? pending && select_found : select_several;
+    // Without the event port's hold, hold implies a pending window, so hold && pending keeps
+    // the other holes from holding the port when that hold leaves no window behind it.
+    hold_next = (((hold && pending) || class_valid) && (hole_next || more_next)) || port_hold;
   end
 
   always_ff @(posedge clk) begin

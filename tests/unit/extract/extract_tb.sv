@@ -162,6 +162,83 @@ module extract_tb;
     return names;
   endfunction
 
+  // event port model, from the slot register
+  // A second reckoning of the port's events: a TEXT before a close after more than 255 bytes,
+  // an ERROR for the slot's own errors, an end tag at depth 0, and at a document's end for an
+  // open element, markup or a close or value end in the slot, then the pending TEXT and DOC_END.
+  int port_text = 0;
+  int port_depth = 0;
+  int port_backlog = 0;
+  int port_owed = 0;
+  int port_holds = 0;
+
+  function automatic int clamp(input int value, input int low, input int high);
+    return value < low ? low : value > high ? high : value;
+  endfunction
+
+  function automatic bit port_step(input slot_t s);
+    bit pre_close;
+    bit post_close;
+    bit pre_long;
+    bit post_long;
+    bit underflow;
+    bit error;
+    bit tag;
+    int text;
+    int depth;
+    int events;
+    int ahead;
+    int total;
+    int late;
+    int owed_next;
+    pre_close = s.pre.close != CLOSE_NONE;
+    post_close = s.post.close != CLOSE_NONE;
+    text = port_text;
+    pre_long = pre_close && text > 255;
+    text = clamp((pre_close ? 0 : text) + int'(s.pre.text), 0, 1023);
+    post_long = post_close && text > 255;
+    text = clamp((post_close ? 0 : text) + int'(s.post.text), 0, 1023);
+    depth = port_depth;
+    underflow = 1'b0;
+    for (int region = 0; region < 2; region++) begin
+      logic [1:0] close;
+      close = region == 0 ? s.pre.close : s.post.close;
+      if (close == CLOSE_START) begin
+        depth = clamp(depth + 1, 0, 1023);
+      end else if (close == CLOSE_END) begin
+        if (depth == 0) begin
+          underflow = 1'b1;
+        end else begin
+          depth--;
+        end
+      end
+    end
+    error = s.errors != 0 || s.long_name || underflow ||
+            (s.document_end && (s.unclosed_state || depth != 0 || pre_close || post_close ||
+                                s.pre.vend || s.post.vend));
+    events = int'(s.pre.vend) + int'(pre_long) + int'(pre_close) + int'(s.post.vend) + int'(post_long) +
+             int'(post_close) + int'(error) + (s.document_end ? 1 + int'(text != 0) : 0);
+    ahead = post_close ? int'(s.pre.vend) + int'(pre_long) + int'(pre_close) + int'(s.post.vend) + int'(post_long) :
+                         int'(s.pre.vend) + int'(pre_long);
+    tag = s.valid && (pre_close || post_close);
+    total = port_backlog + (s.valid ? events : 0);
+    if (s.valid && s.document_end && total % 2 == 1) begin
+      total++;
+    end
+    late = (port_backlog + ahead) / 2;
+    owed_next = port_owed > 0 ? port_owed - 1 : 0;
+    if (tag && late > 1 && late - 1 > owed_next) begin
+      owed_next = late - 1;
+    end
+    port_backlog = clamp(total - 2, 0, 63);
+    port_owed = owed_next;
+    if (s.valid) begin
+      port_text = s.document_end ? 0 : text;
+      port_depth = s.document_end ? 0 : depth;
+    end
+    return owed_next > 0;
+  endfunction
+
   // cycle model of issue, holes and hold
   int     taken = 0;
   int     issued = 0;
@@ -169,6 +246,7 @@ module extract_tb;
   int     pending = 0;
   int     owed = 0;
   bit     pressure_seen = 1'b0;
+  bit     port_seen = 1'b0;
   bit     issue_seen = 1'b0;
   int     resident_cycles = 0;
   int     resident_holes = 0;
@@ -189,6 +267,11 @@ module extract_tb;
       pending = 0;
       owed = 0;
       pressure_seen = 1'b0;
+      port_seen = 1'b0;
+      port_text = 0;
+      port_depth = 0;
+      port_backlog = 0;
+      port_owed = 0;
       issue_seen = 1'b0;
     end else begin
       // slot register shows the previous cycle's issue
@@ -207,9 +290,10 @@ module extract_tb;
         checked++;
       end
 
-      hole = owed > 0 || pressure_seen;
+      // A hold for the event port comes whether or not a window is pending.
+      hole = owed > 0 || pressure_seen || port_seen;
       expect_issue = pending > 0 && !hole;
-      expect_hold = pending > 0 && (hole || pending > 1);
+      expect_hold = (pending > 0 && (hole || pending > 1)) || port_seen;
       if ($isunknown(hold) || hold !== expect_hold) begin
         fail($sformatf("hold %b, expected %b with %0d slots left, %0d holes owed", hold, expect_hold, pending, owed));
       end
@@ -236,6 +320,8 @@ module extract_tb;
       end
       owed = (owed > 0 ? owed - 1 : 0) + int'(insert_miss) + close_owed;
       pressure_seen = back_pressure;
+      port_seen = port_step(slot);
+      port_holds += int'(port_seen);
       issue_seen = expect_issue;
 
       if (!hold && class_valid) begin
@@ -261,8 +347,11 @@ module extract_tb;
       @(posedge clk);
     end
     repeat (4) @(posedge clk);
-    $display("%0d windows, %0d slots checked of %0d, %0d cycles, %0d holes, %0d stall-free windows",
-             taken, checked, slot_count, cycle, holes, stall_free);
+    $display("%0d windows, %0d slots checked of %0d, %0d cycles, %0d holes, %0d stall-free windows, %0d event port holds",
+             taken, checked, slot_count, cycle, holes, stall_free, port_holds);
+    if (port_holds == 0) begin
+      fail("the event port model never held");
+    end
     if (checked != slot_count) begin
       fail($sformatf("%0d slots seen, expected %0d", checked, slot_count));
     end

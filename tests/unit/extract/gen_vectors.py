@@ -349,6 +349,10 @@ def main():
     documents += [(b"", False), (b"<a/>", False), (b"x" * 64, False)]
     documents += [(random_document(rng), True) for _ in range(args.random)]
     rng.shuffle(documents)
+    # Short documents back to back bring more events than the event port carries, so the
+    # port's model holds. They come last to leave the draws above as they were.
+    for short in (b"<a/>\n", b"</a>\n", b"<a>\n", b"<a></b>t\n", b"<a/>", b"<a></a>\n", b"<a x='1'/>\n"):
+        documents += [(short, False)] * 16
 
     engine = model.Engine()
     engine.tokenizer = RecordingTokenizer()
