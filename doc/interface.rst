@@ -58,12 +58,13 @@ One for each mark             Each value end and each tag close that the lookup 
 TEXT before a tag close       More than 255 bytes of character data go before the close
 ERROR, once                   Its window broke the ``tkeep`` rule, or it carries a syntax error, a name of over 32 bytes or an
                               end tag with no element open. At a document's end also when an element is left open, the
-                              document ends inside markup, or the lookup carries a tag close or a value end
+                              document ends inside markup, or the lookup carries an end tag, a value end or the ``>`` of a
+                              tag whose element name has a prefix
 TEXT at a document's end      Character data is pending
 DOC_END                       At a document's end
 ============================= ==============================================================================================
 
-A window's first lookup issues five cycles after the window is accepted when nothing holds. For example, a one-beat document ``<a/>`` with a line feed counts START, TEXT, ERROR and DOC_END in two beats, so of such documents sent back to back after an idle gap, the third one's tag finds two beats ahead of it and the port is held for one cycle. An error that names decide, such as a mismatched end tag, is counted only at a document's end, so inside a document its ERROR is not counted and can make the tags behind it late while the event port is saturated.
+A window's first lookup issues five cycles after the window is accepted when nothing holds. For example, a one-beat document ``<a/>`` with a line feed counts START, TEXT and DOC_END in two beats, so of such documents sent back to back after an idle gap, the third one's tag finds two beats ahead of it and the port is held for one cycle. An error that names decide, such as a mismatched end tag, is counted only at a document's end, so inside a document its ERROR is not counted and can make the tags behind it late while the event port is saturated.
 
 A beat's first event leaves 12 cycles after the beat is accepted when nothing holds, of which 7 lie between the extractor's issue and the port.
 

@@ -93,7 +93,7 @@ The 16-entry attribute buffer holds the open tag's attributes for the two duplic
 
 An operation writes up to four events a cycle into the event registers, and the event FIFO puts each valid lane into the next free entry. The FIFO is four banks of eight entries by index, so any four consecutive entries sit in different banks. An ERROR takes a lane whether or not it is sent, and an empty ERROR lane leaves a gap that the FIFO closes. A resolvable attribute whose value ends beside a start tag's check is checked against the other attributes a cycle late, so its operation retires without the ERROR and owes it to the first lane of the next cycle. A pair with four events besides its ERROR owes the ERROR in the same way. A pair at a document's end whose other events fill the lanes owes its DOC_END, which then leads the next document's events. The owed lane is placed in the next cycle whether or not the checker goes on, so an operation that goes may bring five events to the FIFO. The checker therefore goes on only while the FIFO has five free entries besides the events in the event registers and those that the operation may still place, at most four. The credit is what stops the checker when ``m_axis_tready`` stays low.
 
-With ``m_axis_tready`` high the port still carries only two events a beat, and a DOC_END ends its beat, so short documents or tags with several attributes can bring events faster than it carries them. The latency measure (Workload figures) leaves one cycle of delay free and asks for a held cycle at the input for every further cycle, counted from the window's acceptance to the cycle 7 before the event's. In free flow the window's first slot reaches the slot register six ready cycles after the acceptance, so a tag whose event leaves k cycles late needs the k − 1 cycles after its slot held. The checker cannot raise those holds in time. It sees a token three cycles after its slot, and its registered ``back_pressure`` reaches the port two cycles after the state it is computed from. After an idle gap, the third of four back-to-back ``<a/>`` documents with a line feed needs its held cycle in the cycle after its slot, while the first document's token is only reaching the checker. The extractor therefore keeps its own count of the events that each issued slot will bring, as the interface lists them (Input stream), and runs them through a model of the port: two a beat, DOC_END ending its beat, one beat a cycle. A tag whose beat finds k > 1 beats ahead of it in that model holds the port for k − 1 cycles from the cycle after its slot, with or without a window in front of the extractor, because the measure counts every cycle with ``s_axis_tready`` low. The count cannot see the errors that names decide, so it takes them as absent inside a document and counts an ERROR at every document's end whose last slot carries a close or a value end, where short malformed documents such as ``<a></b>t`` bring theirs. No tag of the workload finds more than one beat ahead of it, so the model never holds the port there.
+With ``m_axis_tready`` high the port still carries only two events a beat, and a DOC_END ends its beat, so short documents or tags with several attributes can bring events faster than it carries them. The latency measure (Workload figures) leaves one cycle of delay free and asks for a held cycle at the input for every further cycle, counted from the window's acceptance to the cycle 7 before the event's. In free flow the window's first slot reaches the slot register six ready cycles after the acceptance, so a tag whose event leaves k cycles late needs the k − 1 cycles after its slot held. The checker cannot raise those holds in time. It sees a token three cycles after its slot, and its registered ``back_pressure`` reaches the port two cycles after the state it is computed from. After an idle gap, the third of four back-to-back ``<a/>`` documents with a line feed needs its held cycle in the cycle after its slot, while the first document's token is only reaching the checker. The extractor therefore keeps its own count of the events that each issued slot will bring, as the interface lists them (Input stream), and runs them through a model of the port: two a beat, DOC_END ending its beat, one beat a cycle. A tag whose beat finds k > 1 beats ahead of it in that model holds the port for k − 1 cycles from the cycle after its slot, with or without a window in front of the extractor, because the measure counts every cycle with ``s_axis_tready`` low. The count cannot see the errors that names decide, so it takes them as absent inside a document and counts an ERROR at a document's end whose last slot carries an end tag, a value end or the close of an element with a prefix, where short malformed documents such as ``<a></b>t`` bring theirs. No tag of the workload finds more than one beat ahead of it, so the model never holds the port there.
 
 Timing of the macros
 ~~~~~~~~~~~~~~~~~~~~

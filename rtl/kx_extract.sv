@@ -182,6 +182,8 @@ module kx_extract
   // event port model
   logic [9:0]   port_text;
   logic [9:0]   port_depth;
+  logic         port_prefixed;
+  logic         prefixed_after;
   logic [9:0]   text_after_pre;
   logic [9:0]   text_after_post;
   logic [9:0]   depth_after;
@@ -536,13 +538,15 @@ module kx_extract
   // beat, one beat a cycle. port_backlog is the events still ahead of the next slot's. The
   // checker decides most errors by comparing names, which we cannot, so an ERROR is counted
   // for the errors that the marks show, and at a document's end whenever its last slot
-  // carries a close or a value end. The text and depth counts mirror the checker's so that
-  // the TEXT events and the depth errors come out the same.
+  // carries an end tag, a value end or the close of an element with a prefix. The text and
+  // depth counts mirror the checker's so that the TEXT events and the depth errors come out
+  // the same.
   always_comb begin
     logic        pre_closes;
     logic        post_closes;
     logic [9:0]  depth_step;
     logic        underflow;
+    logic        named_close;
 
     pre_closes = slot.pre.close != CLOSE_NONE;
     post_closes = slot.post.close != CLOSE_NONE;
@@ -570,8 +574,14 @@ module kx_extract
     end
     depth_after = depth_step;
 
+    // An end tag may mismatch, a value end may repeat a name, and the start or empty-element
+    // tag of an element with a prefix may find it unbound. The local part of such an element's
+    // name is a lookup that is not the first of its name.
+    prefixed_after = (slot.lookup && slot.kind == KIND_ELEM) ? !slot.first : port_prefixed;
+    named_close = slot.pre.close == CLOSE_END || slot.post.close == CLOSE_END ||
+                  (pre_closes && port_prefixed) || (post_closes && prefixed_after);
     slot_error = slot.errors != 16'd0 || slot.long_name || underflow ||
-                 (slot.document_end && (slot.unclosed_state || depth_after != 10'd0 || pre_closes || post_closes ||
+                 (slot.document_end && (slot.unclosed_state || depth_after != 10'd0 || named_close ||
                                         slot.pre.vend || slot.post.vend));
     slot_events = 4'(slot.pre.vend) + 4'(pre_long) + 4'(pre_closes) + 4'(slot.post.vend) + 4'(post_long) +
                   4'(post_closes) + 4'(slot_error) +
@@ -605,6 +615,7 @@ module kx_extract
       port_owed <= '0;
       port_text <= '0;
       port_depth <= '0;
+      port_prefixed <= 1'b0;
     end else begin
       if (port_total > 7'd65) begin
         port_backlog <= 6'd63;
@@ -615,6 +626,7 @@ module kx_extract
       if (slot.valid) begin
         port_text <= slot.document_end ? 10'd0 : text_after_post;
         port_depth <= slot.document_end ? 10'd0 : depth_after;
+        port_prefixed <= prefixed_after && !slot.document_end;
       end
     end
   end

@@ -170,6 +170,7 @@ module extract_tb;
   int port_depth = 0;
   int port_backlog = 0;
   int port_owed = 0;
+  bit port_prefixed = 1'b0;
   int port_holds = 0;
 
   function automatic int clamp(input int value, input int low, input int high);
@@ -184,6 +185,7 @@ module extract_tb;
     bit underflow;
     bit error;
     bit tag;
+    bit prefixed;
     int text;
     int depth;
     int events;
@@ -213,9 +215,11 @@ module extract_tb;
         end
       end
     end
+    prefixed = (s.lookup && s.kind == KIND_ELEM) ? !s.first : port_prefixed;
     error = s.errors != 0 || s.long_name || underflow ||
-            (s.document_end && (s.unclosed_state || depth != 0 || pre_close || post_close ||
-                                s.pre.vend || s.post.vend));
+            (s.document_end && (s.unclosed_state || depth != 0 || s.pre.vend || s.post.vend ||
+                                s.pre.close == CLOSE_END || s.post.close == CLOSE_END ||
+                                (pre_close && port_prefixed) || (post_close && prefixed)));
     events = int'(s.pre.vend) + int'(pre_long) + int'(pre_close) + int'(s.post.vend) + int'(post_long) +
              int'(post_close) + int'(error) + (s.document_end ? 1 + int'(text != 0) : 0);
     ahead = post_close ? int'(s.pre.vend) + int'(pre_long) + int'(pre_close) + int'(s.post.vend) + int'(post_long) :
@@ -235,6 +239,7 @@ module extract_tb;
     if (s.valid) begin
       port_text = s.document_end ? 0 : text;
       port_depth = s.document_end ? 0 : depth;
+      port_prefixed = prefixed && !s.document_end;
     end
     return owed_next > 0;
   endfunction
@@ -247,6 +252,7 @@ module extract_tb;
   int     owed = 0;
   bit     pressure_seen = 1'b0;
   bit     port_seen = 1'b0;
+  bit     window_waiting = 1'b0;
   bit     issue_seen = 1'b0;
   int     resident_cycles = 0;
   int     resident_holes = 0;
@@ -268,10 +274,12 @@ module extract_tb;
       owed = 0;
       pressure_seen = 1'b0;
       port_seen = 1'b0;
+      window_waiting = 1'b0;
       port_text = 0;
       port_depth = 0;
       port_backlog = 0;
       port_owed = 0;
+      port_prefixed = 1'b0;
       issue_seen = 1'b0;
     end else begin
       // slot register shows the previous cycle's issue
@@ -290,10 +298,11 @@ module extract_tb;
         checked++;
       end
 
-      // A hold for the event port comes whether or not a window is pending.
+      // A hold for the event port comes whether or not a window is pending, and a window that
+      // it kept out of the extractor waits there through the holes after it.
       hole = owed > 0 || pressure_seen || port_seen;
       expect_issue = pending > 0 && !hole;
-      expect_hold = (pending > 0 && (hole || pending > 1)) || port_seen;
+      expect_hold = (pending > 0 && (hole || pending > 1)) || (window_waiting && hole) || port_seen;
       if ($isunknown(hold) || hold !== expect_hold) begin
         fail($sformatf("hold %b, expected %b with %0d slots left, %0d holes owed", hold, expect_hold, pending, owed));
       end
@@ -324,6 +333,7 @@ module extract_tb;
       port_holds += int'(port_seen);
       issue_seen = expect_issue;
 
+      window_waiting = expect_hold && class_valid && pending == 0;
       if (!hold && class_valid) begin
         if (pending != 0) begin
           fail("window taken while the last one had slots left");
