@@ -593,8 +593,9 @@ module kx_extract
 
   // A tag whose beat has d > 1 beats ahead of it leaves d - 1 cycles past its free cycle,
   // and the port is held for those cycles from the one after the tag's slot, so that they
-  // fall inside its window's latency count. The hold is raised with or without a window in
-  // front, because the count takes every cycle with s_axis_tready low.
+  // fall inside its window's latency count. A later tag's beat leaves no earlier, so its
+  // hold always reaches as far as the one before it. The hold is raised with or without a
+  // window in front, because the count takes every cycle with s_axis_tready low.
   always_comb begin
     port_total = {1'b0, port_backlog} + (slot.valid ? 7'(slot_events) : 7'd0);
     if (slot.valid && slot.document_end) begin
@@ -602,9 +603,10 @@ module kx_extract
     end
     tag_reach = {1'b0, port_backlog} + 7'(tag_ahead);
     tag_late = tag_reach[6:1];
-    port_owed_next = port_owed - 6'(port_owed != 6'd0);
-    if (slot_tag && tag_late > 6'd1 && tag_late - 6'd1 > port_owed_next) begin
+    if (slot_tag && tag_late > 6'd1) begin
       port_owed_next = tag_late - 6'd1;
+    end else begin
+      port_owed_next = port_owed - 6'(port_owed != 6'd0);
     end
     port_hold = port_owed > 6'd1 || (slot_tag && tag_reach > 7'd3);
   end

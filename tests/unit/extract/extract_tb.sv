@@ -329,6 +329,14 @@ module extract_tb;
       end
       owed = (owed > 0 ? owed - 1 : 0) + int'(insert_miss) + close_owed;
       pressure_seen = back_pressure;
+      // The count's state shows in a hold only when it matters, so it is held to the model too.
+      if (int'(dut.port_backlog) != port_backlog || int'(dut.port_owed) != port_owed ||
+          int'(dut.port_text) != port_text || int'(dut.port_depth) != port_depth ||
+          dut.port_prefixed != port_prefixed) begin
+        fail($sformatf("event count backlog %0d owed %0d text %0d depth %0d prefixed %b, expected %0d %0d %0d %0d %b",
+                       dut.port_backlog, dut.port_owed, dut.port_text, dut.port_depth, dut.port_prefixed,
+                       port_backlog, port_owed, port_text, port_depth, port_prefixed));
+      end
       port_seen = port_step(slot);
       port_holds += int'(port_seen);
       issue_seen = expect_issue;
