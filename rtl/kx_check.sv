@@ -18,7 +18,7 @@ module kx_check
   output logic         back_pressure,
   output logic         busy,
   output logic [15:0]  err_pulse,
-  output logic         doc_pulse
+  output logic [1:0]   doc_pulse
 );
 
   // We stop the extractor at three queued tokens: five more may already be on the way.
@@ -743,12 +743,13 @@ module kx_check
     if (!rst_n_sync) begin
       event_valid <= 4'b0000;
       err_pulse <= '0;
-      doc_pulse <= 1'b0;
+      doc_pulse <= 2'd0;
     end else begin
       event_valid <= (go | lane_owed) ? next_valid : 4'b0000;
       err_pulse <= ((go & ((main_cycle & place_e) | place_e_decl)) ? slot_errors : 16'd0) |
                    (owed ? owed_total : 16'd0);
-      doc_pulse <= (go & main_cycle & place_f) | end_owed;
+      // An owed DOC_END and the next document's own can leave in one cycle.
+      doc_pulse <= {1'b0, go & main_cycle & place_f} + {1'b0, end_owed};
     end
   end
 
@@ -761,7 +762,8 @@ module kx_check
   // event credit
   // We count every event that may still reach the FIFO: the ones in the event registers now
   // and the ones the operation may place this cycle, with an ERROR counted whether or not it
-  // is sent.
+  // is sent. An operation that goes places at most four, and may owe a fifth to the next
+  // cycle, which the owed lane places without go, so the credit asks for five free entries.
   logic [2:0]        in_flight;
   logic signed [7:0] credit_left;
   logic              credit_ok_next;
@@ -769,7 +771,7 @@ module kx_check
   assign in_flight = {2'd0, event_valid[0]} + {2'd0, event_valid[1]} + {2'd0, event_valid[2]} + {2'd0, event_valid[3]};
   assign credit_left = $signed({2'b00, event_free}) - $signed({5'd0, in_flight}) -
                        $signed({5'd0, (go | lane_owed) ? planned : 3'd0});
-  assign credit_ok_next = credit_left >= 8'sd4;
+  assign credit_ok_next = credit_left >= 8'sd5;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
