@@ -2,7 +2,7 @@
 
 FLOW_BUILD ?= build/flow
 KARNALI_RTL ?= rtl
-FLOW_THREADS := 6
+FLOW_THREADS := 12
 FLOW_DONT_USE := $(shell sed -n 's/^set dont_use_cells {\(.*\)}/\1/p' flow/settings.tcl)
 FLOW_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/karnali/base
 PLACED_ODB = $(FLOW_BUILD)/5_place.odb
