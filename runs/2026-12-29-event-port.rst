@@ -63,3 +63,5 @@ At c239aa7 the twelve bench runs, every unit bench, the four-state simulation an
 Its report gives 98.9% of lines and 97.2% of branches, and 29 of 30 mutants and 19 of 20 in control caught. The control mutant that survives is in the new count (bit 4 of the depth after an end tag inverted); the kx_extract unit bench catches it, but the sign-off runs its mutants on the bench alone. The twelve bench runs hold the port for the event port only in a few cycles of the errors and random runs, so they barely reach the count. A second survivor of c2a93ed, the compare that kept the longer of two owed holds, was an equivalent mutant, and c239aa7 drops that compare.
 
 Synthesis, timing and the layout have not run on this RTL, so the slack of the new path from the slot register through the count to ``hold`` is not known. The path has about a 10-bit add, a compare and two small adds ahead of the existing hole and hold terms, and it starts at registers.
+
+With the document-end mends (55863d4), the extractor closes the port through ``port_hold``, a register of its own beside ``hold``. The count's hold now enters the holes and, when no window waits, closes the port through ``port_hold`` alone, so that ``hold`` still means that a window waits and the front stages stay clocked. The kx_extract unit bench expects the count's hold on ``port_hold`` instead of ``hold``. At 55863d4 the twelve bench runs (directed with the groups of both mends), every unit bench, the four-state simulation and the trace comparison against the reference recorded for the document end pass, as do the ECO revision's five targets.
