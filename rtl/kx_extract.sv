@@ -175,6 +175,8 @@ module kx_extract
   logic [5:0]   close_owed;
   logic         close_owes;
   logic [5:0]   owed;
+  logic [5:0]   owed_base;
+  logic [5:0]   owed_close;
   logic [5:0]   owed_next;
   logic         hole_next;
   logic         more_next;
@@ -643,10 +645,15 @@ module kx_extract
   end
 
   // hold for the next cycle
+  // The close holes of an issued slot are registered apart and added to the other holes
+  // owed one cycle later, because their count comes at the end of the slot's region logic.
+  // The sum follows the same recurrence as a single count would.
   // We read owed_next != 0 without its adders: an issue cycle always starts
   // with no hole owed, and a hole cycle owes no close holes.
+  assign owed = owed_base + owed_close;
+
   always_comb begin
-    owed_next = owed - 6'(owed != 6'd0) + 6'(insert_miss) + (issue ? close_owed : 6'd0);
+    owed_next = owed - 6'(owed != 6'd0) + 6'(insert_miss);
     hole_next = back_pressure || insert_miss || owed > 6'd1 || (issue && close_owes) || event_hold;
     more_next = hold && hole ? select_found : select_several;
     hold_next = (hold || class_valid) && (hole_next || more_next);
@@ -662,13 +669,15 @@ module kx_extract
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      owed <= '0;
+      owed_base <= '0;
+      owed_close <= '0;
       hole <= 1'b0;
       hold <= 1'b0;
       end_hold <= 1'b0;
       port_hold <= 1'b0;
     end else begin
-      owed <= owed_next;
+      owed_base <= owed_next;
+      owed_close <= issue ? close_owed : 6'd0;
       hole <= hole_next;
       hold <= hold_next;
       end_hold <= end_hold_next;
