@@ -798,6 +798,7 @@ def build_directed(folder, reserved=False):
     v.flush_wait()
     last_token_splits(v)
     event_backlog(v)
+    resolved_attributes(v)
     v.counters()
     v.error_check()
     v.write(folder)
@@ -1186,6 +1187,34 @@ def event_backlog(v):
         for count in (4, 16, 40):
             back_to_back(v, shape, count)
     v.latency_check()
+
+
+# Prefixed attributes whose value ends beside their tag's close, with the prefix bound and no
+# declaration in the slot to owe holes: xml:, which every document binds, in a document's last
+# token, and a prefix declared further out right after a restore. The held cycles of four
+# documents back to back are compared with the listed holds as well.
+def resolved_attributes(v):
+    for name, data in cases("resolved_attributes"):
+        v.document(data)
+        if name.startswith("declared_"):
+            back_to_back(v, data, 1)
+            continue
+        for count in (4, 40):
+            back_to_back(v, data, count)
+        measured_run(v, data, 4)
+    v.latency_check()
+
+
+def measured_run(v, data, count):
+    """count copies back to back, then white space as a document of its own so that the
+    held cycles of the last copy show."""
+    v.drain(40)
+    first = len(v.beats)
+    for _ in range(count):
+        v.document(data, latency=True)
+    v.document(filler(320))
+    v.drain(40)
+    v.op(OP_HOLDS, first, listed_holds(v.records[first:]))
 
 
 def document_counts(v):
