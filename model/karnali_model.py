@@ -308,6 +308,7 @@ class Mark:
         self.vend = vend
         self.empty_value = empty_value
         self.declaration = False
+        self.prefixed = False
         self.close = close
         self.text = text
         self.errors = errors
@@ -419,6 +420,7 @@ class Tokenizer:
                 mark.vend = True
                 mark.empty_value = self.value_opened_at == position - 1
                 mark.declaration = self.attr_decl
+                mark.prefixed = self.attr_has_prefix and not self.attr_decl
                 if self.value_run is not None and len(self.value_run) > 0:
                     lookup = Lookup(K_VALUE, False, True, self.value_run, position)
                 self.value_run = None

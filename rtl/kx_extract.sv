@@ -61,6 +61,7 @@ module kx_extract
   logic [31:0]  scan_value_ends;
   logic [31:0]  scan_value_empty;
   logic [31:0]  scan_value_decl;
+  logic [31:0]  scan_value_prefixed;
   logic [31:0]  scan_close_high;
   logic [31:0]  scan_close_low;
   logic [31:0]  scan_syntax;
@@ -100,6 +101,7 @@ module kx_extract
   logic [31:0]  window_value_ends;
   logic [31:0]  window_value_empty;
   logic [31:0]  window_value_decl;
+  logic [31:0]  window_value_prefixed;
   logic [31:0]  window_close_high;
   logic [31:0]  window_close_low;
   logic [31:0]  window_syntax;
@@ -163,11 +165,13 @@ module kx_extract
   logic         pre_vend;
   logic         pre_empty;
   logic         pre_declared;
+  logic         pre_prefixed;
   logic [1:0]   pre_close;
   logic signed [6:0] pre_text;
   logic         post_vend;
   logic         post_empty;
   logic         post_declared;
+  logic         post_prefixed;
   logic [1:0]   post_close;
   logic signed [6:0] post_text;
 
@@ -233,6 +237,7 @@ module kx_extract
     .value_ends             (scan_value_ends),
     .value_empty            (scan_value_empty),
     .value_decl             (scan_value_decl),
+    .value_prefixed         (scan_value_prefixed),
     .close_high             (scan_close_high),
     .close_low              (scan_close_low),
     .syntax                 (scan_syntax),
@@ -322,6 +327,7 @@ module kx_extract
     window_value_ends <= scan_value_ends;
     window_value_empty <= scan_value_empty;
     window_value_decl <= scan_value_decl;
+    window_value_prefixed <= scan_value_prefixed;
     window_close_high <= scan_close_high;
     window_close_low <= scan_close_low;
     window_syntax <= scan_syntax;
@@ -438,11 +444,13 @@ module kx_extract
     .value_ends  (window_value_ends),
     .value_empty (window_value_empty),
     .value_decl  (window_value_decl),
+    .value_prefixed (window_value_prefixed),
     .close_high  (window_close_high),
     .close_low   (window_close_low),
     .vend        (pre_vend),
     .empty       (pre_empty),
     .declared    (pre_declared),
+    .prefixed    (pre_prefixed),
     .close       (pre_close)
   );
 
@@ -451,11 +459,13 @@ module kx_extract
     .value_ends  (window_value_ends),
     .value_empty (window_value_empty),
     .value_decl  (window_value_decl),
+    .value_prefixed (window_value_prefixed),
     .close_high  (window_close_high),
     .close_low   (window_close_low),
     .vend        (post_vend),
     .empty       (post_empty),
     .declared    (post_declared),
+    .prefixed    (post_prefixed),
     .close       (post_close)
   );
 
@@ -518,9 +528,11 @@ module kx_extract
     .document_end  (document_end),
     .pre_vend      (pre_vend),
     .pre_declared  (pre_declared),
+    .pre_prefixed  (pre_prefixed),
     .pre_close     (pre_close),
     .post_vend     (post_vend),
     .post_declared (post_declared),
+    .post_prefixed (post_prefixed),
     .post_close    (post_close),
     .post_chardata (|(window_text_plus & slot_post)),
     .pre_count     (pre_text),

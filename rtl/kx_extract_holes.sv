@@ -2,12 +2,12 @@
 // declarations among the first 16 attributes of the open tag and keep the 16
 // innermost open elements that declared something with their depth and count.
 // An end tag of such an element, or an empty element that declared something,
-// owes one hole per declaration and one more. Three kinds of slot cost the checker
-// one more cycle and owe one more hole: one with the end of an empty namespace
-// value beside other marks, one with the end tag of such an element before
-// another close, and a document's last slot whose events fill the checker's lanes
-// before its ERROR. owes_before marks the holes that pay for cycles ahead of the
-// slot's last close.
+// owes one hole per declaration and one more. Some slots cost the checker one more
+// cycle and owe one more hole: one with the end of an empty namespace value beside
+// other marks, one with the end tag or empty-element tag of such an element before
+// other work, and a document's last slot whose ERROR waits, because its events fill
+// the checker's lanes or a prefixed attribute's late check holds it. owes_before marks
+// the holes that pay for cycles ahead of the slot's last close.
 module kx_extract_holes
   import kx_pkg::*;
 (
@@ -17,9 +17,11 @@ module kx_extract_holes
   input  logic       document_end,
   input  logic       pre_vend,
   input  logic       pre_declared,
+  input  logic       pre_prefixed,
   input  logic [1:0] pre_close,
   input  logic       post_vend,
   input  logic       post_declared,
+  input  logic       post_prefixed,
   input  logic [1:0] post_close,
   input  logic       post_chardata,
   input  logic signed [6:0] pre_count,
@@ -61,6 +63,8 @@ module kx_extract_holes
   logic     split;
   logic     lead_alone;
   logic     crowded;
+  logic     late;
+  logic     decl_last;
 
   // one region step
   function automatic step_t step(input tracker_t current, input logic vend, input logic declared,
@@ -113,17 +117,24 @@ module kx_extract_holes
     pre_step = step(state, pre_vend, pre_declared, pre_close);
     post_step = step(pre_step.next, post_vend, post_declared, post_close);
     after_post = post_step.next;
-    owed = pre_step.holes + post_step.holes + {5'd0, split} + {5'd0, lead_alone} + {5'd0, crowded};
+    owed = pre_step.holes + post_step.holes + {5'd0, split} + {5'd0, lead_alone} + {5'd0, crowded || late};
     owes_before = pre_step.owing || split;
-    owes = pre_step.owing || post_step.owing || split || crowded;
+    owes = pre_step.owing || post_step.owing || split || crowded || late;
   end
 
   // A declaration must be accepted, and the bindings that an end tag restores must be back,
   // before the closes beside them resolve.
+  // The checker runs a pre region that frees a declaring element's scope on its own, and
+  // the close after it waits for all of the N + 1 restores, so the slot owes one more hole.
+  // An empty-element tag whose last attribute is a declaration saves a restore cycle and
+  // owes none.
   always_comb begin
     split = (pre_vend && pre_declared && (post_vend || post_close != CLOSE_NONE)) ||
             (post_vend && post_declared && (pre_vend || pre_close != CLOSE_NONE));
-    lead_alone = pre_step.owing && pre_close == CLOSE_END && post_close != CLOSE_NONE;
+    lead_alone = pre_step.owing &&
+                 ((pre_close == CLOSE_END && post_close != CLOSE_NONE) ||
+                  (pre_close == CLOSE_EMPTY && !split && (pre_vend || !decl_last) &&
+                   (post_vend || post_close != CLOSE_NONE)));
   end
 
   // character data since the last tag close, as the checker's pending text
@@ -167,6 +178,22 @@ module kx_extract_holes
                       {2'd0, post_chardata};
   assign crowded = document_end && post_close != CLOSE_NONE && end_events >= 3'd3;
 
+  // A prefixed attribute among the first 16 whose value ends before a start tag's or
+  // empty-element tag's close in the slot is checked against the others a cycle late. At a
+  // document's end the checker cannot owe that ERROR, so the ERROR and DOC_END take a
+  // second cycle, as for a crowded slot.
+  logic pre_opens;
+  logic post_opens;
+  logic pre_late;
+  logic post_late;
+
+  assign pre_opens = pre_close == CLOSE_START || pre_close == CLOSE_EMPTY;
+  assign post_opens = post_close == CLOSE_START || post_close == CLOSE_EMPTY;
+  assign pre_late = pre_vend && pre_prefixed && state.attrs != ATTRIBUTES &&
+                    (pre_opens || (pre_close == CLOSE_NONE && post_opens));
+  assign post_late = post_vend && post_prefixed && pre_step.next.attrs != ATTRIBUTES && post_opens;
+  assign late = document_end && !pre_step.owing && !post_step.owing && (pre_late || post_late);
+
   // cleared at a document end
   always_ff @(posedge clk) begin
     if (!rst_n_sync || (issue && document_end)) begin
@@ -186,6 +213,17 @@ module kx_extract_holes
     if (issue) begin
       depths <= after_post.depths;
       counts <= after_post.counts;
+    end
+  end
+
+  // whether the open tag's last value end was a declaration
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync || (issue && document_end)) begin
+      decl_last <= 1'b0;
+    end else if (issue && post_vend) begin
+      decl_last <= post_declared;
+    end else if (issue && pre_vend && post_close == CLOSE_NONE) begin
+      decl_last <= pre_declared;
     end
   end
 

@@ -4,11 +4,13 @@ module kx_extract_region (
   input  logic [31:0] value_ends,
   input  logic [31:0] value_empty,
   input  logic [31:0] value_decl,
+  input  logic [31:0] value_prefixed,
   input  logic [31:0] close_high,
   input  logic [31:0] close_low,
   output logic        vend,
   output logic        empty,
   output logic        declared,
+  output logic        prefixed,
   output logic [1:0]  close
 );
 
@@ -34,6 +36,7 @@ module kx_extract_region (
     vend = |ends;
     empty = |(first_end & value_empty);
     declared = |(first_end & value_decl);
+    prefixed = |(first_end & value_prefixed);
     close = {|(first_close & close_high), |(first_close & close_low)};
   end
 

@@ -35,6 +35,7 @@ module kx_extract_scan
   output logic [31:0]  value_ends,
   output logic [31:0]  value_empty,
   output logic [31:0]  value_decl,
+  output logic [31:0]  value_prefixed,
   output logic [31:0]  close_high,
   output logic [31:0]  close_low,
   output logic [31:0]  syntax,
@@ -252,6 +253,7 @@ module kx_extract_scan
   always_comb begin
     for (int p = 0; p < 32; p++) begin
       value_decl[p] = value_ends[p] && decl_before[p];
+      value_prefixed[p] = value_ends[p] && prefix_before[p] && !decl_before[p];
       lookups[p] = run_end[p] || (value_decl[p] && !value_empty[p]);
       begins[p] = run_start[p] || value_begin[p];
       kind_high[p] = state_before[p] == ST_ETAG || before_quote[p];

@@ -564,16 +564,21 @@ def split_holds(windows, end_restores):
     document's last lookup, a tag's end from their terminator on with three of the
     marks that crowd it (see crowded). End tags meet their END events in the same order,
     which gives each its restores. text follows the character data since the last tag
-    end, as the checker's pending count does."""
+    end, as the checker's pending count does. The tag state gives the empty-element tags
+    that restore before other work and the late checks at a document's end (see
+    TagState)."""
     holds = 0
     ends = iter(end_restores)
     text = 0
+    tag = TagState()
     for record in windows:
         for slot in record["slots"]:
             pre, post = slot.regions()
             last = record["last"] and slot is record["slots"][-1]
-            if last and crowded(slot, text):
+            is_crowded = last and crowded(slot, text)
+            if is_crowded:
                 holds += 1
+            holds += tag.slot(slot, last, is_crowded)
             if post.close != km.CLOSE_NONE:
                 text = post.text
             elif pre.close != km.CLOSE_NONE:
@@ -599,6 +604,73 @@ def split_holds(windows, end_restores):
             if restoring_before and any(mark.close != km.CLOSE_NONE for mark in after):
                 holds += 1
     return holds
+
+
+class TagState:
+    """Declarations and value ends of the open tag, as the extractor counts them. A slot
+    whose pre region closes an empty-element tag that declared namespaces, with a value end
+    or a close after its terminator, waits for all of the restores and is held for one more
+    cycle, unless the tag's last attribute is a declaration. A document's last lookup that
+    carries the value end of a prefixed attribute among the first 16, other than a
+    declaration, before the close of a start or empty-element tag is held for one more
+    cycle, unless it is crowded or restores bindings."""
+
+    def __init__(self):
+        self.decls = 0
+        self.attrs = 0
+        self.decl_last = False
+        self.depth = 0
+        self.declaring = []
+
+    def region(self, marks):
+        vend = next((mark for mark in marks if mark.vend), None)
+        close = next((mark.close for mark in marks if mark.close != km.CLOSE_NONE), km.CLOSE_NONE)
+        prefixed = False
+        if vend is not None and self.attrs < 16:
+            prefixed = vend.prefixed
+            self.attrs += 1
+            if vend.declaration:
+                self.decls += 1
+        if vend is not None:
+            self.decl_last = vend.declaration
+        owing = False
+        if close == km.CLOSE_START:
+            self.depth += 1
+            if self.decls:
+                self.declaring.append(self.depth)
+        elif close == km.CLOSE_EMPTY:
+            owing = self.decls > 0
+        elif close == km.CLOSE_END:
+            if self.declaring and self.declaring[-1] == self.depth:
+                self.declaring.pop()
+                owing = True
+            self.depth = max(self.depth - 1, 0)
+        return vend, close, prefixed, owing
+
+    def slot(self, slot, last, is_crowded):
+        decl_last = self.decl_last
+        pre_vend, pre_close, pre_prefixed, pre_owing = self.region(slot.pre)
+        if pre_close != km.CLOSE_NONE:
+            self.decls = self.attrs = 0
+        post_vend, post_close, post_prefixed, post_owing = self.region(slot.post)
+        if post_close != km.CLOSE_NONE:
+            self.decls = self.attrs = 0
+        opens = (km.CLOSE_START, km.CLOSE_EMPTY)
+        split = ((pre_vend is not None and pre_vend.declaration and
+                  (post_vend is not None or post_close != km.CLOSE_NONE)) or
+                 (post_vend is not None and post_vend.declaration and
+                  (pre_vend is not None or pre_close != km.CLOSE_NONE)))
+        holds = 0
+        if (pre_owing and pre_close == km.CLOSE_EMPTY and not split and (pre_vend is not None or not decl_last)
+                and (post_vend is not None or post_close != km.CLOSE_NONE)):
+            holds += 1
+        pre_late = pre_prefixed and (pre_close in opens or (pre_close == km.CLOSE_NONE and post_close in opens))
+        post_late = post_prefixed and post_close in opens
+        if last and not is_crowded and not pre_owing and not post_owing and (pre_late or post_late):
+            holds += 1
+        if last:
+            self.__init__()
+        return holds
 
 
 def crowded(slot, text):

@@ -66,6 +66,7 @@ class HoleTracker:
         self.attrs = 0
         self.stack = []
         self.text = 0
+        self.decl_last = False
 
     def slot_text(self, pre, post):
         """Character data since the last tag close, as the checker's pending count, which
@@ -118,6 +119,13 @@ def crowded_slot(pre, pre_declared, post, post_declared, post_chardata, text):
               int(pre.close != model.CLOSE_NONE and text >= 256) + int(post.vend and not post_declared) +
               int(post_chardata))
     return post.close != model.CLOSE_NONE and events >= 3
+
+
+def first_vend_prefixed(marks):
+    for mark in marks:
+        if mark.vend:
+            return mark.prefixed
+    return False
 
 
 def region_bits(region):
@@ -201,14 +209,33 @@ def slot_words(record, window_index, decl_ends, tracker):
 
         pre_declared = first_vend_declared(slot.pre, decl_ends)
         post_declared = first_vend_declared(slot.post, decl_ends)
+        opens = (model.CLOSE_START, model.CLOSE_EMPTY)
+        decl_last = tracker.decl_last
+        pre_late = (pre.vend and first_vend_prefixed(slot.pre) and tracker.attrs != ATTRIBUTES and
+                    (pre.close in opens or (pre.close == model.CLOSE_NONE and post.close in opens)))
         owed = tracker.region(pre.vend, pre_declared, pre.close)
-        lead_alone = owed > 0 and pre.close == model.CLOSE_END and post.close != model.CLOSE_NONE
-        owed += int(split_slot(pre, pre_declared, post, post_declared)) + int(lead_alone)
+        pre_owing = owed > 0
+        split = split_slot(pre, pre_declared, post, post_declared)
+        post_work = post.vend or post.close != model.CLOSE_NONE
+        lead_alone = pre_owing and ((pre.close == model.CLOSE_END and post.close != model.CLOSE_NONE) or
+                                    (pre.close == model.CLOSE_EMPTY and not split and
+                                     (pre.vend or not decl_last) and post_work))
+        owed += int(split) + int(lead_alone)
         before = owed
-        owed += tracker.region(post.vend, post_declared, post.close)
+        post_late = (post.vend and first_vend_prefixed(slot.post) and tracker.attrs != ATTRIBUTES and
+                     post.close in opens)
+        post_owed = tracker.region(post.vend, post_declared, post.close)
+        owed += post_owed
+        if post.vend:
+            tracker.decl_last = post_declared
+        elif pre.vend and post.close == model.CLOSE_NONE:
+            tracker.decl_last = pre_declared
         post_chardata = any(mark.text > 0 for mark in slot.post)
-        owed += int(document_end and crowded_slot(pre, pre_declared, post, post_declared, post_chardata,
-                                                  tracker.text))
+        crowded = document_end and crowded_slot(pre, pre_declared, post, post_declared, post_chardata,
+                                                tracker.text)
+        # A prefixed attribute's late check holds a document's last ERROR as a crowded slot does.
+        late = document_end and not pre_owing and post_owed == 0 and (pre_late or post_late)
+        owed += int(crowded or late)
         tracker.slot_text(pre, post)
         if document_end:
             tracker.reset()
