@@ -81,7 +81,7 @@ A token whose pre and post regions both end a value or close a tag is taken whol
 
 A leading end tag is followed by a start, empty-element or end tag, as in ``</a ><b>`` or ``</b ></a>``, where the white space puts the first end tag's ``>`` in the token of the next name. It is checked against the top of the depth stack and popped, and a start tag in the same operation replaces the top. An end tag after it is checked against the second level, and both are popped in the one cycle. Each stack entry records whether its tag declared namespaces. When the closed element did, the second stage runs the end tag alone in a cycle of its own, so that its scope is freed and restored before the next tag resolves. Restoring N shadowed bindings takes all of the element's N + 1 restore holes, so the extractor owes one more hole for such a token.
 
-The first stage still splits a token in two when one of its regions holds a declaration's value end and the other has work, when its pre region holds an empty-element tag that declared namespaces, when a close of the pair would leave the stack's 256 levels, when the pair would carry more than four events besides its ERROR, or four right after an operation that may owe its ERROR or DOC_END, for malformed tags, and when an end tag has left attributes of an unfinished tag to refresh. Each split costs one cycle. A declaration's value end shares a token with other work only when the value is empty, as in ``<x xmlns=''><a>``, because the declaration must be accepted before the names beside it resolve, and the extractor owes a hole for that token. For a declaring empty-element tag the restore holes pay. Two opening closes need two free levels and a leading end tag frees one, so a pair fits up to depth 254, 255 or 256, and deeper input is an error. A document's last token pairs like any other, whether or not a token waits behind it. Tokens from the tokenizer never carry more than four events besides their ERROR, nor four right after an operation that may owe one.
+The first stage still splits a token in two when one of its regions holds a declaration's value end and the other has work, when its pre region holds an empty-element tag that declared namespaces, when a close of the pair would leave the stack's 256 levels, when the pair would carry more than four events besides its ERROR, or four right after an operation that may owe its ERROR or DOC_END, for malformed tags, and when an end tag has left attributes of an unfinished tag to refresh. Each split costs one cycle. A declaration's value end shares a token with other work only when the value is empty, as in ``<x xmlns=''><a>``, because the declaration must be accepted before the names beside it resolve, and the extractor owes a hole for that token. For a declaring empty-element tag the restore holes pay, except that the part after it waits for all N + 1 restores when the tag's last attribute is not a declaration, and the extractor owes one more hole for that token. Two opening closes need two free levels and a leading end tag frees one, so a pair fits up to depth 254, 255 or 256, and deeper input is an error. A document's last token pairs like any other, whether or not a token waits behind it. Tokens from the tokenizer never carry more than four events besides their ERROR, nor four right after an operation that may owe one.
 
 The depth stack holds one 32-bit entry a level in a ``fakeram7_256x32`` macro, with the top three levels in flops, so that each end tag compares against the top that the previous tag's push or pop selected, and an end tag after a leading end tag against the second level. A pop takes the second level into the top and reads a new one from the macro. Two pops in one cycle would need two reads, so the third level is kept as well. A push takes the second level into it, a pop that has it moves it up and reads the level below it, and two pops make it the top and read the new second level. An operation that leaves the stack alone reads the third level again when two pops have used it. In legal input it is back by the next pair of end tags, since the name of the first end tag closed after white space comes before every such pair. When a pair still finds it missing, the leading end tag runs alone first. An entry holds the prefix ID and local ID as written, whether the name had a prefix, whether the tag declared namespaces, and the namespace log pointer at the start of the tag. Elements deeper than 256 levels pass with a flag.
 
@@ -91,7 +91,7 @@ The default namespace is bound under the prefix key ``NO_ID``, which is also the
 
 The 16-entry attribute buffer holds the open tag's attributes for the two duplicate checks. Each attribute's event leaves when its value ends, resolved against the bindings in force, and the start tag's event leaves at ``>``. A tag's event carries the character data before it when it fits in 8 bits, so ordinary records make about one event per lookup and the two-event port keeps up.
 
-An operation writes up to four events a cycle into the event registers, and the event FIFO puts each valid lane into the next free entry. The FIFO is four banks of eight entries by index, so any four consecutive entries sit in different banks. An ERROR takes a lane whether or not it is sent, and an empty ERROR lane leaves a gap that the FIFO closes. A resolvable attribute whose value ends beside a start tag's check is checked against the other attributes a cycle late, so its operation retires without the ERROR and owes it to the first lane of the next cycle. A pair with four events besides its ERROR owes the ERROR in the same way. An operation at a document's end whose other events fill the lanes owes its DOC_END, which then leads the next document's events. When four events besides its ERROR fill them, as in the last token of ``<r><a x='1'/></r>`` with a line feed after it (ATTR, START, END and TEXT), its ERROR and DOC_END take a second cycle, and the extractor owes a hole for that slot. It counts the character data since the last tag close as the checker does, to find the TEXT of more than 255 bytes that a leading close can bring. The owed lane is placed in the next cycle whether or not the checker goes on, so an operation that goes may bring five events to the FIFO. The checker therefore goes on only while the FIFO has five free entries besides the events in the event registers and those that the operation may still place, at most four. The credit is what stops the checker when ``m_axis_tready`` stays low.
+An operation writes up to four events a cycle into the event registers, and the event FIFO puts each valid lane into the next free entry. The FIFO is four banks of eight entries by index, so any four consecutive entries sit in different banks. An ERROR takes a lane whether or not it is sent, and an empty ERROR lane leaves a gap that the FIFO closes. A resolvable attribute whose value ends beside a start tag's check is checked against the other attributes a cycle late, so its operation retires without the ERROR and owes it to the first lane of the next cycle. At a document's end the ERROR must still go before the DOC_END, so such an operation takes a second cycle for both, and the extractor owes a hole for that slot unless its close already owes restore holes. A pair with four events besides its ERROR owes the ERROR in the same way. An operation at a document's end whose other events fill the lanes owes its DOC_END, which then leads the next document's events. When four events besides its ERROR fill them, as in the last token of ``<r><a x='1'/></r>`` with a line feed after it (ATTR, START, END and TEXT), its ERROR and DOC_END take a second cycle, and the extractor owes a hole for that slot. It counts the character data since the last tag close as the checker does, to find the TEXT of more than 255 bytes that a leading close can bring. The owed lane is placed in the next cycle whether or not the checker goes on, so an operation that goes may bring five events to the FIFO. The checker therefore goes on only while the FIFO has five free entries besides the events in the event registers and those that the operation may still place, at most four. The credit is what stops the checker when ``m_axis_tready`` stays low.
 
 With ``m_axis_tready`` high the port still carries only two events a beat, and a DOC_END ends its beat, so short documents or tags with several attributes can bring events faster than it carries them. The latency measure (Workload figures) leaves one cycle of delay free and asks for a held cycle at the input for every further cycle, counted from the window's acceptance to the cycle 7 before the event's. In free flow the window's first slot reaches the slot register six ready cycles after the acceptance, so a tag whose event leaves k cycles late needs the k − 1 cycles after its slot held. The checker cannot raise those holds in time. It sees a token three cycles after its slot, and its registered ``back_pressure`` reaches the port two cycles after the state it is computed from. After an idle gap, the third of four back-to-back ``<a/>`` documents with a line feed needs its held cycle in the cycle after its slot, while the first document's token is only reaching the checker. The extractor therefore keeps its own count of the events that each issued slot will bring, as the interface lists them (Input stream), and runs them through a model of the port: two a beat, DOC_END ending its beat, one beat a cycle. A tag whose beat finds k > 1 beats ahead of it in that model holds the port for k − 1 cycles from the cycle after its slot, with or without a window in front of the extractor, because the measure counts every cycle with ``s_axis_tready`` low. The count cannot see the errors that names decide, so it takes them as absent inside a document and counts an ERROR at a document's end whose last slot carries an end tag, a value end or the close of an element with a prefix, where short malformed documents such as ``<a></b>t`` bring theirs. No tag of the workload finds more than one beat ahead of it, so the model never holds the port there.
 
