@@ -1145,9 +1145,11 @@ def owed_lanes(v, seed):
     owed_section(v, random.Random(OWED_ERROR_DRAWS[seed]), OWED_ERROR_MIX, 150, OWED_ERROR_WEIGHTS)
 
 
-def back_to_back(v, data, count):
+def back_to_back(v, data, count, lead=None):
     v.drain(16)
     first = len(v.beats)
+    if lead is not None:
+        v.document(lead, latency=True)
     for _ in range(count):
         v.document(data, latency=True)
     v.latency_group(first)
@@ -1179,12 +1181,22 @@ def last_token_splits(v):
 # the input takes them. The tags must still meet the limit, so any wait shows as held cycles.
 BACKLOG_SHAPES = (b"<a/>\n", b"</a>", b"<a>", b"<a></b>t")
 
+# Sixteen elements left open after an end tag, ahead of short documents. The ERROR of an element
+# left open gives the document an odd number of events, so its DOC_END takes a beat of its own
+# and the tags behind it must be held one cycle longer than without that ERROR.
+UNCLOSED_DEEP = b"<d>" * 17 + b"</d><x/>"
+
 
 def event_backlog(v):
     for shape in BACKLOG_SHAPES:
         v.document(shape)
         for count in (4, 16, 40):
             back_to_back(v, shape, count)
+
+    # ERROR of the open elements ahead of the backlog
+    v.document(UNCLOSED_DEEP)
+    for count in (4, 16):
+        back_to_back(v, BACKLOG_SHAPES[0], count, lead=UNCLOSED_DEEP)
     v.latency_check()
 
 
