@@ -85,6 +85,13 @@ Date        Commit     Stage reached           WNS          TNS             Hold
 2026-12-29  13caf44    global route, repaired  2.3          0.0             10.0   86       .      .          ``2026-12-29-split-mends-run.rst``
 2026-12-29  1f8ed3a    bench, document end     .            .               .      .        .      .          ``2026-12-29-document-end-split.rst``
 2026-12-29  c239aa7    bench, event port       .            .               .      .        .      .          ``2026-12-29-event-port.rst``
+2026-12-29  34c396e    global route, repaired  2.3          0.0             10.0   86       .      .          ``2026-12-29-second-round-layout.rst``
+2026-12-29  34c396e    detailed route          .            .               .      .        0      .          ``2026-12-29-second-round-layout.rst``
+2026-12-29  34c396e    flavor swaps, extracted -39.5        -195.8          -8.2   .        .      .          ``2026-12-29-second-round-layout.rst``
+2026-12-29  55863d4    placement               -79.5        -1,566.1        .      .        .      .          ``2026-12-29-second-round-layout.rst``
+2026-12-29  55863d4    clock tree              -27.0        -27.0           10.0   .        .      .          ``2026-12-29-second-round-layout.rst``
+2026-12-29  55863d4    global route, repaired  -21.5        -47.7           10.0   95       .      .          ``2026-12-29-second-round-layout.rst``
+2026-12-29  9c49407    placement               -24.6        -230.0          .      .        .      .          ``2026-12-29-second-round-layout.rst``
 =========== ========== ======================= ============ =============== ====== ======== ====== ========== =======================================
 
-A dot means the stage did not measure the figure. Overflow at global route is after the repairs' incremental routes, except for a1508e2, 63e0fe6, 6d5b3cb, c009482, c16c444, 1584639, b8f5e9b and 13caf44, whose incremental routes wrote no congestion report, where it is the first route's (for 2ca16b2 and the detailed-route row of c009482, the routing stage's own global route); DRC is the detailed router's violation count. Trial rows are one global route after the tree, before the stage's repair, on the run of c18d03a's placement (``trial 0.45``: placed again at density 0.45).
+A dot means the stage did not measure the figure. Overflow at global route is after the repairs' incremental routes, except for a1508e2, 63e0fe6, 6d5b3cb, c009482, c16c444, 1584639, b8f5e9b, 13caf44, 34c396e and 55863d4, whose incremental routes wrote no congestion report, where it is the first route's (for 2ca16b2 and the detailed-route row of c009482, the routing stage's own global route); DRC is the detailed router's violation count. Trial rows are one global route after the tree, before the stage's repair, on the run of c18d03a's placement (``trial 0.45``: placed again at density 0.45).

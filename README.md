@@ -12,11 +12,11 @@ Status
 
 The signed-off layout is still that of the run of 6179628. `make signoff` from a clean checkout gave SIGNOFF PASS on it (`SIGNOFF PASS karnali: 27 passed`, with lock, frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks passed on it, the clock tree included. The figures in the table below and in `runs/signoff.csv` are from that run (`runs/2026-12-27-clock-wires.rst`), the known-name rate aside. That layout holds the RTL from before review row E1 and the mends listed under RTL freeze below, so no layout of today's RTL is signed off yet. The known-name rate now counts the held cycles after a section's last acceptance, which the sign-off of 6179628 did not, so `runs/signoff.csv` keeps its 1.072, and the bench gives 1.000 on that RTL and on today's (`runs/2026-12-28-known-name-rate.rst`).
 
-Today's RTL carries the mends of the colon-ended names, the split tokens, the shadowing restores and the APB block under a core reset (`runs/2026-12-28-checker-mends.rst`, `runs/2026-12-28-apb-reset-crossings.rst`), and those of the remaining split tokens (`runs/2026-12-29-remaining-splits.rst`). At 438ddde the twelve bench runs pass, with the mends' cases in the directed, errors and core-reset runs, and so do the four-state simulation, the trace comparison (4,571 lines equal), every unit bench, and the sign-off's lock, design, bench (16 of 16), coverage and mutants checks (29 of 30, 20 of 20 in control). The ECO revision's patches apply on top of these sources, and its twelve runs, unit benches, four-state simulation and trace comparison pass. Since then the bench carries the cases of the second round of function repairs, which today's RTL fails in the directed, apb and both backpressure runs (below).
+Today's RTL carries the mends of the colon-ended names, the split tokens, the shadowing restores and the APB block under a core reset (`runs/2026-12-28-checker-mends.rst`, `runs/2026-12-28-apb-reset-crossings.rst`), those of the remaining split tokens (`runs/2026-12-29-remaining-splits.rst`), and a second round: a document's last token is taken whole whether or not a token waits behind it, with a hole for a crowded document end and the holes of a document's last slot shown at the port (`runs/2026-12-29-document-end-split.rst`), the event credit covers an owed lane, DOCUMENTS counts two documents that end in one cycle, and the extractor counts the events of each slot and holds the port when the two-event output port would keep a tag waiting (`runs/2026-12-29-event-port.rst`). The extractor also owes a hole for a document's last slot that ends a prefixed attribute's value before its tag's `>` (its check against the other attributes comes a cycle late), and for a slot that closes a declaring empty-element tag with more work after it. The bench cases of each mend failed on the RTL before it. At 9c49407 the twelve bench runs pass, and so do every unit bench, the four-state simulation, the trace comparison (4,571 lines equal, against the reference recorded again at 1f8ed3a, since the document-end mend moves the workload's last tags) and the sign-off's lock, design, bench (16 of 16), coverage (98.9% of lines, 97.3% of branches) and mutants checks (28 of 30, 20 of 20 in control). The ECO revision's patches apply on top of these sources, and its twelve runs, unit benches, four-state simulation and trace comparison pass.
 
 The flow keeps the changes of the run of 6179628 in their stages (`runs/2026-12-27-closure-causes.rst`): the clock nets above the leaves route on M6 and M7 and are estimated there, the repair ECO stage repairs hold to 6 ps and leaves the clock's wires alone, and the swaps after it aim at 4 ps of hold. Since then the tree stage takes out the lone buffers ahead of each second-level branch point (`runs/2026-12-28-tree-series.rst`), and the floorplan keeps the die within the specification's 74,650 um2. A detailed route in the repair stages that stops on a pin without an access point (DRT-1231) now starts its stage again in a new process with that pin's net among those it routes, because a second router call in one session routed the whole design again (`runs/2026-12-28-mended-run.rst`). A second repair round after the flavor swaps sizes cells and swaps pins on the extracted wires (`runs/2026-12-29-repair-restart.rst`).
 
-The layout of the RTL before the remaining split mends (run of b8f5e9b) went as far as the flavor swaps after the restarted repair stage, with its clock at 339.6 ps latest and 68.0 ps spread at SS on the extracted wires, no router marker left, and setup at -14.9 ps on one path of the extractor. Its second repair round stopped on the resizer's rebuffering, and it is not carried further, since the RTL changed. The run of 13caf44 lays out today's RTL from an empty build folder (`runs/2026-12-29-split-mends-run.rst`). Synthesis gives 111,235 cells, which the sign-off's size check passes, and global routing ended at +2.3 ps of setup and +10.0 ps of hold, with the clock at 339.7 ps latest and 57.3 ps spread. Detailed routing, the ECO stages, the final stage, the ECO revision, the views and the sign-off have not run on it yet, so no layout of today's RTL is signed off.
+No layout of today's RTL is finished. The run of 34c396e, whose RTL is that of 13caf44, repeated that run's figures exactly through the flavor swaps (setup -58.3 ps on the extracted wires, -39.5 ps after the swaps, hold -8.2 ps), and a probe on it found the worst paths of the extractor (`slot[74]`) 79 ps slower on the extracted wires than on global-route estimates, with the wire capacitance of sampled nets equal on average (ratio 1.00) but spread widely net by net. The run of 55863d4, with the second round's first mends, reached global routing at -21.5 ps, on a new path from the slot registers through the extractor's hole count into `owed`. f431b62 registers the close holes apart, cycle for cycle as before (`runs/2026-12-29-second-round-layout.rst`). The run of 9c49407 lays out today's RTL from synthesis, at twelve threads; where it stands is in that record.
 
 The table compares the run with the ECO run of e128cb2, which passed the sign-off command but missed the clock-tree limits.
 
@@ -42,21 +42,23 @@ Closed: the specification, the interface and the review table; the reference mod
 
 Open:
 
-- Today's RTL has no finished layout, so it has no sign-off, no views and no ECO revision layout. The run of 13caf44 stands after global routing (above), and the layout figures in the table are still those of 6179628.
-- The clock tree of today's netlist has been read at the tree stage and at global routing (339.7 ps latest, 57.3 ps spread at SS), not yet on extracted wires or by the sign-off's `clocks` check.
+- Today's RTL has no finished layout, so it has no sign-off, no views and no ECO revision layout. The layout figures in the table are still those of 6179628.
+- The clock tree of the netlist of 13caf44 was read at the tree stage and at global routing (339.7 ps latest, 57.3 ps spread at SS), and not yet on extracted wires or by the sign-off's `clocks` check. Today's netlist has not been read that far.
 - The second repair round (sizing and pin swaps only) has given its estimate on one layout (-14.9 to +1.8 ps) but has not yet routed and extracted its changes.
-- A document's last token that pairs but meets an empty queue still takes two checker cycles, which puts the tags after it one cycle late until the queue empties (specification, known limits). The workload's last tokens are such tokens, and the trace comparison holds their timing (`runs/2026-12-29-remaining-splits.rst`).
 - The `kx_check` unit bench's run of seed 4, in which every hole is dropped, passes again since fewer tokens split, with three latency samples in the base and one in the ECO revision. Its rule of at least one sample still rests on the random draws.
-- Today's RTL fails the bench's cases of the second round of function repairs in four runs, in both revisions. The backpressure runs end with one-beat documents whose last pair owes its DOC_END to the next cycle, among other one-beat documents, under a random 70% of `m_axis_tready` and fixed patterns of 1 to 8 cycles high in every 2 to 9, and a section in which a pair of four events owes its DUP_ATTR ERROR. Both runs lose events in an overfull event FIFO (seed 1 at beat 864, seed 2 at beat 944). Only stalls of about five cycles or more reach that state. Replayed alone, the sections under 1 high in 6, 7, 8 and 9 and 2 in 9 fail, as do both owed-ERROR sections, while random 70% and the shorter stalls pass. The apb run reads DOCUMENTS around four pairs of `<a x='1' x='2'/>` and an empty beat, and it grows by 5 against 8. The directed run ends with groups timed by the workload figure's measure. In groups of six documents back to back, `<r><a/></r>` and three variants of it after 0 to 31 spaces, `<a x='1' x='2'/>` and two documents whose last token closes a declaring empty-element tag put 117 of 135 groups over 13 cycles, the worst at 16. Runs of 4, 16 and 40 documents `<a/>` with a line feed, `</a>`, `<a>` and `<a></b>t` give 12 of 12 over, the worst at 29. These groups are not compared with the listed holds, so cycles that the port is held for the event buffer do not fail them.
+- Routed parasitics make the extractor's worst paths slower than global routing estimates them (79 ps on `slot[74]` in the run of 34c396e), so the repair at global routing leaves too little margin and the repair ECO stages carry the rest. The cause lies net by net (weak drivers on nets that the detailed router made longer), not in the layers' capacitance, and no guard band has been set from it yet.
+- The extractor's count of events cannot see the errors that names decide inside a document (MISMATCH, DUP_ATTR, UNBOUND), so a tag behind such an ERROR can leave one cycle late while the event port is saturated (specification, known limits). The holes for a prefixed attribute's late check are owed from what the extractor sees, so a slot that the checker splits for another reason, a prefix with no table ID or a prefix with no local part can get a hole that the checker does not need. The hole is listed, so held cycles still equal the listed ones. A document's last slot right after an operation that owes its ERROR, with three events before its own ERROR, has no bench case.
+- The event-port groups of the directed run are judged by the latency figure and not against the listed holds, so a fault that holds the port one cycle too many there passes them.
+- The new path from the slot registers through the extractor's event count and hole rules to `hold`, `port_hold` and the front clock gate has been timed only at global routing of 55863d4 (the hole count into `owed` was the worst path, since registered apart).
 - The directed run's cases of the remaining split shapes fail on the RTL before their mends only where a shape comes twice in one window or back to back. A lone split costs one cycle, which the token queue hides from the port and the latency limit's last cycle absorbs, so the lone cases pass there as well.
 - drc runs its deck on a draw of 154 of the die's 768 windows. Four draws ran on the layout of 6179628, and how many windows they share was not counted, so at least 154 and at most 616 of the 768 windows have been checked.
 - The detailed router builds up about 1 GB of live data per percent of the die in its first pass, whatever the thread count or allocator, and peaked at 45.7 GB in the routing stage of 6179628 (`runs/2026-12-27-closure-causes.rst`). No setting was found that bounds it, so the routing stages cannot run beside each other or beside the ECO revision's route on this 47 GB machine.
 - Hold at FF passed by 0.7 ps in the sign-off of 6179628. The flow now repairs to 6 ps and swaps to 4 ps, which no finished run has shown yet.
 - The paths through the namespace scope's accept to the checker's event and error registers had 32.1 ps at SS on the layout of 6179628. The namespace recurrence itself (binding registers to binding registers) had 534.8 ps against the specification's 125 ps. Neither has been measured on today's RTL.
-- One mutant of the sign-off's set survives (`equal_next[j][i]` stuck at 1 in `kx_check_attrs`, the declaration branch for attribute slot 15). That branch cannot be reached: a declaration that applies after slot 15 has arrived would be the 17th attribute and has no slot, and one in slots 7 to 15 is overwritten by the pending branch before slot 15 is valid. About 1,600 documents from the reference model with 15 to 17 attributes a tag never reached it, so no bench case can show this mutant.
+- Two mutants of the sign-off's set survive at 9c49407. One is the text count of the document-end hole (`pre_count` bit 2 in `kx_extract_holes`), for which no bench case has yet been added. The other is `equal_next[j][i]` stuck at 1 in `kx_check_attrs`, the declaration branch for attribute slot 15. That branch cannot be reached: a declaration that applies after slot 15 has arrived would be the 17th attribute and has no slot, and one in slots 7 to 15 is overwritten by the pending branch before slot 15 is valid. About 1,600 documents from the reference model with 15 to 17 attributes a tag never reached it, so no bench case can show this mutant.
 - The hand-off views are built by `make views` but not committed. Both sign-off configurations hold committed views to rebuilt ones (`[[rebuilt]]` on `views/karnali/` and `views/karnali_eco/`), so their `rebuilt` check fails until the views of the final layouts are committed. The ECO revision's `[frozen]` exceptions name gates of an older base and are to be replaced by the list that its stage writes on the final base.
 
-Planned size. Synthesis gives 108,125 cells besides the macros at 5e86020, 107,938 at c16c444, which is the corrected planned size that the specification's limits now carry, 108,738 with the mends of 2026-12-28, and 111,235 with those of the remaining splits. On the final layout of 6179628 there were 120,696 cells besides taps and macros: 108,064 of the synthesized cells, 884 clock buffers of the tree, 11,591 buffers and copies of the repairs (mostly hold and wire buffers, half of them in the symbol table) and 157 tie cells. The table by unit is in `runs/2026-12-27-closure-causes.rst`, and the final stage writes it for each run (`build/flow/8_final_units.txt`). The sign-off's size check counted 98,445 cells there, buffers and ties aside, against the limit of 100,000; on the synthesis of 13caf44 it passes with 111,240 cells as it counts them now.
+Planned size. Synthesis gives 108,125 cells besides the macros at 5e86020, 107,938 at c16c444, which is the corrected planned size that the specification's limits now carry, 108,738 with the mends of 2026-12-28, 111,235 with those of the remaining splits, and 113,137 at 9c49407. On the final layout of 6179628 there were 120,696 cells besides taps and macros: 108,064 of the synthesized cells, 884 clock buffers of the tree, 11,591 buffers and copies of the repairs (mostly hold and wire buffers, half of them in the symbol table) and 157 tie cells. The table by unit is in `runs/2026-12-27-closure-causes.rst`, and the final stage writes it for each run (`build/flow/8_final_units.txt`). The sign-off's size check counted 98,445 cells there, buffers and ties aside, against the limit of 100,000; on the synthesis of 13caf44 it passes with 111,240 cells as it counts them now.
 
 The block is flat: there is no hardened level below `karnali`, so no timing across levels stands in for flat timing.
 
@@ -76,15 +78,20 @@ The RTL is frozen at commit 34c4aba. Later changes need a reason from a report, 
 | f6840b6 | The APB block takes each reset through one register and keeps the acknowledge, the held snapshot and the collected error classes through a core reset | Classes found just before a core reset never reached ERROR, and the held status could clear next to the `pclk` edge that copies it |
 | f5038fd, 2d12e42, e454000, 0a6c28d, d209bbf | Pairs up to depth 256, a leading close beside a prefixed attribute of another prefix, two end tags in one token and a document's last token with a token behind it are taken whole, with the stack's third level in flops and the leading close on the restore port | Each split cost a checker cycle that no listed hold paid (`runs/2026-12-29-remaining-splits.rst`) |
 | d062ed1, f0784fe | The extractor holds the port one cycle for a token with an empty namespace value beside other marks, and for the end tag of an element that declared namespaces, closed after white space before another close | The checker takes those tokens in two cycles, and the interface now lists the hold |
+| 57e9c4e, 4ecb1d8 | The event credit asks for five free entries, and `doc_pulse` counts two documents that end in one cycle | An owed lane overflowed the event FIFO while the output port stalled, and DOCUMENTS missed a document (`runs/2026-12-29-event-port.rst`) |
+| ba4dca6, 732161f, 3802c59 | A document's last token is taken whole whether or not a token waits, any operation at a document's end can owe its DOC_END, a crowded document end owes a hole, and `port_hold` shows a document's last holes | The split cost a checker cycle that no listed hold paid, up to 16 cycles of tag latency (`runs/2026-12-29-document-end-split.rst`) |
+| 3200f08, c2a93ed, c239aa7 | The extractor counts each slot's events and holds the port when the output port would keep a tag waiting | Events backed up behind the two-event port with no held cycle, up to 29 cycles of tag latency (`runs/2026-12-29-event-port.rst`) |
+| cac4006 | A document's last slot that ends a prefixed attribute's value before its tag's `>`, and a slot that closes a declaring empty-element tag with more work after it, owe a hole | The late check of such an attribute and the split after such a tag cost a checker cycle that no listed hold paid, up to 17 cycles of tag latency |
+| f431b62 | The close holes of an issued slot are registered apart and added to the other holes a cycle later, with the same holds | The hole count into `owed` was the worst path at global routing of 55863d4 (-21.5 ps) |
 
 The rows from c1a6094 on come with bench cases that failed before them (`runs/2026-12-28-checker-mends.rst`, `runs/2026-12-28-apb-reset-crossings.rst`, `runs/2026-12-29-remaining-splits.rst`), and after each the bench, the unit benches, the four-state simulation, the trace comparison and the ECO revision's patches and bench pass.
 
-Synthesis of 34c4aba gave 110,041 cells and 13,364.5 um2 of standard cells (13,963 flops). With register names kept (c009482) it gave 108,984 cells, with the compare by macro row 108,125, at c16c444 107,938 (13,979 flops), with the mends of 2026-12-28 108,738 cells and 13,414.5 um2 (14,013 flops), and with those of the remaining splits 111,235 cells and 13,629.0 um2 (14,073 flops). The floorplan script sizes the core for the synthesized area with scan, plus 16% for the tree and repairs, at 52% utilization and an aspect of 1.3, and keeps the die within the specification's 74,650 um2. For today's netlist it cuts the core from 869 to 865 rows, to 303.6 by 233.6 um in a die of 311.3 by 239.5 um (74,556 um2). The routed standard cells took 16,750.2 um2 on the layout of 6179628 (utilization 0.522, `checks/utilization.tcl`).
+Synthesis of 34c4aba gave 110,041 cells and 13,364.5 um2 of standard cells (13,963 flops). With register names kept (c009482) it gave 108,984 cells, with the compare by macro row 108,125, at c16c444 107,938 (13,979 flops), with the mends of 2026-12-28 108,738 cells and 13,414.5 um2 (14,013 flops), and with those of the remaining splits 111,235 cells and 13,629.0 um2 (14,073 flops), at 55863d4 112,711 cells and 13,781.6 um2 (14,121 flops), and at 9c49407 113,137 cells and 13,836.9 um2 (14,160 flops). The floorplan script sizes the core for the synthesized area with scan, plus 16% for the tree and repairs, at 52% utilization and an aspect of 1.3, and keeps the die within the specification's 74,650 um2. For today's netlist it cuts the core from 869 to 865 rows, to 303.6 by 233.6 um in a die of 311.3 by 239.5 um (74,556 um2). The routed standard cells took 16,750.2 um2 on the layout of 6179628 (utilization 0.522, `checks/utilization.tcl`).
 
 ECO revision
 ------------
 
-The ECO revision `karnali_eco` adds the reserved-prefix rule of Namespaces in XML to the frozen base by patches under `eco/`, applied to a copy of the sources (specification, ECO revision). On the copy the four-state simulation and the trace comparison pass, and the bench fails the same four runs as the base's (Status, open items). Its synthesis has the base's 13,979 registers, of which three change their next state, and no binding register of the scope among them (`runs/2026-12-27-eco-synthesis.rst`). The stage `make eco-revision` patches those three cones into the base's final layout and routes the changed nets. Its trial on the layout of 6179628, which is of the RTL before 8b5dccc, reached the incremental global route: 116 gates added, 11 swept, none moved, the patched netlist proved equal to the revision's synthesis, the clock nets above the leaves unchanged, and the frozen check and the 250-cell goal passing on a filled copy (`runs/2026-12-27-eco-revision-trial.rst`). Its detailed route, final step and sign-off have not run, and an ECO on an older base is a trial only. The revision's sign-off configuration reads its own design file, `build/eco/design.json`, which `make eco-sources` writes from `design.json` with the patched RTL, bench and vectors, so that its function checks judge the revision; `signoff run --only lock,design,bench` passes on it (16 of 16 bench items). `make signoff` builds and signs off both levels side by side; it has not yet run to the end.
+The ECO revision `karnali_eco` adds the reserved-prefix rule of Namespaces in XML to the frozen base by patches under `eco/`, applied to a copy of the sources (specification, ECO revision). On the copy the twelve bench runs, the unit benches, the four-state simulation and the trace comparison pass. Its synthesis has the base's 13,979 registers, of which three change their next state, and no binding register of the scope among them (`runs/2026-12-27-eco-synthesis.rst`). The stage `make eco-revision` patches those three cones into the base's final layout and routes the changed nets. Its trial on the layout of 6179628, which is of the RTL before 8b5dccc, reached the incremental global route: 116 gates added, 11 swept, none moved, the patched netlist proved equal to the revision's synthesis, the clock nets above the leaves unchanged, and the frozen check and the 250-cell goal passing on a filled copy (`runs/2026-12-27-eco-revision-trial.rst`). Its detailed route, final step and sign-off have not run, and an ECO on an older base is a trial only. The revision's sign-off configuration reads its own design file, `build/eco/design.json`, which `make eco-sources` writes from `design.json` with the patched RTL, bench and vectors, so that its function checks judge the revision; `signoff run --only lock,design,bench` passes on it (16 of 16 bench items). `make signoff` builds and signs off both levels side by side; it has not yet run to the end.
 
 Layout of the repository
 ------------------------
@@ -115,7 +122,7 @@ Commands
 |---|---|
 | `.ci/run` | The test command: `make -j2 ci` |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database |
-| `make sim` | All seventeen testbench runs on the RTL (`tb/run.sh`), the sign-off's twelve and the five runs of the open faults |
+| `make sim` | The twelve testbench runs on the RTL (`tb/run.sh`) |
 | `make units` | The unit benches under `tests/unit/`, each run even when an earlier one fails |
 | `make four-state` | The RTL in Icarus after minimum-length resets, with every control output checked for X and Z each cycle |
 | `make trace-record` | Records `tests/trace/workload.trace` from committed sources whose workload run passes |
