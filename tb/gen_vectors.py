@@ -1105,6 +1105,21 @@ def four_events(v):
     for length in (261, 262, 263, 264, 265, 293, 294, 295, 296):
         v.measured(b"<k>%s%s</k>" % (b"y" * length, record))
 
+    # last tokens after 255 or 256 bytes of text
+    # Each goes alone ahead of white space, since the held cycle of a crowded last token shows
+    # only with a window behind it, and one group could hide a case held once too often
+    # behind another held once too few.
+    for after, length in ((31, 256), (28, 256), (24, 255)):
+        measured_run(v, long_text_end(after, length), 1)
+
+
+def long_text_end(after, length):
+    """A document whose last lookup carries the > of </a > and of </r> with a line feed, so it
+    is held only with over 255 bytes of text after <a ...>. That tag's > falls in a window
+    without names, with after bytes of the text behind it in the same window."""
+    head = b"<r><a x='%s'" % (b"v" * (53 - after))
+    return head + b">" + b"t" * length + b"</a ></r>\n"
+
 
 def shadow_restores(v):
     for _, data in cases("shadow_restores"):
