@@ -27,13 +27,16 @@ The document-end mend added the crowded-end hole and the text count to that cone
 Run of 9c49407
 --------------
 
-Synthesis gave 113,137 cells and 13,836.9 um2 (14,160 flops). Setup read -24.6 ps after placement (against -79.5 ps for 55863d4), now on the window's lookup select from ``u_scan`` through ``u_select`` into ``port_hold``.
+Synthesis gave 113,137 cells and 13,836.9 um2 (14,160 flops). Setup read -24.6 ps after placement (against -79.5 ps for 55863d4), now on the window's lookup select from ``u_scan`` through ``u_select`` into ``port_hold``. After repair at global routing the only failing endpoint is ``port_hold`` on the same path (-12.7 ps), one OR beyond ``hold``, whose path from the lookup select it shares. The clock figures are the latest and earliest sink at SS on estimated wires.
 
 ============== ======= ========== ======================================================
 Stage          Minutes Peak (GiB) Result
 ============== ======= ========== ======================================================
 1_synth        5.1     0.7        113,137 cells
 5_place        14.5    2.1        setup -24.6 ps, TNS -230.0 ps
+6_cts          14.2    3.2        setup -0.4 ps, hold +9.9 ps; clock 335.2 / 275.7 ps, spread 59.5 ps
+7_1_grt        27.9    5.6        setup -12.7 ps (one endpoint), hold +10.0 ps; 130 overflow in the first route;
+                                  clock 332.1 / 268.9 ps, spread 63.2 ps
 ============== ======= ========== ======================================================
 
 Not run

@@ -92,6 +92,8 @@ Date        Commit     Stage reached           WNS          TNS             Hold
 2026-12-29  55863d4    clock tree              -27.0        -27.0           10.0   .        .      .          ``2026-12-29-second-round-layout.rst``
 2026-12-29  55863d4    global route, repaired  -21.5        -47.7           10.0   95       .      .          ``2026-12-29-second-round-layout.rst``
 2026-12-29  9c49407    placement               -24.6        -230.0          .      .        .      .          ``2026-12-29-second-round-layout.rst``
+2026-12-29  9c49407    clock tree              -0.4         -0.4            9.9    .        .      .          ``2026-12-29-second-round-layout.rst``
+2026-12-29  9c49407    global route, repaired  -12.7        -12.7           10.0   130      .      .          ``2026-12-29-second-round-layout.rst``
 =========== ========== ======================= ============ =============== ====== ======== ====== ========== =======================================
 
-A dot means the stage did not measure the figure. Overflow at global route is after the repairs' incremental routes, except for a1508e2, 63e0fe6, 6d5b3cb, c009482, c16c444, 1584639, b8f5e9b, 13caf44, 34c396e and 55863d4, whose incremental routes wrote no congestion report, where it is the first route's (for 2ca16b2 and the detailed-route row of c009482, the routing stage's own global route); DRC is the detailed router's violation count. Trial rows are one global route after the tree, before the stage's repair, on the run of c18d03a's placement (``trial 0.45``: placed again at density 0.45).
+A dot means the stage did not measure the figure. Overflow at global route is after the repairs' incremental routes, except for a1508e2, 63e0fe6, 6d5b3cb, c009482, c16c444, 1584639, b8f5e9b, 13caf44, 34c396e, 55863d4 and 9c49407, whose incremental routes wrote no congestion report, where it is the first route's (for 2ca16b2 and the detailed-route row of c009482, the routing stage's own global route); DRC is the detailed router's violation count. Trial rows are one global route after the tree, before the stage's repair, on the run of c18d03a's placement (``trial 0.45``: placed again at density 0.45).

@@ -12,11 +12,11 @@ Status
 
 The signed-off layout is still that of the run of 6179628. `make signoff` from a clean checkout gave SIGNOFF PASS on it (`SIGNOFF PASS karnali: 27 passed`, with lock, frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks passed on it, the clock tree included. The figures in the table below and in `runs/signoff.csv` are from that run (`runs/2026-12-27-clock-wires.rst`), the known-name rate aside. That layout holds the RTL from before review row E1 and the mends listed under RTL freeze below, so no layout of today's RTL is signed off yet. The known-name rate now counts the held cycles after a section's last acceptance, which the sign-off of 6179628 did not, so `runs/signoff.csv` keeps its 1.072, and the bench gives 1.000 on that RTL and on today's (`runs/2026-12-28-known-name-rate.rst`).
 
-Today's RTL carries the mends of the colon-ended names, the split tokens, the shadowing restores and the APB block under a core reset (`runs/2026-12-28-checker-mends.rst`, `runs/2026-12-28-apb-reset-crossings.rst`), those of the remaining split tokens (`runs/2026-12-29-remaining-splits.rst`), and a second round: a document's last token is taken whole whether or not a token waits behind it, with a hole for a crowded document end and the holes of a document's last slot shown at the port (`runs/2026-12-29-document-end-split.rst`), the event credit covers an owed lane, DOCUMENTS counts two documents that end in one cycle, and the extractor counts the events of each slot and holds the port when the two-event output port would keep a tag waiting (`runs/2026-12-29-event-port.rst`). The extractor also owes a hole for a document's last slot that ends a prefixed attribute's value before its tag's `>` (its check against the other attributes comes a cycle late), and for a slot that closes a declaring empty-element tag with more work after it. The bench cases of each mend failed on the RTL before it. At 9c49407 the twelve bench runs pass, and so do every unit bench, the four-state simulation, the trace comparison (4,571 lines equal, against the reference recorded again at 1f8ed3a, since the document-end mend moves the workload's last tags) and the sign-off's lock, design, bench (16 of 16), coverage (98.9% of lines, 97.3% of branches) and mutants checks (28 of 30, 20 of 20 in control). The ECO revision's patches apply on top of these sources, and its twelve runs, unit benches, four-state simulation and trace comparison pass.
+Today's RTL carries the mends of the colon-ended names, the split tokens, the shadowing restores and the APB block under a core reset (`runs/2026-12-28-checker-mends.rst`, `runs/2026-12-28-apb-reset-crossings.rst`), those of the remaining split tokens (`runs/2026-12-29-remaining-splits.rst`), and a second round: a document's last token is taken whole whether or not a token waits behind it, with a hole for a crowded document end and the holes of a document's last slot shown at the port (`runs/2026-12-29-document-end-split.rst`), the event credit covers an owed lane, DOCUMENTS counts two documents that end in one cycle, and the extractor counts the events of each slot and holds the port when the two-event output port would keep a tag waiting (`runs/2026-12-29-event-port.rst`). The extractor also owes a hole for a document's last slot that ends a prefixed attribute's value before its tag's `>` (its check against the other attributes comes a cycle late), and for a slot that closes a declaring empty-element tag with more work after it. The bench cases of each mend failed on the RTL before it. At 9c49407 (and at 3a2e67c, which adds two bench cases) the twelve bench runs pass, and so do every unit bench, the four-state simulation, the trace comparison (4,571 lines equal, against the reference recorded again at 1f8ed3a, since the document-end mend moves the workload's last tags) and the sign-off's lock, design, bench (16 of 16), coverage (98.9% of lines, 97.3% of branches) and mutants checks (29 of 30, 20 of 20 in control, at 3a2e67c). The ECO revision's patches apply on top of these sources, and its twelve runs, unit benches, four-state simulation and trace comparison pass.
 
 The flow keeps the changes of the run of 6179628 in their stages (`runs/2026-12-27-closure-causes.rst`): the clock nets above the leaves route on M6 and M7 and are estimated there, the repair ECO stage repairs hold to 6 ps and leaves the clock's wires alone, and the swaps after it aim at 4 ps of hold. Since then the tree stage takes out the lone buffers ahead of each second-level branch point (`runs/2026-12-28-tree-series.rst`), and the floorplan keeps the die within the specification's 74,650 um2. A detailed route in the repair stages that stops on a pin without an access point (DRT-1231) now starts its stage again in a new process with that pin's net among those it routes, because a second router call in one session routed the whole design again (`runs/2026-12-28-mended-run.rst`). A second repair round after the flavor swaps sizes cells and swaps pins on the extracted wires (`runs/2026-12-29-repair-restart.rst`).
 
-No layout of today's RTL is finished. The run of 34c396e, whose RTL is that of 13caf44, repeated that run's figures exactly through the flavor swaps (setup -58.3 ps on the extracted wires, -39.5 ps after the swaps, hold -8.2 ps), and a probe on it found the worst paths of the extractor (`slot[74]`) 79 ps slower on the extracted wires than on global-route estimates, with the wire capacitance of sampled nets equal on average (ratio 1.00) but spread widely net by net. The run of 55863d4, with the second round's first mends, reached global routing at -21.5 ps, on a new path from the slot registers through the extractor's hole count into `owed`. f431b62 registers the close holes apart, cycle for cycle as before (`runs/2026-12-29-second-round-layout.rst`). The run of 9c49407 lays out today's RTL from synthesis, at twelve threads; where it stands is in that record.
+No layout of today's RTL is finished. The run of 34c396e, whose RTL is that of 13caf44, repeated that run's figures exactly through the flavor swaps (setup -58.3 ps on the extracted wires, -39.5 ps after the swaps, hold -8.2 ps), and a probe on it found the worst paths of the extractor (`slot[74]`) 79 ps slower on the extracted wires than on global-route estimates, with the wire capacitance of sampled nets equal on average (ratio 1.00) but spread widely net by net. The run of 55863d4, with the second round's first mends, reached global routing at -21.5 ps, on a new path from the slot registers through the extractor's hole count into `owed`. f431b62 registers the close holes apart, cycle for cycle as before (`runs/2026-12-29-second-round-layout.rst`). The run of 9c49407 lays out today's RTL from synthesis at twelve threads. It placed at -24.6 ps, built the tree at -0.4 ps and +9.9 ps of hold, and after repair at global routing reads -12.7 ps on one endpoint (`port_hold`, behind the window's lookup select) and +10.0 ps of hold, with the clock at 332.1 ps latest and 63.2 ps spread at SS on estimated wires. Its detailed routing and the stages after it had not ended at this commit.
 
 The table compares the run with the ECO run of e128cb2, which passed the sign-off command but missed the clock-tree limits.
 
@@ -49,13 +49,14 @@ Open:
 - Routed parasitics make the extractor's worst paths slower than global routing estimates them (79 ps on `slot[74]` in the run of 34c396e), so the repair at global routing leaves too little margin and the repair ECO stages carry the rest. The cause lies net by net (weak drivers on nets that the detailed router made longer), not in the layers' capacitance, and no guard band has been set from it yet.
 - The extractor's count of events cannot see the errors that names decide inside a document (MISMATCH, DUP_ATTR, UNBOUND), so a tag behind such an ERROR can leave one cycle late while the event port is saturated (specification, known limits). The holes for a prefixed attribute's late check are owed from what the extractor sees, so a slot that the checker splits for another reason, a prefix with no table ID or a prefix with no local part can get a hole that the checker does not need. The hole is listed, so held cycles still equal the listed ones. A document's last slot right after an operation that owes its ERROR, with three events before its own ERROR, has no bench case.
 - The event-port groups of the directed run are judged by the latency figure and not against the listed holds, so a fault that holds the port one cycle too many there passes them.
+- The bench's `listed_holds` counts the hole of a crowded document end whether or not a later window shows it at the port, while the interface shows such held cycles only when a later window has been accepted. Cases with such an end are measured with white space sent after them as a document of its own.
 - The new path from the slot registers through the extractor's event count and hole rules to `hold`, `port_hold` and the front clock gate has been timed only at global routing of 55863d4 (the hole count into `owed` was the worst path, since registered apart).
 - The directed run's cases of the remaining split shapes fail on the RTL before their mends only where a shape comes twice in one window or back to back. A lone split costs one cycle, which the token queue hides from the port and the latency limit's last cycle absorbs, so the lone cases pass there as well.
 - drc runs its deck on a draw of 154 of the die's 768 windows. Four draws ran on the layout of 6179628, and how many windows they share was not counted, so at least 154 and at most 616 of the 768 windows have been checked.
 - The detailed router builds up about 1 GB of live data per percent of the die in its first pass, whatever the thread count or allocator, and peaked at 45.7 GB in the routing stage of 6179628 (`runs/2026-12-27-closure-causes.rst`). No setting was found that bounds it, so the routing stages cannot run beside each other or beside the ECO revision's route on this 47 GB machine.
 - Hold at FF passed by 0.7 ps in the sign-off of 6179628. The flow now repairs to 6 ps and swaps to 4 ps, which no finished run has shown yet.
 - The paths through the namespace scope's accept to the checker's event and error registers had 32.1 ps at SS on the layout of 6179628. The namespace recurrence itself (binding registers to binding registers) had 534.8 ps against the specification's 125 ps. Neither has been measured on today's RTL.
-- Two mutants of the sign-off's set survive at 9c49407. One is the text count of the document-end hole (`pre_count` bit 2 in `kx_extract_holes`), for which no bench case has yet been added. The other is `equal_next[j][i]` stuck at 1 in `kx_check_attrs`, the declaration branch for attribute slot 15. That branch cannot be reached: a declaration that applies after slot 15 has arrived would be the 17th attribute and has no slot, and one in slots 7 to 15 is overwritten by the pending branch before slot 15 is valid. About 1,600 documents from the reference model with 15 to 17 attributes a tag never reached it, so no bench case can show this mutant.
+- One mutant of the sign-off's set survives, `equal_next[j][i]` stuck at 1 in `kx_check_attrs`, the declaration branch for attribute slot 15. That branch cannot be reached: a declaration that applies after slot 15 has arrived would be the 17th attribute and has no slot, and one in slots 7 to 15 is overwritten by the pending branch before slot 15 is valid. About 1,600 documents from the reference model with 15 to 17 attributes a tag never reached it, so no bench case can show this mutant.
 - The hand-off views are built by `make views` but not committed. Both sign-off configurations hold committed views to rebuilt ones (`[[rebuilt]]` on `views/karnali/` and `views/karnali_eco/`), so their `rebuilt` check fails until the views of the final layouts are committed. The ECO revision's `[frozen]` exceptions name gates of an older base and are to be replaced by the list that its stage writes on the final base.
 
 Planned size. Synthesis gives 108,125 cells besides the macros at 5e86020, 107,938 at c16c444, which is the corrected planned size that the specification's limits now carry, 108,738 with the mends of 2026-12-28, 111,235 with those of the remaining splits, and 113,137 at 9c49407. On the final layout of 6179628 there were 120,696 cells besides taps and macros: 108,064 of the synthesized cells, 884 clock buffers of the tree, 11,591 buffers and copies of the repairs (mostly hold and wire buffers, half of them in the symbol table) and 157 tie cells. The table by unit is in `runs/2026-12-27-closure-causes.rst`, and the final stage writes it for each run (`build/flow/8_final_units.txt`). The sign-off's size check counted 98,445 cells there, buffers and ties aside, against the limit of 100,000; on the synthesis of 13caf44 it passes with 111,240 cells as it counts them now.
