@@ -39,7 +39,9 @@ Stage          Minutes Peak (GiB) Result
                                   clock 332.1 / 268.9 ps, spread 63.2 ps
 ============== ======= ========== ======================================================
 
+Its detailed routing started at 20:58 with the stage's own global route, ended its first pass with 48,420 violations at 44.6 GB, and was in its second pass when the run was stopped, so it left no stamp.
+
 Not run
 -------
 
-The later stages of the run of 9c49407, the repair ECO stages, the final stage, the ECO revision, the views and the sign-off have not run on today's RTL.
+The end of detailed routing of the run of 9c49407, the repair ECO stages, the final stage, the ECO revision, the views and the sign-off have not run on today's RTL.

@@ -16,7 +16,7 @@ Today's RTL carries the mends of the colon-ended names, the split tokens, the sh
 
 The flow keeps the changes of the run of 6179628 in their stages (`runs/2026-12-27-closure-causes.rst`): the clock nets above the leaves route on M6 and M7 and are estimated there, the repair ECO stage repairs hold to 6 ps and leaves the clock's wires alone, and the swaps after it aim at 4 ps of hold. Since then the tree stage takes out the lone buffers ahead of each second-level branch point (`runs/2026-12-28-tree-series.rst`), and the floorplan keeps the die within the specification's 74,650 um2. A detailed route in the repair stages that stops on a pin without an access point (DRT-1231) now starts its stage again in a new process with that pin's net among those it routes, because a second router call in one session routed the whole design again (`runs/2026-12-28-mended-run.rst`). A second repair round after the flavor swaps sizes cells and swaps pins on the extracted wires (`runs/2026-12-29-repair-restart.rst`).
 
-No layout of today's RTL is finished. The run of 34c396e, whose RTL is that of 13caf44, repeated that run's figures exactly through the flavor swaps (setup -58.3 ps on the extracted wires, -39.5 ps after the swaps, hold -8.2 ps), and a probe on it found the worst paths of the extractor (`slot[74]`) 79 ps slower on the extracted wires than on global-route estimates, with the wire capacitance of sampled nets equal on average (ratio 1.00) but spread widely net by net. The run of 55863d4, with the second round's first mends, reached global routing at -21.5 ps, on a new path from the slot registers through the extractor's hole count into `owed`. f431b62 registers the close holes apart, cycle for cycle as before (`runs/2026-12-29-second-round-layout.rst`). The run of 9c49407 lays out today's RTL from synthesis at twelve threads. It placed at -24.6 ps, built the tree at -0.4 ps and +9.9 ps of hold, and after repair at global routing reads -12.7 ps on one endpoint (`port_hold`, behind the window's lookup select) and +10.0 ps of hold, with the clock at 332.1 ps latest and 63.2 ps spread at SS on estimated wires. Its detailed routing and the stages after it had not ended at this commit.
+No layout of today's RTL is finished. The run of 34c396e, whose RTL is that of 13caf44, repeated that run's figures exactly through the flavor swaps (setup -58.3 ps on the extracted wires, -39.5 ps after the swaps, hold -8.2 ps), and a probe on it found the worst paths of the extractor (`slot[74]`) 79 ps slower on the extracted wires than on global-route estimates, with the wire capacitance of sampled nets equal on average (ratio 1.00) but spread widely net by net. The run of 55863d4, with the second round's first mends, reached global routing at -21.5 ps, on a new path from the slot registers through the extractor's hole count into `owed`. f431b62 registers the close holes apart, cycle for cycle as before (`runs/2026-12-29-second-round-layout.rst`). The run of 9c49407 lays out today's RTL from synthesis at twelve threads. It placed at -24.6 ps, built the tree at -0.4 ps and +9.9 ps of hold, and after repair at global routing reads -12.7 ps on one endpoint (`port_hold`, behind the window's lookup select) and +10.0 ps of hold, with the clock at 332.1 ps latest and 63.2 ps spread at SS on estimated wires. Its detailed routing was stopped in its second pass (48,420 violations after the first), so the stages after it have not run.
 
 The table compares the run with the ECO run of e128cb2, which passed the sign-off command but missed the clock-tree limits.
 
