@@ -11,7 +11,8 @@ ECO_CHECK = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) CHECK_BUILD=buil
 
 eco-revision: synth-eco $(if $(filter build/flow,$(ECO_BASE)),final)
 	python3 flow/stage.py $(ECO_FLOW) 8_final --after 1_synth --inputs flow/eco_revision.sh flow/eco_revision.tcl \
-		flow/eco_revision_route.tcl flow/route_retry.tcl flow/route_attempts.sh flow/eco_patch.py flow/final.tcl flow/gds.sh $(FLOW_TCL) \
+		flow/eco_revision_route.tcl flow/route_retry.tcl flow/route_attempts.sh flow/eco_patch.py flow/final_swaps.tcl \
+		flow/vt_swap.tcl flow/final.tcl flow/gds.sh $(FLOW_TCL) \
 		constraints/karnali_func.sdc $(ECO_BASE_FILES) -- \
 		env ECO_BASE=$(abspath $(ECO_BASE)) flow/eco_revision.sh $(ECO_FLOW) $(FLOW_OPENROAD)
 

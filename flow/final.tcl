@@ -8,7 +8,7 @@ foreach flavor $kit_vts {
     lappend fill_cells FILLERxp5_ASAP7_75t_$flavor FILLER_ASAP7_75t_$flavor
 }
 
-read_design $build/7_6_eco_repair.odb
+read_design $build/8_0_final_swaps.odb
 read_libraries
 
 # Fill

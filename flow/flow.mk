@@ -12,7 +12,7 @@ FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 FLOW_TCL = flow/settings.tcl flow/common.tcl
 FLOW_MAKE = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(FLOW_BUILD) KARNALI_RTL=$(KARNALI_RTL)
 
-.PHONY: synth floorplan pdn scan place cts grt route eco eco-route eco-swap eco-repair final check-floorplan test-flow flow-orfs-synth power-sources layout-picture
+.PHONY: synth floorplan pdn scan place cts grt route eco eco-route eco-swap eco-repair eco-slew final check-floorplan test-flow flow-orfs-synth power-sources layout-picture
 
 # Stages, each redone only when the content of its inputs changes
 synth:
@@ -67,9 +67,15 @@ eco-repair: eco-swap
 		flow/route_retry.tcl flow/route_attempts.sh $(FLOW_TCL) constraints/karnali_func.sdc -- \
 		flow/eco_repair.sh $(FLOW_BUILD) $(FLOW_OPENROAD)
 
-final: eco-repair
-	$(FLOW_STAGE) 8_final --after 7_6_eco_repair --inputs flow/final.tcl flow/report_units.tcl flow/gds.sh $(FLOW_TCL) \
-		constraints/karnali_func.sdc -- bash -c '$(FLOW_OPENROAD) flow/final.tcl && \
+eco-slew: eco-repair
+	$(FLOW_STAGE) 7_7_eco_slew --after 7_6_eco_repair --inputs flow/eco_slew.tcl flow/route_retry.tcl flow/route_attempts.sh \
+		$(FLOW_TCL) constraints/karnali_func.sdc -- \
+		flow/route_attempts.sh $(FLOW_BUILD)/7_7_eco_slew_access.txt $(FLOW_OPENROAD) flow/eco_slew.tcl
+
+final: eco-slew
+	$(FLOW_STAGE) 8_final --after 7_7_eco_slew --inputs flow/final_swaps.tcl flow/vt_swap.tcl flow/final.tcl \
+		flow/report_units.tcl flow/gds.sh $(FLOW_TCL) constraints/karnali_func.sdc -- \
+		bash -c '$(FLOW_OPENROAD) flow/final_swaps.tcl && $(FLOW_OPENROAD) flow/final.tcl && \
 		UNITS_STAGE=8_final $(FLOW_OPENROAD) flow/report_units.tcl && flow/gds.sh $(FLOW_BUILD)'
 
 # Placed database against the floorplan and scan targets
