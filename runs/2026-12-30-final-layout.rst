@@ -1,0 +1,65 @@
+Final layout of 9c49407
+=======================
+
+The run of 9c49407 (today's RTL, twelve threads, ``runs/2026-12-29-second-round-layout.rst``) resumed from its global-route stamp with the flow of 83d91d0, and from the second repair round on with the flow of 7ab6013, which adds the slew ECO stage (``7_7_eco_slew``) and the final stage's flavor swaps (``flow/final_swaps.tcl``). The stages before ``7_7_eco_slew`` have the same inputs at both commits, so their stamps stood. Slack and slew are the flow's own figures at SS on the extracted SPEF of each stage, hold at FF.
+
+Stages
+------
+
+============== ======= ========== ================================================================
+Stage          Minutes Peak (GiB) Result
+============== ======= ========== ================================================================
+7_2_route      89.9    45.2       11,491 violations after the first pass, none after 16 passes
+7_3_eco        11.5    7.2        extracted: setup -46.5 ps (TNS -345.9 ps), hold +0.4 ps; after
+                                  2 hold and 32 setup swaps: setup -21.4 ps (TNS -71.2 ps),
+                                  hold +1.4 ps, SLVT 26.55%
+7_4_eco_route  39.4    46.6       estimate after repair +2.0 ps; 48 new cells, 37 resized, 233 nets
+                                  routed again; extracted: setup -22.4 ps (TNS -44.2 ps),
+                                  hold +6.4 ps, 32 pins over the slew limit
+7_5_eco_swap   11.6    7.2        after 9 setup swaps: setup -7.8 ps (TNS -12.7 ps), hold +6.4 ps;
+                                  no marker to route
+7_6_eco_repair 39.3    44.8       estimate after sizing +1.3 ps; 2 new cells, 4 resized, 28 nets
+                                  routed again; extracted: setup -8.5 ps (TNS -11.9 ps), hold +6.2 ps
+7_7_eco_slew   40.0    46.6       3 buffers, 6 nets routed again; setup -8.5 ps, hold +5.0 ps,
+                                  27 pins over the slew limit (all behind three u_event drivers)
+8_final        22.6    6.8        6 slew and 7 setup flavor swaps: setup -2.6 ps (TNS -4.0 ps),
+                                  hold +5.0 ps, no pin over the slew limit, SLVT 26.56%
+============== ======= ========== ================================================================
+
+The stages from synthesis to the final stage took 318 minutes in all (``build/flow/times.txt``), of which the four stages with a detailed route took 209 minutes at 45 to 47 GiB each.
+
+Slew
+----
+
+From the first repair round on, 32 pins read over the 320 ps limit at SS (one of them, ``u_event/_25814_/A1`` at 361.9 ps, already at global routing). Two causes:
+
+- Three AO21x1 cells of ``u_event`` (``_25522_``, ``_28188_``, ``_24167_``) each drive eight OA21x2 loads over about 20 fF of wire, and their own outputs read 329 to 389 ps. No timed path passes through them at SS. A faster flavor of the driver mends them without a wire: ``flow/final_swaps.tcl`` swapped all three to SLVT.
+- Three nets of ``u_symtab`` driven by BUFx16f and BUFx6f buffers (output slew 12 to 46 ps) reached their far loads at 328 to 382 ps, so the wire sets the slew there. ``7_7_eco_slew`` placed one BUFx6f halfway between each driver and the middle of its far loads and routed the six nets again.
+
+The repair rounds' ``repair_design`` reported these nets and inserted buffers on some, yet the reports after it still showed the same pins: it judges a changed net on its placement estimate. A probe on the database of ``7_4_eco_route`` with the resizer's ``repair_design -verbose`` changed one net of five and none of the pins.
+
+Setup
+-----
+
+The two failing endpoints of the final stage are the extractor's ``slot[73]`` (-2.6 ps) and ``slot[78]`` (-1.4 ps), both from ``slot_folded`` through the aligner and a chain of nine XOR and XNOR gates. On ``slot[73]`` the last XNOR2x2 drives 23.3 fF of wire to the register (66.3 ps, and 23.3 ps more on the wire), and the capture clock arrives 58 ps before the launch clock (256.1 ps against 314.1 ps at SS). The gates of the XOR chain were SLVT already; the final swaps took four buffers and gates of the aligner and the window scan one flavor faster. The third endpoint, ``port_hold``, passes at +0.4 ps.
+
+A second version of the final swaps, which also tries the capturing register's flavor and runs eight passes, took ``slot[73]`` to a pass on the database of ``7_6_eco_repair`` in a probe and left ``slot[78]`` at -1.4 ps. In that probe the session's own worst setup slack read -833.5 ps after the swaps while its path report read -1.4 ps, which has not been explained, so that version is not in the flow.
+
+Namespace paths at SS on the final extraction: the recurrence from the binding registers through the scope's accept back to them has 385.1 ps of slack, and every path through the accept has 51.8 ps.
+
+Clock tree on the final extraction: ``clk`` latest 333.3 ps, earliest 264.9 ps, spread 68.4 ps at SS; ``pclk`` latest 110.1 ps, spread 7.0 ps.
+
+Cells
+-----
+
+The final stage counted 135,277 cells: 113,073 from synthesis, 888 clock-tree buffers, 11,324 repair buffers and copies, 161 tie cells, 9,831 taps and 17 macros, 17,274.2 um2 of standard cells with the taps (``build/flow/8_final_units.txt``). ``u_symtab`` holds 5,875 of the repair cells and ``u_extract`` and ``u_ingress`` about 1,670 each.
+
+ECO revision's patch
+--------------------
+
+The revision's synthesis of 9c49407 (``make synth-eco``, 5.3 minutes) gave 113,340 cells. Its patch against the base's synthesis, run alone on a netlist written from the base's global-route database (the stage itself patches the final layout), added 78 cells and no register and rewired 3 pins, in 3.6 minutes. The revision's layout stage has not run on this base.
+
+Sign-off
+--------
+
+``signoff run signoff/karnali.toml --record -j 11`` on this layout, started beside ``make views``: see the section below once it ends.
