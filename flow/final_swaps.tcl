@@ -112,6 +112,69 @@ proc slew_swaps {} {
     return $swaps
 }
 
+# Parasitics of the final wires, read again for both corners, which also times the design afresh
+proc annotate {} {
+    global build
+    read_spef -corner slow $build/8_0_final_swaps.spef
+    read_spef -corner fast $build/8_0_final_swaps.spef
+}
+
+# The capturing registers of failing setup endpoints go one flavor faster, since a faster register
+# has a shorter setup time. After a register swap the session's incremental timing is not to be
+# trusted: in a trial that judged each register at once, the worst setup slack read -833.5 ps
+# while the path report read -1.4 ps. So the registers are swapped together, the design is timed
+# afresh, and the swaps are undone together unless setup improves and hold stays above its floor.
+# On the final layout of 9c49407, slot[73] and slot[78] of the extractor to SLVT took setup from
+# -2.6 ps to +0.4 ps in a probe, with hold unchanged.
+proc register_swaps {} {
+    set names {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $::final_setup_paths \
+            -endpoint_path_count 1 -slack_max 0.0] {
+        set pin [[$path_end vertex] pin]
+        if {![$pin is_top_level_port]} {
+            lappend names [get_full_name [$pin instance]]
+        }
+    }
+    set setup_before [worst_slack -max]
+    set hold_before [worst_slack -min]
+    set swapped {}
+    foreach name [lsort -unique $names] {
+        set inst [get_cells $name]
+        set master [get_property $inst ref_name]
+        set twin [faster_twin $master]
+        if {$twin eq "" || ([string match *_SL $twin] && ![slvt_room])} continue
+        replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+        if {[string match *_SL $twin]} {
+            incr ::final_slvt
+        }
+        lappend swapped [list $name $master $twin]
+    }
+    if {![llength $swapped]} {
+        return 0
+    }
+    annotate
+    set setup_after [worst_slack -max]
+    set hold_after [worst_slack -min]
+    if {$setup_after <= $setup_before || ($hold_after < $::final_hold_floor && $hold_after < $hold_before)} {
+        foreach swap [lreverse $swapped] {
+            lassign $swap name master twin
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+            if {[string match *_SL $twin]} {
+                incr ::final_slvt -1
+            }
+        }
+        annotate
+        puts [format "final swaps: %d registers undone (setup %.1f -> %.1f ps, hold %.1f -> %.1f ps)" \
+            [llength $swapped] $setup_before $setup_after $hold_before $hold_after]
+        return 0
+    }
+    foreach swap $swapped {
+        lassign $swap name master twin
+        lappend ::final_swapped [list [[sta::sta_to_db_inst [get_cells $name]] getName] $master $twin]
+    }
+    return [llength $swapped]
+}
+
 # The cells on each failing setup path go one flavor faster, from the endpoint back, while the
 # endpoint still fails, where that helps the endpoint and leaves the design's worst setup slack
 # no worse.
@@ -183,6 +246,8 @@ set final_swapped {}
 final_state before
 set slew [slew_swaps]
 final_state "after $slew slew swaps"
+set registers [register_swaps]
+final_state "after $registers register swaps"
 set setup [setup_swaps]
 final_state "after $setup setup swaps"
 foreach swap $final_swapped {
