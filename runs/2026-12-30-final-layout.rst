@@ -59,7 +59,38 @@ ECO revision's patch
 
 The revision's synthesis of 9c49407 (``make synth-eco``, 5.3 minutes) gave 113,340 cells. Its patch against the base's synthesis, run alone on a netlist written from the base's global-route database (the stage itself patches the final layout), added 78 cells and no register and rewired 3 pins, in 3.6 minutes. The revision's layout stage has not run on this base.
 
+Capturing registers in the final swaps (f1c249c)
+------------------------------------------------
+
+At f1c249c the final swaps take, after the slew swaps, the capturing registers of every failing setup endpoint one flavor faster, all in one step, read the extracted parasitics again and keep the step only if the worst setup slack improves and hold at FF stays at 4 ps or more; the swaps of cells on the failing paths come after that. On the database of ``7_7_eco_slew`` of the run above the stage swapped 6 drivers for slew, 3 registers (``port_hold``, ``slot[73]`` and ``slot[78]``, each to SLVT) and one cell on a path, and the final extraction read setup +0.9 ps at SS (``slot[73]``, TNS 0), hold +5.0 ps at FF, no pin over the slew limit and 26.57% SLVT. The per-register version of the probe above is not the one in the flow.
+
+Run of f1c249c from an empty build
+----------------------------------
+
+The build folder of the run above was lost with its machine. ``make final`` then ran from an empty build on a clean worktree of f1c249c, in one go, at twelve threads (fourteen in the detailed routes), with ``make synth-eco`` beside its placement. Every stage repeated the figures of the run above, and the final stage those of the section above:
+
+============== ======= ========== ================================================================
+Stage          Minutes Peak (GiB) Result
+============== ======= ========== ================================================================
+1_synth        5.3     0.7        113,137 cells besides the macros
+2_floorplan    0.1     0.3
+3_pdn          1.8     2.1
+4_scan         0.2     0.6
+5_place        13.7    2.1        setup -24.6 ps at estimates
+6_cts          12.6    3.2        setup -0.4 ps (``port_hold``), hold +9.9 ps
+7_1_grt        21.7    5.6        setup -12.7 ps (``port_hold``), hold +10.0 ps
+7_2_route      79.9    45.0       48,420 violations after the first pass, none at the end
+7_3_eco        9.5     7.2        after the swaps: setup -21.4 ps (TNS -71.2 ps), hold +1.4 ps
+7_4_eco_route  41.1    46.7       extracted: setup -22.4 ps (TNS -44.2 ps), hold +6.4 ps
+7_5_eco_swap   10.4    7.2        setup -7.8 ps (TNS -12.7 ps), hold +6.4 ps
+7_6_eco_repair 39.0    46.6       extracted: setup -8.5 ps (TNS -11.9 ps), hold +6.2 ps
+7_7_eco_slew   37.9    46.6       3 buffers, 27 pins over the slew limit
+8_final        24.9    6.8        setup +0.9 ps (TNS 0), hold +5.0 ps, no pin over the slew limit
+============== ======= ========== ================================================================
+
+The stages took 298.1 minutes in all (``build/flow/times.txt``), five hours of wall time. In the detailed route of ``7_4_eco_route`` pin access took 2.7 minutes and the first pass, which visits the whole die although 233 nets had changed, 13.3 minutes at up to 47.8 GB. The final extraction's ten worst setup endpoints at SS lie between +0.9 ps (``slot[73]``) and +4.7 ps, with ``port_hold`` at +4.0 ps; the worst hold at FF is +5.0 ps, on a scan input of ``u_symtab``. The clock, the namespace paths and the cell count are those given above: ``clk`` 333.3 ps latest and 68.4 ps spread at SS, recurrence slack 385.1 ps, 51.8 ps through the accept, 135,277 cells and 17,274.2 um2. The revision's synthesis gave 113,340 cells again, in 5.7 minutes.
+
 Sign-off
 --------
 
-``signoff run signoff/karnali.toml --record -j 11`` on this layout, started beside ``make views``: see the section below once it ends.
+A sign-off run (``signoff run signoff/karnali.toml --record -j 11``) started on the layout of 7ab6013 and was stopped with its machine before its layout checks ended. By then lock, size, structure, bench (16 of 16), design (14 of 14), gatesim (24 of 24) and mutants (the unreachable ``equal_next`` survivor aside) had passed, antenna and frozen had nothing to judge, and rebuilt failed, since no views were committed. No whole sign-off has run on the layout of f1c249c. Its ``make views`` took about nine minutes; the LEF abstract and the three timing models are committed under ``views/karnali/`` (5bd3b81), and ``signoff run signoff/karnali.toml --only rebuilt`` passed on them (4 of 4 items).

@@ -5,7 +5,7 @@ Karnali-XP is the XML tokenizer and well-formedness checker of an XML-offload ch
 
 ![karnali after detailed routing, by unit](runs/karnali_routed.png)
 
-The picture is the final layout of today's RTL, the run of 9c49407 finished with the flow of 7ab6013 (`runs/2026-12-30-final-layout.rst`), drawn from its database by `make layout-picture`, with the cells of each unit in their own colour and fill and taps left out. Bytes enter on the west edge and pass through the ingress, classifier and extractor, the symbol table's name columns stand in the middle with the tag macros at their west side, and the checker and event unit send events out on the east edge. The street across the macro columns at mid-height lies between the second and third rows of name macros. The congestion picture of the earlier run of c18d03a stays in `runs/karnali_grt_congestion.png`.
+The picture is the final layout of today's RTL, the run of f1c249c from an empty build (`runs/2026-12-30-final-layout.rst`), drawn from its database by `make layout-picture`, with the cells of each unit in their own colour and fill and taps left out. Bytes enter on the west edge and pass through the ingress, classifier and extractor, the symbol table's name columns stand in the middle with the tag macros at their west side, and the checker and event unit send events out on the east edge. The street across the macro columns at mid-height lies between the second and third rows of name macros. The congestion picture of the earlier run of c18d03a stays in `runs/karnali_grt_congestion.png`.
 
 Status
 ------
@@ -16,7 +16,7 @@ Today's RTL carries the mends of the colon-ended names, the split tokens, the sh
 
 The flow keeps the changes of the run of 6179628 in their stages (`runs/2026-12-27-closure-causes.rst`): the clock nets above the leaves route on M6 and M7 and are estimated there, the repair ECO stage repairs hold to 6 ps and leaves the clock's wires alone, and the swaps after it aim at 4 ps of hold. Since then the tree stage takes out the lone buffers ahead of each second-level branch point (`runs/2026-12-28-tree-series.rst`), and the floorplan keeps the die within the specification's 74,650 um2. A detailed route in the repair stages that stops on a pin without an access point (DRT-1231) now starts its stage again in a new process with that pin's net among those it routes, because a second router call in one session routed the whole design again (`runs/2026-12-28-mended-run.rst`). A second repair round after the flavor swaps sizes cells and swaps pins on the extracted wires (`runs/2026-12-29-repair-restart.rst`).
 
-No layout of today's RTL is finished. The run of 34c396e, whose RTL is that of 13caf44, repeated that run's figures exactly through the flavor swaps (setup -58.3 ps on the extracted wires, -39.5 ps after the swaps, hold -8.2 ps), and a probe on it found the worst paths of the extractor (`slot[74]`) 79 ps slower on the extracted wires than on global-route estimates, with the wire capacitance of sampled nets equal on average (ratio 1.00) but spread widely net by net. The run of 55863d4, with the second round's first mends, reached global routing at -21.5 ps, on a new path from the slot registers through the extractor's hole count into `owed`. f431b62 registers the close holes apart, cycle for cycle as before (`runs/2026-12-29-second-round-layout.rst`). The run of 9c49407 lays out today's RTL from synthesis at twelve threads. It placed at -24.6 ps, built the tree at -0.4 ps and +9.9 ps of hold, and after repair at global routing reads -12.7 ps on one endpoint (`port_hold`, behind the window's lookup select) and +10.0 ps of hold, with the clock at 332.1 ps latest and 63.2 ps spread at SS on estimated wires. Its detailed routing was stopped by a session's end in its second pass, and the run then resumed from its global-route stamp and reached its final layout (`runs/2026-12-30-final-layout.rst`): every detailed route clean, setup -2.6 ps at SS on the final extraction (TNS -4.0 ps, two extractor endpoints, `slot[73]` and `slot[78]`), hold +5.0 ps at FF, no pin over the slew limit, the clock at 333.3 ps latest and 68.4 ps spread at SS. Two flow steps came from it (7ab6013): the repair rounds left 32 pins over the 320 ps slew limit, behind three weak u_event drivers and on three long u_symtab wires, which the resizer's `repair_design` judged on its estimates and left; a slew ECO stage now puts a buffer halfway along such a wire, and the final stage first swaps the flavor of drivers over the limit and of cells on failing setup paths.
+Today's RTL has a final layout that meets the flow's own timing and has no sign-off run yet. The run of f1c249c built it from an empty build in one go, at twelve threads and fourteen in the detailed routes (`runs/2026-12-30-final-layout.rst`), and repeated stage for stage the figures of the run of 9c49407, which had resumed from its global-route stamp with the flows of 83d91d0 and 7ab6013: placement at -24.6 ps, the tree at -0.4 ps and +9.9 ps of hold, global route at -12.7 ps (`port_hold` alone) and +10.0 ps of hold, every detailed route clean. On the final extraction it reads setup +0.9 ps at SS (TNS 0), hold +5.0 ps at FF, no pin over the 320 ps slew limit, and the clock at 333.3 ps latest and 68.4 ps spread at SS. The flow from synthesis to the final stage took 298 minutes. The repair rounds leave pins over the slew limit behind weak drivers and at the far end of long wires, which the resizer's `repair_design` judges on its estimates, so a slew ECO stage puts a buffer halfway along such a wire (7ab6013); the final stage then swaps the flavor of drivers over the limit, of the capturing registers of failing setup endpoints and of cells on failing setup paths (7ab6013, f1c249c). Earlier runs of today's RTL and of the RTL before it are in `runs/2026-12-29-second-round-layout.rst`.
 
 The table compares the run with the ECO run of e128cb2, which passed the sign-off command but missed the clock-tree limits.
 
@@ -42,24 +42,24 @@ Closed: the specification, the interface and the review table; the reference mod
 
 Open:
 
-- Today's RTL has a final layout (run of 9c49407 with the flow of 7ab6013) that misses setup by 2.6 ps in the flow's own timing, on the extractor's `slot[73]` and `slot[78]`. It has no passing sign-off, no committed views and no ECO revision layout, so the layout figures in the table are still those of 6179628. The last XNOR of the `slot[73]` path drives 23 fF of wire to its register and the capture clock comes 58 ps before the launch clock; a buffer on that wire or a later capture clock is the next step, neither tried yet.
-- The clock tree of today's netlist read 333.3 ps latest and 68.4 ps spread at SS on the final extraction of 9c49407 (the flow's figures); the project's `check-clock-tree` has not run on it.
+- The final layout of today's RTL (run of f1c249c) passes setup by 0.9 ps and hold by 5.0 ps in the flow's own timing, but no sign-off has run on it: the flow takes about five hours from an empty build and one sign-off run about 2.5 hours, and the machine that held the earlier final layout of 7ab6013 was replaced before its sign-off ended. Its LEF abstract and its SS, TT and FF timing models are committed under `views/karnali/` (5bd3b81), and `signoff run --only rebuilt` finds them equal to those that `make views` builds from that layout. The ECO revision has no layout on this base. The layout figures in the table are still those of 6179628.
+- The clock tree of today's netlist read 333.3 ps latest and 68.4 ps spread at SS on the final extraction of f1c249c (the flow's figures); the project's `check-clock-tree` has not run on it.
 - The second repair round (sizing and pin swaps only) estimated +1.3 ps on the run of 9c49407 and its extraction read -8.5 ps; the repair rounds' estimates of the nets that they change stay 10 to 25 ps optimistic.
 - The `kx_check` unit bench's run of seed 4, in which every hole is dropped, passes again since fewer tokens split, with three latency samples in the base and one in the ECO revision. Its rule of at least one sample still rests on the random draws.
 - Routed parasitics make the extractor's worst paths slower than global routing estimates them (79 ps on `slot[74]` in the run of 34c396e), so the repair at global routing leaves too little margin and the repair ECO stages carry the rest. The cause lies net by net (weak drivers on nets that the detailed router made longer), not in the layers' capacitance, and no guard band has been set from it yet.
 - The extractor's count of events cannot see the errors that names decide inside a document (MISMATCH, DUP_ATTR, UNBOUND), so a tag behind such an ERROR can leave one cycle late while the event port is saturated (specification, known limits). The holes for a prefixed attribute's late check are owed from what the extractor sees, so a slot that the checker splits for another reason, a prefix with no table ID or a prefix with no local part can get a hole that the checker does not need. The hole is listed, so held cycles still equal the listed ones. A document's last slot right after an operation that owes its ERROR, with three events before its own ERROR, has no bench case.
 - The event-port groups of the directed run are judged by the latency figure and not against the listed holds, so a fault that holds the port one cycle too many there passes them.
 - The bench's `listed_holds` counts the hole of a crowded document end whether or not a later window shows it at the port, while the interface shows such held cycles only when a later window has been accepted. Cases with such an end are measured with white space sent after them as a document of its own.
-- The path from the window's lookup select into `port_hold` passes at +0.4 ps at SS on the final extraction of 9c49407, after its register went to SLVT in the final swaps.
+- The path from the window's lookup select into `port_hold` passes at +4.0 ps at SS on the final extraction of f1c249c, after its register went to SLVT in the final swaps.
 - The directed run's cases of the remaining split shapes fail on the RTL before their mends only where a shape comes twice in one window or back to back. A lone split costs one cycle, which the token queue hides from the port and the latency limit's last cycle absorbs, so the lone cases pass there as well.
 - drc runs its deck on a draw of 154 of the die's 768 windows. Four draws ran on the layout of 6179628, and how many windows they share was not counted, so at least 154 and at most 616 of the 768 windows have been checked.
 - The detailed router builds up about 1 GB of live data per percent of the die in its first pass, whatever the thread count or allocator, and peaked at 45.7 GB in the routing stage of 6179628 (`runs/2026-12-27-closure-causes.rst`). No setting was found that bounds it, so the routing stages cannot run beside each other or beside the ECO revision's route on this 47 GB machine.
 - Hold at FF passed by 0.7 ps in the sign-off of 6179628. The flow now repairs to 6 ps and swaps to 4 ps; the final extraction of 9c49407 reads +5.0 ps at FF in the flow's timing.
 - The paths through the namespace scope's accept to the checker's event and error registers had 32.1 ps at SS on the layout of 6179628 and 51.8 ps on the final extraction of 9c49407; the namespace recurrence itself (binding registers to binding registers) had 534.8 ps and 385.1 ps, against the specification's 125 ps. The figures of 9c49407 are the flow's, not the sign-off's.
-- A second version of the final flavor swaps, which also tries the capturing register, passed `slot[73]` in a probe, but the session's worst setup slack read -833.5 ps after it while its path report read -1.4 ps. That is not explained, so that version is not in the flow.
-- `flow/final_swaps.tcl` repeats the flavor-twin and swap test of `flow/eco.tcl` in its own form, since moving them into a shared file would have made the stages before it run again on this layout.
+- The final swaps judge the register swaps together, after reading the parasitics again. A version that judged each register alone passed `slot[73]` in a probe, but the session's worst setup slack read -833.5 ps after it while its path report read -1.4 ps. That is not explained, so that version is not in the flow.
+- `flow/final_swaps.tcl` repeats the flavor-twin and swap test of `flow/eco.tcl` in its own form, since moving them into a shared file would have made the stages before it run again on this layout. The same holds for the incremental route block that `flow/eco_slew.tcl` shares with `flow/eco_route.tcl`, the extraction that `flow/final_swaps.tcl` shares with `flow/final.tcl`, and the slew-pin procedure that `flow/eco_slew.tcl` and `flow/final_swaps.tcl` each define (the `duplicates` tool lists these three pairs since 83d91d0).
 - One mutant of the sign-off's set survives, `equal_next[j][i]` stuck at 1 in `kx_check_attrs`, the declaration branch for attribute slot 15. That branch cannot be reached: a declaration that applies after slot 15 has arrived would be the 17th attribute and has no slot, and one in slots 7 to 15 is overwritten by the pending branch before slot 15 is valid. About 1,600 documents from the reference model with 15 to 17 attributes a tag never reached it, so no bench case can show this mutant.
-- The hand-off views are built by `make views` but not committed. Both sign-off configurations hold committed views to rebuilt ones (`[[rebuilt]]` on `views/karnali/` and `views/karnali_eco/`), so their `rebuilt` check fails until the views of the final layouts are committed. The ECO revision's `[frozen]` exceptions name gates of an older base and are to be replaced by the list that its stage writes on the final base.
+- The ECO revision has no layout on the final base, so `views/karnali_eco/` holds no views and the revision's `rebuilt` check fails until they are committed. Its `[frozen]` exceptions name gates of an older base and are to be replaced by the list that its stage writes on the final base.
 
 Planned size. Synthesis gives 108,125 cells besides the macros at 5e86020, 107,938 at c16c444, which is the corrected planned size that the specification's limits now carry, 108,738 with the mends of 2026-12-28, 111,235 with those of the remaining splits, and 113,137 at 9c49407. On the final layout of 6179628 there were 120,696 cells besides taps and macros: 108,064 of the synthesized cells, 884 clock buffers of the tree, 11,591 buffers and copies of the repairs (mostly hold and wire buffers, half of them in the symbol table) and 157 tie cells. The table by unit is in `runs/2026-12-27-closure-causes.rst`, and the final stage writes it for each run (`build/flow/8_final_units.txt`). The sign-off's size check counted 98,445 cells there, buffers and ties aside, against the limit of 100,000; on the synthesis of 13caf44 it passes with 111,240 cells as it counts them now.
 
@@ -111,6 +111,7 @@ Layout of the repository
 | `flow/` | ORFS synthesis settings and our own OpenROAD stages: floorplan, power grid, scan replacement, placement with stitching, clock tree, global and detailed routing, the ECO stages on the routed database, fill and GDS |
 | `signoff/` | Sign-off configuration, the locked limits, the supply feed points, the pending list |
 | `eco/` | The ECO revision `karnali_eco`: its RTL and test patches against the frozen sources, and the scripts that build and compare it |
+| `views/` | The committed hand-off views of each level (LEF abstract, timing models at SS, TT and FF), which the sign-off's `rebuilt` check holds to those that `make views` builds |
 | `runs/` | Table of runs, a record of each run that decided something, and the layout picture |
 
 Tools
