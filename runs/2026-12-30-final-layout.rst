@@ -90,6 +90,16 @@ Stage          Minutes Peak (GiB) Result
 
 The stages took 298.1 minutes in all (``build/flow/times.txt``), five hours of wall time. In the detailed route of ``7_4_eco_route`` pin access took 2.7 minutes and the first pass, which visits the whole die although 233 nets had changed, 13.3 minutes at up to 47.8 GB. The final extraction's ten worst setup endpoints at SS lie between +0.9 ps (``slot[73]``) and +4.7 ps, with ``port_hold`` at +4.0 ps; the worst hold at FF is +5.0 ps, on a scan input of ``u_symtab``. The clock, the namespace paths and the cell count are those given above: ``clk`` 333.3 ps latest and 68.4 ps spread at SS, recurrence slack 385.1 ps, 51.8 ps through the accept, 135,277 cells and 17,274.2 um2. The revision's synthesis gave 113,340 cells again, in 5.7 minutes.
 
+Own checks
+----------
+
+On the final layout of f1c249c (``make check-clock-tree check-vt check-utilization check-scan``, about 23 minutes):
+
+- ``checks/clock_tree.tcl`` passes: ``clk`` insertion 333.3 ps at SS, skew 68.4, 52.8 and 57.5 ps at SS, FF and TT, clock-pin slew 39.8 ps at TT (41.1 ps at SS), the same in ``func`` and ``shift``; ``pclk`` 110.1 ps and 7.0 ps at SS.
+- ``checks/vt_share.tcl`` passes: 26.5% SLVT of 125,446 cells, 22.3% of the cell area.
+- ``checks/utilization.tcl`` passes: utilization 0.528, aspect 1.300.
+- ``checks/scan_shift.sh`` passes: the eight chains shift on ``8_final.v`` with no wrong bit.
+
 Sign-off
 --------
 
