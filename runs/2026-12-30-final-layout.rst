@@ -103,4 +103,4 @@ On the final layout of f1c249c (``make check-clock-tree check-vt check-utilizati
 Sign-off
 --------
 
-A sign-off run (``signoff run signoff/karnali.toml --record -j 11``) started on the layout of 7ab6013 and was stopped with its machine before its layout checks ended. By then lock, size, structure, bench (16 of 16), design (14 of 14), gatesim (24 of 24) and mutants (the unreachable ``equal_next`` survivor aside) had passed, antenna and frozen had nothing to judge, and rebuilt failed, since no views were committed. No whole sign-off has run on the layout of f1c249c. Its ``make views`` took about nine minutes; the LEF abstract and the three timing models are committed under ``views/karnali/`` (5bd3b81), and ``signoff run signoff/karnali.toml --only rebuilt`` passed on them (4 of 4 items).
+A sign-off run (``signoff run signoff/karnali.toml --record -j 11``) started on the layout of 7ab6013 and was stopped with its machine before its layout checks ended. By then lock, size, structure, bench (16 of 16), design (14 of 14), gatesim (24 of 24) and mutants (the unreachable ``equal_next`` survivor aside) had passed, antenna and frozen had nothing to judge, and rebuilt failed, since no views were committed. No whole sign-off has run on the layout of f1c249c. Its ``make views`` took about nine minutes; the LEF abstract and the three timing models are committed under ``views/karnali/`` (5bd3b81), and ``signoff run signoff/karnali.toml --only rebuilt`` passed on them (4 of 4 items). ``signoff run signoff/karnali.toml --only slack,electrical,clocks -j 6`` then ran on the layout: slack passed 39 of 39 items and electrical 13 of 13, each after 29 minutes; clocks had not ended when the runs were stopped.

@@ -42,7 +42,7 @@ Closed: the specification, the interface and the review table; the reference mod
 
 Open:
 
-- The final layout of today's RTL (run of f1c249c) passes setup by 0.9 ps and hold by 5.0 ps in the flow's own timing, but no sign-off has run on it: the flow takes about five hours from an empty build and one sign-off run about 2.5 hours, and the machine that held the earlier final layout of 7ab6013 was replaced before its sign-off ended. Its LEF abstract and its SS, TT and FF timing models are committed under `views/karnali/` (5bd3b81), and `signoff run --only rebuilt` finds them equal to those that `make views` builds from that layout. The ECO revision has no layout on this base. The layout figures in the table are still those of 6179628.
+- The final layout of today's RTL (run of f1c249c) passes setup by 0.9 ps and hold by 5.0 ps in the flow's own timing, but no sign-off has run on it: the flow takes about five hours from an empty build and one sign-off run about 2.5 hours, and the machine that held the earlier final layout of 7ab6013 was replaced before its sign-off ended. Its LEF abstract and its SS, TT and FF timing models are committed under `views/karnali/` (5bd3b81), and `signoff run --only rebuilt` finds them equal to those that `make views` builds from that layout. A partial run, `--only slack,electrical,clocks`, passed slack (39 of 39 items) and electrical (13 of 13); clocks had not ended when it was stopped. The ECO revision has no layout on this base. The layout figures in the table are still those of 6179628.
 - The project's own layout checks ran on the final layout of f1c249c and pass: `check-clock-tree` (insertion 333.3 ps at SS, skew 68.4 / 52.8 / 57.5 ps at SS / FF / TT, clock-pin slew 39.8 ps at TT, in both modes), `check-vt` (26.5% SLVT of 125,446 cells), `check-utilization` (0.528, aspect 1.300) and `check-scan` (all eight chains shift with no wrong bit on the final netlist). The four-state simulation and the trace comparison did not run with them; they judge the RTL, which they passed at 9c49407.
 - The second repair round (sizing and pin swaps only) estimated +1.3 ps on the run of 9c49407 and its extraction read -8.5 ps; the repair rounds' estimates of the nets that they change stay 10 to 25 ps optimistic.
 - The `kx_check` unit bench's run of seed 4, in which every hole is dropped, passes again since fewer tokens split, with three latency samples in the base and one in the ECO revision. Its rule of at least one sample still rests on the random draws.
