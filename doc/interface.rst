@@ -45,9 +45,9 @@ Input stream
 
 A document is a sequence of beats ending with a beat that has ``s_axis_tlast`` set. ``s_axis_tkeep`` must be all ones on every beat except a ``tlast`` beat, where it is contiguous from byte 0 and may be zero. A beat that breaks this rule is still accepted. Its bytes are dropped, the document continues as if the beat had not been sent, and the beat's slot reports a protocol error (ERROR bit 0). A bad beat with ``tlast`` still ends its document.
 
-The engine holds its input with ``s_axis_tready`` low. There is no skid buffer, so every cycle that the engine needs shows at the port. The port is held for one cycle for each lookup beyond the first in a window, for one cycle for each name that is inserted into the symbol table (a new name whose set is full costs none), for the namespace restores after the end tag or empty-element tag of an element that declared N > 0 namespaces (N + 1 cycles, or none for an element nested below 16 declaring elements, whose restores then delay the tags behind it), for the event port as described below, during reset and the table sweep that follows it, and during a flush. The held cycles of a window start five cycles after its acceptance, when it reaches the extractor, so later windows are accepted before them. The held cycles after a window's last lookup close the port only when a later window has already been accepted, except after a document's last lookup that is held for restores after a ``>`` before its terminator, or for an empty namespace value beside other marks. The port is then held for all of that lookup's cycles, whether or not a beat follows. A window of character data with no names costs one cycle, so character data is accepted at 32 bytes a cycle.
+The engine holds its input with ``s_axis_tready`` low. There is no skid buffer, so every cycle that the engine needs shows at the port. The port is held for one cycle for each lookup beyond the first in a window, for one cycle for each name that is inserted into the symbol table (a new name whose set is full costs none), for the namespace restores after the end tag or empty-element tag of an element that declared N > 0 namespaces (N + 1 cycles after an end tag and N + 2 after an empty-element tag, or none for an element nested below 16 declaring elements, whose restores then delay the tags behind it), for the event port as described below, during reset and the table sweep that follows it, and during a flush. The held cycles of a window start five cycles after its acceptance, when it reaches the extractor, so later windows are accepted before them. The held cycles after a window's last lookup close the port only when a later window has already been accepted, except after a lookup that is held for restores after a ``>`` before its terminator, or for an empty namespace value beside other marks. The port is then held for all of that lookup's cycles, whether or not a beat follows, because the tags after that lookup wait for those cycles even when the source pauses. A window of character data with no names costs one cycle, so character data is accepted at 32 bytes a cycle.
 
-A lookup carries the marks (the closing quotes of attribute values and the ``>`` of tags) after the terminator of the previous lookup in its window, or from the window's first byte, up to and including its own terminator. The last lookup of a window also carries the marks after it up to the window's end. The port is held for one more cycle for a lookup that carries the closing quote of an empty namespace value before its terminator and another mark from its terminator on, or the reverse, as the lookup of ``a`` does in ``<x xmlns=''><a>``. It is also held for one more cycle for a lookup that carries, before its terminator, the ``>`` of an end tag after which the port is held for restores, and the ``>`` of another tag from its terminator on, as the lookup of ``c`` does in ``<b xmlns:p='u'></b ><c>``. The same holds for the ``/>`` of an empty-element tag that declared namespaces before the terminator and a closing quote or ``>`` from it on, unless that tag's last attribute is a declaration, as the lookup of ``a`` does in ``<r><a xmlns:p='u' id='6'/><a>``. A document's last lookup is held for one more cycle when it carries the ``>`` of a tag from its terminator on and three of these: before its terminator the closing quote of a value that is not a namespace value, the ``>`` of a tag, and more than 255 bytes of character data since the tag close before that tag, and from its terminator on such a closing quote and character data. The lookup of ``r`` in ``<r><a x='1'/></r>`` followed by a line feed is one. A document's last lookup that is not held for that rule is held for one more cycle when it carries the closing quote of a prefixed attribute other than a namespace declaration, among the first 16 of its tag, and after it the ``>`` of a start tag or empty-element tag, unless the lookup also carries the ``>`` of a tag after which the port is held for restores. The lookup of ``lang`` in ``<a xml:lang='fr'/>`` is one.
+A lookup carries the marks (the closing quotes of attribute values and the ``>`` of tags) after the terminator of the previous lookup in its window, or from the window's first byte, up to and including its own terminator. The last lookup of a window also carries the marks after it up to the window's end. The port is held for one more cycle for a lookup that carries the closing quote of an empty namespace value before its terminator and another mark from its terminator on, or the reverse, as the lookup of ``a`` does in ``<x xmlns=''><a>``. It is also held for one more cycle for a lookup that carries, before its terminator, the ``>`` of an end tag after which the port is held for restores, and the ``>`` of another tag from its terminator on, as the lookup of ``c`` does in ``<b xmlns:p='u'></b ><c>``. A document's last lookup is held for one more cycle when it carries the ``>`` of a tag from its terminator on and three of these: before its terminator the closing quote of a value that is not a namespace value, the ``>`` of a tag, and more than 255 bytes of character data since the tag close before that tag, and from its terminator on such a closing quote and character data. The lookup of ``r`` in ``<r><a x='1'/></r>`` followed by a line feed is one. A document's last lookup that is not held for that rule is held for one more cycle when it carries the closing quote of a prefixed attribute other than a namespace declaration, among the first 16 of its tag, and after it the ``>`` of a start tag or empty-element tag, unless the lookup also carries the ``>`` of a tag after which the port is held for restores. The lookup of ``lang`` in ``<a xml:lang='fr'/>`` is one.
 
 The event port carries two events a beat, and a DOC_END ends its beat. Each lookup's events, counted as in the table below, join a queue in the cycle of the lookup's issue, and one beat leaves that queue at the end of every cycle. When a tag's event finds k > 1 whole beats ahead of its own beat there, the port is held for k − 1 cycles from the second cycle after the lookup's issue, whether or not a beat is offered. A window without lookups counts as one lookup that carries its marks. While ``m_axis_tready`` is low, events also wait in a 32-entry event buffer, and the port is held while that buffer cannot take the events on their way to it.
 

@@ -61,7 +61,7 @@ The extractor issues one slot a cycle. A slot carries at most one lookup, with t
 
 The name is aligned from a 64-byte funnel of the current and previous windows, zero-filled past its length, and hashed in the issue cycle, so that ``set_index`` comes straight from the slot register into the macros' address. Names of over 32 bytes are counted across windows and pass without a key. Namespace values of any length keep a running length, a running 30-byte fold for the folded key, and running compares against both reserved URIs.
 
-The extractor stalls the stages in front of it with one registered signal, ``hold``. It is computed a cycle ahead and raised for each extra lookup in a window, for each hole, and never during reset. A hole is an issue cycle without a slot. The extractor owes one hole for each insert that the symbol table reports, and after an end tag or empty-element tag whose element declared N namespaces it owes N + 1 holes for the checker's restores. It counts declarations on a stack of the 16 innermost declaring elements. It also issues holes while the checker signals backpressure, and while the event port would keep a tag waiting (see Checker). The stages in front of the extractor run on ``clk`` gated by ``hold`` through ``kx_clock_gate``, and ``s_axis_tready`` is ``port_hold`` inverted and gated by the ingress's open state. ``port_hold`` is a copy of ``hold`` that also stays high for the event port's hold when no window waits, and for the holes of a document's last slot when some of them pay for restores or a split ahead of its last close. ``hold`` only rises while a window waits, so without the copy those holes would not show after the last window, and the last tag that waits for that work would count them. Reset and flush close the port with that separate term and keep the front stages clocked, so that a flush drains the windows in front of the extractor and a reset clears their control state.
+The extractor stalls the stages in front of it with one registered signal, ``hold``. It is computed a cycle ahead and raised for each extra lookup in a window, for each hole, and never during reset. A hole is an issue cycle without a slot. The extractor owes one hole for each insert that the symbol table reports, and after an end tag whose element declared N namespaces it owes N + 1 holes for the checker's restores, N + 2 after such an empty-element tag. It counts declarations on a stack of the 16 innermost declaring elements. It also issues holes while the checker signals backpressure, and while the event port would keep a tag waiting (see Checker). The stages in front of the extractor run on ``clk`` gated by ``hold`` through ``kx_clock_gate``, and ``s_axis_tready`` is ``port_hold`` inverted and gated by the ingress's open state. ``port_hold`` is a copy of ``hold`` that also stays high for the event port's hold when no window waits, and for the holes of any slot when some of them pay for restores or a split ahead of its last close. ``hold`` only rises while a window waits, so without the copy those holes would not show when the source pauses after the slot's window or after a document's last window, and the tag that waits for that work would count them. Reset and flush close the port with that separate term and keep the front stages clocked, so that a flush drains the windows in front of the extractor and a reset clears their control state.
 
 Symbol table
 ~~~~~~~~~~~~
@@ -81,11 +81,11 @@ A token whose pre and post regions both end a value or close a tag is taken whol
 
 A leading end tag is followed by a start, empty-element or end tag, as in ``</a ><b>`` or ``</b ></a>``, where the white space puts the first end tag's ``>`` in the token of the next name. It is checked against the top of the depth stack and popped, and a start tag in the same operation replaces the top. An end tag after it is checked against the second level, and both are popped in the one cycle. Each stack entry records whether its tag declared namespaces. When the closed element did, the second stage runs the end tag alone in a cycle of its own, so that its scope is freed and restored before the next tag resolves. Restoring N shadowed bindings takes all of the element's N + 1 restore holes, so the extractor owes one more hole for such a token.
 
-The first stage still splits a token in two when one of its regions holds a declaration's value end and the other has work, when its pre region holds an empty-element tag that declared namespaces, when a close of the pair would leave the stack's 256 levels, when the pair would carry more than four events besides its ERROR, or four right after an operation that may owe its ERROR or DOC_END, for malformed tags, and when an end tag has left attributes of an unfinished tag to refresh. Each split costs one cycle. A declaration's value end shares a token with other work only when the value is empty, as in ``<x xmlns=''><a>``, because the declaration must be accepted before the names beside it resolve, and the extractor owes a hole for that token. For a declaring empty-element tag the restore holes pay, except that the part after it waits for all N + 1 restores when the tag's last attribute is not a declaration, and the extractor owes one more hole for that token. Two opening closes need two free levels and a leading end tag frees one, so a pair fits up to depth 254, 255 or 256, and deeper input is an error. A document's last token pairs like any other, whether or not a token waits behind it. Tokens from the tokenizer never carry more than four events besides their ERROR, nor four right after an operation that may owe one.
+The first stage still splits a token in two when one of its regions holds a declaration's value end and the other has work, when its pre region holds an empty-element tag that declared namespaces, when a close of the pair would leave the stack's 256 levels, when the pair would carry more than four events besides its ERROR, or four right after an operation that may owe its ERROR or DOC_END, for malformed tags, and when an end tag has left attributes of an unfinished tag to refresh. Each split costs one cycle. A declaration's value end shares a token with other work only when the value is empty, as in ``<x xmlns=''><a>``, because the declaration must be accepted before the names beside it resolve, and the extractor owes a hole for that token. For a declaring empty-element tag the restore holes pay, because the extractor owes N + 2 of them. Two opening closes need two free levels and a leading end tag frees one, so a pair fits up to depth 254, 255 or 256, and deeper input is an error. A document's last token pairs like any other, whether or not a token waits behind it. Tokens from the tokenizer never carry more than four events besides their ERROR, nor four right after an operation that may owe one.
 
 The depth stack holds one 32-bit entry a level in a ``fakeram7_256x32`` macro, with the top three levels in flops, so that each end tag compares against the top that the previous tag's push or pop selected, and an end tag after a leading end tag against the second level. A pop takes the second level into the top and reads a new one from the macro. Two pops in one cycle would need two reads, so the third level is kept as well. A push takes the second level into it, a pop that has it moves it up and reads the level below it, and two pops make it the top and read the new second level. An operation that leaves the stack alone reads the third level again when two pops have used it. In legal input it is back by the next pair of end tags, since the name of the first end tag closed after white space comes before every such pair. When a pair still finds it missing, the leading end tag runs alone first. An entry holds the prefix ID and local ID as written, whether the name had a prefix, whether the tag declared namespaces, and the namespace log pointer at the start of the tag. Elements deeper than 256 levels pass with a flag.
 
-Namespace scope holds 32 bindings in flops, each ``{prefix ID, URI ID, depth}``. A declaration whose prefix is already bound pushes the shadowed binding, 28 bits, to the ``fakeram7_64x28`` log. An end tag frees its scope's bindings at once and restores the shadowed ones one a cycle. The top entry is read from the log while the end tag waits, and restoring N bindings takes N + 1 cycles after the close, which the extractor's holes pay for. When the close comes in the cycle after the declaration that wrote the top entry, as in ``<k xmlns:s='u'/>`` or ``<k xmlns:s='u'></k>``, the log's port is still taken by that write. The restore then takes the entry from the write register and writes the binding back in the cycle after the close, and the cycle it saves pays for the declaration's own cycle. A declaration accepted in one cycle resolves the very next name, so the binding registers and their accept term form the second one-cycle recurrence. The ECO revision leaves that term and the recurrence as they are, because its rule is decided in the first stage (see ECO revision).
+Namespace scope holds 32 bindings in flops, each ``{prefix ID, URI ID, depth}``. A declaration whose prefix is already bound pushes the shadowed binding, 28 bits, to the ``fakeram7_64x28`` log. An end tag frees its scope's bindings at once and restores the shadowed ones one a cycle. The top entry is read from the log while the end tag waits, and restoring N bindings takes N + 1 cycles after the close, which the extractor's holes pay for. When the close comes in the cycle after the declaration that wrote the top entry, as in ``<k xmlns:s='u'/>`` or ``<k xmlns:s='u'></k>``, the log's port is still taken by that write. The restore then takes the entry from the write register and writes the binding back in the cycle after the close, and reads a second entry from the log a cycle later, so N > 1 bindings still take N + 1 cycles. An empty-element tag owes one hole more than an end tag, because its last declaration may take the cycle before its close, as in ``<k xmlns:q='u' xmlns:s='u'/>``. A declaration accepted in one cycle resolves the very next name, so the binding registers and their accept term form the second one-cycle recurrence. The ECO revision leaves that term and the recurrence as they are, because its rule is decided in the first stage (see ECO revision).
 
 The default namespace is bound under the prefix key ``NO_ID``, which is also the ID of any name that has none. The first stage therefore refuses a prefixed declaration whose prefix has no ID, by a term in the declaration's valid bit as it registers the operation, so the accept term and the recurrence stay as they are in both revisions. A name whose prefix has no ID still looks up key ``NO_ID``, and the second stage discards what that finds.
 

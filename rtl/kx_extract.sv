@@ -186,8 +186,8 @@ module kx_extract
   logic         more_next;
   logic         hold_next;
   logic         close_before;
-  logic         end_hold;
-  logic         end_hold_next;
+  logic         close_hold;
+  logic         close_hold_next;
 
   // event port model
   logic [9:0]   port_text;
@@ -671,13 +671,13 @@ module kx_extract
     hold_next = (hold || class_valid) && (hole_next || more_next);
   end
 
-  // The holes after a document's last slot pay for the restores and second operations that
-  // its last tag may wait for, but with no window behind the slot hold stays low and they do
-  // not show. We hold the port for them from a register of its own, so that hold still means
-  // that a window waits. Only a slot that owes holes ahead of its last close does so, because
-  // the restores after that close delay no tag. All of the slot's holes are shown, since a
-  // split ahead of the close can cost one cycle more than its own holes.
-  assign end_hold_next = (issue && document_end && close_before) || (end_hold && owed > 6'd1);
+  // The holes of a slot pay for the restores and second operations that its last tag may
+  // wait for, but with no window behind the slot, at a document's end or while the source
+  // pauses, hold stays low and they do not show. We hold the port for them from a register of
+  // its own, so that hold still means that a window waits. Only a slot that owes holes ahead
+  // of its last close does so, because the restores after that close delay no tag until the
+  // next slot, which waits for its window anyway.
+  assign close_hold_next = (issue && close_before) || (close_hold && owed > 6'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -685,15 +685,15 @@ module kx_extract
       owed_close <= '0;
       hole <= 1'b0;
       hold <= 1'b0;
-      end_hold <= 1'b0;
+      close_hold <= 1'b0;
       port_hold <= 1'b0;
     end else begin
       owed_base <= owed_next;
       owed_close <= issue ? close_owed : 6'd0;
       hole <= hole_next;
       hold <= hold_next;
-      end_hold <= end_hold_next;
-      port_hold <= hold_next || end_hold_next || event_hold;
+      close_hold <= close_hold_next;
+      port_hold <= hold_next || close_hold_next || event_hold;
     end
   end
 

@@ -1,11 +1,10 @@
 // Holes owed by the tag closes of an issued slot. We count the namespace
 // declarations among the first 16 attributes of the open tag and keep the 16
 // innermost open elements that declared something with their depth and count.
-// An end tag of such an element, or an empty element that declared something,
-// owes one hole per declaration and one more. Some slots cost the checker one more
-// cycle and owe one more hole: one with the end of an empty namespace value beside
-// other marks, one with the end tag or empty-element tag of such an element before
-// other work, and a document's last slot whose ERROR waits, because its events fill
+// An end tag of such an element owes one hole per declaration and one more, and an
+// empty element that declared something owes two more. Some slots cost the checker one
+// more cycle and owe one more hole: one with the end of an empty namespace value beside
+// other marks, one with the end tag of such an element before other work, and a document's last slot whose ERROR waits, because its events fill
 // the checker's lanes or a prefixed attribute's late check holds it. owes_before marks
 // the holes that pay for cycles ahead of the slot's last close.
 module kx_extract_holes
@@ -64,7 +63,6 @@ module kx_extract_holes
   logic     lead_alone;
   logic     crowded;
   logic     late;
-  logic     decl_last;
 
   // one region step
   function automatic step_t step(input tracker_t current, input logic vend, input logic declared,
@@ -90,7 +88,7 @@ module kx_extract_holes
       next.depth = current.depth + 9'd1;
     end
     if (close == CLOSE_EMPTY && next.decls != 5'd0) begin
-      holes = {1'b0, next.decls} + 6'd1;
+      holes = {1'b0, next.decls} + 6'd2;
       owing = 1'b1;
     end
     if (close == CLOSE_END) begin
@@ -126,15 +124,12 @@ module kx_extract_holes
   // before the closes beside them resolve.
   // The checker runs a pre region that frees a declaring element's scope on its own, and
   // the close after it waits for all of the N + 1 restores, so the slot owes one more hole.
-  // An empty-element tag whose last attribute is a declaration saves a restore cycle and
-  // owes none.
+  // An empty-element tag already owes N + 2, because its last declaration may go in the
+  // cycle before its close, and then the first restore waits behind that declaration's log write.
   always_comb begin
     split = (pre_vend && pre_declared && (post_vend || post_close != CLOSE_NONE)) ||
             (post_vend && post_declared && (pre_vend || pre_close != CLOSE_NONE));
-    lead_alone = pre_step.owing &&
-                 ((pre_close == CLOSE_END && post_close != CLOSE_NONE) ||
-                  (pre_close == CLOSE_EMPTY && !split && (pre_vend || !decl_last) &&
-                   (post_vend || post_close != CLOSE_NONE)));
+    lead_alone = pre_step.owing && pre_close == CLOSE_END && post_close != CLOSE_NONE;
   end
 
   // character data since the last tag close, as the checker's pending text
@@ -213,17 +208,6 @@ module kx_extract_holes
     if (issue) begin
       depths <= after_post.depths;
       counts <= after_post.counts;
-    end
-  end
-
-  // whether the open tag's last value end was a declaration
-  always_ff @(posedge clk) begin
-    if (!rst_n_sync || (issue && document_end)) begin
-      decl_last <= 1'b0;
-    end else if (issue && post_vend) begin
-      decl_last <= post_declared;
-    end else if (issue && pre_vend && post_close == CLOSE_NONE) begin
-      decl_last <= pre_declared;
     end
   end
 
