@@ -17,7 +17,36 @@ foreach ram $kit_rams {
     read_lef $kit_dir/lef/$ram.lef
 }
 read_def $build/8_1_revision.def
-read_guides $build/8_1_revision.guide
+
+# The held clock nets below become special, and the router stops on a special net's guides
+# (DRT-0218, guide not connected to design), so their guides stay out of the ones it reads.
+set held [upper_clock_nets]
+set held_names [dict create]
+foreach net $held {
+    dict set held_names [$net getName] 1
+}
+set guides_in [open $build/8_1_revision.guide]
+set guides_out [open $build/8_2_revision_route.guide w]
+set keep 1
+set inside 0
+set dropped 0
+while {[gets $guides_in line] >= 0} {
+    if {$line eq "("} {
+        set inside 1
+    } elseif {$line eq ")"} {
+        set inside 0
+    } elseif {!$inside} {
+        set keep [expr {![dict exists $held_names $line]}]
+        incr dropped [expr {!$keep}]
+    }
+    if {$keep} {
+        puts $guides_out $line
+    }
+}
+close $guides_in
+close $guides_out
+puts "ECO revision: guides of $dropped held clock nets left out"
+read_guides $build/8_2_revision_route.guide
 # Nets of pins on which an earlier attempt stopped without an access point (DRT-1231) lose their
 # wires and are routed again from their guides.
 foreach net [access_pin_nets] {
@@ -42,7 +71,6 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # Held clock nets
-set held [upper_clock_nets]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 foreach net $held {
