@@ -529,10 +529,14 @@ class Vectors:
 
 def listed_holds(windows):
     """Held cycles that the interface lists for these windows with the event port always
-    ready: lookups beyond the first in a window, inserted names, N + 1 restores after
-    the end of an element that declared N > 0 namespaces among its first 16 attributes,
-    and one cycle for each lookup whose marks split around its terminator or crowd a
-    document's end as the interface's Input stream section describes."""
+    ready and the source back to back: lookups beyond the first in a window, inserted
+    names, restores after the end of an element that declared N > 0 namespaces among its
+    first 16 attributes (N + 1 after an end tag, N + 2 after an empty-element tag), and
+    one cycle for each lookup whose marks split around its terminator or crowd a
+    document's end as the interface's Input stream section describes. A pause of the
+    source hides the held cycles after a window's last lookup, except those of a lookup
+    held for restores after a > or for an empty namespace value, which close the port
+    whether or not a beat follows."""
     holds = 0
     declared = 0
     open_elements = []
@@ -545,7 +549,7 @@ def listed_holds(windows):
             if kind == km.EV_NSDECL and (event >> 17) & 0x1F < 16:
                 declared += 1
             elif kind == km.EV_START and (event >> 16) & 1:
-                holds += declared + 1 if declared else 0
+                holds += declared + 2 if declared else 0
                 declared = 0
             elif kind == km.EV_START:
                 open_elements.append(declared)
@@ -564,9 +568,9 @@ def split_holds(windows, end_restores):
     document's last lookup, a tag's end from their terminator on with three of the
     marks that crowd it (see crowded). End tags meet their END events in the same order,
     which gives each its restores. text follows the character data since the last tag
-    end, as the checker's pending count does. The tag state gives the empty-element tags
-    that restore before other work and the late checks at a document's end (see
-    TagState)."""
+    end, as the checker's pending count does. The tag state gives the late checks at a
+    document's end (see TagState). An empty-element tag that declared namespaces costs
+    nothing here, since its N + 2 restores pay for the work after it."""
     holds = 0
     ends = iter(end_restores)
     text = 0
@@ -607,18 +611,14 @@ def split_holds(windows, end_restores):
 
 
 class TagState:
-    """Declarations and value ends of the open tag, as the extractor counts them. A slot
-    whose pre region closes an empty-element tag that declared namespaces, with a value end
-    or a close after its terminator, waits for all of the restores and is held for one more
-    cycle, unless the tag's last attribute is a declaration. A document's last lookup that
-    carries the value end of a prefixed attribute among the first 16, other than a
-    declaration, before the close of a start or empty-element tag is held for one more
-    cycle, unless it is crowded or restores bindings."""
+    """Declarations and value ends of the open tag, as the extractor counts them. A
+    document's last lookup that carries the value end of a prefixed attribute among the
+    first 16, other than a declaration, before the close of a start or empty-element tag
+    is held for one more cycle, unless it is crowded or restores bindings."""
 
     def __init__(self):
         self.decls = 0
         self.attrs = 0
-        self.decl_last = False
         self.depth = 0
         self.declaring = []
 
@@ -631,8 +631,6 @@ class TagState:
             self.attrs += 1
             if vend.declaration:
                 self.decls += 1
-        if vend is not None:
-            self.decl_last = vend.declaration
         owing = False
         if close == km.CLOSE_START:
             self.depth += 1
@@ -648,7 +646,6 @@ class TagState:
         return vend, close, prefixed, owing
 
     def slot(self, slot, last, is_crowded):
-        decl_last = self.decl_last
         pre_vend, pre_close, pre_prefixed, pre_owing = self.region(slot.pre)
         if pre_close != km.CLOSE_NONE:
             self.decls = self.attrs = 0
@@ -656,14 +653,7 @@ class TagState:
         if post_close != km.CLOSE_NONE:
             self.decls = self.attrs = 0
         opens = (km.CLOSE_START, km.CLOSE_EMPTY)
-        split = ((pre_vend is not None and pre_vend.declaration and
-                  (post_vend is not None or post_close != km.CLOSE_NONE)) or
-                 (post_vend is not None and post_vend.declaration and
-                  (pre_vend is not None or pre_close != km.CLOSE_NONE)))
         holds = 0
-        if (pre_owing and pre_close == km.CLOSE_EMPTY and not split and (pre_vend is not None or not decl_last)
-                and (post_vend is not None or post_close != km.CLOSE_NONE)):
-            holds += 1
         pre_late = pre_prefixed and (pre_close in opens or (pre_close == km.CLOSE_NONE and post_close in opens))
         post_late = post_prefixed and post_close in opens
         if last and not is_crowded and not pre_owing and not post_owing and (pre_late or post_late):
