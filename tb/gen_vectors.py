@@ -861,6 +861,8 @@ def build_directed(folder, reserved=False):
     last_token_splits(v)
     event_backlog(v)
     resolved_attributes(v)
+    paused_restores(v)
+    shadowing_empty_tags(v)
     v.counters()
     v.error_check()
     v.write(folder)
@@ -1291,6 +1293,40 @@ def resolved_attributes(v):
         for count in (4, 40):
             back_to_back(v, data, count)
         measured_run(v, data, 4)
+    v.latency_check()
+
+
+# Empty-element tags whose last declaration rebinds a prefix in the cycle before their close,
+# at every offset in the window. Each document goes once untimed, so that its names are
+# known, and again from an idle input, with white space behind it as a document of its own
+# so that the held cycles of its last window show.
+def shadowing_empty_tags(v):
+    for _, data in cases("shadowing_empty_tags"):
+        for spaces in range(32):
+            padded = b" " * spaces + data
+            v.document(padded)
+            v.drain(40)
+            first = len(v.beats)
+            v.document(padded, latency=True)
+            v.document(filler(320))
+            v.latency_group(first)
+            v.drain(40)
+            v.op(OP_HOLDS, first, listed_holds(v.records[first:]))
+    v.latency_check()
+
+
+# The restores in front of qty fall in the second beat, and the source stops for 20 cycles
+# before the third. The port must stay closed for them, or the START of qty counts them.
+def paused_restores(v):
+    for _, data in cases("paused_restores"):
+        v.document(data)
+        v.drain(40)
+        first = len(v.beats)
+        v.document(data, latency=True, pauses={2: lambda vectors, last: vectors.op(OP_IDLE, 0, 20)})
+        v.document(filler(320))
+        v.latency_group(first)
+        v.drain(40)
+        v.op(OP_HOLDS, first, listed_holds(v.records[first:]))
     v.latency_check()
 
 
