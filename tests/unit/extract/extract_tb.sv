@@ -260,7 +260,7 @@ module extract_tb;
   int     resident_slots = 0;
   int     stall_free = 0;
   int     holes = 0;
-  bit     end_holes = 1'b0;
+  bit     close_holes = 1'b0;
 
   always @(posedge clk) begin : model
     bit   hole;
@@ -275,7 +275,7 @@ module extract_tb;
     if (!rst_n_sync) begin
       pending = 0;
       owed = 0;
-      end_holes = 1'b0;
+      close_holes = 1'b0;
       pressure_seen = 1'b0;
       port_seen = 1'b0;
       port_text = 0;
@@ -307,10 +307,10 @@ module extract_tb;
       if ($isunknown(hold) || hold !== expect_hold) begin
         fail($sformatf("hold %b, expected %b with %0d slots left, %0d holes owed", hold, expect_hold, pending, owed));
       end
-      // the holes owed after a document's last slot, which show at the port with no window behind
-      end_holes = end_holes && owed > 0;
+      // holes of a slot that owes some ahead of its last close, shown with or without a window behind
+      close_holes = close_holes && owed > 0;
       // A hold for the event port closes the port whether or not a window is pending.
-      expect_port = expect_hold || end_holes || port_seen;
+      expect_port = expect_hold || close_holes || port_seen;
       if ($isunknown(port_hold) || port_hold !== expect_port) begin
         fail($sformatf("port_hold %b, expected %b with %0d holes owed", port_hold, expect_port, owed));
       end
@@ -323,7 +323,7 @@ module extract_tb;
       close_owed = 0;
       if (expect_issue) begin
         close_owed = int'(slot_words[issued][2*SLOT_BITS +: 6]);
-        end_holes = slot_words[issued][2*SLOT_BITS + 6] && close_owed > 0;
+        close_holes = slot_words[issued][2*SLOT_BITS + 6] && close_owed > 0;
         issued++;
         pending--;
         resident_slots++;

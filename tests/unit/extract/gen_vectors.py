@@ -54,8 +54,9 @@ class RecordingTokenizer(model.Tokenizer):
 
 
 class HoleTracker:
-    """Holes owed after tag closes: N + 1 for an element with N > 0 declarations
-    among its first 16 attributes, for the 16 innermost such open elements."""
+    """Holes owed after tag closes of an element with N > 0 declarations among its
+    first 16 attributes: N + 1 after its end tag, for the 16 innermost such open
+    elements, and N + 2 after an empty-element tag."""
 
     def __init__(self):
         self.reset()
@@ -66,7 +67,6 @@ class HoleTracker:
         self.attrs = 0
         self.stack = []
         self.text = 0
-        self.decl_last = False
 
     def slot_text(self, pre, post):
         """Character data since the last tag close, as the checker's pending count, which
@@ -91,7 +91,7 @@ class HoleTracker:
             self.depth = (self.depth + 1) % 512
         elif close == model.CLOSE_EMPTY:
             if self.decls:
-                owed += self.decls + 1
+                owed += self.decls + 2
         elif close == model.CLOSE_END:
             if self.stack and self.stack[-1][0] == self.depth:
                 owed += self.stack.pop()[1] + 1
@@ -210,26 +210,18 @@ def slot_words(record, window_index, decl_ends, tracker):
         pre_declared = first_vend_declared(slot.pre, decl_ends)
         post_declared = first_vend_declared(slot.post, decl_ends)
         opens = (model.CLOSE_START, model.CLOSE_EMPTY)
-        decl_last = tracker.decl_last
         pre_late = (pre.vend and first_vend_prefixed(slot.pre) and tracker.attrs != ATTRIBUTES and
                     (pre.close in opens or (pre.close == model.CLOSE_NONE and post.close in opens)))
         owed = tracker.region(pre.vend, pre_declared, pre.close)
         pre_owing = owed > 0
         split = split_slot(pre, pre_declared, post, post_declared)
-        post_work = post.vend or post.close != model.CLOSE_NONE
-        lead_alone = pre_owing and ((pre.close == model.CLOSE_END and post.close != model.CLOSE_NONE) or
-                                    (pre.close == model.CLOSE_EMPTY and not split and
-                                     (pre.vend or not decl_last) and post_work))
+        lead_alone = pre_owing and pre.close == model.CLOSE_END and post.close != model.CLOSE_NONE
         owed += int(split) + int(lead_alone)
         before = owed
         post_late = (post.vend and first_vend_prefixed(slot.post) and tracker.attrs != ATTRIBUTES and
                      post.close in opens)
         post_owed = tracker.region(post.vend, post_declared, post.close)
         owed += post_owed
-        if post.vend:
-            tracker.decl_last = post_declared
-        elif pre.vend and post.close == model.CLOSE_NONE:
-            tracker.decl_last = pre_declared
         post_chardata = any(mark.text > 0 for mark in slot.post)
         crowded = document_end and crowded_slot(pre, pre_declared, post, post_declared, post_chardata,
                                                 tracker.text)
@@ -241,8 +233,9 @@ def slot_words(record, window_index, decl_ends, tracker):
             tracker.reset()
 
         mask = {name: ((1 << width) - 1) if care[name] else 0 for name, width in SLOT_FIELDS}
-        # A document's last slot holds the port for its holes when some come before its last close.
-        word = (window_index << 7) | (int(document_end and before > 0) << 6) | owed
+        # A slot holds the port for its holes when some come before its last close, with or
+        # without a window behind it.
+        word = (window_index << 7) | (int(before > 0) << 6) | owed
         word = (word << (2 * SLOT_BITS)) | (pack(mask) << SLOT_BITS) | pack(fields)
         words.append(word)
     return words
