@@ -1068,6 +1068,63 @@ def build_random(folder, name, seed, backpressure):
     v.write(folder)
 
 
+# Tags that rebind prefixes of their root and end beside other tags, drawn at random, each
+# document once untimed and then timed with the source stopping before random beats. The run
+# stays out of tb/run.sh's default list, so we start it with TB_RUNS=test=restores.
+RESTORE_PARTS = (b"<record xmlns:p='b'/>", b"<record xmlns:p='b' a='1'/>", b"<record a='1' xmlns:p='b'/>",
+                 b"<item xmlns:q='u' xmlns:p='v'/>", b"<item xmlns:p='v' xmlns:q='w' a='1'/>",
+                 b"<b xmlns:p='u'></b >", b"<b xmlns:p='u' xmlns:q='v'></b>", b"<b xmlns:q='u'><qty/></b >",
+                 b"<qty/>", b"<name x='1' y='2'>", b"</name>", b"<price>")
+RESTORE_DOCUMENTS = 120
+
+
+def source_stop(cycles):
+    return lambda vectors, last: vectors.op(OP_IDLE, 0, cycles)
+
+
+def restore_document(rng):
+    parts = []
+    open_names = 0
+    for _ in range(rng.randint(2, 9)):
+        part = rng.choice(RESTORE_PARTS)
+        if part == b"</name>" and not open_names:
+            continue
+        if part == b"<name x='1' y='2'>":
+            open_names += 1
+        elif part == b"</name>":
+            open_names -= 1
+        elif part == b"<price>":
+            part = b"<price>" + rng.choice(RESTORE_PARTS[:8]) + b"</price>"
+        parts.append(part)
+        if rng.random() < 0.4:
+            parts.append(b"t" * rng.randint(1, 70))
+    parts.append(b"</name>" * open_names)
+    head = rng.choice((b"<r xmlns:p='a'>", b"<r xmlns:p='a' xmlns:q='a'>", b"<r>"))
+    return b" " * rng.randint(0, 31) + head + b"".join(parts) + b"</r>"
+
+
+def build_restores(folder):
+    rng = random.Random(41)
+    v = Vectors("restores", seed=41)
+    for _ in range(RESTORE_DOCUMENTS):
+        data = restore_document(rng)
+        beats = len(km.document_beats(data))
+        pauses = {offset: source_stop(rng.randint(1, 24)) for offset in range(1, beats) if rng.random() < 0.4}
+        v.document(data)
+        v.drain(40)
+        first = len(v.beats)
+        v.document(data, latency=True, pauses=pauses)
+        v.document(filler(320))
+        v.latency_group(first)
+        if not pauses:
+            v.drain(40)
+            v.op(OP_HOLDS, first, listed_holds(v.records[first:]))
+    v.latency_check()
+    v.counters()
+    v.error_check()
+    v.write(folder)
+
+
 # Directed parts of the runs above
 
 def colon_names(v):
@@ -1322,7 +1379,7 @@ def paused_restores(v):
         v.document(data)
         v.drain(40)
         first = len(v.beats)
-        v.document(data, latency=True, pauses={2: lambda vectors, last: vectors.op(OP_IDLE, 0, 20)})
+        v.document(data, latency=True, pauses={2: source_stop(20)})
         v.document(filler(320))
         v.latency_group(first)
         v.drain(40)
@@ -1445,6 +1502,7 @@ def main():
     for seed in (1, 2):
         build_random(arguments.out, "backpressure", seed, True)
         build_random(arguments.out, "random", seed, False)
+    build_restores(arguments.out)
 
 
 if __name__ == "__main__":

@@ -2,6 +2,7 @@
 # Builds the top-level bench with Verilator and runs every test
 #
 # Usage: tb/run.sh [+plusarg ...]   (extra plusargs go to every run, e.g. +vectors=DIR)
+#        TB_RUNS="test=restores" tb/run.sh   (those runs in place of the default list)
 # The vectors under tb/vectors/ come from python3 tb/gen_vectors.py; --check replays them.
 set -u
 
@@ -23,7 +24,7 @@ if ! verilator --binary --timing -Wno-fatal -j "$threads" --top-module karnali_t
   exit 1
 fi
 
-runs="test=workload
+default_runs="test=workload
 test=directed
 test=errors
 test=flush
@@ -35,6 +36,7 @@ test=backpressure seed=1
 test=backpressure seed=2
 test=random seed=1
 test=random seed=2"
+runs=${TB_RUNS:-$default_runs}
 
 # runs, three at a time
 passed=0
