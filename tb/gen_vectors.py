@@ -529,10 +529,14 @@ class Vectors:
 
 def listed_holds(windows):
     """Held cycles that the interface lists for these windows with the event port always
-    ready: lookups beyond the first in a window, inserted names, N + 1 restores after
-    the end of an element that declared N > 0 namespaces among its first 16 attributes,
-    and one cycle for each lookup whose marks split around its terminator or crowd a
-    document's end as the interface's Input stream section describes."""
+    ready and the source back to back: lookups beyond the first in a window, inserted
+    names, restores after the end of an element that declared N > 0 namespaces among its
+    first 16 attributes (N + 1 after an end tag, N + 2 after an empty-element tag), and
+    one cycle for each lookup whose marks split around its terminator or crowd a
+    document's end as the interface's Input stream section describes. A pause of the
+    source hides the held cycles after a window's last lookup, except those of a lookup
+    held for restores after a > or for an empty namespace value, which close the port
+    whether or not a beat follows."""
     holds = 0
     declared = 0
     open_elements = []
@@ -545,7 +549,7 @@ def listed_holds(windows):
             if kind == km.EV_NSDECL and (event >> 17) & 0x1F < 16:
                 declared += 1
             elif kind == km.EV_START and (event >> 16) & 1:
-                holds += declared + 1 if declared else 0
+                holds += declared + 2 if declared else 0
                 declared = 0
             elif kind == km.EV_START:
                 open_elements.append(declared)
@@ -564,9 +568,9 @@ def split_holds(windows, end_restores):
     document's last lookup, a tag's end from their terminator on with three of the
     marks that crowd it (see crowded). End tags meet their END events in the same order,
     which gives each its restores. text follows the character data since the last tag
-    end, as the checker's pending count does. The tag state gives the empty-element tags
-    that restore before other work and the late checks at a document's end (see
-    TagState)."""
+    end, as the checker's pending count does. The tag state gives the late checks at a
+    document's end (see TagState). An empty-element tag that declared namespaces costs
+    nothing here, since its N + 2 restores pay for the work after it."""
     holds = 0
     ends = iter(end_restores)
     text = 0
@@ -607,18 +611,14 @@ def split_holds(windows, end_restores):
 
 
 class TagState:
-    """Declarations and value ends of the open tag, as the extractor counts them. A slot
-    whose pre region closes an empty-element tag that declared namespaces, with a value end
-    or a close after its terminator, waits for all of the restores and is held for one more
-    cycle, unless the tag's last attribute is a declaration. A document's last lookup that
-    carries the value end of a prefixed attribute among the first 16, other than a
-    declaration, before the close of a start or empty-element tag is held for one more
-    cycle, unless it is crowded or restores bindings."""
+    """Declarations and value ends of the open tag, as the extractor counts them. A
+    document's last lookup that carries the value end of a prefixed attribute among the
+    first 16, other than a declaration, before the close of a start or empty-element tag
+    is held for one more cycle, unless it is crowded or restores bindings."""
 
     def __init__(self):
         self.decls = 0
         self.attrs = 0
-        self.decl_last = False
         self.depth = 0
         self.declaring = []
 
@@ -631,8 +631,6 @@ class TagState:
             self.attrs += 1
             if vend.declaration:
                 self.decls += 1
-        if vend is not None:
-            self.decl_last = vend.declaration
         owing = False
         if close == km.CLOSE_START:
             self.depth += 1
@@ -648,7 +646,6 @@ class TagState:
         return vend, close, prefixed, owing
 
     def slot(self, slot, last, is_crowded):
-        decl_last = self.decl_last
         pre_vend, pre_close, pre_prefixed, pre_owing = self.region(slot.pre)
         if pre_close != km.CLOSE_NONE:
             self.decls = self.attrs = 0
@@ -656,14 +653,7 @@ class TagState:
         if post_close != km.CLOSE_NONE:
             self.decls = self.attrs = 0
         opens = (km.CLOSE_START, km.CLOSE_EMPTY)
-        split = ((pre_vend is not None and pre_vend.declaration and
-                  (post_vend is not None or post_close != km.CLOSE_NONE)) or
-                 (post_vend is not None and post_vend.declaration and
-                  (pre_vend is not None or pre_close != km.CLOSE_NONE)))
         holds = 0
-        if (pre_owing and pre_close == km.CLOSE_EMPTY and not split and (pre_vend is not None or not decl_last)
-                and (post_vend is not None or post_close != km.CLOSE_NONE)):
-            holds += 1
         pre_late = pre_prefixed and (pre_close in opens or (pre_close == km.CLOSE_NONE and post_close in opens))
         post_late = post_prefixed and post_close in opens
         if last and not is_crowded and not pre_owing and not post_owing and (pre_late or post_late):
@@ -871,6 +861,8 @@ def build_directed(folder, reserved=False):
     last_token_splits(v)
     event_backlog(v)
     resolved_attributes(v)
+    paused_restores(v)
+    shadowing_empty_tags(v)
     v.counters()
     v.error_check()
     v.write(folder)
@@ -1071,6 +1063,63 @@ def build_random(folder, name, seed, backpressure):
     if backpressure:
         owed_lanes(v, seed)
     v.flush_wait()
+    v.counters()
+    v.error_check()
+    v.write(folder)
+
+
+# Tags that rebind prefixes of their root and end beside other tags, drawn at random, each
+# document once untimed and then timed with the source stopping before random beats. The run
+# stays out of tb/run.sh's default list, so we start it with TB_RUNS=test=restores.
+RESTORE_PARTS = (b"<record xmlns:p='b'/>", b"<record xmlns:p='b' a='1'/>", b"<record a='1' xmlns:p='b'/>",
+                 b"<item xmlns:q='u' xmlns:p='v'/>", b"<item xmlns:p='v' xmlns:q='w' a='1'/>",
+                 b"<b xmlns:p='u'></b >", b"<b xmlns:p='u' xmlns:q='v'></b>", b"<b xmlns:q='u'><qty/></b >",
+                 b"<qty/>", b"<name x='1' y='2'>", b"</name>", b"<price>")
+RESTORE_DOCUMENTS = 120
+
+
+def source_stop(cycles):
+    return lambda vectors, last: vectors.op(OP_IDLE, 0, cycles)
+
+
+def restore_document(rng):
+    parts = []
+    open_names = 0
+    for _ in range(rng.randint(2, 9)):
+        part = rng.choice(RESTORE_PARTS)
+        if part == b"</name>" and not open_names:
+            continue
+        if part == b"<name x='1' y='2'>":
+            open_names += 1
+        elif part == b"</name>":
+            open_names -= 1
+        elif part == b"<price>":
+            part = b"<price>" + rng.choice(RESTORE_PARTS[:8]) + b"</price>"
+        parts.append(part)
+        if rng.random() < 0.4:
+            parts.append(b"t" * rng.randint(1, 70))
+    parts.append(b"</name>" * open_names)
+    head = rng.choice((b"<r xmlns:p='a'>", b"<r xmlns:p='a' xmlns:q='a'>", b"<r>"))
+    return b" " * rng.randint(0, 31) + head + b"".join(parts) + b"</r>"
+
+
+def build_restores(folder):
+    rng = random.Random(41)
+    v = Vectors("restores", seed=41)
+    for _ in range(RESTORE_DOCUMENTS):
+        data = restore_document(rng)
+        beats = len(km.document_beats(data))
+        pauses = {offset: source_stop(rng.randint(1, 24)) for offset in range(1, beats) if rng.random() < 0.4}
+        v.document(data)
+        v.drain(40)
+        first = len(v.beats)
+        v.document(data, latency=True, pauses=pauses)
+        v.document(filler(320))
+        v.latency_group(first)
+        if not pauses:
+            v.drain(40)
+            v.op(OP_HOLDS, first, listed_holds(v.records[first:]))
+    v.latency_check()
     v.counters()
     v.error_check()
     v.write(folder)
@@ -1304,6 +1353,40 @@ def resolved_attributes(v):
     v.latency_check()
 
 
+# Empty-element tags whose last declaration rebinds a prefix in the cycle before their close,
+# at every offset in the window. Each document goes once untimed, so that its names are
+# known, and again from an idle input, with white space behind it as a document of its own
+# so that the held cycles of its last window show.
+def shadowing_empty_tags(v):
+    for _, data in cases("shadowing_empty_tags"):
+        for spaces in range(32):
+            padded = b" " * spaces + data
+            v.document(padded)
+            v.drain(40)
+            first = len(v.beats)
+            v.document(padded, latency=True)
+            v.document(filler(320))
+            v.latency_group(first)
+            v.drain(40)
+            v.op(OP_HOLDS, first, listed_holds(v.records[first:]))
+    v.latency_check()
+
+
+# The restores in front of qty fall in the second beat, and the source stops for 20 cycles
+# before the third. The port must stay closed for them, or the START of qty counts them.
+def paused_restores(v):
+    for _, data in cases("paused_restores"):
+        v.document(data)
+        v.drain(40)
+        first = len(v.beats)
+        v.document(data, latency=True, pauses={2: source_stop(20)})
+        v.document(filler(320))
+        v.latency_group(first)
+        v.drain(40)
+        v.op(OP_HOLDS, first, listed_holds(v.records[first:]))
+    v.latency_check()
+
+
 def measured_run(v, data, count):
     """count copies back to back, then white space as a document of its own so that the
     held cycles of the last copy show."""
@@ -1419,6 +1502,7 @@ def main():
     for seed in (1, 2):
         build_random(arguments.out, "backpressure", seed, True)
         build_random(arguments.out, "random", seed, False)
+    build_restores(arguments.out)
 
 
 if __name__ == "__main__":
