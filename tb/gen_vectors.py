@@ -1125,6 +1125,33 @@ def build_restores(folder):
     v.write(folder)
 
 
+# Tags in which declarations follow attributes with the same prefix. The checker sends such
+# an attribute again with the new URI, a cycle for each one or two, and no hole pays for those
+# cycles, so this run fails against the latency limit. It is outside the default list.
+RESEND_TAGS = (b"<x p:a='1' xmlns:p='v'>",
+               b"<x p:a='1' q:b='2' xmlns:p='v' xmlns:q='v'>",
+               b"<x p:a='1' p:b='2' p:c='3' xmlns:p='v'>",
+               b"<x p:a='1' q:b='2' s:c='3' xmlns:p='v' xmlns:q='v' xmlns:s='v'>")
+
+
+def build_resends(folder):
+    v = Vectors("resends", seed=43)
+    root = b"<r xmlns:p='u' xmlns:q='u' xmlns:s='u'>"
+    for tag in RESEND_TAGS:
+        for body in (tag + b"<y/><z/></x>", tag[:-1] + b"/><y/><z/>"):
+            for pad in range(0, 32, 4):
+                data = b" " * pad + root + body + b"<w a='1'/>" + b"c" * 40 + b"</r>"
+                v.document(data)
+                v.drain(40)
+                first = len(v.beats)
+                v.document(data, latency=True)
+                v.latency_group(first)
+    v.latency_check()
+    v.counters()
+    v.error_check()
+    v.write(folder)
+
+
 # Directed parts of the runs above
 
 def colon_names(v):
@@ -1503,6 +1530,7 @@ def main():
         build_random(arguments.out, "backpressure", seed, True)
         build_random(arguments.out, "random", seed, False)
     build_restores(arguments.out)
+    build_resends(arguments.out)
 
 
 if __name__ == "__main__":
