@@ -5,18 +5,18 @@ Karnali-XP is the XML tokenizer and well-formedness checker of an XML-offload ch
 
 ![karnali after detailed routing, by unit](runs/karnali_routed.png)
 
-The picture is the final layout of today's RTL, the run of f1c249c from an empty build (`runs/2026-12-30-final-layout.rst`), drawn from its database by `make layout-picture`, with the cells of each unit in their own colour and fill and taps left out. Bytes enter on the west edge and pass through the ingress, classifier and extractor, the symbol table's name columns stand in the middle with the tag macros at their west side, and the checker and event unit send events out on the east edge. The street across the macro columns at mid-height lies between the second and third rows of name macros. The congestion picture of the earlier run of c18d03a stays in `runs/karnali_grt_congestion.png`.
+The picture is the final layout of the run of f1c249c from an empty build (`runs/2026-12-30-final-layout.rst`), whose RTL is today's before the third round of mends, drawn from its database by `make layout-picture`, with the cells of each unit in their own colour and fill and taps left out. Bytes enter on the west edge and pass through the ingress, classifier and extractor, the symbol table's name columns stand in the middle with the tag macros at their west side, and the checker and event unit send events out on the east edge. The street across the macro columns at mid-height lies between the second and third rows of name macros. The congestion picture of the earlier run of c18d03a stays in `runs/karnali_grt_congestion.png`.
 
 Status
 ------
 
 The signed-off layout is still that of the run of 6179628. `make signoff` from a clean checkout gave SIGNOFF PASS on it (`SIGNOFF PASS karnali: 27 passed`, with lock, frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks passed on it, the clock tree included. The figures in the table below and in `runs/signoff.csv` are from that run (`runs/2026-12-27-clock-wires.rst`), the known-name rate aside. That layout holds the RTL from before review row E1 and the mends listed under RTL freeze below, so no layout of today's RTL is signed off yet. The known-name rate now counts the held cycles after a section's last acceptance, which the sign-off of 6179628 did not, so `runs/signoff.csv` keeps its 1.072, and the bench gives 1.000 on that RTL and on today's (`runs/2026-12-28-known-name-rate.rst`).
 
-Today's RTL carries the mends of the colon-ended names, the split tokens, the shadowing restores and the APB block under a core reset (`runs/2026-12-28-checker-mends.rst`, `runs/2026-12-28-apb-reset-crossings.rst`), those of the remaining split tokens (`runs/2026-12-29-remaining-splits.rst`), and a second round: a document's last token is taken whole whether or not a token waits behind it, with a hole for a crowded document end and the holes of a document's last slot shown at the port (`runs/2026-12-29-document-end-split.rst`), the event credit covers an owed lane, DOCUMENTS counts two documents that end in one cycle, and the extractor counts the events of each slot and holds the port when the two-event output port would keep a tag waiting (`runs/2026-12-29-event-port.rst`). The extractor also owes a hole for a document's last slot that ends a prefixed attribute's value before its tag's `>` (its check against the other attributes comes a cycle late), and for a slot that closes a declaring empty-element tag with more work after it. The bench cases of each mend failed on the RTL before it. At 9c49407 (and at 3a2e67c, which adds two bench cases) the twelve bench runs pass, and so do every unit bench, the four-state simulation, the trace comparison (4,571 lines equal, against the reference recorded again at 1f8ed3a, since the document-end mend moves the workload's last tags) and the sign-off's lock, design, bench (16 of 16), coverage (98.9% of lines, 97.3% of branches) and mutants checks (29 of 30, 20 of 20 in control, at 3a2e67c). The ECO revision's patches apply on top of these sources, and its twelve runs, unit benches, four-state simulation and trace comparison pass.
+Today's RTL carries the mends of the colon-ended names, the split tokens, the shadowing restores and the APB block under a core reset (`runs/2026-12-28-checker-mends.rst`, `runs/2026-12-28-apb-reset-crossings.rst`), those of the remaining split tokens (`runs/2026-12-29-remaining-splits.rst`), and a second round: a document's last token is taken whole whether or not a token waits behind it, with a hole for a crowded document end and the holes of a document's last slot shown at the port (`runs/2026-12-29-document-end-split.rst`), the event credit covers an owed lane, DOCUMENTS counts two documents that end in one cycle, and the extractor counts the events of each slot and holds the port when the two-event output port would keep a tag waiting (`runs/2026-12-29-event-port.rst`). The extractor also owes a hole for a document's last slot that ends a prefixed attribute's value before its tag's `>` (its check against the other attributes comes a cycle late). A third round (cd25026, `runs/2026-12-30-restore-holes.rst`) gives a declaring empty-element tag N + 2 holes, because its restores can take a cycle more than an end tag's when its last declaration goes in the cycle before its close, and shows at the port the holes of every slot that owes them ahead of its last close, so that a source pause after the slot's window no longer hides them. The bench cases of each mend failed on the RTL before it. At 76f4912 the twelve bench runs pass, and so do every unit bench, the four-state simulation, the trace comparison (4,571 lines equal, against the reference recorded again at 1f8ed3a, since the document-end mend moves the workload's last tags; the third round moves none of the workload's events) and the sign-off's lock, design, bench (16 of 16), coverage (98.9% of lines, 97.3% of branches) and mutants checks (29 of 30, 20 of 20 in control). The ECO revision's patches apply on top of these sources, and its twelve runs, unit benches, four-state simulation and trace comparison pass.
 
 The flow keeps the changes of the run of 6179628 in their stages (`runs/2026-12-27-closure-causes.rst`): the clock nets above the leaves route on M6 and M7 and are estimated there, the repair ECO stage repairs hold to 6 ps and leaves the clock's wires alone, and the swaps after it aim at 4 ps of hold. Since then the tree stage takes out the lone buffers ahead of each second-level branch point (`runs/2026-12-28-tree-series.rst`), and the floorplan keeps the die within the specification's 74,650 um2. A detailed route in the repair stages that stops on a pin without an access point (DRT-1231) now starts its stage again in a new process with that pin's net among those it routes, because a second router call in one session routed the whole design again (`runs/2026-12-28-mended-run.rst`). A second repair round after the flavor swaps sizes cells and swaps pins on the extracted wires (`runs/2026-12-29-repair-restart.rst`).
 
-Today's RTL has a final layout that meets the flow's own timing and has no sign-off run yet. The run of f1c249c built it from an empty build in one go, at twelve threads and fourteen in the detailed routes (`runs/2026-12-30-final-layout.rst`), and repeated stage for stage the figures of the run of 9c49407, which had resumed from its global-route stamp with the flows of 83d91d0 and 7ab6013: placement at -24.6 ps, the tree at -0.4 ps and +9.9 ps of hold, global route at -12.7 ps (`port_hold` alone) and +10.0 ps of hold, every detailed route clean. On the final extraction it reads setup +0.9 ps at SS (TNS 0), hold +5.0 ps at FF, no pin over the 320 ps slew limit, and the clock at 333.3 ps latest and 68.4 ps spread at SS. The flow from synthesis to the final stage took 298 minutes. The repair rounds leave pins over the slew limit behind weak drivers and at the far end of long wires, which the resizer's `repair_design` judges on its estimates, so a slew ECO stage puts a buffer halfway along such a wire (7ab6013); the final stage then swaps the flavor of drivers over the limit, of the capturing registers of failing setup endpoints and of cells on failing setup paths (7ab6013, f1c249c). Earlier runs of today's RTL and of the RTL before it are in `runs/2026-12-29-second-round-layout.rst`.
+Today's RTL has no final layout yet. Its run from an empty build, with the flow of f1c249c and the RTL of cd25026, has placement at -15.3 ps, the tree at -0.7 ps and +10.0 ps of hold, and global route at +9.3 ps and +10.0 ps of hold, and was in its first detailed route when this was written (`runs/2026-12-30-restore-holes.rst`). The RTL before the third round has a final layout that meets the flow's own timing and has no full sign-off run. The run of f1c249c built it from an empty build in one go, at twelve threads and fourteen in the detailed routes (`runs/2026-12-30-final-layout.rst`), and repeated stage for stage the figures of the run of 9c49407, which had resumed from its global-route stamp with the flows of 83d91d0 and 7ab6013: placement at -24.6 ps, the tree at -0.4 ps and +9.9 ps of hold, global route at -12.7 ps (`port_hold` alone) and +10.0 ps of hold, every detailed route clean. On the final extraction it reads setup +0.9 ps at SS (TNS 0), hold +5.0 ps at FF, no pin over the 320 ps slew limit, and the clock at 333.3 ps latest and 68.4 ps spread at SS. The flow from synthesis to the final stage took 298 minutes. The repair rounds leave pins over the slew limit behind weak drivers and at the far end of long wires, which the resizer's `repair_design` judges on its estimates, so a slew ECO stage puts a buffer halfway along such a wire (7ab6013); the final stage then swaps the flavor of drivers over the limit, of the capturing registers of failing setup endpoints and of cells on failing setup paths (7ab6013, f1c249c). Earlier runs of today's RTL and of the RTL before it are in `runs/2026-12-29-second-round-layout.rst`.
 
 The table compares the run with the ECO run of e128cb2, which passed the sign-off command but missed the clock-tree limits.
 
@@ -42,7 +42,8 @@ Closed: the specification, the interface and the review table; the reference mod
 
 Open:
 
-- The final layout of today's RTL (run of f1c249c) passes setup by 0.9 ps and hold by 5.0 ps in the flow's own timing, but no sign-off has run on it: the flow takes about five hours from an empty build and one sign-off run about 2.5 hours, and the machine that held the earlier final layout of 7ab6013 was replaced before its sign-off ended. Its LEF abstract and its SS, TT and FF timing models are committed under `views/karnali/` (5bd3b81), and `signoff run --only rebuilt` finds them equal to those that `make views` builds from that layout. A partial run, `--only slack,electrical,clocks`, passed slack (39 of 39 items) and electrical (13 of 13); clocks had not ended when it was stopped. The ECO revision has no layout on this base. The layout figures in the table are still those of 6179628.
+- No layout of today's RTL is finished or signed off. The flow takes about five hours from an empty build, the revision's stage about an hour and one sign-off run about 2.5 hours. The final layout of f1c249c (the RTL before the third round) passes setup by 0.9 ps and hold by 5.0 ps in the flow's own timing. Its LEF abstract and its SS, TT and FF timing models are committed under `views/karnali/` (5bd3b81), so they are not yet views of today's RTL, and `signoff run --only rebuilt` found them equal to those that `make views` builds from that layout. A partial sign-off on it, `--only slack,electrical,clocks`, passed slack (39 of 39 items) and electrical (13 of 13); clocks had not ended when it was stopped. `make signoff` on it stopped in the revision's detailed route (DRT-0218 on the guides of the held clock nets, now mended in 5558090, `runs/2026-12-30-restore-holes.rst`), so the revision has no layout on any final base. The layout figures in the table are still those of 6179628.
+- A tag in which a declaration follows an attribute with the same prefix re-sends that attribute, and no hole pays for that cycle. With the source back to back and the event port ready, the bench's `resends` run (`TB_RUNS=test=resends tb/run.sh`, outside the default list and the sign-off's bench) leaves tags up to 16 cycles after their windows in 49 of its 64 groups, on today's RTL and about the same before the third round. The specification lists it among its known limits, and it is not mended.
 - The project's own layout checks ran on the final layout of f1c249c and pass: `check-clock-tree` (insertion 333.3 ps at SS, skew 68.4 / 52.8 / 57.5 ps at SS / FF / TT, clock-pin slew 39.8 ps at TT, in both modes), `check-vt` (26.5% SLVT of 125,446 cells), `check-utilization` (0.528, aspect 1.300) and `check-scan` (all eight chains shift with no wrong bit on the final netlist). The four-state simulation and the trace comparison did not run with them; they judge the RTL, which they passed at 9c49407.
 - The second repair round (sizing and pin swaps only) estimated +1.3 ps on the run of 9c49407 and its extraction read -8.5 ps; the repair rounds' estimates of the nets that they change stay 10 to 25 ps optimistic.
 - The `kx_check` unit bench's run of seed 4, in which every hole is dropped, passes again since fewer tokens split, with three latency samples in the base and one in the ECO revision. Its rule of at least one sample still rests on the random draws.
@@ -57,7 +58,7 @@ Open:
 - Hold at FF passed by 0.7 ps in the sign-off of 6179628. The flow now repairs to 6 ps and swaps to 4 ps; the final extraction of 9c49407 reads +5.0 ps at FF in the flow's timing.
 - The paths through the namespace scope's accept to the checker's event and error registers had 32.1 ps at SS on the layout of 6179628 and 51.8 ps on the final extraction of 9c49407; the namespace recurrence itself (binding registers to binding registers) had 534.8 ps and 385.1 ps, against the specification's 125 ps. The figures of 9c49407 are the flow's, not the sign-off's.
 - The final swaps judge the register swaps together, after reading the parasitics again. A version that judged each register alone passed `slot[73]` in a probe, but the session's worst setup slack read -833.5 ps after it while its path report read -1.4 ps. That is not explained, so that version is not in the flow.
-- `flow/final_swaps.tcl` repeats the flavor-twin and swap test of `flow/eco.tcl` in its own form, since moving them into a shared file would have made the stages before it run again on this layout. The same holds for the incremental route block that `flow/eco_slew.tcl` shares with `flow/eco_route.tcl`, the extraction that `flow/final_swaps.tcl` shares with `flow/final.tcl`, and the slew-pin procedure that `flow/eco_slew.tcl` and `flow/final_swaps.tcl` each define (the `duplicates` tool lists these three pairs since 83d91d0).
+- `flow/final_swaps.tcl` repeats the flavor-twin and swap test of `flow/eco.tcl` in its own form. Moving them into a shared file changes the inputs of the ECO and final stages, and the run of today's RTL had started with these files. The same holds for the incremental route block that `flow/eco_slew.tcl` shares with `flow/eco_route.tcl`, the extraction that `flow/final_swaps.tcl` shares with `flow/final.tcl`, and the slew-pin procedure that `flow/eco_slew.tcl` and `flow/final_swaps.tcl` each define (the `duplicates` tool lists these three pairs since 83d91d0).
 - One mutant of the sign-off's set survives, `equal_next[j][i]` stuck at 1 in `kx_check_attrs`, the declaration branch for attribute slot 15. That branch cannot be reached: a declaration that applies after slot 15 has arrived would be the 17th attribute and has no slot, and one in slots 7 to 15 is overwritten by the pending branch before slot 15 is valid. About 1,600 documents from the reference model with 15 to 17 attributes a tag never reached it, so no bench case can show this mutant.
 - The ECO revision has no layout on the final base, so `views/karnali_eco/` holds no views and the revision's `rebuilt` check fails until they are committed. Its `[frozen]` exceptions name gates of an older base and are to be replaced by the list that its stage writes on the final base.
 
@@ -86,6 +87,7 @@ The RTL is frozen at commit 34c4aba. Later changes need a reason from a report, 
 | 3200f08, c2a93ed, c239aa7 | The extractor counts each slot's events and holds the port when the output port would keep a tag waiting | Events backed up behind the two-event port with no held cycle, up to 29 cycles of tag latency (`runs/2026-12-29-event-port.rst`) |
 | cac4006 | A document's last slot that ends a prefixed attribute's value before its tag's `>`, and a slot that closes a declaring empty-element tag with more work after it, owe a hole | The late check of such an attribute and the split after such a tag cost a checker cycle that no listed hold paid, up to 17 cycles of tag latency |
 | f431b62 | The close holes of an issued slot are registered apart and added to the other holes a cycle later, with the same holds | The hole count into `owed` was the worst path at global routing of 55863d4 (-21.5 ps) |
+| cd25026 | A declaring empty-element tag owes N + 2 holes, and `port_hold` shows the holes of every slot that owes them ahead of its last close | Two shadowed bindings restored behind the tag's last declaration took a cycle more than the holes, and a source pause hid a slot's holes from the port, up to 15 cycles of tag latency (`runs/2026-12-30-restore-holes.rst`) |
 
 The rows from c1a6094 on come with bench cases that failed before them (`runs/2026-12-28-checker-mends.rst`, `runs/2026-12-28-apb-reset-crossings.rst`, `runs/2026-12-29-remaining-splits.rst`), and after each the bench, the unit benches, the four-state simulation, the trace comparison and the ECO revision's patches and bench pass.
 
@@ -94,7 +96,7 @@ Synthesis of 34c4aba gave 110,041 cells and 13,364.5 um2 of standard cells (13,9
 ECO revision
 ------------
 
-The ECO revision `karnali_eco` adds the reserved-prefix rule of Namespaces in XML to the frozen base by patches under `eco/`, applied to a copy of the sources (specification, ECO revision). On the copy the twelve bench runs, the unit benches, the four-state simulation and the trace comparison pass. Its synthesis has the base's 13,979 registers, of which three change their next state, and no binding register of the scope among them (`runs/2026-12-27-eco-synthesis.rst`). The stage `make eco-revision` patches those three cones into the base's final layout and routes the changed nets. Its trial on the layout of 6179628, which is of the RTL before 8b5dccc, reached the incremental global route: 116 gates added, 11 swept, none moved, the patched netlist proved equal to the revision's synthesis, the clock nets above the leaves unchanged, and the frozen check and the 250-cell goal passing on a filled copy (`runs/2026-12-27-eco-revision-trial.rst`). Its detailed route, final step and sign-off have not run, and an ECO on an older base is a trial only. The revision's sign-off configuration reads its own design file, `build/eco/design.json`, which `make eco-sources` writes from `design.json` with the patched RTL, bench and vectors, so that its function checks judge the revision; `signoff run --only lock,design,bench` passes on it (16 of 16 bench items). `make signoff` builds and signs off both levels side by side; it has not yet run to the end.
+The ECO revision `karnali_eco` adds the reserved-prefix rule of Namespaces in XML to the frozen base by patches under `eco/`, applied to a copy of the sources (specification, ECO revision). On the copy the twelve bench runs, the unit benches, the four-state simulation and the trace comparison pass. Its synthesis has the base's 13,979 registers, of which three change their next state, and no binding register of the scope among them (`runs/2026-12-27-eco-synthesis.rst`). The stage `make eco-revision` patches those three cones into the base's final layout and routes the changed nets. Its trial on the layout of 6179628, which is of the RTL before 8b5dccc, reached the incremental global route: 116 gates added, 11 swept, none moved, the patched netlist proved equal to the revision's synthesis, the clock nets above the leaves unchanged, and the frozen check and the 250-cell goal passing on a filled copy (`runs/2026-12-27-eco-revision-trial.rst`). Its detailed route, final step and sign-off have not run to the end, and an ECO on an older base is a trial only. On the final layout of f1c249c the stage stopped at its detailed route on the guides of the clock nets that it holds, which it now leaves out of the router's guides (5558090). No ECO script, patch or metal change in the tree is tied to an older layout: the flow's ECO stages run on each layout, and the revision's patches apply to today's sources. The revision's sign-off configuration reads its own design file, `build/eco/design.json`, which `make eco-sources` writes from `design.json` with the patched RTL, bench and vectors, so that its function checks judge the revision; `signoff run --only lock,design,bench` passes on it (16 of 16 bench items). `make signoff` builds and signs off both levels side by side; it has not yet run to the end.
 
 Layout of the repository
 ------------------------
