@@ -40,3 +40,36 @@ ECO revision route
 ------------------
 
 On the final layout of f1c249c (the RTL before these mends) the revision's stage stopped at the start of its detailed route on DRT-0218 (guide is not connected to design) for 123 of the 150 clock nets above the leaves. The route makes those nets special so that their wires stay, and the router rejects a special net's guides. The route now writes the revision's guides without those nets (5558090). Run by hand on the same revision database, it read its guides, routed and ended its first pass with 918 violations at 42.8 GB, and was stopped there to leave memory to the base's new run. No revision layout has been finished on any base since.
+
+Layout run of today's RTL
+-------------------------
+
+``make final`` ran from an empty build on a clean checkout of cd25026 (the flow of f1c249c), at twelve threads and fourteen in the detailed routes, with ``make synth-eco`` (113,176 cells, 4.8 minutes) and the function checks beside it:
+
+============== ======= ========== ================================================================
+Stage          Minutes Peak (GiB) Result
+============== ======= ========== ================================================================
+1_synth        5.3     0.7        113,176 cells besides the macros
+2_floorplan    0.2     0.3
+3_pdn          1.9     2.1
+4_scan         0.2     0.6
+5_place        15.4    2.2        setup -15.3 ps at estimates
+6_cts          9.3     3.1        setup -0.7 ps (``s_axis_tready``), hold +10.0 ps
+7_1_grt        17.2    5.5        setup +9.3 ps, hold +10.0 ps, 70 overflow in the first route
+7_2_route      80.9    45.0       38,189 violations after the first pass, 3 after 16 passes
+7_3_eco        11.1    7.1        extracted: setup -41.6 ps (TNS -203.6 ps), hold +0.6 ps; after
+                                  3 hold and 28 setup swaps: setup -26.8 ps (TNS -57.4 ps), hold +2.5 ps
+7_4_eco_route  37.1    45.9       estimate after repair +2.3 ps; 73 new cells, 18 resized, 241 nets
+                                  routed again, 3 violations left; extracted: setup -35.4 ps
+                                  (TNS -57.3 ps), hold +6.0 ps, 27 pins over the slew limit
+============== ======= ========== ================================================================
+
+The three markers of the routing stage stayed through the repair stage's route: two M3 spacing markers and one short, each between a ``u_symtab`` signal wire and the M3 pad of a VDD or VSS via stack under an M5 strap near x = 231 um. ``7_5_eco_swap`` (6 setup swaps, setup -32.3 ps, TNS -44.0 ps) routed those three nets again from a new global route and stopped with one marker left after 28.9 minutes of detailed routing: M3 spacing between VDD and ``u_symtab/net5596`` at (231.066, 74.503), where pin A1 of ``u_symtab/_12415_`` (AO22x1, its left edge at x = 231.066 um) sits beside the via stack. Rerouting that net cannot move the pin, so ``flow/drc_route.tcl`` now moves the cells of a net that meets a supply shape at a marker, within a micron of it, to the nearest free place ten sites or more away in their row or in one of the ten rows on either side, and routes all of their nets again (ac3fbdc, reverted). A first version moved the cells ten sites and legalized them with every other cell locked, and the legalizer put ``_12415_`` straight back in its old place, so that attempt was stopped before its detailed route. On the repair stage's database the mended script moves the three marked cells:
+
+.. code-block:: text
+
+   DRC route: u_symtab/_12298_ moved from (230.742, 72.36) to (231.282, 71.82)
+   DRC route: u_symtab/_12415_ moved from (231.066, 74.25) to (232.47, 73.71)
+   DRC route: u_symtab/_12363_ moved from (230.634, 73.17) to (232.2, 73.17)
+
+and routes their 16 nets again. The flavor-swap stage then ran again from its input with it. Its detailed route did not converge: 1,856 violations after the first pass and 228 after the tenth, where it was stopped, so the change was reverted and the stage still stops on the marker of ``_12415_``. No stage after ``7_4_eco_route`` has a result.

@@ -16,7 +16,7 @@ Today's RTL carries the mends of the colon-ended names, the split tokens, the sh
 
 The flow keeps the changes of the run of 6179628 in their stages (`runs/2026-12-27-closure-causes.rst`): the clock nets above the leaves route on M6 and M7 and are estimated there, the repair ECO stage repairs hold to 6 ps and leaves the clock's wires alone, and the swaps after it aim at 4 ps of hold. Since then the tree stage takes out the lone buffers ahead of each second-level branch point (`runs/2026-12-28-tree-series.rst`), and the floorplan keeps the die within the specification's 74,650 um2. A detailed route in the repair stages that stops on a pin without an access point (DRT-1231) now starts its stage again in a new process with that pin's net among those it routes, because a second router call in one session routed the whole design again (`runs/2026-12-28-mended-run.rst`). A second repair round after the flavor swaps sizes cells and swaps pins on the extracted wires (`runs/2026-12-29-repair-restart.rst`).
 
-Today's RTL has no final layout yet. Its run from an empty build, with the flow of f1c249c and the RTL of cd25026, has placement at -15.3 ps, the tree at -0.7 ps and +10.0 ps of hold, and global route at +9.3 ps and +10.0 ps of hold, and was in its first detailed route when this was written (`runs/2026-12-30-restore-holes.rst`). The RTL before the third round has a final layout that meets the flow's own timing and has no full sign-off run. The run of f1c249c built it from an empty build in one go, at twelve threads and fourteen in the detailed routes (`runs/2026-12-30-final-layout.rst`), and repeated stage for stage the figures of the run of 9c49407, which had resumed from its global-route stamp with the flows of 83d91d0 and 7ab6013: placement at -24.6 ps, the tree at -0.4 ps and +9.9 ps of hold, global route at -12.7 ps (`port_hold` alone) and +10.0 ps of hold, every detailed route clean. On the final extraction it reads setup +0.9 ps at SS (TNS 0), hold +5.0 ps at FF, no pin over the 320 ps slew limit, and the clock at 333.3 ps latest and 68.4 ps spread at SS. The flow from synthesis to the final stage took 298 minutes. The repair rounds leave pins over the slew limit behind weak drivers and at the far end of long wires, which the resizer's `repair_design` judges on its estimates, so a slew ECO stage puts a buffer halfway along such a wire (7ab6013); the final stage then swaps the flavor of drivers over the limit, of the capturing registers of failing setup endpoints and of cells on failing setup paths (7ab6013, f1c249c). Earlier runs of today's RTL and of the RTL before it are in `runs/2026-12-29-second-round-layout.rst`.
+Today's RTL has no final layout yet. Its run from an empty build, with the flow of f1c249c and the RTL of cd25026, has placement at -15.3 ps, the tree at -0.7 ps and +10.0 ps of hold, global route at +9.3 ps and +10.0 ps of hold, and the repair ECO route at -35.4 ps (TNS -57.3 ps) and +6.0 ps of hold on extracted wires, with three router markers beside the supply via stacks near x = 231 um. The flavor-swap stage stops on one of them (pin A1 of `u_symtab/_12415_` against a VDD via pad), which rerouting does not clear, and moving the marked cells first left the route unconverged, so no later stage has run (`runs/2026-12-30-restore-holes.rst`). The RTL before the third round has a final layout that meets the flow's own timing and has no full sign-off run. The run of f1c249c built it from an empty build in one go, at twelve threads and fourteen in the detailed routes (`runs/2026-12-30-final-layout.rst`), and repeated stage for stage the figures of the run of 9c49407, which had resumed from its global-route stamp with the flows of 83d91d0 and 7ab6013: placement at -24.6 ps, the tree at -0.4 ps and +9.9 ps of hold, global route at -12.7 ps (`port_hold` alone) and +10.0 ps of hold, every detailed route clean. On the final extraction it reads setup +0.9 ps at SS (TNS 0), hold +5.0 ps at FF, no pin over the 320 ps slew limit, and the clock at 333.3 ps latest and 68.4 ps spread at SS. The flow from synthesis to the final stage took 298 minutes. The repair rounds leave pins over the slew limit behind weak drivers and at the far end of long wires, which the resizer's `repair_design` judges on its estimates, so a slew ECO stage puts a buffer halfway along such a wire (7ab6013); the final stage then swaps the flavor of drivers over the limit, of the capturing registers of failing setup endpoints and of cells on failing setup paths (7ab6013, f1c249c). Earlier runs of today's RTL and of the RTL before it are in `runs/2026-12-29-second-round-layout.rst`.
 
 The table compares the run with the ECO run of e128cb2, which passed the sign-off command but missed the clock-tree limits.
 
