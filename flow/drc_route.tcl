@@ -19,31 +19,19 @@ if {![file exists $report]} {
     stage_error "no router report $report"
 }
 set names {}
-set supply_markers {}
 set file [open $report]
 foreach line [split [read $file] \n] {
-    if {[regexp {^\s*srcs:} $line]} {
-        set signal {}
-        set supply 0
-        foreach source [regexp -all -inline {net:\S+} $line] {
-            # The report writes names as the database keeps them, brackets escaped.
-            set name [string range $source 4 end]
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                stage_error "the router report names net $name, which the database lacks"
-            }
-            if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-                set supply 1
-                continue
-            }
-            lappend signal $net
-            if {$name ni $names} {
-                lappend names $name
-            }
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach source [regexp -all -inline {net:\S+} $line] {
+        # The report writes names as the database keeps them, brackets escaped.
+        set name [string range $source 4 end]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            stage_error "the router report names net $name, which the database lacks"
         }
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-        if {$supply} {
-            lappend supply_markers [list $signal [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {$name ni $names} {
+            lappend names $name
         }
     }
 }
@@ -61,109 +49,6 @@ if {![llength $names]} {
 read_libraries
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 global_route -start_incremental
-
-# A marker between a signal wire and a supply shape can hold through every pass when a pin sits
-# beside a strap's via stack, as on u_symtab/_12415_ in the run of cd25026, where rerouting the
-# net alone kept it. The cells of such a net within a micron of the marker go to the nearest gap
-# at least ten sites away, in their row or one of the ten rows on either side, and all of their
-# nets are routed again. The legalizer
-# put such a cell straight back into the place that it had left, so we pick the gap ourselves.
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set dbu [$block getDefUnits]
-
-proc row_gap {inst away} {
-    global site_width dbu
-    set block [ord::get_db_block]
-    lassign [$inst getLocation] left bottom
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set reach [expr {20 * $dbu}]
-    set rows {}
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {abs([$box yMin] - $bottom) <= 10 * $height} {
-            lappend rows [list [expr {abs([$box yMin] - $bottom)}] $row]
-        }
-    }
-    set taken {}
-    foreach other [$block getInsts] {
-        if {$other eq $inst} continue
-        if {[[$other getMaster] isBlock]} {
-            lassign [halo_box $other] x0 y0 x1 y1
-        } else {
-            set box [$other getBBox]
-            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-        }
-        if {$y1 <= $bottom - 11 * $height || $y0 >= $bottom + 12 * $height ||
-            $x1 < $left - $reach || $x0 > $left + $width + $reach} continue
-        lappend taken [list $x0 $y0 $x1 $y1]
-    }
-    set best ""
-    foreach entry [lsort -integer -index 0 $rows] {
-        set row [lindex $entry 1]
-        set row_box [$row getBBox]
-        set y [$row_box yMin]
-        lassign [$row getOrigin] origin
-        for {set step 10} {$step * $site_width <= $reach} {incr step} {
-            set cost [expr {$step * $site_width + abs($y - $bottom)}]
-            if {$best ne "" && $cost >= [lindex $best 0]} break
-            foreach sign [list $away [expr {-$away}]] {
-                set x [expr {$left + $sign * $step * $site_width}]
-                set x [expr {$origin + (($x - $origin) / $site_width) * $site_width}]
-                if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} continue
-                set free 1
-                foreach box $taken {
-                    lassign $box x0 y0 x1 y1
-                    if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} {
-                        set free 0
-                        break
-                    }
-                }
-                if {$free} {
-                    set best [list $cost $x $y [$row getOrient]]
-                    break
-                }
-            }
-        }
-    }
-    if {$best eq ""} {
-        stage_error "no free place within 20 um and ten rows of [$inst getName]"
-    }
-    return [lrange $best 1 3]
-}
-
-set moved {}
-foreach marker $supply_markers {
-    lassign $marker nets x y
-    set x [expr {round($x * $dbu)}]
-    set y [expr {round($y * $dbu)}]
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" || $inst in $moved} continue
-            set box [$inst getBBox]
-            if {[$box xMin] - $dbu > $x || [$box xMax] + $dbu < $x || [$box yMin] - $dbu > $y || [$box yMax] + $dbu < $y} continue
-            set away [expr {([$box xMin] + [$box xMax]) / 2 < $x ? -1 : 1}]
-            lassign [$inst getLocation] left bottom
-            lassign [row_gap $inst $away] new_left new_bottom orient
-            $inst setOrient $orient
-            $inst setLocation $new_left $new_bottom
-            lappend moved $inst
-            puts "DRC route: [$inst getName] moved from ([expr {double($left) / $dbu}], [expr {double($bottom) / $dbu}]) to ([expr {double($new_left) / $dbu}], [expr {double($new_bottom) / $dbu}])"
-            foreach other [$inst getITerms] {
-                set other_net [$other getNet]
-                if {$other_net ne "NULL" && [$other_net getSigType] ni {POWER GROUND} && ![$other_net isSpecial] &&
-                    [$other_net getName] ni $names} {
-                    lappend names [$other_net getName]
-                }
-            }
-        }
-    }
-}
-if {[llength $moved] && [catch {check_placement} message]} {
-    write_db $database
-    stage_error "illegal placement after the moves: $message"
-}
 foreach name $names {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
