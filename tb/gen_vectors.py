@@ -48,6 +48,7 @@ OP_APB_WRITE = 0x18
 OP_LATENCY = 0x19
 OP_LATENCY_CHECK = 0x1A
 OP_DOCUMENTS = 0x1B
+OP_LATENCY_SPAN = 0x1C
 OP_END = 0xFF
 
 # registers that plans write
@@ -365,6 +366,14 @@ class Vectors:
 
     def latency_check(self):
         self.op(OP_LATENCY_CHECK)
+
+    def latency_span(self, series, point, first):
+        """Reports the worst tag latency of the beats from first on under a series and a
+        point, with no verdict; the groups in the span are judged as usual."""
+        self.drain(0)
+        self.op(OP_LATENCY_SPAN, series, point)
+        self.op(OP_DATA, 0, first)
+        self.op(OP_DATA, 0, len(self.beats))
 
     def documents_mark(self):
         self.drain()
@@ -1132,6 +1141,17 @@ RESEND_TAGS = (b"<x p:a='1' xmlns:p='v'>",
                b"<x p:a='1' q:b='2' xmlns:p='v' xmlns:q='v'>",
                b"<x p:a='1' p:b='2' p:c='3' xmlns:p='v'>",
                b"<x p:a='1' q:b='2' s:c='3' xmlns:p='v' xmlns:q='v' xmlns:s='v'>")
+RESEND_DECLARATIONS = b" xmlns:p='urn:a' xmlns:q='urn:b'"
+RESEND_MOST = 12
+
+# series of the run's LATENCY lines, each point the number of attributes
+SERIES_RESENT = 1
+SERIES_DECLARED_FIRST = 2
+
+
+def alternating_attributes(count):
+    """count attributes p:x0='0' q:x1='1' p:x2='2' and on, each after a space."""
+    return b"".join(b" %s:x%d='%d'" % (b"pq"[i % 2:i % 2 + 1], i, i) for i in range(count))
 
 
 def build_resends(folder):
@@ -1147,6 +1167,28 @@ def build_resends(folder):
                 v.document(data, latency=True)
                 v.latency_group(first)
     v.latency_check()
+
+    # One to twelve re-sent attributes, then the same tags with their declarations first.
+    # Each series has its own latency check, so that the second, which re-sends nothing,
+    # gives a verdict of its own.
+    for series in (SERIES_RESENT, SERIES_DECLARED_FIRST):
+        for count in range(1, RESEND_MOST + 1):
+            attributes = alternating_attributes(count)
+            if series == SERIES_RESENT:
+                tag = b"<qty" + attributes + RESEND_DECLARATIONS + b">"
+            else:
+                tag = b"<qty" + RESEND_DECLARATIONS + attributes + b">"
+            start = len(v.beats)
+            for pad in range(32):
+                data = b" " * pad + tag + b"</qty>"
+                v.document(data)
+                v.drain(30)
+                first = len(v.beats)
+                v.document(data, latency=True)
+                v.latency_group(first)
+            v.latency_span(series, count, start)
+        v.latency_check()
+
     v.counters()
     v.error_check()
     v.write(folder)

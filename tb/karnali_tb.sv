@@ -32,6 +32,7 @@ package karnali_tb_pkg;
   localparam logic [7:0] OP_LATENCY          = 8'h19;
   localparam logic [7:0] OP_LATENCY_CHECK    = 8'h1A;
   localparam logic [7:0] OP_DOCUMENTS        = 8'h1B;
+  localparam logic [7:0] OP_LATENCY_SPAN     = 8'h1C;
   localparam logic [7:0] OP_END              = 8'hFF;
 
   // where a reset lands
@@ -128,7 +129,7 @@ module karnali_tb;
 
   localparam int MAX_BEATS = 8192;
   localparam int MAX_EVENTS = 32768;
-  localparam int MAX_PLAN = 2048;
+  localparam int MAX_PLAN = 8192;
   localparam int MAX_HISTORY = 1024;
   localparam int RING = 1 << 16;
   localparam int MAX_ERRORS = 10;
@@ -1182,6 +1183,20 @@ module karnali_tb;
     end
   endtask
 
+  // worst tag latency over a span of groups, reported under the plan's series and point
+  task automatic latency_span(input int series, input int point, input int first, input int last);
+    int latest = 0;
+    int worst = first;
+    for (int beat = first; beat < last; beat++) begin
+      if (beat_latency_max[beat] > latest) begin
+        latest = beat_latency_max[beat];
+        worst = beat;
+      end
+    end
+    $display("LATENCY series %0d point %0d: beats %0d to %0d, tag latency up to %0d (beat %0d)", series,
+             point, first, last - 1, latest, worst);
+  endtask
+
   task automatic latency_check();
     if (late_groups > 0) begin
       fail($sformatf("%0d of %0d groups with a tag over the limit of %0d, the worst at %0d cycles (beat %0d on)",
@@ -1427,6 +1442,10 @@ module karnali_tb;
         OP_APB_WRITE: apb_write(12'(a), b);
         OP_LATENCY: latency_group(a, int'(b));
         OP_LATENCY_CHECK: latency_check();
+        OP_LATENCY_SPAN: begin
+          latency_span(a, int'(b), int'(plan_b(pc + 1)), int'(plan_b(pc + 2)));
+          pc += 2;
+        end
         OP_DOCUMENTS: documents_growth(a != 0, b);
         OP_END: return;
         default: begin
