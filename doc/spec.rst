@@ -198,7 +198,7 @@ The ``xmlns`` namespace has 29 bytes and is looked up under its own bytes, and i
 Known limits
 ------------
 
-* A tag in which a declaration follows an attribute with the same prefix re-sends that attribute, a cycle for each one or two, and no hole pays for those cycles. With the event port ready and the source back to back, the tags behind it leave up to 16 cycles after their windows, past the latency limit, until the token queue empties (the bench's ``resends`` run, outside the default list).
+* A tag in which a declaration follows an attribute with the same prefix re-sends that attribute, a cycle for each one or two, and no hole pays for those cycles. That tag and the tags behind it then leave past the latency limit until the token queue empties, also with the event port ready and the source back to back. The delay grows by about one cycle for each two re-sent attributes: 14 cycles with one, 16 with two to four and 20 with ten to twelve (the bench's ``resends`` run, outside the default list).
 * Elements nested below 16 declaring elements get no restore holes, so their end tags' restores stall the token queue, and the tags after them can exceed the latency limit until the queue empties.
 * An overlong name is compared only by its lack of an ID, so a mismatch between two names of over 32 bytes is not detected.
 * The folded key of a long namespace value is a plain XOR fold, so two long values that differ only by bytes swapped 30 positions apart share an ID. One such value, with the ``xml`` namespace's length and fold, gets that namespace's pinned ID 0x02E with the ``xml`` flag of its NSDECL event clear. The base binds it, and names in it resolve to 0x02E as if they were in the ``xml`` namespace. The ECO revision refuses the declaration with RESERVED.

@@ -43,7 +43,7 @@ Closed: the specification, the interface and the review table; the reference mod
 Open:
 
 - No layout of today's RTL is finished or signed off. The flow takes about five hours from an empty build, the revision's stage about an hour and one sign-off run about 2.5 hours. The final layout of f1c249c (the RTL before the third round) passes setup by 0.9 ps and hold by 5.0 ps in the flow's own timing. Its LEF abstract and its SS, TT and FF timing models are committed under `views/karnali/` (5bd3b81), so they are not yet views of today's RTL, and `signoff run --only rebuilt` found them equal to those that `make views` builds from that layout. A partial sign-off on it, `--only slack,electrical,clocks`, passed slack (39 of 39 items) and electrical (13 of 13); clocks had not ended when it was stopped. `make signoff` on it stopped in the revision's detailed route (DRT-0218 on the guides of the held clock nets, now mended in 5558090, `runs/2026-12-30-restore-holes.rst`), so the revision has no layout on any final base. The layout figures in the table are still those of 6179628.
-- A tag in which a declaration follows an attribute with the same prefix re-sends that attribute, and no hole pays for that cycle. With the source back to back and the event port ready, the bench's `resends` run (`TB_RUNS=test=resends tb/run.sh`, outside the default list and the sign-off's bench) leaves tags up to 16 cycles after their windows in 49 of its 64 groups, on today's RTL and about the same before the third round. The specification lists it among its known limits, and it is not mended.
+- A tag in which a declaration follows an attribute with the same prefix re-sends that attribute, and no hole pays for those cycles. The bench's `resends` run (`TB_RUNS=test=resends tb/run.sh`, outside the default list and the sign-off's bench) times one to twelve re-sent attributes with the source back to back and the event port ready (c02b92c, on today's RTL). The worst tag latency is 14 cycles with one, 16 with two to four, 17 with five, 18 with six to eight, 19 with nine and 20 with ten to twelve, in all 384 of those groups, whatever the spaces in front. The same tags with their declarations first all leave within 13 cycles. The run fails and stays in as a listed miss. The specification and the integration notes list the limit in the same words, and it is not mended.
 - The project's own layout checks ran on the final layout of f1c249c and pass: `check-clock-tree` (insertion 333.3 ps at SS, skew 68.4 / 52.8 / 57.5 ps at SS / FF / TT, clock-pin slew 39.8 ps at TT, in both modes), `check-vt` (26.5% SLVT of 125,446 cells), `check-utilization` (0.528, aspect 1.300) and `check-scan` (all eight chains shift with no wrong bit on the final netlist). The four-state simulation and the trace comparison did not run with them; they judge the RTL, which they passed at 9c49407.
 - The second repair round (sizing and pin swaps only) estimated +1.3 ps on the run of 9c49407 and its extraction read -8.5 ps; the repair rounds' estimates of the nets that they change stay 10 to 25 ps optimistic.
 - The `kx_check` unit bench's run of seed 4, in which every hole is dropped, passes again since fewer tokens split, with three latency samples in the base and one in the ECO revision. Its rule of at least one sample still rests on the random draws.
