@@ -5,6 +5,10 @@
 # signal net that the repair stage's report names loses its wires and is routed again from a new
 # global route, with every other wire kept; with no marker the database passes through unchanged.
 # The flavor-swap stage (flow/eco_swap.sh) runs this on its own result, ahead of fill.
+# A marker against a supply shape that outlives every routing pass sits at a pin that the router
+# cannot reach clear of the grid (in the run of cd25026, A1 of u_symtab/_12415_ under a VDD via
+# stack). We mirror the cell with the nearest pin in its own sites, which puts that pin on the
+# cell's other side, and route all its nets again with the rest.
 source flow/common.tcl
 source flow/route_retry.tcl
 
@@ -18,9 +22,27 @@ set block [ord::get_db_block]
 if {![file exists $report]} {
     stage_error "no router report $report"
 }
+set flip_reach 1.0
 set names {}
+# Each marker's signal nets, whether a supply net is among its sources, and its box in microns
+set markers {}
+set marker_nets {}
+set marker_supply 0
 set file [open $report]
 foreach line [split [read $file] \n] {
+    if {[regexp {^violation type:} $line]} {
+        set marker_nets {}
+        set marker_supply 0
+        continue
+    }
+    if {[regexp {^\s*bbox = } $line]} {
+        if {![regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line \
+                  -> x0 y0 x1 y1]} {
+            stage_error "unparsed box in $report: $line"
+        }
+        lappend markers [list $marker_nets $marker_supply [list $x0 $y0 $x1 $y1]]
+        continue
+    }
     if {![regexp {^\s*srcs:} $line]} continue
     foreach source [regexp -all -inline {net:\S+} $line] {
         # The report writes names as the database keeps them, brackets escaped.
@@ -29,13 +51,81 @@ foreach line [split [read $file] \n] {
         if {$net eq "NULL"} {
             stage_error "the router report names net $name, which the database lacks"
         }
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            set marker_supply 1
+            continue
+        }
+        lappend marker_nets $name
         if {$name ni $names} {
             lappend names $name
         }
     }
 }
 close $file
+
+# Distance in microns from a box to the box of an instance pin's shapes
+proc pin_distance {iterm box} {
+    lassign $box x0 y0 x1 y1
+    set pin_box [$iterm getBBox]
+    set dx [expr {max(0.0, max([microns [$pin_box xMin]] - $x1, $x0 - [microns [$pin_box xMax]]))}]
+    set dy [expr {max(0.0, max([microns [$pin_box yMin]] - $y1, $y0 - [microns [$pin_box yMax]]))}]
+    return [expr {hypot($dx, $dy)}]
+}
+
+# The cells to mirror: for each supply marker, the cell with the nearest pin of its signal nets
+set flips {}
+foreach marker $markers {
+    lassign $marker marker_nets marker_supply box
+    if {!$marker_supply || ![llength $marker_nets]} continue
+    set nearest ""
+    set nearest_distance ""
+    foreach name $marker_nets {
+        foreach iterm [[$block findNet $name] getITerms] {
+            set distance [pin_distance $iterm $box]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest [$iterm getInst]
+                set nearest_distance $distance
+            }
+        }
+    }
+    if {$nearest eq "" || $nearest_distance > $flip_reach} {
+        puts "DRC route: supply marker at $box has no pin of [join $marker_nets ,] within $flip_reach um"
+        continue
+    }
+    if {[[$nearest getMaster] getType] ne "CORE" || [$nearest getPlacementStatus] eq "FIRM"} {
+        puts "DRC route: [$nearest getName] beside the supply marker at $box is no movable core cell"
+        continue
+    }
+    if {$nearest ni $flips} {
+        lappend flips $nearest
+    }
+}
+set mirrored {R0 MY MY R0 MX R180 R180 MX}
+foreach inst $flips {
+    set before [$inst getBBox]
+    set llx [$before xMin]
+    set lly [$before yMin]
+    set orient [$inst getOrient]
+    if {![dict exists $mirrored $orient]} {
+        stage_error "[$inst getName] has orientation $orient, which has no mirror in its row"
+    }
+    $inst setOrient [dict get $mirrored $orient]
+    set after [$inst getBBox]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $llx - [$after xMin]}] [expr {$y + $lly - [$after yMin]}]
+    set after [$inst getBBox]
+    if {[$after xMin] != $llx || [$after yMin] != $lly} {
+        stage_error "[$inst getName] left its sites when mirrored"
+    }
+    puts "DRC route: [$inst getName] ([[$inst getMaster] getName]) mirrored from $orient to [$inst getOrient] in place"
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[$net getName] ni $names} {
+            lappend names [$net getName]
+        }
+    }
+}
 foreach net [access_pin_nets] {
     if {[$net getName] ni $names} {
         lappend names [$net getName]

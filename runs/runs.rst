@@ -102,6 +102,8 @@ Date        Commit     Stage reached           WNS          TNS             Hold
 2026-12-30  f1c249c    empty build to final    0.9          0.0             5.0    .        0      17,274.2   ``2026-12-30-final-layout.rst``
 2026-12-30  cd25026    global route            9.3          .               10.0   70       .      .          ``2026-12-30-restore-holes.rst``
 2026-12-30  cd25026    repair ECO route        -35.4        -57.3           6.0    .        3      .          ``2026-12-30-restore-holes.rst``
+2026-12-31  cd25026    detailed route          .            .               .      .        3      .          ``2026-12-31-mirrored-cell.rst``
+2026-12-31  cd25026    ECO, flavor swaps       -26.8        -57.4           2.5    .        .      .          ``2026-12-31-mirrored-cell.rst``
 =========== ========== ======================= ============ =============== ====== ======== ====== ========== =======================================
 
 A dot means the stage did not measure the figure. Overflow at global route is after the repairs' incremental routes, except for a1508e2, 63e0fe6, 6d5b3cb, c009482, c16c444, 1584639, b8f5e9b, 13caf44, 34c396e, 55863d4, 9c49407 and cd25026, whose incremental routes wrote no congestion report, where it is the first route's (for 2ca16b2 and the detailed-route row of c009482, the routing stage's own global route); DRC is the detailed router's violation count. Trial rows are one global route after the tree, before the stage's repair, on the run of c18d03a's placement (``trial 0.45``: placed again at density 0.45).

@@ -16,7 +16,7 @@ Today's RTL carries the mends of the colon-ended names, the split tokens, the sh
 
 The flow keeps the changes of the run of 6179628 in their stages (`runs/2026-12-27-closure-causes.rst`): the clock nets above the leaves route on M6 and M7 and are estimated there, the repair ECO stage repairs hold to 6 ps and leaves the clock's wires alone, and the swaps after it aim at 4 ps of hold. Since then the tree stage takes out the lone buffers ahead of each second-level branch point (`runs/2026-12-28-tree-series.rst`), and the floorplan keeps the die within the specification's 74,650 um2. A detailed route in the repair stages that stops on a pin without an access point (DRT-1231) now starts its stage again in a new process with that pin's net among those it routes, because a second router call in one session routed the whole design again (`runs/2026-12-28-mended-run.rst`). A second repair round after the flavor swaps sizes cells and swaps pins on the extracted wires (`runs/2026-12-29-repair-restart.rst`).
 
-Today's RTL has no final layout yet. Its run from an empty build, with the flow of f1c249c and the RTL of cd25026, has placement at -15.3 ps, the tree at -0.7 ps and +10.0 ps of hold, global route at +9.3 ps and +10.0 ps of hold, and the repair ECO route at -35.4 ps (TNS -57.3 ps) and +6.0 ps of hold on extracted wires, with three router markers beside the supply via stacks near x = 231 um. The flavor-swap stage stops on one of them (pin A1 of `u_symtab/_12415_` against a VDD via pad), which rerouting does not clear, and moving the marked cells first left the route unconverged, so no later stage has run (`runs/2026-12-30-restore-holes.rst`). The RTL before the third round has a final layout that meets the flow's own timing and has no full sign-off run. The run of f1c249c built it from an empty build in one go, at twelve threads and fourteen in the detailed routes (`runs/2026-12-30-final-layout.rst`), and repeated stage for stage the figures of the run of 9c49407, which had resumed from its global-route stamp with the flows of 83d91d0 and 7ab6013: placement at -24.6 ps, the tree at -0.4 ps and +9.9 ps of hold, global route at -12.7 ps (`port_hold` alone) and +10.0 ps of hold, every detailed route clean. On the final extraction it reads setup +0.9 ps at SS (TNS 0), hold +5.0 ps at FF, no pin over the 320 ps slew limit, and the clock at 333.3 ps latest and 68.4 ps spread at SS. The flow from synthesis to the final stage took 298 minutes. The repair rounds leave pins over the slew limit behind weak drivers and at the far end of long wires, which the resizer's `repair_design` judges on its estimates, so a slew ECO stage puts a buffer halfway along such a wire (7ab6013); the final stage then swaps the flavor of drivers over the limit, of the capturing registers of failing setup endpoints and of cells on failing setup paths (7ab6013, f1c249c). Earlier runs of today's RTL and of the RTL before it are in `runs/2026-12-29-second-round-layout.rst`.
+Today's RTL has no final layout yet. Its run from an empty build, with the flow of f1c249c and the RTL of cd25026, has placement at -15.3 ps, the tree at -0.7 ps and +10.0 ps of hold, global route at +9.3 ps and +10.0 ps of hold, and the repair ECO route at -35.4 ps (TNS -57.3 ps) and +6.0 ps of hold on extracted wires, with three router markers beside the supply via stacks near x = 231 um (`runs/2026-12-30-restore-holes.rst`). The flavor-swap stage stopped on one of them, pin A1 of `u_symtab/_12415_` on the M3 track that passes a VDD via pad 15 nm apart, which rerouting does not clear. `flow/drc_route.tcl` now mirrors the cell beside such a supply marker in its own sites and routes its nets again (`runs/2026-12-31-mirrored-cell.rst`). On a new machine, 1.6 to 2.2 times slower, the run started again from an empty build and repeated every figure through the ECO stage, the three markers included. On a copy of that run's routed database the script mirrored the three marked cells and its detailed route went from 195 violations in the first pass to 5 after the eleventh, against 1,856 and 228 with the moved cells, and it was stopped there, before its last five passes. No stage after the ECO stage has run on this machine. The RTL before the third round has a final layout that meets the flow's own timing and has no full sign-off run. The run of f1c249c built it from an empty build in one go, at twelve threads and fourteen in the detailed routes (`runs/2026-12-30-final-layout.rst`), and repeated stage for stage the figures of the run of 9c49407, which had resumed from its global-route stamp with the flows of 83d91d0 and 7ab6013: placement at -24.6 ps, the tree at -0.4 ps and +9.9 ps of hold, global route at -12.7 ps (`port_hold` alone) and +10.0 ps of hold, every detailed route clean. On the final extraction it reads setup +0.9 ps at SS (TNS 0), hold +5.0 ps at FF, no pin over the 320 ps slew limit, and the clock at 333.3 ps latest and 68.4 ps spread at SS. The flow from synthesis to the final stage took 298 minutes. The repair rounds leave pins over the slew limit behind weak drivers and at the far end of long wires, which the resizer's `repair_design` judges on its estimates, so a slew ECO stage puts a buffer halfway along such a wire (7ab6013); the final stage then swaps the flavor of drivers over the limit, of the capturing registers of failing setup endpoints and of cells on failing setup paths (7ab6013, f1c249c). Earlier runs of today's RTL and of the RTL before it are in `runs/2026-12-29-second-round-layout.rst`.
 
 The table compares the run with the ECO run of e128cb2, which passed the sign-off command but missed the clock-tree limits.
 
@@ -42,7 +42,7 @@ Closed: the specification, the interface and the review table; the reference mod
 
 Open:
 
-- No layout of today's RTL is finished or signed off. The flow takes about five hours from an empty build, the revision's stage about an hour and one sign-off run about 2.5 hours. The final layout of f1c249c (the RTL before the third round) passes setup by 0.9 ps and hold by 5.0 ps in the flow's own timing. Its LEF abstract and its SS, TT and FF timing models are committed under `views/karnali/` (5bd3b81), so they are not yet views of today's RTL, and `signoff run --only rebuilt` found them equal to those that `make views` builds from that layout. A partial sign-off on it, `--only slack,electrical,clocks`, passed slack (39 of 39 items) and electrical (13 of 13); clocks had not ended when it was stopped. `make signoff` on it stopped in the revision's detailed route (DRT-0218 on the guides of the held clock nets, now mended in 5558090, `runs/2026-12-30-restore-holes.rst`), so the revision has no layout on any final base. The layout figures in the table are still those of 6179628.
+- No layout of today's RTL is finished or signed off. The flow took about five hours from an empty build on the earlier machine, the revision's stage about an hour and one sign-off run about 2.5 hours. On the present machine the stages through the ECO stage took 1.6 to 2.2 times as long (the routing stage 171 minutes), so the flow from an empty build no longer fits one working session. The final layout of f1c249c (the RTL before the third round) passes setup by 0.9 ps and hold by 5.0 ps in the flow's own timing. Its LEF abstract and its SS, TT and FF timing models are committed under `views/karnali/` (5bd3b81), so they are not yet views of today's RTL, and `signoff run --only rebuilt` found them equal to those that `make views` builds from that layout. A partial sign-off on it, `--only slack,electrical,clocks`, passed slack (39 of 39 items) and electrical (13 of 13); clocks had not ended when it was stopped. `make signoff` on it stopped in the revision's detailed route (DRT-0218 on the guides of the held clock nets, now mended in 5558090, `runs/2026-12-30-restore-holes.rst`), so the revision has no layout on any final base. The layout figures in the table are still those of 6179628.
 - A tag in which a declaration follows an attribute with the same prefix re-sends that attribute, and no hole pays for those cycles. The bench's `resends` run (`TB_RUNS=test=resends tb/run.sh`, outside the default list and the sign-off's bench) times one to twelve re-sent attributes with the source back to back and the event port ready (c02b92c, on today's RTL). The worst tag latency is 14 cycles with one, 16 with two to four, 17 with five, 18 with six to eight, 19 with nine and 20 with ten to twelve, in all 384 of those groups, whatever the spaces in front. The same tags with their declarations first all leave within 13 cycles. The run fails and stays in as a listed miss. The specification and the integration notes list the limit in the same words, and it is not mended.
 - The project's own layout checks ran on the final layout of f1c249c and pass: `check-clock-tree` (insertion 333.3 ps at SS, skew 68.4 / 52.8 / 57.5 ps at SS / FF / TT, clock-pin slew 39.8 ps at TT, in both modes), `check-vt` (26.5% SLVT of 125,446 cells), `check-utilization` (0.528, aspect 1.300) and `check-scan` (all eight chains shift with no wrong bit on the final netlist). The four-state simulation and the trace comparison did not run with them; they judge the RTL, which they passed at 9c49407.
 - The second repair round (sizing and pin swaps only) estimated +1.3 ps on the run of 9c49407 and its extraction read -8.5 ps; the repair rounds' estimates of the nets that they change stay 10 to 25 ps optimistic.
