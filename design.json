@@ -19,6 +19,7 @@
     "rtl/kx_extract_fold.sv",
     "rtl/kx_extract_holes.sv",
     "rtl/kx_extract_region.sv",
+    "rtl/kx_extract_resends.sv",
     "rtl/kx_extract_scan.sv",
     "rtl/kx_extract_select.sv",
     "rtl/kx_extract_text.sv",
@@ -80,7 +81,7 @@
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2", "+test=resends"
     ],
     "timescale": "1ns/1ps"
   },

@@ -188,6 +188,12 @@ module kx_extract
   logic         close_before;
   logic         close_hold;
   logic         close_hold_next;
+  logic         issued_pre_prefixed;
+  logic         issued_post_prefixed;
+  logic [4:0]   resent;
+  logic [3:0]   resend_holes;
+  logic [3:0]   resend_left;
+  logic [3:0]   resend_left_next;
 
   // event port model
   logic [9:0]   port_text;
@@ -200,8 +206,8 @@ module kx_extract
   logic         pre_long;
   logic         post_long;
   logic         slot_error;
-  logic [3:0]   slot_events;
-  logic [2:0]   tag_ahead;
+  logic [4:0]   slot_events;
+  logic [4:0]   tag_ahead;
   logic         slot_tag;
   logic [5:0]   port_backlog;
   logic [6:0]   port_total;
@@ -520,6 +526,8 @@ module kx_extract
     slot.window_bytes <= window_bytes;
     slot.document_end <= document_end;
     slot.unclosed_state <= document_end && window_unclosed;
+    issued_pre_prefixed <= pre_prefixed;
+    issued_post_prefixed <= post_prefixed;
   end
 
   // close holes
@@ -542,6 +550,17 @@ module kx_extract
     .owed          (close_owed),
     .owes_before   (close_before),
     .owes          (close_owes)
+  );
+
+  // re-sent attributes
+  kx_extract_resends u_resends (
+    .clk           (clk),
+    .rst_n_sync    (rst_n_sync),
+    .slot          (slot),
+    .pre_prefixed  (issued_pre_prefixed),
+    .post_prefixed (issued_post_prefixed),
+    .resent        (resent),
+    .holes         (resend_holes)
   );
 
   // pending character data after a region's text, held between 0 and 1023
@@ -605,11 +624,13 @@ module kx_extract
     slot_error = slot.errors != 16'd0 || slot.long_name || underflow ||
                  (slot.document_end && (slot.unclosed_state || depth_after != 10'd0 || named_close ||
                                         slot.pre.vend || slot.post.vend));
-    slot_events = 4'(slot.pre.vend) + 4'(pre_long) + 4'(pre_closes) + 4'(slot.post.vend) + 4'(post_long) +
-                  4'(post_closes) + 4'(slot_error) +
-                  (slot.document_end ? 4'd1 + 4'(text_after_post != 10'd0) : 4'd0);
-    tag_ahead = post_closes ? 3'(slot.pre.vend) + 3'(pre_long) + 3'(pre_closes) + 3'(slot.post.vend) + 3'(post_long) :
-                              3'(slot.pre.vend) + 3'(pre_long);
+    slot_events = 5'(slot.pre.vend) + 5'(pre_long) + 5'(pre_closes) + 5'(slot.post.vend) + 5'(post_long) +
+                  5'(post_closes) + 5'(slot_error) + resent +
+                  (slot.document_end ? 5'd1 + 5'(text_after_post != 10'd0) : 5'd0);
+    // The re-sent ATTR events follow their declaration's value end, ahead of a close after it.
+    tag_ahead = post_closes ? 5'(slot.pre.vend) + 5'(pre_long) + 5'(pre_closes) + 5'(slot.post.vend) + 5'(post_long) +
+                              resent :
+                              5'(slot.pre.vend) + 5'(pre_long);
     slot_tag = slot.valid && (pre_closes || post_closes);
   end
 
@@ -665,8 +686,9 @@ module kx_extract
   assign owed = owed_base + owed_close;
 
   always_comb begin
-    owed_next = owed - 6'(owed != 6'd0) + 6'(insert_miss);
-    hole_next = back_pressure || insert_miss || owed > 6'd1 || (issue && close_owes) || event_hold;
+    owed_next = owed - 6'(owed != 6'd0) + 6'(insert_miss) + 6'(resend_holes);
+    hole_next = back_pressure || insert_miss || owed > 6'd1 || (issue && close_owes) || event_hold ||
+                resend_holes != 4'd0;
     more_next = hold && hole ? select_found : select_several;
     hold_next = (hold || class_valid) && (hole_next || more_next);
   end
@@ -679,6 +701,12 @@ module kx_extract
   // next slot, which waits for its window anyway.
   assign close_hold_next = (issue && close_before) || (close_hold && owed > 6'd1);
 
+  // A re-sending declaration owes its holes from the slot register, a cycle after its issue,
+  // so the slot behind it may already have issued and then waits for them in the checker's
+  // queue. We hold the port for those holes with or without a window, so that the tags of
+  // that slot count them.
+  assign resend_left_next = (resend_holes != 4'd0) ? resend_holes : resend_left - 4'(resend_left != 4'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       owed_base <= '0;
@@ -686,6 +714,7 @@ module kx_extract
       hole <= 1'b0;
       hold <= 1'b0;
       close_hold <= 1'b0;
+      resend_left <= '0;
       port_hold <= 1'b0;
     end else begin
       owed_base <= owed_next;
@@ -693,7 +722,8 @@ module kx_extract
       hole <= hole_next;
       hold <= hold_next;
       close_hold <= close_hold_next;
-      port_hold <= hold_next || close_hold_next || event_hold;
+      resend_left <= resend_left_next;
+      port_hold <= hold_next || close_hold_next || event_hold || resend_left_next != 4'd0;
     end
   end
 

@@ -540,12 +540,13 @@ def listed_holds(windows):
     """Held cycles that the interface lists for these windows with the event port always
     ready and the source back to back: lookups beyond the first in a window, inserted
     names, restores after the end of an element that declared N > 0 namespaces among its
-    first 16 attributes (N + 1 after an end tag, N + 2 after an empty-element tag), and
+    first 16 attributes (N + 1 after an end tag, N + 2 after an empty-element tag),
     one cycle for each lookup whose marks split around its terminator or crowd a
-    document's end as the interface's Input stream section describes. A pause of the
-    source hides the held cycles after a window's last lookup, except those of a lookup
-    held for restores after a > or for an empty namespace value, which close the port
-    whether or not a beat follows."""
+    document's end as the interface's Input stream section describes, and the holds of
+    declarations that may re-send attributes (see resend_holds). A pause of the source
+    hides the held cycles after a window's last lookup, except those of a lookup held for
+    restores after a > or for an empty namespace value, and those of a re-sending
+    declaration, which close the port whether or not a beat follows."""
     holds = 0
     declared = 0
     open_elements = []
@@ -567,7 +568,70 @@ def listed_holds(windows):
                 count = open_elements.pop()
                 holds += count + 1 if count else 0
                 end_restores.append(count > 0)
-    return holds + split_holds(windows, end_restores)
+    return holds + split_holds(windows, end_restores) + resend_holds(windows)
+
+
+def signature(item):
+    key, length = km.name_key(item.text)
+    return km.key_hash(key, length)[1]
+
+
+class ResendState:
+    """Prefixes of the open tag's attributes as the extractor keeps them: the signature of
+    each prefixed attribute's prefix among the first 16, by position. A declaration xmlns:p
+    counts the earlier ones with the signature of p, and the lookup of its value carries the
+    count n as re-sent ATTR events and owes 1 + ceil(n / 2) held cycles."""
+
+    def __init__(self):
+        self.attrs = 0
+        self.entries = {}
+        self.prefix = None
+        self.count = 0
+
+    def region(self, marks, prefix):
+        vend = next((mark for mark in marks if mark.vend), None)
+        if vend is not None and self.attrs < 16:
+            if vend.prefixed and prefix is not None:
+                self.entries[self.attrs] = prefix
+            self.attrs += 1
+        if any(mark.close != km.CLOSE_NONE for mark in marks):
+            self.attrs = 0
+            self.entries = {}
+
+    def slot(self, slot, last):
+        """Re-sent events of the slot. Both regions take the prefix from before the slot's
+        own lookup, which is always that of their value end."""
+        resent = 0
+        item = slot.lookup
+        if item is not None and item.kind == km.K_VALUE and any(mark.vend for mark in slot.post):
+            resent = self.count
+        prefix = self.prefix
+        if item is not None and item.kind == km.K_ATTR:
+            if item.first:
+                self.prefix = None if not item.prefix or item.long else signature(item)
+                self.count = 0
+            elif not item.prefix:
+                self.count = 0 if item.long else sum(1 for entry in self.entries.values()
+                                                     if entry == signature(item))
+        self.region(slot.pre, prefix)
+        self.region(slot.post, prefix)
+        if last:
+            self.__init__()
+        return resent
+
+
+def resend_holes(resent):
+    return 1 + (resent + 1) // 2 if resent else 0
+
+
+def resend_holds(windows):
+    state = ResendState()
+    holds = 0
+    for record in windows:
+        for slot in record["slots"]:
+            last = record["last"] and slot is record["slots"][-1]
+            holds += resend_holes(state.slot(slot, last))
+    return holds
 
 
 def split_holds(windows, end_restores):
@@ -836,6 +900,12 @@ def build_directed(folder, reserved=False):
     end_tag_space(v)
     four_events(v)
     shadow_restores(v)
+
+    # declarations that re-send attributes, in a swept table
+    v.drain()
+    v.flush()
+    v.flush_wait()
+    resend_groups(v)
 
     # reserved prefixes and namespaces
     # Each case starts in a swept table, since a name that found its set full would have
@@ -1135,8 +1205,9 @@ def build_restores(folder):
 
 
 # Tags in which declarations follow attributes with the same prefix. The checker sends such
-# an attribute again with the new URI, a cycle for each one or two, and no hole pays for those
-# cycles, so this run fails against the latency limit. It is outside the default list.
+# an attribute again with the new URI, a cycle for each one or two and one for the
+# declaration, and the extractor owes those cycles as holes. The groups run alone as the
+# resends run and again inside the directed run, which the sign-off's bench carries.
 RESEND_TAGS = (b"<x p:a='1' xmlns:p='v'>",
                b"<x p:a='1' q:b='2' xmlns:p='v' xmlns:q='v'>",
                b"<x p:a='1' p:b='2' p:c='3' xmlns:p='v'>",
@@ -1148,14 +1219,26 @@ RESEND_MOST = 12
 SERIES_RESENT = 1
 SERIES_DECLARED_FIRST = 2
 
+# Tags whose held cycles are compared with the listed ones: the most prefixes that one
+# declaration can match, a declaration closed in its own lookup's region, a refused or
+# unchanged declaration that still holds, and prefixes that hold nothing.
+LONG_PREFIX = b"l" * 33
+RESEND_MEASURED = (
+    b"<e%s xmlns:p='v'/>" % b"".join(b" p:a%d='%d'" % (i, i) for i in range(15)),
+    b"<e%s xmlns:q='w'>t</e>" % b"".join(b" q:a%d=''" % i for i in range(17)),
+    b"<e p:a='1' xmlns:p='v'><k/></e>",
+    b"<e p:a='1' xmlns:p='v' xmlns:p='w'/>",
+    b"<e p:a='1' xmlns:p='u'/>",
+    b"<e p:a='1' b='2' xmlns='d' xmlns:%s='x' %s:c='3' xmlns:q='y'/>" % (LONG_PREFIX, LONG_PREFIX),
+)
+
 
 def alternating_attributes(count):
     """count attributes p:x0='0' q:x1='1' p:x2='2' and on, each after a space."""
     return b"".join(b" %s:x%d='%d'" % (b"pq"[i % 2:i % 2 + 1], i, i) for i in range(count))
 
 
-def build_resends(folder):
-    v = Vectors("resends", seed=43)
+def resend_groups(v):
     root = b"<r xmlns:p='u' xmlns:q='u' xmlns:s='u'>"
     for tag in RESEND_TAGS:
         for body in (tag + b"<y/><z/></x>", tag[:-1] + b"/><y/><z/>"):
@@ -1189,6 +1272,40 @@ def build_resends(folder):
             v.latency_span(series, count, start)
         v.latency_check()
 
+    # Held cycles, each document alone with white space behind it so that they all show, and
+    # the first series' tags among them again with the source stopped after the beat of their
+    # last declaration.
+    measured = [b"<qty%s%s></qty>" % (alternating_attributes(count), RESEND_DECLARATIONS)
+                for count in (1, 2, 5, 12)]
+    for tag in measured + list(RESEND_MEASURED):
+        for pad in range(0, 32, 5):
+            data = b" " * pad + b"<r xmlns:p='u'>" + tag + b"<z/></r>"
+            v.document(data)
+            v.drain(40)
+            first = len(v.beats)
+            v.document(data, latency=True)
+            v.document(filler(320))
+            v.latency_group(first)
+            v.drain(40)
+            v.op(OP_HOLDS, first, listed_holds(v.records[first:]))
+    for tag in measured:
+        for pad in range(0, 32, 5):
+            data = b" " * pad + tag + b"<z/>"
+            stop = data.rindex(b"'") // km.WINDOW + 1
+            v.document(data)
+            v.drain(40)
+            first = len(v.beats)
+            if stop < len(km.document_beats(data)):
+                v.document(data, latency=True, pauses={stop: source_stop(20)})
+            else:
+                v.document(data, latency=True)
+            v.latency_group(first)
+    v.latency_check()
+
+
+def build_resends(folder):
+    v = Vectors("resends", seed=43)
+    resend_groups(v)
     v.counters()
     v.error_check()
     v.write(folder)

@@ -127,8 +127,8 @@ endpackage
 module karnali_tb;
   import karnali_tb_pkg::*;
 
-  localparam int MAX_BEATS = 8192;
-  localparam int MAX_EVENTS = 32768;
+  localparam int MAX_BEATS = 32768;
+  localparam int MAX_EVENTS = 65536;
   localparam int MAX_PLAN = 8192;
   localparam int MAX_HISTORY = 1024;
   localparam int RING = 1 << 16;
@@ -1604,7 +1604,7 @@ module karnali_tb;
 
   // watchdog, and an early end once failures pile up
   initial begin
-    #(200_000.0);
+    #(400_000.0);
     fail("watchdog: the run did not finish");
     finish_bench();
   end

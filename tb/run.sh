@@ -35,7 +35,8 @@ test=apb
 test=backpressure seed=1
 test=backpressure seed=2
 test=random seed=1
-test=random seed=2"
+test=random seed=2
+test=resends"
 runs=${TB_RUNS:-$default_runs}
 
 # runs, three at a time

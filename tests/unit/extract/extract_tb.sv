@@ -179,7 +179,7 @@ module extract_tb;
     return value < low ? low : value > high ? high : value;
   endfunction
 
-  function automatic bit port_step(input slot_t s);
+  function automatic bit port_step(input slot_t s, input int resent);
     bit pre_close;
     bit post_close;
     bit pre_long;
@@ -223,8 +223,9 @@ module extract_tb;
                                 s.pre.close == CLOSE_END || s.post.close == CLOSE_END ||
                                 (pre_close && port_prefixed) || (post_close && prefixed)));
     events = int'(s.pre.vend) + int'(pre_long) + int'(pre_close) + int'(s.post.vend) + int'(post_long) +
-             int'(post_close) + int'(error) + (s.document_end ? 1 + int'(text != 0) : 0);
-    ahead = post_close ? int'(s.pre.vend) + int'(pre_long) + int'(pre_close) + int'(s.post.vend) + int'(post_long) :
+             int'(post_close) + int'(error) + resent + (s.document_end ? 1 + int'(text != 0) : 0);
+    ahead = post_close ? int'(s.pre.vend) + int'(pre_long) + int'(pre_close) + int'(s.post.vend) + int'(post_long) +
+                         resent :
                          int'(s.pre.vend) + int'(pre_long);
     tag = s.valid && (pre_close || post_close);
     total = port_backlog + (s.valid ? events : 0);
@@ -261,6 +262,8 @@ module extract_tb;
   int     stall_free = 0;
   int     holes = 0;
   bit     close_holes = 1'b0;
+  int     resend_left = 0;
+  int     resend_slots = 0;
 
   always @(posedge clk) begin : model
     bit   hole;
@@ -268,6 +271,8 @@ module extract_tb;
     bit   expect_hold;
     bit   expect_port;
     int   close_owed;
+    int   resent;
+    int   resend_holes;
     slot_t expected;
     slot_t care;
     slot_t diff;
@@ -276,6 +281,7 @@ module extract_tb;
       pending = 0;
       owed = 0;
       close_holes = 1'b0;
+      resend_left = 0;
       pressure_seen = 1'b0;
       port_seen = 1'b0;
       port_text = 0;
@@ -289,13 +295,15 @@ module extract_tb;
       if ($isunknown(slot.valid) || slot.valid !== issue_seen) begin
         fail($sformatf("slot.valid %b, expected %b", slot.valid, issue_seen));
       end
+      resent = 0;
       if (slot.valid === 1'b1 && checked < slot_count) begin
+        resent = int'(slot_words[checked][2*SLOT_BITS+7 +: 5]);
         expected = slot_words[checked][SLOT_BITS-1:0];
         care = slot_words[checked][2*SLOT_BITS-1:SLOT_BITS];
         diff = (slot ^ expected) & care;
         if (diff !== '0) begin
           fail($sformatf("slot %0d of window %0d differs in%s (pre %h/%h post %h/%h)", checked,
-                         slot_words[checked][727:2*SLOT_BITS+7], field_names(diff),
+                         slot_words[checked][727:2*SLOT_BITS+12], field_names(diff),
                          slot.pre, expected.pre, slot.post, expected.post));
         end
         checked++;
@@ -309,8 +317,9 @@ module extract_tb;
       end
       // holes of a slot that owes some ahead of its last close, shown with or without a window behind
       close_holes = close_holes && owed > 0;
-      // A hold for the event port closes the port whether or not a window is pending.
-      expect_port = expect_hold || close_holes || port_seen;
+      // A hold for the event port or for re-sent attributes closes the port whether or not a
+      // window is pending.
+      expect_port = expect_hold || close_holes || port_seen || resend_left > 0;
       if ($isunknown(port_hold) || port_hold !== expect_port) begin
         fail($sformatf("port_hold %b, expected %b with %0d holes owed", port_hold, expect_port, owed));
       end
@@ -336,7 +345,11 @@ module extract_tb;
           end
         end
       end
-      owed = (owed > 0 ? owed - 1 : 0) + int'(insert_miss) + close_owed;
+      // A re-sending declaration owes its holes from the slot register.
+      resend_holes = resent > 0 ? 1 + (resent + 1) / 2 : 0;
+      resend_slots += int'(resent > 0);
+      resend_left = resend_holes > 0 ? resend_holes : resend_left > 0 ? resend_left - 1 : 0;
+      owed = (owed > 0 ? owed - 1 : 0) + int'(insert_miss) + close_owed + resend_holes;
       pressure_seen = back_pressure;
       // The count's state shows in a hold only when it matters, so it is held to the model too.
       if (int'(dut.port_backlog) != port_backlog || int'(dut.port_owed) != port_owed ||
@@ -346,7 +359,7 @@ module extract_tb;
                        dut.port_backlog, dut.port_owed, dut.port_text, dut.port_depth, dut.port_prefixed,
                        port_backlog, port_owed, port_text, port_depth, port_prefixed));
       end
-      port_seen = port_step(slot);
+      port_seen = port_step(slot, resent);
       port_holds += int'(port_seen);
       issue_seen = expect_issue;
 
@@ -373,10 +386,13 @@ module extract_tb;
       @(posedge clk);
     end
     repeat (4) @(posedge clk);
-    $display("%0d windows, %0d slots checked of %0d, %0d cycles, %0d holes, %0d stall-free windows, %0d event port holds",
-             taken, checked, slot_count, cycle, holes, stall_free, port_holds);
+    $display("%0d windows, %0d slots checked of %0d, %0d cycles, %0d holes, %0d stall-free windows, %0d event port holds, %0d re-sending declarations",
+             taken, checked, slot_count, cycle, holes, stall_free, port_holds, resend_slots);
     if (port_holds == 0) begin
       fail("the event port model never held");
+    end
+    if (resend_slots == 0) begin
+      fail("no declaration re-sent an attribute");
     end
     if (checked != slot_count) begin
       fail($sformatf("%0d slots seen, expected %0d", checked, slot_count));

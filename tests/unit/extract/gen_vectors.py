@@ -103,6 +103,50 @@ class HoleTracker:
         return owed
 
 
+class ResendTracker:
+    """Prefix signatures of the open tag's prefixed attributes among its first 16, by
+    position. The local part of xmlns:p counts those equal to p's, and the lookup of the
+    declaration's value brings that many re-sent ATTR events. Both regions take the prefix
+    from before the slot's own lookup, as the extractor does."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.attrs = 0
+        self.entries = {}
+        self.prefix = None
+        self.count = 0
+
+    def region(self, marks, prefix):
+        if any(mark.vend for mark in marks) and self.attrs != ATTRIBUTES:
+            if first_vend_prefixed(marks) and prefix is not None:
+                self.entries[self.attrs] = prefix
+            self.attrs += 1
+        if any(mark.close != model.CLOSE_NONE for mark in marks):
+            self.attrs = 0
+            self.entries = {}
+
+    def slot(self, slot, document_end):
+        item = slot.lookup
+        resent = 0
+        if item is not None and item.kind == model.K_VALUE and any(mark.vend for mark in slot.post):
+            resent = self.count
+        prefix = self.prefix
+        if item is not None and item.kind == model.K_ATTR:
+            signature = None if item.long else model.key_hash(*model.name_key(item.text))[1]
+            if item.first:
+                self.prefix = signature if item.prefix else None
+                self.count = 0
+            elif not item.prefix:
+                self.count = sum(1 for entry in self.entries.values() if entry == signature)
+        self.region(slot.pre, prefix)
+        self.region(slot.post, prefix)
+        if document_end:
+            self.reset()
+        return resent
+
+
 def split_slot(pre, pre_declared, post, post_declared):
     """Whether the checker takes the slot in two operations, which the extractor pays with a
     hole: the end of an empty namespace value with other marks beside it."""
@@ -163,7 +207,7 @@ def window_word(record, data, slots):
     return word
 
 
-def slot_words(record, window_index, decl_ends, tracker):
+def slot_words(record, window_index, decl_ends, tracker, resends):
     slots = record["slots"]
     final_state = record["states"][-1] if record["states"] else record["prev_state"]
     words = []
@@ -231,11 +275,12 @@ def slot_words(record, window_index, decl_ends, tracker):
         tracker.slot_text(pre, post)
         if document_end:
             tracker.reset()
+        resent = resends.slot(slot, document_end)
 
         mask = {name: ((1 << width) - 1) if care[name] else 0 for name, width in SLOT_FIELDS}
         # A slot holds the port for its holes when some come before its last close, with or
-        # without a window behind it.
-        word = (window_index << 7) | (int(before > 0) << 6) | owed
+        # without a window behind it. Its re-sent events go in bits 7 to 11.
+        word = (window_index << 12) | (resent << 7) | (int(before > 0) << 6) | owed
         word = (word << (2 * SLOT_BITS)) | (pack(mask) << SLOT_BITS) | pack(fields)
         words.append(word)
     return words
@@ -404,6 +449,7 @@ def main():
     engine = model.Engine()
     engine.tokenizer = RecordingTokenizer()
     tracker = HoleTracker()
+    resends = ResendTracker()
     windows = []
     slots = []
     lookups = 0
@@ -412,7 +458,7 @@ def main():
             engine.beat(data, keep, last)
             record = engine.windows[-1]
             index = len(windows)
-            words = slot_words(record, index, engine.tokenizer.decl_ends, tracker)
+            words = slot_words(record, index, engine.tokenizer.decl_ends, tracker, resends)
             windows.append(window_word(record, data, len(words)))
             slots.extend(words)
             lookups += record["lookups"]
