@@ -81,7 +81,7 @@
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=random +seed=1",
-      "+test=random +seed=2", "+test=resends"
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -262,7 +262,7 @@ Of the ECO revision:
 
 Of the function (*Karnali-XP specification*, Known limits, and *Karnali-XP interface*, Well-formedness rules):
 
-* A tag in which a declaration follows an attribute with the same prefix re-sends that attribute, a cycle for each one or two, and no hole pays for those cycles. That tag and the tags behind it then leave past the latency limit until the token queue empties, also with the event port ready and the source back to back. The delay grows by about one cycle for each two re-sent attributes: 14 cycles with one, 16 with two to four and 20 with ten to twelve (the bench's ``resends`` run, outside the default list).
+* A declaration counts the earlier attributes of its tag whose prefix has the declared prefix's 24-bit signature, so an attribute with a different prefix of the same signature holds the input port for a re-send that the checker does not make.
 * Elements nested below 16 declaring elements get no restore holes, so their end tags' restores stall the token queue, and the tags after them can exceed the latency limit until the queue empties.
 * A mismatch between two names of over 32 bytes is not detected.
 * Two long namespace values that differ only by bytes swapped 30 positions apart share an ID. A value with the length and fold of the ``xml`` namespace gets its pinned ID 0x02E, which the base binds and the ECO revision refuses.

@@ -45,7 +45,7 @@ Input stream
 
 A document is a sequence of beats ending with a beat that has ``s_axis_tlast`` set. ``s_axis_tkeep`` must be all ones on every beat except a ``tlast`` beat, where it is contiguous from byte 0 and may be zero. A beat that breaks this rule is still accepted. Its bytes are dropped, the document continues as if the beat had not been sent, and the beat's slot reports a protocol error (ERROR bit 0). A bad beat with ``tlast`` still ends its document.
 
-The engine holds its input with ``s_axis_tready`` low. There is no skid buffer, so every cycle that the engine needs shows at the port. The port is held for one cycle for each lookup beyond the first in a window, for one cycle for each name that is inserted into the symbol table (a new name whose set is full costs none), for the namespace restores after the end tag or empty-element tag of an element that declared N > 0 namespaces (N + 1 cycles after an end tag and N + 2 after an empty-element tag, or none for an element nested below 16 declaring elements, whose restores then delay the tags behind it), for the event port as described below, during reset and the table sweep that follows it, and during a flush. The held cycles of a window start five cycles after its acceptance, when it reaches the extractor, so later windows are accepted before them. The held cycles after a window's last lookup close the port only when a later window has already been accepted, except after a lookup that is held for restores after a ``>`` before its terminator, or for an empty namespace value beside other marks. The port is then held for all of that lookup's cycles, whether or not a beat follows, because the tags after that lookup wait for those cycles even when the source pauses. A window of character data with no names costs one cycle, so character data is accepted at 32 bytes a cycle.
+The engine holds its input with ``s_axis_tready`` low. There is no skid buffer, so every cycle that the engine needs shows at the port. The port is held for one cycle for each lookup beyond the first in a window, for one cycle for each name that is inserted into the symbol table (a new name whose set is full costs none), for the namespace restores after the end tag or empty-element tag of an element that declared N > 0 namespaces (N + 1 cycles after an end tag and N + 2 after an empty-element tag, or none for an element nested below 16 declaring elements, whose restores then delay the tags behind it), for a namespace declaration that follows n > 0 prefixed attributes of its tag with the declared prefix among the tag's first 16 attributes (1 + ⌈n / 2⌉ cycles from its value's lookup, for the checker's re-sends of those attributes; prefixes compare by their 24-bit name signatures, so an attribute whose different prefix has the declared prefix's signature counts too, and a declaration that the checker refuses or that leaves the binding unchanged is held the same), for the event port as described below, during reset and the table sweep that follows it, and during a flush. The held cycles of a window start five cycles after its acceptance, when it reaches the extractor, so later windows are accepted before them. The held cycles after a window's last lookup close the port only when a later window has already been accepted, except after a lookup that is held for restores after a ``>`` before its terminator, or for an empty namespace value beside other marks, and after the value's lookup of a declaration that re-sends attributes. The port is then held for all of that lookup's cycles, whether or not a beat follows, because the tags after that lookup wait for those cycles even when the source pauses. A window of character data with no names costs one cycle, so character data is accepted at 32 bytes a cycle.
 
 A lookup carries the marks (the closing quotes of attribute values and the ``>`` of tags) after the terminator of the previous lookup in its window, or from the window's first byte, up to and including its own terminator. The last lookup of a window also carries the marks after it up to the window's end. The port is held for one more cycle for a lookup that carries the closing quote of an empty namespace value before its terminator and another mark from its terminator on, or the reverse, as the lookup of ``a`` does in ``<x xmlns=''><a>``. It is also held for one more cycle for a lookup that carries, before its terminator, the ``>`` of an end tag after which the port is held for restores, and the ``>`` of another tag from its terminator on, as the lookup of ``c`` does in ``<b xmlns:p='u'></b ><c>``. A document's last lookup is held for one more cycle when it carries the ``>`` of a tag from its terminator on and three of these: before its terminator the closing quote of a value that is not a namespace value, the ``>`` of a tag, and more than 255 bytes of character data since the tag close before that tag, and from its terminator on such a closing quote and character data. The lookup of ``r`` in ``<r><a x='1'/></r>`` followed by a line feed is one. A document's last lookup that is not held for that rule is held for one more cycle when it carries the closing quote of a prefixed attribute other than a namespace declaration, among the first 16 of its tag, and after it the ``>`` of a start tag or empty-element tag, unless the lookup also carries the ``>`` of a tag after which the port is held for restores. The lookup of ``lang`` in ``<a xml:lang='fr'/>`` is one.
 
@@ -56,6 +56,8 @@ Counted for a lookup          When
 ============================= ==============================================================================================
 One for each mark             Each value end and each tag close that the lookup carries
 TEXT before a tag close       More than 255 bytes of character data go before the close
+Re-sent ATTR, one each        The lookup of a namespace declaration's value, for each earlier prefixed attribute among the
+                              first 16 of its tag with the declared prefix
 ERROR, once                   Its window broke the ``tkeep`` rule, or it carries a syntax error, a name of over 32 bytes or an
                               end tag with no element open. At a document's end also when an element is left open, the
                               document ends inside markup, or the lookup carries an end tag, a value end or the ``>`` of a

@@ -61,7 +61,7 @@ The extractor issues one slot a cycle. A slot carries at most one lookup, with t
 
 The name is aligned from a 64-byte funnel of the current and previous windows, zero-filled past its length, and hashed in the issue cycle, so that ``set_index`` comes straight from the slot register into the macros' address. Names of over 32 bytes are counted across windows and pass without a key. Namespace values of any length keep a running length, a running 30-byte fold for the folded key, and running compares against both reserved URIs.
 
-The extractor stalls the stages in front of it with one registered signal, ``hold``. It is computed a cycle ahead and raised for each extra lookup in a window, for each hole, and never during reset. A hole is an issue cycle without a slot. The extractor owes one hole for each insert that the symbol table reports, and after an end tag whose element declared N namespaces it owes N + 1 holes for the checker's restores, N + 2 after such an empty-element tag. It counts declarations on a stack of the 16 innermost declaring elements. It also issues holes while the checker signals backpressure, and while the event port would keep a tag waiting (see Checker). The stages in front of the extractor run on ``clk`` gated by ``hold`` through ``kx_clock_gate``, and ``s_axis_tready`` is ``port_hold`` inverted and gated by the ingress's open state. ``port_hold`` is a copy of ``hold`` that also stays high for the event port's hold when no window waits, and for the holes of any slot when some of them pay for restores or a split ahead of its last close. ``hold`` only rises while a window waits, so without the copy those holes would not show when the source pauses after the slot's window or after a document's last window, and the tag that waits for that work would count them. Reset and flush close the port with that separate term and keep the front stages clocked, so that a flush drains the windows in front of the extractor and a reset clears their control state.
+The extractor stalls the stages in front of it with one registered signal, ``hold``. It is computed a cycle ahead and raised for each extra lookup in a window, for each hole, and never during reset. A hole is an issue cycle without a slot. The extractor owes one hole for each insert that the symbol table reports, and after an end tag whose element declared N namespaces it owes N + 1 holes for the checker's restores, N + 2 after such an empty-element tag. It counts declarations on a stack of the 16 innermost declaring elements. For a namespace declaration whose prefix matches n > 0 earlier prefixed attributes among the first 16 of its tag, it owes the checker's 1 + ⌈n / 2⌉ cycles of re-sends as holes after the value's lookup and counts the n re-sent ATTR events for the event port (``kx_extract_resends``). It keeps a 24-bit signature of each such attribute's prefix, so a different prefix with the same signature is counted too and holds the port for cycles that the checker does not take. It also issues holes while the checker signals backpressure, and while the event port would keep a tag waiting (see Checker). The stages in front of the extractor run on ``clk`` gated by ``hold`` through ``kx_clock_gate``, and ``s_axis_tready`` is ``port_hold`` inverted and gated by the ingress's open state. ``port_hold`` is a copy of ``hold`` that also stays high for the event port's hold when no window waits, and for the holes of any slot when some of them pay for restores or a split ahead of its last close. ``hold`` only rises while a window waits, so without the copy those holes would not show when the source pauses after the slot's window or after a document's last window, and the tag that waits for that work would count them. Reset and flush close the port with that separate term and keep the front stages clocked, so that a flush drains the windows in front of the extractor and a reset clears their control state.
 
 Symbol table
 ~~~~~~~~~~~~
@@ -198,7 +198,7 @@ The ``xmlns`` namespace has 29 bytes and is looked up under its own bytes, and i
 Known limits
 ------------
 
-* A tag in which a declaration follows an attribute with the same prefix re-sends that attribute, a cycle for each one or two, and no hole pays for those cycles. That tag and the tags behind it then leave past the latency limit until the token queue empties, also with the event port ready and the source back to back. The delay grows by about one cycle for each two re-sent attributes: 14 cycles with one, 16 with two to four and 20 with ten to twelve (the bench's ``resends`` run, outside the default list).
+* A declaration counts the earlier attributes of its tag whose prefix has the declared prefix's 24-bit signature, so an attribute with a different prefix of the same signature holds the input port for a re-send that the checker does not make.
 * Elements nested below 16 declaring elements get no restore holes, so their end tags' restores stall the token queue, and the tags after them can exceed the latency limit until the queue empties.
 * An overlong name is compared only by its lack of an ID, so a mismatch between two names of over 32 bytes is not detected.
 * The folded key of a long namespace value is a plain XOR fold, so two long values that differ only by bytes swapped 30 positions apart share an ID. One such value, with the ``xml`` namespace's length and fold, gets that namespace's pinned ID 0x02E with the ``xml`` flag of its NSDECL event clear. The base binds it, and names in it resolve to 0x02E as if they were in the ``xml`` namespace. The ECO revision refuses the declaration with RESERVED.
