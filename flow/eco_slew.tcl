@@ -1,4 +1,5 @@
-# karnali slew ECO on the routed database: a buffer halfway along each wire that is too long
+# karnali slew ECO on the routed database: a buffer halfway along each wire that is too long, and
+# one beside the weak driver of each long wire on a failing setup path
 # The repair rounds' repair_design judges a net's slew on estimates of the wires that it changes,
 # and left max-slew misses that the extracted wires show. In the run of 9c49407, after the
 # second repair round, three nets of u_symtab driven by BUFx16f or BUFx6f buffers (output slew
@@ -10,10 +11,24 @@
 # flavor mends, is left to the flavor swaps of the final stage (flow/final_swaps.tcl). Only the
 # new buffers move in legalization, and only the nets that they split are routed again. With
 # nothing to mend, the database passes through unchanged.
+#
+# The same stage puts a buffer beside each logic cell on a failing setup path whose extracted net
+# has a long wire. In the run of 7195d29 the extractor's slot[73] failed by 28.0 ps after the first
+# repair round: a NAND2x2 in the aligner drove 23.2 fF of wire (90.3 ps, and a 121 ps slew that cost
+# the next AO32 102.3 ps) and an XNOR2x2 of the hash drove 15.8 fF (60.7 ps, and 55.0 ps in the next
+# XNOR). The repairs judged those nets on estimates and left them. A buffer at the driver takes the
+# wire, so the weak cell drives one pin.
 source flow/common.tcl
 source flow/route_retry.tcl
 
 set slew_buffer BUFx6f_ASAP7_75t_L
+# Buffers at the drivers of long wires on failing setup paths, and the least wire capacitance in
+# fF at SS that counts as long: on the failing paths of 7195d29 after the first repair round the
+# logic cells' long wires had 13.1 to 23.2 fF, and the next logic cell's net 11.8 fF.
+set wire_buffer BUFx12f_ASAP7_75t_SL
+set wire_min 12.0
+set wire_paths 100
+set wire_rounds 3
 set route_iterations 16
 set route_seed 7
 
@@ -30,6 +45,40 @@ proc slew_pins {} {
 proc report_state {label} {
     puts [format "ECO slew %s: setup %.1f ps, TNS %.1f ps, hold %.1f ps, %d pins over the slew limit" \
         $label [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [llength [slew_pins]]]
+}
+
+# A net's wire capacitance in fF at SS, by the net's name, from the timer's own report
+proc net_wire_cap {net} {
+    utl::redirectStringBegin
+    report_net -corner slow -digits 3 $net
+    set report [utl::redirectStringEnd]
+    if {![regexp -line {^\s*Wire capacitance:\s+([0-9.]+)(?:-([0-9.]+))?\s*$} $report -> low high]} {
+        stage_error "no wire capacitance in the report of $net:\n$report"
+    }
+    return [expr {$high eq "" ? $low : max($low, $high)}]
+}
+
+# Nets with a long wire on failing setup paths at SS, each as {net driver}, driven by a logic cell
+# (not a buffer, a register or a macro)
+proc long_wire_nets {} {
+    global wire_min wire_paths
+    set found [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $wire_paths \
+            -endpoint_path_count 1 -slack_max 0.0] {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin is_register_clock]} break
+            if {[$pin is_top_level_port]} continue
+            if {[get_property $pin direction] ne "output"} continue
+            set master [get_property [$pin instance] ref_name]
+            if {[regexp {^(BUF|HB|DFF|SDF|DHL|DLL|ICG|fakeram)} $master]} continue
+            set name [get_full_name [get_nets -of_objects $pin]]
+            if {[dict exists $found $name]} continue
+            if {[net_wire_cap $name] >= $wire_min} {
+                dict set found $name [get_full_name $pin]
+            }
+        }
+    }
+    return $found
 }
 
 # A pin's location in um
@@ -116,6 +165,46 @@ dict for {net_name pins} $far {
     puts [format "ECO slew: %s at (%.1f, %.1f) um drives %d loads of %s: %s" [$inst getName] $x $y \
         [llength $pins] $net_name [join [lmap pin $pins {get_full_name $pin}] " "]]
 }
+
+# A buffer beside the driver of each long wire on a failing setup path, driving all its loads.
+# Each round times the design again with the new buffers' nets estimated, so that an endpoint's
+# next worst path shows its own long wires. A driver gets one buffer at most.
+set wire_count 0
+set wire_done [dict create]
+for {set round 1} {$round <= $wire_rounds} {incr round} {
+    estimate_parasitics -placement
+    read_spef -corner slow $build/7_6_eco_repair.spef
+    read_spef -corner fast $build/7_6_eco_repair.spef
+    set round_count 0
+    dict for {net_name driver_name} [long_wire_nets] {
+        if {[dict exists $far $net_name] || [dict exists $wire_done $driver_name]} continue
+        dict set wire_done $driver_name 1
+        set net [get_nets $net_name]
+        set pins [get_pins -of_objects $net -filter "direction==input"]
+        lassign [pin_xy [get_pins $driver_name]] x y
+        incr wire_count
+        incr round_count
+        insert_buffer -buffer_cell $wire_buffer -net $net_name -load_pins $pins -location [list $x $y] \
+            -buffer_name eco_wire_buf$wire_count -net_name eco_wire_net$wire_count
+        set new_driver [get_pins -quiet -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]
+        set inst [expr {[llength $new_driver] == 1 ? [sta::sta_to_db_inst [get_cells -of_objects $new_driver]] : "NULL"}]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $wire_buffer} {
+            stage_error "insert_buffer left no $wire_buffer in front of [get_full_name [lindex $pins 0]]"
+        }
+        lappend added $inst
+        foreach iterm [$inst getITerms] {
+            set other [$iterm getNet]
+            if {$other ne "NULL" && [$other getSigType] ni {POWER GROUND} && $other ni $changed} {
+                lappend changed $other
+            }
+        }
+        puts [format "ECO wire: %s at (%.1f, %.1f) um takes the wire of %s from %s, %d loads" [$inst getName] \
+            $x $y $net_name $driver_name [llength $pins]]
+    }
+    puts "ECO wire round $round: $round_count buffers"
+    if {!$round_count} break
+}
+
 estimate_parasitics -placement
 read_spef -corner slow $build/7_6_eco_repair.spef
 read_spef -corner fast $build/7_6_eco_repair.spef
