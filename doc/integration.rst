@@ -3,7 +3,7 @@ Karnali-XP integration
 
 Karnali-XP is the XML tokenizer and well-formedness checker of the XML-offload chip. There is one engine per 200 Gb/s port, so the chip places eight copies of a single hardened block, ``karnali``, closed flat on ASAP7 at 800 MHz. Bytes come from the reassembly block into the west edge on a 256-bit AXI4-Stream, 64-bit events leave from the east edge to the schema validator on a 128-bit AXI4-Stream, and configuration and error status sit on APB at the south edge. Inside, 17 fakeram macros hold the three ways of the symbol table, the depth stack and the namespace log. No hardened level lies below ``karnali``, so the chip sees one flat block with one set of views. The ports, events and registers are described in *Karnali-XP interface*, and here we collect what the chip needs around the block.
 
-The figures below come from the run of 6179628, which is the signed-off layout (run record *Clock wires on M6 and M7*). That run started at e3e8b34 and went on at 6179628 from the repair ECO stage, and its layout holds the RTL from before 8b5dccc. A run of the flow from one commit is in progress, and its figures will replace these. Each table therefore names the run that gave its figures, so that it can be updated as a whole.
+The figures below come from the run of 6179628, which is the signed-off layout (run record *Clock wires on M6 and M7*). That run started at e3e8b34 and went on at 6179628 from the repair ECO stage, and its layout holds the RTL from before 8b5dccc. No layout of today's RTL is signed off yet (the README says how far its run has come), and the figures of the first one that is will replace these. Each table therefore names the run that gave its figures, so that it can be updated as a whole.
 
 The timing figures here time the fakeram macros with their typical view alone, derated by 10% at each corner where the cells get 5%. Figures on paths to or from a macro are therefore estimates, and so are the timing models, the macros' share of the power and the drop analysis, which assumes a fixed power for each macro.
 

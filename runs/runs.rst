@@ -104,6 +104,12 @@ Date        Commit     Stage reached           WNS          TNS             Hold
 2026-12-30  cd25026    repair ECO route        -35.4        -57.3           6.0    .        3      .          ``2026-12-30-restore-holes.rst``
 2026-12-31  cd25026    detailed route          .            .               .      .        3      .          ``2026-12-31-mirrored-cell.rst``
 2026-12-31  cd25026    ECO, flavor swaps       -26.8        -57.4           2.5    .        .      .          ``2026-12-31-mirrored-cell.rst``
+2026-12-31  7195d29    global route            -19.3        -50.4           9.0    .        .      .          ``2026-12-31-resend-holes.rst``
+2026-12-31  7195d29    ECO, flavor swaps       -47.2        -235.4          -9.1   .        0      .          ``2026-12-31-resend-holes.rst``
+2026-12-31  7195d29    repair ECO route        -28.0        -85.4           6.0    .        0      .          ``2026-12-31-resend-holes.rst``
+2026-12-31  7195d29    second repair round     -15.0        -26.0           6.0    .        0      .          ``2026-12-31-resend-holes.rst``
+2026-12-31  ec0f12a    slew ECO, long wires    -0.5         -0.5            6.0    .        0      .          ``2026-12-31-resend-holes.rst``
+2026-12-31  ec0f12a    final                   2.3          0.0             6.0    .        0      17,681.7   ``2026-12-31-resend-holes.rst``
 =========== ========== ======================= ============ =============== ====== ======== ====== ========== =======================================
 
 A dot means the stage did not measure the figure. Overflow at global route is after the repairs' incremental routes, except for a1508e2, 63e0fe6, 6d5b3cb, c009482, c16c444, 1584639, b8f5e9b, 13caf44, 34c396e, 55863d4, 9c49407 and cd25026, whose incremental routes wrote no congestion report, where it is the first route's (for 2ca16b2 and the detailed-route row of c009482, the routing stage's own global route); DRC is the detailed router's violation count. Trial rows are one global route after the tree, before the stage's repair, on the run of c18d03a's placement (``trial 0.45``: placed again at density 0.45).

@@ -5,18 +5,18 @@ Karnali-XP is the XML tokenizer and well-formedness checker of an XML-offload ch
 
 ![karnali after detailed routing, by unit](runs/karnali_routed.png)
 
-The picture is the final layout of the run of f1c249c from an empty build (`runs/2026-12-30-final-layout.rst`), whose RTL is today's before the third round of mends, drawn from its database by `make layout-picture`, with the cells of each unit in their own colour and fill and taps left out. Bytes enter on the west edge and pass through the ingress, classifier and extractor, the symbol table's name columns stand in the middle with the tag macros at their west side, and the checker and event unit send events out on the east edge. The street across the macro columns at mid-height lies between the second and third rows of name macros. The congestion picture of the earlier run of c18d03a stays in `runs/karnali_grt_congestion.png`.
+The picture is the final layout of the run of 7195d29, today's RTL, with the flow of ec0f12a (`runs/2026-12-31-resend-holes.rst`), drawn from its database by `make layout-picture`, with the cells of each unit in their own colour and fill and taps left out. Bytes enter on the west edge and pass through the ingress, classifier and extractor, the symbol table's name columns stand in the middle with the tag macros at their west side, and the checker and event unit send events out on the east edge. The street across the macro columns at mid-height lies between the second and third rows of name macros. The congestion picture of the earlier run of c18d03a stays in `runs/karnali_grt_congestion.png`.
 
 Status
 ------
 
 The signed-off layout is still that of the run of 6179628. `make signoff` from a clean checkout gave SIGNOFF PASS on it (`SIGNOFF PASS karnali: 27 passed`, with lock, frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks passed on it, the clock tree included. The figures in the table below and in `runs/signoff.csv` are from that run (`runs/2026-12-27-clock-wires.rst`), the known-name rate aside. That layout holds the RTL from before review row E1 and the mends listed under RTL freeze below, so no layout of today's RTL is signed off yet. The known-name rate now counts the held cycles after a section's last acceptance, which the sign-off of 6179628 did not, so `runs/signoff.csv` keeps its 1.072, and the bench gives 1.000 on that RTL and on today's (`runs/2026-12-28-known-name-rate.rst`).
 
-Today's RTL carries the mends of the colon-ended names, the split tokens, the shadowing restores and the APB block under a core reset (`runs/2026-12-28-checker-mends.rst`, `runs/2026-12-28-apb-reset-crossings.rst`), those of the remaining split tokens (`runs/2026-12-29-remaining-splits.rst`), and a second round: a document's last token is taken whole whether or not a token waits behind it, with a hole for a crowded document end and the holes of a document's last slot shown at the port (`runs/2026-12-29-document-end-split.rst`), the event credit covers an owed lane, DOCUMENTS counts two documents that end in one cycle, and the extractor counts the events of each slot and holds the port when the two-event output port would keep a tag waiting (`runs/2026-12-29-event-port.rst`). The extractor also owes a hole for a document's last slot that ends a prefixed attribute's value before its tag's `>` (its check against the other attributes comes a cycle late). A third round (cd25026, `runs/2026-12-30-restore-holes.rst`) gives a declaring empty-element tag N + 2 holes, because its restores can take a cycle more than an end tag's when its last declaration goes in the cycle before its close, and shows at the port the holes of every slot that owes them ahead of its last close, so that a source pause after the slot's window no longer hides them. The bench cases of each mend failed on the RTL before it. At 76f4912 the twelve bench runs pass, and so do every unit bench, the four-state simulation, the trace comparison (4,571 lines equal, against the reference recorded again at 1f8ed3a, since the document-end mend moves the workload's last tags; the third round moves none of the workload's events) and the sign-off's lock, design, bench (16 of 16), coverage (98.9% of lines, 97.3% of branches) and mutants checks (29 of 30, 20 of 20 in control). The ECO revision's patches apply on top of these sources, and its twelve runs, unit benches, four-state simulation and trace comparison pass.
+Today's RTL carries the mends of the colon-ended names, the split tokens, the shadowing restores and the APB block under a core reset (`runs/2026-12-28-checker-mends.rst`, `runs/2026-12-28-apb-reset-crossings.rst`), those of the remaining split tokens (`runs/2026-12-29-remaining-splits.rst`), and a second round: a document's last token is taken whole whether or not a token waits behind it, with a hole for a crowded document end and the holes of a document's last slot shown at the port (`runs/2026-12-29-document-end-split.rst`), the event credit covers an owed lane, DOCUMENTS counts two documents that end in one cycle, and the extractor counts the events of each slot and holds the port when the two-event output port would keep a tag waiting (`runs/2026-12-29-event-port.rst`). The extractor also owes a hole for a document's last slot that ends a prefixed attribute's value before its tag's `>` (its check against the other attributes comes a cycle late). A third round (cd25026, `runs/2026-12-30-restore-holes.rst`) gives a declaring empty-element tag N + 2 holes, because its restores can take a cycle more than an end tag's when its last declaration goes in the cycle before its close, and shows at the port the holes of every slot that owes them ahead of its last close, so that a source pause after the slot's window no longer hides them. A fourth round (7195d29, `runs/2026-12-31-resend-holes.rst`) makes a namespace declaration that follows n prefixed attributes of its tag with the declared prefix owe the checker's 1 + ⌈n / 2⌉ cycles of re-sends as holes and count the n re-sent ATTR events, so the tags behind it leave within 13 cycles (14 to 20 before). The bench cases of each mend failed on the RTL before it. At d060be3 the thirteen runs of `make sim` pass, the `resends` run among them (every re-sending group within 13 cycles, each measured document held for exactly its listed cycles), and so do every unit bench, the four-state simulation, the trace comparison (4,571 lines equal, against the reference recorded again at 1f8ed3a, since the document-end mend moves the workload's last tags; the third and fourth rounds move none of the workload's events) and the sign-off's lock, design, bench (16 of 16, its twelve runs carrying the resend groups in the directed run, since the sign-off allows at most twelve), coverage (98.9% of lines, 97.4% of branches) and mutants checks (29 of 30, 20 of 20 in control). The ECO revision's patches apply on top of these sources (at 7195d29), and its twelve runs, unit benches, four-state simulation and trace comparison pass.
 
 The flow keeps the changes of the run of 6179628 in their stages (`runs/2026-12-27-closure-causes.rst`): the clock nets above the leaves route on M6 and M7 and are estimated there, the repair ECO stage repairs hold to 6 ps and leaves the clock's wires alone, and the swaps after it aim at 4 ps of hold. Since then the tree stage takes out the lone buffers ahead of each second-level branch point (`runs/2026-12-28-tree-series.rst`), and the floorplan keeps the die within the specification's 74,650 um2. A detailed route in the repair stages that stops on a pin without an access point (DRT-1231) now starts its stage again in a new process with that pin's net among those it routes, because a second router call in one session routed the whole design again (`runs/2026-12-28-mended-run.rst`). A second repair round after the flavor swaps sizes cells and swaps pins on the extracted wires (`runs/2026-12-29-repair-restart.rst`).
 
-Today's RTL has no final layout yet. Its run from an empty build, with the flow of f1c249c and the RTL of cd25026, has placement at -15.3 ps, the tree at -0.7 ps and +10.0 ps of hold, global route at +9.3 ps and +10.0 ps of hold, and the repair ECO route at -35.4 ps (TNS -57.3 ps) and +6.0 ps of hold on extracted wires, with three router markers beside the supply via stacks near x = 231 um (`runs/2026-12-30-restore-holes.rst`). The flavor-swap stage stopped on one of them, pin A1 of `u_symtab/_12415_` on the M3 track that passes a VDD via pad 15 nm apart, which rerouting does not clear. `flow/drc_route.tcl` now mirrors the cell beside such a supply marker in its own sites and routes its nets again (`runs/2026-12-31-mirrored-cell.rst`). On a new machine, 1.6 to 2.2 times slower, the run started again from an empty build and repeated every figure through the ECO stage, the three markers included. On a copy of that run's routed database the script mirrored the three marked cells and its detailed route went from 195 violations in the first pass to 5 after the eleventh, against 1,856 and 228 with the moved cells, and it was stopped there, before its last five passes. No stage after the ECO stage has run on this machine. The RTL before the third round has a final layout that meets the flow's own timing and has no full sign-off run. The run of f1c249c built it from an empty build in one go, at twelve threads and fourteen in the detailed routes (`runs/2026-12-30-final-layout.rst`), and repeated stage for stage the figures of the run of 9c49407, which had resumed from its global-route stamp with the flows of 83d91d0 and 7ab6013: placement at -24.6 ps, the tree at -0.4 ps and +9.9 ps of hold, global route at -12.7 ps (`port_hold` alone) and +10.0 ps of hold, every detailed route clean. On the final extraction it reads setup +0.9 ps at SS (TNS 0), hold +5.0 ps at FF, no pin over the 320 ps slew limit, and the clock at 333.3 ps latest and 68.4 ps spread at SS. The flow from synthesis to the final stage took 298 minutes. The repair rounds leave pins over the slew limit behind weak drivers and at the far end of long wires, which the resizer's `repair_design` judges on its estimates, so a slew ECO stage puts a buffer halfway along such a wire (7ab6013); the final stage then swaps the flavor of drivers over the limit, of the capturing registers of failing setup endpoints and of cells on failing setup paths (7ab6013, f1c249c). Earlier runs of today's RTL and of the RTL before it are in `runs/2026-12-29-second-round-layout.rst`.
+Today's RTL has a final layout, not yet signed off: the run of 7195d29 (synthesis 115,666 cells), at twelve threads and fourteen in the detailed routes, with the flow of ec0f12a from `7_7_eco_slew` on (`runs/2026-12-31-resend-holes.rst`). Placement read -29.8 ps, the tree +5.0 ps and +10.0 ps of hold, global route -19.3 ps and +9.0 ps of hold, and the routing stage ended with no violation and no marker beside the supply via stacks. On extracted wires the ECO stage read -62.0 ps and -47.2 ps after its swaps, the repair ECO route -28.0 ps, the second repair round -15.0 ps, all on the extractor's slot registers, with +6.0 ps of hold. The failing paths ran through logic cells that drove long wires (a NAND2x2 of the aligner with 23.2 fF of wire, XNOR2x2 gates of the name hash with 14 to 21 fF), which the repairs had judged on estimates, so the slew ECO stage now also puts a buffer beside such a driver on a failing setup path (ec0f12a); it placed seven and read -0.5 ps. The final stage then read setup +2.3 ps at SS (TNS 0), hold +6.0 ps at FF, no pin over the 320 ps slew limit, SLVT 26.57%, and the clock at 343.1 ps latest and 63.9 ps spread at SS, all in the flow's own timing. The stages took 319 minutes in all, the synthesis among them. The project's own layout checks pass on it: `check-clock-tree` (insertion 343.1 ps at SS, skew 63.9 / 51.0 / 55.6 ps at SS / FF / TT, clock-pin slew 27.9 ps at TT, in both modes), `check-vt` (26.5% SLVT of 128,150 cells), `check-utilization` (0.534, aspect 1.300) and `check-scan` (all eight chains shift with no wrong bit on the final netlist). Its LEF abstract and SS, TT and FF timing models from `make views` are committed under `views/karnali/`. The mirrored-cell mend of `flow/drc_route.tcl` (6df3dac) found no marker to act on in this run, so it has run only by hand, on the routed database of cd25026 (`runs/2026-12-31-mirrored-cell.rst`). The RTL before the third round has a final layout of its own, from the run of f1c249c (`runs/2026-12-30-final-layout.rst`), whose views were committed at 5bd3b81; it lacks the mends of cd25026 and 7195d29. Earlier runs are in `runs/2026-12-29-second-round-layout.rst` and `runs/2026-12-30-restore-holes.rst`.
 
 The table compares the run with the ECO run of e128cb2, which passed the sign-off command but missed the clock-tree limits.
 
@@ -42,16 +42,16 @@ Closed: the specification, the interface and the review table; the reference mod
 
 Open:
 
-- No layout of today's RTL is finished or signed off. The flow took about five hours from an empty build on the earlier machine, the revision's stage about an hour and one sign-off run about 2.5 hours. On the present machine the stages through the ECO stage took 1.6 to 2.2 times as long (the routing stage 171 minutes), so the flow from an empty build no longer fits one working session. The final layout of f1c249c (the RTL before the third round) passes setup by 0.9 ps and hold by 5.0 ps in the flow's own timing. Its LEF abstract and its SS, TT and FF timing models are committed under `views/karnali/` (5bd3b81), so they are not yet views of today's RTL, and `signoff run --only rebuilt` found them equal to those that `make views` builds from that layout. A partial sign-off on it, `--only slack,electrical,clocks`, passed slack (39 of 39 items) and electrical (13 of 13); clocks had not ended when it was stopped. `make signoff` on it stopped in the revision's detailed route (DRT-0218 on the guides of the held clock nets, now mended in 5558090, `runs/2026-12-30-restore-holes.rst`), so the revision has no layout on any final base. The layout figures in the table are still those of 6179628.
-- A tag in which a declaration follows an attribute with the same prefix re-sends that attribute, and no hole pays for those cycles. The bench's `resends` run (`TB_RUNS=test=resends tb/run.sh`, outside the default list and the sign-off's bench) times one to twelve re-sent attributes with the source back to back and the event port ready (c02b92c, on today's RTL). The worst tag latency is 14 cycles with one, 16 with two to four, 17 with five, 18 with six to eight, 19 with nine and 20 with ten to twelve, in all 384 of those groups, whatever the spaces in front. The same tags with their declarations first all leave within 13 cycles. The run fails and stays in as a listed miss. The specification and the integration notes list the limit in the same words, and it is not mended.
-- The project's own layout checks ran on the final layout of f1c249c and pass: `check-clock-tree` (insertion 333.3 ps at SS, skew 68.4 / 52.8 / 57.5 ps at SS / FF / TT, clock-pin slew 39.8 ps at TT, in both modes), `check-vt` (26.5% SLVT of 125,446 cells), `check-utilization` (0.528, aspect 1.300) and `check-scan` (all eight chains shift with no wrong bit on the final netlist). The four-state simulation and the trace comparison did not run with them; they judge the RTL, which they passed at 9c49407.
-- The second repair round (sizing and pin swaps only) estimated +1.3 ps on the run of 9c49407 and its extraction read -8.5 ps; the repair rounds' estimates of the nets that they change stay 10 to 25 ps optimistic.
+- No layout of today's RTL is signed off. The final layout of the run of 7195d29 (above) meets the flow's own timing, and `make signoff` has not run on it; its views from `make views` are committed under `views/karnali/`. On this machine the base's flow takes about 5.3 hours from an empty build, the revision's stage about an hour and a sign-off run about 2.5 hours, so the rest fits a session only when the build folder survives. The revision's stage ran on this base and stopped: its detailed route of 421 nets, with the guides of the 152 held clock nets left out (5558090), ended its passes with no violation, and the stage then stopped on unrouted nets (`FLOW ERROR: the design has unrouted nets`), whose cause has not been read yet. So the revision has no layout on any base, `views/karnali_eco/` holds no views, and its `[frozen]` exceptions still name gates of an older base. The layout figures in the table are still those of 6179628.
+- A declaration counts the earlier attributes of its tag by their prefix's 24-bit signature, so an attribute with a different prefix of the same signature holds the input port for a re-send that the checker does not make (specification, known limits). The bench has no case of such a pair.
+- The project's own layout checks ran on the final layout of 7195d29 and pass (Status above). The four-state simulation and the trace comparison did not run with them; they judge the RTL, which they passed at 7195d29.
+- The repair rounds' estimates of the nets that they change stay optimistic: the second round (sizing and pin swaps only) estimated +1.3 ps on the run of 9c49407 and its extraction read -8.5 ps, and +2.7 ps on the run of 7195d29 against -15.0 ps extracted. The slew ECO stage's buffers at the drivers of long wires (ec0f12a) took that run to -0.5 ps before the final swaps.
 - The `kx_check` unit bench's run of seed 4, in which every hole is dropped, passes again since fewer tokens split, with three latency samples in the base and one in the ECO revision. Its rule of at least one sample still rests on the random draws.
-- Routed parasitics make the extractor's worst paths slower than global routing estimates them (79 ps on `slot[74]` in the run of 34c396e), so the repair at global routing leaves too little margin and the repair ECO stages carry the rest. The cause lies net by net (weak drivers on nets that the detailed router made longer), not in the layers' capacitance, and no guard band has been set from it yet.
+- Routed parasitics make the extractor's worst paths slower than global routing estimates them (79 ps on `slot[74]` in the run of 34c396e), so the repair at global routing leaves too little margin and the repair ECO stages carry the rest. The cause lies net by net (weak drivers on nets that the detailed router made longer), not in the layers' capacitance, and no guard band has been set from it yet; the slew ECO stage buffers such drivers on failing setup paths from the extracted wires (ec0f12a).
 - The extractor's count of events cannot see the errors that names decide inside a document (MISMATCH, DUP_ATTR, UNBOUND), so a tag behind such an ERROR can leave one cycle late while the event port is saturated (specification, known limits). The holes for a prefixed attribute's late check are owed from what the extractor sees, so a slot that the checker splits for another reason, a prefix with no table ID or a prefix with no local part can get a hole that the checker does not need. The hole is listed, so held cycles still equal the listed ones. A document's last slot right after an operation that owes its ERROR, with three events before its own ERROR, has no bench case.
 - The event-port groups of the directed run are judged by the latency figure and not against the listed holds, so a fault that holds the port one cycle too many there passes them.
 - The bench's `listed_holds` counts the hole of a crowded document end whether or not a later window shows it at the port, while the interface shows such held cycles only when a later window has been accepted. Cases with such an end are measured with white space sent after them as a document of its own.
-- The path from the window's lookup select into `port_hold` passes at +4.0 ps at SS on the final extraction of f1c249c, after its register went to SLVT in the final swaps.
+- The path from the window's lookup select into `port_hold` passed at +4.0 ps at SS on the final extraction of f1c249c, after its register went to SLVT in the final swaps; on the final extraction of 7195d29 it is not among the ten worst endpoints, which start at +2.3 ps and reach +7.1 ps.
 - The directed run's cases of the remaining split shapes fail on the RTL before their mends only where a shape comes twice in one window or back to back. A lone split costs one cycle, which the token queue hides from the port and the latency limit's last cycle absorbs, so the lone cases pass there as well.
 - drc runs its deck on a draw of 154 of the die's 768 windows. Four draws ran on the layout of 6179628, and how many windows they share was not counted, so at least 154 and at most 616 of the 768 windows have been checked.
 - The detailed router builds up about 1 GB of live data per percent of the die in its first pass, whatever the thread count or allocator, and peaked at 45.7 GB in the routing stage of 6179628 (`runs/2026-12-27-closure-causes.rst`). No setting was found that bounds it, so the routing stages cannot run beside each other or beside the ECO revision's route on this 47 GB machine.
@@ -60,7 +60,6 @@ Open:
 - The final swaps judge the register swaps together, after reading the parasitics again. A version that judged each register alone passed `slot[73]` in a probe, but the session's worst setup slack read -833.5 ps after it while its path report read -1.4 ps. That is not explained, so that version is not in the flow.
 - `flow/final_swaps.tcl` repeats the flavor-twin and swap test of `flow/eco.tcl` in its own form. Moving them into a shared file changes the inputs of the ECO and final stages, and the run of today's RTL had started with these files. The same holds for the incremental route block that `flow/eco_slew.tcl` shares with `flow/eco_route.tcl`, the extraction that `flow/final_swaps.tcl` shares with `flow/final.tcl`, and the slew-pin procedure that `flow/eco_slew.tcl` and `flow/final_swaps.tcl` each define (the `duplicates` tool lists these three pairs since 83d91d0).
 - One mutant of the sign-off's set survives, `equal_next[j][i]` stuck at 1 in `kx_check_attrs`, the declaration branch for attribute slot 15. That branch cannot be reached: a declaration that applies after slot 15 has arrived would be the 17th attribute and has no slot, and one in slots 7 to 15 is overwritten by the pending branch before slot 15 is valid. About 1,600 documents from the reference model with 15 to 17 attributes a tag never reached it, so no bench case can show this mutant.
-- The ECO revision has no layout on the final base, so `views/karnali_eco/` holds no views and the revision's `rebuilt` check fails until they are committed. Its `[frozen]` exceptions name gates of an older base and are to be replaced by the list that its stage writes on the final base.
 
 Planned size. Synthesis gives 108,125 cells besides the macros at 5e86020, 107,938 at c16c444, which is the corrected planned size that the specification's limits now carry, 108,738 with the mends of 2026-12-28, 111,235 with those of the remaining splits, and 113,137 at 9c49407. On the final layout of 6179628 there were 120,696 cells besides taps and macros: 108,064 of the synthesized cells, 884 clock buffers of the tree, 11,591 buffers and copies of the repairs (mostly hold and wire buffers, half of them in the symbol table) and 157 tie cells. The table by unit is in `runs/2026-12-27-closure-causes.rst`, and the final stage writes it for each run (`build/flow/8_final_units.txt`). The sign-off's size check counted 98,445 cells there, buffers and ties aside, against the limit of 100,000; on the synthesis of 13caf44 it passes with 111,240 cells as it counts them now.
 
@@ -128,7 +127,7 @@ Commands
 |---|---|
 | `.ci/run` | The test command: `make -j2 ci` |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database |
-| `make sim` | The twelve testbench runs on the RTL (`tb/run.sh`) |
+| `make sim` | The thirteen testbench runs on the RTL (`tb/run.sh`) |
 | `make units` | The unit benches under `tests/unit/`, each run even when an earlier one fails |
 | `make four-state` | The RTL in Icarus after minimum-length resets, with every control output checked for X and Z each cycle |
 | `make trace-record` | Records `tests/trace/workload.trace` from committed sources whose workload run passes |
