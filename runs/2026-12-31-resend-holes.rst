@@ -95,6 +95,6 @@ The project's own checks pass on this layout: ``check-clock-tree`` (insertion 34
 Not run
 -------
 
-* The ECO revision's stage ran on this base for 42.4 minutes. Its detailed route of 421 nets, with the guides of the 152 held clock nets left out, ended with no violation (984, 156, 114 and then 0 in its last passes), and the stage stopped on ``FLOW ERROR: the design has unrouted nets``. Which nets those are was not read, so the revision has no layout.
+* The ECO revision's stage ran on this base for 42.4 minutes. Its detailed route of 421 nets, with the guides of the 152 held clock nets left out, ended with no violation (984, 156, 114 and then 0 in its last passes), and the stage stopped on ``FLOW ERROR: the design has unrouted nets``. Its report after the route lists no clock wire on any layer for the nets above the leaves (the leaf nets keep theirs), so the router appears to have dropped the wires of the 152 held nets whose guides were left out. No fix was tried, and the revision has no layout.
 * The sign-off did not run on this layout, so no sign-off figure is new here.
 * The four-state simulation and the trace comparison judge the RTL and ran at 7195d29 (above), not on the layout.

@@ -42,7 +42,7 @@ Closed: the specification, the interface and the review table; the reference mod
 
 Open:
 
-- No layout of today's RTL is signed off. The final layout of the run of 7195d29 (above) meets the flow's own timing, and `make signoff` has not run on it; its views from `make views` are committed under `views/karnali/`. On this machine the base's flow takes about 5.3 hours from an empty build, the revision's stage about an hour and a sign-off run about 2.5 hours, so the rest fits a session only when the build folder survives. The revision's stage ran on this base and stopped: its detailed route of 421 nets, with the guides of the 152 held clock nets left out (5558090), ended its passes with no violation, and the stage then stopped on unrouted nets (`FLOW ERROR: the design has unrouted nets`), whose cause has not been read yet. So the revision has no layout on any base, `views/karnali_eco/` holds no views, and its `[frozen]` exceptions still name gates of an older base. The layout figures in the table are still those of 6179628.
+- No layout of today's RTL is signed off. The final layout of the run of 7195d29 (above) meets the flow's own timing, and `make signoff` has not run on it; its views from `make views` are committed under `views/karnali/`. On this machine the base's flow takes about 5.3 hours from an empty build, the revision's stage about an hour and a sign-off run about 2.5 hours, so the rest fits a session only when the build folder survives. The revision's stage ran on this base and stopped: its detailed route of 421 nets, with the guides of the 152 held clock nets left out (5558090), ended its passes with no violation, and the stage then stopped on unrouted nets (`FLOW ERROR: the design has unrouted nets`). Its report after the route shows no wire left on the clock nets above the leaves, which were held with their guides left out, so the router appears to drop the wires of the held nets; no fix has been tried. So the revision has no layout on any base, `views/karnali_eco/` holds no views, and its `[frozen]` exceptions still name gates of an older base. The layout figures in the table are still those of 6179628.
 - A declaration counts the earlier attributes of its tag by their prefix's 24-bit signature, so an attribute with a different prefix of the same signature holds the input port for a re-send that the checker does not make (specification, known limits). The bench has no case of such a pair.
 - The project's own layout checks ran on the final layout of 7195d29 and pass (Status above). The four-state simulation and the trace comparison did not run with them; they judge the RTL, which they passed at 7195d29.
 - The repair rounds' estimates of the nets that they change stay optimistic: the second round (sizing and pin swaps only) estimated +1.3 ps on the run of 9c49407 and its extraction read -8.5 ps, and +2.7 ps on the run of 7195d29 against -15.0 ps extracted. The slew ECO stage's buffers at the drivers of long wires (ec0f12a) took that run to -0.5 ps before the final swaps.
